@@ -1,0 +1,541 @@
+===========================================================
+Callirrhoe-CTR carrier and timing recovery: specification
+===========================================================
+
+Callirrhoe-CTR is the carrier and timing recovery front end of a six-channel
+cable demodulator. It takes one complex sample per ``clk_dsp`` cycle from the
+channelizer, in fixed channel round robin, and hands one derotated interpolant
+per symbol half to the equalizers. The block is one flat IHP SG13G2 macro,
+``ctr``, with top module ``ctr_top``. It runs at 142 MHz (``clk_dsp``, 7.04 ns)
+with an APB3 register bank on ``pclk`` (50 MHz, asynchronous).
+
+Each channel has a timing loop (piecewise-parabolic Farrow resampler, Gardner
+detector, PI filter) and a carrier loop (NCO, derotator, reduced-constellation
+or pilot phase detector, PI filter). A QAM channel first acquires its carrier
+by a fourth-power frequency sweep whose metrics are kept in the channel's own
+256x32 SRAM. All per-channel state lives in a context register file built from
+flip-flops. The arithmetic is fixed point and bit-exact to the reference model
+``model/ctr_model.py``.
+
+The sizing parameter ``NUM_CH`` is 6. The specification holds for ``NUM_CH``
+from 4 to 6. Each channel receives 142 MHz / ``NUM_CH`` samples per second
+(23.67 MS/s at 6).
+
+Notation
+========
+
+All values are two's complement (``S``\ *n*) or unsigned (``U``\ *n*).
+``Um.f`` is unsigned with *m* integer and *f* fraction bits.
+
+* ``rsh(v, k)`` is round-half-up: ``floor((v + 2^(k-1)) / 2^k)`` for ``k > 0``
+  and ``v`` for ``k = 0``. Every truncation in the block is an ``rsh``.
+* ``satN(v)`` clamps ``v`` to ``[-2^(N-1), 2^(N-1)-1]``; ``usatN(v)`` clamps
+  to ``[0, 2^N-1]``.
+* ``wrapN(v)`` is ``v mod 2^N``.
+* ``sgn(v)`` is +1 for ``v >= 0`` and -1 otherwise.
+* Edge *e* is a rising edge of ``clk_dsp``. Edge 0 of a sample is the edge
+  that captures it from the ports. Stage *k* of that sample is the logic
+  between its edges *k*-1 and *k*. A register "written at edge *k*" takes its
+  new value at that edge.
+
+Ports
+=====
+
+Every port is synchronous to the clock named in the table. Inputs are sampled
+on the rising edge.
+
+=================  =====  ===  ========  =================================================
+port               width  dir  clock     function
+=================  =====  ===  ========  =================================================
+``clk_dsp``        1      in   --        data path clock, 142 MHz
+``rst_n``          1      in   async     reset, active low, asserted asynchronously
+``in_i``           12     in   clk_dsp   in-phase sample, S12
+``in_q``           12     in   clk_dsp   quadrature sample, S12
+``in_tag``         3      in   clk_dsp   channel tag of the sample
+``in_valid``       1      in   clk_dsp   sample present
+``out_i``          12     out  clk_dsp   derotated interpolant, in-phase, S12
+``out_q``          12     out  clk_dsp   derotated interpolant, quadrature, S12
+``out_tag``        3      out  clk_dsp   channel tag of the interpolant
+``out_valid``      1      out  clk_dsp   interpolant present
+``out_sym``        1      out  clk_dsp   interpolant is on time (a symbol)
+``pclk``           1      in   --        APB clock, 50 MHz
+``apb_psel``       1      in   pclk      APB3 select
+``apb_penable``    1      in   pclk      APB3 enable
+``apb_pwrite``     1      in   pclk      APB3 write
+``apb_paddr``      12     in   pclk      APB3 byte address
+``apb_pwdata``     32     in   pclk      APB3 write data
+``apb_prdata``     32     out  pclk      APB3 read data
+``apb_pready``     1      out  pclk      APB3 ready
+``apb_pslverr``    1      out  pclk      APB3 error
+``scan_en``        1      in   --        scan shift enable
+``test_mode``      1      in   --        test mode: bypasses the reset synchronizers
+``scan_in``        9      in   --        scan chain inputs
+``scan_out``       9      out  --        scan chain outputs
+=================  =====  ===  ========  =================================================
+
+The output ports are driven from registers. While ``out_valid`` is 0,
+``out_i``, ``out_q``, ``out_tag`` and ``out_sym`` are 0. There is no
+back-pressure on either stream. ``scan_out`` is tied to 0 in the RTL and is
+connected when the chains are stitched.
+
+Clocks, reset and modes
+=======================
+
+``clk_dsp`` clocks everything but the APB bank ``u_apb``, which runs on
+``pclk``. The two clocks are asynchronous.
+
+``rst_n`` is asserted asynchronously. Each clock domain releases it through its
+own two-stage reset synchronizer (``ctr_reset_sync``). When ``test_mode`` is 1
+the synchronizers are bypassed and ``rst_n`` drives the domain resets
+directly. Every register of the block is reset to the value this document
+gives, or to 0 where it gives none.
+
+While the ``clk_dsp`` domain is in reset, no sample is accepted and
+``out_valid`` is 0. While the ``pclk`` domain is in reset, ``apb_pready`` is 0,
+so no APB transfer completes. Because both domains share ``rst_n``, a reset of
+one domain alone occurs only in the release window, when one synchronizer has
+released and the other has not. A configuration transfer started in that
+window waits in the ``pclk`` domain and completes after the ``clk_dsp`` domain
+leaves reset (see Configuration transfer).
+
+======  =========================  ==========================
+mode    ``scan_en``, ``test_mode``  clocks
+======  =========================  ==========================
+func    0, 0                       ``clk_dsp`` 7.04 ns, ``pclk`` 20 ns
+shift   1, 1                       both 20 ns
+======  =========================  ==========================
+
+Input stage and alignment
+=========================
+
+``u_in`` registers ``in_i``, ``in_q``, ``in_tag`` and ``in_valid`` at edge 0
+and checks the tag in stage 1. It holds an aligned flag and a slot counter
+that counts 0 to ``NUM_CH``-1 and wraps.
+
+* Not aligned (after reset, and after a mismatch): a valid sample with tag 0
+  is accepted, the flag is set and the slot counter is loaded with 1. Any
+  other valid sample is dropped and is not an error.
+* Aligned: the slot counter advances every cycle, valid or not. A valid sample
+  whose tag equals the slot counter is accepted. A valid sample whose tag
+  differs, or is ``NUM_CH`` or more, is dropped, increments the tag-error
+  count (``U16``, saturating), sets the sticky tag-error bit and clears the
+  aligned flag.
+* A cycle with ``in_valid`` 0 writes nothing anywhere.
+
+Only accepted samples enter the pipeline. Accepted samples of one channel are
+therefore ``NUM_CH`` cycles or more apart. The tag-error count and sticky bit
+are cleared by the ``CLEAR_ERR`` command (see Registers); a clear and an error
+at the same edge leave both cleared.
+
+Pipeline
+========
+
+Every accepted sample passes every stage, whether or not it makes an
+interpolant. The read muxes of the context file select by the stage's
+registered tag.
+
+=====  ============================================================  =============================================================
+stage  data path                                                     loops
+=====  ============================================================  =============================================================
+0      input register (edge 0)
+1      RA read; timing NCO step, strobe, ``mu``; window; coefficients
+2      WA at edge 2; Horner step 1                                   RB read; carrier NCO advance; ``mu`` x frequency word
+3      Horner step 2, round, saturate: interpolant ``y``             WB at edge 3; derotation phase; sine/cosine table
+4      derotator products
+5      derotator sums, round, saturate: ``z``                        RC read; Gardner differences on ``y``
+6      output register (edge 6)                                      RD read; Gardner products; carrier phase error; ``z^2``
+7      (ports driven; equalizer samples at edge 7)                   timing PI; carrier PI; ``z^4``; lock; acquisition step
+8                                                                    WC at edge 8; SRAM operation registered at edge 8
+=====  ============================================================  =============================================================
+
+Context register file
+=====================
+
+``u_ctx`` holds every per-channel field in flip-flops, in three groups. Each
+group has one write port and a clock gate per channel (``ctr_clock_gate``),
+enabled when that port writes that channel or the channel restarts. Reset
+values are 0.
+
+=====  ==================  =====  =============  ======  =====================================
+group  field               bits   format         read    written
+=====  ==================  =====  =============  ======  =====================================
+A      ``win_i[1..3]``     36     S12 x 3        RA      WA, edge 2
+A      ``win_q[1..3]``     36     S12 x 3        RA      WA, edge 2
+A      ``tacc``            20     U4.16          RA      WA, edge 2
+A      ``onflag``          1                     RA      WA, edge 2
+B      ``cphase``          20     U0.20 cycles   RB      WB, edge 3
+C      ``tctl``            16     S16, 2^-16     RA      WC, edge 8
+C      ``tint``            18     S18, 2^-18     RD      WC, edge 8
+C      ``g_on_i, g_on_q``  24     S12 x 2        RC      WC, edge 8
+C      ``g_mid_i, g_mid_q`` 24    S12 x 2        RD      WC, edge 8
+C      ``g_valid``         1                     RC      WC, edge 8
+C      ``cfreq``           16     S16, 2^-20     RB      WC, edge 8
+C      ``cint``            20     S20, 2^-24     RD      WC, edge 8
+C      ``fd_i, fd_q``      32     S16 x 2        RD      WC, edge 8
+C      ``acq_state``       3                     RC      WC, edge 8
+C      ``acq_step``        8                     RD      WC, edge 8
+C      ``acq_pass``        4                     RD      WC, edge 8
+C      ``acq_dwell``       10                    RD      WC, edge 8
+C      ``lock``            6     {bit, U5}       RD      WC, edge 8
+=====  ==================  =====  =============  ======  =====================================
+
+A channel holds 289 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
+
+A field that is read, updated and written back keeps ``w - r <= NUM_CH - 1``
+between its read in stage *r* and its write at edge *w* (A: 1, B: 1, C: 3),
+so the channel's next sample sees the write without forwarding. The control
+words ``tctl`` (read by RA) and ``cfreq`` (read by RB) are written by WC at
+edge 8. The channel's next sample reads them before that edge, the sample
+after it reads the new value. The loop delay is therefore two samples of the
+channel at every ``NUM_CH``.
+
+Timing NCO (``u_tnco``), stage 1
+================================
+
+Inputs: ``tacc``, ``onflag``, ``tctl`` (= c) and the channel's nominal step
+``W`` (``TSTEP[c]``, U4.16). Per accepted sample::
+
+    d      = min(65536 + c, W)
+    diff   = tacc - d                      (signed)
+    strobe = diff < 65536
+    mu     = strobe ? max(diff, 0) : 0     (U16; 0 is the clamp)
+    tacc'  = strobe ? wrap20(diff + W) : wrap20(diff)
+    ontime = strobe and not onflag
+    onflag'= onflag xor strobe
+
+``tacc`` is the time of the next interpolant from x(n-2), in input-sample
+periods. Because ``d <= W``, at most one interpolant falls in each input
+sample. An interpolant with ``ontime`` 1 is a symbol and sets ``out_sym``; the
+others are midpoints. ``W`` is nominally ``round(65536 * Fs / (2 Rsym))`` with
+``Fs`` = 142 MHz / ``NUM_CH``; it must be 65536 or more.
+
+Farrow resampler (``u_farrow``), stages 1 to 3
+==============================================
+
+x0 is the new sample, x1, x2, x3 the window. Each rail (I and Q) is computed
+alike. The interpolant lies between x2 and x1 at ``mu``.
+
+Stage 1::
+
+    a2 = x0 - x1 - x2 + x3                 (S14)
+    a1 = -x0 + 3*x1 - x2 - x3              (S15)
+    window' = (x0, x1, x2)
+
+Stage 2 (Horner step 1)::
+
+    p = rsh(a2 * mu, 14) + 4 * a1           (S18)
+
+Stage 3 (Horner step 2)::
+
+    y = sat12(rsh(p * mu + x2 * 2^19, 19))
+
+This is the piecewise-parabolic Farrow structure with alpha = 1/2, with
+``v2 = a2/2``, ``v1 = a1/2``, ``v0 = x2``, and ``p = 8 * (v2*mu + v1)``.
+``y`` is computed for every sample; it leaves only where ``strobe`` is 1.
+
+Carrier NCO (``u_cnco``) and derotation phase, stages 2 and 3
+=============================================================
+
+``cphase`` is U0.20 cycles; ``cfreq`` (= F) is S16 in 2^-20 cycles per input
+sample (range +/-740 kHz at 23.67 MS/s).
+
+Stage 2::
+
+    dphase  = rsh(mu * F, 16)               (S16)
+    cphase' = wrap20(cphase + F)
+
+Stage 3::
+
+    theta   = wrap20(cphase + dphase)
+    addr    = wrap10(rsh(theta, 10))
+
+The phase read for a sample belongs to its interpolant's base sample x2;
+``dphase`` moves it to the interpolant's instant.
+
+Sine and cosine table (``u_sincos``), stage 3
+=============================================
+
+A quarter-wave table ``S[i] = floor(2047 * sin(2*pi*i/1024) + 1/2)`` for
+i = 0 to 256 (``S[256]`` = 2047). With quadrant ``q = addr[9:8]`` and
+``i = addr[7:0]``:
+
+===  ============  ============
+q    sin           cos
+===  ============  ============
+0    S[i]          S[256-i]
+1    S[256-i]      -S[i]
+2    -S[i]         -S[256-i]
+3    -S[256-i]     S[i]
+===  ============  ============
+
+The table's RTL is generated by ``model/gen_sincos.py``.
+
+Derotator (``u_derot``), stages 4 and 5
+=======================================
+
+The derotator multiplies ``y`` by exp(-j 2 pi theta).
+
+Stage 4 registers the four products ``y_i*cos``, ``y_q*sin``, ``y_q*cos``,
+``y_i*sin`` (S24 each). Stage 5::
+
+    z_i = sat12(rsh(y_i*cos + y_q*sin, 11))
+    z_q = sat12(rsh(y_q*cos - y_i*sin, 11))
+
+Output stage (``u_out``), stage 6
+=================================
+
+At edge 6, ``u_out`` registers ``out_valid = strobe``, and, where ``strobe``
+is 1, ``out_i = z_i``, ``out_q = z_q``, ``out_tag = tag`` and
+``out_sym = ontime``; all four are 0 otherwise. The equalizers sample them at
+edge 7.
+
+Gardner detector (``u_ted``), stages 5 and 6
+============================================
+
+The detector works on ``y``, before derotation, so a constant carrier phase
+does not affect it. On an interpolant with ``ontime`` 0 it only stores
+``g_mid = y``. On an interpolant with ``ontime`` 1::
+
+    d_i = y_i - g_on_i,  d_q = y_q - g_on_q            (stage 5, S13)
+    e   = d_i * g_mid_i + d_q * g_mid_q                (stage 6, S26)
+    et  = sat16(rsh(e, 10))                             (stage 7)
+    valid_error = g_valid
+    g_on' = y, g_valid' = 1
+
+A positive ``et`` means the interpolants come late.
+
+Timing loop filter (``u_tloop``), stage 7
+=========================================
+
+Only a sample with ``ontime`` 1 and ``valid_error`` 1 updates the loop; every
+other sample writes ``tint`` and ``tctl`` back unchanged. With the gain
+exponents ``KPT`` and ``KIT`` (0 to 15)::
+
+    tint' = sat18(tint + rsh(et, KIT))
+    tctl' = sat16(rsh(tint', 2) + rsh(et, KPT))
+
+Carrier phase detector (``u_cpd``), stage 6
+===========================================
+
+Only a sample with ``ontime`` 1 makes a carrier error. With mode QAM, the
+symbol is a corner point when ``|z_i| >= T`` and ``|z_q| >= T`` (``T`` from
+``CORNER``); then::
+
+    ec = sat12(sgn(z_i) * z_q - sgn(z_q) * z_i)
+
+Other QAM symbols make no error. With mode VSB, every symbol makes the pilot
+error ``ec = z_q``. A positive ``ec`` means the residual rotation is positive,
+and the loop raises ``cfreq``.
+
+Fourth-power frequency detector (``u_fd4``), stages 6 and 7
+===========================================================
+
+::
+
+    z2_i = sat16(rsh(z_i*z_i - z_q*z_q, 8))           (stage 6)
+    z2_q = sat16(rsh(z_i*z_q, 7))
+    z4_i = sat16(rsh(z2_i*z2_i - z2_q*z2_q, 18))      (stage 7)
+    z4_q = sat16(rsh(z2_i*z2_q, 17))
+
+Carrier loop filter and lock detector (``u_cloop``), stage 7
+============================================================
+
+In the states ``TRACK`` and ``VSB``, a sample with a carrier error ``ec``
+updates the loop with the gain exponents ``KPC`` and ``KIC`` (0 to 15)::
+
+    cint'  = sat20(cint + rsh(ec * 256, KIC))
+    cfreq' = sat16(rsh(cint', 4) + rsh(ec * 16, KPC))
+
+and the lock detector, with ``LOCK_ERR``, ``LOCK_ON`` and ``LOCK_OFF`` from
+``LOCK``::
+
+    cnt'  = |ec| < LOCK_ERR ? min(cnt + 1, 31) : max(cnt - 1, 0)
+    bit'  = cnt' >= LOCK_ON ? 1 : (cnt' <= LOCK_OFF ? 0 : bit)
+
+``lock`` is ``{bit, cnt}``. A sample without a carrier error writes ``cint``,
+``cfreq`` and ``lock`` back unchanged.
+
+Acquisition (``u_acq``), stage 7
+================================
+
+``acq_state`` codes: 0 ``START``, 1 ``CLEAR``, 2 ``SWEEP``, 3 ``PEAK``,
+4 ``TRACK``, 5 ``VSB``; codes 6 and 7 act as ``START``. With
+``K = KM1 + 1``, ``P = PM1 + 1`` and ``D = DM1 + 1`` from ``SWEEP_SIZE``, and
+``fs(k) = sat16(f_start + k * f_step)``, every accepted sample of the channel
+steps its state in stage 7. Fields not named keep their value.
+
+``START``
+  QAM: ``acq_state = CLEAR``, ``acq_step = 0``, ``cint = 0``,
+  ``cfreq = f_start``, ``lock = 0``.
+  VSB: ``acq_state = VSB``, ``cint = f_start * 16``, ``cfreq = f_start``,
+  ``lock = 0``. No SRAM operation.
+
+``CLEAR``
+  SRAM write of 0 at ``acq_step``. If ``acq_step = KM1``: ``acq_state =
+  SWEEP`` and ``acq_step``, ``acq_pass``, ``acq_dwell``, ``fd_i``, ``fd_q``
+  become 0. Else ``acq_step`` + 1. ``cfreq = f_start``.
+
+``SWEEP``
+  On a sample with ``ontime`` 1: ``s = (sat16(fd_i + z4_i),
+  sat16(fd_q + z4_q))``. If ``acq_dwell = DM1``: the metric
+  ``m = |s_i| + |s_q|`` (U17) is added into the SRAM word at ``acq_step``
+  (read, add, ``usat32``, write); ``fd`` and ``acq_dwell`` become 0; then, if
+  ``acq_step = KM1``, ``acq_step`` becomes 0 and either (``acq_pass = PM1``)
+  ``acq_state = PEAK``, ``acq_pass = 0``, or ``acq_pass`` + 1; else
+  ``acq_step`` + 1. If ``acq_dwell < DM1``: ``fd = s``, ``acq_dwell`` + 1.
+  Samples with ``ontime`` 0 change only ``cfreq``. In every ``SWEEP`` sample,
+  ``cfreq = fs(acq_step')`` with the new step.
+
+``PEAK``
+  ``{fd_i, fd_q}`` holds the running maximum (U32, ``fd_i`` the upper half)
+  and ``acq_dwell[7:0]`` its index; ``acq_pass[0]`` is set once every word has
+  been read. Let ``w`` be the channel's capture register (the word of its last
+  read).
+
+  * ``acq_pass[0] = 0``: SRAM read at ``acq_step``. If ``acq_step > 0`` and
+    ``w > max``: ``max = w``, index = ``acq_step - 1``. If ``acq_step = KM1``,
+    ``acq_pass[0] = 1``, else ``acq_step`` + 1.
+  * ``acq_pass[0] = 1``: if ``w > max``: index = ``KM1``. Then the seed
+    ``f = fs(index)``: ``cint = f * 16``, ``cfreq = f``, ``acq_state =
+    TRACK``, ``acq_step``, ``acq_pass``, ``acq_dwell``, ``fd`` and ``lock``
+    become 0, and the channel's peak index status takes the index.
+
+  Ties keep the lowest index. ``cfreq = f_start`` while reading.
+
+``TRACK``, ``VSB``
+  Carrier loop and lock detector as above.
+
+The timing loop runs in every state.
+
+SRAM engine
+-----------
+
+Each channel has one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (``u_sram[c]``)
+behind the wrapper ``ctr_sram``. ``A_DLY`` is tied to 1, the BIST inputs are
+tied off, ``A_BM`` is all ones, and ``A_MEN`` is 1 only in a cycle with an
+access. Address, data and enables are registered next to each macro.
+
+An operation decided in stage 7 is registered into its channel's SRAM input
+registers at edge 8 and performed by the SRAM at edge 9. A read's ``A_DOUT``
+is captured into the channel's capture register at edge 10. A read-add-write
+then adds the metric to the captured word at edge 11 (one shared adder, the
+captured word selected by channel) and the SRAM writes the sum at edge 12.
+The engine starts at most one operation per cycle, each on the SRAM of the
+channel in that slot, and one channel's next operation comes ``NUM_CH``
+cycles or more later, so no SRAM sees two operations at once.
+
+Configuration
+=============
+
+Configuration registers are written over APB into ``u_apb`` (``pclk``). They
+take effect only on ``APPLY``, as a whole, in the ``clk_dsp`` domain.
+
+Configuration transfer
+----------------------
+
+A write of 1 to ``CTRL.APPLY`` or ``CTRL.CLEAR_ERR``, while no transfer is
+pending, copies the configuration registers into a holding register and
+toggles a request at the ``pclk`` edge that completes the write. The request
+passes a two-stage synchronizer (``ctr_sync``) into ``clk_dsp``. At the third
+``clk_dsp`` edge after that ``pclk`` edge (edge *A*), the ``clk_dsp`` domain
+loads the active configuration from the holding register, carries out the
+command, and toggles the acknowledge. The acknowledge returns through a
+two-stage synchronizer; the transfer is pending (``CTRL`` bit 0 reads 1) until
+it arrives. A write to ``CTRL`` while a transfer is pending has no effect and
+returns ``apb_pslverr``. The per-channel restart bits clear when the request
+is taken.
+
+Every stage reads the active configuration directly. Stage *k* of a sample
+with edge 0 at *a* uses the new configuration if ``a + k - 1 >= A``. ``W`` is
+read in stage 1, ``T`` and the mode in stage 6, and the mode again and every
+other field in stage 7.
+
+Restart
+-------
+
+At edge *A* of an ``APPLY``, channel c restarts if its mode changes, if its
+restart bit is set, or if its ``acq_state`` (as stored before edge *A*) is
+``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``. At edge *A*, every context field
+of a restarting channel becomes 0, and its status (state, lock, peak index)
+becomes 0. Every sample of that channel that is in a pipeline register after
+edge *A* (edge 0 at ``a`` with ``A - 7 <= a <= A``) is stale: it still leaves
+its interpolant on the output ports as computed, but it writes 0 at every
+write port after edge *A*, starts no SRAM operation and changes no status.
+Samples with edge 0 after *A* start from the reset values. Tracking channels
+that do not restart keep their state and use the new configuration as above.
+
+``CLEAR_ERR`` clears the tag-error count and sticky bit at edge *A*.
+
+Registers
+=========
+
+32-bit registers at word addresses; ``apb_paddr[1:0]`` is ignored. The bank
+has no wait states: ``apb_pready`` is 1 outside reset. Read data and the error
+response are registered in the setup phase. An access to an unmapped address,
+a write to a read-only register, or a write to ``CTRL`` while a transfer is
+pending returns ``apb_pslverr`` = 1 and has no effect. Unused bits read 0.
+
+=======  ============  ===  ===========  ===================================================
+address  name          acc  reset        fields
+=======  ============  ===  ===========  ===================================================
+0x000    CTRL          RW   0            [0] APPLY (write 1; reads 1 while pending),
+                                         [1] CLEAR_ERR (write 1; reads 0)
+0x004    ID            RO   0x43540106   [31:16] 0x4354, [15:8] 0x01, [7:0] ``NUM_CH``
+0x008    MODE          RW   0            [c] mode of channel c (0 QAM, 1 VSB),
+                                         [8+c] restart channel c (self-clearing)
+0x00C    TGAIN         RW   0            [3:0] ``KPT``, [11:8] ``KIT``
+0x010    CGAIN         RW   0            [3:0] ``KPC``, [11:8] ``KIC``
+0x014    SWEEP_START   RW   0            [15:0] ``f_start``, S16, 2^-20 cycles/sample
+0x018    SWEEP_STEP    RW   0            [15:0] ``f_step``, S16, 2^-20 cycles/sample
+0x01C    SWEEP_SIZE    RW   0            [7:0] ``KM1``, [11:8] ``PM1``, [25:16] ``DM1``
+0x020    CORNER        RW   0            [10:0] ``T``, U11
+0x024    LOCK          RW   0            [11:0] ``LOCK_ERR``, U12; [20:16] ``LOCK_ON``;
+                                         [28:24] ``LOCK_OFF``
+0x040+4c TSTEP[c]      RW   0x10000      [19:0] ``W`` of channel c, U4.16
+0x080    STATUS        RO   0            [0] tag-error sticky bit; [8+c] lock bit of channel c
+0x084    ERRCOUNT      RO   0            [15:0] tag-error count
+0x088    ACQ           RO   0            [3c+2:3c] ``acq_state`` of channel c
+0x0C0+4c PEAK[c]       RO   0            [7:0] peak index of channel c
+=======  ============  ===  ===========  ===================================================
+
+Configuration registers read back the value last written over APB, not the
+active configuration. Bits for channels ``NUM_CH`` and above read 0 and
+ignore writes.
+
+Status crossing
+---------------
+
+The status registers (STATUS, ERRCOUNT, ACQ, PEAK) read a ``pclk`` copy. The
+``clk_dsp`` domain keeps the per-channel state, lock bit and peak index,
+updated at edge 8 by every sample that is not stale, and the tag-error count
+and sticky bit. A free-running request and acknowledge pair, each through a
+two-stage synchronizer, snapshots them into a holding register in ``clk_dsp``
+and then into the ``pclk`` copy. A status change is visible over APB within
+about 10 ``pclk`` cycles; the exact cycle is not specified.
+
+Latencies and throughput
+========================
+
+================================  ==========================================  ======
+figure                            definition                                  value
+================================  ==========================================  ======
+throughput                        accepted samples per ``clk_dsp`` cycle      1.0
+output latency                    edge 0 to the equalizer's sampling edge     7
+loop latency                      edge 0 of sample n to edge 0 of the first   2 x ``NUM_CH``
+                                  same-channel sample that uses its NCO       (12 at 6)
+                                  update
+================================  ==========================================  ======
+
+The limits are 10 cycles of output latency and 12 cycles of loop latency.
+
+Scan and clock gating
+=====================
+
+Every flip-flop is a muxed-D scan flip-flop after scan insertion. Nine chains:
+0 to 7 on ``clk_dsp``, 8 on ``pclk``. No chain crosses a domain, and none ends
+on a synchronizer's first stage. ``scan_en`` enables shift and the clock
+gates' test enable. ``test_mode`` bypasses the reset synchronizers.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
+``ctr_clock_gate``: one per channel and context group (update enables), and
+one per channel on the SRAM address and data registers (sweep enables).
