@@ -88,7 +88,9 @@ Clocks, reset and modes
 own two-stage reset synchronizer (``ctr_reset_sync``). When ``test_mode`` is 1
 the synchronizers are bypassed and ``rst_n`` drives the domain resets
 directly. Every register of the block is reset to the value this document
-gives, or to 0 where it gives none.
+gives, or to 0 where it gives none. After ``rst_n`` rises, a domain's first
+active edge is the third rising edge of its clock: the first two load the
+synchronizer.
 
 While the ``clk_dsp`` domain is in reset, no sample is accepted and
 ``out_valid`` is 0. While the ``pclk`` domain is in reset, ``apb_pready`` is 0,
