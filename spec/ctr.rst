@@ -166,12 +166,12 @@ A      ``win_q[1..3]``     36     S12 x 3        RA      WA, edge 2
 A      ``tacc``            20     U4.16          RA      WA, edge 2
 A      ``onflag``          1                     RA      WA, edge 2
 B      ``cphase``          20     U0.20 cycles   RB      WB, edge 3
-C      ``tctl``            16     S16, 2^-16     RA      WC, edge 8
+C      ``tctl``            16     S16, 2^-16     RA, RD  WC, edge 8
 C      ``tint``            18     S18, 2^-18     RD      WC, edge 8
 C      ``g_on_i, g_on_q``  24     S12 x 2        RC      WC, edge 8
 C      ``g_mid_i, g_mid_q`` 24    S12 x 2        RD      WC, edge 8
 C      ``g_valid``         1                     RC      WC, edge 8
-C      ``cfreq``           16     S16, 2^-20     RB      WC, edge 8
+C      ``cfreq``           16     S16, 2^-20     RB, RD  WC, edge 8
 C      ``cint``            20     S20, 2^-24     RD      WC, edge 8
 C      ``fd_i, fd_q``      32     S16 x 2        RD      WC, edge 8
 C      ``acq_state``       3                     RC      WC, edge 8
@@ -182,6 +182,10 @@ C      ``lock``            6     {bit, U5}       RD      WC, edge 8
 =====  ==================  =====  =============  ======  =====================================
 
 A channel holds 289 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
+Each write port takes its data from pipeline registers: WA from the stage-1
+results registered at edge 1, WB from the stage-2 results registered at edge 2,
+and WC from the stage-7 results registered at edge 7. RD reads the whole of
+group C, so that stage 7 writes unchanged fields back.
 
 A field that is read, updated and written back keeps ``w - r <= NUM_CH - 1``
 between its read in stage *r* and its write at edge *w* (A: 1, B: 1, C: 3),
