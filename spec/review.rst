@@ -1,0 +1,92 @@
+=====================
+Plan review findings
+=====================
+
+The plan was reviewed before any RTL existed. Each finding below has its
+failing case in the plan, the fix now in the specification, and the test or
+run that shows the fix holds. The state column says what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 26 12
+
+   * - finding
+     - failing case in the plan
+     - fix
+     - test or run
+     - state
+   * - DR-1
+     - The timing control word moved only the next interpolant: at 11.8
+       Msym/s the first moved interpolant came 18 cycles after the error.
+     - ``tacc`` falls by ``1 + c`` on every input sample (Timing NCO).
+     - Bench runs ``workload`` (11.8 Msym/s) and ``timing_slow``
+       (6.952 Msym/s) measure the timing-loop latency at the ports.
+     - open
+   * - DR-2
+     - A negative control word gave two interpolants in one sample and lost
+       symbols.
+     - ``1 + c`` clamped to at most ``W``; ``mu`` clamped at 0.
+     - Bench run ``qam_fast``; the bench checks at most one interpolant per
+       accepted sample; model test of the clamp.
+     - open
+   * - DR-3
+     - Saturating NCOs stopped within 118 samples at a 100 kHz offset.
+     - NCO accumulators and the table address wrap.
+     - Bench run ``carrier_wrap``, bit-exact over several phase wraps.
+     - open
+   * - DR-4
+     - The derotation used the input sample's phase: up to 9.1 degrees of
+       jitter against a 3.8 degree margin at 256-QAM.
+     - ``theta = cphase + rsh(mu * F, 16)``.
+     - Bench run ``qam256_offset`` (600 kHz); model test: no corner-point
+       decision error after lock.
+     - open
+   * - DR-5
+     - Reserve stages before WC broke the loop latency at 5 and 4 channels.
+     - No stage before WC; stages 1 to 5 need 0.6 ns of slack at the first
+       synthesis, or their RTL is restructured.
+     - First-synthesis and placed timing reports by stage.
+     - open
+   * - DR-6
+     - A sweep-range change mid-acquisition mixed two frequency grids.
+     - Configuration acts only on ``APPLY``; an ``APPLY`` restarts every
+       channel in ``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``.
+     - Bench run ``sweep_change``: seed and output stream against the model.
+     - open
+   * - DR-7
+     - After reset under traffic the tag check never realigned.
+     - Realignment on the next valid tag 0; alignment drops after reset are
+       not errors.
+     - Bench runs ``reset_traffic`` (each tag phase) and ``tag_errors``.
+     - open
+   * - DR-8
+     - A restart raced with samples in flight: old words and lock written
+       after the restart.
+     - Restart only at edge *A* of an ``APPLY``; the context is cleared and
+       stale samples write 0.
+     - Bench run ``restart``: other channels unaffected, bit-exact.
+     - open
+   * - DR-9
+     - The core formula counted six SRAMs at every ``NUM_CH``.
+     - Core area uses ``NUM_CH`` x 49,488.5 um2.
+     - Floorplan report: starting utilization.
+     - open
+   * - DR-10
+     - The SRAM rows fitted the east three quarters by 26 um.
+     - Both rows flush with the east core edge; south pins west of the
+       south row.
+     - Floorplan picture and pin report.
+     - open
+   * - DR-11
+     - ``NUM_CH`` moves only about 1,100 cells a channel, so a cell-count
+       rule picked the wrong count.
+     - Compare placed area against 31,000 cells plus six SRAMs; record the
+       counts at 4, 5 and 6 channels.
+     - Trial synthesis at each ``NUM_CH``.
+     - open
+   * - DR-12
+     - A crossing bound of one period was 20 ns in scan shift.
+     - ``set_max_delay 7.04`` on every crossing and on ``rst_n`` in every
+       mode.
+     - Early sign-off run in both modes.
+     - open
