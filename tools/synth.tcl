@@ -1,0 +1,47 @@
+# synthesis of the block by gatesyn; words after the script name are name=value pairs (tools/tools.mk)
+foreach word $argv {
+    lassign [split $word =] name value
+    set arg($name) $value
+}
+
+set_thread_count $arg(threads)
+
+# libraries: the slow cells set the units, the memories come last
+read_liberty $arg(cell_lib)
+foreach lib $arg(macro_libs) {
+    read_liberty $lib
+}
+read_lef $arg(tech_lef)
+read_lef $arg(cell_lef)
+foreach lef $arg(macro_lefs) {
+    read_lef $lef
+}
+
+# cells kept from mapping: scan flops are swapped in after the floorplan; the rest are the inferred clock gate,
+# fill, antenna, delay, tristate and latch cells. The wrapper's sg13g2_slgcp_1 instances are kept as written.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# registers pair by name with the RTL, in their own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# modules stay as groups of cells, optimised across their borders, so that layout reports can sort cells by unit
+set_keep_hierarchy -all -across
+
+read_rtl -top $arg(top) $arg(files)
+link_design
+
+# the constraints name registers inside kept modules by their levels
+set level_separator /
+read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
+
+synthesize -stages $arg(stages)
+
+write_netlist -flat -paths $arg(netlist)
+write_register_record -flat $arg(netlist).registers
+report_results
+report_cell_usage -flat
+report_design_area
+report_checks -path_count 10 -group_count 10

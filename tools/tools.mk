@@ -1,0 +1,30 @@
+# the project's tools and their options; included by the Makefile
+
+THREADS ?= 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELL := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# synthesis: gatesyn, by the script tools/synth.tcl
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT) threads=$(THREADS) \
+	cell_lib=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	macro_libs=$(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib \
+	tech_lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	cell_lef=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	macro_lefs=$(SRAM_DIR)/lef/$(SRAM_CELL).lef \
+	sdc_dir=/opt/signoff
+
+# layout: laypnr runs the flow's scripts, which keep to OpenROAD's commands
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+
+# pictures: openroad, which reads the layout as DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+
+# simulation and equivalence, for the later steps
+SIMULATE = poppy
+EQUIVALENCE = eqcheck
+
+# sign-off
+SIGNOFF = signoff
