@@ -1,0 +1,91 @@
+# outline, memories, pins and tracks, from the synthesized netlist
+source flow/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design ctr_top
+
+# scan flops first, so that the outline counts them; the constraints then find the new flops
+source flow/scan_swap.tcl
+read_constraints
+
+# outline: die 2:1, core = (cells + memories) / starting utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set memory_area 0.0
+set memories {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set memory_area [expr {$memory_area + $area}]
+        lappend memories $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.53
+set core_target [expr {($cell_area + $memory_area) / $utilization}]
+
+# core corner on the row and site grid, about three rows inside the die
+set row_height 3.78
+set site_width 0.48
+set margin [expr {3 * $row_height}]
+set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width [expr {2.0 * $die_height}]
+set margin_x [expr {floor(($die_width - $core_target / $core_height) / 2.0 / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_left $margin_x
+set core_bottom $margin
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+set summary [open $reports/floorplan_outline.rpt w]
+puts $summary [format "cell area with scan flops  %12.1f um2" $cell_area]
+puts $summary [format "memory area (%d macros)     %12.1f um2" [llength $memories] $memory_area]
+puts $summary [format "core target at %.0f%%        %12.1f um2" [expr {100 * $utilization}] $core_target]
+puts $summary [format "core                       %8.2f x %.2f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+puts $summary [format "die                        %8.2f x %.2f um (%.4f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $summary [format "starting utilization       %8.2f %%" [expr {100 * ($cell_area + $memory_area) / ($core_width * $core_height)}]]
+close $summary
+
+# memories: channels 0 to 2 in the north row, pins facing south; 3 to 5 in the south row, pins facing north;
+# both rows flush with the east core edge, columns aligned, channel 0 and 3 westmost
+set gap 20.16
+foreach inst $memories {
+    set name [$inst getName]
+    if {![regexp {u_sram\\?\[(\d+)\\?\]} $name -> channel]} {
+        error "memory $name has no channel index"
+    }
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set column [expr {$channel % 3}]
+    set x [expr {$core_right - (3 - $column) * $width - (2 - $column) * $gap}]
+    set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+    if {$channel < 3} {
+        place_inst -name $name -location [list $x [expr {$core_top - $height}]] -orientation R0 -status FIRM
+    } else {
+        place_inst -name $name -location [list $x $core_bottom] -orientation MX -status FIRM
+    }
+}
+
+# keep-out: no rows within 10 um of a memory, which also clears the channels between them
+cut_rows -halo_width_x 10.08 -halo_width_y 10.08
+
+# routing tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+source flow/pins.tcl
+
+save_stage floorplan

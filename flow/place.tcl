@@ -1,0 +1,22 @@
+# timing-driven global and detailed placement with repair
+source flow/setup.tcl
+source flow/report.tcl
+load_stage grid
+
+set_routing_layers -signal Metal2-Metal5
+
+global_placement -timing_driven -density 0.60
+
+# port buffers, then slew, capacitance and fanout, then setup
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

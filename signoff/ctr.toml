@@ -1,0 +1,74 @@
+# Sign-off of block ctr: the implementation's files, modes, memories and crossings.
+include = "signoff/ctr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ctr/synth.v"
+def = "build/ctr/final.def"
+gds = "build/ctr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctr_shift.sdc"]
+
+# Scan shift keeps the functional port budgets, against the same clocks at 20 ns, so that every port stays timed.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the layout swaps every flip-flop for its muxed-D scan twin after the floorplan and stitches nine chains by place"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_config.request", "u_apb.u_status.request"]
+reason = "configuration and status request toggles from pclk, each through a two-stage ctr_sync in clk_dsp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_config.acknowledge", "u_apb.u_status.acknowledge"]
+reason = "configuration and status acknowledge toggles from clk_dsp, each through a two-stage ctr_sync in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_config.hold_*"]
+reason = "configuration holding register, stable from its request toggle until the acknowledge returns; clk_dsp reads it only while the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_status.hold_*"]
+reason = "status holding register, stable from its acknowledge toggle until the next request; pclk copies it only once the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through ctr_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so rst_n reaches the flip-flops directly; it is held inactive while the chains shift"
