@@ -1,4 +1,4 @@
-# libraries, corners and wire values shared by every stage of the layout
+# libraries, corners and wire values common to every stage of the layout
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
