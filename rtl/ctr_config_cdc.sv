@@ -51,8 +51,6 @@ module ctr_config_cdc #(
 );
 
   localparam logic [19:0] TSTEP_RESET = 20'h1_0000;
-  localparam logic [2:0]  ACQ_TRACK   = 3'd4;
-  localparam logic [2:0]  ACQ_VSB     = 3'd5;
 
   logic                 request;
   logic                 request_sync;
@@ -148,7 +146,7 @@ module ctr_config_cdc #(
 
   // restart rule: every state but TRACK and VSB is still acquiring
   for (genvar c = 0; c < NUM_CH; c++) begin : g_restart
-    assign acquiring[c]   = ctx_acq_state[3*c+:3] != ACQ_TRACK && ctx_acq_state[3*c+:3] != ACQ_VSB;
+    assign acquiring[c]   = ctx_acq_state[3*c+:3] != ctr_pkg::ACQ_TRACK && ctx_acq_state[3*c+:3] != ctr_pkg::ACQ_VSB;
     assign restart_now[c] = apply_now && (hold_mode[c] != cfg_mode[c] || hold_restart[c] || acquiring[c]);
   end
 
