@@ -7,6 +7,9 @@ set_routing_layers -signal Metal2-Metal5
 
 global_placement -timing_driven -density 0.60
 
+source flow/scan_stitch.tcl
+global_placement -timing_driven -density 0.60 -incremental
+
 # port buffers, then slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 buffer_ports

@@ -32,6 +32,15 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# Scan ports take the channelizer's and equalizers' shares of their chain's clock period in every mode.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 45.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
