@@ -1,4 +1,4 @@
-# build of block ctr: make synth, floorplan, grid, place, early, picture
+# build of block ctr: make synth, floorplan, grid, place, clock, early, picture
 include tools/tools.mk
 
 DESIGN ?= design.json
@@ -14,11 +14,12 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: synth floorplan grid place early picture clean FORCE
+.PHONY: synth floorplan grid place clock early picture clean FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/grid.odb
 place: $(BUILD)/place.odb
+clock: $(BUILD)/clock.odb
 
 # A stage runs again only when the content of its inputs or its command changes: each stamp holds their hashes
 # and is rewritten only when these differ, so make's dates follow content.
@@ -55,6 +56,13 @@ $(BUILD)/place.stamp: $(BUILD)/grid.odb flow/place.tcl flow/scan_stitch.tcl $(SE
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/reports/place_summary.rpt
+
+$(BUILD)/clock.stamp: $(BUILD)/place.odb flow/clock.tcl $(SETUP) $(SDC) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD)/clock.odb: $(BUILD)/clock.stamp
+	$(LAYOUT) flow/clock.tcl > $(BUILD)/clock.log 2>&1 || { tail -20 $(BUILD)/clock.log; exit 1; }
+	@cat $(BUILD)/reports/clock_summary.rpt
 
 # constraints against the placed layout, in every mode
 early: $(BUILD)/place.odb
