@@ -46,7 +46,7 @@
   "model": "model/ctr_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ctr_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ctr_flow.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
