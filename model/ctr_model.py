@@ -1,0 +1,561 @@
+"""Cycle-level, bit-exact reference model of ctr_top: both clock domains, every pipeline edge."""
+
+import datapath as dp
+import registers as rg
+from arith import sat, usat
+
+NUM_CH = 6
+
+START, CLEAR, SWEEP, PEAK, TRACK, VSB = range(6)
+ACQUIRING = (START, CLEAR, SWEEP, PEAK, 6, 7)
+
+CLK_PERIOD = 7040
+PCLK_PERIOD = 20000
+PCLK_OFFSET = 10000
+
+GROUP_A = ("win_i", "win_q", "tacc", "onflag")
+GROUP_B = ("cphase",)
+GROUP_C = ("tctl", "tint", "g_on_i", "g_on_q", "g_mid_i", "g_mid_q", "g_valid", "cfreq", "cint",
+           "fd_i", "fd_q", "acq_state", "acq_step", "acq_pass", "acq_dwell", "lock_bit", "lock_cnt")
+
+
+def clk_time(edge):
+    """Time in ps of clk_dsp edge k."""
+    return CLK_PERIOD * (edge + 1)
+
+
+def pclk_time(edge):
+    """Time in ps of pclk edge m."""
+    return PCLK_OFFSET + PCLK_PERIOD * edge
+
+
+def zero_context():
+    context = {field: 0 for field in GROUP_A + GROUP_B + GROUP_C}
+    context["win_i"] = [0, 0, 0]
+    context["win_q"] = [0, 0, 0]
+    return context
+
+
+def zero_group(group):
+    values = {field: 0 for field in group}
+    if "win_i" in values:
+        values["win_i"] = [0, 0, 0]
+        values["win_q"] = [0, 0, 0]
+    return values
+
+
+class Sample:
+    """One accepted sample on its way through the pipeline."""
+
+    def __init__(self, edge, tag, x_i, x_q):
+        self.edge = edge
+        self.tag = tag
+        self.x_i = x_i
+        self.x_q = x_q
+        self.strobe = False
+        self.ontime = False
+        self.mu = 0
+        self.error_c = None
+        self.sram = None
+        self.peak = None
+
+
+class Transfer:
+    """One APB transfer and, once run, its expected response."""
+
+    def __init__(self, kind, address, data, edge):
+        self.kind = kind
+        self.address = address & 0xFFF
+        self.data = data
+        self.edge = edge
+        self.prdata = 0
+        self.pslverr = 0
+        self.mask = 0
+        self.setup_time = None
+
+
+class CtrModel:
+    """ctr_top at NUM_CH channels, driven by the vector format's stimulus and APB transfers."""
+
+    def __init__(self, num_ch=NUM_CH, suppress=None, trace=None):
+        self.num_ch = num_ch
+        self.suppress = suppress or {}
+        self.trace = trace
+        self.memory = [[0] * 256 for _ in range(num_ch)]
+        self.rst_n = 0
+        self.port = (0, 0, 0, 0)
+        self.outputs = []
+        self.status_history = []
+        self.restart_log = []
+        self.apply_edges = []
+        self.error_log = []
+        self._reset_clk()
+        self._reset_pclk()
+        self.clk_sync = [0, 0]
+        self.pclk_sync = [0, 0]
+
+    # reset
+
+    def _reset_clk(self):
+        registers = rg.config_resets(self.num_ch)
+        self.active = rg.Config(registers, self.num_ch)
+        self.context = [zero_context() for _ in range(self.num_ch)]
+        self.slots = [None] * 8
+        self.input_reg = None
+        self.aligned = 0
+        self.slot_count = 0
+        self.out_reg = None
+        self.req_sync = [0, 0]
+        self.req_seen = 0
+        self.ack = 0
+        self.last_restart = [None] * self.num_ch
+        self.capture = [0] * self.num_ch
+        self.sram_events = {}
+        self.state = [0] * self.num_ch
+        self.lock = [0] * self.num_ch
+        self.peak = [0] * self.num_ch
+        self.errcount = 0
+        self.sticky = 0
+
+    def _reset_pclk(self):
+        self.apb_regs = rg.config_resets(self.num_ch)
+        self.hold = None
+        self.req = 0
+        self.ack_sync = [0, 0]
+
+    # status
+
+    def status_words(self):
+        """STATUS, ERRCOUNT, ACQ and PEAK[c] as the clk_dsp domain holds them now."""
+        status = self.sticky
+        acq = 0
+        words = {}
+        for c in range(self.num_ch):
+            status |= self.lock[c] << (8 + c)
+            acq |= self.state[c] << (3 * c)
+            words[rg.PEAK + 4 * c] = self.peak[c]
+        words[rg.STATUS] = status
+        words[rg.ERRCOUNT] = self.errcount
+        words[rg.ACQ] = acq
+        return words
+
+    def _log_status(self, time):
+        words = self.status_words()
+        if not self.status_history or self.status_history[-1][1] != words:
+            self.status_history.append((time, words))
+
+    # run
+
+    def run(self, stim, transfers, cycles):
+        """Run cycles clk_dsp edges; stim words past its end hold rst_n 1 and in_valid 0."""
+        pending = sorted(transfers, key=lambda t: t.edge)
+        for first, second in zip(pending, pending[1:]):
+            if second.edge - first.edge < 3:
+                raise ValueError(f"APB transfers at pclk edges {first.edge} and {second.edge} overlap")
+        by_setup = {t.edge - 1: t for t in pending}
+        by_done = {t.edge: t for t in pending}
+        pclk_edge = 0
+        self._log_status(0)
+        for k in range(cycles):
+            word = stim[k] if k < len(stim) else 1 << 29
+            drive = clk_time(k) - CLK_PERIOD // 2
+            while pclk_time(pclk_edge) < drive:
+                self._pclk_edge(pclk_edge, by_setup, by_done)
+                pclk_edge += 1
+            self._drive(word, drive)
+            while pclk_time(pclk_edge) < clk_time(k):
+                self._pclk_edge(pclk_edge, by_setup, by_done)
+                pclk_edge += 1
+            self._clk_edge(k)
+        for t in pending:
+            if t.setup_time is None:
+                raise ValueError(f"APB transfer at pclk edge {t.edge} lies past the run")
+        return self.outputs
+
+    def _drive(self, word, time):
+        rst_n = (word >> 29) & 1
+        self.port = ((word >> 28) & 1, (word >> 25) & 7, _s12((word >> 12) & 0xFFF), _s12(word & 0xFFF))
+        self.rst_n = rst_n
+        if rst_n == 0:
+            self._reset_clk()
+            self._reset_pclk()
+            self.clk_sync = [0, 0]
+            self.pclk_sync = [0, 0]
+            self._log_status(time)
+
+    # pclk domain
+
+    def _pclk_edge(self, m, by_setup, by_done):
+        active = self.pclk_sync[1]
+        if self.rst_n:
+            self.pclk_sync = [1, self.pclk_sync[0]]
+        transfer = by_setup.get(m)
+        if transfer is not None:
+            if not active:
+                raise ValueError(f"APB setup at pclk edge {m} falls in reset")
+            self._apb_respond(transfer, pclk_time(m))
+        done = by_done.get(m)
+        if not active:
+            if done is not None:
+                raise ValueError(f"APB transfer at pclk edge {m} falls in reset")
+            return
+        ack = self.ack
+        self.ack_sync = [ack, self.ack_sync[0]]
+        if done is not None and done.kind == 1 and not done.pslverr:
+            self._apb_write(done)
+
+    def pending(self):
+        return self.req != self.ack_sync[1]
+
+    def _apb_respond(self, t, time):
+        t.setup_time = time
+        masks = rg.config_masks(self.num_ch)
+        address = t.address & ~3
+        if t.kind == 1:
+            t.mask = 0
+            if address == rg.CTRL:
+                t.pslverr = int(self.pending())
+            else:
+                t.pslverr = int(address not in masks)
+            return
+        t.mask = 0xFFFFFFFF
+        if address == rg.CTRL:
+            t.prdata = int(self.pending())
+        elif address == rg.ID:
+            t.prdata = rg.ID_VALUE | self.num_ch
+        elif address in masks:
+            t.prdata = self.apb_regs[address]
+        elif address in rg.status_addresses(self.num_ch):
+            t.prdata, t.mask = self.status_read(address, time)
+        else:
+            t.pslverr = 1
+            t.prdata = 0
+            t.mask = 0
+
+    def status_read(self, address, time, window=16 * PCLK_PERIOD):
+        """Status word at time, with a mask of the bits that held still over the window before it."""
+        start = time - window
+        values = [0]
+        for when, words in self.status_history:
+            if when <= start:
+                values = [words[address]]
+            elif when <= time:
+                values.append(words[address])
+        value = values[-1]
+        flips = 0
+        for word in values:
+            flips |= word ^ value
+        return value, 0xFFFFFFFF & ~flips
+
+    def _apb_write(self, t):
+        address = t.address & ~3
+        masks = rg.config_masks(self.num_ch)
+        if address == rg.CTRL:
+            command = t.data & 3
+            if command:
+                self.hold = (dict(self.apb_regs), command)
+                self.req ^= 1
+                mode = self.apb_regs[rg.MODE]
+                self.apb_regs[rg.MODE] = mode & ~(((1 << self.num_ch) - 1) << 8)
+            return
+        self.apb_regs[address] = t.data & masks[address]
+
+    # clk_dsp domain
+
+    def _clk_edge(self, e):
+        out = self.out_reg
+        if out is not None:
+            self.outputs.append((e, out))
+        active = self.clk_sync[1]
+        if self.rst_n:
+            self.clk_sync = [1, self.clk_sync[0]]
+        if not active:
+            return
+        self._clk_active(e)
+
+    def _clk_active(self, e):
+        writes = []
+        slots = self.slots
+        new_slots = [None] * 8
+
+        if slots[7] is not None:
+            self._stage8(slots[7], e, writes)
+        for k in range(6, 0, -1):
+            sample = slots[k]
+            if sample is not None:
+                getattr(self, f"_stage{k + 1}")(sample, e, writes)
+                new_slots[k + 1] = sample
+        accepted = self._stage1(e)
+        new_slots[1] = accepted
+        self.out_reg = None
+        if slots[5] is not None and slots[5].strobe:
+            s = slots[5]
+            self.out_reg = (s.tag << 25) | (int(s.ontime) << 24) | ((s.z_i & 0xFFF) << 12) | (s.z_q & 0xFFF)
+
+        for channel, group, values, stale in writes:
+            target = self.context[channel]
+            if stale:
+                values = zero_group(group)
+            for field, value in values.items():
+                target[field] = value
+        self._sram_edge(e)
+
+        take = self.req_sync[1] != self.req_seen
+        self.req_sync = [self.req, self.req_sync[0]]
+        if take:
+            self.req_seen ^= 1
+            self.ack ^= 1
+            self._take_request(e)
+
+        valid, tag, x_i, x_q = self.port
+        self.input_reg = (e, valid, tag, x_i, x_q)
+        self.slots = new_slots
+        self._log_status(clk_time(e))
+
+    def _take_request(self, e):
+        registers, command = self.hold
+        if command & 2:
+            self.errcount = 0
+            self.sticky = 0
+        if not command & 1:
+            return
+        old = self.active
+        new = rg.Config(registers, self.num_ch)
+        self.active = new
+        self.apply_edges.append(e)
+        for c in range(self.num_ch):
+            restart = (old.mode[c] != new.mode[c] or new.restart[c]
+                       or self.context[c]["acq_state"] in ACQUIRING)
+            if restart:
+                self.context[c] = zero_context()
+                self.state[c] = 0
+                self.lock[c] = 0
+                self.peak[c] = 0
+                self.last_restart[c] = e
+                self.restart_log.append((e, c))
+
+    def _stale(self, sample):
+        last = self.last_restart[sample.tag]
+        return last is not None and sample.edge <= last
+
+    def _stage1(self, e):
+        """Tag check, RA read, timing NCO, window and Farrow coefficients."""
+        if self.input_reg is None:
+            return None
+        a, valid, tag, x_i, x_q = self.input_reg
+        self.input_reg = None
+        accept = False
+        if self.aligned:
+            if valid:
+                if tag == self.slot_count and tag < self.num_ch:
+                    accept = True
+                else:
+                    self.aligned = 0
+                    self.errcount = min(self.errcount + 1, 0xFFFF)
+                    self.sticky = 1
+                    self.error_log.append(a)
+            self.slot_count = (self.slot_count + 1) % self.num_ch
+        elif valid and tag == 0:
+            accept = True
+            self.aligned = 1
+            self.slot_count = 1 % self.num_ch
+        if not accept:
+            return None
+
+        s = Sample(a, tag, x_i, x_q)
+        ctx = self.context[tag]
+        step = self.active.steps[tag]
+        s.tctl = ctx["tctl"]
+        s.strobe, s.mu, s.ontime, tacc, onflag = dp.timing_nco(ctx["tacc"], ctx["onflag"], ctx["tctl"], step)
+        win_i = ctx["win_i"]
+        win_q = ctx["win_q"]
+        s.x2_i = win_i[1]
+        s.x2_q = win_q[1]
+        s.a2_i, s.a1_i = dp.farrow_coefficients(x_i, win_i[0], win_i[1], win_i[2])
+        s.a2_q, s.a1_q = dp.farrow_coefficients(x_q, win_q[0], win_q[1], win_q[2])
+        s.write_a = {"win_i": [x_i, win_i[0], win_i[1]], "win_q": [x_q, win_q[0], win_q[1]],
+                     "tacc": tacc, "onflag": int(onflag)}
+        return s
+
+    def _stage2(self, s, e, writes):
+        """WA; Horner step 1; RB read and carrier NCO advance."""
+        writes.append((s.tag, GROUP_A, s.write_a, self._stale(s)))
+        s.p_i = dp.horner_first(s.a2_i, s.a1_i, s.mu)
+        s.p_q = dp.horner_first(s.a2_q, s.a1_q, s.mu)
+        ctx = self.context[s.tag]
+        s.cphase = ctx["cphase"]
+        s.cfreq = ctx["cfreq"]
+        s.dphase, cphase = dp.carrier_advance(ctx["cphase"], ctx["cfreq"], s.mu)
+        s.write_b = {"cphase": cphase}
+
+    def _stage3(self, s, e, writes):
+        """WB; Horner step 2; derotation phase and table."""
+        writes.append((s.tag, GROUP_B, s.write_b, self._stale(s)))
+        s.y_i = dp.horner_second(s.p_i, s.x2_i, s.mu)
+        s.y_q = dp.horner_second(s.p_q, s.x2_q, s.mu)
+        s.address = dp.table_address(s.cphase, s.dphase)
+        s.sin, s.cos = dp.sincos(s.address)
+
+    def _stage4(self, s, e, writes):
+        """Derotator products."""
+
+    def _stage5(self, s, e, writes):
+        """Derotator sums; RC read."""
+        s.z_i, s.z_q = dp.derotate(s.y_i, s.y_q, s.sin, s.cos)
+        ctx = self.context[s.tag]
+        s.rc = {field: ctx[field] for field in ("g_on_i", "g_on_q", "g_valid", "acq_state")}
+
+    def _stage6(self, s, e, writes):
+        """RD read; carrier phase error."""
+        ctx = self.context[s.tag]
+        s.rd = {field: ctx[field] for field in GROUP_C}
+        if s.ontime:
+            if self.active.mode[s.tag]:
+                s.error_c = s.z_q
+            else:
+                s.error_c = dp.corner_error(s.z_i, s.z_q, self.active.threshold)
+
+    def _stage7(self, s, e, writes):
+        """Timing PI, carrier PI, lock, acquisition."""
+        cfg = self.active
+        c = s.tag
+        rd = s.rd
+        wc = dict(rd)
+        s.error_t = None
+        if s.strobe and s.ontime:
+            s.error_t = dp.gardner_error(s.y_i, s.y_q, s.rc["g_on_i"], s.rc["g_on_q"], rd["g_mid_i"], rd["g_mid_q"])
+            if s.rc["g_valid"] and not self._suppressed("timing", s):
+                wc["tint"], wc["tctl"] = dp.timing_filter(rd["tint"], s.error_t, cfg.kpt, cfg.kit)
+            wc["g_on_i"] = s.y_i
+            wc["g_on_q"] = s.y_q
+            wc["g_valid"] = 1
+        elif s.strobe:
+            wc["g_mid_i"] = s.y_i
+            wc["g_mid_q"] = s.y_q
+        self._acquisition(s, cfg, wc)
+        s.write_c = wc
+
+    def _fs(self, cfg, k):
+        return sat(cfg.f_start + k * cfg.f_step, 16)
+
+    def _acquisition(self, s, cfg, wc):
+        c = s.tag
+        state = s.rc["acq_state"]
+        if state in (START, 6, 7):
+            wc["lock_bit"] = 0
+            wc["lock_cnt"] = 0
+            wc["cfreq"] = cfg.f_start
+            if cfg.mode[c]:
+                wc["acq_state"] = VSB
+                wc["cint"] = cfg.f_start * 16
+            else:
+                wc["acq_state"] = CLEAR
+                wc["acq_step"] = 0
+                wc["cint"] = 0
+        elif state == CLEAR:
+            s.sram = ("write", wc["acq_step"], 0)
+            if wc["acq_step"] == cfg.km1:
+                wc.update(acq_state=SWEEP, acq_step=0, acq_pass=0, acq_dwell=0, fd_i=0, fd_q=0)
+            else:
+                wc["acq_step"] = (wc["acq_step"] + 1) & 0xFF
+            wc["cfreq"] = cfg.f_start
+        elif state == SWEEP:
+            if s.ontime:
+                z4_i, z4_q = dp.fourth_power(s.z_i, s.z_q)
+                sum_i = sat(wc["fd_i"] + z4_i, 16)
+                sum_q = sat(wc["fd_q"] + z4_q, 16)
+                if wc["acq_dwell"] == cfg.dm1:
+                    s.sram = ("add", wc["acq_step"], abs(sum_i) + abs(sum_q))
+                    wc.update(fd_i=0, fd_q=0, acq_dwell=0)
+                    if wc["acq_step"] == cfg.km1:
+                        wc["acq_step"] = 0
+                        if wc["acq_pass"] == cfg.pm1:
+                            wc["acq_state"] = PEAK
+                            wc["acq_pass"] = 0
+                        else:
+                            wc["acq_pass"] = (wc["acq_pass"] + 1) & 0xF
+                    else:
+                        wc["acq_step"] = (wc["acq_step"] + 1) & 0xFF
+                else:
+                    wc["fd_i"] = sum_i
+                    wc["fd_q"] = sum_q
+                    wc["acq_dwell"] = (wc["acq_dwell"] + 1) & 0x3FF
+            wc["cfreq"] = self._fs(cfg, wc["acq_step"])
+        elif state == PEAK:
+            best = ((wc["fd_i"] & 0xFFFF) << 16) | (wc["fd_q"] & 0xFFFF)
+            index = wc["acq_dwell"] & 0xFF
+            word = self.capture[c]
+            if not wc["acq_pass"] & 1:
+                s.sram = ("read", wc["acq_step"], 0)
+                if wc["acq_step"] > 0 and word > best:
+                    best = word
+                    index = wc["acq_step"] - 1
+                if wc["acq_step"] == cfg.km1:
+                    wc["acq_pass"] |= 1
+                else:
+                    wc["acq_step"] = (wc["acq_step"] + 1) & 0xFF
+                wc["fd_i"] = rg.signed16(best >> 16)
+                wc["fd_q"] = rg.signed16(best)
+                wc["acq_dwell"] = (wc["acq_dwell"] & 0x300) | index
+                wc["cfreq"] = cfg.f_start
+            else:
+                if word > best:
+                    index = cfg.km1
+                seed = self._fs(cfg, index)
+                wc.update(cint=seed * 16, cfreq=seed, acq_state=TRACK, acq_step=0, acq_pass=0,
+                          acq_dwell=0, fd_i=0, fd_q=0, lock_bit=0, lock_cnt=0)
+                s.peak = index
+        elif s.error_c is not None:
+            if not self._suppressed("carrier", s):
+                wc["cint"], wc["cfreq"] = dp.carrier_filter(wc["cint"], s.error_c, cfg.kpc, cfg.kic)
+            wc["lock_bit"], wc["lock_cnt"] = dp.lock_detector(
+                wc["lock_bit"], wc["lock_cnt"], s.error_c, cfg.lock_err, cfg.lock_on, cfg.lock_off)
+
+    def _suppressed(self, loop, s):
+        target = self.suppress.get(loop)
+        return target is not None and s.tag == target[0] and s.edge >= target[1]
+
+    def _stage8(self, s, e, writes):
+        """WC; SRAM operation registered; status."""
+        stale = self._stale(s)
+        writes.append((s.tag, GROUP_C, s.write_c, stale))
+        if self.trace is not None:
+            self.trace.append(s)
+        if stale:
+            return
+        c = s.tag
+        if s.sram is not None:
+            kind, address, value = s.sram
+            if kind == "write":
+                self._schedule(e + 1, ("write", c, address, 0))
+            else:
+                self._schedule(e + 1, ("read", c, address, kind == "add", value))
+        self.state[c] = s.write_c["acq_state"]
+        self.lock[c] = s.write_c["lock_bit"]
+        if s.peak is not None:
+            self.peak[c] = s.peak
+
+    def _schedule(self, edge, event):
+        self.sram_events.setdefault(edge, []).append(event)
+
+    def _sram_edge(self, e):
+        for event in self.sram_events.pop(e, []):
+            kind = event[0]
+            c = event[1]
+            if kind == "write":
+                self.memory[c][event[2]] = event[3]
+            elif kind == "read":
+                address, add, metric = event[2], event[3], event[4]
+                self._schedule(e + 1, ("capture", c, self.memory[c][address], address if add else None, metric))
+            elif kind == "capture":
+                self.capture[c] = event[2]
+                if event[3] is not None:
+                    self._schedule(e + 1, ("add", c, event[3], event[4]))
+            elif kind == "add":
+                total = usat(self.capture[c] + event[3], 32)
+                self._schedule(e + 1, ("write", c, event[2], total))
+
+
+def _s12(value):
+    return value - 0x1000 if value & 0x800 else value
+
