@@ -1,0 +1,855 @@
+====================================
+Callirrhoe-CTR ports and registers
+====================================
+
+Block ``ctr`` (top module ``ctr_top``) takes one channelizer sample per
+``clk_dsp`` cycle and hands derotated interpolants to the equalizers. An APB3
+register bank on ``pclk`` holds its configuration and status. This document
+gives what is seen at the ports and registers. The arithmetic behind the
+output words is in the specification (Callirrhoe-CTR carrier and timing
+recovery: specification), which is the authority. Figures below hold for
+``NUM_CH`` = 6 unless a formula in ``NUM_CH`` is given.
+
+Ports
+=====
+
+Every input is sampled on the rising edge of the clock named in the table.
+Every output is driven from a register, so it changes only after that edge or
+when ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 6 10 12 47
+
+   * - port
+     - width
+     - dir
+     - clock
+     - in reset
+     - function
+   * - ``clk_dsp``
+     - 1
+     - in
+     - --
+     - --
+     - data path clock, 142 MHz (7.04 ns)
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - --
+     - reset, active low, asserted asynchronously
+   * - ``in_i``
+     - 12
+     - in
+     - ``clk_dsp``
+     - ignored
+     - in-phase sample, S12
+   * - ``in_q``
+     - 12
+     - in
+     - ``clk_dsp``
+     - ignored
+     - quadrature sample, S12
+   * - ``in_tag``
+     - 3
+     - in
+     - ``clk_dsp``
+     - ignored
+     - channel tag of the sample, 0 to ``NUM_CH`` - 1
+   * - ``in_valid``
+     - 1
+     - in
+     - ``clk_dsp``
+     - ignored
+     - sample present
+   * - ``out_i``
+     - 12
+     - out
+     - ``clk_dsp``
+     - 0
+     - derotated interpolant, in-phase, S12
+   * - ``out_q``
+     - 12
+     - out
+     - ``clk_dsp``
+     - 0
+     - derotated interpolant, quadrature, S12
+   * - ``out_tag``
+     - 3
+     - out
+     - ``clk_dsp``
+     - 0
+     - channel tag of the interpolant
+   * - ``out_valid``
+     - 1
+     - out
+     - ``clk_dsp``
+     - 0
+     - interpolant present
+   * - ``out_sym``
+     - 1
+     - out
+     - ``clk_dsp``
+     - 0
+     - interpolant is on time (a symbol); 0 for a midpoint
+   * - ``pclk``
+     - 1
+     - in
+     - --
+     - --
+     - APB clock, 50 MHz (20 ns), asynchronous to ``clk_dsp``
+   * - ``apb_psel``
+     - 1
+     - in
+     - ``pclk``
+     - ignored
+     - APB3 select
+   * - ``apb_penable``
+     - 1
+     - in
+     - ``pclk``
+     - ignored
+     - APB3 enable
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - ``pclk``
+     - ignored
+     - APB3 write
+   * - ``apb_paddr``
+     - 12
+     - in
+     - ``pclk``
+     - ignored
+     - APB3 byte address; bits [1:0] are ignored
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``pclk``
+     - ignored
+     - APB3 write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``pclk``
+     - 0
+     - APB3 read data
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``pclk``
+     - 0
+     - APB3 ready; 1 outside reset
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``pclk``
+     - 0
+     - APB3 error response
+   * - ``scan_en``
+     - 1
+     - in
+     - --
+     - --
+     - scan shift enable; also the clock gates' test enable
+   * - ``test_mode``
+     - 1
+     - in
+     - --
+     - --
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - 9
+     - in
+     - --
+     - --
+     - scan chain inputs; chains 0 to 7 on ``clk_dsp``, chain 8 on ``pclk``
+   * - ``scan_out``
+     - 9
+     - out
+     - --
+     - 0
+     - scan chain outputs; tied to 0 in the RTL, driven by the chains in the
+       stitched netlist
+
+There is no back-pressure on either stream. The block never stalls the
+channelizer, and the equalizers must take every interpolant.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_dsp`` 7.04 ns, ``pclk`` 20 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - both 20 ns
+
+Everything below describes mode ``func``.
+
+Channelizer stream
+==================
+
+The channelizer presents one sample per ``clk_dsp`` cycle in fixed round
+robin: tag 0, 1, ..., ``NUM_CH`` - 1, then 0 again. Edge 0 of a sample is
+the ``clk_dsp`` edge that registers it from the ports. The tag is checked in
+the following cycle (stage 1). ``in_i`` and ``in_q`` are don't-care while
+``in_valid`` is 0.
+
+The input stage keeps an aligned flag and a slot counter (0 to ``NUM_CH`` -
+1, wrapping). Both are cleared by reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - state
+     - sample at edge 0
+     - outcome
+   * - not aligned
+     - valid, tag 0
+     - accepted; aligned flag set; slot counter loaded with 1
+   * - not aligned
+     - valid, any other tag
+     - dropped; not a tag error
+   * - aligned
+     - valid, tag equal to the slot counter
+     - accepted
+   * - aligned
+     - valid, tag different or ``NUM_CH`` or more
+     - dropped; tag-error count + 1 (U16, saturates at 0xFFFF); sticky
+       tag-error bit set; aligned flag cleared
+   * - either
+     - ``in_valid`` 0
+     - nothing is written anywhere
+   * - aligned
+     - any
+     - slot counter advances, valid or not
+
+Only accepted samples enter the pipeline. Every accepted sample passes every
+stage, whether or not it makes an interpolant. A gap (``in_valid`` 0) keeps
+the alignment, because the slot counter runs on. After a gap the channelizer
+must resume with the tag that the round robin gives for that cycle.
+
+The tag-error count and sticky bit change at edge 1 of the offending sample.
+They are read in ``ERRCOUNT`` and ``STATUS`` and cleared by ``CLEAR_ERR``.
+
+Equalizer stream
+================
+
+An accepted sample makes at most one interpolant. The timing NCO decides in
+stage 1 whether it does (the strobe) and whether the interpolant is a symbol
+(on time) or a midpoint. For each channel the interpolants alternate between
+on-time and midpoint, and the first interpolant after reset or restart is on
+time. The average interpolant rate of a channel is twice its symbol rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - value
+   * - output latency
+     - The interpolant of a sample with edge 0 at *a* is registered onto the
+       out ports at edge *a* + 6 and sampled by the equalizers at edge
+       *a* + 7: 7 ``clk_dsp`` cycles (49.28 ns), fixed.
+   * - ``out_valid``
+     - 1 for one cycle for each interpolant. It is 0 in every cycle whose
+       sample was dropped, absent or made no interpolant.
+   * - ``out_sym``
+     - 1 only with ``out_valid`` 1, for an on-time interpolant.
+   * - ``out_tag``
+     - the tag of the sample that made the interpolant.
+   * - ``out_i``, ``out_q``
+     - the derotated interpolant ``z``, S12, round-half-up and saturated as
+       the specification gives.
+   * - not valid
+     - ``out_i``, ``out_q``, ``out_tag`` and ``out_sym`` are 0 whenever
+       ``out_valid`` is 0.
+   * - order
+     - Interpolants leave in the order of their samples. ``out_valid`` can be
+       1 in consecutive cycles, for consecutive channels.
+
+The samples of one channel that are in the pipeline when the channel
+restarts still leave their interpolants, computed from the state they read
+(see Restart).
+
+APB3 slave
+==========
+
+The bank is an APB3 slave with no wait states. Read data and the error
+response are registered at the ``pclk`` edge that ends the setup phase, from
+the address and direction of that phase, and held through the access phase.
+A write lands at the edge that completes the access phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - behaviour
+   * - wait states
+     - none; ``apb_pready`` is 1 from the first active ``pclk`` edge after
+       reset onward, so every access phase lasts one cycle
+   * - ``apb_pready`` in reset
+     - 0; it falls with ``rst_n`` and rises at the first active edge of the
+       ``pclk`` domain
+   * - read data
+     - the register value as it stands at the end of the setup phase
+   * - read data of a write
+     - 0
+   * - ``apb_prdata``, ``apb_pslverr`` between transfers
+     - hold the value of the last transfer
+   * - ``apb_pslverr`` = 1
+     - unmapped address, write to a read-only register, or write to
+       ``CTRL`` while a transfer is pending; the access has no other effect
+   * - byte address
+     - ``apb_paddr[1:0]`` ignored; all of ``apb_paddr[11:2]`` decoded
+   * - unused bits
+     - read 0; writes to them are ignored
+
+Registers written in one transfer read back their new value in the next
+transfer, because the write lands before the next setup phase ends.
+
+A transfer that is in its access phase while the ``pclk`` domain is in reset
+is held by ``apb_pready`` = 0. At the first active ``pclk`` edge its read data
+and error are registered from its address, ``apb_pready`` rises, and it
+completes at the following edge. A transfer whose setup phase ends at the
+first active edge completes one edge later with no wait state. Both cases
+were run in the unit simulation of ``u_apb`` named under Measured figures.
+
+Register map
+============
+
+32-bit registers at word addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 14 7 14 54
+
+   * - address
+     - name
+     - acc
+     - reset
+     - content
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - commands; configuration transfer state
+   * - 0x004
+     - ``ID``
+     - RO
+     - 0x43540106
+     - block identity and ``NUM_CH``
+   * - 0x008
+     - ``MODE``
+     - RW
+     - 0
+     - channel modes and restart requests
+   * - 0x00C
+     - ``TGAIN``
+     - RW
+     - 0
+     - timing loop gain exponents
+   * - 0x010
+     - ``CGAIN``
+     - RW
+     - 0
+     - carrier loop gain exponents
+   * - 0x014
+     - ``SWEEP_START``
+     - RW
+     - 0
+     - first sweep frequency
+   * - 0x018
+     - ``SWEEP_STEP``
+     - RW
+     - 0
+     - sweep frequency step
+   * - 0x01C
+     - ``SWEEP_SIZE``
+     - RW
+     - 0
+     - sweep steps, passes and dwell
+   * - 0x020
+     - ``CORNER``
+     - RW
+     - 0
+     - corner-point threshold
+   * - 0x024
+     - ``LOCK``
+     - RW
+     - 0
+     - lock detector settings
+   * - 0x040 + 4c
+     - ``TSTEP[c]``
+     - RW
+     - 0x00010000
+     - nominal timing step of channel c, c = 0 to ``NUM_CH`` - 1
+   * - 0x080
+     - ``STATUS``
+     - RO
+     - 0
+     - sticky tag-error bit and lock bits
+   * - 0x084
+     - ``ERRCOUNT``
+     - RO
+     - 0
+     - tag-error count
+   * - 0x088
+     - ``ACQ``
+     - RO
+     - 0
+     - acquisition state of every channel
+   * - 0x0C0 + 4c
+     - ``PEAK[c]``
+     - RO
+     - 0
+     - peak index of channel c, c = 0 to ``NUM_CH`` - 1
+
+Every other address is unmapped, including ``TSTEP[c]`` and ``PEAK[c]`` for
+c of ``NUM_CH`` or more (0x058, 0x05C, 0x0D8 and 0x0DC at ``NUM_CH`` = 6).
+
+Fields
+------
+
+Configuration registers (``MODE`` to ``TSTEP[c]``) read back the value last
+written over APB, not the active configuration. None of them acts until a
+configuration transfer carries it (see Configuration transfer).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 9 10 41
+
+   * - register
+     - bits
+     - field
+     - acc
+     - reset
+     - meaning and side effect
+   * - ``CTRL``
+     - [0]
+     - ``APPLY``
+     - W1, R
+     - 0
+     - write 1: start a transfer that loads the active configuration and
+       restarts channels. Reads 1 while any transfer is pending.
+   * - ``CTRL``
+     - [1]
+     - ``CLEAR_ERR``
+     - W1
+     - 0
+     - write 1: start a transfer that clears the tag-error count and sticky
+       bit. Reads 0.
+   * - ``ID``
+     - [31:16]
+     - identity
+     - R
+     - 0x4354
+     -
+   * - ``ID``
+     - [15:8]
+     - version
+     - R
+     - 0x01
+     -
+   * - ``ID``
+     - [7:0]
+     - ``NUM_CH``
+     - R
+     - 6
+     - channel count
+   * - ``MODE``
+     - [c]
+     - mode of channel c
+     - RW
+     - 0
+     - 0 QAM, 1 VSB
+   * - ``MODE``
+     - [8+c]
+     - restart of channel c
+     - RW
+     - 0
+     - 1 restarts channel c at the next ``APPLY``. Cleared at the edge that
+       completes a ``CTRL`` write starting an ``APPLY`` transfer.
+   * - ``TGAIN``
+     - [3:0]
+     - ``KPT``
+     - RW
+     - 0
+     - timing proportional gain exponent, 0 to 15
+   * - ``TGAIN``
+     - [11:8]
+     - ``KIT``
+     - RW
+     - 0
+     - timing integral gain exponent, 0 to 15
+   * - ``CGAIN``
+     - [3:0]
+     - ``KPC``
+     - RW
+     - 0
+     - carrier proportional gain exponent, 0 to 15
+   * - ``CGAIN``
+     - [11:8]
+     - ``KIC``
+     - RW
+     - 0
+     - carrier integral gain exponent, 0 to 15
+   * - ``SWEEP_START``
+     - [15:0]
+     - ``f_start``
+     - RW
+     - 0
+     - S16, 2^-20 cycles per input sample
+   * - ``SWEEP_STEP``
+     - [15:0]
+     - ``f_step``
+     - RW
+     - 0
+     - S16, 2^-20 cycles per input sample
+   * - ``SWEEP_SIZE``
+     - [7:0]
+     - ``KM1``
+     - RW
+     - 0
+     - sweep steps K - 1
+   * - ``SWEEP_SIZE``
+     - [11:8]
+     - ``PM1``
+     - RW
+     - 0
+     - sweep passes P - 1
+   * - ``SWEEP_SIZE``
+     - [25:16]
+     - ``DM1``
+     - RW
+     - 0
+     - dwell D - 1, in on-time symbols
+   * - ``CORNER``
+     - [10:0]
+     - ``T``
+     - RW
+     - 0
+     - corner-point threshold, U11
+   * - ``LOCK``
+     - [11:0]
+     - ``LOCK_ERR``
+     - RW
+     - 0
+     - U12
+   * - ``LOCK``
+     - [20:16]
+     - ``LOCK_ON``
+     - RW
+     - 0
+     - U5
+   * - ``LOCK``
+     - [28:24]
+     - ``LOCK_OFF``
+     - RW
+     - 0
+     - U5
+   * - ``TSTEP[c]``
+     - [19:0]
+     - ``W``
+     - RW
+     - 0x10000
+     - nominal timing step of channel c, U4.16; must be 0x10000 or more
+   * - ``STATUS``
+     - [0]
+     - tag-error sticky bit
+     - R
+     - 0
+     - set by a tag error, cleared by ``CLEAR_ERR``
+   * - ``STATUS``
+     - [8+c]
+     - lock bit of channel c
+     - R
+     - 0
+     -
+   * - ``ERRCOUNT``
+     - [15:0]
+     - tag-error count
+     - R
+     - 0
+     - U16, saturates at 0xFFFF
+   * - ``ACQ``
+     - [3c+2:3c]
+     - ``acq_state`` of channel c
+     - R
+     - 0
+     - 0 ``START``, 1 ``CLEAR``, 2 ``SWEEP``, 3 ``PEAK``, 4 ``TRACK``,
+       5 ``VSB``
+   * - ``PEAK[c]``
+     - [7:0]
+     - peak index of channel c
+     - R
+     - 0
+     - sweep step of the last peak search
+
+Bits for channels ``NUM_CH`` and above (``MODE`` [7:6] and [15:14], ``STATUS``
+[15:14], ``ACQ`` [23:18] at ``NUM_CH`` = 6) read 0 and ignore writes. A
+``CTRL`` write with bits [1:0] both 0 completes without error and does
+nothing.
+
+Configuration transfer
+======================
+
+Software writes the configuration registers, then writes 1 to
+``CTRL.APPLY``. The configuration moves into the ``clk_dsp`` domain as a
+whole, at one edge (edge *A*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - clock
+     - edge
+     - action
+   * - ``pclk``
+     - *P*, completes the ``CTRL`` write
+     - configuration registers copied into the holding register; request
+       toggles; ``CTRL[0]`` reads 1; with ``APPLY``, the ``MODE`` restart
+       bits clear
+   * - ``clk_dsp``
+     - first edge after *P*
+     - request enters the first synchronizer stage
+   * - ``clk_dsp``
+     - second edge after *P*
+     - request enters the second stage
+   * - ``clk_dsp``
+     - third edge after *P* (edge *A*)
+     - with ``APPLY``: active configuration loaded, channels restarted; with
+       ``CLEAR_ERR``: tag-error count and sticky bit cleared; acknowledge
+       toggles
+   * - ``pclk``
+     - second edge after *A*
+     - acknowledge has passed two stages; the transfer is no longer pending
+       and ``CTRL[0]`` reads 0 from the next setup phase
+
+Edge *A* therefore lies 14.08 to 21.12 ns after *P*, and the transfer is
+pending for 2 or 3 ``pclk`` cycles after *P*. A synchronizer whose input
+changes close to its sampling edge can resolve one edge later in silicon.
+Edge *A* is then the fourth ``clk_dsp`` edge after *P*, and pending can last
+one ``pclk`` cycle more. A zero-delay simulation always shows the first
+count.
+
+A write of 1 to ``CLEAR_ERR`` alone starts a transfer with the same timing.
+It loads no configuration, restarts no channel and leaves the ``MODE``
+restart bits as they are.
+
+Every stage reads the active configuration directly. Stage *k* of a sample
+with edge 0 at *a* uses the new configuration if *a* + *k* - 1 >= *A*.
+``W`` is read in stage 1, ``T`` and the mode in stage 6, and the mode again
+and every other field in stage 7. A channel in ``TRACK`` or ``VSB`` that does
+not restart keeps its state and works on with the new fields from those
+stages on.
+
+Restart
+=======
+
+At edge *A* of an ``APPLY``, channel c restarts if any of these holds:
+
+* its mode in the holding register differs from its active mode;
+* its restart bit was set when the ``CTRL`` write completed;
+* its stored ``acq_state`` just before edge *A* is ``START``, ``CLEAR``,
+  ``SWEEP`` or ``PEAK`` (codes 0 to 3, and 6 and 7).
+
+A restarting channel's context fields and its status (state, lock bit, peak
+index) become 0 at edge *A*. Its samples with edge 0 from *A* - 7 to *A*
+are stale. A stale sample still leaves its interpolant on the out ports as
+computed. It writes 0 at every context write port after edge *A*, starts no
+SRAM operation and changes no status. The sample with edge 0 at *A* - 8
+writes its loop state at edge *A* itself, and the restart's zeros take
+precedence. Samples with edge 0 after *A* start from the reset values: the
+channel begins in ``START`` and then acquires (QAM) or tracks the pilot
+(VSB).
+
+An SRAM operation registered at or before edge *A* runs to its end, so a
+read-add-write of the restarted channel can still write its SRAM up to edge
+*A* + 4. The channel's ``CLEAR`` pass writes 0 into every word of the new
+sweep before the sweep reads it, so such a write never reaches a metric.
+
+Status crossing
+===============
+
+``STATUS``, ``ERRCOUNT``, ``ACQ`` and ``PEAK[c]`` read a ``pclk`` copy of
+the status. The ``clk_dsp`` domain updates a channel's state, lock bit and
+peak index at edge 8 of each sample that is not stale, and the tag-error
+count and sticky bit at edge 1 of a tag error. A free-running request and
+acknowledge pair, each through a two-stage synchronizer, snapshots all of
+them into a holding register at one ``clk_dsp`` edge and then loads the
+whole ``pclk`` copy at one ``pclk`` edge. One round takes 3 or 4 ``pclk``
+cycles.
+
+A status change at a ``clk_dsp`` edge reaches the ``pclk`` copy within 7
+``pclk`` cycles (140 ns) while every synchronizer resolves at its first
+edge. A read then returns it if its setup phase ends after the copy's edge.
+Each synchronizer that resolves one edge later adds up to one ``pclk``
+cycle. The figures measured are under Measured figures.
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously and clears both domains at once. The
+out ports, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` go to 0 without
+waiting for a clock edge. A pending configuration transfer is lost, and the
+configuration registers, the active configuration and the status return to
+their reset values. The SRAM contents are not reset. A channel's sweep clears
+the words it uses before it reads them.
+
+Each domain releases the reset through its own two-stage synchronizer. Its
+first active edge is the third rising edge of its clock after ``rst_n``
+rises: 14.08 to 21.12 ns for ``clk_dsp`` and 40 to 60 ns for ``pclk`` at the
+nominal periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - domain in reset
+     - what its ports do
+     - what the other domain sees
+   * - ``clk_dsp``
+     - no sample is accepted; ``out_valid`` and the other out ports are 0
+     - APB transfers complete. A ``CTRL`` write starts a transfer that
+       stays pending. Edge *A* is the third active ``clk_dsp`` edge after
+       both the write and the release. Status reads return the last copy,
+       0 after a full reset.
+   * - ``pclk``
+     - ``apb_pready`` is 0, so no APB transfer completes
+     - The ``clk_dsp`` domain runs with the reset configuration and accepts
+       samples. Status snapshots start after the ``pclk`` domain leaves
+       reset.
+
+Because both domains share ``rst_n``, one domain is in reset alone only in
+the release window. At the nominal periods the ``clk_dsp`` domain leaves
+first, so the window has ``pclk`` in reset. The other order arises where
+``clk_dsp`` starts later than ``pclk``.
+
+First access after each reset:
+
+* ``clk_dsp``: the sample present at the first active edge is registered as
+  edge 0 and accepted if ``in_valid`` is 1 and its tag is 0. Earlier samples
+  are ignored and are not tag errors.
+* ``pclk``: see APB3 slave. The first transfer after reset reads the reset
+  values. The first status copy after reset holds 0, and real status follows
+  within the crossing's latency.
+
+With ``test_mode`` 1 the synchronizers are bypassed. ``rst_n`` then acts on
+both domains directly, at assertion and release.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - ``CTRL`` write while a transfer is pending
+     - ``apb_pslverr`` 1; no effect on the pending transfer, the holding
+       register or the ``MODE`` restart bits. Pending is taken as it stands at
+       the end of the write's setup phase.
+   * - ``APPLY`` and ``CLEAR_ERR`` in one write
+     - one transfer; both act at the same edge *A*
+   * - ``CLEAR_ERR`` and a tag error at the same edge
+     - count and sticky bit both end at 0; that error is not counted
+   * - write to a configuration register while a transfer is pending
+     - goes to the register read over APB, not to the holding register. The
+       pending transfer carries the values of its own ``CTRL`` write. The
+       next ``APPLY`` carries the new value.
+   * - ``MODE`` write while restart bits wait for an ``APPLY``
+     - the new write replaces them; a 0 cancels a restart request
+   * - restart of a channel while its samples are in flight
+     - as under Restart: stale samples leave their interpolants and write
+       nothing but zeros; other channels are not affected
+   * - ``APPLY`` landing while a channel is in ``PEAK``
+     - the channel restarts. The decision uses the state stored before edge
+       *A*, so a ``PEAK`` to ``TRACK`` write at edge *A* itself is
+       overridden and the channel restarts.
+   * - ``APPLY`` landing on a channel in ``TRACK`` or ``VSB``, mode
+       unchanged, no restart bit
+     - no restart; the loops take the new fields by the stage rule
+   * - two channels' SRAM operations in one cycle
+     - cannot start: at most one operation starts per cycle, on the SRAM of
+       the channel in stage 7. In one cycle, one channel's operation can start
+       while another channel's read-add-write writes back. Each SRAM has its
+       own address, data and enable registers, and the shared adder serves one
+       channel per cycle.
+   * - status read during a snapshot
+     - the ``pclk`` copy loads whole at one ``pclk`` edge, and a read's data
+       is registered at one edge, so a read returns either the old copy or the
+       new one, never a mix. Two reads in turn (for example ``STATUS`` then
+       ``ERRCOUNT``) can come from different copies.
+   * - write then read of one register in back-to-back transfers
+     - the read returns the written value
+   * - sample accepted in the cycle of edge *A*
+     - uses the old or new configuration by the stage rule above
+
+Measured figures
+================
+
+The figures below come from unit simulations of ``u_apb`` (``ctr_apb`` with
+``ctr_reset_sync``) on the simulator, zero delay, ``clk_dsp`` 7.04 ns,
+``pclk`` 20 ns, seed 1, run on 2026-12-19 against the RTL of that day. Their
+harnesses are not yet part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - run
+   * - edge *A* after the completing ``pclk`` edge
+     - 3rd ``clk_dsp`` edge in 1,000 of 1,000
+     - 1,000 ``APPLY`` writes at varying phase
+   * - end of pending after the completing edge
+     - 2nd ``pclk`` edge in 830, 3rd in 170
+     - same run
+   * - status change to the ``pclk`` copy
+     - 4 to 7 ``pclk`` cycles
+     - 2,000 status changes at varying phase
+   * - status change to the completing edge of the first read that
+       returns it, reading continuously
+     - 5 to 9 ``pclk`` cycles
+     - same run
+   * - first access after reset, transfer held over reset, ``CTRL`` write
+       while pending, restart rule, unmapped and read-only accesses
+     - pass
+     - the register bank's directed harness
+
+The output latency of 7 cycles is the specification's value. Its measurement
+at the ports belongs to the testbench's workload run, which has not been run
+for this document.
+
+Open point
+==========
+
+The specification states that accepted samples of one channel are
+``NUM_CH`` cycles or more apart. That holds while the stream is aligned. It
+does not hold across a tag error. A tag-0 sample accepted just before a
+mismatch can be followed by a tag-0 sample accepted two cycles later, which
+realigns the stream. A unit simulation of ``u_in`` (seed 1, 2026-12-19)
+showed channel 0 accepted 2 cycles after its previous sample and channel 1
+accepted 3 cycles after its previous sample. Read from the RTL, and not
+simulated at ``ctr_top``, the later sample can read the channel's group C
+fields before the earlier sample writes them (2 and 3 cycles), and at 3 cycles
+the engine can start an SRAM operation on the channel's SRAM in the cycle
+that the earlier read-add-write writes back. The outcome in that case is not
+specified.
