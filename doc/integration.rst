@@ -4,8 +4,9 @@ Callirrhoe-CTR integration notes
 
 Block ``ctr`` is one flat IHP SG13G2 macro with top module ``ctr_top``. It
 sits between the channelizer on its west edge and the six equalizers on its
-east edge. It is planned at about 31,000 standard cells (a count that comes
-estimate) and six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs, one per channel.
+east edge. It is planned at about 31,000 standard cells, an estimate that
+synthesis replaces, and holds six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs,
+one per channel.
 It runs on ``clk_dsp`` at 142 MHz and on ``pclk`` at 50 MHz. This document
 gives what the chip needs to place, connect, constrain and test it. The ports
 and registers are in Callirrhoe-CTR ports and registers.
