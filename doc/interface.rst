@@ -326,8 +326,9 @@ A transfer that is in its access phase while the ``pclk`` domain is in reset
 is held by ``apb_pready`` = 0. At the first active ``pclk`` edge its read data
 and error are registered from its address, ``apb_pready`` rises, and it
 completes at the following edge. A transfer whose setup phase ends at the
-first active edge completes one edge later with no wait state. Both cases
-were run in the unit simulation of ``u_apb`` named under Measured figures.
+first active edge completes one edge later with no wait state. The first
+case was run in the directed harness named under Measured figures. The second
+was not run on its own.
 
 Register map
 ============
