@@ -122,10 +122,16 @@ that counts 0 to ``NUM_CH``-1 and wraps.
   differs, or is ``NUM_CH`` or more, is dropped, increments the tag-error
   count (``U16``, saturating), sets the sticky tag-error bit and clears the
   aligned flag.
+* Blanking: after a mismatch at edge *t*, every sample with edge 0 from
+  *t* + 1 to *t* + ``NUM_CH`` - 1 is dropped and is not an error. Alignment
+  resumes with the first valid tag-0 sample from edge *t* + ``NUM_CH`` on.
 * A cycle with ``in_valid`` 0 writes nothing anywhere.
 
-Only accepted samples enter the pipeline. Accepted samples of one channel are
-therefore ``NUM_CH`` cycles or more apart. The tag-error count and sticky bit
+Only accepted samples enter the pipeline. The last sample accepted before a
+mismatch has edge 0 at *t* - 1 or earlier, so the blanking keeps accepted
+samples of one channel ``NUM_CH`` cycles or more apart in every case. Without
+it, a tag-0 sample two cycles after a channel-0 sample would read group C
+before that sample's write at edge 8. The tag-error count and sticky bit
 are cleared by the ``CLEAR_ERR`` command (see Registers); a clear and an error
 at the same edge leave both cleared.
 
