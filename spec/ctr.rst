@@ -454,8 +454,15 @@ loads the active configuration from the holding register, carries out the
 command, and toggles the acknowledge. The acknowledge returns through a
 two-stage synchronizer; the transfer is pending (``CTRL`` bit 0 reads 1) until
 it arrives. A write to ``CTRL`` while a transfer is pending has no effect and
-returns ``apb_pslverr``. The per-channel restart bits clear when the request
-is taken.
+returns ``apb_pslverr``; pending is judged in the write's setup phase. A
+``CTRL`` write with both command bits 0 does nothing. The per-channel restart
+bits clear at the ``pclk`` edge that completes an ``APPLY`` write. A transfer
+with ``CLEAR_ERR`` alone loads no configuration, restarts no channel and
+leaves the restart bits set. Writes to configuration registers while a
+transfer is pending change the registers, not the holding register, and take
+effect at the next ``APPLY``. In simulation with ideal clocks edge *A* is
+exactly the third ``clk_dsp`` edge; in silicon a synchronizer that resolves
+late can make it the fourth.
 
 Every stage reads the active configuration directly. Stage *k* of a sample
 with edge 0 at *a* uses the new configuration if ``a + k - 1 >= A``. ``W`` is
