@@ -1,0 +1,336 @@
+"""Definitions of the twelve bench runs: channel plans, configuration sequences and register checks."""
+
+import numpy as np
+
+import registers as rg
+import runs as R
+import traffic as tr
+from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
+
+ALL_RESTART = ((1 << NUM_CH) - 1) << 8
+VSB_START_HZ = 40e3
+TRIES = 40
+
+
+def status_reads(edge):
+    """Reads of every status register from pclk edge edge; returns transfers and the next free edge."""
+    transfers = []
+    for address in rg.status_addresses(NUM_CH):
+        transfers.append(tr.read(address, edge))
+        edge += 3
+    return transfers, edge
+
+
+def workload_plans(carrier_step_at=None, ramp_rate=QAM_FAST):
+    return [
+        ChannelPlan("qam", QAM_SLOW, 64, ppm=25, offset_hz=121e3, phase=0.3, delay=0.05, seed=11),
+        ChannelPlan("qam", QAM_SLOW, 16, ppm=-20, offset_hz=-79e3, phase=1.1, delay=-0.1, seed=12),
+        ChannelPlan("qam", QAM_FAST, 16, ppm=40, offset_hz=198e3, phase=2.0, delay=0.1, seed=13),
+        ChannelPlan("vsb", VSB_RATE, ppm=10, offset_hz=43e3, phase=0.5, delay=0.2, seed=14),
+        ChannelPlan("tone", VSB_RATE, offset_hz=38e3, phase=0.2, amplitude=1500, step_at=carrier_step_at,
+                    step=np.pi / 2),
+        ChannelPlan("ramp", ramp_rate, slope=170),
+    ]
+
+
+def vsb_then_qam(plans, sweep, carrier=R.CARRIER_GAINS, lock=R.LOCK_SETTING, threshold=R.CORNER_THRESHOLD):
+    """Settings that start the VSB channels at the VSB start frequency, then the QAM sweep."""
+    first = R.base_settings(plans, carrier=carrier, lock=lock, threshold=threshold,
+                            sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
+    second = [(rg.SWEEP_START, sweep[0] & 0xFFFF), (rg.SWEEP_STEP, sweep[1] & 0xFFFF),
+              (rg.SWEEP_SIZE, R.sweep_size(*sweep[2:]))]
+    return first, second
+
+
+def two_stage_run(name, cycles, plans, sweep, **settings):
+    first, second = vsb_then_qam(plans, sweep, **settings)
+    run = R.traffic_run(name, cycles, plans, first)
+    more, run.next_edge = tr.program(second, run.next_edge)
+    run.transfers += more
+    return run
+
+
+def latency_run(name, cycles, ramp_rate, step_at=None, sweep=None):
+    plans = workload_plans(step_at, ramp_rate)
+    if sweep is None:
+        sweep = (R.frequency_word(-400e3), R.frequency_word(25e3), 32, 1, 24)
+    run = two_stage_run(name, cycles, plans, sweep)
+    run.flags = 2
+    return run
+
+
+def first_difference(outputs, reference, channel, after_edge):
+    """Source edge 0 of the first output of channel after after_edge that differs from reference."""
+    mine = [(e, w) for e, w in outputs if (w >> 25) & 7 == channel and e - 7 >= after_edge]
+    theirs = [(e, w) for e, w in reference if (w >> 25) & 7 == channel and e - 7 >= after_edge]
+    for a, b in zip(mine, theirs):
+        if a != b:
+            return a[0] - 7
+    return None
+
+
+def find_latency_steps(builder, cycles):
+    """Pick the carrier step sample of channel 4 and the timing step sample of channel 5.
+
+    A candidate step sample is an on-time sample whose own loop error changes the output of the
+    channel's second next sample; the first candidate past the middle of the run is taken.
+    """
+    probe = builder(None)
+    probe.simulate()
+    middle = cycles // 2
+
+    def candidates(channel, loop):
+        for s in probe.trace:
+            if s.tag != channel or s.edge < middle or not (s.strobe and s.ontime):
+                continue
+            if loop == "carrier" and 0.3 * 65536 <= s.mu <= 0.7 * 65536:
+                yield s.edge
+            if loop == "timing" and s.rc["g_valid"] and s.error_t is not None and s.error_t < -200:
+                yield s.edge
+
+    def index_of(channel, edge):
+        return (edge - R.TRAFFIC_START - channel) // NUM_CH
+
+    timing_edge = None
+    for edge in list(candidates(5, "timing"))[:TRIES]:
+        suppressed = probe.simulate(suppress={"timing": (5, edge)}, keep_trace=False)
+        if first_difference(probe.outputs, suppressed.outputs, 5, edge) == edge + 2 * NUM_CH:
+            timing_edge = edge
+            break
+    carrier_edge = None
+    for edge in list(candidates(4, "carrier"))[:TRIES]:
+        run = builder(index_of(4, edge))
+        run.simulate(keep_trace=False)
+        suppressed = run.simulate(suppress={"carrier": (4, edge)}, keep_trace=False)
+        if first_difference(run.outputs, suppressed.outputs, 4, edge) == edge + 2 * NUM_CH:
+            carrier_edge = edge
+            break
+    if timing_edge is None or carrier_edge is None:
+        raise RuntimeError("no step sample shows the loop update two samples later")
+    run = builder(index_of(4, carrier_edge))
+    run.carrier_latency = (4, carrier_edge)
+    run.timing_latency = (5, timing_edge)
+    return run
+
+
+def workload():
+    cycles = 60000
+    run = find_latency_steps(lambda step_at: latency_run("workload", cycles, QAM_FAST, step_at), cycles)
+    run.flags = 3
+    run.window = (R.TRAFFIC_START, cycles - 1)
+    return run
+
+
+def timing_slow():
+    cycles = 24000
+    return find_latency_steps(lambda step_at: latency_run("timing_slow", cycles, QAM_SLOW, step_at), cycles)
+
+
+def qam_fast():
+    ppms = [-100, -60, 0, 40, 80, 100]
+    plans = [ChannelPlan("qam", QAM_FAST, 64, ppm=ppms[c], offset_hz=[20e3, -35e3, 50e3, -10e3, 5e3, -60e3][c],
+                         phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c) for c in range(NUM_CH)]
+    sweep = (R.frequency_word(-80e3), R.frequency_word(10e3), 16, 1, 32)
+    run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, timing=(0, 5), sweep=sweep))
+    return run
+
+
+def qam256_offset():
+    offset = 600e3
+    plans = [ChannelPlan("qam", QAM_SLOW, 256, ppm=[20, -30, 10, -10, 40, 0][c], offset_hz=offset,
+                         phase=[0, 0.1, -0.1, 0.05, -0.2, 0.05][c], delay=[0, 0.05, -0.05, 0.1, -0.1, 0.02][c],
+                         seed=100 + c) for c in range(NUM_CH)]
+    sweep = (R.frequency_word(offset), 0, 1, 1, 1)
+    settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=512)
+    return R.traffic_run("qam256_offset", 60000, plans, settings)
+
+
+def vsb():
+    offsets = [43e3, 37e3, 40e3, 46e3, 35e3, 41e3]
+    plans = [ChannelPlan("vsb", VSB_RATE, ppm=[10, -10, 0, 20, -20, 5][c], offset_hz=offsets[c], phase=c,
+                         delay=0.1 * c, seed=300 + c) for c in range(NUM_CH)]
+    settings = R.base_settings(plans, carrier=(2, 8), lock=(1000, 24, 8),
+                               sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
+    return R.traffic_run("vsb", 30000, plans, settings)
+
+
+def acquisition():
+    cycles = 60000
+    offsets = [-212e3, 95e3, 268e3, -143e3, 31e3, 187e3]
+    rates = [QAM_SLOW, QAM_SLOW, QAM_SLOW, QAM_FAST, QAM_FAST, QAM_FAST]
+    plans = [ChannelPlan("qam", rates[c], 16, ppm=[15, -25, 5, -10, 30, 0][c], offset_hz=offsets[c],
+                         phase=0.7 * c, delay=0.05 * c, seed=400 + c) for c in range(NUM_CH)]
+    sweep = (R.frequency_word(-320e3), R.frequency_word(20e3), 32, 2, 16)
+    run = R.traffic_run("acquisition", cycles, plans, R.base_settings(plans, sweep=sweep))
+    reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
+    run.transfers += reads
+    return run
+
+
+def sweep_change():
+    cycles = 60000
+    offsets = [-150e3, 60e3, 175e3, -90e3, 10e3, 120e3]
+    plans = [ChannelPlan("qam", QAM_SLOW if c < 3 else QAM_FAST, 16, ppm=[10, -10, 0, 20, -20, 5][c],
+                         offset_hz=offsets[c], phase=0.5 * c, delay=0.05 * c, seed=500 + c) for c in range(NUM_CH)]
+    first = (R.frequency_word(-300e3), R.frequency_word(25e3), 32, 4, 8)
+    run = R.traffic_run("sweep_change", cycles, plans, R.base_settings(plans, sweep=first))
+    second = [(rg.SWEEP_START, R.frequency_word(-320e3) & 0xFFFF), (rg.SWEEP_STEP, R.frequency_word(10e3) & 0xFFFF),
+              (rg.SWEEP_SIZE, R.sweep_size(64, 1, 16)), (rg.MODE, 0)]
+    more, run.next_edge = tr.program(second, tr.pclk_after(9000))
+    run.transfers += more
+    reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
+    run.transfers += reads
+    return run
+
+
+def carrier_wrap():
+    offsets = [100e3, -100e3, 400e3, -400e3, 700e3, -700e3]
+    plans = [ChannelPlan("qam", QAM_FAST, 16, ppm=[5, -5, 10, -10, 0, 15][c], offset_hz=offsets[c], phase=0.9 * c,
+                         delay=0.05 * c, seed=600 + c) for c in range(NUM_CH)]
+    sweep = (R.frequency_word(-740e3), R.frequency_word(23.1e3), 64, 1, 32)
+    return R.traffic_run("carrier_wrap", 40000, plans, R.base_settings(plans, sweep=sweep))
+
+
+def small_plans(seed):
+    return [ChannelPlan("qam", QAM_SLOW if c % 2 else QAM_FAST, 16, ppm=10 * c - 20, offset_hz=20e3 * c - 50e3,
+                        phase=0.3 * c, delay=0.07 * c, seed=seed + c) for c in range(NUM_CH)]
+
+
+SMALL_SWEEP = (R.frequency_word(-80e3), R.frequency_word(20e3), 8, 1, 8)
+
+
+def tag_errors():
+    cycles = 12000
+    plans = small_plans(700)
+    settings = R.base_settings(plans, sweep=SMALL_SWEEP)
+    run = R.traffic_run("tag_errors", cycles, plans, settings)
+    stim = run.stim
+
+    def set_tag(k, tag):
+        stim[k] = (stim[k] & ~(7 << 25)) | (tag << 25)
+
+    set_tag(2003, 4)
+    set_tag(2011, 0)
+    for k in range(3000, 3012):
+        stim[k] &= ~(1 << 28)
+    set_tag(4001, 6)
+    set_tag(4002, 7)
+    for k in range(5000, 5200, 7):
+        stim[k] &= ~(1 << 28)
+    set_tag(7000, (((7000 - R.TRAFFIC_START) % NUM_CH) + 1) % NUM_CH)
+    edge = tr.pclk_after(6000)
+    reads = [tr.read(rg.ERRCOUNT, edge), tr.read(rg.STATUS, edge + 3)]
+    clear, edge = tr.program([], edge + 6, apply=2)
+    reads += clear + [tr.read(rg.ERRCOUNT, edge + 10), tr.read(rg.STATUS, edge + 13), tr.read(rg.CTRL, edge + 16)]
+    end = tr.pclk_after(cycles - 300)
+    reads += [tr.read(rg.ERRCOUNT, end), tr.read(rg.STATUS, end + 3)]
+    run.transfers += reads
+    return run
+
+
+def reset_traffic():
+    cycles = 15000
+    plans = small_plans(800)
+    settings = R.base_settings(plans, sweep=SMALL_SWEEP)
+    run = R.traffic_run("reset_traffic", cycles, plans, settings)
+    pulses = []
+    for phase in range(NUM_CH):
+        length = 2 + phase
+        start = 2000 * (phase + 1)
+        while (start + length + 2 - R.TRAFFIC_START) % NUM_CH != phase:
+            start += 1
+        pulses.append((start, length))
+    for start, length in pulses:
+        for k in range(start, start + length):
+            run.stim[k] &= ~(1 << 29)
+        first = tr.first_active_pclk(start + length)
+        more = [tr.read(rg.ID, first + 1)]
+        program, _ = tr.program(settings, first + 4)
+        run.transfers += more + program
+    run.pulses = pulses
+    return run
+
+
+def restart():
+    cycles = 20000
+    plans = small_plans(900)
+    plans[3] = ChannelPlan("vsb", VSB_RATE, ppm=5, offset_hz=43e3, phase=0.2, delay=0.1, seed=903)
+    sweep = (R.frequency_word(-80e3), R.frequency_word(20e3), 8, 1, 8)
+    run = two_stage_run("restart", cycles, plans, sweep)
+    edge = tr.pclk_after(9000)
+    more, edge = tr.program([(rg.MODE, (1 << 3) | (1 << (8 + 2)))], edge)
+    run.transfers += more
+    reads, _ = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
+    run.transfers += reads
+    return run
+
+
+def apb():
+    cycles = 4000
+    plans = small_plans(1000)
+    run = R.Run("apb", cycles)
+    count = (cycles - R.TRAFFIC_START) // NUM_CH + 1
+    streams, run.channels = R.make_streams(plans, count, R.TRAFFIC_START)
+    run.stim = tr.interleave(streams, NUM_CH, R.TRAFFIC_START, cycles)
+    run.window = (R.TRAFFIC_START, cycles - 1)
+    edge = tr.first_active_pclk(tr.RESET_CYCLES) + 1
+    transfers = []
+    masks = rg.config_masks(NUM_CH)
+    readable = [rg.CTRL, rg.ID] + sorted(masks) + rg.status_addresses(NUM_CH)
+
+    def add(transfer):
+        nonlocal edge
+        transfers.append(transfer)
+        edge += 3
+
+    for address in readable:
+        add(tr.read(address, edge))
+    for i, address in enumerate(sorted(masks)):
+        if address == rg.MODE:
+            continue
+        add(tr.write(address, 0xFFFFFFFF, edge))
+        add(tr.read(address, edge))
+        add(tr.write(address, 0xA5A5A5A5 ^ (i * 0x01010101), edge))
+        add(tr.read(address, edge))
+    add(tr.write(rg.MODE, 0xFFFFFFFF, edge))
+    add(tr.read(rg.MODE, edge))
+    add(tr.read(rg.ID + 1, edge))
+    add(tr.read(rg.ID + 3, edge))
+    for address in (0x028, 0x03C, 0x090, 0x100, 0x800, 0xFFC):
+        add(tr.read(address, edge))
+        add(tr.write(address, 0x12345678, edge))
+    for address in [rg.ID] + rg.status_addresses(NUM_CH):
+        add(tr.write(address, 0xFFFFFFFF, edge))
+    settings = R.base_settings(plans, sweep=SMALL_SWEEP)
+    for address, value in settings:
+        add(tr.write(address, value, edge))
+    add(tr.write(rg.CTRL, 1, edge))
+    add(tr.write(rg.CTRL, 1, edge))
+    add(tr.read(rg.CTRL, edge))
+    add(tr.read(rg.MODE, edge))
+    add(tr.write(rg.CTRL, 2, edge))
+    add(tr.write(rg.CTRL, 0, edge))
+    add(tr.write(rg.CTRL, 3, edge))
+    add(tr.read(rg.CTRL, edge))
+    edge += 9
+    add(tr.read(rg.CTRL, edge))
+    for address in readable:
+        add(tr.read(address, edge))
+    run.transfers = transfers
+    return run
+
+
+BUILDERS = {
+    "workload": workload,
+    "qam_fast": qam_fast,
+    "qam256_offset": qam256_offset,
+    "vsb": vsb,
+    "acquisition": acquisition,
+    "sweep_change": sweep_change,
+    "carrier_wrap": carrier_wrap,
+    "tag_errors": tag_errors,
+    "reset_traffic": reset_traffic,
+    "restart": restart,
+    "apb": apb,
+    "timing_slow": timing_slow,
+}

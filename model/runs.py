@@ -1,0 +1,152 @@
+"""The bench runs: stimulus, configuration and what each run is to show, built deterministically."""
+
+import numpy as np
+
+import analysis
+import ctr_model as cm
+import registers as rg
+import stimulus as st
+import traffic as tr
+
+NUM_CH = 6
+TRAFFIC_START = 16
+QAM_FAST = 11.8e6
+QAM_SLOW = 6.952e6
+VSB_RATE = 10.76e6
+
+TIMING_GAINS = (0, 7)
+CARRIER_GAINS = (4, 10)
+CORNER_THRESHOLD = 500
+LOCK_SETTING = (200, 24, 8)
+
+
+def frequency_word(hz):
+    """Carrier NCO word in 2^-20 cycles per channel sample."""
+    return int(np.floor(hz / st.sample_rate(NUM_CH) * 2 ** 20 + 0.5))
+
+
+def frequency_hz(word):
+    return word / 2 ** 20 * st.sample_rate(NUM_CH)
+
+
+def gains(kp, ki):
+    return kp | (ki << 8)
+
+
+def sweep_size(steps, passes, dwell):
+    return (steps - 1) | ((passes - 1) << 8) | ((dwell - 1) << 16)
+
+
+def lock_word(error, on, off):
+    return error | (on << 16) | (off << 24)
+
+
+class Run:
+    """One bench run: stimulus words, APB transfers, and the channels' stimulus records."""
+
+    def __init__(self, name, cycles):
+        self.name = name
+        self.cycles = cycles
+        self.stim = []
+        self.transfers = []
+        self.channels = {}
+        self.flags = 0
+        self.carrier_latency = (0, 0)
+        self.timing_latency = (0, 0)
+        self.window = (0, 0)
+        self.model = None
+        self.trace = None
+        self.outputs = None
+
+    def simulate(self, suppress=None, keep_trace=True):
+        """Run the model over this run; returns the model."""
+        trace = [] if keep_trace else None
+        model = cm.CtrModel(NUM_CH, suppress=suppress, trace=trace)
+        transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge) for t in self.transfers]
+        model.run(self.stim, transfers, self.cycles + 20)
+        if suppress is None:
+            self.model = model
+            self.trace = trace
+            self.outputs = model.outputs
+            self.transfers = transfers
+        return model
+
+
+class ChannelPlan:
+    """Stimulus of one channel."""
+
+    def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
+                 amplitude=1500.0, step_at=None, step=0.0, slope=0):
+        self.kind = kind
+        self.amplitude = amplitude
+        self.step_at = step_at
+        self.step_size = step
+        self.slope = slope
+        self.rate = rate
+        self.order = order
+        self.ppm = ppm
+        self.offset_hz = offset_hz
+        self.phase = phase
+        self.delay = delay
+        self.seed = seed
+
+    def step(self):
+        return st.nominal_step(self.rate, NUM_CH)
+
+    def mode(self):
+        return 1 if self.kind in ("vsb", "tone") else 0
+
+
+def make_streams(plans, count, start):
+    """Sample streams and analysis records of every channel."""
+    streams = []
+    channels = {}
+    for c, plan in enumerate(plans):
+        rng = np.random.default_rng(plan.seed)
+        if plan.kind == "qam":
+            signal, symbols, scale = st.qam(rng, plan.order, plan.rate, count, NUM_CH, plan.ppm, plan.offset_hz,
+                                            plan.phase, delay=plan.delay)
+            channels[c] = analysis.Channel(c, start, plan.rate, symbols, scale, plan.ppm, plan.delay, NUM_CH,
+                                           plan.order)
+        elif plan.kind == "vsb":
+            signal, symbols, scale = st.vsb(rng, plan.rate, count, NUM_CH, plan.ppm, plan.offset_hz, plan.phase,
+                                            delay=plan.delay)
+            channels[c] = analysis.Channel(c, start, plan.rate, symbols, scale, plan.ppm, plan.delay, NUM_CH)
+        elif plan.kind == "tone":
+            signal = st.tone(count, NUM_CH, plan.offset_hz, plan.amplitude, plan.phase, plan.step_at, plan.step_size)
+        elif plan.kind == "ramp":
+            signal = st.ramp(count, plan.slope)
+        else:
+            signal = None
+        streams.append(st.quantize(signal) if signal is not None else None)
+    return streams, channels
+
+
+def base_settings(plans, timing=TIMING_GAINS, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING,
+                  threshold=CORNER_THRESHOLD, restart=True):
+    """Configuration writes for the plans; sweep is (f_start word, f_step word, K, P, D)."""
+    mode = 0
+    for c, plan in enumerate(plans):
+        mode |= plan.mode() << c
+    if restart:
+        mode |= ((1 << NUM_CH) - 1) << 8
+    settings = [(rg.TSTEP + 4 * c, plan.step()) for c, plan in enumerate(plans)]
+    settings += [(rg.TGAIN, gains(*timing)), (rg.CGAIN, gains(*carrier)), (rg.CORNER, threshold),
+                 (rg.LOCK, lock_word(*lock))]
+    if sweep is not None:
+        f_start, f_step, steps, passes, dwell = sweep
+        settings += [(rg.SWEEP_START, f_start & 0xFFFF), (rg.SWEEP_STEP, f_step & 0xFFFF),
+                     (rg.SWEEP_SIZE, sweep_size(steps, passes, dwell))]
+    settings.append((rg.MODE, mode))
+    return settings
+
+
+def traffic_run(name, cycles, plans, settings, start=TRAFFIC_START):
+    """A run with round-robin traffic from start and the settings applied once after reset."""
+    run = Run(name, cycles)
+    count = (cycles - start) // NUM_CH + 1
+    streams, run.channels = make_streams(plans, count, start)
+    run.stim = tr.interleave(streams, NUM_CH, start, cycles)
+    run.transfers, run.next_edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES) + 1)
+    run.window = (start, cycles - 1)
+    return run
