@@ -1,0 +1,162 @@
+"""Cycle behaviour of the model: latencies, alignment, restart, reset and the register bank."""
+
+import unittest
+
+import support
+import ctr_model as cm
+import registers as rg
+import traffic as tr
+
+
+def traffic(tags, first=16, cycles=200):
+    """Stimulus with a reset of 8 cycles and valid samples of the given tags from cycle first (None = gap)."""
+    stim = [tr.word(0, 0, 0, 0, rst_n=0)] * tr.RESET_CYCLES
+    stim += [tr.word(0, 0, 0, 0)] * (first - tr.RESET_CYCLES)
+    for k in range(first, cycles):
+        tag = tags[(k - first) % len(tags)]
+        stim.append(tr.word(0, 0, 0, 0) if tag is None else tr.word(1, tag, 5 * k % 1000, -3 * k % 1000))
+    return stim
+
+
+def run_model(stim, transfers=()):
+    model = cm.CtrModel(trace=[])
+    model.run(stim, list(transfers), len(stim) + 20)
+    return model
+
+
+class Latency(unittest.TestCase):
+    def test_first_sample_after_reset_leaves_seven_cycles_later_as_a_symbol(self):
+        model = run_model(traffic(range(6)))
+        edge, word = model.outputs[0]
+        self.assertEqual(edge, 16 + 7)
+        self.assertEqual((word >> 25) & 7, 0)
+        self.assertEqual((word >> 24) & 1, 1)
+
+    def test_one_interpolant_per_channel_slot_at_most(self):
+        model = run_model(traffic(range(6)))
+        last = {}
+        for edge, word in model.outputs:
+            tag = (word >> 25) & 7
+            if tag in last:
+                self.assertGreaterEqual(edge - last[tag], 6)
+            last[tag] = edge
+
+    def test_loop_delay_is_two_samples(self):
+        run = support.simulated("timing_slow")
+        for loop, (channel, edge) in (("carrier", run.carrier_latency), ("timing", run.timing_latency)):
+            other = run.simulate(suppress={loop: (channel, edge)}, keep_trace=False)
+            first = support.bench_runs.first_difference(run.outputs, other.outputs, channel, edge)
+            self.assertEqual(first - edge, 12, loop)
+
+
+class Alignment(unittest.TestCase):
+    def test_samples_before_tag_zero_are_dropped_without_error(self):
+        model = run_model(traffic([3, 4, 5, 0, 1, 2]))
+        self.assertEqual(model.outputs[0][0], 16 + 3 + 7)
+        self.assertEqual(model.errcount, 0)
+
+    def test_gap_advances_the_slot_counter(self):
+        model = run_model(traffic([0, 1, None, 3, 4, 5]))
+        self.assertEqual(model.errcount, 0)
+        tags = [(w >> 25) & 7 for e, w in model.outputs[:6]]
+        self.assertEqual(tags, [0, 1, 3, 4, 5, 0])
+
+    def test_mismatch_counts_and_realigns_on_tag_zero(self):
+        run = support.simulated("tag_errors")
+        self.assertEqual(run.model.error_log, [2003, 2011, 4001, 7000])
+        self.assertEqual(run.model.errcount, 1)
+        reads = {(t.address, t.edge): t for t in run.transfers if t.kind == 2}
+        counts = [t.prdata for (address, edge), t in sorted(reads.items(), key=lambda item: item[0][1])
+                  if address == rg.ERRCOUNT]
+        self.assertEqual(counts, [3, 0, 1])
+
+    def test_tag_at_or_above_channel_count_is_an_error(self):
+        model = run_model(traffic([0, 1, 2, 3, 4, 6]))
+        self.assertGreater(model.errcount, 0)
+        self.assertEqual(model.error_log[0], 16 + 5)
+
+
+class Restart(unittest.TestCase):
+    def test_restarted_channel_starts_from_reset_values(self):
+        run = support.simulated("restart")
+        edge, channel = run.model.restart_log[-1]
+        self.assertEqual(channel, 2)
+        after = [s for s in run.trace if s.tag == 2 and s.edge > edge]
+        self.assertEqual((after[0].tctl, after[0].cfreq, after[0].rc["acq_state"]), (0, 0, 0))
+        self.assertEqual(after[1].rc["acq_state"], 1)
+
+    def test_stale_samples_write_zero(self):
+        run = support.simulated("restart")
+        edge, channel = run.model.restart_log[-1]
+        stale = [s for s in run.trace if s.tag == 2 and edge - 7 <= s.edge <= edge]
+        self.assertTrue(stale)
+        first = [s for s in run.trace if s.tag == 2 and s.edge > edge][0]
+        self.assertEqual(first.rd["tint"], 0)
+        self.assertEqual(first.rd["lock_bit"], 0)
+
+
+class Reset(unittest.TestCase):
+    def test_reset_at_each_tag_phase_realigns_without_error(self):
+        run = support.simulated("reset_traffic")
+        self.assertEqual(run.model.error_log, [])
+        phases = set()
+        for start, length in run.pulses:
+            release = start + length
+            quiet = [e for e, w in run.outputs if start <= e < release + 2 + 7]
+            self.assertEqual(quiet, [])
+            first_edge, word = [(e, w) for e, w in run.outputs if e >= release + 2 + 7][0]
+            self.assertEqual(((word >> 25) & 7, (word >> 24) & 1), (0, 1))
+            phases.add((release + 2 - 16) % 6)
+        self.assertEqual(phases, set(range(6)))
+
+    def test_register_access_in_first_cycle_after_reset(self):
+        run = support.simulated("reset_traffic")
+        for start, length in run.pulses:
+            first = tr.first_active_pclk(start + length)
+            access = [t for t in run.transfers if t.edge == first + 1]
+            self.assertEqual((access[0].address, access[0].prdata, access[0].pslverr), (rg.ID, 0x43540106, 0))
+
+
+class Registers(unittest.TestCase):
+    def setUp(self):
+        self.transfers = support.simulated("apb").transfers
+
+    def test_reset_values(self):
+        expected = {rg.CTRL: 0, rg.ID: 0x43540106, rg.MODE: 0, rg.TGAIN: 0, rg.SWEEP_SIZE: 0, rg.LOCK: 0,
+                    rg.TSTEP: 0x10000, rg.TSTEP + 20: 0x10000, rg.ERRCOUNT: 0, rg.PEAK: 0}
+        first = {}
+        for t in self.transfers:
+            if t.kind == 2:
+                first.setdefault(t.address, t.prdata)
+        for address, value in expected.items():
+            self.assertEqual(first[address], value, hex(address))
+
+    def test_all_ones_read_back_the_field_masks(self):
+        masks = rg.config_masks(6)
+        ordered = sorted(self.transfers, key=lambda t: t.edge)
+        for write, read in zip(ordered, ordered[1:]):
+            if write.kind == 1 and write.data == 0xFFFFFFFF and write.address in masks and read.kind == 2:
+                self.assertEqual(read.prdata, masks[write.address], hex(write.address))
+
+    def test_error_responses(self):
+        errors = {(t.kind, t.address) for t in self.transfers if t.pslverr}
+        for address in (0x028, 0x03C, 0x090, 0x100, 0x800, 0xFFC):
+            self.assertIn((1, address), errors)
+            self.assertIn((2, address), errors)
+        for address in (rg.ID, rg.STATUS, rg.ERRCOUNT, rg.ACQ, rg.PEAK):
+            self.assertIn((1, address), errors)
+        self.assertNotIn((2, rg.ID), errors)
+
+    def test_ctrl_while_pending(self):
+        ctrl = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.address == rg.CTRL and t.edge > 300]
+        summary = [(t.kind, t.data if t.kind == 1 else t.prdata, t.pslverr) for t in ctrl]
+        self.assertEqual(summary[:8], [(1, 1, 0), (1, 1, 1), (2, 0, 0), (1, 2, 0), (1, 0, 1), (1, 3, 0), (2, 1, 0),
+                                       (2, 0, 0)])
+
+    def test_restart_bits_clear_when_taken(self):
+        mode_reads = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.kind == 2 and t.address == rg.MODE]
+        self.assertEqual(mode_reads[-2].prdata, 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
