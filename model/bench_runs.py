@@ -9,6 +9,7 @@ from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
 
 ALL_RESTART = ((1 << NUM_CH) - 1) << 8
 VSB_START_HZ = 40e3
+FAST_TIMING_GAINS = (1, 6)
 TRIES = 40
 
 
@@ -23,9 +24,9 @@ def status_reads(edge):
 
 def workload_plans(carrier_step_at=None, ramp_rate=QAM_FAST):
     return [
-        ChannelPlan("qam", QAM_SLOW, 64, ppm=25, offset_hz=121e3, phase=0.3, delay=0.05, seed=11),
-        ChannelPlan("qam", QAM_SLOW, 16, ppm=-20, offset_hz=-79e3, phase=1.1, delay=-0.1, seed=12),
-        ChannelPlan("qam", QAM_FAST, 16, ppm=40, offset_hz=198e3, phase=2.0, delay=0.1, seed=13),
+        ChannelPlan("qam", QAM_SLOW, 64, ppm=25, offset_hz=121e3, phase=0.3, timing_error=0.06, seed=11),
+        ChannelPlan("qam", QAM_SLOW, 16, ppm=-20, offset_hz=-79e3, phase=1.1, timing_error=-0.08, seed=12),
+        ChannelPlan("qam", QAM_FAST, 16, ppm=40, offset_hz=148e3, phase=2.0, timing_error=0.04, seed=13),
         ChannelPlan("vsb", VSB_RATE, ppm=10, offset_hz=43e3, phase=0.5, delay=0.2, seed=14),
         ChannelPlan("tone", VSB_RATE, offset_hz=38e3, phase=0.2, amplitude=1500, step_at=carrier_step_at,
                     step=np.pi / 2),
@@ -44,16 +45,13 @@ def vsb_then_qam(plans, sweep, carrier=R.CARRIER_GAINS, lock=R.LOCK_SETTING, thr
 
 def two_stage_run(name, cycles, plans, sweep, **settings):
     first, second = vsb_then_qam(plans, sweep, **settings)
-    run = R.traffic_run(name, cycles, plans, first)
-    more, run.next_edge = tr.program(second, run.next_edge)
-    run.transfers += more
-    return run
+    return R.traffic_run(name, cycles, plans, first, more_settings=second)
 
 
 def latency_run(name, cycles, ramp_rate, step_at=None, sweep=None):
     plans = workload_plans(step_at, ramp_rate)
     if sweep is None:
-        sweep = (R.frequency_word(-400e3), R.frequency_word(25e3), 32, 1, 24)
+        sweep = (R.frequency_word(-200e3), R.frequency_word(25e3), 16, 1, 64)
     run = two_stage_run(name, cycles, plans, sweep)
     run.flags = 2
     return run
@@ -128,17 +126,17 @@ def timing_slow():
 
 def qam_fast():
     ppms = [-100, -60, 0, 40, 80, 100]
-    plans = [ChannelPlan("qam", QAM_FAST, 64, ppm=ppms[c], offset_hz=[20e3, -35e3, 50e3, -10e3, 5e3, -60e3][c],
+    plans = [ChannelPlan("qam", QAM_FAST, 64, ppm=ppms[c], offset_hz=[21e3, -38e3, 49e3, -12e3, 3e3, -59e3][c],
                          phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c) for c in range(NUM_CH)]
-    sweep = (R.frequency_word(-80e3), R.frequency_word(10e3), 16, 1, 32)
-    run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, timing=(0, 5), sweep=sweep))
+    sweep = (R.frequency_word(-80e3), R.frequency_word(10e3), 16, 1, 96)
+    run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, timing=FAST_TIMING_GAINS, sweep=sweep))
     return run
 
 
 def qam256_offset():
     offset = 600e3
     plans = [ChannelPlan("qam", QAM_SLOW, 256, ppm=[20, -30, 10, -10, 40, 0][c], offset_hz=offset,
-                         phase=[0, 0.1, -0.1, 0.05, -0.2, 0.05][c], delay=[0, 0.05, -0.05, 0.1, -0.1, 0.02][c],
+                         phase=[0, 0.1, -0.1, 0.05, -0.2, 0.05][c], timing_error=R.TIMING_ERRORS[c],
                          seed=100 + c) for c in range(NUM_CH)]
     sweep = (R.frequency_word(offset), 0, 1, 1, 1)
     settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=512)
@@ -156,11 +154,11 @@ def vsb():
 
 def acquisition():
     cycles = 60000
-    offsets = [-212e3, 95e3, 268e3, -143e3, 31e3, 187e3]
-    rates = [QAM_SLOW, QAM_SLOW, QAM_SLOW, QAM_FAST, QAM_FAST, QAM_FAST]
-    plans = [ChannelPlan("qam", rates[c], 16, ppm=[15, -25, 5, -10, 30, 0][c], offset_hz=offsets[c],
-                         phase=0.7 * c, delay=0.05 * c, seed=400 + c) for c in range(NUM_CH)]
-    sweep = (R.frequency_word(-320e3), R.frequency_word(20e3), 32, 2, 16)
+    offsets = [-80e3, -37e3, 5e3, 26e3, 61e3, 83e3]
+    orders = [16, 16, 64, 16, 64, 16]
+    plans = [ChannelPlan("qam", QAM_SLOW, orders[c], ppm=[15, -25, 5, -10, 30, 0][c], offset_hz=offsets[c],
+                         phase=0.7 * c, timing_error=R.TIMING_ERRORS[c], seed=400 + c) for c in range(NUM_CH)]
+    sweep = (R.frequency_word(-100e3), R.frequency_word(12.5e3), 16, 2, 48)
     run = R.traffic_run("acquisition", cycles, plans, R.base_settings(plans, sweep=sweep))
     reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
     run.transfers += reads
@@ -169,34 +167,38 @@ def acquisition():
 
 def sweep_change():
     cycles = 60000
-    offsets = [-150e3, 60e3, 175e3, -90e3, 10e3, 120e3]
-    plans = [ChannelPlan("qam", QAM_SLOW if c < 3 else QAM_FAST, 16, ppm=[10, -10, 0, 20, -20, 5][c],
-                         offset_hz=offsets[c], phase=0.5 * c, delay=0.05 * c, seed=500 + c) for c in range(NUM_CH)]
-    first = (R.frequency_word(-300e3), R.frequency_word(25e3), 32, 4, 8)
-    run = R.traffic_run("sweep_change", cycles, plans, R.base_settings(plans, sweep=first))
-    second = [(rg.SWEEP_START, R.frequency_word(-320e3) & 0xFFFF), (rg.SWEEP_STEP, R.frequency_word(10e3) & 0xFFFF),
-              (rg.SWEEP_SIZE, R.sweep_size(64, 1, 16)), (rg.MODE, 0)]
-    more, run.next_edge = tr.program(second, tr.pclk_after(9000))
-    run.transfers += more
+    offsets = [-75e3, 31e3, 62e3, -46e3, 9e3, 78e3]
+    plans = [ChannelPlan("qam", QAM_SLOW, 16, ppm=[10, -10, 0, 20, -20, 5][c],
+                         offset_hz=offsets[c], phase=0.5 * c, timing_error=R.TIMING_ERRORS[c], seed=500 + c)
+             for c in range(NUM_CH)]
+    first = (R.frequency_word(-100e3), R.frequency_word(12.5e3), 16, 4, 16)
+    second = [(rg.SWEEP_START, R.frequency_word(-96e3) & 0xFFFF), (rg.SWEEP_STEP, R.frequency_word(8e3) & 0xFFFF),
+              (rg.SWEEP_SIZE, R.sweep_size(24, 1, 64)), (rg.MODE, 0)]
+    run = R.traffic_run("sweep_change", cycles, plans, R.base_settings(plans, sweep=first), more_settings=second,
+                        more_at=tr.pclk_after(9000))
     reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
     run.transfers += reads
     return run
 
 
 def carrier_wrap():
-    offsets = [100e3, -100e3, 400e3, -400e3, 700e3, -700e3]
+    offsets = [612e3, 563e3, 487e3, 538e3, -602e3, -597e3]
     plans = [ChannelPlan("qam", QAM_FAST, 16, ppm=[5, -5, 10, -10, 0, 15][c], offset_hz=offsets[c], phase=0.9 * c,
-                         delay=0.05 * c, seed=600 + c) for c in range(NUM_CH)]
-    sweep = (R.frequency_word(-740e3), R.frequency_word(23.1e3), 64, 1, 32)
-    return R.traffic_run("carrier_wrap", 40000, plans, R.base_settings(plans, sweep=sweep))
+                         timing_error=R.TIMING_ERRORS[c], seed=600 + c) for c in range(NUM_CH - 2)]
+    plans += [ChannelPlan("vsb", VSB_RATE, ppm=[0, 8][c], offset_hz=offsets[4 + c], phase=0.4 + c, delay=0.3 * c,
+                          seed=604 + c) for c in range(2)]
+    first = R.base_settings(plans, timing=FAST_TIMING_GAINS, sweep=(R.frequency_word(-600e3), 0, 1, 1, 1))
+    sweep = [(rg.SWEEP_START, R.frequency_word(450e3)), (rg.SWEEP_STEP, R.frequency_word(12.5e3)),
+             (rg.SWEEP_SIZE, R.sweep_size(16, 1, 96))]
+    return R.traffic_run("carrier_wrap", 60000, plans, first, more_settings=sweep)
 
 
 def small_plans(seed):
     return [ChannelPlan("qam", QAM_SLOW if c % 2 else QAM_FAST, 16, ppm=10 * c - 20, offset_hz=20e3 * c - 50e3,
-                        phase=0.3 * c, delay=0.07 * c, seed=seed + c) for c in range(NUM_CH)]
+                        phase=0.3 * c, timing_error=R.TIMING_ERRORS[c], seed=seed + c) for c in range(NUM_CH)]
 
 
-SMALL_SWEEP = (R.frequency_word(-80e3), R.frequency_word(20e3), 8, 1, 8)
+SMALL_SWEEP = (R.frequency_word(-60e3), R.frequency_word(20e3), 8, 1, 8)
 
 
 def tag_errors():
@@ -254,7 +256,7 @@ def reset_traffic():
 def restart():
     cycles = 20000
     plans = small_plans(900)
-    plans[3] = ChannelPlan("vsb", VSB_RATE, ppm=5, offset_hz=43e3, phase=0.2, delay=0.1, seed=903)
+    plans[3] = ChannelPlan("vsb", VSB_RATE, ppm=5, offset_hz=43e3, phase=0.2, timing_error=0.1, seed=903)
     sweep = (R.frequency_word(-80e3), R.frequency_word(20e3), 8, 1, 8)
     run = two_stage_run("restart", cycles, plans, sweep)
     edge = tr.pclk_after(9000)

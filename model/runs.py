@@ -18,6 +18,7 @@ TIMING_GAINS = (0, 7)
 CARRIER_GAINS = (4, 10)
 CORNER_THRESHOLD = 500
 LOCK_SETTING = (200, 24, 8)
+TIMING_ERRORS = (0.06, -0.08, 0.04, -0.05, 0.07, -0.03)
 
 
 def frequency_word(hz):
@@ -76,7 +77,8 @@ class ChannelPlan:
     """Stimulus of one channel."""
 
     def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
-                 amplitude=1500.0, step_at=None, step=0.0, slope=0):
+                 amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None):
+        self.timing_error = timing_error
         self.kind = kind
         self.amplitude = amplitude
         self.step_at = step_at
@@ -141,12 +143,37 @@ def base_settings(plans, timing=TIMING_GAINS, carrier=CARRIER_GAINS, sweep=None,
     return settings
 
 
-def traffic_run(name, cycles, plans, settings, start=TRAFFIC_START):
-    """A run with round-robin traffic from start and the settings applied once after reset."""
+def place_timing(plans, restart_edge, start=TRAFFIC_START):
+    """Set each plan's delay so that its first symbol after the restart at restart_edge is timing_error late.
+
+    A restart clears the timing NCO. The first sample after it makes an on-time interpolant with mu
+    clamped at 0; the grid of the interpolants that follow lies three samples before that sample.
+    """
+    for c, plan in enumerate(plans):
+        if plan.timing_error is None:
+            continue
+        edge = restart_edge + 1
+        while (edge - start) % NUM_CH != c:
+            edge += 1
+        first = (edge - start - c) // NUM_CH
+        position = (first - 3) / st.sample_rate(NUM_CH) * plan.rate * (1 + plan.ppm * 1e-6)
+        plan.delay = (position - plan.timing_error) % 1.0
+
+
+def traffic_run(name, cycles, plans, settings, start=TRAFFIC_START, more_settings=None, more_at=None):
+    """A run with round-robin traffic from start and the settings applied after reset.
+
+    more_settings, when given, are applied by a second CTRL write, from pclk edge more_at or at once;
+    the plans' timing is placed against the last of the two.
+    """
     run = Run(name, cycles)
+    run.transfers, run.next_edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES) + 1)
+    if more_settings is not None:
+        more, run.next_edge = tr.program(more_settings, more_at or run.next_edge)
+        run.transfers += more
+    place_timing(plans, tr.apply_edge(run.next_edge - 3), start)
     count = (cycles - start) // NUM_CH + 1
     streams, run.channels = make_streams(plans, count, start)
     run.stim = tr.interleave(streams, NUM_CH, start, cycles)
-    run.transfers, run.next_edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES) + 1)
     run.window = (start, cycles - 1)
     return run

@@ -32,6 +32,14 @@ def first_active_pclk(reset_release_cycle):
     return m + 2
 
 
+def apply_edge(pclk_edge):
+    """Edge A of a CTRL write that completes at pclk_edge: the third clk_dsp edge after it."""
+    k = 0
+    while cm.clk_time(k) < cm.pclk_time(pclk_edge):
+        k += 1
+    return k + 2
+
+
 def pclk_after(cycle):
     """First pclk edge after clk_dsp edge cycle."""
     m = 0
