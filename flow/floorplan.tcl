@@ -60,7 +60,7 @@ close $summary
 set gap 20.16
 foreach inst $memories {
     set name [$inst getName]
-    if {![regexp {u_sram\\?\[(\d+)\\?\]} $name -> channel]} {
+    if {![regexp {_sram\\?\[(\d+)\\?\]} $name -> channel]} {
         error "memory $name has no channel index"
     }
     set master [$inst getMaster]
