@@ -223,7 +223,7 @@ def tag_errors():
     edge = tr.pclk_after(6000)
     reads = [tr.read(rg.ERRCOUNT, edge), tr.read(rg.STATUS, edge + 3)]
     clear, edge = tr.program([], edge + 6, apply=2)
-    reads += clear + [tr.read(rg.ERRCOUNT, edge + 10), tr.read(rg.STATUS, edge + 13), tr.read(rg.CTRL, edge + 16)]
+    reads += clear + [tr.read(rg.ERRCOUNT, edge + 20), tr.read(rg.STATUS, edge + 23), tr.read(rg.CTRL, edge + 26)]
     end = tr.pclk_after(cycles - 300)
     reads += [tr.read(rg.ERRCOUNT, end), tr.read(rg.STATUS, end + 3)]
     run.transfers += reads
