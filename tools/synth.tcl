@@ -1,7 +1,7 @@
 # synthesis of the block by gatesyn; words after the script name are name=value pairs (tools/tools.mk)
 foreach word $argv {
-    lassign [split $word =] name value
-    set arg($name) $value
+    set split [string first = $word]
+    set arg([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
 }
 
 set_thread_count $arg(threads)
@@ -30,7 +30,14 @@ set_design_rules -same_polarity
 # modules stay as groups of cells, optimised across their borders, so that layout reports can sort cells by unit
 set_keep_hierarchy -all -across
 
-read_rtl -top $arg(top) $arg(files)
+# optional parameter overrides, such as NUM_CH=4 for the size trial
+set parameters {}
+if {[info exists arg(parameters)]} {
+    foreach setting [split $arg(parameters) ,] {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $arg(top) {*}$parameters $arg(files)
 link_design
 
 # the constraints name registers inside kept modules by their levels
