@@ -558,3 +558,27 @@ gates' test enable. ``test_mode`` bypasses the reset synchronizers.
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
 ``ctr_clock_gate``: one per channel and context group (update enables), and
 one per channel on the SRAM address and data registers (sweep enables).
+
+Size
+====
+
+``NUM_CH`` is set by the size rule of the plan: the area of cells and SRAMs
+is compared with 31,000 cells at the measured mean cell area plus six SRAMs,
+and ``NUM_CH`` takes the value that comes nearest. The trial synthesis ran at
+the slow corner with the 7.04 ns clock, before scan insertion, at each
+``NUM_CH``.
+
+==========  ======  =========  ============================  ==================
+``NUM_CH``  cells   registers  area of cells and SRAMs, um2  distance from goal
+==========  ======  =========  ============================  ==================
+4           29,395  3,419      606,782                       -143,369
+5           31,453  3,898      693,283                       -56,868
+6           32,841  4,377      776,918                       +26,767
+==========  ======  =========  ============================  ==================
+
+The mean cell area at ``NUM_CH`` = 6 is 14.62 um2 (479,987 um2 over 32,835
+standard cells), so the goal is 31,000 x 14.62 + 6 x 49,488.5 = 750,151 um2.
+Six channels come nearest, and ``NUM_CH`` is 6. A channel costs 1,723 cells
+on average between four and six channels (2,058 from four to five, 1,388
+from five to six) and 479 registers. The count at six channels is 6% above
+the planned 31,000 cells and within the limit of 62,000.
