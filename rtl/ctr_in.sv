@@ -42,6 +42,7 @@ module ctr_in #(
   logic              s0_valid;
   logic              s0_stale;
   logic              aligned;
+  logic              blanking;
   logic [NUM_CH-1:0] slot;
   logic              accept;
   logic              mismatch;
@@ -88,19 +89,25 @@ module ctr_in #(
   end
 
   // tag check against the slot counter, one-hot
-  assign accept   = s0_valid && (aligned ? |(s0_select & slot) : s0_select[0]);
+  assign accept   = s0_valid && !blanking && (aligned ? |(s0_select & slot) : s0_select[0]);
   assign mismatch = s0_valid && aligned && !(|(s0_select & slot));
 
+  // after a mismatch the slot counter times NUM_CH - 1 blanked cycles from slot 1 to slot 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
-      slot    <= '0;
+      aligned  <= 1'b0;
+      blanking <= 1'b0;
+      slot     <= '0;
     end else if (aligned) begin
-      aligned <= !mismatch;
-      slot    <= {slot[NUM_CH-2:0], slot[NUM_CH-1]};
+      aligned  <= !mismatch;
+      blanking <= mismatch;
+      slot     <= mismatch ? NUM_CH'(2) : {slot[NUM_CH-2:0], slot[NUM_CH-1]};
+    end else if (blanking) begin
+      blanking <= !slot[NUM_CH-1];
+      slot     <= {slot[NUM_CH-2:0], slot[NUM_CH-1]};
     end else if (accept) begin
-      aligned <= 1'b1;
-      slot    <= NUM_CH'(2);
+      aligned  <= 1'b1;
+      slot     <= NUM_CH'(2);
     end
   end
 
