@@ -305,7 +305,7 @@ module ctr_tb;
     end
   endtask
 
-  // word k is driven half a period before edge k; after the last word rst_n holds and in_valid is 0
+  // word k is driven half a period before edge k; after the last word rst_n is 1 and in_valid 0
   task automatic drive_stimulus();
     logic [31:0] word;
 
@@ -313,7 +313,7 @@ module ctr_tb;
     for (int k = 0; k <= cycles + TAIL_CYCLES; k++) begin
       if (k > 0)
         @(negedge clk_dsp);
-      word = k < cycles ? stim[k] : stim[cycles - 1] & 32'h2000_0000;
+      word = k < cycles ? stim[k] : 32'h2000_0000;
       rst_n = word[29];
       in_valid = word[28];
       in_tag = word[27:25];
@@ -368,7 +368,7 @@ module ctr_tb;
     fail(message);
   endfunction
 
-  // first interpolant of the channel after the step edge that differs from the stream without the loop update
+  // first interpolant of the channel from the step sample on that differs from the stream without the loop update
   function automatic int loop_latency(bit timing, int channel, int step_edge);
     int reference_count;
     int j;
@@ -378,7 +378,7 @@ module ctr_tb;
     reference_count = timing ? timing_count : carrier_count;
     j = 0;
     for (int i = 0; i < seen_count; i++) begin
-      if (int'(seen_word[i][27:25]) != channel || seen_edge[i] <= step_edge)
+      if (int'(seen_word[i][27:25]) != channel || seen_edge[i] - out_latency < step_edge)
         continue;
       forever begin
         if (j >= reference_count)
@@ -402,9 +402,14 @@ module ctr_tb;
     name = timing ? "timing" : "carrier";
     measured = timing ? loop_latency(1'b1, int'(meta[5]), int'(meta[6]))
                       : loop_latency(1'b0, int'(meta[3]), int'(meta[4]));
-    if (measured < 0)
+    if (measured < 0) begin
       fail($sformatf("%s loop latency: no interpolant of channel %0d differs from the stream without the update",
                      name, timing ? meta[5] : meta[3]));
+      return measured;
+    end
+    if (measured == 0)
+      fail($sformatf("%s loop latency: the step sample's own interpolant differs from the stream without the update",
+                     name));
     else if (measured > LOOP_LATENCY_LIMIT)
       fail($sformatf("%s loop latency %0d cycles exceeds the limit of %0d", name, measured, LOOP_LATENCY_LIMIT));
     $display("%s loop latency %0d cycles", name, measured);
@@ -422,7 +427,8 @@ module ctr_tb;
 
     if (out_latency < 0)
       fail("output latency: no interpolant followed the first accepted sample after reset");
-    $display("output latency %0d cycles", out_latency);
+    else
+      $display("output latency %0d cycles", out_latency);
 
     carrier_latency = -1;
     timing_latency = -1;
@@ -437,8 +443,11 @@ module ctr_tb;
         $display("FIGURE samples_per_cycle %0.4f", real'(window_samples) / real'(window_cycles));
       else
         $display("samples_per_cycle not measured: the output stream did not match");
-      $display("FIGURE out_latency_cycles %0d", out_latency);
-      $display("FIGURE loop_latency_cycles %0d", carrier_latency > timing_latency ? carrier_latency : timing_latency);
+      if (out_latency >= 0)
+        $display("FIGURE out_latency_cycles %0d", out_latency);
+      if (carrier_latency > 0 && timing_latency > 0)
+        $display("FIGURE loop_latency_cycles %0d", carrier_latency > timing_latency ? carrier_latency
+                                                                                    : timing_latency);
     end
   endtask
 

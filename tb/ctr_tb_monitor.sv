@@ -156,9 +156,11 @@ module ctr_tb_monitor (
       fail($sformatf("edge %0d: interpolant of channel %0d has no accepted sample of its channel at edge %0d", e,
                      channel, source));
 
-    // on-time and midpoint interpolants alternate; a restart may begin again with a symbol
+    // on-time and midpoint interpolants alternate. A restarted channel may repeat a symbol at its sample
+    // of edge A, which reads the reset state, and at its first sample after A, which reads the zeros
+    // that the stale samples wrote.
     first_after_apply = apply_number > apply_used[channel] && source >= apply_edge;
-    if (first_after_apply)
+    if (first_after_apply && source > apply_edge)
       apply_used[channel] = apply_number;
     if (captured_word[24] == previous_sym[channel] && !(first_after_apply && captured_word[24]))
       fail($sformatf("edge %0d: channel %0d repeats out_sym %0d", e, channel, captured_word[24]));
