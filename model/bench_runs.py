@@ -254,13 +254,20 @@ def reset_traffic():
 
 
 def restart():
+    """One channel restarted under traffic: the one with a sample seven cycles before edge A.
+
+    That sample reads the old group C in stage 6 and writes it at edge A + 1, so the run shows
+    that a stale sample writes zero.
+    """
     cycles = 20000
     plans = small_plans(900)
     plans[3] = ChannelPlan("vsb", VSB_RATE, ppm=5, offset_hz=43e3, phase=0.2, timing_error=0.1, seed=903)
     sweep = (R.frequency_word(-80e3), R.frequency_word(20e3), 8, 1, 8)
     run = two_stage_run("restart", cycles, plans, sweep)
     edge = tr.pclk_after(9000)
-    more, edge = tr.program([(rg.MODE, (1 << 3) | (1 << (8 + 2)))], edge)
+    restart_edge = tr.apply_edge(edge + 3)
+    run.restarted = (restart_edge - 7 - R.TRAFFIC_START) % NUM_CH
+    more, edge = tr.program([(rg.MODE, (1 << 3) | (1 << (8 + run.restarted)))], edge)
     run.transfers += more
     reads, _ = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
     run.transfers += reads

@@ -94,7 +94,11 @@ synchronizer.
 
 While the ``clk_dsp`` domain is in reset, no sample is accepted and
 ``out_valid`` is 0. While the ``pclk`` domain is in reset, ``apb_pready`` is 0,
-so no APB transfer completes. Because both domains share ``rst_n``, a reset of
+so no APB transfer completes. ``apb_pready`` is a register that rises at the
+domain's first active edge. The first transfer that can complete has its
+setup phase sampled at that edge and completes at the next one; a transfer
+whose setup phase was sampled in reset waits one cycle more and then
+completes with a correct response. Because both domains share ``rst_n``, a reset of
 one domain alone occurs only in the release window, when one synchronizer has
 released and the other has not. A configuration transfer started in that
 window waits in the ``pclk`` domain and completes after the ``clk_dsp`` domain
@@ -176,18 +180,18 @@ C      ``tctl``            16     S16, 2^-16     RA, RD  WC, edge 8
 C      ``tint``            18     S18, 2^-18     RD      WC, edge 8
 C      ``g_on_i, g_on_q``  24     S12 x 2        RC      WC, edge 8
 C      ``g_mid_i, g_mid_q`` 24    S12 x 2        RD      WC, edge 8
-C      ``g_valid``         1                     RC      WC, edge 8
+C      ``g_valid``         1                     RD      WC, edge 8
 C      ``cfreq``           16     S16, 2^-20     RB, RD  WC, edge 8
 C      ``cint``            20     S20, 2^-24     RD      WC, edge 8
 C      ``fd_i, fd_q``      32     S16 x 2        RD      WC, edge 8
-C      ``acq_state``       3                     RC      WC, edge 8
+C      ``acq_state``       3                     RD      WC, edge 8
 C      ``acq_step``        8                     RD      WC, edge 8
 C      ``acq_pass``        4                     RD      WC, edge 8
 C      ``acq_dwell``       10                    RD      WC, edge 8
 C      ``lock``            6     {bit, U5}       RD      WC, edge 8
 =====  ==================  =====  =============  ======  =====================================
 
-A channel holds 289 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
+A channel holds 295 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
 Each write port takes its data from pipeline registers: WA from the stage-1
 results registered at edge 1, WB from the stage-2 results registered at edge 2,
 and WC from the stage-7 results registered at edge 7. RD reads the whole of

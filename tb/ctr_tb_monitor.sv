@@ -54,6 +54,7 @@ module ctr_tb_monitor (
   logic started = 1'b0;
   logic aligned = 1'b0;
   int slot = 0;
+  int blank_last = -1;
   int accepted_tag [HISTORY];
   int accepted_count [NUM_CH];
   int interpolant_count [NUM_CH];
@@ -114,6 +115,7 @@ module ctr_tb_monitor (
 
   function automatic void flush();
     aligned = 1'b0;
+    blank_last = -1;
     latency_pending = 1'b1;
     latency_sample = -1;
     foreach (accepted_tag[i])
@@ -174,17 +176,19 @@ module ctr_tb_monitor (
     tag = int'(sample_tag);
     accepted = 1'b0;
     if (!aligned) begin
-      if (sample_valid && tag == 0) begin
+      if (sample_valid && tag == 0 && e > blank_last) begin
         accepted = 1'b1;
         aligned = 1'b1;
         slot = 1;
       end
     end else begin
       if (sample_valid) begin
-        if (tag == slot)
+        if (tag == slot) begin
           accepted = 1'b1;
-        else
+        end else begin
           aligned = 1'b0;
+          blank_last = e + NUM_CH - 1;
+        end
       end
       slot = (slot + 1) % NUM_CH;
     end

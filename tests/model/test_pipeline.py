@@ -80,19 +80,20 @@ class Restart(unittest.TestCase):
     def test_restarted_channel_starts_from_reset_values(self):
         run = support.simulated("restart")
         edge, channel = run.model.restart_log[-1]
-        self.assertEqual(channel, 2)
-        after = [s for s in run.trace if s.tag == 2 and s.edge > edge]
+        self.assertEqual(channel, run.restarted)
+        after = [s for s in run.trace if s.tag == channel and s.edge > edge]
         self.assertEqual((after[0].tctl, after[0].cfreq, after[0].rc["acq_state"]), (0, 0, 0))
         self.assertEqual(after[1].rc["acq_state"], 1)
 
     def test_stale_samples_write_zero(self):
         run = support.simulated("restart")
         edge, channel = run.model.restart_log[-1]
-        stale = [s for s in run.trace if s.tag == 2 and edge - 7 <= s.edge <= edge]
-        self.assertTrue(stale)
-        first = [s for s in run.trace if s.tag == 2 and s.edge > edge][0]
-        self.assertEqual(first.rd["tint"], 0)
-        self.assertEqual(first.rd["lock_bit"], 0)
+        stale = [s for s in run.trace if s.tag == channel and edge - 7 <= s.edge <= edge]
+        self.assertEqual(stale[0].edge, edge - 7)
+        self.assertEqual(stale[0].rd["acq_state"], 4 if channel != 3 else 5)
+        first = [s for s in run.trace if s.tag == channel and s.edge > edge][0]
+        self.assertEqual({field: first.rd[field] for field in ("tint", "cint", "acq_state", "lock_bit", "g_valid")},
+                         {"tint": 0, "cint": 0, "acq_state": 0, "lock_bit": 0, "g_valid": 0})
 
 
 class Reset(unittest.TestCase):

@@ -145,13 +145,13 @@ class RestartUnderTraffic(unittest.TestCase):
         quiet = support.bench_runs.restart()
         for t in quiet.transfers:
             if t.kind == 1 and t.address == rg.MODE and t.edge > tr.pclk_after(run.model.apply_edges[-2]):
-                t.data &= ~(1 << 10)
+                t.data &= ~(0x3F << 8)
         quiet.simulate(keep_trace=False)
         restart_edge = run.model.restart_log[-1][0]
         for c in range(6):
             mine = [o for o in run.outputs if (o[1] >> 25) & 7 == c]
             theirs = [o for o in quiet.outputs if (o[1] >> 25) & 7 == c]
-            if c == 2:
+            if c == run.restarted:
                 self.assertNotEqual(mine, theirs)
                 self.assertEqual([o for o in mine if o[0] < restart_edge + 7],
                                  [o for o in theirs if o[0] < restart_edge + 7])
@@ -161,7 +161,7 @@ class RestartUnderTraffic(unittest.TestCase):
     def test_only_the_restarted_channel_leaves_tracking(self):
         run = support.simulated("restart")
         restart_edge = run.model.restart_log[-1][0]
-        self.assertEqual([c for e, c in run.model.restart_log if e == restart_edge], [2])
+        self.assertEqual([c for e, c in run.model.restart_log if e == restart_edge], [run.restarted])
 
 
 if __name__ == "__main__":

@@ -135,6 +135,7 @@ class Detectors(unittest.TestCase):
         self.assertEqual(dp.fourth_power(1000, 0), (58, 0))
         self.assertEqual(dp.fourth_power(0, 1000), (58, 0))
         self.assertEqual(dp.fourth_power(500, 500), (-15, 0))
+        self.assertEqual(dp.fourth_power(1000, 500), (-25, 87))
 
 
 class LoopFilters(unittest.TestCase):
