@@ -1,4 +1,4 @@
-# build of block ctr: make synth, floorplan, grid, place, clock, early, picture
+# build of block ctr: make synth, floorplan, grid, place, clock, global_route, route, eco, finish (GDS), early, picture
 include tools/tools.mk
 
 DESIGN ?= design.json
@@ -7,6 +7,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 FLOW_SDC := constraints/ctr_flow.sdc
+STREAM ?= $(or $(PYTHON_EXE),python3)
 SDC := $(wildcard constraints/*.sdc)
 SETUP := flow/setup.tcl flow/report.tcl tools/tools.mk
 
@@ -14,12 +15,17 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: synth floorplan grid place clock early picture clean FORCE
+.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check picture clean FORCE
+all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/grid.odb
 place: $(BUILD)/place.odb
 clock: $(BUILD)/clock.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.gds
 
 # A stage runs again only when the content of its inputs or its command changes: each stamp holds their hashes
 # and is rewritten only when these differ, so make's dates follow content.
@@ -63,6 +69,53 @@ $(BUILD)/clock.stamp: $(BUILD)/place.odb flow/clock.tcl $(SETUP) $(SDC) FORCE
 $(BUILD)/clock.odb: $(BUILD)/clock.stamp
 	$(LAYOUT) flow/clock.tcl > $(BUILD)/clock.log 2>&1 || { tail -20 $(BUILD)/clock.log; exit 1; }
 	@cat $(BUILD)/reports/clock_summary.rpt
+
+$(BUILD)/global_route.stamp: $(BUILD)/clock.odb flow/global_route.tcl $(SETUP) $(SDC) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	$(LAYOUT) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	@tail -3 $(BUILD)/reports/global_route_summary.rpt
+
+$(BUILD)/route.stamp: $(BUILD)/global_route.odb flow/route.tcl $(SETUP) $(SDC) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@tail -3 $(BUILD)/reports/route_summary.rpt
+
+$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl $(SETUP) $(SDC) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@tail -3 $(BUILD)/reports/eco_summary.rpt
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/finish.tcl $(SETUP) $(SDC) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+	@tail -3 $(BUILD)/reports/final_summary.rpt
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(STREAM) flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@cat $(BUILD)/gds.log
+
+# everything up to GDS from the committed files alone: a copy of HEAD built in $(BUILD)/fresh
+fresh:
+	rm -rf $(BUILD)/fresh && mkdir -p $(BUILD)/fresh/source
+	git archive HEAD | tar -x -C $(BUILD)/fresh/source
+	$(MAKE) -C $(BUILD)/fresh/source BUILD=$(abspath $(BUILD))/fresh finish
+
+# CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
+# matches nothing, an illegal memory or an unconnected supply
+place_check: $(BUILD)/place.odb
+	@for sdc in constraints/ctr_func.sdc constraints/ctr_shift.sdc; do \
+		CHECK_SDC=$$sdc $(LAYOUT) flow/check_place.tcl > $(BUILD)/place_check.log 2>&1 \
+			|| { grep '^check_place' $(BUILD)/place_check.log; exit 1; }; \
+		grep '^check_place' $(BUILD)/place_check.log; \
+	done
 
 # constraints against the placed layout, in every mode
 early: $(BUILD)/place.odb
