@@ -26,11 +26,12 @@ module ctr_tb_apb (
   int transfer_count = 0;
 
   // bus and reset state as the slave sees them at each pclk edge
-  logic [1:0] reset_sync;
+  logic [2:0] reset_sync;
   logic reset_seen = 1'b0;
   logic started = 1'b0;
   int edge_index = -1;
   logic judged;
+  logic domain_active;
   logic ready_expected;
   logic [31:0] prdata_at_edge;
   logic pready_at_edge;
@@ -49,28 +50,29 @@ module ctr_tb_apb (
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
-  // model of the pclk domain's reset synchronizer
+  // model of the pclk domain's reset synchronizer and of apb_pready, which rises at the first active edge
   always_ff @(posedge pclk or negedge rst_n)
     if (!rst_n)
-      reset_sync <= 2'b00;
+      reset_sync <= 3'b000;
     else
-      reset_sync <= {reset_sync[0], 1'b1};
+      reset_sync <= {reset_sync[1:0], 1'b1};
 
   always_ff @(posedge pclk) begin
     edge_index <= edge_index + 1;
     judged <= reset_seen;
-    ready_expected <= reset_sync[1];
+    domain_active <= reset_sync[1];
+    ready_expected <= reset_sync[2];
     prdata_at_edge <= apb_prdata;
     pready_at_edge <= apb_pready;
     pslverr_at_edge <= apb_pslverr;
   end
 
-  // pready follows the domain reset; no unknown output after the first active edge
+  // pready follows the domain reset; no unknown output from the first active edge on
   always @(negedge pclk) begin
     if (judged && pready_at_edge !== ready_expected)
       fail($sformatf("pclk edge %0d: apb_pready %b, expected %b from the reset state",
                      edge_index, pready_at_edge, ready_expected));
-    if (judged && ready_expected)
+    if (judged && domain_active)
       started = 1'b1;
     if (started && $isunknown({prdata_at_edge, pready_at_edge, pslverr_at_edge}))
       fail($sformatf("pclk edge %0d: unknown value on an APB output", edge_index));
