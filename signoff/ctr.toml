@@ -2,10 +2,14 @@
 include = "signoff/ctr.limits.toml"
 design = "design.json"
 
+# the layout's build folder; another is named by -D build=FOLDER
+[vars]
+build = "build/ctr"
+
 [files]
-synth = "build/ctr/synth.v"
-def = "build/ctr/final.def"
-gds = "build/ctr/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
