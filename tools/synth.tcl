@@ -44,6 +44,10 @@ link_design
 set level_separator /
 read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
 
+# clk_dsp is built 0.6 ns short of its period, so that every stage keeps 0.6 ns of setup slack at synthesis
+# for the wires and buffers of the layout; pclk paths have ample time and keep the constraints' uncertainty
+set_clock_uncertainty -setup [expr {0.2 + 0.6}] [get_clocks clk_dsp]
+
 synthesize -stages $arg(stages)
 
 write_netlist -flat -paths $arg(netlist)
