@@ -153,8 +153,9 @@ class RestartUnderTraffic(unittest.TestCase):
             theirs = [o for o in quiet.outputs if (o[1] >> 25) & 7 == c]
             if c == run.restarted:
                 self.assertNotEqual(mine, theirs)
-                self.assertEqual([o for o in mine if o[0] < restart_edge + 7],
-                                 [o for o in theirs if o[0] < restart_edge + 7])
+                # a sample with edge 0 at A - 1 reads the cleared phase in stage 2
+                self.assertEqual([o for o in mine if o[0] - 7 < restart_edge - 1],
+                                 [o for o in theirs if o[0] - 7 < restart_edge - 1])
             else:
                 self.assertEqual(mine, theirs, f"channel {c}")
 

@@ -90,7 +90,7 @@ class CarrierNco(unittest.TestCase):
 class SineTable(unittest.TestCase):
     def test_table_values(self):
         s = table()
-        self.assertEqual((s[0], s[64], s[128], s[256]), (0, 783, 1447, 2047))
+        self.assertEqual((s[0], s[1], s[64], s[128], s[256]), (0, 13, 783, 1447, 2047))
         self.assertEqual(len(s), 257)
 
     def test_quadrants(self):
