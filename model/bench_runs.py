@@ -83,7 +83,7 @@ def find_latency_steps(builder, cycles):
                 continue
             if loop == "carrier" and 0.3 * 65536 <= s.mu <= 0.7 * 65536:
                 yield s.edge
-            if loop == "timing" and s.rc["g_valid"] and s.error_t is not None and s.error_t < -200:
+            if loop == "timing" and s.rd["g_valid"] and s.error_t is not None and s.error_t < -200:
                 yield s.edge
 
     def index_of(channel, edge):
@@ -317,8 +317,10 @@ def apb():
     add(tr.write(rg.CTRL, 1, edge))
     add(tr.read(rg.CTRL, edge))
     add(tr.read(rg.MODE, edge))
+    add(tr.write(rg.MODE, ALL_RESTART, edge))
     add(tr.write(rg.CTRL, 2, edge))
     add(tr.write(rg.CTRL, 0, edge))
+    add(tr.read(rg.MODE, edge))
     add(tr.write(rg.CTRL, 3, edge))
     add(tr.read(rg.CTRL, edge))
     edge += 9

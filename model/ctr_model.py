@@ -104,6 +104,7 @@ class CtrModel:
         self.input_reg = None
         self.aligned = 0
         self.slot_count = 0
+        self.blank_until = -1
         self.out_reg = None
         self.req_sync = [0, 0]
         self.req_seen = 0
@@ -255,6 +256,7 @@ class CtrModel:
             if command:
                 self.hold = (dict(self.apb_regs), command)
                 self.req ^= 1
+            if command & 1:
                 mode = self.apb_regs[rg.MODE]
                 self.apb_regs[rg.MODE] = mode & ~(((1 << self.num_ch) - 1) << 8)
             return
@@ -351,11 +353,12 @@ class CtrModel:
                     accept = True
                 else:
                     self.aligned = 0
+                    self.blank_until = a + self.num_ch - 1
                     self.errcount = min(self.errcount + 1, 0xFFFF)
                     self.sticky = 1
                     self.error_log.append(a)
             self.slot_count = (self.slot_count + 1) % self.num_ch
-        elif valid and tag == 0:
+        elif valid and tag == 0 and a > self.blank_until:
             accept = True
             self.aligned = 1
             self.slot_count = 1 % self.num_ch
@@ -403,7 +406,7 @@ class CtrModel:
         """Derotator sums; RC read."""
         s.z_i, s.z_q = dp.derotate(s.y_i, s.y_q, s.sin, s.cos)
         ctx = self.context[s.tag]
-        s.rc = {field: ctx[field] for field in ("g_on_i", "g_on_q", "g_valid", "acq_state")}
+        s.rc = {field: ctx[field] for field in ("g_on_i", "g_on_q")}
 
     def _stage6(self, s, e, writes):
         """RD read; carrier phase error."""
@@ -424,7 +427,7 @@ class CtrModel:
         s.error_t = None
         if s.strobe and s.ontime:
             s.error_t = dp.gardner_error(s.y_i, s.y_q, s.rc["g_on_i"], s.rc["g_on_q"], rd["g_mid_i"], rd["g_mid_q"])
-            if s.rc["g_valid"] and not self._suppressed("timing", s):
+            if rd["g_valid"] and not self._suppressed("timing", s):
                 wc["tint"], wc["tctl"] = dp.timing_filter(rd["tint"], s.error_t, cfg.kpt, cfg.kit)
             wc["g_on_i"] = s.y_i
             wc["g_on_q"] = s.y_q
@@ -440,7 +443,7 @@ class CtrModel:
 
     def _acquisition(self, s, cfg, wc):
         c = s.tag
-        state = s.rc["acq_state"]
+        state = s.rd["acq_state"]
         if state in (START, 6, 7):
             wc["lock_bit"] = 0
             wc["lock_cnt"] = 0

@@ -72,7 +72,7 @@ class CarrierTracking(unittest.TestCase):
         offsets = [-75e3, 31e3, 62e3, -46e3, 9e3, 78e3]
         for c, channel in run.channels.items():
             symbols = an.on_time(run.trace, channel, after=run.model.apply_edges[-1])
-            tracking = [s for s in symbols if s.rc["acq_state"] == 4]
+            tracking = [s for s in symbols if s.rd["acq_state"] == 4]
             measured = R.frequency_hz(np.mean([s.cfreq for s in tracking[-300:]]))
             self.assertAlmostEqual(measured, offsets[c], delta=1500, msg=f"channel {c}")
             locked = [s for s in tracking if s.rd["lock_bit"]]

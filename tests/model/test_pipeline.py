@@ -63,12 +63,22 @@ class Alignment(unittest.TestCase):
 
     def test_mismatch_counts_and_realigns_on_tag_zero(self):
         run = support.simulated("tag_errors")
-        self.assertEqual(run.model.error_log, [2003, 2011, 4001, 7000])
+        self.assertEqual(run.model.error_log, [2003, 2012, 4001, 7000])
         self.assertEqual(run.model.errcount, 1)
         reads = {(t.address, t.edge): t for t in run.transfers if t.kind == 2}
         counts = [t.prdata for (address, edge), t in sorted(reads.items(), key=lambda item: item[0][1])
                   if address == rg.ERRCOUNT]
         self.assertEqual(counts, [3, 0, 1])
+
+    def test_blanking_after_a_mismatch(self):
+        stim = traffic(range(6))
+        stim[30] = tr.word(1, 4, 0, 0)
+        stim[32] = tr.word(1, 0, 0, 0)
+        model = run_model(stim)
+        self.assertEqual(model.error_log, [30])
+        sources = [e - 7 for e, w in model.outputs]
+        self.assertEqual([a for a in sources if 30 <= a < 40], [])
+        self.assertIn(40, sources)
 
     def test_tag_at_or_above_channel_count_is_an_error(self):
         model = run_model(traffic([0, 1, 2, 3, 4, 6]))
@@ -82,8 +92,8 @@ class Restart(unittest.TestCase):
         edge, channel = run.model.restart_log[-1]
         self.assertEqual(channel, run.restarted)
         after = [s for s in run.trace if s.tag == channel and s.edge > edge]
-        self.assertEqual((after[0].tctl, after[0].cfreq, after[0].rc["acq_state"]), (0, 0, 0))
-        self.assertEqual(after[1].rc["acq_state"], 1)
+        self.assertEqual((after[0].tctl, after[0].cfreq, after[0].rd["acq_state"]), (0, 0, 0))
+        self.assertEqual(after[1].rd["acq_state"], 1)
 
     def test_stale_samples_write_zero(self):
         run = support.simulated("restart")
@@ -155,8 +165,9 @@ class Registers(unittest.TestCase):
                                        (2, 0, 0)])
 
     def test_restart_bits_clear_when_taken(self):
-        mode_reads = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.kind == 2 and t.address == rg.MODE]
-        self.assertEqual(mode_reads[-2].prdata, 0)
+        mode_reads = [t.prdata for t in sorted(self.transfers, key=lambda t: t.edge)
+                      if t.kind == 2 and t.address == rg.MODE]
+        self.assertEqual(mode_reads[-3:], [0, 0x3F00, 0])
 
 
 if __name__ == "__main__":

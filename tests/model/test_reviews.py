@@ -94,7 +94,7 @@ class DerotationAtMu(unittest.TestCase):
         failures = []
         for c, channel in run.channels.items():
             after = run.model.apply_edges[-1]
-            symbols = [s for s in an.on_time(run.trace, channel, after=after) if s.rc["acq_state"] == 4]
+            symbols = [s for s in an.on_time(run.trace, channel, after=after) if s.rd["acq_state"] == 4]
             locked = [s for s in symbols if s.rd["lock_bit"]]
             self.assertTrue(locked, f"channel {c}")
             errors, corners = an.corner_errors([s for s in symbols if s.edge > locked[0].edge], channel)
@@ -114,7 +114,7 @@ class SweepChange(unittest.TestCase):
     def test_apply_restarts_every_sweeping_channel(self):
         second = self.model.apply_edges[1]
         self.assertEqual(sorted(c for e, c in self.model.restart_log if e == second), list(range(6)))
-        before = [s for s in self.run.trace if s.tag == 0 and s.edge < second and s.rc["acq_state"] == 2]
+        before = [s for s in self.run.trace if s.tag == 0 and s.edge < second and s.rd["acq_state"] == 2]
         self.assertGreater(max(s.rd["acq_pass"] for s in before), 0)
 
     def test_sweep_uses_one_grid(self):
@@ -122,7 +122,7 @@ class SweepChange(unittest.TestCase):
         f_start, f_step = R.frequency_word(-96e3), R.frequency_word(8e3)
         grid = {f_start + k * f_step for k in range(24)}
         for s in self.run.trace:
-            if s.edge > second and s.rc["acq_state"] == 2:
+            if s.edge > second and s.rd["acq_state"] == 2:
                 self.assertIn(s.write_c["cfreq"], grid)
 
     def test_seed_is_the_first_peak_of_the_new_words(self):
