@@ -1,0 +1,256 @@
+# CI check of the floorplan and scan targets on a saved layout (STAGE floorplan or place), and of the flow's routing
+# layers: 53 % starting utilization, 2:1 outline, memory rows and orientation, keep-outs, pin sides, nine scan chains
+read_db $::env(DATABASE)
+set stage $::env(STAGE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults {}
+set file [open $::env(REPORT) w]
+puts $file "floorplan and scan targets, $stage stage, $::env(DATABASE)"
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc note {text} {
+    puts $::file $text
+}
+
+# outline: die twice as wide as high, core inside it
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+note [format "die %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $ratio]
+if {abs($ratio - 2.0) > 0.002} {
+    lappend faults [format "die ratio %.4f, not 2:1" $ratio]
+}
+
+# starting utilization: cells with scan flops and memories over the core, at the floorplan
+if {$stage eq "floorplan"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+    note [format "starting utilization %.2f %%" $utilization]
+    if {abs($utilization - 53.0) > 0.5} {
+        lappend faults [format "starting utilization %.2f %%, not 53 %%" $utilization]
+    }
+}
+
+# memories: channels 0 to 2 north in R0, 3 to 5 south in MX, flush with the core's north, south and east edges,
+# columns aligned, 20 um apart at least
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        regexp {_sram\\?\[(\d+)\\?\]} [$inst getName] -> channel
+        set memory($channel) $inst
+        lappend memories $inst
+    }
+}
+if {[llength $memories] != 6} {
+    lappend faults "[llength $memories] memories, not 6"
+}
+foreach channel {0 1 2 3 4 5} {
+    if {![info exists memory($channel)]} {
+        lappend faults "no memory of channel $channel"
+        continue
+    }
+    set inst $memory($channel)
+    set box [$inst getBBox]
+    set north [expr {$channel < 3}]
+    set orient [$inst getOrient]
+    note [format "memory %d at %.2f %.2f, %s" $channel [microns [$box xMin]] [microns [$box yMin]] $orient]
+    if {$orient ne ($north ? "R0" : "MX")} {
+        lappend faults "memory $channel is $orient"
+    }
+    if {$north && [$box yMax] != [$core yMax] || !$north && [$box yMin] != [$core yMin]} {
+        lappend faults "memory $channel is not flush with the core's [expr {$north ? "north" : "south"}] edge"
+    }
+    if {$channel % 3 == 2 && [$core xMax] - [$box xMax] > 0.48 * $dbu} {
+        lappend faults "memory $channel is not flush with the core's east edge"
+    }
+    if {$channel % 3 != 2 && [info exists memory([expr {$channel + 1}])]} {
+        set gap [microns [expr {[[$memory([expr {$channel + 1}]) getBBox] xMin] - [$box xMax]}]]
+        if {$gap < 20.0} {
+            lappend faults [format "memories %d and %d are %.2f um apart" $channel [expr {$channel + 1}] $gap]
+        }
+    }
+    if {$channel >= 3 && [info exists memory([expr {$channel - 3}])] && [[$memory([expr {$channel - 3}]) getBBox] xMin] != [$box xMin]} {
+        lappend faults "memory $channel is not in the column of memory [expr {$channel - 3}]"
+    }
+}
+
+# keep-outs: no row and no standard cell within 10 um of a memory
+set keep_out [expr {10 * $dbu}]
+foreach inst $memories {
+    set box [$inst getBBox]
+    set near 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMax] + $keep_out && [$box xMin] - $keep_out < [$row_box xMax] &&
+            [$row_box yMin] < [$box yMax] + $keep_out && [$box yMin] - $keep_out < [$row_box yMax]} {
+            incr near
+        }
+    }
+    if {$near} {
+        lappend faults "$near rows lie within 10 um of [$inst getName]"
+    }
+}
+set near 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set cell_box [$inst getBBox]
+    foreach memory_inst $memories {
+        set box [$memory_inst getBBox]
+        if {[$cell_box xMin] < [$box xMax] + $keep_out && [$box xMin] - $keep_out < [$cell_box xMax] &&
+            [$cell_box yMin] < [$box yMax] + $keep_out && [$box yMin] - $keep_out < [$cell_box yMax]} {
+            incr near
+        }
+    }
+}
+note "cells within 10 um of a memory: $near"
+if {$near} {
+    lappend faults "$near cells lie within 10 um of a memory"
+}
+
+# pins: channelizer west and equalizers east on Metal3, the rest south on Metal2 or Metal4, none north
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![llength $pins]} {
+        lappend faults "port $name has no pin"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } else {
+        set side north
+    }
+    if {[string match in_* $name]} {
+        set want {west Metal3}
+    } elseif {[string match out_* $name]} {
+        set want {east Metal3}
+    } else {
+        set want [list south [expr {$layer in {Metal2 Metal4} ? $layer : "Metal2 or Metal4"}]]
+    }
+    if {[list $side $layer] ne $want} {
+        lappend faults "port $name on the $side edge on $layer, not [join $want { on }]"
+    }
+    dict incr sides $side
+}
+note "pins by edge: $sides"
+
+# scan chains, once stitched: nine, each from scan_in[N] to scan_out[N], every scan flop on one; buffers and
+# inverters that repair put between the links are followed
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $seen} {
+            continue
+        }
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend flops $inst
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
+if {$stage eq "place"} {
+    set on_chain 0
+    for {set chain 0} {$chain < 9} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set last ""
+        while {1} {
+            lassign [scan_loads $net] flops ports
+            if {[llength $flops] > 1} {
+                lappend faults "chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+                break
+            }
+            if {![llength $flops]} {
+                break
+            }
+            set last [lindex $flops 0]
+            incr length
+            if {$length > 10000} {
+                lappend faults "chain $chain loops"
+                break
+            }
+            set net [[$last findITerm Q] getNet]
+        }
+        if {$last eq "" || "scan_out\[$chain\]" ni $ports} {
+            lappend faults "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+        }
+        if {$last ne "" && [regexp {\.stage1(\$|$)} [$last getName]]} {
+            lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+        note "chain $chain: $length flops"
+        incr on_chain $length
+    }
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    note "scan flops $scan_flops, on chains $on_chain"
+    if {$scan_flops != $on_chain} {
+        lappend faults "$on_chain of $scan_flops scan flops are on a chain"
+    }
+}
+
+# routing layers in the flow's scripts: signals within Metal1 to Metal5
+foreach script [glob flow/*.tcl] {
+    set handle [open $script]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {set_routing_layers .*-signal\s+(\S+)-(\S+)} $line -> low high] ||
+            [regexp -- {-bottom_routing_layer\s+(\S+)\s+-top_routing_layer\s+(\S+)} $line -> low high]} {
+            if {$low ni {Metal1 Metal2 Metal3 Metal4 Metal5} || $high ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+                lappend faults "$script routes signals on $low to $high"
+            }
+            note "$script: signals on $low to $high"
+        }
+    }
+    close $handle
+}
+
+foreach fault $faults {
+    note "FAULT $fault"
+}
+close $file
+if {[llength $faults]} {
+    error "floorplan targets: [llength $faults] faults, see $::env(REPORT)"
+}
