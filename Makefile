@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check picture clean FORCE
+.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check targets measure picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -116,6 +116,26 @@ place_check: $(BUILD)/place.odb
 			|| { grep '^check_place' $(BUILD)/place_check.log; exit 1; }; \
 		grep '^check_place' $(BUILD)/place_check.log; \
 	done
+
+# CI: floorplan and scan targets of the floorplan and the placed block
+targets: $(BUILD)/floorplan.odb $(BUILD)/place.odb
+	DATABASE=$(BUILD)/floorplan.odb STAGE=floorplan REPORT=$(BUILD)/reports/targets_floorplan.rpt \
+		$(LAYOUT) scripts/floorplan_targets.tcl > $(BUILD)/targets.log 2>&1 || { cat $(BUILD)/reports/targets_floorplan.rpt; exit 1; }
+	DATABASE=$(BUILD)/place.odb STAGE=place REPORT=$(BUILD)/reports/targets_place.rpt \
+		$(LAYOUT) scripts/floorplan_targets.tcl > $(BUILD)/targets.log 2>&1 || { cat $(BUILD)/reports/targets_place.rpt; exit 1; }
+	@cat $(BUILD)/reports/targets_floorplan.rpt $(BUILD)/reports/targets_place.rpt
+
+# the project's own measurements of the final layout, on the flow's extraction and the func constraints
+MEASURE = DATABASE=$(BUILD)/final.odb SDC=constraints/ctr_func.sdc SPEF=$(BUILD)/final.spef
+measure: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/floorplan.odb REPORT=$(BUILD)/reports/utilization_floorplan.rpt $(LAYOUT) scripts/utilization.tcl > $(BUILD)/measure.log 2>&1
+	DATABASE=$(BUILD)/final.odb REPORT=$(BUILD)/reports/utilization_final.rpt $(LAYOUT) scripts/utilization.tcl >> $(BUILD)/measure.log 2>&1
+	DATABASE=$(BUILD)/final.odb REPORT=$(BUILD)/reports/hold_buffers.rpt $(LAYOUT) scripts/hold_buffers.tcl >> $(BUILD)/measure.log 2>&1
+	for corner in slow fast; do \
+		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/clock_skew_$$corner.rpt $(LAYOUT) scripts/clock_skew.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
+		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/regfile_$$corner.rpt $(LAYOUT) scripts/regfile_report.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
+	done
+	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt regfile_slow.rpt regfile_fast.rpt
 
 # constraints against the placed layout, in every mode
 early: $(BUILD)/place.odb
