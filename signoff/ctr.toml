@@ -49,6 +49,11 @@ output_pct = [0.0, 45.0]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers sit at word addresses, so apb_paddr[1:0] is ignored, and no writable field holds bits 31 to 29 (specification, Registers)"
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
