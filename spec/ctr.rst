@@ -154,8 +154,8 @@ stage  data path                                                     loops
 2      WA at edge 2; Horner step 1                                   RB read; carrier NCO advance; ``mu`` x frequency word
 3      Horner step 2, round, saturate: interpolant ``y``             WB at edge 3; derotation phase; sine/cosine table
 4      derotator products
-5      derotator sums, round, saturate: ``z``                        RC read; Gardner differences on ``y``
-6      output register (edge 6)                                      RD read; Gardner products; carrier phase error; ``z^2``
+5      derotator sums, round, saturate: ``z``                        RC read
+6      output register (edge 6)                                      RD read; Gardner error on ``z``; carrier phase error; ``z^2``
 7      (ports driven; equalizer samples at edge 7)                   timing PI; carrier PI; ``z^4``; lock; acquisition step
 8                                                                    WC at edge 8; SRAM operation registered at edge 8
 =====  ============================================================  =============================================================
@@ -305,27 +305,30 @@ is 1, ``out_i = z_i``, ``out_q = z_q``, ``out_tag = tag`` and
 ``out_sym = ontime``; all four are 0 otherwise. The equalizers sample them at
 edge 7.
 
-Gardner detector (``u_ted``), stages 5 and 6
-============================================
+Gardner detector (``u_ted``), stages 5 to 7
+===========================================
 
-The detector works on ``y``, before derotation, so a constant carrier phase
-does not affect it. On an interpolant with ``ontime`` 0 it only stores
-``g_mid = y``. On an interpolant with ``ontime`` 1::
+The detector works on the derotated interpolant ``z``. RC reads ``g_on`` in
+stage 5; ``z`` and ``g_on`` meet in stage 6. On an interpolant with ``ontime``
+0 it only stores ``g_mid = z``. On an interpolant with ``ontime`` 1::
 
-    d_i = y_i - g_on_i,  d_q = y_q - g_on_q            (stage 5, S13)
-    e   = d_i * g_mid_i + d_q * g_mid_q                (stage 6, S26)
+    d_i = z_i - g_on_i,  d_q = z_q - g_on_q            (stage 6, S13)
+    e   = d_i * g_mid_i + d_q * g_mid_q                (stage 6, QAM, S26)
+    e   = 2 * d_i * g_mid_i                            (stage 6, VSB, S26)
     et  = sat16(rsh(e, 10))                             (stage 7)
     valid_error = g_valid
-    g_on' = y, g_valid' = 1
+    g_on' = z, g_valid' = 1
 
-A positive ``et`` means the interpolants come late.
+A positive ``et`` means the interpolants come late. VSB uses the in-phase rail
+alone, because the quadrature term of its one-sided spectrum cancels the
+in-phase term in the sum.
 
 Timing loop filter (``u_tloop``), stage 7
 =========================================
 
 Only a sample with ``ontime`` 1 and ``valid_error`` 1 updates the loop; every
-other sample writes ``tint`` and ``tctl`` back unchanged. With the gain
-exponents ``KPT`` and ``KIT`` (0 to 15)::
+other sample writes ``tint`` and ``tctl`` back unchanged. With the channel's
+gain exponents ``KPT`` and ``KIT`` (0 to 15, from ``TGAIN[c]``)::
 
     tint' = sat18(tint + rsh(et, KIT))
     tctl' = sat16(rsh(tint', 2) + rsh(et, KPT))
@@ -334,8 +337,9 @@ Carrier phase detector (``u_cpd``), stage 6
 ===========================================
 
 Only a sample with ``ontime`` 1 makes a carrier error. With mode QAM, the
-symbol is a corner point when ``|z_i| >= T`` and ``|z_q| >= T`` (``T`` from
-``CORNER``); then::
+symbol is a corner point when ``rsh(z_i*z_i + z_q*z_q, 8) >= T`` (``T``, U16,
+from ``CORNER``); the test is on the power, so a corner point is recognized at
+any phase. Then::
 
     ec = sat12(sgn(z_i) * z_q - sgn(z_q) * z_i)
 
@@ -478,14 +482,20 @@ Restart
 
 At edge *A* of an ``APPLY``, channel c restarts if its mode changes, if its
 restart bit is set, or if its ``acq_state`` (as stored before edge *A*) is
-``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``. At edge *A*, every context field
-of a restarting channel becomes 0, and its status (state, lock, peak index)
-becomes 0. Every sample of that channel that is in a pipeline register after
-edge *A* (edge 0 at ``a`` with ``A - 7 <= a <= A``) is stale: it still leaves
-its interpolant on the output ports as computed, but it writes 0 at every
-write port after edge *A*, starts no SRAM operation and changes no status.
-Samples with edge 0 after *A* start from the reset values. Tracking channels
-that do not restart keep their state and use the new configuration as above.
+``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``. A restart is a carrier restart.
+At edge *A*, the carrier fields of a restarting channel (``cphase``,
+``cfreq``, ``cint``, ``fd_i``, ``fd_q``, ``acq_state``, ``acq_step``,
+``acq_pass``, ``acq_dwell``, ``lock``) become 0, and its status (state, lock,
+peak index) becomes 0. Its timing fields (the window, ``tacc``, ``onflag``,
+``tctl``, ``tint`` and the Gardner state) keep their values, so the timing
+loop stays locked and the new sweep does not dwell during a timing pull-in.
+Every sample of that channel that is in a pipeline register after edge *A*
+(edge 0 at ``a`` with ``A - 7 <= a <= A``) is stale: it still leaves its
+interpolant on the output ports as computed, and it writes its timing fields
+as usual, but it writes 0 to every carrier field after edge *A*, starts no
+SRAM operation and changes no status. Samples with edge 0 after *A* start
+from the carrier reset values. Tracking channels that do not restart keep
+their state and use the new configuration as above.
 
 ``CLEAR_ERR`` clears the tag-error count and sticky bit at edge *A*.
 
@@ -506,15 +516,15 @@ address  name          acc  reset        fields
 0x004    ID            RO   0x43540106   [31:16] 0x4354, [15:8] 0x01, [7:0] ``NUM_CH``
 0x008    MODE          RW   0            [c] mode of channel c (0 QAM, 1 VSB),
                                          [8+c] restart channel c (self-clearing)
-0x00C    TGAIN         RW   0            [3:0] ``KPT``, [11:8] ``KIT``
 0x010    CGAIN         RW   0            [3:0] ``KPC``, [11:8] ``KIC``
 0x014    SWEEP_START   RW   0            [15:0] ``f_start``, S16, 2^-20 cycles/sample
 0x018    SWEEP_STEP    RW   0            [15:0] ``f_step``, S16, 2^-20 cycles/sample
 0x01C    SWEEP_SIZE    RW   0            [7:0] ``KM1``, [11:8] ``PM1``, [25:16] ``DM1``
-0x020    CORNER        RW   0            [10:0] ``T``, U11
+0x020    CORNER        RW   0            [15:0] ``T``, U16
 0x024    LOCK          RW   0            [11:0] ``LOCK_ERR``, U12; [20:16] ``LOCK_ON``;
                                          [28:24] ``LOCK_OFF``
 0x040+4c TSTEP[c]      RW   0x10000      [19:0] ``W`` of channel c, U4.16
+0x060+4c TGAIN[c]      RW   0            [3:0] ``KPT``, [11:8] ``KIT`` of channel c
 0x080    STATUS        RO   0            [0] tag-error sticky bit; [8+c] lock bit of channel c
 0x084    ERRCOUNT      RO   0            [15:0] tag-error count
 0x088    ACQ           RO   0            [3c+2:3c] ``acq_state`` of channel c

@@ -90,3 +90,59 @@ run that shows the fix holds. The state column says what has been run.
        mode.
      - Early sign-off run in both modes.
      - open
+
+Later findings
+==============
+
+These faults were found after the plan review, by the reference model's
+system tests and by reading the RTL against the specification. Each changed
+the specification before RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 26 12
+
+   * - finding
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - LR-1
+     - A realignment right after a tag mismatch accepted a channel's sample
+       two or three cycles after its previous one, so it read group C before
+       the earlier sample's write at edge 8.
+     - The input stage drops every sample for ``NUM_CH`` - 1 cycles after a
+       mismatch.
+     - Bench run ``tag_errors``; the bench's acceptance model checks the
+       blanking.
+     - open
+   * - LR-2
+     - The Gardner sum over I and Q cancels for the one-sided VSB spectrum:
+       the open-loop mean error stayed within 0.7 LSB at every timing phase,
+       and the VSB timing loop never locked.
+     - The detector works on ``z``; VSB uses the in-phase rail alone.
+     - Bench run ``vsb``; model test of VSB timing lock.
+     - open
+   * - LR-3
+     - One pair of timing gains for all channels: no setting settled both
+       11.8 Msym/s and 6.952 Msym/s channels in the workload.
+     - Timing gains per channel (``TGAIN[c]``).
+     - Bench run ``workload``; model test of timing lock at both rates.
+     - open
+   * - LR-4
+     - A carrier restart also cleared the timing loop, so the new sweep
+       dwelt while timing pulled in and its metrics were noise.
+     - A restart clears the carrier fields only; the timing fields keep
+       their values and stale samples write them as usual.
+     - Bench run ``restart``; model test of the sweep after a restart.
+     - open
+   * - LR-5
+     - The square corner test (``|z_i|`` and ``|z_q|`` at least ``T``)
+       missed corner points rotated by more than 11 to 17 degrees, so a
+       channel on the right frequency but the wrong phase never pulled in
+       and never locked.
+     - The corner test compares the power ``rsh(z_i^2 + z_q^2, 8)`` with
+       ``T``, which does not depend on the phase.
+     - Bench run ``acquisition``; model test of pull-in from a large phase
+       error.
+     - open
