@@ -141,7 +141,7 @@ measure: $(BUILD)/final.odb
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run signoff/ctr.toml --early $(BUILD)/place.def --out build/signoff/ctr.early
 
-picture: $(BUILD)/place.odb
+picture: $(BUILD)/final.odb
 	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 clean:

@@ -20,8 +20,13 @@ proc report_stage {stage} {
     set clock_gates 0
     array set unit_cells {}
     array set unit_area {}
+    set fill 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill* [$master getName]]} {
+            incr fill
+            continue
+        }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set kind [$master getName]
         if {[$master isBlock]} {
@@ -44,7 +49,7 @@ proc report_stage {stage} {
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
     puts $file "stage $stage"
-    puts $file [format "cells %d, cell area %.1f um2, memory area %.1f um2" [llength [$block getInsts]] $cell_area $memory_area]
+    puts $file [format "cells %d, cell area %.1f um2, memory area %.1f um2, fill cells %d not counted" [expr {[llength [$block getInsts]] - $fill}] $cell_area $memory_area $fill]
     puts $file [format "utilization %.2f %% of core %.1f um2 (cells and memories)" [expr {100 * ($cell_area + $memory_area) / $core_area}] $core_area]
     puts $file "scan flops $scan_flops, plain flops $plain_flops, clock gates $clock_gates"
     puts $file ""
