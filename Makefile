@@ -146,3 +146,18 @@ picture: $(BUILD)/final.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# the test command of README.md, as CI runs it: model, vectors, bench and mutants by sign-off, the flow through
+# placement with its constraint and floorplan checks, the early sign-off and the equivalence of the placed netlist
+.PHONY: test model_test vectors_check bench_check
+test: model_test vectors_check bench_check place_check targets early equivalence
+
+model_test:
+	python3 -m unittest discover -s tests/model
+
+vectors_check:
+	rm -rf $(BUILD)/cases && python3 model/gen_vectors.py --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1
+	diff -r -q $(BUILD)/cases tests/cases
+
+bench_check:
+	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench --out build/signoff/ctr.ci
