@@ -8,9 +8,10 @@ set_propagated_clock [all_clocks]
 # signals on Metal2 to Metal5; Metal1 is left to the cells' pins
 set_routing_layers -signal Metal2-Metal5
 
-# capacity kept back: Metal2 carries most pin access, so it is held back most
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# capacity kept back for pin access on Metal2 and Metal3. The rails' via stacks under each TopMetal1 stripe close
+# Metal2 to Metal4 along 4 um columns, and at 0.65 on Metal2 vertical gcell edges beside them in u_acq and u_sincos
+# overflowed by one track; detailed routing takes seconds here, so less is held back.
+set_global_routing_layer_adjustment Metal2-Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 
