@@ -21,8 +21,8 @@ module ctr_apb #(
   // active configuration, loaded at edge A
   output logic [NUM_CH-1:0]    cfg_mode,
   output logic [NUM_CH*20-1:0] cfg_tstep,
-  output logic [3:0]           cfg_kpt,
-  output logic [3:0]           cfg_kit,
+  output logic [NUM_CH*4-1:0]  cfg_kpt,
+  output logic [NUM_CH*4-1:0]  cfg_kit,
   output logic [3:0]           cfg_kpc,
   output logic [3:0]           cfg_kic,
   output logic signed [15:0]   cfg_f_start,
@@ -56,8 +56,8 @@ module ctr_apb #(
   logic [NUM_CH-1:0]    mode;
   logic [NUM_CH-1:0]    restart;
   logic [NUM_CH*20-1:0] tstep;
-  logic [3:0]           kpt;
-  logic [3:0]           kit;
+  logic [NUM_CH*4-1:0]  kpt;
+  logic [NUM_CH*4-1:0]  kit;
   logic [3:0]           kpc;
   logic [3:0]           kic;
   logic [15:0]          f_start;

@@ -7,8 +7,11 @@ module ctr_apb_regs #(
   input  logic                 apb_psel,
   input  logic                 apb_penable,
   input  logic                 apb_pwrite,
+  // registers sit at word addresses and no field holds write data bits 31 to 29
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]          apb_paddr,
   input  logic [31:0]          apb_pwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]          apb_prdata,
   output logic                 apb_pready,
   output logic                 apb_pslverr,
@@ -23,8 +26,8 @@ module ctr_apb_regs #(
   output logic [NUM_CH-1:0]    mode,
   output logic [NUM_CH-1:0]    restart,
   output logic [NUM_CH*20-1:0] tstep,
-  output logic [3:0]           kpt,
-  output logic [3:0]           kit,
+  output logic [NUM_CH*4-1:0]  kpt,
+  output logic [NUM_CH*4-1:0]  kit,
   output logic [3:0]           kpc,
   output logic [3:0]           kic,
   output logic [15:0]          f_start,
@@ -48,7 +51,6 @@ module ctr_apb_regs #(
   localparam logic [9:0] ADDR_CTRL        = 10'h000;
   localparam logic [9:0] ADDR_ID          = 10'h001;
   localparam logic [9:0] ADDR_MODE        = 10'h002;
-  localparam logic [9:0] ADDR_TGAIN       = 10'h003;
   localparam logic [9:0] ADDR_CGAIN       = 10'h004;
   localparam logic [9:0] ADDR_SWEEP_START = 10'h005;
   localparam logic [9:0] ADDR_SWEEP_STEP  = 10'h006;
@@ -56,6 +58,7 @@ module ctr_apb_regs #(
   localparam logic [9:0] ADDR_CORNER      = 10'h008;
   localparam logic [9:0] ADDR_LOCK        = 10'h009;
   localparam logic [9:0] ADDR_TSTEP       = 10'h010;
+  localparam logic [9:0] ADDR_TGAIN       = 10'h018;
   localparam logic [9:0] ADDR_STATUS      = 10'h020;
   localparam logic [9:0] ADDR_ERRCOUNT    = 10'h021;
   localparam logic [9:0] ADDR_ACQ         = 10'h022;
@@ -67,6 +70,7 @@ module ctr_apb_regs #(
   logic [9:0]  word;
   logic [2:0]  channel;
   logic        tstep_hit;
+  logic        tgain_hit;
   logic        peak_hit;
   logic        mapped;
   logic        read_only;
@@ -79,6 +83,7 @@ module ctr_apb_regs #(
   assign word      = apb_paddr[11:2];
   assign channel   = word[2:0];
   assign tstep_hit = word[9:3] == ADDR_TSTEP[9:3] && 32'(channel) < NUM_CH;
+  assign tgain_hit = word[9:3] == ADDR_TGAIN[9:3] && 32'(channel) < NUM_CH;
   assign peak_hit  = word[9:3] == ADDR_PEAK[9:3] && 32'(channel) < NUM_CH;
 
   always_comb begin
@@ -87,7 +92,6 @@ module ctr_apb_regs #(
     case (word)
       ADDR_CTRL,
       ADDR_MODE,
-      ADDR_TGAIN,
       ADDR_CGAIN,
       ADDR_SWEEP_START,
       ADDR_SWEEP_STEP,
@@ -103,7 +107,7 @@ module ctr_apb_regs #(
         read_only = 1'b1;
       end
       default: begin
-        mapped    = tstep_hit || peak_hit;
+        mapped    = tstep_hit || tgain_hit || peak_hit;
         read_only = peak_hit;
       end
     endcase
@@ -124,10 +128,6 @@ module ctr_apb_regs #(
       ADDR_MODE: begin
         read_value[NUM_CH-1:0]   = mode;
         read_value[NUM_CH+7:8]   = restart;
-      end
-      ADDR_TGAIN: begin
-        read_value[3:0]  = kpt;
-        read_value[11:8] = kit;
       end
       ADDR_CGAIN: begin
         read_value[3:0]  = kpc;
@@ -167,6 +167,10 @@ module ctr_apb_regs #(
           if (tstep_hit && channel == 3'(c)) begin
             read_value[19:0] = tstep[20*c+:20];
           end
+          if (tgain_hit && channel == 3'(c)) begin
+            read_value[3:0]  = kpt[4*c+:4];
+            read_value[11:8] = kit[4*c+:4];
+          end
           if (peak_hit && channel == 3'(c)) begin
             read_value[7:0] = status_peak[8*c+:8];
           end
@@ -202,8 +206,6 @@ module ctr_apb_regs #(
     if (!prst_n) begin
       mode     <= '0;
       restart  <= '0;
-      kpt      <= '0;
-      kit      <= '0;
       kpc      <= '0;
       kic      <= '0;
       f_start  <= '0;
@@ -220,10 +222,6 @@ module ctr_apb_regs #(
         ADDR_MODE: begin
           mode    <= apb_pwdata[NUM_CH-1:0];
           restart <= apb_pwdata[NUM_CH+7:8];
-        end
-        ADDR_TGAIN: begin
-          kpt <= apb_pwdata[3:0];
-          kit <= apb_pwdata[11:8];
         end
         ADDR_CGAIN: begin
           kpc <= apb_pwdata[3:0];
@@ -260,14 +258,20 @@ module ctr_apb_regs #(
     end
   end
 
-  // per-channel timing step
+  // per-channel timing step and gains
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       tstep <= {NUM_CH{TSTEP_RESET}};
+      kpt   <= '0;
+      kit   <= '0;
     end else begin
       for (int c = 0; c < NUM_CH; c++) begin
         if (write && tstep_hit && channel == 3'(c)) begin
           tstep[20*c+:20] <= apb_pwdata[19:0];
+        end
+        if (write && tgain_hit && channel == 3'(c)) begin
+          kpt[4*c+:4] <= apb_pwdata[3:0];
+          kit[4*c+:4] <= apb_pwdata[11:8];
         end
       end
     end

@@ -12,8 +12,8 @@ module ctr_config_cdc #(
   input  logic [NUM_CH-1:0]           mode,
   input  logic [NUM_CH-1:0]           restart,
   input  logic [NUM_CH*20-1:0]        tstep,
-  input  logic [3:0]                  kpt,
-  input  logic [3:0]                  kit,
+  input  logic [NUM_CH*4-1:0]         kpt,
+  input  logic [NUM_CH*4-1:0]         kit,
   input  logic [3:0]                  kpc,
   input  logic [3:0]                  kic,
   input  logic [15:0]                 f_start,
@@ -31,8 +31,8 @@ module ctr_config_cdc #(
   input  logic                        drst_n,
   output logic [NUM_CH-1:0]           cfg_mode,
   output logic [NUM_CH*20-1:0]        cfg_tstep,
-  output logic [3:0]                  cfg_kpt,
-  output logic [3:0]                  cfg_kit,
+  output logic [NUM_CH*4-1:0]         cfg_kpt,
+  output logic [NUM_CH*4-1:0]         cfg_kit,
   output logic [3:0]                  cfg_kpc,
   output logic [3:0]                  cfg_kic,
   output logic signed [15:0]          cfg_f_start,
@@ -65,8 +65,8 @@ module ctr_config_cdc #(
   logic [NUM_CH-1:0]    hold_mode;
   logic [NUM_CH-1:0]    hold_restart;
   logic [NUM_CH*20-1:0] hold_tstep;
-  logic [3:0]           hold_kpt;
-  logic [3:0]           hold_kit;
+  logic [NUM_CH*4-1:0]  hold_kpt;
+  logic [NUM_CH*4-1:0]  hold_kit;
   logic [3:0]           hold_kpc;
   logic [3:0]           hold_kic;
   logic [15:0]          hold_f_start;

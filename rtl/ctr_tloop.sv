@@ -1,19 +1,24 @@
 // timing loop filter: PI with power-of-two gains (stage 7)
 module ctr_tloop
   import ctr_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst_n,
+#(
+  parameter int NUM_CH = 6
+) (
+  input  logic                clk,
+  input  logic                rst_n,
 
-  input  timing_t            rd_timing,
-  input  logic signed [15:0] error,
-  input  logic               s6_error_valid,
-  input  logic [3:0]         cfg_kpt,
-  input  logic [3:0]         cfg_kit,
+  input  logic [NUM_CH-1:0]   s6_select,
+  input  timing_t             rd_timing,
+  input  logic signed [15:0]  error,
+  input  logic                s6_error_valid,
+  input  logic [NUM_CH*4-1:0] cfg_kpt,
+  input  logic [NUM_CH*4-1:0] cfg_kit,
 
-  output timing_t            s7_timing
+  output timing_t             s7_timing
 );
 
+  logic [3:0]         kpt;
+  logic [3:0]         kit;
   timing_t            s6_timing;
   logic signed [17:0] tint_next;
   logic signed [18:0] tctl_sum;
@@ -38,8 +43,18 @@ module ctr_tloop
     return sum[17:0];
   endfunction
 
-  assign tint_next = integrate(s6_timing.tint, scale(error, cfg_kit));
-  assign tctl_sum  = 19'((20'(tint_next) + 20'sd2) >>> 2) + 19'(scale(error, cfg_kpt));
+  // gains of the sample's channel
+  always_comb begin
+    kpt = '0;
+    kit = '0;
+    for (int c = 0; c < NUM_CH; c++) begin
+      kpt = kpt | (s6_select[c] ? cfg_kpt[4*c +: 4] : 4'd0);
+      kit = kit | (s6_select[c] ? cfg_kit[4*c +: 4] : 4'd0);
+    end
+  end
+
+  assign tint_next = integrate(s6_timing.tint, scale(error, kit));
+  assign tctl_sum  = 19'((20'(tint_next) + 20'sd2) >>> 2) + 19'(scale(error, kpt));
   assign tctl_next = (tctl_sum > 19'sd32767) ? 16'sd32767 : (tctl_sum < -19'sd32768) ? -16'sd32768 : tctl_sum[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -43,8 +43,8 @@ module ctr_top
   // configuration and commands
   logic [NUM_CH-1:0]    cfg_mode;
   logic [NUM_CH*20-1:0] cfg_tstep;
-  logic [3:0]           cfg_kpt;
-  logic [3:0]           cfg_kit;
+  logic [NUM_CH*4-1:0]  cfg_kpt;
+  logic [NUM_CH*4-1:0]  cfg_kit;
   logic [3:0]           cfg_kpc;
   logic [3:0]           cfg_kic;
   logic signed [15:0]   cfg_f_start;
@@ -376,9 +376,12 @@ module ctr_top
     .s7_gardner     (s7_gardner)
   );
 
-  ctr_tloop u_tloop (
+  ctr_tloop #(
+    .NUM_CH (NUM_CH)
+  ) u_tloop (
     .clk            (clk_dsp),
     .rst_n          (drst_n),
+    .s6_select      (s6_select),
     .rd_timing      (rd_timing),
     .error          (timing_error),
     .s6_error_valid (s6_error_valid),
