@@ -30,7 +30,7 @@ module ctr_apb #(
   output logic [7:0]           cfg_km1,
   output logic [3:0]           cfg_pm1,
   output logic [9:0]           cfg_dm1,
-  output logic [10:0]          cfg_corner,
+  output logic [15:0]          cfg_corner,
   output logic [11:0]          cfg_lock_err,
   output logic [4:0]           cfg_lock_on,
   output logic [4:0]           cfg_lock_off,
@@ -65,7 +65,7 @@ module ctr_apb #(
   logic [7:0]           km1;
   logic [3:0]           pm1;
   logic [9:0]           dm1;
-  logic [10:0]          corner;
+  logic [15:0]          corner;
   logic [11:0]          lock_err;
   logic [4:0]           lock_on;
   logic [4:0]           lock_off;

@@ -35,7 +35,7 @@ module ctr_apb_regs #(
   output logic [7:0]           km1,
   output logic [3:0]           pm1,
   output logic [9:0]           dm1,
-  output logic [10:0]          corner,
+  output logic [15:0]          corner,
   output logic [11:0]          lock_err,
   output logic [4:0]           lock_on,
   output logic [4:0]           lock_off,
@@ -145,7 +145,7 @@ module ctr_apb_regs #(
         read_value[25:16] = dm1;
       end
       ADDR_CORNER: begin
-        read_value[10:0] = corner;
+        read_value[15:0] = corner;
       end
       ADDR_LOCK: begin
         read_value[11:0]  = lock_err;
@@ -239,7 +239,7 @@ module ctr_apb_regs #(
           dm1 <= apb_pwdata[25:16];
         end
         ADDR_CORNER: begin
-          corner <= apb_pwdata[10:0];
+          corner <= apb_pwdata[15:0];
         end
         ADDR_LOCK: begin
           lock_err <= apb_pwdata[11:0];

@@ -21,7 +21,7 @@ module ctr_config_cdc #(
   input  logic [7:0]                  km1,
   input  logic [3:0]                  pm1,
   input  logic [9:0]                  dm1,
-  input  logic [10:0]                 corner,
+  input  logic [15:0]                 corner,
   input  logic [11:0]                 lock_err,
   input  logic [4:0]                  lock_on,
   input  logic [4:0]                  lock_off,
@@ -40,7 +40,7 @@ module ctr_config_cdc #(
   output logic [7:0]                  cfg_km1,
   output logic [3:0]                  cfg_pm1,
   output logic [9:0]                  cfg_dm1,
-  output logic [10:0]                 cfg_corner,
+  output logic [15:0]                 cfg_corner,
   output logic [11:0]                 cfg_lock_err,
   output logic [4:0]                  cfg_lock_on,
   output logic [4:0]                  cfg_lock_off,
@@ -74,7 +74,7 @@ module ctr_config_cdc #(
   logic [7:0]           hold_km1;
   logic [3:0]           hold_pm1;
   logic [9:0]           hold_dm1;
-  logic [10:0]          hold_corner;
+  logic [15:0]          hold_corner;
   logic [11:0]          hold_lock_err;
   logic [4:0]           hold_lock_on;
   logic [4:0]           hold_lock_off;

@@ -12,25 +12,25 @@ module ctr_cpd
   input  s12_t               s5_z_i,
   input  s12_t               s5_z_q,
   input  logic [NUM_CH-1:0]  cfg_mode,
-  input  logic [10:0]        cfg_corner,
+  input  logic [15:0]        cfg_corner,
+  input  logic [22:0]        square_i,
+  input  logic [22:0]        square_q,
 
   output logic signed [11:0] s6_ec,
   output logic               s6_ec_valid
 );
 
   logic               vsb;
-  logic [11:0]        magnitude_i;
-  logic [11:0]        magnitude_q;
+  logic [15:0]        power;
   logic               corner;
   logic signed [13:0] difference;
   s12_t               corner_error;
 
   assign vsb = |(cfg_mode & s5_select);
 
-  // corner test |z_i| >= T and |z_q| >= T
-  assign magnitude_i = s5_z_i[11] ? 12'(-s5_z_i) : 12'(s5_z_i);
-  assign magnitude_q = s5_z_q[11] ? 12'(-s5_z_q) : 12'(s5_z_q);
-  assign corner      = magnitude_i >= {1'b0, cfg_corner} && magnitude_q >= {1'b0, cfg_corner};
+  // corner test rsh(z_i^2 + z_q^2, 8) >= T; the power is at most 2^15
+  assign power  = 16'((24'(square_i) + 24'(square_q) + 24'd128) >> 8);
+  assign corner = power >= cfg_corner;
 
   // sgn(z_i) z_q - sgn(z_q) z_i
   assign difference   = (s5_z_i[11] ? -14'(s5_z_q) : 14'(s5_z_q)) - (s5_z_q[11] ? -14'(s5_z_i) : 14'(s5_z_i));

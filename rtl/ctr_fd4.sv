@@ -8,12 +8,14 @@ module ctr_fd4
   input  s12_t               s5_z_i,
   input  s12_t               s5_z_q,
 
+  // stage 6 squares, shared with the corner test
+  output logic [22:0]        square_i,
+  output logic [22:0]        square_q,
+
   output logic signed [15:0] z4_i,
   output logic signed [15:0] z4_q
 );
 
-  logic signed [23:0] square_i;
-  logic signed [23:0] square_q;
   logic signed [23:0] product_iq;
   logic signed [15:0] z2_i;
   logic signed [16:0] z2_q_wide;
@@ -23,11 +25,11 @@ module ctr_fd4
   logic signed [31:0] z4_cross;
 
   // stage 6: z^2; with |z| <= 2048 only z2_q can leave S16, at z_i = z_q = -2048
-  assign square_i  = 24'(s5_z_i) * 24'(s5_z_i);
-  assign square_q  = 24'(s5_z_q) * 24'(s5_z_q);
-  assign product_iq     = 24'(s5_z_i) * 24'(s5_z_q);
-  assign z2_i      = 16'((25'(square_i) - 25'(square_q) + 25'sd128) >>> 8);
-  assign z2_q_wide = 17'((25'(product_iq) + 25'sd64) >>> 7);
+  assign square_i   = 23'(24'(s5_z_i) * 24'(s5_z_i));
+  assign square_q   = 23'(24'(s5_z_q) * 24'(s5_z_q));
+  assign product_iq = 24'(s5_z_i) * 24'(s5_z_q);
+  assign z2_i       = 16'(($signed({2'b00, square_i}) - $signed({2'b00, square_q}) + 25'sd128) >>> 8);
+  assign z2_q_wide  = 17'((25'(product_iq) + 25'sd64) >>> 7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,7 +52,7 @@ module ctr_top
   logic [7:0]           cfg_km1;
   logic [3:0]           cfg_pm1;
   logic [9:0]           cfg_dm1;
-  logic [10:0]          cfg_corner;
+  logic [15:0]          cfg_corner;
   logic [11:0]          cfg_lock_err;
   logic [4:0]           cfg_lock_on;
   logic [4:0]           cfg_lock_off;
@@ -123,6 +123,8 @@ module ctr_top
   logic                 s6_error_valid;
   logic signed [11:0]   s6_ec;
   logic                 s6_ec_valid;
+  logic [22:0]          square_i;
+  logic [22:0]          square_q;
   logic signed [15:0]   z4_i;
   logic signed [15:0]   z4_q;
   logic                 track;
@@ -401,17 +403,21 @@ module ctr_top
     .s5_z_q      (s5_z_q),
     .cfg_mode    (cfg_mode),
     .cfg_corner  (cfg_corner),
+    .square_i    (square_i),
+    .square_q    (square_q),
     .s6_ec       (s6_ec),
     .s6_ec_valid (s6_ec_valid)
   );
 
   ctr_fd4 u_fd4 (
-    .clk    (clk_dsp),
-    .rst_n  (drst_n),
-    .s5_z_i (s5_z_i),
-    .s5_z_q (s5_z_q),
-    .z4_i   (z4_i),
-    .z4_q   (z4_q)
+    .clk      (clk_dsp),
+    .rst_n    (drst_n),
+    .s5_z_i   (s5_z_i),
+    .s5_z_q   (s5_z_q),
+    .square_i (square_i),
+    .square_q (square_q),
+    .z4_i     (z4_i),
+    .z4_q     (z4_q)
   );
 
   ctr_cloop u_cloop (
