@@ -161,3 +161,11 @@ vectors_check:
 
 bench_check:
 	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench --out build/signoff/ctr.ci
+
+# the placed netlist proved equal to the RTL in the functional mode
+$(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
+	STAGE=place NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(BUILD)/place_netlist.log 2>&1 || { tail -20 $(BUILD)/place_netlist.log; exit 1; }
+
+.PHONY: equivalence
+equivalence: $(BUILD)/place.v
+	tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
