@@ -27,6 +27,8 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
+include tools/tests.mk
+
 # A stage runs again only when the content of its inputs or its command changes: each stamp holds their hashes
 # and is rewritten only when these differ, so make's dates follow content.
 define stamp
