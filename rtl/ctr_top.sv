@@ -363,13 +363,17 @@ module ctr_top
     .out_sym   (out_sym)
   );
 
-  ctr_ted u_ted (
+  ctr_ted #(
+    .NUM_CH (NUM_CH)
+  ) u_ted (
     .clk            (clk_dsp),
     .rst_n          (drst_n),
-    .s3_y_i         (s3_y_i),
-    .s3_y_q         (s3_y_q),
+    .s5_select      (s5_select),
     .s5_strobe      (s5_strobe),
     .s5_ontime      (s5_ontime),
+    .s5_z_i         (s5_z_i),
+    .s5_z_q         (s5_z_q),
+    .cfg_mode       (cfg_mode),
     .rc_g_on_i      (rc_g_on_i),
     .rc_g_on_q      (rc_g_on_q),
     .rd_gardner     (rd_gardner),
