@@ -152,7 +152,7 @@ clean:
 # the test command of README.md, as CI runs it: model, vectors, bench and mutants by sign-off, the flow through
 # placement with its constraint and floorplan checks, the early sign-off and the equivalence of the placed netlist
 .PHONY: test model_test vectors_check bench_check
-test: model_test vectors_check bench_check place_check targets early equivalence
+test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
 
 model_test:
 	python3 -m unittest discover -s tests/model

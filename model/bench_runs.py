@@ -9,7 +9,7 @@ from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
 
 ALL_RESTART = ((1 << NUM_CH) - 1) << 8
 VSB_START_HZ = 40e3
-FAST_TIMING_GAINS = (1, 6)
+PULL_IN_TIMING_GAINS = (0, 6)
 TRIES = 40
 
 
@@ -38,8 +38,11 @@ def vsb_then_qam(plans, sweep, carrier=R.CARRIER_GAINS, lock=R.LOCK_SETTING, thr
     """Settings that start the VSB channels at the VSB start frequency, then the QAM sweep."""
     first = R.base_settings(plans, carrier=carrier, lock=lock, threshold=threshold,
                             sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
+    mode = 0
+    for c, plan in enumerate(plans):
+        mode |= (plan.mode() << c) | ((1 - plan.mode()) << (8 + c))
     second = [(rg.SWEEP_START, sweep[0] & 0xFFFF), (rg.SWEEP_STEP, sweep[1] & 0xFFFF),
-              (rg.SWEEP_SIZE, R.sweep_size(*sweep[2:]))]
+              (rg.SWEEP_SIZE, R.sweep_size(*sweep[2:])), (rg.MODE, mode)]
     return first, second
 
 
@@ -87,7 +90,7 @@ def find_latency_steps(builder, cycles):
                 yield s.edge
 
     def index_of(channel, edge):
-        return (edge - R.TRAFFIC_START - channel) // NUM_CH
+        return (edge - probe.start - channel) // NUM_CH
 
     timing_edge = None
     for edge in list(candidates(5, "timing"))[:TRIES]:
@@ -115,7 +118,7 @@ def workload():
     cycles = 60000
     run = find_latency_steps(lambda step_at: latency_run("workload", cycles, QAM_FAST, step_at), cycles)
     run.flags = 3
-    run.window = (R.TRAFFIC_START, cycles - 1)
+    run.window = (run.start, cycles - 1)
     return run
 
 
@@ -127,9 +130,10 @@ def timing_slow():
 def qam_fast():
     ppms = [-100, -60, 0, 40, 80, 100]
     plans = [ChannelPlan("qam", QAM_FAST, 64, ppm=ppms[c], offset_hz=[21e3, -38e3, 49e3, -12e3, 3e3, -59e3][c],
-                         phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c) for c in range(NUM_CH)]
+                         phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c, timing_gains=PULL_IN_TIMING_GAINS)
+             for c in range(NUM_CH)]
     sweep = (R.frequency_word(-80e3), R.frequency_word(10e3), 16, 1, 96)
-    run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, timing=FAST_TIMING_GAINS, sweep=sweep))
+    run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, sweep=sweep))
     return run
 
 
@@ -139,14 +143,14 @@ def qam256_offset():
                          phase=[0, 0.1, -0.1, 0.05, -0.2, 0.05][c], timing_error=R.TIMING_ERRORS[c],
                          seed=100 + c) for c in range(NUM_CH)]
     sweep = (R.frequency_word(offset), 0, 1, 1, 1)
-    settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=512)
+    settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=3000)
     return R.traffic_run("qam256_offset", 60000, plans, settings)
 
 
 def vsb():
     offsets = [43e3, 37e3, 40e3, 46e3, 35e3, 41e3]
     plans = [ChannelPlan("vsb", VSB_RATE, ppm=[10, -10, 0, 20, -20, 5][c], offset_hz=offsets[c], phase=c,
-                         delay=0.1 * c, seed=300 + c) for c in range(NUM_CH)]
+                         timing_error=R.TIMING_ERRORS[c], seed=300 + c) for c in range(NUM_CH)]
     settings = R.base_settings(plans, carrier=(2, 8), lock=(1000, 24, 8),
                                sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
     return R.traffic_run("vsb", 30000, plans, settings)
@@ -187,7 +191,7 @@ def carrier_wrap():
                          timing_error=R.TIMING_ERRORS[c], seed=600 + c) for c in range(NUM_CH - 2)]
     plans += [ChannelPlan("vsb", VSB_RATE, ppm=[0, 8][c], offset_hz=offsets[4 + c], phase=0.4 + c, delay=0.3 * c,
                           seed=604 + c) for c in range(2)]
-    first = R.base_settings(plans, timing=FAST_TIMING_GAINS, sweep=(R.frequency_word(-600e3), 0, 1, 1, 1))
+    first = R.base_settings(plans, sweep=(R.frequency_word(-600e3), 0, 1, 1, 1))
     sweep = [(rg.SWEEP_START, R.frequency_word(450e3)), (rg.SWEEP_STEP, R.frequency_word(12.5e3)),
              (rg.SWEEP_SIZE, R.sweep_size(16, 1, 96))]
     return R.traffic_run("carrier_wrap", 60000, plans, first, more_settings=sweep)
@@ -219,7 +223,7 @@ def tag_errors():
     set_tag(4002, 7)
     for k in range(5000, 5200, 7):
         stim[k] &= ~(1 << 28)
-    set_tag(7000, (((7000 - R.TRAFFIC_START) % NUM_CH) + 1) % NUM_CH)
+    set_tag(7000, (((7000 - run.start) % NUM_CH) + 1) % NUM_CH)
     edge = tr.pclk_after(6000)
     reads = [tr.read(rg.ERRCOUNT, edge), tr.read(rg.STATUS, edge + 3)]
     clear, edge = tr.program([], edge + 6, apply=2)
@@ -239,7 +243,7 @@ def reset_traffic():
     for phase in range(NUM_CH):
         length = 2 + phase
         start = 2000 * (phase + 1)
-        while (start + length + 2 - R.TRAFFIC_START) % NUM_CH != phase:
+        while (start + length + 2 - run.start) % NUM_CH != phase:
             start += 1
         pulses.append((start, length))
     for start, length in pulses:
@@ -266,7 +270,7 @@ def restart():
     run = two_stage_run("restart", cycles, plans, sweep)
     edge = tr.pclk_after(9000)
     restart_edge = tr.apply_edge(edge + 3)
-    run.restarted = (restart_edge - 7 - R.TRAFFIC_START) % NUM_CH
+    run.restarted = (restart_edge - 7 - run.start) % NUM_CH
     more, edge = tr.program([(rg.MODE, (1 << 3) | (1 << (8 + run.restarted)))], edge)
     run.transfers += more
     reads, _ = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)

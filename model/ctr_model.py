@@ -17,6 +17,8 @@ GROUP_A = ("win_i", "win_q", "tacc", "onflag")
 GROUP_B = ("cphase",)
 GROUP_C = ("tctl", "tint", "g_on_i", "g_on_q", "g_mid_i", "g_mid_q", "g_valid", "cfreq", "cint",
            "fd_i", "fd_q", "acq_state", "acq_step", "acq_pass", "acq_dwell", "lock_bit", "lock_cnt")
+CARRIER = ("cphase", "cfreq", "cint", "fd_i", "fd_q", "acq_state", "acq_step", "acq_pass", "acq_dwell", "lock_bit",
+           "lock_cnt")
 
 
 def clk_time(edge):
@@ -36,12 +38,9 @@ def zero_context():
     return context
 
 
-def zero_group(group):
-    values = {field: 0 for field in group}
-    if "win_i" in values:
-        values["win_i"] = [0, 0, 0]
-        values["win_q"] = [0, 0, 0]
-    return values
+def carrier_cleared(values):
+    """The values with every carrier field set to 0: what a restart leaves and a stale sample writes."""
+    return {field: 0 if field in CARRIER else value for field, value in values.items()}
 
 
 class Sample:
@@ -294,12 +293,11 @@ class CtrModel:
             s = slots[5]
             self.out_reg = (s.tag << 25) | (int(s.ontime) << 24) | ((s.z_i & 0xFFF) << 12) | (s.z_q & 0xFFF)
 
-        for channel, group, values, stale in writes:
-            target = self.context[channel]
+        stored = [ctx["acq_state"] for ctx in self.context]
+        for channel, values, stale in writes:
             if stale:
-                values = zero_group(group)
-            for field, value in values.items():
-                target[field] = value
+                values = carrier_cleared(values)
+            self.context[channel].update(values)
         self._sram_edge(e)
 
         take = self.req_sync[1] != self.req_seen
@@ -307,14 +305,15 @@ class CtrModel:
         if take:
             self.req_seen ^= 1
             self.ack ^= 1
-            self._take_request(e)
+            self._take_request(e, stored)
 
         valid, tag, x_i, x_q = self.port
         self.input_reg = (e, valid, tag, x_i, x_q)
         self.slots = new_slots
         self._log_status(clk_time(e))
 
-    def _take_request(self, e):
+    def _take_request(self, e, stored):
+        """Edge A: load the configuration and restart channels; stored is acq_state as it was before edge A."""
         registers, command = self.hold
         if command & 2:
             self.errcount = 0
@@ -327,9 +326,9 @@ class CtrModel:
         self.apply_edges.append(e)
         for c in range(self.num_ch):
             restart = (old.mode[c] != new.mode[c] or new.restart[c]
-                       or self.context[c]["acq_state"] in ACQUIRING)
+                       or stored[c] in ACQUIRING)
             if restart:
-                self.context[c] = zero_context()
+                self.context[c] = carrier_cleared(self.context[c])
                 self.state[c] = 0
                 self.lock[c] = 0
                 self.peak[c] = 0
@@ -382,7 +381,7 @@ class CtrModel:
 
     def _stage2(self, s, e, writes):
         """WA; Horner step 1; RB read and carrier NCO advance."""
-        writes.append((s.tag, GROUP_A, s.write_a, self._stale(s)))
+        writes.append((s.tag, s.write_a, self._stale(s)))
         s.p_i = dp.horner_first(s.a2_i, s.a1_i, s.mu)
         s.p_q = dp.horner_first(s.a2_q, s.a1_q, s.mu)
         ctx = self.context[s.tag]
@@ -393,7 +392,7 @@ class CtrModel:
 
     def _stage3(self, s, e, writes):
         """WB; Horner step 2; derotation phase and table."""
-        writes.append((s.tag, GROUP_B, s.write_b, self._stale(s)))
+        writes.append((s.tag, s.write_b, self._stale(s)))
         s.y_i = dp.horner_second(s.p_i, s.x2_i, s.mu)
         s.y_q = dp.horner_second(s.p_q, s.x2_q, s.mu)
         s.address = dp.table_address(s.cphase, s.dphase)
@@ -409,9 +408,13 @@ class CtrModel:
         s.rc = {field: ctx[field] for field in ("g_on_i", "g_on_q")}
 
     def _stage6(self, s, e, writes):
-        """RD read; carrier phase error."""
+        """RD read; Gardner product on z; carrier phase error."""
         ctx = self.context[s.tag]
         s.rd = {field: ctx[field] for field in GROUP_C}
+        s.product_t = None
+        if s.strobe and s.ontime:
+            s.product_t = dp.gardner_product(s.z_i, s.z_q, s.rc["g_on_i"], s.rc["g_on_q"], s.rd["g_mid_i"],
+                                             s.rd["g_mid_q"], self.active.mode[s.tag])
         if s.ontime:
             if self.active.mode[s.tag]:
                 s.error_c = s.z_q
@@ -426,15 +429,15 @@ class CtrModel:
         wc = dict(rd)
         s.error_t = None
         if s.strobe and s.ontime:
-            s.error_t = dp.gardner_error(s.y_i, s.y_q, s.rc["g_on_i"], s.rc["g_on_q"], rd["g_mid_i"], rd["g_mid_q"])
+            s.error_t = dp.gardner_error(s.product_t)
             if rd["g_valid"] and not self._suppressed("timing", s):
-                wc["tint"], wc["tctl"] = dp.timing_filter(rd["tint"], s.error_t, cfg.kpt, cfg.kit)
-            wc["g_on_i"] = s.y_i
-            wc["g_on_q"] = s.y_q
+                wc["tint"], wc["tctl"] = dp.timing_filter(rd["tint"], s.error_t, cfg.kpt[c], cfg.kit[c])
+            wc["g_on_i"] = s.z_i
+            wc["g_on_q"] = s.z_q
             wc["g_valid"] = 1
         elif s.strobe:
-            wc["g_mid_i"] = s.y_i
-            wc["g_mid_q"] = s.y_q
+            wc["g_mid_i"] = s.z_i
+            wc["g_mid_q"] = s.z_q
         self._acquisition(s, cfg, wc)
         s.write_c = wc
 
@@ -521,7 +524,7 @@ class CtrModel:
     def _stage8(self, s, e, writes):
         """WC; SRAM operation registered; status."""
         stale = self._stale(s)
-        writes.append((s.tag, GROUP_C, s.write_c, stale))
+        writes.append((s.tag, s.write_c, stale))
         if self.trace is not None:
             self.trace.append(s)
         if stale:

@@ -72,10 +72,16 @@ def derotate(y_i, y_q, sin, cos):
     return z_i, z_q
 
 
-def gardner_error(y_i, y_q, on_i, on_q, mid_i, mid_q):
-    """Stages 5 to 7: et = sat16(rsh((y - g_on) . g_mid, 10))."""
-    error = (y_i - on_i) * mid_i + (y_q - on_q) * mid_q
-    return sat(rsh(error, 10), 16)
+def gardner_product(z_i, z_q, on_i, on_q, mid_i, mid_q, vsb):
+    """Stage 6 Gardner product e on z (S26): both rails in QAM, twice the in-phase rail in VSB."""
+    if vsb:
+        return 2 * (z_i - on_i) * mid_i
+    return (z_i - on_i) * mid_i + (z_q - on_q) * mid_q
+
+
+def gardner_error(product):
+    """Stage 7: et = sat16(rsh(e, 10))."""
+    return sat(rsh(product, 10), 16)
 
 
 def timing_filter(tint, error, kpt, kit):
@@ -86,8 +92,8 @@ def timing_filter(tint, error, kpt, kit):
 
 
 def corner_error(z_i, z_q, threshold):
-    """Stage 6 QAM phase error on a corner point, or None for another symbol."""
-    if abs(z_i) >= threshold and abs(z_q) >= threshold:
+    """Stage 6 QAM phase error on a corner point, rsh(z_i^2 + z_q^2, 8) >= T, or None for another symbol."""
+    if rsh(z_i * z_i + z_q * z_q, 8) >= threshold:
         return sat(sgn(z_i) * z_q - sgn(z_q) * z_i, 12)
     return None
 

@@ -3,7 +3,6 @@
 CTRL = 0x000
 ID = 0x004
 MODE = 0x008
-TGAIN = 0x00C
 CGAIN = 0x010
 SWEEP_START = 0x014
 SWEEP_STEP = 0x018
@@ -11,6 +10,7 @@ SWEEP_SIZE = 0x01C
 CORNER = 0x020
 LOCK = 0x024
 TSTEP = 0x040
+TGAIN = 0x060
 STATUS = 0x080
 ERRCOUNT = 0x084
 ACQ = 0x088
@@ -24,16 +24,16 @@ def config_masks(num_ch):
     channel_bits = (1 << num_ch) - 1
     masks = {
         MODE: channel_bits | (channel_bits << 8),
-        TGAIN: 0x0F0F,
         CGAIN: 0x0F0F,
         SWEEP_START: 0xFFFF,
         SWEEP_STEP: 0xFFFF,
         SWEEP_SIZE: 0x03FF0FFF,
-        CORNER: 0x07FF,
+        CORNER: 0xFFFF,
         LOCK: 0x1F1F0FFF,
     }
     for c in range(num_ch):
         masks[TSTEP + 4 * c] = 0xFFFFF
+        masks[TGAIN + 4 * c] = 0x0F0F
     return masks
 
 
@@ -62,8 +62,8 @@ class Config:
         mode = registers[MODE]
         self.mode = [(mode >> c) & 1 for c in range(num_ch)]
         self.restart = [(mode >> (8 + c)) & 1 for c in range(num_ch)]
-        self.kpt = registers[TGAIN] & 0xF
-        self.kit = (registers[TGAIN] >> 8) & 0xF
+        self.kpt = [registers[TGAIN + 4 * c] & 0xF for c in range(num_ch)]
+        self.kit = [(registers[TGAIN + 4 * c] >> 8) & 0xF for c in range(num_ch)]
         self.kpc = registers[CGAIN] & 0xF
         self.kic = (registers[CGAIN] >> 8) & 0xF
         self.f_start = signed16(registers[SWEEP_START])
@@ -72,7 +72,7 @@ class Config:
         self.km1 = size & 0xFF
         self.pm1 = (size >> 8) & 0xF
         self.dm1 = (size >> 16) & 0x3FF
-        self.threshold = registers[CORNER] & 0x7FF
+        self.threshold = registers[CORNER] & 0xFFFF
         lock = registers[LOCK]
         self.lock_err = lock & 0xFFF
         self.lock_on = (lock >> 16) & 0x1F

@@ -14,9 +14,11 @@ QAM_FAST = 11.8e6
 QAM_SLOW = 6.952e6
 VSB_RATE = 10.76e6
 
-TIMING_GAINS = (0, 7)
+SLOW_TIMING_GAINS = (0, 7)
+FAST_TIMING_GAINS = (1, 6)
+VSB_TIMING_GAINS = (1, 8)
 CARRIER_GAINS = (4, 10)
-CORNER_THRESHOLD = 500
+CORNER_THRESHOLD = 2800
 LOCK_SETTING = (200, 24, 8)
 TIMING_ERRORS = (0.06, -0.08, 0.04, -0.05, 0.07, -0.03)
 
@@ -48,6 +50,7 @@ class Run:
     def __init__(self, name, cycles):
         self.name = name
         self.cycles = cycles
+        self.start = TRAFFIC_START
         self.stim = []
         self.transfers = []
         self.channels = {}
@@ -73,12 +76,20 @@ class Run:
         return model
 
 
+def default_timing_gains(kind, rate):
+    """KPT and KIT of a channel by its mode and symbol rate."""
+    if kind in ("vsb", "tone"):
+        return VSB_TIMING_GAINS
+    return FAST_TIMING_GAINS if rate > 9e6 else SLOW_TIMING_GAINS
+
+
 class ChannelPlan:
     """Stimulus of one channel."""
 
     def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
-                 amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None):
+                 amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None, timing_gains=None):
         self.timing_error = timing_error
+        self.timing_gains = timing_gains or default_timing_gains(kind, rate)
         self.kind = kind
         self.amplitude = amplitude
         self.step_at = step_at
@@ -124,8 +135,8 @@ def make_streams(plans, count, start):
     return streams, channels
 
 
-def base_settings(plans, timing=TIMING_GAINS, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING,
-                  threshold=CORNER_THRESHOLD, restart=True):
+def base_settings(plans, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING, threshold=CORNER_THRESHOLD,
+                  restart=True):
     """Configuration writes for the plans; sweep is (f_start word, f_step word, K, P, D)."""
     mode = 0
     for c, plan in enumerate(plans):
@@ -133,8 +144,8 @@ def base_settings(plans, timing=TIMING_GAINS, carrier=CARRIER_GAINS, sweep=None,
     if restart:
         mode |= ((1 << NUM_CH) - 1) << 8
     settings = [(rg.TSTEP + 4 * c, plan.step()) for c, plan in enumerate(plans)]
-    settings += [(rg.TGAIN, gains(*timing)), (rg.CGAIN, gains(*carrier)), (rg.CORNER, threshold),
-                 (rg.LOCK, lock_word(*lock))]
+    settings += [(rg.TGAIN + 4 * c, gains(*plan.timing_gains)) for c, plan in enumerate(plans)]
+    settings += [(rg.CGAIN, gains(*carrier)), (rg.CORNER, threshold), (rg.LOCK, lock_word(*lock))]
     if sweep is not None:
         f_start, f_step, steps, passes, dwell = sweep
         settings += [(rg.SWEEP_START, f_start & 0xFFFF), (rg.SWEEP_STEP, f_step & 0xFFFF),
@@ -143,35 +154,35 @@ def base_settings(plans, timing=TIMING_GAINS, carrier=CARRIER_GAINS, sweep=None,
     return settings
 
 
-def place_timing(plans, restart_edge, start=TRAFFIC_START):
-    """Set each plan's delay so that its first symbol after the restart at restart_edge is timing_error late.
+def place_timing(plans, start):
+    """Set each plan's delay so that its first symbol is timing_error late; traffic starts at edge start.
 
-    A restart clears the timing NCO. The first sample after it makes an on-time interpolant with mu
-    clamped at 0; the grid of the interpolants that follow lies three samples before that sample.
+    The timing NCO is at its reset values when the channel's first sample arrives. That sample makes an
+    on-time interpolant with mu clamped at 0; the grid of the interpolants that follow lies three samples
+    before it.
     """
     for c, plan in enumerate(plans):
         if plan.timing_error is None:
             continue
-        edge = restart_edge + 1
-        while (edge - start) % NUM_CH != c:
-            edge += 1
-        first = (edge - start - c) // NUM_CH
-        position = (first - 3) / st.sample_rate(NUM_CH) * plan.rate * (1 + plan.ppm * 1e-6)
+        position = -3 / st.sample_rate(NUM_CH) * plan.rate * (1 + plan.ppm * 1e-6)
         plan.delay = (position - plan.timing_error) % 1.0
 
 
-def traffic_run(name, cycles, plans, settings, start=TRAFFIC_START, more_settings=None, more_at=None):
-    """A run with round-robin traffic from start and the settings applied after reset.
+def traffic_run(name, cycles, plans, settings, more_settings=None, more_at=None):
+    """A run whose settings are applied after reset, with round-robin traffic from the edge after that edge A.
 
-    more_settings, when given, are applied by a second CTRL write, from pclk edge more_at or at once;
-    the plans' timing is placed against the last of the two.
+    more_settings, when given, are applied under traffic by a second CTRL write, from pclk edge more_at
+    or at once.
     """
     run = Run(name, cycles)
-    run.transfers, run.next_edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES) + 1)
+    run.transfers, edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES) + 1)
+    start = tr.apply_edge(edge - 3) + 1
     if more_settings is not None:
-        more, run.next_edge = tr.program(more_settings, more_at or run.next_edge)
+        more, edge = tr.program(more_settings, more_at or edge)
         run.transfers += more
-    place_timing(plans, tr.apply_edge(run.next_edge - 3), start)
+    run.next_edge = edge
+    run.start = start
+    place_timing(plans, start)
     count = (cycles - start) // NUM_CH + 1
     streams, run.channels = make_streams(plans, count, start)
     run.stim = tr.interleave(streams, NUM_CH, start, cycles)

@@ -12,7 +12,6 @@ module ctr_ctx
   // channels of the reading and writing stages
   input  logic [NUM_CH-1:0]    s0_select,
   input  logic                 s1_valid,
-  input  logic                 s1_stale,
   input  logic [NUM_CH-1:0]    s1_select,
   input  logic                 s2_valid,
   input  logic                 s2_stale,
@@ -68,7 +67,6 @@ module ctr_ctx
   logic [19:0]       group_b [NUM_CH];
   group_c_t          group_c [NUM_CH];
   group_a_t          wa_data;
-  group_c_t          wc_data;
   group_a_t          ra_group;
   group_c_t          rd_group;
   logic [NUM_CH-1:0] clk_a;
@@ -80,17 +78,11 @@ module ctr_ctx
   assign wa_data.tacc   = wa_tacc;
   assign wa_data.onflag = wa_onflag;
 
-  assign wc_data.timing  = wc_timing;
-  assign wc_data.gardner = wc_gardner;
-  assign wc_data.carrier = wc_carrier;
-  assign wc_data.acq     = wc_acq;
-
   // storage, one clock gate per channel and group
   for (genvar c = 0; c < NUM_CH; c++) begin : g_channel
     logic write_a;
     logic write_b;
     logic write_c;
-    logic zero_a;
     logic zero_b;
     logic zero_c;
     group_a_t stored_a;
@@ -101,14 +93,13 @@ module ctr_ctx
     assign write_b = s2_valid && s2_select[c];
     assign write_c = s7_valid && s7_select[c];
 
-    // a restart clears the channel; a stale sample writes zeros
-    assign zero_a = restart_now[c] || s1_stale;
+    // a restart clears the carrier fields, and a stale sample writes zeros to them; timing fields are kept
     assign zero_b = restart_now[c] || s2_stale;
     assign zero_c = restart_now[c] || s7_stale;
 
     ctr_clock_gate u_gate_a (
       .clk         (clk),
-      .enable      (write_a || restart_now[c]),
+      .enable      (write_a),
       .test_enable (scan_en),
       .gated_clk   (clk_a[c])
     );
@@ -131,7 +122,7 @@ module ctr_ctx
       if (!rst_n) begin
         stored_a <= '0;
       end else begin
-        stored_a <= zero_a ? '0 : wa_data;
+        stored_a <= wa_data;
       end
     end
 
@@ -147,7 +138,12 @@ module ctr_ctx
       if (!rst_n) begin
         stored_c <= '0;
       end else begin
-        stored_c <= zero_c ? '0 : wc_data;
+        if (write_c) begin
+          stored_c.timing  <= wc_timing;
+          stored_c.gardner <= wc_gardner;
+        end
+        stored_c.carrier <= zero_c ? '0 : wc_carrier;
+        stored_c.acq     <= zero_c ? '0 : wc_acq;
       end
     end
 

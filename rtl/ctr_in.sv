@@ -20,7 +20,6 @@ module ctr_in #(
   output logic signed [11:0] s0_q,
   output logic [NUM_CH-1:0]  s0_select,
   output logic               s1_valid,
-  output logic               s1_stale,
   output logic [NUM_CH-1:0]  s1_select,
   output logic               s2_valid,
   output logic               s2_stale,
@@ -41,6 +40,7 @@ module ctr_in #(
 
   logic              s0_valid;
   logic              s0_stale;
+  logic              s1_stale;
   logic              aligned;
   logic              blanking;
   logic [NUM_CH-1:0] slot;

@@ -71,7 +71,6 @@ module ctr_top
   s12_t                 s0_q;
   logic [NUM_CH-1:0]    s0_select;
   logic                 s1_valid;
-  logic                 s1_stale;
   logic [NUM_CH-1:0]    s1_select;
   logic                 s2_valid;
   logic                 s2_stale;
@@ -223,7 +222,6 @@ module ctr_top
     .s0_q          (s0_q),
     .s0_select     (s0_select),
     .s1_valid      (s1_valid),
-    .s1_stale      (s1_stale),
     .s1_select     (s1_select),
     .s2_valid      (s2_valid),
     .s2_stale      (s2_stale),
@@ -250,7 +248,6 @@ module ctr_top
     .restart_now      (restart_now),
     .s0_select        (s0_select),
     .s1_valid         (s1_valid),
-    .s1_stale         (s1_stale),
     .s1_select        (s1_select),
     .s2_valid         (s2_valid),
     .s2_stale         (s2_stale),

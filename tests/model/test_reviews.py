@@ -77,9 +77,9 @@ class DerotationAtMu(unittest.TestCase):
 
     def test_tone_phase_is_independent_of_mu(self):
         frequency = R.frequency_word(600e3)
-        plans = [ChannelPlan("tone", R.QAM_SLOW, offset_hz=R.frequency_hz(frequency), amplitude=1500, phase=0.3 * c)
-                 for c in range(6)]
-        settings = R.base_settings(plans, timing=(15, 15), threshold=2047, sweep=(frequency, 0, 1, 1, 1))
+        plans = [ChannelPlan("tone", R.QAM_SLOW, offset_hz=R.frequency_hz(frequency), amplitude=1500, phase=0.3 * c,
+                             timing_gains=(15, 15)) for c in range(6)]
+        settings = R.base_settings(plans, threshold=0xFFFF, sweep=(frequency, 0, 1, 1, 1))
         settings.append((rg.MODE, ((1 << 6) - 1) << 8))
         run = R.traffic_run("tone", 8000, plans, settings)
         run.simulate()
