@@ -13,6 +13,7 @@ set_routing_layers -signal Metal2-Metal5
 # overflowed by one track; detailed routing takes seconds here, so less is held back.
 set_global_routing_layer_adjustment Metal2-Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+file delete -force $reports/global_route_congestion.rpt
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 
 # repair on the routed estimate, with the hold margin of the clock stage
