@@ -165,7 +165,9 @@ Context register file
 
 ``u_ctx`` holds every per-channel field in flip-flops, in three groups. Each
 group has one write port and a clock gate per channel (``ctr_clock_gate``),
-enabled when that port writes that channel or the channel restarts. Reset
+enabled when that port writes that channel. A restart also enables the gates
+of groups B and C; group C's timing fields then hold their value unless WC
+writes them at the same edge. Reset
 values are 0.
 
 =====  ==================  =====  =============  ======  =====================================
