@@ -9,7 +9,6 @@ from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
 
 ALL_RESTART = ((1 << NUM_CH) - 1) << 8
 VSB_START_HZ = 40e3
-PULL_IN_TIMING_GAINS = (0, 6)
 TRIES = 40
 
 
@@ -34,16 +33,24 @@ def workload_plans(carrier_step_at=None, ramp_rate=QAM_FAST):
     ]
 
 
-def vsb_then_qam(plans, sweep, carrier=R.CARRIER_GAINS, lock=R.LOCK_SETTING, threshold=R.CORNER_THRESHOLD):
-    """Settings that start the VSB channels at the VSB start frequency, then the QAM sweep."""
-    first = R.base_settings(plans, carrier=carrier, lock=lock, threshold=threshold,
-                            sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
+def qam_sweep(plans, sweep):
+    """Settings of a QAM sweep that restart every QAM channel and keep the VSB channels tracking."""
     mode = 0
     for c, plan in enumerate(plans):
         mode |= (plan.mode() << c) | ((1 - plan.mode()) << (8 + c))
-    second = [(rg.SWEEP_START, sweep[0] & 0xFFFF), (rg.SWEEP_STEP, sweep[1] & 0xFFFF),
-              (rg.SWEEP_SIZE, R.sweep_size(*sweep[2:])), (rg.MODE, mode)]
-    return first, second
+    return [(rg.SWEEP_START, sweep[0] & 0xFFFF), (rg.SWEEP_STEP, sweep[1] & 0xFFFF),
+            (rg.SWEEP_SIZE, R.sweep_size(*sweep[2:])), (rg.MODE, mode)]
+
+
+def vsb_then_qam(plans, sweep, carrier=R.CARRIER_GAINS, lock=R.LOCK_SETTING, threshold=R.CORNER_THRESHOLD):
+    """Settings that start the VSB channels at the VSB start frequency, then the QAM sweep.
+
+    The QAM channels pass a one-step sweep under the first settings and track by the second APPLY,
+    so the second settings restart them by their restart bits.
+    """
+    first = R.base_settings(plans, carrier=carrier, lock=lock, threshold=threshold,
+                            sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
+    return first, qam_sweep(plans, sweep)
 
 
 def two_stage_run(name, cycles, plans, sweep, **settings):
@@ -130,8 +137,7 @@ def timing_slow():
 def qam_fast():
     ppms = [-100, -60, 0, 40, 80, 100]
     plans = [ChannelPlan("qam", QAM_FAST, 64, ppm=ppms[c], offset_hz=[21e3, -38e3, 49e3, -12e3, 3e3, -59e3][c],
-                         phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c, timing_gains=PULL_IN_TIMING_GAINS)
-             for c in range(NUM_CH)]
+                         phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c) for c in range(NUM_CH)]
     sweep = (R.frequency_word(-80e3), R.frequency_word(10e3), 16, 1, 96)
     run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, sweep=sweep))
     return run
@@ -192,8 +198,7 @@ def carrier_wrap():
     plans += [ChannelPlan("vsb", VSB_RATE, ppm=[0, 8][c], offset_hz=offsets[4 + c], phase=0.4 + c, delay=0.3 * c,
                           seed=604 + c) for c in range(2)]
     first = R.base_settings(plans, sweep=(R.frequency_word(-600e3), 0, 1, 1, 1))
-    sweep = [(rg.SWEEP_START, R.frequency_word(450e3)), (rg.SWEEP_STEP, R.frequency_word(12.5e3)),
-             (rg.SWEEP_SIZE, R.sweep_size(16, 1, 96))]
+    sweep = qam_sweep(plans, (R.frequency_word(450e3), R.frequency_word(12.5e3), 16, 1, 192))
     return R.traffic_run("carrier_wrap", 60000, plans, first, more_settings=sweep)
 
 
@@ -309,7 +314,7 @@ def apb():
     add(tr.read(rg.MODE, edge))
     add(tr.read(rg.ID + 1, edge))
     add(tr.read(rg.ID + 3, edge))
-    for address in (0x028, 0x03C, 0x090, 0x100, 0x800, 0xFFC):
+    for address in (0x00C, 0x028, 0x03C, 0x078, 0x090, 0x100, 0x800, 0xFFC):
         add(tr.read(address, edge))
         add(tr.write(address, 0x12345678, edge))
     for address in [rg.ID] + rg.status_addresses(NUM_CH):

@@ -5,6 +5,7 @@ import unittest
 import support
 import ctr_model as cm
 import registers as rg
+import runs
 import traffic as tr
 
 
@@ -87,23 +88,77 @@ class Alignment(unittest.TestCase):
 
 
 class Restart(unittest.TestCase):
-    def test_restarted_channel_starts_from_reset_values(self):
+    def test_restart_clears_the_carrier_fields_only(self):
         run = support.simulated("restart")
         edge, channel = run.model.restart_log[-1]
         self.assertEqual(channel, run.restarted)
         after = [s for s in run.trace if s.tag == channel and s.edge > edge]
-        self.assertEqual((after[0].tctl, after[0].cfreq, after[0].rd["acq_state"]), (0, 0, 0))
+        carrier = ("cint", "cfreq", "fd_i", "fd_q", "acq_state", "acq_step", "lock_bit", "lock_cnt")
+        self.assertEqual((after[0].cphase, after[0].cfreq), (0, 0))
+        self.assertEqual({field: after[0].rd[field] for field in carrier}, dict.fromkeys(carrier, 0))
         self.assertEqual(after[1].rd["acq_state"], 1)
+        self.assertEqual(after[0].rd["g_valid"], 1)
+        quiet = support.bench_runs.restart()
+        for t in quiet.transfers:
+            if t.kind == 1 and t.address == rg.MODE and t.edge > tr.pclk_after(run.model.apply_edges[-2]):
+                t.data &= ~(0x3F << 8)
+        quiet.simulate()
+        same = [s for s in quiet.trace if s.tag == channel and s.edge == after[0].edge][0]
+        self.assertNotEqual(same.tctl, 0)
+        self.assertEqual((after[0].tctl, after[0].mu), (same.tctl, same.mu))
 
-    def test_stale_samples_write_zero(self):
+    def test_stale_samples_write_timing_and_zero_carrier(self):
         run = support.simulated("restart")
         edge, channel = run.model.restart_log[-1]
         stale = [s for s in run.trace if s.tag == channel and edge - 7 <= s.edge <= edge]
         self.assertEqual(stale[0].edge, edge - 7)
         self.assertEqual(stale[0].rd["acq_state"], 4 if channel != 3 else 5)
-        first = [s for s in run.trace if s.tag == channel and s.edge > edge][0]
-        self.assertEqual({field: first.rd[field] for field in ("tint", "cint", "acq_state", "lock_bit", "g_valid")},
-                         {"tint": 0, "cint": 0, "acq_state": 0, "lock_bit": 0, "g_valid": 0})
+        self.assertNotEqual(stale[0].write_c["cfreq"], 0)
+        carrier = ("cint", "cfreq", "fd_i", "acq_state", "lock_bit", "lock_cnt")
+        timing = ("tint", "tctl", "g_on_i", "g_on_q", "g_mid_i", "g_mid_q", "g_valid")
+        following = stale[1]
+        self.assertEqual({field: following.rd[field] for field in carrier}, dict.fromkeys(carrier, 0))
+        self.assertEqual({field: following.rd[field] for field in timing},
+                         {field: stale[0].write_c[field] for field in timing})
+        self.assertEqual(following.rd["g_valid"], 1)
+
+
+class RestartRuleAtEdgeA(unittest.TestCase):
+    """The restart rule reads acq_state as stored before edge A; a write at edge A does not count."""
+
+    @staticmethod
+    def scenario(pclk_edge=None):
+        plans = support.bench_runs.small_plans(1100)
+        settings = runs.base_settings(plans, sweep=(0, 64, 2, 1, 1))
+        run = runs.traffic_run("edge_a", 1500, plans, settings)
+        if pclk_edge is None:
+            return run, None, None
+        run.transfers += [tr.write(rg.CTRL, 1, pclk_edge)]
+        run.simulate()
+        apply = run.model.apply_edges[-1]
+        writer = next((s for s in run.trace if s.edge == apply - 8), None)
+        return run, apply, writer
+
+    def find(self, before, written):
+        first = self.scenario()[0].next_edge
+        for pclk_edge in range(first, first + 120):
+            run, apply, writer = self.scenario(pclk_edge)
+            if writer is not None and (writer.rd["acq_state"], writer.write_c["acq_state"]) == (before, written):
+                return run, apply, writer
+        self.fail(f"no APPLY finds a sample writing {before} to {written} at edge A")
+
+    def test_peak_to_track_at_edge_a_restarts(self):
+        run, apply, writer = self.find(cm.PEAK, cm.TRACK)
+        self.assertIn((apply, writer.tag), run.model.restart_log)
+        following = [s for s in run.trace if s.tag == writer.tag and s.edge > writer.edge][0]
+        self.assertEqual((following.rd["acq_state"], following.rd["cfreq"], following.rd["cint"]), (0, 0, 0))
+        self.assertEqual(following.rd["tint"], writer.write_c["tint"])
+
+    def test_tracking_channel_keeps_its_write_at_edge_a(self):
+        run, apply, writer = self.find(cm.TRACK, cm.TRACK)
+        self.assertNotIn((apply, writer.tag), run.model.restart_log)
+        following = [s for s in run.trace if s.tag == writer.tag and s.edge > writer.edge][0]
+        self.assertEqual(following.rd, writer.write_c)
 
 
 class Reset(unittest.TestCase):
@@ -133,8 +188,9 @@ class Registers(unittest.TestCase):
         self.transfers = support.simulated("apb").transfers
 
     def test_reset_values(self):
-        expected = {rg.CTRL: 0, rg.ID: 0x43540106, rg.MODE: 0, rg.TGAIN: 0, rg.SWEEP_SIZE: 0, rg.LOCK: 0,
-                    rg.TSTEP: 0x10000, rg.TSTEP + 20: 0x10000, rg.ERRCOUNT: 0, rg.PEAK: 0}
+        expected = {rg.CTRL: 0, rg.ID: 0x43540106, rg.MODE: 0, rg.TGAIN: 0, rg.TGAIN + 20: 0, rg.CORNER: 0,
+                    rg.SWEEP_SIZE: 0, rg.LOCK: 0, rg.TSTEP: 0x10000, rg.TSTEP + 20: 0x10000, rg.ERRCOUNT: 0,
+                    rg.PEAK: 0}
         first = {}
         for t in self.transfers:
             if t.kind == 2:
@@ -151,7 +207,7 @@ class Registers(unittest.TestCase):
 
     def test_error_responses(self):
         errors = {(t.kind, t.address) for t in self.transfers if t.pslverr}
-        for address in (0x028, 0x03C, 0x090, 0x100, 0x800, 0xFFC):
+        for address in (0x00C, 0x028, 0x03C, 0x078, 0x090, 0x100, 0x800, 0xFFC):
             self.assertIn((1, address), errors)
             self.assertIn((2, address), errors)
         for address in (rg.ID, rg.STATUS, rg.ERRCOUNT, rg.ACQ, rg.PEAK):

@@ -121,15 +121,30 @@ class Derotator(unittest.TestCase):
 
 class Detectors(unittest.TestCase):
     def test_gardner_sign_late_is_positive(self):
-        self.assertEqual(dp.gardner_error(500, 0, -500, 0, 100, 0), 98)
-        self.assertEqual(dp.gardner_error(500, 0, -500, 0, -100, 0), -98)
+        self.assertEqual(dp.gardner_error(dp.gardner_product(500, 0, -500, 0, 100, 0, 0)), 98)
+        self.assertEqual(dp.gardner_error(dp.gardner_product(500, 0, -500, 0, -100, 0, 0)), -98)
+
+    def test_gardner_vsb_uses_twice_the_in_phase_rail(self):
+        self.assertEqual(dp.gardner_product(500, 300, -500, -300, 100, 50, 0), 130000)
+        self.assertEqual(dp.gardner_product(500, 300, -500, -300, 100, 50, 1), 200000)
+        self.assertEqual(dp.gardner_error(130000), 127)
+        self.assertEqual(dp.gardner_error(200000), 195)
+        self.assertEqual(dp.gardner_error(1 << 26), 32767)
 
     def test_corner_error_sign(self):
         # a corner point turned by +5 degrees gives a positive error in every quadrant
-        self.assertEqual(dp.corner_error(582, 693, 500), 111)
-        self.assertEqual(dp.corner_error(-582, -693, 500), 111)
-        self.assertEqual(dp.corner_error(-693, 582, 500), 111)
-        self.assertIsNone(dp.corner_error(100, 693, 500))
+        self.assertEqual(dp.corner_error(582, 693, 3000), 111)
+        self.assertEqual(dp.corner_error(-582, -693, 3000), 111)
+        self.assertEqual(dp.corner_error(-693, 582, 3000), 111)
+        self.assertIsNone(dp.corner_error(100, 693, 3000))
+
+    def test_corner_test_is_on_the_power(self):
+        # rsh(582^2 + 693^2, 8) = 3199
+        self.assertIsNotNone(dp.corner_error(582, 693, 3199))
+        self.assertIsNone(dp.corner_error(582, 693, 3200))
+        # a corner point turned by 40 degrees is still recognized
+        self.assertEqual(dp.corner_error(79, 902, 3000), 823)
+        self.assertEqual(dp.corner_error(-902, 79, 3000), 823)
 
     def test_fourth_power(self):
         self.assertEqual(dp.fourth_power(1000, 0), (58, 0))
