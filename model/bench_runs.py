@@ -5,6 +5,7 @@ import numpy as np
 import registers as rg
 import runs as R
 import traffic as tr
+from arith import rsh
 from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
 
 ALL_RESTART = ((1 << NUM_CH) - 1) << 8
@@ -210,8 +211,46 @@ def small_plans(seed):
 SMALL_SWEEP = (R.frequency_word(-60e3), R.frequency_word(20e3), 8, 1, 8)
 
 
+TRACKING_GAINS = (9, 12)
+LOCK_CLIMB = (4095, 20, 8)
+GAIN_CHANGE_RESTART = 2
+BURST_ERRORS = 560
+
+
+def gain_change_edge(probe, first_edge, writes, old_kic, new_kic, restarted):
+    """First pclk edge from first_edge for writes and CTRL whose edge A a carrier update of KIC straddles.
+
+    A sample with edge 0 at A - 8 or A - 7 of a channel that is not restarted, in TRACK or VSB and with a
+    carrier error, updates cint in stage 7 between the first clk_dsp edge after the CTRL write and edge A.
+    It must use the old KIC, and the error is chosen so that the new one gives another step.
+    """
+    samples = {s.edge: s for s in probe.trace}
+    for edge in range(first_edge, first_edge + 200):
+        a = tr.apply_edge(edge + 3 * writes)
+        for s in (samples.get(a - 8), samples.get(a - 7)):
+            if s is None or s.tag == restarted or s.error_c is None or s.rd["acq_state"] not in (4, 5):
+                continue
+            if rsh(s.error_c * 256, old_kic) != rsh(s.error_c * 256, new_kic):
+                return edge
+    raise RuntimeError("no carrier update falls between the CTRL write and edge A")
+
+
+def error_burst(run, first, count):
+    """count tag errors from cycle first, a tag-0 slot: each tag-0 sample realigns and the next sample's tag is wrong.
+
+    The errors come every NUM_CH + 1 cycles, the shortest period that the blanking allows.
+    """
+    if (first - run.start) % NUM_CH:
+        raise ValueError(f"cycle {first} is not a tag-0 slot")
+    for n in range(count):
+        k = first + n * (NUM_CH + 1)
+        run.stim[k] = (run.stim[k] & ~(7 << 25)) | (1 << 28)
+        run.stim[k + 1] = (run.stim[k + 1] & ~(7 << 25)) | (1 << 28) | (3 << 25)
+    return first + count * (NUM_CH + 1)
+
+
 def tag_errors():
-    cycles = 12000
+    cycles = 17000
     plans = small_plans(700)
     settings = R.base_settings(plans, sweep=SMALL_SWEEP)
     run = R.traffic_run("tag_errors", cycles, plans, settings)
@@ -233,9 +272,26 @@ def tag_errors():
     reads = [tr.read(rg.ERRCOUNT, edge), tr.read(rg.STATUS, edge + 3)]
     clear, edge = tr.program([], edge + 6, apply=2)
     reads += clear + [tr.read(rg.ERRCOUNT, edge + 20), tr.read(rg.STATUS, edge + 23), tr.read(rg.CTRL, edge + 26)]
-    end = tr.pclk_after(cycles - 300)
-    reads += [tr.read(rg.ERRCOUNT, end), tr.read(rg.STATUS, end + 3)]
     run.transfers += reads
+
+    # gains and lock thresholds changed under traffic, one channel restarted
+    change = [(rg.CGAIN, R.gains(*TRACKING_GAINS)), (rg.LOCK, R.lock_word(*LOCK_CLIMB)),
+              (rg.MODE, 1 << (8 + GAIN_CHANGE_RESTART))]
+    run.simulate()
+    edge = gain_change_edge(run, tr.pclk_after(7500), len(change), R.CARRIER_GAINS[1], TRACKING_GAINS[1],
+                            GAIN_CHANGE_RESTART)
+    more, edge = tr.program(change, edge)
+    run.gain_change = tr.apply_edge(edge - 3)
+    run.transfers += more
+    for m in range(edge, tr.pclk_after(run.gain_change + 3000), 12):
+        run.transfers.append(tr.read(rg.STATUS, m))
+
+    # error count past 512
+    burst = 11002 + (run.start - 11002) % NUM_CH
+    end = error_burst(run, burst, BURST_ERRORS)
+    edge = tr.pclk_after(end + 200)
+    run.transfers += [tr.read(rg.ERRCOUNT, edge), tr.read(rg.STATUS, edge + 3)]
+    run.model = run.trace = run.outputs = None
     return run
 
 

@@ -7,6 +7,7 @@ import ctr_model as cm
 import registers as rg
 import runs
 import traffic as tr
+from arith import rsh
 
 
 def traffic(tags, first=16, cycles=200):
@@ -64,12 +65,19 @@ class Alignment(unittest.TestCase):
 
     def test_mismatch_counts_and_realigns_on_tag_zero(self):
         run = support.simulated("tag_errors")
-        self.assertEqual(run.model.error_log, [2003, 2012, 4001, 7000])
-        self.assertEqual(run.model.errcount, 1)
+        burst = support.bench_runs.BURST_ERRORS
+        self.assertEqual(run.model.error_log[:4], [2003, 2012, 4001, 7000])
+        self.assertEqual(len(run.model.error_log), 4 + burst)
+        self.assertEqual(run.model.errcount, 1 + burst)
         reads = {(t.address, t.edge): t for t in run.transfers if t.kind == 2}
         counts = [t.prdata for (address, edge), t in sorted(reads.items(), key=lambda item: item[0][1])
                   if address == rg.ERRCOUNT]
-        self.assertEqual(counts, [3, 0, 1])
+        self.assertEqual(counts, [3, 0, 1 + burst])
+        self.assertTrue(counts[-1] & (1 << 9))
+
+    def test_burst_errors_come_every_seven_cycles(self):
+        errors = support.simulated("tag_errors").model.error_log[4:]
+        self.assertEqual(set(b - a for a, b in zip(errors, errors[1:])), {7})
 
     def test_blanking_after_a_mismatch(self):
         stim = traffic(range(6))
@@ -159,6 +167,44 @@ class RestartRuleAtEdgeA(unittest.TestCase):
         self.assertNotIn((apply, writer.tag), run.model.restart_log)
         following = [s for s in run.trace if s.tag == writer.tag and s.edge > writer.edge][0]
         self.assertEqual(following.rd, writer.write_c)
+
+
+class GainChangeUnderTraffic(unittest.TestCase):
+    """An APPLY that changes CGAIN and LOCK while the channels track, with one channel restarted by its bit."""
+
+    def setUp(self):
+        self.run = support.simulated("tag_errors")
+        self.apply = self.run.gain_change
+
+    def test_only_the_flagged_channel_restarts(self):
+        restarted = [c for e, c in self.run.model.restart_log if e == self.apply]
+        self.assertEqual(restarted, [support.bench_runs.GAIN_CHANGE_RESTART])
+        before = [s for s in self.run.trace if s.tag == 1 and s.edge < self.apply][-1]
+        self.assertEqual(before.write_c["acq_state"], cm.TRACK)
+
+    def test_a_carrier_update_lies_between_the_write_and_edge_a(self):
+        old, new = runs.CARRIER_GAINS[1], support.bench_runs.TRACKING_GAINS[1]
+        updates = [s for s in self.run.trace if self.apply - 8 <= s.edge <= self.apply - 7 and s.error_c is not None
+                   and s.rd["acq_state"] == cm.TRACK]
+        self.assertTrue(any(rsh(s.error_c * 256, old) != rsh(s.error_c * 256, new) for s in updates))
+
+    def test_a_status_read_shows_a_lock_bit_below_count_28(self):
+        lock_on = support.bench_runs.LOCK_CLIMB[1]
+        counts = {}
+        shown = []
+        reads = sorted((t for t in self.run.transfers if t.kind == 2 and t.address == rg.STATUS
+                        and t.edge > tr.pclk_after(self.apply)), key=lambda t: t.edge)
+        samples = iter(s for s in self.run.trace if s.edge > self.apply)
+        s = next(samples)
+        for t in reads:
+            while cm.clk_time(s.edge + 8) < t.setup_time - 16 * cm.PCLK_PERIOD:
+                counts[s.tag] = s.write_c["lock_cnt"]
+                s = next(samples)
+            for c, count in counts.items():
+                bit = 1 << (8 + c)
+                if t.mask & t.prdata & bit and lock_on <= count < 28:
+                    shown.append(c)
+        self.assertTrue(shown)
 
 
 class Reset(unittest.TestCase):
