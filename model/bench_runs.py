@@ -2,6 +2,7 @@
 
 import numpy as np
 
+import ctr_model as cm
 import registers as rg
 import runs as R
 import traffic as tr
@@ -215,6 +216,7 @@ TRACKING_GAINS = (9, 12)
 LOCK_CLIMB = (4095, 20, 8)
 GAIN_CHANGE_RESTART = 2
 BURST_ERRORS = 560
+TEST_MODE_MARGIN = 40
 
 
 def gain_change_edge(probe, first_edge, writes, old_kic, new_kic, restarted):
@@ -247,6 +249,19 @@ def error_burst(run, first, count):
         run.stim[k] = (run.stim[k] & ~(7 << 25)) | (1 << 28)
         run.stim[k + 1] = (run.stim[k + 1] & ~(7 << 25)) | (1 << 28) | (3 << 25)
     return first + count * (NUM_CH + 1)
+
+
+def short_reset(after, length=2):
+    """First stim word from after on that starts an rst_n pulse of length words with no pclk edge inside."""
+    for start in range(after, after + 100):
+        low = cm.clk_time(start) - cm.CLK_PERIOD // 2
+        high = cm.clk_time(start + length) - cm.CLK_PERIOD // 2
+        m = 0
+        while cm.pclk_time(m) < low:
+            m += 1
+        if cm.pclk_time(m) > high:
+            return start, length
+    raise RuntimeError("no rst_n pulse fits between two pclk edges")
 
 
 def tag_errors():
@@ -291,6 +306,16 @@ def tag_errors():
     end = error_burst(run, burst, BURST_ERRORS)
     edge = tr.pclk_after(end + 200)
     run.transfers += [tr.read(rg.ERRCOUNT, edge), tr.read(rg.STATUS, edge + 3)]
+
+    # reset in test mode between two pclk edges, STATUS read in the first active cycle
+    start, length = short_reset(end + 1000)
+    for k in range(start - TEST_MODE_MARGIN, start + length + TEST_MODE_MARGIN):
+        stim[k] |= tr.TEST_MODE
+    for k in range(start, start + length):
+        stim[k] &= ~(1 << 29)
+    first = tr.first_active_pclk(start + length, test_mode=True)
+    run.transfers += [tr.read(rg.STATUS, first + 1), tr.read(rg.ERRCOUNT, first + 4)]
+    run.short_reset = (start, length)
     run.model = run.trace = run.outputs = None
     return run
 

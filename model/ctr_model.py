@@ -82,6 +82,8 @@ class CtrModel:
         self.trace = trace
         self.memory = [[0] * 256 for _ in range(num_ch)]
         self.rst_n = 0
+        self.test_mode = 0
+        self.reset_time = 0
         self.port = (0, 0, 0, 0)
         self.outputs = []
         self.status_history = []
@@ -174,19 +176,25 @@ class CtrModel:
 
     def _drive(self, word, time):
         rst_n = (word >> 29) & 1
+        self.test_mode = (word >> 24) & 1
         self.port = ((word >> 28) & 1, (word >> 25) & 7, _s12((word >> 12) & 0xFFF), _s12(word & 0xFFF))
         self.rst_n = rst_n
         if rst_n == 0:
+            self.reset_time = time
             self._reset_clk()
             self._reset_pclk()
             self.clk_sync = [0, 0]
             self.pclk_sync = [0, 0]
             self._log_status(time)
 
+    def _domain_active(self, synchronizer):
+        """Whether a domain is out of reset at this edge; test_mode hands rst_n to the domain directly."""
+        return self.rst_n if self.test_mode else synchronizer[1]
+
     # pclk domain
 
     def _pclk_edge(self, m, by_setup, by_done):
-        active = self.pclk_sync[1]
+        active = self._domain_active(self.pclk_sync)
         if self.rst_n:
             self.pclk_sync = [1, self.pclk_sync[0]]
         transfer = by_setup.get(m)
@@ -233,8 +241,12 @@ class CtrModel:
             t.mask = 0
 
     def status_read(self, address, time, window=16 * PCLK_PERIOD):
-        """Status word at time, with a mask of the bits that held still over the window before it."""
-        start = time - window
+        """Status word at time, with a mask of the bits that held still over the window before it.
+
+        The window starts no earlier than the last reset: the pclk copy and the holding register are
+        reset with the status, so no value from before it can be read.
+        """
+        start = max(time - window, self.reset_time)
         values = [0]
         for when, words in self.status_history:
             if when <= start:
@@ -267,7 +279,7 @@ class CtrModel:
         out = self.out_reg
         if out is not None:
             self.outputs.append((e, out))
-        active = self.clk_sync[1]
+        active = self._domain_active(self.clk_sync)
         if self.rst_n:
             self.clk_sync = [1, self.clk_sync[0]]
         if not active:

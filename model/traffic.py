@@ -4,6 +4,7 @@ import ctr_model as cm
 import registers as rg
 
 RESET_CYCLES = 8
+TEST_MODE = 1 << 24  # stim.hex bit of test_mode
 
 
 def word(valid, tag, x_i, x_q, rst_n=1):
@@ -23,13 +24,16 @@ def interleave(streams, num_ch, start, cycles, reset_cycles=RESET_CYCLES):
     return stim
 
 
-def first_active_pclk(reset_release_cycle):
-    """First pclk edge at which the pclk domain is out of reset, for rst_n rising in stim word k."""
+def first_active_pclk(reset_release_cycle, test_mode=False):
+    """First pclk edge at which the pclk domain is out of reset, for rst_n rising in stim word k.
+
+    The synchronizer takes two edges; test_mode bypasses it.
+    """
     rise = cm.clk_time(reset_release_cycle) - cm.CLK_PERIOD // 2
     m = 0
     while cm.pclk_time(m) < rise:
         m += 1
-    return m + 2
+    return m if test_mode else m + 2
 
 
 def apply_edge(pclk_edge):

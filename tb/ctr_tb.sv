@@ -81,6 +81,7 @@ module ctr_tb;
     .clk_dsp(clk_dsp),
     .pclk(pclk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(in_valid),
     .in_tag(in_tag),
     .out_i(out_i),
@@ -109,6 +110,7 @@ module ctr_tb;
   ctr_tb_apb apb_master (
     .pclk(pclk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -236,7 +238,7 @@ module ctr_tb;
       stim[i] = EMPTY;
     $readmemh(path, stim);
     for (int k = 0; k < cycles; k++)
-      if (stim[k][31:30] != 2'd0 || stim[k][24]) begin
+      if (stim[k][31:30] != 2'd0) begin
         fail($sformatf("%s: word %0d is %08x: missing or with unused bits set", path, k, stim[k]));
         return 0;
       end
@@ -305,7 +307,7 @@ module ctr_tb;
     end
   endtask
 
-  // word k is driven half a period before edge k; after the last word rst_n is 1 and in_valid 0
+  // word k is driven half a period before edge k; after the last word rst_n is 1, in_valid and test_mode 0
   task automatic drive_stimulus();
     logic [31:0] word;
 
@@ -317,6 +319,7 @@ module ctr_tb;
       rst_n = word[29];
       in_valid = word[28];
       in_tag = word[27:25];
+      test_mode = word[24];
       in_i = word[23:12];
       in_q = word[11:0];
     end

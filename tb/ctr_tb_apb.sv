@@ -4,6 +4,7 @@
 module ctr_tb_apb (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        apb_psel,
   output logic        apb_penable,
   output logic        apb_pwrite,
@@ -26,7 +27,9 @@ module ctr_tb_apb (
   int transfer_count = 0;
 
   // bus and reset state as the slave sees them at each pclk edge
-  logic [2:0] reset_sync;
+  logic [1:0] reset_sync;
+  logic domain_rst_n;
+  logic ready_model;
   logic reset_seen = 1'b0;
   logic started = 1'b0;
   int edge_index = -1;
@@ -50,18 +53,27 @@ module ctr_tb_apb (
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
-  // model of the pclk domain's reset synchronizer and of apb_pready, which rises at the first active edge
+  // model of the pclk domain's reset synchronizer, which test_mode bypasses, and of apb_pready, which rises
+  // at the first active edge
   always_ff @(posedge pclk or negedge rst_n)
     if (!rst_n)
-      reset_sync <= 3'b000;
+      reset_sync <= 2'b00;
     else
-      reset_sync <= {reset_sync[1:0], 1'b1};
+      reset_sync <= {reset_sync[0], 1'b1};
+
+  assign domain_rst_n = test_mode ? rst_n : reset_sync[1];
+
+  always_ff @(posedge pclk or negedge domain_rst_n)
+    if (!domain_rst_n)
+      ready_model <= 1'b0;
+    else
+      ready_model <= 1'b1;
 
   always_ff @(posedge pclk) begin
     edge_index <= edge_index + 1;
     judged <= reset_seen;
-    domain_active <= reset_sync[1];
-    ready_expected <= reset_sync[2];
+    domain_active <= domain_rst_n;
+    ready_expected <= ready_model;
     prdata_at_edge <= apb_prdata;
     pready_at_edge <= apb_pready;
     pslverr_at_edge <= apb_pslverr;

@@ -5,6 +5,7 @@ module ctr_tb_monitor (
   input  logic        clk_dsp,
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [2:0]  in_tag,
   input  logic [11:0] out_i,
@@ -88,7 +89,7 @@ module ctr_tb_monitor (
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
-  // model of the clk_dsp domain's reset synchronizer
+  // model of the clk_dsp domain's reset synchronizer, which test_mode bypasses
   always_ff @(posedge clk_dsp or negedge rst_n)
     if (!rst_n)
       reset_sync <= 2'b00;
@@ -105,7 +106,7 @@ module ctr_tb_monitor (
     apply_seen <= apply_stages[1];
     captured_edge <= captured_edge + 1;
     captured_judged <= reset_seen;
-    active <= reset_sync[1];
+    active <= test_mode ? rst_n : reset_sync[1];
     captured_valid <= out_valid;
     captured_word <= {4'd0, out_tag, out_sym, out_i, out_q};
     captured_scan_out <= scan_out;

@@ -68,12 +68,11 @@ class Alignment(unittest.TestCase):
         burst = support.bench_runs.BURST_ERRORS
         self.assertEqual(run.model.error_log[:4], [2003, 2012, 4001, 7000])
         self.assertEqual(len(run.model.error_log), 4 + burst)
-        self.assertEqual(run.model.errcount, 1 + burst)
         reads = {(t.address, t.edge): t for t in run.transfers if t.kind == 2}
         counts = [t.prdata for (address, edge), t in sorted(reads.items(), key=lambda item: item[0][1])
                   if address == rg.ERRCOUNT]
-        self.assertEqual(counts, [3, 0, 1 + burst])
-        self.assertTrue(counts[-1] & (1 << 9))
+        self.assertEqual(counts, [3, 0, 1 + burst, 0])
+        self.assertTrue(counts[2] & (1 << 9))
 
     def test_burst_errors_come_every_seven_cycles(self):
         errors = support.simulated("tag_errors").model.error_log[4:]
@@ -227,6 +226,23 @@ class Reset(unittest.TestCase):
             first = tr.first_active_pclk(start + length)
             access = [t for t in run.transfers if t.edge == first + 1]
             self.assertEqual((access[0].address, access[0].prdata, access[0].pslverr), (rg.ID, 0x43540106, 0))
+
+
+class ResetInTestMode(unittest.TestCase):
+    """test_mode hands rst_n to both domains: a pulse between two pclk edges, then a read in the first active cycle."""
+
+    def test_status_reads_its_reset_value_at_the_first_active_edge(self):
+        run = support.simulated("tag_errors")
+        start, length = run.short_reset
+        first = tr.first_active_pclk(start + length, test_mode=True)
+        self.assertEqual(first, tr.first_active_pclk(start + length) - 2)
+        self.assertLess(cm.pclk_time(first - 1), cm.clk_time(start) - cm.CLK_PERIOD // 2)
+        self.assertGreater(cm.pclk_time(first), cm.clk_time(start + length) - cm.CLK_PERIOD // 2)
+        reads = sorted((t for t in run.transfers if t.kind == 2 and t.address == rg.STATUS), key=lambda t: t.edge)
+        before = [t for t in reads if t.edge < first][-1]
+        after = [t for t in reads if t.edge == first + 1][0]
+        self.assertEqual((before.prdata & before.mask) & 1, 1)
+        self.assertEqual((after.prdata, after.mask), (0, 0xFFFFFFFF))
 
 
 class Registers(unittest.TestCase):
