@@ -364,8 +364,13 @@ def restart():
     return run
 
 
+def unmapped_neighbours(mapped):
+    """Unmapped addresses that differ from a mapped register in one of the address bits 2 to 11."""
+    return sorted({address ^ (1 << bit) for address in mapped for bit in range(2, 12)} - set(mapped))
+
+
 def apb():
-    cycles = 4000
+    cycles = 5000
     plans = small_plans(1000)
     run = R.Run("apb", cycles)
     count = (cycles - R.TRAFFIC_START) // NUM_CH + 1
@@ -400,6 +405,11 @@ def apb():
         add(tr.write(address, 0x12345678, edge))
     for address in [rg.ID] + rg.status_addresses(NUM_CH):
         add(tr.write(address, 0xFFFFFFFF, edge))
+    for address in unmapped_neighbours(readable):
+        add(tr.read(address, edge))
+        add(tr.write(address, 0xFFFFFFFF, edge))
+    for address in sorted(masks):
+        add(tr.read(address, edge))
     settings = R.base_settings(plans, sweep=SMALL_SWEEP)
     for address, value in settings:
         add(tr.write(address, value, edge))

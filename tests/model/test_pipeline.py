@@ -276,6 +276,19 @@ class Registers(unittest.TestCase):
             self.assertIn((1, address), errors)
         self.assertNotIn((2, rg.ID), errors)
 
+    def test_one_bit_neighbours_are_unmapped_and_change_nothing(self):
+        mapped = [rg.CTRL, rg.ID] + sorted(rg.config_masks(6)) + rg.status_addresses(6)
+        neighbours = support.bench_runs.unmapped_neighbours(mapped)
+        self.assertEqual(len(neighbours), 147)
+        accesses = [t for t in self.transfers if t.address in neighbours]
+        self.assertEqual({(t.kind, t.address) for t in accesses}, {(k, a) for k in (1, 2) for a in neighbours})
+        self.assertTrue(all(t.pslverr for t in accesses))
+        ordered = sorted(self.transfers, key=lambda t: t.edge)
+        last = max(t.edge for t in accesses)
+        before = {t.address: t.prdata for t in ordered if t.kind == 2 and t.edge < last}
+        after = [t for t in ordered if t.kind == 2 and t.edge > last][:len(rg.config_masks(6))]
+        self.assertEqual({t.address: t.prdata for t in after}, {t.address: before[t.address] for t in after})
+
     def test_ctrl_while_pending(self):
         ctrl = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.address == rg.CTRL and t.edge > 300]
         summary = [(t.kind, t.data if t.kind == 1 else t.prdata, t.pslverr) for t in ctrl]
