@@ -27,21 +27,18 @@ foreach inst [$block getInsts] {
 set utilization 0.53
 set core_target [expr {($cell_area + $memory_area) / $utilization}]
 
-# core corner on the row and site grid, about three rows inside the die
+# outline fixed at RTL freeze: die 2:1, core from the 53% rule on the frozen RTL's cells with scan flops
+# and its six memories; the core corner lies three rows inside the die, on the row and site grid
 set row_height 3.78
 set site_width 0.48
-set margin [expr {3 * $row_height}]
-set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {2.0 * $die_height}]
-set margin_x [expr {floor(($die_width - $core_target / $core_height) / 2.0 / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2.0 * $margin_x}]
-set core_left $margin_x
-set core_bottom $margin
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set die_width 1844.64
+set die_height 922.32
+set core_left 17.28
+set core_bottom 11.34
+set core_right 1827.36
+set core_top 910.98
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -49,7 +46,7 @@ initialize_floorplan -site CoreSite \
 set summary [open $reports/floorplan_outline.rpt w]
 puts $summary [format "cell area with scan flops  %12.1f um2" $cell_area]
 puts $summary [format "memory area (%d macros)     %12.1f um2" [llength $memories] $memory_area]
-puts $summary [format "core target at %.0f%%        %12.1f um2" [expr {100 * $utilization}] $core_target]
+puts $summary [format "core by the %.0f%% rule        %12.1f um2" [expr {100 * $utilization}] $core_target]
 puts $summary [format "core                       %8.2f x %.2f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $summary [format "die                        %8.2f x %.2f um (%.4f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $summary [format "starting utilization       %8.2f %%" [expr {100 * ($cell_area + $memory_area) / ($core_width * $core_height)}]]

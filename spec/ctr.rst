@@ -598,3 +598,28 @@ Six channels come nearest, and ``NUM_CH`` is 6. A channel costs 1,723 cells
 on average between four and six channels (2,058 from four to five, 1,388
 from five to six) and 479 registers. The count at six channels is 6% above
 the planned 31,000 cells and within the limit of 62,000.
+
+RTL freeze and outline
+======================
+
+The RTL is frozen as of commit 65648b2, the last commit that changed
+``rtl/``. Its synthesis at six channels gives 34,175 cells, 4,463 registers
+and 797,746 um2 of cells and SRAMs (``make synth``, slow corner, clk_dsp
+built 0.6 ns short of 7.04 ns). From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
+
+The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
+with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
+1,627,785 um2.
+
+=====  =====================  ==================
+       width x height, um     area, um2
+=====  =====================  ==================
+die    1844.64 x 922.32       1,701,348
+core   1810.08 x 899.64       1,628,420
+=====  =====================  ==================
+
+The core lies 17.28 um inside the die on the west and east edges and
+11.34 um (three rows) on the south and north edges. The starting utilization
+is 52.98%.
