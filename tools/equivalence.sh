@@ -38,6 +38,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: ['$cell_lib', '$sram_lib']
 golden_x: free
+mode: settled
 coarse_cells: true
 clock: [clk_dsp, pclk]
 constants: {scan_en: 0, test_mode: 0}
