@@ -30,7 +30,7 @@ module ctr_ted
   s12_t               z_q;
   s12_t               on_q;
   logic signed [25:0] product;
-  logic signed [25:0] s6_e;
+  logic signed [16:0] s6_e;
   gardner_t           s6_gardner;
   gardner_t           gardner_next;
 
@@ -69,14 +69,15 @@ module ctr_ted
     end else begin
       s5_g_on_i      <= rc_g_on_i;
       s5_g_on_q      <= rc_g_on_q;
-      s6_e           <= product;
+      s6_e           <= product[25:9];
       s6_error_valid <= s5_ontime & rd_gardner.g_valid;
       s6_gardner     <= gardner_next;
       s7_gardner     <= s6_gardner;
     end
   end
 
-  // stage 7: et = rsh(e, 10); |e| < 2^24 keeps et within S16, so sat16 never acts
-  assign error = 16'((s6_e + 26'sd512) >>> 10);
+  // stage 7: et = rsh(e, 10), from the bits above bit 8 that it reads: floor((floor(e / 512) + 1) / 2);
+  // |e| < 2^24 keeps et within S16, so sat16 never acts
+  assign error = 16'((s6_e + 17'sd1) >>> 1);
 
 endmodule
