@@ -149,8 +149,9 @@ picture: $(BUILD)/final.odb
 clean:
 	rm -rf $(BUILD)
 
-# the test command of README.md, as CI runs it: model, vectors, bench and mutants by sign-off, the flow through
-# placement with its constraint and floorplan checks, the early sign-off and the equivalence of the placed netlist
+# the test command of README.md, as CI runs it: model, vectors, bench, coverage and mutants by sign-off, the flow
+# through placement with its constraint and floorplan checks, the early sign-off, the equivalence of the placed
+# netlist, and the scan flush and four-state reset check of that netlist
 .PHONY: test model_test vectors_check bench_check
 test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
 
@@ -162,7 +163,7 @@ vectors_check:
 	diff -r -q $(BUILD)/cases tests/cases
 
 bench_check:
-	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench --out build/signoff/ctr.ci
+	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ctr.ci
 
 # the placed netlist proved equal to the RTL in the functional mode
 $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
