@@ -22,6 +22,10 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 # pictures: openroad, which reads the layout as DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
 
+# hand-off checks: openroad reads the abstract LEF with the technology LEF, sta reads the timing views and constraints
+READ_LEF = openroad -no_splash -threads $(THREADS) -exit
+TIMER = sta -no_splash -exit
+
 # simulation and equivalence, for the later steps
 SIMULATE = poppy
 EQUIVALENCE = eqcheck
