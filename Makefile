@@ -172,3 +172,60 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 .PHONY: equivalence
 equivalence: $(BUILD)/place.v
 	tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
+
+# hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, timing view by corner,
+# netlist, SPEF of the flow's extraction and the constraints by mode, flattened on the routed block
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast typ
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF)/check/,lef.log $(HANDOFF_CORNERS:%=lib_%.log) $(HANDOFF_MODES:%=sdc_%.log))
+
+# a check passes on its own pass line, with no warning or error in its log
+define handoff_check
+	@mkdir -p $(@D)
+	$(1) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@if grep -i 'warning\|error' $@.new; then exit 1; fi
+	@grep -q '^handoff_[a-z]*: pass$$' $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+endef
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@grep -h -v '^\[INFO\|: pass$$' $(HANDOFF_CHECKS)
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d bytes  %s\n", $$5, $$9 }'
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/$(TOP).spef: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.spef $@
+
+$(HANDOFF)/$(TOP).lef: $(BUILD)/final.odb flow/handoff_lef.tcl $(SETUP)
+	@mkdir -p $(@D)
+	LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF)/lef.log 2>&1 || { tail -20 $(HANDOFF)/lef.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final.odb flow/handoff_timing.tcl $(SDC)
+	@mkdir -p $(@D)
+	CORNER=$* SPEF=$(BUILD)/final.spef LIBERTY=$@ $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/lib_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/lib_$*.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl $(SETUP) $(SDC)
+	@mkdir -p $(@D)
+	MODE_SDC=constraints/ctr_$*.sdc SPEF=$(BUILD)/final.spef HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl \
+		> $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+$(HANDOFF)/check/lef.log: $(HANDOFF)/$(TOP).lef $(BUILD)/final.def scripts/handoff_lef_check.tcl
+	$(call handoff_check,TOP=$(TOP) DEF=$(BUILD)/final.def LEF=$< $(READ_LEF) scripts/handoff_lef_check.tcl)
+
+$(HANDOFF)/check/lib_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_func.sdc scripts/handoff_lib_check.tcl
+	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$(HANDOFF)/$(TOP)_func.sdc LIBERTY=$< $(TIMER) scripts/handoff_lib_check.tcl)
+
+$(HANDOFF)/check/sdc_%.log: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/$(TOP).v scripts/handoff_sdc_check.tcl
+	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$< $(TIMER) scripts/handoff_sdc_check.tcl)
