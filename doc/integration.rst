@@ -14,36 +14,56 @@ and registers are in Callirrhoe-CTR ports and registers.
 Hand-off views
 ==============
 
+``make handoff`` builds the views from the routed block and writes them to
+``build/ctr/handoff/``. Each view is read back by the check named in the
+table. A check fails on a missing pin, a wrong direction or use, a missing
+clock pin, or any warning in its log.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 22 42 36
 
-   * - view
+   * - file
      - content
-     - state
-   * - GDS
-     - the block's layout, SRAMs merged
-     - will be delivered from the routed layout
-   * - abstract LEF
-     - outline, pins, obstructions per layer
-     - will be delivered from the routed layout
-   * - Liberty
-     - timing model at the slow (1.08 V, 125 C) and fast corners
-     - will be delivered from the routed layout
-   * - netlist
-     - final Verilog netlist with the stitched scan chains
-     - will be delivered from the routed layout
-   * - SPEF
-     - extracted parasitics of the routed block
-     - will be delivered from the routed layout
-   * - SDC
-     - the block's constraints by mode
-     - in ``constraints/`` (below)
+     - checked against
+   * - ``ctr_top.gds``
+     - the routed block, each cell and SRAM taken from the kit's layouts
+       (``flow/gds.py``)
+     - every placed cell has a layout in the kit's GDS; no DRC or LVS in
+       ``make handoff``
+   * - ``ctr_top.lef``
+     - abstract: outline, signal pins on Metal2, Metal3 and Metal4, ``VDD``
+       and ``VSS`` as pins on their TopMetal1 stripes, obstructions on
+       Metal1 to TopMetal1, none on TopMetal2
+     - read by ``openroad`` with the technology LEF; outline, and each
+       port's direction, use and pin layers, equal to the final DEF's
+   * - ``ctr_top_slow.lib``, ``ctr_top_fast.lib``, ``ctr_top_typ.lib``
+     - timing view at slow (1.08 V, 125 C), fast (1.32 V, -40 C; SRAM
+       -55 C) and typical (1.20 V, 25 C), in ``func``, with propagated
+       clocks, on ``ctr_top.spef``; one corner in each session
+     - read by ``sta``; every port of ``ctr_top.v`` has a pin of the same
+       direction; ``clk_dsp`` and ``pclk`` are the only clock pins
+   * - ``ctr_top.v``
+     - final netlist with the stitched scan chains and the fill cells,
+       without supply connections
+     - the netlist that the views above are checked against
+   * - ``ctr_top.spef``
+     - extraction of the routed block with the platform's
+       ``rcx_patterns.rules``, which holds one model; the one file serves
+       every corner
+     - read by the timing views' sessions; no check of its own
+   * - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``
+     - ``constraints/ctr_func.sdc`` and ``constraints/ctr_shift.sdc``
+       flattened on the routed block; each port budget names the register
+       clock pin nearest the clock's mean arrival
+     - read by ``sta`` on ``ctr_top.v``; two clocks at the mode's periods;
+       no unclocked register, unconstrained endpoint or loop
 
-The Makefile builds the stages up to the clock tree today (``make synth``,
-``floorplan``, ``grid``, ``place`` and ``clock``). ``make synth`` writes the
-synthesized netlist without scan chains. The targets that build the hand-off
-views are not in the Makefile yet. No layout run is recorded yet, so every
+The timing views leave out the exceptions with ``-to`` of
+``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
+no arc in a view. The timing views hold the ``func`` mode only.
+
+No layout run is recorded yet, so every
 figure below that needs a layout (die size, pin coordinates, insertion delay,
 timing, IR drop) comes from the layout run and is left out here.
 
