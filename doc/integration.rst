@@ -63,9 +63,9 @@ The timing views leave out the exceptions with ``-to`` of
 ``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
 no arc in a view. The timing views hold the ``func`` mode only.
 
-No layout run is recorded yet, so every
-figure below that needs a layout (die size, pin coordinates, insertion delay,
-timing, IR drop) comes from the layout run and is left out here.
+Layout figures below come from the layout that ``make finish`` builds from
+the frozen RTL, judged by sign-off run 08 and measured by ``make measure``
+(records in ``runs/``).
 
 Outline
 =======
@@ -74,7 +74,8 @@ The die is a rectangle with a 2:1 aspect ratio, long side west to east. The
 core area is the synthesized cell area with scan flip-flops plus the six SRAMs,
 divided by a starting utilization of 53%. The core sits three cell rows
 (11.34 um) inside the die at the north and south edges. The outline is fixed
-at RTL freeze. Its size comes from the floorplan of the layout run.
+at RTL freeze: the die is 1844.64 x 922.32 um (1,701,348 um2) and the core
+1810.08 x 899.64 um, at 52.98% starting utilization.
 
 The SRAMs stand in two rows of three, flush with the east core edge. Channels 0
 to 2 are in the north row (orientation R0, pins facing south) and channels 3
@@ -119,8 +120,8 @@ The south row runs west to east in this order: ``apb_pwdata[0:31]``,
 ``apb_pready``, ``apb_pslverr``, ``apb_prdata[0:31]``, ``scan_in[0:8]``,
 ``scan_out[0:8]``, ``scan_en``, ``test_mode``, ``rst_n``, ``pclk``,
 ``clk_dsp``. The clock pins are therefore nearest the centre of the block.
-The first pin of the row is on Metal2. Pin coordinates come from the abstract
-LEF of the layout run.
+The first pin of the row is on Metal2. Pin coordinates are in the abstract
+LEF that ``make handoff`` writes.
 
 Signals inside the block use Metal1 to Metal5. TopMetal1 carries the block's
 power grid. TopMetal2 belongs to the chip and is free over the whole block.
@@ -198,9 +199,21 @@ two clocks would remove them, so the chip must not declare one that reaches
 the block's paths.
 
 Each clock has its own tree inside the block, built from the pin. The block's
-registers of one clock are balanced to a target skew of 0.15 ns. The
-insertion delay of each tree comes from the layout run and will be in the
-Liberty view.
+registers of one clock are balanced to a target skew of 0.15 ns. Measured by
+``make measure`` on the routed layout (mode ``func``, flow extraction):
+
+=========  ======  ==================  ==================
+clock      corner  insertion mean, ns  skew, ns
+=========  ======  ==================  ==================
+clk_dsp    slow    1.268               0.120
+clk_dsp    fast    0.555               0.058
+pclk       slow    0.738               0.026
+pclk       fast    0.319               0.009
+=========  ======  ==================  ==================
+
+The six SRAM clock pins arrive 0.012 to 0.058 ns before the mean of the
+``clk_dsp`` flip-flops at the slow corner. The Liberty views carry the
+insertion delay in their arcs.
 
 Constraints by mode
 ===================
@@ -314,8 +327,8 @@ Test
 The block is full scan with muxed-D flip-flops in nine chains, stitched by
 placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
-chain ends on the first stage of a synchronizer. Chain lengths come from the
-layout run.
+chain ends on the first stage of a synchronizer. In the routed layout chains
+0 to 6 hold 472 flip-flops each, chain 7 holds 466 and chain 8 holds 693.
 
 .. list-table::
    :header-rows: 1
