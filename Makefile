@@ -159,7 +159,8 @@ model_test:
 	python3 -m unittest discover -s tests/model
 
 vectors_check:
-	rm -rf $(BUILD)/cases && python3 model/gen_vectors.py --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)
+	python3 model/gen_vectors.py --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1
 	diff -r -q $(BUILD)/cases tests/cases
 
 bench_check:
