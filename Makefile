@@ -161,7 +161,7 @@ model_test:
 vectors_check:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)
 	python3 model/gen_vectors.py --out $(BUILD)/cases > $(BUILD)/cases.log 2>&1
-	diff -r -q $(BUILD)/cases tests/cases
+	diff -r -q -x README.rst $(BUILD)/cases tests/cases
 
 bench_check:
 	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ctr.ci
