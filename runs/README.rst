@@ -21,6 +21,9 @@ run    commit   stage         WNS ns     TNS ns   hold ns    overflow  DRC   are
 04     657528e  GDS           +0.513     0        +0.076     0         0     607,947  ``r04-metal2-reserve.rst``
 05     85d14b4  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r05-r06-signoff.rst``
 06     80d8c22  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r05-r06-signoff.rst``
+07     5f6a778  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r07-r08-signoff.rst``
+08     d1f4b32  GDS           +0.574     0        +0.079     0         0     605,326  ``r07-r08-signoff.rst``
+08     d1f4b32  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
 =====  =======  ============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -30,3 +33,8 @@ change that reaches it. Run 05 failed mutants alone; run 06, with a later
 bench, gave SIGNOFF PASS. Its DRC count of 0 holds for sign-off's KLayout deck
 too (main and extra rules). ``r05-routed.png`` shows it, and
 ``r05-regfile.rst`` is its register-file report.
+
+Runs 07 and 08 were built in ``build/ctr`` with ``make finish THREADS=8``
+and judged there. Run 07 is the layout of the frozen outline; run 08 adds the
+Gardner register change of d1f4b32 and is the layout that README.md reports.
+``r08-routed.png`` shows it.
