@@ -205,14 +205,14 @@ registers of one clock are balanced to a target skew of 0.15 ns. Measured by
 =========  ======  ==================  ==================
 clock      corner  insertion mean, ns  skew, ns
 =========  ======  ==================  ==================
-clk_dsp    slow    1.268               0.120
-clk_dsp    fast    0.555               0.058
-pclk       slow    0.738               0.026
-pclk       fast    0.319               0.009
+clk_dsp    slow    1.306               0.131
+clk_dsp    fast    0.571               0.064
+pclk       slow    0.774               0.010
+pclk       fast    0.334               0.010
 =========  ======  ==================  ==================
 
-The six SRAM clock pins arrive 0.012 to 0.058 ns before the mean of the
-``clk_dsp`` flip-flops at the slow corner. The Liberty views carry the
+The six SRAM clock pins arrive between 0.059 ns before and 0.004 ns after
+the mean of the ``clk_dsp`` flip-flops at the slow corner. The Liberty views carry the
 insertion delay in their arcs.
 
 Constraints by mode
