@@ -1,0 +1,121 @@
+# Callirrhoe-CTR
+
+Callirrhoe-CTR is the carrier and timing recovery front end of a six-channel
+QAM/VSB cable demodulator. It takes one 12-bit complex sample per cycle from
+the channelizer, in channel round robin, and gives each of the six equalizers
+derotated T/2 interpolants with a symbol strobe. Each channel has a Farrow
+resampler with a Gardner timing loop, a carrier NCO with derotator and
+reduced-constellation or pilot phase detector, and a fourth-power frequency
+sweep whose metrics live in the channel's own 256x32 SRAM. The block is one
+flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), at 142 MHz on `clk_dsp`
+with an APB3 register bank on `pclk`.
+
+![Routed layout of ctr: SRAM rows north and south, logic band between them, data from west to east](runs/r08-routed.png)
+
+The specification is [spec/ctr.rst](spec/ctr.rst), the review findings and
+their tests are in [spec/review.rst](spec/review.rst), and the user documents
+are in [doc/](doc/index.rst).
+
+## Targets and results
+
+Figures are from sign-off run 08 (`signoff run signoff/ctr.toml`) on the
+layout that `make finish` builds from the RTL of commit d1f4b32 (the commits
+after it change no input of the layout), unless the source says otherwise. Slow corner is `slow_1p08V_125C` with maximum RC, fast corner
+`fast_1p32V_m40C` with minimum RC, both with 5% OCV.
+
+| target | limit | result | source |
+|---|---|---|---|
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns, 0.2 ns uncertainty | +0.490 ns WNS, TNS 0 | run 08, slack |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.065 ns WNS, TNS 0 | run 08, slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.646 ns WNS | run 08, slack |
+| `pclk` | 20 ns, asynchronous | met, crossings bounded by 7.04 ns | run 08, slack, constrained |
+| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | run 08, sdc, slack |
+| outline | rectangle 2:1, 53% start | 1844.64 x 922.32 um, 52.98% | `make measure` |
+| utilization after routing | | 55.41% (cells and SRAMs) | run 08, placement |
+| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | run 08, routing |
+| static IR drop | 3% per rail | 0.05% (0.57 mV) at 44.0 mW | run 08, ir and power (workload, typical corner; fed over the TopMetal1 pins) |
+| hold buffers | under 8% of cell area | 0.88% | `make measure` |
+| output latency | 10 cycles | 7 cycles | bench workload, RTL and routed netlist |
+| loop latency | 12 cycles | 12 cycles | bench workload, RTL and routed netlist |
+| throughput | 1 sample per cycle | 1.0 | bench workload |
+| size | about 31,000 cells, at most 62,000 | 34,169 cells, six SRAMs | run 08, size |
+| DRC, LVS | clean, no waiver | clean | run 08, drc, lvs |
+
+The register-file report of `u_ctx` (cell area, slack by port at both
+corners, hold buffers) is [runs/r08-regfile.rst](runs/r08-regfile.rst).
+`make measure` reprints it on the current layout.
+
+## Status
+
+Sign-off run 08 gives SIGNOFF PASS: every check of the sign-off command
+passed or was not applicable. RTL is frozen (see "RTL freeze and outline" in
+the specification).
+
+Closed:
+- specification, reference model, RTL, testbench (twelve runs), coverage
+  (99.9% lines, 98.0% branches) and mutants (27 of 30, 20 of 20)
+- constraints for modes `func` and `shift`, the flow to GDS, scan (nine
+  chains, flushed by `make scan_flush`), clock trees, hand-off views
+- the project's own checks: scan flush, four-state reset check, equivalence
+  of the placed netlist, floorplan targets, utilization, clock skew, hold
+  buffers, register-file report, latencies on the routed netlist
+
+Open:
+- VSB timing lock (review finding LR-2): the `vsb` run passes bit-exact, but
+  the model test `test_vsb_timing_locks` fails on three of six channels. The
+  Gardner detector on the in-phase rail has a weak timing signal for VSB
+  (about 40 LSB against 370 LSB rms of self-noise in the model). A VSB timing
+  detector of another kind is the next step.
+- The static IR drop is judged with the supply fed over every TopMetal1 pin
+  of the block. The chip's grid adds its own drop.
+
+## Test command
+
+    make test
+
+It runs the model's unit tests, regenerates the bench vectors and compares
+them with `tests/cases`, runs the bench, coverage and mutants through the
+sign-off command (`--only lock,design,bench,coverage,mutants`), builds the
+layout through placement and checks its constraints, floorplan and scan
+targets, runs the early sign-off in both modes, proves the placed netlist
+equal to the RTL, and flushes the scan chains and checks for unknown outputs
+after reset on that netlist. CI runs it through `.ci/run`.
+
+## Build
+
+- `make finish`: synthesis, floorplan, power grid, placement with scan,
+  clock trees, routing, ECO, fill and GDS under `build/ctr`. A stage runs
+  again only when the content of its inputs changes.
+- `make fresh`: the same from a copy of the committed files.
+- `make handoff`: GDS, abstract LEF, Liberty, netlist, SPEF and SDC for chip
+  integration.
+- `make measure`, `make netlist_latency TEST_STAGE=final`: the project's own
+  measurements of the routed layout.
+- `signoff run signoff/ctr.toml`: the whole sign-off (about 18 minutes on
+  8 cores).
+
+`build/` may be a link to a folder elsewhere.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which is its
+sign-off, and the synthesis, layout, simulation and equivalence tools named
+in [tools/README.rst](tools/README.rst), with their versions. It also uses
+Verilator, OpenROAD (pictures), KLayout (GDS merge) and Python 3 with NumPy
+(model and vectors), and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbench |
+| `model/` | bit-exact reference model and vector generator |
+| `tests/` | model tests, generated vectors, scan, reset and netlist tests |
+| `constraints/` | SDC by clock and interface, with the mode files |
+| `flow/` | layout scripts by stage |
+| `scripts/` | the project's measurements of the layout |
+| `tools/` | tool settings, synthesis script, equivalence and test commands |
+| `signoff/` | sign-off configuration and limits |
+| `spec/`, `doc/` | specification, review table, interface and integration notes |
+| `runs/` | table and records of the layout and sign-off runs |
