@@ -607,7 +607,9 @@ The RTL is frozen as of commit 65648b2, the last commit that changed
 and 797,746 um2 of cells and SRAMs (``make synth``, slow corner, clk_dsp
 built 0.6 ns short of 7.04 ns). From the freeze on, an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit.
+commit. One change followed: d1f4b32 registers only the bits of the Gardner
+error that the timing loop reads, because the equivalence check found the
+others unread (the outputs are bit-exact, and the cell count is the same).
 
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
