@@ -91,3 +91,16 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so rst_n reaches the flip-flops directly; it is held inactive while the chains shift"
+
+# faults special to this block, each planted in a copy of the project: the bench must catch each
+[[fault]]
+patch = "tests/faults/no_blanking.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/restart_clears_timing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_mu_phase.patch"
+fails = "bench"
