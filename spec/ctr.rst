@@ -534,9 +534,9 @@ address  name          acc  reset        fields
 =======  ============  ===  ===========  ===================================================
 
 Configuration registers read back the value last written over APB, not the
-active configuration. The registers TSTEP[c], TGAIN[c] and PEAK[c] of channels ``NUM_CH`` and
-above are unmapped. Bits of channels ``NUM_CH`` and above in MODE, STATUS and
-ACQ read 0 and ignore writes.
+active configuration. The registers TSTEP[c], TGAIN[c] and PEAK[c] of
+channels ``NUM_CH`` and above are unmapped. Bits of channels ``NUM_CH`` and
+above in MODE, STATUS and ACQ read 0 and ignore writes.
 
 Status crossing
 ---------------
