@@ -16,8 +16,8 @@ specification is the authority on widths, arithmetic and cycle behaviour.
        <../spec/ctr.rst>`_
      - function, pipeline, arithmetic, registers, latencies
    * - `Plan review findings <../spec/review.rst>`_
-     - faults found in the plan, their fixes and the tests or runs that cover
-       them
+     - faults found in the plan and later, their fixes and the tests or runs
+       that cover them
    * - `Callirrhoe-CTR ports and registers <interface.rst>`_
      - what is seen at the ports and registers, fully enough to verify from
    * - `Callirrhoe-CTR integration notes <integration.rst>`_

@@ -140,7 +140,8 @@ when ``rst_n`` falls.
      - out
      - ``pclk``
      - 0
-     - APB3 ready; 1 outside reset
+     - APB3 ready; a register that rises at the first active ``pclk`` edge
+       after reset
    * - ``apb_pslverr``
      - 1
      - out
@@ -207,8 +208,9 @@ the ``clk_dsp`` edge that registers it from the ports. The tag is checked in
 the following cycle (stage 1). ``in_i`` and ``in_q`` are don't-care while
 ``in_valid`` is 0.
 
-The input stage keeps an aligned flag and a slot counter (0 to ``NUM_CH`` -
-1, wrapping). Both are cleared by reset.
+The input stage keeps an aligned flag, a blanking flag and a slot counter (0
+to ``NUM_CH`` - 1, wrapping). All three are cleared by reset. Below, *t* is
+edge 0 of a sample whose tag mismatches.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +231,12 @@ The input stage keeps an aligned flag and a slot counter (0 to ``NUM_CH`` -
    * - aligned
      - valid, tag different or ``NUM_CH`` or more
      - dropped; tag-error count + 1 (U16, saturates at 0xFFFF); sticky
-       tag-error bit set; aligned flag cleared
-   * - either
+       tag-error bit set; aligned flag cleared; blanking starts
+   * - blanking
+     - any, edge 0 from *t* + 1 to *t* + ``NUM_CH`` - 1
+     - dropped; not a tag error. From edge 0 at *t* + ``NUM_CH`` on, the
+       state is not aligned.
+   * - any
      - ``in_valid`` 0
      - nothing is written anywhere
    * - aligned
@@ -242,6 +248,12 @@ stage, whether or not it makes an interpolant. A gap (``in_valid`` 0) keeps
 the alignment, because the slot counter runs on. After a gap the channelizer
 must resume with the tag that the round robin gives for that cycle.
 
+The blanking drops the ``NUM_CH`` - 1 samples after a mismatch, whatever
+their tags. The last sample accepted before the mismatch has edge 0 at
+*t* - 1 or earlier, and the next one at *t* + ``NUM_CH`` or later. Accepted
+samples of one channel are therefore ``NUM_CH`` cycles or more apart in every
+case, across tag errors too (Plan review findings, Later findings, LR-1).
+
 The tag-error count and sticky bit change at edge 1 of the offending sample.
 They are read in ``ERRCOUNT`` and ``STATUS`` and cleared by ``CLEAR_ERR``.
 
@@ -251,8 +263,9 @@ Equalizer stream
 An accepted sample makes at most one interpolant. The timing NCO decides in
 stage 1 whether it does (the strobe) and whether the interpolant is a symbol
 (on time) or a midpoint. For each channel the interpolants alternate between
-on-time and midpoint, and the first interpolant after reset or restart is on
-time. The average interpolant rate of a channel is twice its symbol rate.
+on-time and midpoint, and the first interpolant after reset is on time. A
+restart keeps the timing fields, so the alternation runs on across it. The
+average interpolant rate of a channel is twice its symbol rate.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +314,10 @@ A write lands at the edge that completes the access phase.
      - behaviour
    * - wait states
      - none; ``apb_pready`` is 1 from the first active ``pclk`` edge after
-       reset onward, so every access phase lasts one cycle
+       reset onward, so every access phase after that edge lasts one cycle
    * - ``apb_pready`` in reset
-     - 0; it falls with ``rst_n`` and rises at the first active edge of the
-       ``pclk`` domain
+     - 0; it is a register that falls with ``rst_n`` and rises at the first
+       active edge of the ``pclk`` domain
    * - read data
      - the register value as it stands at the end of the setup phase
    * - read data of a write
@@ -313,7 +326,8 @@ A write lands at the edge that completes the access phase.
      - hold the value of the last transfer
    * - ``apb_pslverr`` = 1
      - unmapped address, write to a read-only register, or write to
-       ``CTRL`` while a transfer is pending; the access has no other effect
+       ``CTRL`` with any data while a transfer is pending; the access has no
+       other effect
    * - byte address
      - ``apb_paddr[1:0]`` ignored; all of ``apb_paddr[11:2]`` decoded
    * - unused bits
@@ -322,13 +336,18 @@ A write lands at the edge that completes the access phase.
 Registers written in one transfer read back their new value in the next
 transfer, because the write lands before the next setup phase ends.
 
-A transfer that is in its access phase while the ``pclk`` domain is in reset
-is held by ``apb_pready`` = 0. At the first active ``pclk`` edge its read data
-and error are registered from its address, ``apb_pready`` rises, and it
-completes at the following edge. A transfer whose setup phase ends at the
-first active edge completes one edge later with no wait state. The first
-case was run in the directed harness named under Measured figures. The second
-was not run on its own.
+The first transfer that can complete has its setup phase end at the first
+active ``pclk`` edge. Its read data and error are registered there,
+``apb_pready`` rises at the same edge, and the transfer completes at the next
+edge with no wait state. A transfer that is in its access phase while the
+``pclk`` domain is in reset is held by ``apb_pready`` = 0. At the first
+active ``pclk`` edge its read data and error are registered from its address,
+``apb_pready`` rises, and it completes at the following edge, one cycle later
+than without the reset, with a correct response. The first case is in the
+bench runs ``reset_traffic`` (an ``ID`` read after each of six ``rst_n``
+pulses) and ``tag_errors`` (a ``STATUS`` read after an ``rst_n`` pulse in
+test mode). The second was run in the directed harness named under Measured
+figures.
 
 Register map
 ============
@@ -359,11 +378,6 @@ Register map
      - RW
      - 0
      - channel modes and restart requests
-   * - 0x00C
-     - ``TGAIN``
-     - RW
-     - 0
-     - timing loop gain exponents
    * - 0x010
      - ``CGAIN``
      - RW
@@ -399,6 +413,11 @@ Register map
      - RW
      - 0x00010000
      - nominal timing step of channel c, c = 0 to ``NUM_CH`` - 1
+   * - 0x060 + 4c
+     - ``TGAIN[c]``
+     - RW
+     - 0
+     - timing loop gain exponents of channel c, c = 0 to ``NUM_CH`` - 1
    * - 0x080
      - ``STATUS``
      - RO
@@ -420,13 +439,15 @@ Register map
      - 0
      - peak index of channel c, c = 0 to ``NUM_CH`` - 1
 
-Every other address is unmapped, including ``TSTEP[c]`` and ``PEAK[c]`` for
-c of ``NUM_CH`` or more (0x058, 0x05C, 0x0D8 and 0x0DC at ``NUM_CH`` = 6).
+Every other address is unmapped, including 0x00C and ``TSTEP[c]``,
+``TGAIN[c]`` and ``PEAK[c]`` for c of ``NUM_CH`` or more (0x058, 0x05C,
+0x078, 0x07C, 0x0D8 and 0x0DC at ``NUM_CH`` = 6). An access to any of them
+returns ``apb_pslverr`` = 1 and read data 0.
 
 Fields
 ------
 
-Configuration registers (``MODE`` to ``TSTEP[c]``) read back the value last
+Configuration registers (``MODE`` to ``TGAIN[c]``) read back the value last
 written over APB, not the active configuration. None of them acts until a
 configuration transfer carries it (see Configuration transfer).
 
@@ -477,26 +498,16 @@ configuration transfer carries it (see Configuration transfer).
      - mode of channel c
      - RW
      - 0
-     - 0 QAM, 1 VSB
+     - 0 QAM, 1 VSB. VSB selects the pilot carrier error and the timing
+       error of the in-phase rail alone.
    * - ``MODE``
      - [8+c]
      - restart of channel c
      - RW
      - 0
-     - 1 restarts channel c at the next ``APPLY``. Cleared at the edge that
-       completes a ``CTRL`` write starting an ``APPLY`` transfer.
-   * - ``TGAIN``
-     - [3:0]
-     - ``KPT``
-     - RW
-     - 0
-     - timing proportional gain exponent, 0 to 15
-   * - ``TGAIN``
-     - [11:8]
-     - ``KIT``
-     - RW
-     - 0
-     - timing integral gain exponent, 0 to 15
+     - 1 restarts channel c at the next ``APPLY``. Cleared at the ``pclk``
+       edge that completes a ``CTRL`` write starting an ``APPLY`` transfer.
+       A ``CLEAR_ERR`` transfer alone leaves it set.
    * - ``CGAIN``
      - [3:0]
      - ``KPC``
@@ -540,11 +551,12 @@ configuration transfer carries it (see Configuration transfer).
      - 0
      - dwell D - 1, in on-time symbols
    * - ``CORNER``
-     - [10:0]
+     - [15:0]
      - ``T``
      - RW
      - 0
-     - corner-point threshold, U11
+     - corner-point threshold, U16. A QAM symbol is a corner point when
+       ``rsh(z_i^2 + z_q^2, 8)`` >= ``T``, at any phase.
    * - ``LOCK``
      - [11:0]
      - ``LOCK_ERR``
@@ -569,6 +581,20 @@ configuration transfer carries it (see Configuration transfer).
      - RW
      - 0x10000
      - nominal timing step of channel c, U4.16; must be 0x10000 or more
+   * - ``TGAIN[c]``
+     - [3:0]
+     - ``KPT``
+     - RW
+     - 0
+     - timing proportional gain exponent of channel c, 0 to 15; 0 is the
+       highest gain
+   * - ``TGAIN[c]``
+     - [11:8]
+     - ``KIT``
+     - RW
+     - 0
+     - timing integral gain exponent of channel c, 0 to 15; 0 is the highest
+       gain
    * - ``STATUS``
      - [0]
      - tag-error sticky bit
@@ -603,8 +629,8 @@ configuration transfer carries it (see Configuration transfer).
 
 Bits for channels ``NUM_CH`` and above (``MODE`` [7:6] and [15:14], ``STATUS``
 [15:14], ``ACQ`` [23:18] at ``NUM_CH`` = 6) read 0 and ignore writes. A
-``CTRL`` write with bits [1:0] both 0 completes without error and does
-nothing.
+``CTRL`` write with bits [1:0] both 0 while no transfer is pending completes
+without error and does nothing. Bits [31:2] of a ``CTRL`` write are ignored.
 
 Configuration transfer
 ======================
@@ -659,6 +685,23 @@ and every other field in stage 7. A channel in ``TRACK`` or ``VSB`` that does
 not restart keeps its state and works on with the new fields from those
 stages on.
 
+Configuration before traffic
+----------------------------
+
+After reset the active configuration holds the reset values of the Fields
+table. The timing loop runs in every acquisition state. A channel that takes
+samples before the first ``APPLY`` therefore runs its timing loop with
+``W`` = 0x10000 and at the reset gains ``KPT`` = ``KIT`` = 0, the highest.
+A restart keeps the timing fields (see Restart), so the first ``APPLY`` does
+not undo the state that loop reached. Before the channelizer sends traffic,
+software writes ``MODE``, ``TSTEP[c]``, ``TGAIN[c]``, ``CGAIN``,
+``SWEEP_START``, ``SWEEP_STEP``, ``SWEEP_SIZE``, ``CORNER`` and ``LOCK``,
+writes 1 to ``CTRL.APPLY``, and waits until ``CTRL[0]`` reads 0.
+A QAM channel can also reach ``TRACK`` under the reset configuration, and an
+``APPLY`` restarts a channel in ``TRACK`` only on its restart bit or a mode
+change. The ``MODE`` write before the first ``APPLY`` therefore sets the
+restart bit of every channel.
+
 Restart
 =======
 
@@ -669,15 +712,22 @@ At edge *A* of an ``APPLY``, channel c restarts if any of these holds:
 * its stored ``acq_state`` just before edge *A* is ``START``, ``CLEAR``,
   ``SWEEP`` or ``PEAK`` (codes 0 to 3, and 6 and 7).
 
-A restarting channel's context fields and its status (state, lock bit, peak
-index) become 0 at edge *A*. Its samples with edge 0 from *A* - 7 to *A*
-are stale. A stale sample still leaves its interpolant on the out ports as
-computed. It writes 0 at every context write port after edge *A*, starts no
-SRAM operation and changes no status. The sample with edge 0 at *A* - 8
-writes its loop state at edge *A* itself, and the restart's zeros take
-precedence. Samples with edge 0 after *A* start from the reset values: the
-channel begins in ``START`` and then acquires (QAM) or tracks the pilot
-(VSB).
+A restart is a carrier restart. A restarting channel's carrier fields
+(``cphase``, ``cfreq``, ``cint``, ``fd_i``, ``fd_q``, ``acq_state``,
+``acq_step``, ``acq_pass``, ``acq_dwell``, ``lock``) and its status (state,
+lock bit, peak index) become 0 at edge *A*. Its timing fields (the window,
+``tacc``, ``onflag``, ``tctl``, ``tint`` and the Gardner state) keep their
+values, so the timing loop stays where it was.
+
+The channel's samples with edge 0 from *A* - 7 to *A* are stale. A stale
+sample still leaves its interpolant on the out ports as computed. It writes
+its timing fields as usual, writes 0 to every carrier field after edge *A*,
+starts no SRAM operation and changes no status. The sample with edge 0 at
+*A* - 8 writes its fields at edge *A* itself: its timing fields are written,
+and for its carrier fields the restart's zeros take precedence. Samples with
+edge 0 after *A* start from the carrier reset values: the channel begins in
+``START`` and then acquires (QAM) or tracks the pilot (VSB), while its timing
+loop goes on from its kept state.
 
 An SRAM operation registered at or before edge *A* runs to its end, so a
 read-add-write of the restarted channel can still write its SRAM up to edge
@@ -750,8 +800,12 @@ First access after each reset:
   values. The first status copy after reset holds 0, and real status follows
   within the crossing's latency.
 
-With ``test_mode`` 1 the synchronizers are bypassed. ``rst_n`` then acts on
-both domains directly, at assertion and release.
+With ``test_mode`` 1 the reset synchronizers are bypassed. ``rst_n`` then
+acts on both domains directly, at assertion and release: each domain's first
+active edge is its first rising edge after ``rst_n`` rises, and neither
+domain is in reset alone. The bench run ``tag_errors`` pulses ``rst_n`` for 2
+``clk_dsp`` cycles in test mode between two ``pclk`` edges and reads
+``STATUS`` in the first active ``pclk`` cycle after it.
 
 Requests that meet
 ==================
@@ -763,13 +817,18 @@ Requests that meet
    * - case
      - outcome
    * - ``CTRL`` write while a transfer is pending
-     - ``apb_pslverr`` 1; no effect on the pending transfer, the holding
-       register or the ``MODE`` restart bits. Pending is taken as it stands at
-       the end of the write's setup phase.
+     - ``apb_pslverr`` 1, whatever the data; no effect on the pending
+       transfer, the holding register or the ``MODE`` restart bits. Pending
+       is taken as it stands at the end of the write's setup phase.
    * - ``APPLY`` and ``CLEAR_ERR`` in one write
-     - one transfer; both act at the same edge *A*
+     - one transfer; both act at the same edge *A*; the restart bits clear
+   * - ``CLEAR_ERR`` alone while restart bits wait for an ``APPLY``
+     - the restart bits stay set; the transfer loads no configuration and
+       restarts no channel
    * - ``CLEAR_ERR`` and a tag error at the same edge
      - count and sticky bit both end at 0; that error is not counted
+   * - wrong tag or tag ``NUM_CH`` or more in the blanking after a mismatch
+     - dropped; not a tag error
    * - write to a configuration register while a transfer is pending
      - goes to the register read over APB, not to the holding register. The
        pending transfer carries the values of its own ``CTRL`` write. The
@@ -777,8 +836,9 @@ Requests that meet
    * - ``MODE`` write while restart bits wait for an ``APPLY``
      - the new write replaces them; a 0 cancels a restart request
    * - restart of a channel while its samples are in flight
-     - as under Restart: stale samples leave their interpolants and write
-       nothing but zeros; other channels are not affected
+     - as under Restart: stale samples leave their interpolants, write their
+       timing fields as usual and write zeros to the carrier fields; other
+       channels are not affected
    * - ``APPLY`` landing while a channel is in ``PEAK``
      - the channel restarts. The decision uses the state stored before edge
        *A*, so a ``PEAK`` to ``TRACK`` write at edge *A* itself is
@@ -807,8 +867,13 @@ Measured figures
 
 The figures below come from unit simulations of ``u_apb`` (``ctr_apb`` with
 ``ctr_reset_sync``) on the simulator, zero delay, ``clk_dsp`` 7.04 ns,
-``pclk`` 20 ns, seed 1, run on 2026-12-19 against the RTL of that day. Their
-harnesses are not yet part of the repository.
+``pclk`` 20 ns, seed 1, run on 2026-12-19 against the register bank before
+the per-channel ``TGAIN[c]`` and the 16-bit ``CORNER`` (Plan review
+findings, Later findings, LR-3 and LR-5). Since
+then the register bank has changed only in those two register fields and the
+widths that carry them; the request, acknowledge and synchronizer logic the
+figures measure is unchanged. The runs were not repeated. Their harnesses are
+not yet part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -835,22 +900,16 @@ harnesses are not yet part of the repository.
      - pass
      - the register bank's directed harness
 
-The output latency of 7 cycles is the specification's value. Its measurement
-at the ports belongs to the testbench's workload run, which has not been run
-for this document.
+The bench of sign-off run 08 (SIGNOFF PASS, RTL of d1f4b32, ``clk_dsp``
+7.04 ns, ``pclk`` 20 ns) measured an output latency of 7 cycles at the ports
+in its ``workload`` run. Its runs ``apb``, ``tag_errors``, ``restart`` and
+``reset_traffic`` cover the register map, the blanking, the carrier restart
+and the first access after reset against the reference model. These runs
+were not repeated for this document.
 
 Open point
 ==========
 
-The specification states that accepted samples of one channel are
-``NUM_CH`` cycles or more apart. That holds while the stream is aligned. It
-does not hold across a tag error. A tag-0 sample accepted just before a
-mismatch can be followed by a tag-0 sample accepted two cycles later, which
-realigns the stream. A unit simulation of ``u_in`` (seed 1, 2026-12-19)
-showed channel 0 accepted 2 cycles after its previous sample and channel 1
-accepted 3 cycles after its previous sample. Read from the RTL, and not
-simulated at ``ctr_top``, the later sample can read the channel's group C
-fields before the earlier sample writes them (2 and 3 cycles), and at 3 cycles
-the engine can start an SRAM operation on the channel's SRAM in the cycle
-that the earlier read-add-write writes back. The outcome in that case is not
-specified.
+The model test of VSB timing lock fails on 3 of 6 channels (Plan review
+findings, Later findings, LR-2). The bench run ``vsb`` matches the reference
+model bit for bit. Whether the timing loop of a VSB channel locks is open.
