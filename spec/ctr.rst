@@ -465,7 +465,8 @@ command, and toggles the acknowledge. The acknowledge returns through a
 two-stage synchronizer; the transfer is pending (``CTRL`` bit 0 reads 1) until
 it arrives. A write to ``CTRL`` while a transfer is pending has no effect and
 returns ``apb_pslverr``; pending is judged in the write's setup phase. A
-``CTRL`` write with both command bits 0 does nothing. The per-channel restart
+``CTRL`` write with both command bits 0 does nothing while no transfer is
+pending. The per-channel restart
 bits clear at the ``pclk`` edge that completes an ``APPLY`` write. A transfer
 with ``CLEAR_ERR`` alone loads no configuration, restarts no channel and
 leaves the restart bits set. Writes to configuration registers while a
