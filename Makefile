@@ -137,7 +137,8 @@ measure: $(BUILD)/final.odb
 		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/clock_skew_$$corner.rpt $(LAYOUT) scripts/clock_skew.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
 		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/regfile_$$corner.rpt $(LAYOUT) scripts/regfile_report.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
 	done
-	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt regfile_slow.rpt regfile_fast.rpt
+	$(MEASURE) CORNER=slow REPORT=$(BUILD)/reports/stage_slack_slow.rpt $(LAYOUT) scripts/stage_slack.tcl >> $(BUILD)/measure.log 2>&1
+	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt regfile_slow.rpt regfile_fast.rpt stage_slack_slow.rpt
 
 # constraints against the placed layout, in every mode
 early: $(BUILD)/place.odb
