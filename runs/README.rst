@@ -24,6 +24,7 @@ run    commit   stage         WNS ns     TNS ns   hold ns    overflow  DRC   are
 07     5f6a778  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r07-r08-signoff.rst``
 08     d1f4b32  GDS           +0.574     0        +0.079     0         0     605,326  ``r07-r08-signoff.rst``
 08     d1f4b32  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
+09     c946f15  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
 =====  =======  ============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -37,4 +38,5 @@ too (main and extra rules). ``r05-routed.png`` shows it, and
 Runs 07 and 08 were built in ``build/ctr`` with ``make finish THREADS=8``
 and judged there. Run 07 is the layout of the frozen outline; run 08 adds the
 Gardner register change of d1f4b32 and is the layout that README.md reports.
-``r08-routed.png`` shows it.
+Run 09 judged the same layout again at c946f15, with the block's planted
+faults. ``r08-routed.png`` shows it.

@@ -1,5 +1,5 @@
-Runs 07 and 08: sign-off at RTL freeze
-======================================
+Runs 07 to 09: sign-off at RTL freeze
+=====================================
 
 Run 07 judged the first layout with the outline fixed at RTL freeze
 (1844.64 x 922.32 um), built by ``make finish THREADS=8`` at 5f6a778::
@@ -52,6 +52,17 @@ utilization, 0.80% of the cell area in hold buffers, and the register-file
 report of run 05 unchanged. ``make netlist_latency TEST_STAGE=final`` runs
 the workload on the routed netlist and prints an output latency of 7 cycles,
 a loop latency of 12 cycles and 1.0 samples per cycle.
+
+Run 09
+------
+
+Run 09 judged the layout of run 08 again at c946f15, which adds three
+planted faults of this block (``tests/faults/``: the blanking after a tag
+mismatch, the carrier restart that keeps the timing fields, and the
+``mu`` term of the derotation phase). The bench failed on each. Every figure
+equals run 08's::
+
+    SIGNOFF PASS ctr: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 Not judged
 ----------
