@@ -18,10 +18,11 @@ are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Figures are from sign-off run 09 (`signoff run signoff/ctr.toml`) on the
-layout that `make finish` builds from the RTL of commit d1f4b32 (the commits
-after it change no input of the layout), unless the source says otherwise. Slow corner is `slow_1p08V_125C` with maximum RC, fast corner
-`fast_1p32V_m40C` with minimum RC, both with 5% OCV.
+Figures are from sign-off run 09 (`signoff run signoff/ctr.toml`, at commit
+c946f15) on the layout that `make finish` builds from the RTL of commit
+d1f4b32; the commits after it change no input of the layout. The source
+column names the check or command. Slow corner is `slow_1p08V_125C` with
+maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
 
 | target | limit | result | source |
 |---|---|---|---|
