@@ -20,7 +20,8 @@ are in [doc/](doc/index.rst).
 
 Figures are from sign-off run 09 (`signoff run signoff/ctr.toml`, at commit
 c946f15) on the layout that `make finish` builds from the RTL of commit
-d1f4b32; the commits after it change no input of the layout. The source
+d1f4b32; the commits after it leave the layout unchanged (`make fresh` at
+the head of this history rebuilds the same DEF and netlist, byte for byte). The source
 column names the check or command. Slow corner is `slow_1p08V_125C` with
 maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
 
