@@ -2,10 +2,10 @@
 Plan review findings
 =====================
 
-The plan was reviewed before any RTL existed. Each finding below has its
-failing case in the plan, the fix now in the specification, and the test or
-run that shows the fix holds. The state column gives the result of
-sign-off run 06 (bench 16 of 16 items, mutants 27 of 30 and 20 of 20) and of
+These findings were raised against the plan before any RTL existed. Each
+has its failing case in the plan, the fix now in the specification, and the
+test or run that shows the fix holds. The state column gives the result of
+sign-off run 09 (bench 16 of 16 items, mutants 27 of 30 and 20 of 20) and of
 the model tests (``make model_test``).
 
 .. list-table::
@@ -48,7 +48,7 @@ the model tests (``make model_test``).
      - No stage before WC; stages 1 to 5 need 0.6 ns of slack at the first
        synthesis, or their RTL is restructured.
      - First-synthesis and placed timing reports by stage.
-     - closed: synthesis keeps 0.6 ns; routed setup slack +0.425 ns
+     - closed: synthesis keeps 0.6 ns; stages 1 to 5 keep 0.657 ns or more routed
    * - DR-6
      - A sweep-range change mid-acquisition mixed two frequency grids.
      - Configuration acts only on ``APPLY``; an ``APPLY`` restarts every
