@@ -231,3 +231,8 @@ $(HANDOFF)/check/lib_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOF
 
 $(HANDOFF)/check/sdc_%.log: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/$(TOP).v scripts/handoff_sdc_check.tcl
 	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$< $(TIMER) scripts/handoff_sdc_check.tcl)
+
+# sign-off's supply feed points, from the final layout's TopMetal1 stripes; the file is committed
+.PHONY: power_sources
+power_sources: $(BUILD)/final.odb
+	python3 scripts/power_sources.py $(BUILD)/final.def signoff/ctr_power.toml

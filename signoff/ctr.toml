@@ -1,5 +1,5 @@
 # Sign-off of block ctr: the implementation's files, modes, memories and crossings.
-include = "signoff/ctr.limits.toml"
+include = ["signoff/ctr.limits.toml", "signoff/ctr_power.toml"]
 design = "design.json"
 patience = 3                   # 36,000 cells on a 1.65 mm2 die: the decks and the gate simulation need longer
 
