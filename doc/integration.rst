@@ -156,18 +156,21 @@ joins ``VDD`` inside the block.
      - not used by the block
 
 The chip connects its TopMetal2 grid to the block's TopMetal1 stripes by vias
-over the block. Every TopMetal1 stripe is a pin and should get its own vias,
-because the block's drop figure assumes supply at each of them.
+over the block. Every TopMetal1 stripe is a pin. The block's drop figure
+assumes that at least three horizontal TopMetal2 straps cross every stripe,
+at 1/6, 1/2 and 5/6 of the die height (y = 153.72, 461.16 and 768.60 um),
+with vias at each crossing: 72 feed points a rail.
 
 IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). The block's figure is computed with each rail fed at its
-TopMetal1 pins. The chip's drop up
-to those pins adds to the block's drop. The chip's share is its own limit
-for the whole path less the block's 3%. The block's figure comes from the
-sign-off run of the routed layout, which has not been made.
+specification's). Sign-off run 09 and the later power and ir run of
+``signoff/ctr_power.toml`` judge it at the workload's power, 44.0 mW at the
+typical corner, with each rail fed at the 72 points above: the worst drop is
+0.062% (0.74 mV). Fed over every pin shape, it is 0.05%. The chip's drop up
+to those points adds to the block's drop, so the chip's share is its own
+limit for the whole path less the block's figure.
 
 Clocks
 ======

@@ -36,7 +36,7 @@ maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
 | outline | rectangle 2:1, 53% start | 1844.64 x 922.32 um, 52.98% | `make measure` |
 | utilization after routing | | 55.41% (cells and SRAMs) | run 09, placement |
 | routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | run 09, routing |
-| static IR drop | 3% per rail | 0.05% (0.57 mV) at 44.0 mW | run 09, ir and power (workload, typical corner; fed over the TopMetal1 pins) |
+| static IR drop | 3% per rail | 0.062% (0.74 mV) at 44.0 mW | `signoff run --only power,ir` at 7052cba (workload, typical corner; 72 feed points a rail where three chip straps cross the TopMetal1 pins) |
 | hold buffers | under 8% of cell area | 0.88% | `make measure` |
 | output latency | 10 cycles | 7 cycles | bench workload, RTL and routed netlist |
 | loop latency | 12 cycles | 12 cycles | bench workload, RTL and routed netlist |
@@ -70,8 +70,9 @@ Open:
   Gardner detector on the in-phase rail has a weak timing signal for VSB
   (about 40 LSB against 370 LSB rms of self-noise in the model). A VSB timing
   detector of another kind is the next step.
-- The static IR drop is judged with the supply fed over every TopMetal1 pin
-  of the block. The chip's grid adds its own drop.
+- The static IR drop is judged at 72 feed points a rail, where three chip
+  TopMetal2 straps are taken to cross the block's TopMetal1 pins (see the
+  integration notes). The chip's grid adds its own drop.
 
 ## Test command
 
