@@ -165,10 +165,10 @@ IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). Sign-off run 09 and the later power and ir run of
-``signoff/ctr_power.toml`` judge it at the workload's power, 44.0 mW at the
-typical corner, with each rail fed at the 72 points above: the worst drop is
-0.062% (0.74 mV). Fed over every pin shape, it is 0.05%. The chip's drop up
+specification's). Sign-off run 10 judges it at the workload's power,
+44.0 mW at the typical corner, with each rail fed at the 72 points above
+(``signoff/ctr_power.toml``): the worst drop is 0.062% (0.74 mV). Fed over
+every pin shape, as in run 09, it is 0.05%. The chip's drop up
 to those points adds to the block's drop, so the chip's share is its own
 limit for the whole path less the block's figure.
 

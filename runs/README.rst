@@ -25,6 +25,7 @@ run    commit   stage         WNS ns     TNS ns   hold ns    overflow  DRC   are
 08     d1f4b32  GDS           +0.574     0        +0.079     0         0     605,326  ``r07-r08-signoff.rst``
 08     d1f4b32  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
 09     c946f15  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
+10     5a69c7f  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
 =====  =======  ============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -39,4 +40,4 @@ Runs 07 and 08 were built in ``build/ctr`` with ``make finish THREADS=8``
 and judged there. Run 07 is the layout of the frozen outline; run 08 adds the
 Gardner register change of d1f4b32 and is the layout that README.md reports.
 Run 09 judged the same layout again at c946f15, with the block's planted
-faults. ``r08-routed.png`` shows it.
+faults, and run 10 at 5a69c7f, with the supplies fed at 72 points a rail. ``r08-routed.png`` shows it.

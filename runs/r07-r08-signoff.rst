@@ -1,4 +1,4 @@
-Runs 07 to 09: sign-off at RTL freeze
+Runs 07 to 10: sign-off at RTL freeze
 =====================================
 
 Run 07 judged the first layout with the outline fixed at RTL freeze
@@ -64,10 +64,21 @@ equals run 08's::
 
     SIGNOFF PASS ctr: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+Run 10
+------
+
+Run 10 judged the same layout at 5a69c7f, where the supplies are fed at 72
+points a rail (``signoff/ctr_power.toml``, written from the final DEF by
+``scripts/power_sources.py``): three chip TopMetal2 straps at 1/6, 1/2 and
+5/6 of the die height crossing every TopMetal1 stripe. Fed over every pin
+shape, runs 05 to 09 read 0.05% (0.57 mV); run 10 reads 0.062% (0.74 mV) at
+the same 44.0 mW. Every other figure equals run 08's::
+
+    SIGNOFF PASS ctr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
 Not judged
 ----------
 
 DRC density rules, the inside of the SRAMs, and glitch power. 292 of 14,376
 compare points of the RTL check rest on 20,000 random cycles rather than
-proof. The static IR drop is fed over every TopMetal1 pin of the block; the
-chip's grid adds its own drop.
+proof. The chip's grid adds its own drop to the block's static IR drop.

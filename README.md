@@ -18,8 +18,8 @@ are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Figures are from sign-off run 09 (`signoff run signoff/ctr.toml`, at commit
-c946f15) on the layout that `make finish` builds from the RTL of commit
+Figures are from sign-off run 10 (`signoff run signoff/ctr.toml`, at commit
+5a69c7f) on the layout that `make finish` builds from the RTL of commit
 d1f4b32; the commits after it leave the layout unchanged (`make fresh` at
 the head of this history rebuilds the same DEF and netlist, byte for byte). The source
 column names the check or command. Slow corner is `slow_1p08V_125C` with
@@ -27,22 +27,22 @@ maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `clk_dsp` setup, mode `func`, slow | 7.04 ns, 0.2 ns uncertainty | +0.490 ns WNS, TNS 0 | run 09, slack |
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns, 0.2 ns uncertainty | +0.490 ns WNS, TNS 0 | run 10, slack |
 | stage slack, stages 1 to 5 | 0.6 ns at first synthesis | 0.657 ns least, on the routed layout | `make measure`, [runs/r08-stages.rst](runs/r08-stages.rst) |
-| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.065 ns WNS, TNS 0 | run 09, slack |
-| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.646 ns WNS | run 09, slack |
-| `pclk` | 20 ns, asynchronous | met, crossings bounded by 7.04 ns | run 09, slack, constrained |
-| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | run 09, sdc, slack |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.065 ns WNS, TNS 0 | run 10, slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.646 ns WNS | run 10, slack |
+| `pclk` | 20 ns, asynchronous | met, crossings bounded by 7.04 ns | run 10, slack, constrained |
+| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | run 10, sdc, slack |
 | outline | rectangle 2:1, 53% start | 1844.64 x 922.32 um, 52.98% | `make measure` |
-| utilization after routing | | 55.41% (cells and SRAMs) | run 09, placement |
-| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | run 09, routing |
-| static IR drop | 3% per rail | 0.062% (0.74 mV) at 44.0 mW | `signoff run --only power,ir` at 7052cba (workload, typical corner; 72 feed points a rail where three chip straps cross the TopMetal1 pins) |
+| utilization after routing | | 55.41% (cells and SRAMs) | run 10, placement |
+| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | run 10, routing |
+| static IR drop | 3% per rail | 0.062% (0.74 mV) at 44.0 mW | run 10, ir and power (workload, typical corner; 72 feed points a rail where three chip straps cross the TopMetal1 pins) |
 | hold buffers | under 8% of cell area | 0.88% | `make measure` |
 | output latency | 10 cycles | 7 cycles | bench workload, RTL and routed netlist |
 | loop latency | 12 cycles | 12 cycles | bench workload, RTL and routed netlist |
 | throughput | 1 sample per cycle | 1.0 | bench workload |
-| size | about 31,000 cells, at most 62,000 | 34,169 cells, six SRAMs | run 09, size |
-| DRC, LVS | clean, no waiver | clean | run 09, drc, lvs |
+| size | about 31,000 cells, at most 62,000 | 34,169 cells, six SRAMs | run 10, size |
+| DRC, LVS | clean, no waiver | clean | run 10, drc, lvs |
 
 The register-file report of `u_ctx` (cell area, slack by port at both
 corners, hold buffers) is [runs/r08-regfile.rst](runs/r08-regfile.rst).
@@ -50,7 +50,7 @@ corners, hold buffers) is [runs/r08-regfile.rst](runs/r08-regfile.rst).
 
 ## Status
 
-Sign-off run 09 gives SIGNOFF PASS: every check of the sign-off command
+Sign-off run 10 gives SIGNOFF PASS: every check of the sign-off command
 passed or was not applicable, and the bench caught each of the three faults
 planted in `tests/faults/`. RTL is frozen (see "RTL freeze and outline" in
 the specification).
