@@ -252,10 +252,18 @@ The blanking drops the ``NUM_CH`` - 1 samples after a mismatch, whatever
 their tags. The last sample accepted before the mismatch has edge 0 at
 *t* - 1 or earlier, and the next one at *t* + ``NUM_CH`` or later. Accepted
 samples of one channel are therefore ``NUM_CH`` cycles or more apart in every
-case, across tag errors too (Plan review findings, Later findings, LR-1).
+case, across tag errors too (Design review findings, Later findings, LR-1).
 
 The tag-error count and sticky bit change at edge 1 of the offending sample.
 They are read in ``ERRCOUNT`` and ``STATUS`` and cleared by ``CLEAR_ERR``.
+
+Each channel's samples are complex baseband at 142 MHz / ``NUM_CH``
+(23.67 MS/s). A QAM channel is centred on 0 Hz. A VSB channel has its pilot
+at 0 Hz nominal and its data band above it, from 0 to Rsym/2 (5.38 MHz at
+10.76 Msym/s). The residual offset of a QAM carrier or a VSB pilot from 0 Hz
+must lie within the range of ``cfreq``, +/-739 kHz at 23.67 MS/s. A VSB
+channel centred on its 6 MHz band has its pilot 2.69 MHz (Rsym/4) from
+0 Hz, which the carrier loop cannot track.
 
 Equalizer stream
 ================
@@ -433,6 +441,11 @@ Register map
      - RO
      - 0
      - acquisition state of every channel
+   * - 0x0A0 + 4c
+     - ``VSTART[c]``
+     - RW
+     - 0
+     - carrier start frequency of VSB channel c, c = 0 to ``NUM_CH`` - 1
    * - 0x0C0 + 4c
      - ``PEAK[c]``
      - RO
@@ -440,16 +453,18 @@ Register map
      - peak index of channel c, c = 0 to ``NUM_CH`` - 1
 
 Every other address is unmapped, including 0x00C and ``TSTEP[c]``,
-``TGAIN[c]`` and ``PEAK[c]`` for c of ``NUM_CH`` or more (0x058, 0x05C,
-0x078, 0x07C, 0x0D8 and 0x0DC at ``NUM_CH`` = 6). An access to any of them
+``TGAIN[c]``, ``VSTART[c]`` and ``PEAK[c]`` for c of ``NUM_CH`` or more
+(0x058, 0x05C, 0x078, 0x07C, 0x0B8, 0x0BC, 0x0D8 and 0x0DC at ``NUM_CH`` =
+6). An access to any of them
 returns ``apb_pslverr`` = 1 and read data 0.
 
 Fields
 ------
 
-Configuration registers (``MODE`` to ``TGAIN[c]``) read back the value last
-written over APB, not the active configuration. None of them acts until a
-configuration transfer carries it (see Configuration transfer).
+Configuration registers (``MODE`` to ``TGAIN[c]``, and ``VSTART[c]``) read
+back the value last written over APB, not the active configuration. None of
+them acts until a configuration transfer carries it (see Configuration
+transfer).
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +540,8 @@ configuration transfer carries it (see Configuration transfer).
      - ``f_start``
      - RW
      - 0
-     - S16, 2^-20 cycles per input sample
+     - S16, 2^-20 cycles per input sample. First sweep frequency of the
+       QAM channels.
    * - ``SWEEP_STEP``
      - [15:0]
      - ``f_step``
@@ -595,6 +611,13 @@ configuration transfer carries it (see Configuration transfer).
      - 0
      - timing integral gain exponent of channel c, 0 to 15; 0 is the highest
        gain
+   * - ``VSTART[c]``
+     - [15:0]
+     - ``f_vsb``
+     - RW
+     - 0
+     - S16, 2^-20 cycles per input sample. Carrier frequency at which the
+       pilot loop of channel c starts in mode VSB. A QAM channel ignores it.
    * - ``STATUS``
      - [0]
      - tag-error sticky bit
@@ -694,9 +717,10 @@ samples before the first ``APPLY`` therefore runs its timing loop with
 ``W`` = 0x10000 and at the reset gains ``KPT`` = ``KIT`` = 0, the highest.
 A restart keeps the timing fields (see Restart), so the first ``APPLY`` does
 not undo the state that loop reached. Before the channelizer sends traffic,
-software writes ``MODE``, ``TSTEP[c]``, ``TGAIN[c]``, ``CGAIN``,
-``SWEEP_START``, ``SWEEP_STEP``, ``SWEEP_SIZE``, ``CORNER`` and ``LOCK``,
-writes 1 to ``CTRL.APPLY``, and waits until ``CTRL[0]`` reads 0.
+software writes ``MODE``, ``TSTEP[c]``, ``TGAIN[c]``, ``VSTART[c]`` of each
+VSB channel, ``CGAIN``, ``SWEEP_START``, ``SWEEP_STEP``, ``SWEEP_SIZE``,
+``CORNER`` and ``LOCK``, writes 1 to ``CTRL.APPLY``, and waits until
+``CTRL[0]`` reads 0.
 A QAM channel can also reach ``TRACK`` under the reset configuration, and an
 ``APPLY`` restarts a channel in ``TRACK`` only on its restart bit or a mode
 change. The ``MODE`` write before the first ``APPLY`` therefore sets the
@@ -728,6 +752,12 @@ and for its carrier fields the restart's zeros take precedence. Samples with
 edge 0 after *A* start from the carrier reset values: the channel begins in
 ``START`` and then acquires (QAM) or tracks the pilot (VSB), while its timing
 loop goes on from its kept state.
+
+A VSB channel leaves ``START`` with ``cfreq`` = ``f_vsb`` and ``cint`` =
+16 ``f_vsb`` of its own ``VSTART[c]``, so QAM and VSB channels start in one
+``APPLY``. The pilot loop pulls in only from near the pilot, so software sets
+``VSTART[c]`` to the expected pilot offset of the channel. A QAM channel
+starts its sweep at ``SWEEP_START``, which does not move a VSB channel.
 
 An SRAM operation registered at or before edge *A* runs to its end, so a
 read-add-write of the restarted channel can still write its SRAM up to edge

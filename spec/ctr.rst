@@ -78,6 +78,16 @@ The output ports are driven from registers. While ``out_valid`` is 0,
 back-pressure on either stream. ``scan_out`` is tied to 0 in the RTL and is
 connected when the chains are stitched.
 
+Channelizer stream
+------------------
+
+Each channel's samples are complex baseband at 142 MHz / ``NUM_CH``. A QAM
+channel is centred on 0 Hz. The channelizer places a VSB channel's pilot at
+0 Hz nominal, with the data band above it, from 0 to Rsym/2. The residual
+offset of a QAM carrier or a VSB pilot must lie within the range of
+``cfreq`` (+/-739 kHz at 23.67 MS/s). A VSB channel centred on its 6 MHz
+band would have its pilot Rsym/4 (2.69 MHz) from 0 Hz, outside that range.
+
 Clocks, reset and modes
 =======================
 
@@ -382,15 +392,17 @@ Acquisition (``u_acq``), stage 7
 
 ``acq_state`` codes: 0 ``START``, 1 ``CLEAR``, 2 ``SWEEP``, 3 ``PEAK``,
 4 ``TRACK``, 5 ``VSB``; codes 6 and 7 act as ``START``. With
-``K = KM1 + 1``, ``P = PM1 + 1`` and ``D = DM1 + 1`` from ``SWEEP_SIZE``, and
-``fs(k) = sat16(f_start + k * f_step)``, every accepted sample of the channel
+``K = KM1 + 1``, ``P = PM1 + 1`` and ``D = DM1 + 1`` from ``SWEEP_SIZE``,
+``fs(k) = sat16(f_start + k * f_step)``, and ``f_vsb[c]`` from
+``VSTART[c]`` of the sample's channel c, every accepted sample of the channel
 steps its state in stage 7. Fields not named keep their value.
 
 ``START``
   QAM: ``acq_state = CLEAR``, ``acq_step = 0``, ``cint = 0``,
   ``cfreq = f_start``, ``lock = 0``.
-  VSB: ``acq_state = VSB``, ``cint = f_start * 16``, ``cfreq = f_start``,
-  ``lock = 0``. No SRAM operation.
+  VSB: ``acq_state = VSB``, ``cint = f_vsb[c] * 16``, ``cfreq = f_vsb[c]``,
+  ``lock = 0``. No SRAM operation. The sweep fields do not act on a VSB
+  channel.
 
 ``CLEAR``
   SRAM write of 0 at ``acq_step``. If ``acq_step = KM1``: ``acq_state =
@@ -531,13 +543,15 @@ address  name          acc  reset        fields
 0x080    STATUS        RO   0            [0] tag-error sticky bit; [8+c] lock bit of channel c
 0x084    ERRCOUNT      RO   0            [15:0] tag-error count
 0x088    ACQ           RO   0            [3c+2:3c] ``acq_state`` of channel c
+0x0A0+4c VSTART[c]     RW   0            [15:0] ``f_vsb``, S16, 2^-20 cycles/sample: the carrier
+                                         frequency at which channel c starts in mode VSB
 0x0C0+4c PEAK[c]       RO   0            [7:0] peak index of channel c
 =======  ============  ===  ===========  ===================================================
 
 Configuration registers read back the value last written over APB, not the
-active configuration. The registers TSTEP[c], TGAIN[c] and PEAK[c] of
-channels ``NUM_CH`` and above are unmapped. Bits of channels ``NUM_CH`` and
-above in MODE, STATUS and ACQ read 0 and ignore writes.
+active configuration. The registers TSTEP[c], TGAIN[c], VSTART[c] and
+PEAK[c] of channels ``NUM_CH`` and above are unmapped. Bits of channels
+``NUM_CH`` and above in MODE, STATUS and ACQ read 0 and ignore writes.
 
 Status crossing
 ---------------
