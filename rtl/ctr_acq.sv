@@ -21,6 +21,7 @@ module ctr_acq
   input  logic [NUM_CH-1:0]    cfg_mode,
   input  logic signed [15:0]   cfg_f_start,
   input  logic signed [15:0]   cfg_f_step,
+  input  logic [NUM_CH*16-1:0] cfg_f_vsb,
   input  logic [7:0]           cfg_km1,
   input  logic [3:0]           cfg_pm1,
   input  logic [9:0]           cfg_dm1,
@@ -48,6 +49,9 @@ module ctr_acq
   acq_t               s6_acq;
   acq_t               acq_next;
   logic               vsb;
+  logic [15:0]        vsb_start;
+  logic               vsb_load;
+  logic signed [15:0] base;
   logic [31:0]        word;
   logic               greater;
   logic signed [16:0] sum_i;
@@ -115,9 +119,11 @@ module ctr_acq
   assign vsb = |(cfg_mode & s6_select);
 
   always_comb begin
-    word = '0;
+    word      = '0;
+    vsb_start = '0;
     for (int c = 0; c < NUM_CH; c++) begin
-      word = word | (s6_select[c] ? capture[c] : 32'd0);
+      word      = word | (s6_select[c] ? capture[c] : 32'd0);
+      vsb_start = vsb_start | (s6_select[c] ? cfg_f_vsb[16*c+:16] : 16'd0);
     end
   end
 
@@ -143,6 +149,7 @@ module ctr_acq
     acq_next       = s6_acq;
     offset         = '0;
     seed_zero      = 1'b0;
+    vsb_load       = 1'b0;
     track          = 1'b0;
     load_seed      = 1'b0;
     load_frequency = 1'b0;
@@ -226,6 +233,7 @@ module ctr_acq
       default: begin
         load_seed = 1'b1;
         if (vsb) begin
+          vsb_load           = 1'b1;
           acq_next.acq_state = ACQ_VSB;
         end else begin
           seed_zero          = 1'b1;
@@ -236,8 +244,9 @@ module ctr_acq
     endcase
   end
 
-  // sweep frequency fs(k) = sat16(f_start + k f_step)
-  assign frequency_wide = 25'(cfg_f_start) + offset;
+  // sweep frequency fs(k) = sat16(f_start + k f_step); a VSB start loads f_vsb of the channel
+  assign base           = vsb_load ? $signed(vsb_start) : cfg_f_start;
+  assign frequency_wide = 25'(base) + offset;
   assign frequency      = (frequency_wide > 25'sd32767) ? 16'sd32767 : (frequency_wide < -25'sd32768) ? -16'sd32768 : frequency_wide[15:0];
   assign seed_cfreq     = frequency;
   assign seed_cint      = seed_zero ? 20'sd0 : {frequency, 4'd0};

@@ -23,6 +23,7 @@ module ctr_apb #(
   output logic [NUM_CH*20-1:0] cfg_tstep,
   output logic [NUM_CH*4-1:0]  cfg_kpt,
   output logic [NUM_CH*4-1:0]  cfg_kit,
+  output logic [NUM_CH*16-1:0] cfg_f_vsb,
   output logic [3:0]           cfg_kpc,
   output logic [3:0]           cfg_kic,
   output logic signed [15:0]   cfg_f_start,
@@ -58,6 +59,7 @@ module ctr_apb #(
   logic [NUM_CH*20-1:0] tstep;
   logic [NUM_CH*4-1:0]  kpt;
   logic [NUM_CH*4-1:0]  kit;
+  logic [NUM_CH*16-1:0] f_vsb;
   logic [3:0]           kpc;
   logic [3:0]           kic;
   logic [15:0]          f_start;
@@ -97,6 +99,7 @@ module ctr_apb #(
     .tstep             (tstep),
     .kpt               (kpt),
     .kit               (kit),
+    .f_vsb             (f_vsb),
     .kpc               (kpc),
     .kic               (kic),
     .f_start           (f_start),
@@ -129,6 +132,7 @@ module ctr_apb #(
     .tstep          (tstep),
     .kpt            (kpt),
     .kit            (kit),
+    .f_vsb          (f_vsb),
     .kpc            (kpc),
     .kic            (kic),
     .f_start        (f_start),
@@ -146,6 +150,7 @@ module ctr_apb #(
     .cfg_tstep      (cfg_tstep),
     .cfg_kpt        (cfg_kpt),
     .cfg_kit        (cfg_kit),
+    .cfg_f_vsb      (cfg_f_vsb),
     .cfg_kpc        (cfg_kpc),
     .cfg_kic        (cfg_kic),
     .cfg_f_start    (cfg_f_start),

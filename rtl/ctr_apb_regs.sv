@@ -28,6 +28,7 @@ module ctr_apb_regs #(
   output logic [NUM_CH*20-1:0] tstep,
   output logic [NUM_CH*4-1:0]  kpt,
   output logic [NUM_CH*4-1:0]  kit,
+  output logic [NUM_CH*16-1:0] f_vsb,
   output logic [3:0]           kpc,
   output logic [3:0]           kic,
   output logic [15:0]          f_start,
@@ -62,6 +63,7 @@ module ctr_apb_regs #(
   localparam logic [9:0] ADDR_STATUS      = 10'h020;
   localparam logic [9:0] ADDR_ERRCOUNT    = 10'h021;
   localparam logic [9:0] ADDR_ACQ         = 10'h022;
+  localparam logic [9:0] ADDR_VSTART      = 10'h028;
   localparam logic [9:0] ADDR_PEAK        = 10'h030;
 
   localparam logic [31:0] ID_VALUE    = 32'h4354_0100 | 32'(NUM_CH);
@@ -71,6 +73,7 @@ module ctr_apb_regs #(
   logic [2:0]  channel;
   logic        tstep_hit;
   logic        tgain_hit;
+  logic        vstart_hit;
   logic        peak_hit;
   logic        mapped;
   logic        read_only;
@@ -80,11 +83,12 @@ module ctr_apb_regs #(
   logic        write;
 
   // address decode
-  assign word      = apb_paddr[11:2];
-  assign channel   = word[2:0];
-  assign tstep_hit = word[9:3] == ADDR_TSTEP[9:3] && 32'(channel) < NUM_CH;
-  assign tgain_hit = word[9:3] == ADDR_TGAIN[9:3] && 32'(channel) < NUM_CH;
-  assign peak_hit  = word[9:3] == ADDR_PEAK[9:3] && 32'(channel) < NUM_CH;
+  assign word       = apb_paddr[11:2];
+  assign channel    = word[2:0];
+  assign tstep_hit  = word[9:3] == ADDR_TSTEP[9:3] && 32'(channel) < NUM_CH;
+  assign tgain_hit  = word[9:3] == ADDR_TGAIN[9:3] && 32'(channel) < NUM_CH;
+  assign vstart_hit = word[9:3] == ADDR_VSTART[9:3] && 32'(channel) < NUM_CH;
+  assign peak_hit   = word[9:3] == ADDR_PEAK[9:3] && 32'(channel) < NUM_CH;
 
   always_comb begin
     mapped    = 1'b1;
@@ -107,7 +111,7 @@ module ctr_apb_regs #(
         read_only = 1'b1;
       end
       default: begin
-        mapped    = tstep_hit || tgain_hit || peak_hit;
+        mapped    = tstep_hit || tgain_hit || vstart_hit || peak_hit;
         read_only = peak_hit;
       end
     endcase
@@ -170,6 +174,9 @@ module ctr_apb_regs #(
           if (tgain_hit && channel == 3'(c)) begin
             read_value[3:0]  = kpt[4*c+:4];
             read_value[11:8] = kit[4*c+:4];
+          end
+          if (vstart_hit && channel == 3'(c)) begin
+            read_value[15:0] = f_vsb[16*c+:16];
           end
           if (peak_hit && channel == 3'(c)) begin
             read_value[7:0] = status_peak[8*c+:8];
@@ -258,12 +265,13 @@ module ctr_apb_regs #(
     end
   end
 
-  // per-channel timing step and gains
+  // per-channel timing step, timing gains and VSB start frequency
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       tstep <= {NUM_CH{TSTEP_RESET}};
       kpt   <= '0;
       kit   <= '0;
+      f_vsb <= '0;
     end else begin
       for (int c = 0; c < NUM_CH; c++) begin
         if (write && tstep_hit && channel == 3'(c)) begin
@@ -272,6 +280,9 @@ module ctr_apb_regs #(
         if (write && tgain_hit && channel == 3'(c)) begin
           kpt[4*c+:4] <= apb_pwdata[3:0];
           kit[4*c+:4] <= apb_pwdata[11:8];
+        end
+        if (write && vstart_hit && channel == 3'(c)) begin
+          f_vsb[16*c+:16] <= apb_pwdata[15:0];
         end
       end
     end

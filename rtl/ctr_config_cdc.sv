@@ -14,6 +14,7 @@ module ctr_config_cdc #(
   input  logic [NUM_CH*20-1:0]        tstep,
   input  logic [NUM_CH*4-1:0]         kpt,
   input  logic [NUM_CH*4-1:0]         kit,
+  input  logic [NUM_CH*16-1:0]        f_vsb,
   input  logic [3:0]                  kpc,
   input  logic [3:0]                  kic,
   input  logic [15:0]                 f_start,
@@ -33,6 +34,7 @@ module ctr_config_cdc #(
   output logic [NUM_CH*20-1:0]        cfg_tstep,
   output logic [NUM_CH*4-1:0]         cfg_kpt,
   output logic [NUM_CH*4-1:0]         cfg_kit,
+  output logic [NUM_CH*16-1:0]        cfg_f_vsb,
   output logic [3:0]                  cfg_kpc,
   output logic [3:0]                  cfg_kic,
   output logic signed [15:0]          cfg_f_start,
@@ -67,6 +69,7 @@ module ctr_config_cdc #(
   logic [NUM_CH*20-1:0] hold_tstep;
   logic [NUM_CH*4-1:0]  hold_kpt;
   logic [NUM_CH*4-1:0]  hold_kit;
+  logic [NUM_CH*16-1:0] hold_f_vsb;
   logic [3:0]           hold_kpc;
   logic [3:0]           hold_kic;
   logic [15:0]          hold_f_start;
@@ -90,6 +93,7 @@ module ctr_config_cdc #(
       hold_tstep     <= {NUM_CH{TSTEP_RESET}};
       hold_kpt       <= '0;
       hold_kit       <= '0;
+      hold_f_vsb     <= '0;
       hold_kpc       <= '0;
       hold_kic       <= '0;
       hold_f_start   <= '0;
@@ -110,6 +114,7 @@ module ctr_config_cdc #(
       hold_tstep     <= tstep;
       hold_kpt       <= kpt;
       hold_kit       <= kit;
+      hold_f_vsb     <= f_vsb;
       hold_kpc       <= kpc;
       hold_kic       <= kic;
       hold_f_start   <= f_start;
@@ -157,6 +162,7 @@ module ctr_config_cdc #(
       cfg_tstep    <= {NUM_CH{TSTEP_RESET}};
       cfg_kpt      <= '0;
       cfg_kit      <= '0;
+      cfg_f_vsb    <= '0;
       cfg_kpc      <= '0;
       cfg_kic      <= '0;
       cfg_f_start  <= '0;
@@ -173,6 +179,7 @@ module ctr_config_cdc #(
       cfg_tstep    <= hold_tstep;
       cfg_kpt      <= hold_kpt;
       cfg_kit      <= hold_kit;
+      cfg_f_vsb    <= hold_f_vsb;
       cfg_kpc      <= hold_kpc;
       cfg_kic      <= hold_kic;
       cfg_f_start  <= hold_f_start;

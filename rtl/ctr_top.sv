@@ -49,6 +49,7 @@ module ctr_top
   logic [3:0]           cfg_kic;
   logic signed [15:0]   cfg_f_start;
   logic signed [15:0]   cfg_f_step;
+  logic [NUM_CH*16-1:0] cfg_f_vsb;
   logic [7:0]           cfg_km1;
   logic [3:0]           cfg_pm1;
   logic [9:0]           cfg_dm1;
@@ -184,6 +185,7 @@ module ctr_top
     .cfg_kic         (cfg_kic),
     .cfg_f_start     (cfg_f_start),
     .cfg_f_step      (cfg_f_step),
+    .cfg_f_vsb       (cfg_f_vsb),
     .cfg_km1         (cfg_km1),
     .cfg_pm1         (cfg_pm1),
     .cfg_dm1         (cfg_dm1),
@@ -458,6 +460,7 @@ module ctr_top
     .cfg_mode           (cfg_mode),
     .cfg_f_start        (cfg_f_start),
     .cfg_f_step         (cfg_f_step),
+    .cfg_f_vsb          (cfg_f_vsb),
     .cfg_km1            (cfg_km1),
     .cfg_pm1            (cfg_pm1),
     .cfg_dm1            (cfg_dm1),
