@@ -12,6 +12,7 @@ from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
 ALL_RESTART = ((1 << NUM_CH) - 1) << 8
 VSB_START_HZ = 40e3
 TRIES = 40
+VSB_LOCK = (1000, 24, 8)
 
 
 def status_reads(edge):
@@ -28,43 +29,18 @@ def workload_plans(carrier_step_at=None, ramp_rate=QAM_FAST):
         ChannelPlan("qam", QAM_SLOW, 64, ppm=25, offset_hz=121e3, phase=0.3, timing_error=0.06, seed=11),
         ChannelPlan("qam", QAM_SLOW, 16, ppm=-20, offset_hz=-79e3, phase=1.1, timing_error=-0.08, seed=12),
         ChannelPlan("qam", QAM_FAST, 16, ppm=40, offset_hz=148e3, phase=2.0, timing_error=0.04, seed=13),
-        ChannelPlan("vsb", VSB_RATE, ppm=10, offset_hz=43e3, phase=0.5, delay=0.2, seed=14),
+        ChannelPlan("vsb", VSB_RATE, ppm=10, offset_hz=43e3, phase=0.5, delay=0.2, seed=14, start_hz=VSB_START_HZ),
         ChannelPlan("tone", VSB_RATE, offset_hz=38e3, phase=0.2, amplitude=1500, step_at=carrier_step_at,
-                    step=np.pi / 2),
+                    step=np.pi / 2, start_hz=VSB_START_HZ),
         ChannelPlan("ramp", ramp_rate, slope=170),
     ]
-
-
-def qam_sweep(plans, sweep):
-    """Settings of a QAM sweep that restart every QAM channel and keep the VSB channels tracking."""
-    mode = 0
-    for c, plan in enumerate(plans):
-        mode |= (plan.mode() << c) | ((1 - plan.mode()) << (8 + c))
-    return [(rg.SWEEP_START, sweep[0] & 0xFFFF), (rg.SWEEP_STEP, sweep[1] & 0xFFFF),
-            (rg.SWEEP_SIZE, R.sweep_size(*sweep[2:])), (rg.MODE, mode)]
-
-
-def vsb_then_qam(plans, sweep, carrier=R.CARRIER_GAINS, lock=R.LOCK_SETTING, threshold=R.CORNER_THRESHOLD):
-    """Settings that start the VSB channels at the VSB start frequency, then the QAM sweep.
-
-    The QAM channels pass a one-step sweep under the first settings and track by the second APPLY,
-    so the second settings restart them by their restart bits.
-    """
-    first = R.base_settings(plans, carrier=carrier, lock=lock, threshold=threshold,
-                            sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
-    return first, qam_sweep(plans, sweep)
-
-
-def two_stage_run(name, cycles, plans, sweep, **settings):
-    first, second = vsb_then_qam(plans, sweep, **settings)
-    return R.traffic_run(name, cycles, plans, first, more_settings=second)
 
 
 def latency_run(name, cycles, ramp_rate, step_at=None, sweep=None):
     plans = workload_plans(step_at, ramp_rate)
     if sweep is None:
         sweep = (R.frequency_word(-200e3), R.frequency_word(25e3), 16, 1, 64)
-    run = two_stage_run(name, cycles, plans, sweep)
+    run = R.traffic_run(name, cycles, plans, R.base_settings(plans, sweep=sweep))
     run.flags = 2
     return run
 
@@ -158,20 +134,44 @@ def qam256_offset():
 def vsb():
     offsets = [43e3, 37e3, 40e3, 46e3, 35e3, 41e3]
     plans = [ChannelPlan("vsb", VSB_RATE, ppm=[10, -10, 0, 20, -20, 5][c], offset_hz=offsets[c], phase=c,
-                         timing_error=R.TIMING_ERRORS[c], seed=300 + c) for c in range(NUM_CH)]
-    settings = R.base_settings(plans, carrier=(2, 8), lock=(1000, 24, 8),
-                               sweep=(R.frequency_word(VSB_START_HZ), 0, 1, 1, 1))
+                         timing_error=R.TIMING_ERRORS[c], seed=300 + c, start_hz=VSB_START_HZ) for c in range(NUM_CH)]
+    settings = R.base_settings(plans, carrier=(2, 8), lock=VSB_LOCK)
     return R.traffic_run("vsb", 30000, plans, settings)
 
 
-def acquisition():
+MIXED_SWEEP = (R.frequency_word(-200e3), R.frequency_word(25e3), 16, 2, 48)
+VSB_PILOTS = {1: -150e3, 3: 120e3, 5: 30e3}
+VSB_STARTS = {1: -146e3, 3: 124e3, 5: 27e3}
+VSB_RESTARTS = {1: -154e3, 3: 117e3, 5: 33e3}
+VSB_RESTART_AT = 36000
+
+
+def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS):
+    """QAM channels 0, 2 and 4 acquire by a sweep from -200 kHz; VSB channels 1, 3 and 5 start at VSTART[c].
+
+    A second APPLY under traffic restarts the VSB channels by their restart bits with new VSTART values,
+    while the QAM channels track.
+    """
     cycles = 60000
-    offsets = [-80e3, -37e3, 5e3, 26e3, 61e3, 83e3]
-    orders = [16, 16, 64, 16, 64, 16]
-    plans = [ChannelPlan("qam", QAM_SLOW, orders[c], ppm=[15, -25, 5, -10, 30, 0][c], offset_hz=offsets[c],
-                         phase=0.7 * c, timing_error=R.TIMING_ERRORS[c], seed=400 + c) for c in range(NUM_CH)]
-    sweep = (R.frequency_word(-100e3), R.frequency_word(12.5e3), 16, 2, 48)
-    run = R.traffic_run("acquisition", cycles, plans, R.base_settings(plans, sweep=sweep))
+    qam_offsets = {0: -178e3, 2: -22e3, 4: 79e3}
+    plans = []
+    for c in range(NUM_CH):
+        if c in VSB_PILOTS:
+            plans.append(ChannelPlan("vsb", VSB_RATE, ppm=[15, -25, 5, -10, 30, 0][c], offset_hz=VSB_PILOTS[c],
+                                     phase=0.7 * c, timing_error=R.TIMING_ERRORS[c], seed=400 + c,
+                                     start_hz=vsb_starts[c]))
+        else:
+            plans.append(ChannelPlan("qam", QAM_SLOW, [16, 0, 64, 0, 16, 0][c], ppm=[15, -25, 5, -10, 30, 0][c],
+                                     offset_hz=qam_offsets[c], phase=0.7 * c, timing_error=R.TIMING_ERRORS[c],
+                                     seed=400 + c))
+    settings = R.base_settings(plans, sweep=MIXED_SWEEP, lock=VSB_LOCK)
+    restart_mode = 0
+    for c in VSB_PILOTS:
+        restart_mode |= (1 << c) | (1 << (8 + c))
+    more = [(rg.VSTART + 4 * c, R.frequency_word(hz) & 0xFFFF) for c, hz in vsb_restarts.items()]
+    more.append((rg.MODE, restart_mode))
+    run = R.traffic_run("acquisition", cycles, plans, settings, more_settings=more,
+                        more_at=tr.pclk_after(VSB_RESTART_AT))
     reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
     run.transfers += reads
     return run
@@ -198,10 +198,9 @@ def carrier_wrap():
     plans = [ChannelPlan("qam", QAM_FAST, 16, ppm=[5, -5, 10, -10, 0, 15][c], offset_hz=offsets[c], phase=0.9 * c,
                          timing_error=R.TIMING_ERRORS[c], seed=600 + c) for c in range(NUM_CH - 2)]
     plans += [ChannelPlan("vsb", VSB_RATE, ppm=[0, 8][c], offset_hz=offsets[4 + c], phase=0.4 + c, delay=0.3 * c,
-                          seed=604 + c) for c in range(2)]
-    first = R.base_settings(plans, sweep=(R.frequency_word(-600e3), 0, 1, 1, 1))
-    sweep = qam_sweep(plans, (R.frequency_word(450e3), R.frequency_word(12.5e3), 16, 1, 192))
-    return R.traffic_run("carrier_wrap", 60000, plans, first, more_settings=sweep)
+                          seed=604 + c, start_hz=-600e3) for c in range(2)]
+    sweep = (R.frequency_word(450e3), R.frequency_word(12.5e3), 16, 1, 192)
+    return R.traffic_run("carrier_wrap", 60000, plans, R.base_settings(plans, sweep=sweep))
 
 
 def small_plans(seed):
@@ -351,9 +350,10 @@ def restart():
     """
     cycles = 20000
     plans = small_plans(900)
-    plans[3] = ChannelPlan("vsb", VSB_RATE, ppm=5, offset_hz=43e3, phase=0.2, timing_error=0.1, seed=903)
+    plans[3] = ChannelPlan("vsb", VSB_RATE, ppm=5, offset_hz=43e3, phase=0.2, timing_error=0.1, seed=903,
+                           start_hz=VSB_START_HZ)
     sweep = (R.frequency_word(-80e3), R.frequency_word(20e3), 8, 1, 8)
-    run = two_stage_run("restart", cycles, plans, sweep)
+    run = R.traffic_run("restart", cycles, plans, R.base_settings(plans, sweep=sweep))
     edge = tr.pclk_after(9000)
     restart_edge = tr.apply_edge(edge + 3)
     run.restarted = (restart_edge - 7 - run.start) % NUM_CH
@@ -370,7 +370,7 @@ def unmapped_neighbours(mapped):
 
 
 def apb():
-    cycles = 5000
+    cycles = 6000
     plans = small_plans(1000)
     run = R.Run("apb", cycles)
     count = (cycles - R.TRAFFIC_START) // NUM_CH + 1
@@ -400,7 +400,7 @@ def apb():
     add(tr.read(rg.MODE, edge))
     add(tr.read(rg.ID + 1, edge))
     add(tr.read(rg.ID + 3, edge))
-    for address in (0x00C, 0x028, 0x03C, 0x078, 0x090, 0x100, 0x800, 0xFFC):
+    for address in (0x00C, 0x028, 0x03C, 0x078, 0x090, 0x0BC, 0x100, 0x800, 0xFFC):
         add(tr.read(address, edge))
         add(tr.write(address, 0x12345678, edge))
     for address in [rg.ID] + rg.status_addresses(NUM_CH):

@@ -462,11 +462,12 @@ class CtrModel:
         if state in (START, 6, 7):
             wc["lock_bit"] = 0
             wc["lock_cnt"] = 0
-            wc["cfreq"] = cfg.f_start
             if cfg.mode[c]:
                 wc["acq_state"] = VSB
-                wc["cint"] = cfg.f_start * 16
+                wc["cint"] = cfg.f_vsb[c] * 16
+                wc["cfreq"] = cfg.f_vsb[c]
             else:
+                wc["cfreq"] = cfg.f_start
                 wc["acq_state"] = CLEAR
                 wc["acq_step"] = 0
                 wc["cint"] = 0

@@ -11,6 +11,7 @@ CORNER = 0x020
 LOCK = 0x024
 TSTEP = 0x040
 TGAIN = 0x060
+VSTART = 0x0A0
 STATUS = 0x080
 ERRCOUNT = 0x084
 ACQ = 0x088
@@ -34,6 +35,7 @@ def config_masks(num_ch):
     for c in range(num_ch):
         masks[TSTEP + 4 * c] = 0xFFFFF
         masks[TGAIN + 4 * c] = 0x0F0F
+        masks[VSTART + 4 * c] = 0xFFFF
     return masks
 
 
@@ -78,3 +80,4 @@ class Config:
         self.lock_on = (lock >> 16) & 0x1F
         self.lock_off = (lock >> 24) & 0x1F
         self.steps = [registers[TSTEP + 4 * c] for c in range(num_ch)]
+        self.f_vsb = [signed16(registers[VSTART + 4 * c]) for c in range(num_ch)]

@@ -84,11 +84,13 @@ def default_timing_gains(kind, rate):
 
 
 class ChannelPlan:
-    """Stimulus of one channel."""
+    """Stimulus of one channel; start_hz is a VSB channel's VSTART, the carrier frequency its pilot loop starts at."""
 
     def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
-                 amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None, timing_gains=None):
+                 amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None, timing_gains=None,
+                 start_hz=0.0):
         self.timing_error = timing_error
+        self.start_hz = start_hz
         self.timing_gains = timing_gains or default_timing_gains(kind, rate)
         self.kind = kind
         self.amplitude = amplitude
@@ -145,6 +147,8 @@ def base_settings(plans, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING, t
         mode |= ((1 << NUM_CH) - 1) << 8
     settings = [(rg.TSTEP + 4 * c, plan.step()) for c, plan in enumerate(plans)]
     settings += [(rg.TGAIN + 4 * c, gains(*plan.timing_gains)) for c, plan in enumerate(plans)]
+    settings += [(rg.VSTART + 4 * c, frequency_word(plan.start_hz) & 0xFFFF) for c, plan in enumerate(plans)
+                 if plan.mode()]
     settings += [(rg.CGAIN, gains(*carrier)), (rg.CORNER, threshold), (rg.LOCK, lock_word(*lock))]
     if sweep is not None:
         f_start, f_step, steps, passes, dwell = sweep

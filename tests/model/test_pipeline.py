@@ -279,7 +279,7 @@ class Registers(unittest.TestCase):
     def test_one_bit_neighbours_are_unmapped_and_change_nothing(self):
         mapped = [rg.CTRL, rg.ID] + sorted(rg.config_masks(6)) + rg.status_addresses(6)
         neighbours = support.bench_runs.unmapped_neighbours(mapped)
-        self.assertEqual(len(neighbours), 147)
+        self.assertEqual(len(neighbours), 170)
         accesses = [t for t in self.transfers if t.address in neighbours]
         self.assertEqual({(t.kind, t.address) for t in accesses}, {(k, a) for k in (1, 2) for a in neighbours})
         self.assertTrue(all(t.pslverr for t in accesses))
