@@ -72,7 +72,7 @@ $(BUILD)/clock.odb: $(BUILD)/clock.stamp
 	$(LAYOUT) flow/clock.tcl > $(BUILD)/clock.log 2>&1 || { tail -20 $(BUILD)/clock.log; exit 1; }
 	@cat $(BUILD)/reports/clock_summary.rpt
 
-$(BUILD)/global_route.stamp: $(BUILD)/clock.odb flow/global_route.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/global_route.stamp: $(BUILD)/clock.odb flow/global_route.tcl flow/port_diodes.tcl $(SETUP) $(SDC) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp

@@ -1,9 +1,11 @@
-# global routing, repair on its wires at both corners, then antenna repair
+# port diodes, global routing, repair on its wires at both corners, then antenna repair
 source flow/setup.tcl
 source flow/report.tcl
+source flow/port_diodes.tcl
 set ::clock_tree_built 1
 load_stage clock
 set_propagated_clock [all_clocks]
+insert_port_diodes
 
 # signals on Metal2 to Metal5; Metal1 is left to the cells' pins
 set_routing_layers -signal Metal2-Metal5
