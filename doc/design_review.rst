@@ -1,6 +1,6 @@
-=====================
-Plan review findings
-=====================
+=======================
+Design review findings
+=======================
 
 These findings were raised against the plan before any RTL existed. Each
 has its failing case in the plan, the fix now in the specification, and the

@@ -15,7 +15,7 @@ specification is the authority on widths, arithmetic and cycle behaviour.
    * - `Callirrhoe-CTR carrier and timing recovery: specification
        <../spec/ctr.rst>`_
      - function, pipeline, arithmetic, registers, latencies
-   * - `Plan review findings <../spec/review.rst>`_
+   * - `Design review findings <design_review.rst>`_
      - faults found in the plan and later, their fixes and the tests or runs
        that cover them
    * - `Callirrhoe-CTR ports and registers <interface.rst>`_

@@ -13,7 +13,7 @@ with an APB3 register bank on `pclk`.
 ![Routed layout of ctr: SRAM rows north and south, logic band between them, data from west to east](runs/r08-routed.png)
 
 The specification is [spec/ctr.rst](spec/ctr.rst), the review findings and
-their tests are in [spec/review.rst](spec/review.rst), and the user documents
+their tests are in [doc/design_review.rst](doc/design_review.rst), and the user documents
 are in [doc/](doc/index.rst).
 
 ## Targets and results
