@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # hold into the memories needs 0.1 ns beyond the estimate, and the same margin serves every other end
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

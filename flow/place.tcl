@@ -16,7 +16,7 @@ buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 0.2
 detailed_placement
 check_placement
 
