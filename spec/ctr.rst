@@ -232,8 +232,11 @@ Inputs: ``tacc``, ``onflag``, ``tctl`` (= c) and the channel's nominal step
     onflag'= onflag xor strobe
 
 ``tacc`` is the time of the next interpolant from x(n-2), in input-sample
-periods. Because ``d <= W``, at most one interpolant falls in each input
-sample. An interpolant with ``ontime`` 1 is a symbol and sets ``out_sym``; the
+periods. ``diff`` lies between -``W`` and 2^20 - 65536 and is held in 21
+signed bits. A borrow (``diff`` < 0, which a positive ``c`` can give right
+after a strobe) also strobes, with ``mu`` = 0, and ``W`` is added to ``diff``;
+so no interpolant is lost. Because ``d <= W``, at most one interpolant falls
+in each input sample. An interpolant with ``ontime`` 1 is a symbol and sets ``out_sym``; the
 others are midpoints. ``W`` is nominally ``round(65536 * Fs / (2 Rsym))`` with
 ``Fs`` = 142 MHz / ``NUM_CH``; it must be 65536 or more.
 
@@ -259,7 +262,11 @@ Stage 3 (Horner step 2)::
 
 This is the piecewise-parabolic Farrow structure with alpha = 1/2, with
 ``v2 = a2/2``, ``v1 = a1/2``, ``v0 = x2``, and ``p = 8 * (v2*mu + v1)``.
-``y`` is computed for every sample; it leaves only where ``strobe`` is 1.
+No operand is narrowed before the final round and saturate: step 1 is a
+14x16 and step 2 an 18x16 multiply. ``y`` differs from the exact parabola,
+rounded half up and saturated, by at most 1 LSB, and only where the exact
+value lies within 1/16 LSB of a half. ``y`` is computed for every sample; it
+leaves only where ``strobe`` is 1.
 
 Carrier NCO (``u_cnco``) and derotation phase, stages 2 and 3
 =============================================================
@@ -623,9 +630,16 @@ The RTL is frozen as of commit 65648b2, the last commit that changed
 and 797,746 um2 of cells and SRAMs (``make synth``, slow corner, clk_dsp
 built 0.6 ns short of 7.04 ns). From the freeze on, an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit. One change followed: d1f4b32 registers only the bits of the Gardner
-error that the timing loop reads, because the equivalence check found the
-others unread (the outputs are bit-exact, and the cell count is the same).
+commit. Two changes followed:
+
+* d1f4b32 registers only the bits of the Gardner error that the timing loop
+  reads, because the equivalence check found the others unread (the outputs
+  are bit-exact, and the cell count is the same).
+* 7e28222 adds ``VSTART[c]``, the start frequency of a VSB channel's pilot
+  loop (review case SR-4). Synthesis then gives 35,887 cells, 4,751
+  registers and 826,307 um2 of cells and SRAMs (+1,712 cells, +288
+  registers). The outline stays as frozen; the starting utilization rises
+  to 54.99%.
 
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
