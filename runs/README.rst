@@ -10,23 +10,23 @@ command on extracted parasitics, every other from the flow: the placement or
 global-route estimate, and the flow's own extraction (nominal rules) from
 the ECO stage on.
 
-=====  =======  ============  =========  =======  =========  ========  ====  =======  ==============================
-run    commit   stage         WNS ns     TNS ns   hold ns    overflow  DRC   area     record
-=====  =======  ============  =========  =======  =========  ========  ====  =======  ==============================
-01     dfe2b2e  clock         +0.434     0        +0.052     --        --    598,369  ``r01-clock-tree.rst``
-02     360eda7  GDS           +0.393     0        +0.056     2         0     591,551  ``r02-first-route.rst``
-02     360eda7  sign-off (so) +0.304     0        +0.035     --        0     591,551  ``r02-first-route.rst``
-03     6c2e1d9  GDS           +0.560     0        +0.073     2         0     596,640  ``r03-signoff.rst``
-03     6c2e1d9  sign-off (so) +0.514     0        +0.038     --        0     596,640  ``r03-signoff.rst``
-04     657528e  GDS           +0.513     0        +0.076     0         0     607,947  ``r04-metal2-reserve.rst``
-05     85d14b4  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r05-r06-signoff.rst``
-06     80d8c22  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r05-r06-signoff.rst``
-07     5f6a778  sign-off (so) +0.425     0        +0.060     --        0     607,947  ``r07-r08-signoff.rst``
-08     d1f4b32  GDS           +0.574     0        +0.079     0         0     605,326  ``r07-r08-signoff.rst``
-08     d1f4b32  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
-09     c946f15  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
-10     5a69c7f  sign-off (so) +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
-=====  =======  ============  =========  =======  =========  ========  ====  =======  ==============================
+=====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
+run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   area     record
+=====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
+01     dfe2b2e  clock          +0.434     0        +0.052     --        --    598,369  ``r01-clock-tree.rst``
+02     360eda7  GDS            +0.393     0        +0.056     2         0     591,551  ``r02-first-route.rst``
+02     360eda7  sign-off (so)  +0.304     0        +0.035     --        0     591,551  ``r02-first-route.rst``
+03     6c2e1d9  GDS            +0.560     0        +0.073     2         0     596,640  ``r03-signoff.rst``
+03     6c2e1d9  sign-off (so)  +0.514     0        +0.038     --        0     596,640  ``r03-signoff.rst``
+04     657528e  GDS            +0.513     0        +0.076     0         0     607,947  ``r04-metal2-reserve.rst``
+05     85d14b4  sign-off (so)  +0.425     0        +0.060     --        0     607,947  ``r05-r06-signoff.rst``
+06     80d8c22  sign-off (so)  +0.425     0        +0.060     --        0     607,947  ``r05-r06-signoff.rst``
+07     5f6a778  sign-off (so)  +0.425     0        +0.060     --        0     607,947  ``r07-r08-signoff.rst``
+08     d1f4b32  GDS            +0.574     0        +0.079     0         0     605,326  ``r07-r08-signoff.rst``
+08     d1f4b32  sign-off (so)  +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
+09     c946f15  sign-off (so)  +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
+10     5a69c7f  sign-off (so)  +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
+=====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
 to a folder of their own for sign-off (``build/run03``, ``build/run05``).

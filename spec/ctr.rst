@@ -114,12 +114,12 @@ released and the other has not. A configuration transfer started in that
 window waits in the ``pclk`` domain and completes after the ``clk_dsp`` domain
 leaves reset (see Configuration transfer).
 
-======  =========================  ==========================
+======  ==========================  ==========================
 mode    ``scan_en``, ``test_mode``  clocks
-======  =========================  ==========================
-func    0, 0                       ``clk_dsp`` 7.04 ns, ``pclk`` 20 ns
-shift   1, 1                       both 20 ns
-======  =========================  ==========================
+======  ==========================  ==========================
+func    0, 0                        ``clk_dsp`` 7.04 ns, ``pclk`` 20 ns
+shift   1, 1                        both 20 ns
+======  ==========================  ==========================
 
 Input stage and alignment
 =========================
@@ -156,19 +156,19 @@ Every accepted sample passes every stage, whether or not it makes an
 interpolant. The read muxes of the context file select by the stage's
 registered tag.
 
-=====  ============================================================  =============================================================
-stage  data path                                                     loops
-=====  ============================================================  =============================================================
+=====  ==============================================================  =============================================================
+stage  data path                                                       loops
+=====  ==============================================================  =============================================================
 0      input register (edge 0)
-1      RA read; timing NCO step, strobe, ``mu``; window; coefficients
-2      WA at edge 2; Horner step 1                                   RB read; carrier NCO advance; ``mu`` x frequency word
-3      Horner step 2, round, saturate: interpolant ``y``             WB at edge 3; derotation phase; sine/cosine table
+1      RA read; timing NCO step, strobe, ``mu``; window; coefficients  
+2      WA at edge 2; Horner step 1                                     RB read; carrier NCO advance; ``mu`` x frequency word
+3      Horner step 2, round, saturate: interpolant ``y``               WB at edge 3; derotation phase; sine/cosine table
 4      derotator products
-5      derotator sums, round, saturate: ``z``                        RC read
-6      output register (edge 6)                                      RD read; Gardner error on ``z``; carrier phase error; ``z^2``
-7      (ports driven; equalizer samples at edge 7)                   timing PI; carrier PI; ``z^4``; lock; acquisition step
-8                                                                    WC at edge 8; SRAM operation registered at edge 8
-=====  ============================================================  =============================================================
+5      derotator sums, round, saturate: ``z``                          RC read
+6      output register (edge 6)                                        RD read; Gardner error on ``z``; carrier phase error; ``z^2``
+7      (ports driven; equalizer samples at edge 7)                     timing PI; carrier PI; ``z^4``; lock; acquisition step
+8                                                                      WC at edge 8; SRAM operation registered at edge 8
+=====  ==============================================================  =============================================================
 
 Context register file
 =====================
@@ -180,28 +180,28 @@ of groups B and C; group C's timing fields then hold their value unless WC
 writes them at the same edge. Reset
 values are 0.
 
-=====  ==================  =====  =============  ======  =====================================
-group  field               bits   format         read    written
-=====  ==================  =====  =============  ======  =====================================
-A      ``win_i[1..3]``     36     S12 x 3        RA      WA, edge 2
-A      ``win_q[1..3]``     36     S12 x 3        RA      WA, edge 2
-A      ``tacc``            20     U4.16          RA      WA, edge 2
-A      ``onflag``          1                     RA      WA, edge 2
-B      ``cphase``          20     U0.20 cycles   RB      WB, edge 3
-C      ``tctl``            16     S16, 2^-16     RA, RD  WC, edge 8
-C      ``tint``            18     S18, 2^-18     RD      WC, edge 8
-C      ``g_on_i, g_on_q``  24     S12 x 2        RC      WC, edge 8
-C      ``g_mid_i, g_mid_q`` 24    S12 x 2        RD      WC, edge 8
-C      ``g_valid``         1                     RD      WC, edge 8
-C      ``cfreq``           16     S16, 2^-20     RB, RD  WC, edge 8
-C      ``cint``            20     S20, 2^-24     RD      WC, edge 8
-C      ``fd_i, fd_q``      32     S16 x 2        RD      WC, edge 8
-C      ``acq_state``       3                     RD      WC, edge 8
-C      ``acq_step``        8                     RD      WC, edge 8
-C      ``acq_pass``        4                     RD      WC, edge 8
-C      ``acq_dwell``       10                    RD      WC, edge 8
-C      ``lock``            6     {bit, U5}       RD      WC, edge 8
-=====  ==================  =====  =============  ======  =====================================
+=====  ====================  =====  =============  ======  =====================================
+group  field                 bits   format         read    written
+=====  ====================  =====  =============  ======  =====================================
+A      ``win_i[1..3]``       36     S12 x 3        RA      WA, edge 2
+A      ``win_q[1..3]``       36     S12 x 3        RA      WA, edge 2
+A      ``tacc``              20     U4.16          RA      WA, edge 2
+A      ``onflag``            1                     RA      WA, edge 2
+B      ``cphase``            20     U0.20 cycles   RB      WB, edge 3
+C      ``tctl``              16     S16, 2^-16     RA, RD  WC, edge 8
+C      ``tint``              18     S18, 2^-18     RD      WC, edge 8
+C      ``g_on_i, g_on_q``    24     S12 x 2        RC      WC, edge 8
+C      ``g_mid_i, g_mid_q``  24     S12 x 2        RD      WC, edge 8
+C      ``g_valid``           1                     RD      WC, edge 8
+C      ``cfreq``             16     S16, 2^-20     RB, RD  WC, edge 8
+C      ``cint``              20     S20, 2^-24     RD      WC, edge 8
+C      ``fd_i, fd_q``        32     S16 x 2        RD      WC, edge 8
+C      ``acq_state``         3                     RD      WC, edge 8
+C      ``acq_step``          8                     RD      WC, edge 8
+C      ``acq_pass``          4                     RD      WC, edge 8
+C      ``acq_dwell``         10                    RD      WC, edge 8
+C      ``lock``              6      {bit, U5}      RD      WC, edge 8
+=====  ====================  =====  =============  ======  =====================================
 
 A channel holds 295 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
 Each write port takes its data from pipeline registers: WA from the stage-1
@@ -530,30 +530,30 @@ response are registered in the setup phase. An access to an unmapped address,
 a write to a read-only register, or a write to ``CTRL`` while a transfer is
 pending returns ``apb_pslverr`` = 1 and has no effect. Unused bits read 0.
 
-=======  ============  ===  ===========  ===================================================
-address  name          acc  reset        fields
-=======  ============  ===  ===========  ===================================================
-0x000    CTRL          RW   0            [0] APPLY (write 1; reads 1 while pending),
-                                         [1] CLEAR_ERR (write 1; reads 0)
-0x004    ID            RO   0x43540106   [31:16] 0x4354, [15:8] 0x01, [7:0] ``NUM_CH``
-0x008    MODE          RW   0            [c] mode of channel c (0 QAM, 1 VSB),
-                                         [8+c] restart channel c (self-clearing)
-0x010    CGAIN         RW   0            [3:0] ``KPC``, [11:8] ``KIC``
-0x014    SWEEP_START   RW   0            [15:0] ``f_start``, S16, 2^-20 cycles/sample
-0x018    SWEEP_STEP    RW   0            [15:0] ``f_step``, S16, 2^-20 cycles/sample
-0x01C    SWEEP_SIZE    RW   0            [7:0] ``KM1``, [11:8] ``PM1``, [25:16] ``DM1``
-0x020    CORNER        RW   0            [15:0] ``T``, U16
-0x024    LOCK          RW   0            [11:0] ``LOCK_ERR``, U12; [20:16] ``LOCK_ON``;
-                                         [28:24] ``LOCK_OFF``
-0x040+4c TSTEP[c]      RW   0x10000      [19:0] ``W`` of channel c, U4.16
-0x060+4c TGAIN[c]      RW   0            [3:0] ``KPT``, [11:8] ``KIT`` of channel c
-0x080    STATUS        RO   0            [0] tag-error sticky bit; [8+c] lock bit of channel c
-0x084    ERRCOUNT      RO   0            [15:0] tag-error count
-0x088    ACQ           RO   0            [3c+2:3c] ``acq_state`` of channel c
-0x0A0+4c VSTART[c]     RW   0            [15:0] ``f_vsb``, S16, 2^-20 cycles/sample: the carrier
-                                         frequency at which channel c starts in mode VSB
-0x0C0+4c PEAK[c]       RO   0            [7:0] peak index of channel c
-=======  ============  ===  ===========  ===================================================
+========  ============  ===  ===========  ===================================================
+address   name          acc  reset        fields
+========  ============  ===  ===========  ===================================================
+0x000     CTRL          RW   0            [0] APPLY (write 1; reads 1 while pending),
+                                          [1] CLEAR_ERR (write 1; reads 0)
+0x004     ID            RO   0x43540106   [31:16] 0x4354, [15:8] 0x01, [7:0] ``NUM_CH``
+0x008     MODE          RW   0            [c] mode of channel c (0 QAM, 1 VSB),
+                                          [8+c] restart channel c (self-clearing)
+0x010     CGAIN         RW   0            [3:0] ``KPC``, [11:8] ``KIC``
+0x014     SWEEP_START   RW   0            [15:0] ``f_start``, S16, 2^-20 cycles/sample
+0x018     SWEEP_STEP    RW   0            [15:0] ``f_step``, S16, 2^-20 cycles/sample
+0x01C     SWEEP_SIZE    RW   0            [7:0] ``KM1``, [11:8] ``PM1``, [25:16] ``DM1``
+0x020     CORNER        RW   0            [15:0] ``T``, U16
+0x024     LOCK          RW   0            [11:0] ``LOCK_ERR``, U12; [20:16] ``LOCK_ON``;
+                                          [28:24] ``LOCK_OFF``
+0x040+4c  TSTEP[c]      RW   0x10000      [19:0] ``W`` of channel c, U4.16
+0x060+4c  TGAIN[c]      RW   0            [3:0] ``KPT``, [11:8] ``KIT`` of channel c
+0x080     STATUS        RO   0            [0] tag-error sticky bit; [8+c] lock bit of channel c
+0x084     ERRCOUNT      RO   0            [15:0] tag-error count
+0x088     ACQ           RO   0            [3c+2:3c] ``acq_state`` of channel c
+0x0A0+4c  VSTART[c]     RW   0            [15:0] ``f_vsb``, S16, 2^-20 cycles/sample: the carrier
+                                          frequency at which channel c starts in mode VSB
+0x0C0+4c  PEAK[c]       RO   0            [7:0] peak index of channel c
+========  ============  ===  ===========  ===================================================
 
 Configuration registers read back the value last written over APB, not the
 active configuration. The registers TSTEP[c], TGAIN[c], VSTART[c] and
