@@ -3,6 +3,7 @@
 import numpy as np
 
 import ctr_model as cm
+import directed_runs
 import registers as rg
 import runs as R
 import traffic as tr
@@ -444,4 +445,5 @@ BUILDERS = {
     "restart": restart,
     "apb": apb,
     "timing_slow": timing_slow,
+    "directed": directed_runs.directed,
 }
