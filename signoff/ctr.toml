@@ -104,3 +104,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/no_mu_phase.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unsigned_borrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_blanking.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/narrow_horner.patch"
+fails = "bench"
