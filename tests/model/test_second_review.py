@@ -60,7 +60,8 @@ def tag_stimulus(tags, first=16):
     stim = [tr.word(0, 0, 0, 0, rst_n=0)] * tr.RESET_CYCLES
     stim += [tr.word(0, 0, 0, 0)] * (first - tr.RESET_CYCLES)
     for k, tag in enumerate(tags):
-        stim.append(tr.word(0, 0, 0, 0) if tag is None else tr.word(1, tag, (37 * k) % 2000 - 1000, (91 * k) % 2000 - 1000))
+        value = (37 * k) % 2000 - 1000, (91 * k) % 2000 - 1000
+        stim.append(tr.word(0, 0, 0, 0) if tag is None else tr.word(1, tag, *value))
     return stim
 
 
