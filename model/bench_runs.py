@@ -316,6 +316,9 @@ def tag_errors():
     first = tr.first_active_pclk(start + length, test_mode=True)
     run.transfers += [tr.read(rg.STATUS, first + 1), tr.read(rg.ERRCOUNT, first + 4)]
     run.short_reset = (start, length)
+
+    # directed cases after an rst_n pulse under traffic
+    run.directed_start = directed_runs.append(run)
     run.model = run.trace = run.outputs = None
     return run
 
@@ -445,5 +448,4 @@ BUILDERS = {
     "restart": restart,
     "apb": apb,
     "timing_slow": timing_slow,
-    "directed": directed_runs.directed,
 }

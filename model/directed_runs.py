@@ -1,7 +1,9 @@
-"""The directed bench run: realignment after tag errors, timing NCO borrows and full-scale Farrow transitions."""
+"""The directed cases that end the tag_errors run: realignment after tag errors, timing NCO borrows and
+full-scale Farrow transitions."""
 
 import numpy as np
 
+import ctr_model as cm
 import registers as rg
 import runs as R
 import traffic as tr
@@ -12,6 +14,10 @@ NOMINAL_STEP = 111552
 STEPS = (NOMINAL_STEP, NOMINAL_STEP, 163840, 131071, NOMINAL_STEP, NOMINAL_STEP)
 FROZEN = (15, 15)
 BORROW_GAINS = (15, 0)
+
+# 125 clk_dsp periods are exactly 44 pclk periods (880 ns)
+ALIGN_CYCLES = 125
+ALIGN_PCLK = 44
 
 # borrow channel: (level, index of the step sample); the steps leave tctl at 251 and 7
 BORROWS = {1: (928, 39), 5: (150, 22)}
@@ -90,7 +96,8 @@ def tag_schedule(start, cycles):
     return tags[:cycles - start]
 
 
-def directed():
+def cases():
+    """The directed cases as a run of their own, from reset at cycle 0."""
     run = R.Run("directed", CYCLES)
     run.transfers, edge = tr.program(settings(), tr.first_active_pclk(tr.RESET_CYCLES) + 1)
     run.start = tr.apply_edge(edge - 3) + 1
@@ -110,3 +117,25 @@ def directed():
         run.stim.append(tr.word(1, tag, streams[channel][0][n], streams[channel][1][n]))
     run.window = (run.start, CYCLES - 1)
     return run
+
+
+def append(run):
+    """Append the directed cases to run, after an rst_n pulse under its traffic; returns their first cycle.
+
+    The cases start at the first multiple of ALIGN_CYCLES from the end of run's stimulus, so every pclk edge
+    keeps its place against clk_dsp and the cases repeat cycle for cycle the run that cases() gives. The
+    round robin of run goes on through the words that hold rst_n low.
+    """
+    first = -(-len(run.stim) // ALIGN_CYCLES) * ALIGN_CYCLES
+    shift = first // ALIGN_CYCLES * ALIGN_PCLK
+    part = cases()
+    run.stim += [tr.word(0, 0, 0, 0)] * (first - len(run.stim)) + part.stim
+
+    # traffic under the reset
+    for k in range(first, first + tr.RESET_CYCLES):
+        run.stim[k] = run.stim[k - NUM_CH] & ~(1 << 29)
+
+    run.transfers += [cm.Transfer(t.kind, t.address, t.data, t.edge + shift) for t in part.transfers]
+    run.next_edge = part.next_edge + shift
+    run.cycles = first + part.cycles
+    return first

@@ -66,8 +66,9 @@ class Alignment(unittest.TestCase):
     def test_mismatch_counts_and_realigns_on_tag_zero(self):
         run = support.simulated("tag_errors")
         burst = support.bench_runs.BURST_ERRORS
-        self.assertEqual(run.model.error_log[:4], [2003, 2012, 4001, 7000])
-        self.assertEqual(len(run.model.error_log), 4 + burst)
+        errors = [t for t in run.model.error_log if t < run.directed_start]
+        self.assertEqual(errors[:4], [2003, 2012, 4001, 7000])
+        self.assertEqual(len(errors), 4 + burst)
         reads = {(t.address, t.edge): t for t in run.transfers if t.kind == 2}
         counts = [t.prdata for (address, edge), t in sorted(reads.items(), key=lambda item: item[0][1])
                   if address == rg.ERRCOUNT]
@@ -75,7 +76,8 @@ class Alignment(unittest.TestCase):
         self.assertTrue(counts[2] & (1 << 9))
 
     def test_burst_errors_come_every_seven_cycles(self):
-        errors = support.simulated("tag_errors").model.error_log[4:]
+        run = support.simulated("tag_errors")
+        errors = [t for t in run.model.error_log if t < run.directed_start][4:]
         self.assertEqual(set(b - a for a, b in zip(errors, errors[1:])), {7})
 
     def test_blanking_after_a_mismatch(self):

@@ -1,4 +1,5 @@
-"""Timing NCO borrow, realignment after a tag error and the Horner operand width, on units and the directed run."""
+"""Timing NCO borrow, realignment after a tag error and the Horner operand width, on units and the directed cases
+that end the tag_errors run."""
 
 import itertools
 import math
@@ -65,6 +66,16 @@ def tag_stimulus(tags, first=16):
     return stim
 
 
+def directed_run():
+    """The tag_errors run; its directed cases start with an rst_n pulse at cycle directed_start."""
+    return support.simulated("tag_errors")
+
+
+def directed_samples(run):
+    """Accepted samples of the directed cases."""
+    return [s for s in run.trace if s.edge >= run.directed_start]
+
+
 def run_model(stim):
     model = cm.CtrModel(trace=[])
     model.run(stim, [], len(stim) + 20)
@@ -103,6 +114,25 @@ def check_rounding(case, x0, x1, x2, x3, mu):
     case.assertEqual(abs(y - rounded), 1, (x0, x1, x2, x3, mu))
 
 
+class DirectedCasesInTagErrors(unittest.TestCase):
+    """The directed cases follow an rst_n pulse under traffic and repeat, cycle for cycle, their run from reset."""
+
+    def test_reset_falls_under_traffic(self):
+        run = directed_run()
+        first = run.directed_start
+        words = run.stim[first - 1:first + tr.RESET_CYCLES]
+        self.assertEqual([(w >> 28) & 3 for w in words], [3] + [1] * tr.RESET_CYCLES)
+        self.assertEqual([e for e, w in run.outputs if first <= e < first + tr.RESET_CYCLES], [])
+
+    def test_outputs_and_errors_repeat_the_cases_from_reset(self):
+        run = directed_run()
+        first = run.directed_start
+        alone = dr.cases()
+        alone.simulate()
+        self.assertEqual([(e - first, w) for e, w in run.outputs if e >= first], alone.outputs)
+        self.assertEqual([t - first for t in run.model.error_log if t >= first], alone.model.error_log)
+
+
 class TimingNcoBorrow(unittest.TestCase):
     """A positive control word takes tacc below zero: the sample strobes with mu 0 and tacc adds W."""
 
@@ -134,13 +164,13 @@ class TimingNcoBorrow(unittest.TestCase):
 
 
 class DirectedBorrows(unittest.TestCase):
-    """The directed run's channels 1 and 5 hold tctl at 251 and 7 and borrow in mid-stream."""
+    """The directed cases' channels 1 and 5 hold tctl at 251 and 7 and borrow in mid-stream."""
 
     def setUp(self):
-        self.run = support.simulated("directed")
+        self.run = directed_run()
 
     def channel(self, c):
-        return [s for s in self.run.trace if s.tag == c]
+        return [s for s in directed_samples(self.run) if s.tag == c]
 
     def borrows(self, c):
         """Samples whose diff is negative, with the tacc they read."""
@@ -209,12 +239,13 @@ class RealignmentAfterTagError(unittest.TestCase):
             self.assertEqual(accepted, accepted_by_rule(stim), f"offset {offset}")
             self.assertGreaterEqual(closest_spacing(model.trace), NUM_CH, f"offset {offset}")
 
-    def test_directed_run_acceptance(self):
-        run = support.simulated("directed")
-        accepted = sorted(s.edge for s in run.trace)
-        self.assertEqual(accepted, accepted_by_rule(run.stim))
-        self.assertGreaterEqual(closest_spacing(run.trace), NUM_CH)
-        errors = run.model.error_log
+    def test_directed_cases_acceptance(self):
+        run = directed_run()
+        samples = directed_samples(run)
+        accepted = sorted(s.edge for s in samples)
+        self.assertEqual(accepted, [k for k in accepted_by_rule(run.stim) if k >= run.directed_start])
+        self.assertGreaterEqual(closest_spacing(samples), NUM_CH)
+        errors = [t for t in run.model.error_log if t >= run.directed_start]
         self.assertEqual(len(errors), 1 + len(dr.REALIGN_OFFSETS))
         stim = run.stim
         tag_zero = [k for k in range(len(stim)) if (stim[k] >> 28) & 1 and not (stim[k] >> 25) & 7]
@@ -224,13 +255,13 @@ class RealignmentAfterTagError(unittest.TestCase):
         self.assertEqual(sorted(min(k for k in tag_zero if k > t) - t for t in errors),
                          [1] + list(dr.REALIGN_OFFSETS))
 
-    def test_directed_run_state_equals_a_sequential_reference(self):
+    def test_directed_cases_state_equals_a_sequential_reference(self):
         """Each sample reads its channel's state as left by the channel's previous sample, field by field."""
-        run = support.simulated("directed")
+        run = directed_run()
         steps = run.model.active.steps
         for c in range(NUM_CH):
             state = cm.zero_context()
-            for s in [s for s in run.trace if s.tag == c]:
+            for s in [s for s in directed_samples(run) if s.tag == c]:
                 strobe, mu, ontime, tacc, onflag = dp.timing_nco(state["tacc"], state["onflag"], s.tctl, steps[c])
                 self.assertEqual((s.strobe, s.mu, s.ontime), (strobe, mu, ontime), f"channel {c} edge {s.edge}")
                 self.assertEqual(s.write_a["tacc"], tacc)
@@ -275,11 +306,11 @@ class HornerOperandWidth(unittest.TestCase):
             x0, x1, x2, x3 = (int(v) for v in rng.integers(-2048, 2048, 4))
             check_rounding(self, x0, x1, x2, x3, int(rng.integers(0, 65536)))
 
-    def test_directed_run_interpolants(self):
-        run = support.simulated("directed")
+    def test_directed_cases_interpolants(self):
+        run = directed_run()
         half = 0
         corners = set()
-        for s in run.trace:
+        for s in directed_samples(run):
             if s.tag not in (2, 3) or not s.strobe:
                 continue
             for rail in ("i", "q"):
