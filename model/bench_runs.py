@@ -3,6 +3,7 @@
 import numpy as np
 
 import ctr_model as cm
+import directed_runs
 import registers as rg
 import runs as R
 import traffic as tr
@@ -315,6 +316,9 @@ def tag_errors():
     first = tr.first_active_pclk(start + length, test_mode=True)
     run.transfers += [tr.read(rg.STATUS, first + 1), tr.read(rg.ERRCOUNT, first + 4)]
     run.short_reset = (start, length)
+
+    # directed cases after an rst_n pulse under traffic
+    run.directed_start = directed_runs.append(run)
     run.model = run.trace = run.outputs = None
     return run
 
