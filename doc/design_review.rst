@@ -148,3 +148,117 @@ the specification before RTL freeze.
      - Bench run ``acquisition``; model test of pull-in from a large phase
        error.
      - closed: ``acquisition`` passes; pull-in test passes
+
+Second plan review
+==================
+
+A second reading of the plan against the requirements raised the cases
+below. Each held for the plan as first written. The table gives what the
+design does now, the test that shows it and its state. States come from the
+model tests (``make model_test``) and the bench of sign-off run 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 26 12
+
+   * - case
+     - failing case in the plan
+     - design now
+     - test or run
+     - state
+   * - SR-1
+     - A Gardner error summed over I and Q has no mean for VSB: the one-sided
+       spectrum makes the two rails cancel at every timing phase, so the VSB
+       timing loop drifts on noise. The plan formed the differences in stage
+       5, on the underotated ``y``.
+     - Already so since LR-2: the detector works on ``z``; VSB uses
+       ``2 * d_i * g_mid_i``, difference and product both in stage 6; WC
+       stays at edge 8.
+     - Model test ``test_vsb_timing_locks``: six VSB channels of the ``vsb``
+       run start from timing errors of -0.08 to +0.07 symbol periods and must
+       converge. ``model/vsb_bias.py`` measures the detector open loop.
+     - open, listed: the test fails on channels 0, 2 and 5 (see below)
+   * - SR-2
+     - An unsigned timing accumulator wraps on a borrow: at 6.952 Msym/s with
+       ``c`` = +0.0001, ``tacc`` - (1 + ``c``) = -0.00005 wraps to 3.99995,
+       no strobe comes for three samples, and two interpolants are lost.
+     - Already handled: ``diff`` is signed, a negative ``diff`` strobes with
+       ``mu`` = 0, and ``W`` is added to it (Timing NCO).
+     - Run ``tag_errors`` (second part): channels whose ``tacc`` borrows,
+       once at ``tctl`` = 7 and 24 times at ``tctl`` = 251; model tests in
+       ``tests/model/test_second_review.py`` (mu 0, ``tacc' = diff + W``,
+       strobe count over 200,000 samples); fault ``unsigned_borrow``.
+     - closed: run and tests pass; the fault is caught
+   * - SR-3
+     - A realignment after a mismatch accepted the tags 0, 5, 0 of a skip of
+       four samples: channel 0 had samples two cycles apart, the second read
+       group C before the first wrote it, and state updates were lost.
+     - Already so since LR-1: every sample is dropped for ``NUM_CH`` - 1
+       cycles after a mismatch, so the tag 0 in cycle 2 is dropped.
+     - Run ``tag_errors`` (second part): the tags 0, 5, 0 and a tag 0 one to
+       six cycles after a mismatch; model tests against a reference built
+       from the alignment rules and a sequential per-channel reference of
+       every context read; fault ``late_blanking``.
+     - closed: run and tests pass; the fault is caught
+   * - SR-4
+     - A VSB channel had no start frequency of its own. A VSB restart took
+       the sweep start ``f_start`` of the QAM channels, and the plan did not
+       say where the channelizer puts the pilot; a channel centred on its
+       band has the pilot 2.69 MHz off, outside the carrier range.
+     - Fixed: ``VSTART[c]`` gives each channel's pilot-loop start
+       ``f_vsb``; a VSB ``START`` loads ``cfreq = f_vsb`` and
+       ``cint = 16 * f_vsb``. The channelizer places a VSB pilot at 0 Hz
+       nominal, with the data band above it (specification, Channelizer
+       stream).
+     - Run ``acquisition``: QAM channels sweep from -200 kHz while VSB
+       channels start at pilots of -150, +120 and +30 kHz, and are restarted
+       alone under traffic; model tests in ``tests/model/test_vsb_start.py``.
+     - closed: run and tests pass
+   * - SR-5
+     - 12-bit Horner operands overflow on legal samples: for x = -2000,
+       -2000, 2000, 2000 at ``mu`` = 1/2, ``y`` must be 0, but a 12-bit
+       ``p`` gives -2048 or, saturated, about -976.
+     - Already handled: ``a2`` is S14, ``a1`` S15 and ``p`` S18, with no
+       narrowing before the final round and saturate (Farrow resampler).
+       Step 1 is a 14x16 and step 2 an 18x16 multiply; stages 2 and 3 close
+       with 0.676 ns and 0.664 ns of slack (run 11, routed, slow corner).
+     - Run ``tag_errors`` (second part): the exact case and full-scale
+       patterns at ``mu`` near 0, 1/2 and 1; model tests against the exact
+       parabola, rounded half up and saturated; fault ``narrow_horner``.
+     - closed: run and tests pass; the fault is caught
+
+SR-1 and LR-2, measured
+-----------------------
+
+``python3 model/vsb_bias.py`` drives the model's Farrow resampler open loop
+with 600,000 samples of each stimulus at ``NUM_CH`` = 6. It gives:
+
+==========================================  ===============  ==============  =====================
+stimulus and detector                       slope, /symbol   zero, symbols   wander over 1,024 sym
+==========================================  ===============  ==============  =====================
+8-VSB, 10.76 Msym/s, in-phase rail          0.179            0.000           0.008
+8-VSB, carrier phase off by 0.2 rad         0.165            -0.069          0.016
+16-QAM, 6.952 Msym/s, both rails            0.512            0.000           0.001
+16-QAM, 11.8 Msym/s, both rails             0.483            0.000           0.002
+==========================================  ===============  ==============  =====================
+
+The slope is the error's mean per symbol period of timing error, over the
+mean interpolant power. The I and Q cancellation is gone: the in-phase error
+has a slope. It is a third as steep as the QAM error, and a carrier phase
+error moves its zero. In the closed loop the failing channels hold a timing
+error of 0.03 to 0.12 symbol periods that drifts with the pilot loop's
+phase. Probes of the ``vsb`` run's model trace (not kept) tried the timing
+gains ``KPT`` 0 to 2 with ``KIT`` 6 to 11 and the carrier gains ``KPC`` 2
+to 5 with ``KIC`` 8 to 12; none met the test's criteria on all six channels.
+The next step is a VSB timing detector that does not depend on the carrier
+phase, or a pilot loop with less phase wander.
+
+Other weakness found
+--------------------
+
+The VSB lock bit does not show carrier lock. The pilot error ``ec = z_q``
+carries the VSB data, so ``|ec| < LOCK_ERR`` holds about as often when the
+pilot loop is off frequency as when it is locked (about 0.49 against 0.51
+of symbols at ``LOCK_ERR`` = 320, seen in model probes of the
+``acquisition`` run, not kept). The tests judge a VSB pull-in by the carrier
+frequency, not by the lock bit. This is open and listed.

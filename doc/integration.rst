@@ -123,6 +123,12 @@ The south row runs west to east in this order: ``apb_pwdata[0:31]``,
 The first pin of the row is on Metal2. Pin coordinates are in the abstract
 LEF that ``make handoff`` writes.
 
+Each input port's net has one antenna diode (``sg13g2_antennanp``, cells
+``port_diode_*``) beside its pin, 89 in all. The abstract LEF carries no
+antenna values, so the chip's own antenna check cannot see the block's gates
+behind a pin; the diode gives the chip's wire to that pin a diffusion inside
+the block. Output ports are driven by cells of the block and need none.
+
 Signals inside the block use Metal1 to Metal5. TopMetal1 carries the block's
 power grid. TopMetal2 belongs to the chip and is free over the whole block.
 
