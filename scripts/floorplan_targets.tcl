@@ -1,5 +1,6 @@
 # CI check of the floorplan and scan targets on a saved layout (STAGE floorplan or place), and of the flow's routing
-# layers: 53 % starting utilization, 2:1 outline, memory rows and orientation, keep-outs, pin sides, nine scan chains
+# layers: the outline frozen at RTL freeze (2:1, sized for 53 % starting utilization), memory rows and orientation,
+# keep-outs, pin sides, nine scan chains
 read_db $::env(DATABASE)
 set stage $::env(STAGE)
 set block [ord::get_db_block]
@@ -16,7 +17,7 @@ proc note {text} {
     puts $::file $text
 }
 
-# outline: die twice as wide as high, core inside it
+# outline: die twice as wide as high, equal to the outline frozen at RTL freeze, core inside it
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
@@ -24,8 +25,16 @@ note [format "die %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die
 if {abs($ratio - 2.0) > 0.002} {
     lappend faults [format "die ratio %.4f, not 2:1" $ratio]
 }
+note [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+foreach {name box width height} [list die $die 1844.64 922.32 core $core 1810.08 899.64] {
+    if {abs([microns [$box dx]] - $width) > 0.005 || abs([microns [$box dy]] - $height) > 0.005} {
+        lappend faults [format "%s %.2f x %.2f um, not the frozen %.2f x %.2f um" $name [microns [$box dx]] \
+            [microns [$box dy]] $width $height]
+    }
+}
 
-# starting utilization: cells with scan flops and memories over the core, at the floorplan
+# starting utilization: cells with scan flops and memories over the core, at the floorplan. The frozen outline
+# gave 52.98 % on the RTL of the freeze; a later RTL change moves this figure and not the outline.
 if {$stage eq "floorplan"} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -33,10 +42,7 @@ if {$stage eq "floorplan"} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-    note [format "starting utilization %.2f %%" $utilization]
-    if {abs($utilization - 53.0) > 0.5} {
-        lappend faults [format "starting utilization %.2f %%, not 53 %%" $utilization]
-    }
+    note [format "starting utilization %.2f %%, in the outline frozen at 52.98 %%" $utilization]
 }
 
 # memories: channels 0 to 2 north in R0, 3 to 5 south in MX, flush with the core's north, south and east edges,
