@@ -26,6 +26,10 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 08     d1f4b32  sign-off (so)  +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
 09     c946f15  sign-off (so)  +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
 10     5a69c7f  sign-off (so)  +0.490     0        +0.065     --        0     605,326  ``r07-r08-signoff.rst``
+11     65dc53c  GDS            +0.455     0        +0.056     0         0     641,817  ``r11-r12-signoff.rst``
+11     65dc53c  sign-off (so)  +0.382     0        +0.026     --        0     641,817  ``r11-r12-signoff.rst``
+12     1229efc  GDS            +0.468     0        +0.073     1         0     644,571  ``r11-r12-signoff.rst``
+12     d3d65ff  sign-off (so)  +0.341     0        +0.089     --        0     644,571  ``r11-r12-signoff.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -40,4 +44,12 @@ Runs 07 and 08 were built in ``build/ctr`` with ``make finish THREADS=8``
 and judged there. Run 07 is the layout of the frozen outline; run 08 adds the
 Gardner register change of d1f4b32 and is the layout that README.md reports.
 Run 09 judged the same layout again at c946f15, with the block's planted
-faults, and run 10 at 5a69c7f, with the supplies fed at 72 points a rail. ``r08-routed.png`` shows it.
+faults, and run 10 at 5a69c7f, with the supplies fed at 72 points a rail.
+``r08-routed.png`` shows it.
+
+Runs 11 and 12 build the RTL of 7e28222, which adds ``VSTART[c]``, in
+``build/ctr`` with ``make finish THREADS=8``. Run 11 adds the port diodes and
+the 0.2 ns setup margin of repair; run 12 adds 0.1 ns of hold uncertainty
+at the SRAM clock pins and is the layout that README.md reports.
+``r12-routed.png`` shows it, ``r12-stages.rst`` and ``r12-regfile.rst`` are
+its stage slack and register-file report.
