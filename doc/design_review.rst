@@ -5,8 +5,8 @@ Design review findings
 These findings were raised against the plan before any RTL existed. Each
 has its failing case in the plan, the fix now in the specification, and the
 test or run that shows the fix holds. The state column gives the result of
-sign-off run 09 (bench 16 of 16 items, mutants 27 of 30 and 20 of 20) and of
-the model tests (``make model_test``).
+sign-off run 12 (bench 16 of 16 items, mutants 27 of 30 and 20 of 20, faults
+6 of 6) and of the model tests (``make model_test``).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,8 @@ the model tests (``make model_test``).
      - No stage before WC; stages 1 to 5 need 0.6 ns of slack at the first
        synthesis, or their RTL is restructured.
      - First-synthesis and placed timing reports by stage.
-     - closed: synthesis keeps 0.6 ns; stages 1 to 5 keep 0.657 ns or more routed
+     - closed: synthesis keeps 0.6 ns; routed, stage 2 keeps 0.566 ns and
+       stages 1, 3, 4 and 5 0.700 ns or more (run 12)
    * - DR-6
      - A sweep-range change mid-acquisition mixed two frequency grids.
      - Configuration acts only on ``APPLY``; an ``APPLY`` restarts every
@@ -72,7 +73,8 @@ the model tests (``make model_test``).
      - The core formula counted six SRAMs at every ``NUM_CH``.
      - Core area uses ``NUM_CH`` x 49,488.5 um2.
      - Floorplan report: starting utilization.
-     - closed: 52.98% at start
+     - closed: 52.98% at start on the RTL of the freeze; 54.99% on the RTL
+       with ``VSTART`` (SR-4), in the same outline
    * - DR-10
      - The SRAM rows fitted the east three quarters by 26 um.
      - Both rows flush with the east core edge; south pins west of the
@@ -124,7 +126,8 @@ the specification before RTL freeze.
        and the VSB timing loop never locked.
      - The detector works on ``z``; VSB uses the in-phase rail alone.
      - Bench run ``vsb``; model test of VSB timing lock.
-     - open: ``vsb`` passes bit-exact, but the model test of VSB timing lock fails on 3 of 6 channels
+     - open: ``vsb`` passes bit-exact, but the model test of VSB timing
+       lock fails on channels 0, 2 and 5 (see SR-1 and LR-2, measured)
    * - LR-3
      - One pair of timing gains for all channels: no setting settled both
        11.8 Msym/s and 6.952 Msym/s channels in the workload.
@@ -221,7 +224,7 @@ model tests (``make model_test``) and the bench of sign-off run 12.
      - Already handled: ``a2`` is S14, ``a1`` S15 and ``p`` S18, with no
        narrowing before the final round and saturate (Farrow resampler).
        Step 1 is a 14x16 and step 2 an 18x16 multiply; stages 2 and 3 close
-       with 0.676 ns and 0.664 ns of slack (run 11, routed, slow corner).
+       with 0.566 ns and 0.700 ns of slack (run 12, routed, slow corner).
      - Run ``tag_errors`` (second part): the exact case and full-scale
        patterns at ``mu`` near 0, 1/2 and 1; model tests against the exact
        parabola, rounded half up and saturated; fault ``narrow_horner``.

@@ -64,8 +64,8 @@ The timing views leave out the exceptions with ``-to`` of
 no arc in a view. The timing views hold the ``func`` mode only.
 
 Layout figures below come from the layout that ``make finish`` builds from
-the frozen RTL, judged by sign-off run 08 and measured by ``make measure``
-(records in ``runs/``).
+the RTL of 7e28222, judged by sign-off run 12 and measured by
+``make measure`` (records in ``runs/``).
 
 Outline
 =======
@@ -75,7 +75,9 @@ core area is the synthesized cell area with scan flip-flops plus the six SRAMs,
 divided by a starting utilization of 53%. The core sits three cell rows
 (11.34 um) inside the die at the north and south edges. The outline is fixed
 at RTL freeze: the die is 1844.64 x 922.32 um (1,701,348 um2) and the core
-1810.08 x 899.64 um, at 52.98% starting utilization.
+1810.08 x 899.64 um, at 52.98% starting utilization. ``VSTART``, added
+after the freeze, raised the starting utilization to 54.99% in the same
+outline.
 
 The SRAMs stand in two rows of three, flush with the east core edge. Channels 0
 to 2 are in the north row (orientation R0, pins facing south) and channels 3
@@ -171,10 +173,10 @@ IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). Sign-off run 10 judges it at the workload's power,
-44.0 mW at the typical corner, with each rail fed at the 72 points above
-(``signoff/ctr_power.toml``): the worst drop is 0.062% (0.74 mV). Fed over
-every pin shape, as in run 09, it is 0.05%. The chip's drop up
+specification's). Sign-off run 12 judges it at the workload's power,
+45.9 mW at the typical corner, with each rail fed at the 72 points above
+(``signoff/ctr_power.toml``): the worst drop is 0.068% (0.82 mV). Fed over
+every pin shape, as in run 09, it was 0.05% at 44.0 mW. The chip's drop up
 to those points adds to the block's drop, so the chip's share is its own
 limit for the whole path less the block's figure.
 
@@ -214,13 +216,13 @@ registers of one clock are balanced to a target skew of 0.15 ns. Measured by
 =========  ======  ==================  ==================
 clock      corner  insertion mean, ns  skew, ns
 =========  ======  ==================  ==================
-clk_dsp    slow    1.306               0.131
-clk_dsp    fast    0.571               0.064
-pclk       slow    0.774               0.010
-pclk       fast    0.334               0.010
+clk_dsp    slow    1.341               0.139
+clk_dsp    fast    0.591               0.054
+pclk       slow    0.843               0.032
+pclk       fast    0.364               0.013
 =========  ======  ==================  ==================
 
-The six SRAM clock pins arrive between 0.059 ns before and 0.004 ns after
+The six SRAM clock pins arrive between 0.045 ns before and 0.011 ns after
 the mean of the ``clk_dsp`` flip-flops at the slow corner. The Liberty views carry the
 insertion delay in their arcs.
 

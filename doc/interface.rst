@@ -898,11 +898,12 @@ Measured figures
 The figures below come from unit simulations of ``u_apb`` (``ctr_apb`` with
 ``ctr_reset_sync``) on the simulator, zero delay, ``clk_dsp`` 7.04 ns,
 ``pclk`` 20 ns, seed 1, run on 2026-12-19 against the register bank before
-the per-channel ``TGAIN[c]`` and the 16-bit ``CORNER`` (Plan review
-findings, Later findings, LR-3 and LR-5). Since
-then the register bank has changed only in those two register fields and the
-widths that carry them; the request, acknowledge and synchronizer logic the
-figures measure is unchanged. The runs were not repeated. Their harnesses are
+the per-channel ``TGAIN[c]``, the 16-bit ``CORNER`` (Design review
+findings, Later findings, LR-3 and LR-5) and ``VSTART[c]`` (Design review
+findings, Second plan review, SR-4). Since then the register bank has
+changed only in those register fields and the widths that carry them; the
+request, acknowledge and synchronizer logic the figures measure is
+unchanged. The runs were not repeated. Their harnesses are
 not yet part of the repository.
 
 .. list-table::
@@ -930,16 +931,22 @@ not yet part of the repository.
      - pass
      - the register bank's directed harness
 
-The bench of sign-off run 08 (SIGNOFF PASS, RTL of d1f4b32, ``clk_dsp``
+The bench of sign-off run 12 (SIGNOFF PASS, RTL of 7e28222, ``clk_dsp``
 7.04 ns, ``pclk`` 20 ns) measured an output latency of 7 cycles at the ports
-in its ``workload`` run. Its runs ``apb``, ``tag_errors``, ``restart`` and
-``reset_traffic`` cover the register map, the blanking, the carrier restart
-and the first access after reset against the reference model. These runs
-were not repeated for this document.
+in its ``workload`` run. Its runs ``apb``, ``tag_errors``, ``restart``,
+``acquisition`` and ``reset_traffic`` cover the register map, the blanking,
+the carrier restart, the VSB start frequency and the first access after
+reset against the reference model.
 
 Open point
 ==========
 
-The model test of VSB timing lock fails on 3 of 6 channels (Plan review
-findings, Later findings, LR-2). The bench run ``vsb`` matches the reference
-model bit for bit. Whether the timing loop of a VSB channel locks is open.
+The model test of VSB timing lock fails on channels 0, 2 and 5 (Design
+review findings, Later findings, LR-2, and Second plan review, SR-1). The
+bench run ``vsb`` matches the reference model bit for bit. Whether the
+timing loop of a VSB channel locks is open.
+
+The lock bit of a VSB channel does not show carrier lock: the pilot error
+carries the VSB data, so ``|ec| < LOCK_ERR`` holds about as often off
+frequency as locked (Design review findings, Second plan review, Other
+weakness found).
