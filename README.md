@@ -10,7 +10,7 @@ sweep whose metrics live in the channel's own 256x32 SRAM. The block is one
 flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), at 142 MHz on `clk_dsp`
 with an APB3 register bank on `pclk`.
 
-![Routed layout of ctr: SRAM rows north and south, logic band between them, data from west to east](runs/r08-routed.png)
+![Routed layout of ctr: SRAM rows north and south, logic band between them, data from west to east](runs/r12-routed.png)
 
 The specification is [spec/ctr.rst](spec/ctr.rst), the review findings and
 their tests are in [doc/design_review.rst](doc/design_review.rst), and the user documents
@@ -18,46 +18,56 @@ are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Figures are from sign-off run 10 (`signoff run signoff/ctr.toml`, at commit
-5a69c7f) on the layout that `make finish` builds from the RTL of commit
-d1f4b32; the commits after it leave the layout unchanged (`make fresh` at
-the head of this history rebuilds the same DEF and netlist, byte for byte). The source
-column names the check or command. Slow corner is `slow_1p08V_125C` with
+Figures are from sign-off run 12 (`signoff run signoff/ctr.toml`, at commit
+d3d65ff) on the layout that `make finish` builds from the RTL of commit
+7e28222 with the flow of commit 1229efc; the commits after it leave the
+layout unchanged (`make fresh` at the head of this history rebuilds the same
+DEF and netlist, byte for byte). The source column names the check or
+command. Slow corner is `slow_1p08V_125C` with
 maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `clk_dsp` setup, mode `func`, slow | 7.04 ns, 0.2 ns uncertainty | +0.490 ns WNS, TNS 0 | run 10, slack |
-| stage slack, stages 1 to 5 | 0.6 ns at first synthesis | 0.657 ns least, on the routed layout | `make measure`, [runs/r08-stages.rst](runs/r08-stages.rst) |
-| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.065 ns WNS, TNS 0 | run 10, slack |
-| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.646 ns WNS | run 10, slack |
-| `pclk` | 20 ns, asynchronous | met, crossings bounded by 7.04 ns | run 10, slack, constrained |
-| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | run 10, sdc, slack |
-| outline | rectangle 2:1, 53% start | 1844.64 x 922.32 um, 52.98% | `make measure` |
-| utilization after routing | | 55.41% (cells and SRAMs) | run 10, placement |
-| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | run 10, routing |
-| static IR drop | 3% per rail | 0.062% (0.74 mV) at 44.0 mW | run 10, ir and power (workload, typical corner; 72 feed points a rail where three chip straps cross the TopMetal1 pins) |
-| hold buffers | under 8% of cell area | 0.88% | `make measure` |
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns, 0.2 ns uncertainty | +0.341 ns WNS, TNS 0 | run 12, slack |
+| stage slack, stages 1 to 5 | 0.6 ns at first synthesis | synthesis keeps 0.6 ns; routed, 0.566 ns at stage 2, 0.700 ns or more at the others | `make measure`, [runs/r12-stages.rst](runs/r12-stages.rst) |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.089 ns WNS, TNS 0 | run 12, slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.844 ns WNS | run 12, slack |
+| `pclk` | 20 ns, asynchronous | met, crossings bounded by 7.04 ns | run 12, slack, constrained |
+| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | run 12, sdc, slack |
+| outline | rectangle 2:1, 53% start, fixed at RTL freeze | 1844.64 x 922.32 um, 52.98% at freeze; 54.99% on the current RTL | `make targets`, `make measure` |
+| utilization after routing | | 57.82% (cells and SRAMs) | run 12, placement |
+| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | run 12, routing |
+| static IR drop | 3% per rail | 0.068% (0.82 mV) at 45.9 mW | run 12, ir and power (workload, typical corner; 72 feed points a rail where three chip straps cross the TopMetal1 pins) |
+| hold buffers | under 8% of cell area | 0.96% | `make measure` |
 | output latency | 10 cycles | 7 cycles | bench workload, RTL and routed netlist |
 | loop latency | 12 cycles | 12 cycles | bench workload, RTL and routed netlist |
 | throughput | 1 sample per cycle | 1.0 | bench workload |
-| size | about 31,000 cells, at most 62,000 | 34,169 cells, six SRAMs | run 10, size |
-| DRC, LVS | clean, no waiver | clean | run 10, drc, lvs |
+| size | about 31,000 cells, at most 62,000 | 35,881 cells, six SRAMs | run 12, size |
+| DRC, LVS | clean, no waiver | clean | run 12, drc, lvs |
 
 The register-file report of `u_ctx` (cell area, slack by port at both
-corners, hold buffers) is [runs/r08-regfile.rst](runs/r08-regfile.rst).
+corners, hold buffers) is [runs/r12-regfile.rst](runs/r12-regfile.rst).
 `make measure` reprints it on the current layout.
 
 ## Status
 
-Sign-off run 10 gives SIGNOFF PASS: every check of the sign-off command
-passed or was not applicable, and the bench caught each of the three faults
-planted in `tests/faults/`. RTL is frozen (see "RTL freeze and outline" in
-the specification).
+Sign-off run 12 gives SIGNOFF PASS: every check of the sign-off command
+passed or was not applicable, and the bench caught each of the six faults
+planted in `tests/faults/`. RTL is frozen as of 65648b2 with two later
+changes, each for a named finding (see "RTL freeze and outline" in the
+specification). The later one, `VSTART[c]`, raised the starting utilization
+in the frozen outline from 52.98% to 54.99%; the outline was kept, as it is
+fixed at RTL freeze.
 
 Closed:
 - specification, reference model, RTL, testbench (twelve runs), coverage
   (99.9% lines, 98.0% branches) and mutants (27 of 30, 20 of 20)
+- the second plan review (cases SR-1 to SR-5 in the design review): the
+  timing NCO's borrow, the realignment after a tag error and the Horner
+  operand width are shown by directed cases in the `tag_errors` run, model
+  tests and planted faults; each VSB channel has its own start frequency
+  `VSTART[c]`, and the channelizer places a VSB pilot at 0 Hz
+- an antenna diode on each input port's net, for the chip's antenna check
 - constraints for modes `func` and `shift`, the flow to GDS, scan (nine
   chains, flushed by `make scan_flush`), clock trees, hand-off views
 - the project's own checks: scan flush, four-state reset check, equivalence
@@ -65,11 +75,17 @@ Closed:
   buffers, register-file report, latencies on the routed netlist
 
 Open:
-- VSB timing lock (review finding LR-2): the `vsb` run passes bit-exact, but
-  the model test `test_vsb_timing_locks` fails on three of six channels. The
-  Gardner detector on the in-phase rail has a weak timing signal for VSB
-  (about 40 LSB against 370 LSB rms of self-noise in the model). A VSB timing
-  detector of another kind is the next step.
+- VSB timing lock (review findings LR-2 and SR-1): the `vsb` run passes
+  bit-exact, but the model test `test_vsb_timing_locks` fails on channels 0,
+  2 and 5. The in-phase Gardner error has a third of the QAM error's slope
+  and its zero moves with the carrier phase (0.069 symbol periods at 0.2 rad,
+  `python3 model/vsb_bias.py`). A VSB timing detector that does not depend
+  on the carrier phase is the next step.
+- The lock bit of a VSB channel does not show carrier lock, since the pilot
+  error carries the VSB data. Tests judge a VSB pull-in by the carrier
+  frequency.
+- Stage 2 keeps 0.566 ns of setup slack on the routed layout, against the
+  0.6 ns that the plan asks at the first synthesis (where it is met).
 - The static IR drop is judged at 72 feed points a rail, where three chip
   TopMetal2 straps are taken to cross the block's TopMetal1 pins (see the
   integration notes). The chip's grid adds its own drop.
@@ -96,8 +112,8 @@ after reset on that netlist. CI runs it through `.ci/run`.
   integration.
 - `make measure`, `make netlist_latency TEST_STAGE=final`: the project's own
   measurements of the routed layout.
-- `signoff run signoff/ctr.toml`: the whole sign-off (about 18 minutes on
-  8 cores).
+- `signoff run signoff/ctr.toml`: the whole sign-off (about 19 minutes on
+  8 cores). `make finish` takes about two minutes from RTL to GDS.
 
 `build/` may be a link to a folder elsewhere.
 
