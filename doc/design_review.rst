@@ -248,13 +248,29 @@ stimulus and detector                       slope, /symbol   zero, symbols   wan
 The slope is the error's mean per symbol period of timing error, over the
 mean interpolant power. The I and Q cancellation is gone: the in-phase error
 has a slope. It is a third as steep as the QAM error, and a carrier phase
-error moves its zero. In the closed loop the failing channels hold a timing
-error of 0.03 to 0.12 symbol periods that drifts with the pilot loop's
-phase. Probes of the ``vsb`` run's model trace (not kept) tried the timing
-gains ``KPT`` 0 to 2 with ``KIT`` 6 to 11 and the carrier gains ``KPC`` 2
-to 5 with ``KIC`` 8 to 12; none met the test's criteria on all six channels.
-The next step is a VSB timing detector that does not depend on the carrier
-phase, or a pilot loop with less phase wander.
+error moves its zero.
+
+In the closed loop the failing channels hold a timing error of 0.03 to 0.12
+symbol periods that moves over thousands of symbols. Probes of the model
+(not kept) narrowed the cause without settling it:
+
+* The timing gains ``KPT`` 0 to 3 with ``KIT`` 6 to 12 and the carrier gains
+  ``KPC`` 2 to 5 with ``KIC`` 8 to 12 all left at least two of the six
+  channels outside the test's criteria. Runs four times longer let the
+  error wander further (up to 0.4 symbol periods).
+* With the carrier held exact (pilot at 0 Hz, carrier gains 15), three
+  channels still missed, so the carrier phase is not the whole cause.
+* With 8 more fraction bits in ``tint``, so that ``rsh(et, KIT)`` keeps its
+  resolution, the result did not improve.
+* With the timing loop frozen and the symbol rate 200 ppm off, the error's
+  mean against the timing error is a clean S-curve through 0 with a slope
+  near 0.2; the detector itself is sound on average.
+
+The open candidates are the dependence of the in-phase error on ``mu``
+through the resampler's interpolation error (at 2.2 samples a symbol), and
+the loop's response to the error's slow components. The next step is to
+measure the error by ``mu`` in the closed loop, then a VSB detector or
+resampler that removes that dependence.
 
 Other weakness found
 --------------------

@@ -77,10 +77,11 @@ Closed:
 Open:
 - VSB timing lock (review findings LR-2 and SR-1): the `vsb` run passes
   bit-exact, but the model test `test_vsb_timing_locks` fails on channels 0,
-  2 and 5. The in-phase Gardner error has a third of the QAM error's slope
-  and its zero moves with the carrier phase (0.069 symbol periods at 0.2 rad,
-  `python3 model/vsb_bias.py`). A VSB timing detector that does not depend
-  on the carrier phase is the next step.
+  2 and 5, which hold 0.03 to 0.12 symbol periods of timing error. The
+  in-phase Gardner error has a third of the QAM error's slope and its zero
+  moves with the carrier phase (0.069 symbol periods at 0.2 rad,
+  `python3 model/vsb_bias.py`). The cause is not settled; the probes so far
+  are listed in the design review (SR-1 and LR-2, measured).
 - The lock bit of a VSB channel does not show carrier lock, since the pilot
   error carries the VSB data. Tests judge a VSB pull-in by the carrier
   frequency.
