@@ -252,25 +252,32 @@ error moves its zero.
 
 In the closed loop the failing channels hold a timing error of 0.03 to 0.12
 symbol periods that moves over thousands of symbols. Probes of the model
-(not kept) narrowed the cause without settling it:
+(not kept, run with the ``vsb`` run's settings: timing gains (1, 8), carrier
+gains (2, 8)) measured the cause:
 
-* The timing gains ``KPT`` 0 to 3 with ``KIT`` 6 to 12 and the carrier gains
-  ``KPC`` 2 to 5 with ``KIC`` 8 to 12 all left at least two of the six
-  channels outside the test's criteria. Runs four times longer let the
-  error wander further (up to 0.4 symbol periods).
-* With the carrier held exact (pilot at 0 Hz, carrier gains 15), three
-  channels still missed, so the carrier phase is not the whole cause.
-* With 8 more fraction bits in ``tint``, so that ``rsh(et, KIT)`` keeps its
-  resolution, the result did not improve.
-* With the timing loop frozen and the symbol rate 200 ppm off, the error's
-  mean against the timing error is a clean S-curve through 0 with a slope
-  near 0.2; the detector itself is sound on average.
+* With the timing loop frozen, the error ``et`` has a slope of 62 LSB per
+  symbol period on VSB against about 228 on QAM at 6.952 Msym/s, and a
+  spread of about 400 LSB per symbol.
+* At that slope the loop with gains (1, 8) has, by a linear estimate, a
+  damping of about 0.25 and
+  settles in about 17,000 symbols; the run has 2,260 a channel. A noiseless
+  detector of the same slope, with the carrier exact, passed 3 of 6
+  channels.
+* Raising the detector's or the proportional gain by 2 to 16 passed 1 of 6
+  channels or none: the detector's noise then reaches the timing.
+* The pilot loop triples the detector's slow noise: over blocks of 256
+  symbols, 2 to 7.5 LSB with the pilot loop against 0.7 to 2.4 LSB with the
+  carrier exact. The pilot error ``z_q`` carries the VSB quadrature data.
+* Exact interpolants in place of the resampler's, and the pilot's DC taken
+  out of ``g_mid_i``, did not help (1 of 6 channels each).
 
-The open candidates are the dependence of the in-phase error on ``mu``
-through the resampler's interpolation error (at 2.2 samples a symbol), and
-the loop's response to the error's slow components. The next step is to
-measure the error by ``mu`` in the closed loop, then a VSB detector or
-resampler that removes that dependence.
+A decision-directed Mueller-Muller error on the in-phase rail of the on-time
+``z`` (an 8-level slicer after the pilot's DC is taken out) passed 6 of 6
+channels with the carrier exact (settled within 68 symbols, tail spread
+0.004 symbol periods or less), and none with the pilot loop, whose phase
+jitter turns quadrature data into slicer errors. A VSB timing fix therefore
+needs both a detector of low self-noise and a quieter VSB carrier error.
+Neither is built.
 
 Other weakness found
 --------------------

@@ -80,8 +80,11 @@ Open:
   2 and 5, which hold 0.03 to 0.12 symbol periods of timing error. The
   in-phase Gardner error has a third of the QAM error's slope and its zero
   moves with the carrier phase (0.069 symbol periods at 0.2 rad,
-  `python3 model/vsb_bias.py`). The cause is not settled; the probes so far
-  are listed in the design review (SR-1 and LR-2, measured).
+  `python3 model/vsb_bias.py`). Model probes put the cause in the detector's
+  weak slope and high self-noise, made worse by the pilot loop's phase
+  jitter. A fix needs a VSB timing error of lower self-noise (a
+  decision-directed error passed with the carrier exact) and a quieter VSB
+  carrier error; neither is built (design review, SR-1 and LR-2, measured).
 - The lock bit of a VSB channel does not show carrier lock, since the pilot
   error carries the VSB data. Tests judge a VSB pull-in by the carrier
   frequency.
