@@ -48,8 +48,9 @@ sign-off run 12 (bench 16 of 16 items, mutants 27 of 30 and 20 of 20, faults
      - No stage before WC; stages 1 to 5 need 0.6 ns of slack at the first
        synthesis, or their RTL is restructured.
      - First-synthesis and placed timing reports by stage.
-     - closed: synthesis keeps 0.6 ns; routed, stage 2 keeps 0.566 ns and
-       stages 1, 3, 4 and 5 0.700 ns or more (run 12)
+     - closed: met at the freeze (synthesis's layout estimate met the clock
+       built 0.6 ns short); routed, stage 2 keeps 0.566 ns and stages 1, 3,
+       4 and 5 0.700 ns or more (run 12)
    * - DR-6
      - A sweep-range change mid-acquisition mixed two frequency grids.
      - Configuration acts only on ``APPLY``; an ``APPLY`` restarts every

@@ -29,7 +29,7 @@ maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
 | target | limit | result | source |
 |---|---|---|---|
 | `clk_dsp` setup, mode `func`, slow | 7.04 ns, 0.2 ns uncertainty | +0.341 ns WNS, TNS 0 | run 12, slack |
-| stage slack, stages 1 to 5 | 0.6 ns at first synthesis | synthesis keeps 0.6 ns; routed, 0.566 ns at stage 2, 0.700 ns or more at the others | `make measure`, [runs/r12-stages.rst](runs/r12-stages.rst) |
+| stage slack, stages 1 to 5 | 0.6 ns at first synthesis | met at the freeze (layout estimate of synthesis met the clock built 0.6 ns short, 0.02 ns to spare); on the current RTL that estimate misses it by 0.12 ns in stage 7; routed, 0.566 ns at stage 2, 0.700 ns or more at stages 1, 3, 4 and 5 | `make synth`, `make measure`, [runs/r12-stages.rst](runs/r12-stages.rst) |
 | hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.089 ns WNS, TNS 0 | run 12, slack |
 | setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.844 ns WNS | run 12, slack |
 | `pclk` | 20 ns, asynchronous | met, crossings bounded by 7.04 ns | run 12, slack, constrained |
@@ -89,7 +89,9 @@ Open:
   error carries the VSB data. Tests judge a VSB pull-in by the carrier
   frequency.
 - Stage 2 keeps 0.566 ns of setup slack on the routed layout, against the
-  0.6 ns that the plan asks at the first synthesis (where it is met).
+  0.6 ns that the plan asks at the first synthesis (met at the freeze). On
+  the RTL with `VSTART`, synthesis's layout estimate misses the clock built
+  0.6 ns short by 0.12 ns, on a stage-7 path from `u_fd4` into `u_acq`.
 - The static IR drop is judged at 72 feed points a rail, where three chip
   TopMetal2 straps are taken to cross the block's TopMetal1 pins (see the
   integration notes). The chip's grid adds its own drop.
