@@ -67,3 +67,15 @@ max = 10                       # sample arrival to its interpolant leaving
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 12                       # sample arrival to its timing or carrier error reaching the NCO
+
+# Outline, fixed at RTL freeze: a 2:1 rectangle, 1844.64 x 922.32 um, sized for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1701347.0
+max = 1701350.0                # 1844.64 x 922.32 um = 1,701,348.4 um2
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999                    # long side west to east
+max = 2.001
