@@ -42,7 +42,7 @@
     "plusargs": ["+test=workload", "+test=qam_fast", "+test=qam256_offset", "+test=vsb", "+test=acquisition", "+test=sweep_change", "+test=carrier_wrap", "+test=tag_errors", "+test=reset_traffic", "+test=restart", "+test=apb", "+test=timing_slow"],
     "timescale": "1ns/1ps"
   },
-  "spec": "spec/ctr.rst",
+  "spec": "doc/plan.rst",
   "model": "model/ctr_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",

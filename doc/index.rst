@@ -3,8 +3,8 @@ Callirrhoe-CTR documentation
 ===============================
 
 Callirrhoe-CTR is the carrier and timing recovery front end of a six-channel
-cable demodulator, hardened as the IHP SG13G2 block ``ctr``. The
-specification is the authority on widths, arithmetic and cycle behaviour.
+cable demodulator, hardened as the IHP SG13G2 block ``ctr``. The plan
+(the specification) is the authority on widths, arithmetic and cycle behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -12,9 +12,9 @@ specification is the authority on widths, arithmetic and cycle behaviour.
 
    * - document
      - content
-   * - `Callirrhoe-CTR carrier and timing recovery: specification
-       <../spec/ctr.rst>`_
-     - function, pipeline, arithmetic, registers, latencies
+   * - `Callirrhoe-CTR carrier and timing recovery: plan <plan.rst>`_
+     - the specification: function, pipeline, arithmetic, registers,
+       latencies, floorplan and clocking
    * - `Design review findings <design_review.rst>`_
      - faults found in the plan and later, their fixes and the tests or runs
        that cover them

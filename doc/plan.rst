@@ -1,6 +1,6 @@
-===========================================================
-Callirrhoe-CTR carrier and timing recovery: specification
-===========================================================
+================================================
+Callirrhoe-CTR carrier and timing recovery: plan
+================================================
 
 Callirrhoe-CTR is the carrier and timing recovery front end of a six-channel
 cable demodulator. It takes one complex sample per ``clk_dsp`` cycle from the

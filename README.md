@@ -12,7 +12,8 @@ with an APB3 register bank on `pclk`.
 
 ![Routed layout of ctr: SRAM rows north and south, logic band between them, data from west to east](runs/r12-routed.png)
 
-The specification is [spec/ctr.rst](spec/ctr.rst), the review findings and
+The plan, which is the specification with its floorplan and clocking, is
+[doc/plan.rst](doc/plan.rst). The review findings and
 their tests are in [doc/design_review.rst](doc/design_review.rst), and the user documents
 are in [doc/](doc/index.rst).
 
@@ -144,5 +145,5 @@ Verilator, OpenROAD (pictures), KLayout (GDS merge) and Python 3 with NumPy
 | `scripts/` | the project's measurements of the layout |
 | `tools/` | tool settings, synthesis script, equivalence and test commands |
 | `signoff/` | sign-off configuration and limits |
-| `spec/`, `doc/` | specification, review table, interface and integration notes |
+| `doc/` | plan (specification, floorplan, clocking), review table, interface and integration notes |
 | `runs/` | table and records of the layout and sign-off runs |
