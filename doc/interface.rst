@@ -416,6 +416,11 @@ Register map
      - RW
      - 0
      - lock detector settings
+   * - 0x028
+     - ``VLOCK``
+     - RW
+     - 0x000007FF
+     - VSB lock detector pilot level
    * - 0x040 + 4c
      - ``TSTEP[c]``
      - RW
@@ -578,7 +583,7 @@ transfer).
      - ``LOCK_ERR``
      - RW
      - 0
-     - U12
+     - U12; QAM channels only
    * - ``LOCK``
      - [20:16]
      - ``LOCK_ON``
@@ -591,6 +596,15 @@ transfer).
      - RW
      - 0
      - U5
+   * - ``VLOCK``
+     - [10:0]
+     - ``L``
+     - RW
+     - 0x7FF
+     - U11; VSB channels only. A VSB channel's lock detector counts a
+       symbol when its pilot average, the in-phase interpolant low-passed by
+       2^-9 per symbol, is at least ``L``. At the reset value no VSB channel
+       shows lock.
    * - ``TSTEP[c]``
      - [19:0]
      - ``W``
@@ -629,7 +643,10 @@ transfer).
      - lock bit of channel c
      - R
      - 0
-     -
+     - the lock detector's bit: in QAM tracking it counts carrier errors
+       below ``LOCK_ERR``, in VSB pilot averages of at least ``VLOCK``
+       (Callirrhoe-CTR carrier and timing recovery: plan, Carrier loop filter
+       and lock detector)
    * - ``ERRCOUNT``
      - [15:0]
      - tag-error count
@@ -941,12 +958,7 @@ reset against the reference model.
 Open point
 ==========
 
-The model test of VSB timing lock fails on channels 0, 2 and 5 (Design
+The model test of VSB timing lock fails on channels 0, 2, 4 and 5 (Design
 review findings, Later findings, LR-2, and Second plan review, SR-1). The
 bench run ``vsb`` matches the reference model bit for bit. Whether the
 timing loop of a VSB channel locks is open.
-
-The lock bit of a VSB channel does not show carrier lock: the pilot error
-carries the VSB data, so ``|ec| < LOCK_ERR`` holds about as often off
-frequency as locked (Design review findings, Second plan review, Other
-weakness found).

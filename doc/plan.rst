@@ -204,6 +204,8 @@ C      ``lock``              6      {bit, U5}      RD      WC, edge 8
 =====  ====================  =====  =============  ======  =====================================
 
 A channel holds 295 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
+In state ``VSB``, ``fd_i`` holds the pilot average of the lock detector (S16
+in units of 2^-4 LSB) and ``fd_q`` is not used.
 Each write port takes its data from pipeline registers: WA from the stage-1
 results registered at edge 1, WB from the stage-2 results registered at edge 2,
 and WC from the stage-7 results registered at edge 7. RD reads the whole of
@@ -385,14 +387,42 @@ updates the loop with the gain exponents ``KPC`` and ``KIC`` (0 to 15)::
     cint'  = sat20(cint + rsh(ec * 256, KIC))
     cfreq' = sat16(rsh(cint', 4) + rsh(ec * 16, KPC))
 
-and the lock detector, with ``LOCK_ERR``, ``LOCK_ON`` and ``LOCK_OFF`` from
-``LOCK``::
+and the lock detector, with ``LOCK_ON`` and ``LOCK_OFF`` from ``LOCK``::
 
-    cnt'  = |ec| < LOCK_ERR ? min(cnt + 1, 31) : max(cnt - 1, 0)
+    cnt'  = good ? min(cnt + 1, 31) : max(cnt - 1, 0)
     bit'  = cnt' >= LOCK_ON ? 1 : (cnt' <= LOCK_OFF ? 0 : bit)
 
+In state ``TRACK`` (QAM), ``good`` is ``|ec| < LOCK_ERR`` (``LOCK_ERR`` from
+``LOCK``). In state ``VSB``, ``good`` tests the pilot average ``fd_i`` as
+read in RD against ``L`` (U11, from ``VLOCK``), and the sample then updates
+the average with its own in-phase interpolant::
+
+    good  = fd_i >= 16 * L
+    fd_i' = fd_i + rsh(16 * z_i - fd_i, 9)
+
+``fd_i`` moves towards ``16 * z_i`` and never past it, so it stays within S16
+without saturation. The VSB data are zero-mean, so ``fd_i / 16`` settles on
+the pilot's in-phase level ``P cos(phi)`` (``P`` the pilot amplitude, ``phi``
+the residual carrier phase) with a time constant of 512 symbols. A pilot
+that the loop has not pulled in rotates, and its average decays; without a
+pilot the average stays near 0. ``LOCK_ERR`` has no effect on a VSB channel
+and ``VLOCK`` none on a QAM channel.
+
 ``lock`` is ``{bit, cnt}``. A sample without a carrier error writes ``cint``,
-``cfreq`` and ``lock`` back unchanged.
+``cfreq``, ``lock`` and ``fd_i`` back unchanged.
+
+VSB lock
+--------
+
+``L`` is set to about 0.6 of the pilot's in-phase level. The channelizer's
+gain sets that level: for a VSB signal of 420 LSB rms the pilot is 114 LSB
+and ``L`` = 71. With a pilot within 6 kHz of ``f_vsb`` and ``KPC``/``KIC``
+of 2/8 or 4/10, the lock bit is 1 from 2,000 symbols after ``START`` on; the
+vsb and acquisition runs measure 447 to 1,769 symbols. With ``KPC``/``KIC``
+of 4/10 a pilot 50 kHz or more from ``f_vsb`` is not pulled in, and its
+channel never shows lock; nor does a VSB channel without a pilot. ``VLOCK``
+resets to 2047, above any pilot level, so no VSB channel shows lock until it
+is set.
 
 Acquisition (``u_acq``), stage 7
 ================================
@@ -444,7 +474,8 @@ steps its state in stage 7. Fields not named keep their value.
   Ties keep the lowest index. ``cfreq = f_start`` while reading.
 
 ``TRACK``, ``VSB``
-  Carrier loop and lock detector as above.
+  Carrier loop and lock detector as above; in ``VSB`` the lock detector's
+  pilot average in ``fd_i``.
 
 The timing loop runs in every state.
 
@@ -545,6 +576,7 @@ address   name          acc  reset        fields
 0x020     CORNER        RW   0            [15:0] ``T``, U16
 0x024     LOCK          RW   0            [11:0] ``LOCK_ERR``, U12; [20:16] ``LOCK_ON``;
                                           [28:24] ``LOCK_OFF``
+0x028     VLOCK         RW   0x7FF        [10:0] ``L``, U11: the VSB lock detector's pilot level
 0x040+4c  TSTEP[c]      RW   0x10000      [19:0] ``W`` of channel c, U4.16
 0x060+4c  TGAIN[c]      RW   0            [3:0] ``KPT``, [11:8] ``KIT`` of channel c
 0x080     STATUS        RO   0            [0] tag-error sticky bit; [8+c] lock bit of channel c

@@ -137,7 +137,10 @@ def vsb():
     plans = [ChannelPlan("vsb", VSB_RATE, ppm=[10, -10, 0, 20, -20, 5][c], offset_hz=offsets[c], phase=c,
                          timing_error=R.TIMING_ERRORS[c], seed=300 + c, start_hz=VSB_START_HZ) for c in range(NUM_CH)]
     settings = R.base_settings(plans, carrier=(2, 8), lock=VSB_LOCK)
-    return R.traffic_run("vsb", 30000, plans, settings)
+    run = R.traffic_run("vsb", 30000, plans, settings)
+    # STATUS every 2,000 cycles shows each channel's lock bit rise as its pilot loop pulls in
+    run.transfers += [tr.read(rg.STATUS, tr.pclk_after(cycle)) for cycle in range(4000, 30000, 2000)]
+    return run
 
 
 MIXED_SWEEP = (R.frequency_word(-200e3), R.frequency_word(25e3), 16, 2, 48)
@@ -404,7 +407,7 @@ def apb():
     add(tr.read(rg.MODE, edge))
     add(tr.read(rg.ID + 1, edge))
     add(tr.read(rg.ID + 3, edge))
-    for address in (0x00C, 0x028, 0x03C, 0x078, 0x090, 0x0BC, 0x100, 0x800, 0xFFC):
+    for address in (0x00C, 0x02C, 0x03C, 0x078, 0x090, 0x0BC, 0x100, 0x800, 0xFFC):
         add(tr.read(address, edge))
         add(tr.write(address, 0x12345678, edge))
     for address in [rg.ID] + rg.status_addresses(NUM_CH):

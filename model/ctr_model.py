@@ -527,8 +527,13 @@ class CtrModel:
         elif s.error_c is not None:
             if not self._suppressed("carrier", s):
                 wc["cint"], wc["cfreq"] = dp.carrier_filter(wc["cint"], s.error_c, cfg.kpc, cfg.kic)
-            wc["lock_bit"], wc["lock_cnt"] = dp.lock_detector(
-                wc["lock_bit"], wc["lock_cnt"], s.error_c, cfg.lock_err, cfg.lock_on, cfg.lock_off)
+            if state == VSB:
+                wc["lock_bit"], wc["lock_cnt"] = dp.pilot_lock(
+                    wc["lock_bit"], wc["lock_cnt"], wc["fd_i"], cfg.pilot_level, cfg.lock_on, cfg.lock_off)
+                wc["fd_i"] = dp.pilot_average(wc["fd_i"], s.z_i)
+            else:
+                wc["lock_bit"], wc["lock_cnt"] = dp.lock_detector(
+                    wc["lock_bit"], wc["lock_cnt"], s.error_c, cfg.lock_err, cfg.lock_on, cfg.lock_off)
 
     def _suppressed(self, loop, s):
         target = self.suppress.get(loop)

@@ -4,6 +4,7 @@ from arith import rsh, sat, sgn, wrap
 from gen_sincos import table
 
 SINE = table()
+PILOT_SHIFT = 9
 
 
 def timing_nco(tacc, onflag, control, step):
@@ -114,9 +115,14 @@ def carrier_filter(cint, error, kpc, kic):
     return cint_next, cfreq_next
 
 
-def lock_detector(bit, count, error, lock_err, lock_on, lock_off):
-    """Stage 7 lock detector: returns the next lock bit and count (U5)."""
-    if abs(error) < lock_err:
+def pilot_average(average, z_i):
+    """Stage 7 VSB pilot level: average (S16, 2^-4 units) + rsh(16 z_i - average, 8); stays between both terms."""
+    return average + rsh(16 * z_i - average, PILOT_SHIFT)
+
+
+def lock_count(bit, count, good, lock_on, lock_off):
+    """Stage 7 lock counter: returns the next lock bit and count (U5)."""
+    if good:
         count = min(count + 1, 31)
     else:
         count = max(count - 1, 0)
@@ -125,3 +131,13 @@ def lock_detector(bit, count, error, lock_err, lock_on, lock_off):
     elif count <= lock_off:
         bit = 0
     return bit, count
+
+
+def lock_detector(bit, count, error, lock_err, lock_on, lock_off):
+    """Stage 7 QAM lock detector: counts a carrier error below LOCK_ERR in magnitude."""
+    return lock_count(bit, count, abs(error) < lock_err, lock_on, lock_off)
+
+
+def pilot_lock(bit, count, average, pilot_level, lock_on, lock_off):
+    """Stage 7 VSB lock detector: counts a pilot average, as read, of at least 16 VLOCK."""
+    return lock_count(bit, count, average >= 16 * pilot_level, lock_on, lock_off)

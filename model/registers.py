@@ -9,6 +9,7 @@ SWEEP_STEP = 0x018
 SWEEP_SIZE = 0x01C
 CORNER = 0x020
 LOCK = 0x024
+VLOCK = 0x028
 TSTEP = 0x040
 TGAIN = 0x060
 VSTART = 0x0A0
@@ -31,6 +32,7 @@ def config_masks(num_ch):
         SWEEP_SIZE: 0x03FF0FFF,
         CORNER: 0xFFFF,
         LOCK: 0x1F1F0FFF,
+        VLOCK: 0x7FF,
     }
     for c in range(num_ch):
         masks[TSTEP + 4 * c] = 0xFFFFF
@@ -42,6 +44,7 @@ def config_masks(num_ch):
 def config_resets(num_ch):
     """Reset value of every configuration register, by address."""
     values = {address: 0 for address in config_masks(num_ch)}
+    values[VLOCK] = 0x7FF
     for c in range(num_ch):
         values[TSTEP + 4 * c] = 0x10000
     return values
@@ -79,5 +82,6 @@ class Config:
         self.lock_err = lock & 0xFFF
         self.lock_on = (lock >> 16) & 0x1F
         self.lock_off = (lock >> 24) & 0x1F
+        self.pilot_level = registers[VLOCK] & 0x7FF
         self.steps = [registers[TSTEP + 4 * c] for c in range(num_ch)]
         self.f_vsb = [signed16(registers[VSTART + 4 * c]) for c in range(num_ch)]

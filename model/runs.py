@@ -20,6 +20,8 @@ VSB_TIMING_GAINS = (1, 8)
 CARRIER_GAINS = (4, 10)
 CORNER_THRESHOLD = 2800
 LOCK_SETTING = (200, 24, 8)
+# VSB pilot lock at 0.62 of the stimulus's pilot, 1.25 symbol units of 91 LSB
+PILOT_LOCK_LEVEL = 71
 TIMING_ERRORS = (0.06, -0.08, 0.04, -0.05, 0.07, -0.03)
 
 
@@ -88,7 +90,8 @@ class ChannelPlan:
 
     def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
                  amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None, timing_gains=None,
-                 start_hz=0.0):
+                 start_hz=0.0, pilot=st.VSB_PILOT):
+        self.pilot = pilot
         self.timing_error = timing_error
         self.start_hz = start_hz
         self.timing_gains = timing_gains or default_timing_gains(kind, rate)
@@ -125,7 +128,7 @@ def make_streams(plans, count, start):
                                            plan.order)
         elif plan.kind == "vsb":
             signal, symbols, scale = st.vsb(rng, plan.rate, count, NUM_CH, plan.ppm, plan.offset_hz, plan.phase,
-                                            delay=plan.delay)
+                                            delay=plan.delay, pilot=plan.pilot)
             channels[c] = analysis.Channel(c, start, plan.rate, symbols, scale, plan.ppm, plan.delay, NUM_CH)
         elif plan.kind == "tone":
             signal = st.tone(count, NUM_CH, plan.offset_hz, plan.amplitude, plan.phase, plan.step_at, plan.step_size)
@@ -150,6 +153,8 @@ def base_settings(plans, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING, t
     settings += [(rg.VSTART + 4 * c, frequency_word(plan.start_hz) & 0xFFFF) for c, plan in enumerate(plans)
                  if plan.mode()]
     settings += [(rg.CGAIN, gains(*carrier)), (rg.CORNER, threshold), (rg.LOCK, lock_word(*lock))]
+    if any(plan.mode() for plan in plans):
+        settings.append((rg.VLOCK, PILOT_LOCK_LEVEL))
     if sweep is not None:
         f_start, f_step, steps, passes, dwell = sweep
         settings += [(rg.SWEEP_START, f_start & 0xFFFF), (rg.SWEEP_STEP, f_step & 0xFFFF),

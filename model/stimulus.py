@@ -37,9 +37,9 @@ def qam_symbols(rng, order, count):
     return rng.choice(levels, count) + 1j * rng.choice(levels, count)
 
 
-def vsb_symbols(rng, count):
+def vsb_symbols(rng, count, pilot=VSB_PILOT):
     """8-VSB symbols with the pilot offset added."""
-    return rng.choice(np.arange(-7, 8, 2), count).astype(float) + VSB_PILOT
+    return rng.choice(np.arange(-7, 8, 2), count).astype(float) + pilot
 
 
 def shape(symbols, pulse, symbol_rate, ppm, num_ch, count, delay=0.0):
@@ -67,10 +67,10 @@ def qam(rng, order, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.
     return rotate(signal * scale, offset_hz, phase, num_ch), symbols, scale
 
 
-def vsb(rng, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.0, rms=VSB_RMS, delay=0.0):
+def vsb(rng, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.0, rms=VSB_RMS, delay=0.0, pilot=VSB_PILOT):
     """8-VSB with its pilot at 0 Hz: real symbols on a raised-cosine pulse of twice the period, shifted up by Rsym/4."""
     period_count = int(count * symbol_rate / sample_rate(num_ch)) + 2 * SPAN + 4
-    symbols = vsb_symbols(rng, period_count)
+    symbols = vsb_symbols(rng, period_count, pilot)
 
     def pulse(t):
         return raised_cosine(t / 2, VSB_ROLLOFF) * np.exp(0.5j * np.pi * t)

@@ -16,6 +16,7 @@ module ctr_acq
   input  acq_t                 rd_acq,
   input  logic signed [15:0]   z4_i,
   input  logic signed [15:0]   z4_q,
+  input  s12_t                 s6_on_i,
   input  logic [NUM_CH-1:0]    restart_now,
 
   input  logic [NUM_CH-1:0]    cfg_mode,
@@ -25,9 +26,12 @@ module ctr_acq
   input  logic [7:0]           cfg_km1,
   input  logic [3:0]           cfg_pm1,
   input  logic [9:0]           cfg_dm1,
+  input  logic [10:0]          cfg_pilot_level,
 
   // carrier loop control in stage 7
   output logic                 track,
+  output logic                 pilot_track,
+  output logic                 pilot_good,
   output logic                 load_seed,
   output logic                 load_frequency,
   output logic signed [19:0]   seed_cint,
@@ -59,6 +63,8 @@ module ctr_acq
   logic signed [15:0] fd_next_i;
   logic signed [15:0] fd_next_q;
   logic [16:0]        metric;
+  logic signed [16:0] pilot_step;
+  logic signed [15:0] pilot_next;
   logic               step_last;
   logic               dwell_last;
   logic               pass_last;
@@ -134,6 +140,11 @@ module ctr_acq
   assign fd_next_q = saturate16(sum_q);
   assign metric    = 17'(fd_next_i[15] ? -17'(fd_next_i) : 17'(fd_next_i)) + 17'(fd_next_q[15] ? -17'(fd_next_q) : 17'(fd_next_q));
 
+  // VSB pilot average fd_i + rsh(16 z_i - fd_i, 9); it moves towards 16 z_i and never past it, so it stays in S16
+  assign pilot_step = 17'($signed({s6_on_i, 4'd0})) - 17'(s6_acq.fd_i);
+  assign pilot_next = 16'(18'(s6_acq.fd_i) + ((18'(pilot_step) + 18'sd256) >>> 9));
+  assign pilot_good = s6_acq.fd_i >= $signed({1'b0, cfg_pilot_level, 4'd0});
+
   assign step_last  = s6_acq.acq_step == cfg_km1;
   assign dwell_last = s6_acq.acq_dwell == cfg_dm1;
   assign pass_last  = s6_acq.acq_pass == cfg_pm1;
@@ -151,6 +162,7 @@ module ctr_acq
     seed_zero      = 1'b0;
     vsb_load       = 1'b0;
     track          = 1'b0;
+    pilot_track    = 1'b0;
     load_seed      = 1'b0;
     load_frequency = 1'b0;
     sram_read      = 1'b0;
@@ -227,8 +239,15 @@ module ctr_acq
           acq_next.acq_state = ACQ_TRACK;
         end
       end
-      ACQ_TRACK, ACQ_VSB: begin
+      ACQ_TRACK: begin
         track = 1'b1;
+      end
+      ACQ_VSB: begin
+        track       = 1'b1;
+        pilot_track = 1'b1;
+        if (s6_ontime) begin
+          acq_next.fd_i = pilot_next;
+        end
       end
       default: begin
         load_seed = 1'b1;

@@ -35,6 +35,7 @@ module ctr_apb #(
   output logic [11:0]          cfg_lock_err,
   output logic [4:0]           cfg_lock_on,
   output logic [4:0]           cfg_lock_off,
+  output logic [10:0]          cfg_pilot_level,
 
   // commands in the cycle that ends at edge A
   output logic                 apply_now,
@@ -71,6 +72,7 @@ module ctr_apb #(
   logic [11:0]          lock_err;
   logic [4:0]           lock_on;
   logic [4:0]           lock_off;
+  logic [10:0]          pilot_level;
   logic [NUM_CH-1:0]    status_lock;
   logic [NUM_CH*3-1:0]  status_state;
   logic [NUM_CH*8-1:0]  status_peak;
@@ -111,6 +113,7 @@ module ctr_apb #(
     .lock_err          (lock_err),
     .lock_on           (lock_on),
     .lock_off          (lock_off),
+    .pilot_level       (pilot_level),
     .status_lock       (status_lock),
     .status_state      (status_state),
     .status_peak       (status_peak),
@@ -144,6 +147,7 @@ module ctr_apb #(
     .lock_err       (lock_err),
     .lock_on        (lock_on),
     .lock_off       (lock_off),
+    .pilot_level    (pilot_level),
     .clk_dsp        (clk_dsp),
     .drst_n         (drst_n),
     .cfg_mode       (cfg_mode),
@@ -162,6 +166,7 @@ module ctr_apb #(
     .cfg_lock_err   (cfg_lock_err),
     .cfg_lock_on    (cfg_lock_on),
     .cfg_lock_off   (cfg_lock_off),
+    .cfg_pilot_level (cfg_pilot_level),
     .apply_now      (apply_now),
     .restart_now    (restart_now),
     .clear_err_now  (clear_err_now),

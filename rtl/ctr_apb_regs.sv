@@ -40,6 +40,7 @@ module ctr_apb_regs #(
   output logic [11:0]          lock_err,
   output logic [4:0]           lock_on,
   output logic [4:0]           lock_off,
+  output logic [10:0]          pilot_level,
 
   // status copy
   input  logic [NUM_CH-1:0]    status_lock,
@@ -58,6 +59,7 @@ module ctr_apb_regs #(
   localparam logic [9:0] ADDR_SWEEP_SIZE  = 10'h007;
   localparam logic [9:0] ADDR_CORNER      = 10'h008;
   localparam logic [9:0] ADDR_LOCK        = 10'h009;
+  localparam logic [9:0] ADDR_VLOCK       = 10'h00A;
   localparam logic [9:0] ADDR_TSTEP       = 10'h010;
   localparam logic [9:0] ADDR_TGAIN       = 10'h018;
   localparam logic [9:0] ADDR_STATUS      = 10'h020;
@@ -68,6 +70,7 @@ module ctr_apb_regs #(
 
   localparam logic [31:0] ID_VALUE    = 32'h4354_0100 | 32'(NUM_CH);
   localparam logic [19:0] TSTEP_RESET = 20'h1_0000;
+  localparam logic [10:0] VLOCK_RESET = 11'h7FF;
 
   logic [9:0]  word;
   logic [2:0]  channel;
@@ -101,7 +104,8 @@ module ctr_apb_regs #(
       ADDR_SWEEP_STEP,
       ADDR_SWEEP_SIZE,
       ADDR_CORNER,
-      ADDR_LOCK: begin
+      ADDR_LOCK,
+      ADDR_VLOCK: begin
         read_only = 1'b0;
       end
       ADDR_ID,
@@ -155,6 +159,9 @@ module ctr_apb_regs #(
         read_value[11:0]  = lock_err;
         read_value[20:16] = lock_on;
         read_value[28:24] = lock_off;
+      end
+      ADDR_VLOCK: begin
+        read_value[10:0] = pilot_level;
       end
       ADDR_STATUS: begin
         read_value[0]          = status_err_sticky;
@@ -224,6 +231,7 @@ module ctr_apb_regs #(
       lock_err <= '0;
       lock_on  <= '0;
       lock_off <= '0;
+      pilot_level <= VLOCK_RESET;
     end else if (write) begin
       case (word)
         ADDR_MODE: begin
@@ -252,6 +260,9 @@ module ctr_apb_regs #(
           lock_err <= apb_pwdata[11:0];
           lock_on  <= apb_pwdata[20:16];
           lock_off <= apb_pwdata[28:24];
+        end
+        ADDR_VLOCK: begin
+          pilot_level <= apb_pwdata[10:0];
         end
         ADDR_CTRL: begin
           // restart bits are consumed by an APPLY transfer

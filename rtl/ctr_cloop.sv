@@ -14,6 +14,10 @@ module ctr_cloop
   input  logic [4:0]         cfg_lock_on,
   input  logic [4:0]         cfg_lock_off,
 
+  // VSB pilot level test from the acquisition step
+  input  logic               pilot_track,
+  input  logic               pilot_good,
+
   // from the acquisition step
   input  logic               track,
   input  logic               load_seed,
@@ -30,6 +34,7 @@ module ctr_cloop
   logic signed [19:0] cint_next;
   logic signed [16:0] cfreq_sum;
   logic [11:0]        magnitude;
+  logic               good;
   logic [4:0]         count_next;
 
   // rsh(v, k) for k = 0 to 15: shift 2v right by k, then round away the last bit
@@ -44,10 +49,11 @@ module ctr_cloop
   assign cint_next = (cint_sum > 21'sd524287) ? 20'sd524287 : (cint_sum < -21'sd524288) ? -20'sd524288 : cint_sum[19:0];
   assign cfreq_sum = 17'((21'(cint_next) + 21'sd8) >>> 4) + 17'(scale(20'($signed({s6_ec, 4'd0})), cfg_kpc));
 
-  // lock detector
+  // lock detector: QAM counts a small carrier error, VSB a pilot level at or above VLOCK
   assign magnitude  = s6_ec[11] ? 12'(-s6_ec) : 12'(s6_ec);
-  assign count_next = (magnitude < cfg_lock_err) ? ((s6_carrier.lock.count == 5'd31) ? 5'd31 : s6_carrier.lock.count + 5'd1)
-                                                 : ((s6_carrier.lock.count == 5'd0) ? 5'd0 : s6_carrier.lock.count - 5'd1);
+  assign good       = pilot_track ? pilot_good : magnitude < cfg_lock_err;
+  assign count_next = good ? ((s6_carrier.lock.count == 5'd31) ? 5'd31 : s6_carrier.lock.count + 5'd1)
+                           : ((s6_carrier.lock.count == 5'd0) ? 5'd0 : s6_carrier.lock.count - 5'd1);
 
   always_comb begin
     carrier_next = s6_carrier;

@@ -26,6 +26,7 @@ module ctr_config_cdc #(
   input  logic [11:0]                 lock_err,
   input  logic [4:0]                  lock_on,
   input  logic [4:0]                  lock_off,
+  input  logic [10:0]                 pilot_level,
 
   // clk_dsp domain
   input  logic                        clk_dsp,
@@ -46,6 +47,7 @@ module ctr_config_cdc #(
   output logic [11:0]                 cfg_lock_err,
   output logic [4:0]                  cfg_lock_on,
   output logic [4:0]                  cfg_lock_off,
+  output logic [10:0]                 cfg_pilot_level,
   output logic                        apply_now,
   output logic [NUM_CH-1:0]           restart_now,
   output logic                        clear_err_now,
@@ -53,6 +55,7 @@ module ctr_config_cdc #(
 );
 
   localparam logic [19:0] TSTEP_RESET = 20'h1_0000;
+  localparam logic [10:0] VLOCK_RESET = 11'h7FF;
 
   logic                 request;
   logic                 request_sync;
@@ -81,6 +84,7 @@ module ctr_config_cdc #(
   logic [11:0]          hold_lock_err;
   logic [4:0]           hold_lock_on;
   logic [4:0]           hold_lock_off;
+  logic [10:0]          hold_pilot_level;
 
   // request and holding register, pclk
   always_ff @(posedge pclk or negedge prst_n) begin
@@ -105,6 +109,7 @@ module ctr_config_cdc #(
       hold_lock_err  <= '0;
       hold_lock_on   <= '0;
       hold_lock_off  <= '0;
+      hold_pilot_level <= '0;
     end else if (take) begin
       request        <= !request;
       hold_apply     <= take_apply;
@@ -126,6 +131,7 @@ module ctr_config_cdc #(
       hold_lock_err  <= lock_err;
       hold_lock_on   <= lock_on;
       hold_lock_off  <= lock_off;
+      hold_pilot_level <= pilot_level;
     end
   end
 
@@ -174,6 +180,7 @@ module ctr_config_cdc #(
       cfg_lock_err <= '0;
       cfg_lock_on  <= '0;
       cfg_lock_off <= '0;
+      cfg_pilot_level <= VLOCK_RESET;
     end else if (apply_now) begin
       cfg_mode     <= hold_mode;
       cfg_tstep    <= hold_tstep;
@@ -191,6 +198,7 @@ module ctr_config_cdc #(
       cfg_lock_err <= hold_lock_err;
       cfg_lock_on  <= hold_lock_on;
       cfg_lock_off <= hold_lock_off;
+      cfg_pilot_level <= hold_pilot_level;
     end
   end
 

@@ -19,6 +19,7 @@ module ctr_ted
 
   output logic signed [15:0] error,
   output logic               s6_error_valid,
+  output s12_t               s6_on_i,
   output gardner_t           s7_gardner
 );
 
@@ -79,5 +80,8 @@ module ctr_ted
   // stage 7: et = rsh(e, 10), from the bits above bit 8 that it reads: floor((floor(e / 512) + 1) / 2);
   // |e| < 2^24 keeps et within S16, so sat16 never acts
   assign error = 16'((s6_e + 17'sd1) >>> 1);
+
+  // stage 7: on an on-time sample, the stored g_on_i is that sample's z_i
+  assign s6_on_i = s6_gardner.g_on_i;
 
 endmodule

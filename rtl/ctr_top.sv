@@ -57,6 +57,7 @@ module ctr_top
   logic [11:0]          cfg_lock_err;
   logic [4:0]           cfg_lock_on;
   logic [4:0]           cfg_lock_off;
+  logic [10:0]          cfg_pilot_level;
   logic [NUM_CH-1:0]    restart_now;
   logic                 clear_err_now;
 
@@ -117,6 +118,7 @@ module ctr_top
   s12_t                 s3_cos;
   s12_t                 s5_z_i;
   s12_t                 s5_z_q;
+  s12_t                 s6_on_i;
 
   // loops
   logic signed [15:0]   timing_error;
@@ -128,6 +130,8 @@ module ctr_top
   logic signed [15:0]   z4_i;
   logic signed [15:0]   z4_q;
   logic                 track;
+  logic                 pilot_track;
+  logic                 pilot_good;
   logic                 load_seed;
   logic                 load_frequency;
   logic signed [19:0]   seed_cint;
@@ -193,6 +197,7 @@ module ctr_top
     .cfg_lock_err    (cfg_lock_err),
     .cfg_lock_on     (cfg_lock_on),
     .cfg_lock_off    (cfg_lock_off),
+    .cfg_pilot_level (cfg_pilot_level),
     // restart_now and clear_err_now already carry the command
     /* verilator lint_off PINCONNECTEMPTY */
     .apply_now       (),
@@ -378,6 +383,7 @@ module ctr_top
     .rd_gardner     (rd_gardner),
     .error          (timing_error),
     .s6_error_valid (s6_error_valid),
+    .s6_on_i        (s6_on_i),
     .s7_gardner     (s7_gardner)
   );
 
@@ -434,6 +440,8 @@ module ctr_top
     .cfg_lock_err   (cfg_lock_err),
     .cfg_lock_on    (cfg_lock_on),
     .cfg_lock_off   (cfg_lock_off),
+    .pilot_track    (pilot_track),
+    .pilot_good     (pilot_good),
     .track          (track),
     .load_seed      (load_seed),
     .load_frequency (load_frequency),
@@ -456,6 +464,7 @@ module ctr_top
     .rd_acq             (rd_acq),
     .z4_i               (z4_i),
     .z4_q               (z4_q),
+    .s6_on_i            (s6_on_i),
     .restart_now        (restart_now),
     .cfg_mode           (cfg_mode),
     .cfg_f_start        (cfg_f_start),
@@ -464,7 +473,10 @@ module ctr_top
     .cfg_km1            (cfg_km1),
     .cfg_pm1            (cfg_pm1),
     .cfg_dm1            (cfg_dm1),
+    .cfg_pilot_level    (cfg_pilot_level),
     .track              (track),
+    .pilot_track        (pilot_track),
+    .pilot_good         (pilot_good),
     .load_seed          (load_seed),
     .load_frequency     (load_frequency),
     .seed_cint          (seed_cint),

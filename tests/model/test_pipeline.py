@@ -271,7 +271,7 @@ class Registers(unittest.TestCase):
 
     def test_error_responses(self):
         errors = {(t.kind, t.address) for t in self.transfers if t.pslverr}
-        for address in (0x00C, 0x028, 0x03C, 0x078, 0x090, 0x100, 0x800, 0xFFC):
+        for address in (0x00C, 0x02C, 0x03C, 0x078, 0x090, 0x100, 0x800, 0xFFC):
             self.assertIn((1, address), errors)
             self.assertIn((2, address), errors)
         for address in (rg.ID, rg.STATUS, rg.ERRCOUNT, rg.ACQ, rg.PEAK):
@@ -281,7 +281,7 @@ class Registers(unittest.TestCase):
     def test_one_bit_neighbours_are_unmapped_and_change_nothing(self):
         mapped = [rg.CTRL, rg.ID] + sorted(rg.config_masks(6)) + rg.status_addresses(6)
         neighbours = support.bench_runs.unmapped_neighbours(mapped)
-        self.assertEqual(len(neighbours), 170)
+        self.assertEqual(len(neighbours), 173)
         accesses = [t for t in self.transfers if t.address in neighbours]
         self.assertEqual({(t.kind, t.address) for t in accesses}, {(k, a) for k in (1, 2) for a in neighbours})
         self.assertTrue(all(t.pslverr for t in accesses))
