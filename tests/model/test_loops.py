@@ -43,8 +43,9 @@ class TimingLock(unittest.TestCase):
         # LR-3: channels 0 and 1 at 6.952 Msym/s, channel 2 at 11.8 Msym/s, each with its own gains
         self.check_lock(support.simulated("workload"), range(3), 0.5)
 
-    # listed miss, review finding LR-2: channels 0, 2 and 5 of the vsb run do not meet the lock criteria, since
-    # the in-phase Gardner error is weak against its self-noise on VSB; the test runs and its failure is expected
+    # listed miss, review finding LR-2: channels 0, 2, 4 and 5 of the vsb run do not meet the lock criteria; the
+    # in-phase timing error shifts with the pilot loop's phase error and is noisy, and three model attempts at a
+    # better VSB timing error missed (runs/vsb-timing-attempts.rst); the test runs and its failure is expected
     @unittest.expectedFailure
     def test_vsb_timing_locks(self):
         # LR-2: the Gardner error on the in-phase rail of z
