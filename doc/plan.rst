@@ -622,6 +622,381 @@ on average between four and six channels (2,058 from four to five, 1,388
 from five to six) and 479 registers. The count at six channels is 6% above
 the planned 31,000 cells and within the limit of 62,000.
 
+Floorplan
+=========
+
+Samples enter on the west edge, cross the block and leave on the east edge,
+and the floorplan follows that flow. The outline and the core are fixed at RTL
+freeze and are given in RTL freeze and outline. ``flow/floorplan.tcl`` builds
+the floorplan from the synthesized netlist, and ``flow/pins.tcl`` places the
+pins. Both find the SRAMs and the ports by query. Placement is timing driven
+at a target density of 0.60, with no region, guide or blockage for any unit.
+
+Core size
+---------
+
+The core area is the synthesized cell area with scan flip-flops plus the six
+SRAMs, divided by the starting utilization of 53%. The die is exactly twice as
+wide as it is high. Rows are 3.78 um high and sites 0.48 um wide. The die
+keeps at least three rows (11.34 um) between its edge and the core on every
+side.
+
+The core area at the freeze is given in RTL freeze and outline. The core
+height is the smallest whole number of rows for which such a die holds that
+area, which is 238 rows. At 237 rows the die would be 918.54 um high, and a
+core inside it could hold at most 1,625,448 um2, less than the core area. The
+core width is the smallest whole number of sites that
+holds the core area with equal west and east margins of whole sites. It is
+3,771 sites, and each margin is 36 sites. The die is then 244 rows high and
+3,843 sites wide.
+
+The SRAMs and the core divide into the regions below (die coordinates, origin
+at the south-west corner).
+
+=====================  ===================  ===================
+region                 x, um                y, um
+=====================  ===================  ===================
+core                   17.28 to 1827.36     11.34 to 910.98
+north SRAM row         537.12 to 1827.36    792.20 to 910.98
+south SRAM row         537.12 to 1827.36    11.34 to 130.12
+band between the rows  537.12 to 1827.36    130.12 to 792.20
+west of the rows       17.28 to 537.12      11.34 to 910.98
+=====================  ===================  ===================
+
+The band between the rows is 662.08 um high, and the region west of the rows
+is 519.84 um wide at the full core height.
+
+SRAM rows
+---------
+
+Each channel's SRAM is one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+(416.64 x 118.78 um). All 186 of its signal pins lie on Metal2 along one long
+edge, which is the south edge in orientation R0. The SRAMs stand in two rows
+of three. Both rows are flush with the east core edge. The north row is flush
+with the north core edge and the south row with the south core edge. In each
+row the SRAMs are 20.16 um apart, and the two rows' columns are aligned.
+
+============================  =======  =====================  ===========  =========
+instance                      channel  lower-left corner, um  orientation  pins face
+============================  =======  =====================  ===========  =========
+``g_sram[0].u_sram.u_macro``  0        537.12, 792.20         R0           south
+``g_sram[1].u_sram.u_macro``  1        973.92, 792.20         R0           south
+``g_sram[2].u_sram.u_macro``  2        1410.72, 792.20        R0           south
+``g_sram[3].u_sram.u_macro``  3        537.12, 11.34          MX           north
+``g_sram[4].u_sram.u_macro``  4        973.92, 11.34          MX           north
+``g_sram[5].u_sram.u_macro``  5        1410.72, 11.34         MX           north
+============================  =======  =====================  ===========  =========
+
+The SRAMs serve only the acquisition engine ``u_acq``, at the end of the
+pipeline, so they stand at the east end of the block and leave
+the west of the core to the cells at its full height. Their pins face the band
+between the rows, where ``u_acq`` registers each SRAM's address, data and
+enables next to the macro and captures ``A_DOUT`` (see SRAM engine). The rows
+close the north and south edges of the east part, so the data path reaches the
+east pins through the band.
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 18 10 26
+
+   * - edge
+     - ports
+     - layer
+     - pitch
+     - placement
+   * - west
+     - channelizer input: ``in_i``, ``in_q``, ``in_tag``, ``in_valid``
+       (28 pins)
+     - Metal3
+     - 1.68 um
+     - one column centred on the edge
+   * - east
+     - equalizer output: ``out_i``, ``out_q``, ``out_sym``, ``out_tag``,
+       ``out_valid`` (29 pins)
+     - Metal3
+     - 1.68 um
+     - one column centred on the edge
+   * - south
+     - APB, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
+       ``rst_n``, ``pclk``, ``clk_dsp`` (104 pins)
+     - Metal2 and Metal4, alternating
+     - 3.84 um
+     - one row that ends 20 um west of the south SRAM row
+   * - north
+     - none
+     - --
+     - --
+     - --
+
+Each column runs south to north in name order, each bus from bit 0, so
+``in_i[0]`` and ``out_i[0]`` are southmost and ``in_valid`` and ``out_valid``
+northmost. The south row runs west to east in this order: ``apb_pwdata``,
+``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
+``apb_pslverr``, ``apb_prdata``, ``scan_in``, ``scan_out``, ``scan_en``,
+``test_mode``, ``rst_n``, ``pclk``, ``clk_dsp``. Its first pin is on Metal2.
+The clock pins end the row, nearest the centre of the block.
+
+Metal3 is horizontal and meets the west and east edges. Metal2 and Metal4 are
+vertical and meet the south edge. The west and east pitch is four Metal3
+tracks. The south pitch is the widest multiple of 0.48 um that fits the row
+between 20 um inside the west core edge and 20 um west of the south SRAM row,
+capped at 3.84 um. With 104 pins the cap sets it. Each pin's coordinates are
+in Callirrhoe-CTR integration notes, section Pins.
+
+Keep-outs
+---------
+
+No cell row lies within 10.08 um (21 sites) of an SRAM on any side. The
+20.16 um gaps between the SRAMs of a row are therefore free of rows and carry
+wires only. The design sets no placement blockage and no routing blockage.
+
+Routing layers
+--------------
+
+Signals may use Metal1 to Metal5, the power grid uses Metal5 and TopMetal1,
+and TopMetal2 belongs to the chip (the specification's layers). The router is
+held to Metal2 to Metal5 at every stage, so Metal1 carries only the cells' own
+pins and the supply rails. The signal wire of each layer below was measured by
+sign-off run 12 (d3d65ff), which found no signal net above Metal5 and no
+supply net above TopMetal1.
+
+==========  ==========  =============================  ==================
+layer       direction   use                            signal wire, um
+==========  ==========  =============================  ==================
+Metal1      horizontal  cell pins, supply rails        0
+Metal2      vertical    signals, south pins            450,232
+Metal3      horizontal  signals, west and east pins    651,180
+Metal4      vertical    signals, south pins            462,422
+Metal5      horizontal  signals, power grid            477,266
+TopMetal1   vertical    power grid, supply pins        0
+TopMetal2   horizontal  none, left to the chip         0
+==========  ==========  =============================  ==================
+
+The routing tracks of Metal1 to Metal5 lie on the cells' grid, 0.48 um apart
+for vertical wires and 0.42 um apart for horizontal wires. The global router
+keeps back 50% of the capacity of Metal2 and Metal3 and 15% of Metal4 and
+Metal5 for pin access, because the rails' via stacks under each TopMetal1
+stripe close Metal2 to Metal4 along 4 um wide columns.
+
+Power grid
+----------
+
+The power grid is on Metal5 and TopMetal1, and this subsection gives its
+structure.
+
+Clocking
+========
+
+The block has two clocks, ``clk_dsp`` and ``pclk``, each from its own pin at
+the east end of the south pin row. They are asynchronous. Neither is divided
+or generated inside the block. Each has its own tree, and the only cells
+between a clock pin and its registers are the tree's buffers and, on
+``clk_dsp``, the clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 50 14
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+     - scan chains
+   * - ``clk_dsp``
+     - 7.04 ns
+     - 20 ns
+     - every register outside ``u_apb``, the ``clk_dsp`` side of the
+       crossings in ``u_apb``, and the clock pins ``A_CLK`` of the six SRAMs
+     - 0 to 7
+   * - ``pclk``
+     - 20 ns
+     - 20 ns
+     - the APB register bank and the ``pclk`` side of the crossings in
+       ``u_apb``
+     - 8
+
+Both clocks carry 0.2 ns of setup and 0.05 ns of hold uncertainty, and every
+cell and net delay is derated by 5% early and late
+(``constraints/ctr_clocks.sdc``). The layout's own constraints
+(``constraints/ctr_flow.sdc``) add 0.1 ns of hold uncertainty at the SRAM
+clock pins, 0.15 ns in all. Sign-off's fast corner takes 0.88 of the nominal
+wire capacitance, and in run 11 it read 0.038 ns less hold at an SRAM data pin
+than the flow's extraction.
+
+Clock tree
+----------
+
+``flow/clock.tcl`` builds both trees after placement. Each tree runs from its
+clock pin to every flip-flop, clock gate and SRAM clock pin of its clock.
+
+============================  ==================================================
+setting                       value
+============================  ==================================================
+buffer cells                  ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+fanout                        at most 8 a driver, the kit cells' limit
+sink cluster                  8 sinks
+skew target                   0.08 ns
+buffer spacing                chosen by the tree builder
+============================  ==================================================
+
+A fixed spacing of 150 um put a buffer on every 150 um of each branch and made
+the ``clk_dsp`` tree 22 levels deep with 2.5 ns of latency, so the spacing is
+left to the builder. The clock gates sit inside the ``clk_dsp`` tree. The
+builder passes through them, so the registers behind a gate are sinks of the
+same tree and are balanced with the ungated registers. The six SRAM clock pins
+are sinks of the ``clk_dsp`` tree like the flip-flops, with no offset.
+
+After the trees are built, the constraints are read again, so that each port
+budget counts from the mean clock arrival at the block's own registers of that
+clock. The clocks are then propagated, and setup (0.2 ns margin) and hold
+(0.1 ns margin) are repaired at the slow and fast corners.
+
+The trees of the layout of 1229efc (run 12), as the flow's clock stage built
+them:
+
+=========  ======================  =============  ============  ======
+clock      sinks                   clock buffers  leaf buffers  levels
+=========  ======================  =============  ============  ======
+clk_dsp    3,866 flops, 6 SRAMs    818            649           7 to 9
+pclk       885 flops               149            124           5
+=========  ======================  =============  ============  ======
+
+Insertion delay and skew
+------------------------
+
+Insertion delay is the arrival of the rising edge at a clock pin, counted from
+the block's clock pin, with no source latency. ``scripts/clock_skew.tcl``
+(``make measure``) measured it on the routed layout of 1229efc (run 12), in
+mode ``func``, on the flow's extraction, at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C, SRAM -55 C).
+
+=========  ===========  ======  ======  =======  ======  =======
+clock      sinks        corner  min ns  mean ns  max ns  skew ns
+=========  ===========  ======  ======  =======  ======  =======
+clk_dsp    3,866 flops  slow    1.275   1.341    1.413   0.139
+clk_dsp    6 SRAMs      slow    1.296   1.325    1.352   0.056
+pclk       885 flops    slow    0.820   0.843    0.852   0.032
+clk_dsp    3,866 flops  fast    0.564   0.591    0.618   0.054
+clk_dsp    6 SRAMs      fast    0.571   0.580    0.590   0.020
+pclk       885 flops    fast    0.357   0.364    0.370   0.013
+=========  ===========  ======  ======  =======  ======  =======
+
+The SRAM clock pins arrive between 0.045 ns before and 0.011 ns after the
+mean of the ``clk_dsp`` flip-flops at the slow corner, and between 0.021 ns
+and 0.001 ns before it at the fast corner. Sign-off run 12 (d3d65ff) measured
+the trees on its own extraction:
+
+============================================================  =======  ========
+figure                                                        corner   value
+============================================================  =======  ========
+clock skew, the sign-off's figure                             --       0.149 ns
+largest offset of a ``clk_dsp`` port register from the mean   slow     0.032 ns
+largest offset of a ``pclk`` port register from the mean      slow     0.017 ns
+worst clock slew at a register clock pin                      typical  52 ps
+============================================================  =======  ========
+
+The mean clock arrival at each corner, which the chip sees, is in
+Callirrhoe-CTR integration notes, section Clocks.
+
+Clock gates
+-----------
+
+The 24 clock gates are latch-based ``sg13g2_slgcp_1`` cells behind the
+wrapper ``ctr_clock_gate``. Each cell has a functional enable (``GATE``) and a
+test enable (``SCE``), and either opens the gate. Both are timed against the
+cell's clock pin by the cell's own setup and hold arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - gate (c = 0 to 5)
+     - enable
+     - registers
+   * - ``u_ctx.g_channel[c].u_gate_a``
+     - WA writes channel c
+     - group A of channel c
+   * - ``u_ctx.g_channel[c].u_gate_b``
+     - WB writes channel c, or channel c restarts
+     - group B of channel c
+   * - ``u_ctx.g_channel[c].u_gate_c``
+     - WC writes channel c, or channel c restarts
+     - group C of channel c
+   * - ``u_acq.g_channel[c].u_sweep_gate``
+     - an SRAM operation of channel c starts, or its read-add-write writes
+       the sum back
+     - the SRAM address and data registers of channel c
+
+``scan_en`` drives the test enable of every gate, so every gated clock runs
+while the chains shift. The constraints hold ``scan_en`` at 1 in mode
+``shift`` and at 0 in ``func``. The layout's repair steps may not use a gating
+cell, and the layout of 1229efc (run 12) holds the 24 gates of the RTL and no
+other.
+
+Crossings
+---------
+
+Every path between the two clocks passes a two-stage synchronizer
+(``ctr_sync``) or leaves a holding register that is read only while a
+synchronized request or acknowledge shows it stable. The crossings are inside
+``u_apb``. Configuration transfer and Status crossing give what each transfer
+does. The last column gives the crossings that sign-off run 12 (d3d65ff)
+found under each, in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 46 16
+
+   * - crossing
+     - direction
+     - structure
+     - sign-off run 12
+   * - configuration and status requests
+     - ``pclk`` to ``clk_dsp``
+     - request toggles, each into ``ctr_sync`` (``u_apb.u_config.u_request_sync``,
+       ``u_apb.u_status.u_request_sync``)
+     - 2
+   * - configuration and status acknowledges
+     - ``clk_dsp`` to ``pclk``
+     - acknowledge toggles, each into ``ctr_sync``
+       (``u_apb.u_config.u_acknowledge_sync``,
+       ``u_apb.u_status.u_acknowledge_sync``)
+     - 2
+   * - configuration holding register
+     - ``pclk`` to ``clk_dsp``
+     - ``u_apb.u_config.hold_*``, loaded into the active configuration only at
+       edge *A*, while the synchronized request differs from the acknowledge
+     - 3,183
+   * - status holding register
+     - ``clk_dsp`` to ``pclk``
+     - ``u_apb.u_status.hold_*``, copied into ``pclk`` only once the
+       synchronized acknowledge equals the request
+     - 89
+   * - reset
+     - ``rst_n`` to both clocks
+     - ``ctr_reset_sync`` in each domain (``u_reset_sync_dsp``,
+       ``u_reset_sync_apb``)
+     - 4
+
+Each crossing and ``rst_n`` is bounded by ``set_max_delay`` 7.04 ns with
+``-ignore_clock_latency`` and has no hold check, in every mode
+(``constraints/ctr_crossings.sdc``). The bound is one ``clk_dsp`` period of
+``func`` in both modes. No clock groups are declared. Callirrhoe-CTR
+integration notes, section Timing exceptions, lists each exception with its
+reason.
+
+Each reset synchronizer asserts its domain's reset with ``rst_n`` and releases
+it two rising edges of its clock after ``rst_n`` rises (see Clocks, reset and
+modes). With ``test_mode`` at 1, a multiplexer in the synchronizer hands
+``rst_n`` to the domain directly. The release is a path from the
+synchronizer's second stage to the reset pin of every register of the domain,
+and it is timed for recovery and removal. In sign-off run 12 (d3d65ff), mode
+``func``, the worst recovery slack is 1.965 ns at the slow corner and the
+worst removal slack 0.321 ns at the fast corner.
+
 RTL freeze and outline
 ======================
 
