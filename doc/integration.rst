@@ -32,9 +32,9 @@ clock pin, or any warning in its log.
      - every placed cell has a layout in the kit's GDS; no DRC or LVS in
        ``make handoff``
    * - ``ctr_top.lef``
-     - abstract: outline, signal pins on Metal2, Metal3 and Metal4, ``VDD``
-       and ``VSS`` as pins on their TopMetal1 stripes, obstructions on
-       Metal1 to TopMetal1, none on TopMetal2
+     - abstract: outline, signal pins on Metal2, Metal3 and Metal4 with
+       their antenna areas, ``VDD`` and ``VSS`` as pins on their TopMetal1
+       stripes, obstructions on Metal1 to TopMetal1, none on TopMetal2
      - read by ``openroad`` with the technology LEF; outline, and each
        port's direction, use and pin layers, equal to the final DEF's
    * - ``ctr_top_slow.lib``, ``ctr_top_fast.lib``, ``ctr_top_typ.lib``
@@ -63,122 +63,313 @@ The timing views leave out the exceptions with ``-to`` of
 ``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
 no arc in a view. The timing views hold the ``func`` mode only.
 
-Layout figures below come from the layout that ``make finish`` builds from
-the RTL of 7e28222, judged by sign-off run 12 and measured by
-``make measure`` (records in ``runs/``).
+Layout figures below come from the layout of 1229efc (run 12), which
+``make finish`` builds from the RTL of 7e28222. Figures of sign-off run 12
+come from the sign-off command at d3d65ff, which judged that layout. The run
+records are in ``runs/``.
 
 Outline
 =======
 
-The die is a rectangle with a 2:1 aspect ratio, long side west to east. The
-core area is the synthesized cell area with scan flip-flops plus the six SRAMs,
-divided by a starting utilization of 53%. The core sits three cell rows
-(11.34 um) inside the die at the north and south edges. The outline is fixed
-at RTL freeze: the die is 1844.64 x 922.32 um (1,701,348 um2) and the core
-1810.08 x 899.64 um, at 52.98% starting utilization. ``VSTART``, added
-after the freeze, raised the starting utilization to 54.99% in the same
-outline.
-
-The SRAMs stand in two rows of three, flush with the east core edge. Channels 0
-to 2 are in the north row (orientation R0, pins facing south) and channels 3
-to 5 in the south row (MX, pins facing north). Columns are aligned and 20.16 um
-apart. No cell row lies within 10.08 um of an SRAM.
+The die is a rectangle of 1844.64 x 922.32 um (1,701,348 um2), with its long
+side west to east and its origin at the south-west corner. The core is
+1810.08 x 899.64 um. The outline is fixed at RTL freeze. Its derivation, the
+SRAM rows and the keep-outs are in Callirrhoe-CTR carrier and timing
+recovery: plan, sections Floorplan and RTL freeze and outline.
 
 Pins
 ====
 
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge, its long
+side perpendicular to the edge. The west pins are centred at x = 0.36 um, the
+east pins at x = 1844.28 um and the south pins at y = 0.36 um. The bits of a bus are
+consecutive from bit 0, at a 1.68 um pitch on the west and east edges and a
+3.84 um pitch on the south edge. The north edge has no pin. The table gives
+the centre of the first and the last bit. The abstract LEF that
+``make handoff`` writes holds the same coordinates.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 12 42
+   :widths: 16 8 7 8 21 16 24
 
-   * - edge
-     - ports
+   * - port
+     - width
+     - dir
+     - edge
      - layer
-     - placement
-   * - west
-     - ``in_i``, ``in_q``, ``in_tag``, ``in_valid`` (28 pins)
+     - clock
+     - pin centres, um
+   * - ``in_i``
+     - 12
+     - in
+     - west
      - Metal3
-     - one column centred on the edge, 1.68 um pitch, south to north in
-       name order (``in_i[0]`` southmost, ``in_valid`` northmost)
-   * - east
-     - ``out_i``, ``out_q``, ``out_sym``, ``out_tag``, ``out_valid``
-       (29 pins)
+     - ``clk_dsp``
+     - y 438.48 to 456.96
+   * - ``in_q``
+     - 12
+     - in
+     - west
      - Metal3
-     - one column centred on the edge, 1.68 um pitch, south to north in
-       name order (``out_i[0]`` southmost, ``out_valid`` northmost)
-   * - south
-     - APB, scan, ``scan_en``, ``test_mode``, ``rst_n``, ``pclk``,
-       ``clk_dsp`` (104 pins)
-     - Metal2 and Metal4, alternating
-     - one row ending 20 um west of the south SRAM row, at most 3.84 um
-       pitch on the 0.48 um site grid
-   * - north
-     - none
-     - --
-     - --
+     - ``clk_dsp``
+     - y 458.64 to 477.12
+   * - ``in_tag``
+     - 3
+     - in
+     - west
+     - Metal3
+     - ``clk_dsp``
+     - y 478.80 to 482.16
+   * - ``in_valid``
+     - 1
+     - in
+     - west
+     - Metal3
+     - ``clk_dsp``
+     - y 483.84
+   * - ``out_i``
+     - 12
+     - out
+     - east
+     - Metal3
+     - ``clk_dsp``
+     - y 437.64 to 456.12
+   * - ``out_q``
+     - 12
+     - out
+     - east
+     - Metal3
+     - ``clk_dsp``
+     - y 457.80 to 476.28
+   * - ``out_sym``
+     - 1
+     - out
+     - east
+     - Metal3
+     - ``clk_dsp``
+     - y 477.96
+   * - ``out_tag``
+     - 3
+     - out
+     - east
+     - Metal3
+     - ``clk_dsp``
+     - y 479.64 to 483.00
+   * - ``out_valid``
+     - 1
+     - out
+     - east
+     - Metal3
+     - ``clk_dsp``
+     - y 484.68
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - south
+     - Metal2 even bits, Metal4 odd bits
+     - ``pclk``
+     - x 121.44 to 240.48
+   * - ``apb_paddr``
+     - 12
+     - in
+     - south
+     - Metal2 even bits, Metal4 odd bits
+     - ``pclk``
+     - x 244.32 to 286.56
+   * - ``apb_psel``
+     - 1
+     - in
+     - south
+     - Metal2
+     - ``pclk``
+     - x 290.40
+   * - ``apb_penable``
+     - 1
+     - in
+     - south
+     - Metal4
+     - ``pclk``
+     - x 294.24
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - south
+     - Metal2
+     - ``pclk``
+     - x 298.08
+   * - ``apb_pready``
+     - 1
+     - out
+     - south
+     - Metal4
+     - ``pclk``
+     - x 301.92
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - south
+     - Metal2
+     - ``pclk``
+     - x 305.76
+   * - ``apb_prdata``
+     - 32
+     - out
+     - south
+     - Metal4 even bits, Metal2 odd bits
+     - ``pclk``
+     - x 309.60 to 428.64
+   * - ``scan_in``
+     - 9
+     - in
+     - south
+     - Metal4 even bits, Metal2 odd bits
+     - ``clk_dsp`` (bits 0 to 7), ``pclk`` (bit 8)
+     - x 432.48 to 463.20
+   * - ``scan_out``
+     - 9
+     - out
+     - south
+     - Metal2 even bits, Metal4 odd bits
+     - ``clk_dsp`` (bits 0 to 7), ``pclk`` (bit 8)
+     - x 467.04 to 497.76
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - Metal4
+     - none, constant in each mode
+     - x 501.60
+   * - ``test_mode``
+     - 1
+     - in
+     - south
+     - Metal2
+     - none, constant in each mode
+     - x 505.44
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - Metal4
+     - asynchronous
+     - x 509.28
+   * - ``pclk``
+     - 1
+     - in
+     - south
+     - Metal2
+     - clock pin
+     - x 513.12
+   * - ``clk_dsp``
+     - 1
+     - in
+     - south
+     - Metal4
+     - clock pin
+     - x 516.96
 
-The south row runs west to east in this order: ``apb_pwdata[0:31]``,
-``apb_paddr[0:11]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-``apb_pready``, ``apb_pslverr``, ``apb_prdata[0:31]``, ``scan_in[0:8]``,
-``scan_out[0:8]``, ``scan_en``, ``test_mode``, ``rst_n``, ``pclk``,
-``clk_dsp``. The clock pins are therefore nearest the centre of the block.
-The first pin of the row is on Metal2. Pin coordinates are in the abstract
-LEF that ``make handoff`` writes.
+The pin plan behind these positions is in Callirrhoe-CTR carrier and timing
+recovery: plan, section Floorplan.
 
 Each input port's net has one antenna diode (``sg13g2_antennanp``, cells
-``port_diode_*``) beside its pin, 89 in all. The abstract LEF carries no
-antenna values, so the chip's own antenna check cannot see the block's gates
-behind a pin; the diode gives the chip's wire to that pin a diffusion inside
-the block. Output ports are driven by cells of the block and need none.
+``port_diode_1`` to ``port_diode_89``) beside its pin, inserted by
+``flow/port_diodes.tcl`` before global routing. The diode gives the chip's
+wire to that pin a diffusion inside the block. Output ports are driven by
+cells of the block and need none. The abstract LEF of the layout of 1229efc
+gives the antenna areas at each signal pin.
 
-Signals inside the block use Metal1 to Metal5. TopMetal1 carries the block's
-power grid. TopMetal2 belongs to the chip and is free over the whole block.
+====================  =====  ====================  ============================
+pins                  count  diffusion area, um2   gate area
+====================  =====  ====================  ============================
+inputs read by gates  84     2.0154                of the gates behind the pin
+unread inputs         5      2.0154                none
+outputs               72     0.7086                none
+====================  =====  ====================  ============================
+
+The five unread inputs are ``apb_paddr[1:0]`` and ``apb_pwdata[31:29]``
+(Callirrhoe-CTR carrier and timing recovery: plan, section Registers).
+
+Layers and fill left to the chip
+--------------------------------
+
+Signals inside the block are routed on Metal2 to Metal5, and Metal1 holds the
+cells' pins and the supply rails. The block's power grid uses Metal5 and
+TopMetal1. TopMetal2 belongs to the chip and is free over the whole
+block. The abstract LEF has obstructions on Metal1 to TopMetal1 and none on
+TopMetal2.
+
+The block's GDS holds no metal fill. Its rows hold the kit's filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), and nothing else fills it. Sign-off
+run 12 did not check density. The chip's fill step must run on the merged
+layout, so that its fill keeps its spacing to the block's shapes, and the
+chip's density check must cover the block's area.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDDARRAY!``
-joins ``VDD`` inside the block.
+joins ``VDD`` inside the block. Each supply pin is a set of vertical
+TopMetal1 stripes, 4.0 um wide, across the core. Each ``VSS`` stripe lies
+4.0 um west of a ``VDD`` stripe. The grid inside the block is described in
+Callirrhoe-CTR carrier and timing recovery: plan, section Floorplan, Power
+grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 10 10 12 10 32 26
 
-   * - layer
-     - direction
+   * - pin
      - use
-   * - Metal1
-     - horizontal
-     - cell rails, 0.44 um wide
-   * - Metal5
-     - horizontal
-     - core stripes 2.2 um wide at a 37.8 um pitch, each midway between two
-       rails; over each SRAM, stripes 2.2 um wide at an 11.34 um pitch across
-       its Metal4 supply pins
-   * - TopMetal1
-     - vertical
-     - ``VDD`` and ``VSS`` stripes 4.0 um wide, 4.0 um apart, at a 75.6 um
-       pitch; these stripes are the block's supply pins
-   * - TopMetal2
-     - --
-     - not used by the block
+     - layer
+     - stripes
+     - stripe centres, x in um
+     - stripe ends, y in um
+   * - ``VDD``
+     - power
+     - TopMetal1
+     - 24
+     - 45.28 to 1784.08, every 75.6
+     - 11.12 to 911.20
+   * - ``VSS``
+     - ground
+     - TopMetal1
+     - 24
+     - 37.28 to 1776.08, every 75.6
+     - 11.12 to 911.20 (the seven westmost 10.71 to 911.61)
 
 The chip connects its TopMetal2 grid to the block's TopMetal1 stripes by vias
-over the block. Every TopMetal1 stripe is a pin. The block's drop figure
-assumes that at least three horizontal TopMetal2 straps cross every stripe,
-at 1/6, 1/2 and 5/6 of the die height (y = 153.72, 461.16 and 768.60 um),
-with vias at each crossing: 72 feed points a rail.
+over the block. The block's drop figure assumes that at least three horizontal
+TopMetal2 straps cross every stripe, with vias at each crossing. Each crossing
+is a feed point at the stripe's centre line, 72 a rail
+(``signoff/ctr_power.toml``, generated by ``scripts/power_sources.py`` from
+the final DEF).
+
+===========  ===========  ==========  ==========
+strap        y, um        VDD points  VSS points
+===========  ===========  ==========  ==========
+1/6 height   153.72       24          24
+1/2 height   461.16       24          24
+5/6 height   768.60       24          24
+===========  ===========  ==========  ==========
 
 IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). Sign-off run 12 judges it at the workload's power,
-45.9 mW at the typical corner, with each rail fed at the 72 points above
-(``signoff/ctr_power.toml``): the worst drop is 0.068% (0.82 mV). Fed over
-every pin shape, as in run 09, it was 0.05% at 44.0 mW. The chip's drop up
-to those points adds to the block's drop, so the chip's share is its own
-limit for the whole path less the block's figure.
+specification's). Sign-off run 12 judged it at the workload's power, 45.9 mW
+at the typical corner (1.20 V, 25 C), with each rail held ideal at the
+72 feed points above.
+
+=====  ==================  =====
+rail   worst drop          limit
+=====  ==================  =====
+VDD    0.068% (0.821 mV)   3%
+VSS    0.060% (0.717 mV)   3%
+=====  ==================  =====
+
+Fed over every pin shape, as in run 09, the drop was 0.05% at 44.0 mW. The
+chip's drop up to the feed points adds to the block's drop, so the chip's
+share is its own limit for the whole path less the block's figure.
 
 Clocks
 ======
@@ -194,11 +385,12 @@ Clocks
    * - ``clk_dsp``
      - 7.04 ns (142 MHz)
      - 20 ns (50 MHz)
-     - everything but the register bank; chains 0 to 7
+     - every register outside ``u_apb``, the ``clk_dsp`` side of the
+       crossings and the six SRAMs; chains 0 to 7
    * - ``pclk``
      - 20 ns (50 MHz)
      - 20 ns (50 MHz)
-     - the register bank ``u_apb``; chain 8
+     - the APB register bank and the ``pclk`` side of the crossings; chain 8
 
 The two clocks are asynchronous in ``func``. The chip need not align them or
 keep any phase between them. Every crossing inside the block goes through a
@@ -209,22 +401,23 @@ chip's constraints must keep these bounds. A ``set_clock_groups`` between the
 two clocks would remove them, so the chip must not declare one that reaches
 the block's paths.
 
-Each clock has its own tree inside the block, built from the pin. The block's
-registers of one clock are balanced to a target skew of 0.15 ns. Measured by
-``make measure`` on the routed layout (mode ``func``, flow extraction):
+Each clock has its own tree inside the block, built from its pin. The
+insertion delay that the chip sees is the mean clock arrival at the block's
+registers of that clock. Sign-off run 12 measured it on its own extraction at
+each corner, and the figures are the same in ``func`` and ``shift``.
 
-=========  ======  ==================  ==================
-clock      corner  insertion mean, ns  skew, ns
-=========  ======  ==================  ==================
-clk_dsp    slow    1.341               0.139
-clk_dsp    fast    0.591               0.054
-pclk       slow    0.843               0.032
-pclk       fast    0.364               0.013
-=========  ======  ==================  ==================
+=========  ====================  ======================  ====================
+clock      slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
+=========  ====================  ======================  ====================
+clk_dsp    1.359 ns              0.873 ns                0.597 ns
+pclk       0.848 ns              0.535 ns                0.361 ns
+=========  ====================  ======================  ====================
 
-The six SRAM clock pins arrive between 0.045 ns before and 0.011 ns after
-the mean of the ``clk_dsp`` flip-flops at the slow corner. The Liberty views carry the
-insertion delay in their arcs.
+The tree's structure and the spread of the arrivals, including the SRAM clock
+pins, are in Callirrhoe-CTR carrier and timing recovery: plan, section
+Clocking, which also gives the flow's own measurement on its own extraction at
+the slow and fast corners. The Liberty
+views carry the insertion delay in their arcs.
 
 Constraints by mode
 ===================
@@ -245,11 +438,86 @@ Constraints by mode
    * - ``constraints/ctr_flow.sdc``
      - layout
      - both clocks at their ``func`` periods, ``scan_en`` and ``test_mode``
-       left free, so that placement and repair see every path of both modes
+       left free, so that placement and repair see every path of both modes;
+       0.1 ns more hold uncertainty at the SRAM clock pins
 
 All three read the same clock, port, budget and crossing constraints. The
 clocks carry 0.2 ns setup and 0.05 ns hold uncertainty and 5% on-chip
-variation on cells and nets.
+variation on cells and nets. The hand-off SDC files are built from
+``ctr_func.sdc`` and ``ctr_shift.sdc`` alone, so the layout's extra hold
+uncertainty does not reach them.
+
+Timing exceptions
+-----------------
+
+Every path exception is in ``constraints/ctr_crossings.sdc`` and holds in both
+modes. Each row below stands for one ``set_max_delay`` 7.04 ns with
+``-ignore_clock_latency`` and one ``set_false_path -hold`` on the same paths,
+each with its reason written beside it. No exception lies inside one clock.
+There is no multicycle path, no full false path and no clock group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 29 29
+
+   * - from
+     - to
+     - reason for the ``set_max_delay``
+     - reason for the ``set_false_path -hold``
+   * - clock ``pclk``
+     - first stage of ``u_apb.u_config.u_request_sync`` and
+       ``u_apb.u_status.u_request_sync``
+     - each request toggle is bounded into its synchronizer, whose second
+       stage resolves metastability
+     - a request toggle has no hold relation to ``clk_dsp``, as the clocks
+       are asynchronous
+   * - ``u_apb.u_config.hold_*``
+     - clock ``clk_dsp``
+     - the holding register is stable while its synchronized request is
+       taken, so only its skew is bounded
+     - the holding register is stable while it is read
+   * - clock ``clk_dsp``
+     - first stage of ``u_apb.u_config.u_acknowledge_sync`` and
+       ``u_apb.u_status.u_acknowledge_sync``
+     - each acknowledge toggle is bounded into its synchronizer, whose second
+       stage resolves metastability
+     - an acknowledge toggle has no hold relation to ``pclk``, as the clocks
+       are asynchronous
+   * - ``u_apb.u_status.hold_*``
+     - clock ``pclk``
+     - the status holding register is stable while its synchronized
+       acknowledge is taken, so only its skew is bounded
+     - the status holding register is stable while it is read
+   * - port ``rst_n``
+     - every path from the pin
+     - ``rst_n`` is asserted asynchronously and released through each
+       domain's synchronizer, or straight in test mode
+     - ``rst_n`` has no hold relation to either clock, as its release is
+       synchronized or comes only in test mode
+
+Each mode also holds two ports constant by ``set_case_analysis``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - file
+     - ``scan_en``
+     - ``test_mode``
+     - reason
+   * - ``constraints/ctr_func.sdc``
+     - 0
+     - 0
+     - scan shift is off, and the resets pass through their synchronizers
+   * - ``constraints/ctr_shift.sdc``
+     - 1
+     - 1
+     - every flip-flop takes its scan input, and the resets bypass their
+       synchronizers
+
+Sign-off run 12 counted 14 exceptions over the two modes, the ten above and
+the four case analyses. It found a reason beside each and none that matches
+no path.
 
 Port budgets
 ------------
@@ -338,8 +606,10 @@ Test
 The block is full scan with muxed-D flip-flops in nine chains, stitched by
 placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
-chain ends on the first stage of a synchronizer. In the routed layout chains
-0 to 6 hold 472 flip-flops each, chain 7 holds 466 and chain 8 holds 693.
+chain ends on the first stage of a synchronizer. In the layout of 1229efc
+(run 12) chains 0 to 6 hold 484 flip-flops each, chain 7 holds 478 and
+chain 8 holds 885. ``make targets`` reports these lengths at the place stage,
+and the final netlist keeps them.
 
 .. list-table::
    :header-rows: 1
