@@ -127,8 +127,9 @@ the specification before RTL freeze.
        and the VSB timing loop never locked.
      - The detector works on ``z``; VSB uses the in-phase rail alone.
      - Bench run ``vsb``; model test of VSB timing lock.
-     - open: ``vsb`` passes bit-exact, but the model test of VSB timing
-       lock fails on channels 0, 2 and 5 (see SR-1 and LR-2, measured)
+     - open, listed: ``vsb`` passes bit-exact, but the model test of VSB
+       timing lock fails on channels 0, 2, 4 and 5 (see SR-1 and LR-2,
+       measured, and VSB timing attempts)
    * - LR-3
      - One pair of timing gains for all channels: no setting settled both
        11.8 Msym/s and 6.952 Msym/s channels in the workload.
@@ -181,7 +182,8 @@ model tests (``make model_test``) and the bench of sign-off run 12.
      - Model test ``test_vsb_timing_locks``: six VSB channels of the ``vsb``
        run start from timing errors of -0.08 to +0.07 symbol periods and must
        converge. ``model/vsb_bias.py`` measures the detector open loop.
-     - open, listed: the test fails on channels 0, 2 and 5 (see below)
+     - open, listed: the test fails on channels 0, 2, 4 and 5; three
+       attempts missed (see below)
    * - SR-2
      - An unsigned timing accumulator wraps on a borrow: at 6.952 Msym/s with
        ``c`` = +0.0001, ``tacc`` - (1 + ``c``) = -0.00005 wraps to 3.99995,
@@ -280,12 +282,118 @@ jitter turns quadrature data into slicer errors. A VSB timing fix therefore
 needs both a detector of low self-noise and a quieter VSB carrier error.
 Neither is built.
 
-Other weakness found
---------------------
+VSB timing attempts
+-------------------
 
-The VSB lock bit does not show carrier lock. The pilot error ``ec = z_q``
-carries the VSB data, so ``|ec| < LOCK_ERR`` holds about as often when the
-pilot loop is off frequency as when it is locked (about 0.49 against 0.51
-of symbols at ``LOCK_ERR`` = 320, seen in model probes of the
-``acquisition`` run, not kept). The tests judge a VSB pull-in by the carrier
-frequency, not by the lock bit. This is open and listed.
+Three attempts at the cause were worked in the model and judged by the test
+as it stands and by the VSB channels of the ``acquisition`` run
+(``runs/vsb-timing-attempts.rst``, ``model/vsb_attempts.py`` on a4a3002):
+
+==========================================  =========  ==========================
+design                                      channels   worst channel of ``vsb``
+                                            passing
+==========================================  =========  ==========================
+as specified, in the RTL                    2 of 6     2: tail mean +0.058
+decision-directed timing error              2 of 6     1: tail mean -0.089
+and decision-directed carrier error         2 of 6     1: tail mean -0.112
+low-passed pilot error, timing held until   4 of 6     1: tail mean -0.083
+lock, then decision-directed
+==========================================  =========  ==========================
+
+Every VSB timing error on the in-phase rail shifts by 0.3 to 0.6 symbol
+periods per radian of carrier phase error, and only the pilot fixes the
+carrier phase: the decision-directed timing and carrier errors measure the
+same combination of timing and phase (their ratio is 3.8 to 4.0 across the
+open-loop grid). The pilot loop leaves 0.04 to 0.08 rad rms over the last
+500 symbols of the ``vsb`` run. No attempt passed, so the RTL keeps the
+specified errors, the test stays in as an expected failure, and the miss is
+listed in ``signoff/pending`` as ``vsb_timing_lock``.
+
+VSB lock detector
+-----------------
+
+The VSB lock bit counted ``|ec| < LOCK_ERR`` on the pilot error
+``ec = z_q``, which carries the VSB data, so it held about as often off
+frequency as locked. a4a3002 gives VSB its own detector: the in-phase
+interpolant low-passed by 2^-9 per symbol in ``fd_i``, counted against the
+new register ``VLOCK`` (plan, Carrier loop filter and lock detector). The
+changed sections of the plan then went to one reviewer with the statement
+of work alone, who worked the cases below through them; the table gives
+each case and what the design does now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - VL-1
+     - With ``LOCK`` at its reset value (``LOCK_ON`` = 0) every channel in
+       ``TRACK`` or ``VSB`` shows lock, so "no VSB channel shows lock until
+       ``VLOCK`` is set" was false.
+     - high
+     - No design change: the QAM detector keeps its behaviour, and the plan
+       now says that ``LOCK`` must be set, with ``LOCK_OFF`` below
+       ``LOCK_ON``, before a lock bit means anything.
+     - Every bench run sets ``LOCK``; model test
+       ``test_vlock_reset_value_shows_no_vsb_lock``.
+   * - VL-2
+     - With one level of 0.62 ``P`` the average's spread of 13 LSB rms is
+       3.3 sigma from it; the bit dropped once in about 156,000 symbols
+       with the carrier exact, more often with the loop's phase noise.
+     - high
+     - Fixed: a locked channel counts averages of at least half the level
+       (0.31 ``P``, 6 sigma).
+     - Model test ``test_lock_holds_over_9000_symbols`` (12 channels at two
+       gain settings lock for good within the stated time); the drop rates
+       are the review's own simulation, not a project test.
+   * - VL-3
+     - The integrator has no limit short of ``cint``'s range, so a pilot
+       50 kHz away is pulled in after 12,000 to 77,000 symbols and then
+       shows lock: "never shows lock" was false.
+     - medium
+     - Claim restated: a pilot that the loop has not pulled in never sets
+       the bit; the plan gives the times measured.
+     - Model test ``test_pilot_outside_the_pull_in_range``: pilots 50 to
+       100 kHz away, 9,000 symbols, no pull-in and no lock.
+   * - VL-4
+     - "Lock within 2,000 symbols" named no ``LOCK`` values and does not
+       hold at ``KPC``, ``KIC`` = 4, 10 with 6 kHz offsets, beyond the
+       loop's lock-in range.
+     - medium
+     - Claim restated as a table by gains and offset, with ``LOCK_ON``,
+       ``LOCK_OFF`` = 24, 8: 2,000 symbols at 2, 8 within 6 kHz; 3,000 at
+       4, 10 within 4 kHz.
+     - Model tests ``test_vsb_run``, ``test_acquisition_run_after_each_start``
+       and ``test_lock_holds_over_9000_symbols``.
+   * - VL-5
+     - ``u_cpd`` picks its error by the mode, ``u_cloop`` and ``u_acq`` by
+       ``acq_state``; a mode change without a restart would mix them.
+     - none
+     - No fault: a mode change always restarts the channel (plan, Restart),
+       and stale samples write 0 to every carrier field. The plan now says
+       so in the lock detector section.
+     - Bench runs ``restart`` and ``acquisition``.
+   * - VL-6
+     - ``START`` does not clear ``fd_i``, so a stale sweep sum could show
+       lock without a pilot.
+     - none
+     - No fault: only ``START`` leads to ``VSB``, and a restart or reset
+       clears ``fd_i``. The plan now says so.
+     - Model tests ``test_no_pilot``; bench run ``restart``.
+   * - VL-7
+     - The rounding of ``rsh(., 9)`` leaves a constant input's average up to
+       16 LSB from its level (98 or 130 LSB for a clean 114 LSB pilot).
+     - low
+     - Stated in the plan; both ends lie above the set level of 71.
+     - Model test ``test_average_settles_on_a_constant_pilot``.
+   * - VL-8
+     - One ``L`` serves all channels; a channel 4 dB weaker than the others
+       never locks.
+     - low
+     - Stated in the plan: like ``T``, ``L`` assumes that the channelizer
+       delivers the VSB channels at one level.
+     - none

@@ -394,19 +394,26 @@ and the lock detector, with ``LOCK_ON`` and ``LOCK_OFF`` from ``LOCK``::
 
 In state ``TRACK`` (QAM), ``good`` is ``|ec| < LOCK_ERR`` (``LOCK_ERR`` from
 ``LOCK``). In state ``VSB``, ``good`` tests the pilot average ``fd_i`` as
-read in RD against ``L`` (U11, from ``VLOCK``), and the sample then updates
-the average with its own in-phase interpolant::
+read in RD against ``L`` (U11, from ``VLOCK``), at half the level while the
+lock bit is 1, and the sample then updates the average with its own
+in-phase interpolant::
 
-    good  = fd_i >= 16 * L
+    good  = fd_i >= (bit ? 8 : 16) * L
     fd_i' = fd_i + rsh(16 * z_i - fd_i, 9)
 
 ``fd_i`` moves towards ``16 * z_i`` and never past it, so it stays within S16
-without saturation. The VSB data are zero-mean, so ``fd_i / 16`` settles on
-the pilot's in-phase level ``P cos(phi)`` (``P`` the pilot amplitude, ``phi``
-the residual carrier phase) with a time constant of 512 symbols. A pilot
-that the loop has not pulled in rotates, and its average decays; without a
-pilot the average stays near 0. ``LOCK_ERR`` has no effect on a VSB channel
-and ``VLOCK`` none on a QAM channel.
+without saturation. It is 0 when a channel enters ``VSB``, since only
+``START`` leads there and a restart clears ``fd_i`` (Restart). The VSB data
+are zero-mean, so ``fd_i / 16`` settles on the pilot's in-phase level
+``P cos(phi)`` (``P`` the pilot amplitude, ``phi`` the residual carrier
+phase) with a time constant of 512 symbols. The rounding leaves it within
+-16 and +16 LSB of that level when the input does not vary. A pilot that the
+loop has not pulled in rotates, and its average decays; without a pilot the
+average stays near 0. The VSB data give the average a spread of about 13 LSB
+rms (420 LSB rms of data), so a set level of 0.6 ``P`` and a clear level of
+0.3 ``P`` keep the bit from flickering on the noise. A mode change restarts
+the channel, so ``LOCK_ERR`` never acts on a VSB channel and ``VLOCK`` never
+on a QAM channel.
 
 ``lock`` is ``{bit, cnt}``. A sample without a carrier error writes ``cint``,
 ``cfreq``, ``lock`` and ``fd_i`` back unchanged.
@@ -416,13 +423,34 @@ VSB lock
 
 ``L`` is set to about 0.6 of the pilot's in-phase level. The channelizer's
 gain sets that level: for a VSB signal of 420 LSB rms the pilot is 114 LSB
-and ``L`` = 71. With a pilot within 6 kHz of ``f_vsb`` and ``KPC``/``KIC``
-of 2/8 or 4/10, the lock bit is 1 from 2,000 symbols after ``START`` on; the
-vsb and acquisition runs measure 447 to 1,769 symbols. With ``KPC``/``KIC``
-of 4/10 a pilot 50 kHz or more from ``f_vsb`` is not pulled in, and its
-channel never shows lock; nor does a VSB channel without a pilot. ``VLOCK``
-resets to 2047, above any pilot level, so no VSB channel shows lock until it
-is set.
+and ``L`` = 71. Like ``T``, one ``L`` serves every channel, so the
+channelizer must deliver the VSB channels at one level.
+
+The time to lock follows the pilot loop's pull-in. With ``LOCK_ON``,
+``LOCK_OFF`` = 24, 8, the model measures:
+
+======================  ======================  =============================
+``KPC``, ``KIC``        pilot from ``f_vsb``    lock bit 1 for good after
+======================  ======================  =============================
+2, 8                    0 to 6 kHz              447 to 1,194 symbols
+                                                (``vsb`` run); under 2,000 in
+                                                runs of 9,000 symbols
+4, 10                   3 to 4 kHz              559 to 1,769 symbols
+                                                (``acquisition`` run); under
+                                                3,000 in runs of 9,000
+                                                symbols
+======================  ======================  =============================
+
+A pilot that the loop does not pull in never sets the lock bit: with
+``KPC``, ``KIC`` = 4, 10 and the pilot 50 to 100 kHz from ``f_vsb``, no
+channel pulled in or showed lock in 9,000 symbols. The loop's integrator has
+no limit short of the range of ``cint``, so such a pilot may still be pulled
+in after tens of thousands of symbols, and the channel then shows lock. A
+VSB channel without a pilot never shows lock. ``VLOCK`` resets to 2047,
+above any pilot level. With ``LOCK_ON`` at its reset value of 0, every
+sample in ``TRACK`` or ``VSB`` sets the lock bit whatever its error, so
+``LOCK`` must be set, with ``LOCK_OFF`` below ``LOCK_ON``, before a lock bit
+means anything.
 
 Acquisition (``u_acq``), stage 7
 ================================

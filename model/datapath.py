@@ -139,5 +139,5 @@ def lock_detector(bit, count, error, lock_err, lock_on, lock_off):
 
 
 def pilot_lock(bit, count, average, pilot_level, lock_on, lock_off):
-    """Stage 7 VSB lock detector: counts a pilot average, as read, of at least 16 VLOCK."""
-    return lock_count(bit, count, average >= 16 * pilot_level, lock_on, lock_off)
+    """Stage 7 VSB lock detector: counts a pilot average, as read, of at least 16 VLOCK, or 8 VLOCK while locked."""
+    return lock_count(bit, count, average >= (8 if bit else 16) * pilot_level, lock_on, lock_off)

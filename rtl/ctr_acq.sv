@@ -31,7 +31,8 @@ module ctr_acq
   // carrier loop control in stage 7
   output logic                 track,
   output logic                 pilot_track,
-  output logic                 pilot_good,
+  output logic                 pilot_set,
+  output logic                 pilot_hold,
   output logic                 load_seed,
   output logic                 load_frequency,
   output logic signed [19:0]   seed_cint,
@@ -143,7 +144,8 @@ module ctr_acq
   // VSB pilot average fd_i + rsh(16 z_i - fd_i, 9); it moves towards 16 z_i and never past it, so it stays in S16
   assign pilot_step = 17'($signed({s6_on_i, 4'd0})) - 17'(s6_acq.fd_i);
   assign pilot_next = 16'(18'(s6_acq.fd_i) + ((18'(pilot_step) + 18'sd256) >>> 9));
-  assign pilot_good = s6_acq.fd_i >= $signed({1'b0, cfg_pilot_level, 4'd0});
+  assign pilot_set  = s6_acq.fd_i >= $signed({1'b0, cfg_pilot_level, 4'd0});
+  assign pilot_hold = s6_acq.fd_i >= $signed({2'b00, cfg_pilot_level, 3'd0});
 
   assign step_last  = s6_acq.acq_step == cfg_km1;
   assign dwell_last = s6_acq.acq_dwell == cfg_dm1;

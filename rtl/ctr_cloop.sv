@@ -16,7 +16,8 @@ module ctr_cloop
 
   // VSB pilot level test from the acquisition step
   input  logic               pilot_track,
-  input  logic               pilot_good,
+  input  logic               pilot_set,
+  input  logic               pilot_hold,
 
   // from the acquisition step
   input  logic               track,
@@ -49,9 +50,9 @@ module ctr_cloop
   assign cint_next = (cint_sum > 21'sd524287) ? 20'sd524287 : (cint_sum < -21'sd524288) ? -20'sd524288 : cint_sum[19:0];
   assign cfreq_sum = 17'((21'(cint_next) + 21'sd8) >>> 4) + 17'(scale(20'($signed({s6_ec, 4'd0})), cfg_kpc));
 
-  // lock detector: QAM counts a small carrier error, VSB a pilot level at or above VLOCK
+  // lock detector: QAM counts a small carrier error, VSB a pilot level of VLOCK, or half of it while locked
   assign magnitude  = s6_ec[11] ? 12'(-s6_ec) : 12'(s6_ec);
-  assign good       = pilot_track ? pilot_good : magnitude < cfg_lock_err;
+  assign good       = pilot_track ? (s6_carrier.lock.locked ? pilot_hold : pilot_set) : magnitude < cfg_lock_err;
   assign count_next = good ? ((s6_carrier.lock.count == 5'd31) ? 5'd31 : s6_carrier.lock.count + 5'd1)
                            : ((s6_carrier.lock.count == 5'd0) ? 5'd0 : s6_carrier.lock.count - 5'd1);
 

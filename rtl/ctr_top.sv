@@ -131,7 +131,8 @@ module ctr_top
   logic signed [15:0]   z4_q;
   logic                 track;
   logic                 pilot_track;
-  logic                 pilot_good;
+  logic                 pilot_set;
+  logic                 pilot_hold;
   logic                 load_seed;
   logic                 load_frequency;
   logic signed [19:0]   seed_cint;
@@ -441,7 +442,8 @@ module ctr_top
     .cfg_lock_on    (cfg_lock_on),
     .cfg_lock_off   (cfg_lock_off),
     .pilot_track    (pilot_track),
-    .pilot_good     (pilot_good),
+    .pilot_set      (pilot_set),
+    .pilot_hold     (pilot_hold),
     .track          (track),
     .load_seed      (load_seed),
     .load_frequency (load_frequency),
@@ -476,7 +478,8 @@ module ctr_top
     .cfg_pilot_level    (cfg_pilot_level),
     .track              (track),
     .pilot_track        (pilot_track),
-    .pilot_good         (pilot_good),
+    .pilot_set          (pilot_set),
+    .pilot_hold         (pilot_hold),
     .load_seed          (load_seed),
     .load_frequency     (load_frequency),
     .seed_cint          (seed_cint),

@@ -12,7 +12,8 @@ import registers as rg
 import runs as R
 from runs import ChannelPlan
 
-LOCK_WITHIN = 2000
+# symbols from START by which the lock bit is 1 for good, by carrier gains KPC, KIC (plan, VSB lock)
+LOCK_WITHIN = {(2, 8): 2000, (4, 10): 3000}
 FAR_RUN_CYCLES = 120000
 FAR_HZ = 20e3
 
@@ -65,23 +66,34 @@ class PilotAverage(unittest.TestCase):
 class PullIn(unittest.TestCase):
     """A VSB channel whose pilot loop pulls in shows lock within LOCK_WITHIN symbols of START, and keeps it."""
 
-    def check(self, name, channel, symbols):
+    def check(self, name, channel, symbols, gains):
         with self.subTest(run=name, channel=channel):
             start = locked_from(lock_history(symbols))
             self.assertIsNotNone(start)
-            self.assertLess(start, LOCK_WITHIN)
+            self.assertLess(start, LOCK_WITHIN[gains])
 
     def test_vsb_run(self):
         run = support.simulated("vsb")
         for c in range(R.NUM_CH):
-            self.check("vsb", c, on_time(run, c, run.model.apply_edges[-1]))
+            self.check("vsb", c, on_time(run, c, run.model.apply_edges[-1]), (2, 8))
 
     def test_acquisition_run_after_each_start(self):
         run = support.simulated("acquisition")
         first, second = run.model.apply_edges
         for c in sorted(B.VSB_PILOTS):
-            self.check("acquisition, first start", c, [s for s in on_time(run, c, first) if s.edge < second])
-            self.check("acquisition, restart", c, on_time(run, c, second))
+            self.check("acquisition, first start", c, [s for s in on_time(run, c, first) if s.edge < second],
+                       (4, 10))
+            self.check("acquisition, restart", c, on_time(run, c, second), (4, 10))
+
+    def test_lock_holds_over_9000_symbols(self):
+        # pilots within 6 kHz of f_vsb at KPC, KIC 2, 8 and within 4 kHz at 4, 10 (plan, VSB lock)
+        cases = {(2, 8): [0, 2e3, -2e3, 4e3, -4e3, 6e3], (4, 10): [0, 1e3, -1e3, 2e3, -3e3, 4e3]}
+        for carrier, offsets in cases.items():
+            run = simulated_plans(f"long_lock_{carrier[0]}_{carrier[1]}", vsb_plans(offsets), carrier)
+            for c in range(R.NUM_CH):
+                symbols = on_time(run, c, run.model.apply_edges[-1])
+                self.assertGreater(len(symbols), 9000)
+                self.check(run.name, c, symbols, carrier)
 
     def test_pilot_alone_locks_at_once(self):
         run = support.simulated("workload")
