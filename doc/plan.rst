@@ -844,8 +844,36 @@ stripe close Metal2 to Metal4 along 4 um wide columns.
 Power grid
 ----------
 
-The power grid is on Metal5 and TopMetal1, and this subsection gives its
-structure.
+The power grid is on Metal1, Metal5 and TopMetal1 (``flow/grid.tcl``).
+Each Metal1 rail (0.44 um wide, one at every 3.78 um row boundary) is joined
+to TopMetal1 by a via stack at every crossing with a TopMetal1 stripe of its
+net. The TopMetal1 stripes run north to south, 4.0 um wide, with a VDD and a
+VSS stripe 4.0 um apart every 75.6 um (24 a net), and they are the block's
+supply pins. Over each SRAM a grid of horizontal Metal5 stripes, 2.2 um wide
+at an 11.34 um pitch, crosses the memory's ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins on Metal4 and joins TopMetal1; ``VDDARRAY!`` is joined to
+``VDD``.
+
+Metal5 over the standard cells carries no stripe and is left to signals.
+Stripes there could join only TopMetal1, carried no rail current and held
+11.5% of the Metal5 routing tracks. Run 14 measured the grid both ways
+(``runs/r14-metal5.rst``, workload power at the typical corner, 72 feed
+points a rail):
+
+==============================  ================  =================
+figure                          with the stripes  without (the flow)
+==============================  ================  =================
+static IR drop, VDD             0.068% (0.82 mV)  0.071% (0.85 mV)
+static IR drop, VSS             0.060% (0.72 mV)  0.060% (0.71 mV)
+first global route, overflow    1 edge            0 edges
+Metal5 tracks over the core     432,077           488,135
+==============================  ================  =================
+
+TopMetal2 belongs to the chip. Its horizontal straps are taken to cross
+every TopMetal1 stripe at 1/6, 1/2 and 5/6 of the die height (y = 153.72,
+461.16 and 768.60 um), which gives the 72 feed points a rail of
+``signoff/ctr_power.toml``, written by ``scripts/power_sources.py``. The
+release run's drop is given in the integration notes.
 
 Clocking
 ========
