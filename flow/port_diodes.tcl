@@ -1,5 +1,5 @@
-# one antenna diode on each input port's net, beside its pin: the chip's wire to the pin then has a diffusion in
-# the block, since the abstract LEF carries no antenna values for the chip's own check
+# one antenna diode on each input port's net, beside its pin: the chip's wire to the pin then meets a diffusion in
+# the block, which the abstract LEF gives as the pin's antenna diffusion area
 proc insert_port_diodes {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
