@@ -22,6 +22,11 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 # pictures: openroad, which reads the layout as DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
 
+# timing on a sign-off run's parasitics: openroad, the timer that the sign-off runs. laypnr's timer counts the early
+# derate into the clock path of a port budget's reference pin, which put the block's fast-corner setup slack of
+# run 12 0.015 ns below the sign-off's; openroad gives the sign-off's figures to 0.0001 ns.
+SIGNOFF_TIMER = openroad -no_splash -threads $(THREADS) -exit
+
 # hand-off checks: openroad reads the abstract LEF with the technology LEF, sta reads the timing views and constraints
 READ_LEF = openroad -no_splash -threads $(THREADS) -exit
 TIMER = sta -no_splash -exit
