@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check targets measure picture clean FORCE
+.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check targets measure regfile picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -110,6 +110,14 @@ fresh:
 	git archive HEAD | tar -x -C $(BUILD)/fresh/source
 	$(MAKE) -C $(BUILD)/fresh/source BUILD=$(abspath $(BUILD))/fresh finish
 
+# a sign-off run of the layout in $(BUILD), by name or folder: its parasitics time the register-file report and are
+# the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/
+SIGNOFF_RUN ?= release
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+
 # CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply
 place_check: $(BUILD)/place.odb
@@ -135,10 +143,20 @@ measure: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb REPORT=$(BUILD)/reports/hold_buffers.rpt $(LAYOUT) scripts/hold_buffers.tcl >> $(BUILD)/measure.log 2>&1
 	for corner in slow fast; do \
 		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/clock_skew_$$corner.rpt $(LAYOUT) scripts/clock_skew.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
-		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/regfile_$$corner.rpt $(LAYOUT) scripts/regfile_report.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
 	done
 	$(MEASURE) CORNER=slow REPORT=$(BUILD)/reports/stage_slack_slow.rpt $(LAYOUT) scripts/stage_slack.tcl >> $(BUILD)/measure.log 2>&1
-	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt regfile_slow.rpt regfile_fast.rpt stage_slack_slow.rpt
+	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt stage_slack_slow.rpt
+
+# register-file report of u_ctx at the slow and fast corners: the final netlist under the func constraints, timed
+# with that run's parasitics in a session set up as the sign-off's, beside the sign-off's figures for the block
+regfile: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+		NETLIST=$(BUILD)/final.v SDC=constraints/ctr_func.sdc SIGNOFF_OUT=$(SIGNOFF_OUT) CORNER=$$corner \
+			REPORT=$(BUILD)/reports/regfile_$$corner.rpt $(SIGNOFF_TIMER) scripts/regfile_report.tcl \
+			> $(BUILD)/regfile_$$corner.log 2>&1 || { tail -20 $(BUILD)/regfile_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/reports/regfile_slow.rpt $(BUILD)/reports/regfile_fast.rpt
 
 # constraints against the placed layout, in every mode
 early: $(BUILD)/place.odb
