@@ -193,13 +193,19 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 equivalence: $(BUILD)/place.v
 	tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
 
-# hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, timing view by corner,
-# netlist, SPEF of the flow's extraction and the constraints by mode, flattened on the routed block
+# hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, netlist, SPEF and timing
+# view by corner, and the constraints by mode, flattened on the routed block. Each corner's SPEF is the sign-off's
+# extraction of this layout, copied from the run in $(SIGNOFF_OUT), and the timing views and constraints are written
+# on it. The flow extracts at one corner only (the platform's rcx_patterns.rules has one set of rules), and the
+# kit's own configuration leaves its minimum and maximum rules for the extractor unused, so make handoff needs a
+# sign-off run of the same layout: make signoff gives one, and SIGNOFF_OUT or SIGNOFF_RUN names another.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_CHECKS := $(addprefix $(HANDOFF)/check/,lef.log $(HANDOFF_CORNERS:%=lib_%.log) $(HANDOFF_MODES:%=sdc_%.log))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) \
+	$(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF)/check/,lef.log $(HANDOFF_CORNERS:%=spef_%.log) $(HANDOFF_CORNERS:%=lib_%.log) \
+	$(HANDOFF_MODES:%=sdc_%.log))
 
 # a check passes on its own pass line, with no warning or error in its log
 define handoff_check
@@ -223,26 +229,34 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
 
-$(HANDOFF)/$(TOP).spef: $(BUILD)/final.odb
+.SECONDEXPANSION:
+$(HANDOFF)/$(TOP)_%.spef: $$(SIGNOFF_OUT)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $(BUILD)/final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final.spef $@
+	cp $< $@
+
+$(SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "no $@: make handoff takes each corner's SPEF from a sign-off run of this layout (make signoff, or SIGNOFF_OUT)"
+	@exit 1
 
 $(HANDOFF)/$(TOP).lef: $(BUILD)/final.odb flow/handoff_lef.tcl $(SETUP)
 	@mkdir -p $(@D)
 	LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF)/lef.log 2>&1 || { tail -20 $(HANDOFF)/lef.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final.odb flow/handoff_timing.tcl $(SDC)
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(BUILD)/final.odb flow/handoff_timing.tcl $(SDC)
 	@mkdir -p $(@D)
-	CORNER=$* SPEF=$(BUILD)/final.spef LIBERTY=$@ $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/lib_$*.log 2>&1 \
+	CORNER=$* SPEF=$< LIBERTY=$@ $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/lib_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/lib_$*.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl $(SETUP) $(SDC)
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_slow.spef $(BUILD)/final.odb flow/handoff_sdc.tcl $(SETUP) $(SDC)
 	@mkdir -p $(@D)
-	MODE_SDC=constraints/ctr_$*.sdc SPEF=$(BUILD)/final.spef HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl \
+	MODE_SDC=constraints/ctr_$*.sdc SPEF=$< HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl \
 		> $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
 
 $(HANDOFF)/check/lef.log: $(HANDOFF)/$(TOP).lef $(BUILD)/final.def scripts/handoff_lef_check.tcl
 	$(call handoff_check,TOP=$(TOP) DEF=$(BUILD)/final.def LEF=$< $(READ_LEF) scripts/handoff_lef_check.tcl)
+
+$(HANDOFF)/check/spef_%.log: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP).v scripts/handoff_spef_check.tcl
+	$(call handoff_check,TOP=$(TOP) CORNER=$* NETLIST=$(HANDOFF)/$(TOP).v SPEF=$< $(TIMER) scripts/handoff_spef_check.tcl)
 
 $(HANDOFF)/check/lib_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_func.sdc scripts/handoff_lib_check.tcl
 	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$(HANDOFF)/$(TOP)_func.sdc LIBERTY=$< $(TIMER) scripts/handoff_lib_check.tcl)
