@@ -1,4 +1,5 @@
-# build of block ctr: make synth, floorplan, grid, place, clock, global_route, route, eco, finish (GDS), early, picture
+# build of block ctr: make synth, floorplan, grid, place, clock, global_route, route, eco, finish (GDS), early, picture;
+# make signoff judges a clean copy of HEAD and runs the project's own checks and reports on it
 include tools/tools.mk
 
 DESIGN ?= design.json
@@ -15,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check targets measure regfile picture clean FORCE
+.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure regfile picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -117,6 +118,24 @@ SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
+
+# sign-off of a copy of HEAD: built to GDS in $(SIGNOFF_BUILD), judged there by the sign-off command into
+# $(SIGNOFF_OUT) with its log beside it, then, on SIGNOFF PASS alone, the project's own checks and reports on that
+# build, its final netlist and the run's parasitics. Without --record the check 'record' compares the run's figures
+# with the committed runs/signoff.csv; --record would rewrite the copy's file and leave that check not applicable.
+SIGNOFF_BUILD ?= $(BUILD)/signoff-build
+SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
+SIGNOFF_SCRIPTS := scan_flush xcheck targets measure regfile netlist_latency handoff
+SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source BUILD=$(abspath $(SIGNOFF_BUILD)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
+	TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
+signoff:
+	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
+	git archive -o $(SIGNOFF_BUILD)/source.tar HEAD && tar -x -f $(SIGNOFF_BUILD)/source.tar -C $(SIGNOFF_BUILD)/source
+	$(SIGNOFF_MAKE) finish
+	cd $(SIGNOFF_BUILD)/source && $(SIGNOFF) run signoff/ctr.toml -j $(THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+		--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1 || { tail -40 $(SIGNOFF_LOG); exit 1; }
+	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
+	$(SIGNOFF_MAKE) $(SIGNOFF_SCRIPTS)
 
 # CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply
