@@ -1,4 +1,5 @@
-# build of block ctr: make synth, floorplan, grid, place, clock, global_route, route, eco, finish (GDS), early, picture
+# build of block ctr: make synth, floorplan, grid, place, clock, global_route, route, eco, finish (GDS), early, picture;
+# make signoff judges a clean copy of HEAD and runs the project's own checks and reports on it
 include tools/tools.mk
 
 DESIGN ?= design.json
@@ -15,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh synth floorplan grid place clock global_route route eco finish early place_check targets measure picture clean FORCE
+.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure regfile picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -110,6 +111,32 @@ fresh:
 	git archive HEAD | tar -x -C $(BUILD)/fresh/source
 	$(MAKE) -C $(BUILD)/fresh/source BUILD=$(abspath $(BUILD))/fresh finish
 
+# a sign-off run of the layout in $(BUILD), by name or folder: its parasitics time the register-file report and are
+# the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/
+SIGNOFF_RUN ?= release
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+
+# sign-off of a copy of HEAD: built to GDS in $(SIGNOFF_BUILD), judged there by the sign-off command into
+# $(SIGNOFF_OUT) with its log beside it, then, on SIGNOFF PASS alone, the project's own checks and reports on that
+# build, its final netlist and the run's parasitics. Without --record the check 'record' compares the run's figures
+# with the committed runs/signoff.csv; --record would rewrite the copy's file and leave that check not applicable.
+SIGNOFF_BUILD ?= $(BUILD)/signoff-build
+SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
+SIGNOFF_SCRIPTS := scan_flush xcheck targets measure regfile netlist_latency handoff
+SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source BUILD=$(abspath $(SIGNOFF_BUILD)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
+	TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
+signoff:
+	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
+	git archive -o $(SIGNOFF_BUILD)/source.tar HEAD && tar -x -f $(SIGNOFF_BUILD)/source.tar -C $(SIGNOFF_BUILD)/source
+	$(SIGNOFF_MAKE) finish
+	cd $(SIGNOFF_BUILD)/source && $(SIGNOFF) run signoff/ctr.toml -j $(THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+		--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1 || { tail -40 $(SIGNOFF_LOG); exit 1; }
+	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
+	$(SIGNOFF_MAKE) $(SIGNOFF_SCRIPTS)
+
 # CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply
 place_check: $(BUILD)/place.odb
@@ -135,10 +162,20 @@ measure: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb REPORT=$(BUILD)/reports/hold_buffers.rpt $(LAYOUT) scripts/hold_buffers.tcl >> $(BUILD)/measure.log 2>&1
 	for corner in slow fast; do \
 		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/clock_skew_$$corner.rpt $(LAYOUT) scripts/clock_skew.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
-		$(MEASURE) CORNER=$$corner REPORT=$(BUILD)/reports/regfile_$$corner.rpt $(LAYOUT) scripts/regfile_report.tcl >> $(BUILD)/measure.log 2>&1 || exit 1; \
 	done
 	$(MEASURE) CORNER=slow REPORT=$(BUILD)/reports/stage_slack_slow.rpt $(LAYOUT) scripts/stage_slack.tcl >> $(BUILD)/measure.log 2>&1
-	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt regfile_slow.rpt regfile_fast.rpt stage_slack_slow.rpt
+	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt stage_slack_slow.rpt
+
+# register-file report of u_ctx at the slow and fast corners: the final netlist under the func constraints, timed
+# with that run's parasitics in a session set up as the sign-off's, beside the sign-off's figures for the block
+regfile: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+		NETLIST=$(BUILD)/final.v SDC=constraints/ctr_func.sdc SIGNOFF_OUT=$(SIGNOFF_OUT) CORNER=$$corner \
+			REPORT=$(BUILD)/reports/regfile_$$corner.rpt $(SIGNOFF_TIMER) scripts/regfile_report.tcl \
+			> $(BUILD)/regfile_$$corner.log 2>&1 || { tail -20 $(BUILD)/regfile_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/reports/regfile_slow.rpt $(BUILD)/reports/regfile_fast.rpt
 
 # constraints against the placed layout, in every mode
 early: $(BUILD)/place.odb
@@ -175,13 +212,19 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 equivalence: $(BUILD)/place.v
 	tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
 
-# hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, timing view by corner,
-# netlist, SPEF of the flow's extraction and the constraints by mode, flattened on the routed block
+# hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, netlist, SPEF and timing
+# view by corner, and the constraints by mode, flattened on the routed block. Each corner's SPEF is the sign-off's
+# extraction of this layout, copied from the run in $(SIGNOFF_OUT), and the timing views and constraints are written
+# on it. The flow extracts at one corner only (the platform's rcx_patterns.rules has one set of rules), and the
+# kit's own configuration leaves its minimum and maximum rules for the extractor unused, so make handoff needs a
+# sign-off run of the same layout: make signoff gives one, and SIGNOFF_OUT or SIGNOFF_RUN names another.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_CHECKS := $(addprefix $(HANDOFF)/check/,lef.log $(HANDOFF_CORNERS:%=lib_%.log) $(HANDOFF_MODES:%=sdc_%.log))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) \
+	$(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF)/check/,lef.log $(HANDOFF_CORNERS:%=spef_%.log) $(HANDOFF_CORNERS:%=lib_%.log) \
+	$(HANDOFF_MODES:%=sdc_%.log))
 
 # a check passes on its own pass line, with no warning or error in its log
 define handoff_check
@@ -205,26 +248,34 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
 
-$(HANDOFF)/$(TOP).spef: $(BUILD)/final.odb
+.SECONDEXPANSION:
+$(HANDOFF)/$(TOP)_%.spef: $$(SIGNOFF_OUT)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $(BUILD)/final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final.spef $@
+	cp $< $@
+
+$(SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "no $@: make handoff takes each corner's SPEF from a sign-off run of this layout (make signoff, or SIGNOFF_OUT)"
+	@exit 1
 
 $(HANDOFF)/$(TOP).lef: $(BUILD)/final.odb flow/handoff_lef.tcl $(SETUP)
 	@mkdir -p $(@D)
 	LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF)/lef.log 2>&1 || { tail -20 $(HANDOFF)/lef.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final.odb flow/handoff_timing.tcl $(SDC)
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(BUILD)/final.odb flow/handoff_timing.tcl $(SDC)
 	@mkdir -p $(@D)
-	CORNER=$* SPEF=$(BUILD)/final.spef LIBERTY=$@ $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/lib_$*.log 2>&1 \
+	CORNER=$* SPEF=$< LIBERTY=$@ $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF)/lib_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/lib_$*.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl $(SETUP) $(SDC)
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_slow.spef $(BUILD)/final.odb flow/handoff_sdc.tcl $(SETUP) $(SDC)
 	@mkdir -p $(@D)
-	MODE_SDC=constraints/ctr_$*.sdc SPEF=$(BUILD)/final.spef HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl \
+	MODE_SDC=constraints/ctr_$*.sdc SPEF=$< HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl \
 		> $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
 
 $(HANDOFF)/check/lef.log: $(HANDOFF)/$(TOP).lef $(BUILD)/final.def scripts/handoff_lef_check.tcl
 	$(call handoff_check,TOP=$(TOP) DEF=$(BUILD)/final.def LEF=$< $(READ_LEF) scripts/handoff_lef_check.tcl)
+
+$(HANDOFF)/check/spef_%.log: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP).v scripts/handoff_spef_check.tcl
+	$(call handoff_check,TOP=$(TOP) CORNER=$* NETLIST=$(HANDOFF)/$(TOP).v SPEF=$< $(TIMER) scripts/handoff_spef_check.tcl)
 
 $(HANDOFF)/check/lib_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_func.sdc scripts/handoff_lib_check.tcl
 	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$(HANDOFF)/$(TOP)_func.sdc LIBERTY=$< $(TIMER) scripts/handoff_lib_check.tcl)
