@@ -1093,7 +1093,7 @@ The RTL is frozen as of commit 65648b2, the last commit that changed
 and 797,746 um2 of cells and SRAMs (``make synth``, slow corner, clk_dsp
 built 0.6 ns short of 7.04 ns). From the freeze on, an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit. Two changes followed:
+commit. Three changes followed:
 
 * d1f4b32 registers only the bits of the Gardner error that the timing loop
   reads, because the equivalence check found the others unread (the outputs
@@ -1103,6 +1103,11 @@ commit. Two changes followed:
   registers and 826,307 um2 of cells and SRAMs (+1,712 cells, +288
   registers). The outline stays as frozen; the starting utilization rises
   to 54.99%.
+* a4a3002 and dde4138 add the VSB lock detector and ``VLOCK``, because the
+  VSB lock bit did not show pilot lock (Design review findings, VSB lock
+  detector). Synthesis then gives 36,200 cells, 4,784 registers and
+  829,816 um2 of cells and SRAMs (+313 cells, +33 registers); the starting
+  utilization is 55.24%.
 
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
