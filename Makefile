@@ -120,9 +120,11 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 
 # sign-off of a copy of HEAD: built to GDS in $(SIGNOFF_BUILD), judged there by the sign-off command into
-# $(SIGNOFF_OUT) with its log beside it, then, on SIGNOFF PASS alone, the project's own checks and reports on that
-# build, its final netlist and the run's parasitics. Without --record the check 'record' compares the run's figures
-# with the committed runs/signoff.csv; --record would rewrite the copy's file and leave that check not applicable.
+# $(SIGNOFF_OUT) with its log beside it, then the project's own checks and reports on that build, its final netlist
+# and the run's parasitics. The target fails on any failing script, and at the end unless the verdict is SIGNOFF
+# PASS; the scripts run whatever the verdict, so that a failed run still leaves every report. Without --record the
+# check 'record' compares the run's figures with the committed runs/signoff.csv; --record would rewrite the copy's
+# file and leave that check not applicable.
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
 SIGNOFF_SCRIPTS := scan_flush xcheck targets measure regfile netlist_latency handoff
@@ -132,10 +134,10 @@ signoff:
 	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
 	git archive -o $(SIGNOFF_BUILD)/source.tar HEAD && tar -x -f $(SIGNOFF_BUILD)/source.tar -C $(SIGNOFF_BUILD)/source
 	$(SIGNOFF_MAKE) finish
-	cd $(SIGNOFF_BUILD)/source && $(SIGNOFF) run signoff/ctr.toml -j $(THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
-		--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1 || { tail -40 $(SIGNOFF_LOG); exit 1; }
-	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
+	-cd $(SIGNOFF_BUILD)/source && $(SIGNOFF) run signoff/ctr.toml -j $(THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+		--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1
 	$(SIGNOFF_MAKE) $(SIGNOFF_SCRIPTS)
+	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
 
 # CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply
