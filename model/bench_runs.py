@@ -140,6 +140,9 @@ def vsb():
     run = R.traffic_run("vsb", 30000, plans, settings)
     # STATUS every 2,000 cycles shows each channel's lock bit rise as its pilot loop pulls in
     run.transfers += [tr.read(rg.STATUS, tr.pclk_after(cycle)) for cycle in range(4000, 30000, 2000)]
+    # a new VLOCK with CLEAR_ERR alone is not applied, so the lock bits read after it stay set
+    edge = tr.pclk_after(23000)
+    run.transfers += [tr.write(rg.VLOCK, 0x7FF, edge), tr.write(rg.CTRL, 2, edge + 3)]
     return run
 
 

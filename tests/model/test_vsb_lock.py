@@ -171,6 +171,17 @@ class Separation(unittest.TestCase):
                 theirs = [(s.edge, s.write_c["lock_bit"], s.write_c["lock_cnt"]) for s in other.trace if s.tag == c]
                 self.assertEqual(mine, theirs)
 
+    def test_vlock_waits_for_apply(self):
+        # the vsb run writes VLOCK = 2047 and then CLEAR_ERR alone: the active level stays, and so do the lock bits
+        run = support.simulated("vsb")
+        write = next(t for t in run.transfers if t.kind == 1 and t.address == rg.VLOCK and t.data == 0x7FF)
+        self.assertEqual(run.model.active.pilot_level, R.PILOT_LOCK_LEVEL)
+        self.assertEqual(run.model.apb_regs[rg.VLOCK], 0x7FF)
+        later = [t for t in run.transfers if t.kind == 2 and t.address == rg.STATUS and t.edge > write.edge]
+        self.assertGreater(len(later), 2)
+        for t in later:
+            self.assertEqual(t.prdata & 0x3F00, 0x3F00)
+
     def test_vlock_reset_value_shows_no_vsb_lock(self):
         run = self.rerun("vsb", rg.VLOCK, 0x7FF)
         for c in range(R.NUM_CH):
