@@ -368,6 +368,10 @@ def restart():
     return run
 
 
+# CGAIN with address bit 8 set: unmapped
+MOVED_ADDRESS = rg.CGAIN | 0x100
+
+
 def unmapped_neighbours(mapped):
     """Unmapped addresses that differ from a mapped register in one of the address bits 2 to 11."""
     return sorted({address ^ (1 << bit) for address in mapped for bit in range(2, 12)} - set(mapped))
@@ -431,6 +435,11 @@ def apb():
     add(tr.read(rg.CTRL, edge))
     for address in readable:
         add(tr.read(address, edge))
+    # writes whose access phase drives another address than their setup phase: the error response follows
+    # the setup phase and the register follows the access phase, so neither writes CGAIN
+    add(tr.moved_write(rg.CGAIN, 0x0101, MOVED_ADDRESS, edge))
+    add(tr.moved_write(MOVED_ADDRESS, 0x0101, rg.CGAIN, edge))
+    add(tr.read(rg.CGAIN, edge))
     run.transfers = transfers
     return run
 

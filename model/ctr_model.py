@@ -60,13 +60,18 @@ class Sample:
 
 
 class Transfer:
-    """One APB transfer and, once run, its expected response."""
+    """One APB transfer and, once run, its expected response.
 
-    def __init__(self, kind, address, data, edge):
+    A write with an access_address drives that address in its access phase in place of address, as a master
+    that breaks the APB3 rule of a stable apb_paddr would.
+    """
+
+    def __init__(self, kind, address, data, edge, access_address=None):
         self.kind = kind
         self.address = address & 0xFFF
         self.data = data
         self.edge = edge
+        self.access_address = None if access_address is None else access_address & 0xFFF
         self.prdata = 0
         self.pslverr = 0
         self.mask = 0
@@ -260,8 +265,11 @@ class CtrModel:
         return value, 0xFFFFFFFF & ~flips
 
     def _apb_write(self, t):
-        address = t.address & ~3
+        # the error response is judged on the setup phase's address, the register on the access phase's
+        address = (t.address if t.access_address is None else t.access_address) & ~3
         masks = rg.config_masks(self.num_ch)
+        if address != rg.CTRL and address not in masks:
+            return
         if address == rg.CTRL:
             command = t.data & 3
             if command:

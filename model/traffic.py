@@ -60,6 +60,11 @@ def read(address, edge):
     return cm.Transfer(2, address, 0, edge)
 
 
+def moved_write(address, data, access_address, edge):
+    """A write whose access phase drives access_address in place of address, against the APB3 rule."""
+    return cm.Transfer(1, address, data, edge, access_address)
+
+
 def program(settings, first_edge, apply=1):
     """Writes of settings (address, value) from first_edge, then CTRL; returns transfers and the next free edge."""
     transfers = []

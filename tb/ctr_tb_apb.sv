@@ -120,7 +120,7 @@ module ctr_tb_apb (
         return 1;
       end
       completion = int'(head[23:0]);
-      if (head[31:28] != 4'd1 && head[31:28] != 4'd2 || head[26:24] != 3'd0) begin
+      if (head[31:28] != 4'd1 && head[31:28] != 4'd2 && head[31:28] != 4'd3 || head[26:24] != 3'd0) begin
         fail($sformatf("%s: transfer %0d: bad first word %08x", path, i, head));
         return 0;
       end
@@ -129,7 +129,8 @@ module ctr_tb_apb (
         return 0;
       end
       if (transfers[4 * i + 1][31:12] != 20'd0 || transfers[4 * i + 2] == EMPTY || transfers[4 * i + 3] == EMPTY
-          || head[31:28] == 4'd1 && transfers[4 * i + 3] != 32'd0) begin
+          || head[31:28] == 4'd1 && transfers[4 * i + 3] != 32'd0
+          || head[31:28] == 4'd3 && transfers[4 * i + 3][31:12] != 20'd0) begin
         fail($sformatf("%s: transfer %0d: bad address, data or mask word", path, i));
         return 0;
       end
@@ -144,6 +145,7 @@ module ctr_tb_apb (
     logic [31:0] data;
     logic [31:0] mask;
     logic [11:0] address;
+    logic [11:0] access_address;
     bit write;
     bit error_expected;
     int completion;
@@ -155,10 +157,14 @@ module ctr_tb_apb (
       address = transfers[4 * i + 1][11:0];
       data = transfers[4 * i + 2];
       mask = transfers[4 * i + 3];
-      write = head[31:28] == 4'd1;
+      // kind 3 is a write whose access phase drives the fourth word's address, against the APB3 rule
+      write = head[31:28] == 4'd1 || head[31:28] == 4'd3;
+      access_address = head[31:28] == 4'd3 ? transfers[4 * i + 3][11:0] : address;
       error_expected = head[27];
       completion = int'(head[23:0]);
-      if (write)
+      if (head[31:28] == 4'd3)
+        name = $sformatf("APB transfer %0d (write 0x%03x, access phase 0x%03x)", i, address, access_address);
+      else if (write)
         name = $sformatf("APB transfer %0d (write 0x%03x)", i, address);
       else
         name = $sformatf("APB transfer %0d (read 0x%03x)", i, address);
@@ -175,6 +181,7 @@ module ctr_tb_apb (
       apb_pwdata = write ? data : 32'd0;
       @(negedge pclk);
       apb_penable = 1'b1;
+      apb_paddr = access_address;
 
       waited = 0;
       do begin

@@ -282,7 +282,7 @@ class Registers(unittest.TestCase):
         mapped = [rg.CTRL, rg.ID] + sorted(rg.config_masks(6)) + rg.status_addresses(6)
         neighbours = support.bench_runs.unmapped_neighbours(mapped)
         self.assertEqual(len(neighbours), 170)
-        accesses = [t for t in self.transfers if t.address in neighbours]
+        accesses = [t for t in self.transfers if t.address in neighbours and t.access_address is None]
         self.assertEqual({(t.kind, t.address) for t in accesses}, {(k, a) for k in (1, 2) for a in neighbours})
         self.assertTrue(all(t.pslverr for t in accesses))
         ordered = sorted(self.transfers, key=lambda t: t.edge)
@@ -290,6 +290,17 @@ class Registers(unittest.TestCase):
         before = {t.address: t.prdata for t in ordered if t.kind == 2 and t.edge < last}
         after = [t for t in ordered if t.kind == 2 and t.edge > last][:len(rg.config_masks(6))]
         self.assertEqual({t.address: t.prdata for t in after}, {t.address: before[t.address] for t in after})
+
+    def test_moved_address_writes_change_nothing(self):
+        ordered = sorted(self.transfers, key=lambda t: t.edge)
+        moved = [t for t in ordered if t.access_address is not None]
+        self.assertEqual([(t.address, t.access_address, t.pslverr) for t in moved],
+                         [(rg.CGAIN, rg.CGAIN | 0x100, 0), (rg.CGAIN | 0x100, rg.CGAIN, 1)])
+        reads = [t for t in ordered if t.kind == 2 and t.address == rg.CGAIN]
+        before = [t for t in reads if t.edge < moved[0].edge][-1]
+        after = [t for t in reads if t.edge > moved[-1].edge][0]
+        self.assertNotEqual(moved[0].data & 0x0F0F, before.prdata)
+        self.assertEqual(after.prdata, before.prdata)
 
     def test_ctrl_while_pending(self):
         ctrl = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.address == rg.CTRL and t.edge > 300]
