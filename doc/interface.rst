@@ -312,7 +312,10 @@ APB3 slave
 The bank is an APB3 slave with no wait states. Read data and the error
 response are registered at the ``pclk`` edge that ends the setup phase, from
 the address and direction of that phase, and held through the access phase.
-A write lands at the edge that completes the access phase.
+A write lands at the edge that completes the access phase. A write whose
+address moves between the phases, which APB3 forbids, changes the register
+that the access phase names, if that register is writable, and returns the
+error response of the setup phase's address.
 
 .. list-table::
    :header-rows: 1

@@ -588,6 +588,13 @@ has no wait states: ``apb_pready`` is 1 outside reset. Read data and the error
 response are registered in the setup phase. An access to an unmapped address,
 a write to a read-only register, or a write to ``CTRL`` while a transfer is
 pending returns ``apb_pslverr`` = 1 and has no effect. Unused bits read 0.
+APB3 holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` from the setup
+phase to the access phase. The error response is judged on the setup phase's
+address, and a write changes the register that ``apb_paddr`` names in the
+access phase; an access phase at an unmapped or read-only address changes
+nothing. A write whose setup phase names another writable register and whose
+access phase names ``CTRL`` is not checked against a pending transfer; only a
+master that breaks APB3 can make it.
 
 ========  ============  ===  ===========  ===================================================
 address   name          acc  reset        fields
