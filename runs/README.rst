@@ -30,6 +30,12 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 11     65dc53c  sign-off (so)  +0.382     0        +0.026     --        0     641,817  ``r11-r12-signoff.rst``
 12     1229efc  GDS            +0.468     0        +0.073     1         0     644,571  ``r11-r12-signoff.rst``
 12     d3d65ff  sign-off (so)  +0.341     0        +0.089     --        0     644,571  ``r11-r12-signoff.rst``
+13     dbeb7aa  mutants (so)   --         --       --         --        --    --       ``r13-mutants.rst``
+14a    688e096  sign-off (so)  +0.341     0        +0.089     1         0     644,571  ``r14-metal5.rst``
+14b    2e21a35  GDS            +0.642     0        +0.066     0         0     644,718  ``r14-metal5.rst``
+14b    2e21a35  sign-off (so)  +0.589     0        +0.092     --        0     644,718  ``r14-metal5.rst``
+15     c737ac8  GDS            +0.521     0        +0.065     0         0     646,707  ``r15-signoff.rst``
+15     c737ac8  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r15-signoff.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -53,3 +59,12 @@ the 0.2 ns setup margin of repair; run 12 adds 0.1 ns of hold uncertainty
 at the SRAM clock pins and is the layout that README.md reports.
 ``r12-routed.png`` shows it, ``r12-stages.rst`` and ``r12-regfile.rst`` are
 its stage slack and register-file report.
+
+Run 13 is the mutants check alone, on the bench with the moved-address APB
+case. Runs 14a and 14b are the grid with and without the Metal5 stripes over
+the standard cells, judged by the sign-off's ir and slack checks (14b also by
+its layout checks); 14a is the layout of run 12. Run 15 builds the RTL with
+the VSB lock detector on the grid of 14b in ``build/ctr`` with ``make finish
+THREADS=8``, and its sign-off recorded ``runs/signoff.csv``.
+``r15-routed.png`` shows it, and ``r15-regfile.rst`` is its register-file
+report on the sign-off's parasitics.
