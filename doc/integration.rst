@@ -15,7 +15,11 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the routed block and writes them to
-``build/ctr/handoff/``. Each view is read back by the check named in the
+``build/ctr/handoff/``. It takes each corner's parasitics from a sign-off run
+of the same layout (``make signoff`` gives one; ``SIGNOFF_OUT`` or
+``SIGNOFF_RUN`` names another), because the flow's own extraction has one
+rule set, and the sign-off's corners take its capacitance times 1.12 (slow)
+and 0.88 (fast). Each view is read back by the check named in the
 table. A check fails on a missing pin, a wrong direction or use, a missing
 clock pin, or any warning in its log.
 
@@ -40,18 +44,20 @@ clock pin, or any warning in its log.
    * - ``ctr_top_slow.lib``, ``ctr_top_fast.lib``, ``ctr_top_typ.lib``
      - timing view at slow (1.08 V, 125 C), fast (1.32 V, -40 C; SRAM
        -55 C) and typical (1.20 V, 25 C), in ``func``, with propagated
-       clocks, on ``ctr_top.spef``; one corner in each session
+       clocks, each on its corner's SPEF; one corner in each session, so the
+       fast view carries the fast clock-to-output
      - read by ``sta``; every port of ``ctr_top.v`` has a pin of the same
        direction; ``clk_dsp`` and ``pclk`` are the only clock pins
    * - ``ctr_top.v``
      - final netlist with the stitched scan chains and the fill cells,
        without supply connections
      - the netlist that the views above are checked against
-   * - ``ctr_top.spef``
-     - extraction of the routed block with the platform's
-       ``rcx_patterns.rules``, which holds one model; the one file serves
-       every corner
-     - read by the timing views' sessions; no check of its own
+   * - ``ctr_top_slow.spef``, ``ctr_top_fast.spef``, ``ctr_top_typ.spef``
+     - the sign-off run's extraction of the routed block at each corner:
+       maximum RC (1.12 of the capacitance) at slow, minimum (0.88) at fast,
+       nominal at typical
+     - names ``ctr_top``, annotates every driver of ``ctr_top.v`` in full,
+       and reads in ``sta`` without a warning
    * - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``
      - ``constraints/ctr_func.sdc`` and ``constraints/ctr_shift.sdc``
        flattened on the routed block; each port budget names the register
