@@ -5,8 +5,9 @@ Design review findings
 These findings were raised against the plan before any RTL existed. Each
 has its failing case in the plan, the fix now in the specification, and the
 test or run that shows the fix holds. The state column gives the result of
-sign-off run 12 (bench 16 of 16 items, mutants 27 of 30 and 20 of 20, faults
-6 of 6) and of the model tests (``make model_test``).
+sign-off run 15 (bench 16 of 16 items, faults 6 of 6), of the mutants check
+after it (28 of 30 and 20 of 20, at 5f09775) and of the model tests
+(``make model_test``).
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +398,24 @@ each case and what the design does now.
      - Stated in the plan: like ``T``, ``L`` assumes that the channelizer
        delivers the VSB channels at one level.
      - none
+
+Other weaknesses
+----------------
+
+These were found by reading the RTL, by probes or by the checks, and stay
+open. None is a failing case of the plan under legal use.
+
+* Mutant survivors 4 (``u_farrow.s1_a1_q`` never reset) and 25 (bit 27 of
+  the unselected ``u_acq.word``) change no output by reasoning: every source
+  of ``s1_a1_q`` is cleared by the same reset, and every metric word that
+  ``PEAK`` reads stays below 2^21. The equivalence checker left both proofs
+  undecided within 1,500 s (``runs/r13-mutants.rst``), so neither is proved.
+* Survivor 23 is caught only by a write whose address moves between the
+  setup and the access phase, which APB3 forbids. The plan states the
+  response to such a write. A write set up at a writable register with its
+  access phase at ``CTRL`` skips the pending check and toggles the
+  configuration request again; only a master that breaks APB3 can make it.
+* The sign-off's equivalence check leaves 339 of 15,339 compare points to
+  20,000 random cycles (run 15), among them ``u_acq.s7_acq``.
+* The sign-off command does not judge metal density, the inside of the
+  SRAMs or glitch power.
