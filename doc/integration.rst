@@ -69,9 +69,9 @@ The timing views leave out the exceptions with ``-to`` of
 ``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
 no arc in a view. The timing views hold the ``func`` mode only.
 
-Layout figures below come from the layout of 1229efc (run 12), which
-``make finish`` builds from the RTL of 7e28222. Figures of sign-off run 12
-come from the sign-off command at d3d65ff, which judged that layout. The run
+Layout figures below come from the layout of c737ac8 (run 15), which
+``make finish`` builds from the RTL of dde4138. Figures of sign-off run 15
+come from the sign-off command at c737ac8, which judged that layout. The run
 records are in ``runs/``.
 
 Outline
@@ -281,7 +281,7 @@ Each input port's net has one antenna diode (``sg13g2_antennanp``, cells
 ``port_diode_1`` to ``port_diode_89``) beside its pin, inserted by
 ``flow/port_diodes.tcl`` before global routing. The diode gives the chip's
 wire to that pin a diffusion inside the block. Output ports are driven by
-cells of the block and need none. The abstract LEF of the layout of 1229efc
+cells of the block and need none. The abstract LEF of the layout of c737ac8
 gives the antenna areas at each signal pin.
 
 ====================  =====  ====================  ============================
@@ -299,14 +299,14 @@ Layers and fill left to the chip
 --------------------------------
 
 Signals inside the block are routed on Metal2 to Metal5, and Metal1 holds the
-cells' pins and the supply rails. The block's power grid uses Metal5 and
-TopMetal1. TopMetal2 belongs to the chip and is free over the whole
-block. The abstract LEF has obstructions on Metal1 to TopMetal1 and none on
-TopMetal2.
+cells' pins and the supply rails. The block's power grid uses TopMetal1 across
+the core and Metal5 over the six SRAMs only. TopMetal2 belongs to the chip and
+is free over the whole block. The abstract LEF has obstructions on Metal1 to
+TopMetal1 and none on TopMetal2.
 
 The block's GDS holds no metal fill. Its rows hold the kit's filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``), and nothing else fills it. Sign-off
-run 12 did not check density. The chip's fill step must run on the merged
+run 15 did not check density. The chip's fill step must run on the merged
 layout, so that its fill keeps its spacing to the block's shapes, and the
 chip's density check must cover the block's area.
 
@@ -316,9 +316,12 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDDARRAY!``
 joins ``VDD`` inside the block. Each supply pin is a set of vertical
 TopMetal1 stripes, 4.0 um wide, across the core. Each ``VSS`` stripe lies
-4.0 um west of a ``VDD`` stripe. The grid inside the block is described in
-Callirrhoe-CTR carrier and timing recovery: plan, section Floorplan, Power
-grid.
+4.0 um west of a ``VDD`` stripe. Each Metal1 rail joins the TopMetal1 stripes
+of its net by via stacks. Metal5 carries supply stripes only over the six
+SRAMs, where they join the memories' supply pins to TopMetal1. Over the
+standard cells Metal5 carries no stripe and is left to signals. The grid
+inside the block is described in Callirrhoe-CTR carrier and timing recovery:
+plan, section Floorplan, Power grid.
 
 .. list-table::
    :header-rows: 1
@@ -362,19 +365,21 @@ IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). Sign-off run 12 judged it at the workload's power, 45.9 mW
+specification's). Sign-off run 15 judged it at the workload's power, 46.1 mW
 at the typical corner (1.20 V, 25 C), with each rail held ideal at the
-72 feed points above.
+72 feed points above, on the grid without Metal5 stripes over the standard
+cells.
 
 =====  ==================  =====
 rail   worst drop          limit
 =====  ==================  =====
-VDD    0.068% (0.821 mV)   3%
-VSS    0.060% (0.717 mV)   3%
+VDD    0.058% (0.69 mV)    3%
+VSS    0.056% (0.67 mV)    3%
 =====  ==================  =====
 
-Fed over every pin shape, as in run 09, the drop was 0.05% at 44.0 mW. The
-chip's drop up to the feed points adds to the block's drop, so the chip's
+Fed over every pin shape, the layout of run 08, whose grid still had Metal5
+stripes over the standard cells, read 0.05% at 44.0 mW (run 09). The chip's
+drop up to the feed points adds to the block's drop, so the chip's
 share is its own limit for the whole path less the block's figure.
 
 Clocks
@@ -409,14 +414,14 @@ the block's paths.
 
 Each clock has its own tree inside the block, built from its pin. The
 insertion delay that the chip sees is the mean clock arrival at the block's
-registers of that clock. Sign-off run 12 measured it on its own extraction at
+registers of that clock. Sign-off run 15 measured it on its own extraction at
 each corner, and the figures are the same in ``func`` and ``shift``.
 
 =========  ====================  ======================  ====================
 clock      slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
 =========  ====================  ======================  ====================
-clk_dsp    1.359 ns              0.873 ns                0.597 ns
-pclk       0.848 ns              0.535 ns                0.361 ns
+clk_dsp    1.350 ns              0.864 ns                0.587 ns
+pclk       0.776 ns              0.491 ns                0.332 ns
 =========  ====================  ======================  ====================
 
 The tree's structure and the spread of the arrivals, including the SRAM clock
@@ -521,7 +526,7 @@ Each mode also holds two ports constant by ``set_case_analysis``.
      - every flip-flop takes its scan input, and the resets bypass their
        synchronizers
 
-Sign-off run 12 counted 14 exceptions over the two modes, the ten above and
+Sign-off run 15 counted 14 exceptions over the two modes, the ten above and
 the four case analyses. It found a reason beside each and none that matches
 no path.
 
@@ -612,10 +617,11 @@ Test
 The block is full scan with muxed-D flip-flops in nine chains, stitched by
 placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
-chain ends on the first stage of a synchronizer. In the layout of 1229efc
-(run 12) chains 0 to 6 hold 484 flip-flops each, chain 7 holds 478 and
-chain 8 holds 885. ``make targets`` reports these lengths at the place stage,
-and the final netlist keeps them.
+chain ends on the first stage of a synchronizer. In the layout of c737ac8
+(run 15) chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and
+chain 8 holds 907. ``make targets`` reports these lengths at the place stage,
+and the final netlist keeps them. They include the flip-flops of ``VLOCK``
+(0x028), which came with the VSB lock detector.
 
 .. list-table::
    :header-rows: 1
@@ -697,4 +703,7 @@ Latencies
 These are the specification's values. The equalizers' slot schedule can take
 the interpolant of the sample registered at edge *e* at edge *e* + 7, with
 the sample's tag. Both latencies are measured by the testbench's workload run
-on the signed-off netlist. That run has not been made.
+on the final netlist (``make netlist_latency TEST_STAGE=final``). On the final
+netlist of the layout of c737ac8 (run 15) it gave an output latency of
+7 cycles, a loop latency of 12 cycles and 1.0 sample per cycle. ``make
+signoff`` repeats the run on the netlist that it builds.

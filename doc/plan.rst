@@ -827,17 +827,17 @@ Signals may use Metal1 to Metal5, the power grid uses Metal5 and TopMetal1,
 and TopMetal2 belongs to the chip (the specification's layers). The router is
 held to Metal2 to Metal5 at every stage, so Metal1 carries only the cells' own
 pins and the supply rails. The signal wire of each layer below was measured by
-sign-off run 12 (d3d65ff), which found no signal net above Metal5 and no
-supply net above TopMetal1.
+sign-off run 15 on the layout of c737ac8, which found no signal net above
+Metal5 and no supply net above TopMetal1.
 
 ==========  ==========  =============================  ==================
 layer       direction   use                            signal wire, um
 ==========  ==========  =============================  ==================
 Metal1      horizontal  cell pins, supply rails        0
-Metal2      vertical    signals, south pins            450,232
-Metal3      horizontal  signals, west and east pins    651,180
-Metal4      vertical    signals, south pins            462,422
-Metal5      horizontal  signals, power grid            477,266
+Metal2      vertical    signals, south pins            448,487
+Metal3      horizontal  signals, west and east pins    637,834
+Metal4      vertical    signals, south pins            456,375
+Metal5      horizontal  signals, grid over the SRAMs   495,561
 TopMetal1   vertical    power grid, supply pins        0
 TopMetal2   horizontal  none, left to the chip         0
 ==========  ==========  =============================  ==================
@@ -880,7 +880,8 @@ TopMetal2 belongs to the chip. Its horizontal straps are taken to cross
 every TopMetal1 stripe at 1/6, 1/2 and 5/6 of the die height (y = 153.72,
 461.16 and 768.60 um), which gives the 72 feed points a rail of
 ``signoff/ctr_power.toml``, written by ``scripts/power_sources.py``. The
-release run's drop is given in the integration notes.
+drop of sign-off run 15 is given in Callirrhoe-CTR integration notes, section
+IR drop.
 
 Clocking
 ========
@@ -949,48 +950,54 @@ budget counts from the mean clock arrival at the block's own registers of that
 clock. The clocks are then propagated, and setup (0.2 ns margin) and hold
 (0.1 ns margin) are repaired at the slow and fast corners.
 
-The trees of the layout of 1229efc (run 12), as the flow's clock stage built
+The trees of the layout of c737ac8 (run 15), as the flow's clock stage built
 them:
 
 =========  ======================  =============  ============  ======
 clock      sinks                   clock buffers  leaf buffers  levels
 =========  ======================  =============  ============  ======
-clk_dsp    3,866 flops, 6 SRAMs    818            649           7 to 9
-pclk       885 flops               149            124           5
+clk_dsp    3,877 flops, 6 SRAMs    657            525           7 to 8
+pclk       907 flops               138            114           5
 =========  ======================  =============  ============  ======
+
+Against the layout of run 12, the ``clk_dsp`` tree has 11 more flip-flops
+(``u_apb.u_config.cfg_pilot_level``) and the ``pclk`` tree 22 more
+(``u_apb.u_regs.pilot_level`` and ``u_apb.u_config.hold_pilot_level``). They
+hold the level of ``VLOCK`` (0x028), which came with the VSB lock detector
+(see RTL freeze and outline).
 
 Insertion delay and skew
 ------------------------
 
 Insertion delay is the arrival of the rising edge at a clock pin, counted from
 the block's clock pin, with no source latency. ``scripts/clock_skew.tcl``
-(``make measure``) measured it on the routed layout of 1229efc (run 12), in
+(``make measure``) measured it on the routed layout of c737ac8 (run 15), in
 mode ``func``, on the flow's extraction, at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C, SRAM -55 C).
 
 =========  ===========  ======  ======  =======  ======  =======
 clock      sinks        corner  min ns  mean ns  max ns  skew ns
 =========  ===========  ======  ======  =======  ======  =======
-clk_dsp    3,866 flops  slow    1.275   1.341    1.413   0.139
-clk_dsp    6 SRAMs      slow    1.296   1.325    1.352   0.056
-pclk       885 flops    slow    0.820   0.843    0.852   0.032
-clk_dsp    3,866 flops  fast    0.564   0.591    0.618   0.054
-clk_dsp    6 SRAMs      fast    0.571   0.580    0.590   0.020
-pclk       885 flops    fast    0.357   0.364    0.370   0.013
+clk_dsp    3,877 flops  slow    1.277   1.338    1.404   0.128
+clk_dsp    6 SRAMs      slow    1.283   1.307    1.333   0.050
+pclk       907 flops    slow    0.764   0.778    0.788   0.023
+clk_dsp    3,877 flops  fast    0.560   0.585    0.615   0.055
+clk_dsp    6 SRAMs      fast    0.553   0.569    0.579   0.025
+pclk       907 flops    fast    0.330   0.335    0.339   0.009
 =========  ===========  ======  ======  =======  ======  =======
 
-The SRAM clock pins arrive between 0.045 ns before and 0.011 ns after the
-mean of the ``clk_dsp`` flip-flops at the slow corner, and between 0.021 ns
-and 0.001 ns before it at the fast corner. Sign-off run 12 (d3d65ff) measured
-the trees on its own extraction:
+The SRAM clock pins arrive between 0.055 ns and 0.005 ns before the mean of
+the ``clk_dsp`` flip-flops at the slow corner, and between 0.031 ns and
+0.006 ns before it at the fast corner. Sign-off run 15 measured the trees on
+its own extraction:
 
 ============================================================  =======  ========
 figure                                                        corner   value
 ============================================================  =======  ========
-clock skew, the sign-off's figure                             --       0.149 ns
-largest offset of a ``clk_dsp`` port register from the mean   slow     0.032 ns
-largest offset of a ``pclk`` port register from the mean      slow     0.017 ns
-worst clock slew at a register clock pin                      typical  52 ps
+clock skew, the sign-off's figure                             --       0.116 ns
+largest offset of a ``clk_dsp`` port register from the mean   slow     0.063 ns
+largest offset of a ``pclk`` port register from the mean      slow     0.015 ns
+worst clock slew at a register clock pin                      typical  54 ps
 ============================================================  =======  ========
 
 The mean clock arrival at each corner, which the chip sees, is in
@@ -1028,7 +1035,7 @@ cell's clock pin by the cell's own setup and hold arcs.
 ``scan_en`` drives the test enable of every gate, so every gated clock runs
 while the chains shift. The constraints hold ``scan_en`` at 1 in mode
 ``shift`` and at 0 in ``func``. The layout's repair steps may not use a gating
-cell, and the layout of 1229efc (run 12) holds the 24 gates of the RTL and no
+cell, and the layout of c737ac8 (run 15) holds the 24 gates of the RTL and no
 other.
 
 Crossings
@@ -1038,8 +1045,8 @@ Every path between the two clocks passes a two-stage synchronizer
 (``ctr_sync``) or leaves a holding register that is read only while a
 synchronized request or acknowledge shows it stable. The crossings are inside
 ``u_apb``. Configuration transfer and Status crossing give what each transfer
-does. The last column gives the crossings that sign-off run 12 (d3d65ff)
-found under each, in mode ``func``.
+does. The last column gives the crossings that sign-off run 15 found under
+each, in mode ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -1048,7 +1055,7 @@ found under each, in mode ``func``.
    * - crossing
      - direction
      - structure
-     - sign-off run 12
+     - sign-off run 15
    * - configuration and status requests
      - ``pclk`` to ``clk_dsp``
      - request toggles, each into ``ctr_sync`` (``u_apb.u_config.u_request_sync``,
@@ -1064,7 +1071,7 @@ found under each, in mode ``func``.
      - ``pclk`` to ``clk_dsp``
      - ``u_apb.u_config.hold_*``, loaded into the active configuration only at
        edge *A*, while the synchronized request differs from the acknowledge
-     - 3,183
+     - 3,205
    * - status holding register
      - ``clk_dsp`` to ``pclk``
      - ``u_apb.u_status.hold_*``, copied into ``pclk`` only once the
@@ -1088,9 +1095,9 @@ it two rising edges of its clock after ``rst_n`` rises (see Clocks, reset and
 modes). With ``test_mode`` at 1, a multiplexer in the synchronizer hands
 ``rst_n`` to the domain directly. The release is a path from the
 synchronizer's second stage to the reset pin of every register of the domain,
-and it is timed for recovery and removal. In sign-off run 12 (d3d65ff), mode
-``func``, the worst recovery slack is 1.965 ns at the slow corner and the
-worst removal slack 0.321 ns at the fast corner.
+and it is timed for recovery and removal. In sign-off run 15, mode ``func``,
+the worst recovery slack is 1.540 ns at the slow corner and the worst removal
+slack 0.348 ns at the fast corner.
 
 RTL freeze and outline
 ======================
