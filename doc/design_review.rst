@@ -49,9 +49,10 @@ after it (28 of 30 and 20 of 20, at 5f09775) and of the model tests
      - No stage before WC; stages 1 to 5 need 0.6 ns of slack at the first
        synthesis, or their RTL is restructured.
      - First-synthesis and placed timing reports by stage.
-     - closed: met at the freeze (synthesis's layout estimate met the clock
-       built 0.6 ns short); routed, stage 2 keeps 0.566 ns and stages 1, 3,
-       4 and 5 0.700 ns or more (run 12)
+     - open, listed: met at the freeze (synthesis's layout estimate met the
+       clock built 0.6 ns short); on the current RTL that estimate leaves
+       0.58 ns on a stage-7 path, and routed, stage 4 keeps 0.576 ns and
+       stages 1, 2, 3 and 5 0.625 ns or more (run 15)
    * - DR-6
      - A sweep-range change mid-acquisition mixed two frequency grids.
      - Configuration acts only on ``APPLY``; an ``APPLY`` restarts every
@@ -161,7 +162,7 @@ Second plan review
 A second reading of the plan against the requirements raised the cases
 below. Each held for the plan as first written. The table gives what the
 design does now, the test that shows it and its state. States come from the
-model tests (``make model_test``) and the bench of sign-off run 12.
+model tests (``make model_test``) and the bench of sign-off run 15.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +229,7 @@ model tests (``make model_test``) and the bench of sign-off run 12.
      - Already handled: ``a2`` is S14, ``a1`` S15 and ``p`` S18, with no
        narrowing before the final round and saturate (Farrow resampler).
        Step 1 is a 14x16 and step 2 an 18x16 multiply; stages 2 and 3 close
-       with 0.566 ns and 0.700 ns of slack (run 12, routed, slow corner).
+       with 0.625 ns and 0.752 ns of slack (run 15, routed, slow corner).
      - Run ``tag_errors`` (second part): the exact case and full-scale
        patterns at ``mu`` near 0, 1/2 and 1; model tests against the exact
        parabola, rounded half up and saturated; fault ``narrow_horner``.

@@ -951,7 +951,7 @@ not yet part of the repository.
      - pass
      - the register bank's directed harness
 
-The bench of sign-off run 12 (SIGNOFF PASS, RTL of 7e28222, ``clk_dsp``
+The bench of sign-off run 15 (SIGNOFF PASS, RTL of dde4138, ``clk_dsp``
 7.04 ns, ``pclk`` 20 ns) measured an output latency of 7 cycles at the ports
 in its ``workload`` run. Its runs ``apb``, ``tag_errors``, ``restart``,
 ``acquisition`` and ``reset_traffic`` cover the register map, the blanking,
