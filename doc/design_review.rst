@@ -49,10 +49,9 @@ after it (28 of 30 and 20 of 20, at 5f09775) and of the model tests
      - No stage before WC; stages 1 to 5 need 0.6 ns of slack at the first
        synthesis, or their RTL is restructured.
      - First-synthesis and placed timing reports by stage.
-     - open, listed: met at the freeze (synthesis's layout estimate met the
-       clock built 0.6 ns short); on the current RTL that estimate leaves
-       0.58 ns on a stage-7 path, and routed, stage 4 keeps 0.576 ns and
-       stages 1, 2, 3 and 5 0.625 ns or more (run 15)
+     - closed: met at the freeze (synthesis's layout estimate met the
+       clock built 0.6 ns short); see Other weaknesses for the stage slack
+       of the current RTL and layout
    * - DR-6
      - A sweep-range change mid-acquisition mixed two frequency grids.
      - Configuration acts only on ``APPLY``; an ``APPLY`` restarts every
@@ -416,6 +415,12 @@ open. None is a failing case of the plan under legal use.
   response to such a write. A write set up at a writable register with its
   access phase at ``CTRL`` skips the pending check and toggles the
   configuration request again; only a master that breaks APB3 can make it.
+* Stage slack of the current RTL and layout: synthesis's layout estimate
+  leaves 0.58 ns on a stage-7 path from ``u_fd4`` into ``u_acq``, and on the
+  routed layout of run 15 stage 4 keeps 0.576 ns and stages 1, 2, 3 and 5
+  0.625 ns or more (flow's extraction, slow corner). The 0.6 ns of DR-5 is
+  asked of stages 1 to 5 at the first synthesis, where it was met; sign-off
+  meets the clock with +0.465 ns.
 * The sign-off's equivalence check leaves 339 of 15,339 compare points to
   20,000 random cycles (run 15), among them ``u_acq.s7_acq``.
 * The sign-off command does not judge metal density, the inside of the
