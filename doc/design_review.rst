@@ -421,7 +421,8 @@ open. None is a failing case of the plan under legal use.
   0.625 ns or more (flow's extraction, slow corner). The 0.6 ns of DR-5 is
   asked of stages 1 to 5 at the first synthesis, where it was met; sign-off
   meets the clock with +0.465 ns.
-* The sign-off's equivalence check leaves 339 of 15,339 compare points to
-  20,000 random cycles (run 15), among them ``u_acq.s7_acq``.
+* The sign-off's equivalence check leaves 290 to 339 of 15,339 compare
+  points to 20,000 random cycles (runs 15 and 16), among them
+  ``u_acq.s7_acq``.
 * The sign-off command does not judge metal density, the inside of the
   SRAMs or glitch power.

@@ -706,4 +706,6 @@ the sample's tag. Both latencies are measured by the testbench's workload run
 on the final netlist (``make netlist_latency TEST_STAGE=final``). On the final
 netlist of the layout of c737ac8 (run 15) it gave an output latency of
 7 cycles, a loop latency of 12 cycles and 1.0 sample per cycle. ``make
-signoff`` repeats the run on the netlist that it builds.
+signoff`` repeats the run on the netlist that it builds and signs off: run 16
+(at 64e3197, the same netlist byte for byte, SIGNOFF PASS) gave the same
+three figures.

@@ -36,6 +36,7 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 14b    2e21a35  sign-off (so)  +0.589     0        +0.092     --        0     644,718  ``r14-metal5.rst``
 15     c737ac8  GDS            +0.521     0        +0.065     0         0     646,707  ``r15-signoff.rst``
 15     c737ac8  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r15-signoff.rst``
+16     64e3197  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r16-signoff.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -68,3 +69,7 @@ the VSB lock detector on the grid of 14b in ``build/ctr`` with ``make finish
 THREADS=8``, and its sign-off recorded ``runs/signoff.csv``.
 ``r15-routed.png`` shows it, and ``r15-regfile.rst`` is its register-file
 report on the sign-off's parasitics.
+
+Run 16 is the first whole ``make signoff``, at 64e3197, in ``build/run16``: it
+rebuilds the layout of run 15 from the committed files, and its ``record``
+check compares the figures with those that run 15 recorded.
