@@ -37,6 +37,7 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 15     c737ac8  GDS            +0.521     0        +0.065     0         0     646,707  ``r15-signoff.rst``
 15     c737ac8  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r15-signoff.rst``
 16     64e3197  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r16-signoff.rst``
+17     46ffa84  release (so)   +0.465     0        +0.077     --        0     646,707  ``r17-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -73,3 +74,7 @@ report on the sign-off's parasitics.
 Run 16 is the first whole ``make signoff``, at 64e3197, in ``build/run16``: it
 rebuilds the layout of run 15 from the committed files, and its ``record``
 check compares the figures with those that run 15 recorded.
+
+Run 17 is the release run of 1.0: ``make signoff`` in a clean clone at
+46ffa84, then ``signoff run signoff/ctr.toml --release`` from the checkout on
+that build (SIGNOFF PASS, 31 passed). It rebuilds the same layout again.

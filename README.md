@@ -19,11 +19,12 @@ The plan, which is the specification with its floorplan and clocking, is
 
 ## Release
 
-This is release 1.0 of the block. `make signoff` (run 16, at 64e3197)
-rebuilds it from the committed files and gives SIGNOFF PASS, with every
-project script passing, and `signoff run signoff/ctr.toml --release` on that
-build passes too. The release commit and its own release run are recorded in
-[runs/README.rst](runs/README.rst).
+This is release 1.0 of the block, at commit 46ffa84. Its release run, run 17
+([runs/r17-release.rst](runs/r17-release.rst)), ran `make signoff` in a
+clean clone at that commit: SIGNOFF PASS, with every project script passing.
+`signoff run signoff/ctr.toml --release` on that build then gave SIGNOFF
+PASS, 31 checks passed. The commits after 46ffa84 add the release run's
+records only.
 
 The block is not signed off as a whole. One miss of the project's own stands
 in `signoff/pending`: the timing loop of a VSB channel does not meet the model
