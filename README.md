@@ -67,7 +67,7 @@ corners on the sign-off's parasitics, hold buffers) is
 
 ## Status
 
-Sign-off runs 15 and 16 give SIGNOFF PASS: every check of the sign-off
+Sign-off runs 15, 16 and 17 give SIGNOFF PASS: every check of the sign-off
 command passed or was not applicable, and the bench caught each of the six
 faults planted in `tests/faults/`. The RTL is frozen as of 65648b2 with three
 later changes, each for a named finding (plan, RTL freeze and outline). The
