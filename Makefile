@@ -59,7 +59,7 @@ $(BUILD)/grid.stamp: $(BUILD)/floorplan.odb flow/grid.tcl $(SETUP) $(SDC) FORCE
 $(BUILD)/grid.odb: $(BUILD)/grid.stamp
 	$(LAYOUT) flow/grid.tcl > $(BUILD)/grid.log 2>&1 || { tail -20 $(BUILD)/grid.log; exit 1; }
 
-$(BUILD)/place.stamp: $(BUILD)/grid.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/place.stamp: $(BUILD)/grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETUP) $(SDC) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp

@@ -10,6 +10,10 @@ global_placement -timing_driven -density 0.60
 source flow/scan_stitch.tcl
 global_placement -timing_driven -density 0.60 -incremental
 
+# spare cells after the chains are stitched, so that none is on a chain; legalized with the rest below
+source flow/spares.tcl
+insert_spares
+
 # port buffers, then slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 buffer_ports

@@ -1,6 +1,9 @@
 # stage reports: cells and area by unit, utilization, scan flops, clock gates, slack and worst paths
 
 proc unit_of {name} {
+    if {[string match spare_* $name]} {
+        return (spares)
+    }
     set top [lindex [split $name .] 0]
     if {[regexp {^(u_[A-Za-z0-9_]+?)(\\?\[\d+\\?\])?$} $top -> unit]} {
         return $unit
@@ -18,6 +21,9 @@ proc report_stage {stage} {
     set scan_flops 0
     set plain_flops 0
     set clock_gates 0
+    set spare_cells 0
+    set spare_flops 0
+    set spare_area 0.0
     array set unit_cells {}
     array set unit_area {}
     set fill 0
@@ -29,12 +35,19 @@ proc report_stage {stage} {
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set kind [$master getName]
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_cells
+            set spare_area [expr {$spare_area + $area}]
+            if {[string match sg13g2_sdf* $kind]} {
+                incr spare_flops
+            }
+        }
         if {[$master isBlock]} {
             set memory_area [expr {$memory_area + $area}]
         } else {
             set cell_area [expr {$cell_area + $area}]
         }
-        if {[string match sg13g2_sdf* $kind]} {
+        if {[string match sg13g2_sdf* $kind] && ![string match spare_* [$inst getName]]} {
             incr scan_flops
         } elseif {[string match sg13g2_dfr* $kind]} {
             incr plain_flops
@@ -52,6 +65,7 @@ proc report_stage {stage} {
     puts $file [format "cells %d, cell area %.1f um2, memory area %.1f um2, fill cells %d not counted" [expr {[llength [$block getInsts]] - $fill}] $cell_area $memory_area $fill]
     puts $file [format "utilization %.2f %% of core %.1f um2 (cells and memories)" [expr {100 * ($cell_area + $memory_area) / $core_area}] $core_area]
     puts $file "scan flops $scan_flops, plain flops $plain_flops, clock gates $clock_gates"
+    puts $file [format "spare cells %d with %d flip-flops, area %.1f um2 (in the cell area)" $spare_cells $spare_flops $spare_area]
     puts $file ""
     puts $file [format "%-12s %8s %12s" unit cells "area um2"]
     foreach unit [lsort [array names unit_cells]] {

@@ -226,13 +226,20 @@ if {$stage eq "place"} {
         note "chain $chain: $length flops"
         incr on_chain $length
     }
+    # spare flip-flops (flow/spares.tcl) stay off the chains
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
             incr scan_flops
         }
     }
-    note "scan flops $scan_flops, on chains $on_chain"
+    note "scan flops $scan_flops, on chains $on_chain, spare flip-flops off the chains $spare_flops"
     if {$scan_flops != $on_chain} {
         lappend faults "$on_chain of $scan_flops scan flops are on a chain"
     }

@@ -18,6 +18,10 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_SEQUENTIAL = re.compile(r"^sg13g2_(dfrbp|dlh|dll)")
 
+# spare cells of the base layers (flow/spares.tcl): their flip-flops stay off the chains, with SCE tied low
+SPARE = re.compile(r"^spare_")
+TIE_LOW = re.compile(r"^sg13g2_tielo")
+
 # the first register of ctr_sync and ctr_reset_sync
 FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?(\$|$)")
 
@@ -174,8 +178,18 @@ def check(netlist, chains, problems):
             lines.append(f"scan chain {chain}: {len(flops)} flops on {', '.join(domains)}, "
                          f"{flops[0]} to {flops[-1]}")
 
-    # every register is a scan flop on exactly one chain
-    scan_flops = {n for n, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
+    # spare flip-flops: on no chain, and never in shift, since their SCE is tied low
+    spares = {n for n, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and SPARE.match(n)}
+    for name in sorted(spares & on_chain)[:10]:
+        problems.append(f"spare {name} is on a chain")
+    for name in sorted(spares):
+        (root, pin), _ = netlist.source(netlist.pin(name, "SCE"), False)
+        if pin is None or not TIE_LOW.match(netlist.cell(root)):
+            problems.append(f"spare {name} has SCE from {root}, not from a tie-low cell")
+    lines.append(f"spare flip-flops off the chains: {len(spares)}")
+
+    # every other register is a scan flop on exactly one chain
+    scan_flops = {n for n, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and not SPARE.match(n)}
     plain = sorted(n for n, (cell, _) in netlist.instances.items() if PLAIN_SEQUENTIAL.match(cell))
     for name in plain[:10]:
         problems.append(f"{name} ({netlist.cell(name)}) is a register without scan")
