@@ -410,11 +410,20 @@ open. None is a failing case of the plan under legal use.
   of ``s1_a1_q`` is cleared by the same reset, and every metric word that
   ``PEAK`` reads stays below 2^21. The equivalence checker left both proofs
   undecided within 1,500 s (``runs/r13-mutants.rst``), so neither is proved.
-* Survivor 23 is caught only by a write whose address moves between the
-  setup and the access phase, which APB3 forbids. The plan states the
-  response to such a write. A write set up at a writable register with its
-  access phase at ``CTRL`` skips the pending check and toggles the
-  configuration request again; only a master that breaks APB3 can make it.
+* In release 1.0 a write whose address moves between the setup and the
+  access phase, which APB3 forbids, writes the register that the access
+  phase names. A write set up at a writable register with its access phase
+  at ``CTRL`` skips the pending check and toggles the configuration request
+  again. Survivor 23 is caught only by such a write. Release 1.0 keeps this
+  weakness. The metal-only ECO of release 1.1 (``eco/ctr_apb_regs.patch``)
+  removes it: a write whose ``apb_paddr[11:2]`` moves writes nothing and
+  returns the setup phase's error response. Its bench case fails on the RTL
+  of release 1.0 and passes on the ECO's (``runs/eco-apb-bench.rst``). On
+  the ECO's RTL survivor 23 survives again (mutants 27 of 30 against the bar
+  of 26). The mutant then shows only after two breaches of APB3 in a row: a
+  setup phase at 0x110 at a ``pclk`` edge in the domain's reset, then an
+  access phase with no setup phase of its own. The bench drives no such
+  sequence.
 * Stage slack of the current RTL and layout: synthesis's layout estimate
   leaves 0.58 ns on a stage-7 path from ``u_fd4`` into ``u_acq``, and on the
   routed layout of run 15 stage 4 keeps 0.576 ns and stages 1, 2, 3 and 5

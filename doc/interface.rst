@@ -312,10 +312,19 @@ APB3 slave
 The bank is an APB3 slave with no wait states. Read data and the error
 response are registered at the ``pclk`` edge that ends the setup phase, from
 the address and direction of that phase, and held through the access phase.
-A write lands at the edge that completes the access phase. A write whose
-address moves between the phases, which APB3 forbids, changes the register
-that the access phase names, if that register is writable, and returns the
-error response of the setup phase's address.
+A write lands at the edge that completes the access phase.
+
+A write whose word address (``apb_paddr[11:2]``) moves between the setup and
+the access phase, which APB3 forbids, writes nothing. It changes no register
+and starts no configuration transfer. Its ``apb_pslverr`` is the response of
+the setup phase's address: 0 for a writable address, and 1 where that address
+gives an error (unmapped, read-only, or ``CTRL`` while a transfer is
+pending). The response cannot follow the access phase, because it is
+registered at the edge that ends the setup phase, so that ``apb_prdata`` and
+``apb_pslverr`` leave registers. The access phase's address reaches no output.
+This is the change of release 1.1, made as a metal-only ECO. Release 1.0
+writes the register that the access phase names, if that register is
+writable, with the same response. The bench run ``apb`` has six such writes.
 
 .. list-table::
    :header-rows: 1

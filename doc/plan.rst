@@ -590,11 +590,13 @@ a write to a read-only register, or a write to ``CTRL`` while a transfer is
 pending returns ``apb_pslverr`` = 1 and has no effect. Unused bits read 0.
 APB3 holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` from the setup
 phase to the access phase. The error response is judged on the setup phase's
-address, and a write changes the register that ``apb_paddr`` names in the
-access phase; an access phase at an unmapped or read-only address changes
-nothing. A write whose setup phase names another writable register and whose
-access phase names ``CTRL`` is not checked against a pending transfer; only a
-master that breaks APB3 can make it.
+address. A write whose ``apb_paddr[11:2]`` in the access phase differs from
+that of its setup phase writes nothing, also where the access phase names
+``CTRL``, so it starts no configuration transfer. It returns the setup
+phase's error response. This is the change of release 1.1, made as a
+metal-only ECO. In release 1.0 such a write changes the register that
+``apb_paddr`` names in the access phase, and one whose access phase names
+``CTRL`` is not checked against a pending transfer.
 
 ========  ============  ===  ===========  ===================================================
 address   name          acc  reset        fields
