@@ -33,7 +33,7 @@ include tools/tests.mk
 # A stage runs again only when the content of its inputs or its command changes: each stamp holds their hashes
 # and is rewritten only when these differ, so make's dates follow content.
 define stamp
-	@mkdir -p $(BUILD)
+	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -111,6 +111,41 @@ fresh:
 	git archive HEAD | tar -x -C $(BUILD)/fresh/source
 	$(MAKE) -C $(BUILD)/fresh/source BUILD=$(abspath $(BUILD))/fresh finish
 
+# Metal-only ECO of release 1.1 on the routed base in $(BUILD). A copy of the project in $(ECO_SOURCE) gets the
+# patches of eco/ (RTL and bench); its synthesis of the patched RTL is the reference for equivalence, and the ECO
+# script maps the patch onto spare cells of the base's final database. The base's floorplan and placed databases
+# stand beside the ECO's final one, since the ECO keeps them, for the project's own floorplan and scan targets.
+ECO_BUILD ?= $(BUILD)_eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY := design.json Makefile constraints doc eco flow model rtl runs scripts signoff tb tests tools
+ECO_KEEP := floorplan.odb floorplan.def place.odb place.def
+ECO_MAKE = $(MAKE) -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) $(foreach f,$(ECO_KEEP) final.odb final.gds,-o $(abspath $(ECO_BUILD))/$(f))
+.PHONY: eco_source eco_synth eco_finish
+eco_source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPY) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+
+eco_synth: eco_source
+	$(MAKE) -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) synth
+
+$(ECO_BUILD)/final.stamp: $(BUILD)/final.odb eco/apb_address.tcl flow/spare_eco.tcl $(SETUP) $(SDC) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	BASE_DIR=$(BUILD) BUILD_DIR=$(ECO_BUILD) $(LAYOUT) eco/apb_address.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_apb.rpt | head -2
+	@tail -3 $(ECO_BUILD)/reports/final_summary.rpt
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
+	BUILD_DIR=$(ECO_BUILD) $(STREAM) flow/gds.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@cat $(ECO_BUILD)/gds.log
+
+eco_finish: eco_synth $(ECO_BUILD)/final.gds
+	for f in $(ECO_KEEP); do cmp -s $(BUILD)/$$f $(ECO_BUILD)/$$f || cp $(BUILD)/$$f $(ECO_BUILD)/$$f; done
+
 # a sign-off run of the layout in $(BUILD), by name or folder: its parasitics time the register-file report and are
 # the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/
 SIGNOFF_RUN ?= release
@@ -119,25 +154,36 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 
-# sign-off of a copy of HEAD: built to GDS in $(SIGNOFF_BUILD), judged there by the sign-off command into
-# $(SIGNOFF_OUT) with its log beside it, then the project's own checks and reports on that build, its final netlist
-# and the run's parasitics. The target fails on any failing script, and at the end unless the verdict is SIGNOFF
-# PASS; the scripts run whatever the verdict, so that a failed run still leaves every report. Without --record the
-# check 'record' compares the run's figures with the committed runs/signoff.csv; --record would rewrite the copy's
-# file and leave that check not applicable.
+# sign-off of a copy of HEAD, base and ECO: the base built to GDS in $(SIGNOFF_BUILD) and the ECO on it in
+# $(SIGNOFF_BUILD)_eco, each judged there by the sign-off command (ctr.toml into $(SIGNOFF_OUT), ctr_eco.toml from
+# the ECO's patched copy into $(SIGNOFF_OUT)_eco), each log beside its folder, then the project's own checks and
+# reports on each build, its final netlist and its run's parasitics. The scripts run whatever the verdicts, so that
+# a failed run still leaves every report; the target fails at the end on any failing script and unless both
+# verdicts are SIGNOFF PASS. Without --record the check 'record' compares each run's figures with the committed
+# runs/signoff.csv; --record would rewrite the copy's file and leave that check not applicable.
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
 SIGNOFF_SCRIPTS := scan_flush xcheck targets measure regfile netlist_latency handoff
 SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source BUILD=$(abspath $(SIGNOFF_BUILD)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
 	TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
+SIGNOFF_ECO_BUILD = $(abspath $(SIGNOFF_BUILD))_eco
+SIGNOFF_ECO_OUT = $(abspath $(SIGNOFF_OUT))_eco
+SIGNOFF_ECO_MAKE = $(MAKE) -C $(SIGNOFF_ECO_BUILD)/source BUILD=$(SIGNOFF_ECO_BUILD) SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
+	TEST_BUILD=$(SIGNOFF_ECO_BUILD)/tests TEST_STAGE=final $(foreach f,$(ECO_KEEP) final.odb final.gds,-o $(SIGNOFF_ECO_BUILD)/$(f))
+SIGNOFF_FAILED = $(abspath $(SIGNOFF_BUILD))/scripts.failed
 signoff:
-	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
+	rm -rf $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
 	git archive -o $(SIGNOFF_BUILD)/source.tar HEAD && tar -x -f $(SIGNOFF_BUILD)/source.tar -C $(SIGNOFF_BUILD)/source
-	$(SIGNOFF_MAKE) finish
+	$(SIGNOFF_MAKE) finish eco_finish
 	-cd $(SIGNOFF_BUILD)/source && $(SIGNOFF) run signoff/ctr.toml -j $(THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
 		--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1
-	$(SIGNOFF_MAKE) $(SIGNOFF_SCRIPTS)
+	$(SIGNOFF_MAKE) -k $(SIGNOFF_SCRIPTS) || echo "base: a script failed" >> $(SIGNOFF_FAILED)
+	-cd $(SIGNOFF_ECO_BUILD)/source && $(SIGNOFF) run signoff/ctr_eco.toml -j $(THREADS) -D build=$(SIGNOFF_ECO_BUILD) \
+		-D base=$(abspath $(SIGNOFF_BUILD)) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1
+	$(SIGNOFF_ECO_MAKE) -k $(SIGNOFF_SCRIPTS) || echo "ECO: a script failed" >> $(SIGNOFF_FAILED)
 	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
+	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_ECO_OUT).log | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_ECO_OUT).log; exit 1; }
+	@if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
 
 # CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply
