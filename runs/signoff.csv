@@ -2,17 +2,17 @@ name,figure,value
 ctr,bench_loop_latency_cycles,12
 ctr,bench_out_latency_cycles,7
 ctr,bench_samples_per_cycle,1
-ctr,cell_area_um2,646707
+ctr,cell_area_um2,658939
 ctr,core_area_um2,1.62842e+06
 ctr,die_area_um2,1.70135e+06
 ctr,die_aspect,2
 ctr,excepted_endpoints,14676
 ctr,exceptions,14
-ctr,hold_slack_ns,0.076648
+ctr,hold_slack_ns,0.0899
 ctr,max_delays_ns,7.04
 ctr,period_ns,7.04
-ctr,power_mw,46.0978
-ctr,setup_slack_ns,0.465106
+ctr,power_mw,45.6319
+ctr,setup_slack_ns,0.342249
 ctr,synth_cells,36194
 ctr,timed_endpoints,29410
-ctr,wire_length_um,2.03826e+06
+ctr,wire_length_um,2.0607e+06
