@@ -44,17 +44,28 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $spef
 
-# parasitics of another layout leave drivers unannotated
+# parasitics of another layout leave drivers unannotated; the open outputs of unused spare cells (flow/spares.tcl)
+# drive no wire and are the only drivers allowed to have none
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "regfile: unread parasitic annotation report: $annotation"
 }
-if {$unannotated || $partial} {
-    error "regfile: $spef leaves $unannotated drivers unannotated and $partial in part"
+set open_spares 0
+set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.?\n(.*?)(Found \d+ partially|$)} $annotation] 1]
+foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {[string match spare_* $name] && [llength $pin] == 1
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} {
+        incr open_spares
+    }
+}
+puts "parasitic annotation: $unannotated drivers unannotated, $open_spares of them open spare outputs; $partial in part"
+if {$unannotated != $open_spares || $partial} {
+    error "regfile: $spef leaves [expr {$unannotated - $open_spares}] drivers unannotated besides open spare outputs, and $partial in part"
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
