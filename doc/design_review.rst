@@ -399,6 +399,141 @@ each case and what the design does now.
        delivers the VSB channels at one level.
      - none
 
+APB3 slave of release 1.1
+-------------------------
+
+Release 1.1 changes ``u_apb`` by a metal-only ECO
+(``eco/ctr_apb_regs.patch``): a write whose ``apb_paddr[11:2]`` moves
+between the setup and the access phase writes nothing. The section APB3
+slave of Callirrhoe-CTR ports and registers, which states it, then went to
+one reviewer with the statement of work and that section alone. The
+reviewer worked the cases below through it against APB3 and ran nothing.
+Each case was decided by reading the RTL (``ctr_apb_regs`` with the ECO's
+patch applied, and ``ctr_config_cdc``), and the table gives what was done. Where the last column says none, no bench
+run drives the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run
+   * - AR-1
+     - A moved write whose setup address is writable returns
+       ``apb_pslverr`` = 0 although it changes nothing, and nothing records
+       it.
+     - medium
+     - The section now says that such a write completes with
+       ``apb_pslverr`` = 0 and is lost, and that no status bit or count
+       records it. No status bit is added: release 1.1 keeps the register
+       map of release 1.0. Listed under Other weaknesses.
+     - Bench run ``apb``: the moves ``CGAIN`` to 0x110, ``SWEEP_START`` to
+       ``SWEEP_STEP``, ``CTRL`` to ``CGAIN`` and ``CORNER`` to ``CTRL``
+       return 0 and change nothing.
+   * - AR-2
+     - The reason given for keeping the setup phase's response restated the
+       behaviour.
+     - low
+     - Reworded with the reason: with no wait states the access phase's
+       address first appears at the completing edge; ``apb_pslverr``
+       leaves a register; following that address needs a port-to-port path
+       through a 10-bit compare within 1.8 ns (20 ns less the 9 ns input
+       and 9 ns output budgets and 0.2 ns uncertainty).
+     - wording only
+   * - AR-3
+     - "Registered at the edge that ends the setup phase" contradicts the
+       transfer held in reset, whose response is registered at the first
+       active edge from its access phase's address.
+     - medium
+     - Fixed in the wording: read data, response and ``setup_word`` are
+       registered at every active ``pclk`` edge where ``apb_psel`` is 1 and
+       no transfer completes. That edge ends the setup phase, or is the
+       first active edge for a transfer held in reset. The sentences on
+       the first transfer after reset follow this rule.
+     - Bench runs ``reset_traffic`` and ``tag_errors``: reads captured at
+       the first active edge. The held transfer: see AR-10.
+   * - AR-4
+     - The section did not say which address a write held through reset is
+       compared with, whether it lands, what a transfer does as ``rst_n``
+       asserts, the reset values, or when the first active edge comes.
+     - medium
+     - Stated: in reset ``setup_word`` follows the address and the
+       response stays 0, so a move before the first active edge changes
+       only the register named, and a move after it writes nothing; a held
+       write lands after the reset; a held ``CTRL`` write finds nothing
+       pending; ``apb_pready`` falls with ``rst_n``, so an incomplete
+       transfer is held and a completed write is undone. Reset values and
+       the first active edge: a pointer to Resets, which gives both.
+     - none
+   * - AR-5
+     - An access phase without a setup phase of its own had no stated
+       outcome.
+     - medium
+     - Stated: it completes at once with the last captured response, and a
+       write lands if that response is 0 and its word address equals
+       ``setup_word``, which has no reset. A bench run that drives it stays
+       open, because the bench is not changed here. Listed under Other
+       weaknesses.
+     - none
+   * - AR-6
+     - The section did not say which ``apb_pwrite`` and ``apb_pwdata``
+       count, what a moved read returns, what a falling ``apb_psel`` does,
+       or that a move in ``apb_paddr[1:0]`` alone lands.
+     - medium
+     - Stated in a table: ``apb_pwrite`` at the capture edge decides read
+       data and response, at the completing edge the write; data from the
+       completing edge; a moved read returns the setup address's data; a
+       falling ``apb_psel`` completes nothing; a move in
+       ``apb_paddr[1:0]`` lands. Found in doing so: a write set up as a
+       read skips the pending check. Listed under Other weaknesses.
+     - Bench run ``apb``: the move from 0x020 to 0x022 lands. The other
+       cases: none.
+   * - AR-7
+     - The ``CTRL`` pending check had no time of sampling, and the section
+       did not say which writes start a configuration transfer.
+     - low
+     - Stated: pending is taken just before the capture edge; a write
+       starts a transfer only if it names ``CTRL`` at both edges with
+       response 0, ``apb_pwrite`` 1 and ``apb_pwdata[1:0]`` not 00 at the
+       completing edge; a write moved between ``CTRL`` and another register
+       starts none. Requests that meet already gave the sampling time.
+     - Bench run ``apb``: ``CTRL`` while pending; the moves ``CTRL`` to
+       ``CGAIN`` and ``CORNER`` to ``CTRL``, each followed by a ``CTRL``
+       read.
+   * - AR-8
+     - The section did not say what APB writes and configuration transfers
+       do while the ``clk_dsp`` domain alone is in reset.
+     - none
+     - No fault: Resets (Callirrhoe-CTR ports and registers) states it, and
+       ``ctr_config_cdc`` agrees: transfers complete, and a ``CTRL`` write
+       starts a transfer that stays pending until the ``clk_dsp`` domain
+       leaves reset. The section now points there.
+     - none
+   * - AR-9
+     - Back-to-back read-back holds, but the section did not say what
+       ``CTRL`` reads back.
+     - low
+     - Stated: ``CTRL`` reads the pending bit, 1 from the next transfer
+       after a ``CTRL`` write that starts a transfer. Also stated: no bench
+       run makes back-to-back transfers.
+     - Bench run ``apb``: a ``CTRL`` read one idle cycle after such a
+       write.
+   * - AR-10
+     - The tests were not named: the six moved writes were not listed, the
+       held transfer ran only in a directed harness, and no bench run
+       writes in the first cycle after reset.
+     - medium
+     - The six moved writes and the move in ``apb_paddr[1:0]`` are listed.
+       The section says which reset cases no bench run drives, and that the
+       held transfer ran only in the directed harness, before the ECO. Bench
+       runs for the held transfer and a first-cycle write stay open, because
+       the bench is not changed here. Listed under Other weaknesses.
+     - Bench runs ``apb`` (release 1.1), ``reset_traffic`` and
+       ``tag_errors``
+
 Other weaknesses
 ----------------
 
@@ -423,7 +558,8 @@ open. None is a failing case of the plan under legal use.
   of 26). The mutant then shows only after two breaches of APB3 in a row: a
   setup phase at 0x110 at a ``pclk`` edge in the domain's reset, then an
   access phase with no setup phase of its own. The bench drives no such
-  sequence.
+  sequence. A write whose ``apb_pwrite`` moves, in place of its address,
+  still skips the pending check on the ECO's RTL (below).
 * Stage slack of the current RTL and layout: synthesis's layout estimate
   leaves 0.58 ns on a stage-7 path from ``u_fd4`` into ``u_acq``, and on the
   routed layout of run 15 stage 4 keeps 0.576 ns and stages 1, 2, 3 and 5
@@ -435,3 +571,26 @@ open. None is a failing case of the plan under legal use.
   ``u_acq.s7_acq``.
 * The sign-off command does not judge metal density, the inside of the
   SRAMs or glitch power.
+* A write whose ``apb_paddr[11:2]`` moves between the phases and whose setup
+  address is writable completes with ``apb_pslverr`` = 0 and is lost. No
+  status bit or count records it (AR-1).
+* A write set up as a read (``apb_pwrite`` 0 at the capture edge, 1 at the
+  completing edge), which APB3 forbids, is judged as a read and lands if its
+  word address holds. A ``CTRL`` write set up in this way while a transfer
+  is pending is not refused. It toggles the configuration request a second
+  time, reloads the holding register and, with ``APPLY``, clears the
+  ``MODE`` restart bits, where a refused write has no effect. In the release
+  window with the ``clk_dsp`` domain still in reset the two toggles cancel,
+  so neither transfer is carried out and ``CTRL`` reads 0. No bench run
+  drives it (AR-6).
+* An access phase without a setup phase of its own, which APB3 forbids,
+  completes at once with the last captured response. It writes if that
+  response is 0 and its word address equals ``setup_word``, which has no
+  reset and can hold an address from before a reset. No bench run drives it
+  (AR-5).
+* No bench run holds a transfer through a reset, writes in the first cycle
+  after a reset, has a transfer in progress when ``rst_n`` falls, resets the
+  ``clk_dsp`` domain alone or makes back-to-back transfers. The held transfer
+  ran only in the register bank's directed harness, which is not part of the
+  repository and ran before the ECO, so no run checks ``setup_word`` in that
+  case (AR-10).

@@ -309,22 +309,21 @@ restarts still leave their interpolants, computed from the state they read
 APB3 slave
 ==========
 
-The bank is an APB3 slave with no wait states. Read data and the error
-response are registered at the ``pclk`` edge that ends the setup phase, from
-the address and direction of that phase, and held through the access phase.
-A write lands at the edge that completes the access phase.
+The bank is an APB3 slave with no wait states. A transfer completes at a
+``pclk`` edge where ``apb_psel``, ``apb_penable`` and ``apb_pready`` are all
+1 (its completing edge). Every other active ``pclk`` edge where ``apb_psel``
+is 1 is a capture edge. At a capture edge ``u_apb`` registers the read data
+and the error response from ``apb_paddr[11:2]`` and ``apb_pwrite`` as they
+stand at that edge, and loads ``apb_paddr[11:2]`` into the 10-bit register
+``setup_word``. In a transfer that keeps the APB3 rules the capture edge is
+the edge that ends the setup phase. In a transfer whose access phase is held
+by the ``pclk`` domain's reset it is the first active ``pclk`` edge (see
+Transfers and reset). ``apb_prdata`` and ``apb_pslverr`` hold the captured
+values through the access phase and until the next capture edge.
 
-A write whose word address (``apb_paddr[11:2]``) moves between the setup and
-the access phase, which APB3 forbids, writes nothing. It changes no register
-and starts no configuration transfer. Its ``apb_pslverr`` is the response of
-the setup phase's address: 0 for a writable address, and 1 where that address
-gives an error (unmapped, read-only, or ``CTRL`` while a transfer is
-pending). The response cannot follow the access phase, because it is
-registered at the edge that ends the setup phase, so that ``apb_prdata`` and
-``apb_pslverr`` leave registers. The access phase's address reaches no output.
-This is the change of release 1.1, made as a metal-only ECO. Release 1.0
-writes the register that the access phase names, if that register is
-writable, with the same response. The bench run ``apb`` has six such writes.
+A write lands at its completing edge if ``apb_pwrite`` is 1 at that edge,
+the captured ``apb_pslverr`` is 0 and ``apb_paddr[11:2]`` equals
+``setup_word``. It writes ``apb_pwdata`` as it stands at the completing edge.
 
 .. list-table::
    :header-rows: 1
@@ -339,35 +338,194 @@ writable, with the same response. The bench run ``apb`` has six such writes.
      - 0; it is a register that falls with ``rst_n`` and rises at the first
        active edge of the ``pclk`` domain
    * - read data
-     - the register value as it stands at the end of the setup phase
+     - the register value as it stands just before the capture edge
    * - read data of a write
-     - 0
+     - 0, where ``apb_pwrite`` is 1 at the capture edge
    * - ``apb_prdata``, ``apb_pslverr`` between transfers
-     - hold the value of the last transfer
+     - hold the values of the last capture edge
    * - ``apb_pslverr`` = 1
-     - unmapped address, write to a read-only register, or write to
-       ``CTRL`` with any data while a transfer is pending; the access has no
-       other effect
+     - judged at the capture edge: unmapped address, write to a read-only
+       register, or write to ``CTRL`` with any data while a transfer is
+       pending; the access has no other effect
+   * - write data
+     - ``apb_pwdata`` at the completing edge
    * - byte address
      - ``apb_paddr[1:0]`` ignored; all of ``apb_paddr[11:2]`` decoded
    * - unused bits
      - read 0; writes to them are ignored
 
 Registers written in one transfer read back their new value in the next
-transfer, because the write lands before the next setup phase ends.
+transfer, because the write lands at the completing edge and the next
+capture edge comes one edge later at the earliest. ``CTRL`` reads the
+pending bit, not the data written. After a ``CTRL`` write that starts a
+configuration transfer, bit 0 reads 1 from the next transfer on, until the
+transfer ends (see Configuration transfer). No bench run makes back-to-back
+transfers: every run leaves at least one idle ``pclk`` cycle between two
+transfers. The run ``apb`` reads ``CTRL`` one idle cycle after a ``CTRL``
+write that starts a transfer, and expects bit 0 to be 1.
 
-The first transfer that can complete has its setup phase end at the first
-active ``pclk`` edge. Its read data and error are registered there,
-``apb_pready`` rises at the same edge, and the transfer completes at the next
-edge with no wait state. A transfer that is in its access phase while the
-``pclk`` domain is in reset is held by ``apb_pready`` = 0. At the first
-active ``pclk`` edge its read data and error are registered from its address,
-``apb_pready`` rises, and it completes at the following edge, one cycle later
-than without the reset, with a correct response. The first case is in the
-bench runs ``reset_traffic`` (an ``ID`` read after each of six ``rst_n``
+A write starts a configuration transfer only if ``apb_paddr[11:2]`` names
+``CTRL`` at its capture edge and at its completing edge, the captured
+``apb_pslverr`` is 0, ``apb_pwrite`` is 1 at the completing edge and
+``apb_pwdata[1:0]`` there is not 00. The pending check takes pending as it
+stands just before the capture edge. It is part of the captured response
+only where ``apb_pwrite`` is 1 at the capture edge too (see Other moves).
+Pending cannot rise between the capture edge and the completing edge,
+because only a completing ``CTRL`` write starts a transfer.
+
+Write with a moved address
+--------------------------
+
+A write whose word address (``apb_paddr[11:2]``) at the completing edge
+differs from ``setup_word``, which APB3 forbids, writes nothing. It changes
+no register and starts no configuration transfer. Its ``apb_pslverr`` is the
+response captured from the setup phase's address: 1 where that address
+gives an error (unmapped, read-only, or ``CTRL`` while a transfer is
+pending), and 0 for a writable address. A moved write whose setup address is
+writable therefore completes with ``apb_pslverr`` = 0 and is lost. No status
+bit or count records it. Software can find it only by reading the register
+back. A write moved between ``CTRL`` and another register starts no
+transfer. The access phase's address reaches no output.
+
+The response cannot follow the access phase's address. The bank has no wait
+states, so that address is first present at the completing edge, where the
+master samples ``apb_pslverr``. ``apb_pslverr`` leaves a register, like every
+output (see Ports). Following the access phase's address would need, in
+place of that register, a path from ``apb_paddr`` through a 10-bit compare
+with ``setup_word`` to ``apb_pslverr``. That path runs from an input port to
+an output port. In mode ``func`` it would have 1.8 ns: the ``pclk`` period
+of 20 ns less the specification's APB budgets of 9 ns input and 9 ns output
+delay and its 0.2 ns setup uncertainty.
+
+This is the change of release 1.1, made as a metal-only ECO
+(``eco/ctr_apb_regs.patch``). Release 1.0 writes the register that the
+access phase names, if that register is writable, with the same response.
+
+The bench run ``apb`` of release 1.1 (``eco/apb_bench.patch``) ends with six
+moved writes. Each is followed by reads of the mapped addresses of both
+phases, the access phase's first, and by a legal write of the same data to
+the writable register of the two, which lands. The run passes on the ECO's
+RTL and fails on that of release 1.0 (run record ECO bench case: APB write
+with a moved address).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - setup phase
+     - access phase
+     - ``apb_pslverr``
+   * - ``CGAIN`` (0x010)
+     - 0x110, unmapped
+     - 0
+   * - 0x110, unmapped
+     - ``CGAIN`` (0x010)
+     - 1
+   * - ``ID`` (0x004), read-only
+     - ``LOCK`` (0x024)
+     - 1
+   * - ``SWEEP_START`` (0x014)
+     - ``SWEEP_STEP`` (0x018)
+     - 0
+   * - ``CTRL`` (0x000), no transfer pending
+     - ``CGAIN`` (0x010)
+     - 0
+   * - ``CORNER`` (0x020)
+     - ``CTRL`` (0x000)
+     - 0
+
+No bench run makes a moved write to ``CTRL`` while a transfer is pending.
+
+Other moves
+-----------
+
+APB3 holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` from the setup
+phase to the access phase, and sets up every transfer. The bank gives the
+outcomes below where the master breaks these rules. The bench moves only
+``apb_paddr``, and only in writes. It holds ``apb_pwrite`` and
+``apb_pwdata`` over both phases and sets up every transfer. Of the cases
+below it drives the first alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - ``apb_paddr[1:0]`` alone moves in a write
+     - The write lands, because only ``apb_paddr[11:2]`` names a register.
+       The run ``apb`` has one such write (0x020, then 0x022).
+   * - ``apb_paddr[11:2]`` moves in a read
+     - The read returns the read data and response of the setup phase's
+       address. A read has no side effect.
+   * - ``apb_pwrite`` 1 at the capture edge, 0 at the completing edge
+     - Nothing is written. The transfer returns read data 0 and the write's
+       response.
+   * - ``apb_pwrite`` 0 at the capture edge, 1 at the completing edge
+     - The transfer returns the read data and the response of a read: 1 at an
+       unmapped address, where nothing is written, and 0 at every mapped
+       address. The write then lands if the word address holds, at a
+       writable register or ``CTRL``. A read-only register keeps its value.
+       A ``CTRL`` write set up in this way while a transfer is pending is
+       not refused and starts a second transfer (Design review findings,
+       Other weaknesses).
+   * - ``apb_pwdata`` moves
+     - The data at the completing edge is written. For ``CTRL`` its bits
+       [1:0] there decide the transfer.
+   * - ``apb_psel`` falls in the access phase
+     - No transfer completes and nothing is written. ``apb_prdata`` and
+       ``apb_pslverr`` hold.
+   * - ``apb_psel`` and ``apb_penable`` rise together after the first
+       active edge (an access phase without a setup phase)
+     - The transfer completes at the first edge that samples them, with the
+       ``apb_prdata`` and ``apb_pslverr`` of the last capture edge, or 0 if
+       none came since reset. A write lands if that ``apb_pslverr`` is 0
+       and ``apb_paddr[11:2]`` equals ``setup_word``. ``setup_word`` holds
+       the word address of the last edge at which it loaded, which can lie
+       before a reset. After power-up and before any edge with ``apb_psel``
+       = 1 it has no defined value.
+
+Transfers and reset
+-------------------
+
+The ``pclk`` domain's reset holds ``apb_pready`` at 0, so no transfer
+completes while it lasts. ``setup_word`` has no reset. At a ``pclk`` edge in
+reset where ``apb_psel`` is 1 it loads ``apb_paddr[11:2]``, while
+``apb_prdata`` and ``apb_pslverr`` stay at 0. The first active ``pclk`` edge
+is the earliest capture edge and ``apb_pready`` rises at it, so the earliest
+completing edge is the next one. The reset values of ``apb_prdata`` and
+``apb_pslverr``, and the ``pclk`` edge that is the first active one after
+``rst_n`` rises, are given under Resets.
+
+A transfer whose access phase is held by the reset has its capture edge at
+the first active edge. Its read data, its error response and
+``setup_word`` come from ``apb_paddr[11:2]`` and ``apb_pwrite`` at that
+edge, and it completes at the following edge, one cycle later than without
+the reset. A move of the address before the first active edge therefore
+changes only the register that the transfer names. A write whose word
+address moves between the first active edge and the completing edge writes
+nothing and returns the response captured at the first active edge. A held
+write that does not move lands at the completing edge, after the reset has
+returned every register to its reset value. A held ``CTRL`` write finds no
+transfer pending, because the reset has cleared it.
+
+``rst_n`` asserts asynchronously, and ``apb_pready`` falls at once. A
+transfer whose completing edge has not come when ``rst_n`` falls does not
+complete. APB3 has the master hold it in its access phase, and it then
+completes as a held transfer above. A write that completed before ``rst_n``
+fell is undone, because the reset returns every register to its reset value.
+While the ``clk_dsp`` domain alone is in reset, transfers complete and a
+``CTRL`` write starts a configuration transfer that stays pending (see
+Resets).
+
+The bench runs ``reset_traffic`` (an ``ID`` read after each of six ``rst_n``
 pulses) and ``tag_errors`` (a ``STATUS`` read after an ``rst_n`` pulse in
-test mode). The second was run in the directed harness named under Measured
-figures.
+test mode) make a read whose capture edge is the first active edge. No bench
+run writes in the first cycle after a reset, holds a transfer through a
+reset, has a transfer in progress when ``rst_n`` falls, or resets the
+``clk_dsp`` domain alone. The held transfer was run only in the register
+bank's directed harness (see Measured figures), against the register bank
+before the ECO, so no run has checked ``setup_word`` in that case.
 
 Register map
 ============
