@@ -822,6 +822,89 @@ No cell row lies within 10.08 um (21 sites) of an SRAM on any side. The
 20.16 um gaps between the SRAMs of a row are therefore free of rows and carry
 wires only. The design sets no placement blockage and no routing blockage.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a functional fix after tape-out
+changes metal masks only. ``flow/spares.tcl`` adds them after global
+placement and scan stitching, and the detailed placement of ``flow/place.tcl``
+legalizes them with the rest. It finds the core, the register bank, the
+ports and the placed logic by query. The figures below are those of the base
+layout of 7a7ba05 (sign-off run 18).
+
+A group holds 14 spares and their tie cells:
+
+=========================  =====  ==============================================
+cell                       count  use in a fix
+=========================  =====  ==============================================
+``sg13g2_inv_1``           2      polarity
+``sg13g2_buf_2``           2      fanout, slew, long wires
+``sg13g2_nand2_1``         2      any small function, with the NOR2
+``sg13g2_nor2_1``          2      any small function, with the NAND2
+``sg13g2_xor2_1``          1      compares and parity
+``sg13g2_a21oi_1``         1      and-or terms
+``sg13g2_o21ai_1``         1      or-and terms
+``sg13g2_mux2_1``          1      a register's enable or a select
+``sg13g2_dlygate4sd3_1``   1      hold
+``sg13g2_sdfrbpq_1``       1      a register: the design's own scan flip-flop,
+                                  with reset
+``sg13g2_tielo``           4      the 27 inputs, at most 8 each (the cells'
+                                  fanout limit)
+``sg13g2_tiehi``           1      ``RESET_B`` of the flip-flop
+=========================  =====  ==============================================
+
+Every input is tied through the group's tie cells, and every output is
+open. The spare flip-flop's ``D``, ``SCD`` and ``SCE`` are tied low. A group
+is 225.0 um2.
+
+The count is 1.5% of the placed logic's cell area: 616,277 um2 at global
+placement gives 41 groups, 779 cells and 9,224 um2. The groups lie on three
+patterns:
+
+* 12 groups by the register bank, on a 4 by 3 grid 40 um by 20 um apart
+  around the centre of the ``u_apb.u_regs`` cells. Software-visible fixes
+  fall in the bank, and the widest of them is a register of the bank's
+  10-bit word address with its enable and compare: 10 flip-flops, 10 MUX2
+  and 10 XOR2.
+* 2 groups by the port registers of each edge that has ports, 40 um apart
+  around the centre of the registers on the ports' nets: west (``in_*``),
+  east (``out_*``) and south (APB). The north edge has no ports.
+* 23 groups on a grid of 9 by 4 tiles of 201.1 by 224.9 um over the core.
+  Each tile gets groups in proportion to its placed cell area (largest
+  remainders), on a row through the centre of its cells. With 23 groups for
+  36 tiles, each of the 23 tiles with the most placed cell area gets one.
+  The other 13 get none: the 12 tiles east of x = 620.6 um that hold an SRAM
+  row, and the south-west corner tile.
+
+Names follow ``spare_<site>_<kind><n>``: sites ``apb00`` to ``apb11``,
+``west0``, ``west1``, ``east0``, ``east1``, ``south0``, ``south1`` and
+``grid00`` to ``grid22``; kinds ``inv``, ``buf``, ``nand``, ``nor``, ``xor``,
+``aoi``, ``oai``, ``mux``, ``dly`` and ``dff``. Tie cells are
+``spare_<site>_lo<n>`` and ``spare_<site>_hi0``, and their nets
+``spare_<site>_tielo<n>`` and ``spare_<site>_tiehi0``. An ECO script finds
+a spare of a kind by that pattern (``flow/spare_eco.tcl``).
+
+Each spare flip-flop's ``CLK`` joins its clock port's net before the tree
+is built, so the tree builder takes it as a sink: ``pclk`` for the bank and
+south groups, ``clk_dsp`` for the others. A fix then needs no change of a
+tree. The spare gates, tie cells and tie nets are don't-touch, so that
+repair neither sizes, buffers nor removes them. The spare flip-flops stay
+free, because a don't-touch sink stops the tree builder; repair has no reason
+to touch them, since their outputs drive nothing.
+
+The spares are added after the chains are stitched, and none is on a chain.
+A spare flip-flop with its ``D`` tied would only capture a constant on a
+chain. Off the chains, the nine chains keep the lengths of release 1.0 (eight
+of 482 to 485 flip-flops on ``clk_dsp`` and one of 907 on ``pclk``), and
+using a spare changes no chain. A used spare flip-flop is therefore not
+scanned, unless a later metal ECO stitches it in through ``SCD`` and ``SCE``.
+``tests/scan/scan_chains.py`` checks that every spare flip-flop is off the
+chains with ``SCE`` from a tie-low cell.
+
+The spares raise the final utilization in the frozen outline from 57.95%
+(release 1.0, sign-off run 15) to 58.70% (sign-off run 18). The starting
+utilization, at the floorplan, stays 55.24%.
+
 Routing layers
 --------------
 

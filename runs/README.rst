@@ -38,6 +38,8 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 15     c737ac8  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r15-signoff.rst``
 16     64e3197  sign-off (so)  +0.465     0        +0.077     --        0     646,707  ``r16-signoff.rst``
 17     46ffa84  release (so)   +0.465     0        +0.077     --        0     646,707  ``r17-release.rst``
+18     7a7ba05  GDS            +0.408     0        +0.070     0         0     658,939  ``r18-spares.rst``
+18     7a7ba05  sign-off (so)  +0.342     0        +0.090     --        0     658,939  ``r18-spares.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -78,3 +80,8 @@ check compares the figures with those that run 15 recorded.
 Run 17 is the release run of 1.0: ``make signoff`` in a clean clone at
 46ffa84, then ``signoff run signoff/ctr.toml --release`` from the checkout on
 that build (SIGNOFF PASS, 31 passed). It rebuilds the same layout again.
+
+Run 18 is the base layout of release 1.1: the RTL of release 1.0 with 41
+groups of spare cells (``flow/spares.tcl``), built in ``build/ctr`` with
+``make finish THREADS=8`` and judged there; its sign-off recorded the base's
+figures in ``runs/signoff.csv``.

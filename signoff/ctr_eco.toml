@@ -16,12 +16,13 @@ def = "$build/final.def"
 gds = "$build/final.gds"
 
 # a metal-only change: the base layers (cells, places, fill), the placement, pins, outline and clock tree of the
-# routed base stay; only wires and vias on the signal layers change. The spare flip-flops were on the pclk tree
-# in the base, so none joins a tree.
+# routed base stay, and so do the layers above the signal layers (the TopMetal1 grid and TopMetal2, which is
+# empty). Wires and vias on Metal1 to Metal5 may change. The spare flip-flops were on the pclk tree in the base,
+# so none joins a tree.
 [frozen]
 start = "$base/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 changes the APB write enable by a metal-only ECO on spare cells of the base layers"
 
 # the ECO's own targets: no cell added, removed, resized or moved; the nets it reconnects rerouted
