@@ -238,8 +238,8 @@ clean:
 # the test command of README.md, as CI runs it: model, vectors, bench, coverage and mutants by sign-off, the flow
 # through placement with its constraint and floorplan checks, the early sign-off, the equivalence of the placed
 # netlist, and the scan flush and four-state reset check of that netlist
-.PHONY: test model_test vectors_check bench_check
-test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
+.PHONY: test model_test vectors_check bench_check eco_check
+test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck eco_check
 
 model_test:
 	python3 -m unittest discover -s tests/model
@@ -251,6 +251,13 @@ vectors_check:
 
 bench_check:
 	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ctr.ci
+
+# the ECO's patches apply to a copy, whose model tests pass, whose vectors are fresh, and whose bench passes and
+# catches release 1.0's write enable planted back
+eco_check: eco_source
+	$(MAKE) -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) model_test vectors_check
+	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/ctr_eco.toml --only design,bench,faults -j 4 -D build=$(abspath $(ECO_BUILD)) \
+		-D base=$(abspath $(BUILD)) --out $(abspath build/signoff/ctr_eco.ci)
 
 # the placed netlist proved equal to the RTL in the functional mode
 $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl

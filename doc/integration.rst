@@ -678,6 +678,37 @@ the block and does not reach the boundary.
 The chip therefore has no BIST access to these SRAMs through the block's pins.
 The scan chains cover the registers around each SRAM, not its array.
 
+Spare cells and the ECO of release 1.1
+======================================
+
+The base layers carry 41 groups of spare cells, 779 cells and 9,224 um2, for
+functional fixes in metal alone. A group holds two ``sg13g2_inv_1``, two
+``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
+of ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_sdfrbpq_1``, and
+four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie every input. Twelve
+groups lie by the APB register bank, two by the port registers of the west,
+east and south edges each, and 23 on a 9 by 4 grid over the core, one in
+each of the 23 tiles with the most logic. Each spare flip-flop is a sink of
+a clock tree: the 14 of the bank and south groups on ``pclk``, the 27 others
+on ``clk_dsp``. No spare is on a scan chain. Instances are named
+``spare_<site>_<kind><n>``; the plan, section Floorplan, Spare cells, gives
+the pattern and the reasons.
+
+Release 1.1 changes one behaviour: a write whose word address moves between
+the APB setup and access phases writes nothing (Callirrhoe-CTR ports and
+registers, section APB3 slave). Release 1.0 wrote the register that the
+access phase names. The change is the patch ``eco/ctr_apb_regs.patch``, made
+on the routed base by ``eco/apb_address.tcl`` with 43 spares of the bank's
+groups: 10 flip-flops hold ``setup_word``, 10 MUX2 give them their load
+enable, and 10 XOR2, 7 NOR2 and 6 NAND2 compare the word and gate the write
+enable. Only wires and vias on Metal1 to Metal5 change; no cell is added,
+removed, moved or resized, and the clock trees, the power grid and the pins
+stay as they are. The hand-off views are those of the ECO's layout. Of the
+574 spares (205 more cells are ties), 531 stay free: 31 flip-flops, 31 MUX2,
+31 XOR2, 76 NAND2, 75 NOR2 and every inverter, buffer, AOI, OAI and delay
+cell.
+
 Latencies
 =========
 

@@ -1208,6 +1208,16 @@ commit. Three changes followed:
   829,816 um2 of cells and SRAMs (+313 cells, +33 registers); the starting
   utilization is 55.24%.
 
+Release 1.1 changes the RTL once more, as a metal-only ECO on the spare
+cells of the base layout: ``eco/ctr_apb_regs.patch`` adds the register
+``setup_word`` to ``u_apb.u_regs``, so that a write whose address moves
+between the APB phases writes nothing (design review, survivor 23, and
+Callirrhoe-CTR ports and registers, section APB3 slave). ``rtl/`` stays as
+in release 1.0, so that ``make`` rebuilds the base; ``make eco_finish``
+applies the patch to a copy. Synthesis of the patched RTL gives 36,113
+cells, 4,794 registers and 829,399 um2 of cells and SRAMs. It is the
+reference of the ECO's equivalence check, not a layout.
+
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
 1,627,785 um2.

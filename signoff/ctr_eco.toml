@@ -41,3 +41,15 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the 91 nets whose pins eco/apb_address.tcl changes, and the few neighbours that the router moves with them
+[[goal]]
+figure = "nets_rerouted"
+min = 1
+max = 100
+
+# the fault that the ECO mends: release 1.0's write enable planted back into the patched copy; the bench's apb run,
+# with the ECO's moved writes, must catch it
+[[fault]]
+patch = "eco/faults/release_1_0_write.patch"
+fails = "bench"
