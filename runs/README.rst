@@ -40,6 +40,8 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 17     46ffa84  release (so)   +0.465     0        +0.077     --        0     646,707  ``r17-release.rst``
 18     7a7ba05  GDS            +0.408     0        +0.070     0         0     658,939  ``r18-spares.rst``
 18     7a7ba05  sign-off (so)  +0.342     0        +0.090     --        0     658,939  ``r18-spares.rst``
+19     c8ead9c  ECO            +0.408     0        +0.070     --        0     658,939  ``r19-eco.rst``
+19     c8ead9c  sign-off (so)  +0.342     0        +0.090     --        0     658,939  ``r19-eco.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -85,3 +87,11 @@ Run 18 is the base layout of release 1.1: the RTL of release 1.0 with 41
 groups of spare cells (``flow/spares.tcl``), built in ``build/ctr`` with
 ``make finish THREADS=8`` and judged there; its sign-off recorded the base's
 figures in ``runs/signoff.csv``.
+
+Run 19 is the metal-only ECO of release 1.1 on the layout of run 18, built by
+``make eco_finish`` in ``build/ctr_eco`` and judged from its patched copy
+with ``signoff/ctr_eco.toml``; it failed ``frozen`` on a wrong ``layers``
+list and ``faults`` on a copy rebuilt during the run, and run 19b passed both
+with the corrected configuration. Its sign-off recorded the ECO's figures in
+``runs/signoff.csv``. ``r19-routed.png`` shows it, and ``r19-spares.svg``
+marks its spare groups and the spares in use.
