@@ -553,13 +553,18 @@ open. None is a failing case of the plan under legal use.
   weakness. The metal-only ECO of release 1.1 (``eco/ctr_apb_regs.patch``)
   removes it: a write whose ``apb_paddr[11:2]`` moves writes nothing and
   returns the setup phase's error response. Its bench case fails on the RTL
-  of release 1.0 and passes on the ECO's (``runs/eco-apb-bench.rst``). On
-  the ECO's RTL survivor 23 survives again (mutants 27 of 30 against the bar
-  of 26). The mutant then shows only after two breaches of APB3 in a row: a
-  setup phase at 0x110 at a ``pclk`` edge in the domain's reset, then an
-  access phase with no setup phase of its own. The bench drives no such
-  sequence. A write whose ``apb_pwrite`` moves, in place of its address,
-  still skips the pending check on the ECO's RTL (below).
+  of release 1.0 and passes on the ECO's (``runs/eco-apb-bench.rst``).
+  On the ECO's RTL the moved writes no longer catch survivor 23. The mutant
+  writes ``kpc`` only from word 0x044 (0x110), which gives an error at every
+  capture edge outside reset. It shows after one breach of APB3: a transfer at
+  0x110, an ``rst_n`` pulse, which clears ``apb_pslverr`` but not
+  ``setup_word``, then a write to 0x110 with no setup phase of its own, which
+  passes the error check. The ``apb`` run of release 1.1 ends with that
+  sequence and a ``CGAIN`` read, and fails on the mutant. The mutants check on
+  the ECO's RTL then catches 28 of 30 (bar 26) and 20 of 20
+  (``runs/eco-apb-bench.rst``, section Survivor 23). A write whose
+  ``apb_pwrite`` moves, in place of its address, still skips the pending check
+  on the ECO's RTL (below).
 * Stage slack of the current RTL and layout: synthesis's layout estimate
   leaves 0.58 ns on a stage-7 path from ``u_fd4`` into ``u_acq``, and on the
   routed layout of run 15 stage 4 keeps 0.576 ns and stages 1, 2, 3 and 5

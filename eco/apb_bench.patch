@@ -1,8 +1,8 @@
 diff --git a/model/bench_runs.py b/model/bench_runs.py
-index 7e58e1c..35530ef 100644
+index 7e58e1c..6668639 100644
 --- a/model/bench_runs.py
 +++ b/model/bench_runs.py
-@@ -377,6 +377,17 @@ def restart():
+@@ -377,6 +377,20 @@ def restart():
  # CGAIN with address bit 8 set: unmapped
  MOVED_ADDRESS = rg.CGAIN | 0x100
  
@@ -17,10 +17,13 @@ index 7e58e1c..35530ef 100644
 +    (rg.CORNER, rg.CTRL, 0x0001, rg.CTRL),
 +)
 +
++# writes of the apb run with no setup phase, after its rst_n pulse: address and data
++WRITES_WITHOUT_SETUP = ((MOVED_ADDRESS, 0x0F0F), (rg.CGAIN, 0x0A05))
++
  
  def unmapped_neighbours(mapped):
      """Unmapped addresses that differ from a mapped register in one of the address bits 2 to 11."""
-@@ -441,11 +452,23 @@ def apb():
+@@ -441,11 +455,36 @@ def apb():
      add(tr.read(rg.CTRL, edge))
      for address in readable:
          add(tr.read(address, edge))
@@ -46,31 +49,299 @@ index 7e58e1c..35530ef 100644
 +    # only apb_paddr[11:2] names a register, so a write whose address moves in bits 1 and 0 alone lands
 +    add(tr.moved_write(rg.CORNER, 0x0C3C, rg.CORNER | 2, edge))
 +    add(tr.read(rg.CORNER, edge))
++    # an rst_n pulse one idle pclk cycle after a read of MOVED_ADDRESS, then writes with no setup phase, each
++    # followed by a CGAIN read. The reset clears apb_pslverr but not setup_word, which still holds
++    # MOVED_ADDRESS's word. So the first write, in the first cycle after the reset, completes with apb_pslverr 0
++    # at an unmapped address and writes nothing. The second follows the CGAIN read's capture edge and lands.
++    add(tr.read(MOVED_ADDRESS, edge))
++    start = tr.cycle_after(edge - 2)
++    for k in range(start, start + tr.RESET_CYCLES):
++        run.stim[k] &= ~(1 << 29)
++    run.reset_pulse = (start, tr.RESET_CYCLES)
++    edge = tr.first_active_pclk(start + tr.RESET_CYCLES) + 1
++    for address, data in WRITES_WITHOUT_SETUP:
++        add(tr.write_without_setup(address, data, edge))
++        add(tr.read(rg.CGAIN, edge))
      run.transfers = transfers
      return run
  
 diff --git a/model/ctr_model.py b/model/ctr_model.py
-index 9e9dcbc..e3e13c0 100644
+index 9e9dcbc..407f447 100644
 --- a/model/ctr_model.py
 +++ b/model/ctr_model.py
-@@ -265,8 +265,10 @@ class CtrModel:
+@@ -63,19 +63,24 @@ class Transfer:
+     """One APB transfer and, once run, its expected response.
+ 
+     A write with an access_address drives that address in its access phase in place of address, as a master
+-    that breaks the APB3 rule of a stable apb_paddr would.
++    that breaks the APB3 rule of a stable apb_paddr would. A write with setup False has no setup phase: its
++    apb_psel and apb_penable rise together for the one cycle before edge, against the same rules.
+     """
+ 
+-    def __init__(self, kind, address, data, edge, access_address=None):
++    def __init__(self, kind, address, data, edge, access_address=None, setup=True):
++        if not setup and (kind != 1 or access_address is not None):
++            raise ValueError("only a write with a stable address can come without a setup phase")
+         self.kind = kind
+         self.address = address & 0xFFF
+         self.data = data
+         self.edge = edge
+         self.access_address = None if access_address is None else access_address & 0xFFF
++        self.setup = setup
+         self.prdata = 0
+         self.pslverr = 0
+         self.mask = 0
+         self.setup_time = None
++        self.completed = False
+ 
+ 
+ class CtrModel:
+@@ -99,6 +104,8 @@ class CtrModel:
+         self._reset_pclk()
+         self.clk_sync = [0, 0]
+         self.pclk_sync = [0, 0]
++        # setup_word has no reset and no value before the first capture edge
++        self.setup_word = None
+ 
+     # reset
+ 
+@@ -126,6 +133,8 @@ class CtrModel:
+ 
+     def _reset_pclk(self):
+         self.apb_regs = rg.config_resets(self.num_ch)
++        self.pready = 0
++        self.pslverr = 0
+         self.hold = None
+         self.req = 0
+         self.ack_sync = [0, 0]
+@@ -159,7 +168,7 @@ class CtrModel:
+         for first, second in zip(pending, pending[1:]):
+             if second.edge - first.edge < 3:
+                 raise ValueError(f"APB transfers at pclk edges {first.edge} and {second.edge} overlap")
+-        by_setup = {t.edge - 1: t for t in pending}
++        by_setup = {t.edge - 1: t for t in pending if t.setup}
+         by_done = {t.edge: t for t in pending}
+         pclk_edge = 0
+         self._log_status(0)
+@@ -175,7 +184,7 @@ class CtrModel:
+                 pclk_edge += 1
+             self._clk_edge(k)
+         for t in pending:
+-            if t.setup_time is None:
++            if not t.completed:
+                 raise ValueError(f"APB transfer at pclk edge {t.edge} lies past the run")
+         return self.outputs
+ 
+@@ -207,14 +216,29 @@ class CtrModel:
+             if not active:
+                 raise ValueError(f"APB setup at pclk edge {m} falls in reset")
+             self._apb_respond(transfer, pclk_time(m))
++            # capture edge
++            self.pslverr = transfer.pslverr
++            self.setup_word = transfer.address >> 2
+         done = by_done.get(m)
+         if not active:
+             if done is not None:
+                 raise ValueError(f"APB transfer at pclk edge {m} falls in reset")
+             return
++        pready = self.pready
++        self.pready = 1
+         ack = self.ack
+         self.ack_sync = [ack, self.ack_sync[0]]
+-        if done is not None and done.kind == 1 and not done.pslverr:
++        if done is None:
++            return
++        if not done.setup:
++            # no capture edge of its own: the response of the last one, or of the reset
++            if not pready:
++                raise ValueError(f"APB access phase without a setup phase at pclk edge {m} meets apb_pready 0")
++            if self.setup_word is None:
++                raise ValueError(f"APB access phase without a setup phase at pclk edge {m} meets no setup_word")
++            done.pslverr = self.pslverr
++        done.completed = True
++        if done.kind == 1 and not done.pslverr:
+             self._apb_write(done)
+ 
+     def pending(self):
+@@ -265,8 +289,10 @@ class CtrModel:
          return value, 0xFFFFFFFF & ~flips
  
      def _apb_write(self, t):
 -        # the error response is judged on the setup phase's address, the register on the access phase's
--        address = (t.address if t.access_address is None else t.access_address) & ~3
-+        # a write whose word address moves between the setup and the access phase writes nothing
-+        address = t.address & ~3
-+        if t.access_address is not None and (t.access_address & ~3) != address:
++        # a write lands only where its word address at the completing edge equals setup_word
+         address = (t.address if t.access_address is None else t.access_address) & ~3
++        if address >> 2 != self.setup_word:
 +            return
          masks = rg.config_masks(self.num_ch)
          if address != rg.CTRL and address not in masks:
              return
+diff --git a/model/gen_vectors.py b/model/gen_vectors.py
+index 14195b7..465b10d 100644
+--- a/model/gen_vectors.py
++++ b/model/gen_vectors.py
+@@ -20,13 +20,17 @@ def expect_words(outputs):
+ 
+ 
+ def apb_words(transfers):
+-    """Four words per transfer; a write with a moved access-phase address is kind 3 and carries it as word 4."""
++    """Four words per transfer; a write with a moved access-phase address is kind 3 and carries it as word 4,
++    and a write with no setup phase is kind 4."""
+     words = []
+     for t in sorted(transfers, key=lambda t: t.edge):
+         data = t.data if t.kind == 1 else t.prdata & t.mask
+         if t.access_address is not None:
+             words += [(3 << 28) | (t.pslverr << 27) | t.edge, t.address, data, t.access_address]
+             continue
++        if not t.setup:
++            words += [(4 << 28) | (t.pslverr << 27) | t.edge, t.address, data, 0]
++            continue
+         words += [(t.kind << 28) | (t.pslverr << 27) | t.edge, t.address, data, t.mask if t.kind == 2 else 0]
+     return words + [0]
+ 
+diff --git a/model/runs.py b/model/runs.py
+index 02eb2a1..dcc4253 100644
+--- a/model/runs.py
++++ b/model/runs.py
+@@ -68,7 +68,8 @@ class Run:
+         """Run the model over this run; returns the model."""
+         trace = [] if keep_trace else None
+         model = cm.CtrModel(NUM_CH, suppress=suppress, trace=trace)
+-        transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge, t.access_address) for t in self.transfers]
++        transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge, t.access_address, t.setup)
++                     for t in self.transfers]
+         model.run(self.stim, transfers, self.cycles + 20)
+         if suppress is None:
+             self.model = model
+diff --git a/model/traffic.py b/model/traffic.py
+index 7f8b6ee..980e89e 100644
+--- a/model/traffic.py
++++ b/model/traffic.py
+@@ -44,6 +44,14 @@ def apply_edge(pclk_edge):
+     return k + 2
+ 
+ 
++def cycle_after(pclk_edge):
++    """First stim word driven after pclk edge pclk_edge."""
++    k = 0
++    while cm.clk_time(k) - cm.CLK_PERIOD // 2 <= cm.pclk_time(pclk_edge):
++        k += 1
++    return k
++
++
+ def pclk_after(cycle):
+     """First pclk edge after clk_dsp edge cycle."""
+     m = 0
+@@ -65,6 +73,11 @@ def moved_write(address, data, access_address, edge):
+     return cm.Transfer(1, address, data, edge, access_address)
+ 
+ 
++def write_without_setup(address, data, edge):
++    """A write whose apb_psel and apb_penable rise together for the cycle before edge, against the APB3 rule."""
++    return cm.Transfer(1, address, data, edge, setup=False)
++
++
+ def program(settings, first_edge, apply=1):
+     """Writes of settings (address, value) from first_edge, then CTRL; returns transfers and the next free edge."""
+     transfers = []
+diff --git a/tb/ctr_tb_apb.sv b/tb/ctr_tb_apb.sv
+index dffa06c..72e7f9a 100644
+--- a/tb/ctr_tb_apb.sv
++++ b/tb/ctr_tb_apb.sv
+@@ -120,7 +120,7 @@ module ctr_tb_apb (
+         return 1;
+       end
+       completion = int'(head[23:0]);
+-      if (head[31:28] != 4'd1 && head[31:28] != 4'd2 && head[31:28] != 4'd3 || head[26:24] != 3'd0) begin
++      if (head[31:28] == 4'd0 || head[31:28] > 4'd4 || head[26:24] != 3'd0) begin
+         fail($sformatf("%s: transfer %0d: bad first word %08x", path, i, head));
+         return 0;
+       end
+@@ -129,7 +129,7 @@ module ctr_tb_apb (
+         return 0;
+       end
+       if (transfers[4 * i + 1][31:12] != 20'd0 || transfers[4 * i + 2] == EMPTY || transfers[4 * i + 3] == EMPTY
+-          || head[31:28] == 4'd1 && transfers[4 * i + 3] != 32'd0
++          || (head[31:28] == 4'd1 || head[31:28] == 4'd4) && transfers[4 * i + 3] != 32'd0
+           || head[31:28] == 4'd3 && transfers[4 * i + 3][31:12] != 20'd0) begin
+         fail($sformatf("%s: transfer %0d: bad address, data or mask word", path, i));
+         return 0;
+@@ -149,7 +149,9 @@ module ctr_tb_apb (
+     bit write;
+     bit error_expected;
+     int completion;
++    int first_phase;
+     int waited;
++    bit setup;
+     string name;
+ 
+     for (int i = 0; i < transfer_count; i++) begin
+@@ -157,31 +159,38 @@ module ctr_tb_apb (
+       address = transfers[4 * i + 1][11:0];
+       data = transfers[4 * i + 2];
+       mask = transfers[4 * i + 3];
+-      // kind 3 is a write whose access phase drives the fourth word's address, against the APB3 rule
+-      write = head[31:28] == 4'd1 || head[31:28] == 4'd3;
++      // kind 3 is a write whose access phase drives the fourth word's address, and kind 4 a write with no setup
++      // phase, both against the APB3 rules
++      write = head[31:28] != 4'd2;
++      setup = head[31:28] != 4'd4;
+       access_address = head[31:28] == 4'd3 ? transfers[4 * i + 3][11:0] : address;
+       error_expected = head[27];
+       completion = int'(head[23:0]);
+       if (head[31:28] == 4'd3)
+         name = $sformatf("APB transfer %0d (write 0x%03x, access phase 0x%03x)", i, address, access_address);
++      else if (!setup)
++        name = $sformatf("APB transfer %0d (write 0x%03x, no setup phase)", i, address);
+       else if (write)
+         name = $sformatf("APB transfer %0d (write 0x%03x)", i, address);
+       else
+         name = $sformatf("APB transfer %0d (read 0x%03x)", i, address);
+ 
+       // setup phase after edge completion-2, access phase after edge completion-1
+-      while (edge_index < completion - 2)
++      first_phase = setup ? completion - 2 : completion - 1;
++      while (edge_index < first_phase)
+         @(negedge pclk);
+-      if (edge_index > completion - 2)
+-        fail($sformatf("%s: setup phase after pclk edge %0d, later than edge %0d", name, edge_index, completion - 2));
++      if (edge_index > first_phase)
++        fail($sformatf("%s: first phase after pclk edge %0d, later than edge %0d", name, edge_index, first_phase));
+       apb_psel = 1'b1;
+-      apb_penable = 1'b0;
++      apb_penable = !setup;
+       apb_pwrite = write;
+       apb_paddr = address;
+       apb_pwdata = write ? data : 32'd0;
+-      @(negedge pclk);
+-      apb_penable = 1'b1;
+-      apb_paddr = access_address;
++      if (setup) begin
++        @(negedge pclk);
++        apb_penable = 1'b1;
++        apb_paddr = access_address;
++      end
+ 
+       waited = 0;
+       do begin
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 7af98db..f468bf8 100644
+index 7af98db..0020fc6 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -50,12 +50,15 @@ The model decides an APB error and registers read data at the setup edge
+@@ -33,9 +33,10 @@ file               contents
+                    [23:12] ``out_i``, [11:0] ``out_q``. The list ends with ``ffffffff``. At
+                    every other edge ``out_valid`` and the output fields are 0.
+ ``apb.hex``        Four words per APB transfer, then a word 0: [31:28] kind (1 write, 2 read,
+-                   3 write with a moved address), [27] expected ``apb_pslverr``, [23:0] the
+-                   ``pclk`` edge *m* at which the transfer completes (setup phase after edge
+-                   *m* - 2); the address; the write data or the expected read data; the read
++                   3 write with a moved address, 4 write with no setup phase), [27] expected
++                   ``apb_pslverr``, [23:0] the ``pclk`` edge *m* at which the transfer
++                   completes (setup phase after edge *m* - 2, access phase after edge
++                   *m* - 1); the address; the write data or the expected read data; the read
+                    compare mask (0 for a write, the access phase's address for kind 3).
+ ``meta.hex``       Twelve words: stimulus cycles, expected interpolants, flags (bit 0
+                    workload figures, bit 1 loop-latency references), carrier-latency channel
+@@ -50,12 +51,22 @@ The model decides an APB error and registers read data at the setup edge
  *m* - 1, from the state just before that edge, and a write takes effect at
  edge *m*. A write of kind 3 drives its second word's address in the setup
  phase and its fourth word's address in the access phase, against the APB3
@@ -85,19 +356,40 @@ index 7af98db..f468bf8 100644
 +``apb_paddr[11:2]``, the write changes no register and starts no
 +configuration transfer, as the block specification (section Registers) gives
 +from release 1.1. Release 1.0's RTL writes the register that the access
-+phase's address names, so the ``apb`` run fails on it. A transfer is pending
++phase's address names, so the ``apb`` run fails on it. A write of kind 4
++raises ``apb_psel`` and ``apb_penable`` together after edge *m* - 1, against
++the APB3 rule that every transfer has a setup phase. It has no setup edge of
++its own, so it completes with the ``apb_pslverr`` registered at the last setup
++edge, or 0 if an ``rst_n`` pulse came after that edge. It writes if that
++response is 0 and its word address equals ``setup_word``, which holds the word
++address of the last setup edge through any reset (Callirrhoe-CTR ports and
++registers, section APB3 slave). A transfer is pending
 +from the ``CTRL`` write until the second ``pclk`` edge after edge *A*, as the
 +block specification (section Configuration transfer) gives with two-stage
 +synchronizers. Status registers
  cross without a specified cycle, so a status read compares only the bits that
  held still over the 16 ``pclk`` cycles before its setup edge, or since the last
  ``rst_n`` pulse if that is later, because the reset clears the status and its
-@@ -147,14 +150,18 @@ reset_traffic    15000   11923          six ``rst_n`` pulses under traffic, one
+@@ -70,9 +81,10 @@ traffic starts at the ``clk_dsp`` edge after that write's edge *A*. A restart
+ clears the carrier fields only, so a timing loop that ran under the reset
+ configuration (``KPT`` = ``KIT`` = 0) would keep the state it reached there.
+ The ``apb`` run alone starts traffic at cycle 16 under the reset
+-configuration, and ``reset_traffic`` keeps its traffic through each ``rst_n``
+-pulse. ``tag_errors`` holds ``test_mode`` at 1 from 40 cycles before to 40
+-cycles after its 2-cycle ``rst_n`` pulse. ``test_mode`` bypasses the reset
++configuration. ``reset_traffic`` keeps its traffic through each ``rst_n``
++pulse, and ``apb`` through its one pulse near the end. ``tag_errors`` holds
++``test_mode`` at 1 from 40 cycles before to 40 cycles after its 2-cycle
++``rst_n`` pulse. ``test_mode`` bypasses the reset
+ synchronizers (specification, Clocks, reset and modes), so each domain's
+ first active edge is its first edge after ``rst_n`` rises.
+ 
+@@ -147,14 +159,23 @@ reset_traffic    15000   11923          six ``rst_n`` pulses under traffic, one
  restart          20000   16765          channel 5 restarted by its MODE restart bit under       DR-8
                                          traffic, with a sample seven cycles before edge A;
                                          channel 3 is VSB
 -apb              6000    5700           reset values, read-back masks, ID, unmapped and
-+apb              6000    5722           reset values, read-back masks, ID, unmapped and
++apb              6000    5805           reset values, read-back masks, ID, unmapped and
                                          read-only errors (``VSTART[7]`` among them), the
                                          170 unmapped addresses one address bit (2 to 11)
                                          away from a register, read and written, then the
@@ -111,15 +403,20 @@ index 7af98db..f468bf8 100644
 +                                        to SWEEP_STEP, CTRL to CGAIN, CORNER to CTRL),
 +                                        each followed by reads of both mapped addresses
 +                                        and a legal write that lands; a write whose
-+                                        address moves in bits 1 and 0 alone
++                                        address moves in bits 1 and 0 alone; a read of
++                                        0x110, an 8-cycle ``rst_n`` pulse under traffic,
++                                        then two writes with no setup phase, each
++                                        followed by a CGAIN read: to 0x110 in the first
++                                        cycle after the reset, which writes nothing, and
++                                        to CGAIN, which lands
  timing_slow      24000   18198          loop-latency references with the ramp at 6.952 Msym/s   DR-1
  ===============  ======  =============  ======================================================  =========
  
 diff --git a/tests/cases/apb/apb.hex b/tests/cases/apb/apb.hex
-index bb395fb..051f806 100644
+index bb395fb..0f39471 100644
 --- a/tests/cases/apb/apb.hex
 +++ b/tests/cases/apb/apb.hex
-@@ -2434,12 +2434,120 @@ ffffffff
+@@ -2434,12 +2434,140 @@ ffffffff
  00000010
  00000101
  00000110
@@ -241,13 +538,33 @@ index bb395fb..051f806 100644
 +2000078f
 +00000020
 +00000c3c
++ffffffff
++28000792
++00000110
++00000000
++00000000
++4000079a
++00000110
++00000f0f
++00000000
++2000079d
++00000010
++00000000
++ffffffff
++400007a0
++00000010
++00000a05
++00000000
++200007a3
++00000010
++00000a05
  ffffffff
  00000000
 diff --git a/tests/cases/apb/expect.hex b/tests/cases/apb/expect.hex
-index 5fb0a37..b1028a2 100644
+index 5fb0a37..618c39d 100644
 --- a/tests/cases/apb/expect.hex
 +++ b/tests/cases/apb/expect.hex
-@@ -10571,875 +10571,875 @@
+@@ -10571,875 +10571,1041 @@
  0000154e
  03fde0c0
  0000154f
@@ -378,1190 +695,1423 @@ index 5fb0a37..b1028a2 100644
 +02cb0ed4
  00001585
 -051ea060
-+051f1fd4
- 00001586
+-00001586
 -07d2fdba
-+07c750d1
- 00001587
+-00001587
 -08efc2c0
-+08f962e8
- 00001588
+-00001588
 -0b083d62
-+0be69de0
- 00001589
+-00001589
 -00019ea3
-+00fcaea6
- 0000158a
+-0000158a
 -03da5e88
-+03d5f0e3
- 0000158b
+-0000158b
 -0428aed4
-+0422ee3f
- 0000158f
+-0000158f
 -013391fa
-+0138c14f
- 00001591
+-00001591
 -05029f0d
-+05ff2f0a
- 00001592
+-00001592
 -06ff7c63
-+06d31db9
- 00001593
+-00001593
 -09e13fe2
-+09e17040
- 00001594
+-00001594
 -0af63fa3
-+0af5203a
- 00001595
+-00001595
 -004392b1
-+004991fc
- 00001596
+-00001596
 -02ff70f7
-+020b40a9
- 00001597
+-00001597
 -04e9eea9
-+04e66ef0
- 00001599
+-00001599
 -08dd0d93
-+08d7bdee
++051f1fd4
  0000159b
 -0117c03a
-+01181006
++01000000
++0000159c
++03000000
  0000159d
 -05003d7d
-+05f9dd84
++05000000
  0000159e
 -071b4d34
-+07f0fcd4
++07000000
  0000159f
 -09dd3da1
-+09d93de2
++09000000
  000015a0
 -0bdb92a7
-+0b040382
++0b000000
  000015a1
 -00e1be65
-+00df5e97
++00000000
  000015a2
 -0329c08e
-+0322de73
++02000000
  000015a3
 -041f8e58
-+041c0e1e
++04000000
++000015a4
++06000000
  000015a5
 -08de4fb1
-+08ddffdc
++08000000
  000015a6
 -0ae4c338
-+0a0f337f
++0a000000
  000015a7
 -01da6fbf
-+01da3fe8
++01d90f18
  000015a8
 -02330e82
-+02123cac
++03144d1b
  000015a9
 -051a4163
-+051c113d
++05200056
  000015aa
 -06fcffc3
-+06fb1fdc
++07fabfe6
  000015ab
 -09ed126f
-+09eef27b
++09f3f26a
++000015ac
++0b1a832f
  000015ad
 -00f2521e
-+00f39225
++00df10a4
++000015ae
++0204ec80
  000015af
 -04f9535a
-+04fca35f
++040cb313
  000015b0
 -07d362aa
-+07fda3cb
++0603b249
  000015b1
 -0806e481
-+0808147d
++08144417
  000015b2
 -0bff324c
-+0b17c1be
++0a1cd210
  000015b3
- 01f00267
+-01f00267
++01fdb25e
  000015b4
 -03298e2d
-+03096ce2
++03fd1c96
  000015b5
 -05ebe2ff
-+05ed1306
++05f9534c
++000015b6
++070e440e
  000015b7
 -0906f46b
-+0906246d
++09198444
++000015b8
++0b1d9129
  000015b9
 -00d0c120
-+00d0510d
++00f60279
++000015ba
++02046d3e
  000015bb
- 04059221
+-04059221
++04084221
  000015bc
 -06d453f7
-+060ac4ca
++0618f48f
  000015bd
 -08e171eb
-+08e011d6
++08f1429f
  000015be
 -0a02f22b
-+0a184190
++0a1dd103
  000015bf
 -01cd3111
-+01cc40df
++01d311b0
  000015c0
 -022490d5
-+0223ef0e
++03189e3d
  000015c1
 -0525e154
-+0525116a
++0525e0fa
++000015c2
++071f33c4
  000015c3
 -09d02f2b
-+09d15ef0
++09cf9027
++000015c4
++0b1d0192
  000015c5
 -00f6c2a1
-+00f2f290
++00d591ca
  000015c6
 -031ce351
-+0338b150
++022f4f55
  000015c7
 -04227f7d
-+0422ffa3
++0423bf68
  000015c8
 -07f44286
-+0711f274
++061c6241
  000015c9
 -08fbfe53
-+08febe4e
++08ec6e8f
  000015ca
 -0befe2ac
-+0b0d32be
++0a197253
  000015cb
 -0115735f
-+010ea382
++010462cb
++000015cc
++033c604a
  000015cd
 -05fecda9
-+05027daa
++05fe3de1
  000015ce
 -06fd4031
-+06009046
++070fd0dd
  000015cf
 -0929ded3
-+092c1f37
++091fee66
  000015d0
 -0ae5b1d9
-+0afb9271
++0b1142a6
  000015d1
 -000431e9
-+00ff51ed
++002082e4
  000015d2
 -02098317
-+0226b203
++023880f9
  000015d3
 -04e0be36
-+04e4edf7
++04e0de2d
++000015d4
++06feb048
  000015d5
 -080dff0d
-+08109f37
++0813cead
++000015d6
++0a045230
  000015d7
 -01ea500a
-+01ea9fca
++0107319a
++000015d8
++0324d138
  000015d9
 -05d9d07c
-+05d9101a
++05da502f
  000015da
 -07e49f87
-+07e5f0a2
++07f1d0d6
  000015db
 -09cfbf5b
-+09d31ebf
++09dad032
  000015dc
 -0bf3cf6e
-+0bf0bfea
++0bf6e0f7
  000015dd
 -00f41007
-+00f44fdd
++00eb4084
  000015de
 -03f44093
-+03fc30e6
++02077123
  000015df
 -04d93167
-+04d590e7
++04db918c
++000015e0
++06f121ec
  000015e1
 -08cde0e4
-+08cbd019
++08d241fb
++000015e2
++0aedff7b
  000015e3
 -010cf16d
-+0106e195
++01fa106f
++000015e4
++03f1d059
  000015e5
 -05d58040
-+05d5bfa6
++05d770c7
  000015e6
 -06d42102
-+06e55260
++07fcd2c1
  000015e7
 -09038270
-+09f8d268
++0908a21f
  000015e8
 -0a121de4
-+0afded99
++0bebce33
  000015e9
 -0010c1e7
-+00073220
++001ae0a9
  000015ea
 -02f28f0d
-+02ec4fb6
++02ed3f8f
  000015eb
 -04da3f34
-+04dede9d
++04d76fda
  000015ec
 -07eb21b1
-+07fcf231
++060c72b2
  000015ed
 -081c41c1
-+08123238
++082a2081
  000015ee
 -0b25af02
-+0b195e03
++0af5bd72
  000015ef
 -0107709d
-+010550b2
++011f8097
  000015f0
 -0306bfbb
-+03034f8c
++03f81f59
  000015f1
 -05e91f45
-+05ed4ee6
++05e46fc3
++000015f2
++0714c1a0
  000015f3
 -09069f57
-+09098f81
++090a1f62
++000015f4
++0b074d94
  000015f5
 -00089f42
-+0009cf51
++00099ff4
++000015f6
++020a5fd0
  000015f7
 -04f54f54
-+04f75f39
++04f0ffc3
  000015f8
 -06123ff8
-+060f1f75
++060e4016
  000015f9
 -08fd7e0d
-+08040e0f
++08e70f5d
  000015fa
 -0a15518c
-+0a1e20cb
++0a17ce98
  000015fb
- 01122f96
+-01122f96
++01fb3f12
  000015fc
 -0222f114
-+0226dfcd
++031c808d
  000015fd
 -05005eff
-+0501af00
++05f63f45
++000015fe
++07015e6c
  000015ff
 -090f8f4c
-+0910af66
++09f08f0f
++00001600
++0b20c047
  00001601
 -001cc0d6
-+001df0a8
++0006bed5
++00001602
++0228d11c
  00001603
 -04164f20
-+0415ef17
++04063e98
  00001604
 -07232d98
-+070bdcdc
++06f1fd43
  00001605
 -0811f1c8
-+081201c5
++08123eea
  00001606
 -0be162a6
-+0bf5f33a
++0a1a3262
  00001607
 -0128b124
-+012b909c
++011c1ee3
  00001608
 -032ff0d8
-+03307f47
++032de12a
  00001609
 -0529efc4
-+05290f6e
++051d2e4b
++0000160a
++07ea6d11
  0000160b
 -0902b387
-+0908437d
++092f6f98
  0000160c
 -0abef184
-+0acda2fa
++0b04e3e3
  0000160d
 -002590a1
-+0026efe8
++00218e2a
  0000160e
 -022a9f8b
-+0222ce64
++022c50f7
  0000160f
 -0423601c
-+0422ff9f
++041e9e90
  00001610
 -06197e51
-+060a2db7
++06f59db8
  00001611
 -080a036e
-+0814b33d
++0837ff59
++00001612
++0aeab41d
  00001613
 -0100f12b
-+0108410d
++01156e2a
++00001614
++0329c094
  00001615
 -05119045
-+05120fe8
++05112f54
  00001616
 -070e81ac
-+0718210d
++070c1f1f
  00001617
 -0924d18c
-+092aa0cb
++091d8dca
  00001618
 -0bd2a00d
-+0bd6610b
++0bdd7307
  00001619
 -00d89291
-+00f14370
++0013508b
  0000161a
 -03235ecd
-+0317edfc
++0227d07d
  0000161b
 -0419b0d1
-+041cc015
++04175f7f
++0000161c
++06241088
  0000161d
 -08248f60
-+081d9e85
++08f1bda6
++0000161e
++0ae9c1ad
  0000161f
 -01dcf221
-+01f6b300
++0123d2e6
++00001620
++0325f0d5
  00001621
 -05338152
-+05372f86
++052dee94
  00001622
 -0609a3c2
-+0620b335
++0734115d
  00001623
 -0903eeb6
-+09f97ec0
++09e61fbe
  00001624
 -0a060fc2
-+0a048fa1
++0bfa1023
  00001625
 -00017f34
-+00f8df57
++001bf219
  00001626
 -02278f1b
-+021dce26
++02214187
  00001627
 -042b1104
-+042c7f40
++0429ee49
++00001628
++062ff190
  00001629
 -08efff4c
-+08ec7002
++08fc1123
++0000162a
++0a062f17
  0000162b
 -01082d41
-+01e5cdbd
++01eecfbd
  0000162c
 -0327cfd6
-+031e6e63
++03173238
  0000162d
 -05f2c072
-+05fae0e2
++0505706a
  0000162e
 -07fed188
-+07089187
++07183115
  0000162f
 -09faaf01
-+09f17f79
++0902b0f9
  00001630
 -0b105fe2
-+0b0c8f58
++0b078f10
  00001631
 -00e8bef2
-+00e47081
++00d49ff0
++00001632
++0208626f
  00001633
 -04c1108a
-+04dbc343
++04f03371
  00001634
 -06f67e20
-+06ed6e78
++06f8401f
  00001635
 -08060dbe
-+08e9be31
++08f08150
  00001636
 -0aed2f5e
-+0aeb1067
++0afb5fd9
  00001637
 -01da9194
-+010192d3
++01fa31c4
  00001638
 -021390b2
-+02155f91
++03f901dd
  00001639
 -05c4d0c9
-+05e6d370
++05fb23f3
++0000163a
++07e3eedb
  0000163b
 -09fece5f
-+09ea6f14
++09ee01e0
++0000163c
++0be9a0ed
  0000163d
 -00f2e08b
-+000210fa
++002321b9
++0000163e
++02f040a7
  0000163f
 -04e9bfee
-+04f39129
++04fda1c5
  00001640
 -07028d81
-+07ee1dbb
++06e44e05
  00001641
 -08f8d1a5
-+0812c139
++0804e034
  00001642
 -0bd63eec
-+0bda8192
++0adda18d
  00001643
 -01092c7e
-+01cd9e5c
++0105f087
  00001644
 -03f4a11a
-+0309612c
++03f1df58
  00001645
 -05fc3e19
-+05e2cf6d
++05e68043
++00001646
++07f65e06
  00001647
 -090563c0
-+0938e13d
++09066d19
++00001648
++0be1b157
  00001649
 -00071af2
-+00b1cea4
++00c390d8
++0000164a
++02fedeb7
  0000164b
 -04ec6d10
-+04cd5052
++04d1a0bf
  0000164c
 -06158f9e
-+060baecf
++060c1ed1
  0000164d
 -081991de
-+0823eefb
++08ee1cf7
  0000164e
 -0afc3fe5
-+0afd7028
++0af7f05e
  0000164f
 -0108fe66
-+01e62f7b
++01b6a19e
  00001650
 -02ef1fa3
-+02f500e2
++030eaf65
  00001651
 -05d12dfc
-+05d9729e
++05d79261
  00001652
 -070a206a
-+070c6fba
++0714bfd1
  00001653
 -0924deb3
-+09ef0d95
++09e0302b
  00001654
 -0b353183
-+0b220d00
++0b16fef1
  00001655
 -001ff253
-+001c9d83
++00eb3ffd
  00001656
 -03075d2f
-+03d44f2f
++0214312d
  00001657
 -04c7701d
-+04060385
++04fc8383
++00001658
++060aa02f
  00001659
 -081fae21
-+08de9e40
++08e57250
++0000165a
++0a309da1
  0000165b
 -012ed180
-+01016cb6
++010cfce0
++0000165c
++03077302
  0000165d
 -05d7a1b6
-+052591f3
++051d628f
  0000165e
 -06e9feee
-+06e7b0be
++07f4dfd2
  0000165f
 -0913efc3
-+09f5dee7
++09ec918b
  00001660
 -0a4371fe
-+0a1f6bc9
++0b3a1d02
  00001661
 -001c8df7
-+00d4cfd8
++00ebad29
  00001662
 -02226ccf
-+02cace12
++02ef83a2
  00001663
 -04eb11d6
-+0423d047
++0422010b
++00001664
++06e0ef18
  00001665
 -080c70e9
-+0805dedb
++08ef1022
++00001666
++0a301d55
  00001667
 -01027dc2
-+01e6f19e
++01d7410d
++00001668
++03dc1283
  00001669
 -05e390f8
-+051e40b9
++0518512a
  0000166a
 -07e66dfc
-+07d9f10b
++07dc9e9a
  0000166b
 -0901d143
-+090d5f0c
++09eebf97
  0000166c
 -0b1670a5
-+0b05ae8a
++0b188e84
  0000166d
 -0003011a
-+00058ef2
++00eef1b3
  0000166e
 -031f7fd7
-+03f51e25
++02de508b
  0000166f
 -04c91fd4
-+042a1237
++041502d9
++00001670
++06ed9ec1
  00001671
 -08e5814a
-+08216fd7
++08f62ed1
  00001672
 -0ae54f1d
-+0afd21e7
++0afde013
  00001673
 -0117a230
-+01f2ad7e
++0105aeaa
  00001674
 -02ff7277
-+02237eed
++03effe94
  00001675
 -05cc9e9e
-+0525529d
++050d2384
  00001676
 -060aa004
-+06ffdf66
++07094fd8
  00001677
 -09c5efe9
-+0935616d
++09093d78
++00001678
++0beb7173
  00001679
 -0023ef1a
-+00db10b5
++00f11d9b
++0000167a
++020cfda6
  0000167b
 -04fe5dac
-+04f9424b
++04eb11e5
  0000167c
 -071fe290
-+07249db5
++061dc176
  0000167d
 -08c5cd8f
-+08332301
++08293d11
  0000167e
 -0bdb5ef4
-+0b064279
++0ae6721a
  0000167f
 -011e5cf4
-+01e7433c
++01d9d0dc
  00001680
 -03de3248
-+03319047
++03261e3c
  00001681
 -05248da7
-+05d9f240
++05cda00a
++00001682
++071c62ad
  00001683
 -09eecd74
-+09130284
++09396e5a
++00001684
++0bef31d6
  00001685
 -00168ec6
-+00f05198
++00def2d8
++00001686
++022fdf81
  00001687
 -040c3ec8
-+04f6d151
++04e2b062
  00001688
 -06fcf23a
-+06232f67
++06073295
  00001689
 -08227fe2
-+08df50a7
++081ad0ad
  0000168a
 -0afb50b2
-+0a0b3fb1
++0a0230d8
  0000168b
 -010d00d6
-+01ee2fa8
++01e9e0f0
  0000168c
 -02d9314c
-+022ad0a3
++032d1073
  0000168d
 -05dc3009
-+0521af3d
++051920ed
++0000168e
++07e78136
  0000168f
 -093b2081
-+09c7612f
++09ec127f
++00001690
++0b19af94
  00001691
 -00f27041
-+0007df44
++00f26f3f
++00001692
++0227905f
  00001693
 -04def07d
-+0418ce8d
++0425c032
  00001694
 -07c7df91
-+0715732f
++06cc1f70
  00001695
 -082cfdb0
-+08f3d38e
++08fb437c
  00001696
 -0b1952f6
-+0b064ca3
++0a2f8eac
  00001697
 -01cfa002
-+011eedac
++010ecf8c
  00001698
 -03ece22c
-+03221ebb
++0326df98
  00001699
 -050e110a
-+05ea8fca
++05fb5f13
  0000169a
 -06bd2ed1
-+061c2407
++07beae50
  0000169b
 -09071c63
-+092842a5
++0931520a
  0000169c
 -0a16e40c
-+0a058bba
++0b3dde7d
  0000169d
 -00c9b222
-+00fc0bff
++002bee83
  0000169e
 -02fd42d6
-+0211bd60
++022aef2d
  0000169f
 -042112bb
-+04c94fed
++04dcfdc1
++000016a0
++06c39e84
  000016a1
 -08ea0fd4
-+080cdedd
++082e3f92
++000016a2
++0a3f5ec9
  000016a3
 -01ee32f9
-+01d80e08
++01155c3c
++000016a4
++03293f61
  000016a5
 -050303f9
-+05c66e51
++05ea7c5f
  000016a6
 -07e5116c
-+07237013
++07d5d00e
  000016a7
 -09f543b6
-+09c9ce5b
++09eb2eda
  000016a8
 -0bf5432f
-+0b164d13
++0b382fb4
  000016a9
 -00161fd7
-+00001163
++00ea2d5b
  000016aa
 -030370d4
-+03fe8f26
++0217ef94
  000016ab
 -04e90253
-+04e31df3
++04026cf6
++000016ac
++06e991dc
  000016ad
 -0821033b
-+08ca71df
++08c300bd
++000016ae
++0a2e809c
  000016af
 -01167c61
-+013b811c
++01f8e179
++000016b0
++03fd8f79
  000016b1
 -05f16ec0
-+05157f38
++05149ff4
  000016b2
 -0612a339
-+0608eca5
++07f66328
  000016b3
 -093930a7
-+09fe03a2
++09e2f31b
  000016b4
 -0ada51a0
-+0a26ce7a
++0b28914d
  000016b5
 -00f7bc7a
-+00340e8b
++00260320
  000016b6
 -021b8e70
-+02e591a3
++02e7eea2
  000016b7
 -04f61cff
-+042f3f29
++0426c1af
  000016b8
 -0720e08c
-+07e3bebf
++060b02f6
  000016b9
 -0818607a
-+0801a19b
++08098341
  000016ba
 -0bdcc120
-+0b1fee8d
++0a26b14e
  000016bb
 -01e3ee29
-+010dbd9a
++01333134
  000016bc
 -03402f04
-+03c561e8
++03e31d36
  000016bd
 -05daae46
-+05117d4f
++052cbf95
++000016be
++071c4115
  000016bf
 -09ddc213
-+09d1bf53
++09f720f6
++000016c0
++0b25309d
  000016c1
 -00ed0e1a
-+000c2de5
++00263f58
++000016c2
++02f30be9
  000016c3
 -04bedfb9
-+04e8ec2e
++04206cb1
  000016c4
 -06167ca5
-+06e38322
++06285f09
  000016c5
 -08c81284
-+08bbff4e
++08ceee62
  000016c6
 -0aebc1cc
-+0a080ddb
++0a225fb2
  000016c7
 -0100dd50
-+011cadff
++01241ff1
  000016c8
 -023d812e
-+02c090ae
++030bcbc3
  000016c9
 -05c93f1b
-+05ec2caf
++0519bcac
++000016ca
++07322ded
  000016cb
 -09e7e1d8
-+09db70b4
++09ca3dd0
++000016cc
++0b20bed8
  000016cd
 -0011ddc6
-+00211e9c
++0024e16e
++000016ce
++0219fd28
  000016cf
 -04eeee20
-+0408fdea
++041e3eb6
  000016d0
 -0709cd35
-+07f972e6
++062cbe36
  000016d1
 -080f413d
-+08070180
++08e0afa5
  000016d2
 -0bea4276
-+0bf75d3c
++0a232e6a
  000016d3
 -01225e30
-+0129aef5
++0114421c
  000016d4
 -03fbf136
-+03f53ef7
++03162fa2
  000016d5
 -050c4f0d
-+0512bfa4
++0514306b
++000016d6
++07155f95
  000016d7
 -090f901f
-+090f3048
++09f5716c
  000016d8
 -0ae3b280
-+0aed2d2e
++0b26ee3d
  000016d9
 -0026ed33
-+002c2d85
++000d42ba
  000016da
 -02caef39
-+02237d68
++02fc5208
  000016db
 -0414a0f5
-+040cf163
++04f9c15a
  000016dc
 -06080128
-+06f3ef1a
++06f6e107
  000016dd
 -08e9fe9f
-+08e91eb2
++080490ab
++000016de
++0a244df5
  000016df
 -010c5cbd
-+01089cb0
++0122230e
++000016e0
++03da3279
  000016e1
 -0513c12d
-+050f216b
++05f3118d
  000016e2
 -070c528b
-+07df5e40
++07e461de
  000016e3
 -09c60ef8
-+09c3cff1
++090dcdfd
  000016e4
 -0bf1d23d
-+0be0aea0
++0b18bdbe
  000016e5
 -00e24e87
-+00dd2f0e
++00310115
  000016e6
 -03e67e25
-+03215eb3
++02d1015f
  000016e7
 -04128f1d
-+0412ff26
++040e80db
++000016e8
++06e981d2
  000016e9
 -08c8f190
-+08da22f4
++08fdcc39
++000016ea
++0a04bdd8
  000016eb
 -01d780ac
-+01e081b9
++01162e17
++000016ec
++03e2ff87
  000016ed
 -050dacd3
-+05056cbb
++052e7f61
  000016ee
 -06128f99
-+06f86116
++0701e126
  000016ef
 -09f56378
-+091a2322
++09d94d2c
  000016f0
 -0a0d716d
-+0aea80f5
++0bf13e8e
  000016f1
 -00f7e101
-+0003411c
++00f08da8
  000016f2
 -02260f42
-+02120236
++02056e26
  000016f3
 -04fe4ca7
-+04ec0ce4
++042d6e1b
++000016f4
++061db09b
  000016f5
 -082662d0
-+083b3fea
++08c7fffd
++000016f6
++0aeabfb5
  000016f7
 -01146038
-+01101f30
++01f05fe7
++000016f8
++03219df9
  000016f9
 -05e54f15
-+05e18013
++0502be09
  000016fa
 -071c5db0
-+07183274
++072c00bd
  000016fb
 -0930d12b
-+0926fdd0
++09d6829c
  000016fc
 -0b110f6a
-+0b0fa0bd
++0bf4c0f7
  000016fd
 -00031f5d
-+00f8df83
++00047140
  000016fe
 -032b6022
-+03123278
++0227eec9
  000016ff
 -04d2a234
-+04f5b389
++04cd6fa7
  00001700
 -06250f88
-+0606c256
++06250156
 +00001701
-+0805df2f
++08eef30d
  00001702
 -0a027d10
-+0a259e31
++0a0c41e4
  00001703
 -01daae00
-+01d5b18e
++010a5fb7
  00001704
 -0207af25
-+020f0fbc
++0316bf53
  00001705
 -05da632f
--00001707
++05c4a19b
++00001706
++070e7220
+ 00001707
 -080d4021
-+0511c3cc
++09fd80e0
++00001708
++0b239234
  00001709
 -00d3bcc4
-+00c6c251
++000bfcdc
++0000170a
++02010edc
  0000170b
 -04f79150
-+040f110f
++04e89139
  0000170c
 -071fc20a
-+07e92274
++06f15276
  0000170d
 -09e69f13
-+09f0118a
++080f8e87
  0000170e
 -0b05ec84
-+0b225d3f
++0a2c922c
  0000170f
 -01fe1dbe
-+01dc0045
++01170c17
  00001710
 -03fc8d62
-+030fbd90
++03fabdd8
  00001711
 -05080f15
-+05f3ff46
++0509cf8b
++00001712
++07e041db
  00001713
 -08e94db0
-+08df31c8
++09263ec2
++00001714
++0b22e21d
  00001715
 -002ed02e
-+00f72d21
++001c2edd
++00001716
++02063d3b
  00001717
 -04f73f17
-+04f0b079
++04fddeed
  00001718
 -060a71df
-+06eca19e
++06e1e0fe
  00001719
 -09108d8a
-+09d56ff0
++08250149
  0000171a
 -0a1efede
-+0a22af69
++0a0b6227
  0000171b
 -01360088
-+01f04cb9
++011d0271
  0000171c
 -0214ad83
-+021a4dba
++03188da6
  0000171d
 -05dda09c
-+050d4213
++05e13072
  0000171e
 -07fb3108
-+07f1d09d
++07ea302d
  0000171f
 -082c7f41
-+08ddbe16
++090362dc
  00001720
 -0b235206
-+0b24d1ee
++0bf00224
  00001721
 -0013fe5f
-+00df2ff8
++001cb2bd
  00001722
 -031a4fb2
-+03192f70
++021fbed9
  00001723
 -04dd0126
-+041b91c5
++04e0119e
++00001724
++06ef8fb6
  00001725
 -0924007a
-+09ebbe14
++08efb22f
++00001726
++0ad931da
  00001727
 -01ef2d8e
-+01f26286
++0120cfb9
++00001728
++03186041
  00001729
 -05ec205e
-+050e60ef
++05ee80fe
  0000172a
 -06fc613f
-+06f52111
++07ee6fa4
  0000172b
 -0818aee0
-+08e1b016
++090581b4
  0000172c
 -0a09f3be
-+0a1e434b
++0bcad152
  0000172d
 -00deaf7e
-+00188181
++000fcd90
  0000172e
 -02031151
-+020c3117
++0205812e
  0000172f
 -04e8c002
-+040e6124
++04ee20b3
++00001730
++06eb7fd1
  00001731
 -0928dc05
-+09c382cf
++0831f2e7
++00001732
++0ac540b4
  00001733
 -01d660e3
-+012c0005
++01ebbe4c
++00001734
++03f530ea
  00001735
 -05d0e04e
-+0526b1b5
++05e4020a
  00001736
 -07fe20f9
-+07fd10fc
++07ee6fe2
  00001737
 -0832dbb7
-+08c353c1
++09427388
  00001738
 -0bfe1353
-+0b1fb2aa
++0bc9b093
  00001739
 -00ca8006
-+00351072
++00d5df28
  0000173a
 -03f31fba
-+03f3b05f
++02f58fb0
  0000173b
 -04c5dfb6
-+042fc219
++04dd52df
  0000173c
 -06f34fd6
-+06f3500a
++06f8ef9d
  0000173d
 -090c2e6d
-+09f511a2
++08225154
  0000173e
 -0a14a214
-+0a272013
++0ad8c160
  0000173f
 -01c8bfba
-+0137901b
++01d14e50
  00001740
 -02fb3cca
-+02d07ec1
++030a9e6d
  00001741
 -05d83e2f
-+051b728f
++05d721ce
++00001742
++07047f3a
  00001743
 -08d9c024
-+08243f3f
++09fc3e1e
++00001744
++0befd23a
  00001745
 -00dad171
-+001e9e0a
++00ceee81
++00001746
++0227bdef
  00001747
 -04f59dbe
-+04049255
++04d8f049
  00001748
 -07ecf050
-+07f1c0d8
++0606eeec
  00001749
 -09e22e63
-+09265092
++080b8d9b
  0000174a
 -0b2850f7
-+0b1a3ddb
++0a07e28d
  0000174b
 -01eb6232
-+0103ad75
++01d6c0e1
  0000174c
 -030c1bf5
-+03c27e8b
++033c5e7a
  0000174d
 -050aaf0a
-+05f5c0fa
++05ed8f6a
++0000174e
++07f9feba
  0000174f
 -08172c95
-+0810a38d
++0933c01e
++00001750
++0b17c221
  00001751
 -00e5503c
-+00130ed0
++00e411c4
++00001752
++023d9fed
  00001753
 -04175035
-+04e8801c
++04ff8ead
  00001754
 -06f9d2d7
-+061d0227
++06e34e87
  00001755
 -0922dead
-+09fac28a
++082b218c
  00001756
 -0a1e0040
-+0a036e22
++0a19b163
  00001757
 -01db0ea4
-+0128ff33
++01e4bfb8
  00001758
 -02204e23
-+02de5e3d
++032a0175
  00001759
 -051a201c
-+05e73088
++05fb4e64
++0000175a
++07d17e4c
  0000175b
 -08f30229
-+08e76e4f
++09ec509e
++0000175c
++0b14c0af
  0000175d
 -00e87fda
-+000e6ed0
++00dc1e8e
++0000175e
++0210b269
  0000175f
 -040bdfe0
-+04f74083
++04f77f38
  00001760
 -0700f35b
-+0731c14f
++06d11e50
  00001761
 -09cbe242
-+09eaec43
++08c9ee42
  00001762
 -0b114ffa
-+0bfa2efe
++0a11003b
  00001763
 -01021136
-+01ed1fb5
++01ea5025
  00001764
 -03316052
-+03f01d0f
++03fb8308
  00001765
 -05f4d02b
-+05062f65
++0505b056
  00001766
 -06ed00ca
-+060bd13c
++07e6be73
  00001767
 -08d03fd1
-+0805ad06
++09e9dd1b
  00001768
 -0a151ffb
-+0af35ef2
++0b124006
  00001769
 -00041fbe
-+0003504b
++0005f129
  0000176a
 -022d40cb
-+02eb1d5f
++02ead2f4
  0000176b
 -04ecdff2
-+040bbf0c
++040e50ce
++0000176c
++060a1ea5
  0000176d
 -09d9bf59
-+0904cd8a
++08ff3d77
++0000176e
++0a158fe1
  0000176f
 -01e9cd7b
-+01273e7f
++01014f89
++00001770
++03e76235
  00001771
 -05f7cf01
-+0511fff0
++0501810e
  00001772
 -07d44e9f
-+07f312ef
++07269f0d
  00001773
 -08d510c2
-+08e63dba
++09ec1dc0
  00001774
 -0b0f6fff
-+0bf3cf72
++0b129fbd
  00001775
 -00d47e50
-+000fdcf2
++00dbce11
  00001776
 -030f5012
-+03f36f76
++02eed127
  ffffffff
+diff --git a/tests/cases/apb/meta.hex b/tests/cases/apb/meta.hex
+index 9ac5ebc..99a78ba 100644
+--- a/tests/cases/apb/meta.hex
++++ b/tests/cases/apb/meta.hex
+@@ -1,5 +1,5 @@
+ 00001770
+-0000165a
++000016ad
+ 00000000
+ 00000000
+ 00000000
+diff --git a/tests/cases/apb/stim.hex b/tests/cases/apb/stim.hex
+index 8281ea8..f9882e0 100644
+--- a/tests/cases/apb/stim.hex
++++ b/tests/cases/apb/stim.hex
+@@ -5508,14 +5508,14 @@
+ 32ff20ea
+ 34e6cf58
+ 36d4dda7
+-38d35e6d
+-3afc513e
+-3048a112
+-32172fc5
+-34ef3de6
+-36e41d0d
+-38d3ee4f
+-3a0a4300
++18d35e6d
++1afc513e
++1048a112
++12172fc5
++14ef3de6
++16e41d0d
++18d3ee4f
++1a0a4300
+ 300e6f93
+ 321dee51
+ 3410eda3
 diff --git a/tests/model/test_pipeline.py b/tests/model/test_pipeline.py
-index 2dd78d6..9bbcc61 100644
+index 2dd78d6..7f310a8 100644
 --- a/tests/model/test_pipeline.py
 +++ b/tests/model/test_pipeline.py
-@@ -293,14 +293,41 @@ class Registers(unittest.TestCase):
+@@ -282,7 +282,10 @@ class Registers(unittest.TestCase):
+         mapped = [rg.CTRL, rg.ID] + sorted(rg.config_masks(6)) + rg.status_addresses(6)
+         neighbours = support.bench_runs.unmapped_neighbours(mapped)
+         self.assertEqual(len(neighbours), 173)
+-        accesses = [t for t in self.transfers if t.address in neighbours and t.access_address is None]
++        # the block of neighbour accesses ends before the first moved write
++        block_end = min(t.edge for t in self.transfers if t.access_address is not None)
++        accesses = [t for t in self.transfers if t.address in neighbours and t.access_address is None
++                    and t.edge < block_end]
+         self.assertEqual({(t.kind, t.address) for t in accesses}, {(k, a) for k in (1, 2) for a in neighbours})
+         self.assertTrue(all(t.pslverr for t in accesses))
+         ordered = sorted(self.transfers, key=lambda t: t.edge)
+@@ -293,14 +296,57 @@ class Registers(unittest.TestCase):
  
      def test_moved_address_writes_change_nothing(self):
          ordered = sorted(self.transfers, key=lambda t: t.edge)
@@ -1608,6 +2158,22 @@ index 2dd78d6..9bbcc61 100644
 +        self.assertEqual([(t.address, t.access_address, t.pslverr) for t in moved], [(rg.CORNER, rg.CORNER | 2, 0)])
 +        read = ordered[ordered.index(moved[0]) + 1]
 +        self.assertEqual((read.kind, read.address, read.prdata), (2, rg.CORNER, moved[0].data & 0xFFFF))
++
++    def test_write_without_setup_after_reset(self):
++        run = support.simulated("apb")
++        ordered = sorted(self.transfers, key=lambda t: t.edge)
++        writes = [t for t in ordered if not t.setup]
++        cases = support.bench_runs.WRITES_WITHOUT_SETUP
++        self.assertEqual([(t.address, t.data, t.pslverr) for t in writes], [case + (0,) for case in cases])
++        start, length = run.reset_pulse
++        self.assertEqual(writes[0].edge, tr.first_active_pclk(start + length) + 1)
++        # the last capture edge before the reset was at the unmapped address of the first write
++        before = ordered[ordered.index(writes[0]) - 1]
++        self.assertEqual((before.kind, before.address, before.pslverr), (2, support.bench_runs.MOVED_ADDRESS, 1))
++        self.assertLess(cm.pclk_time(before.edge), cm.clk_time(start) - cm.CLK_PERIOD // 2)
++        reads = [ordered[ordered.index(t) + 1] for t in writes]
++        self.assertEqual([(r.kind, r.address, r.prdata, r.pslverr) for r in reads],
++                         [(2, rg.CGAIN, 0, 0), (2, rg.CGAIN, cases[1][1] & 0x0F0F, 0)])
  
      def test_ctrl_while_pending(self):
          ctrl = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.address == rg.CTRL and t.edge > 300]
