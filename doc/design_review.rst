@@ -474,9 +474,9 @@ run drives the case.
      - medium
      - Stated: it completes at once with the last captured response, and a
        write lands if that response is 0 and its word address equals
-       ``setup_word``, which has no reset. A bench run that drives it stays
-       open, because the bench is not changed here. Listed under Other
-       weaknesses.
+       ``setup_word``, which has no reset. Listed under Other weaknesses.
+       The bench of release 1.1 then drove it (transfer kind 4 of
+       ``eco/apb_bench.patch``, 1764fa6), for survivor 23.
      - none
    * - AR-6
      - The section did not say which ``apb_pwrite`` and ``apb_pwdata``
@@ -528,9 +528,10 @@ run drives the case.
      - medium
      - The six moved writes and the move in ``apb_paddr[1:0]`` are listed.
        The section says which reset cases no bench run drives, and that the
-       held transfer ran only in the directed harness, before the ECO. Bench
-       runs for the held transfer and a first-cycle write stay open, because
-       the bench is not changed here. Listed under Other weaknesses.
+       held transfer ran only in the directed harness, before the ECO. A bench
+       run for the held transfer stays open; the run ``apb`` of 1764fa6
+       writes in the first cycle after a reset. Listed under Other
+       weaknesses.
      - Bench runs ``apb`` (release 1.1), ``reset_traffic`` and
        ``tag_errors``
 
@@ -591,11 +592,11 @@ open. None is a failing case of the plan under legal use.
 * An access phase without a setup phase of its own, which APB3 forbids,
   completes at once with the last captured response. It writes if that
   response is 0 and its word address equals ``setup_word``, which has no
-  reset and can hold an address from before a reset. No bench run drives it
-  (AR-5).
-* No bench run holds a transfer through a reset, writes in the first cycle
-  after a reset, has a transfer in progress when ``rst_n`` falls, resets the
-  ``clk_dsp`` domain alone or makes back-to-back transfers. The held transfer
+  reset and can hold an address from before a reset. The run ``apb`` of
+  release 1.1 drives it after a reset, for survivor 23 (AR-5).
+* No bench run holds a transfer through a reset, has a transfer in progress
+  when ``rst_n`` falls, resets the ``clk_dsp`` domain alone or makes
+  back-to-back transfers. The held transfer
   ran only in the register bank's directed harness, which is not part of the
   repository and ran before the ECO, so no run checks ``setup_word`` in that
   case (AR-10).

@@ -443,8 +443,9 @@ APB3 holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` from the setup
 phase to the access phase, and sets up every transfer. The bank gives the
 outcomes below where the master breaks these rules. The bench moves only
 ``apb_paddr``, and only in writes. It holds ``apb_pwrite`` and
-``apb_pwdata`` over both phases and sets up every transfer. Of the cases
-below it drives the first alone.
+``apb_pwdata`` over both phases. Of the cases below it drives the first and
+the last: the run ``apb`` of release 1.1 ends with two writes without a
+setup phase.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +484,11 @@ below it drives the first alone.
        and ``apb_paddr[11:2]`` equals ``setup_word``. ``setup_word`` holds
        the word address of the last edge at which it loaded, which can lie
        before a reset. After power-up and before any edge with ``apb_psel``
-       = 1 it has no defined value.
+       = 1 it has no defined value. The run ``apb`` makes a transfer at 0x110
+       (unmapped), pulses ``rst_n`` with ``apb_psel`` at 0, then writes
+       0x110 without a setup phase in the first cycle after the reset: the
+       write returns 0 and writes nothing, and a ``CGAIN`` read shows it. A
+       second write without a setup phase, to ``CGAIN``, lands.
 
 Transfers and reset
 -------------------
@@ -520,10 +525,11 @@ Resets).
 
 The bench runs ``reset_traffic`` (an ``ID`` read after each of six ``rst_n``
 pulses) and ``tag_errors`` (a ``STATUS`` read after an ``rst_n`` pulse in
-test mode) make a read whose capture edge is the first active edge. No bench
-run writes in the first cycle after a reset, holds a transfer through a
-reset, has a transfer in progress when ``rst_n`` falls, or resets the
-``clk_dsp`` domain alone. The held transfer was run only in the register
+test mode) make a read whose capture edge is the first active edge. The run ``apb``
+of release 1.1 writes in the first cycle after a reset, without a setup
+phase (above). No bench run holds a transfer through a reset, has a
+transfer in progress when ``rst_n`` falls, or resets the ``clk_dsp`` domain
+alone. The held transfer was run only in the register
 bank's directed harness (see Measured figures), against the register bank
 before the ECO, so no run has checked ``setup_word`` in that case.
 

@@ -127,5 +127,6 @@ spare flip-flops among them. ``rtl`` compares it with the patched RTL: 4,456
 registers proved and 338 of 15,369 compare points on 64 random runs of
 20,000 cycles, with 0 differences. The bench passed 16 of 16 on the RTL and
 ``gatesim`` 24 of 24 on the netlists. The mutants check gave 27 of 30 and
-20 of 20, with survivor 23 back on the patched RTL (design review, Other
-weaknesses).
+20 of 20, with survivor 23 back on the patched RTL. 1764fa6 adds to the
+ECO's bench a write without a setup phase after a reset, which catches it
+(``runs/eco-apb-bench.rst``).
