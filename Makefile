@@ -146,6 +146,11 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 eco_finish: eco_synth $(ECO_BUILD)/final.gds
 	for f in $(ECO_KEEP); do cmp -s $(BUILD)/$$f $(ECO_BUILD)/$$f || cp $(BUILD)/$$f $(ECO_BUILD)/$$f; done
 
+# a target of the ECO's copy on the ECO's build: eco_handoff, eco_measure, eco_scan_flush and the like; the
+# hand-off and the register-file report take the parasitics of the ECO's sign-off run SIGNOFF_OUT
+eco_%: eco_finish
+	$(ECO_MAKE) TEST_STAGE=final TEST_BUILD=$(abspath $(ECO_BUILD))/tests SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) $*
+
 # a sign-off run of the layout in $(BUILD), by name or folder: its parasitics time the register-file report and are
 # the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/
 SIGNOFF_RUN ?= release
