@@ -41,21 +41,35 @@ if {!$nets} {
     lappend faults "no *D_NET"
 }
 
-# every driver of the netlist annotated, in full
+# every driver of the netlist annotated, in full; the open outputs of unused spare cells (flow/spares.tcl) drive no
+# wire and are the only drivers allowed to have none
 read_spef $spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts "handoff_spef: fail: unread annotation report: $annotation"
     exit 1
 }
-if {$unannotated || $partial} {
-    lappend faults "$unannotated drivers of the netlist have no parasitics, $partial only part"
+set open_spares 0
+set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.?\n(.*?)(Found \d+ partially|$)} $annotation] 1]
+foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {![string match spare_* $name] || [llength $pin] != 1} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] <= 1} {
+        incr open_spares
+    }
+}
+if {$unannotated != $open_spares || $partial} {
+    lappend faults "[expr {$unannotated - $open_spares}] drivers of the netlist besides open spare outputs have no parasitics, $partial only part"
 }
 
-puts "[file tail $spef]: design $design, $nets nets, C_UNIT $unit, $unannotated drivers without parasitics, $partial in part"
+puts "[file tail $spef]: design $design, $nets nets, C_UNIT $unit, $unannotated drivers without parasitics ($open_spares open spare outputs), $partial in part"
 foreach fault $faults {
     puts "handoff_spef: fail: $fault"
 }

@@ -58,8 +58,11 @@ set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.?\n(.*?)(Foun
 foreach name [split [string trim $listed] \n] {
     set name [string trim $name]
     set pin [get_pins -quiet $name]
-    if {[string match spare_* $name] && [llength $pin] == 1
-        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} {
+    if {![string match spare_* $name] || [llength $pin] != 1} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] <= 1} {
         incr open_spares
     }
 }
