@@ -14,14 +14,22 @@ and registers are in Callirrhoe-CTR ports and registers.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block and writes them to
-``build/ctr/handoff/``. It takes each corner's parasitics from a sign-off run
-of the same layout (``make signoff`` gives one; ``SIGNOFF_OUT`` or
-``SIGNOFF_RUN`` names another), because the flow's own extraction has one
-rule set, and the sign-off's corners take its capacitance times 1.12 (slow)
-and 0.88 (fast). Each view is read back by the check named in the
-table. A check fails on a missing pin, a wrong direction or use, a missing
-clock pin, or any warning in its log.
+The hand-off views of release 1.1 are those of the ECO's layout.
+``make eco_handoff SIGNOFF_OUT=<the ECO's sign-off run>`` builds them from the
+routed ECO layout and writes them to ``build/ctr_eco/handoff/``. For
+release 1.1 the ECO's sign-off run is run 19
+(``SIGNOFF_OUT=build/signoff/r19``). ``make signoff`` writes the same views in
+its ECO build (``build/ctr/signoff-build_eco/handoff/``), on the parasitics of
+its own ECO sign-off run (``SIGNOFF_OUT`` with ``_eco`` appended).
+``make handoff`` writes the views of the base layout to ``build/ctr/handoff/``.
+These lack the ECO and are not the hand-off of release 1.1.
+
+The views take each corner's parasitics from a sign-off run of the same
+layout, because the flow's own extraction has one rule set, and the
+sign-off's corners take its capacitance times 1.12 (slow) and 0.88 (fast).
+Each view is read back by the check named in the table. A check fails on a
+missing pin, a wrong direction or use, a missing clock pin, or any warning in
+its log.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +42,7 @@ clock pin, or any warning in its log.
      - the routed block, each cell and SRAM taken from the kit's layouts
        (``flow/gds.py``)
      - every placed cell has a layout in the kit's GDS; no DRC or LVS in
-       ``make handoff``
+       ``make eco_handoff``
    * - ``ctr_top.lef``
      - abstract: outline, signal pins on Metal2, Metal3 and Metal4 with
        their antenna areas, ``VDD`` and ``VSS`` as pins on their TopMetal1
@@ -49,8 +57,8 @@ clock pin, or any warning in its log.
      - read by ``sta``; every port of ``ctr_top.v`` has a pin of the same
        direction; ``clk_dsp`` and ``pclk`` are the only clock pins
    * - ``ctr_top.v``
-     - final netlist with the stitched scan chains and the fill cells,
-       without supply connections
+     - final netlist with the stitched scan chains, the spare cells and the
+       fill cells, without supply connections
      - the netlist that the views above are checked against
    * - ``ctr_top_slow.spef``, ``ctr_top_fast.spef``, ``ctr_top_typ.spef``
      - the sign-off run's extraction of the routed block at each corner:
@@ -69,9 +77,28 @@ The timing views leave out the exceptions with ``-to`` of
 ``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
 no arc in a view. The timing views hold the ``func`` mode only.
 
-Layout figures below come from the layout of c737ac8 (run 15), which
-``make finish`` builds from the RTL of dde4138. Figures of sign-off run 15
-come from the sign-off command at c737ac8, which judged that layout. The run
+On the ECO's layout with the parasitics of run 19 (``make eco_handoff
+SIGNOFF_OUT=build/signoff/r19``), every view was written and the LEF check
+passed. The SPEF check failed at the slow corner, its first corner. It found
+531 drivers of ``ctr_top.v`` without parasitics and none with them only in
+part. They are the open outputs of the 531 free spare cells, which have no
+wire. The register-file report on the same netlist and parasitics counts 531
+open spare outputs among its unannotated drivers and no other. The make run
+stopped at that check, so the SPEF checks at the fast and typical corners and
+the checks of the three Liberty views and the two SDC files did not run on
+these views.
+
+Layout figures below are those of release 1.1. Its layout is the ECO's.
+``make finish`` builds the base layout of 7a7ba05, the RTL of release 1.0
+with the spare cells, which sign-off run 18 judged (SIGNOFF PASS).
+``make eco_finish`` applies ``eco/apb_address.tcl`` of c8ead9c to it in
+``build/ctr_eco/``. Figures of sign-off run 19 come from the sign-off command
+with ``signoff/ctr_eco.toml``, run from the ECO's patched copy, which judged
+that layout. Its ``frozen`` and ``faults`` checks failed on the project's
+configuration and passed in run 19b. Every other check of run 19 passed. On
+this layout run 19 gave a setup WNS of +0.342 ns (``func``, slow corner) and
+a hold WNS of +0.090 ns (``func``, fast corner), against +0.465 ns and
++0.077 ns on the layout of release 1.0 (c737ac8, sign-off run 15). The run
 records are in ``runs/``.
 
 Outline
@@ -79,7 +106,9 @@ Outline
 
 The die is a rectangle of 1844.64 x 922.32 um (1,701,348 um2), with its long
 side west to east and its origin at the south-west corner. The core is
-1810.08 x 899.64 um. The outline is fixed at RTL freeze. Its derivation, the
+1810.08 x 899.64 um. The outline is fixed at RTL freeze. It holds for
+release 1.1. Sign-off run 19 measured the same die and core, and its
+``frozen`` check found the base's outline unchanged. Its derivation, the
 SRAM rows and the keep-outs are in Callirrhoe-CTR carrier and timing
 recovery: plan, sections Floorplan and RTL freeze and outline.
 
@@ -91,8 +120,10 @@ side perpendicular to the edge. The west pins are centred at x = 0.36 um, the
 east pins at x = 1844.28 um and the south pins at y = 0.36 um. The bits of a bus are
 consecutive from bit 0, at a 1.68 um pitch on the west and east edges and a
 3.84 um pitch on the south edge. The north edge has no pin. The table gives
-the centre of the first and the last bit. The abstract LEF that
-``make handoff`` writes holds the same coordinates.
+the centre of the first and the last bit. The pins hold for release 1.1.
+The ECO moves no pin (sign-off run 19, ``frozen`` check, pins and pin order),
+and the abstract LEF that ``make eco_handoff`` wrote from the ECO's layout
+holds the same coordinates, layers and directions.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +312,9 @@ Each input port's net has one antenna diode (``sg13g2_antennanp``, cells
 ``port_diode_1`` to ``port_diode_89``) beside its pin, inserted by
 ``flow/port_diodes.tcl`` before global routing. The diode gives the chip's
 wire to that pin a diffusion inside the block. Output ports are driven by
-cells of the block and need none. The abstract LEF of the layout of c737ac8
-gives the antenna areas at each signal pin.
+cells of the block and need none. The ECO's layout keeps the 89 diodes. Its
+abstract LEF gives the antenna areas at each signal pin, the same as release
+1.0's.
 
 ====================  =====  ====================  ============================
 pins                  count  diffusion area, um2   gate area
@@ -306,9 +338,10 @@ TopMetal1 and none on TopMetal2.
 
 The block's GDS holds no metal fill. Its rows hold the kit's filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``), and nothing else fills it. Sign-off
-run 15 did not check density. The chip's fill step must run on the merged
-layout, so that its fill keeps its spacing to the block's shapes, and the
-chip's density check must cover the block's area.
+run 19 did not check density, nor did run 15 on release 1.0's layout. The
+chip's fill step must run on the merged layout, so that its fill keeps its
+spacing to the block's shapes, and the chip's density check must cover the
+block's area.
 
 Power
 =====
@@ -346,12 +379,18 @@ plan, section Floorplan, Power grid.
      - 37.28 to 1776.08, every 75.6
      - 11.12 to 911.20 (the seven westmost 10.71 to 911.61)
 
+The supply pins and stripes hold for release 1.1. The ECO leaves TopMetal1
+and its vias as they were (sign-off run 19b, ``frozen`` check), and the
+abstract LEF of the ECO's layout has the same 24 stripes a net at the same
+places.
+
 The chip connects its TopMetal2 grid to the block's TopMetal1 stripes by vias
 over the block. The block's drop figure assumes that at least three horizontal
 TopMetal2 straps cross every stripe, with vias at each crossing. Each crossing
 is a feed point at the stripe's centre line, 72 a rail
 (``signoff/ctr_power.toml``, generated by ``scripts/power_sources.py`` from
-the final DEF).
+the final DEF). The ECO's sign-off configuration reads the same file, whose
+points lie on the centre lines of the ECO's stripes.
 
 ===========  ===========  ==========  ==========
 strap        y, um        VDD points  VSS points
@@ -365,17 +404,21 @@ IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). Sign-off run 15 judged it at the workload's power, 46.1 mW
-at the typical corner (1.20 V, 25 C), with each rail held ideal at the
-72 feed points above, on the grid without Metal5 stripes over the standard
-cells.
+specification's). Sign-off run 19 judged it on the ECO's layout at the
+workload's power, 45.6 mW at the typical corner (1.20 V, 25 C), with each
+rail held ideal at the 72 feed points above, on the grid without Metal5
+stripes over the standard cells. Release 1.0's layout (sign-off run 15) read
+46.1 mW and the drops in the last column.
 
-=====  ==================  =====
-rail   worst drop          limit
-=====  ==================  =====
-VDD    0.058% (0.69 mV)    3%
-VSS    0.056% (0.67 mV)    3%
-=====  ==================  =====
+=====  ==================  =====  ========================
+rail   worst drop          limit  release 1.0 (run 15)
+=====  ==================  =====  ========================
+VDD    0.069% (0.83 mV)    3%     0.058% (0.69 mV)
+VSS    0.051% (0.61 mV)    3%     0.056% (0.67 mV)
+=====  ==================  =====  ========================
+
+The base layout of release 1.1 (sign-off run 18) gave the same drops as the
+ECO's.
 
 Fed over every pin shape, the layout of run 08, whose grid still had Metal5
 stripes over the standard cells, read 0.05% at 44.0 mW (run 09). The chip's
@@ -414,21 +457,78 @@ the block's paths.
 
 Each clock has its own tree inside the block, built from its pin. The
 insertion delay that the chip sees is the mean clock arrival at the block's
-registers of that clock. Sign-off run 15 measured it on its own extraction at
-each corner, and the figures are the same in ``func`` and ``shift``.
+registers of that clock. Sign-off run 19 measured it on the ECO's layout, on
+its own extraction at each corner, and the figures are the same in ``func``
+and ``shift``.
 
 =========  ====================  ======================  ====================
 clock      slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
 =========  ====================  ======================  ====================
-clk_dsp    1.350 ns              0.864 ns                0.587 ns
-pclk       0.776 ns              0.491 ns                0.332 ns
+clk_dsp    1.442 ns              0.916 ns                0.618 ns
+pclk       0.768 ns              0.486 ns                0.329 ns
 =========  ====================  ======================  ====================
 
-The tree's structure and the spread of the arrivals, including the SRAM clock
-pins, are in Callirrhoe-CTR carrier and timing recovery: plan, section
-Clocking, which also gives the flow's own measurement on its own extraction at
-the slow and fast corners. The Liberty
-views carry the insertion delay in their arcs.
+These differ from release 1.0's. Its layout (sign-off run 15) gave 1.350,
+0.864 and 0.587 ns on ``clk_dsp`` and 0.776, 0.491 and 0.332 ns on ``pclk``.
+The base of release 1.1 was placed and its trees were built anew, with the
+spare flip-flops among the sinks. The ECO leaves the trees as they are, and
+the base (sign-off run 18) gave arrivals within 0.003 ns of the ECO's. The
+Liberty views carry the insertion delay in their arcs.
+
+The skew below is in ``func``. Sign-off run 19 measured, at each corner, the
+largest offset of a port register's clock from the mean arrival of its clock.
+``make eco_measure`` measured the spread over all flip-flops of each clock on
+the flow's own extraction of the ECO's layout, at the slow and fast corners
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 26 26 18
+
+   * - clock
+     - corner
+     - port registers, largest offset (run 19)
+     - flip-flops, earliest to latest (flow)
+     - flip-flop skew (flow)
+   * - ``clk_dsp``
+     - slow
+     - 0.075 ns
+     - 1.336 to 1.483 ns
+     - 0.147 ns
+   * - ``clk_dsp``
+     - typical
+     - 0.052 ns
+     - --
+     - --
+   * - ``clk_dsp``
+     - fast
+     - 0.040 ns
+     - 0.578 to 0.644 ns
+     - 0.066 ns
+   * - ``pclk``
+     - slow
+     - 0.013 ns
+     - 0.759 to 0.782 ns
+     - 0.023 ns
+   * - ``pclk``
+     - typical
+     - 0.011 ns
+     - --
+     - --
+   * - ``pclk``
+     - fast
+     - 0.011 ns
+     - 0.326 to 0.338 ns
+     - 0.012 ns
+
+The six SRAM clock pins arrive between 0.052 ns and 0.009 ns before the mean
+of the ``clk_dsp`` flip-flops at the slow corner, and between 0.026 ns and
+0.006 ns before it at the fast corner (flow's extraction). On release 1.0's
+layout (run 15) the largest port register offsets at the slow corner were
+0.063 ns (``clk_dsp``) and 0.015 ns (``pclk``), and the flip-flop skew was
+0.128 ns and 0.023 ns. The tree's structure and release 1.0's spread of the
+arrivals are in Callirrhoe-CTR carrier and timing recovery: plan, section
+Clocking.
 
 Constraints by mode
 ===================
@@ -526,9 +626,9 @@ Each mode also holds two ports constant by ``set_case_analysis``.
      - every flip-flop takes its scan input, and the resets bypass their
        synchronizers
 
-Sign-off run 15 counted 14 exceptions over the two modes, the ten above and
-the four case analyses. It found a reason beside each and none that matches
-no path.
+Sign-off run 19 counted 14 exceptions over the two modes on the ECO's layout,
+the ten above and the four case analyses, as run 15 did on release 1.0's. It
+found a reason beside each and none that matches no path.
 
 Port budgets
 ------------
@@ -617,11 +717,16 @@ Test
 The block is full scan with muxed-D flip-flops in nine chains, stitched by
 placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
-chain ends on the first stage of a synchronizer. In the layout of c737ac8
-(run 15) chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and
-chain 8 holds 907. ``make targets`` reports these lengths at the place stage,
-and the final netlist keeps them. They include the flip-flops of ``VLOCK``
-(0x028), which came with the VSB lock detector.
+chain ends on the first stage of a synchronizer. In the layout of release
+1.1 chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and chain 8
+holds 907, the same as in release 1.0's layout (run 15). ``make targets``
+reports these lengths at the place stage of the base (run 18), which the ECO
+keeps. The scan check on the ECO's final netlist (``make eco_scan_flush``)
+finds the same nine chains, 4,784 flip-flops on them and the 41 spare
+flip-flops off them, and shifts them with no mismatch. The ten spare
+flip-flops that hold ``setup_word`` in release 1.1 are among those 41, so they
+are on no chain. The chains include the flip-flops of ``VLOCK`` (0x028),
+which came with the VSB lock detector.
 
 .. list-table::
    :header-rows: 1
@@ -734,9 +839,9 @@ Latencies
 These are the specification's values. The equalizers' slot schedule can take
 the interpolant of the sample registered at edge *e* at edge *e* + 7, with
 the sample's tag. Both latencies are measured by the testbench's workload run
-on the final netlist (``make netlist_latency TEST_STAGE=final``). On the final
-netlist of the layout of c737ac8 (run 15) it gave an output latency of
-7 cycles, a loop latency of 12 cycles and 1.0 sample per cycle. ``make
-signoff`` repeats the run on the netlist that it builds and signs off: run 16
-(at 64e3197, the same netlist byte for byte, SIGNOFF PASS) gave the same
-three figures.
+on the final netlist. ``make eco_netlist_latency`` runs it on the final
+netlist of the ECO's layout, the netlist of release 1.1 (sign-off run 19 on
+the base of run 18). Over 60,000 cycles and 49,695 interpolants it gave an
+output latency of 7 cycles, a loop latency of 12 cycles and 1.0 sample per
+cycle, the same as on release 1.0's final netlist (run 15). ``make signoff``
+repeats the run on the netlist of its ECO build.
