@@ -64,8 +64,9 @@ its log.
      - the sign-off run's extraction of the routed block at each corner:
        maximum RC (1.12 of the capacitance) at slow, minimum (0.88) at fast,
        nominal at typical
-     - names ``ctr_top``, annotates every driver of ``ctr_top.v`` in full,
-       and reads in ``sta`` without a warning
+     - names ``ctr_top``, annotates every driver of ``ctr_top.v`` in full
+       but the open outputs of unused spare cells, and reads in ``sta``
+       without a warning
    * - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``
      - ``constraints/ctr_func.sdc`` and ``constraints/ctr_shift.sdc``
        flattened on the routed block; each port budget names the register
@@ -78,15 +79,14 @@ The timing views leave out the exceptions with ``-to`` of
 no arc in a view. The timing views hold the ``func`` mode only.
 
 On the ECO's layout with the parasitics of run 19 (``make eco_handoff
-SIGNOFF_OUT=build/signoff/r19``), every view was written and the LEF check
-passed. The SPEF check failed at the slow corner, its first corner. It found
-531 drivers of ``ctr_top.v`` without parasitics and none with them only in
-part. They are the open outputs of the 531 free spare cells, which have no
-wire. The register-file report on the same netlist and parasitics counts 531
-open spare outputs among its unannotated drivers and no other. The make run
-stopped at that check, so the SPEF checks at the fast and typical corners and
-the checks of the three Liberty views and the two SDC files did not run on
-these views.
+SIGNOFF_OUT=build/signoff/r19``), every view was written and all nine
+read-back checks passed. A first run of the SPEF check failed at the slow
+corner: 531 drivers of ``ctr_top.v`` had no parasitics, the open outputs of
+the 531 free spare cells, which drive no wire. f9d1e82 allows exactly those
+drivers, as the register-file report does; the check still fails when any
+other driver has none (the base's parasitics on the ECO's netlist: 43 more
+drivers without parasitics and 14 in part). The SPEF rows above count every
+driver but the open spare outputs.
 
 Layout figures below are those of release 1.1. Its layout is the ECO's.
 ``make finish`` builds the base layout of 7a7ba05, the RTL of release 1.0
