@@ -1035,8 +1035,8 @@ budget counts from the mean clock arrival at the block's own registers of that
 clock. The clocks are then propagated, and setup (0.2 ns margin) and hold
 (0.1 ns margin) are repaired at the slow and fast corners.
 
-The trees of the layout of c737ac8 (run 15), as the flow's clock stage built
-them:
+The trees of the layout of c737ac8 (release 1.0, run 15), as the flow's
+clock stage built them:
 
 =========  ======================  =============  ============  ======
 clock      sinks                   clock buffers  leaf buffers  levels
@@ -1049,41 +1049,50 @@ Against the layout of run 12, the ``clk_dsp`` tree has 11 more flip-flops
 (``u_apb.u_config.cfg_pilot_level``) and the ``pclk`` tree 22 more
 (``u_apb.u_regs.pilot_level`` and ``u_apb.u_config.hold_pilot_level``). They
 hold the level of ``VLOCK`` (0x028), which came with the VSB lock detector
-(see RTL freeze and outline).
+(see RTL freeze and outline). The base of release 1.1 (7a7ba05, run 18)
+builds the trees anew with the spare flip-flops among the sinks: 3,904
+flip-flops on ``clk_dsp`` (27 spares) and 921 on ``pclk`` (14 spares). Its
+buffer counts were not taken. The ECO of release 1.1 leaves the trees as they
+are.
 
 Insertion delay and skew
 ------------------------
 
 Insertion delay is the arrival of the rising edge at a clock pin, counted from
 the block's clock pin, with no source latency. ``scripts/clock_skew.tcl``
-(``make measure``) measured it on the routed layout of c737ac8 (run 15), in
-mode ``func``, on the flow's extraction, at the slow corner (1.08 V, 125 C)
-and the fast corner (1.32 V, -40 C, SRAM -55 C).
+(``make eco_measure``) measured it on the routed ECO layout of release 1.1
+(run 19), in mode ``func``, on the flow's extraction, at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAM -55 C). Release
+1.0's figures (run 15) are beside them.
 
-=========  ===========  ======  ======  =======  ======  =======
-clock      sinks        corner  min ns  mean ns  max ns  skew ns
-=========  ===========  ======  ======  =======  ======  =======
-clk_dsp    3,877 flops  slow    1.277   1.338    1.404   0.128
-clk_dsp    6 SRAMs      slow    1.283   1.307    1.333   0.050
-pclk       907 flops    slow    0.764   0.778    0.788   0.023
-clk_dsp    3,877 flops  fast    0.560   0.585    0.615   0.055
-clk_dsp    6 SRAMs      fast    0.553   0.569    0.579   0.025
-pclk       907 flops    fast    0.330   0.335    0.339   0.009
-=========  ===========  ======  ======  =======  ======  =======
+=========  ===========  ======  ======  =======  ======  =======  ============
+clock      sinks        corner  min ns  mean ns  max ns  skew ns  1.0 skew ns
+=========  ===========  ======  ======  =======  ======  =======  ============
+clk_dsp    3,904 flops  slow    1.336   1.425    1.483   0.147    0.128
+clk_dsp    6 SRAMs      slow    1.373   1.393    1.416   0.043    0.050
+pclk       921 flops    slow    0.759   0.771    0.782   0.023    0.023
+clk_dsp    3,904 flops  fast    0.578   0.618    0.644   0.066    0.055
+clk_dsp    6 SRAMs      fast    0.592   0.603    0.612   0.020    0.025
+pclk       921 flops    fast    0.326   0.332    0.338   0.012    0.009
+=========  ===========  ======  ======  =======  ======  =======  ============
 
-The SRAM clock pins arrive between 0.055 ns and 0.005 ns before the mean of
-the ``clk_dsp`` flip-flops at the slow corner, and between 0.031 ns and
-0.006 ns before it at the fast corner. Sign-off run 15 measured the trees on
+The SRAM clock pins arrive between 0.052 ns and 0.009 ns before the mean of
+the ``clk_dsp`` flip-flops at the slow corner, and between 0.026 ns and
+0.006 ns before it at the fast corner. Sign-off run 19 measured the trees on
 its own extraction:
 
 ============================================================  =======  ========
 figure                                                        corner   value
 ============================================================  =======  ========
-clock skew, the sign-off's figure                             --       0.116 ns
-largest offset of a ``clk_dsp`` port register from the mean   slow     0.063 ns
-largest offset of a ``pclk`` port register from the mean      slow     0.015 ns
-worst clock slew at a register clock pin                      typical  54 ps
+clock skew, the sign-off's figure                             --       0.138 ns
+largest offset of a ``clk_dsp`` port register from the mean   slow     0.075 ns
+largest offset of a ``pclk`` port register from the mean      slow     0.013 ns
+worst clock slew at a register clock pin                      typical  56 ps
 ============================================================  =======  ========
+
+The ten registers of the ECO sit on spare flip-flops of the ``pclk`` tree
+and arrive between 0.768 and 0.781 ns at the slow corner (layout of run 19,
+flow's extraction).
 
 The mean clock arrival at each corner, which the chip sees, is in
 Callirrhoe-CTR integration notes, section Clocks.
