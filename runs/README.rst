@@ -42,6 +42,7 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 18     7a7ba05  sign-off (so)  +0.342     0        +0.090     --        0     658,939  ``r18-spares.rst``
 19     c8ead9c  ECO            +0.408     0        +0.070     --        0     658,939  ``r19-eco.rst``
 19     c8ead9c  sign-off (so)  +0.342     0        +0.090     --        0     658,939  ``r19-eco.rst``
+21     08e76ce  release (so)   +0.342     0        +0.090     --        0     658,939  ``r21-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -95,3 +96,15 @@ list and ``faults`` on a copy rebuilt during the run, and run 19b passed both
 with the corrected configuration. Its sign-off recorded the ECO's figures in
 ``runs/signoff.csv``. ``r19-routed.png`` shows it, and ``r19-spares.svg``
 marks its spare groups and the spares in use.
+
+Run 20 was started at 7e89461 and stopped in its base sign-off when the
+ECO's bench patch changed (1764fa6). Run 21 was started at 610fd8f and at
+7981b06 and stopped both times, first for the ``eco_`` make targets, then
+because the hand-off SPEF check of both builds failed on the open outputs of
+the spare cells (found by ``make eco_handoff``; f9d1e82). None of these
+decided a figure. Run 21 is the
+release run of 1.1: ``make signoff`` in a clean clone at 08e76ce, which
+rebuilds the layouts of runs 18 and 19 byte for byte and gives SIGNOFF PASS
+for both configurations (the row gives both: the ECO's figures equal the
+base's at this precision), then ``signoff run signoff/ctr.toml --release``
+from the checkout on its base build (SIGNOFF PASS, 31 passed).
