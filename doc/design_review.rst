@@ -594,6 +594,10 @@ open. None is a failing case of the plan under legal use.
   response is 0 and its word address equals ``setup_word``, which has no
   reset and can hold an address from before a reset. The run ``apb`` of
   release 1.1 drives it after a reset, for survivor 23 (AR-5).
+* The ten ``setup_word`` registers of release 1.1 sit on spare flip-flops,
+  which stay off the scan chains with ``SCE`` tied low (plan, Floorplan,
+  Spare cells). They are not scanned, so the compare logic of the ECO is
+  tested only through the functional paths.
 * No bench run holds a transfer through a reset, has a transfer in progress
   when ``rst_n`` falls, resets the ``clk_dsp`` domain alone or makes
   back-to-back transfers. The held transfer
