@@ -39,6 +39,12 @@ the nine chains of release 1.0 and 41 spare flip-flops off them::
     scan flops: 4784, on chains: 4784, registers without scan: 0
     SCAN PASS 9 chains, 939 shifts at 20.0 ns
 
+A copy of this netlist with the ``SCE`` of ``spare_apb00_dff0`` moved onto
+``scan_en`` fails the check::
+
+    FAIL spare spare_apb00_dff0 has SCE from scan_en, not from a tie-low cell
+    SCAN CHAINS FAIL
+
 The register-file report failed at first on this layout: the open outputs
 of the 574 spare gates and flip-flops have no wire, so the sign-off's SPEF
 leaves them unannotated. cba9d39 allows exactly those drivers; the ECO's
