@@ -101,8 +101,8 @@ Closed:
   repair; the base with spares gives SIGNOFF PASS (run 18)
 - the ECO: the bench case that fails on release 1.0's RTL (and stands as the
   fault `eco/faults/release_1_0_write.patch` in the ECO's sign-off), the RTL
-  and bench patches in `eco/`, the interface notes (APB3 slave) reviewed by
-  one reviewer with the requirements alone (cases AR-1 to AR-10 in the
+  and bench patches in `eco/`, the interface notes (APB3 slave), given to one
+  reviewer with the requirements alone (cases AR-1 to AR-10 in the
   design review), the metal-only ECO on 43 spares, and its own sign-off
   configuration with a `[frozen]` table (runs 19, 19b)
 - mutant survivor 23 on the ECO's RTL, caught by a write without a setup
