@@ -10,8 +10,19 @@ true carrier phase error over the last 500 symbols.
   2  attempt 1 with a decision-directed carrier phase error once the VSB lock detector shows lock
   3  low-passed pilot error (2^-4 per symbol, kept in fd_q) for the carrier loop; timing error held at 0 until the
      VSB lock detector shows lock, then attempt 1's error
+  4  pilot loop with pull-in gains (KPC 1, KIC 9) until the VSB lock bit and tracking gains (KPC 3, KIC 12) after it,
+     in place of CGAIN on VSB channels; timing error as specified
+  5  attempt 4's pilot loop; timing error held at 0 until the VSB lock bit, then attempt 1's error
 
-Attempts 2 and 3 use the specified VSB lock detector (VLOCK as the runs set it).
+Attempts 2 to 5 use the specified VSB lock detector (VLOCK as the runs set it).
+
+With --ideal it runs the vsb run with the derotation angle taken from the stimulus (the true carrier phase) in place
+of the carrier loop's, so that the timing loop alone is judged: once with the specified timing error and once with
+attempt 1's, each at the run's timing gains.
+
+With --pilot-loop it prints the derivation of attempt 4's gains: for each pair of carrier gain exponents, the loop's
+proportional and integral gains per symbol, damping and natural frequency, and the phase error of a per-symbol model
+of the pilot loop on one VSB stimulus (mean, rms, and spread of its mean over 500 symbols), in steady state.
 
 With --open-loop it prints instead the mean of four errors on one VSB stimulus through the model's resampler, open
 loop, at carrier phase errors of -0.1, 0 and +0.1 rad and timing errors of -0.05, 0 and +0.05 symbol periods: the
@@ -27,6 +38,7 @@ import numpy as np
 import analysis as an
 import bench_runs as B
 import ctr_model as cm
+import datapath as dp
 import runs as R
 import stimulus as st
 from arith import rsh, sat
@@ -103,10 +115,60 @@ class Attempt3(PilotLock):
         return rsh(wc["fd_q"], 4)
 
 
-ATTEMPTS = {"specified": cm.CtrModel, "1": Attempt1, "2": Attempt2, "3": Attempt3}
+# attempt 4's gain exponents: pull-in until the VSB lock bit, tracking after it (derivation: --pilot-loop)
+PULL_GAINS = (1, 9)
+TRACK_GAINS = (3, 12)
 
 
-def simulate(run, model_class):
+class Attempt4(cm.CtrModel):
+    """VSB channels take PULL_GAINS until their lock bit and TRACK_GAINS after it, in place of CGAIN."""
+
+    def _stage7(self, s, e, writes):
+        cfg = self.active
+        if not (cfg.mode[s.tag] and s.rd["acq_state"] == cm.VSB):
+            super()._stage7(s, e, writes)
+            return
+        programmed = (cfg.kpc, cfg.kic)
+        cfg.kpc, cfg.kic = TRACK_GAINS if s.rd["lock_bit"] else PULL_GAINS
+        try:
+            super()._stage7(s, e, writes)
+        finally:
+            cfg.kpc, cfg.kic = programmed
+
+
+class Attempt5(Attempt4):
+    """Attempt 4's pilot loop; timing error 0 until the VSB lock bit, attempt 1's error after it."""
+
+    def _stage6(self, s, e, writes):
+        super()._stage6(s, e, writes)
+        if self.active.mode[s.tag] and s.rd["acq_state"] == cm.VSB and s.product_t is not None:
+            s.product_t = mm_product(s.z_i, s.rc["g_on_i"]) if s.rd["lock_bit"] else 0
+
+
+ATTEMPTS = {"specified": cm.CtrModel, "1": Attempt1, "2": Attempt2, "3": Attempt3, "4": Attempt4, "5": Attempt5}
+
+
+def ideal_carrier(model_class, run, plans):
+    """The model class with the derotation angle of each VSB symbol taken from the stimulus."""
+
+    class Ideal(model_class):
+        def _stage3(self, s, e, writes):
+            super()._stage3(s, e, writes)
+            if not self.active.mode[s.tag]:
+                return
+            record, plan = run.channels[s.tag], plans[s.tag]
+            n = (s.edge - record.start - s.tag) // record.num_ch
+            instant = n - 2 + s.mu / 65536
+            true = 2 * np.pi * plan.offset_hz * instant / st.sample_rate(record.num_ch) + plan.phase
+            s.address = int(np.floor(true / (2 * np.pi) * 1024 + 0.5)) % 1024
+            s.sin, s.cos = dp.sincos(s.address)
+
+    return Ideal
+
+
+def simulate(run, model_class, plans=None, ideal=False):
+    if ideal:
+        model_class = ideal_carrier(model_class, run, plans)
     model = model_class(R.NUM_CH, trace=[])
     transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge) for t in run.transfers]
     model.run(run.stim, transfers, run.cycles + 20)
@@ -201,13 +263,57 @@ def open_loop(samples=60000, seed=5):
         print(f"{name}: wander over 256 symbols {blocks.std() / abs(slope):.3f} symbol periods")
 
 
+def pilot_loop(samples=120000, seed=7, start=2000):
+    """Per-symbol pilot loop on one VSB stimulus at zero timing error, for each pair of gain exponents."""
+    import vsb_bias
+    rng = np.random.default_rng(seed)
+    signal, _, _ = st.vsb(rng, R.VSB_RATE, samples, R.NUM_CH)
+    rail_i, rail_q = st.quantize(signal)
+    ratio = st.sample_rate(R.NUM_CH) / R.VSB_RATE
+    on = vsb_bias.interpolants(rail_i, rail_q, np.arange(100, int(samples / ratio) - 100) * ratio)
+    # radians of carrier phase per symbol for one LSB of cfreq, and the pilot error's slope (LSB per radian)
+    unit = ratio * 2 * np.pi / 2 ** 20
+    print(f"{len(on)} symbols; pilot {on.real.mean():.0f} LSB, in-phase data {on.real.std():.0f} LSB rms, "
+          f"quadrature data {on.imag.std():.0f} LSB rms")
+    print("KPC KIC  Kp/symbol  Ki/symbol  damping  wn rad/symbol  phase mean  rms    500-symbol spread")
+    for kpc, kic in ((2, 8), (1, 9), (2, 10), (2, 11), (3, 10), (3, 11), (3, 12), (3, 13), (4, 12), (4, 14)):
+        kp = unit * PILOT * 2.0 ** (4 - kpc)
+        ki = unit * PILOT * 2.0 ** (4 - kic)
+        phase, cint, pending, track = 0.0, 0.0, 0.0, []
+        for z in on:
+            error = (z * np.exp(-1j * phase)).imag
+            cint += error * 2.0 ** (8 - kic)
+            # the frequency word of this symbol's error acts one symbol later, as in the pipeline
+            phase += unit * pending
+            pending = cint / 16 + error * 2.0 ** (4 - kpc)
+            track.append(phase)
+        tail = np.array(track[start:])
+        means = tail[:len(tail) // 500 * 500].reshape(-1, 500).mean(axis=1)
+        print(f"{kpc:3d} {kic:3d}  {kp:9.2e}  {ki:9.2e}  {kp / (2 * np.sqrt(ki)):7.2f}  {np.sqrt(ki):13.2e}  "
+              f"{tail.mean():+10.3f}  {tail.std():.3f}  {means.std():.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("attempts", nargs="*", default=list(ATTEMPTS))
     parser.add_argument("--open-loop", action="store_true", help="print the open-loop errors instead")
+    parser.add_argument("--ideal", action="store_true", help="judge the timing loop alone on the vsb run")
+    parser.add_argument("--pilot-loop", action="store_true", help="print the derivation of attempt 4's gains")
     args = parser.parse_args()
     if args.open_loop:
         open_loop()
+        return
+    if args.pilot_loop:
+        pilot_loop()
+        return
+    if args.ideal:
+        print("timing error  ch  test  settle/symbols  tail mean  tail std")
+        for name, model_class in (("specified", cm.CtrModel), ("attempt 1", Attempt1)):
+            run, plans = vsb_run()
+            simulate(run, model_class, plans, ideal=True)
+            for c, passed, settle, count, mean, spread, _, _ in figures(run, plans, range(R.NUM_CH)):
+                print(f"{name:12s}{c:4d}  {'pass' if passed else 'fail'}  {settle:6d}/{count:<6d}  {mean:+9.3f}  "
+                      f"{spread:8.3f}")
         return
     print("attempt   run          ch  test  settle/symbols  tail mean  tail std  phase mean  phase std")
     for name in args.attempts:
