@@ -21,7 +21,7 @@ of the carrier loop's, so that the timing loop alone is judged: once with the sp
 attempt 1's, each at the run's timing gains.
 
 With --pilot-loop it prints the derivation of attempt 4's gains: for each pair of carrier gain exponents, the loop's
-proportional and integral gains per symbol, damping and natural frequency, and the phase error of a per-symbol model
+proportional and integral gains per symbol, damping, natural frequency and noise bandwidth, and the phase error of a per-symbol model
 of the pilot loop on one VSB stimulus (mean, rms, and spread of its mean over 500 symbols), in steady state.
 
 With --open-loop it prints instead the mean of four errors on one VSB stimulus through the model's resampler, open
@@ -275,7 +275,7 @@ def pilot_loop(samples=120000, seed=7, start=2000):
     unit = ratio * 2 * np.pi / 2 ** 20
     print(f"{len(on)} symbols; pilot {on.real.mean():.0f} LSB, in-phase data {on.real.std():.0f} LSB rms, "
           f"quadrature data {on.imag.std():.0f} LSB rms")
-    print("KPC KIC  Kp/symbol  Ki/symbol  damping  wn rad/symbol  phase mean  rms    500-symbol spread")
+    print("KPC KIC  Kp/symbol  Ki/symbol  damping  wn rad/symbol  BL kHz  phase mean  rms    500-symbol spread")
     for kpc, kic in ((2, 8), (1, 9), (2, 10), (2, 11), (3, 10), (3, 11), (3, 12), (3, 13), (4, 12), (4, 14)):
         kp = unit * PILOT * 2.0 ** (4 - kpc)
         ki = unit * PILOT * 2.0 ** (4 - kic)
@@ -287,9 +287,13 @@ def pilot_loop(samples=120000, seed=7, start=2000):
             phase += unit * pending
             pending = cint / 16 + error * 2.0 ** (4 - kpc)
             track.append(phase)
-        tail = np.array(track[start:])
+        # carrier phase error as the attempts tables give it: stimulus (0 here) minus the derotation angle
+        tail = -np.array(track[start:])
         means = tail[:len(tail) // 500 * 500].reshape(-1, 500).mean(axis=1)
-        print(f"{kpc:3d} {kic:3d}  {kp:9.2e}  {ki:9.2e}  {kp / (2 * np.sqrt(ki)):7.2f}  {np.sqrt(ki):13.2e}  "
+        damping, natural = kp / (2 * np.sqrt(ki)), np.sqrt(ki)
+        # one-sided noise bandwidth of a second-order loop, (wn / 2)(zeta + 1 / (4 zeta)) per symbol, in kHz
+        bandwidth = natural / 2 * (damping + 1 / (4 * damping)) * R.VSB_RATE / 1e3
+        print(f"{kpc:3d} {kic:3d}  {kp:9.2e}  {ki:9.2e}  {damping:7.2f}  {natural:13.2e}  {bandwidth:6.1f}  "
               f"{tail.mean():+10.3f}  {tail.std():.3f}  {means.std():.3f}")
 
 
