@@ -286,9 +286,10 @@ Neither is built.
 VSB timing attempts
 -------------------
 
-Three attempts at the cause were worked in the model and judged by the test
+Five attempts at the cause were worked in the model and judged by the test
 as it stands and by the VSB channels of the ``acquisition`` run
-(``runs/vsb-timing-attempts.rst``, ``model/vsb_attempts.py`` on a4a3002):
+(``runs/vsb-timing-attempts.rst``; ``model/vsb_attempts.py``, attempts 1 to 3
+on a4a3002, attempts 4 and 5 on 83c5099):
 
 ==========================================  =========  ==========================
 design                                      channels   worst channel of ``vsb``
@@ -299,16 +300,26 @@ decision-directed timing error              2 of 6     1: tail mean -0.089
 and decision-directed carrier error         2 of 6     1: tail mean -0.112
 low-passed pilot error, timing held until   4 of 6     1: tail mean -0.083
 lock, then decision-directed
+pilot loop with pull-in gains 1, 9 and      1 of 6     2: tail mean +0.139
+tracking gains 3, 12 from the lock bit
+that pilot loop, timing held until lock,    3 of 6     1: tail mean -0.060
+then decision-directed
 ==========================================  =========  ==========================
 
 Every VSB timing error on the in-phase rail shifts by 0.3 to 0.6 symbol
 periods per radian of carrier phase error, and only the pilot fixes the
 carrier phase: the decision-directed timing and carrier errors measure the
 same combination of timing and phase (their ratio is 3.8 to 4.0 across the
-open-loop grid). The pilot loop leaves 0.04 to 0.08 rad rms over the last
-500 symbols of the ``vsb`` run. No attempt passed, so the RTL keeps the
-specified errors, the test stays in as an expected failure, and the miss is
-listed in ``signoff/pending`` as ``vsb_timing_lock``.
+open-loop grid). Attempt 4 planned the pilot loop (plan, Carrier loop filter
+and lock detector, VSB pilot loop): its tracking gains bring the tail phase
+error to 0.024 to 0.044 rad rms on the ``vsb`` run, from 0.053 to 0.082. The
+run with the true carrier phase in place of the carrier loop then showed the
+specified Gardner error passing 2 of 6 channels on its own, and the
+decision-directed error 6 of 6. With the planned pilot loop the
+decision-directed error passes 3 of 6: the pilot loop settles too late in the
+``vsb`` run's 2,258 symbols. No attempt passed, so the RTL keeps the
+specified errors and gains, the test stays in as an expected failure, and the
+miss is listed in ``signoff/pending`` as ``vsb_timing_lock``.
 
 VSB lock detector
 -----------------

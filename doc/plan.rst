@@ -452,6 +452,69 @@ sample in ``TRACK`` or ``VSB`` sets the lock bit whatever its error, so
 ``LOCK`` must be set, with ``LOCK_OFF`` below ``LOCK_ON``, before a lock bit
 means anything.
 
+VSB pilot loop
+--------------
+
+On a VSB channel the carrier loop tracks the pilot with the gains of
+``CGAIN``. This section derives the pilot loop for tracking. The derivation
+was run in the model (``model/vsb_attempts.py --pilot-loop``, attempt 4 in
+``runs/vsb-timing-attempts.rst``); the RTL keeps one pair of gains.
+
+The phase error allowed. ``test_vsb_timing_locks`` allows a tail mean of
+0.02 and a deviation of 0.015 symbol periods. The in-phase timing errors
+move 0.3 (Gardner) to 0.6 (decision-directed) symbol periods per radian of
+carrier phase error. The pilot loop must therefore hold a mean and an rms
+phase error of about 0.03 rad or less over the last 500 symbols.
+
+The loop. Per symbol, the proportional gain is
+``Kp = R * 2 pi / 2^20 * A * 2^(4 - KPC)`` and the integral gain
+``Ki = R * 2 pi / 2^20 * A * 2^(4 - KIC)``, with ``R`` = 2.2 samples per
+symbol and ``A`` = 114 LSB per radian, the pilot's level. The damping is
+``Kp / (2 sqrt(Ki))``, the natural frequency ``sqrt(Ki)`` rad per symbol.
+
+The noise. The quadrature data reach the pilot error with 418 LSB rms, but
+their spectrum falls towards 0 Hz: the spread of their mean over 250 and
+1,000 symbols stands for 0.055 and 0.013 rad. A per-symbol model of the loop
+on one VSB stimulus gives, in steady state:
+
+=======  ==========  =======  ========  ==========  ========
+KPC,KIC  Kp/symbol   damping  BL, kHz   phase mean  rms
+=======  ==========  =======  ========  ==========  ========
+2, 8     5.96e-03    0.31     58.1      -0.048 rad  0.072
+1, 9     1.19e-02    0.87     42.6      -0.090      0.114
+3, 12    2.98e-03    0.62     13.3      -0.022      0.026
+4, 14    1.49e-03    0.62     6.6       -0.011      0.013
+=======  ==========  =======  ========  ==========  ========
+
+Both the rms and the mean follow ``Kp`` rather than the noise bandwidth
+``BL``. The mean comes from the in-phase data, which reach the pilot error
+through the phase error and correlate with the quadrature data of the
+earlier symbols that set it. The bar needs ``KPC`` = 3 or more; ``KIC`` =
+12 gives a damping of 0.62 there. These are the tracking gains.
+
+The pull-in. The tracking gains decay a transient no faster than
+``exp(-Kp n / 2)``, over 670 symbols. A pull-in with the damping of the
+``vsb`` run's gains (0.31) hands over an integrator up to 4.5 kHz off the
+pilot when the lock bit rises, and the tracking loop holds 5.1 kHz per
+radian. The pull-in therefore needs other gains: 1, 9 (damping 0.87).
+Tracking would start on the lock bit and return to the pull-in gains on a
+restart or a loss of lock.
+
+The time the ``vsb`` run leaves. The lock bit rises at symbols 447 to 1,015
+with pull-in gains 1, 9, the integrator still 0.3 to 4.2 kHz off the pilot.
+The settle bar falls at symbol 1,129 and the tail starts at symbol 1,758.
+The tracking loop's transient (0.07 to 0.8 rad at the hand-over) lasts
+through the symbols in which the timing loop must settle.
+
+The result. With these gains the pilot loop meets the bar on five of six
+``vsb`` channels in the tail, but the test passes on one: the specified
+Gardner error misses the bar even on the true carrier phase (2 of 6), and the
+decision-directed error, which meets it there (6 of 6), passes 3 of 6 with
+this pilot loop (attempt 5). The hardware for pull-in and tracking gains
+(gain exponents for VSB channels in the register bank, switched by the lock
+bit) was therefore not added, and ``test_vsb_timing_locks`` stays a listed
+miss (``signoff/pending``, row ``vsb_timing_lock``).
+
 Acquisition (``u_acq``), stage 7
 ================================
 

@@ -44,8 +44,9 @@ class TimingLock(unittest.TestCase):
         self.check_lock(support.simulated("workload"), range(3), 0.5)
 
     # listed miss, review finding LR-2: channels 0, 2, 4 and 5 of the vsb run do not meet the lock criteria; the
-    # in-phase timing error shifts with the pilot loop's phase error and is noisy, and three model attempts at a
-    # better VSB timing error missed (runs/vsb-timing-attempts.rst); the test runs and its failure is expected
+    # in-phase timing error shifts with the pilot loop's phase error and is noisy, and five model attempts (other
+    # timing and carrier errors, a pilot loop planned for tracking) missed (runs/vsb-timing-attempts.rst); the test
+    # runs and its failure is expected
     @unittest.expectedFailure
     def test_vsb_timing_locks(self):
         # LR-2: the Gardner error on the in-phase rail of z

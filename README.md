@@ -42,7 +42,15 @@ project script passed on each. `signoff run signoff/ctr.toml --release`
 from the checkout on that base build then gave SIGNOFF PASS, 31 checks
 passed, the lock check among them. The ECO's configuration runs from its
 patched copy, where the lock check is not applicable; it includes the same
-locked limits. The commits after 08e76ce change documents and records only.
+locked limits. The commits after 08e76ce change documents, records and the
+VSB study script `model/vsb_attempts.py` only; `rtl/`, `tb/`, `eco/`,
+`flow/` and `constraints/` are as at 08e76ce.
+
+A release 1.2 was planned as a full-layer respin with a pilot loop planned
+for VSB tracking. Its model attempts (4 and 5 in
+[runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst)) missed the
+model test, so the RTL was not changed, no respin was made, and release 1.1
+stands.
 
 The block is not signed off as a whole. One miss of the project's own stands
 in `signoff/pending`: the timing loop of a VSB channel does not meet the model
@@ -114,11 +122,17 @@ Open:
 - VSB timing lock (review findings LR-2 and SR-1; `signoff/pending`, row
   `vsb_timing_lock`): the `vsb` run passes bit-exact, but the model test
   `test_vsb_timing_locks` fails on channels 0, 2, 4 and 5 (worst: channel 2,
-  tail mean +0.058 symbol periods against 0.02). Three model attempts missed;
-  the best, a low-passed pilot error with a decision-directed timing error,
-  passed 4 of 6. Every VSB timing error on the in-phase rail shifts by 0.3 to
-  0.6 symbol periods per radian of carrier phase error, and the pilot loop
-  leaves 0.04 to 0.08 rad rms.
+  tail mean +0.058 symbol periods against 0.02). Five model attempts missed
+  (runs/vsb-timing-attempts.rst): the most channels passing is 4 of 6
+  (attempt 3, a low-passed pilot error with a decision-directed timing
+  error); the smallest worst-channel error is -0.060 symbol periods
+  (attempt 5, a pilot loop planned for tracking with a decision-directed
+  timing error). On the true carrier phase the specified Gardner error passes
+  2 of 6 and the decision-directed error 6 of 6. The decision-directed error
+  moves 0.6 symbol periods per radian of carrier phase error; a pilot loop
+  with tracking gains of `KPC` 3 or more holds 0.02 rad of mean and 0.026 rad
+  rms, but its transient after the lock bit outlasts the symbols that the
+  `vsb` run leaves. The RTL is unchanged.
 - Stage slack, a weakness and no miss: the 0.6 ns that the plan asks of
   stages 1 to 5 at the first synthesis was met at the freeze. The routed
   base of run 18 keeps 0.574 ns at stage 2. The clock is met with +0.342 ns
