@@ -4,7 +4,9 @@ Run 13: survivors of the mutants check
 Sign-off run 12 left three mutants of the draw ``all`` alive: survivors 4,
 23 and 25. Run 13 adds a directed case to the ``apb`` run that kills
 survivor 23. Survivors 4 and 25 change no output of the block by the
-reasoning below, but ``eqcheck`` proves neither, so both remain survivors.
+reasoning below, but the equivalence checker proves neither, so both remain
+survivors. The proof commands and the checker's settings are in
+``tools/README.rst`` (Equivalence, Mutant proofs of run 13).
 Run 13 is the mutants check alone, at dbeb7aa, in a build folder of its
 own::
 
@@ -71,7 +73,7 @@ phase at ``CTRL`` passes no pending check, so while a transfer is pending it
 toggles ``u_apb.u_config.request`` again and reloads the holding register
 that ``clk_dsp`` may be reading. Only a master that breaks APB3 can do it.
 
-``tools/mutant_proof.sh`` gives exit 1 on this mutant (NOT-EQUIVALENT,
+The mutant proof script gives exit 1 on this mutant (NOT-EQUIVALENT,
 ``out_i[0]`` differs), the proof script's failure on a known bad input.
 
 Survivor 4: equivalent by reasoning, not proved
@@ -92,9 +94,8 @@ is still at its reset value), and ``horner2`` multiplies ``s2_p_q`` by
 can read shows the mutant. The RTL ties ``scan_out`` to 0, so the scan
 chains do not show it either.
 
-Proofs, with ``tests/mutants/farrow_s1_a1_q_unreset.patch``::
-
-    tools/mutant_proof.sh tests/mutants/farrow_s1_a1_q_unreset.patch build/proofs/farrow_s1_a1_q_unreset
+Proofs, with ``tests/mutants/farrow_s1_a1_q_unreset.patch`` and the mutant
+proof script:
 
 - synthesis: exit 0, EQUIVALENT: the mutant's netlist equals the mutated
   RTL (mode settled, ``scan_en`` = ``test_mode`` = 0).
@@ -103,15 +104,15 @@ Proofs, with ``tests/mutants/farrow_s1_a1_q_unreset.patch``::
   used up its share at 1,095 s and found no relation between the registers
   and no trace.
 
-These further ``eqcheck`` jobs on the same inputs were run by hand; none is
-a proof:
+These further jobs of the equivalence checker on the same inputs were run by
+hand; none is a proof:
 
 - mode reset with ``scan_en`` and ``test_mode`` free: INCONCLUSIVE with
   900 s of budget, no relation between the registers.
 - mode settled: INCONCLUSIVE, no relation between the registers.
-- mode reset with ``unset_registers: chosen_after_reset``: INCONCLUSIVE
-  after 1,500 s. ``eqcheck resets`` lists all 4,775 registers of the
-  mutant's netlist as set by the reset.
+- mode reset with the registers that the reset leaves unset chosen after
+  it: INCONCLUSIVE after 1,500 s. The checker lists all 4,775 registers of
+  the mutant's netlist as set by the reset.
 - ``ctr_farrow`` alone, in mode reset: exit 1, NOT-EQUIVALENT on
   ``s3_y_q[0]``. At the module's border the inputs may be non-zero while
   ``rst_n`` is low, which ``ctr_top`` never gives.
@@ -144,9 +145,8 @@ fields, so neither the seed frequency nor ``PEAK[c]`` changes. The
 difference in bit 11 of ``fd_i`` stays in the context of a channel in
 ``PEAK`` and is cleared on the way out.
 
-Proofs, with ``tests/mutants/acq_word_bit27.patch``::
-
-    BUDGET=900 THREADS=3 tools/mutant_proof.sh tests/mutants/acq_word_bit27.patch build/proofs/acq_word_bit27
+Proofs, with ``tests/mutants/acq_word_bit27.patch`` and the mutant proof
+script, 900 s of budget:
 
 - synthesis: exit 0, EQUIVALENT.
 - proof: exit 2, INCONCLUSIVE: the search for a relation used up its share
@@ -156,11 +156,12 @@ Proofs, with ``tests/mutants/acq_word_bit27.patch``::
 ``seed_cfreq[1]``: at the module's border, ``rd_acq`` and
 ``sram_read_data`` are free. In ``ctr_top`` the proof cuts the SRAM macros
 out, so their read data are free too, and the bound on the metric words
-that the argument needs is not available to ``eqcheck``.
+that the argument needs is not available to the equivalence checker.
 
 Open
 ----
 
 Survivors 4 and 25 stay as survivors of the draw ``all``: each is
-equivalent by the reasoning above, and no ``eqcheck`` job proved it. The
-mutants check passes with them, at 28 of 30 against the bar of 26.
+equivalent by the reasoning above, and no job of the equivalence checker
+proved it. The mutants check passes with them, at 28 of 30 against the bar
+of 26.
