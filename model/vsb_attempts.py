@@ -20,6 +20,9 @@ With --ideal it runs the vsb run with the derotation angle taken from the stimul
 of the carrier loop's, so that the timing loop alone is judged: once with the specified timing error and once with
 attempt 1's, each at the run's timing gains.
 
+With --held-out it runs the attempts on a second VSB stimulus in place of the vsb and acquisition runs: other
+seeds, timing errors and carrier offsets of both signs, written after attempt 4's gains were fixed.
+
 With --pilot-loop it prints the derivation of attempt 4's gains: for each pair of carrier gain exponents, the loop's
 proportional and integral gains per symbol, damping, natural frequency and noise bandwidth, and the phase error of a per-symbol model
 of the pilot loop on one VSB stimulus (mean, rms, and spread of its mean over 500 symbols), in steady state.
@@ -213,6 +216,20 @@ def vsb_run():
     return run, plans
 
 
+def held_out_run():
+    """A second VSB stimulus, written after attempt 4's gains were fixed: other seeds, timing errors and carrier
+    offsets of both signs (each pilot 1 to 6 kHz from its VSTART, on either side), the vsb run's length and
+    settings."""
+    offsets = [-35e3, 31e3, -44e3, 38e3, -41e3, 45e3]
+    starts = [-40e3, 36e3, -40e3, 40e3, -37e3, 40e3]
+    plans = [R.ChannelPlan("vsb", R.VSB_RATE, ppm=[-15, 12, 25, -5, 8, -20][c], offset_hz=offsets[c],
+                           phase=[2.5, -1.0, 0.3, -2.2, 1.4, -0.6][c],
+                           timing_error=[-0.07, 0.05, 0.08, -0.04, -0.06, 0.03][c], seed=700 + c,
+                           start_hz=starts[c]) for c in range(R.NUM_CH)]
+    settings = R.base_settings(plans, carrier=(2, 8), lock=B.VSB_LOCK)
+    return R.traffic_run("vsb_held_out", 30000, plans, settings), plans
+
+
 def acquisition_run():
     run = B.acquisition()
     plans = {c: R.ChannelPlan("vsb", R.VSB_RATE, offset_hz=hz, phase=0.7 * c) for c, hz in B.VSB_PILOTS.items()}
@@ -303,6 +320,7 @@ def main():
     parser.add_argument("--open-loop", action="store_true", help="print the open-loop errors instead")
     parser.add_argument("--ideal", action="store_true", help="judge the timing loop alone on the vsb run")
     parser.add_argument("--pilot-loop", action="store_true", help="print the derivation of attempt 4's gains")
+    parser.add_argument("--held-out", action="store_true", help="run the attempts on the second VSB stimulus")
     args = parser.parse_args()
     if args.open_loop:
         open_loop()
@@ -320,9 +338,11 @@ def main():
                       f"{spread:8.3f}")
         return
     print("attempt   run          ch  test  settle/symbols  tail mean  tail std  phase mean  phase std")
+    runs = (("vsb", vsb_run, range(R.NUM_CH)), ("acquisition", acquisition_run, sorted(B.VSB_PILOTS)))
+    if args.held_out:
+        runs = (("held-out", held_out_run, range(R.NUM_CH)),)
     for name in args.attempts:
-        for label, builder, channels in (("vsb", vsb_run, range(R.NUM_CH)),
-                                         ("acquisition", acquisition_run, sorted(B.VSB_PILOTS))):
+        for label, builder, channels in runs:
             run, plans = builder()
             simulate(run, ATTEMPTS[name])
             for c, passed, settle, count, mean, spread, phase, phase_spread in figures(run, plans, channels):

@@ -14,7 +14,8 @@ The figures of the design as specified and of attempts 1 to 3 come from
 ``python3 model/vsb_attempts.py`` on the model of commit a4a3002 (the VSB
 lock detector in place). Those of attempts 4 and 5, the ideal-carrier table
 and the pilot-loop table come from the same script at commit 83c5099
-(``python3 model/vsb_attempts.py 4 5``, ``--ideal``, ``--pilot-loop``); the
+(``python3 model/vsb_attempts.py 4 5``, ``--ideal``, ``--pilot-loop``), the
+second stimulus from its ``--held-out`` option, added after; the
 block's model is the same there, and the script gives the figures of the
 design as specified and of attempt 3 unchanged. The script runs
 the ``vsb`` run and the ``acquisition`` run (VSB channels 1, 3 and 5 after
@@ -294,6 +295,29 @@ bit rises at symbol 648; the decision-directed error is flat beyond 0.07
 symbol periods, and the channel ends at -0.060. Channel 5 ends with a phase
 error of -0.060 rad (its pull-in handed over an integrator 2.1 kHz off at
 lock) and settles at symbol 1,698. Channel 2 settles at symbol 1,715.
+
+A second VSB stimulus
+---------------------
+
+``--held-out`` runs a second VSB stimulus, written after attempt 4's gains
+were fixed: seeds 700 to 705, timing errors -0.07 to +0.08 symbol periods and
+rate offsets -20 to +25 ppm, pilots at -44 to +45 kHz, each 1 to 6 kHz from
+its ``VSTART`` on either side, with the ``vsb`` run's length and settings.
+It judges each channel by the test's criteria.
+
+==========================  =========  ======================================
+design                      channels   worst channel
+                            passing
+==========================  =========  ======================================
+as specified (in the RTL)   1 of 6     0: tail mean +0.084 symbol periods
+attempt 3                   1 of 6     0: tail mean -0.069
+attempt 4                   0 of 6     4: tail mean +0.113
+attempt 5                   2 of 6     4: tail mean -0.099
+==========================  =========  ======================================
+
+No design passes it. In attempt 5, channel 4's pilot loop ends with a tail
+phase error of +0.194 rad, and channel 0 (timing error -0.07 at the start)
+stays at -0.081 on the flat part of the decision-directed error.
 
 Other settings run in the study
 -------------------------------
