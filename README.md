@@ -132,7 +132,9 @@ Open:
   moves 0.6 symbol periods per radian of carrier phase error; a pilot loop
   with tracking gains of `KPC` 3 or more holds 0.02 rad of mean and 0.026 rad
   rms, but its transient after the lock bit outlasts the symbols that the
-  `vsb` run leaves. The RTL is unchanged.
+  `vsb` run leaves. A second VSB stimulus, written after attempt 4's gains
+  were fixed, passes 1 of 6 as specified and at most 2 of 6 with any
+  attempt. The RTL is unchanged.
 - Stage slack, a weakness and no miss: the 0.6 ns that the plan asks of
   stages 1 to 5 at the first synthesis was met at the freeze. The routed
   base of run 18 keeps 0.574 ns at stage 2. The clock is met with +0.342 ns
