@@ -108,3 +108,7 @@ rebuilds the layouts of runs 18 and 19 byte for byte and gives SIGNOFF PASS
 for both configurations (the row gives both: the ECO's figures equal the
 base's at this precision), then ``signoff run signoff/ctr.toml --release``
 from the checkout on its base build (SIGNOFF PASS, 31 passed).
+
+No layout was made after run 21. The VSB timing attempts 4 and 5 and the
+second VSB stimulus (``vsb-timing-attempts.rst``) are model runs: none passed
+the model test, so the RTL did not change and no respin was built.
