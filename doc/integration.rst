@@ -78,6 +78,24 @@ The timing views leave out the exceptions with ``-to`` of
 ``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
 no arc in a view. The timing views hold the ``func`` mode only.
 
+The timing views assume no driving cell at ``clk_dsp`` and ``pclk``. Each arc
+from a clock port is a table over the transition at that port, from 0 ns up.
+The chip's delay up to the clock port belongs to the chip's own clock timing.
+The transition that the chip's clock driver gives at the port selects the
+table row. The block's own timing puts an ``sg13g2_buf_2`` on the clock ports
+as on every other input (section Drivers and loads). That driver is not in
+the views. On the ECO's layout with the parasitics of run 19, with the flow at
+7295eb9, the views were written twice at each of slow, fast and typical:
+with the ``sg13g2_buf_2`` on the clock ports and without it. Each pair was the
+same byte for byte, and the same as the views of ``make eco_handoff
+SIGNOFF_OUT=build/signoff/r19``. The arc from ``clk_dsp`` to ``out_i[0]``, at
+0 ns clock transition and 0.0234 pF, is 1890.0 ps at slow and 811.8 ps at fast
+in both. In the block's own timing the same driver delays the clock at a
+``clk_dsp`` register by 105 ps early and 116 ps late at slow, and by 37 ps and
+41 ps at fast. At a ``pclk`` register the delays are 54 ps and 59 ps at slow,
+and 19 ps and 21 ps at fast. Tools, section Hand-off views, gives the
+registers and more arcs.
+
 On the ECO's layout with the parasitics of run 19 (``make eco_handoff
 SIGNOFF_OUT=build/signoff/r19``), every view was written and all nine
 read-back checks passed. A first run of the SPEF check failed at the slow
