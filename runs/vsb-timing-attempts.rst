@@ -342,8 +342,12 @@ the pilot loop within about 0.02 rad. The pilot carries 6.5% of the power of
 the in-phase samples (114 LSB against 432 LSB rms of data); its loop gives
 0.02 rad of mean and 0.026 rad rms only at ``KPC`` = 3 or more, whose
 transients decay over 670 symbols or longer, and only from a pull-in that
-hands over an integrator within about 100 Hz of the pilot. The lock bit rises
-at symbols 447 to 1,015 with the integrator 0.3 to 4.2 kHz off, so the
+hands over an integrator within about 100 Hz of the pilot. By reasoning on
+the loop, the pilot's initial phase error kicks the pull-in's integrator by
+about that phase times ``Ki / Kp`` per symbol, which unwinds over ``Kp / Ki``
+symbols (256 at pull-in gains 1, 9), and a start near pi rad slows the
+pull-in further. The lock bit rises at symbols 447 to 1,015 with the
+integrator 0.3 to 4.2 kHz off, so the
 2,258 symbols of the ``vsb`` run, with the settle bar at symbol 1,129, leave
 too little time. The run's length, stimulus and criteria stay as they are.
 
