@@ -24,14 +24,16 @@ With --held-out it runs the attempts on a second VSB stimulus in place of the vs
 seeds, timing errors and carrier offsets of both signs, written after attempt 4's gains were fixed.
 
 With --pilot-loop it prints the derivation of attempt 4's gains: for each pair of carrier gain exponents, the loop's
-proportional and integral gains per symbol, damping, natural frequency and noise bandwidth, and the phase error of a per-symbol model
-of the pilot loop on one VSB stimulus (mean, rms, and spread of its mean over 500 symbols), in steady state.
+proportional and integral gains per symbol, damping, natural frequency and noise bandwidth, and the phase error of a
+per-symbol model of the pilot loop on one VSB stimulus (mean, rms, and spread of its mean over 500 symbols), in steady
+state.
 
-With --open-loop it prints instead the mean of four errors on one VSB stimulus through the model's resampler, open
+With --open-loop it prints instead the mean of five errors on one VSB stimulus through the model's resampler, open
 loop, at carrier phase errors of -0.1, 0 and +0.1 rad and timing errors of -0.05, 0 and +0.05 symbol periods: the
 decision-directed timing error of attempt 1, the decision-directed carrier error of attempt 2 (/256), the pilot
-error z_q and the in-phase Gardner error (/1024); and the wander over 256 symbols of the Gardner error with and
-without a band-edge prefilter (the difference of on-time and of midpoint interpolants one symbol apart).
+error z_q, the in-phase Gardner error and the Gardner error on both rails (/1024); and the wander over 256 symbols of
+the Gardner error with and without a band-edge prefilter (the difference of on-time and of midpoint interpolants one
+symbol apart).
 """
 
 import argparse
@@ -243,7 +245,7 @@ def open_loop(samples=60000, seed=5):
     signal, _, _ = st.vsb(rng, R.VSB_RATE, samples, R.NUM_CH)
     ratio = st.sample_rate(R.NUM_CH) / R.VSB_RATE
     symbols = np.arange(100, int(samples / ratio) - 100)
-    print("phase  timing   decision-directed timing  decision-directed carrier  pilot z_q  Gardner")
+    print("phase  timing   decision-directed timing  decision-directed carrier  pilot z_q  Gardner  both rails")
     for phase in (-0.1, 0.0, 0.1):
         rail_i, rail_q = st.quantize(signal * np.exp(1j * phase))
         for timing in (-0.05, 0.0, 0.05):
@@ -255,8 +257,10 @@ def open_loop(samples=60000, seed=5):
             mm = levels[1:] * zc[:-1] - levels[:-1] * zc[1:]
             dd = -(zc - levels * LEVEL) * on.imag
             gardner = 2 * (on[1:count + 1].real - on[:count].real) * mid[:count].real
+            # both rails, as for QAM: free of the carrier phase
+            both = ((on[1:count + 1] - on[:count]) * np.conj(mid[:count])).real
             print(f"{phase:+.2f}  {timing:+.3f}  {mm.mean():24.1f}  {dd.mean() / 256:25.1f}  {on.imag.mean():9.1f}  "
-                  f"{gardner.mean() / 1024:7.1f}")
+                  f"{gardner.mean() / 1024:7.1f}  {both.mean() / 1024:10.1f}")
     rail_i, rail_q = st.quantize(signal)
     on = vsb_bias.interpolants(rail_i, rail_q, (symbols / 2.0) * ratio)[0::2]
     for block in (250, 1000):
