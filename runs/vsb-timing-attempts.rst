@@ -271,7 +271,11 @@ carrier phase. No VSB timing error without the pilot is free of it: the
 in-phase rail carries the timing only in its component at the symbol rate,
 whose phase is twice the carrier phase plus the timing phase, and only the
 pilot fixes the carrier phase (attempt 2 showed the decision-directed pair
-settling anywhere along that combination). Attempt 5 takes the quietest
+settling anywhere along that combination). The Gardner error on both rails,
+as QAM forms it, is free of the carrier phase, and on VSB it carries no
+timing: ``--open-loop`` (at commit e94619d) gives its mean as 0.0 at
+every point of the grid, against -3.4 and +3.3 for the in-phase error at
+-0.05 and +0.05 symbol periods. Attempt 5 takes the quietest
 error instead: attempt 4's pilot loop, the timing error held at 0 until the
 lock bit (as in attempt 3, since before lock the carrier phase swings by more
 than 2 rad) and attempt 1's decision-directed error after it.
