@@ -16,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure regfile picture clean FORCE
+.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure measure_g160 regfile picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -111,46 +111,6 @@ fresh:
 	git archive HEAD | tar -x -C $(BUILD)/fresh/source
 	$(MAKE) -C $(BUILD)/fresh/source BUILD=$(abspath $(BUILD))/fresh finish
 
-# Metal-only ECO of release 1.1 on the routed base in $(BUILD). A copy of the project in $(ECO_SOURCE) gets the
-# patches of eco/ (RTL and bench); its synthesis of the patched RTL is the reference for equivalence, and the ECO
-# script maps the patch onto spare cells of the base's final database. The base's floorplan and placed databases
-# stand beside the ECO's final one, since the ECO keeps them, for the project's own floorplan and scan targets.
-ECO_BUILD ?= $(BUILD)_eco
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := design.json Makefile constraints doc eco flow model rtl runs scripts signoff tb tests tools
-ECO_KEEP := floorplan.odb floorplan.def place.odb place.def
-ECO_MAKE = $(MAKE) -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) $(foreach f,$(ECO_KEEP) final.odb final.gds,-o $(abspath $(ECO_BUILD))/$(f))
-.PHONY: eco_source eco_synth eco_finish
-eco_source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPY) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-
-eco_synth: eco_source
-	$(MAKE) -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) synth
-
-$(ECO_BUILD)/final.stamp: $(BUILD)/final.odb eco/apb_address.tcl flow/spare_eco.tcl $(SETUP) $(SDC) FORCE
-	$(call stamp,$(LAYOUT))
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	BASE_DIR=$(BUILD) BUILD_DIR=$(ECO_BUILD) $(LAYOUT) eco/apb_address.tcl > $(ECO_BUILD)/eco.log 2>&1 \
-		|| { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/eco_apb.rpt | head -2
-	@tail -3 $(ECO_BUILD)/reports/final_summary.rpt
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
-	BUILD_DIR=$(ECO_BUILD) $(STREAM) flow/gds.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
-	@cat $(ECO_BUILD)/gds.log
-
-eco_finish: eco_synth $(ECO_BUILD)/final.gds
-	for f in $(ECO_KEEP); do cmp -s $(BUILD)/$$f $(ECO_BUILD)/$$f || cp $(BUILD)/$$f $(ECO_BUILD)/$$f; done
-
-# a target of the ECO's copy on the ECO's build: eco_handoff, eco_measure, eco_scan_flush and the like; the
-# hand-off and the register-file report take the parasitics of the ECO's sign-off run SIGNOFF_OUT
-eco_%: eco_finish
-	$(ECO_MAKE) TEST_STAGE=final TEST_BUILD=$(abspath $(ECO_BUILD))/tests SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) $*
-
 # a sign-off run of the layout in $(BUILD), by name or folder: its parasitics time the register-file report and are
 # the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/
 SIGNOFF_RUN ?= release
@@ -159,35 +119,35 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 
-# sign-off of a copy of HEAD, base and ECO: the base built to GDS in $(SIGNOFF_BUILD) and the ECO on it in
-# $(SIGNOFF_BUILD)_eco, each judged there by the sign-off command (ctr.toml into $(SIGNOFF_OUT), ctr_eco.toml from
-# the ECO's patched copy into $(SIGNOFF_OUT)_eco), each log beside its folder, then the project's own checks and
-# reports on each build, its final netlist and its run's parasitics. The scripts run whatever the verdicts, so that
-# a failed run still leaves every report; the target fails at the end on any failing script and unless both
-# verdicts are SIGNOFF PASS. Without --record the check 'record' compares each run's figures with the committed
-# runs/signoff.csv; --record would rewrite the copy's file and leave that check not applicable.
+# sign-off of a copy of HEAD at both speed grades: the layout built to GDS in $(SIGNOFF_BUILD) and judged there by
+# the sign-off command at 142 MHz (ctr.toml into $(SIGNOFF_OUT)) and at 160 MHz (ctr_g160.toml into
+# $(SIGNOFF_OUT)_g160), the two runs side by side with half the threads each and each log beside its folder, then
+# the project's own checks and reports on the build, its final netlist and the 142 MHz run's parasitics, and the
+# measurements at 160 MHz. The scripts run whatever the verdicts, so that a failed run still leaves every report;
+# the target fails at the end on any failing script and unless both verdicts are SIGNOFF PASS. Without --record the
+# check 'record' compares each run's figures with the committed runs/signoff.csv and runs/signoff_g160.csv;
+# --record would rewrite the copy's files and leave that check not applicable.
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
-SIGNOFF_SCRIPTS := scan_flush xcheck targets measure regfile netlist_latency handoff
+SIGNOFF_G160_OUT = $(abspath $(SIGNOFF_OUT))_g160
+SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile netlist_latency handoff
 SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source BUILD=$(abspath $(SIGNOFF_BUILD)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
 	TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
-SIGNOFF_ECO_BUILD = $(abspath $(SIGNOFF_BUILD))_eco
-SIGNOFF_ECO_OUT = $(abspath $(SIGNOFF_OUT))_eco
-SIGNOFF_ECO_MAKE = $(MAKE) -C $(SIGNOFF_ECO_BUILD)/source BUILD=$(SIGNOFF_ECO_BUILD) SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
-	TEST_BUILD=$(SIGNOFF_ECO_BUILD)/tests TEST_STAGE=final $(foreach f,$(ECO_KEEP) final.odb final.gds,-o $(SIGNOFF_ECO_BUILD)/$(f))
+SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED = $(abspath $(SIGNOFF_BUILD))/scripts.failed
 signoff:
-	rm -rf $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
+	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
 	git archive -o $(SIGNOFF_BUILD)/source.tar HEAD && tar -x -f $(SIGNOFF_BUILD)/source.tar -C $(SIGNOFF_BUILD)/source
-	$(SIGNOFF_MAKE) finish eco_finish
-	-cd $(SIGNOFF_BUILD)/source && $(SIGNOFF) run signoff/ctr.toml -j $(THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
-		--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1
-	$(SIGNOFF_MAKE) -k $(SIGNOFF_SCRIPTS) || echo "base: a script failed" >> $(SIGNOFF_FAILED)
-	-cd $(SIGNOFF_ECO_BUILD)/source && $(SIGNOFF) run signoff/ctr_eco.toml -j $(THREADS) -D build=$(SIGNOFF_ECO_BUILD) \
-		-D base=$(abspath $(SIGNOFF_BUILD)) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1
-	$(SIGNOFF_ECO_MAKE) -k $(SIGNOFF_SCRIPTS) || echo "ECO: a script failed" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_MAKE) finish
+	-cd $(SIGNOFF_BUILD)/source && { \
+		$(SIGNOFF) run signoff/ctr.toml -j $(SIGNOFF_RUN_THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+			--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1 & \
+		$(SIGNOFF) run signoff/ctr_g160.toml -j $(SIGNOFF_RUN_THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+			--out $(SIGNOFF_G160_OUT) > $(SIGNOFF_G160_OUT).log 2>&1 & \
+		wait; }
+	$(SIGNOFF_MAKE) -k $(SIGNOFF_SCRIPTS) || echo "a script failed" >> $(SIGNOFF_FAILED)
 	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
-	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_ECO_OUT).log | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_ECO_OUT).log; exit 1; }
+	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_G160_OUT).log | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_G160_OUT).log; exit 1; }
 	@if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
 
 # CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
@@ -219,6 +179,18 @@ measure: $(BUILD)/final.odb
 	$(MEASURE) CORNER=slow REPORT=$(BUILD)/reports/stage_slack_slow.rpt $(LAYOUT) scripts/stage_slack.tcl >> $(BUILD)/measure.log 2>&1
 	@cd $(BUILD)/reports && cat utilization_floorplan.rpt utilization_final.rpt hold_buffers.rpt clock_skew_slow.rpt clock_skew_fast.rpt stage_slack_slow.rpt
 
+# the same measurements at 160 MHz: insertion delay, skew and stage slack under the grade's func constraints;
+# utilization, hold buffers and spares are the layout's and stand for both grades
+MEASURE_G160 = DATABASE=$(BUILD)/final.odb SDC=constraints/ctr_func_g160.sdc SPEF=$(BUILD)/final.spef
+measure_g160: $(BUILD)/final.odb
+	for corner in slow fast; do \
+		$(MEASURE_G160) CORNER=$$corner REPORT=$(BUILD)/reports/clock_skew_$${corner}_g160.rpt $(LAYOUT) scripts/clock_skew.tcl \
+			> $(BUILD)/measure_g160_$$corner.log 2>&1 || exit 1; \
+	done
+	$(MEASURE_G160) CORNER=slow REPORT=$(BUILD)/reports/stage_slack_slow_g160.rpt $(LAYOUT) scripts/stage_slack.tcl \
+		> $(BUILD)/measure_g160.log 2>&1
+	@cd $(BUILD)/reports && cat clock_skew_slow_g160.rpt clock_skew_fast_g160.rpt stage_slack_slow_g160.rpt
+
 # register-file report of u_ctx at the slow and fast corners: the final netlist under the func constraints, timed
 # with that run's parasitics in a session set up as the sign-off's, beside the sign-off's figures for the block
 regfile: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
@@ -243,8 +215,8 @@ clean:
 # the test command of README.md, as CI runs it: model, vectors, bench, coverage and mutants by sign-off, the flow
 # through placement with its constraint and floorplan checks, the early sign-off, the equivalence of the placed
 # netlist, and the scan flush and four-state reset check of that netlist
-.PHONY: test model_test vectors_check bench_check eco_check
-test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck eco_check
+.PHONY: test model_test vectors_check bench_check
+test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
 
 model_test:
 	python3 -m unittest discover -s tests/model
@@ -256,13 +228,6 @@ vectors_check:
 
 bench_check:
 	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ctr.ci
-
-# the ECO's patches apply to a copy, whose model tests pass, whose vectors are fresh, and whose bench passes and
-# catches release 1.0's write enable planted back
-eco_check: eco_source
-	$(MAKE) -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) model_test vectors_check
-	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/ctr_eco.toml --only design,bench,faults -j 4 -D build=$(abspath $(ECO_BUILD)) \
-		-D base=$(abspath $(BUILD)) --out $(abspath build/signoff/ctr_eco.ci)
 
 # the placed netlist proved equal to the RTL in the functional mode
 $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
@@ -280,7 +245,7 @@ equivalence: $(BUILD)/place.v
 # sign-off run of the same layout: make signoff gives one, and SIGNOFF_OUT or SIGNOFF_RUN names another.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typ
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift func_g160 shift_g160
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) \
 	$(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_CHECKS := $(addprefix $(HANDOFF)/check/,lef.log $(HANDOFF_CORNERS:%=spef_%.log) $(HANDOFF_CORNERS:%=lib_%.log) \

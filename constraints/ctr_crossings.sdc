@@ -1,4 +1,5 @@
-set crossing_bound 7.04
+# every crossing and the reset are bounded by the speed grade's functional clk_dsp period
+set crossing_bound $grade_period
 
 # synthesis keeps the units as modules and parts their levels by /; the flat layout netlist joins them by a dot
 if {![info exists level_separator]} {

@@ -1,4 +1,6 @@
-set clk_dsp_period 7.04
+# the layout is built for the 160 MHz grade, and signed off at both grades
+set grade_period 6.25
+set clk_dsp_period $grade_period
 set pclk_period 20.0
 source constraints/ctr_clocks.sdc
 

@@ -1,12 +1,3 @@
-set clk_dsp_period 7.04
-set pclk_period 20.0
-source constraints/ctr_clocks.sdc
-
-# functional mode: scan shift is off
-set_case_analysis 0 [get_ports scan_en]
-# functional mode: resets pass through their synchronizers
-set_case_analysis 0 [get_ports test_mode]
-
-source constraints/ctr_ports.sdc
-source constraints/ctr_budgets.sdc
-source constraints/ctr_crossings.sdc
+# functional mode of the 142 MHz grade: clk_dsp at 7.04 ns
+set grade_period 7.04
+source constraints/ctr_func_mode.sdc

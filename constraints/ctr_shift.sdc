@@ -1,12 +1,3 @@
-set clk_dsp_period 20.0
-set pclk_period 20.0
-source constraints/ctr_clocks.sdc
-
-# scan shift mode: every flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# scan shift mode: resets bypass their synchronizers
-set_case_analysis 1 [get_ports test_mode]
-
-source constraints/ctr_ports.sdc
-source constraints/ctr_budgets.sdc
-source constraints/ctr_crossings.sdc
+# scan shift mode of the 142 MHz grade: both clocks at 20 ns, crossings bounded by the grade's clk_dsp period
+set grade_period 7.04
+source constraints/ctr_shift_mode.sdc

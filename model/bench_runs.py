@@ -377,6 +377,20 @@ def restart():
 # CGAIN with address bit 8 set: unmapped
 MOVED_ADDRESS = rg.CGAIN | 0x100
 
+# writes of the apb run whose address moves: setup phase's address, access phase's address, data, and the
+# writable register of the two, which a legal write of the same data then changes
+MOVED_WRITES = (
+    (rg.CGAIN, MOVED_ADDRESS, 0x0101, rg.CGAIN),
+    (MOVED_ADDRESS, rg.CGAIN, 0x0202, rg.CGAIN),
+    (rg.ID, rg.LOCK, 0x0B0B_0123, rg.LOCK),
+    (rg.SWEEP_START, rg.SWEEP_STEP, 0x5A5A, rg.SWEEP_STEP),
+    (rg.CTRL, rg.CGAIN, 0x0B05, rg.CGAIN),
+    (rg.CORNER, rg.CTRL, 0x0001, rg.CTRL),
+)
+
+# writes of the apb run with no setup phase, after its rst_n pulse: address and data
+WRITES_WITHOUT_SETUP = ((MOVED_ADDRESS, 0x0F0F), (rg.CGAIN, 0x0A05))
+
 
 def unmapped_neighbours(mapped):
     """Unmapped addresses that differ from a mapped register in one of the address bits 2 to 11."""
@@ -441,11 +455,36 @@ def apb():
     add(tr.read(rg.CTRL, edge))
     for address in readable:
         add(tr.read(address, edge))
-    # writes whose access phase drives another address than their setup phase: the error response follows
-    # the setup phase and the register follows the access phase, so neither writes CGAIN
-    add(tr.moved_write(rg.CGAIN, 0x0101, MOVED_ADDRESS, edge))
-    add(tr.moved_write(MOVED_ADDRESS, 0x0101, rg.CGAIN, edge))
-    add(tr.read(rg.CGAIN, edge))
+    # writes whose word address moves between the setup and the access phase: each writes nothing and returns
+    # the setup phase's error response. Reads of both addresses follow where mapped, the access phase's first,
+    # so that a CTRL read falls while a wrongly started transfer would still be pending; then a legal write
+    # that lands.
+    for setup_address, access_address, data, target in MOVED_WRITES:
+        add(tr.moved_write(setup_address, data, access_address, edge))
+        for address in (access_address, setup_address):
+            if address in readable:
+                add(tr.read(address, edge))
+        add(tr.write(target, data, edge))
+        add(tr.read(target, edge))
+        # the legal CTRL write's transfer is pending for about four pclk cycles
+        if target == rg.CTRL:
+            edge += 9
+    # only apb_paddr[11:2] names a register, so a write whose address moves in bits 1 and 0 alone lands
+    add(tr.moved_write(rg.CORNER, 0x0C3C, rg.CORNER | 2, edge))
+    add(tr.read(rg.CORNER, edge))
+    # an rst_n pulse one idle pclk cycle after a read of MOVED_ADDRESS, then writes with no setup phase, each
+    # followed by a CGAIN read. The reset clears apb_pslverr but not setup_word, which still holds
+    # MOVED_ADDRESS's word. So the first write, in the first cycle after the reset, completes with apb_pslverr 0
+    # at an unmapped address and writes nothing. The second follows the CGAIN read's capture edge and lands.
+    add(tr.read(MOVED_ADDRESS, edge))
+    start = tr.cycle_after(edge - 2)
+    for k in range(start, start + tr.RESET_CYCLES):
+        run.stim[k] &= ~(1 << 29)
+    run.reset_pulse = (start, tr.RESET_CYCLES)
+    edge = tr.first_active_pclk(start + tr.RESET_CYCLES) + 1
+    for address, data in WRITES_WITHOUT_SETUP:
+        add(tr.write_without_setup(address, data, edge))
+        add(tr.read(rg.CGAIN, edge))
     run.transfers = transfers
     return run
 

@@ -63,19 +63,24 @@ class Transfer:
     """One APB transfer and, once run, its expected response.
 
     A write with an access_address drives that address in its access phase in place of address, as a master
-    that breaks the APB3 rule of a stable apb_paddr would.
+    that breaks the APB3 rule of a stable apb_paddr would. A write with setup False has no setup phase: its
+    apb_psel and apb_penable rise together for the one cycle before edge, against the same rules.
     """
 
-    def __init__(self, kind, address, data, edge, access_address=None):
+    def __init__(self, kind, address, data, edge, access_address=None, setup=True):
+        if not setup and (kind != 1 or access_address is not None):
+            raise ValueError("only a write with a stable address can come without a setup phase")
         self.kind = kind
         self.address = address & 0xFFF
         self.data = data
         self.edge = edge
         self.access_address = None if access_address is None else access_address & 0xFFF
+        self.setup = setup
         self.prdata = 0
         self.pslverr = 0
         self.mask = 0
         self.setup_time = None
+        self.completed = False
 
 
 class CtrModel:
@@ -99,6 +104,8 @@ class CtrModel:
         self._reset_pclk()
         self.clk_sync = [0, 0]
         self.pclk_sync = [0, 0]
+        # setup_word has no reset and no value before the first capture edge
+        self.setup_word = None
 
     # reset
 
@@ -126,6 +133,8 @@ class CtrModel:
 
     def _reset_pclk(self):
         self.apb_regs = rg.config_resets(self.num_ch)
+        self.pready = 0
+        self.pslverr = 0
         self.hold = None
         self.req = 0
         self.ack_sync = [0, 0]
@@ -159,7 +168,7 @@ class CtrModel:
         for first, second in zip(pending, pending[1:]):
             if second.edge - first.edge < 3:
                 raise ValueError(f"APB transfers at pclk edges {first.edge} and {second.edge} overlap")
-        by_setup = {t.edge - 1: t for t in pending}
+        by_setup = {t.edge - 1: t for t in pending if t.setup}
         by_done = {t.edge: t for t in pending}
         pclk_edge = 0
         self._log_status(0)
@@ -175,7 +184,7 @@ class CtrModel:
                 pclk_edge += 1
             self._clk_edge(k)
         for t in pending:
-            if t.setup_time is None:
+            if not t.completed:
                 raise ValueError(f"APB transfer at pclk edge {t.edge} lies past the run")
         return self.outputs
 
@@ -207,14 +216,29 @@ class CtrModel:
             if not active:
                 raise ValueError(f"APB setup at pclk edge {m} falls in reset")
             self._apb_respond(transfer, pclk_time(m))
+            # capture edge
+            self.pslverr = transfer.pslverr
+            self.setup_word = transfer.address >> 2
         done = by_done.get(m)
         if not active:
             if done is not None:
                 raise ValueError(f"APB transfer at pclk edge {m} falls in reset")
             return
+        pready = self.pready
+        self.pready = 1
         ack = self.ack
         self.ack_sync = [ack, self.ack_sync[0]]
-        if done is not None and done.kind == 1 and not done.pslverr:
+        if done is None:
+            return
+        if not done.setup:
+            # no capture edge of its own: the response of the last one, or of the reset
+            if not pready:
+                raise ValueError(f"APB access phase without a setup phase at pclk edge {m} meets apb_pready 0")
+            if self.setup_word is None:
+                raise ValueError(f"APB access phase without a setup phase at pclk edge {m} meets no setup_word")
+            done.pslverr = self.pslverr
+        done.completed = True
+        if done.kind == 1 and not done.pslverr:
             self._apb_write(done)
 
     def pending(self):
@@ -265,8 +289,10 @@ class CtrModel:
         return value, 0xFFFFFFFF & ~flips
 
     def _apb_write(self, t):
-        # the error response is judged on the setup phase's address, the register on the access phase's
+        # a write lands only where its word address at the completing edge equals setup_word
         address = (t.address if t.access_address is None else t.access_address) & ~3
+        if address >> 2 != self.setup_word:
+            return
         masks = rg.config_masks(self.num_ch)
         if address != rg.CTRL and address not in masks:
             return

@@ -20,12 +20,16 @@ def expect_words(outputs):
 
 
 def apb_words(transfers):
-    """Four words per transfer; a write with a moved access-phase address is kind 3 and carries it as word 4."""
+    """Four words per transfer; a write with a moved access-phase address is kind 3 and carries it as word 4,
+    and a write with no setup phase is kind 4."""
     words = []
     for t in sorted(transfers, key=lambda t: t.edge):
         data = t.data if t.kind == 1 else t.prdata & t.mask
         if t.access_address is not None:
             words += [(3 << 28) | (t.pslverr << 27) | t.edge, t.address, data, t.access_address]
+            continue
+        if not t.setup:
+            words += [(4 << 28) | (t.pslverr << 27) | t.edge, t.address, data, 0]
             continue
         words += [(t.kind << 28) | (t.pslverr << 27) | t.edge, t.address, data, t.mask if t.kind == 2 else 0]
     return words + [0]

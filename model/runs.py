@@ -68,7 +68,8 @@ class Run:
         """Run the model over this run; returns the model."""
         trace = [] if keep_trace else None
         model = cm.CtrModel(NUM_CH, suppress=suppress, trace=trace)
-        transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge, t.access_address) for t in self.transfers]
+        transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge, t.access_address, t.setup)
+                     for t in self.transfers]
         model.run(self.stim, transfers, self.cycles + 20)
         if suppress is None:
             self.model = model

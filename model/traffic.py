@@ -44,6 +44,14 @@ def apply_edge(pclk_edge):
     return k + 2
 
 
+def cycle_after(pclk_edge):
+    """First stim word driven after pclk edge pclk_edge."""
+    k = 0
+    while cm.clk_time(k) - cm.CLK_PERIOD // 2 <= cm.pclk_time(pclk_edge):
+        k += 1
+    return k
+
+
 def pclk_after(cycle):
     """First pclk edge after clk_dsp edge cycle."""
     m = 0
@@ -63,6 +71,11 @@ def read(address, edge):
 def moved_write(address, data, access_address, edge):
     """A write whose access phase drives access_address in place of address, against the APB3 rule."""
     return cm.Transfer(1, address, data, edge, access_address)
+
+
+def write_without_setup(address, data, edge):
+    """A write whose apb_psel and apb_penable rise together for the cycle before edge, against the APB3 rule."""
+    return cm.Transfer(1, address, data, edge, setup=False)
 
 
 def program(settings, first_edge, apply=1):

@@ -1,4 +1,5 @@
-# Sign-off of block ctr, base layout: its files; the rest is in signoff/ctr_block.toml.
+# Sign-off of block ctr at the 142 MHz grade (the specification's limits): its modes and files; the rest is in
+# signoff/ctr_block.toml.
 include = ["signoff/ctr.limits.toml", "signoff/ctr_power.toml", "signoff/ctr_block.toml"]
 design = "design.json"
 patience = 3                   # 36,000 cells on a 1.65 mm2 die: the decks and the gate simulation need longer
@@ -11,3 +12,12 @@ build = "build/ctr"
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# the 142 MHz grade: clk_dsp at 7.04 ns in mode func, crossings bounded by 7.04 ns in both modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ctr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctr_shift.sdc"]

@@ -1,13 +1,5 @@
-# Sign-off of block ctr, common to the base layout and its ECOs: modes, port budgets, memories, listed
-# structure, scan, crossings and the faults planted for the bench.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ctr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ctr_shift.sdc"]
+# Sign-off of block ctr, common to both speed grades: port budgets, memories, listed structure, scan, crossings
+# and the faults planted for the bench. Each grade's configuration names its modes' constraints.
 
 # Scan shift keeps the functional port budgets, against the same clocks at 20 ns, so that every port stays timed.
 [[timing.port]]
@@ -104,4 +96,9 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/narrow_horner.patch"
+fails = "bench"
+
+# release 1.0's APB write enable, which release 1.1 mended: the bench's apb run, with its moved writes, must catch it
+[[fault]]
+patch = "tests/faults/release_1_0_write.patch"
 fails = "bench"

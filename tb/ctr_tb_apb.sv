@@ -120,7 +120,7 @@ module ctr_tb_apb (
         return 1;
       end
       completion = int'(head[23:0]);
-      if (head[31:28] != 4'd1 && head[31:28] != 4'd2 && head[31:28] != 4'd3 || head[26:24] != 3'd0) begin
+      if (head[31:28] == 4'd0 || head[31:28] > 4'd4 || head[26:24] != 3'd0) begin
         fail($sformatf("%s: transfer %0d: bad first word %08x", path, i, head));
         return 0;
       end
@@ -129,7 +129,7 @@ module ctr_tb_apb (
         return 0;
       end
       if (transfers[4 * i + 1][31:12] != 20'd0 || transfers[4 * i + 2] == EMPTY || transfers[4 * i + 3] == EMPTY
-          || head[31:28] == 4'd1 && transfers[4 * i + 3] != 32'd0
+          || (head[31:28] == 4'd1 || head[31:28] == 4'd4) && transfers[4 * i + 3] != 32'd0
           || head[31:28] == 4'd3 && transfers[4 * i + 3][31:12] != 20'd0) begin
         fail($sformatf("%s: transfer %0d: bad address, data or mask word", path, i));
         return 0;
@@ -149,7 +149,9 @@ module ctr_tb_apb (
     bit write;
     bit error_expected;
     int completion;
+    int first_phase;
     int waited;
+    bit setup;
     string name;
 
     for (int i = 0; i < transfer_count; i++) begin
@@ -157,31 +159,38 @@ module ctr_tb_apb (
       address = transfers[4 * i + 1][11:0];
       data = transfers[4 * i + 2];
       mask = transfers[4 * i + 3];
-      // kind 3 is a write whose access phase drives the fourth word's address, against the APB3 rule
-      write = head[31:28] == 4'd1 || head[31:28] == 4'd3;
+      // kind 3 is a write whose access phase drives the fourth word's address, and kind 4 a write with no setup
+      // phase, both against the APB3 rules
+      write = head[31:28] != 4'd2;
+      setup = head[31:28] != 4'd4;
       access_address = head[31:28] == 4'd3 ? transfers[4 * i + 3][11:0] : address;
       error_expected = head[27];
       completion = int'(head[23:0]);
       if (head[31:28] == 4'd3)
         name = $sformatf("APB transfer %0d (write 0x%03x, access phase 0x%03x)", i, address, access_address);
+      else if (!setup)
+        name = $sformatf("APB transfer %0d (write 0x%03x, no setup phase)", i, address);
       else if (write)
         name = $sformatf("APB transfer %0d (write 0x%03x)", i, address);
       else
         name = $sformatf("APB transfer %0d (read 0x%03x)", i, address);
 
       // setup phase after edge completion-2, access phase after edge completion-1
-      while (edge_index < completion - 2)
+      first_phase = setup ? completion - 2 : completion - 1;
+      while (edge_index < first_phase)
         @(negedge pclk);
-      if (edge_index > completion - 2)
-        fail($sformatf("%s: setup phase after pclk edge %0d, later than edge %0d", name, edge_index, completion - 2));
+      if (edge_index > first_phase)
+        fail($sformatf("%s: first phase after pclk edge %0d, later than edge %0d", name, edge_index, first_phase));
       apb_psel = 1'b1;
-      apb_penable = 1'b0;
+      apb_penable = !setup;
       apb_pwrite = write;
       apb_paddr = address;
       apb_pwdata = write ? data : 32'd0;
-      @(negedge pclk);
-      apb_penable = 1'b1;
-      apb_paddr = access_address;
+      if (setup) begin
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        apb_paddr = access_address;
+      end
 
       waited = 0;
       do begin

@@ -282,7 +282,10 @@ class Registers(unittest.TestCase):
         mapped = [rg.CTRL, rg.ID] + sorted(rg.config_masks(6)) + rg.status_addresses(6)
         neighbours = support.bench_runs.unmapped_neighbours(mapped)
         self.assertEqual(len(neighbours), 173)
-        accesses = [t for t in self.transfers if t.address in neighbours and t.access_address is None]
+        # the block of neighbour accesses ends before the first moved write
+        block_end = min(t.edge for t in self.transfers if t.access_address is not None)
+        accesses = [t for t in self.transfers if t.address in neighbours and t.access_address is None
+                    and t.edge < block_end]
         self.assertEqual({(t.kind, t.address) for t in accesses}, {(k, a) for k in (1, 2) for a in neighbours})
         self.assertTrue(all(t.pslverr for t in accesses))
         ordered = sorted(self.transfers, key=lambda t: t.edge)
@@ -293,14 +296,57 @@ class Registers(unittest.TestCase):
 
     def test_moved_address_writes_change_nothing(self):
         ordered = sorted(self.transfers, key=lambda t: t.edge)
-        moved = [t for t in ordered if t.access_address is not None]
-        self.assertEqual([(t.address, t.access_address, t.pslverr) for t in moved],
-                         [(rg.CGAIN, rg.CGAIN | 0x100, 0), (rg.CGAIN | 0x100, rg.CGAIN, 1)])
-        reads = [t for t in ordered if t.kind == 2 and t.address == rg.CGAIN]
-        before = [t for t in reads if t.edge < moved[0].edge][-1]
-        after = [t for t in reads if t.edge > moved[-1].edge][0]
-        self.assertNotEqual(moved[0].data & 0x0F0F, before.prdata)
-        self.assertEqual(after.prdata, before.prdata)
+        moved = [t for t in ordered if t.access_address is not None and (t.address ^ t.access_address) & ~3]
+        cases = support.bench_runs.MOVED_WRITES
+        self.assertEqual([(t.address, t.access_address, t.data) for t in moved], [case[:3] for case in cases])
+        self.assertEqual([t.pslverr for t in moved], [0, 1, 1, 0, 0, 0])
+        masks = rg.config_masks(6)
+        for t, (setup, access, data, target) in zip(moved, cases):
+            with self.subTest(setup=hex(setup), access=hex(access)):
+                index = ordered.index(t)
+                mapped = [a for a in (access, setup) if a != support.bench_runs.MOVED_ADDRESS]
+                reads = ordered[index + 1:index + 1 + len(mapped)]
+                write, read = ordered[index + 1 + len(mapped):index + 3 + len(mapped)]
+                self.assertEqual([(r.kind, r.address) for r in reads], [(2, a) for a in mapped])
+                for r in reads:
+                    if r.address == rg.CTRL or r.address in masks:
+                        before = [b for b in ordered[:index] if b.kind == 2 and b.address == r.address][-1]
+                        self.assertEqual((r.prdata, r.pslverr), (before.prdata, 0))
+                expected = 1 if target == rg.CTRL else data & masks[target]
+                self.assertNotIn(expected, [r.prdata for r in reads])
+                self.assertEqual((write.kind, write.address, write.data, write.pslverr), (1, target, data, 0))
+                self.assertEqual((read.kind, read.address, read.prdata), (2, target, expected))
+
+    def test_moved_write_to_ctrl_requests_no_transfer(self):
+        model = support.simulated("apb").model
+        ordered = sorted(self.transfers, key=lambda t: t.edge)
+        moved = [t for t in ordered if t.access_address == rg.CTRL][0]
+        legal = [t for t in ordered if t.kind == 1 and t.address == rg.CTRL and t.edge > moved.edge][0]
+        later = [e for e in model.apply_edges if cm.clk_time(e) > moved.setup_time]
+        self.assertEqual(later, [tr.apply_edge(legal.edge)])
+
+    def test_address_moving_in_bits_one_and_zero_lands(self):
+        ordered = sorted(self.transfers, key=lambda t: t.edge)
+        moved = [t for t in ordered if t.access_address is not None and not (t.address ^ t.access_address) & ~3]
+        self.assertEqual([(t.address, t.access_address, t.pslverr) for t in moved], [(rg.CORNER, rg.CORNER | 2, 0)])
+        read = ordered[ordered.index(moved[0]) + 1]
+        self.assertEqual((read.kind, read.address, read.prdata), (2, rg.CORNER, moved[0].data & 0xFFFF))
+
+    def test_write_without_setup_after_reset(self):
+        run = support.simulated("apb")
+        ordered = sorted(self.transfers, key=lambda t: t.edge)
+        writes = [t for t in ordered if not t.setup]
+        cases = support.bench_runs.WRITES_WITHOUT_SETUP
+        self.assertEqual([(t.address, t.data, t.pslverr) for t in writes], [case + (0,) for case in cases])
+        start, length = run.reset_pulse
+        self.assertEqual(writes[0].edge, tr.first_active_pclk(start + length) + 1)
+        # the last capture edge before the reset was at the unmapped address of the first write
+        before = ordered[ordered.index(writes[0]) - 1]
+        self.assertEqual((before.kind, before.address, before.pslverr), (2, support.bench_runs.MOVED_ADDRESS, 1))
+        self.assertLess(cm.pclk_time(before.edge), cm.clk_time(start) - cm.CLK_PERIOD // 2)
+        reads = [ordered[ordered.index(t) + 1] for t in writes]
+        self.assertEqual([(r.kind, r.address, r.prdata, r.pslverr) for r in reads],
+                         [(2, rg.CGAIN, 0, 0), (2, rg.CGAIN, cases[1][1] & 0x0F0F, 0)])
 
     def test_ctrl_while_pending(self):
         ctrl = [t for t in sorted(self.transfers, key=lambda t: t.edge) if t.address == rg.CTRL and t.edge > 300]

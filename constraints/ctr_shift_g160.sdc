@@ -1,0 +1,3 @@
+# scan shift mode of the 160 MHz grade: both clocks at 20 ns, crossings bounded by the grade's clk_dsp period
+set grade_period 6.25
+source constraints/ctr_shift_mode.sdc
