@@ -657,7 +657,8 @@ address. A write whose ``apb_paddr[11:2]`` in the access phase differs from
 that of its setup phase writes nothing, also where the access phase names
 ``CTRL``, so it starts no configuration transfer. It returns the setup
 phase's error response. This is the change of release 1.1, made as a
-metal-only ECO. In release 1.0 such a write changes the register that
+metal-only ECO, and release 1.2 carries it in the RTL (see RTL freeze and
+outline). In release 1.0 such a write changes the register that
 ``apb_paddr`` names in the access phase, and one whose access phase names
 ``CTRL`` is not checked against a pending transfer.
 
@@ -1153,9 +1154,10 @@ largest offset of a ``pclk`` port register from the mean      slow     0.013 ns
 worst clock slew at a register clock pin                      typical  56 ps
 ============================================================  =======  ========
 
-The ten registers of the ECO sit on spare flip-flops of the ``pclk`` tree
-and arrive between 0.768 and 0.781 ns at the slow corner (layout of run 19,
-flow's extraction).
+In release 1.1 the ten registers of the ECO sit on spare flip-flops of the
+``pclk`` tree and arrive between 0.768 and 0.781 ns at the slow corner
+(layout of run 19, flow's extraction). In release 1.2 they are ordinary
+flip-flops of that tree.
 
 The mean clock arrival at each corner, which the chip sees, is in
 Callirrhoe-CTR integration notes, section Clocks.
@@ -1281,14 +1283,30 @@ commit. Three changes followed:
   utilization is 55.24%.
 
 Release 1.1 changes the RTL once more, as a metal-only ECO on the spare
-cells of the base layout: ``eco/ctr_apb_regs.patch`` adds the register
-``setup_word`` to ``u_apb.u_regs``, so that a write whose address moves
-between the APB phases writes nothing (design review, survivor 23, and
-Callirrhoe-CTR ports and registers, section APB3 slave). ``rtl/`` stays as
-in release 1.0, so that ``make`` rebuilds the base; ``make eco_finish``
-applies the patch to a copy. Synthesis of the patched RTL gives 36,113
-cells, 4,794 registers and 829,399 um2 of cells and SRAMs. It is the
+cells of the base layout. Its patch ``eco/ctr_apb_regs.patch`` adds the
+register ``setup_word`` to ``u_apb.u_regs``, so that a write whose address
+moves between the APB phases writes nothing (design review, survivor 23, and
+Callirrhoe-CTR ports and registers, section APB3 slave). In release 1.1
+``rtl/`` stays as in release 1.0, so that ``make`` rebuilds the base, and
+``make eco_finish`` applies the patch to a copy. Release 1.0 builds from
+46ffa84 and release 1.1 from 08e76ce. Synthesis of the patched RTL gives
+36,113 cells, 4,794 registers and 829,399 um2 of cells and SRAMs. It is the
 reference of the ECO's equivalence check, not a layout.
+
+Release 1.2 folds that change into ``rtl/ctr_apb_regs.sv`` (49b9bd1).
+Release 1.1 made it in metal only because it kept the base layers. Release
+1.2 has a new full-layer layout, which takes the change from the RTL like
+any other logic. The ten ``setup_word`` registers are ordinary scanned
+registers there. The flow swaps them for scan flip-flops and stitches them
+into chain 8 with the other ``pclk`` flip-flops, and no spare cell holds
+them. On the placed layout of 49b9bd1, ``make targets`` counts 917
+flip-flops on chain 8, the 907 of release 1.1 and these ten, and 4,794 on
+the nine chains. Synthesis of the folded RTL at 49b9bd1 gives 36,874 cells,
+4,794 registers and 838,950 um2 of cells and SRAMs (``make synth``, slow
+corner, ``clk_dsp`` at 6.25 ns built 0.6 ns short). With ``grade_period``
+set to 7.04 ns in ``constraints/ctr_flow.sdc``, the same synthesis gives
+36,113 cells, 4,794 registers and 829,399 um2, the figures of the patched
+RTL of release 1.1.
 
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
