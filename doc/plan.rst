@@ -1124,10 +1124,12 @@ Insertion delay and skew
 
 Insertion delay is the arrival of the rising edge at a clock pin, counted from
 the block's clock pin, with no source latency. ``scripts/clock_skew.tcl``
-(``make eco_measure``) measured it on the routed ECO layout of release 1.1
-(run 19), in mode ``func``, on the flow's extraction, at the slow corner
-(1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAM -55 C). Release
-1.0's figures (run 15) are beside them.
+measured it on the routed ECO layout of release 1.1 (run 19, by
+``make eco_measure`` of release 1.1, built from 08e76ce), in mode ``func``,
+on the flow's extraction, at the slow corner (1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C, SRAM -55 C). Release 1.0's figures (run 15) are
+beside them. In release 1.2, ``make measure`` runs the same script on the
+final layout that the tree builds.
 
 =========  ===========  ======  ======  =======  ======  =======  ============
 clock      sinks        corner  min ns  mean ns  max ns  skew ns  1.0 skew ns
