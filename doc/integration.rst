@@ -14,15 +14,21 @@ and registers are in Callirrhoe-CTR ports and registers.
 Hand-off views
 ==============
 
-The hand-off views of release 1.1 are those of the ECO's layout.
-``make eco_handoff SIGNOFF_OUT=<the ECO's sign-off run>`` builds them from the
-routed ECO layout and writes them to ``build/ctr_eco/handoff/``. For
-release 1.1 the ECO's sign-off run is run 19
-(``SIGNOFF_OUT=build/signoff/r19``). ``make signoff`` writes the same views in
-its ECO build (``build/ctr/signoff-build_eco/handoff/``), on the parasitics of
-its own ECO sign-off run (``SIGNOFF_OUT`` with ``_eco`` appended).
-``make handoff`` writes the views of the base layout to ``build/ctr/handoff/``.
-These lack the ECO and are not the hand-off of release 1.1.
+``make handoff`` writes the hand-off views of the layout that the tree
+builds to ``build/ctr/handoff/``, on the parasitics of a sign-off run of that
+layout (``SIGNOFF_OUT``). ``make signoff`` writes them in its own build
+(``build/ctr/signoff-build/handoff/``), on the parasitics of its own sign-off
+run. Release 1.2 carries release 1.1's APB change in the RTL, so its views
+come from its one full-layer layout and no ECO layout follows it.
+
+The hand-off views of release 1.1 are those of its ECO layout, built from
+08e76ce. There, ``make eco_handoff SIGNOFF_OUT=<the ECO's sign-off run>``
+built them from the routed ECO layout into ``build/ctr_eco/handoff/``, and the
+ECO's sign-off run is run 19 (``SIGNOFF_OUT=build/signoff/r19``). The views
+that ``make handoff`` wrote there came from the base layout, which lacks the
+ECO, and are not the hand-off of release 1.1. The layout figures of this
+document are release 1.1's, each with its run, and release 1.2's replace them
+when its layout is signed off.
 
 The views take each corner's parasitics from a sign-off run of the same
 layout, because the flow's own extraction has one rule set, and the
@@ -42,7 +48,7 @@ its log.
      - the routed block, each cell and SRAM taken from the kit's layouts
        (``flow/gds.py``)
      - every placed cell has a layout in the kit's GDS; no DRC or LVS in
-       ``make eco_handoff``
+       ``make handoff``
    * - ``ctr_top.lef``
      - abstract: outline, signal pins on Metal2, Metal3 and Metal4 with
        their antenna areas, ``VDD`` and ``VSS`` as pins on their TopMetal1
@@ -83,11 +89,11 @@ from a clock port is a table over the transition at that port, from 0 ns up.
 The chip's delay up to the clock port belongs to the chip's own clock timing.
 The transition that the chip's clock driver gives at the port selects the
 table row. The block's own timing puts an ``sg13g2_buf_2`` on the clock ports
-as on every other input (section Drivers and loads). That driver is not in
-the views. On the ECO's layout with the parasitics of run 19, with the flow at
-7295eb9, the views were written twice at each of slow, fast and typical:
-with the ``sg13g2_buf_2`` on the clock ports and without it. Each pair was the
-same byte for byte, and the same as the views of ``make eco_handoff
+as on every other input (section Drivers and loads). That driver is not in the
+views. On the ECO's layout with the parasitics of run 19, with the flow at
+7295eb9, the views were written twice at each of slow, fast and typical: with
+the ``sg13g2_buf_2`` on the clock ports and without it. Each pair was the same
+byte for byte, and the same as the views of release 1.1's ``make eco_handoff
 SIGNOFF_OUT=build/signoff/r19``. The arc from ``clk_dsp`` to ``out_i[0]``, at
 0 ns clock transition and 0.0234 pF, is 1890.0 ps at slow and 811.8 ps at fast
 in both. In the block's own timing the same driver delays the clock at a
@@ -96,9 +102,9 @@ in both. In the block's own timing the same driver delays the clock at a
 and 19 ps and 21 ps at fast. Tools, section Hand-off views, gives the
 registers and more arcs.
 
-On the ECO's layout with the parasitics of run 19 (``make eco_handoff
-SIGNOFF_OUT=build/signoff/r19``), every view was written and all nine
-read-back checks passed. A first run of the SPEF check failed at the slow
+On the ECO's layout with the parasitics of run 19 (release 1.1's ``make
+eco_handoff SIGNOFF_OUT=build/signoff/r19``), every view was written and all
+nine read-back checks passed. A first run of the SPEF check failed at the slow
 corner: 531 drivers of ``ctr_top.v`` had no parasitics, the open outputs of
 the 531 free spare cells, which drive no wire. f9d1e82 allows exactly those
 drivers, as the register-file report does; the check still fails when any
@@ -106,17 +112,17 @@ other driver has none (the base's parasitics on the ECO's netlist: 43 more
 drivers without parasitics and 14 in part). The SPEF rows above count every
 driver but the open spare outputs.
 
-Layout figures below are those of release 1.1. Its layout is the ECO's.
-``make finish`` builds the base layout of 7a7ba05, the RTL of release 1.0
-with the spare cells, which sign-off run 18 judged (SIGNOFF PASS).
-``make eco_finish`` applies ``eco/apb_address.tcl`` of c8ead9c to it in
+Layout figures below are those of release 1.1. Its layout is the ECO's. At
+08e76ce, ``make finish`` built the base layout of 7a7ba05, the RTL of release
+1.0 with the spare cells, which sign-off run 18 judged (SIGNOFF PASS). ``make
+eco_finish`` applied ``eco/apb_address.tcl`` of c8ead9c to it in
 ``build/ctr_eco/``. Figures of sign-off run 19 come from the sign-off command
-with ``signoff/ctr_eco.toml``, run from the ECO's patched copy, which judged
-that layout. Its ``frozen`` and ``faults`` checks failed on the project's
-configuration and passed in run 19b. Every other check of run 19 passed. On
-this layout run 19 gave a setup WNS of +0.342 ns (``func``, slow corner) and
-a hold WNS of +0.090 ns (``func``, fast corner), against +0.465 ns and
-+0.077 ns on the layout of release 1.0 (c737ac8, sign-off run 15). The run
+with ``signoff/ctr_eco.toml`` of 08e76ce, run from the ECO's patched copy,
+which judged that layout. Its ``frozen`` and ``faults`` checks failed on the
+project's configuration and passed in run 19b. Every other check of run 19
+passed. On this layout run 19 gave a setup WNS of +0.342 ns (``func``, slow
+corner) and a hold WNS of +0.090 ns (``func``, fast corner), against +0.465 ns
+and +0.077 ns on the layout of release 1.0 (c737ac8, sign-off run 15). The run
 records are in ``runs/``.
 
 Outline
@@ -140,8 +146,8 @@ consecutive from bit 0, at a 1.68 um pitch on the west and east edges and a
 3.84 um pitch on the south edge. The north edge has no pin. The table gives
 the centre of the first and the last bit. The pins hold for release 1.1.
 The ECO moves no pin (sign-off run 19, ``frozen`` check, pins and pin order),
-and the abstract LEF that ``make eco_handoff`` wrote from the ECO's layout
-holds the same coordinates, layers and directions.
+and the abstract LEF that release 1.1's ``make eco_handoff`` wrote from the
+ECO's layout holds the same coordinates, layers and directions.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +413,8 @@ over the block. The block's drop figure assumes that at least three horizontal
 TopMetal2 straps cross every stripe, with vias at each crossing. Each crossing
 is a feed point at the stripe's centre line, 72 a rail
 (``signoff/ctr_power.toml``, generated by ``scripts/power_sources.py`` from
-the final DEF). The ECO's sign-off configuration reads the same file, whose
-points lie on the centre lines of the ECO's stripes.
+the final DEF). Release 1.1's ECO sign-off configuration read the same file,
+whose points lie on the centre lines of the ECO's stripes.
 
 ===========  ===========  ==========  ==========
 strap        y, um        VDD points  VSS points
@@ -495,9 +501,10 @@ Liberty views carry the insertion delay in their arcs.
 
 The skew below is in ``func``. Sign-off run 19 measured, at each corner, the
 largest offset of a port register's clock from the mean arrival of its clock.
-``make eco_measure`` measured the spread over all flip-flops of each clock on
-the flow's own extraction of the ECO's layout, at the slow and fast corners
-only.
+Release 1.1's ``make eco_measure`` (08e76ce) measured the spread over all
+flip-flops of each clock on the flow's own extraction of the ECO's layout, at
+the slow and fast corners only. ``make measure`` takes the same figures on
+the layout that the tree builds.
 
 .. list-table::
    :header-rows: 1
