@@ -742,16 +742,20 @@ Test
 The block is full scan with muxed-D flip-flops in nine chains, stitched by
 placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
-chain ends on the first stage of a synchronizer. In the layout of release
-1.1 chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and chain 8
-holds 907, the same as in release 1.0's layout (run 15). ``make targets``
-reports these lengths at the place stage of the base (run 18), which the ECO
-keeps. The scan check on the ECO's final netlist (``make eco_scan_flush``)
-finds the same nine chains, 4,784 flip-flops on them and the 41 spare
-flip-flops off them, and shifts them with no mismatch. The ten spare
-flip-flops that hold ``setup_word`` in release 1.1 are among those 41, so they
-are on no chain. The chains include the flip-flops of ``VLOCK`` (0x028),
-which came with the VSB lock detector.
+chain ends on the first stage of a synchronizer. In the layout of release 1.1
+chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and chain 8 holds
+907, the same as in release 1.0's layout (run 15). ``make targets`` reports
+these lengths at the place stage of the base (run 18), which the ECO keeps.
+The scan check on the ECO's final netlist (release 1.1's ``make
+eco_scan_flush``, 08e76ce) finds the same nine chains, 4,784 flip-flops on
+them and the 41 spare flip-flops off them, and shifts them with no mismatch.
+The ten spare flip-flops that hold ``setup_word`` in release 1.1 are among
+those 41, so they are on no chain. The chains include the flip-flops of
+``VLOCK`` (0x028), which came with the VSB lock detector. In release 1.2,
+``setup_word`` is ordinary logic of ``rtl/ctr_apb_regs.sv``, and its ten
+flip-flops are scanned on chain 8 with the other ``pclk`` flip-flops
+(Callirrhoe-CTR carrier and timing recovery: plan, section RTL freeze and
+outline).
 
 .. list-table::
    :header-rows: 1
@@ -828,16 +832,26 @@ the pattern and the reasons.
 Release 1.1 changes one behaviour: a write whose word address moves between
 the APB setup and access phases writes nothing (Callirrhoe-CTR ports and
 registers, section APB3 slave). Release 1.0 wrote the register that the
-access phase names. The change is the patch ``eco/ctr_apb_regs.patch``, made
-on the routed base by ``eco/apb_address.tcl`` with 43 spares of the bank's
-groups: 10 flip-flops hold ``setup_word``, 10 MUX2 give them their load
-enable, and 10 XOR2, 7 NOR2 and 6 NAND2 compare the word and gate the write
-enable. Only wires and vias on Metal1 to Metal5 change; no cell is added,
-removed, moved or resized, and the clock trees, the power grid and the pins
-stay as they are. The hand-off views are those of the ECO's layout. Of the
-574 spares (205 more cells are ties), 531 stay free: 31 flip-flops, 31 MUX2,
-31 XOR2, 76 NAND2, 75 NOR2 and every inverter, buffer, AOI, OAI and delay
-cell.
+access phase names. In release 1.1 the change is the patch
+``eco/ctr_apb_regs.patch``, made on the routed base by ``eco/apb_address.tcl``
+with 43 spares of the bank's groups (both at 08e76ce): 10 flip-flops hold
+``setup_word``, 10 MUX2 give them their load enable, and 10 XOR2, 7 NOR2 and
+6 NAND2 compare the word and gate the write enable. Only wires and vias on
+Metal1 to Metal5 change; no cell is added, removed, moved or resized, and the
+clock trees, the power grid and the pins stay as they are. The hand-off views
+of release 1.1 are those of the ECO's layout. Of the 574 spares (205 more
+cells are ties), 531 stay free: 31 flip-flops, 31 MUX2, 31 XOR2, 76 NAND2,
+75 NOR2 and every inverter, buffer, AOI, OAI and delay cell.
+
+Release 1.2 folds the change into ``rtl/ctr_apb_regs.sv``, with its bench
+case in ``tb/ctr_tb_apb.sv``. Its full-layer layout builds the logic of
+``setup_word`` from ordinary cells and takes no spare for it. The layout
+places its own spare groups by the same rules (``flow/spares.tcl``). The
+counts above are those of release 1.1's base (run 18), and release 1.2's
+replace them when its layout is signed off. ``flow/spare_eco.tcl`` holds
+the procedures with which an ECO script uses the spares on a routed
+database, as ``eco/apb_address.tcl`` did in release 1.1. No make target runs
+it in release 1.2.
 
 Latencies
 =========
@@ -862,11 +876,13 @@ Latencies
      - 10 and 12 cycles
 
 These are the specification's values. The equalizers' slot schedule can take
-the interpolant of the sample registered at edge *e* at edge *e* + 7, with
-the sample's tag. Both latencies are measured by the testbench's workload run
-on the final netlist. ``make eco_netlist_latency`` runs it on the final
-netlist of the ECO's layout, the netlist of release 1.1 (sign-off run 19 on
-the base of run 18). Over 60,000 cycles and 49,695 interpolants it gave an
-output latency of 7 cycles, a loop latency of 12 cycles and 1.0 sample per
-cycle, the same as on release 1.0's final netlist (run 15). ``make signoff``
-repeats the run on the netlist of its ECO build.
+the interpolant of the sample registered at edge *e* at edge *e* + 7, with the
+sample's tag. Both latencies are measured by the testbench's workload run on
+the final netlist. ``make netlist_latency TEST_STAGE=final`` runs it on the
+final netlist of the layout that the tree builds, and ``make signoff`` runs it
+in its own build. In release 1.1, ``make eco_netlist_latency`` (08e76ce) ran
+it on the final netlist of the ECO's layout, the netlist of release 1.1
+(sign-off run 19 on the base of run 18). Over 60,000 cycles and 49,695
+interpolants it gave an output latency of 7 cycles, a loop latency of 12
+cycles and 1.0 sample per cycle, the same as on release 1.0's final netlist
+(run 15). Release 1.2's figures replace these when its layout is signed off.
