@@ -397,16 +397,22 @@ an output port. In mode ``func`` it would have 1.8 ns: the ``pclk`` period
 of 20 ns less the specification's APB budgets of 9 ns input and 9 ns output
 delay and its 0.2 ns setup uncertainty.
 
-This is the change of release 1.1, made as a metal-only ECO
-(``eco/ctr_apb_regs.patch``). Release 1.0 writes the register that the
-access phase names, if that register is writable, with the same response.
+This is the change of release 1.1, made there as a metal-only ECO (the
+patch ``eco/ctr_apb_regs.patch`` of 08e76ce). Release 1.2 carries it in
+``rtl/ctr_apb_regs.sv``. Release 1.0 writes the register that the access
+phase names, if that register is writable, with the same response.
 
-The bench run ``apb`` of release 1.1 (``eco/apb_bench.patch``) ends with six
-moved writes. Each is followed by reads of the mapped addresses of both
-phases, the access phase's first, and by a legal write of the same data to
-the writable register of the two, which lands. The run passes on the ECO's
+The bench run ``apb`` ends with six moved writes, which the bench's APB master
+``tb/ctr_tb_apb.sv`` drives (in release 1.1 the patch
+``eco/apb_bench.patch``). Each is followed by reads of the mapped addresses of
+both phases, the access phase's first, and by a legal write of the same data
+to the writable register of the two, which lands. The run passes on the ECO's
 RTL and fails on that of release 1.0 (run record ECO bench case: APB write
-with a moved address).
+with a moved address). ``rtl/`` and ``tb/`` of 49b9bd1 are those of 08e76ce
+with both patches applied, file for file. The fault
+``tests/faults/release_1_0_write.patch`` puts release 1.0's write enable back
+into ``rtl/ctr_apb_regs.sv``, and the sign-off's ``faults`` check expects the
+bench to fail on it.
 
 .. list-table::
    :header-rows: 1
