@@ -413,15 +413,17 @@ each case and what the design does now.
 APB3 slave of release 1.1
 -------------------------
 
-Release 1.1 changes ``u_apb`` by a metal-only ECO
-(``eco/ctr_apb_regs.patch``): a write whose ``apb_paddr[11:2]`` moves
-between the setup and the access phase writes nothing. The section APB3
-slave of Callirrhoe-CTR ports and registers, which states it, then went to
-one reviewer with the statement of work and that section alone. The
-reviewer worked the cases below through it against APB3 and ran nothing.
-Each case was decided by reading the RTL (``ctr_apb_regs`` with the ECO's
-patch applied, and ``ctr_config_cdc``), and the table gives what was done. Where the last column says none, no bench
-run drives the case.
+Release 1.1 changes ``u_apb`` by a metal-only ECO (the patch
+``eco/ctr_apb_regs.patch`` of 08e76ce), and release 1.2 carries the change in
+``rtl/ctr_apb_regs.sv``: a write whose ``apb_paddr[11:2]`` moves between the
+setup and the access phase writes nothing. The section APB3 slave of
+Callirrhoe-CTR ports and registers, which states it, then went to one reviewer
+with the statement of work and that section alone. The reviewer worked the
+cases below through it against APB3 and ran nothing. Each case was decided by
+reading the RTL (``ctr_apb_regs`` with the ECO's patch applied, which is
+``rtl/ctr_apb_regs.sv`` of release 1.2, and ``ctr_config_cdc``), and the table
+gives what was done. Where the last column says none, no bench run drives the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +489,8 @@ run drives the case.
        write lands if that response is 0 and its word address equals
        ``setup_word``, which has no reset. Listed under Other weaknesses.
        The bench of release 1.1 then drove it (transfer kind 4 of
-       ``eco/apb_bench.patch``, 1764fa6), for survivor 23.
+       ``eco/apb_bench.patch``, 1764fa6, now in ``tb/ctr_tb_apb.sv``), for
+       survivor 23.
      - none
    * - AR-6
      - The section did not say which ``apb_pwrite`` and ``apb_pwdata``
@@ -562,8 +565,9 @@ open. None is a failing case of the plan under legal use.
   phase names. A write set up at a writable register with its access phase
   at ``CTRL`` skips the pending check and toggles the configuration request
   again. Survivor 23 is caught only by such a write. Release 1.0 keeps this
-  weakness. The metal-only ECO of release 1.1 (``eco/ctr_apb_regs.patch``)
-  removes it: a write whose ``apb_paddr[11:2]`` moves writes nothing and
+  weakness. The metal-only ECO of release 1.1 (``eco/ctr_apb_regs.patch``
+  of 08e76ce, folded into ``rtl/ctr_apb_regs.sv`` in release 1.2) removes
+  it: a write whose ``apb_paddr[11:2]`` moves writes nothing and
   returns the setup phase's error response. Its bench case fails on the RTL
   of release 1.0 and passes on the ECO's (``runs/eco-apb-bench.rst``).
   On the ECO's RTL the moved writes no longer catch survivor 23. The mutant
@@ -608,7 +612,12 @@ open. None is a failing case of the plan under legal use.
 * The ten ``setup_word`` registers of release 1.1 sit on spare flip-flops,
   which stay off the scan chains with ``SCE`` tied low (plan, Floorplan,
   Spare cells). They are not scanned, so the compare logic of the ECO is
-  tested only through the functional paths.
+  tested only through the functional paths. Release 1.1 keeps this weakness.
+  Release 1.2 builds them as ordinary scan flip-flops of chain 8 (plan, RTL
+  freeze and outline). In the placed netlist of 49b9bd1 the ten are
+  ``sg13g2_sdfrbpq_1`` on chain 8, and ``make scan_flush`` shifts its 917
+  flip-flops with no mismatch. No scan flush of a final netlist of release
+  1.2 has run yet.
 * No bench run holds a transfer through a reset, has a transfer in progress
   when ``rst_n`` falls, resets the ``clk_dsp`` domain alone or makes
   back-to-back transfers. The held transfer
