@@ -1,5 +1,14 @@
-# metal-only ECO on a routed database: procedures that take spare cells (flow/spares.tcl) by name and place, connect
+# metal-only ECO stage of the block: procedures that take spare cells (flow/spares.tcl) by name and place, connect
 # their pins, and reroute only the nets whose pins changed. No cell is added, removed, moved or resized.
+#
+# An ECO script sources flow/setup.tcl, flow/report.tcl and this file in the layout tool, reads the routed final
+# database of a base build with its constraints, and starts incremental global routing (global_route
+# -start_incremental) before its first change, because eco_reroute ends it. It finds the nets to change by
+# eco_port_net and eco_register_q, takes spares near the logic (eco_pattern_centre, eco_take, with the clock for a
+# flip-flop), wires them by eco_connect, eco_drive and eco_room, and calls eco_reroute. It then compares eco_cells
+# before and after, so that an added, moved or resized cell fails the ECO, and saves its own final stage.
+# eco/apb_address.tcl of release 1.1 (08e76ce) is such a script, run by that release's make eco_finish. No make
+# target runs this file in release 1.2, whose full-layer layout takes that change from the RTL.
 
 set ::eco_used {}
 set ::eco_nets {}
