@@ -1289,8 +1289,8 @@ cells of the base layout. Its patch ``eco/ctr_apb_regs.patch`` adds the
 register ``setup_word`` to ``u_apb.u_regs``, so that a write whose address
 moves between the APB phases writes nothing (design review, survivor 23, and
 Callirrhoe-CTR ports and registers, section APB3 slave). In release 1.1
-``rtl/`` stays as in release 1.0, so that ``make`` rebuilds the base, and
-``make eco_finish`` applies the patch to a copy. Release 1.0 builds from
+``rtl/`` stayed as in release 1.0, so that ``make`` rebuilt the base, and
+``make eco_finish`` applied the patch to a copy. Release 1.0 builds from
 46ffa84 and release 1.1 from 08e76ce. Synthesis of the patched RTL gives
 36,113 cells, 4,794 registers and 829,399 um2 of cells and SRAMs. It is the
 reference of the ECO's equivalence check, not a layout.
