@@ -10,12 +10,16 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
 
-# repair only where extracted wires fail, with the hold margin of the earlier stages
+# The flow extracts with the platform's nominal rules. Sign-off's slow corner takes 1.12 times the kit's
+# capacitance, and read 0.16 ns more than this extraction on a path of weak drivers into long wires (first layout at
+# 6.25 ns): the repair keeps a setup margin that covers it, and the hold margin of the earlier stages.
+set setup_margin 0.2
+set hold_margin 0.1
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "eco: before, setup %.3f ns (slow), hold %.3f ns (fast)" $setup_slack $hold_slack]
 
-if {$setup_slack < 0.0 || $hold_slack < 0.05} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     # cells as routed: master and place of each
     array set before {}
     foreach inst [$block getInsts] {
@@ -23,8 +27,8 @@ if {$setup_slack < 0.0 || $hold_slack < 0.05} {
     }
 
     global_route -start_incremental
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
 
