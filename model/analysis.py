@@ -8,7 +8,8 @@ import stimulus as st
 class Channel:
     """What the stimulus of one channel was: its symbols and how they were placed in time."""
 
-    def __init__(self, channel, start, symbol_rate, symbols, scale, ppm=0.0, delay=0.0, num_ch=6, order=0):
+    def __init__(self, channel, start, symbol_rate, symbols, scale, ppm=0.0, delay=0.0, num_ch=6, order=0,
+                 clock_hz=st.CLOCK_HZ):
         self.channel = channel
         self.start = start
         self.symbol_rate = symbol_rate
@@ -18,6 +19,7 @@ class Channel:
         self.delay = delay
         self.num_ch = num_ch
         self.order = order
+        self.clock_hz = clock_hz
 
 
 def on_time(trace, channel, after=0):
@@ -28,7 +30,7 @@ def on_time(trace, channel, after=0):
 def symbol_position(sample, channel):
     """Interpolant instant in symbol periods of the stimulus (integer at a symbol centre)."""
     n = (sample.edge - channel.start - channel.channel) // channel.num_ch
-    seconds = (n - 2 + sample.mu / 65536) / st.sample_rate(channel.num_ch)
+    seconds = (n - 2 + sample.mu / 65536) / st.sample_rate(channel.num_ch, channel.clock_hz)
     return seconds * channel.symbol_rate * (1 + channel.ppm * 1e-6) - channel.delay
 
 

@@ -1,4 +1,4 @@
-"""Definitions of the twelve bench runs: channel plans, configuration sequences and register checks."""
+"""Definitions of the bench runs: channel plans, configuration sequences and register checks."""
 
 import numpy as np
 
@@ -8,6 +8,7 @@ import registers as rg
 import runs as R
 import traffic as tr
 from arith import rsh
+from grades import G142, G160
 from runs import ChannelPlan, NUM_CH, QAM_FAST, QAM_SLOW, VSB_RATE
 
 ALL_RESTART = ((1 << NUM_CH) - 1) << 8
@@ -113,53 +114,62 @@ def timing_slow():
     return find_latency_steps(lambda step_at: latency_run("timing_slow", cycles, QAM_SLOW, step_at), cycles)
 
 
-def qam_fast():
+def qam_fast(grade=G142):
     ppms = [-100, -60, 0, 40, 80, 100]
     plans = [ChannelPlan("qam", QAM_FAST, 64, ppm=ppms[c], offset_hz=[21e3, -38e3, 49e3, -12e3, 3e3, -59e3][c],
                          phase=0.4 * c, delay=0.15 * c - 0.4, seed=200 + c) for c in range(NUM_CH)]
-    sweep = (R.frequency_word(-80e3), R.frequency_word(10e3), 16, 1, 96)
-    run = R.traffic_run("qam_fast", 40000, plans, R.base_settings(plans, sweep=sweep))
+    sweep = (R.frequency_word(-80e3, grade), R.frequency_word(10e3, grade), 16, 1, 96)
+    run = R.traffic_run(grade.prefix + "qam_fast", grade.cycles(40000), plans,
+                        R.base_settings(plans, sweep=sweep, grade=grade), grade=grade)
     return run
 
 
-def qam256_offset():
+def qam256_offset(grade=G142):
     offset = 600e3
     plans = [ChannelPlan("qam", QAM_SLOW, 256, ppm=[20, -30, 10, -10, 40, 0][c], offset_hz=offset,
                          phase=[0, 0.1, -0.1, 0.05, -0.2, 0.05][c], timing_error=R.TIMING_ERRORS[c],
                          seed=100 + c) for c in range(NUM_CH)]
-    sweep = (R.frequency_word(offset), 0, 1, 1, 1)
-    settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=3000)
-    return R.traffic_run("qam256_offset", 60000, plans, settings)
+    sweep = (R.frequency_word(offset, grade), 0, 1, 1, 1)
+    settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=3000, grade=grade)
+    return R.traffic_run(grade.prefix + "qam256_offset", grade.cycles(60000), plans, settings, grade=grade)
 
 
-def vsb():
+def vsb(grade=G142):
     offsets = [43e3, 37e3, 40e3, 46e3, 35e3, 41e3]
     plans = [ChannelPlan("vsb", VSB_RATE, ppm=[10, -10, 0, 20, -20, 5][c], offset_hz=offsets[c], phase=c,
                          timing_error=R.TIMING_ERRORS[c], seed=300 + c, start_hz=VSB_START_HZ) for c in range(NUM_CH)]
-    settings = R.base_settings(plans, carrier=(2, 8), lock=VSB_LOCK)
-    run = R.traffic_run("vsb", 30000, plans, settings)
+    settings = R.base_settings(plans, carrier=(2, 8), lock=VSB_LOCK, grade=grade)
+    run = R.traffic_run(grade.prefix + "vsb", grade.cycles(30000), plans, settings, grade=grade)
+    period = grade.period_ps
     # STATUS every 2,000 cycles shows each channel's lock bit rise as its pilot loop pulls in
-    run.transfers += [tr.read(rg.STATUS, tr.pclk_after(cycle)) for cycle in range(4000, 30000, 2000)]
+    run.transfers += [tr.read(rg.STATUS, tr.pclk_after(grade.cycles(cycle), period))
+                      for cycle in range(4000, 30000, 2000)]
     # a new VLOCK with CLEAR_ERR alone is not applied, so the lock bits read after it stay set
-    edge = tr.pclk_after(23000)
+    edge = tr.pclk_after(grade.cycles(23000), period)
     run.transfers += [tr.write(rg.VLOCK, 0x7FF, edge), tr.write(rg.CTRL, 2, edge + 3)]
     return run
 
 
-MIXED_SWEEP = (R.frequency_word(-200e3), R.frequency_word(25e3), 16, 2, 48)
 VSB_PILOTS = {1: -150e3, 3: 120e3, 5: 30e3}
 VSB_STARTS = {1: -146e3, 3: 124e3, 5: 27e3}
 VSB_RESTARTS = {1: -154e3, 3: 117e3, 5: 33e3}
 VSB_RESTART_AT = 36000
 
 
-def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS):
+def mixed_sweep(grade):
+    return (R.frequency_word(-200e3, grade), R.frequency_word(25e3, grade), 16, 2, 48)
+
+
+MIXED_SWEEP = mixed_sweep(G142)
+
+
+def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS, grade=G142):
     """QAM channels 0, 2 and 4 acquire by a sweep from -200 kHz; VSB channels 1, 3 and 5 start at VSTART[c].
 
     A second APPLY under traffic restarts the VSB channels by their restart bits with new VSTART values,
     while the QAM channels track.
     """
-    cycles = 60000
+    cycles = grade.cycles(60000)
     qam_offsets = {0: -178e3, 2: -22e3, 4: 79e3}
     plans = []
     for c in range(NUM_CH):
@@ -171,43 +181,47 @@ def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS):
             plans.append(ChannelPlan("qam", QAM_SLOW, [16, 0, 64, 0, 16, 0][c], ppm=[15, -25, 5, -10, 30, 0][c],
                                      offset_hz=qam_offsets[c], phase=0.7 * c, timing_error=R.TIMING_ERRORS[c],
                                      seed=400 + c))
-    settings = R.base_settings(plans, sweep=MIXED_SWEEP, lock=VSB_LOCK)
+    settings = R.base_settings(plans, sweep=mixed_sweep(grade), lock=VSB_LOCK, grade=grade)
     restart_mode = 0
     for c in VSB_PILOTS:
         restart_mode |= (1 << c) | (1 << (8 + c))
-    more = [(rg.VSTART + 4 * c, R.frequency_word(hz) & 0xFFFF) for c, hz in vsb_restarts.items()]
+    more = [(rg.VSTART + 4 * c, R.frequency_word(hz, grade) & 0xFFFF) for c, hz in vsb_restarts.items()]
     more.append((rg.MODE, restart_mode))
-    run = R.traffic_run("acquisition", cycles, plans, settings, more_settings=more,
-                        more_at=tr.pclk_after(VSB_RESTART_AT))
-    reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
+    period = grade.period_ps
+    run = R.traffic_run(grade.prefix + "acquisition", cycles, plans, settings, more_settings=more,
+                        more_at=tr.pclk_after(grade.cycles(VSB_RESTART_AT), period), grade=grade)
+    reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200, period) - 3 * 9)
     run.transfers += reads
     return run
 
 
-def sweep_change():
-    cycles = 60000
+def sweep_change(grade=G142):
+    cycles = grade.cycles(60000)
     offsets = [-75e3, 31e3, 62e3, -46e3, 9e3, 78e3]
     plans = [ChannelPlan("qam", QAM_SLOW, 16, ppm=[10, -10, 0, 20, -20, 5][c],
                          offset_hz=offsets[c], phase=0.5 * c, timing_error=R.TIMING_ERRORS[c], seed=500 + c)
              for c in range(NUM_CH)]
-    first = (R.frequency_word(-100e3), R.frequency_word(12.5e3), 16, 4, 16)
-    second = [(rg.SWEEP_START, R.frequency_word(-96e3) & 0xFFFF), (rg.SWEEP_STEP, R.frequency_word(8e3) & 0xFFFF),
+    first = (R.frequency_word(-100e3, grade), R.frequency_word(12.5e3, grade), 16, 4, 16)
+    second = [(rg.SWEEP_START, R.frequency_word(-96e3, grade) & 0xFFFF),
+              (rg.SWEEP_STEP, R.frequency_word(8e3, grade) & 0xFFFF),
               (rg.SWEEP_SIZE, R.sweep_size(24, 1, 64)), (rg.MODE, 0)]
-    run = R.traffic_run("sweep_change", cycles, plans, R.base_settings(plans, sweep=first), more_settings=second,
-                        more_at=tr.pclk_after(9000))
-    reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200) - 3 * 9)
+    period = grade.period_ps
+    run = R.traffic_run(grade.prefix + "sweep_change", cycles, plans, R.base_settings(plans, sweep=first, grade=grade),
+                        more_settings=second, more_at=tr.pclk_after(grade.cycles(9000), period), grade=grade)
+    reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200, period) - 3 * 9)
     run.transfers += reads
     return run
 
 
-def carrier_wrap():
+def carrier_wrap(grade=G142):
     offsets = [612e3, 563e3, 487e3, 538e3, -602e3, -597e3]
     plans = [ChannelPlan("qam", QAM_FAST, 16, ppm=[5, -5, 10, -10, 0, 15][c], offset_hz=offsets[c], phase=0.9 * c,
                          timing_error=R.TIMING_ERRORS[c], seed=600 + c) for c in range(NUM_CH - 2)]
     plans += [ChannelPlan("vsb", VSB_RATE, ppm=[0, 8][c], offset_hz=offsets[4 + c], phase=0.4 + c, delay=0.3 * c,
                           seed=604 + c, start_hz=-600e3) for c in range(2)]
-    sweep = (R.frequency_word(450e3), R.frequency_word(12.5e3), 16, 1, 192)
-    return R.traffic_run("carrier_wrap", 60000, plans, R.base_settings(plans, sweep=sweep))
+    sweep = (R.frequency_word(450e3, grade), R.frequency_word(12.5e3, grade), 16, 1, 192)
+    return R.traffic_run(grade.prefix + "carrier_wrap", grade.cycles(60000), plans,
+                         R.base_settings(plans, sweep=sweep, grade=grade), grade=grade)
 
 
 def small_plans(seed):
@@ -503,3 +517,20 @@ BUILDERS = {
     "apb": apb,
     "timing_slow": timing_slow,
 }
+
+# the runs that take a speed grade, by their 142 MHz names
+GRADED = {
+    "qam_fast": qam_fast,
+    "qam256_offset": qam256_offset,
+    "vsb": vsb,
+    "acquisition": acquisition,
+    "sweep_change": sweep_change,
+    "carrier_wrap": carrier_wrap,
+}
+
+
+def build(name, grade=G142):
+    """The run of that 142 MHz name at the grade."""
+    if grade is G142:
+        return BUILDERS[name]()
+    return GRADED[name](grade=grade)

@@ -21,9 +21,9 @@ CARRIER = ("cphase", "cfreq", "cint", "fd_i", "fd_q", "acq_state", "acq_step", "
            "lock_cnt")
 
 
-def clk_time(edge):
+def clk_time(edge, period=CLK_PERIOD):
     """Time in ps of clk_dsp edge k."""
-    return CLK_PERIOD * (edge + 1)
+    return period * (edge + 1)
 
 
 def pclk_time(edge):
@@ -86,8 +86,9 @@ class Transfer:
 class CtrModel:
     """ctr_top at NUM_CH channels, driven by the vector format's stimulus and APB transfers."""
 
-    def __init__(self, num_ch=NUM_CH, suppress=None, trace=None):
+    def __init__(self, num_ch=NUM_CH, suppress=None, trace=None, period=CLK_PERIOD):
         self.num_ch = num_ch
+        self.period = period
         self.suppress = suppress or {}
         self.trace = trace
         self.memory = [[0] * 256 for _ in range(num_ch)]
@@ -174,12 +175,12 @@ class CtrModel:
         self._log_status(0)
         for k in range(cycles):
             word = stim[k] if k < len(stim) else 1 << 29
-            drive = clk_time(k) - CLK_PERIOD // 2
+            drive = clk_time(k, self.period) - self.period // 2
             while pclk_time(pclk_edge) < drive:
                 self._pclk_edge(pclk_edge, by_setup, by_done)
                 pclk_edge += 1
             self._drive(word, drive)
-            while pclk_time(pclk_edge) < clk_time(k):
+            while pclk_time(pclk_edge) < clk_time(k, self.period):
                 self._pclk_edge(pclk_edge, by_setup, by_done)
                 pclk_edge += 1
             self._clk_edge(k)
@@ -356,7 +357,7 @@ class CtrModel:
         valid, tag, x_i, x_q = self.port
         self.input_reg = (e, valid, tag, x_i, x_q)
         self.slots = new_slots
-        self._log_status(clk_time(e))
+        self._log_status(clk_time(e, self.period))
 
     def _take_request(self, e, stored):
         """Edge A: load the configuration and restart channels; stored is acq_state as it was before edge A."""

@@ -4,6 +4,7 @@ import numpy as np
 
 import analysis
 import ctr_model as cm
+from grades import G142
 import registers as rg
 import stimulus as st
 import traffic as tr
@@ -25,13 +26,13 @@ PILOT_LOCK_LEVEL = 71
 TIMING_ERRORS = (0.06, -0.08, 0.04, -0.05, 0.07, -0.03)
 
 
-def frequency_word(hz):
+def frequency_word(hz, grade=G142):
     """Carrier NCO word in 2^-20 cycles per channel sample."""
-    return int(np.floor(hz / st.sample_rate(NUM_CH) * 2 ** 20 + 0.5))
+    return int(np.floor(hz / grade.sample_rate(NUM_CH) * 2 ** 20 + 0.5))
 
 
-def frequency_hz(word):
-    return word / 2 ** 20 * st.sample_rate(NUM_CH)
+def frequency_hz(word, grade=G142):
+    return word / 2 ** 20 * grade.sample_rate(NUM_CH)
 
 
 def gains(kp, ki):
@@ -49,9 +50,10 @@ def lock_word(error, on, off):
 class Run:
     """One bench run: stimulus words, APB transfers, and the channels' stimulus records."""
 
-    def __init__(self, name, cycles):
+    def __init__(self, name, cycles, grade=G142):
         self.name = name
         self.cycles = cycles
+        self.grade = grade
         self.start = TRAFFIC_START
         self.stim = []
         self.transfers = []
@@ -67,7 +69,7 @@ class Run:
     def simulate(self, suppress=None, keep_trace=True):
         """Run the model over this run; returns the model."""
         trace = [] if keep_trace else None
-        model = cm.CtrModel(NUM_CH, suppress=suppress, trace=trace)
+        model = cm.CtrModel(NUM_CH, suppress=suppress, trace=trace, period=self.grade.period_ps)
         transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge, t.access_address, t.setup)
                      for t in self.transfers]
         model.run(self.stim, transfers, self.cycles + 20)
@@ -109,30 +111,33 @@ class ChannelPlan:
         self.delay = delay
         self.seed = seed
 
-    def step(self):
-        return st.nominal_step(self.rate, NUM_CH)
+    def step(self, grade=G142):
+        return st.nominal_step(self.rate, NUM_CH, grade.clock_hz)
 
     def mode(self):
         return 1 if self.kind in ("vsb", "tone") else 0
 
 
-def make_streams(plans, count, start):
+def make_streams(plans, count, start, grade=G142):
     """Sample streams and analysis records of every channel."""
+    clock_hz = grade.clock_hz
     streams = []
     channels = {}
     for c, plan in enumerate(plans):
         rng = np.random.default_rng(plan.seed)
         if plan.kind == "qam":
             signal, symbols, scale = st.qam(rng, plan.order, plan.rate, count, NUM_CH, plan.ppm, plan.offset_hz,
-                                            plan.phase, delay=plan.delay)
+                                            plan.phase, delay=plan.delay, clock_hz=clock_hz)
             channels[c] = analysis.Channel(c, start, plan.rate, symbols, scale, plan.ppm, plan.delay, NUM_CH,
-                                           plan.order)
+                                           plan.order, clock_hz)
         elif plan.kind == "vsb":
             signal, symbols, scale = st.vsb(rng, plan.rate, count, NUM_CH, plan.ppm, plan.offset_hz, plan.phase,
-                                            delay=plan.delay, pilot=plan.pilot)
-            channels[c] = analysis.Channel(c, start, plan.rate, symbols, scale, plan.ppm, plan.delay, NUM_CH)
+                                            delay=plan.delay, pilot=plan.pilot, clock_hz=clock_hz)
+            channels[c] = analysis.Channel(c, start, plan.rate, symbols, scale, plan.ppm, plan.delay, NUM_CH,
+                                           clock_hz=clock_hz)
         elif plan.kind == "tone":
-            signal = st.tone(count, NUM_CH, plan.offset_hz, plan.amplitude, plan.phase, plan.step_at, plan.step_size)
+            signal = st.tone(count, NUM_CH, plan.offset_hz, plan.amplitude, plan.phase, plan.step_at, plan.step_size,
+                             clock_hz)
         elif plan.kind == "ramp":
             signal = st.ramp(count, plan.slope)
         else:
@@ -142,16 +147,16 @@ def make_streams(plans, count, start):
 
 
 def base_settings(plans, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING, threshold=CORNER_THRESHOLD,
-                  restart=True):
-    """Configuration writes for the plans; sweep is (f_start word, f_step word, K, P, D)."""
+                  restart=True, grade=G142):
+    """Configuration writes for the plans; sweep is (f_start word, f_step word, K, P, D) at the grade's rate."""
     mode = 0
     for c, plan in enumerate(plans):
         mode |= plan.mode() << c
     if restart:
         mode |= ((1 << NUM_CH) - 1) << 8
-    settings = [(rg.TSTEP + 4 * c, plan.step()) for c, plan in enumerate(plans)]
+    settings = [(rg.TSTEP + 4 * c, plan.step(grade)) for c, plan in enumerate(plans)]
     settings += [(rg.TGAIN + 4 * c, gains(*plan.timing_gains)) for c, plan in enumerate(plans)]
-    settings += [(rg.VSTART + 4 * c, frequency_word(plan.start_hz) & 0xFFFF) for c, plan in enumerate(plans)
+    settings += [(rg.VSTART + 4 * c, frequency_word(plan.start_hz, grade) & 0xFFFF) for c, plan in enumerate(plans)
                  if plan.mode()]
     settings += [(rg.CGAIN, gains(*carrier)), (rg.CORNER, threshold), (rg.LOCK, lock_word(*lock))]
     if any(plan.mode() for plan in plans):
@@ -164,7 +169,7 @@ def base_settings(plans, carrier=CARRIER_GAINS, sweep=None, lock=LOCK_SETTING, t
     return settings
 
 
-def place_timing(plans, start):
+def place_timing(plans, start, grade=G142):
     """Set each plan's delay so that its first symbol is timing_error late; traffic starts at edge start.
 
     The timing NCO is at its reset values when the channel's first sample arrives. That sample makes an
@@ -174,27 +179,28 @@ def place_timing(plans, start):
     for c, plan in enumerate(plans):
         if plan.timing_error is None:
             continue
-        position = -3 / st.sample_rate(NUM_CH) * plan.rate * (1 + plan.ppm * 1e-6)
+        position = -3 / grade.sample_rate(NUM_CH) * plan.rate * (1 + plan.ppm * 1e-6)
         plan.delay = (position - plan.timing_error) % 1.0
 
 
-def traffic_run(name, cycles, plans, settings, more_settings=None, more_at=None):
+def traffic_run(name, cycles, plans, settings, more_settings=None, more_at=None, grade=G142):
     """A run whose settings are applied after reset, with round-robin traffic from the edge after that edge A.
 
     more_settings, when given, are applied under traffic by a second CTRL write, from pclk edge more_at
     or at once.
     """
-    run = Run(name, cycles)
-    run.transfers, edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES) + 1)
-    start = tr.apply_edge(edge - 3) + 1
+    run = Run(name, cycles, grade)
+    period = grade.period_ps
+    run.transfers, edge = tr.program(settings, tr.first_active_pclk(tr.RESET_CYCLES, period=period) + 1)
+    start = tr.apply_edge(edge - 3, period) + 1
     if more_settings is not None:
         more, edge = tr.program(more_settings, more_at or edge)
         run.transfers += more
     run.next_edge = edge
     run.start = start
-    place_timing(plans, start)
+    place_timing(plans, start, grade)
     count = (cycles - start) // NUM_CH + 1
-    streams, run.channels = make_streams(plans, count, start)
+    streams, run.channels = make_streams(plans, count, start, grade)
     run.stim = tr.interleave(streams, NUM_CH, start, cycles)
     run.window = (start, cycles - 1)
     return run

@@ -11,13 +11,13 @@ CORNER_LEVEL = 640
 VSB_RMS = 420.0
 
 
-def sample_rate(num_ch):
-    return CLOCK_HZ / num_ch
+def sample_rate(num_ch, clock_hz=CLOCK_HZ):
+    return clock_hz / num_ch
 
 
-def nominal_step(symbol_rate, num_ch):
+def nominal_step(symbol_rate, num_ch, clock_hz=CLOCK_HZ):
     """TSTEP value: round(65536 Fs / (2 Rsym)), U4.16."""
-    return int(np.floor(65536 * sample_rate(num_ch) / (2 * symbol_rate) + 0.5))
+    return int(np.floor(65536 * sample_rate(num_ch, clock_hz) / (2 * symbol_rate) + 0.5))
 
 
 def raised_cosine(t, rolloff):
@@ -42,9 +42,9 @@ def vsb_symbols(rng, count, pilot=VSB_PILOT):
     return rng.choice(np.arange(-7, 8, 2), count).astype(float) + pilot
 
 
-def shape(symbols, pulse, symbol_rate, ppm, num_ch, count, delay=0.0):
+def shape(symbols, pulse, symbol_rate, ppm, num_ch, count, delay=0.0, clock_hz=CLOCK_HZ):
     """Sum of symbols times pulse at the channel's sample instants; ppm offsets the symbol rate."""
-    fs = sample_rate(num_ch)
+    fs = sample_rate(num_ch, clock_hz)
     period = 1.0 / (symbol_rate * (1 + ppm * 1e-6))
     times = np.arange(count) / fs
     position = times / period - delay
@@ -58,31 +58,34 @@ def shape(symbols, pulse, symbol_rate, ppm, num_ch, count, delay=0.0):
     return out
 
 
-def qam(rng, order, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.0, corner=CORNER_LEVEL, delay=0.0):
+def qam(rng, order, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.0, corner=CORNER_LEVEL, delay=0.0,
+        clock_hz=CLOCK_HZ):
     """Raised-cosine shaped QAM with a carrier offset; the corner points sit at +/-corner per rail."""
-    period_count = int(count * symbol_rate / sample_rate(num_ch)) + 2 * SPAN + 4
+    period_count = int(count * symbol_rate / sample_rate(num_ch, clock_hz)) + 2 * SPAN + 4
     symbols = qam_symbols(rng, order, period_count)
-    signal = shape(symbols, lambda t: raised_cosine(t, ANNEX_A_ROLLOFF), symbol_rate, ppm, num_ch, count, delay)
+    signal = shape(symbols, lambda t: raised_cosine(t, ANNEX_A_ROLLOFF), symbol_rate, ppm, num_ch, count, delay,
+                   clock_hz)
     scale = corner / (np.sqrt(order) - 1)
-    return rotate(signal * scale, offset_hz, phase, num_ch), symbols, scale
+    return rotate(signal * scale, offset_hz, phase, num_ch, clock_hz), symbols, scale
 
 
-def vsb(rng, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.0, rms=VSB_RMS, delay=0.0, pilot=VSB_PILOT):
+def vsb(rng, symbol_rate, count, num_ch, ppm=0.0, offset_hz=0.0, phase=0.0, rms=VSB_RMS, delay=0.0, pilot=VSB_PILOT,
+        clock_hz=CLOCK_HZ):
     """8-VSB with its pilot at 0 Hz: real symbols on a raised-cosine pulse of twice the period, shifted up by Rsym/4."""
-    period_count = int(count * symbol_rate / sample_rate(num_ch)) + 2 * SPAN + 4
+    period_count = int(count * symbol_rate / sample_rate(num_ch, clock_hz)) + 2 * SPAN + 4
     symbols = vsb_symbols(rng, period_count, pilot)
 
     def pulse(t):
         return raised_cosine(t / 2, VSB_ROLLOFF) * np.exp(0.5j * np.pi * t)
 
-    signal = shape(symbols, pulse, symbol_rate, ppm, num_ch, count, delay)
+    signal = shape(symbols, pulse, symbol_rate, ppm, num_ch, count, delay, clock_hz)
     scale = rms / np.sqrt(np.mean(np.abs(signal) ** 2) / 2)
-    return rotate(signal * scale, offset_hz, phase, num_ch), symbols, scale
+    return rotate(signal * scale, offset_hz, phase, num_ch, clock_hz), symbols, scale
 
 
-def rotate(signal, offset_hz, phase, num_ch):
+def rotate(signal, offset_hz, phase, num_ch, clock_hz=CLOCK_HZ):
     n = np.arange(len(signal))
-    return signal * np.exp(1j * (2 * np.pi * offset_hz * n / sample_rate(num_ch) + phase))
+    return signal * np.exp(1j * (2 * np.pi * offset_hz * n / sample_rate(num_ch, clock_hz) + phase))
 
 
 def quantize(signal):
@@ -92,10 +95,10 @@ def quantize(signal):
     return i.tolist(), q.tolist()
 
 
-def tone(count, num_ch, offset_hz, amplitude, phase=0.0, step_at=None, step=0.0):
+def tone(count, num_ch, offset_hz, amplitude, phase=0.0, step_at=None, step=0.0, clock_hz=CLOCK_HZ):
     """Constant-envelope carrier (a VSB pilot alone) with a phase step from sample step_at on."""
     n = np.arange(count)
-    angle = 2 * np.pi * offset_hz * n / sample_rate(num_ch) + phase
+    angle = 2 * np.pi * offset_hz * n / sample_rate(num_ch, clock_hz) + phase
     if step_at is not None:
         angle = angle + np.where(n >= step_at, step, 0.0)
     return amplitude * np.exp(1j * angle)

@@ -24,38 +24,38 @@ def interleave(streams, num_ch, start, cycles, reset_cycles=RESET_CYCLES):
     return stim
 
 
-def first_active_pclk(reset_release_cycle, test_mode=False):
+def first_active_pclk(reset_release_cycle, test_mode=False, period=cm.CLK_PERIOD):
     """First pclk edge at which the pclk domain is out of reset, for rst_n rising in stim word k.
 
     The synchronizer takes two edges; test_mode bypasses it.
     """
-    rise = cm.clk_time(reset_release_cycle) - cm.CLK_PERIOD // 2
+    rise = cm.clk_time(reset_release_cycle, period) - period // 2
     m = 0
     while cm.pclk_time(m) < rise:
         m += 1
     return m if test_mode else m + 2
 
 
-def apply_edge(pclk_edge):
+def apply_edge(pclk_edge, period=cm.CLK_PERIOD):
     """Edge A of a CTRL write that completes at pclk_edge: the third clk_dsp edge after it."""
     k = 0
-    while cm.clk_time(k) < cm.pclk_time(pclk_edge):
+    while cm.clk_time(k, period) < cm.pclk_time(pclk_edge):
         k += 1
     return k + 2
 
 
-def cycle_after(pclk_edge):
+def cycle_after(pclk_edge, period=cm.CLK_PERIOD):
     """First stim word driven after pclk edge pclk_edge."""
     k = 0
-    while cm.clk_time(k) - cm.CLK_PERIOD // 2 <= cm.pclk_time(pclk_edge):
+    while cm.clk_time(k, period) - period // 2 <= cm.pclk_time(pclk_edge):
         k += 1
     return k
 
 
-def pclk_after(cycle):
+def pclk_after(cycle, period=cm.CLK_PERIOD):
     """First pclk edge after clk_dsp edge cycle."""
     m = 0
-    while cm.pclk_time(m) < cm.clk_time(cycle):
+    while cm.pclk_time(m) < cm.clk_time(cycle, period):
         m += 1
     return m
 

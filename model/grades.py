@@ -1,0 +1,26 @@
+"""Speed grades of block ctr: the clk_dsp rate, which sets every channel's sample rate, and the bench's period."""
+
+import ctr_model as cm
+import stimulus as st
+
+
+class Grade:
+    """One clk_dsp grade: its rate in Hz and the period in ps at which the bench drives it."""
+
+    def __init__(self, name, clock_hz, period_ps, prefix):
+        self.name = name
+        self.prefix = prefix
+        self.clock_hz = clock_hz
+        self.period_ps = period_ps
+
+    def sample_rate(self, num_ch):
+        return self.clock_hz / num_ch
+
+    def cycles(self, cycles):
+        """A run length or event cycle of the 142 MHz runs, moved so that as many symbols pass before it."""
+        return int(round(cycles * self.clock_hz / G142.clock_hz))
+
+
+# the 160 MHz grade's bench runs carry a prefix, so that both grades' cases stand side by side
+G142 = Grade("142 MHz", st.CLOCK_HZ, cm.CLK_PERIOD, "")
+G160 = Grade("160 MHz", 160e6, 6250, "g160_")
