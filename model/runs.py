@@ -198,6 +198,7 @@ def traffic_run(name, cycles, plans, settings, more_settings=None, more_at=None,
         run.transfers += more
     run.next_edge = edge
     run.start = start
+    run.plans = plans
     place_timing(plans, start, grade)
     count = (cycles - start) // NUM_CH + 1
     streams, run.channels = make_streams(plans, count, start, grade)

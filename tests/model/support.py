@@ -1,4 +1,4 @@
-"""Shared set-up of the model tests: the model's folder on the path and one simulation per bench run."""
+"""Shared set-up of the model tests: the model's folder on the path and one simulation per bench run and grade."""
 
 import functools
 import pathlib
@@ -7,11 +7,12 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import bench_runs  # noqa: E402
+from grades import G142  # noqa: E402
 
 
 @functools.lru_cache(maxsize=None)
-def simulated(name):
-    """The bench run of that name, simulated once with its trace."""
-    run = bench_runs.BUILDERS[name]()
+def simulated(name, grade=G142):
+    """The bench run of that name at the grade, simulated once with its trace."""
+    run = bench_runs.build(name, grade)
     run.simulate()
     return run
