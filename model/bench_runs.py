@@ -516,6 +516,8 @@ BUILDERS = {
     "restart": restart,
     "apb": apb,
     "timing_slow": timing_slow,
+    "g160_qam_fast": lambda: qam_fast(G160),
+    "g160_acquisition": lambda: acquisition(grade=G160),
 }
 
 # the runs that take a speed grade, by their 142 MHz names
