@@ -32,7 +32,8 @@ when ``rst_n`` falls.
      - in
      - --
      - --
-     - data path clock, 142 MHz (7.04 ns)
+     - data path clock, 142 MHz (7.04 ns) or 160 MHz (6.25 ns) by speed
+       grade
    * - ``rst_n``
      - 1
      - in
@@ -191,7 +192,8 @@ Modes
    * - ``func``
      - 0
      - 0
-     - ``clk_dsp`` 7.04 ns, ``pclk`` 20 ns, asynchronous
+     - ``clk_dsp`` 7.04 ns (142 MHz grade) or 6.25 ns (160 MHz grade),
+       ``pclk`` 20 ns, asynchronous
    * - ``shift``
      - 1
      - 1
@@ -257,13 +259,14 @@ case, across tag errors too (Design review findings, Later findings, LR-1).
 The tag-error count and sticky bit change at edge 1 of the offending sample.
 They are read in ``ERRCOUNT`` and ``STATUS`` and cleared by ``CLEAR_ERR``.
 
-Each channel's samples are complex baseband at 142 MHz / ``NUM_CH``
-(23.67 MS/s). A QAM channel is centred on 0 Hz. A VSB channel has its pilot
-at 0 Hz nominal and its data band above it, from 0 to Rsym/2 (5.38 MHz at
-10.76 Msym/s). The residual offset of a QAM carrier or a VSB pilot from 0 Hz
-must lie within the range of ``cfreq``, +/-739 kHz at 23.67 MS/s. A VSB
-channel centred on its 6 MHz band has its pilot 2.69 MHz (Rsym/4) from
-0 Hz, which the carrier loop cannot track.
+Each channel's samples are complex baseband at the ``clk_dsp`` rate divided
+by ``NUM_CH`` (23.67 MS/s at 142 MHz, 26.67 MS/s at 160 MHz). A QAM channel
+is centred on 0 Hz. A VSB channel has its pilot at 0 Hz nominal and its data
+band above it, from 0 to Rsym/2 (5.38 MHz at 10.76 Msym/s). The residual
+offset of a QAM carrier or a VSB pilot from 0 Hz must lie within the range of
+``cfreq``, +/-739 kHz at 142 MHz and +/-833 kHz at 160 MHz. A VSB channel
+centred on its 6 MHz band has its pilot 2.69 MHz (Rsym/4) from 0 Hz, which
+the carrier loop cannot track.
 
 Equalizer stream
 ================
@@ -284,7 +287,8 @@ average interpolant rate of a channel is twice its symbol rate.
    * - output latency
      - The interpolant of a sample with edge 0 at *a* is registered onto the
        out ports at edge *a* + 6 and sampled by the equalizers at edge
-       *a* + 7: 7 ``clk_dsp`` cycles (49.28 ns), fixed.
+       *a* + 7: 7 ``clk_dsp`` cycles (49.28 ns at 142 MHz, 43.75 ns at
+       160 MHz), fixed.
    * - ``out_valid``
      - 1 for one cycle for each interpolant. It is 0 in every cycle whose
        sample was dropped, absent or made no interpolant.
@@ -854,6 +858,147 @@ Bits for channels ``NUM_CH`` and above (``MODE`` [7:6] and [15:14], ``STATUS``
 ``CTRL`` write with bits [1:0] both 0 while no transfer is pending completes
 without error and does nothing. Bits [31:2] of a ``CTRL`` write are ignored.
 
+Settings by clock rate
+----------------------
+
+The block is made in two speed grades, with ``clk_dsp`` at 142 MHz (7.04 ns)
+or at 160 MHz (6.25 ns). Its logic counts cycles and samples, not time. Each
+channel's sample rate Fs is the ``clk_dsp`` rate divided by ``NUM_CH``:
+23.67 MS/s at 142 MHz and 26.67 MS/s at 160 MHz. A setting that holds a step
+per sample depends on Fs. A setting in symbols or in LSB of a signal does
+not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - setting
+     - value
+     - at 160 MHz against 142 MHz
+   * - ``W`` (``TSTEP[c]``)
+     - round(65536 Fs / (2 Rsym))
+     - new value for every symbol rate
+   * - ``f_start``, ``f_step``, ``f_vsb``
+     - round(2^20 f / Fs) for a frequency f, as S16. One LSB is 22.57 Hz at
+       142 MHz and 25.43 Hz at 160 MHz. ``cfreq`` spans +/-739.6 kHz and
+       +/-833.3 kHz.
+     - new value for every frequency
+   * - ``KPC``, ``KIC``
+     - The carrier loop corrects once a symbol a frequency that acts on
+       every sample, so its gains per symbol grow with Fs / Rsym.
+     - The gains per symbol are 160/142 = 1.127 times those at 142 MHz with
+       the same exponents. That is 0.17 of one exponent step, so the same
+       exponents are the nearest setting.
+   * - ``KPT``, ``KIT``
+     - ``tctl`` moves the interpolant by ``tctl`` / 65536 of a symbol period
+       in each symbol, at any Fs.
+     - same
+   * - ``KM1``, ``PM1``, ``DM1``
+     - steps, passes, and a dwell in on-time symbols
+     - same. A sweep lasts as long in time and 160/142 times as many
+       ``clk_dsp`` cycles.
+   * - ``T``, ``LOCK_ERR``, ``L``
+     - levels in LSB of ``z`` and of the carrier error
+     - same
+   * - ``LOCK_ON``, ``LOCK_OFF``
+     - counts of carrier errors, one a symbol at most
+     - same
+
+No register holds a time in ``clk_dsp`` cycles. The fixed latencies are
+cycles at both grades: the output latency of 7 cycles is 49.28 ns at 7.04 ns
+and 43.75 ns at 6.25 ns, and the loop latency is 2 samples of the channel.
+
+The runs of the reference model and the bench use these timing steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - symbol rate
+     - ``W`` at 142 MHz
+     - ``W`` at 160 MHz
+   * - 6.952 Msym/s (Annex A QAM)
+     - 111552 (0x1B3C0)
+     - 125692 (0x1EAFC)
+   * - 10.76 Msym/s (VSB)
+     - 72073 (0x11989)
+     - 81209 (0x13D39)
+   * - 11.8 Msym/s (QAM)
+     - 65721 (0x100B9)
+     - 74052 (0x12144)
+
+They use these carrier words, written as the low 16 bits of the signed
+value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - frequency
+     - use
+     - 142 MHz
+     - 160 MHz
+   * - -200 kHz, 25 kHz
+     - ``f_start``, ``f_step`` (``acquisition``)
+     - -8861, 1108
+     - -7864, 983
+   * - -100 kHz, 12.5 kHz
+     - ``f_start``, ``f_step`` (``sweep_change``, first)
+     - -4431, 554
+     - -3932, 492
+   * - -96 kHz, 8 kHz
+     - ``f_start``, ``f_step`` (``sweep_change``, second)
+     - -4253, 354
+     - -3775, 315
+   * - -80 kHz, 10 kHz
+     - ``f_start``, ``f_step`` (``qam_fast``)
+     - -3544, 443
+     - -3146, 393
+   * - 450 kHz, 12.5 kHz
+     - ``f_start``, ``f_step`` (``carrier_wrap``)
+     - 19938, 554
+     - 17695, 492
+   * - 600 kHz
+     - ``f_start`` (``qam256_offset``)
+     - 26584
+     - 23593
+   * - 40 kHz
+     - ``f_vsb`` (``vsb``)
+     - 1772
+     - 1573
+   * - -600 kHz
+     - ``f_vsb`` (``carrier_wrap``)
+     - -26584
+     - -23593
+   * - -146, +124, +27 kHz
+     - ``f_vsb`` of channels 1, 3, 5 (``acquisition``, first)
+     - -6469, 5494, 1196
+     - -5741, 4876, 1062
+   * - -154, +117, +33 kHz
+     - ``f_vsb`` of channels 1, 3, 5 (``acquisition``, restart)
+     - -6823, 5184, 1462
+     - -6056, 4601, 1298
+
+Every other setting of these runs is the same at both grades: ``KPT``,
+``KIT`` = 0, 7 at 6.952 Msym/s, 1, 6 at 11.8 Msym/s and 1, 8 for VSB;
+``KPC``, ``KIC`` = 4, 10 (6, 12 in ``qam256_offset``, 2, 8 in ``vsb``);
+``T`` = 2800 (3000 for 256-QAM); ``LOCK_ERR``, ``LOCK_ON``, ``LOCK_OFF`` =
+200, 24, 8 (100, 31, 16 in ``qam256_offset``, 1000, 24, 8 in ``vsb`` and
+``acquisition``); ``L`` = 71; and the sweep sizes (Bench vectors, Loop
+settings).
+
+The model runs ``acquisition``, ``qam_fast``, ``qam256_offset``,
+``sweep_change``, ``carrier_wrap`` and ``vsb`` with the 160 MHz settings and
+judges them by the bars of the 142 MHz runs (``tests/model/test_grade160.py``).
+Sweep, seed, carrier tracking, VSB pull-in and lock, phase wraps, and timing
+lock at 6.952 and 11.8 Msym/s meet them. Three bars are missed. The VSB
+timing lock misses on all six channels of ``vsb``, against four at 142 MHz
+(see Open point). Channel 4 of ``qam_fast`` holds its timing error near half
+a symbol, the Gardner detector's null, and its symbol count slips 20 times.
+Channel 3 of ``qam256_offset`` decides 1 of 17 corner points wrongly after
+lock. The corner errors also appear at 142 MHz with three other stimulus
+seeds, and the slips at 160 MHz with one of three.
+
 Configuration transfer
 ======================
 
@@ -889,7 +1034,8 @@ whole, at one edge (edge *A*).
      - acknowledge has passed two stages; the transfer is no longer pending
        and ``CTRL[0]`` reads 0 from the next setup phase
 
-Edge *A* therefore lies 14.08 to 21.12 ns after *P*, and the transfer is
+Edge *A* therefore lies 2 to 3 ``clk_dsp`` periods after *P* (14.08 to
+21.12 ns at 142 MHz, 12.5 to 18.75 ns at 160 MHz), and the transfer is
 pending for 2 or 3 ``pclk`` cycles after *P*. A synchronizer whose input
 changes close to its sampling edge can resolve one edge later in silicon.
 Edge *A* is then the fourth ``clk_dsp`` edge after *P*, and pending can last
@@ -993,8 +1139,8 @@ the words it uses before it reads them.
 
 Each domain releases the reset through its own two-stage synchronizer. Its
 first active edge is the third rising edge of its clock after ``rst_n``
-rises: 14.08 to 21.12 ns for ``clk_dsp`` and 40 to 60 ns for ``pclk`` at the
-nominal periods.
+rises: 14.08 to 21.12 ns (12.5 to 18.75 ns at 160 MHz) for ``clk_dsp`` and
+40 to 60 ns for ``pclk`` at the nominal periods.
 
 .. list-table::
    :header-rows: 1
@@ -1141,6 +1287,7 @@ Open point
 ==========
 
 The model test of VSB timing lock fails on channels 0, 2, 4 and 5 (Design
-review findings, Later findings, LR-2, and Second plan review, SR-1). The
-bench run ``vsb`` matches the reference model bit for bit. Whether the
+review findings, Later findings, LR-2, and Second plan review, SR-1). With
+the 160 MHz settings it fails on all six channels. The bench run ``vsb``
+matches the reference model bit for bit. Whether the
 timing loop of a VSB channel locks is open.
