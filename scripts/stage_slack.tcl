@@ -1,19 +1,7 @@
 # worst setup slack by pipeline stage at one corner: each register's data pin is sorted into the stage whose
-# logic ends at it, by the register's name (sN_ registers end stage N; the context groups end at their write
-# edge: stored_a stage 2, stored_b stage 3, stored_c stage 8); the rest (crossings, bank, engine) is "other"
+# logic ends at it, by the register's name (scripts/stages.tcl)
 source scripts/load_corner.tcl
-
-proc stage_of {name} {
-    if {[regexp {\.s([0-9])_} $name -> stage]} {
-        return $stage
-    }
-    foreach {pattern stage} {*stored_a* 2 *stored_b* 3 *stored_c* 8} {
-        if {[string match $pattern $name]} {
-            return $stage
-        }
-    }
-    return other
-}
+source scripts/stages.tcl
 
 set ends 0
 foreach pin [all_registers -data_pins] {
