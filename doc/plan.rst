@@ -1260,6 +1260,274 @@ and it is timed for recovery and removal. In sign-off run 15, mode ``func``,
 the worst recovery slack is 1.540 ns at the slow corner and the worst removal
 slack 0.348 ns at the fast corner.
 
+Speed grade 160 MHz
+===================
+
+The 160 MHz grade runs ``clk_dsp`` at 6.25 ns in mode ``func``
+(``constraints/ctr_func_g160.sdc``). Every other constraint is that of the
+142 MHz grade: 0.2 ns of setup and 0.05 ns of hold uncertainty, 5% derates
+early and late, the slow corner for setup and the fast corner for hold,
+``in_*`` 2.8 ns and ``out_*`` 3.2 ns against ``clk_dsp``, and ``apb_*`` 9 ns
+against ``pclk``. One new layout must sign off at both periods. This section
+times the base layout of release 1.1 at 6.25 ns and plans the fixes for each
+miss.
+
+Timing of run 18 at 6.25 ns
+---------------------------
+
+Run 18 is the base layout of release 1.1 (7a7ba05), signed off at 7.04 ns
+with +0.342 ns of setup slack. ``scripts/grade_paths.tcl`` (commit 0b5a366)
+times its final netlist with the parasitics that sign-off run 18 extracted,
+in the session of the register-file report: the parasitics are read before
+and after the constraints, clocks are propagated and on-chip variation is
+on. The figures below come from these two commands, run from the
+repository's root on 0b5a366 with run 18's build in ``build/ctr`` and its
+sign-off run in ``build/signoff/r18``::
+
+    NETLIST=build/ctr/final.v SDC=constraints/ctr_func_g160.sdc \
+        SPEF=build/signoff/r18/parasitics/slow_1p08V_125C.spef CORNER=slow \
+        REPORT=grade_paths_slow.rpt openroad -no_splash -exit scripts/grade_paths.tcl
+    NETLIST=build/ctr/final.v SDC=constraints/ctr_func_g160.sdc \
+        SPEF=build/signoff/r18/parasitics/fast_1p32V_m40C.spef CORNER=fast \
+        REPORT=grade_paths_fast.rpt openroad -no_splash -exit scripts/grade_paths.tcl
+
+With ``constraints/ctr_func.sdc`` in place of the grade's file, the same
+session gives +0.342 ns of setup slack at the slow corner and +0.090 ns of
+hold slack at the fast corner, which are sign-off run 18's figures. The
+typical corner and mode ``shift`` were not timed at 6.25 ns.
+
+At 6.25 ns the block misses setup at the slow corner by 0.448 ns. 247
+endpoints fail, with a TNS of -27.859 ns. Every failing endpoint is a
+register's ``D`` pin, and no port path fails. Stages 5 and 8 pass, and
+every other stage misses. The stage of a register follows its name, as in
+``scripts/stage_slack.tcl``. The column "launched" gives the worst setup
+slack, in ns, of the paths that the stage's worst register starts.
+
+=====  =========  =======  =======  =========  ========  ======================================
+stage  endpoints  failing  TNS, ns  worst, ns  launched  worst endpoint
+=====  =========  =======  =======  =========  ========  ======================================
+1      177        14       -1.541   -0.229     +4.893    ``u_tnco.s1_tacc[18]``
+2      748        13       -1.756   -0.247     -0.084    ``u_cnco.s2_dphase[13]``
+3      178        26       -2.997   -0.147     +0.036    ``u_farrow.s3_y_i[10]``
+4      106        9        -0.997   -0.198     +3.147    ``u_derot.s4_i_cos[22]``
+5      58         0        0        +0.186     -0.061    ``u_derot.s5_z_q[3]``
+6      254        32       -3.562   -0.448     +1.981    ``u_cpd.s6_ec_valid``
+7      227        59       -11.304  -0.405     +4.509    ``u_acq.s7_metric[14]``
+8      1,100      0        0        +0.842     +4.926    ``u_ctx.g_channel[4].stored_c[48]``
+other  1,893      94       -5.702   -0.196     +4.803    ``u_acq.g_channel[3].stored_data[22]``
+=====  =========  =======  =======  =========  ========  ======================================
+
+The failing registers fall into these groups (slow corner, 6.25 ns). The
+last column is the worst setup slack of the paths that the group starts.
+
+==================================  =====  =========  ============
+registers                           count  worst, ns  launched, ns
+==================================  =====  =========  ============
+``u_cpd.s6_ec_valid``               1      -0.448     +1.981
+``u_acq.s7_metric``                 13     -0.405     +4.243
+``u_tloop.s7_timing``               16     -0.293     +4.331
+``u_ted.s6_e``                      12     -0.275     -0.293
+``u_cnco.s2_dphase``                10     -0.247     -0.135
+``u_tnco.s1_tacc``                  8      -0.229     +4.854
+``u_cloop.s7_carrier``              30     -0.214     +4.383
+``u_derot.s4_*``                    9      -0.198     +1.830
+``u_acq.g_channel[c].stored_data``  8      -0.196     +4.769
+``u_acq.capture``                   86     -0.171     -0.196
+``u_fd4.s6_z2_*``                   18     -0.153     -0.347
+``u_farrow.s3_y_*``                 22     -0.147     -0.198
+``u_sincos.s3_*``                   4      -0.135     +0.172
+``u_cpd.s6_ec``                     1      -0.130     -0.075
+``u_farrow.s1_*``, ``s2_p_*``       9      -0.119     +0.012
+==================================  =====  =========  ============
+
+The ten worst paths end in stages 6 and 7. The cells named are the slowest
+on each path, with their delay at the slow corner.
+
+=========  ======================  =========================  ====================================================================
+slack, ns  start                   end                        slowest cells, ns
+=========  ======================  =========================  ====================================================================
+-0.448     ``u_derot.s5_z_q[11]``  ``u_cpd.s6_ec_valid``      ``_5300_`` inv_1 0.633, ``rebuffer596`` buf_4 0.480
+-0.405     ``u_fd4.s6_z2_i[3]``    ``u_acq.s7_metric[14]``    ``u_acq._07069_`` nor2_1 0.291, ``u_acq._08334_`` a21o_2 0.274
+-0.396     ``u_fd4.s6_z2_i[3]``    ``u_acq.s7_metric[12]``    ``u_acq._07069_`` nor2_1 0.291, ``u_acq._07884_`` a21o_2 0.240
+-0.362     ``u_fd4.s6_z2_i[3]``    ``u_acq.s7_metric[13]``    ``u_acq._07069_`` nor2_1 0.291, ``u_acq._08334_`` a21o_2 0.274
+-0.306     ``u_fd4.s6_z2_i[3]``    ``u_acq.s7_metric[9]``     ``u_acq._07069_`` nor2_1 0.291, ``u_acq._07884_`` a21o_2 0.240
+-0.293     ``u_ted.s6_e[11]``      ``u_tloop.s7_timing[32]``  ``u_ted.s6_e[11]`` clock to Q 0.614, ``u_tloop._0888_`` and4_1 0.437
+-0.282     ``u_ted.s6_e[1]``       ``u_tloop.s7_timing[19]``  ``u_tloop._0884_`` and4_2 0.427, ``u_tloop._1531_`` a21o_2 0.291
+-0.280     ``u_ted.s6_e[1]``       ``u_tloop.s7_timing[31]``  ``u_tloop._0884_`` and4_2 0.427, ``u_tloop._1531_`` a21o_2 0.291
+-0.278     ``u_ted.s6_e[1]``       ``u_tloop.s7_timing[30]``  ``u_tloop._0884_`` and4_2 0.427, ``u_tloop._1531_`` a21o_2 0.291
+-0.275     ``u_ted.s6_e[1]``       ``u_tloop.s7_timing[23]``  ``u_tloop._0884_`` and4_2 0.427, ``u_tloop._1558_`` a21o_2 0.286
+=========  ======================  =========================  ====================================================================
+
+On every worst path the launch clock arrives 0.11 to 0.16 ns later (late
+derate) than the capture clock (early derate), of which the clock
+reconvergence pessimism gives back 0.037 to 0.101 ns.
+
+SRAM read path
+--------------
+
+Each SRAM's ``A_DOUT`` goes through a buffer and two gates into its capture
+register ``u_acq.capture[c]``. The access time from ``A_CLK`` to
+``A_DOUT`` is 5.419 to 5.478 ns at the slow corner with the 5% late
+derate, so 5.16 to 5.22 ns from the macro's Liberty at these loads. On the
+worst path (``g_sram[3]``) the SRAM's clock arrives at 1.467 ns (late
+derate) and the capture register's at 1.369 ns (early derate), and the
+clock reconvergence pessimism gives back 0.073 ns.
+
+============================  =========  ========  ==============  ================  ===============
+macro                         setup, ns  hold, ns  ``A_DOUT``, ns  inputs setup, ns  inputs hold, ns
+============================  =========  ========  ==============  ================  ===============
+``g_sram[0].u_sram.u_macro``  -0.100     +1.792    5.419           +4.346            +0.202
+``g_sram[1].u_sram.u_macro``  -0.139     +1.868    5.478           +4.329            +0.169
+``g_sram[2].u_sram.u_macro``  -0.136     +1.843    5.435           +4.371            +0.175
+``g_sram[3].u_sram.u_macro``  -0.171     +1.856    5.423           +4.261            +0.195
+``g_sram[4].u_sram.u_macro``  -0.110     +1.804    5.444           +4.341            +0.168
+``g_sram[5].u_sram.u_macro``  -0.049     +1.818    5.477           +4.367            +0.183
+============================  =========  ========  ==============  ================  ===============
+
+Setup and the access time are at the slow corner, hold at the fast corner.
+The inputs are the address, data and enables, registered next to each
+macro. 86 capture registers fail, the worst by 0.171 ns.
+
+Hold
+----
+
+Hold does not change with the period. At the fast corner the worst hold
+slack is +0.090 ns at both 7.04 ns and 6.25 ns, and the worst hold slack of
+every stage is the same at both periods (from +0.120 ns in stage 2 to
++0.195 ns in stage 1). The worst hold path is a scan hop from
+``u_acq.sram_read_enable[0]`` into ``SCD`` of
+``u_acq.g_channel[0].stored_address[1]``, a register behind the sweep clock
+gate.
+
+Causes
+------
+
+Cell locations below are read from run 18's ``final.def``.
+
+Stage 6. The derotator's output ``z`` crosses from ``u_derot`` to its
+stage-6 readers in one stage. In run 18's layout the derotator's cells on
+these paths lie at x = 430 to 810 um, west of the core's centre
+(x = 922 um), and the cells of ``u_fd4``, ``u_cpd`` and ``u_ted`` at
+x = 1,380 to 1,750 um. On the worst path the stretch from the output of
+``s5_z_q[11]`` to the third buffer at the far end takes 1.392 ns. Its
+first cell, an ``sg13g2_inv_1``, drives 0.133 pF. The corner test after it
+(the squares of ``z`` from ``u_fd4``, their sum and the compare) takes
+another 4.365 ns.
+
+Stage 7. ``u_acq.s7_metric`` takes z^4, the dwell sum, its saturation
+and the metric ``|Re| + |Im|`` in one stage. Its worst path has 40 cells in
+a patch of about 180 by 160 um, so it is logic, not wire.
+``u_tloop.s7_timing`` starts at ``u_ted.s6_e``, whose flip-flop drives
+62 fF (0.614 ns from clock to ``Q``). The cells of ``u_ted`` lie at
+x = 1,380 to 1,600 um and those of ``u_tloop`` at x = 990 to 1,110 um.
+
+Stage 1. The RA read path runs from ``u_in.s0_select`` at x = 525 um east
+to the read multiplexer at x = 848 um and back west to the timing NCO's
+adder at x = 320 to 390 um, with weak drivers on the long nets
+(``_5711_`` inv_1 0.359 ns, ``rebuffer6773`` buf_1 0.351 ns,
+``u_tnco._0740_`` and3_2 0.483 ns).
+
+Stages 2 and 3. ``u_cnco.s2_dphase`` takes the RB read, the product of
+``mu`` (16 bits) and the frequency word (16 bits), and its rounding. Its
+cells are spread from x = 325 to 745 um. The paths that it starts in stage 3 (the
+derotation phase and the sine/cosine table) miss as well, so the two stages
+miss in a chain. ``u_farrow.s3_y`` (Horner step 2, round, saturate) and the
+derotator products in stage 4 that it feeds miss in a chain too.
+
+Stage 4. Each bit of ``y`` drives the derotator's partial products through
+``sg13g2_inv_1`` cells of 0.29 to 0.31 ns each, three on the worst path.
+
+Acquisition engine. The shared adder's result drives the ``stored_data``
+registers of all six channels, next to SRAMs spread over 1,290 um
+(``u_acq._09622_`` 0.588 ns, ``rebuffer6887`` 0.620 ns). The capture
+registers miss because of the access time (5.419 to 5.478 ns) and the
+derated clock arrivals.
+
+Fixes planned
+-------------
+
+The fixes are ranked by expected gain. The flow's constraints already
+set 6.25 ns, so the layout's repair works at the grade's period. Useful skew
+is taken only where the registers' launched paths can give up the time at
+the slow corner and the hold slack at the fast corner covers the shift
+there. The tree's delay at the fast corner is about 0.43 of that at the slow
+corner (run 19: mean ``clk_dsp`` insertion 0.618 ns against 1.425 ns).
+
+#. Clock tree, useful skew (161 endpoints; stage 7 and the engine alone
+   carry -17.006 ns of the TNS).
+
+   * The six SRAM clock pins are taken from the ``clk_dsp`` tree 0.25 ns
+     ahead of the flip-flops' mean at the slow corner. This clears the 86
+     capture registers (worst -0.171 ns). It costs the SRAM inputs 0.25 ns
+     of their +4.261 ns of setup slack, raises their hold slack (+0.168 ns
+     at the fast corner), and costs ``A_DOUT`` hold at the capture
+     registers at most 0.11 ns of +1.792 ns.
+   * The stage-7 registers ``u_acq.s7_metric``, ``u_tloop.s7_timing`` and
+     ``u_cloop.s7_carrier`` (59 endpoints, worst -0.405 ns) get a later
+     clock. The paths that they start have +4.243 ns or more. Their hold
+     (stage 7 at least +0.149 ns at the fast corner) allows about 0.3 ns at
+     the slow corner. A larger shift needs hold buffers on the inputs that
+     come from registers whose clock does not move.
+   * The six sweep-gated clocks of ``u_acq`` (``stored_address`` and
+     ``stored_data``) are taken 0.25 ns later, after ``u_sweep_gate``.
+     ``stored_data`` (-0.196 ns) starts only the SRAM inputs (+4.261 ns),
+     and the SRAM inputs' hold rises. The block's worst hold path (+0.090 ns,
+     the scan hop into ``stored_address[1]``) then needs a hold buffer.
+   * ``u_tnco.s1_tacc`` (8 endpoints, -0.229 ns) gets a later clock. It
+     starts paths with +4.854 ns, and stage 1 holds at least +0.195 ns at
+     the fast corner.
+
+   No skew is planned for ``u_ted.s6_e``, ``u_fd4.s6_z2_*``,
+   ``u_cnco.s2_dphase``, ``u_farrow.s3_y_*`` and ``u_cpd.s6_ec``. Each of
+   them starts paths that miss too (-0.347 to -0.075 ns).
+
+#. Sizing and buffering. The repair at 6.25 ns resizes the weak drivers
+   on long nets: ``_5300_`` and ``rebuffer596`` (1.113 ns together) on
+   the stage-6 ``z`` wire, the stage-1 drivers above, the inverters on
+   ``y`` in stage 4, ``u_ted.s6_e``'s flip-flop, the adder's result in
+   ``u_acq`` and the buffer after each ``A_DOUT`` (0.223 ns on
+   ``g_sram[3]``). It serves stages 1 and 4, where weak drivers stand on
+   the worst paths. It does not close stage 6, whose corner test alone
+   takes 4.365 ns after the wire.
+
+#. Placement. The units get placement regions in the floorplan's
+   data-flow order, with ``u_ctx`` at the centre. The readers of ``z`` in
+   stages 6 and 7 (``u_ted``, ``u_fd4``, ``u_cpd``, ``u_tloop``,
+   ``u_cloop`` and the stage-7 logic of ``u_acq``) share one region beside
+   ``u_derot`` and ``u_ctx``, so that ``z`` reaches them over short wires
+   and ``u_ted`` sits beside ``u_tloop``. The long crossing east then falls
+   on paths with room: from the stage-7 registers to the SRAM interface
+   (+4.243 ns or more) and from ``s5_z`` to ``u_out``. ``u_tnco`` and
+   ``u_cnco`` each get one region beside the RA and RB read multiplexers.
+   The regions leave channels for the tree and the repair buffers. This
+   serves stages 1, 2, 6 and 7. The paths from the capture registers into
+   the peak search in stage 7 then cross the band too. The report gives
+   only the worst path that the capture registers start (-0.196 ns, into
+   the adder), not these.
+
+#. RTL, restructured within its stage. These are proposals. They move no
+   logic across an edge and change no cycle, latency or value, so the
+   model and the bench pass unchanged. The equivalence check against the
+   frozen RTL must show it for each. Each is listed in RTL freeze and outline, with
+   this section's report as the report that asks for it.
+
+   * ``u_cpd`` corner test: compare z_i^2 + z_q^2 + 128 with 256 T in one
+     adder tree, in place of rounding the sum first and comparing the
+     result with T. The test is the same for every ``z`` and T (stage 6,
+     -0.448 ns).
+   * ``u_cnco`` stage 2: add the rounding constant of ``rsh(mu F, 16)``
+     inside the product's partial-product tree, with Booth recoding of the
+     frequency word (stages 2 and 3 in a chain, -0.247 and -0.135 ns).
+   * ``u_farrow`` Horner step 2: add ``v0`` and the rounding constant
+     inside the product's tree (stages 3 and 4 in a chain, -0.147 and
+     -0.198 ns).
+
+   They are made only if the next layout with fixes 1 to 3 still misses in
+   these stages.
+
+The expected gains are estimates from run 18's paths. The next layout at
+6.25 ns measures them with the same script.
+
 RTL freeze and outline
 ======================
 
