@@ -1578,6 +1578,21 @@ set to 7.04 ns in ``constraints/ctr_flow.sdc``, the same synthesis gives
 36,113 cells, 4,794 registers and 829,399 um2, the figures of the patched
 RTL of release 1.1.
 
+The 160 MHz grade may ask for three more changes, each restructuring logic
+within its stage. They are proposed and not made. The report that asks for
+them is ``scripts/grade_paths.tcl`` on run 18's layout at 6.25 ns (Speed
+grade 160 MHz, Timing of run 18 at 6.25 ns). Each is made only if the next
+layout, with the clock, sizing and placement fixes of that section, still
+misses in its stage.
+
+* ``u_cpd``: the corner test compares z_i^2 + z_q^2 + 128 with 256 T in
+  one adder tree (stage 6, ``u_cpd.s6_ec_valid`` -0.448 ns).
+* ``u_cnco``: the rounding constant of ``rsh(mu F, 16)`` is added inside
+  the product's tree, with Booth recoding of the frequency word (stage 2,
+  ``u_cnco.s2_dphase`` -0.247 ns).
+* ``u_farrow``: Horner step 2 adds ``v0`` and the rounding constant inside
+  the product's tree (stage 3, ``u_farrow.s3_y_i`` -0.147 ns).
+
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
 1,627,785 um2.
