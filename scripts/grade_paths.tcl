@@ -70,7 +70,7 @@ proc cell_delays {path_end} {
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
-        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
             set cell [get_cells -of_objects $pin]
             lappend delays [list [expr {$arrival - $previous}] [get_full_name $cell] [get_property $cell ref_name]]
         }
