@@ -1276,12 +1276,12 @@ Timing of run 18 at 6.25 ns
 ---------------------------
 
 Run 18 is the base layout of release 1.1 (7a7ba05), signed off at 7.04 ns
-with +0.342 ns of setup slack. ``scripts/grade_paths.tcl`` (commit a0d1df3)
+with +0.342 ns of setup slack. ``scripts/grade_paths.tcl`` (commit 10c837a)
 times its final netlist with the parasitics that sign-off run 18 extracted,
 in the session of the register-file report: the parasitics are read before
 and after the constraints, clocks are propagated and on-chip variation is
 on. The figures below come from these two commands, run from the
-repository's root on a0d1df3 with run 18's build in ``build/ctr`` and its
+repository's root on 10c837a with run 18's build in ``build/ctr`` and its
 sign-off run in ``build/signoff/r18``::
 
     NETLIST=build/ctr/final.v SDC=constraints/ctr_func_g160.sdc \
