@@ -125,7 +125,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 # the project's own checks and reports on the build, its final netlist and the 142 MHz run's parasitics, and the
 # measurements at 160 MHz. The scripts run whatever the verdicts, so that a failed run still leaves every report;
 # the target fails at the end on any failing script and unless both verdicts are SIGNOFF PASS. Without --record the
-# check 'record' compares each run's figures with the committed runs/signoff.csv and runs/signoff_g160.csv;
+# check 'record' compares each run's figures with the committed runs/signoff.csv (rows ctr and ctr_g160);
 # --record would rewrite the copy's files and leave that check not applicable.
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
