@@ -1528,6 +1528,38 @@ corner (run 19: mean ``clk_dsp`` insertion 0.618 ns against 1.425 ns).
 The expected gains are estimates from run 18's paths. The next layout at
 6.25 ns measures them with the same script.
 
+First layout at 6.25 ns
+-----------------------
+
+Run 22 is the first layout built with the grade's constraints: the folded
+RTL synthesized with ``clk_dsp`` at 6.25 ns (``constraints/ctr_flow.sdc``)
+and laid out by ``make finish THREADS=8`` in the frozen outline with the
+floorplan, tree and spares of release 1.1 (runs/r22-grade160.rst). Fixes 1,
+3 and 4 were not made. Fix 2 came from the flow alone: synthesis maps for
+6.25 ns less its 0.8 ns of margin, and every repair works at 6.25 ns.
+
+================================  ==========  =========  =========  ===========
+figure, slow corner, 6.25 ns      synthesis   placed     global     flow's
+                                  estimate               route      extraction
+================================  ==========  =========  =========  ===========
+setup WNS, ``func``               -1.358 ns   +0.157 ns  +0.104 ns  +0.046 ns
+================================  ==========  =========  =========  ===========
+
+On the first route, sign-off's slow corner read -0.113 ns at 6.25 ns on one
+endpoint of 9,870: ``u_acq.s6_acq[46]`` to ``u_cloop.s7_carrier[5]``, where
+an ``sg13g2_o21ai_1`` drives 60 fF with a 0.93 ns slew. The flow's nominal
+extraction read +0.046 ns there. The ECO stage (``flow/eco.tcl``) took
+setup slack of 0 as its bar, so it repaired nothing. It now repairs to a
+setup margin of 0.2 ns (bcadf69): the flow's extraction then reads
++0.107 ns, and sign-off +0.066 ns at 6.25 ns and +0.856 ns at 7.04 ns.
+
+Stage slack of run 22 at 6.25 ns (``make measure_g160``, slow corner,
+flow's extraction): 0.188, 0.226, 0.179, 0.313, 0.770, 0.187, 0.181 and
+1.471 ns in stages 1 to 8, and 0.107 ns at the SRAM capture registers. The
+SRAM clock pins arrive 0.038 to 0.076 ns ahead of the flops' mean (slow
+corner) without useful skew. Stage 6 met by sizing alone, so the three RTL
+restructures stay proposals and are not made.
+
 RTL freeze and outline
 ======================
 
@@ -1581,9 +1613,10 @@ RTL of release 1.1.
 The 160 MHz grade may ask for three more changes, each restructuring logic
 within its stage. They are proposed and not made. The report that asks for
 them is ``scripts/grade_paths.tcl`` on run 18's layout at 6.25 ns (Speed
-grade 160 MHz, Timing of run 18 at 6.25 ns). Each is made only if the next
+grade 160 MHz, Timing of run 18 at 6.25 ns). Each was to be made only if the next
 layout, with the clock, sizing and placement fixes of that section, still
-misses in its stage.
+missed in its stage. The first layout at 6.25 ns (run 22) met in every
+stage without them, so none is made.
 
 * ``u_cpd``: the corner test compares z_i^2 + z_q^2 + 128 with 256 T in
   one adder tree (stage 6, ``u_cpd.s6_ec_valid`` -0.448 ns).
