@@ -43,6 +43,17 @@ def qam_figures(run, channel, after, offset_hz):
             f"corner errors {errors} of {corners}")
 
 
+def sweep_figures(run, c, offset_hz):
+    """Step that the peak search seeded and the step nearest the carrier, each with its frequency and SRAM word."""
+    cfg = run.model.active
+    words = run.model.memory[c][:cfg.km1 + 1]
+    steps = [R.frequency_hz(cfg.f_start + k * cfg.f_step, run.grade) for k in range(len(words))]
+    nearest = int(np.argmin([abs(f - offset_hz) for f in steps]))
+    peak = run.model.peak[c]
+    return (f"seed step {peak} ({steps[peak] / 1e3:+.1f} kHz, word {words[peak]}), "
+            f"nearest step {nearest} ({steps[nearest] / 1e3:+.1f} kHz, word {words[nearest]})")
+
+
 def vsb_figures(run, c, after, pilot_hz):
     """Symbols from edge after to the lock bit held to the end, and the integrator's mean offset from the pilot."""
     symbols = [s for s in run.trace if s.tag == c and s.ontime and s.edge > after]
@@ -79,6 +90,7 @@ def main():
         for c, channel in sorted(run.channels.items()):
             offset_hz = run.plans[c].offset_hz
             if channel.order:
+                print(f"  channel {c} sweep: {sweep_figures(run, c, offset_hz)}")
                 print(f"  channel {c} carrier: {qam_figures(run, channel, first, offset_hz)}")
             else:
                 print(f"  channel {c} pilot: {vsb_figures(run, c, last, offset_hz)}")
