@@ -38,11 +38,11 @@ def workload_plans(carrier_step_at=None, ramp_rate=QAM_FAST):
     ]
 
 
-def latency_run(name, cycles, ramp_rate, step_at=None, sweep=None):
+def latency_run(name, cycles, ramp_rate, step_at=None, sweep=None, grade=G142):
     plans = workload_plans(step_at, ramp_rate)
     if sweep is None:
-        sweep = (R.frequency_word(-200e3), R.frequency_word(25e3), 16, 1, 64)
-    run = R.traffic_run(name, cycles, plans, R.base_settings(plans, sweep=sweep))
+        sweep = (R.frequency_word(-200e3, grade), R.frequency_word(25e3, grade), 16, 1, 64)
+    run = R.traffic_run(name, cycles, plans, R.base_settings(plans, sweep=sweep, grade=grade), grade=grade)
     run.flags = 2
     return run
 
@@ -101,9 +101,10 @@ def find_latency_steps(builder, cycles):
     return run
 
 
-def workload():
-    cycles = 60000
-    run = find_latency_steps(lambda step_at: latency_run("workload", cycles, QAM_FAST, step_at), cycles)
+def workload(grade=G142):
+    cycles = grade.cycles(60000)
+    run = find_latency_steps(lambda step_at: latency_run(grade.prefix + "workload", cycles, QAM_FAST, step_at,
+                                                         grade=grade), cycles)
     run.flags = 3
     run.window = (run.start, cycles - 1)
     return run
@@ -518,10 +519,12 @@ BUILDERS = {
     "timing_slow": timing_slow,
     "g160_qam_fast": lambda: qam_fast(G160),
     "g160_acquisition": lambda: acquisition(grade=G160),
+    "g160_workload": lambda: workload(G160),
 }
 
 # the runs that take a speed grade, by their 142 MHz names
 GRADED = {
+    "workload": workload,
     "qam_fast": qam_fast,
     "qam256_offset": qam256_offset,
     "vsb": vsb,

@@ -21,8 +21,9 @@ class Grade:
         return int(round(cycles * self.clock_hz / G142.clock_hz))
 
 
-# The bench drives each grade at a multiple of 32 ps (7.04 and 6.24 ns), so that no clk_dsp edge falls on a pclk edge
-# (10 + 20 m ns). At 6.25 ns every sixteenth clk_dsp edge would, and the model and the simulator order such edges
-# differently. The 160 MHz grade's bench runs carry a prefix, so that both grades' cases stand side by side.
+# The bench drives the grades at 7.04 and 6.24 ns, at which no rising clk_dsp edge falls on a pclk edge (10 + 20 m ns).
+# At 6.25 ns every sixteenth would, and the model and the simulator order such edges differently. At 6.24 ns the
+# instant that drives word k (half a period before edge k) falls on a pclk edge for k = 62 (mod 125); no case changes
+# rst_n or test_mode there (tests/model/test_bench_period.py). The 160 MHz grade's bench runs carry a prefix, so that both grades' cases stand side by side.
 G142 = Grade("142 MHz", st.CLOCK_HZ, cm.CLK_PERIOD, "")
 G160 = Grade("160 MHz", 160e6, 6240, "g160_")

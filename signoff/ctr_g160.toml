@@ -22,3 +22,9 @@ sdc = ["constraints/ctr_func_g160.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ctr_shift_g160.sdc"]
+
+# power at the grade's clock: the workload generated at 160 MHz (tests/cases/g160_workload), driven at 6.24 ns, the
+# grade's bench period, at which no clk_dsp edge falls on a pclk edge (tests/cases/README.rst). The 142 MHz workload
+# fails at 6.24 ns, since its APB writes land at other clk_dsp edges.
+[power]
+workload = "+test=g160_workload +period_ns=6.24"
