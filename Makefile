@@ -16,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure measure_g160 regfile picture clean FORCE
+.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure measure_g160 regfile regfile_g160 picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -130,7 +130,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
 SIGNOFF_G160_OUT = $(abspath $(SIGNOFF_OUT))_g160
-SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile netlist_latency handoff
+SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile regfile_g160 netlist_latency handoff
 SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source BUILD=$(abspath $(SIGNOFF_BUILD)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
 	TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
 SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -150,10 +150,10 @@ signoff:
 	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_G160_OUT).log | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_G160_OUT).log; exit 1; }
 	@if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
 
-# CI: the placed block under each sign-off mode's constraints; fails on an unconstrained endpoint, a name that
+# CI: the placed block under each sign-off mode's constraints at both grades; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply
 place_check: $(BUILD)/place.odb
-	@for sdc in constraints/ctr_func.sdc constraints/ctr_shift.sdc; do \
+	@for sdc in constraints/ctr_func.sdc constraints/ctr_shift.sdc constraints/ctr_func_g160.sdc constraints/ctr_shift_g160.sdc; do \
 		CHECK_SDC=$$sdc $(LAYOUT) flow/check_place.tcl > $(BUILD)/place_check.log 2>&1 \
 			|| { grep '^check_place' $(BUILD)/place_check.log; exit 1; }; \
 		grep '^check_place' $(BUILD)/place_check.log; \
@@ -202,9 +202,21 @@ regfile: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
 	done
 	@cat $(BUILD)/reports/regfile_slow.rpt $(BUILD)/reports/regfile_fast.rpt
 
-# constraints against the placed layout, in every mode
+# the same report at 160 MHz: the grade's func constraints, beside the figures of the grade's sign-off run, whose
+# parasitics are those of the 142 MHz run of the same layout
+regfile_g160: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+		NETLIST=$(BUILD)/final.v SDC=constraints/ctr_func_g160.sdc SIGNOFF_OUT=$(SIGNOFF_G160_OUT) CORNER=$$corner \
+			REPORT=$(BUILD)/reports/regfile_$${corner}_g160.rpt $(SIGNOFF_TIMER) scripts/regfile_report.tcl \
+			> $(BUILD)/regfile_$${corner}_g160.log 2>&1 || { tail -20 $(BUILD)/regfile_$${corner}_g160.log; exit 1; }; \
+	done
+	@cat $(BUILD)/reports/regfile_slow_g160.rpt $(BUILD)/reports/regfile_fast_g160.rpt
+
+# constraints against the placed layout, in every mode, at both grades
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run signoff/ctr.toml --early $(BUILD)/place.def --out build/signoff/ctr.early
+	$(SIGNOFF) run signoff/ctr_g160.toml --early $(BUILD)/place.def --out build/signoff/ctr_g160.early
 
 picture: $(BUILD)/final.odb
 	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
