@@ -6,8 +6,9 @@ Callirrhoe-CTR is the carrier and timing recovery front end of a six-channel
 cable demodulator. It takes one complex sample per ``clk_dsp`` cycle from the
 channelizer, in fixed channel round robin, and hands one derotated interpolant
 per symbol half to the equalizers. The block is one flat IHP SG13G2 macro,
-``ctr``, with top module ``ctr_top``. It runs at 142 MHz (``clk_dsp``, 7.04 ns)
-with an APB3 register bank on ``pclk`` (50 MHz, asynchronous).
+``ctr``, with top module ``ctr_top``. It runs at 142 MHz (``clk_dsp``, 7.04 ns),
+and at 160 MHz (6.25 ns) in the 160 MHz speed grade, with an APB3 register
+bank on ``pclk`` (50 MHz, asynchronous).
 
 Each channel has a timing loop (piecewise-parabolic Farrow resampler, Gardner
 detector, PI filter) and a carrier loop (NCO, derotator, reduced-constellation
@@ -18,8 +19,8 @@ flip-flops. The arithmetic is fixed point and bit-exact to the reference model
 ``model/ctr_model.py``.
 
 The sizing parameter ``NUM_CH`` is 6. The specification holds for ``NUM_CH``
-from 4 to 6. Each channel receives 142 MHz / ``NUM_CH`` samples per second
-(23.67 MS/s at 6).
+from 4 to 6. Each channel receives the ``clk_dsp`` rate / ``NUM_CH`` samples
+per second: 23.67 MS/s at 142 MHz and 26.67 MS/s at 160 MHz, at 6.
 
 Notation
 ========
@@ -81,11 +82,13 @@ connected when the chains are stitched.
 Channelizer stream
 ------------------
 
-Each channel's samples are complex baseband at 142 MHz / ``NUM_CH``. A QAM
+Each channel's samples are complex baseband at the ``clk_dsp`` rate /
+``NUM_CH`` (Fs; 142 MHz / ``NUM_CH``, or 160 MHz / ``NUM_CH`` in the 160 MHz
+grade). A QAM
 channel is centred on 0 Hz. The channelizer places a VSB channel's pilot at
 0 Hz nominal, with the data band above it, from 0 to Rsym/2. The residual
 offset of a QAM carrier or a VSB pilot must lie within the range of
-``cfreq`` (+/-739 kHz at 23.67 MS/s). A VSB channel centred on its 6 MHz
+``cfreq`` (+/-739 kHz at 23.67 MS/s, +/-833 kHz at 26.67 MS/s). A VSB channel centred on its 6 MHz
 band would have its pilot Rsym/4 (2.69 MHz) from 0 Hz, outside that range.
 
 Clocks, reset and modes
@@ -117,7 +120,7 @@ leaves reset (see Configuration transfer).
 ======  ==========================  ==========================
 mode    ``scan_en``, ``test_mode``  clocks
 ======  ==========================  ==========================
-func    0, 0                        ``clk_dsp`` 7.04 ns, ``pclk`` 20 ns
+func    0, 0                        ``clk_dsp`` 7.04 ns (6.25 ns at 160 MHz), ``pclk`` 20 ns
 shift   1, 1                        both 20 ns
 ======  ==========================  ==========================
 
@@ -240,7 +243,7 @@ after a strobe) also strobes, with ``mu`` = 0, and ``W`` is added to ``diff``;
 so no interpolant is lost. Because ``d <= W``, at most one interpolant falls
 in each input sample. An interpolant with ``ontime`` 1 is a symbol and sets ``out_sym``; the
 others are midpoints. ``W`` is nominally ``round(65536 * Fs / (2 Rsym))`` with
-``Fs`` = 142 MHz / ``NUM_CH``; it must be 65536 or more.
+``Fs`` = the ``clk_dsp`` rate / ``NUM_CH``; it must be 65536 or more.
 
 Farrow resampler (``u_farrow``), stages 1 to 3
 ==============================================
@@ -274,7 +277,7 @@ Carrier NCO (``u_cnco``) and derotation phase, stages 2 and 3
 =============================================================
 
 ``cphase`` is U0.20 cycles; ``cfreq`` (= F) is S16 in 2^-20 cycles per input
-sample (range +/-740 kHz at 23.67 MS/s).
+sample (range +/-740 kHz at 23.67 MS/s, +/-833 kHz at 26.67 MS/s).
 
 Stage 2::
 
@@ -1247,7 +1250,9 @@ each, in mode ``func``.
 Each crossing and ``rst_n`` is bounded by ``set_max_delay`` 7.04 ns with
 ``-ignore_clock_latency`` and has no hold check, in every mode
 (``constraints/ctr_crossings.sdc``). The bound is one ``clk_dsp`` period of
-``func`` in both modes. No clock groups are declared. Callirrhoe-CTR
+``func`` in both modes: 6.25 ns in the 160 MHz grade's constraints. The
+sign-off command holds every set_max_delay to the locked 7.04 ns at both
+grades, since an included limits file cannot set that bar again. No clock groups are declared. Callirrhoe-CTR
 integration notes, section Timing exceptions, lists each exception with its
 reason.
 
@@ -1559,6 +1564,32 @@ flow's extraction): 0.188, 0.226, 0.179, 0.313, 0.770, 0.187, 0.181 and
 SRAM clock pins arrive 0.038 to 0.076 ns ahead of the flops' mean (slow
 corner) without useful skew. Stage 6 met by sizing alone, so the three RTL
 restructures stay proposals and are not made.
+
+The ECO stage starts a repair when setup slack is under 0.2 ns at the slow
+corner or hold slack under 0.1 ns at the fast corner, the hold margin of
+the earlier stages (until bcadf69 the hold trigger was 0.05 ns). The flow
+cannot scale its extraction to sign-off's slow corner: laypnr does not
+implement ``adjust_rc``. The 0.2 ns margin is fitted to the first layout's
+worst path, and run 22 keeps +0.066 ns at sign-off, 1% of the period.
+
+DR-5's 0.6 ns of stage slack at the first synthesis is a rule of the
+142 MHz freeze, met there. It is not asked at 160 MHz: the grade adds no
+stage, and synthesis at 6.25 ns estimates -1.358 ns before the layout's
+repair, which closes it.
+
+Constraints of the grade
+------------------------
+
+``constraints/ctr_func_g160.sdc`` and ``constraints/ctr_shift_g160.sdc``
+set ``grade_period`` to 6.25 ns and source the same mode files as the
+142 MHz grade. ``clk_dsp`` takes it in mode ``func`` (20 ns in ``shift``),
+and ``ctr_crossings.sdc`` bounds every crossing and ``rst_n`` by it in both
+modes. The port budgets of ``in_*`` (2.8 ns), ``out_*`` (3.2 ns) and
+``apb_*`` (9 ns) stay in ns. The scan ports' budgets are shares of their
+chain's clock period in every mode, by design: in ``func`` at 160 MHz
+``scan_in[0:7]`` gets 2.5 ns (2.816 ns at 142 MHz) and ``scan_out[0:7]``
+2.813 ns (3.168 ns); the scan ports carry no data in ``func``. The layout
+is built with ``constraints/ctr_flow.sdc`` at 6.25 ns.
 
 RTL freeze and outline
 ======================
