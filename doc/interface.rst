@@ -999,6 +999,15 @@ Channel 3 of ``qam256_offset`` decides 1 of 17 corner points wrongly after
 lock. The corner errors also appear at 142 MHz with three other stimulus
 seeds, and the slips at 160 MHz with one of three.
 
+The ``acquisition`` run programs ``LOCK_ERR`` = 1000 for its QAM channels,
+above the largest corner error of about 905 LSB. The QAM lock bit then
+rises at any carrier frequency. At 142 MHz its channel 2 (64-QAM) is seeded
+at the wrong sweep step and tracks 155 kHz below its carrier with lock 1
+(``tests/model/test_acquisition_tracking.py``, a listed miss). A QAM
+channel needs ``LOCK_ERR`` well under 905 LSB for its lock bit to show a
+false lock, and 64-QAM needs more sweep passes than 2 of 48 symbols for a
+sure seed.
+
 Configuration transfer
 ======================
 
