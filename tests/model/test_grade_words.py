@@ -23,6 +23,7 @@ FREQUENCIES = {
                      rg.VSTART + 20: [-600e3]},
     "qam256_offset": {rg.SWEEP_START: [600e3], rg.SWEEP_STEP: [0.0]},
     "vsb": {rg.VSTART + 4 * c: [40e3] for c in range(NUM_CH)},
+    "workload": {rg.SWEEP_START: [-200e3], rg.SWEEP_STEP: [25e3], rg.VSTART + 12: [40e3], rg.VSTART + 16: [40e3]},
 }
 
 
