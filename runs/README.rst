@@ -43,6 +43,9 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 19     c8ead9c  ECO            +0.408     0        +0.070     --        0     658,939  ``r19-eco.rst``
 19     c8ead9c  sign-off (so)  +0.342     0        +0.090     --        0     658,939  ``r19-eco.rst``
 21     08e76ce  release (so)   +0.342     0        +0.090     --        0     658,939  ``r21-release.rst``
+22     bcadf69  GDS, 6.25 ns   +0.107     0        +0.136     0         0     670,940  ``r22-grade160.rst``
+23     2f7af8c  sign-off (so)  +0.856     0        +0.119     --        0     670,940  ``r22-grade160.rst``
+23g    2f7af8c  160 MHz (so)   +0.066     0        +0.119     --        0     670,940  ``r22-grade160.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -109,6 +112,16 @@ for both configurations (the row gives both: the ECO's figures equal the
 base's at this precision), then ``signoff run signoff/ctr.toml --release``
 from the checkout on its base build (SIGNOFF PASS, 31 passed).
 
-No layout was made after run 21. The VSB timing attempts 4 and 5 and the
-second VSB stimulus (``vsb-timing-attempts.rst``) are model runs: none passed
-the model test, so the RTL did not change and no respin was built.
+The VSB timing attempts 4 and 5 and the second VSB stimulus
+(``vsb-timing-attempts.rst``) are model runs: none passed the model test, so
+the RTL did not change for them.
+
+Run 22 is the layout of release 1.2: the RTL with release 1.1's change
+folded in, built with ``clk_dsp`` at 6.25 ns in ``build/ctr`` with ``make
+finish THREADS=8``; its row gives the flow's figures at 6.25 ns. Its first
+route (``g1``) missed 6.25 ns at sign-off by 0.113 ns on one endpoint, and
+the ECO stage's setup margin of bcadf69 closed it. Runs 23 and 23g are its
+sign-off at 142 MHz (``signoff/ctr.toml``) and at 160 MHz
+(``signoff/ctr_g160.toml``), each with ``--record``; the row of run 23 gives
+slack at 7.04 ns, that of run 23g at 6.25 ns. ``r22-routed.png`` shows the
+layout.
