@@ -7,9 +7,11 @@ sits between the channelizer on its west edge and the six equalizers on its
 east edge. It is planned at about 31,000 standard cells, an estimate that
 synthesis replaces, and holds six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs,
 one per channel.
-It runs on ``clk_dsp`` at 142 MHz and on ``pclk`` at 50 MHz. This document
-gives what the chip needs to place, connect, constrain and test it. The ports
-and registers are in Callirrhoe-CTR ports and registers.
+It runs on ``clk_dsp`` and on ``pclk`` at 50 MHz. Release 1.2 has two speed
+grades on one layout: ``clk_dsp`` at 142 MHz (7.04 ns) and at 160 MHz
+(6.25 ns). This document gives what the chip needs to place, connect,
+constrain and test it. The ports and registers are in Callirrhoe-CTR ports
+and registers.
 
 Hand-off views
 ==============
@@ -21,14 +23,17 @@ layout (``SIGNOFF_OUT``). ``make signoff`` writes them in its own build
 run. Release 1.2 carries release 1.1's APB change in the RTL, so its views
 come from its one full-layer layout and no ECO layout follows it.
 
-The hand-off views of release 1.1 are those of its ECO layout, built from
-08e76ce. There, ``make eco_handoff SIGNOFF_OUT=<the ECO's sign-off run>``
-built them from the routed ECO layout into ``build/ctr_eco/handoff/``, and the
-ECO's sign-off run is run 19 (``SIGNOFF_OUT=build/signoff/r19``). The views
-that ``make handoff`` wrote there came from the base layout, which lacks the
-ECO, and are not the hand-off of release 1.1. The layout figures of this
-document are release 1.1's, each with its run, and release 1.2's replace them
-when its layout is signed off.
+The views of release 1.2 are those of run 22, the layout that ``make finish
+THREADS=8`` built at 083a6b0. No commit from bcadf69 on changes ``rtl/``,
+``flow/``, ``constraints/`` or ``tools/``. ``make handoff
+SIGNOFF_OUT=build/signoff/r23-142`` wrote them on the parasitics of sign-off
+run 23, the 142 MHz sign-off of that layout. The views serve both grades.
+The four constraint files are the only views that differ between them.
+
+The hand-off views of release 1.1 were those of its ECO layout, built from
+08e76ce. There, ``make eco_handoff SIGNOFF_OUT=build/signoff/r19`` built them
+from the routed ECO layout into ``build/ctr_eco/handoff/``, on the parasitics
+of the ECO's sign-off run 19.
 
 The views take each corner's parasitics from a sign-off run of the same
 layout, because the flow's own extraction has one rule set, and the
@@ -74,15 +79,32 @@ its log.
        but the open outputs of unused spare cells, and reads in ``sta``
        without a warning
    * - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``
-     - ``constraints/ctr_func.sdc`` and ``constraints/ctr_shift.sdc``
-       flattened on the routed block; each port budget names the register
-       clock pin nearest the clock's mean arrival
+     - 142 MHz grade: ``constraints/ctr_func.sdc`` and
+       ``constraints/ctr_shift.sdc`` flattened on the routed block; each port
+       budget names the register clock pin nearest the clock's mean arrival
      - read by ``sta`` on ``ctr_top.v``; two clocks at the mode's periods;
        no unclocked register, unconstrained endpoint or loop
+   * - ``ctr_top_func_g160.sdc``, ``ctr_top_shift_g160.sdc``
+     - 160 MHz grade: ``constraints/ctr_func_g160.sdc`` and
+       ``constraints/ctr_shift_g160.sdc``, flattened in the same way
+     - as for the 142 MHz grade
+
+The four constraint files differ in the ``clk_dsp`` period of ``func``
+(7.04 and 6.25 ns), in the crossing bound (7.04 and 6.25 ns, section Timing
+exceptions) and in the scan port budgets of ``func`` (section Port budgets).
+The read-back check of run 22's views gives ``clk_dsp`` at 7.04 ns in
+``ctr_top_func.sdc``, 6.25 ns in ``ctr_top_func_g160.sdc`` and 20 ns in both
+``shift`` files, with ``pclk`` at 20 ns in all four.
 
 The timing views leave out the exceptions with ``-to`` of
 ``constraints/ctr_crossings.sdc``. These bound paths inside the block and have
 no arc in a view. The timing views hold the ``func`` mode only.
+``flow/handoff_timing.tcl`` writes them under ``constraints/ctr_func.sdc``.
+Their arcs do not depend on the ``clk_dsp`` period, so one set serves both
+grades. On run 22's layout with run 23's parasitics, the slow and fast views
+written under ``constraints/ctr_func_g160.sdc`` (a copy of the script with
+that file, run outside the repository) were the same byte for byte as those
+of ``make handoff``.
 
 The timing views assume no driving cell at ``clk_dsp`` and ``pclk``. Each arc
 from a clock port is a table over the transition at that port, from 0 ns up.
@@ -90,27 +112,30 @@ The chip's delay up to the clock port belongs to the chip's own clock timing.
 The transition that the chip's clock driver gives at the port selects the
 table row. The block's own timing puts an ``sg13g2_buf_2`` on the clock ports
 as on every other input (section Drivers and loads). That driver is not in the
-views. On the ECO's layout with the parasitics of run 19, with the flow at
-7295eb9, the views were written twice at each of slow, fast and typical: with
-the ``sg13g2_buf_2`` on the clock ports and without it. Each pair was the same
-byte for byte, and the same as the views of release 1.1's ``make eco_handoff
-SIGNOFF_OUT=build/signoff/r19``. The arc from ``clk_dsp`` to ``out_i[0]``, at
-0 ns clock transition and 0.0234 pF, is 1890.0 ps at slow and 811.8 ps at fast
-in both. In the block's own timing the same driver delays the clock at a
-``clk_dsp`` register by 105 ps early and 116 ps late at slow, and by 37 ps and
-41 ps at fast. At a ``pclk`` register the delays are 54 ps and 59 ps at slow,
-and 19 ps and 21 ps at fast. Tools, section Hand-off views, gives the
-registers and more arcs.
+views. The figures of this paragraph are release 1.1's and were not taken
+again on release 1.2's views. On the ECO's layout with the parasitics of
+run 19, with the flow at 7295eb9, the views were written twice at each of
+slow, fast and typical: with the ``sg13g2_buf_2`` on the clock ports and
+without it. Each pair was the same byte for byte, and the same as the views
+of release 1.1's ``make eco_handoff SIGNOFF_OUT=build/signoff/r19``. The arc
+from ``clk_dsp`` to ``out_i[0]``, at 0 ns clock transition and 0.0234 pF, was
+1890.0 ps at slow and 811.8 ps at fast in both. In the block's own timing the
+same driver delayed the clock at a ``clk_dsp`` register by 105 ps early and
+116 ps late at slow, and by 37 ps and 41 ps at fast. At a ``pclk`` register
+the delays were 54 ps and 59 ps at slow, and 19 ps and 21 ps at fast. Tools,
+section Hand-off views, gives the registers and more arcs.
 
-On the ECO's layout with the parasitics of run 19 (release 1.1's ``make
-eco_handoff SIGNOFF_OUT=build/signoff/r19``), every view was written and all
-nine read-back checks passed. A first run of the SPEF check failed at the slow
-corner: 531 drivers of ``ctr_top.v`` had no parasitics, the open outputs of
-the 531 free spare cells, which drive no wire. f9d1e82 allows exactly those
-drivers, as the register-file report does; the check still fails when any
-other driver has none (the base's parasitics on the ECO's netlist: 43 more
-drivers without parasitics and 14 in part). The SPEF rows above count every
-driver but the open spare outputs.
+On run 22's layout with the parasitics of run 23 (``make handoff
+SIGNOFF_OUT=build/signoff/r23-142``), every view was written and all eleven
+read-back checks passed: the LEF, three SPEF, three Liberty and four SDC
+checks. The LEF check found 163 pins for the 163 ports with ``VDD`` and
+``VSS``, and the Liberty checks 161 signal ports. In each SPEF, 588 drivers of
+``ctr_top.v`` have no parasitics. They are the open outputs of the 588 spare
+cells that are not ties, all free in release 1.2, and they drive no wire.
+f9d1e82 allows exactly those drivers, as the register-file report does. The
+check still fails when any other driver has none. In release 1.1 the ECO's
+views had 531 such drivers, the free spares that the ECO left. The SPEF rows
+above count every driver but the open spare outputs.
 
 Layout figures below are those of release 1.1. Its layout is the ECO's. At
 08e76ce, ``make finish`` built the base layout of 7a7ba05, the RTL of release
