@@ -155,11 +155,14 @@ Outline
 
 The die is a rectangle of 1844.64 x 922.32 um (1,701,348 um2), with its long
 side west to east and its origin at the south-west corner. The core is
-1810.08 x 899.64 um. The outline is fixed at RTL freeze. It holds for
-release 1.1. Sign-off run 19 measured the same die and core, and its
-``frozen`` check found the base's outline unchanged. Its derivation, the
-SRAM rows and the keep-outs are in Callirrhoe-CTR carrier and timing
-recovery: plan, sections Floorplan and RTL freeze and outline.
+1810.08 x 899.64 um (1,628,420 um2). The outline is fixed at RTL freeze, and
+release 1.2 keeps it. Run 22's floorplan report
+(``reports/floorplan_outline.rpt`` of ``make finish``) gives this die and
+core, and the LEF check of its hand-off views reads the same die. Cells and
+SRAMs fill 55.80% of the core at the floorplan and 59.44% in the final
+layout (``make measure`` on run 22). Its derivation, the SRAM rows and the
+keep-outs are in Callirrhoe-CTR carrier and timing recovery: plan, sections
+Floorplan and RTL freeze and outline.
 
 Pins
 ====
@@ -169,10 +172,10 @@ side perpendicular to the edge. The west pins are centred at x = 0.36 um, the
 east pins at x = 1844.28 um and the south pins at y = 0.36 um. The bits of a bus are
 consecutive from bit 0, at a 1.68 um pitch on the west and east edges and a
 3.84 um pitch on the south edge. The north edge has no pin. The table gives
-the centre of the first and the last bit. The pins hold for release 1.1.
-The ECO moves no pin (sign-off run 19, ``frozen`` check, pins and pin order),
-and the abstract LEF that release 1.1's ``make eco_handoff`` wrote from the
-ECO's layout holds the same coordinates, layers and directions.
+the centre of the first and the last bit. The pins hold for release 1.2.
+They are read from the pins of run 22's final DEF, and the LEF check of its
+hand-off views finds the same layers and directions in the abstract LEF.
+Every pin has the place, layer and direction that it had in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +364,9 @@ Each input port's net has one antenna diode (``sg13g2_antennanp``, cells
 ``port_diode_1`` to ``port_diode_89``) beside its pin, inserted by
 ``flow/port_diodes.tcl`` before global routing. The diode gives the chip's
 wire to that pin a diffusion inside the block. Output ports are driven by
-cells of the block and need none. The ECO's layout keeps the 89 diodes. Its
-abstract LEF gives the antenna areas at each signal pin, the same as release
-1.0's.
+cells of the block and need none. Run 22's final DEF holds the 89 diodes.
+The abstract LEF of its hand-off views gives the antenna areas at each signal
+pin below, the same as release 1.1's.
 
 ====================  =====  ====================  ============================
 pins                  count  diffusion area, um2   gate area
@@ -386,11 +389,12 @@ is free over the whole block. The abstract LEF has obstructions on Metal1 to
 TopMetal1 and none on TopMetal2.
 
 The block's GDS holds no metal fill. Its rows hold the kit's filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``), and nothing else fills it. Sign-off
-run 19 did not check density, nor did run 15 on release 1.0's layout. The
-chip's fill step must run on the merged layout, so that its fill keeps its
-spacing to the block's shapes, and the chip's density check must cover the
-block's area.
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``, 62,446 cells in run 22), and
+nothing else fills it. The sign-off command does not judge metal density, so
+sign-off runs 23 and 23g did not check it, nor did the runs of releases 1.0
+and 1.1. The chip's fill step must run on the merged layout, so that its fill
+keeps its spacing to the block's shapes, and the chip's density check must
+cover the block's area.
 
 Power
 =====
