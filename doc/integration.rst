@@ -484,28 +484,40 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 20 48
+   :widths: 12 17 17 16 38
 
    * - clock
-     - ``func``
+     - ``func``, 142 MHz grade
+     - ``func``, 160 MHz grade
      - ``shift``
      - clocks
    * - ``clk_dsp``
      - 7.04 ns (142 MHz)
+     - 6.25 ns (160 MHz)
      - 20 ns (50 MHz)
      - every register outside ``u_apb``, the ``clk_dsp`` side of the
        crossings and the six SRAMs; chains 0 to 7
    * - ``pclk``
      - 20 ns (50 MHz)
      - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
      - the APB register bank and the ``pclk`` side of the crossings; chain 8
+
+The grade sets the ``clk_dsp`` period of ``func`` alone. The chip takes one
+grade for the block and constrains it with that grade's files.
 
 The two clocks are asynchronous in ``func``. The chip need not align them or
 keep any phase between them. Every crossing inside the block goes through a
 two-stage synchronizer or a holding register qualified by one. The block's
-constraints bound each crossing by ``set_max_delay`` 7.04 ns with
-``set_false_path -hold``, in every mode. They use no clock groups. The
-chip's constraints must keep these bounds. A ``set_clock_groups`` between the
+constraints bound each crossing by ``set_max_delay`` with ``set_false_path
+-hold``, in every mode. The bound is the grade's ``clk_dsp`` period of
+``func``: 7.04 ns in the 142 MHz grade and 6.25 ns in the 160 MHz grade,
+``shift`` included. The sign-off command holds every ``set_max_delay`` to
+its bar of 7.04 ns, the specification's, at both grades. The grade's limits
+cannot set that bar again, because an included file may not give a limit
+that the locked limits set another value. The 160 MHz grade's bound of
+6.25 ns lies within the bar. The constraints use no clock groups. The
+chip's constraints must keep the bounds of the grade that it takes. A ``set_clock_groups`` between the
 two clocks would remove them, so the chip must not declare one that reaches
 the block's paths.
 
@@ -596,30 +608,45 @@ Constraints by mode
      - mode
      - content
    * - ``constraints/ctr_func.sdc``
-     - ``func``
-     - clocks at 7.04 and 20 ns; ``scan_en`` and ``test_mode`` held at 0
+     - ``func``, 142 MHz grade
+     - clocks at 7.04 and 20 ns; crossings bounded by 7.04 ns; ``scan_en``
+       and ``test_mode`` held at 0
    * - ``constraints/ctr_shift.sdc``
-     - ``shift``
-     - both clocks at 20 ns; ``scan_en`` and ``test_mode`` held at 1
+     - ``shift``, 142 MHz grade
+     - both clocks at 20 ns; crossings bounded by 7.04 ns; ``scan_en`` and
+       ``test_mode`` held at 1
+   * - ``constraints/ctr_func_g160.sdc``
+     - ``func``, 160 MHz grade
+     - clocks at 6.25 and 20 ns; crossings bounded by 6.25 ns; ``scan_en``
+       and ``test_mode`` held at 0
+   * - ``constraints/ctr_shift_g160.sdc``
+     - ``shift``, 160 MHz grade
+     - both clocks at 20 ns; crossings bounded by 6.25 ns; ``scan_en`` and
+       ``test_mode`` held at 1
    * - ``constraints/ctr_flow.sdc``
      - layout
-     - both clocks at their ``func`` periods, ``scan_en`` and ``test_mode``
-       left free, so that placement and repair see every path of both modes;
-       0.1 ns more hold uncertainty at the SRAM clock pins
+     - ``clk_dsp`` at 6.25 ns, the 160 MHz grade's period, and ``pclk`` at
+       20 ns; crossings bounded by 6.25 ns; ``scan_en`` and ``test_mode``
+       left free, so that placement and repair see every path of both
+       modes; 0.1 ns more hold uncertainty at the SRAM clock pins
 
-All three read the same clock, port, budget and crossing constraints. The
-clocks carry 0.2 ns setup and 0.05 ns hold uncertainty and 5% on-chip
-variation on cells and nets. The hand-off SDC files are built from
-``ctr_func.sdc`` and ``ctr_shift.sdc`` alone, so the layout's extra hold
+Each file sets the grade's ``clk_dsp`` period of ``func`` (``grade_period``)
+and reads the same clock, port, budget and crossing constraints. The mode
+files of the two grades differ in that period alone. The clocks carry 0.2 ns
+setup and 0.05 ns hold uncertainty and 5% on-chip variation on cells and
+nets. ``signoff/ctr.toml`` signs off the 142 MHz grade's two modes and
+``signoff/ctr_g160.toml`` the 160 MHz grade's. The four hand-off SDC files
+are built from the four mode files alone, so the layout's extra hold
 uncertainty does not reach them.
 
 Timing exceptions
 -----------------
 
 Every path exception is in ``constraints/ctr_crossings.sdc`` and holds in both
-modes. Each row below stands for one ``set_max_delay`` 7.04 ns with
+modes of both grades. Each row below stands for one ``set_max_delay`` with
 ``-ignore_clock_latency`` and one ``set_false_path -hold`` on the same paths,
-each with its reason written beside it. No exception lies inside one clock.
+each with its reason written beside it. The ``set_max_delay`` is the grade's
+crossing bound: 7.04 ns at 142 MHz and 6.25 ns at 160 MHz (section Clocks). No exception lies inside one clock.
 There is no multicycle path, no full false path and no clock group.
 
 .. list-table::
@@ -671,11 +698,11 @@ Each mode also holds two ports constant by ``set_case_analysis``.
      - ``scan_en``
      - ``test_mode``
      - reason
-   * - ``constraints/ctr_func.sdc``
+   * - ``constraints/ctr_func.sdc``, ``constraints/ctr_func_g160.sdc``
      - 0
      - 0
      - scan shift is off, and the resets pass through their synchronizers
-   * - ``constraints/ctr_shift.sdc``
+   * - ``constraints/ctr_shift.sdc``, ``constraints/ctr_shift_g160.sdc``
      - 1
      - 1
      - every flip-flop takes its scan input, and the resets bypass their
@@ -731,7 +758,8 @@ view.
      - ``clk_dsp``
      - 0 to 40% of the period
      - 0 to 45% of the period
-     - 2.816 and 3.168 ns in ``func``; 8.0 and 9.0 ns in ``shift``
+     - 2.816 and 3.168 ns in ``func`` at 142 MHz; 2.5 and 2.8125 ns in
+       ``func`` at 160 MHz; 8.0 and 9.0 ns in ``shift``
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
      - 0 to 40% of the period
@@ -739,8 +767,15 @@ view.
      - 8.0 and 9.0 ns in both modes
 
 The channelizer, equalizer and APB budgets hold in ``shift`` as in ``func``,
-against the 20 ns clocks. ``rst_n`` is bounded by ``set_max_delay`` 7.04 ns
-from the pin to every register, with no hold check. ``scan_en`` and
+against the 20 ns clocks, and they are the same in ns at both grades. A scan
+port's budget is a share of its chain's clock period in every mode, so the
+budgets of ``scan_in[0:7]`` and ``scan_out[0:7]`` in ``func`` follow the
+grade. The scan ports carry no data in ``func``. The hand-off SDC files of
+run 22 give these figures: 2.816 and 3.168 ns in ``ctr_top_func.sdc``, 2.5
+and 2.8125 ns in ``ctr_top_func_g160.sdc``, and 8.0 and 9.0 ns in both
+``shift`` files. ``rst_n`` is bounded by ``set_max_delay`` at the grade's
+crossing bound (7.04 or 6.25 ns) from the pin to every register, with no
+hold check. ``scan_en`` and
 ``test_mode`` carry no delay. They are held constant in each mode.
 
 Drivers and loads
