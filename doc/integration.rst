@@ -877,46 +877,50 @@ the block and does not reach the boundary.
 The chip therefore has no BIST access to these SRAMs through the block's pins.
 The scan chains cover the registers around each SRAM, not its array.
 
-Spare cells and the ECO of release 1.1
-======================================
+Spare cells
+===========
 
-The base layers carry 41 groups of spare cells, 779 cells and 9,224 um2, for
-functional fixes in metal alone. A group holds two ``sg13g2_inv_1``, two
+The base layers carry spare cells for functional fixes in metal alone. In
+release 1.2 they are 42 groups, 798 cells and 9,449.4 um2 in run 22
+(``reports/spares.rpt`` of ``make finish``), 1.50% of the placed logic's
+628,820.2 um2 before them. A group holds two ``sg13g2_inv_1``, two
 ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
 of ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
 ``sg13g2_mux2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_sdfrbpq_1``, and
 four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie every input. Twelve
 groups lie by the APB register bank, two by the port registers of the west,
-east and south edges each, and 23 on a 9 by 4 grid over the core, one in
-each of the 23 tiles with the most logic. Each spare flip-flop is a sink of
-a clock tree: the 14 of the bank and south groups on ``pclk``, the 27 others
-on ``clk_dsp``. No spare is on a scan chain. Instances are named
+east and south edges each, and 24 on a 9 by 4 grid over the core, one in
+each of the 24 tiles with the most logic. The 12 tiles that hold an SRAM row
+get none. Each spare flip-flop is a sink of a clock tree: the 14 of the bank
+and south groups on ``pclk``, the 28 others on ``clk_dsp``. No spare is on a
+scan chain (section Test). Instances are named
 ``spare_<site>_<kind><n>``; the plan, section Floorplan, Spare cells, gives
 the pattern and the reasons.
 
-Release 1.1 changes one behaviour: a write whose word address moves between
-the APB setup and access phases writes nothing (Callirrhoe-CTR ports and
-registers, section APB3 slave). Release 1.0 wrote the register that the
-access phase names. In release 1.1 the change is the patch
-``eco/ctr_apb_regs.patch``, made on the routed base by ``eco/apb_address.tcl``
-with 43 spares of the bank's groups (both at 08e76ce): 10 flip-flops hold
-``setup_word``, 10 MUX2 give them their load enable, and 10 XOR2, 7 NOR2 and
-6 NAND2 compare the word and gate the write enable. Only wires and vias on
-Metal1 to Metal5 change; no cell is added, removed, moved or resized, and the
-clock trees, the power grid and the pins stay as they are. The hand-off views
-of release 1.1 are those of the ECO's layout. Of the 574 spares (205 more
-cells are ties), 531 stay free: 31 flip-flops, 31 MUX2, 31 XOR2, 76 NAND2,
-75 NOR2 and every inverter, buffer, AOI, OAI and delay cell.
+Release 1.2 uses no spare. Its 588 spares that are not ties are free, and
+their open outputs are the 588 drivers without parasitics of the SPEF check
+(section Hand-off views).
 
+``flow/spare_eco.tcl`` is the block's metal-only ECO stage. An ECO script
+sources it on the routed final database of a base build. It takes spares by
+name, connects their pins and reroutes only the nets whose pins changed, and
+fails when a cell is added, removed, moved or resized. No make target runs
+it in release 1.2.
+
+Release 1.1 changed one behaviour by such an ECO: a write whose word address
+moves between the APB setup and access phases writes nothing
+(Callirrhoe-CTR ports and registers, section APB3 slave). Release 1.0 wrote
+the register that the access phase names. In release 1.1 the change was the
+patch ``eco/ctr_apb_regs.patch``, made on the routed base of run 18 by
+``eco/apb_address.tcl`` with 43 spares of the bank's groups (both at
+08e76ce): 10 flip-flops held ``setup_word``, 10 MUX2 gave them their load
+enable, and 10 XOR2, 7 NOR2 and 6 NAND2 compared the word and gated the
+write enable. Only wires and vias on Metal1 to Metal5 changed. That base had
+41 groups, 779 cells and 9,224 um2, and the ECO left 531 spares free.
 Release 1.2 folds the change into ``rtl/ctr_apb_regs.sv``, with its bench
 case in ``tb/ctr_tb_apb.sv``. Its full-layer layout builds the logic of
-``setup_word`` from ordinary cells and takes no spare for it. The layout
-places its own spare groups by the same rules (``flow/spares.tcl``). The
-counts above are those of release 1.1's base (run 18), and release 1.2's
-replace them when its layout is signed off. ``flow/spare_eco.tcl`` holds
-the procedures with which an ECO script uses the spares on a routed
-database, as ``eco/apb_address.tcl`` did in release 1.1. No make target runs
-it in release 1.2.
+``setup_word`` from ordinary cells and places its own spare groups by the
+same rules (``flow/spares.tcl``).
 
 Latencies
 =========
