@@ -927,7 +927,7 @@ Latencies
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 18 40 42
 
    * - figure
      - definition
@@ -935,23 +935,31 @@ Latencies
    * - output latency
      - edge 0 (the ``clk_dsp`` edge that registers a sample) to the edge at
        which the equalizers register its interpolant
-     - 7 cycles, 49.28 ns, fixed
+     - 7 cycles, fixed: 49.28 ns at 142 MHz, 43.75 ns at 160 MHz
    * - loop latency
      - edge 0 of a sample to edge 0 of the first same-channel sample that
        uses its NCO update
-     - 2 x ``NUM_CH`` cycles, 12 at 6
+     - 2 x ``NUM_CH`` cycles, 12 at 6: 84.48 ns at 142 MHz, 75.00 ns at
+       160 MHz
    * - limits
      - the specification's
      - 10 and 12 cycles
 
-These are the specification's values. The equalizers' slot schedule can take
-the interpolant of the sample registered at edge *e* at edge *e* + 7, with the
+These are the specification's values. They are counted in cycles and are
+the same at both grades. The equalizers' slot schedule can take the
+interpolant of the sample registered at edge *e* at edge *e* + 7, with the
 sample's tag. Both latencies are measured by the testbench's workload run on
 the final netlist. ``make netlist_latency TEST_STAGE=final`` runs it on the
-final netlist of the layout that the tree builds, and ``make signoff`` runs it
-in its own build. In release 1.1, ``make eco_netlist_latency`` (08e76ce) ran
-it on the final netlist of the ECO's layout, the netlist of release 1.1
-(sign-off run 19 on the base of run 18). Over 60,000 cycles and 49,695
-interpolants it gave an output latency of 7 cycles, a loop latency of 12
-cycles and 1.0 sample per cycle, the same as on release 1.0's final netlist
-(run 15). Release 1.2's figures replace these when its layout is signed off.
+final netlist of the layout that the tree builds, at 7.04 ns, and ``make
+signoff`` runs it in its own build.
+
+On run 22's final netlist, the netlist of release 1.2, ``make
+netlist_latency TEST_STAGE=final`` gave an output latency of 7 cycles, a loop
+latency of 12 cycles and 1.0 sample per cycle, over 60,000 cycles and 49,695
+interpolants of ``workload`` at 7.04 ns. The same simulation with
+``+test=g160_workload +period_ns=6.24``, the 160 MHz workload at the grade's
+bench period, gave 7 cycles, 12 cycles and 1.0 sample per cycle over 67,606
+cycles and 49,811 interpolants. Both ran on a copy of the netlist, and the
+second was started by hand with the command of ``make netlist_latency``.
+Release 1.1's netlist (``make eco_netlist_latency``, 08e76ce) gave the same
+figures at 7.04 ns.
