@@ -137,18 +137,25 @@ check still fails when any other driver has none. In release 1.1 the ECO's
 views had 531 such drivers, the free spares that the ECO left. The SPEF rows
 above count every driver but the open spare outputs.
 
-Layout figures below are those of release 1.1. Its layout is the ECO's. At
-08e76ce, ``make finish`` built the base layout of 7a7ba05, the RTL of release
-1.0 with the spare cells, which sign-off run 18 judged (SIGNOFF PASS). ``make
-eco_finish`` applied ``eco/apb_address.tcl`` of c8ead9c to it in
-``build/ctr_eco/``. Figures of sign-off run 19 come from the sign-off command
-with ``signoff/ctr_eco.toml`` of 08e76ce, run from the ECO's patched copy,
-which judged that layout. Its ``frozen`` and ``faults`` checks failed on the
-project's configuration and passed in run 19b. Every other check of run 19
-passed. On this layout run 19 gave a setup WNS of +0.342 ns (``func``, slow
-corner) and a hold WNS of +0.090 ns (``func``, fast corner), against +0.465 ns
-and +0.077 ns on the layout of release 1.0 (c737ac8, sign-off run 15). The run
-records are in ``runs/``.
+Layout figures below are those of release 1.2, the layout of run 22. Two
+sign-off runs judged it. Run 23 is ``signoff run signoff/ctr.toml`` at
+142 MHz, with its output in ``build/signoff/r23-142``. Run 23g is ``signoff
+run signoff/ctr_g160.toml`` at 160 MHz, with its output in
+``build/signoff/r23-160``. The 39 input files that each report lists are
+those of 2f7af8c. Both runs gave SIGNOFF PASS, with 30 checks passed and
+``frozen``, ``rebuilt``, ``levels`` and ``record`` not applicable. Figures
+of runs 23 and 23g are read from their ``report.json``.
+
+=====================================  =============  ==============  ==============
+figure                                 run 23,        run 23g,        release 1.1
+                                       142 MHz        160 MHz         (run 19)
+=====================================  =============  ==============  ==============
+setup WNS, ``func``, slow corner       +0.856 ns      +0.066 ns       +0.342 ns
+hold WNS, ``func``, fast corner        +0.119 ns      +0.119 ns       +0.090 ns
+=====================================  =============  ==============  ==============
+
+Release 1.1's figures come from sign-off run 19, which judged its ECO layout
+with ``signoff/ctr_eco.toml`` of 08e76ce (``runs/r19-eco.rst``).
 
 Outline
 =======
@@ -158,7 +165,8 @@ side west to east and its origin at the south-west corner. The core is
 1810.08 x 899.64 um (1,628,420 um2). The outline is fixed at RTL freeze, and
 release 1.2 keeps it. Run 22's floorplan report
 (``reports/floorplan_outline.rpt`` of ``make finish``) gives this die and
-core, and the LEF check of its hand-off views reads the same die. Cells and
+core, and sign-off runs 23 and 23g measured the same die and core. The LEF
+check of its hand-off views reads the same die. Cells and
 SRAMs fill 55.80% of the core at the floorplan and 59.44% in the final
 layout (``make measure`` on run 22). Its derivation, the SRAM rows and the
 keep-outs are in Callirrhoe-CTR carrier and timing recovery: plan, sections
