@@ -466,21 +466,27 @@ IR drop
 =======
 
 The block's limit is a static drop of 3% of the supply per rail (the
-specification's). Sign-off run 19 judged it on the ECO's layout at the
-workload's power, 45.6 mW at the typical corner (1.20 V, 25 C), with each
-rail held ideal at the 72 feed points above, on the grid without Metal5
-stripes over the standard cells. Release 1.0's layout (sign-off run 15) read
-46.1 mW and the drops in the last column.
+specification's). Each sign-off run judges it at the power of its own
+workload at the typical corner (1.20 V, 25 C), with each rail held ideal at
+the 72 feed points above, on the grid without Metal5 stripes over the
+standard cells. Run 23 takes ``workload`` with ``clk_dsp`` at 7.04 ns. Run
+23g takes ``g160_workload``, the workload generated at 160 MHz, with
+``clk_dsp`` at 6.24 ns, the 160 MHz grade's bench period. Release 1.1's
+ECO layout read 45.6 mW and the drops in the last column (sign-off run 19).
 
-=====  ==================  =====  ========================
-rail   worst drop          limit  release 1.0 (run 15)
-=====  ==================  =====  ========================
-VDD    0.069% (0.83 mV)    3%     0.058% (0.69 mV)
-VSS    0.051% (0.61 mV)    3%     0.056% (0.67 mV)
-=====  ==================  =====  ========================
+=============  ==================  ==================  =====  ==================
+figure         run 23, 142 MHz     run 23g, 160 MHz    limit  release 1.1
+                                                              (run 19)
+=============  ==================  ==================  =====  ==================
+power          45.7 mW             51.2 mW             --     45.6 mW
+VDD drop       0.062% (0.74 mV)    0.070% (0.84 mV)    3%     0.069% (0.83 mV)
+VSS drop       0.052% (0.62 mV)    0.057% (0.68 mV)    3%     0.051% (0.61 mV)
+=============  ==================  ==================  =====  ==================
 
-The base layout of release 1.1 (sign-off run 18) gave the same drops as the
-ECO's.
+The power is ``power_mw`` of each run's ``report.json``, and its
+``ir_drop_pct`` is the worse rail's drop. The drop of each rail is from the
+run's ``ir`` check. The power leaves out glitch power, since the activity
+comes from a simulation without cell delays.
 
 Fed over every pin shape, the layout of run 08, whose grid still had Metal5
 stripes over the standard cells, read 0.05% at 44.0 mW (run 09). The chip's
