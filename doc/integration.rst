@@ -537,30 +537,31 @@ the block's paths.
 
 Each clock has its own tree inside the block, built from its pin. The
 insertion delay that the chip sees is the mean clock arrival at the block's
-registers of that clock. Sign-off run 19 measured it on the ECO's layout, on
-its own extraction at each corner, and the figures are the same in ``func``
-and ``shift``.
+registers of that clock. Sign-off runs 23 and 23g measured it on run 22's
+layout, on their own extraction at each corner. The two runs give the same
+figures, in ``func`` and ``shift``, since the tree does not change with the
+grade.
 
 =========  ====================  ======================  ====================
 clock      slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
 =========  ====================  ======================  ====================
-clk_dsp    1.442 ns              0.916 ns                0.618 ns
-pclk       0.768 ns              0.486 ns                0.329 ns
+clk_dsp    1.437 ns              0.916 ns                0.618 ns
+pclk       0.788 ns              0.499 ns                0.340 ns
 =========  ====================  ======================  ====================
 
-These differ from release 1.0's. Its layout (sign-off run 15) gave 1.350,
-0.864 and 0.587 ns on ``clk_dsp`` and 0.776, 0.491 and 0.332 ns on ``pclk``.
-The base of release 1.1 was placed and its trees were built anew, with the
-spare flip-flops among the sinks. The ECO leaves the trees as they are, and
-the base (sign-off run 18) gave arrivals within 0.003 ns of the ECO's. The
-Liberty views carry the insertion delay in their arcs.
+These differ from release 1.1's. Its ECO layout (sign-off run 19) gave
+1.442, 0.916 and 0.618 ns on ``clk_dsp`` and 0.768, 0.486 and 0.329 ns on
+``pclk``. Release 1.2's layout was placed and its trees were built anew. The
+``pclk`` tree has ten more sinks, the scanned ``setup_word`` flip-flops, and
+the ``clk_dsp`` tree one more spare flip-flop. The Liberty views carry the
+insertion delay in their arcs.
 
-The skew below is in ``func``. Sign-off run 19 measured, at each corner, the
-largest offset of a port register's clock from the mean arrival of its clock.
-Release 1.1's ``make eco_measure`` (08e76ce) measured the spread over all
-flip-flops of each clock on the flow's own extraction of the ECO's layout, at
-the slow and fast corners only. ``make measure`` takes the same figures on
-the layout that the tree builds.
+The skew below is in ``func``. Sign-off runs 23 and 23g measured, at each
+corner, the largest offset of a port register's clock from the mean arrival
+of its clock, with the same figures. ``make measure`` on run 22 measured the
+spread over all flip-flops of each clock on the flow's own extraction, at
+the slow and fast corners only. ``make measure_g160`` reads the 160 MHz
+grade's constraints and gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -568,46 +569,48 @@ the layout that the tree builds.
 
    * - clock
      - corner
-     - port registers, largest offset (run 19)
+     - port registers, largest offset (runs 23 and 23g)
      - flip-flops, earliest to latest (flow)
      - flip-flop skew (flow)
    * - ``clk_dsp``
      - slow
-     - 0.075 ns
-     - 1.336 to 1.483 ns
-     - 0.147 ns
+     - 0.050 ns
+     - 1.339 to 1.481 ns
+     - 0.142 ns
    * - ``clk_dsp``
      - typical
-     - 0.052 ns
+     - 0.032 ns
      - --
      - --
    * - ``clk_dsp``
      - fast
-     - 0.040 ns
-     - 0.578 to 0.644 ns
-     - 0.066 ns
+     - 0.024 ns
+     - 0.588 to 0.643 ns
+     - 0.055 ns
    * - ``pclk``
      - slow
-     - 0.013 ns
-     - 0.759 to 0.782 ns
-     - 0.023 ns
+     - 0.017 ns
+     - 0.766 to 0.801 ns
+     - 0.036 ns
    * - ``pclk``
      - typical
-     - 0.011 ns
+     - 0.014 ns
      - --
      - --
    * - ``pclk``
      - fast
      - 0.011 ns
-     - 0.326 to 0.338 ns
-     - 0.012 ns
+     - 0.334 to 0.350 ns
+     - 0.016 ns
 
-The six SRAM clock pins arrive between 0.052 ns and 0.009 ns before the mean
-of the ``clk_dsp`` flip-flops at the slow corner, and between 0.026 ns and
-0.006 ns before it at the fast corner (flow's extraction). On release 1.0's
-layout (run 15) the largest port register offsets at the slow corner were
-0.063 ns (``clk_dsp``) and 0.015 ns (``pclk``), and the flip-flop skew was
-0.128 ns and 0.023 ns. The tree's structure and release 1.0's spread of the
+The flow counts 3,905 ``clk_dsp`` flip-flops and 931 ``pclk`` flip-flops,
+spare flip-flops included. The six SRAM clock pins arrive between 0.076 ns
+and 0.038 ns before the mean of the ``clk_dsp`` flip-flops at the slow
+corner, and between 0.033 ns and 0.022 ns before it at the fast corner
+(flow's extraction). On release 1.1's ECO layout (run 19) the largest port
+register offsets at the slow corner were 0.075 ns (``clk_dsp``) and
+0.013 ns (``pclk``), and the flip-flop skew on the flow's extraction was
+0.147 ns and 0.023 ns. The tree's structure and release 1.0's spread of the
 arrivals are in Callirrhoe-CTR carrier and timing recovery: plan, section
 Clocking.
 
@@ -722,9 +725,11 @@ Each mode also holds two ports constant by ``set_case_analysis``.
      - every flip-flop takes its scan input, and the resets bypass their
        synchronizers
 
-Sign-off run 19 counted 14 exceptions over the two modes on the ECO's layout,
-the ten above and the four case analyses, as run 15 did on release 1.0's. It
-found a reason beside each and none that matches no path.
+Sign-off runs 23 and 23g each counted 14 exceptions over the two modes of
+their grade on run 22's layout, the ten above and the four case analyses, as
+run 19 did on release 1.1's. Each found a reason beside every one and none
+that matches no path. The largest ``set_max_delay`` that they record
+(``max_delays_ns``) is 7.04 ns in run 23 and 6.25 ns in run 23g.
 
 Port budgets
 ------------
