@@ -28,7 +28,7 @@ THREADS=8`` built at 083a6b0. No commit from bcadf69 on changes ``rtl/``,
 ``flow/``, ``constraints/`` or ``tools/``. ``make handoff
 SIGNOFF_OUT=build/signoff/r23-142`` wrote them on the parasitics of sign-off
 run 23, the 142 MHz sign-off of that layout. The views serve both grades.
-The four constraint files are the only views that differ between them.
+Only the constraint files differ between the grades, two for each.
 
 The hand-off views of release 1.1 were those of its ECO layout, built from
 08e76ce. There, ``make eco_handoff SIGNOFF_OUT=build/signoff/r19`` built them
@@ -727,8 +727,8 @@ Each mode also holds two ports constant by ``set_case_analysis``.
 
 Sign-off runs 23 and 23g each counted 14 exceptions over the two modes of
 their grade on run 22's layout, the ten above and the four case analyses, as
-run 19 did on release 1.1's. Each found a reason beside every one and none
-that matches no path. The largest ``set_max_delay`` that they record
+run 19 did on release 1.1's. Each found a reason beside every exception
+and none that matches no path. The largest ``set_max_delay`` that they record
 (``max_delays_ns``) is 7.04 ns in run 23 and 6.25 ns in run 23g.
 
 Port budgets
