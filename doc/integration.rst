@@ -517,8 +517,9 @@ Clocks
      - 20 ns (50 MHz)
      - the APB register bank and the ``pclk`` side of the crossings; chain 8
 
-The grade sets the ``clk_dsp`` period of ``func`` alone. The chip takes one
-grade for the block and constrains it with that grade's files.
+The grade sets the ``clk_dsp`` period of ``func``, and with it the crossing
+bound and the scan port budgets of ``func``. The chip takes one grade for
+the block and constrains it with that grade's files.
 
 The two clocks are asynchronous in ``func``. The chip need not align them or
 keep any phase between them. Every crossing inside the block goes through a
@@ -527,13 +528,13 @@ constraints bound each crossing by ``set_max_delay`` with ``set_false_path
 -hold``, in every mode. The bound is the grade's ``clk_dsp`` period of
 ``func``: 7.04 ns in the 142 MHz grade and 6.25 ns in the 160 MHz grade,
 ``shift`` included. The sign-off command holds every ``set_max_delay`` to
-its bar of 7.04 ns, the specification's, at both grades. The grade's limits
-cannot set that bar again, because an included file may not give a limit
-that the locked limits set another value. The 160 MHz grade's bound of
-6.25 ns lies within the bar. The constraints use no clock groups. The
-chip's constraints must keep the bounds of the grade that it takes. A ``set_clock_groups`` between the
-two clocks would remove them, so the chip must not declare one that reaches
-the block's paths.
+its bar of 7.04 ns, the specification's, at both grades. The 160 MHz
+grade's limits file cannot lower that bar, because the command refuses a
+second value for a limit that the locked limits set. The 160 MHz grade's
+bound of 6.25 ns lies within the bar. The constraints use no clock groups.
+The chip's constraints must keep the bounds of the grade that it takes. A
+``set_clock_groups`` between the two clocks would remove them, so the chip
+must not declare one that reaches the block's paths.
 
 Each clock has its own tree inside the block, built from its pin. The
 insertion delay that the chip sees is the mean clock arrival at the block's
