@@ -922,10 +922,11 @@ their open outputs are the 588 drivers without parasitics of the SPEF check
 (section Hand-off views).
 
 ``flow/spare_eco.tcl`` is the block's metal-only ECO stage. An ECO script
-sources it on the routed final database of a base build. It takes spares by
-name, connects their pins and reroutes only the nets whose pins changed, and
-fails when a cell is added, removed, moved or resized. No make target runs
-it in release 1.2.
+sources it on the routed final database of a base build. Its procedures take
+spares by name, connect their pins and reroute only the nets whose pins
+changed. The script compares the cells before and after (``eco_cells``), so
+that an added, moved or resized cell fails the ECO. No make target runs it
+in release 1.2.
 
 Release 1.1 changed one behaviour by such an ECO: a write whose word address
 moves between the APB setup and access phases writes nothing
