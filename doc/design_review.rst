@@ -858,8 +858,10 @@ open. None is a failing case of the plan under legal use.
   Release 1.2 builds them as ordinary scan flip-flops of chain 8 (plan, RTL
   freeze and outline). In the placed netlist of 49b9bd1 the ten are
   ``sg13g2_sdfrbpq_1`` on chain 8, and ``make scan_flush`` shifts its 917
-  flip-flops with no mismatch. No scan flush of a final netlist of release
-  1.2 has run yet.
+  flip-flops with no mismatch. On the final netlist of run 22 (release
+  1.2's layout), ``make scan_flush TEST_STAGE=final`` shifts the nine chains
+  (917 flip-flops on chain 8, 4,794 in all) with no mismatch (SCAN PASS);
+  ``make signoff`` runs it again in run 24.
 * No bench run holds a transfer through a reset, has a transfer in progress
   when ``rst_n`` falls, resets the ``clk_dsp`` domain alone or makes
   back-to-back transfers. The held transfer
