@@ -46,6 +46,9 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 22     bcadf69  GDS, 6.25 ns   +0.107     0        +0.136     0         0     670,940  ``r22-grade160.rst``
 23     2f7af8c  sign-off (so)  +0.856     0        +0.119     --        0     670,940  ``r22-grade160.rst``
 23g    2f7af8c  160 MHz (so)   +0.066     0        +0.119     --        0     670,940  ``r22-grade160.rst``
+24     9b8d160  release (so)   +0.856     0        +0.119     --        0     670,940  ``r24-release.rst``
+24g    9b8d160  160 MHz (so)   +0.066     0        +0.119     --        0     670,940  ``r24-release.rst``
+25     9b8d160  release (so)   +0.856     0        +0.119     --        0     670,940  ``r24-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -125,3 +128,10 @@ sign-off at 142 MHz (``signoff/ctr.toml``) and at 160 MHz
 (``signoff/ctr_g160.toml``), each with ``--record``; the row of run 23 gives
 slack at 7.04 ns, that of run 23g at 6.25 ns. ``r22-routed.png`` shows the
 layout.
+
+Run 24 is the release run of 1.2: ``make signoff`` in a clean clone at
+9b8d160, which rebuilds the layout of run 22 byte for byte (final DEF and
+netlist) and gives SIGNOFF PASS at both grades (24 at 142 MHz, 24g at
+160 MHz), with every project script passing. Run 25 is ``signoff run
+signoff/ctr.toml --release`` from the checkout on run 22's build (SIGNOFF
+PASS, 31 passed, lock included).
