@@ -1591,6 +1591,130 @@ chain's clock period in every mode, by design: in ``func`` at 160 MHz
 2.813 ns (3.168 ns); the scan ports carry no data in ``func``. The layout
 is built with ``constraints/ctr_flow.sdc`` at 6.25 ns.
 
+Power
+=====
+
+Release 1.2's sign-off power on the workload of each grade is 45.7 mW at
+142 MHz (run 23, ``workload``) and 51.2 mW at 160 MHz (run 23g,
+``g160_workload``), typical corner (1.20 V, 25 C), activity from the bench's
+run of the final netlist without cell delays. Release 1.3 lowers it by at
+least 10% at each grade, to 41.1 mW and 46.0 mW, with the same function,
+speed and outline. The breakdown by group and unit is in
+runs/r23-power.rst (``make power_breakdown`` on runs 23 and 23g).
+
+Breakdown of release 1.2
+------------------------
+
+=========================  ================  ================
+group (report of the run)  142 MHz, run 23   160 MHz, run 23g
+=========================  ================  ================
+total                      45.75 mW          51.18 mW
+sequential                 21.96 mW          24.50 mW
+combinational              16.65 mW          18.72 mW
+clock (tree buffers)       7.14 mW           7.96 mW
+internal                   29.46 mW          32.89 mW
+switching                  16.28 mW          18.27 mW
+leakage                    0.009 mW          0.009 mW
+SRAMs (macro)              0.001 mW          0.001 mW
+=========================  ================  ================
+
+An ``sg13g2_sdfrbpq_1`` whose data does not change takes about 43 fJ a clock
+cycle at the typical corner: 6.1 uW on a free ``clk_dsp`` at 142 MHz,
+6.9 uW at 160 MHz and 2.15 uW on ``pclk`` (50 MHz). Registers on a clock
+gate whose enable is low take nothing for their clock.
+
+Causes and fixes
+----------------
+
+Each cause below is from the breakdown of runs 23 and 23g and the activity
+of their workloads. The saving expected is at the typical corner on the
+unchanged workloads.
+
+1. Free-running clocks into idle registers. 1,578 flip-flops take a rising
+   edge every cycle while their data change on fewer than one edge in 1,000
+   in the workload (Q transitions per rising clock edge, run 23):
+
+   ====================================================  =====  =======  =======
+   registers                                             flops  142 MHz  160 MHz
+   ====================================================  =====  =======  =======
+   ``u_apb.u_regs`` configuration registers (``pclk``)   387    0.83 mW  0.83 mW
+   ``u_apb.u_config`` holding register (``pclk``)        390    0.84 mW  0.84 mW
+   ``u_apb.u_config.cfg_*`` active configuration         381    2.35 mW  2.65 mW
+   ``u_apb.u_status`` holding register (``clk_dsp``)     90     0.52 mW  0.59 mW
+   ``u_apb.u_status`` status copy (``pclk``)             90     0.19 mW  0.19 mW
+   ``u_acq`` captured SRAM words, six channels           192    1.18 mW  1.32 mW
+   ``u_acq`` peak indices, six channels                  48     0.28 mW  0.32 mW
+   total                                                 1,578  6.20 mW  6.75 mW
+   ====================================================  =====  =======  =======
+
+   Fix: 17 clock gates behind ``ctr_clock_gate``, each on the load enable
+   the registers already have: a write (``u_regs.u_write_gate``), a
+   transfer command (``u_config.u_take_gate``), an APPLY transfer
+   (``u_config.u_apply_gate``), a status snapshot and copy
+   (``u_status.u_snapshot_gate``, ``u_status.u_copy_gate``), a read of
+   channel c's SRAM word (``u_acq.g_channel[c].u_capture_gate``) and a peak
+   load or restart of channel c (``u_acq.g_channel[c].u_peak_gate``). Each
+   enable also holds the gate open while the domain's reset is asserted, as
+   the free clock ran then. Expected saving: 5.9 mW at 142 MHz and 6.4 mW at
+   160 MHz, the registers' figure less the 17 gates' own (about 2 uW each).
+
+2. The clock trees. The trees' buffers take 7.05 mW at 142 MHz (run 23):
+   697 buffers on ``clk_dsp`` 6.28 mW, 158 on ``pclk`` 0.77 mW. Most of it
+   drives the registers' clock pins at the leaves. With fix 1, 711 of the
+   3,904 ``clk_dsp`` flip-flops and 867 of the 931 ``pclk`` flip-flops (run
+   22, spares included) hang behind a closed gate, and their leaf buffers
+   stop. Expected saving: 0.9 mW on
+   ``clk_dsp`` (1.0 mW at 160 MHz) and 0.6 mW on ``pclk``. The tree's
+   settings (buffer cells ``sg13g2_buf_4`` to ``sg13g2_buf_16``, clusters
+   of 8, the cells' fanout limit) stay: the mean insertion of 1.41 ns at the
+   slow corner is set by the 1.8 mm core and the fanout limit of 8, and a
+   shallower tree with larger buffers would raise the leaves' load, not
+   lower it. Gates are placed by the placer beside their sinks, like any
+   cell.
+
+3. Data-pin activity of the context register file. ``u_ctx`` takes
+   4.90 mW in its 1,788 flip-flops, although each channel's registers are
+   gated and clocked one cycle in six: the write buses WA, WB and WC fan out
+   to the data pins of all six channels and change every cycle. No fix:
+   isolating the buses for each channel takes an AND gate on each of about
+   1,900 data pins, whose inputs switch as the data pins did.
+
+4. Operand isolation of the 12x16 Horner multiplies (``u_farrow``, 5.3 mW),
+   of the derotator (``u_derot``, 2.8 mW) and of the fourth-power detector
+   (``u_fd4``, 0.66 mW). The Horner products and the derotator's result are
+   used on every valid sample, so isolation saves nothing. The fourth-power
+   detector's result is used only while a channel sweeps or pulls in a
+   pilot, and isolation could save up to 0.5 mW in ``workload``. Not
+   planned: its stage-6 to stage-7 path is the latest at synthesis
+   (``u_fd4.s6_z2_*`` to ``u_acq.s7_metric``), and the saving is not needed
+   for the target.
+
+5. SRAM enables. The six SRAMs take 0.001 mW: their enables rise only on
+   the sweep's read, write and read-add-write accesses already. No fix.
+
+6. Repair cells. The cells that the flow adds to meet 6.25 ns
+   (``rebuffer*``, ``remap*``, ``fanout*``; 8,820 cells) take 5.2 mW at
+   142 MHz. Resizing on paths with slack at 6.25 ns can lower this, at a
+   cost in the 160 MHz grade's margin. Not planned for the first layout; it
+   is the second attempt if the target is missed.
+
+7. Hold buffers. The 925 hold buffers take 0.09 mW. No fix.
+
+=========================================  ==========  ==========
+expected saving                            142 MHz     160 MHz
+=========================================  ==========  ==========
+fix 1, clock gates on idle registers       5.9 mW      6.4 mW
+fix 2, gated leaves of the trees           1.5 mW      1.6 mW
+total                                      7.4 mW      8.0 mW
+expected power                             38.4 mW     43.2 mW
+target                                     41.1 mW     46.0 mW
+=========================================  ==========  ==========
+
+The RTL change is the power report's: it changes no cycle, latency, bit or
+port. Every new gate stands behind ``ctr_clock_gate`` with ``scan_en`` on its
+test enable, so the chains shift through it. The model and the locked bench
+must pass unchanged, and the final netlist must be proved equal to the RTL.
+
 RTL freeze and outline
 ======================
 
