@@ -341,6 +341,10 @@ module ctr_acq
 
     logic [7:0]  stored_address;
     logic [31:0] stored_data;
+    logic        capture_load;
+    logic        peak_update;
+    logic        capture_clk;
+    logic        peak_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -371,16 +375,36 @@ module ctr_acq
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // the captured word and the peak index change only on the sweep's reads and peak loads: their clocks run
+    // only then, and in reset as the free clock did, so that a simulation that starts in reset loads the reset
+    // values
+    assign capture_load = s9_read && s9_select[c];
+    assign peak_update  = restart_now[c] || (s7_valid && !s7_stale && s7_peak_load && s7_select[c]);
+
+    ctr_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    ctr_clock_gate u_peak_gate (
+      .clk         (clk),
+      .enable      (peak_update || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         capture[c] <= '0;
-      end else if (s9_read && s9_select[c]) begin
+      end else if (capture_load) begin
         capture[c] <= sram_read_data[32*c +: 32];
       end
     end
 
     // peak index status
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge peak_clk or negedge rst_n) begin
       if (!rst_n) begin
         peak[c] <= '0;
       end else if (restart_now[c]) begin

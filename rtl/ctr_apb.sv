@@ -5,6 +5,7 @@ module ctr_apb #(
   // pclk domain
   input  logic                 pclk,
   input  logic                 prst_n,
+  input  logic                 scan_en,
   input  logic                 apb_psel,
   input  logic                 apb_penable,
   input  logic                 apb_pwrite,
@@ -84,6 +85,7 @@ module ctr_apb #(
   ) u_regs (
     .pclk              (pclk),
     .prst_n            (prst_n),
+    .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -126,6 +128,7 @@ module ctr_apb #(
   ) u_config (
     .pclk           (pclk),
     .prst_n         (prst_n),
+    .scan_en        (scan_en),
     .take           (take),
     .take_apply     (take_apply),
     .take_clear_err (take_clear_err),
@@ -178,6 +181,7 @@ module ctr_apb #(
   ) u_status (
     .clk_dsp           (clk_dsp),
     .drst_n            (drst_n),
+    .scan_en           (scan_en),
     .stat_lock         (stat_lock),
     .stat_state        (stat_state),
     .stat_peak         (stat_peak),

@@ -4,6 +4,7 @@ module ctr_apb_regs #(
 ) (
   input  logic                 pclk,
   input  logic                 prst_n,
+  input  logic                 scan_en,
   input  logic                 apb_psel,
   input  logic                 apb_penable,
   input  logic                 apb_pwrite,
@@ -72,6 +73,7 @@ module ctr_apb_regs #(
   localparam logic [19:0] TSTEP_RESET = 20'h1_0000;
   localparam logic [10:0] VLOCK_RESET = 11'h7FF;
 
+  logic        write_clk;
   logic [9:0]  word;
   logic [2:0]  channel;
   logic        tstep_hit;
@@ -225,7 +227,16 @@ module ctr_apb_regs #(
   assign take_apply     = apb_pwdata[0];
   assign take_clear_err = apb_pwdata[1];
 
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // the configuration registers change only on a write: their clock runs only then, and in reset as the free
+  // clock did, so that a simulation that starts in reset loads the reset values
+  ctr_clock_gate u_write_gate (
+    .clk         (pclk),
+    .enable      (write || !prst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge prst_n) begin
     if (!prst_n) begin
       mode     <= '0;
       restart  <= '0;
@@ -286,7 +297,7 @@ module ctr_apb_regs #(
   end
 
   // per-channel timing step, timing gains and VSB start frequency
-  always_ff @(posedge pclk or negedge prst_n) begin
+  always_ff @(posedge write_clk or negedge prst_n) begin
     if (!prst_n) begin
       tstep <= {NUM_CH{TSTEP_RESET}};
       kpt   <= '0;

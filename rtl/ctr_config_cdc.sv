@@ -5,6 +5,7 @@ module ctr_config_cdc #(
   // pclk domain
   input  logic                        pclk,
   input  logic                        prst_n,
+  input  logic                        scan_en,
   input  logic                        take,
   input  logic                        take_apply,
   input  logic                        take_clear_err,
@@ -63,6 +64,8 @@ module ctr_config_cdc #(
   logic                 acknowledge_sync;
   logic                 transfer_now;
   logic [NUM_CH-1:0]    acquiring;
+  logic                 take_clk;
+  logic                 apply_clk;
 
   // holding register, stable while the transfer is pending
   logic                 hold_apply;
@@ -86,8 +89,16 @@ module ctr_config_cdc #(
   logic [4:0]           hold_lock_off;
   logic [10:0]          hold_pilot_level;
 
-  // request and holding register, pclk
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // request and holding register, pclk; their clock runs only on a transfer command, and in reset as the free
+  // clock did, so that a simulation that starts in reset loads the reset values
+  ctr_clock_gate u_take_gate (
+    .clk         (pclk),
+    .enable      (take || !prst_n),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge prst_n) begin
     if (!prst_n) begin
       request        <= 1'b0;
       hold_apply     <= 1'b0;
@@ -161,8 +172,15 @@ module ctr_config_cdc #(
     assign restart_now[c] = apply_now && (hold_mode[c] != cfg_mode[c] || hold_restart[c] || acquiring[c]);
   end
 
-  // active configuration
-  always_ff @(posedge clk_dsp or negedge drst_n) begin
+  // active configuration; its clock runs only at an APPLY transfer, and in reset
+  ctr_clock_gate u_apply_gate (
+    .clk         (clk_dsp),
+    .enable      (apply_now || !drst_n),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge drst_n) begin
     if (!drst_n) begin
       cfg_mode     <= '0;
       cfg_tstep    <= {NUM_CH{TSTEP_RESET}};

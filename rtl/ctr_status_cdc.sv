@@ -5,6 +5,7 @@ module ctr_status_cdc #(
   // clk_dsp domain
   input  logic                  clk_dsp,
   input  logic                  drst_n,
+  input  logic                  scan_en,
   input  logic [NUM_CH-1:0]     stat_lock,
   input  logic [NUM_CH*3-1:0]   stat_state,
   input  logic [NUM_CH*8-1:0]   stat_peak,
@@ -27,6 +28,8 @@ module ctr_status_cdc #(
   logic                  acknowledge_sync;
   logic                  snapshot;
   logic                  copy;
+  logic                  snapshot_clk;
+  logic                  copy_clk;
 
   // holding register, stable from the acknowledge until the next request
   logic [NUM_CH-1:0]     hold_lock;
@@ -46,7 +49,16 @@ module ctr_status_cdc #(
   // snapshot in clk_dsp and acknowledge
   assign snapshot = request_sync != acknowledge;
 
-  always_ff @(posedge clk_dsp or negedge drst_n) begin
+  // the holding register's clock runs only at a snapshot, and in reset as the free clock did, so that a
+  // simulation that starts in reset loads the reset values
+  ctr_clock_gate u_snapshot_gate (
+    .clk         (clk_dsp),
+    .enable      (snapshot || !drst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge drst_n) begin
     if (!drst_n) begin
       acknowledge     <= 1'b0;
       hold_lock       <= '0;
@@ -74,7 +86,15 @@ module ctr_status_cdc #(
   // copy in pclk once the acknowledge is back, then request again
   assign copy = acknowledge_sync == request;
 
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // the copy's clock runs only when the copy is taken, and in reset
+  ctr_clock_gate u_copy_gate (
+    .clk         (pclk),
+    .enable      (copy || !prst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge prst_n) begin
     if (!prst_n) begin
       request           <= 1'b0;
       status_lock       <= '0;

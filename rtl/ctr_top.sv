@@ -172,6 +172,7 @@ module ctr_top
   ) u_apb (
     .pclk            (pclk),
     .prst_n          (prst_n),
+    .scan_en         (scan_en),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
