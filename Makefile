@@ -16,7 +16,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure measure_g160 regfile regfile_g160 picture clean FORCE
+.PHONY: all fresh signoff synth floorplan grid place clock global_route route eco finish early place_check targets measure measure_g160 regfile regfile_g160 power_breakdown picture clean FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -212,6 +212,12 @@ regfile_g160: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
 			> $(BUILD)/regfile_$${corner}_g160.log 2>&1 || { tail -20 $(BUILD)/regfile_$${corner}_g160.log; exit 1; }; \
 	done
 	@cat $(BUILD)/reports/regfile_slow_g160.rpt $(BUILD)/reports/regfile_fast_g160.rpt
+
+# power by group, by unit and by register group of one or more sign-off runs, from their power and activity
+# reports: make power_breakdown RUN=build/signoff/NAME [OUT=FILE]
+power_breakdown:
+	@test -n "$(RUN)" || { echo "power_breakdown: RUN names no sign-off run folder"; exit 1; }
+	python3 scripts/power_breakdown.py $(RUN) $(if $(OUT),--out $(OUT))
 
 # constraints against the placed layout, in every mode, at both grades
 early: $(BUILD)/place.odb
