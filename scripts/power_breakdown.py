@@ -454,6 +454,7 @@ def findings(breakdowns):
             parts.append(f"{len(values)} idle flops on {key[8:]} take {mw(sum(values))} mW "
                          f"(median {1e3 * statistics.median(values):.2f} uW a flop)")
         other = idle.get("other", [])
+        largest = [g for g in b.register_figures() if b.idle(g)][:4]
         # power of the active registers on a free clock above the median idle register on that clock
         floors = {k[8:]: statistics.median(v) for k, v in idle.items() if k != "other"}
         above = sum(b.power(n) - floors[b.run.clocking(n)] for n in b.registers
@@ -467,6 +468,7 @@ def findings(breakdowns):
                   f"({period} ns), total {mw(total)} mW:", "",
                   f"- Free-running clocks into idle registers: {'; '.join(parts)}; "
                   f"{100 * sum(sum(v) for k, v in idle.items() if k != 'other') / total:.1f}% of the total. "
+                  "Largest: " + ", ".join(f"``{g[0]}`` ({g[1]} flops, {mw(g[2])} mW)" for g in largest) + ". "
                   f"``u_apb``'s {len(apb)} flops take {mw(sum(b.power(n) for n in apb))} mW.",
                   f"- Data-pin toggles: the {len(other)} other flops take {mw(sum(other))} mW; the {active_free} "
                   f"of them on a free clock take {mw(above)} mW above the median idle flop of their clock. "
