@@ -731,8 +731,10 @@ on a synchronizer's first stage. ``scan_en`` enables shift and the clock
 gates' test enable. ``test_mode`` bypasses the reset synchronizers.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
-``ctr_clock_gate``: one per channel and context group (update enables), and
-one per channel on the SRAM address and data registers (sweep enables).
+``ctr_clock_gate``: one per channel and context group (update enables), one
+per channel on the SRAM address and data registers (sweep enables), and, from
+release 1.3, 17 on registers that change far less often than their clock
+(section Power).
 
 Size
 ====
@@ -1170,8 +1172,9 @@ Callirrhoe-CTR integration notes, section Clocks.
 Clock gates
 -----------
 
-The 24 clock gates are latch-based ``sg13g2_slgcp_1`` cells behind the
-wrapper ``ctr_clock_gate``. Each cell has a functional enable (``GATE``) and a
+The 41 clock gates are latch-based ``sg13g2_slgcp_1`` cells behind the
+wrapper ``ctr_clock_gate``: 24 up to release 1.2 and 17 added in release 1.3
+for power (section Power). Each cell has a functional enable (``GATE``) and a
 test enable (``SCE``), and either opens the gate. Both are timed against the
 cell's clock pin by the cell's own setup and hold arcs.
 
@@ -1195,12 +1198,40 @@ cell's clock pin by the cell's own setup and hold arcs.
      - an SRAM operation of channel c starts, or its read-add-write writes
        the sum back
      - the SRAM address and data registers of channel c
+   * - ``u_acq.g_channel[c].u_capture_gate``
+     - the SRAM word of channel c is read back (stage 9), or ``drst_n`` low
+     - the captured SRAM word of channel c (32 flip-flops)
+   * - ``u_acq.g_channel[c].u_peak_gate``
+     - a peak load or a restart of channel c, or ``drst_n`` low
+     - the peak index of channel c (8 flip-flops)
+   * - ``u_apb.u_regs.u_write_gate``
+     - an APB write lands (``write``), or ``prst_n`` low
+     - the configuration registers (``pclk``)
+   * - ``u_apb.u_config.u_take_gate``
+     - a write of ``CTRL`` with APPLY or CLEAR_ERR (``take``), or ``prst_n``
+       low
+     - the request toggle and the holding register (``pclk``)
+   * - ``u_apb.u_config.u_apply_gate``
+     - an APPLY transfer arrives (``apply_now``), or ``drst_n`` low
+     - the active configuration ``cfg_*`` (``clk_dsp``)
+   * - ``u_apb.u_status.u_snapshot_gate``
+     - a status snapshot (``snapshot``), or ``drst_n`` low
+     - the acknowledge toggle and the status holding register (``clk_dsp``)
+   * - ``u_apb.u_status.u_copy_gate``
+     - the status copy (``copy``), or ``prst_n`` low
+     - the request toggle and the status copy (``pclk``)
+
+Each gate of release 1.3 opens on the load enable that its registers had
+before, so they load on the same edges. Each also opens while its domain's
+reset is asserted, as the free clock ran then: a simulation that starts in
+reset, with no falling reset edge, then loads the reset values at the clock
+edges, as before.
 
 ``scan_en`` drives the test enable of every gate, so every gated clock runs
 while the chains shift. The constraints hold ``scan_en`` at 1 in mode
 ``shift`` and at 0 in ``func``. The layout's repair steps may not use a gating
 cell, and the layout of c737ac8 (run 15) holds the 24 gates of the RTL and no
-other.
+other. Release 1.3's layouts hold the 41 gates of its RTL and no other.
 
 Crossings
 ---------
@@ -1780,6 +1811,16 @@ stage without them, so none is made.
   ``u_cnco.s2_dphase`` -0.247 ns).
 * ``u_farrow``: Horner step 2 adds ``v0`` and the rounding constant inside
   the product's tree (stage 3, ``u_farrow.s3_y_i`` -0.147 ns).
+
+Release 1.3 changes the RTL for power (456c0d3). Its reason is the power
+report of runs 23 and 23g (section Power, cause 1): 1,578 flip-flops on free
+clocks whose data change on fewer than one edge in 1,000 took 6.20 mW at
+142 MHz and 6.75 mW at 160 MHz. The change adds 17 clock gates behind
+``ctr_clock_gate`` on the load enables those registers had, and an
+``scan_en`` input to ``ctr_apb``, ``ctr_apb_regs``, ``ctr_config_cdc`` and
+``ctr_status_cdc``. It changes no cycle, latency, bit or port of the block.
+Synthesis of 456c0d3 gives 37,092 cells, 4,794 registers and 841,940 um2 of
+cells and SRAMs (``make synth``, slow corner, ``clk_dsp`` at 6.25 ns).
 
 The outline is fixed at the freeze by the 53% rule on the frozen RTL: cells
 with scan flops 565,795 um2 and six SRAMs 296,931 um2 give a core of
