@@ -87,14 +87,14 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@tail -3 $(BUILD)/reports/route_summary.rpt
 
-$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/route.odb flow/eco.tcl flow/extraction.tcl $(SETUP) $(SDC) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@tail -3 $(BUILD)/reports/eco_summary.rpt
 
-$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/finish.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/finish.tcl flow/extraction.tcl $(SETUP) $(SDC) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp

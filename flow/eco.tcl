@@ -1,19 +1,18 @@
 # timing ECO on the routed database: repair on extracted wires, then reroute only the nets whose cells changed
 source flow/setup.tcl
 source flow/report.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef $build/route.spef
+extract_wires $build/route.spef
 
-# The flow extracts with the platform's nominal rules. Sign-off's slow corner takes 1.12 times the kit's
-# capacitance, and read 0.16 ns more than this extraction on a path of weak drivers into long wires (first layout at
-# 6.25 ns): the repair keeps a setup margin that covers it, and the hold margin of the earlier stages.
-set setup_margin 0.2
+# The extraction reads the slow corner as sign-off does, and its largest remaining optimism against sign-off over
+# run 22's worst 1,000 setup endpoints was 0.017 ns at 6.25 ns (runs/r22-correlation.rst): the setup margin covers
+# that, rounded up. The hold margin is the earlier stages'.
+set setup_margin 0.02
 set hold_margin 0.1
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
@@ -54,9 +53,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed 1
     check_antennas -report_file $reports/eco_antennas.rpt
 
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco.spef
-    read_spef $build/eco.spef
+    extract_wires $build/eco.spef
 }
 
 report_stage eco

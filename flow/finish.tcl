@@ -1,6 +1,7 @@
 # fill cells, supply connections, the router's check, then the final database, DEF and netlist
 source flow/setup.tcl
 source flow/report.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 load_stage eco
 set_propagated_clock [all_clocks]
@@ -17,7 +18,5 @@ save_stage final
 write_verilog $build/final.v
 
 # timing on extracted wires, after the database is written, since extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_wires $build/final.spef
 report_stage final
