@@ -220,9 +220,10 @@ power_breakdown:
 	python3 scripts/power_breakdown.py $(RUN) $(if $(OUT),--out $(OUT))
 
 # setup slack of the routed layout in $(BUILD) at the slow corner, mode func of the 160 MHz grade (6.25 ns), on the
-# flow's extraction and on the slow-corner SPEF of a sign-off run of the same layout, over the worst endpoints by
-# sign-off's parasitics: the table, with each worst path's nets, and its summary go to $(CORRELATION). No stage is
-# rebuilt: the target times the database that is there.
+# flow's extraction as run, on the slow-corner SPEF of a sign-off run of the same layout, and on the wires extracted
+# again by the flow's extraction procedure, over the worst endpoints by sign-off's parasitics: the table, with each
+# worst path's nets, and its summary go to $(CORRELATION). No stage is rebuilt: the target times the database that
+# is there.
 CORRELATE_SIGNOFF ?= $(SIGNOFF_G160_OUT)
 CORRELATION ?= $(BUILD)/correlation
 CORRELATE_ENDPOINTS ?= 1000
@@ -232,6 +233,7 @@ correlate:
 	@mkdir -p $(CORRELATION)
 	DATABASE=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef SDC=constraints/ctr_func_g160.sdc CORNER=slow \
 		SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef ENDPOINTS=$(CORRELATE_ENDPOINTS) \
+		FLOW_EXTRACTION=flow/extraction.tcl EXTRACTION_SPEF=$(CORRELATION)/extraction.spef \
 		TABLE=$(CORRELATION)/correlation.tsv $(LAYOUT) scripts/correlate.tcl > $(CORRELATION)/correlate.log 2>&1 \
 		|| { tail -20 $(CORRELATION)/correlate.log; exit 1; }
 	python3 scripts/correlate_summary.py $(CORRELATION)/correlation.tsv --margin $(CORRELATE_MARGIN) \

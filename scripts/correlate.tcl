@@ -22,7 +22,10 @@ proc wire_layers {net} {
             continue
         }
         set layer [[$shape getTechLayer] getName]
-        set length($layer) [expr {[info exists length($layer)] ? $length($layer) + [$shape getLength] : [$shape getLength]}]
+        if {![info exists length($layer)]} {
+            set length($layer) 0
+        }
+        set length($layer) [expr {$length($layer) + [$shape getLength]}]
     }
     set total 0.0
     set layers {}
