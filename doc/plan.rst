@@ -1596,12 +1596,59 @@ SRAM clock pins arrive 0.038 to 0.076 ns ahead of the flops' mean (slow
 corner) without useful skew. Stage 6 met by sizing alone, so the three RTL
 restructures stay proposals and are not made.
 
-The ECO stage starts a repair when setup slack is under 0.2 ns at the slow
-corner or hold slack under 0.1 ns at the fast corner, the hold margin of
-the earlier stages (until bcadf69 the hold trigger was 0.05 ns). The flow
-cannot scale its extraction to sign-off's slow corner: laypnr does not
-implement ``adjust_rc``. The 0.2 ns margin is fitted to the first layout's
-worst path, and run 22 keeps +0.066 ns at sign-off, 1% of the period.
+In release 1.2 the ECO stage started a repair when setup slack was under
+0.2 ns at the slow corner or hold slack under 0.1 ns at the fast corner, the
+hold margin of the earlier stages (until bcadf69 the hold trigger was
+0.05 ns). The 0.2 ns margin was fitted to the first layout's worst path, and
+run 22 keeps +0.066 ns at sign-off, 1% of the period. Release 1.3 replaces
+it by a margin derived from a correlation (Flow timing against sign-off
+timing, below).
+
+Flow timing against sign-off timing
+-----------------------------------
+
+``make correlate`` (``scripts/correlate.tcl``,
+``scripts/correlate_summary.py``) times a routed layout at the slow corner
+in mode ``func`` at 6.25 ns (``constraints/ctr_func_g160.sdc``, sign-off's
+own mode file) on the flow's extraction and on the slow-corner SPEF of a
+sign-off run of the same layout. It tabulates the 1,000 setup endpoints with
+the least sign-off slack, with the nets of each worst path. On run 22
+against sign-off run 23g (runs/r22-correlation.rst):
+
+* The timer is not a cause. laypnr on sign-off's SPEF gives sign-off's own
+  slack within 0.003 ns at 989 register and memory endpoints; both apply
+  the 5% derates of ``constraints/ctr_clocks.sdc``.
+* The flow's nominal extraction read more slack than sign-off at 883 of the
+  1,000 endpoints: median +0.060 ns, greatest +0.319 ns.
+* Capacitance: sign-off's slow corner scales its extraction by 1.12. Net by
+  net its capacitance is 1.048 times the flow's (median). Weak
+  ``sg13g2_buf_1`` and ``sg13g2_inv_1`` cells that drive long Metal4 and
+  Metal5 wires lose most: cell delays of the data path rise by up to
+  0.250 ns.
+* Resistance: sign-off takes each via's resistance from the technology LEF
+  (20 ohm a cut on Via1 to Via4). Net delays of the worst paths are 2.8
+  times the flow's in sum: 13.7 times on nets under 10 um, where vias
+  dominate, and 2.3 times on nets of 500 um or more. They add up to
+  0.112 ns to a path.
+* Layer and fanout: the ratio is largest on Metal2 and Metal3 (via
+  dominated), the increase largest on Metal4 and Metal5 (long nets).
+  Fanout shows no trend of its own.
+
+The flow now extracts as sign-off does (``flow/extraction.tcl``, used by the
+ECO and finish stages): ``extract_parasitics -lef_res``, and the slow corner
+read at 1.12 times the extracted capacitance. The fast corner reads the
+extraction unscaled. No mode's constraints and no hand-off SDC change. On run
+22 the flow's slack then lies between 0.104 ns below and 0.017 ns above
+sign-off's (median 0.034 ns below, 70 endpoints above). The ECO stage's
+setup margin is 0.02 ns, that greatest optimism rounded up: with it, the
+flow's slack less the margin is at or below sign-off's at all 1,000
+endpoints. The hold margin stays 0.1 ns. The flow is optimistic at the fast
+corner by at most 0.032 ns on run 22 (sign-off scales capacitance by 0.88
+there), inside that margin.
+
+The placement, clock and global-route stages time on estimated wires and
+keep their 0.2 ns setup margin; they are not correlated. ``make measure``
+and the stage and skew scripts read the unscaled ``final.spef``.
 
 DR-5's 0.6 ns of stage slack at the first synthesis is a rule of the
 142 MHz freeze, met there. It is not asked at 160 MHz: the grade adds no
