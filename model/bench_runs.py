@@ -125,14 +125,77 @@ def qam_fast(grade=G142):
     return run
 
 
+# a sample's lock bit reaches the status at clk_dsp edge 0 + STATUS_STAGE (stage 8)
+STATUS_STAGE = 8
+# a status read compares the bits that held still over the STATUS_WINDOW pclk cycles before its setup edge
+STATUS_WINDOW = 16
+# pclk cycles kept between a hysteresis read's window and either end of its stretch, several times the
+# status crossing's handshake
+HOLD_MARGIN = 16
+
+
+def lock_holds(run):
+    """Stretches in which a QAM channel in TRACK holds its lock bit with its count between LOCK_OFF and LOCK_ON.
+
+    Returns (channel, first, last): the clk_dsp edge at which the count falls into the band with the lock bit
+    held, and the edge of the next lock update that leaves the band, or the run's end, from the run's trace.
+    """
+    cfg = run.model.active
+    stretches = []
+    for c in range(NUM_CH):
+        first = None
+        for s in run.trace:
+            if s.tag != c or s.error_c is None or s.rd["acq_state"] != cm.TRACK:
+                continue
+            held = s.write_c["lock_bit"] and cfg.lock_off < s.write_c["lock_cnt"] < cfg.lock_on
+            if held and first is None:
+                first = s.edge + STATUS_STAGE
+            elif not held and first is not None:
+                stretches.append((c, first, s.edge + STATUS_STAGE))
+                first = None
+        if first is not None:
+            stretches.append((c, first, run.cycles))
+    return sorted(stretches, key=lambda stretch: stretch[1])
+
+
+def hysteresis_reads(run):
+    """A STATUS read in the middle of each stretch of lock_holds(run) long enough for its status window.
+
+    Each read's 16 pclk cycles before its setup edge and its completing edge lie HOLD_MARGIN pclk cycles inside
+    the stretch. Returns the reads and their (channel, pclk edge).
+    """
+    period = run.grade.period_ps
+    reads, cases = [], []
+    for c, first, last in lock_holds(run):
+        low = tr.pclk_after(first, period) + HOLD_MARGIN + STATUS_WINDOW + 1
+        high = tr.pclk_after(last, period) - 1 - HOLD_MARGIN
+        if low > high:
+            continue
+        edge = (low + high) // 2
+        reads.append(tr.read(rg.STATUS, edge))
+        cases.append((c, edge))
+    return reads, cases
+
+
 def qam256_offset(grade=G142):
+    """256-QAM with a 600 kHz offset; with no noise, a corner error after lock is rare.
+
+    Each corner error after lock takes a channel's lock count below LOCK_ON = 31, while LOCK_OFF = 16 keeps the
+    lock bit. A STATUS read inside each such stretch shows that the lock bit holds there.
+    """
     offset = 600e3
     plans = [ChannelPlan("qam", QAM_SLOW, 256, ppm=[20, -30, 10, -10, 40, 0][c], offset_hz=offset,
                          phase=[0, 0.1, -0.1, 0.05, -0.2, 0.05][c], timing_error=R.TIMING_ERRORS[c],
                          seed=100 + c) for c in range(NUM_CH)]
     sweep = (R.frequency_word(offset, grade), 0, 1, 1, 1)
     settings = R.base_settings(plans, carrier=(6, 12), sweep=sweep, lock=(100, 31, 16), threshold=3000, grade=grade)
-    return R.traffic_run(grade.prefix + "qam256_offset", grade.cycles(60000), plans, settings, grade=grade)
+    run = R.traffic_run(grade.prefix + "qam256_offset", grade.cycles(60000), plans, settings, grade=grade)
+    # status reads take nothing from the clk_dsp domain, so the probe's stretches are the run's
+    run.simulate()
+    reads, run.hysteresis_reads = hysteresis_reads(run)
+    run.transfers += reads
+    run.model = run.trace = run.outputs = None
+    return run
 
 
 def vsb(grade=G142):
