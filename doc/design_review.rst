@@ -768,6 +768,33 @@ Fs = 160 MHz / 6, and the model's graded runs write them
        ``signoff/ctr_g160.toml`` and the ``_g160`` files
      - CI
 
+Survivor 29 of the clock-gated RTL
+----------------------------------
+
+The mutants check on the RTL of 456c0d3, which adds 17 clock gates, left
+survivor 29 of the draw ``all``: ``rtl/ctr_cloop.sv:73: 'count_next <=
+cfg_lock_off' stuck at 1``. With it, a locked QAM channel whose lock count
+falls below ``LOCK_ON`` clears its lock bit at once instead of at
+``LOCK_OFF``, so the lock detector loses its hysteresis.
+
+* Cause. The lock bit reaches no output, only ``STATUS``. Of the bench's
+  runs, only ``qam256_offset`` (``LOCK_ON`` 31, ``LOCK_OFF`` 16) and
+  ``qam_fast`` (24, 8) take a locked channel's count below ``LOCK_ON``, and
+  neither read ``STATUS``. The runs that read ``STATUS`` do so only while
+  every locked count is at ``LOCK_ON`` or above.
+* Case. ``qam256_offset`` reads ``STATUS`` in the middle of each of the five
+  stretches, on channels 0, 4 and 5, in which a channel holds its lock bit
+  with its count from 17 to 30, and expects the lock bit at 1
+  (Bench vectors, Loop settings). The model test
+  ``tests/model/test_lock_hysteresis.py`` checks the count and the lock bit
+  over each read's window, and that a lock update without hysteresis reads
+  the bit as 0.
+* Kill. ``tests/mutants/cloop_lock_off_stuck.patch`` plants the mutant. The
+  bench's ``qam256_offset`` run fails on it with 5 errors, one at each
+  read, and passes on the unchanged RTL. Run 26's mutants check catches it
+  there and leaves survivors 4 and 23, release 1.2's survivors 4 and 25: 28
+  of 30 (bar 26) and 20 of 20 (bar 14) (``runs/r26-mutants.rst``).
+
 Other weaknesses
 ----------------
 
@@ -802,6 +829,8 @@ open. None is a failing case of the plan under legal use.
   of ``s1_a1_q`` is cleared by the same reset, and every metric word that
   ``PEAK`` reads stays below 2^21. The equivalence checker left both proofs
   undecided within 1,500 s (``runs/r13-mutants.rst``), so neither is proved.
+  On the clock-gated RTL of 456c0d3 they are survivors 4 and 23 of the
+  draw ``all`` (``runs/r26-mutants.rst``).
 * In release 1.0 a write whose address moves between the setup and the
   access phase, which APB3 forbids, writes the register that the access
   phase names. A write set up at a writable register with its access phase

@@ -49,6 +49,7 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 24     9b8d160  release (so)   +0.856     0        +0.119     --        0     670,940  ``r24-release.rst``
 24g    9b8d160  160 MHz (so)   +0.066     0        +0.119     --        0     670,940  ``r24-release.rst``
 25     9b8d160  release (so)   +0.856     0        +0.119     --        0     670,940  ``r24-release.rst``
+26     edd087e  mutants (so)   --         --       --         --        --    --       ``r26-mutants.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
