@@ -270,6 +270,13 @@ vectors_check:
 bench_check:
 	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ctr.ci
 
+# the QAM sweep programming derived on ideal symbols (interface notes, Settings by clock rate); about 5 minutes
+.PHONY: sweep_rates
+sweep_rates:
+	mkdir -p $(BUILD)
+	python3 model/sweep_rates.py > $(BUILD)/sweep_rates.txt
+	cat $(BUILD)/sweep_rates.txt
+
 # the placed netlist proved equal to the RTL in the functional mode
 $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 	STAGE=place NETLIST=$@ $(LAYOUT) flow/netlist.tcl > $(BUILD)/place_netlist.log 2>&1 || { tail -20 $(BUILD)/place_netlist.log; exit 1; }
