@@ -218,22 +218,55 @@ VSB_PILOTS = {1: -150e3, 3: 120e3, 5: 30e3}
 VSB_STARTS = {1: -146e3, 3: 124e3, 5: 27e3}
 VSB_RESTARTS = {1: -154e3, 3: 117e3, 5: 33e3}
 VSB_RESTART_AT = 36000
+VSB_RUN_CYCLES = 60000
+# the VSB channels' traffic starts this many cycles (at 142 MHz) after the QAM channels', so that their restart
+# comes after the QAM sweep ends
+VSB_DELAY = 50250
+# a delay of a multiple of 750 cycles keeps each VSB channel's slot in the round robin (6) and the pclk edges'
+# place against clk_dsp (125 cycles are 44 pclk periods at 7.04 ns and 39 at 6.24 ns)
+DELAY_GRAIN = 750
+# QAM programming of the acquisition run, derived by model/sweep_rates.py: 4 passes of 64 symbols seed at most 1%
+# of sweeps more than half a step from the carrier, and LOCK_ERR 200 lies under the corner errors of a seed one
+# step or more off
+ACQUISITION_LOCK = (200, 24, 8)
 
 
 def mixed_sweep(grade):
-    return (R.frequency_word(-200e3, grade), R.frequency_word(25e3, grade), 16, 2, 48)
+    return (R.frequency_word(-200e3, grade), R.frequency_word(25e3, grade), 16, 4, 64)
 
 
 MIXED_SWEEP = mixed_sweep(G142)
 
 
+def vsb_delay(grade):
+    return int(round(grade.cycles(VSB_DELAY) / DELAY_GRAIN)) * DELAY_GRAIN
+
+
+def delay_channels(run, channels, count, delay):
+    """Move the samples of channels delay cycles later in run.stim; their slots before that stay idle.
+
+    count is the number of samples of each channel's stream as the run without the delay holds it.
+    """
+    streams, records = R.make_streams(run.plans, count, run.start, run.grade)
+    for c in channels:
+        for k in range(run.start + c, len(run.stim), NUM_CH):
+            n = (k - run.start - delay) // NUM_CH
+            i, q = streams[c]
+            run.stim[k] = tr.word(1, c, i[n], q[n]) if 0 <= n < min(count, len(i)) else tr.word(0, 0, 0, 0)
+        records[c].start = run.start + delay
+        run.channels[c] = records[c]
+
+
 def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS, grade=G142):
     """QAM channels 0, 2 and 4 acquire by a sweep from -200 kHz; VSB channels 1, 3 and 5 start at VSTART[c].
 
-    A second APPLY under traffic restarts the VSB channels by their restart bits with new VSTART values,
-    while the QAM channels track.
+    The VSB channels' traffic starts vsb_delay(grade) cycles after the QAM channels'. A second APPLY under traffic
+    restarts the VSB channels by their restart bits with new VSTART values, while the QAM channels track. Each
+    VSB channel sees the same samples and the same APPLY edges, relative to its first sample, as in a run of
+    VSB_RUN_CYCLES without the delay.
     """
-    cycles = grade.cycles(60000)
+    delay = vsb_delay(grade)
+    cycles = grade.cycles(VSB_RUN_CYCLES) + delay
     qam_offsets = {0: -178e3, 2: -22e3, 4: 79e3}
     plans = []
     for c in range(NUM_CH):
@@ -245,7 +278,7 @@ def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS, grade=G142):
             plans.append(ChannelPlan("qam", QAM_SLOW, [16, 0, 64, 0, 16, 0][c], ppm=[15, -25, 5, -10, 30, 0][c],
                                      offset_hz=qam_offsets[c], phase=0.7 * c, timing_error=R.TIMING_ERRORS[c],
                                      seed=400 + c))
-    settings = R.base_settings(plans, sweep=mixed_sweep(grade), lock=VSB_LOCK, grade=grade)
+    settings = R.base_settings(plans, sweep=mixed_sweep(grade), lock=ACQUISITION_LOCK, grade=grade)
     restart_mode = 0
     for c in VSB_PILOTS:
         restart_mode |= (1 << c) | (1 << (8 + c))
@@ -253,7 +286,8 @@ def acquisition(vsb_starts=VSB_STARTS, vsb_restarts=VSB_RESTARTS, grade=G142):
     more.append((rg.MODE, restart_mode))
     period = grade.period_ps
     run = R.traffic_run(grade.prefix + "acquisition", cycles, plans, settings, more_settings=more,
-                        more_at=tr.pclk_after(grade.cycles(VSB_RESTART_AT), period), grade=grade)
+                        more_at=tr.pclk_after(grade.cycles(VSB_RESTART_AT) + delay, period), grade=grade)
+    delay_channels(run, sorted(VSB_PILOTS), (grade.cycles(VSB_RUN_CYCLES) - run.start) // NUM_CH + 1, delay)
     reads, run.next_edge = status_reads(tr.pclk_after(cycles - 200, period) - 3 * 9)
     run.transfers += reads
     return run

@@ -50,13 +50,6 @@ class AcquisitionTracking(unittest.TestCase):
     def test_channels_0_and_4_at_142_mhz(self):
         self.check(G142, (0, 4))
 
-    # listed miss: channel 2 (64-QAM, -22 kHz) holds SRAM words 521 at step 1 (-175 kHz) and 513 at step 7
-    # (-25 kHz) after the two passes, so the peak search seeds step 1 and the loop tracks 155.1 kHz below the
-    # carrier. LOCK_ERR is 1000 in this run, above the largest corner error of about 905 LSB (2 x 640 x sin 45 deg),
-    # so the lock bit rises after 377 symbols in TRACK at any frequency; 48 of 52 corner points after it are decided
-    # wrongly. At 160 MHz the same channel seeds step 7 (word 670). Figures from model/grade_figures.py. The test
-    # runs and its failure is expected
-    @unittest.expectedFailure
     def test_channel_2_at_142_mhz(self):
         self.check(G142, (2,))
 
