@@ -486,6 +486,29 @@ def restart():
     return run
 
 
+DRAIN_CYCLES = 20
+
+
+def reset_restart():
+    """reset_traffic, then restart from its own reset, at a cycle where pclk keeps its phase.
+
+    The second part starts at the first multiple of directed_runs.ALIGN_CYCLES at least DRAIN_CYCLES after the
+    first part's last word, so the first part's last interpolants leave, and the second part repeats the restart
+    run cycle for cycle, shifted by that many cycles. The bench's list takes this run in place of both.
+    """
+    run = reset_traffic()
+    second = restart()
+    first = -(-(len(run.stim) + DRAIN_CYCLES) // directed_runs.ALIGN_CYCLES) * directed_runs.ALIGN_CYCLES
+    shift = first // directed_runs.ALIGN_CYCLES * directed_runs.ALIGN_PCLK
+    run.name = "reset_restart"
+    run.stim += [tr.word(0, 0, 0, 0)] * (first - len(run.stim)) + second.stim
+    run.transfers += [cm.Transfer(t.kind, t.address, t.data, t.edge + shift) for t in second.transfers]
+    run.cycles = first + second.cycles
+    run.restart_start = first
+    run.restarted = second.restarted
+    return run
+
+
 # CGAIN with address bit 8 set: unmapped
 MOVED_ADDRESS = rg.CGAIN | 0x100
 
@@ -614,6 +637,7 @@ BUILDERS = {
     "restart": restart,
     "apb": apb,
     "timing_slow": timing_slow,
+    "reset_restart": reset_restart,
     "g160_qam_fast": lambda: qam_fast(G160),
     "g160_acquisition": lambda: acquisition(grade=G160),
     "g160_workload": lambda: workload(G160),
