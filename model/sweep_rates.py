@@ -232,12 +232,13 @@ def print_tracking(rng, grade):
                 bits = lock_bits(errors, corner, lock_err)
                 locked = bits.any(axis=1)
                 first = np.argmax(bits, axis=1)[locked].max() if locked.any() else "-"
-                cells.append(f"{lock_err}: {bits[:, -1].mean():4.0%} by {first}, false {(locked & ~pulled).mean():3.0%}")
+                false = (locked & ~pulled).mean()
+                cells.append(f"{lock_err}: {bits[:, -1].mean():4.0%} by {first}, false {false:3.0%}")
                 if lock_err == LOCK_ERR and order != 256 and offset in RIGHT_OFFSETS_HZ:
                     latest = max(latest, first if locked.all() else TRACK_SYMBOLS)
+            under = np.mean(magnitude < LOCK_ERR)
             print(f"  {order:3d}-QAM {GAINS[order]}, {offset / 1e3:5.1f} kHz off: pulled in {pulled.mean():4.0%}, "
-                  f"|ec| median {np.median(magnitude):3.0f}, share under {LOCK_ERR} {np.mean(magnitude < LOCK_ERR):4.0%}; "
-                  + "; ".join(cells))
+                  f"|ec| median {np.median(magnitude):3.0f}, share under {LOCK_ERR} {under:4.0%}; " + "; ".join(cells))
     return latest
 
 
