@@ -62,14 +62,16 @@ after it (28 of 30 and 20 of 20, at 5f09775) and of the model tests
      - After reset under traffic the tag check never realigned.
      - Realignment on the next valid tag 0; alignment drops after reset are
        not errors.
-     - Bench runs ``reset_traffic`` (each tag phase) and ``tag_errors``.
+     - Bench runs ``reset_traffic`` (each tag phase; in the bench's list as
+       the first part of ``reset_restart``) and ``tag_errors``.
      - closed: both runs pass
    * - DR-8
      - A restart raced with samples in flight: old words and lock written
        after the restart.
      - Restart only at edge *A* of an ``APPLY``; the context is cleared and
        stale samples write 0.
-     - Bench run ``restart``: other channels unaffected, bit-exact.
+     - Bench run ``restart``: other channels unaffected, bit-exact (in the
+       bench's list as the second part of ``reset_restart``).
      - closed: ``restart`` passes
    * - DR-9
      - The core formula counted six SRAMs at every ``NUM_CH``.
@@ -624,7 +626,11 @@ Fs = 160 MHz / 6, and the model's graded runs write them
        ``+test=g160_acquisition +period_ns=6.24`` takes the place of
        ``acquisition``, the same scenario at the grade's rate, whose
        channel 2 acquires at its carrier. ``acquisition`` stays in the
-       vectors check and the model tests.
+       vectors check and the model tests. In release 1.3 ``acquisition``
+       returns beside it: ``reset_traffic`` and ``restart`` are merged into
+       the generated run ``reset_restart``, whose two parts repeat both runs
+       interpolant for interpolant (``tests/model/test_reset_restart.py``),
+       so the list keeps twelve runs.
      - Sign-off run ``benchlist2`` (design, bench, coverage, mutants,
        faults) on the list of c816c82
    * - G-3
@@ -798,28 +804,49 @@ falls below ``LOCK_ON`` clears its lock bit at once instead of at
 Other weaknesses
 ----------------
 
-These were found by reading the RTL, by probes or by the checks, and stay
-open. None is a failing case of the plan under legal use.
+These were found by reading the RTL, by probes or by the checks. They stay
+open unless the item says it is closed. None is a failing case of the plan
+under legal use.
 
-* The sweep's peak search can seed a 64-QAM channel at a step far from its
-  carrier, and the QAM lock bit then shows lock (severity high). In the
-  ``acquisition`` run at 142 MHz (K 16, P 2, D 48, 25 kHz steps), channel 2
-  (64-QAM, -22 kHz) holds SRAM words 521 at step 1 (-175 kHz) and 513 at
-  step 7, the search seeds step 1, and the carrier loop tracks 155.1 kHz
-  below the carrier. The run's ``LOCK_ERR`` of 1000 lies above the largest
-  corner error of about 905 LSB, so the lock bit is 1 from 377 symbols into
-  TRACK while 48 of 52 corner points after it are decided wrongly. Per
-  48-symbol dwell the metric is 263 +/- 111 at the carrier and 105 +/- 48 at
-  153 kHz off; on ideal symbols a seed more than half a step off comes in
-  about 18% of sweeps at P 2, 4.4% at P 4 and 0.5% at P 8 (estimates from a
-  script that is not committed). With ``LOCK_ERR`` 200 the channel shows no
-  lock. The same channel acquires at its carrier at 160 MHz. Fix: none in
-  release 1.2; more passes or a longer dwell for 64-QAM and a ``LOCK_ERR``
-  well under 905 LSB for QAM are programming, and the committed runs keep
-  theirs. Test: ``tests/model/test_acquisition_tracking.py`` (frequency
-  within half a sweep step and no corner error after lock, every QAM
-  channel of ``acquisition`` at both grades); channel 2 at 142 MHz is a
-  listed miss (``signoff/pending``, row ``acquisition_false_lock``).
+* Closed in release 1.3. The sweep's peak search could seed a 64-QAM channel
+  at a step far from its carrier, and the QAM lock bit then showed lock
+  (severity high). In the ``acquisition`` run of release 1.2 at 142 MHz (K
+  16, P 2, D 48, 25 kHz steps), channel 2 (64-QAM, -22 kHz) held SRAM words
+  521 at step 1 (-175 kHz) and 513 at step 7, the search seeded step 1, and
+  the carrier loop tracked 155.1 kHz below the carrier. The run's
+  ``LOCK_ERR`` of 1000 lay above the largest corner error of about 905 LSB,
+  so the lock bit was 1 from 377 symbols into TRACK while 48 of 52 corner
+  points after it were decided wrongly. ``model/sweep_rates.py`` (``make
+  sweep_rates``) gives on ideal symbols a wrong seed in 17.7% of sweeps at P
+  2, 4.4% at P 4 and 0.7% at P 8 for that case, where the review's
+  uncommitted estimate had 18%, 4.4% and 0.5%. Fix: programming
+  (Callirrhoe-CTR ports and registers, section Settings by clock rate, QAM
+  acquisition). P 4 and D 64 seed at most 0.65% of sweeps more than half a
+  step off for 16-, 64- and 256-QAM at the run's carriers, and ``LOCK_ERR``
+  200 lies under about four fifths of the corner errors at a seed from which
+  the loop does not pull in, so the lock bit did not rise there in any trial.
+  Software restarts a channel whose lock bit is not 1 after 6,596 symbol
+  periods. The ``acquisition`` run and ``g160_acquisition`` carry this
+  programming; their VSB channels start 50,250 (56,250) cycles later, so
+  that the VSB restart follows the QAM sweep with each VSB channel's samples
+  and edges as before. Test: ``tests/model/test_acquisition_tracking.py``
+  (every QAM channel of ``acquisition`` at both grades within half a sweep
+  step, no corner error after lock) passes, channel 2 at 142 MHz included;
+  ``tests/model/test_acquisition_seeds.py`` gives 0 wrong seeds and 0 false
+  locks in 18 sweeps at each grade on stimulus seeds chosen after the
+  programming; ``acquisition`` is back in the bench's list. So few sweeps
+  catch only a gross fault: release 1.2's 2 passes of 48 symbols with
+  ``LOCK_ERR`` 1000 also gave 0 and 0 there, and 1 pass gave 5 and 2.
+* A 256-QAM channel acquired by the sweep of 25 kHz steps does not show
+  lock in time (severity medium). The sweep seeds it within the rate, but
+  on ideal symbols its carrier loop (``KPC``, ``KIC`` 6, 12, as in
+  ``qam256_offset``) showed no lock within 2,500 symbols from a seed
+  6.25 kHz off at ``LOCK_ERR`` 400 or less, and took up to 2,486 symbols at
+  its carrier (``make sweep_rates``). A finer step or a faster pull-in for
+  256-QAM is programming that is not derived, and no run acquires 256-QAM by
+  a sweep (``qam256_offset`` starts at its carrier). The rates of the sweep
+  are on ideal symbols, and the loop figures come from a per-sample model of
+  the carrier loop, not from the bit-exact model.
 * The ECO stage's setup margin of 0.2 ns is fitted to one path of the first
   160 MHz layout; run 22 keeps +0.066 ns of setup slack at 6.25 ns at
   sign-off (slow corner), 1% of the period (design review G-9).

@@ -984,3 +984,25 @@ cycles and 49,811 interpolants. Both ran on a copy of the netlist, and the
 second was started by hand with the command of ``make netlist_latency``.
 Release 1.1's netlist (``make eco_netlist_latency``, 08e76ce) gave the same
 figures at 7.04 ns.
+
+Carrier acquisition
+===================
+
+The chip's software programs the QAM sweep and the lock detector as
+Callirrhoe-CTR ports and registers, section Settings by clock rate, derives
+them: with the grid of 16 steps of 25 kHz, ``SWEEP_SIZE`` with ``P`` = 4
+passes of ``D`` = 64 symbols, and ``LOCK`` with ``LOCK_ERR``, ``LOCK_ON``,
+``LOCK_OFF`` = 200, 24, 8. On ideal symbols a sweep then seeds at most 1% of
+16-, 64- and 256-QAM channels more than half a step from their carrier, and
+the lock bit of a 16- or 64-QAM channel rises within 867 us of the
+``APPLY`` at 6.952 Msym/s and never at a seed from which the loop does not
+pull in. The settings are counted in symbols and LSB, so they are the same at
+both grades.
+
+Software watches each QAM channel's lock bit in ``STATUS``. If the bit is not
+1 at 6,596 symbol periods (``K`` x ``P`` x ``D`` + 2,500; 949 us at 6.952
+Msym/s) after the ``APPLY`` that started the channel's sweep, software sets
+the channel's restart bit in ``MODE`` and writes 1 to ``CTRL.APPLY``. That
+``APPLY`` also restarts every channel still in ``START``, ``CLEAR``,
+``SWEEP`` or ``PEAK``. A 256-QAM channel acquired by this sweep does not
+show lock within that time (Design review findings, Other weaknesses).

@@ -983,9 +983,8 @@ Every other setting of these runs is the same at both grades: ``KPT``,
 ``KIT`` = 0, 7 at 6.952 Msym/s, 1, 6 at 11.8 Msym/s and 1, 8 for VSB;
 ``KPC``, ``KIC`` = 4, 10 (6, 12 in ``qam256_offset``, 2, 8 in ``vsb``);
 ``T`` = 2800 (3000 for 256-QAM); ``LOCK_ERR``, ``LOCK_ON``, ``LOCK_OFF`` =
-200, 24, 8 (100, 31, 16 in ``qam256_offset``, 1000, 24, 8 in ``vsb`` and
-``acquisition``); ``L`` = 71; and the sweep sizes (Bench vectors, Loop
-settings).
+200, 24, 8 (100, 31, 16 in ``qam256_offset``, 1000, 24, 8 in ``vsb``);
+``L`` = 71; and the sweep sizes (Bench vectors, Loop settings).
 
 The model runs ``acquisition``, ``qam_fast``, ``qam256_offset``,
 ``sweep_change``, ``carrier_wrap`` and ``vsb`` with the 160 MHz settings and
@@ -999,14 +998,167 @@ Channel 3 of ``qam256_offset`` decides 1 of 17 corner points wrongly after
 lock. The corner errors also appear at 142 MHz with three other stimulus
 seeds, and the slips at 160 MHz with one of three.
 
-The ``acquisition`` run programs ``LOCK_ERR`` = 1000 for its QAM channels,
-above the largest corner error of about 905 LSB. The QAM lock bit then
-rises at any carrier frequency. At 142 MHz its channel 2 (64-QAM) is seeded
-at the wrong sweep step and tracks 155 kHz below its carrier with lock 1
-(``tests/model/test_acquisition_tracking.py``, a listed miss). A QAM
-channel needs ``LOCK_ERR`` well under 905 LSB for its lock bit to show a
-false lock, and 64-QAM needs more sweep passes than 2 of 48 symbols for a
-sure seed.
+QAM acquisition
+~~~~~~~~~~~~~~~
+
+The peak search seeds the step whose SRAM word is largest, and each word sums
+``P`` dwell metrics, one a pass. At the step nearest the carrier the fourth
+power of the symbols adds up in phase, so the mean metric of a dwell of ``D``
+symbols grows with ``D``. At the other steps it rotates, and the metric is
+the data's spread, which grows with the square root of ``D``. In 64- and
+256-QAM the mean of ``z^4`` is small against that spread, so a far step can
+outscore the right one. ``model/sweep_rates.py`` (``make sweep_rates``, seed
+1, 20,000 sweeps a rate) gives the figures below on ideal symbols at 6.952
+Msym/s, with the grid of the ``acquisition`` run (-200 kHz, 25 kHz x 16) and
+its QAM carriers (-178, -22 and +79 kHz, 2 to 4 kHz from a step).
+
+.. list-table:: Metric per dwell, mean and standard deviation in LSB
+   :header-rows: 1
+   :widths: 12 12 26 26 24
+
+   * - ``D``
+     - QAM
+     - at the carrier
+     - one step off
+     - six steps off
+   * - 48
+     - 16
+     - 500 +/- 164
+     - 234 +/- 106
+     - 156 +/- 82
+   * - 48
+     - 64
+     - 279 +/- 103
+     - 142 +/- 70
+     - 106 +/- 57
+   * - 48
+     - 256
+     - 214 +/- 81
+     - 111 +/- 56
+     - 86 +/- 47
+   * - 64
+     - 16
+     - 667 +/- 193
+     - 185 +/- 99
+     - 181 +/- 96
+   * - 64
+     - 64
+     - 369 +/- 121
+     - 126 +/- 68
+     - 123 +/- 66
+   * - 64
+     - 256
+     - 282 +/- 94
+     - 101 +/- 54
+     - 100 +/- 53
+
+One step is 100 kHz in ``z^4``, which turns by 0.92 of a cycle over 64
+symbols, so at ``D`` = 64 the next step falls to the level of the far ones. A
+longer dwell loses the carrier's own step instead when the carrier lies up to
+half a step (12.5 kHz) from it: over 96 symbols ``z^4`` turns by 0.69 of a
+cycle there.
+
+.. list-table:: Sweeps seeded more than half a step from the carrier, D = 64, worst of the three carriers, 142 MHz
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - QAM
+     - ``P`` 1
+     - ``P`` 2
+     - ``P`` 3
+     - ``P`` 4
+     - ``P`` 5
+     - ``P`` 6
+   * - 16
+     - 9.69%
+     - 1.00%
+     - 0.12%
+     - 0.03%
+     - 0.01%
+     - 0.00%
+   * - 64
+     - 23.11%
+     - 5.75%
+     - 1.46%
+     - 0.34%
+     - 0.08%
+     - 0.01%
+   * - 256
+     - 27.05%
+     - 7.76%
+     - 2.25%
+     - 0.65%
+     - 0.19%
+     - 0.07%
+
+The wrong seeds are held to at most 1% of sweeps per channel on ideal
+symbols. ``P`` = 4 and ``D`` = 64 meet that for 16-, 64- and 256-QAM: 0.03%,
+0.34% and 0.65% at 142 MHz, and 0.03%, 0.43% and 0.69% at 160 MHz. 16-QAM
+alone meets it with ``P`` = 2. ``SWEEP_SIZE`` serves every QAM channel, so a
+mix of constellations takes the passes of the one that needs most. With ``D``
+= 48, as the ``acquisition`` run of release 1.2 had it, 64-QAM at -22 kHz is
+seeded wrongly in 17.7% of sweeps at ``P`` = 2, 4.4% at ``P`` = 4 and 0.7% at
+``P`` = 8.
+
+In ``TRACK`` a corner point's carrier error is 1280 sin(phi) LSB for a
+residual phase phi within 45 degrees, so ``|ec|`` never exceeds 905 LSB. The
+script also runs the carrier loop in ``TRACK`` (``KPC``, ``KIC`` = 4, 10) on
+ideal symbols from a seed at a set distance from the carrier, 200 trials of
+2,500 symbols at each distance and grade:
+
+.. list-table:: Carrier loop from a seed, LOCK_ERR = 200
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - seed from the carrier
+     - 16-QAM
+     - 64-QAM
+   * - 0 to 12.5 kHz
+     - pulls in, lock bit by symbol 547
+     - pulls in, lock bit by symbol 1,919
+   * - 25 kHz (one step)
+     - pulls in, lock bit by symbol 803
+     - pulls in in 98% of trials; lock bit only after pulling in
+   * - 50 kHz
+     - pulls in in 75% (98% at 160 MHz); lock bit only after pulling in
+     - never pulls in; ``|ec|`` median 520 LSB, 18% under 200; no lock bit
+   * - 150 kHz
+     - ``|ec|`` median 507 LSB, 19% under 200; no lock bit
+     - ``|ec|`` median 496 LSB, 19% under 200; no lock bit
+
+At a seed where the loop does not pull in, the corner points rotate through
+every phase, and about a fifth of their errors lie under 200 LSB, so the lock
+count falls. The lock bit stays 0 at a wrong seed only when ``LOCK_ERR`` lies
+well under the corner errors there. With ``LOCK_ERR`` = 1000, above every
+corner error, it rose in every trial at 50 and 150 kHz, and at 400, 300 or
+200 in none that ended more than half a step from the carrier. After pull-in
+at a right seed almost every corner error lies under 200 LSB. The QAM
+programming is therefore ``P`` = 4, ``D`` = 64, ``LOCK_ERR`` = 200 with
+``LOCK_ON``, ``LOCK_OFF`` = 24, 8, as in the ``acquisition`` run.
+
+The acquisition time. The sweep of 16 x 4 x 64 = 4,096 symbols takes 591 us
+at 6.952 Msym/s at both grades, ``CLEAR`` and ``PEAK`` included (83,862
+``clk_dsp`` cycles at 142 MHz, 94,467 at 160 MHz). A 16- or 64-QAM channel
+then shows lock within 1,919 symbols (276 us) on ideal symbols, so it
+acquires within 867 us. In the ``acquisition`` run the lock bits of its QAM
+channels rise 603 to 657 us after the ``APPLY`` at 142 MHz and 604 to 677 us
+at 160 MHz.
+
+Software restarts a QAM channel whose lock bit is not 1 at ``K`` x ``P`` x
+``D`` + 2,500 symbol periods after the ``APPLY`` that started its sweep
+(6,596 symbols, 949 us at 6.952 Msym/s with this programming). It sets the
+channel's restart bit in ``MODE`` and writes 1 to ``CTRL.APPLY`` (see
+Restart). The new sweep accumulates new symbols, so it seeds wrongly at the
+same rate as the first, and two wrong sweeps in a row come in at most 0.01%
+of acquisitions. That ``APPLY`` also restarts every other channel still in
+``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``, so software waits for their
+sweeps to end or restarts them together.
+
+A 256-QAM channel is seeded within the rate, but its loop pulls in too slowly
+from a seed up to half a step off. With ``KPC``, ``KIC`` = 6, 12, as in
+``qam256_offset``, no trial from a seed 6.25 kHz off showed lock within
+2,500 symbols at ``LOCK_ERR`` = 400 or less. Its programming after a sweep is
+not derived (Design review findings, Other weaknesses).
 
 Configuration transfer
 ======================

@@ -123,11 +123,13 @@ Open:
   Gardner detector's null; channel 3 of `qam256_offset` decides 1 of 17
   corner points wrongly after lock (the 142 MHz run's pass there depends on
   its seed).
-- Acquisition false lock (`signoff/pending`, row `acquisition_false_lock`,
-  severity high): in the `acquisition` run at 142 MHz, 64-QAM channel 2 is
-  seeded 150 kHz from its carrier by a sweep of 2 passes of 48 symbols, and
-  the lock bit shows lock, since the run's `LOCK_ERR` of 1000 lies above
-  every corner error. The RTL follows the model; the fix is programming.
+- 256-QAM acquired by a sweep of 25 kHz steps: the sweep seeds it within
+  1% of sweeps, but its carrier loop showed no lock within 2,500 symbols
+  from a seed 6.25 kHz off (`make sweep_rates`, ideal symbols). Its
+  programming after a sweep is not derived; no run acquires 256-QAM by a
+  sweep. The QAM programming of 16- and 64-QAM (4 passes of 64 symbols,
+  `LOCK_ERR` 200, a software restart when the lock bit has not risen) is in
+  the interface notes, section Settings by clock rate.
 - The 160 MHz grade's crossings are bounded by 6.25 ns in its constraints;
   the sign-off command holds them to the locked 7.04 ns, since an included
   file cannot set that bar again.
