@@ -285,6 +285,13 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 equivalence: $(BUILD)/place.v
 	tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
 
+# the RTL of commit OLD proved sequentially equivalent to the working tree's in the functional mode, register by
+# register, clock gates as enables (tools/rtl_release_proof.sh); PATCH, if given, alters a copy of the new RTL
+.PHONY: rtl_release_proof
+rtl_release_proof:
+	$(if $(OLD),,$(error OLD names the older commit, as in make rtl_release_proof OLD=7f42a5b))
+	tools/rtl_release_proof.sh $(OLD) $(BUILD)/rtl_release_proof $(PATCH)
+
 # hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, netlist, SPEF and timing
 # view by corner, and the constraints by mode, flattened on the routed block. Each corner's SPEF is the sign-off's
 # extraction of this layout, copied from the run in $(SIGNOFF_OUT), and the timing views and constraints are written
