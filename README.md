@@ -200,11 +200,11 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model, speed grades, vector generator, VSB timing attempts |
-| `tests/` | model tests, generated vectors, scan, reset and netlist tests, mutant and fault patches |
+| `tests/` | model tests, generated vectors, scan, reset and netlist tests, mutant, fault and proof patches |
 | `constraints/` | SDC by clock and interface, with the mode files of both grades |
 | `flow/` | layout scripts by stage, spare cells, the metal-only ECO procedures |
 | `scripts/` | the project's measurements of the layout and run comparison |
-| `tools/` | tool settings, synthesis script, equivalence, mutant proof and test commands |
+| `tools/` | tool settings, synthesis script, equivalence, RTL release proof, mutant proof and test commands |
 | `signoff/` | sign-off configurations of both grades, the grade's limits and the pending list |
 | `doc/` | plan (specification, floorplan, clocking, speed grade), review table, interface and integration notes |
 | `runs/` | table and records of the layout and sign-off runs |
