@@ -1,11 +1,11 @@
-Run 27: the clock-gated RTL proved against release 1.2's RTL
+Run 31: the clock-gated RTL proved against release 1.2's RTL
 ============================================================
 
 The RTL of release 1.3 (456c0d3 and later) puts 17 clock gates behind
 ``ctr_clock_gate`` on registers of ``ctr_apb_regs``, ``ctr_config_cdc``,
 ``ctr_status_cdc`` and ``ctr_acq``, and adds ``scan_en`` inputs to
 ``ctr_apb``, ``ctr_apb_regs``, ``ctr_config_cdc`` and ``ctr_status_cdc``.
-Run 27 proves the RTL of 7f42a5b (release 1.2) and the RTL of 8ebdcbf
+Run 31 proves the RTL of 7f42a5b (release 1.2) and the RTL of 8ebdcbf
 sequentially equivalent in the functional mode (``scan_en`` and ``test_mode``
 at 0). The tree at 29f9f0c holds the RTL of 8ebdcbf and the script. Command,
 with the build folder outside the repository::
