@@ -47,7 +47,7 @@ ALLOWANCE_TRIALS = 1000
 ALLOWANCE_PERCENTILE = 99.9
 ALLOWANCE_GRAIN = 500
 # the allowances that the documents state and the model tests use; main checks them against the derived ones
-ALLOWANCES = {16: 1000, 64: 8000}
+ALLOWANCES = {16: 1000, 64: 9000}
 # 256-QAM after a sweep: the runs' gains and the largest tried that pull in from half a step
 OFFSETS_256_HZ = (0.0, 2.5e3, 5e3, 12.5e3, 25e3)
 GAINS_256 = ((6, 12), (4, 10))
