@@ -992,17 +992,34 @@ The chip's software programs the QAM sweep and the lock detector as
 Callirrhoe-CTR ports and registers, section Settings by clock rate, derives
 them: with the grid of 16 steps of 25 kHz, ``SWEEP_SIZE`` with ``P`` = 4
 passes of ``D`` = 64 symbols, and ``LOCK`` with ``LOCK_ERR``, ``LOCK_ON``,
-``LOCK_OFF`` = 200, 24, 8. On ideal symbols a sweep then seeds at most 1% of
-16-, 64- and 256-QAM channels more than half a step from their carrier, and
-the lock bit of a 16- or 64-QAM channel rises within 867 us of the
-``APPLY`` at 6.952 Msym/s and never at a seed from which the loop does not
-pull in. The settings are counted in symbols and LSB, so they are the same at
-both grades.
+``LOCK_OFF`` = 200, 24, 8. The carrier loop of a 16- or 64-QAM channel pulls
+in from any seed within one step of its carrier. On ideal symbols, at the
+worst place of the carrier between two steps, a sweep seeds 0.09% of 16-QAM
+and 1.32% of 64-QAM channels one step or more off at 142 MHz (0.14% and
+1.36% at 160 MHz), against a target of 2%. Near a step the rates are lower,
+and half a step from one, about a third of sweeps seed the farther
+neighbour, from which the loop pulls in too. With white noise at an Es/N0 of
+18 dB (16-QAM) and 24 dB (64-QAM) the worst rates are 0.22% and 1.72%. No
+figure is derived for a lower Es/N0. The lock bit never rose at a seed from
+which the loop does not pull in. A plan that holds 64-QAM to 1% at every
+place takes ``P`` = 5. The settings are counted in symbols and LSB, so they
+are the same at both grades.
 
-Software watches each QAM channel's lock bit in ``STATUS``. If the bit is not
-1 at 6,596 symbol periods (``K`` x ``P`` x ``D`` + 2,500; 949 us at 6.952
-Msym/s) after the ``APPLY`` that started the channel's sweep, software sets
-the channel's restart bit in ``MODE`` and writes 1 to ``CTRL.APPLY``. That
-``APPLY`` also restarts every channel still in ``START``, ``CLEAR``,
-``SWEEP`` or ``PEAK``. A 256-QAM channel acquired by this sweep does not
-show lock within that time (Design review findings, Other weaknesses).
+Software watches each QAM channel's lock bit in ``STATUS`` and restarts a
+channel as Callirrhoe-CTR ports and registers, section Software restart of
+a QAM channel, states. Before each restarting write it reads ``CTRL`` until
+bit 0 reads 0, because a ``CTRL`` write while a transfer is pending is
+refused with ``apb_pslverr``. It
+restarts a channel whose lock bit is not 1 at 5,096 symbol periods (16-QAM,
+733 us at 6.952 Msym/s) or 13,096 (64-QAM, 1,884 us) after the ``APPLY``
+that started its sweep. It restarts a channel whose lock bit has fallen in
+``TRACK`` and has not risen again 1,000 (16-QAM) or 9,000 (64-QAM) symbol
+periods after the first read of 0. After three sweeps without lock it stops
+and reports the channel as not acquired. An ``APPLY`` also restarts every
+channel still in ``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``.
+
+256-QAM acquisition by a sweep of 25 kHz steps is not supported: no setting
+tried locks the 256-QAM loop from a seed up to one step off. A 256-QAM
+channel is started at a carrier known within 2.5 kHz, with a sweep of one
+step there, ``KPC``, ``KIC`` = 6, 12 and ``LOCK`` = 100, 31, 16, as in
+``qam256_offset`` (Design review findings, Other weaknesses).

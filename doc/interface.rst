@@ -1008,9 +1008,9 @@ symbols grows with ``D``. At the other steps it rotates, and the metric is
 the data's spread, which grows with the square root of ``D``. In 64- and
 256-QAM the mean of ``z^4`` is small against that spread, so a far step can
 outscore the right one. ``model/sweep_rates.py`` (``make sweep_rates``, seed
-1, 20,000 sweeps a rate) gives the figures below on ideal symbols at 6.952
-Msym/s, with the grid of the ``acquisition`` run (-200 kHz, 25 kHz x 16) and
-its QAM carriers (-178, -22 and +79 kHz, 2 to 4 kHz from a step).
+1) gives the figures below at 6.952 Msym/s, with the grid of the
+``acquisition`` run (-200 kHz, 25 kHz x 16), on ideal symbols unless a noise
+level is given. Each metric is taken over 20,000 dwells.
 
 .. list-table:: Metric per dwell, mean and standard deviation in LSB
    :header-rows: 1
@@ -1058,7 +1058,67 @@ longer dwell loses the carrier's own step instead when the carrier lies up to
 half a step (12.5 kHz) from it: over 96 symbols ``z^4`` turns by 0.69 of a
 cycle there.
 
-.. list-table:: Sweeps seeded more than half a step from the carrier, D = 64, worst of the three carriers, 142 MHz
+Where the carrier lies between two steps decides how often the sweep misses
+it. Near a step, that step's metric stands out. Half a step from a step, the
+two neighbouring steps share the carrier, each at half a step, and a far step
+outscores both more often. Each rate below is the share of 10,000 sweeps at
+one place of the carrier, given in steps from the nearest step. At 0.45 step
+the farther neighbour, 0.55 step off, is seeded in about a third of sweeps,
+so a seed more than half a step off is common there and is no fault.
+
+.. list-table:: Sweeps seeded more than half a step off / one step or more off, P = 4, D = 64, ideal symbols, 142 MHz
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - carrier from the nearest step
+     - 16-QAM
+     - 64-QAM
+     - 256-QAM
+   * - 0
+     - 0.00% / 0.00%
+     - 0.13% / 0.13%
+     - 0.33% / 0.33%
+   * - 0.25 step
+     - 0.16% / 0.01%
+     - 1.51% / 0.57%
+     - 1.77% / 0.57%
+   * - 0.45 step
+     - 26.11% / 0.09%
+     - 31.93% / 1.32%
+     - 32.95% / 2.20%
+   * - 0.5 step
+     - 0.07% / 0.07%
+     - 1.25% / 1.25%
+     - 2.48% / 2.48%
+   * - worst of 0 to 0.5 step, 142 MHz
+     - 26.11% / 0.09%
+     - 31.93% / 1.32%
+     - 32.95% / 2.48%
+   * - worst of 0 to 0.5 step, 160 MHz
+     - 26.82% / 0.14%
+     - 31.99% / 1.36%
+     - 32.96% / 2.47%
+
+The script scans the places 0, 0.1, 0.2, 0.25, 0.3, 0.35, 0.4, 0.45 and
+0.5 step. The worst place for seeds one step or more off is 0.45 or 0.5
+step. The ``acquisition`` run's carriers lie 0.12 to 0.16 step from a step.
+
+The carrier loop needs a seed within one step of the carrier. On ideal
+symbols, with ``KPC``, ``KIC`` = 4, 10, a 16- or 64-QAM loop pulled in from
+a seed half a step (12.5 kHz) and one step (25 kHz) off in every trial at
+both grades, and its lock bit rose in every trial (table Carrier loop from a
+seed below). A seed one step or more off is therefore the sweep's failure.
+It costs one restart, because the lock bit does not rise where the loop does
+not pull in.
+
+The target is at most 2% of sweeps per 16- or 64-QAM channel seeded one
+step or more off, at the worst place of the carrier. A channel then needs a
+restart in at most 2% of acquisitions, and three sweeps in a row miss in at
+most 8 of a million. ``P`` = 4 and ``D`` = 64 meet it: 0.09% and 1.32% at
+142 MHz, 0.14% and 1.36% at 160 MHz. 256-QAM takes 2.48% there. The passes
+are counted at the worst place, 142 MHz:
+
+.. list-table:: Sweeps seeded one step or more off at the worst place, D = 64, 142 MHz
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -1070,95 +1130,228 @@ cycle there.
      - ``P`` 5
      - ``P`` 6
    * - 16
-     - 9.69%
-     - 1.00%
-     - 0.12%
-     - 0.03%
+     - 11.65%
+     - 1.96%
+     - 0.42%
+     - 0.09%
      - 0.01%
-     - 0.00%
+     - 0.02%
    * - 64
-     - 23.11%
-     - 5.75%
-     - 1.46%
-     - 0.34%
-     - 0.08%
-     - 0.01%
+     - 26.89%
+     - 9.19%
+     - 3.63%
+     - 1.32%
+     - 0.54%
+     - 0.17%
    * - 256
-     - 27.05%
-     - 7.76%
-     - 2.25%
-     - 0.65%
-     - 0.19%
-     - 0.07%
+     - 31.59%
+     - 12.85%
+     - 5.14%
+     - 2.48%
+     - 1.07%
+     - 0.52%
 
-The wrong seeds are held to at most 1% of sweeps per channel on ideal
-symbols. ``P`` = 4 and ``D`` = 64 meet that for 16-, 64- and 256-QAM: 0.03%,
-0.34% and 0.65% at 142 MHz, and 0.03%, 0.43% and 0.69% at 160 MHz. 16-QAM
-alone meets it with ``P`` = 2. ``SWEEP_SIZE`` serves every QAM channel, so a
-mix of constellations takes the passes of the one that needs most. With ``D``
-= 48, as the ``acquisition`` run of release 1.2 had it, 64-QAM at -22 kHz is
-seeded wrongly in 17.7% of sweeps at ``P`` = 2, 4.4% at ``P`` = 4 and 0.7% at
-``P`` = 8.
+16-QAM alone meets the target with ``P`` = 2. ``SWEEP_SIZE`` serves every
+QAM channel, so a mix of constellations takes the passes of the one that
+needs most. A plan that holds 64-QAM to 1% at every place of the carrier
+takes ``P`` = 5 (0.54%), which lengthens the sweep by 1,024 symbols
+(147 us at 6.952 Msym/s). That is a recommendation. The runs keep ``P`` = 4.
+With ``D`` = 48, as the ``acquisition`` run of release 1.2 had it, 64-QAM at
+-22 kHz is seeded more than half a step off in 17.53% of sweeps at ``P`` =
+2, 4.15% at ``P`` = 4 and 0.55% at ``P`` = 8, and one step or more off in
+10.20%, 1.22% and 0.00%.
+
+The rates hold on ideal symbols and with white noise at an Es/N0 of 18 dB
+(16-QAM), 24 dB (64-QAM) and 30 dB (256-QAM) at the derotator's output. At
+those levels the worst place gives 0.22%, 1.72% and 2.33% one step or more
+off at 142 MHz. No figure is derived for a lower Es/N0. The statement of work
+gives no SNR range.
 
 In ``TRACK`` a corner point's carrier error is 1280 sin(phi) LSB for a
 residual phase phi within 45 degrees, so ``|ec|`` never exceeds 905 LSB. The
 script also runs the carrier loop in ``TRACK`` (``KPC``, ``KIC`` = 4, 10) on
-ideal symbols from a seed at a set distance from the carrier, 200 trials of
-2,500 symbols at each distance and grade:
+ideal symbols from a seed at a set distance from the carrier, 200 trials at
+each distance and grade, 2,500 symbols for 16-QAM and 10,000 for 64-QAM:
 
-.. list-table:: Carrier loop from a seed, LOCK_ERR = 200
+.. list-table:: Carrier loop from a seed, LOCK_ERR = 200, latest first lock at 142 MHz (160 MHz)
    :header-rows: 1
    :widths: 22 39 39
 
    * - seed from the carrier
      - 16-QAM
      - 64-QAM
-   * - 0 to 12.5 kHz
-     - pulls in, lock bit by symbol 547
-     - pulls in, lock bit by symbol 1,919
+   * - 0
+     - pulls in, lock bit by symbol 202 (168)
+     - pulls in, lock bit by symbol 694 (736)
+   * - 12.5 kHz (half a step)
+     - pulls in, lock bit by symbol 531 (476)
+     - pulls in, lock bit by symbol 1,999 (1,791)
    * - 25 kHz (one step)
-     - pulls in, lock bit by symbol 803
-     - pulls in in 98% of trials; lock bit only after pulling in
+     - pulls in, lock bit by symbol 810 (686)
+     - pulls in, lock bit by symbol 6,805 (3,479)
    * - 50 kHz
-     - pulls in in 75% (98% at 160 MHz); lock bit only after pulling in
-     - never pulls in; ``|ec|`` median 520 LSB, 18% under 200; no lock bit
+     - pulls in in 74% (99%); lock bit in 22% (84%), by symbol 2,480, only
+       after pulling in
+     - never pulls in; ``|ec|`` median 524 LSB, 18% under 200; no lock bit
    * - 150 kHz
-     - ``|ec|`` median 507 LSB, 19% under 200; no lock bit
-     - ``|ec|`` median 496 LSB, 19% under 200; no lock bit
+     - never pulls in; ``|ec|`` median 507 LSB, 19% under 200; no lock bit
+     - never pulls in; ``|ec|`` median 493 LSB, 20% under 200; no lock bit
 
 At a seed where the loop does not pull in, the corner points rotate through
 every phase, and about a fifth of their errors lie under 200 LSB, so the lock
 count falls. The lock bit stays 0 at a wrong seed only when ``LOCK_ERR`` lies
 well under the corner errors there. With ``LOCK_ERR`` = 1000, above every
-corner error, it rose in every trial at 50 and 150 kHz, and at 400, 300 or
-200 in none that ended more than half a step from the carrier. After pull-in
-at a right seed almost every corner error lies under 200 LSB. The QAM
-programming is therefore ``P`` = 4, ``D`` = 64, ``LOCK_ERR`` = 200 with
-``LOCK_ON``, ``LOCK_OFF`` = 24, 8, as in the ``acquisition`` run.
+corner error, it rose in every trial at 150 kHz, and at 400, 300 or 200 in
+none that ended more than half a step from the carrier. After pull-in almost
+every corner error lies under 200 LSB. The QAM programming is therefore
+``P`` = 4, ``D`` = 64, ``LOCK_ERR`` = 200 with ``LOCK_ON``, ``LOCK_OFF`` =
+24, 8, as in the ``acquisition`` run. With white noise at 18 dB (16-QAM) and
+24 dB (64-QAM), 200 trials from a seed two steps off at 142 MHz gave no
+false lock.
+
+Restart allowance
+~~~~~~~~~~~~~~~~~
+
+The loop locks last from the farthest seed within one step. The allowance
+``A`` of a constellation is the 99.9th percentile of its first locks from a
+seed one step off, 1,000 trials on each side of the carrier at each grade,
+the larger grade's figure rounded up to 500 symbols:
+
+.. list-table:: First lock from a seed 25 kHz off, LOCK_ERR = 200, ideal symbols, in symbols of TRACK
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - QAM, grade
+     - median
+     - 99%
+     - 99.9%
+     - latest
+     - ``A``
+   * - 16, 142 MHz
+     - 565
+     - 736
+     - 773
+     - 784
+     - 1,000
+   * - 16, 160 MHz
+     - 519
+     - 630
+     - 667
+     - 691
+     - 1,000
+   * - 64, 142 MHz
+     - 3,013
+     - 6,077
+     - 8,834
+     - 9,471
+     - 9,000
+   * - 64, 160 MHz
+     - 2,190
+     - 3,502
+     - 5,654
+     - 6,630
+     - 9,000
+
+Every trial pulled in and locked within 2,500 (16-QAM) and 10,000 (64-QAM)
+symbols. A seed within half a step locks far sooner (table above). With white
+noise, 200 trials on each side at 142 MHz, a seed one step off locked within
+``A`` in 84.75% of trials at 18 dB for 16-QAM (latest 1,362 symbols) and in
+99.75% at 24 dB for 64-QAM (one trial not locked by symbol 10,000). A late
+lock costs one restart, as a far seed does. A plan that expects 16-QAM near
+18 dB takes ``A`` = 1,500 symbols for it.
 
 The acquisition time. The sweep of 16 x 4 x 64 = 4,096 symbols takes 591 us
 at 6.952 Msym/s at both grades, ``CLEAR`` and ``PEAK`` included (83,862
-``clk_dsp`` cycles at 142 MHz, 94,467 at 160 MHz). A 16- or 64-QAM channel
-then shows lock within 1,919 symbols (276 us) on ideal symbols, so it
-acquires within 867 us. In the ``acquisition`` run the lock bits of its QAM
-channels rise 603 to 657 us after the ``APPLY`` at 142 MHz and 604 to 677 us
-at 160 MHz.
+``clk_dsp`` cycles at 142 MHz, 94,467 at 160 MHz). From a seed within half a
+step a 16- or 64-QAM channel then shows lock within 1,999 symbols on ideal
+symbols, so it acquires within 6,095 symbol periods (877 us). From a seed
+up to one step off it shows lock within ``K`` x ``P`` x ``D`` + ``A``: 5,096
+symbol periods for 16-QAM (733 us) and 13,096 for 64-QAM (1,884 us). In the
+``acquisition`` run the lock bits of its QAM channels rise 603 to 657 us
+after the ``APPLY`` at 142 MHz and 604 to 677 us at 160 MHz.
 
-Software restarts a QAM channel whose lock bit is not 1 at ``K`` x ``P`` x
-``D`` + 2,500 symbol periods after the ``APPLY`` that started its sweep
-(6,596 symbols, 949 us at 6.952 Msym/s with this programming). It sets the
-channel's restart bit in ``MODE`` and writes 1 to ``CTRL.APPLY`` (see
-Restart). The new sweep accumulates new symbols, so it seeds wrongly at the
-same rate as the first, and two wrong sweeps in a row come in at most 0.01%
-of acquisitions. That ``APPLY`` also restarts every other channel still in
+Software restart of a QAM channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These rules apply to 16- and 64-QAM channels. Each restart uses the same
+sequence. Software reads ``CTRL`` until bit 0 reads 0, sets the channel's
+restart bit in ``MODE``, and writes 1 to ``CTRL.APPLY`` (see Restart). A
+``CTRL`` write while a transfer is pending completes with ``apb_pslverr`` =
+1 and starts nothing, and the restart bit then stays set for the next
+``APPLY``. That ``APPLY`` also restarts every other channel still in
 ``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``, so software waits for their
-sweeps to end or restarts them together.
+sweeps to end or restarts them together, and their times count from it.
 
-A 256-QAM channel is seeded within the rate, but its loop pulls in too slowly
-from a seed up to half a step off. With ``KPC``, ``KIC`` = 6, 12, as in
-``qam256_offset``, no trial from a seed 6.25 kHz off showed lock within
-2,500 symbols at ``LOCK_ERR`` = 400 or less. Its programming after a sweep is
-not derived (Design review findings, Other weaknesses).
+After a sweep. Software restarts a channel whose lock bit is not 1 at
+``K`` x ``P`` x ``D`` + ``A`` symbol periods after the ``APPLY`` that
+started its sweep: 5,096 (733 us at 6.952 Msym/s) for 16-QAM and 13,096
+(1,884 us) for 64-QAM with this programming. The new sweep accumulates new
+symbols, so it seeds wrongly at the same rate as the first.
+
+Lock lost in ``TRACK``. The lock bit of a channel in ``TRACK`` falls when its
+lock count reaches ``LOCK_OFF``, at least 16 more corner errors of
+``LOCK_ERR`` or more than under it. The block does not restart the channel,
+and its loop keeps its frequency. If the carrier has moved by less than one
+step, the loop is within one step of it and locks again as from such a
+seed. Software therefore waits ``A`` symbol periods of the constellation
+from the first ``STATUS`` read that shows the bit at 0. If the bit is still
+0 then, software restarts the channel, and this starts a new acquisition.
+The model has no run of a lock lost in ``TRACK``.
+
+Bound on restarts. An acquisition has at most three sweeps, the first and
+two restarts. If the lock bit is not 1 at the end of the third sweep's
+allowance, software stops restarting the channel and reports it to the host
+as not acquired, with its constellation and the ``PEAK[c]`` index of each
+sweep. At the rates above, a channel with a carrier in the sweep range and
+an Es/N0 at or above the levels given misses three sweeps in a row in fewer
+than 8 of a million acquisitions. Such a report therefore points to a
+carrier outside the sweep range, a lower Es/N0, or another constellation.
+Software restarts the channel again only on a new request from the host.
+
+256-QAM
+~~~~~~~
+
+256-QAM acquisition by a sweep of 25 kHz steps is not supported. The sweep
+seeds a 256-QAM channel one step or more off in 2.48% of sweeps at the
+worst place (``P`` = 5 gives 1.07%), but no setting tried locks its loop
+from a seed up to one step off. The script ran 100 trials of 10,000
+symbols from each seed distance:
+
+.. list-table:: 256-QAM loop from a seed, share locked (latest first lock), 142 MHz
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ``KPC``, ``KIC``; ``LOCK``
+     - 2.5 kHz
+     - 5 kHz
+     - 12.5 kHz
+     - 25 kHz
+   * - 6, 12; 100, 31, 16
+     - 100% (9,890)
+     - 19% (9,987)
+     - none; 40% pull in
+     - none; none pull in
+   * - 6, 12; 200, 24, 8
+     - 100% (6,261)
+     - 100% (9,552)
+     - none; 40% pull in
+     - none; none pull in
+   * - 4, 10; 200, 24, 8
+     - 100% (4,314)
+     - 100% (5,964)
+     - 100% (9,233)
+     - none; 24% pull in
+
+At 160 MHz the shares are alike: with 6, 12 and 100, 31, 16 the loop locks
+from 2.5 kHz in every trial (by symbol 9,603) and from 5 kHz in 34%. With
+4, 10 the 99th percentile of ``|ec|`` at the carrier is 83 LSB at 142 MHz
+and 418 LSB at 160 MHz, against 8 LSB with 6, 12. A 256-QAM channel is
+therefore started at a carrier known within 2.5 kHz, with a sweep of one
+step there and ``KPC``, ``KIC`` = 6, 12 and ``LOCK`` = 100, 31, 16, as in
+``qam256_offset``. ``CGAIN``, ``LOCK`` and the sweep registers serve every
+QAM channel, so no programming is derived for a plan that carries 256-QAM
+beside swept 16- or 64-QAM channels. The restart rules above do not apply to
+256-QAM (Design review findings, Other weaknesses).
 
 Configuration transfer
 ======================
