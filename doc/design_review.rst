@@ -817,16 +817,22 @@ under legal use.
   ``LOCK_ERR`` of 1000 lay above the largest corner error of about 905 LSB,
   so the lock bit was 1 from 377 symbols into TRACK while 48 of 52 corner
   points after it were decided wrongly. ``model/sweep_rates.py`` (``make
-  sweep_rates``) gives on ideal symbols a wrong seed in 17.7% of sweeps at P
-  2, 4.4% at P 4 and 0.7% at P 8 for that case, where the review's
-  uncommitted estimate had 18%, 4.4% and 0.5%. Fix: programming
+  sweep_rates``) gives on ideal symbols a seed more than half a step off in
+  17.53% of sweeps at P 2, 4.15% at P 4 and 0.55% at P 8 for that case
+  (10,000 sweeps a rate), where the review's uncommitted estimate had 18%,
+  4.4% and 0.5%. Fix: programming
   (Callirrhoe-CTR ports and registers, section Settings by clock rate, QAM
   acquisition). P 4 and D 64 seed at most 0.65% of sweeps more than half a
-  step off for 16-, 64- and 256-QAM at the run's carriers, and ``LOCK_ERR``
+  step off for 16-, 64- and 256-QAM at the run's carriers (``make
+  sweep_rates`` at 8ebdcbf, 20,000 sweeps a rate), and ``LOCK_ERR``
   200 lies under about four fifths of the corner errors at a seed from which
   the loop does not pull in, so the lock bit did not rise there in any trial.
-  Software restarts a channel whose lock bit is not 1 after 6,596 symbol
-  periods. The ``acquisition`` run and ``g160_acquisition`` carry this
+  At carriers between steps those rates rise: at the worst place 1.32% of
+  64-QAM sweeps seed one step or more off, within the target of 2% that the
+  interface notes (QAM acquisition) derive from the loop's pull-in. Software
+  restarts a 16- or 64-QAM channel whose lock bit is not 1 after the sweep
+  and an allowance of 1,000 or 9,000 symbols (interface notes, Software
+  restart of a QAM channel). The ``acquisition`` run and ``g160_acquisition`` carry this
   programming; their VSB channels start 50,250 (56,250) cycles later, so
   that the VSB restart follows the QAM sweep with each VSB channel's samples
   and edges as before. Test: ``tests/model/test_acquisition_tracking.py``
@@ -837,16 +843,17 @@ under legal use.
   programming; ``acquisition`` is back in the bench's list. So few sweeps
   catch only a gross fault: release 1.2's 2 passes of 48 symbols with
   ``LOCK_ERR`` 1000 also gave 0 and 0 there, and 1 pass gave 5 and 2.
-* A 256-QAM channel acquired by the sweep of 25 kHz steps does not show
-  lock in time (severity medium). The sweep seeds it within the rate, but
-  on ideal symbols its carrier loop (``KPC``, ``KIC`` 6, 12, as in
-  ``qam256_offset``) showed no lock within 2,500 symbols from a seed
-  6.25 kHz off at ``LOCK_ERR`` 400 or less, and took up to 2,486 symbols at
-  its carrier (``make sweep_rates``). A finer step or a faster pull-in for
-  256-QAM is programming that is not derived, and no run acquires 256-QAM by
-  a sweep (``qam256_offset`` starts at its carrier). The rates of the sweep
-  are on ideal symbols, and the loop figures come from a per-sample model of
-  the carrier loop, not from the bit-exact model.
+* 256-QAM acquisition by a sweep of 25 kHz steps is not supported
+  (severity medium). On ideal symbols (``make sweep_rates``, 100 trials of
+  10,000 symbols) its carrier loop with ``KPC``, ``KIC`` 6, 12 and ``LOCK``
+  100, 31, 16, as in ``qam256_offset``, locked from a seed 2.5 kHz off in
+  every trial and from 5 kHz off in 19% (34% at 160 MHz). With 4, 10 and
+  ``LOCK`` 200, 24, 8 it locked from 12.5 kHz off but from no seed one step
+  off. A 256-QAM channel is started at a carrier known within 2.5 kHz, and
+  no run acquires 256-QAM by a sweep (``qam256_offset`` starts at its
+  carrier). The rates of the sweep are on ideal symbols and at one Es/N0 per
+  constellation, and the loop figures come from a per-sample model of the
+  carrier loop, not from the bit-exact model.
 * The ECO stage's setup margin of 0.2 ns is fitted to one path of the first
   160 MHz layout; run 22 keeps +0.066 ns of setup slack at 6.25 ns at
   sign-off (slow corner), 1% of the period (design review G-9).

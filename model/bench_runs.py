@@ -225,9 +225,9 @@ VSB_DELAY = 50250
 # a delay of a multiple of 750 cycles keeps each VSB channel's slot in the round robin (6) and the pclk edges'
 # place against clk_dsp (125 cycles are 44 pclk periods at 7.04 ns and 39 at 6.24 ns)
 DELAY_GRAIN = 750
-# QAM programming of the acquisition run, derived by model/sweep_rates.py: 4 passes of 64 symbols seed at most 1%
-# of sweeps more than half a step from the carrier, and LOCK_ERR 200 lies under the corner errors of a seed one
-# step or more off
+# QAM programming of the acquisition run, derived by model/sweep_rates.py: 4 passes of 64 symbols seed at most 2%
+# of 16- and 64-QAM sweeps one step or more from the carrier at its worst place between steps, and LOCK_ERR 200
+# lies under the corner errors of a seed from which the loop does not pull in
 ACQUISITION_LOCK = (200, 24, 8)
 
 

@@ -20,9 +20,10 @@ SEED_SETS = 6
 QAM_CHANNELS = (0, 2, 4)
 TAIL = 300
 
-# model/sweep_rates.py: at most 1% of sweeps per channel seed more than half a step from the carrier (0.43% at
-# worst for 64-QAM at these carriers). With 18 sweeps per grade, two or more wrong seeds come with a chance of 1.4%
-# at a rate of 1%. So few sweeps catch only a gross fault: 1 pass of 48 symbols with LOCK_ERR 1000 gives 5 wrong
+# These carriers lie 0.12 to 0.16 step from a step. model/sweep_rates.py gives, for 64-QAM at 0.1 and 0.2 step,
+# 0.19% and 0.61% of sweeps seeded more than half a step off at 142 MHz. With 18 sweeps per grade, two or more wrong
+# seeds come with a chance of 1.4% at a rate of 1%. test_acquisition_positions draws the carriers over the whole
+# step. So few sweeps catch only a gross fault: 1 pass of 48 symbols with LOCK_ERR 1000 gives 5 wrong
 # seeds and 2 false locks at 142 MHz, but release 1.2's 2 passes of 48 symbols gave 0 and 0.
 MOST_WRONG_SEEDS = 1
 

@@ -123,13 +123,13 @@ Open:
   Gardner detector's null; channel 3 of `qam256_offset` decides 1 of 17
   corner points wrongly after lock (the 142 MHz run's pass there depends on
   its seed).
-- 256-QAM acquired by a sweep of 25 kHz steps: the sweep seeds it within
-  1% of sweeps, but its carrier loop showed no lock within 2,500 symbols
-  from a seed 6.25 kHz off (`make sweep_rates`, ideal symbols). Its
-  programming after a sweep is not derived; no run acquires 256-QAM by a
-  sweep. The QAM programming of 16- and 64-QAM (4 passes of 64 symbols,
-  `LOCK_ERR` 200, a software restart when the lock bit has not risen) is in
-  the interface notes, section Settings by clock rate.
+- 256-QAM acquisition by a sweep of 25 kHz steps is not supported: with
+  the gains and lock settings tried, its carrier loop locks from a seed
+  2.5 kHz off but from no seed one step off (`make sweep_rates`, ideal
+  symbols); no run acquires 256-QAM by a sweep. The QAM programming of 16-
+  and 64-QAM (4 passes of 64 symbols, `LOCK_ERR` 200, the software restart
+  rules) is in the interface notes, section QAM acquisition; its rates hold
+  on ideal symbols and at an Es/N0 of 18 dB (16-QAM) and 24 dB (64-QAM).
 - The 160 MHz grade's crossings are bounded by 6.25 ns in its constraints;
   the sign-off command holds them to the locked 7.04 ns, since an included
   file cannot set that bar again.
