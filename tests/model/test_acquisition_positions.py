@@ -28,8 +28,8 @@ ORDERS = (64, 16, 64, 64, 16, 64)
 TAIL = 300
 
 # model/sweep_rates.py: at most 2% of sweeps seed one step or more off at the worst place of the carrier, less over
-# the whole step. With 24 sweeps a grade, two or more such seeds come with a chance under 8% at 2% and under 1% at
-# the 64-QAM rate of 1.1 to 1.2% that the script gives at the worst place.
+# the whole step. Two or more such seeds in a grade's 24 sweeps come with a chance of 8.3% at 2%, and in its 16
+# sweeps of 64-QAM with a chance of 1.9% at 1.36%, the script's 64-QAM rate at the worst place.
 MOST_FAR_SEEDS = 1
 SWEEP_SYMBOLS = sr.STEPS * sr.PASSES * sr.DWELL
 # the run lasts the sweep and the longest allowance, and 2,000 cycles more for the programming before traffic
