@@ -996,9 +996,9 @@ passes of ``D`` = 64 symbols, and ``LOCK`` with ``LOCK_ERR``, ``LOCK_ON``,
 in from any seed within one step of its carrier. On ideal symbols, at the
 worst place of the carrier between two steps, a sweep seeds 0.09% of 16-QAM
 and 1.32% of 64-QAM channels one step or more off at 142 MHz (0.14% and
-1.36% at 160 MHz), against a target of 2%. Near a step the rates are lower,
-and half a step from one, about a third of sweeps seed the farther
-neighbour, from which the loop pulls in too. With white noise at an Es/N0 of
+1.36% at 160 MHz), against a target of 2%. Near a step the rates are lower.
+At 0.45 step from a step, 26% to 31% of sweeps seed the farther neighbour,
+from which the loop pulls in too. With white noise at an Es/N0 of
 18 dB (16-QAM) and 24 dB (64-QAM) the worst rates are 0.22% and 1.72%. No
 figure is derived for a lower Es/N0. The lock bit never rose at a seed from
 which the loop does not pull in. A plan that holds 64-QAM to 1% at every

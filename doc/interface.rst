@@ -1063,8 +1063,9 @@ it. Near a step, that step's metric stands out. Half a step from a step, the
 two neighbouring steps share the carrier, each at half a step, and a far step
 outscores both more often. Each rate below is the share of 10,000 sweeps at
 one place of the carrier, given in steps from the nearest step. At 0.45 step
-the farther neighbour, 0.55 step off, is seeded in about a third of sweeps,
-so a seed more than half a step off is common there and is no fault.
+the farther neighbour, 0.55 step off, is seeded in 26% (16-QAM) to 31%
+(64- and 256-QAM) of sweeps, so a seed more than half a step off is common
+there and is no fault.
 
 .. list-table:: Sweeps seeded more than half a step off / one step or more off, P = 4, D = 64, ideal symbols, 142 MHz
    :header-rows: 1
@@ -1280,7 +1281,8 @@ restart bit in ``MODE``, and writes 1 to ``CTRL.APPLY`` (see Restart). A
 1 and starts nothing, and the restart bit then stays set for the next
 ``APPLY``. That ``APPLY`` also restarts every other channel still in
 ``START``, ``CLEAR``, ``SWEEP`` or ``PEAK``, so software waits for their
-sweeps to end or restarts them together, and their times count from it.
+sweeps to end or restarts them together, and their allowances count from
+it.
 
 After a sweep. Software restarts a channel whose lock bit is not 1 at
 ``K`` x ``P`` x ``D`` + ``A`` symbol periods after the ``APPLY`` that
