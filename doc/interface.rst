@@ -1067,7 +1067,7 @@ the farther neighbour, 0.55 step off, is seeded in 26% (16-QAM) to 31%
 (64- and 256-QAM) of sweeps, so a seed more than half a step off is common
 there and is no fault.
 
-.. list-table:: Sweeps seeded more than half a step off / one step or more off, P = 4, D = 64, ideal symbols, 142 MHz
+.. list-table:: Sweeps seeded more than half a step off / one step or more off, P = 4, D = 64, ideal symbols, 142 MHz unless stated
    :header-rows: 1
    :widths: 22 26 26 26
 
