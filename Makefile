@@ -270,7 +270,7 @@ vectors_check:
 bench_check:
 	$(SIGNOFF) run signoff/ctr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ctr.ci
 
-# the QAM sweep programming and restart allowances (interface notes, QAM acquisition); about 16 minutes
+# the QAM sweep programming and restart allowances (interface notes, QAM acquisition); about 18 minutes
 .PHONY: sweep_rates
 sweep_rates:
 	mkdir -p $(BUILD)
