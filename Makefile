@@ -222,25 +222,43 @@ power_breakdown:
 # setup slack of the routed layout in $(BUILD) at the slow corner, mode func of the 160 MHz grade (6.25 ns), on the
 # flow's extraction as run, on the slow-corner SPEF of a sign-off run of the same layout, and on the wires extracted
 # again by the flow's extraction procedure, over the worst endpoints by sign-off's parasitics: the table, with each
-# worst path's nets, and its summary go to $(CORRELATION). No stage is rebuilt: the target times the database that
-# is there.
+# worst path's nets, and its summary go to $(CORRELATION). make correlate_hold does the same for hold at the fast
+# corner in modes func and shift. No stage is rebuilt: the targets time the database that is there.
 CORRELATE_SIGNOFF ?= $(SIGNOFF_G160_OUT)
 CORRELATION ?= $(BUILD)/correlation
 CORRELATE_ENDPOINTS ?= 1000
 CORRELATE_MARGIN := $(shell sed -n 's/^set setup_margin //p' flow/eco.tcl)
-.PHONY: correlate
+CORRELATE_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' flow/eco.tcl)
+CORRELATE_COMMAND = make $@ BUILD=$(BUILD) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) CORRELATION=$(CORRELATION)
+
+# one table of scripts/correlate.tcl: check, corner, mode, table file name without .tsv
+define correlate_table
+	DATABASE=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef SDC=constraints/ctr_$(3)_g160.sdc MODE=$(3) \
+		CHECK=$(1) CORNER=$(2) SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
+		ENDPOINTS=$(CORRELATE_ENDPOINTS) FLOW_EXTRACTION=flow/extraction.tcl EXTRACTION_SPEF=$(CORRELATION)/$(4).spef \
+		TABLE=$(CORRELATION)/$(4).tsv $(LAYOUT) scripts/correlate.tcl > $(CORRELATION)/$(4).log 2>&1 \
+		|| { tail -20 $(CORRELATION)/$(4).log; exit 1; }
+endef
+
+.PHONY: correlate correlate_hold
 correlate:
 	@mkdir -p $(CORRELATION)
-	DATABASE=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef SDC=constraints/ctr_func_g160.sdc CORNER=slow \
-		SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef ENDPOINTS=$(CORRELATE_ENDPOINTS) \
-		FLOW_EXTRACTION=flow/extraction.tcl EXTRACTION_SPEF=$(CORRELATION)/extraction.spef \
-		TABLE=$(CORRELATION)/correlation.tsv $(LAYOUT) scripts/correlate.tcl > $(CORRELATION)/correlate.log 2>&1 \
-		|| { tail -20 $(CORRELATION)/correlate.log; exit 1; }
+	$(call correlate_table,setup,slow,func,correlation)
 	python3 scripts/correlate_summary.py $(CORRELATION)/correlation.tsv --margin $(CORRELATE_MARGIN) \
 		--signoff-facts $(CORRELATE_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_slow)/sta.tsv \
-		--command "make correlate BUILD=$(BUILD) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) CORRELATION=$(CORRELATION)" \
-		> $(CORRELATION)/correlation.rst
+		--command "$(CORRELATE_COMMAND)" > $(CORRELATION)/correlation.rst
 	@grep -A4 '^difference' $(CORRELATION)/correlation.rst
+
+correlate_hold:
+	@mkdir -p $(CORRELATION)
+	$(call correlate_table,hold,fast,func,hold_func)
+	$(call correlate_table,hold,fast,shift,hold_shift)
+	python3 scripts/correlate_summary.py $(CORRELATION)/hold_func.tsv $(CORRELATION)/hold_shift.tsv \
+		--margin $(CORRELATE_HOLD_MARGIN) \
+		--signoff-facts $(CORRELATE_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_fast)/sta.tsv \
+		--signoff-facts $(CORRELATE_SIGNOFF)/timing/shift/$(SIGNOFF_CORNER_fast)/sta.tsv \
+		--command "$(CORRELATE_COMMAND)" > $(CORRELATION)/correlation_hold.rst
+	@grep -A5 '^difference' $(CORRELATION)/correlation_hold.rst
 
 # constraints against the placed layout, in every mode, at both grades
 early: $(BUILD)/place.odb
