@@ -207,7 +207,7 @@ def summarize(path, facts_path, margin, level):
         worst = sorted(endpoints, key=lambda row: -float(row[key]))[:8]
         out += [f"Endpoints where {name} is largest, in ns:", ""]
         out += [table(["endpoint", "startpoint", f"slack {flow[-1]}", "slack b", name],
-                      [[f"``{row['endpoint']}``", f"``{row['startpoint']}``", row[flow], row["slack_b"],
+                      [[f"``{row['endpoint']}``", f"``{row['startpoint']}``", f"{float(row[flow]):.4f}", row["slack_b"],
                         ns(float(row[key]))] for row in worst], text=2)]
     return out
 
