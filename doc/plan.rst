@@ -1642,12 +1642,31 @@ extraction unscaled. No mode's constraints and no hand-off SDC change. On run
 sign-off's (median 0.034 ns below, 70 endpoints above). The ECO stage's
 setup margin is 0.02 ns, that greatest optimism rounded up: with it, the
 flow's slack less the margin is at or below sign-off's at all 1,000
-endpoints. The hold margin stays 0.1 ns. The flow is optimistic at the fast
-corner by at most 0.032 ns on run 22 (sign-off scales capacitance by 0.88
-there), inside that margin.
+endpoints. The hold margin stays 0.1 ns.
+
+On release 1.3's layout (run 27) against sign-off run 28g at 6.25 ns, the
+flow's setup slack lies between 0.106 ns below and 0.035 ns above sign-off's
+(median 0.030 ns below; runs/r27-correlation.rst). The 0.02 ns setup margin
+holds at 965 of 1,000 endpoints. The 35 others keep at least 0.130 ns at
+sign-off; the largest optimism is on ``u_acq.g_channel[c].stored_data[19]``
+from ``u_acq.capture[0][9]``. The worst endpoint reads +0.025 ns in the flow
+and +0.073 ns at sign-off. A margin of 0.04 ns would cover this layout; it
+is not taken in release 1.3, since it changes the layout that was signed off.
+
+The flow reads the fast corner unscaled, where sign-off scales capacitance
+by 0.88. For hold at the fast corner in modes ``func`` and ``shift``
+(``make correlate_hold``, runs/r27-correlation-hold.rst) the flow is
+optimistic by 0.005 ns at the median, by at most 0.036 ns on register paths,
+most of it capture clock latency, and by 0.105 ns on one port path
+(``scan_in[6]`` to ``u_ctx.g_channel[2].stored_c[119]``, 0.138 ns at
+sign-off), where the flow's extraction gives the 1,447 um net 2,553 ohm and
+sign-off 939 ohm. The 0.1 ns hold margin holds at 999 of 1,000 endpoints in
+each mode. The flow therefore does not extract exactly as sign-off does in
+resistance.
 
 The placement, clock and global-route stages time on estimated wires and
-keep their 0.2 ns setup margin; they are not correlated. ``make measure``
+keep their 0.2 ns setup margin; they are not correlated, nor are the typical
+corner and setup in mode ``shift``. ``make measure``
 and the stage and skew scripts read the unscaled ``final.spef``.
 
 DR-5's 0.6 ns of stage slack at the first synthesis is a rule of the
@@ -1778,6 +1797,13 @@ unchanged workloads.
 
 7. Hold buffers. The 925 hold buffers take 0.09 mW. No fix.
 
+8. Other idle registers on free clocks, judged with no fix: the 42 spare
+   flip-flops (0.2 mW), which stay on the free trees so that an ECO can use
+   them on either clock; ``u_acq.s7_metric`` (0.105 mW) and the SRAM enable
+   registers (0.11 mW), which are pipeline registers of the sweep;
+   ``u_in.err_count`` (0.098 mW); and ``u_apb.u_regs.apb_prdata``
+   (0.069 mW). Together about 0.6 mW at 142 MHz.
+
 =========================================  ==========  ==========
 expected saving                            142 MHz     160 MHz
 =========================================  ==========  ==========
@@ -1787,6 +1813,20 @@ total                                      7.4 mW      8.0 mW
 expected power                             38.4 mW     43.2 mW
 target                                     41.1 mW     46.0 mW
 =========================================  ==========  ==========
+
+Result
+------
+
+Release 1.3's layout (run 27) gives 37.98 mW at 142 MHz (sign-off run 28,
+``workload``) and 42.72 mW at 160 MHz (run 28g, ``g160_workload``), typical
+corner: 17.0% and 16.5% below release 1.2. By cause (runs/r28-power.rst):
+the registers of fix 1 fell from 6.20 to 0.25 mW at 142 MHz (the status
+holding register and copy keep 0.06 mW each, since their gates open once
+per handshake); the trees' buffers fell from 7.05 to 5.56 mW (1.49 mW, fix
+2); the 17 new gates take 0.035 mW. ``u_apb`` fell from 4.88 to 0.28 mW and
+``u_acq`` from 4.19 to 2.85 mW. The other units are within 0.07 mW of
+release 1.2's. The repair cells fell from 5.85 to 5.31 mW, and the hold
+buffers from 0.09 to 0.05 mW.
 
 The RTL change is the power report's: it changes no cycle, latency, bit or
 port. Every new gate stands behind ``ctr_clock_gate`` with ``scan_en`` on its
