@@ -774,6 +774,230 @@ Fs = 160 MHz / 6, and the model's graded runs write them
        ``signoff/ctr_g160.toml`` and the ``_g160`` files
      - CI
 
+Power review of release 1.3
+---------------------------
+
+Release 1.3 lowers the sign-off power at both grades with 17 clock gates
+(456c0d3), closes the acquisition false lock by its programming, and sets
+the flow's extraction and ECO margin from a correlation with sign-off. These
+went to one reviewer with the statement of work, who worked the cases below
+against it. The reviewer read the plan's sections Power, Scan and clock
+gating, Clock gates, RTL freeze and outline and Flow timing against sign-off
+timing; the RTL change ``git diff 7f42a5b 8ebdcbf -- rtl/``;
+``flow/extraction.tcl`` and the changes to ``flow/eco.tcl`` and
+``flow/finish.tcl``; ``model/sweep_rates.py`` and the new model tests; the
+bench list in ``design.json``; the crossings of ``signoff/ctr_block.toml``;
+``runs/r23-power.rst``, ``runs/r22-correlation.rst`` and
+``runs/r26-mutants.rst``; Callirrhoe-CTR ports and registers, sections
+Settings by clock rate and QAM acquisition; and the integration notes,
+section Carrier acquisition. The correlation and power scripts were skimmed,
+not read in full.
+
+The reviewer ran, outside the repository: ``git apply --check`` of the 11
+patches of ``tests/mutants`` and ``tests/faults`` (all apply); the scan chain
+trace, the scan flush and the reset X check on the final netlist of run 27
+(all pass: 4,794 flip-flops on 9 chains); the power breakdown of runs 23
+and 28 (sums only; run 28g's power had not run then); the timing of the 17
+new gate enables in runs 28 and 28g; and two probes of
+``model/sweep_rates.py`` (seed rates at carriers 0 to 0.5 step from a sweep
+step, and lock times from seeds 12.5 to 25 kHz off). The reviewer did not
+run the bench, the model tests, an equivalence proof or ``make correlate``.
+
+Confirmed without a case: each of the 17 gates opens on the load enable its
+registers had, and their flip-flops keep that enable, so a spurious gated
+edge reloads their own value; no port of ``ctr_top`` changes; the least setup
+slack of a new gate's enable is 1.068 ns (``u_reset_sync_dsp.stage2`` to
+``u_apb.u_config.u_apply_gate``, 160 MHz, slow corner) and the least hold
+slack 0.570 ns; the crossings check lists the holding registers into the
+gates' enables as qualified crossings; runs 28's instances add up to
+37.98 mW at 142 MHz, with the gated registers down from 6.20 to 0.25 mW and
+the clock trees' buffers from 7.05 to 5.56 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R-1
+     - The wrong-seed rate of at most 1% held only for carriers near a sweep
+       step: the run's three carriers lie 2 to 4 kHz from a step. At 0.3 to
+       0.5 step from a step, seeds one step or more off reached 1.4%
+       (64-QAM) and 2.7% (256-QAM), and 17 to 18% of seeds lay more than
+       half a step off. The integration notes stated the 1% without that
+       condition.
+     - medium
+     - Fixed (ed515cc, 1d03015): ``model/sweep_rates.py`` gives the rates at
+       carriers 0 to 0.5 step from a step and at the worst position, at
+       both grades. A wrong seed is one step or more off, since the loop
+       pulls in from 12.5 and 25 kHz in every trial. The stated rate is at
+       most 2% of 16- and 64-QAM sweeps at the worst position, since such a
+       seed costs one restart. P 4, D 64 gives 0.09% and 1.32% (142 MHz),
+       0.14% and 1.36% (160 MHz); 256-QAM 2.48%. P 5 would give 0.54% for
+       64-QAM, a sweep 147 us longer; it is recommended, not programmed.
+     - ``make sweep_rates``; ``tests/model/test_acquisition_positions.py``
+       (carriers over the whole step, 24 sweeps a grade: 0 far seeds)
+   * - R-2
+     - The restart allowance of 2,500 symbols rested on right seeds only.
+       From a neighbour seed 15 to 20 kHz off, 64-QAM locked by symbol
+       2,299 to 2,354, and 1% of trials at 20 kHz had not locked by 2,500.
+     - medium
+     - Fixed (025cada): the allowance is the 99.9th percentile of the first
+       lock from a seed one step off (1,000 trials a side at each grade),
+       rounded up to 500 symbols: 1,000 symbols for 16-QAM and 9,000 for
+       64-QAM. Software restarts at 5,096 or 13,096 symbol periods after the
+       APPLY.
+     - ``make sweep_rates`` (allowance table);
+       ``test_acquisition_positions`` (0 late locks at both grades)
+   * - R-3
+     - The software restart rule was incomplete: it restarted 256-QAM
+       channels for ever, had no rule for a lock lost in TRACK, and did not
+       say to wait for ``CTRL[0]`` = 0, without which the restarting write
+       is refused.
+     - medium
+     - Fixed (1d03015): the rule covers 16- and 64-QAM; software waits for
+       ``CTRL[0]`` = 0; a lock bit that falls in TRACK is given the
+       constellation's allowance from the first read of 0; at most three
+       sweeps, then the channel is reported as not acquired with its
+       ``PEAK[c]`` of each sweep. 256-QAM acquisition by a 25 kHz sweep is
+       not supported: it is started at a carrier known within 2.5 kHz.
+     - Open: no model run covers the rule itself (a forced wrong seed, a
+       lock lost in TRACK, the three-sweep limit)
+   * - R-4
+     - The programming was derived on noiseless symbols, with no
+       signal-to-noise range stated.
+     - low
+     - Fixed (ed515cc): ``model/sweep_rates.py`` adds white noise at 18, 24
+       and 30 dB Es/N0; worst-position rates 0.22%, 1.72% and 2.33%, and no
+       false lock from two steps off. No figure is derived below 18 dB. At
+       18 dB, 84.75% of 16-QAM seeds one step off lock within 1,000
+       symbols (latest 1,362); the notes recommend 1,500 there.
+     - ``make sweep_rates``
+   * - R-5
+     - ``test_acquisition_seeds`` varies the symbol seeds, not the carrier
+       offsets, so it could not see R-1 or R-2.
+     - low
+     - Fixed (d0827b6): ``test_acquisition_positions`` runs the bit-exact
+       model with carriers drawn over the whole step, positions and seeds
+       fixed before its first run (seed 1303, stimulus seeds 5300 + 10 s +
+       c). It fails on 1 pass of 48 symbols with ``LOCK_ERR`` 1000 (10 far
+       seeds, 9 false locks).
+     - ``test_acquisition_positions``: 0 far seeds, 0 late locks, 0 false
+       locks in 24 sweeps at each grade
+   * - R-6
+     - The plan's figure "optimistic at the fast corner by at most
+       0.032 ns" named no run: the correlation covered setup at the slow
+       corner only. The flow reads the fast corner unscaled, where sign-off
+       scales capacitance by 0.88.
+     - medium
+     - Fixed (d182b99): ``make correlate_hold`` times hold at the fast
+       corner in modes ``func`` and ``shift`` on the flow's extraction
+       against sign-off's fast SPEF; the plan cites it. The flow is
+       optimistic by at most 0.036 ns on register paths and by 0.105 ns on
+       one port path (``scan_in[6]``, 0.138 ns at sign-off); the 0.1 ns
+       hold margin holds at 999 of 1,000 endpoints in each mode. A fast
+       scale of 0.88 would cover all 1,000 (one-off run, not committed); it
+       is not taken in release 1.3.
+     - runs/r27-correlation-hold.rst (run 27 against run 28g)
+   * - R-7
+     - The 0.02 ns setup margin was derived on run 22 alone and not checked
+       on the new layout.
+     - medium
+     - Checked, open: on run 27 against run 28g the flow's greatest
+       optimism is 0.035 ns, and the margin holds at 965 of 1,000
+       endpoints; the 35 others keep at least 0.130 ns at sign-off, and the
+       worst endpoint reads +0.025 ns in the flow and +0.073 ns at
+       sign-off. A margin of 0.04 ns covers this layout; it changes the
+       layout, so it is left to the next one (Other weaknesses).
+     - runs/r27-correlation.rst (run 27 against run 28g)
+   * - R-8
+     - The correlation does not cover the typical corner, mode ``shift`` or
+       the placement, clock and global-route stages.
+     - low
+     - Partly fixed: hold at the fast corner in mode ``shift`` is now
+       correlated (R-6). The typical corner, setup in ``shift`` and the
+       stages before routing stay uncorrelated; the plan says so.
+     - runs/r27-correlation-hold.rst
+   * - R-9
+     - The plan's saving took every gated register at no power. The status
+       gates open once per handshake: in run 28 the status holding register
+       and copy still take 0.059 and 0.058 mW.
+     - low
+     - Kept: the plan's figure is about 0.1 mW high; the run record gives
+       the measured figures (runs/r27-release.rst).
+     - Runs 28 and 28g, power by register group
+   * - R-10
+     - Idle registers left out of the plan's causes: 42 spare flip-flops on
+       free clocks (0.2 mW), ``u_acq.s7_metric`` (0.105 mW),
+       ``u_in.err_count`` (0.098 mW), the SRAM enable registers (0.11 mW)
+       and ``apb_prdata`` (0.069 mW).
+     - low
+     - Kept: the target is met without them. Spare flip-flops stay on the
+       free trees, so that an ECO can use them on any clock; the others are
+       named in the plan as judged, with no fix.
+     - Run 23, power by register group (runs/r23-power.rst)
+   * - R-11
+     - The design review had no entry for the release 1.3 clock gates,
+       which add gates in the ``pclk`` bank and on both sides of the
+       qualified crossings.
+     - medium
+     - Fixed: this section.
+     - --
+   * - R-12
+     - The qualified crossings now end at the latches of
+       ``u_apb.u_config.u_apply_gate`` and ``u_acq.g_channel[c].u_peak_gate``
+       (``hold_apply``, ``hold_mode``, ``hold_restart`` into their enables).
+       A runt pulse from a metastable latch would reach 382 and 8
+       flip-flops. The crossings check judges structure only.
+     - low
+     - Kept, by the handshake: the holding register changes only on
+       ``take``, which ``CTRL`` refuses while a transfer is pending, and
+       ``transfer_now`` is 0 from the request toggle until the synchronized
+       request arrives two ``clk_dsp`` edges later. The enables are
+       therefore stable at every ``clk_dsp`` edge at which they are read,
+       as the mux enables of release 1.2 were.
+     - Reasoning only; the crossings check (runs 28, 28g) judges the
+       structure
+   * - R-13
+     - The reset term of the new enables serves a simulation that starts in
+       reset; the six ``u_sweep_gate`` enables of release 1.2 lack it.
+     - low
+     - Kept: their registers reset to 0, and the bench and the X check pass
+       on them. The term would change release 1.2's gates for no finding.
+     - X check on run 27's netlist (passes)
+   * - R-14
+     - "No cycle, latency or bit change" rested on the locked bench and on
+       the final netlist's equivalence to the new RTL. No proof compared the
+       RTL of 7f42a5b with the new RTL.
+     - low
+     - Fixed (5ec2db3): ``tools/rtl_release_proof.sh`` (``make
+       rtl_release_proof OLD=7f42a5b``) synthesizes both RTLs alike and
+       proves, with ``scan_en`` and ``test_mode`` at 0, the two netlists
+       equal register by register (4,794 registers, the 41 gates as
+       enables) and each netlist equal to its RTL (mode settled). The
+       direct RTL-to-RTL comparison was refused by the checker.
+     - Run 31 (runs/r31-rtl-proof.rst): 15,450, 1,068 and 1,119 points
+       proved, none open; with ``apply_now`` taken out of
+       ``u_apply_gate``'s enable, 381 points differ
+   * - R-15
+     - The merged run ``reset_restart`` keeps every output word and APB
+       response of ``reset_traffic`` and ``restart``. Its restart part no
+       longer starts from the simulator's power-up state, which its first
+       part still covers.
+     - low
+     - Kept.
+     - ``tests/model/test_reset_restart.py``
+   * - R-16
+     - The worst hold path is now an APB input into a gated register
+       (``apb_pwdata[22]`` to ``u_apb.u_regs.dm1[6]``, +0.118 ns at the
+       fast corner at both grades): the gated clock arrives later.
+     - low
+     - Kept: it is met with the hold uncertainty of 0.05 ns.
+     - Runs 28 and 28g, hold slack
+
 Survivor 29 of the clock-gated RTL
 ----------------------------------
 
