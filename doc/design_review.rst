@@ -1078,9 +1078,23 @@ under legal use.
   carrier). The rates of the sweep are on ideal symbols and at one Es/N0 per
   constellation, and the loop figures come from a per-sample model of the
   carrier loop, not from the bit-exact model.
-* The ECO stage's setup margin of 0.2 ns is fitted to one path of the first
-  160 MHz layout; run 22 keeps +0.066 ns of setup slack at 6.25 ns at
-  sign-off (slow corner), 1% of the period (design review G-9).
+* The ECO stage's setup margin of 0.02 ns (release 1.3) was derived on run
+  22, whose greatest optimism against sign-off was 0.017 ns. On release
+  1.3's layout the greatest is 0.035 ns, and the margin holds at 965 of the
+  1,000 worst endpoints (R-7). Run 28g keeps +0.073 ns of setup slack at
+  6.25 ns at sign-off (slow corner), 1.2% of the period. A margin of
+  0.04 ns and a fast-corner capacitance scale of 0.88 are left to the next
+  layout. The flow's extraction differs from sign-off's in resistance on
+  some long nets (R-6).
+* The static IR drop of run 28 (0.746 mV, worst rail) equals run 23's
+  (0.741 mV) within 1%, although the power fell by 17%. The cause was not
+  looked for; both lie under 3% of the limit.
+* The software restart rule for QAM acquisition (R-3) has no model run of
+  its own: a forced wrong seed, a lock lost in TRACK and the three-sweep
+  limit rest on reasoning.
+* P 4, D 64 seeds 1.32% (142 MHz) and 1.36% (160 MHz) of 64-QAM sweeps one
+  step or more off at the worst carrier position, under the stated 2% and
+  over the 1% that P 5 would give (R-1).
 
 * Mutant survivors 4 (``u_farrow.s1_a1_q`` never reset) and 25 (bit 27 of
   the unselected ``u_acq.word``) change no output by reasoning: every source
@@ -1120,7 +1134,8 @@ under legal use.
   points to 20,000 random cycles (runs 15 and 16), among them
   ``u_acq.s7_acq``.
 * The sign-off command does not judge metal density, the inside of the
-  SRAMs or glitch power.
+  SRAMs or glitch power. The power figures of release 1.3 leave out glitch
+  power, like release 1.2's.
 * A write whose ``apb_paddr[11:2]`` moves between the phases and whose setup
   address is writable completes with ``apb_pslverr`` = 0 and is lost. No
   status bit or count records it (AR-1).
