@@ -1088,7 +1088,7 @@ under legal use.
   some long nets (R-6).
 * The static IR drop of run 28 (0.746 mV, worst rail) equals run 23's
   (0.741 mV) within 1%, although the power fell by 17%. The cause was not
-  looked for; both lie under 3% of the limit.
+  looked for; both lie far under the limit of 3% of the supply.
 * The software restart rule for QAM acquisition (R-3) has no model run of
   its own: a forced wrong seed, a lock lost in TRACK and the three-sweep
   limit rest on reasoning.
