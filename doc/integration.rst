@@ -7,7 +7,7 @@ sits between the channelizer on its west edge and the six equalizers on its
 east edge. It is planned at about 31,000 standard cells, an estimate that
 synthesis replaces, and holds six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs,
 one per channel.
-It runs on ``clk_dsp`` and on ``pclk`` at 50 MHz. Release 1.2 has two speed
+It runs on ``clk_dsp`` and on ``pclk`` at 50 MHz. Release 1.3 has two speed
 grades on one layout: ``clk_dsp`` at 142 MHz (7.04 ns) and at 160 MHz
 (6.25 ns). This document gives what the chip needs to place, connect,
 constrain and test it. The ports and registers are in Callirrhoe-CTR ports
@@ -137,25 +137,40 @@ check still fails when any other driver has none. In release 1.1 the ECO's
 views had 531 such drivers, the free spares that the ECO left. The SPEF rows
 above count every driver but the open spare outputs.
 
-Layout figures below are those of release 1.2, the layout of run 22. Two
-sign-off runs judged it. Run 23 is ``signoff run signoff/ctr.toml`` at
-142 MHz, with its output in ``build/signoff/r23-142``. Run 23g is ``signoff
-run signoff/ctr_g160.toml`` at 160 MHz, with its output in
-``build/signoff/r23-160``. The 39 input files that each report lists are
-those of 2f7af8c. Both runs gave SIGNOFF PASS, with 30 checks passed and
-``frozen``, ``rebuilt``, ``levels`` and ``record`` not applicable. Figures
-of runs 23 and 23g are read from their ``report.json``.
+Layout figures below are those of release 1.3, the layout of run 27, which
+``make finish THREADS=8`` built at fafebe2. No commit from fafebe2 to
+8ebdcbf, the release commit, changes ``rtl/``, ``flow/``, ``constraints/``
+or ``tools/``. Two sign-off runs judged it. Run 28 is ``signoff run
+signoff/ctr.toml -j 4 --record`` at 142 MHz, with its output in
+``build/signoff/r28-ctr``. Run 28g is ``signoff run signoff/ctr_g160.toml
+-j 4 --record`` at 160 MHz, with its output in
+``build/signoff/r28-ctr_g160``. Both ran at fafebe2. Each report lists 42
+input files: run 27's final DEF, GDS and synthesis netlist, and 39 files of
+the repository. 38 of these are those of fafebe2. The listed
+``design.json`` is that of fef2e1c and later, whereas the bench runs of both
+reports are fafebe2's list (``reset_traffic`` and ``restart``, not
+``reset_restart`` and ``acquisition``). Both runs gave SIGNOFF PASS, with
+30 checks passed and ``frozen``, ``rebuilt``, ``levels`` and ``record`` not
+applicable.
+``record`` wrote their figures to ``runs/signoff.csv`` (rows ``ctr`` and
+``ctr_g160``). Figures of runs 28 and 28g are read from their
+``report.json``.
 
-=====================================  =============  ==============  ==============
-figure                                 run 23,        run 23g,        release 1.1
-                                       142 MHz        160 MHz         (run 19)
-=====================================  =============  ==============  ==============
-setup WNS, ``func``, slow corner       +0.856 ns      +0.066 ns       +0.342 ns
-hold WNS, ``func``, fast corner        +0.119 ns      +0.119 ns       +0.090 ns
-=====================================  =============  ==============  ==============
+Release 1.2's layout was run 22, built by ``make finish THREADS=8`` at
+083a6b0. Sign-off runs 23 (``signoff/ctr.toml``, 142 MHz, output in
+``build/signoff/r23-142``) and 23g (``signoff/ctr_g160.toml``, 160 MHz,
+``build/signoff/r23-160``) judged it, both with SIGNOFF PASS and 30 checks
+passed.
 
-Release 1.1's figures come from sign-off run 19, which judged its ECO layout
-with ``signoff/ctr_eco.toml`` of 08e76ce (``runs/r19-eco.rst``).
+=====================================  ===========  ===========  ===========  ===========
+figure                                 run 28,      run 28g,     run 23,      run 23g,
+                                       142 MHz      160 MHz      142 MHz      160 MHz
+=====================================  ===========  ===========  ===========  ===========
+setup WNS, ``func``, slow corner       +0.863 ns    +0.073 ns    +0.856 ns    +0.066 ns
+hold WNS, ``func``, fast corner        +0.118 ns    +0.118 ns    +0.119 ns    +0.119 ns
+=====================================  ===========  ===========  ===========  ===========
+
+Runs 28 and 28g are release 1.3; runs 23 and 23g are release 1.2.
 
 Outline
 =======
