@@ -480,6 +480,77 @@ strap        y, um        VDD points  VSS points
 5/6 height   768.60       24          24
 ===========  ===========  ==========  ==========
 
+Power by group and unit
+-----------------------
+
+Each sign-off run reports the block's power at the typical corner
+(1.20 V, 25 C), mode ``func``, on the activity of its own workload: the
+bench's ``workload`` with ``clk_dsp`` at 7.04 ns at 142 MHz, and
+``g160_workload`` with ``clk_dsp`` at 6.24 ns, the 160 MHz grade's bench
+period, at 160 MHz. ``pclk`` runs at 20 ns in both. The activity comes from
+a simulation without cell delays, so glitch power is left out. The groups
+are those of each run's ``report.json``. Internal, switching and leakage
+power add to the total, and so do clock, sequential, combinational and
+macro power. The clock group holds the clock tree buffers and the clock
+gates.
+
+==============  ===========  ===========  ===========  ===========
+group, mW       run 28,      run 28g,     run 23,      run 23g,
+                142 MHz      160 MHz      142 MHz      160 MHz
+==============  ===========  ===========  ===========  ===========
+internal        22.91        25.77        29.46        32.89
+switching       15.06        16.94        16.28        18.27
+leakage         0.009        0.009        0.009        0.009
+clock           5.69         6.40         7.14         7.96
+sequential      15.89        17.88        21.96        24.50
+combinational   16.40        18.44        16.65        18.72
+macro (SRAMs)   0.001        0.001        0.001        0.001
+total           37.98        42.72        45.75        51.18
+==============  ===========  ===========  ===========  ===========
+
+Release 1.3 (runs 28 and 28g) takes 17.0% less than release 1.2 (runs 23
+and 23g) at 142 MHz and 16.5% less at 160 MHz. The largest units are below,
+each with the repair and hold cells that ``make power_breakdown`` attributes
+to it by their connections (``runs/r28-power.rst``). The ``clk_dsp`` tree
+row holds the tree's buffers that no clock gate follows.
+
+=============================  ===========  ===========  ===========  ===========
+unit, mW                       run 28,      run 28g,     run 23,      run 23g,
+                               142 MHz      160 MHz      142 MHz      160 MHz
+=============================  ===========  ===========  ===========  ===========
+``u_farrow``                   6.10         6.78         6.16         6.84
+``clk_dsp`` tree, no gate      4.24         4.78         5.14         5.80
+``u_acq``                      4.06         4.61         5.58         6.31
+``u_ted``                      3.29         3.71         3.21         3.62
+``u_derot``                    3.12         3.52         3.17         3.57
+``u_cloop``                    1.60         1.80         1.59         1.79
+``u_cnco``                     1.49         1.66         1.51         1.69
+``u_tloop``                    1.32         1.54         1.36         1.59
+=============================  ===========  ===========  ===========  ===========
+
+``u_apb``'s 1,391 flip-flops take 0.28 mW in run 28 and 0.29 mW in run 28g,
+against 4.87 and 5.24 mW in runs 23 and 23g. The causes and the fixes are
+in Callirrhoe-CTR carrier and timing recovery: plan, section Power.
+
+Clock gates
+-----------
+
+Release 1.3 adds 17 clock gates to the 24 of release 1.2, each an
+``sg13g2_slgcp_1`` behind ``ctr_clock_gate`` on registers that change far
+less often than their clock. Their enables are the registers' load enables:
+a register write (``u_apb.u_regs.u_write_gate``, ``pclk``), a transfer
+command (``u_apb.u_config.u_take_gate``, ``pclk``), an APPLY transfer
+(``u_apb.u_config.u_apply_gate``, ``clk_dsp``), a status snapshot
+(``u_apb.u_status.u_snapshot_gate``, ``clk_dsp``) and its copy
+(``u_apb.u_status.u_copy_gate``, ``pclk``), a read of channel c's SRAM word
+(``u_acq.g_channel[c].u_capture_gate``) and a peak load or restart of
+channel c (``u_acq.g_channel[c].u_peak_gate``). Each enable also holds its
+gate open while its domain's reset is asserted, and ``scan_en`` drives each
+gate's test enable. In run 27's final netlist 867 of the 931 ``pclk``
+flip-flops and 711 of the 3,905 ``clk_dsp`` flip-flops, spare flip-flops
+included, hang behind the new gates, so the mean ``pclk`` insertion delay at the slow corner rose from
+0.788 ns (run 23) to 1.153 ns (run 28) (section Clocks).
+
 IR drop
 =======
 
