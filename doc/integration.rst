@@ -558,23 +558,28 @@ The block's limit is a static drop of 3% of the supply per rail (the
 specification's). Each sign-off run judges it at the power of its own
 workload at the typical corner (1.20 V, 25 C), with each rail held ideal at
 the 72 feed points above, on the grid without Metal5 stripes over the
-standard cells. Run 23 takes ``workload`` with ``clk_dsp`` at 7.04 ns. Run
-23g takes ``g160_workload``, the workload generated at 160 MHz, with
-``clk_dsp`` at 6.24 ns, the 160 MHz grade's bench period. Release 1.1's
-ECO layout read 45.6 mW and the drops in the last column (sign-off run 19).
+standard cells. Runs 28 and 23 take ``workload`` with ``clk_dsp`` at
+7.04 ns. Runs 28g and 23g take ``g160_workload``, the workload generated at
+160 MHz, with ``clk_dsp`` at 6.24 ns, the 160 MHz grade's bench period.
+Runs 28 and 28g judge release 1.3's layout (run 27), runs 23 and 23g
+release 1.2's (run 22).
 
-=============  ==================  ==================  =====  ==================
-figure         run 23, 142 MHz     run 23g, 160 MHz    limit  release 1.1
-                                                              (run 19)
-=============  ==================  ==================  =====  ==================
-power          45.7 mW             51.2 mW             --     45.6 mW
-VDD drop       0.062% (0.74 mV)    0.070% (0.84 mV)    3%     0.069% (0.83 mV)
-VSS drop       0.052% (0.62 mV)    0.057% (0.68 mV)    3%     0.051% (0.61 mV)
-=============  ==================  ==================  =====  ==================
+==========  ================  ================  ================  ================  =====
+figure      run 28, 142 MHz   run 28g, 160 MHz  run 23, 142 MHz   run 23g, 160 MHz  limit
+==========  ================  ================  ================  ================  =====
+power       38.0 mW           42.7 mW           45.7 mW           51.2 mW           --
+VDD drop    0.058% (0.70 mV)  0.065% (0.78 mV)  0.062% (0.74 mV)  0.070% (0.84 mV)  3%
+VSS drop    0.062% (0.75 mV)  0.070% (0.84 mV)  0.052% (0.62 mV)  0.057% (0.68 mV)  3%
+==========  ================  ================  ================  ================  =====
 
 The power is ``power_mw`` of each run's ``report.json``, and its
-``ir_drop_pct`` is the worse rail's drop. The drop of each rail is from the
-run's ``ir`` check. The power leaves out glitch power, since the activity
+``ir_drop_pct`` and ``ir_drop_mv`` are the worse rail's drop: VSS in runs 28
+(0.062%, 0.746 mV) and 28g (0.070%, 0.840 mV), VDD in runs 23 and 23g. The
+drop of each rail is from the run's ``ir`` check. At 17% less power the
+worse rail's drop is that of release 1.2: 0.062% in runs 28 and 23, and
+0.070% in runs 28g and 23g. In runs 28 and 28g the worst drop of each rail lies at a
+``clk_dsp`` tree buffer (``clkbuf_5_4__f_clk_dsp`` on ``VDD``,
+``clkbuf_5_7__f_clk_dsp`` on ``VSS``), in runs 23 and 23g at logic cells. The power leaves out glitch power, since the activity
 comes from a simulation without cell delays.
 
 Fed over every pin shape, the layout of run 08, whose grid still had Metal5
