@@ -632,31 +632,37 @@ must not declare one that reaches the block's paths.
 
 Each clock has its own tree inside the block, built from its pin. The
 insertion delay that the chip sees is the mean clock arrival at the block's
-registers of that clock. Sign-off runs 23 and 23g measured it on run 22's
-layout, on their own extraction at each corner. The two runs give the same
-figures, in ``func`` and ``shift``, since the tree does not change with the
-grade.
+registers of that clock. Sign-off runs 28 and 28g measured it on run 27's
+layout, on their own extraction at each corner (``clock_arrival_*`` of their
+``report.json``). The two runs give the same figures, in ``func`` and
+``shift``, since the tree does not change with the grade. Runs 23 and 23g
+measured release 1.2's layout (run 22) in the same way, with the same
+figures in each.
 
-=========  ====================  ======================  ====================
-clock      slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
-=========  ====================  ======================  ====================
-clk_dsp    1.437 ns              0.916 ns                0.618 ns
-pclk       0.788 ns              0.499 ns                0.340 ns
-=========  ====================  ======================  ====================
+=========  ============  ====================  ======================  ====================
+clock      runs          slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
+=========  ============  ====================  ======================  ====================
+clk_dsp    28 and 28g    1.458 ns              0.936 ns                0.636 ns
+pclk       28 and 28g    1.153 ns              0.731 ns                0.494 ns
+clk_dsp    23 and 23g    1.437 ns              0.916 ns                0.618 ns
+pclk       23 and 23g    0.788 ns              0.499 ns                0.340 ns
+=========  ============  ====================  ======================  ====================
 
-These differ from release 1.1's. Its ECO layout (sign-off run 19) gave
-1.442, 0.916 and 0.618 ns on ``clk_dsp`` and 0.768, 0.486 and 0.329 ns on
-``pclk``. Release 1.2's layout was placed and its trees were built anew. The
-``pclk`` tree has ten more sinks, the scanned ``setup_word`` flip-flops, and
-the ``clk_dsp`` tree one more spare flip-flop. The Liberty views carry the
-insertion delay in their arcs.
+Release 1.3's layout was placed and its trees were built anew. Both trees
+reach the sinks of release 1.2: 4,842 clock pins in the ``clocks`` check of
+runs 28 and 23. In release 1.3, 867 of the 931 ``pclk`` flip-flops sit
+behind one of the new clock gates (section Power, Clock gates), so the mean
+``pclk`` arrival rose by 0.365 ns at the slow corner, from 0.788 to
+1.153 ns. The mean ``clk_dsp`` arrival rose by 0.022 ns. The chip must take
+release 1.3's insertion delays, not release 1.2's. The Liberty views carry
+the insertion delay in their arcs.
 
-The skew below is in ``func``. Sign-off runs 23 and 23g measured, at each
+The skew below is in ``func``. Sign-off runs 28 and 28g measured, at each
 corner, the largest offset of a port register's clock from the mean arrival
-of its clock, with the same figures. ``make measure`` on run 22 measured the
+of its clock, with the same figures. ``make measure`` on run 27 measured the
 spread over all flip-flops of each clock on the flow's own extraction, at
-the slow and fast corners only. ``make measure_g160`` reads the 160 MHz
-grade's constraints and gives the same figures.
+the slow and fast corners only. ``make measure_g160`` in run 29 reads the
+160 MHz grade's constraints on the same layout and gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -664,48 +670,52 @@ grade's constraints and gives the same figures.
 
    * - clock
      - corner
-     - port registers, largest offset (runs 23 and 23g)
+     - port registers, largest offset (runs 28 and 28g)
      - flip-flops, earliest to latest (flow)
      - flip-flop skew (flow)
    * - ``clk_dsp``
      - slow
-     - 0.050 ns
-     - 1.339 to 1.481 ns
-     - 0.142 ns
+     - 0.038 ns
+     - 1.363 to 1.488 ns
+     - 0.125 ns
    * - ``clk_dsp``
      - typical
-     - 0.032 ns
+     - 0.031 ns
      - --
      - --
    * - ``clk_dsp``
      - fast
-     - 0.024 ns
-     - 0.588 to 0.643 ns
-     - 0.055 ns
+     - 0.033 ns
+     - 0.622 to 0.681 ns
+     - 0.059 ns
    * - ``pclk``
      - slow
-     - 0.017 ns
-     - 0.766 to 0.801 ns
-     - 0.036 ns
+     - 0.021 ns
+     - 1.149 to 1.188 ns
+     - 0.039 ns
    * - ``pclk``
      - typical
-     - 0.014 ns
+     - 0.026 ns
      - --
      - --
    * - ``pclk``
      - fast
-     - 0.011 ns
-     - 0.334 to 0.350 ns
-     - 0.016 ns
+     - 0.026 ns
+     - 0.488 to 0.515 ns
+     - 0.027 ns
 
 The flow counts 3,905 ``clk_dsp`` flip-flops and 931 ``pclk`` flip-flops,
-spare flip-flops included. The six SRAM clock pins arrive between 0.076 ns
-and 0.038 ns before the mean of the ``clk_dsp`` flip-flops at the slow
-corner, and between 0.033 ns and 0.022 ns before it at the fast corner
-(flow's extraction). On release 1.1's ECO layout (run 19) the largest port
-register offsets at the slow corner were 0.075 ns (``clk_dsp``) and
-0.013 ns (``pclk``), and the flip-flop skew on the flow's extraction was
-0.147 ns and 0.023 ns. The tree's structure and release 1.0's spread of the
+spare flip-flops included, as in release 1.2. In run 27 the six SRAM clock
+pins arrive between 0.103 ns and 0.008 ns before the mean of the ``clk_dsp``
+flip-flops at the slow corner, and between 0.028 ns and 0.008 ns before it
+at the fast corner (flow's extraction). On release 1.2's layout (run 22,
+runs 23 and 23g) the largest port register offsets were 0.050, 0.032 and
+0.024 ns on ``clk_dsp`` and 0.017, 0.014 and 0.011 ns on ``pclk`` at the
+slow, typical and fast corners. Its flip-flop skew on the flow's extraction
+was 0.142 ns (slow) and 0.055 ns (fast) on ``clk_dsp``, and 0.036 ns and
+0.016 ns on ``pclk``. The flow's extraction differs between the two: from
+release 1.3 on it takes each via's resistance from the technology LEF
+(``flow/extraction.tcl``), and run 22's did not. The tree's structure and release 1.0's spread of the
 arrivals are in Callirrhoe-CTR carrier and timing recovery: plan, section
 Clocking.
 
