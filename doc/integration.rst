@@ -830,11 +830,13 @@ Each mode also holds two ports constant by ``set_case_analysis``.
      - every flip-flop takes its scan input, and the resets bypass their
        synchronizers
 
-Sign-off runs 23 and 23g each counted 14 exceptions over the two modes of
-their grade on run 22's layout, the ten above and the four case analyses, as
-run 19 did on release 1.1's. Each found a reason beside every exception
-and none that matches no path. The largest ``set_max_delay`` that they record
-(``max_delays_ns``) is 7.04 ns in run 23 and 6.25 ns in run 23g.
+Sign-off runs 28 and 28g each counted 14 exceptions over the two modes of
+their grade on run 27's layout, the ten above and the four case analyses, as
+runs 23 and 23g did on release 1.2's. Each found a reason beside every
+exception and none that matches no path. The largest ``set_max_delay`` that
+they record (``max_delays_ns``) is 7.04 ns in run 28 and 6.25 ns in run 28g.
+The exceptions cover 14,738 timed endpoints (``excepted_endpoints``) in
+each, against 14,676 in runs 23 and 23g.
 
 Port budgets
 ------------
