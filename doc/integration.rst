@@ -933,20 +933,23 @@ Test
 The block is full scan with muxed-D flip-flops in nine chains, stitched by
 placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
-chain ends on the first stage of a synchronizer. In the layout of release 1.2
-(run 22) chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and
-chain 8 holds 917. ``make scan_flush TEST_STAGE=final`` on run 22's final
-netlist, run on a copy of it, finds these nine chains, 4,794 scan flip-flops
-on them, no register without scan and the 42 spare flip-flops off them, and
-shifts every chain at 20 ns with no mismatch. The chains include the
-flip-flops of ``VLOCK`` (0x028), which came with the VSB lock detector. In
-release 1.2, ``setup_word`` is ordinary logic of ``rtl/ctr_apb_regs.sv``.
-Its ten flip-flops are ``sg13g2_sdfrbpq_1`` cells scanned on chain 8 with
-the other ``pclk`` flip-flops, so chain 8 holds ten more than release 1.1's
-907 (Callirrhoe-CTR carrier and timing recovery: plan, section RTL freeze
-and outline). In release 1.1, chains 0 to 7 were as above, and the ten
-spare flip-flops that held ``setup_word`` were on no chain (release 1.1's
-``make eco_scan_flush``, 08e76ce).
+chain ends on the first stage of a synchronizer. In the layout of release 1.3
+(run 27) chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and
+chain 8 holds 917, as in release 1.2 (run 22). The commands of ``make
+scan_flush TEST_STAGE=final``, run on a copy of run 27's final netlist,
+find these nine chains, 4,794 scan flip-flops on them, no register without
+scan and the 42 spare flip-flops off them, and shift every chain at 20 ns
+with no mismatch (``SCAN PASS 9 chains, 949 shifts at 20.0 ns``). The
+chains include the flip-flops of ``VLOCK`` (0x028), which came with the VSB
+lock detector. The flip-flops behind the clock gates of release 1.3 shift
+as the others do, since ``scan_en`` holds every gate open. From release 1.2
+on, ``setup_word`` is ordinary logic of ``rtl/ctr_apb_regs.sv``. Its ten
+flip-flops are ``sg13g2_sdfrbpq_1`` cells scanned on chain 8 with the other
+``pclk`` flip-flops, so chain 8 holds ten more than release 1.1's 907
+(Callirrhoe-CTR carrier and timing recovery: plan, section RTL freeze and
+outline). In release 1.1, chains 0 to 7 were as above, and the ten spare
+flip-flops that held ``setup_word`` were on no chain (release 1.1's ``make
+eco_scan_flush``, 08e76ce).
 
 .. list-table::
    :header-rows: 1
