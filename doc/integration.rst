@@ -1010,9 +1010,10 @@ Spare cells
 ===========
 
 The base layers carry spare cells for functional fixes in metal alone. In
-release 1.2 they are 42 groups, 798 cells and 9,449.4 um2 in run 22
-(``reports/spares.rpt`` of ``make finish``), 1.50% of the placed logic's
-628,820.2 um2 before them. A group holds two ``sg13g2_inv_1``, two
+release 1.3 they are 42 groups, 798 cells and 9,449.4 um2 in run 27
+(``reports/spares.rpt`` of ``make finish``), 1.51% of the placed logic's
+627,379.6 um2 before them. Release 1.2 had the same groups and cells, 1.50%
+of 628,820.2 um2 (run 22). A group holds two ``sg13g2_inv_1``, two
 ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
 of ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
 ``sg13g2_mux2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_sdfrbpq_1``, and
@@ -1026,7 +1027,7 @@ scan chain (section Test). Instances are named
 ``spare_<site>_<kind><n>``; the plan, section Floorplan, Spare cells, gives
 the pattern and the reasons.
 
-Release 1.2 uses no spare. Its 588 spares that are not ties are free, and
+Release 1.3 uses no spare. Its 588 spares that are not ties are free, and
 their open outputs are the 588 drivers without parasitics of the SPEF check
 (section Hand-off views).
 
@@ -1035,7 +1036,7 @@ sources it on the routed final database of a base build. Its procedures take
 spares by name, connect their pins and reroute only the nets whose pins
 changed. The script compares the cells before and after (``eco_cells``), so
 that an added, moved or resized cell fails the ECO. No make target runs it
-in release 1.2.
+in release 1.3.
 
 Release 1.1 changed one behaviour by such an ECO: a write whose word address
 moves between the APB setup and access phases writes nothing
