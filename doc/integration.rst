@@ -1084,16 +1084,17 @@ the final netlist. ``make netlist_latency TEST_STAGE=final`` runs it on the
 final netlist of the layout that the tree builds, at 7.04 ns, and ``make
 signoff`` runs it in its own build.
 
-On run 22's final netlist, the netlist of release 1.2, ``make
-netlist_latency TEST_STAGE=final`` gave an output latency of 7 cycles, a loop
-latency of 12 cycles and 1.0 sample per cycle, over 60,000 cycles and 49,695
-interpolants of ``workload`` at 7.04 ns. The same simulation with
-``+test=g160_workload +period_ns=6.24``, the 160 MHz workload at the grade's
-bench period, gave 7 cycles, 12 cycles and 1.0 sample per cycle over 67,606
-cycles and 49,811 interpolants. Both ran on a copy of the netlist, and the
-second was started by hand with the command of ``make netlist_latency``.
-Release 1.1's netlist (``make eco_netlist_latency``, 08e76ce) gave the same
-figures at 7.04 ns.
+On run 27's final netlist, the netlist of release 1.3, the simulation of
+``make netlist_latency TEST_STAGE=final`` gave an output latency of 7
+cycles, a loop latency of 12 cycles and 1.0 sample per cycle, over 60,000
+cycles and 49,695 interpolants of ``workload`` at 7.04 ns. The same
+simulation with ``+test=g160_workload +period_ns=6.24``, the 160 MHz
+workload at the grade's bench period, gave 7 cycles, 12 cycles and 1.0
+sample per cycle over 67,606 cycles and 49,811 interpolants. Both ran on a
+copy of the netlist, started by hand with the command of ``make
+netlist_latency``, and both ended with ``BENCH PASS``. Release 1.2's
+netlist (run 22) gave the same figures over the same cycles and
+interpolants at both grades.
 
 Carrier acquisition
 ===================
