@@ -577,10 +577,11 @@ The power is ``power_mw`` of each run's ``report.json``, and its
 (0.062%, 0.746 mV) and 28g (0.070%, 0.840 mV), VDD in runs 23 and 23g. The
 drop of each rail is from the run's ``ir`` check. At 17% less power the
 worse rail's drop is that of release 1.2: 0.062% in runs 28 and 23, and
-0.070% in runs 28g and 23g. In runs 28 and 28g the worst drop of each rail lies at a
-``clk_dsp`` tree buffer (``clkbuf_5_4__f_clk_dsp`` on ``VDD``,
-``clkbuf_5_7__f_clk_dsp`` on ``VSS``), in runs 23 and 23g at logic cells. The power leaves out glitch power, since the activity
-comes from a simulation without cell delays.
+0.070% in runs 28g and 23g. In runs 28 and 28g the worst drop of each rail
+lies at a ``clk_dsp`` tree buffer (``clkbuf_5_4__f_clk_dsp`` on ``VDD``,
+``clkbuf_5_7__f_clk_dsp`` on ``VSS``), in runs 23 and 23g at logic cells.
+The power leaves out glitch power, since the activity comes from a
+simulation without cell delays.
 
 Fed over every pin shape, the layout of run 08, whose grid still had Metal5
 stripes over the standard cells, read 0.05% at 44.0 mW (run 09). The chip's
@@ -715,9 +716,9 @@ slow, typical and fast corners. Its flip-flop skew on the flow's extraction
 was 0.142 ns (slow) and 0.055 ns (fast) on ``clk_dsp``, and 0.036 ns and
 0.016 ns on ``pclk``. The flow's extraction differs between the two: from
 release 1.3 on it takes each via's resistance from the technology LEF
-(``flow/extraction.tcl``), and run 22's did not. The tree's structure and release 1.0's spread of the
-arrivals are in Callirrhoe-CTR carrier and timing recovery: plan, section
-Clocking.
+(``flow/extraction.tcl``), and run 22's did not. The tree's structure and
+release 1.0's spread of the arrivals are in Callirrhoe-CTR carrier and
+timing recovery: plan, section Clocking.
 
 Constraints by mode
 ===================
