@@ -548,8 +548,9 @@ channel c (``u_acq.g_channel[c].u_peak_gate``). Each enable also holds its
 gate open while its domain's reset is asserted, and ``scan_en`` drives each
 gate's test enable. In run 27's final netlist 867 of the 931 ``pclk``
 flip-flops and 711 of the 3,905 ``clk_dsp`` flip-flops, spare flip-flops
-included, hang behind the new gates, so the mean ``pclk`` insertion delay at the slow corner rose from
-0.788 ns (run 23) to 1.153 ns (run 28) (section Clocks).
+included, hang behind the new gates. The mean ``pclk`` insertion delay at
+the slow corner therefore rose from 0.788 ns (run 23) to 1.153 ns (run 28)
+(section Clocks).
 
 IR drop
 =======
