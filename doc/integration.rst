@@ -101,10 +101,11 @@ The timing views leave out the exceptions with ``-to`` of
 no arc in a view. The timing views hold the ``func`` mode only.
 ``flow/handoff_timing.tcl`` writes them under ``constraints/ctr_func.sdc``.
 Their arcs do not depend on the ``clk_dsp`` period, so one set serves both
-grades. On run 22's layout with run 23's parasitics, the slow and fast views
-written under ``constraints/ctr_func_g160.sdc`` (a copy of the script with
-that file, run outside the repository) were the same byte for byte as those
-of ``make handoff``.
+grades. On run 27's layout with the parasitics of sign-off run 28, the slow
+and fast views written by ``flow/handoff_timing.tcl`` and by a copy of it
+that reads ``constraints/ctr_func_g160.sdc`` (run outside the repository)
+were the same byte for byte. The same held on run 22's layout with run 23's
+parasitics in release 1.2.
 
 The timing views assume no driving cell at ``clk_dsp`` and ``pclk``. Each arc
 from a clock port is a table over the transition at that port, from 0 ns up.
