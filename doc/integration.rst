@@ -20,15 +20,34 @@ Hand-off views
 builds to ``build/ctr/handoff/``, on the parasitics of a sign-off run of that
 layout (``SIGNOFF_OUT``). ``make signoff`` writes them in its own build
 (``build/ctr/signoff-build/handoff/``), on the parasitics of its own sign-off
-run. Release 1.2 carries release 1.1's APB change in the RTL, so its views
-come from its one full-layer layout and no ECO layout follows it.
+run. Release 1.3, as release 1.2, has one full-layer layout, and no ECO
+layout follows it.
 
-The views of release 1.2 are those of run 22, the layout that ``make finish
-THREADS=8`` built at 083a6b0. No commit from bcadf69 on changes ``rtl/``,
-``flow/``, ``constraints/`` or ``tools/``. ``make handoff
-SIGNOFF_OUT=build/signoff/r23-142`` wrote them on the parasitics of sign-off
-run 23, the 142 MHz sign-off of that layout. The views serve both grades.
-Only the constraint files differ between the grades, two for each.
+The views of release 1.3 are those of run 29: ``make signoff THREADS=8
+SIGNOFF_RUN=r29`` in a clean clone at 8ebdcbf, the release commit. Run 29
+rebuilt the layout from the commit into ``build/ctr/signoff-build`` and
+wrote the views to ``build/ctr/signoff-build/handoff/``, on the parasitics
+of its own 142 MHz sign-off run (``build/signoff/r29``). Its final DEF,
+final netlist and flow SPEF are those of run 27 byte for byte. Its GDS
+differs from run 27's in the dates of the library and structure records
+alone. The views serve both grades. Only the constraint files differ
+between the grades, two for each.
+
+Run 29's two sign-off runs, ``signoff/ctr.toml`` into ``build/signoff/r29``
+and ``signoff/ctr_g160.toml`` into ``build/signoff/r29_g160``, each gave
+SIGNOFF FAIL: 29 checks passed, the check ``record`` failed, and ``lock``,
+``frozen``, ``rebuilt`` and ``levels`` were not applicable. ``record``
+compares a run's figures with the committed ``runs/signoff.csv``, and
+8ebdcbf's copy holds release 1.2's rows (runs 23 and 23g). There
+``power_mw``, ``wire_length_um`` and ``excepted_endpoints`` differ beyond
+their tolerances. Runs 28 and 28g recorded release 1.3's rows in a later
+commit (1a22f82). Every other figure of run 29's two ``report.json`` files
+equals that of run 28 or 28g, the time of the RTL simulation aside. Every
+project script of run 29 passed, and ``make signoff`` ended with exit
+status 2 on the two verdicts alone.
+
+The views of release 1.2 were those of run 22, written by ``make handoff
+SIGNOFF_OUT=build/signoff/r23-142`` on the parasitics of sign-off run 23.
 
 The hand-off views of release 1.1 were those of its ECO layout, built from
 08e76ce. There, ``make eco_handoff SIGNOFF_OUT=build/signoff/r19`` built them
@@ -36,8 +55,10 @@ from the routed ECO layout into ``build/ctr_eco/handoff/``, on the parasitics
 of the ECO's sign-off run 19.
 
 The views take each corner's parasitics from a sign-off run of the same
-layout, because the flow's own extraction has one rule set, and the
-sign-off's corners take its capacitance times 1.12 (slow) and 0.88 (fast).
+layout, because the flow's own extraction has one rule set. Sign-off's
+corners take its capacitance times 1.12 (slow) and 0.88 (fast). The flow
+scales it by 1.12 at the slow corner as sign-off does, but reads it
+unscaled at the fast corner (``flow/extraction.tcl``).
 Each view is read back by the check named in the table. A check fails on a
 missing pin, a wrong direction or use, a missing clock pin, or any warning in
 its log.
@@ -92,7 +113,7 @@ its log.
 The four constraint files differ in the ``clk_dsp`` period of ``func``
 (7.04 and 6.25 ns), in the crossing bound (7.04 and 6.25 ns, section Timing
 exceptions) and in the scan port budgets of ``func`` (section Port budgets).
-The read-back check of run 22's views gives ``clk_dsp`` at 7.04 ns in
+The read-back check of run 29's views gives ``clk_dsp`` at 7.04 ns in
 ``ctr_top_func.sdc``, 6.25 ns in ``ctr_top_func_g160.sdc`` and 20 ns in both
 ``shift`` files, with ``pclk`` at 20 ns in all four.
 
@@ -114,7 +135,7 @@ The transition that the chip's clock driver gives at the port selects the
 table row. The block's own timing puts an ``sg13g2_buf_2`` on the clock ports
 as on every other input (section Drivers and loads). That driver is not in the
 views. The figures of this paragraph are release 1.1's and were not taken
-again on release 1.2's views. On the ECO's layout with the parasitics of
+again on the views of release 1.2 or 1.3. On the ECO's layout with the parasitics of
 run 19, with the flow at 7295eb9, the views were written twice at each of
 slow, fast and typical: with the ``sg13g2_buf_2`` on the clock ports and
 without it. Each pair was the same byte for byte, and the same as the views
@@ -126,13 +147,15 @@ same driver delayed the clock at a ``clk_dsp`` register by 105 ps early and
 the delays were 54 ps and 59 ps at slow, and 19 ps and 21 ps at fast. Tools,
 section Hand-off views, gives the registers and more arcs.
 
-On run 22's layout with the parasitics of run 23 (``make handoff
-SIGNOFF_OUT=build/signoff/r23-142``), every view was written and all eleven
-read-back checks passed: the LEF, three SPEF, three Liberty and four SDC
-checks. The LEF check found 163 pins for the 163 ports with ``VDD`` and
-``VSS``, and the Liberty checks 161 signal ports. In each SPEF, 588 drivers of
-``ctr_top.v`` have no parasitics. They are the open outputs of the 588 spare
-cells that are not ties, all free in release 1.2, and they drive no wire.
+In run 29, on the parasitics of its 142 MHz sign-off run, every view was
+written and all eleven read-back checks passed: the LEF, three SPEF, three
+Liberty and four SDC checks. The LEF check found 163 pins for the 163 ports
+with ``VDD`` and ``VSS``, and the Liberty checks 161 signal ports. Each SPEF
+holds 44,222 nets. In each SPEF, 588 drivers of ``ctr_top.v`` have no
+parasitics. They are the open outputs of the 588 spare cells that are not
+ties, all free in release 1.3, and they drive no wire. Release 1.2's views
+(run 22, parasitics of run 23) passed the same eleven checks, with 163 pins,
+161 signal ports and 588 open spare outputs.
 f9d1e82 allows exactly those drivers, as the register-file report does. The
 check still fails when any other driver has none. In release 1.1 the ECO's
 views had 531 such drivers, the free spares that the ECO left. The SPEF rows
