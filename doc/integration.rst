@@ -923,7 +923,7 @@ against the 20 ns clocks, and they are the same in ns at both grades. A scan
 port's budget is a share of its chain's clock period in every mode, so the
 budgets of ``scan_in[0:7]`` and ``scan_out[0:7]`` in ``func`` follow the
 grade. The scan ports carry no data in ``func``. The hand-off SDC files of
-run 22 give these figures: 2.816 and 3.168 ns in ``ctr_top_func.sdc``, 2.5
+run 29 give these figures, as release 1.2's (run 22) did: 2.816 and 3.168 ns in ``ctr_top_func.sdc``, 2.5
 and 2.8125 ns in ``ctr_top_func_g160.sdc``, and 8.0 and 9.0 ns in both
 ``shift`` files. ``rst_n`` is bounded by ``set_max_delay`` at the grade's
 crossing bound (7.04 or 6.25 ns) from the pin to every register, with no
@@ -961,9 +961,9 @@ placement after the floorplan. Chains 0 to 7 hold the ``clk_dsp`` flip-flops
 and chain 8 the ``pclk`` flip-flops. No chain crosses a clock domain, and no
 chain ends on the first stage of a synchronizer. In the layout of release 1.3
 (run 27) chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and
-chain 8 holds 917, as in release 1.2 (run 22). The commands of ``make
-scan_flush TEST_STAGE=final``, run on a copy of run 27's final netlist,
-find these nine chains, 4,794 scan flip-flops on them, no register without
+chain 8 holds 917, as in release 1.2 (run 22). ``make scan_flush
+TEST_STAGE=final`` in run 29, on its final netlist (run 27's, byte for
+byte), finds these nine chains, 4,794 scan flip-flops on them, no register without
 scan and the 42 spare flip-flops off them, and shift every chain at 20 ns
 with no mismatch (``SCAN PASS 9 chains, 949 shifts at 20.0 ns``). The
 chains include the flip-flops of ``VLOCK`` (0x028), which came with the VSB
@@ -1110,15 +1110,15 @@ the final netlist. ``make netlist_latency TEST_STAGE=final`` runs it on the
 final netlist of the layout that the tree builds, at 7.04 ns, and ``make
 signoff`` runs it in its own build.
 
-On run 27's final netlist, the netlist of release 1.3, the simulation of
+In run 29, on the final netlist of release 1.3 (run 27's, byte for byte),
 ``make netlist_latency TEST_STAGE=final`` gave an output latency of 7
-cycles, a loop latency of 12 cycles and 1.0 sample per cycle, over 60,000
-cycles and 49,695 interpolants of ``workload`` at 7.04 ns. The same
-simulation with ``+test=g160_workload +period_ns=6.24``, the 160 MHz
-workload at the grade's bench period, gave 7 cycles, 12 cycles and 1.0
-sample per cycle over 67,606 cycles and 49,811 interpolants. Both ran on a
-copy of the netlist, started by hand with the command of ``make
-netlist_latency``, and both ended with ``BENCH PASS``. Release 1.2's
+cycles, a loop latency of 12 cycles and 1.0 sample per cycle (``NETLIST
+LATENCY PASS``). The same simulation on a copy of the netlist, started by
+hand with the command of ``make netlist_latency``, gave these figures over
+60,000 cycles and 49,695 interpolants of ``workload`` at 7.04 ns. With
+``+test=g160_workload +period_ns=6.24``, the 160 MHz workload at the grade's
+bench period, it gave 7 cycles, 12 cycles and 1.0 sample per cycle over
+67,606 cycles and 49,811 interpolants. Both ended with ``BENCH PASS``. Release 1.2's
 netlist (run 22) gave the same figures over the same cycles and
 interpolants at both grades.
 
