@@ -1112,13 +1112,13 @@ signoff`` runs it in its own build.
 
 In run 29, on the final netlist of release 1.3 (run 27's, byte for byte),
 ``make netlist_latency TEST_STAGE=final`` gave an output latency of 7
-cycles, a loop latency of 12 cycles and 1.0 sample per cycle (``NETLIST
-LATENCY PASS``). The same simulation on a copy of the netlist, started by
-hand with the command of ``make netlist_latency``, gave these figures over
-60,000 cycles and 49,695 interpolants of ``workload`` at 7.04 ns. With
+cycles, a loop latency of 12 cycles and 1.0 sample per cycle, over 60,000
+cycles and 49,695 interpolants of ``workload`` at 7.04 ns (``NETLIST
+LATENCY PASS``). The same simulation on a copy of the netlist with
 ``+test=g160_workload +period_ns=6.24``, the 160 MHz workload at the grade's
-bench period, it gave 7 cycles, 12 cycles and 1.0 sample per cycle over
-67,606 cycles and 49,811 interpolants. Both ended with ``BENCH PASS``. Release 1.2's
+bench period, started by hand with the command of ``make netlist_latency``,
+gave 7 cycles, 12 cycles and 1.0 sample per cycle over 67,606 cycles and
+49,811 interpolants. Both ended with ``BENCH PASS``. Release 1.2's
 netlist (run 22) gave the same figures over the same cycles and
 interpolants at both grades.
 
