@@ -196,6 +196,32 @@ hold WNS, ``func``, fast corner        +0.118 ns    +0.118 ns    +0.119 ns    +0
 
 Runs 28 and 28g are release 1.3; runs 23 and 23g are release 1.2.
 
+The context register file ``u_ctx`` is timed port by port by ``make
+regfile`` (mode ``func`` at 142 MHz) and ``make regfile_g160`` (160 MHz).
+Run 29 ran both on its final netlist, with the parasitics of its own
+sign-off run of each grade, setup at the slow corner and hold at the fast
+corner (``reports/regfile_*.rpt``). Hold is the same at both grades. In
+each session the block's worst slack equals the sign-off's ``report.json``
+(difference 0.0000 ns).
+
+==========  ==================  ==================  ==================
+port        setup, 142 MHz, ns  setup, 160 MHz, ns  hold, fast, ns
+==========  ==================  ==================  ==================
+RA          0.863               0.073               0.189
+RB          0.944               0.154               0.224
+RC          3.068               2.278               0.208
+RD          0.902               0.112               0.173
+WA          5.257               4.467               0.155
+WB          2.491               1.701               0.228
+WC          2.006               1.216               0.171
+WA gate     3.333               2.543               0.641
+WB gate     3.112               2.322               0.380
+WC gate     2.011               1.221               0.755
+==========  ==================  ==================  ==================
+
+Read port RA holds the block's worst setup slack at both grades. In release
+1.2 (run 24) RA was also the worst port, at 0.909 ns and 0.119 ns.
+
 Outline
 =======
 
