@@ -135,8 +135,8 @@ The transition that the chip's clock driver gives at the port selects the
 table row. The block's own timing puts an ``sg13g2_buf_2`` on the clock ports
 as on every other input (section Drivers and loads). That driver is not in the
 views. The figures of this paragraph are release 1.1's and were not taken
-again on the views of release 1.2 or 1.3. On the ECO's layout with the parasitics of
-run 19, with the flow at 7295eb9, the views were written twice at each of
+again on the views of release 1.2 or 1.3. On the ECO's layout with the
+parasitics of run 19, with the flow at 7295eb9, the views were written twice at each of
 slow, fast and typical: with the ``sg13g2_buf_2`` on the clock ports and
 without it. Each pair was the same byte for byte, and the same as the views
 of release 1.1's ``make eco_handoff SIGNOFF_OUT=build/signoff/r19``. The arc
