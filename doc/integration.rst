@@ -136,9 +136,9 @@ table row. The block's own timing puts an ``sg13g2_buf_2`` on the clock ports
 as on every other input (section Drivers and loads). That driver is not in the
 views. The figures of this paragraph are release 1.1's and were not taken
 again on the views of release 1.2 or 1.3. On the ECO's layout with the
-parasitics of run 19, with the flow at 7295eb9, the views were written twice at each of
-slow, fast and typical: with the ``sg13g2_buf_2`` on the clock ports and
-without it. Each pair was the same byte for byte, and the same as the views
+parasitics of run 19, with the flow at 7295eb9, the views were written twice
+at each of slow, fast and typical: with the ``sg13g2_buf_2`` on the clock
+ports and without it. Each pair was the same byte for byte, and the same as the views
 of release 1.1's ``make eco_handoff SIGNOFF_OUT=build/signoff/r19``. The arc
 from ``clk_dsp`` to ``out_i[0]``, at 0 ns clock transition and 0.0234 pF, was
 1890.0 ps at slow and 811.8 ps at fast in both. In the block's own timing the
@@ -949,9 +949,9 @@ against the 20 ns clocks, and they are the same in ns at both grades. A scan
 port's budget is a share of its chain's clock period in every mode, so the
 budgets of ``scan_in[0:7]`` and ``scan_out[0:7]`` in ``func`` follow the
 grade. The scan ports carry no data in ``func``. The hand-off SDC files of
-run 29 give these figures, as release 1.2's (run 22) did: 2.816 and 3.168 ns in ``ctr_top_func.sdc``, 2.5
-and 2.8125 ns in ``ctr_top_func_g160.sdc``, and 8.0 and 9.0 ns in both
-``shift`` files. ``rst_n`` is bounded by ``set_max_delay`` at the grade's
+run 29 give these figures, as release 1.2's (run 22) did: 2.816 and
+3.168 ns in ``ctr_top_func.sdc``, 2.5 and 2.8125 ns in
+``ctr_top_func_g160.sdc``, and 8.0 and 9.0 ns in both ``shift`` files. ``rst_n`` is bounded by ``set_max_delay`` at the grade's
 crossing bound (7.04 or 6.25 ns) from the pin to every register, with no
 hold check. ``scan_en`` and
 ``test_mode`` carry no delay. They are held constant in each mode.
@@ -989,9 +989,9 @@ chain ends on the first stage of a synchronizer. In the layout of release 1.3
 (run 27) chains 0 to 6 hold 485 flip-flops each, chain 7 holds 482 and
 chain 8 holds 917, as in release 1.2 (run 22). ``make scan_flush
 TEST_STAGE=final`` in run 29, on its final netlist (run 27's, byte for
-byte), finds these nine chains, 4,794 scan flip-flops on them, no register without
-scan and the 42 spare flip-flops off them, and shift every chain at 20 ns
-with no mismatch (``SCAN PASS 9 chains, 949 shifts at 20.0 ns``). The
+byte), finds these nine chains, 4,794 scan flip-flops on them, no register
+without scan and the 42 spare flip-flops off them, and shifts every chain at
+20 ns with no mismatch (``SCAN PASS 9 chains, 949 shifts at 20.0 ns``). The
 chains include the flip-flops of ``VLOCK`` (0x028), which came with the VSB
 lock detector. The flip-flops behind the clock gates of release 1.3 shift
 as the others do, since ``scan_en`` holds every gate open. From release 1.2
