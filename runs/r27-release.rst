@@ -35,6 +35,21 @@ side by side, then every project script. Run 30 is ``signoff run
 signoff/ctr.toml --release`` from the checkout on the layout of run 27.
 Their verdicts are under Release runs.
 
+Power judged before run 27
+--------------------------
+
+The clock gates were judged on a first full layout of 456c0d3, built in a
+build folder of its own (``make finish BUILD=build/p1 THREADS=8``) with the
+flow of release 1.2 (nominal extraction, ECO setup margin 0.2 ns): placed
+setup +0.156 ns, routed and ECO +0.120 ns at 6.25 ns on the flow's
+extraction. ``signoff run --only power`` on it, each grade in its own
+``--out`` (``build/signoff/p1-ctr-power``, ``build/signoff/p1-ctr_g160-power``),
+gave 37.983 mW at 142 MHz and 42.721 mW at 160 MHz, against the plan's
+expected 38.4 and 43.2 mW. Whole sign-off runs of that layout were stopped
+once the flow's extraction changed; until then every check that had ended
+passed, crossings and equivalence among them. Run 27 differs from it in the
+ECO and finish stages alone (the route stage's DEF is the same file).
+
 Verdicts of runs 28 and 28g
 ---------------------------
 
