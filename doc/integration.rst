@@ -23,8 +23,13 @@ layout (``SIGNOFF_OUT``). ``make signoff`` writes them in its own build
 run. Release 1.3, as release 1.2, has one full-layer layout, and no ECO
 layout follows it.
 
-The views of release 1.3 are those of run 29: ``make signoff THREADS=8
-SIGNOFF_RUN=r29`` in a clean clone at 8ebdcbf, the release commit. Run 29
+The views of release 1.3 are those of runs 29 and 32. Run 32 is ``make
+signoff THREADS=8 SIGNOFF_RUN=r32`` in a clean clone at b73b500, the
+release commit; it gave SIGNOFF PASS at both grades (30 checks passed
+each), every project script passing, and wrote the same views and
+register-file reports as run 29, save the dates in the SPEF and GDS headers
+and the paths in the reports' headers. The figures below name run 29, which
+is the same at 8ebdcbf. Run 29
 rebuilt the layout from the commit into ``build/ctr/signoff-build`` and
 wrote the views to ``build/ctr/signoff-build/handoff/``, on the parasitics
 of its own 142 MHz sign-off run (``build/signoff/r29``). Its final DEF,
@@ -163,8 +168,8 @@ above count every driver but the open spare outputs.
 
 Layout figures below are those of release 1.3, the layout of run 27, which
 ``make finish THREADS=8`` built at fafebe2. No commit from fafebe2 to
-8ebdcbf, the release commit, changes ``rtl/``, ``flow/``, ``constraints/``
-or ``tools/``. Two sign-off runs judged it. Run 28 is ``signoff run
+b73b500, the release commit, changes ``rtl/``, ``flow/``,
+``constraints/``, the synthesis script or ``tools/tools.mk``. Two sign-off runs judged it. Run 28 is ``signoff run
 signoff/ctr.toml -j 4 --record`` at 142 MHz, with its output in
 ``build/signoff/r28-ctr``. Run 28g is ``signoff run signoff/ctr_g160.toml
 -j 4 --record`` at 160 MHz, with its output in

@@ -54,6 +54,9 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 28     fafebe2  sign-off (so)  +0.863     0        +0.118     --        0     676,989  ``r27-release.rst``
 28g    fafebe2  160 MHz (so)   +0.073     0        +0.118     --        0     676,989  ``r27-release.rst``
 31     8ebdcbf  RTL proof      --         --       --         --        --    --       ``r31-rtl-proof.rst``
+32     b73b500  release (so)   +0.863     0        +0.118     --        0     676,989  ``r27-release.rst``
+32g    b73b500  160 MHz (so)   +0.073     0        +0.118     --        0     676,989  ``r27-release.rst``
+33     b73b500  release (so)   +0.863     0        +0.118     --        0     676,989  ``r27-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -151,7 +154,9 @@ finish THREADS=8`` at fafebe2; its ECO and finish stages extract as
 sign-off's slow corner (``flow/extraction.tcl``), so its row gives the
 flow's figures on that extraction. Runs 28 and 28g are its sign-off at
 142 MHz and 160 MHz, each with ``--record``. Runs 29 (``make signoff`` in a
-clean clone) and 30 (``--release``) are release 1.3's release runs.
+clean clone at 8ebdcbf, failed on ``record`` alone), 32 (``make signoff`` at
+b73b500, SIGNOFF PASS at both grades) and 33 (``--release``, SIGNOFF PASS)
+are release 1.3's release runs.
 ``r27-release.rst`` gives all of them beside runs 23 and 23g;
 ``r27-routed.png`` shows the layout. ``r28-power.rst`` is the power
 breakdown of runs 23, 28, 23g and 28g. ``r22-correlation.rst``,

@@ -1,4 +1,4 @@
-Runs 27 to 30: release 1.3's layout, power recovery at both speed grades
+Runs 27 to 33: release 1.3's layout, power recovery at both speed grades
 ========================================================================
 
 Run 27 is the layout of release 1.3: the RTL with 17 clock gates for power
@@ -13,8 +13,9 @@ ECO and finish stages extract the routed wires as sign-off's slow corner
     make finish THREADS=8
 
 at fafebe2, in about four minutes from synthesis to GDS. No commit from
-fafebe2 to the release commit 8ebdcbf changes ``rtl/``, ``constraints/``,
-``flow/`` or the synthesis script, so each builds the same layout.
+fafebe2 to the release commit b73b500 changes ``rtl/``, ``constraints/``,
+``flow/``, the synthesis script or ``tools/tools.mk``, so each builds the
+same layout.
 ``runs/r27-routed.png`` shows it (``make picture``).
 
 Runs 28 and 28g judged it from the checkout at fafebe2, side by side, each
@@ -26,14 +27,17 @@ committed as 1a22f82)::
 
 They took 75 and 73 minutes on a loaded machine, most of it in DRC. Their
 bench, coverage and mutants items are those of fafebe2's bench list; the
-release's bench list (8ebdcbf) is judged by runs 29 and 30. The power
+release's bench list is judged by runs 32 and 33. The checkout's
+``design.json`` changed while they ran, so their reports list the input
+files of a later commit while their bench ran fafebe2's list. The power
 workloads ``workload`` and ``g160_workload`` are the same at both commits.
 
-Run 29 is ``make signoff THREADS=8 SIGNOFF_RUN=r29`` in a clean clone at
-8ebdcbf: the layout rebuilt in the clone's own build, both grades judged
-side by side, then every project script. Run 30 is ``signoff run
-signoff/ctr.toml --release`` from the checkout on the layout of run 27.
-Their verdicts are under Release runs.
+Run 32 is ``make signoff THREADS=8 SIGNOFF_RUN=r32`` in a clean clone at
+b73b500, the release commit: the layout rebuilt in the clone's own build,
+both grades judged side by side, then every project script. Run 33 is
+``signoff run signoff/ctr.toml --release`` from a worktree of b73b500 on the
+layout of run 27. Run 29 is ``make signoff`` at 8ebdcbf. Their verdicts are
+under Release runs.
 
 Power judged before run 27
 --------------------------
@@ -277,3 +281,37 @@ sign-off's over the 1,000 worst endpoints, and the ECO stage's margin of
 sign-off. Hold at the fast corner is optimistic by at most 0.036 ns on
 register paths and 0.105 ns on one port path; the 0.1 ns hold margin holds
 at 999 of 1,000 endpoints in each mode.
+
+Release runs
+------------
+
+Run 29 is ``make signoff THREADS=8 SIGNOFF_RUN=r29`` in a clean clone at
+8ebdcbf. It rebuilt run 27's final DEF, netlist and flow SPEF byte for byte
+and passed every project script, but both sign-off runs gave SIGNOFF FAIL
+on the ``record`` check alone (29 passed): 8ebdcbf still held release 1.2's
+rows of ``runs/signoff.csv``, against which ``power_mw``,
+``wire_length_um`` and ``excepted_endpoints`` differ beyond their
+tolerances. It took 86 minutes. The release commit is therefore b73b500,
+which holds the rows of runs 28 and 28g.
+
+Run 32 is the same at b73b500 (``SIGNOFF_RUN=r32``)::
+
+    SIGNOFF PASS ctr: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS ctr_g160: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Inside the copy of ``make signoff`` the ``lock`` check finds no locked
+copies to compare with, so it is not applicable there; run 33 judges it. Every project script passed (scan flush, X check,
+targets, measurements and register-file reports at both grades, netlist
+latencies, hand-off views with their read-back). Run 32 took 70 minutes.
+Its final DEF, netlist and flow SPEF equal run 27's byte for byte. Its
+hand-off views and register-file reports equal run 29's, save the dates in
+the SPEF and GDS headers and the paths named in the reports' headers.
+
+Run 33 is ``signoff run signoff/ctr.toml --release -j 4`` from a worktree
+of b73b500 on the layout of run 27 (``-D build=build/ctr``), in 31
+minutes::
+
+    SIGNOFF PASS ctr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its ``lock`` check passed (3 of 3 items) and its ``record`` check matched
+all 19 recorded figures of run 28.

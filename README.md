@@ -11,7 +11,7 @@ flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), on `clk_dsp` at
 142 MHz, or at 160 MHz in the 160 MHz speed grade, with an APB3 register
 bank on `pclk`.
 
-![Routed layout of ctr, release 1.2 (run 22): SRAM rows north and south, logic band between them, data from west to east](runs/r22-routed.png)
+![Routed layout of ctr, release 1.3 (run 27): SRAM rows north and south, logic band between them, data from west to east](runs/r27-routed.png)
 
 The plan, which is the specification with its floorplan, clocking and speed
 grade, is [doc/plan.rst](doc/plan.rst). The review findings and their tests
@@ -20,9 +20,10 @@ are in [doc/](doc/index.rst).
 
 ## Release
 
-This is release 1.2 of the block, at commit 9b8d160. It is one new
+This is release 1.3 of the block, at commit b73b500. It is one new
 full-layer layout in the outline frozen at RTL freeze, signed off at two
-speed grades on the same GDS:
+speed grades on the same GDS, with the sign-off workload power 17.0% and
+16.5% below release 1.2's:
 
 - 142 MHz (`clk_dsp` 7.04 ns), the specification's limits:
   `signoff/ctr.toml`, which includes the locked `signoff/ctr.limits.toml`.
@@ -30,21 +31,36 @@ speed grades on the same GDS:
   specification's): `signoff/ctr_g160.toml`, which includes
   `signoff/ctr_g160.limits.toml` ahead of the locked limits.
 
-The layout is built with the 160 MHz constraints (`constraints/ctr_flow.sdc`).
-Release 1.1's change, made there by a metal-only ECO, is in the RTL: a
-write whose APB word address moves between the setup and the access phase
-writes nothing (`rtl/ctr_apb_regs.sv`, bench `tb/ctr_tb_apb.sv`). Its ten
-registers are ordinary scanned registers. Release 1.0 builds from 46ffa84
-and release 1.1 from 08e76ce.
+Release 1.3 changes three things against release 1.2:
 
-The release runs were made at 9b8d160. Run 24 is `make signoff` in a
+- Power: 17 clock gates behind `ctr_clock_gate` on registers that change
+  far less often than their clock (456c0d3; the plan's section Power). The
+  change alters no cycle, latency, bit or port: the locked bench passes,
+  and run 31 proves the RTL equal to release 1.2's in the functional mode.
+- Acquisition: the QAM sweep programming (4 passes of 64 symbols,
+  `LOCK_ERR` 200) is derived from the fourth-power metric's spread
+  (`model/sweep_rates.py`), with a software restart rule; the `acquisition`
+  run no longer shows a false lock, and it is back in the bench's list
+  beside `g160_acquisition`.
+- Flow: the ECO and finish stages extract the routed wires as sign-off's
+  slow corner (`flow/extraction.tcl`), and the ECO stage's setup margin is
+  0.02 ns, derived from a correlation with sign-off (`make correlate`).
+
+The layout is built with the 160 MHz constraints (`constraints/ctr_flow.sdc`).
+Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce and release 1.2
+from 9b8d160.
+
+The release runs were made at b73b500. Run 32 is `make signoff` in a
 clean clone: both grades in the clone's own build, then every project
 script. It gave SIGNOFF PASS at 142 MHz (30 checks passed) and at 160 MHz
-(30 passed), every project script passing, and rebuilt run 22's final DEF
-and netlist byte for byte. Run 25 is `signoff run signoff/ctr.toml
---release` from the checkout on the layout of run 22: SIGNOFF PASS, 31
-checks passed, the lock check among them. The commits after 9b8d160 change
-documents and records only.
+(30 passed), every project script passing, and rebuilt run 27's final DEF,
+netlist and SPEF byte for byte. Run 33 is `signoff run signoff/ctr.toml
+--release` from a checkout of b73b500 on the layout of run 27: SIGNOFF
+PASS, 31 checks passed, the lock and record checks among them. Run 29, the
+same `make signoff` at 8ebdcbf, failed the `record` check alone at both
+grades, since that commit still held release 1.2's rows of
+`runs/signoff.csv`; b73b500 holds release 1.3's. The commits after b73b500
+change documents and records only.
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
@@ -52,38 +68,43 @@ model tests, so its verdicts do not show them.
 
 ## Targets and results
 
-Figures are from sign-off runs 23 (142 MHz, `signoff/ctr.toml`) and 23g
+Figures are from sign-off runs 28 (142 MHz, `signoff/ctr.toml`) and 28g
 (160 MHz, `signoff/ctr_g160.toml`) on the layout that `make finish
-THREADS=8` builds at 083a6b0 (run 22), and from the project's
-scripts on that build. Every commit from bcadf69 on builds the same layout. Slow corner is `slow_1p08V_125C` with
-maximum RC, fast corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV.
+THREADS=8` builds at fafebe2 (run 27), and from the project's scripts on
+that build. Every commit from fafebe2 to b73b500 builds the same layout.
+Release 1.2's figures are from runs 23 and 23g. Slow corner is
+`slow_1p08V_125C` with maximum RC, fast corner `fast_1p32V_m40C` with
+minimum RC, both with 5% OCV; power and IR drop at the typical corner
+`typ_1p20V_25C`.
 
-| target | limit | 142 MHz (run 23) | 160 MHz (run 23g) | source |
+| target | limit | 142 MHz (run 28) | 160 MHz (run 28g) | source |
 |---|---|---|---|---|
-| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.856 ns WNS, TNS 0 | +0.066 ns WNS, TNS 0 | slack |
-| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.119 ns WNS, TNS 0 | +0.119 ns WNS, TNS 0 | slack |
-| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +2.481 ns WNS | +1.691 ns WNS | slack |
+| power, sign-off workload | at most 41.1 mW at 142 MHz, 46.0 mW at 160 MHz (10% below release 1.2) | 37.98 mW on `workload` (run 23: 45.75 mW) | 42.72 mW on `g160_workload` (run 23g: 51.18 mW) | power |
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.863 ns WNS, TNS 0 | +0.073 ns WNS, TNS 0 | slack |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.118 ns WNS, TNS 0 | +0.118 ns WNS, TNS 0 | slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.861 ns WNS | +1.071 ns WNS | slack |
 | `pclk` and crossings | 20 ns, asynchronous; crossings bounded by the `clk_dsp` period | met; bound 7.04 ns | met; bound 6.25 ns in the constraints, 7.04 ns the command's bar | slack, constrained, crossings |
 | port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | met | sdc, slack |
-| stage slack | 0.6 ns at first synthesis (142 MHz) | met at the freeze; routed, 0.969 ns or more in stages 1 to 7 | routed, 0.179 ns or more in stages 1 to 7, 0.107 ns at the SRAM capture registers | `make measure`, `make measure_g160` |
-| outline | rectangle 2:1, 53% start, fixed at RTL freeze | 1844.64 x 922.32 um (1,701,348 um2, aspect 2.000), 52.98% at freeze, 55.80% on the current RTL | the same layout | goals; `make targets` |
-| utilization after routing | | 59.44% (cells and SRAMs) | the same | placement, `make measure` |
-| spare cells | about 1.5% of the logic's cell area, off scan, kept | 798 cells in 42 groups, 9,449 um2, 1.50% of the placed logic | the same | `build/ctr/reports/spares.rpt` |
+| stage slack | 0.6 ns at first synthesis (142 MHz) | met at the freeze; routed, 0.933 ns or more in stages 1 to 7 | routed, 0.143 ns or more in stages 1 to 7, 0.119 ns at the SRAM capture registers | `make measure`, `make measure_g160` (flow's extraction) |
+| outline | rectangle 2:1, 53% start, fixed at RTL freeze | 1844.64 x 922.32 um (1,701,348 um2, aspect 2.000), 52.98% at freeze, 55.99% on the current RTL | the same layout | goals; `make targets` |
+| utilization after routing | | 59.81% (cells and SRAMs) | the same | placement, `make measure` |
+| spare cells | about 1.5% of the logic's cell area, off scan, kept | 798 cells in 42 groups, 9,449 um2, 1.51% of the placed logic | the same | `build/ctr/reports/spares.rpt` |
 | equivalence | every register proved | 4,794 of 4,794 against synthesis | the same | equiv |
 | routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | met | routing, grid |
-| static IR drop | 3% per rail | 0.062% (0.74 mV) at 45.7 mW | 0.070% (0.84 mV) at 51.2 mW | ir and power (workload of each grade, typical corner) |
-| hold buffers | under 8% of cell area | 1.53% | 1.53% | `make measure` |
-| clock tree, `clk_dsp`, slow | | mean insertion 1.408 ns, skew 0.142 ns at the flops | the same | `make measure` |
+| static IR drop | 3% per rail | 0.062% (0.75 mV) at 37.98 mW | 0.070% (0.84 mV) at 42.72 mW | ir and power |
+| hold buffers | under 8% of cell area | 1.86% | 1.86% | `make measure` |
+| clock tree, slow | | `clk_dsp` mean insertion 1.447 ns, skew 0.125 ns at the flops; `pclk` 1.174 ns | the same | `make measure` |
 | output latency | 10 cycles | 7 cycles (49.3 ns) | 7 cycles (43.8 ns) | bench workload, on RTL and on the final netlist |
 | loop latency | 12 cycles | 12 cycles (84.5 ns) | 12 cycles (75.0 ns) | bench workload, on RTL and on the final netlist |
 | throughput | 1 sample per cycle | 1.0 | 1.0 | bench workload |
-| size | about 31,000 cells, at most 62,000 | 36,868 cells, six SRAMs | the same | size |
+| size | about 31,000 cells, at most 62,000 | 37,086 cells, six SRAMs | the same | size |
 | DRC, LVS | clean, no waiver | clean | clean | drc, lvs |
 | VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels of the `vsb` run meet the model test | missed: 0 of 6 | `test_vsb_timing_locks`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst) |
 
-The records are [runs/r22-grade160.rst](runs/r22-grade160.rst) (the layout,
-its sign-off at both grades, and run 18 beside it) and
-[runs/r24-release.rst](runs/r24-release.rst) (runs 24 and 25).
+Power by group and by unit at both grades, beside release 1.2's, is in
+[runs/r27-release.rst](runs/r27-release.rst), the record of runs 27 to 33,
+and in full in [runs/r28-power.rst](runs/r28-power.rst). The plan's section
+Power gives the causes and fixes.
 
 ## Status
 
@@ -94,21 +115,25 @@ Closed:
   to 17
 - release 1.1 (08e76ce): spare cells in the base layers and the APB
   address change as a metal-only ECO on 43 spares (runs 18 to 21)
-- release 1.2: release 1.1's change folded into the RTL, bench, model and
-  tests; the ECO's patches, script and configuration left the tree, its
-  fault stands in `tests/faults/`; `flow/spare_eco.tcl` stays as the
-  block's metal-only ECO stage
-- the 160 MHz grade: constraints from one variable (`grade_period`), its
-  configuration and limits, the plan's section Speed grade 160 MHz (run
-  18's paths at 6.25 ns, the fixes planned, the first layout's outcome),
-  the model's runs programmed for 160 MHz and judged by the 142 MHz bars,
-  the programming at both rates in the interface notes, bench cases
-  generated at 160 MHz (`g160_acquisition` in the bench's list,
-  `g160_workload` for the grade's power), and one review (cases G-1 to G-14
-  in the design review)
-- one layout closed at 6.25 ns and signed off at both grades, with the
-  project's measurements, register-file reports and hand-off views
-  (both grades' SDCs) of that layout
+- release 1.2 (9b8d160): release 1.1's change folded into the RTL, and a
+  160 MHz grade on one layout signed off at both grades (runs 22 to 25)
+- release 1.3: power recovery by 17 clock gates, planned from the power
+  breakdown of release 1.2 (`make power_breakdown`, runs/r23-power.rst) and
+  met at both grades; the RTL proved equal to release 1.2's (run 31)
+- the acquisition false lock of release 1.2, closed by programming: the
+  QAM programming derived by `make sweep_rates` (rates over the carrier's
+  position between steps, noise, lock times and allowances), the
+  `acquisition` and `g160_acquisition` runs reprogrammed, model tests on
+  seeds and carrier positions chosen after the programming was fixed, and
+  `acquisition` back in the bench's list (`reset_traffic` and `restart`
+  merged into `reset_restart` to keep twelve runs)
+- the flow's timing correlated with sign-off's on two layouts (setup at the
+  slow corner, hold at the fast corner in both modes), and the flow's
+  extraction and ECO margin set from it
+- a new mutant survivor of the clock-gated RTL (29, the lock detector's
+  hysteresis) killed by STATUS reads in `qam256_offset`
+- one review of release 1.3's power plan, RTL change, acquisition
+  programming and correlation (cases R-1 to R-16 in the design review)
 
 Open:
 - VSB timing lock (review findings LR-2 and SR-1; `signoff/pending`, rows
@@ -125,21 +150,24 @@ Open:
   its seed).
 - 256-QAM acquisition by a sweep of 25 kHz steps is not supported: with
   the gains and lock settings tried, its carrier loop locks from a seed
-  2.5 kHz off but from no seed one step off (`make sweep_rates`, ideal
-  symbols); no run acquires 256-QAM by a sweep. The QAM programming of 16-
-  and 64-QAM (4 passes of 64 symbols, `LOCK_ERR` 200, the software restart
-  rules) is in the interface notes, section QAM acquisition; its rates hold
-  on ideal symbols and at an Es/N0 of 18 dB (16-QAM) and 24 dB (64-QAM).
+  2.5 kHz off but from no seed one step off (`make sweep_rates`); no run
+  acquires 256-QAM by a sweep.
+- QAM acquisition: P 4, D 64 seeds 1.32% of 64-QAM sweeps one step or more
+  off at the worst carrier position (the stated bar is 2%; P 5 would give
+  0.54%); the software restart rule has no model run of its own.
+- The ECO stage's setup margin of 0.02 ns, derived on release 1.2's layout,
+  is below the flow's greatest optimism on release 1.3's (0.035 ns, at
+  endpoints with 0.130 ns or more at sign-off); the layout keeps +0.073 ns
+  of setup slack at 6.25 ns at sign-off. The flow's fast corner is not
+  scaled as sign-off's.
 - The 160 MHz grade's crossings are bounded by 6.25 ns in its constraints;
   the sign-off command holds them to the locked 7.04 ns, since an included
   file cannot set that bar again.
-- The ECO stage's setup margin of 0.2 ns is fitted to one path; the layout
-  keeps +0.066 ns of setup slack at 6.25 ns at sign-off.
 - A moved write to a writable address completes with `apb_pslverr` = 0 and
   is lost; no status records it. Other APB3 breaches and reset cases that no
   bench run drives are listed in the design review (AR-4 to AR-10).
-- Mutant survivors 4 and 25 change no output by reasoning, but the
-  equivalence checker left both proofs undecided.
+- Mutant survivors 4 and 23 (release 1.2's 4 and 25) change no output by
+  reasoning, but the equivalence checker left both proofs undecided.
 - Not judged by the sign-off command: metal density, the inside of the
   SRAMs, glitch power. The static IR drop assumes three chip TopMetal2
   straps across the block's TopMetal1 pins; the chip's grid adds its own
@@ -168,7 +196,7 @@ for unknown outputs after reset on that netlist. CI runs it through
   measurements at both grades, the register-file reports at both grades,
   both latencies on the final netlist and the hand-off views with their
   read-back. It fails unless both verdicts are SIGNOFF PASS and every
-  script passes. About 65 minutes on 8 cores (`THREADS=8`).
+  script passes. About 70 minutes on 8 cores (`THREADS=8`; run 32).
 - `make finish`: synthesis, floorplan, power grid, placement with scan,
   clock trees, routing, ECO, fill and GDS under `build/ctr`, about four
   minutes with `THREADS=8`. A stage runs again only when the content of its
