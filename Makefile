@@ -3,16 +3,22 @@
 include tools/tools.mk
 
 DESIGN ?= design.json
-BUILD ?= build/ctr
+# the layout's variant (flow/variants): ctr, release 1.3's layout in the specification's outline, in build/ctr; compact,
+# the derivative ctr_compact in its smaller outline, in build/ctr_compact
+VARIANT ?= ctr
+VARIANTS := $(basename $(notdir $(wildcard flow/variants/*.tcl)))
+$(if $(filter $(VARIANT),$(VARIANTS)),,$(error VARIANT=$(VARIANT) is none of $(VARIANTS)))
+BUILD ?= build/$(if $(filter ctr,$(VARIANT)),ctr,ctr_$(VARIANT))
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 FLOW_SDC := constraints/ctr_flow.sdc
 STREAM ?= $(or $(PYTHON_EXE),python3)
 SDC := $(wildcard constraints/*.sdc)
-SETUP := flow/setup.tcl flow/report.tcl tools/tools.mk
+SETUP := flow/setup.tcl flow/variants/$(VARIANT).tcl flow/report.tcl tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
+export VARIANT
 export FLOW_SDC
 export NETLIST := $(BUILD)/synth.v
 
@@ -227,9 +233,9 @@ power_breakdown:
 CORRELATE_SIGNOFF ?= $(SIGNOFF_G160_OUT)
 CORRELATION ?= $(BUILD)/correlation
 CORRELATE_ENDPOINTS ?= 1000
-CORRELATE_MARGIN := $(shell sed -n 's/^set setup_margin //p' flow/eco.tcl)
+CORRELATE_MARGIN := $(shell sed -n 's/^set eco_setup_margin //p' flow/variants/$(VARIANT).tcl)
 CORRELATE_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' flow/eco.tcl)
-CORRELATE_COMMAND = make $@ BUILD=$(BUILD) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) CORRELATION=$(CORRELATION)
+CORRELATE_COMMAND = make $@ VARIANT=$(VARIANT) BUILD=$(BUILD) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) CORRELATION=$(CORRELATION)
 
 # one table of scripts/correlate.tcl: check, corner, mode, table file name without .tsv
 define correlate_table

@@ -9,10 +9,9 @@ set block [ord::get_db_block]
 
 extract_wires $build/route.spef
 
-# The extraction reads the slow corner as sign-off does, and its largest remaining optimism against sign-off over
-# run 22's worst 1,000 setup endpoints was 0.017 ns at 6.25 ns (runs/r22-correlation.rst): the setup margin covers
-# that, rounded up. The hold margin is the earlier stages'.
-set setup_margin 0.02
+# The setup margin is the variant's (flow/variants): the extraction's largest remaining optimism against sign-off
+# at 6.25 ns, rounded up. The hold margin is the earlier stages'.
+set setup_margin $eco_setup_margin
 set hold_margin 0.1
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]

@@ -4,7 +4,8 @@
 # to Via4) and scales every capacitance by 1.12 at its slow corner (maximum RC). On the flow's nominal extraction the
 # worst 1,000 setup endpoints of run 22 read up to 0.319 ns more slack than at sign-off (6.25 ns), mostly in weak
 # cells driving long wires. With the LEF's resistance and the slow corner's scale they read at most 0.017 ns more
-# (runs/r22-correlation.rst). The fast corner reads the extraction unscaled.
+# (runs/r22-correlation.rst). Sign-off scales the fast corner's capacitance by 0.88 (minimum RC); the variant
+# (flow/variants) sets whether the flow does too.
 set slow_capacitance_scale 1.12
 
 # a copy of a SPEF file whose capacitance unit is scaled
@@ -28,7 +29,7 @@ proc scale_capacitance {from to scale} {
     }
 }
 
-# extracts to the SPEF file spef, and reads it scaled at the slow corner and as extracted at the fast corner
+# extracts to the SPEF file spef, and reads it scaled at the slow corner and at the fast corner by the variant's scale
 proc extract_wires {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -lef_res
     write_spef $spef
@@ -36,6 +37,12 @@ proc extract_wires {spef} {
     scale_capacitance $spef $slow $::slow_capacitance_scale
     read_spef -corner slow $slow
     if {[sta::find_corner fast] ne "NULL"} {
-        read_spef -corner fast $spef
+        if {$::fast_capacitance_scale == 1.0} {
+            read_spef -corner fast $spef
+        } else {
+            set fast [file rootname $spef]_fast.spef
+            scale_capacitance $spef $fast $::fast_capacitance_scale
+            read_spef -corner fast $fast
+        }
     }
 }

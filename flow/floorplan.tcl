@@ -27,16 +27,9 @@ foreach inst [$block getInsts] {
 set utilization 0.53
 set core_target [expr {($cell_area + $memory_area) / $utilization}]
 
-# outline fixed at RTL freeze: die 2:1, core from the 53% rule on the frozen RTL's cells with scan flops
-# and its six memories; the core corner lies three rows inside the die, on the row and site grid
+# outline of the variant (flow/variants): die 2:1, the core corner on the row and site grid
 set row_height 3.78
 set site_width 0.48
-set die_width 1844.64
-set die_height 922.32
-set core_left 17.28
-set core_bottom 11.34
-set core_right 1827.36
-set core_top 910.98
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 initialize_floorplan -site CoreSite \

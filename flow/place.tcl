@@ -5,10 +5,10 @@ load_stage grid
 
 set_routing_layers -signal Metal2-Metal5
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
-global_placement -timing_driven -density 0.60 -incremental
+global_placement -timing_driven -density $place_density -incremental
 
 # spare cells after the chains are stitched, so that none is on a chain; legalized with the rest below
 source flow/spares.tcl

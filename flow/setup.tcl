@@ -4,6 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
 set build $::env(BUILD_DIR)
+# the layout's variant (flow/variants): outline, placement density, stripe pitch and ECO settings
+set variant $::env(VARIANT)
+source flow/variants/$variant.tcl
 set reports $build/reports
 file mkdir $reports
 

@@ -1,0 +1,21 @@
+# variant ctr: release 1.3's layout in the outline fixed at RTL freeze (plan, RTL freeze and outline); these
+# settings built run 27, and the layout stays as built while they stay as they are
+
+# outline: die 2:1, 3,843 sites by 244 rows; the core corner lies 36 sites and three rows inside the die
+set die_width 1844.64
+set die_height 922.32
+set core_left 17.28
+set core_bottom 11.34
+set core_right 1827.36
+set core_top 910.98
+
+# target density of global placement
+set place_density 0.60
+
+# pitch of the TopMetal1 supply stripe pairs, um
+set stripe_pitch 75.6
+
+# ECO stage: setup margin from run 22's correlation (runs/r22-correlation.rst); the fast corner reads the extraction
+# unscaled
+set eco_setup_margin 0.02
+set fast_capacitance_scale 1.0
