@@ -1,0 +1,76 @@
+Limits of the derivative ctr_compact: the test on bad inputs
+============================================================
+
+``tests/limits/test_compact_limits.py`` holds
+``signoff/ctr_compact.limits.toml`` to the specification's limits in
+``signoff/ctr.limits.toml``. Both files are parsed. Every key, table and
+array entry must be equal except the ``die_area_um2`` goal, whose max must
+be at most 1,450,000 um2, and the committed file must equal the output of
+``scripts/compact_limits.py``. Each run below used a copy of 85e2def in a
+folder outside the repository. The copy was given the variant file
+``flow/variants/compact.tcl`` (die 1701.12 x 850.50 um), which 85e2def does
+not hold yet. Then one line was changed. Command, from the copy's root::
+
+    python3 -m unittest discover -s tests/limits
+
+The clean copy passes: 5 tests, OK, exit 0.
+
+A changed bar
+-------------
+
+The IR drop bar was raised in the derived file::
+
+    < ir_drop_pct = 3.0              # static IR drop per rail
+    > ir_drop_pct = 4.0              # static IR drop per rail
+
+The test failed (exit 1)::
+
+    FAIL: test_committed_file_is_the_generators_output
+    FAIL: test_every_bar_but_the_outline_is_the_specifications
+    AssertionError: {'kin[71 chars]ct': 4.0}, 'routing': {'top_layer': 'Metal5', [871 chars]01}]} != {'kin[71 chars]ct': 3.0}, 'routing': {'top_layer': 'Metal5', [871 chars]01}]}
+    FAILED (failures=2)
+
+In a second copy the output budget of ``out_*`` in mode func was widened::
+
+    < output_ns = [0.0, 3.2]         # equalizer outputs, against clk_dsp
+    > output_ns = [0.0, 3.5]         # equalizer outputs, against clk_dsp
+
+The test failed (exit 1)::
+
+    FAIL: test_committed_file_is_the_generators_output
+    FAIL: test_every_bar_but_the_outline_is_the_specifications
+    AssertionError: {'kin[636 chars]0, 3.5]}, {'name': 'apb_*', 'modes': ['func'],[306 chars]01}]} != {'kin[636 chars]0, 3.2]}, {'name': 'apb_*', 'modes': ['func'],[306 chars]01}]}
+    FAILED (failures=2)
+
+An outline goal above the ceiling
+---------------------------------
+
+In a third copy the goal's max was raised above 1,450,000 um2::
+
+    < max = 1446804.0                # 1701.12 x 850.50 um = 1,446,802.6 um2
+    > max = 1450001.0                # 1701.12 x 850.50 um = 1,446,802.6 um2
+
+The test failed (exit 1)::
+
+    FAIL: test_committed_file_is_the_generators_output
+    FAIL: test_outline_goal_within_ceiling
+    AssertionError: 1450001.0 not less than or equal to 1450000
+    FAILED (failures=2)
+
+In each of the three copies ``python3 scripts/compact_limits.py --check``
+printed the differing line and
+``signoff/ctr_compact.limits.toml differs from the output of
+scripts/compact_limits.py``, with exit 1.
+
+An outline above the ceiling
+----------------------------
+
+In a fourth copy the variant's die was set to 1705.44 x 852.72 um. The
+generator refused to write (exit 1)::
+
+    flow/variants/compact.tcl: die 1705.44 x 852.72 um = 1454262.7968 um2 exceeds 1,450,000 um2
+
+The test then errors in ``test_committed_file_is_the_generators_output`` with
+the same message (FAILED (errors=1), exit 1). Without
+``flow/variants/compact.tcl`` the same test errors with FileNotFoundError
+(exit 1).
