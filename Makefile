@@ -8,7 +8,8 @@ DESIGN ?= design.json
 VARIANT ?= ctr
 VARIANTS := $(basename $(notdir $(wildcard flow/variants/*.tcl)))
 $(if $(filter $(VARIANT),$(VARIANTS)),,$(error VARIANT=$(VARIANT) is none of $(VARIANTS)))
-BUILD ?= build/$(if $(filter ctr,$(VARIANT)),ctr,ctr_$(VARIANT))
+LAYOUT_NAME := $(if $(filter ctr,$(VARIANT)),ctr,ctr_$(VARIANT))
+BUILD ?= build/$(LAYOUT_NAME)
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
@@ -280,8 +281,17 @@ clean:
 # the test command of README.md, as CI runs it: model, vectors, bench, coverage and mutants by sign-off, the flow
 # through placement with its constraint and floorplan checks, the early sign-off, the equivalence of the placed
 # netlist, and the scan flush and four-state reset check of that netlist
-.PHONY: test model_test vectors_check bench_check
-test: model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
+.PHONY: test limits_check model_test vectors_check bench_check
+
+# the derivative ctr_compact's limits: the specification's in every bar but the outline goal, and as generated
+limits_check:
+	python3 -m unittest discover -s tests/limits
+
+# the derivative's limits from the specification's and flow/variants/compact.tcl; the file is committed
+.PHONY: compact_limits
+compact_limits:
+	python3 scripts/compact_limits.py
+test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
 
 model_test:
 	python3 -m unittest discover -s tests/model
@@ -387,7 +397,9 @@ $(HANDOFF)/check/lib_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOF
 $(HANDOFF)/check/sdc_%.log: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/$(TOP).v scripts/handoff_sdc_check.tcl
 	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$< $(TIMER) scripts/handoff_sdc_check.tcl)
 
-# sign-off's supply feed points, from the final layout's TopMetal1 stripes; the file is committed
+# sign-off's supply feed points, from the final layout's TopMetal1 stripes, into the variant's file; the file is
+# committed
+POWER_SOURCES := signoff/$(LAYOUT_NAME)_power.toml
 .PHONY: power_sources
 power_sources: $(BUILD)/final.odb
-	python3 scripts/power_sources.py $(BUILD)/final.def signoff/ctr_power.toml
+	python3 scripts/power_sources.py $(BUILD)/final.def $(POWER_SOURCES)
