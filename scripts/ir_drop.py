@@ -311,11 +311,11 @@ class Net:
                     continue
                 along, across = abs(node0[1] - node1[1]), abs(node0[2] - node1[2])
                 if along > across:
-                    # along the rail: the solver takes the width of the rail
+                    # along the rail: the rail's own width
                     ohms, joint = self.ohms["Metal1"] * along / self.rail_width[self.rail_ys[rail]], False
                 else:
-                    # across it, through a cell's pin shape: the solver takes the width of a slice of that shape,
-                    # which the current file does not give; this weight only steers the path search
+                    # across it, through a cell's pin shape, whose resistance the current file does not give;
+                    # this weight only steers the path search
                     ohms, joint = self.ohms["Metal1"] * across / max(along, JOINT_UM), True
                 self.rail_graph[rail][node0[1:]].append((node1[1:], ohms, amperes, joint))
                 self.rail_graph[rail][node1[1:]].append((node0[1:], ohms, amperes, joint))
@@ -648,12 +648,11 @@ def report(runs, command, nets):
         "- Stack part: each via of the stack, its current times the cut layer's resistance over the cuts of the "
         "DEF's via.",
         "- Rail part: the Metal1 path of least resistance from the stack's Metal1 node to the rail node nearest "
-        "the pin, each segment along the rail its current times its resistance at the rail's width. The solver "
-        "joins a pin's rail nodes through the pin with no resistance, so a wide cell carries no rail current.",
+        "the pin, each segment along the rail its current times its resistance at the rail's width. The current "
+        "file gives no current between the rail nodes of one pin, so the part stops at the pin's nodes.",
         "- Rest: the pin drop less the three parts. Where the path crosses cell pin shapes (joints: Metal1 "
-        "connections across the rail, carrying 1% or more of the stack current), the solver sets their "
-        "resistance by the width of a slice of the pin shape, which the current file does not give; the rest is "
-        "then their drop. Where the path has no joint, the rest is the error of this split (path closure).",
+        "connections across the rail, carrying 1% or more of the stack current), the current file gives their "
+        "current but not their resistance; the rest is then their drop. Where the path has no joint, the rest is the error of this split (path closure).",
         "- Local current: instance power over the supply voltage, for the instances whose pin sits on the worst "
         "rail between the two stripes around the worst point (rail segment), and for those within "
         f"{WINDOW_UM} um in x on that rail and the net's {WINDOW_RAILS} rail each side (window). Classes: clock "
