@@ -1833,6 +1833,184 @@ port. Every new gate stands behind ``ctr_clock_gate`` with ``scan_en`` on its
 test enable, so the chains shift through it. The model and the locked bench
 must pass unchanged, and the final netlist must be proved equal to the RTL.
 
+Compact derivative
+==================
+
+Release 1.4 adds ``ctr_compact``: the same RTL, constraints, function, speed
+grades, edges and pin order as the block, in a 2:1 outline of at most
+1,450,000 um2. Release 1.3's layout (run 27) stays the block's layout in the
+specification's outline. The flow builds either layout from one set of
+scripts. ``flow/variants/ctr.tcl`` holds the outline and settings of run 27,
+and ``flow/variants/compact.tcl`` those of the derivative; ``make finish
+VARIANT=compact`` builds the derivative in ``build/ctr_compact``. A variant
+sets the die and core, the target density of global placement, the pitch
+and offset of the TopMetal1 stripes, the ECO stage's setup margin and the
+fast corner's capacitance scale. Every other script is shared. This section
+was written before the derivative's first full layout, while candidate A
+ran to global route; the expectations below come from run 27 and
+candidate A's floorplan.
+
+Outline and core
+----------------
+
+The largest 2:1 die on the row and site grid within 1,450,000 um2 is 225
+rows high. At 226 rows (854.28 um) the die would be 1708.32 um wide and
+1,459,383 um2. At 225 rows the die is 850.50 um high and 3,544 sites
+(1701.12 um) wide, 1,446,802.6 um2, a ratio of 2.0001. The core keeps the
+margins of variant ``ctr``: 36 sites on the west and east edges and three
+rows on the south and north edges.
+
+=====  =====================  ==================  ==================
+       width x height, um     area, um2           against run 27
+=====  =====================  ==================  ==================
+die    1701.12 x 850.50       1,446,802.6         -14.96%
+core   1666.56 x 827.82       1,379,611.7         -15.28%
+=====  =====================  ==================  ==================
+
+The core is 3,472 sites by 219 rows. The starting utilization of the
+synthesized netlist with scan flip-flops (614,795 um2 of cells, 296,931 um2
+of SRAMs) is 66.09% (``make floorplan VARIANT=compact``), against 55.99% in
+run 27.
+
+SRAMs
+-----
+
+The SRAMs stand as in variant ``ctr``: two rows of three, flush with the
+east core edge, the north row in R0 with its pins facing south, the south
+row in MX with its pins facing north, 20.16 um apart, columns aligned.
+``flow/floorplan.tcl`` places them by the same rule, from the variant's core.
+The reasons hold in the smaller outline:
+
+* Samples flow west to east. In run 27 the units of the data path lie in
+  that order: ``u_farrow`` (x 170 um, centroid of its cells), ``u_cnco``
+  (384 um), ``u_tnco`` (426 um), ``u_derot`` (484 um), ``u_in`` (620 um),
+  then the register file ``u_ctx`` (991 um) and the loop units ``u_cloop``
+  (1,028 um) and ``u_tloop`` (1,029 um) in the band between the SRAM rows,
+  and ``u_ted`` (1,531 um), ``u_fd4`` (1,705 um) and ``u_out`` (1,754 um)
+  by the east pins.
+* Only ``u_acq`` reads and writes the SRAMs. In run 27 it lies between the
+  rows (1,439, 346 um), by the pins of the south row. Its SRAM read path
+  (``A_DOUT`` to ``u_acq.capture``) is the block's worst setup path at
+  6.25 ns. Rows flush with the core's north and south edges leave the band
+  between them to ``u_acq`` and the loops, with every SRAM pin facing it.
+* The west part of the core, at its full height, holds the west units and
+  no SRAM, so the samples' path from the west pins crosses no macro.
+
+The band between the rows is 590.26 um high (run 27: 662.08 um), and the
+region west of the rows 376.32 um wide (run 27: 519.84 um). The SRAMs'
+lower-left corners are (393.60, 720.38), (830.40, 720.38) and
+(1267.20, 720.38) um for channels 0 to 2, and (393.60, 11.34),
+(830.40, 11.34) and (1267.20, 11.34) um for channels 3 to 5. The keep-out
+of 10.08 um around each SRAM stays.
+
+Pin plan
+--------
+
+The pins keep the edges, layers and order of section Floorplan, Pin plan.
+``flow/pins.tcl`` places them from the variant's outline. The west and east
+columns stay 1.68 um apart, centred on the die height (425.25 um); the west
+column runs from 402.78 to 448.14 um. The south row keeps its order and
+its rule, from 20 um inside the west core edge to 20 um west of the south
+SRAM row. It now has 336.32 um for 104 pins, so the rule gives a pitch of
+2.88 um (run 27: 3.84 um, the cap), from x 76.80 to 373.44 um, Metal2 and
+Metal4 alternating (5.76 um a layer). The integration notes give each pin's
+coordinates.
+
+Power grid
+----------
+
+The grid keeps its layers: Metal1 rails joined to TopMetal1 by via stacks,
+Metal5 stripes over the SRAMs, TopMetal1 stripe pairs 4.0 um wide and
+4.0 um apart that are the supply pins, and TopMetal2 left to the chip. The
+pitch of the pairs doubles to 151.2 um, with 11 pairs 73.28 um from the west
+and east core edges (``stripe_pitch``, ``stripe_offset``).
+
+The reason is the drop analysis of release 1.3 (runs/r28-ir.rst,
+``scripts/ir_drop.py`` on sign-off runs 23, 23g, 28 and 28g). The worst
+drop lies at a ``clk_dsp`` tree buffer (sg13g2_buf_16) of the free tree,
+near the middle of a rail between two stripes: 0.701 mV (VDD) and 0.746 mV
+(VSS) at 142 MHz. About 70% of it is the via stack and the stripe, and the
+rest the Metal1 rail. It follows the current within half a pitch of one
+stack (46 to 51 uA), not the block's total, which is why release 1.3's 17%
+lower power left it unchanged. Scaling each part of that split to a pitch of
+151.2 um and 18% more current per area (the stack and stripe parts
+linearly, the rail part with the square of the half-span) gives 2.1 to
+2.6 mV, 0.18% to 0.22% of 1.20 V, against the limit of 3%. Each via stack
+closes Metal2 to Metal4 along its stripe, 4 um wide at every rail. Half as
+many stacks return about 5% of the vertical routing capacity in a core
+whose rows hold 18% more cells. The chip's TopMetal2 straps are taken to
+cross the stripes at 1/6, 1/2 and 5/6 of the die height (141.75, 425.25 and
+708.75 um), 33 feed points a net in ``signoff/ctr_compact_power.toml``
+(``make power_sources VARIANT=compact``).
+
+Spare cells and scan chains
+---------------------------
+
+``flow/spares.tcl`` and ``flow/scan_stitch.tcl`` run unchanged. The spare
+groups follow the placed logic: 1.5% of its cell area, by the register
+bank, by the port registers of each edge with ports, and on the density
+grid over the core; don't-touch and off the chains, as in section
+Floorplan, Spare cells. Nine chains are stitched by place, eight on
+``clk_dsp`` and one on ``pclk``.
+
+Placement, clock trees and the ECO stage
+----------------------------------------
+
+* The target density of global placement is 0.70. At placement the logic
+  fills 61.6% of the rows outside the SRAMs' keep-out, against 49.8% in run
+  27 at 0.60; the target keeps run 27's headroom of about ten points.
+* The clock trees keep run 27's settings (buffers sg13g2_buf_4, 8 and 16,
+  clusters of 8 for the cells' fanout limit, 0.08 ns skew target, buffer
+  spacing chosen by the builder). Those settings are set by the library and
+  the sinks, not by the outline. The trees span 15% less area, so the
+  insertion delay is expected at or below run 27's (``clk_dsp`` mean
+  arrival 1.437 ns at the slow corner), with skew of the same order.
+* The ECO stage's setup margin is 0.04 ns: the flow's greatest optimism
+  against sign-off over run 27's worst 1,000 setup endpoints at 6.25 ns
+  (0.035 ns, runs/r27-correlation.rst) rounded up. The fast corner reads
+  the extraction's capacitance at 0.88, as sign-off's fast corner does; on
+  run 27 the unscaled extraction read hold slack up to 0.105 ns above
+  sign-off's at that corner (runs/r27-correlation-hold.rst). Variant
+  ``ctr`` keeps run 27's settings (0.02 ns, unscaled), so that its layout
+  stays as built.
+
+Expected figures
+----------------
+
+=================================  ================  ==============================
+figure                             run 27            derivative, expected
+=================================  ================  ==============================
+starting utilization               55.99%            66.09%
+routed utilization                 59.81%            70.6% (same cells and repair)
+signal wire                        2,103,021 um      about 1,950,000 um (-7%)
+global-route overflow              none              none
+setup, 6.25 ns, slow               +0.073 ns         at least +0.04 ns
+power, 142 MHz, ``workload``       37.98 mW          37.0 to 37.98 mW
+power, 160 MHz, ``g160_workload``  42.72 mW          41.6 to 42.72 mW
+IR drop, worst rail                0.070% (160 MHz)  0.18% to 0.22%
+=================================  ================  ==============================
+
+Reasons:
+
+* Wire: candidate A's half-perimeter wirelength after global routing is
+  1,791,473 um against run 27's 1,929,458 um (-7.2%). Nets within a unit
+  keep their length; nets between units and to the SRAMs and pins shorten
+  with the outline's linear size (0.922).
+* Congestion: rows 18% fuller, but half the stacks under the stripes and
+  shorter nets between units. Candidate A's global route left 2 gcell edges
+  over their adjusted capacity, each with free tracks (run 27's: 11).
+* Power: switching power was 15.06 mW of 37.98 mW in run 28, on 284.7 pF
+  of wire at the typical corner. If all of it were wire, 7% less wire would
+  save 1.05 mW at 142 MHz and 1.18 mW at 160 MHz; the cells' pin
+  capacitance does not shrink, so the saving is less. Internal power stays,
+  with the same cells. The power of the derivative is expected at most
+  release 1.3's at each grade, and at least 1.05 and 1.18 mW below it only
+  if the repair cells also fell.
+* Timing: the worst paths of run 27 at 6.25 ns are the SRAM read paths
+  into ``u_acq.capture``, set by the SRAM's access time and the wire from
+  its pins to the capture registers. That wire does not lengthen in the
+  smaller band.
+
 RTL freeze and outline
 ======================
 

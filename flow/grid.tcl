@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # only TopMetal1 and took no current from the rails.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $stripe_pitch -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # memories: Metal5 stripes dense enough that each supply pin of the array and the periphery is crossed

@@ -13,8 +13,10 @@ set core_top 839.16
 # against 49.8 % in variant ctr at 0.60
 set place_density 0.70
 
-# pitch of the TopMetal1 supply stripe pairs, um: twice variant ctr's (plan, Compact derivative, power grid)
+# pitch of the TopMetal1 supply stripe pairs, um: twice variant ctr's (plan, Compact derivative, power grid); the
+# offset puts 11 pairs 73.28 um from the west and east core edges, no farther than half a pitch
 set stripe_pitch 151.2
+set stripe_offset 73.28
 
 # ECO stage: setup margin of 0.04 ns, the flow's greatest optimism against sign-off over run 27's worst 1,000 setup
 # endpoints (0.035 ns, runs/r27-correlation.rst) rounded up; the fast corner reads the capacitance at 0.88 as

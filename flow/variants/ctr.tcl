@@ -12,8 +12,9 @@ set core_top 910.98
 # target density of global placement
 set place_density 0.60
 
-# pitch of the TopMetal1 supply stripe pairs, um
+# pitch of the TopMetal1 supply stripe pairs, and the first stripe's offset from the west core edge, um
 set stripe_pitch 75.6
+set stripe_offset 20.0
 
 # ECO stage: setup margin from run 22's correlation (runs/r22-correlation.rst); the fast corner reads the extraction
 # unscaled
