@@ -119,37 +119,50 @@ fresh:
 	$(MAKE) -C $(BUILD)/fresh/source BUILD=$(abspath $(BUILD))/fresh finish
 
 # a sign-off run of the layout in $(BUILD), by name or folder: its parasitics time the register-file report and are
-# the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/
+# the hand-off SPEF; the sign-off's corner of each role names its file in parasitics/. A variant's runs carry its
+# suffix (release, release_compact), and its configurations are signoff/NAME.toml and signoff/NAME_g160.toml.
 SIGNOFF_RUN ?= release
-SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_RUN)$(patsubst ctr%,%,$(LAYOUT_NAME))
+SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
+SIGNOFF_G160_CONFIG := signoff/$(LAYOUT_NAME)_g160.toml
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 
-# sign-off of a copy of HEAD at both speed grades: the layout built to GDS in $(SIGNOFF_BUILD) and judged there by
-# the sign-off command at 142 MHz (ctr.toml into $(SIGNOFF_OUT)) and at 160 MHz (ctr_g160.toml into
-# $(SIGNOFF_OUT)_g160), the two runs side by side with half the threads each and each log beside its folder, then
-# the project's own checks and reports on the build, its final netlist and the 142 MHz run's parasitics, and the
-# measurements at 160 MHz. The scripts run whatever the verdicts, so that a failed run still leaves every report;
-# the target fails at the end on any failing script and unless both verdicts are SIGNOFF PASS. Without --record the
-# check 'record' compares each run's figures with the committed runs/signoff.csv (rows ctr and ctr_g160);
-# --record would rewrite the copy's files and leave that check not applicable.
+# sign-off of a copy of HEAD at both speed grades, one layout after the other: make signoff_layout for variant ctr
+# (release 1.3's layout), then for variant compact (the derivative ctr_compact). Each part may be run alone, as
+# make signoff_layout VARIANT=NAME, on the same commit.
+signoff:
+	$(if $(filter command line,$(origin BUILD) $(origin SIGNOFF_OUT) $(origin SIGNOFF_BUILD)),\
+		$(error make signoff builds two layouts: name its runs by SIGNOFF_RUN, or run make signoff_layout alone))
+	$(MAKE) signoff_layout VARIANT=ctr
+	$(MAKE) signoff_layout VARIANT=compact
+
+# one layout: built to GDS in $(SIGNOFF_BUILD) and judged there by the sign-off command at 142 MHz
+# ($(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)) and at 160 MHz ($(SIGNOFF_G160_CONFIG) into $(SIGNOFF_OUT)_g160), the two
+# runs side by side with half the threads each and each log beside its folder, then the project's own checks and
+# reports on the build, its final netlist and the 142 MHz run's parasitics, and the measurements at 160 MHz. The
+# scripts run whatever the verdicts, so that a failed run still leaves every report; the target fails at the end
+# on any failing script and unless both verdicts are SIGNOFF PASS. Without --record the check 'record' compares each
+# run's figures with the committed runs/signoff.csv (rows of each configuration's name); --record would rewrite the
+# copy's files and leave that check not applicable.
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
 SIGNOFF_G160_OUT = $(abspath $(SIGNOFF_OUT))_g160
 SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile regfile_g160 netlist_latency handoff
-SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source BUILD=$(abspath $(SIGNOFF_BUILD)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
-	TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
+SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source VARIANT=$(VARIANT) BUILD=$(abspath $(SIGNOFF_BUILD)) \
+	SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
 SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED = $(abspath $(SIGNOFF_BUILD))/scripts.failed
-signoff:
+.PHONY: signoff_layout
+signoff_layout:
 	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)/source $(dir $(SIGNOFF_LOG))
 	git archive -o $(SIGNOFF_BUILD)/source.tar HEAD && tar -x -f $(SIGNOFF_BUILD)/source.tar -C $(SIGNOFF_BUILD)/source
 	$(SIGNOFF_MAKE) finish
 	-cd $(SIGNOFF_BUILD)/source && { \
-		$(SIGNOFF) run signoff/ctr.toml -j $(SIGNOFF_RUN_THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
 			--out $(abspath $(SIGNOFF_OUT)) > $(SIGNOFF_LOG) 2>&1 & \
-		$(SIGNOFF) run signoff/ctr_g160.toml -j $(SIGNOFF_RUN_THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
+		$(SIGNOFF) run $(SIGNOFF_G160_CONFIG) -j $(SIGNOFF_RUN_THREADS) -D build=$(abspath $(SIGNOFF_BUILD)) \
 			--out $(SIGNOFF_G160_OUT) > $(SIGNOFF_G160_OUT).log 2>&1 & \
 		wait; }
 	$(SIGNOFF_MAKE) -k $(SIGNOFF_SCRIPTS) || echo "a script failed" >> $(SIGNOFF_FAILED)

@@ -1,6 +1,7 @@
-# CI check of the floorplan and scan targets on a saved layout (STAGE floorplan or place), and of the flow's routing
-# layers: the outline frozen at RTL freeze (2:1, sized for 53 % starting utilization), memory rows and orientation,
-# keep-outs, pin sides, nine scan chains
+# CI check of the floorplan and scan targets on a saved layout (STAGE floorplan or place) of a variant (VARIANT ctr or
+# compact), and of the flow's routing layers: the variant's outline (ctr: the outline frozen at RTL freeze, 2:1,
+# sized for 53 % starting utilization; compact: the derivative's, 2:1, at most 1,450,000 um2), memory rows and
+# orientation, keep-outs, pin sides, nine scan chains
 read_db $::env(DATABASE)
 set stage $::env(STAGE)
 set block [ord::get_db_block]
@@ -17,7 +18,7 @@ proc note {text} {
     puts $::file $text
 }
 
-# outline: die twice as wide as high, equal to the outline frozen at RTL freeze, core inside it
+# outline: die twice as wide as high, equal to the variant's outline, core inside it
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
@@ -26,11 +27,25 @@ if {abs($ratio - 2.0) > 0.002} {
     lappend faults [format "die ratio %.4f, not 2:1" $ratio]
 }
 note [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
-foreach {name box width height} [list die $die 1844.64 922.32 core $core 1810.08 899.64] {
+# each variant's outline as the plan gives it (RTL freeze and outline; Compact derivative, Outline and core)
+set outlines {
+    ctr     {die {1844.64 922.32} core {1810.08 899.64}}
+    compact {die {1701.12 850.50} core {1666.56 827.82}}
+}
+set variant $::env(VARIANT)
+if {![dict exists $outlines $variant]} {
+    error "floorplan_targets: no outline for variant $variant"
+}
+foreach name {die core} {
+    set box [set $name]
+    lassign [dict get $outlines $variant $name] width height
     if {abs([microns [$box dx]] - $width) > 0.005 || abs([microns [$box dy]] - $height) > 0.005} {
-        lappend faults [format "%s %.2f x %.2f um, not the frozen %.2f x %.2f um" $name [microns [$box dx]] \
-            [microns [$box dy]] $width $height]
+        lappend faults [format "%s %.2f x %.2f um, not variant %s's %.2f x %.2f um" $name [microns [$box dx]] \
+            [microns [$box dy]] $variant $width $height]
     }
+}
+if {$variant eq "compact" && [microns [$die dx]] * [microns [$die dy]] > 1450000.0} {
+    lappend faults [format "die %.1f um2, over 1,450,000 um2" [expr {[microns [$die dx]] * [microns [$die dy]]}]]
 }
 
 # starting utilization: cells with scan flops and memories over the core, at the floorplan. The frozen outline
@@ -42,7 +57,7 @@ if {$stage eq "floorplan"} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-    note [format "starting utilization %.2f %%, in the outline frozen at 52.98 %%" $utilization]
+    note [format "starting utilization %.2f %% (the frozen outline gave 52.98 %% on the RTL of the freeze)" $utilization]
 }
 
 # memories: channels 0 to 2 north in R0, 3 to 5 south in MX, flush with the core's north, south and east edges,
