@@ -16,6 +16,40 @@ ctr,setup_slack_ns,0.862826
 ctr,synth_cells,37086
 ctr,timed_endpoints,29484
 ctr,wire_length_um,2.10302e+06
+ctr_compact,bench_loop_latency_cycles,12
+ctr_compact,bench_out_latency_cycles,7
+ctr_compact,bench_samples_per_cycle,1
+ctr_compact,cell_area_um2,677655
+ctr_compact,core_area_um2,1.37961e+06
+ctr_compact,die_area_um2,1.4468e+06
+ctr_compact,die_aspect,2.00014
+ctr_compact,excepted_endpoints,14738
+ctr_compact,exceptions,14
+ctr_compact,hold_slack_ns,0.125738
+ctr_compact,max_delays_ns,7.04
+ctr_compact,period_ns,7.04
+ctr_compact,power_mw,37.6191
+ctr_compact,setup_slack_ns,0.909807
+ctr_compact,synth_cells,37086
+ctr_compact,timed_endpoints,29484
+ctr_compact,wire_length_um,1.95544e+06
+ctr_compact_g160,bench_loop_latency_cycles,12
+ctr_compact_g160,bench_out_latency_cycles,7
+ctr_compact_g160,bench_samples_per_cycle,1
+ctr_compact_g160,cell_area_um2,677655
+ctr_compact_g160,core_area_um2,1.37961e+06
+ctr_compact_g160,die_area_um2,1.4468e+06
+ctr_compact_g160,die_aspect,2.00014
+ctr_compact_g160,excepted_endpoints,14738
+ctr_compact_g160,exceptions,14
+ctr_compact_g160,hold_slack_ns,0.125738
+ctr_compact_g160,max_delays_ns,6.25
+ctr_compact_g160,period_ns,6.25
+ctr_compact_g160,power_mw,42.3117
+ctr_compact_g160,setup_slack_ns,0.119808
+ctr_compact_g160,synth_cells,37086
+ctr_compact_g160,timed_endpoints,29484
+ctr_compact_g160,wire_length_um,1.95544e+06
 ctr_g160,bench_loop_latency_cycles,12
 ctr_g160,bench_out_latency_cycles,7
 ctr_g160,bench_samples_per_cycle,1
