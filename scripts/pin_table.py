@@ -1,5 +1,5 @@
 """Tables of the block's pins for the integration notes, read from a final DEF: pins of each edge, first and last
-pin centre of each signal port, and the supply pins' stripes.
+pin centre of each signal port, and the supply pins' TopMetal1 stripes.
 
 usage: python3 scripts/pin_table.py FINAL.def
 """
@@ -98,22 +98,25 @@ def simple_table(header, rows):
 
 
 def supply_rows(pins):
-    """One row per supply pin: its stripes' x centres, and their y ends, the most common first."""
-    rows = []
+    """One row per stripe, west to east, with the x centre and y ends of each supply pin's stripe."""
+    columns = []
     for name, (direction, use, shapes) in sorted(pins.items()):
         if use == "SIGNAL":
             continue
-        layers = {shape[0] for shape in shapes}
-        centres = sorted((shape[1] + shape[3]) / 2 for shape in shapes)
-        ends = defaultdict(list)
-        for shape in shapes:
-            ends[(shape[2], shape[4])].append((shape[1] + shape[3]) / 2)
-        groups = sorted(ends.items(), key=lambda item: -len(item[1]))
-        text = [f"{groups[0][0][0]:.2f} to {groups[0][0][1]:.2f}"]
-        text += [f"{low:.2f} to {high:.2f} at x {', '.join(f'{x:.2f}' for x in sorted(xs))}" for (low, high), xs in groups[1:]]
-        rows.append((f"``{name}``", use.lower(), ", ".join(sorted(layers)), str(len(shapes)),
-                     ", ".join(f"{x:.2f}" for x in centres), "; ".join(text)))
-    return rows
+        if {shape[0] for shape in shapes} != {"TopMetal1"}:
+            raise SystemExit(f"{name}: a shape off TopMetal1")
+        stripes = sorted(((shape[1] + shape[3]) / 2, shape[2], shape[4]) for shape in shapes)
+        columns.append((name, [(f"{x:.2f}", f"{low:.2f} to {high:.2f}") for x, low, high in stripes]))
+    header = ["stripe"]
+    for name, _ in columns:
+        header += [f"``{name}`` x, um", f"``{name}`` y, um"]
+    rows = []
+    for index in range(max(len(stripes) for _, stripes in columns)):
+        row = [str(index + 1)]
+        for _, stripes in columns:
+            row += stripes[index] if index < len(stripes) else ("--", "--")
+        rows.append(row)
+    return header, rows
 
 
 def edge_rows(pins, width, height):
@@ -149,8 +152,7 @@ def main():
     print()
     print(simple_table(("port", "width", "dir", "edge", "layer", "pin centres, um"), signal_rows(pins, die[2], die[3])))
     print()
-    print(simple_table(("pin", "use", "layer", "stripes", "stripe centres, x in um", "stripe ends, y in um"),
-                       supply_rows(pins)))
+    print(simple_table(*supply_rows(pins)))
 
 
 main()
