@@ -9,9 +9,10 @@ synthesis replaces, and holds six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs,
 one per channel.
 It runs on ``clk_dsp`` and on ``pclk`` at 50 MHz. Release 1.3 has two speed
 grades on one layout: ``clk_dsp`` at 142 MHz (7.04 ns) and at 160 MHz
-(6.25 ns). This document gives what the chip needs to place, connect,
-constrain and test it. The ports and registers are in Callirrhoe-CTR ports
-and registers.
+(6.25 ns). Release 1.4 adds the derivative ``ctr_compact``, the same
+block in a smaller outline (section Compact derivative ctr_compact). This
+document gives what the chip needs to place, connect, constrain and test
+it. The ports and registers are in Callirrhoe-CTR ports and registers.
 
 Hand-off views
 ==============
@@ -1191,3 +1192,195 @@ tried locks the 256-QAM loop from a seed up to one step off. A 256-QAM
 channel is started at a carrier known within 2.5 kHz, with a sweep of one
 step there, ``KPC``, ``KIC`` = 6, 12 and ``LOCK`` = 100, 31, 16, as in
 ``qam256_offset`` (Design review findings, Other weaknesses).
+
+Compact derivative ctr_compact
+==============================
+
+Release 1.4 adds ``ctr_compact``, a second layout of the block in a smaller
+outline. It has the RTL, constraints, function, speed grades, ports, edges
+and pin order of release 1.3's layout, and its top module is ``ctr_top``.
+Its die is 1701.12 x 850.50 um, 2:1 and within the 1,450,000 um2 allowed
+for the derivative. ``make finish VARIANT=compact`` builds it in
+``build/ctr_compact`` with the settings of ``flow/variants/compact.tcl``;
+every other flow script is shared with release 1.3's layout. The chip takes
+either layout. Callirrhoe-CTR carrier and timing recovery: plan, section
+Compact derivative, derives the outline, SRAM rows, pins and power grid.
+
+Run 37 is the derivative's layout. ``make finish VARIANT=compact THREADS=4``
+built it in ``build/ctr_compact``, and ``build/r37`` holds a copy. The input
+hashes in its stage stamps equal those of the files at bbc687a. Its synthesized netlist is run 27's byte for byte, since synthesis
+does not depend on the variant. Its GDS file was streamed by an earlier
+``make finish VARIANT=compact THREADS=8`` and is older than its final
+database. A stream of run 37's final DEF by ``flow/gds.py`` gives the same
+layout, cell for cell and shape for shape (KLayout's layout comparison), the
+dates in the headers aside.
+
+Two sign-off runs judged run 37 at bbc687a. Run 38 is ``signoff run
+signoff/ctr_compact.toml -j 4 --record -D build=build/r37`` at 142 MHz,
+with its output in ``build/signoff/r38-compact``. Run 38g is the same
+command with ``signoff/ctr_compact_g160.toml`` at 160 MHz, with its output
+in ``build/signoff/r38-compact_g160``. Both gave SIGNOFF PASS, with 30
+checks passed and ``frozen``, ``rebuilt``, ``levels`` and ``record`` not
+applicable. Both ran with ``--record``, so each wrote its figures to
+``runs/signoff.csv`` and ``record`` compared none. Figures of runs 38 and
+38g are read from their ``report.json``, and those of release 1.3 from runs
+28 and 28g (section Hand-off views).
+
+Hand-off views of the derivative
+--------------------------------
+
+The derivative has the views of section Hand-off views, with the same file
+names and the same read-back checks. ``make handoff VARIANT=compact`` writes
+them to ``build/ctr_compact/handoff/`` on the parasitics of a sign-off run
+of the derivative (``SIGNOFF_OUT``). ``make signoff`` writes them in the
+derivative's own build (``build/ctr_compact/signoff-build/handoff/``).
+
+Run 37's views were written to ``build/r37/handoff/`` by ``make handoff
+VARIANT=compact THREADS=4 SIGNOFF_OUT=build/signoff/r38-compact`` in a copy
+of bbc687a whose ``build/ctr_compact`` is run 37. No stage ran. The stage
+stamps of that command equal run 37's, and make was given ``-o`` on run
+37's GDS, so that it copied the file as it is instead of streaming it
+again. Each SPEF is run 38's extraction at its corner. Run 38g's extraction
+is the same, the date in the header aside, so the views serve both
+grades.
+
+All eleven read-back checks passed: the LEF, three SPEF, three Liberty and
+four SDC checks.
+
+* LEF: macro ``ctr_top`` of 1701.12 x 850.50 um, 163 pins for the 163 ports
+  with ``VDD`` and ``VSS``, 11 TopMetal1 shapes on each of ``VDD`` and
+  ``VSS`` as in the final DEF, obstructions on Metal1 to TopMetal1.
+* SPEF: 44,196 nets in each (release 1.3: 44,222), ``C_UNIT`` 1.12, 0.88
+  and 1 pF at slow, fast and typical. In each, 588 drivers of ``ctr_top.v``
+  have no parasitics. They are the open outputs of the 588 spare cells
+  that are not ties, and no other driver lacks parasitics.
+* Liberty: 161 signal ports in each view, ``clk_dsp`` and ``pclk`` the only
+  clock pins.
+* SDC: ``clk_dsp`` at 7.04 ns in ``ctr_top_func.sdc``, 6.25 ns in
+  ``ctr_top_func_g160.sdc`` and 20 ns in both ``shift`` files, with
+  ``pclk`` at 20 ns in all four.
+
+``make handoff`` runs no DRC or LVS on the GDS. Runs 38 and 38g judge DRC
+and LVS of run 37.
+
+Outline of the derivative
+-------------------------
+
+Run 37's final DEF gives the die (``DIEAREA``) and the core (the extent of
+its rows). The core keeps release 1.3's margins: 17.28 um inside the die on
+the west and east edges and 11.34 um (three rows) on the south and north
+edges. Runs 38 and 38g measured the same die and core, and the LEF check of
+run 37's views reads the same die.
+
+=====  ==============================  ==============================
+       run 37 (``ctr_compact``)        run 27 (release 1.3)
+=====  ==============================  ==============================
+die    1701.12 x 850.50 um,            1844.64 x 922.32 um,
+       1,446,802.6 um2                 1,701,348 um2
+core   1666.56 x 827.82 um,            1810.08 x 899.64 um,
+       1,379,611.7 um2                 1,628,420 um2
+=====  ==============================  ==============================
+
+Cells and SRAMs fill 70.64% of the core in run 37, against 59.81% in run 27
+(``utilisation_pct`` of runs 38 and 28). The starting utilization is 66.09%
+(``reports/floorplan_outline.rpt`` of run 37), against 55.99%.
+
+Pins of the derivative
+----------------------
+
+The signal pins keep the shape of section Pins (0.20 x 0.72 um at the die
+edge, long side perpendicular to it), and the edges, layers, directions and
+order of release 1.3. The tables below are written by
+``scripts/pin_table.py`` from run 37's final DEF. On run 27's final DEF the
+script gives the figures of section Pins and section Power, and the two
+DEFs give the same ports, widths, directions, edges and layers in the same
+order. Only the positions differ, and the south row's pitch is 2.88 um
+instead of 3.84 um. The clock of each port is that of section Pins.
+
+=====  ====  ===============  =========
+edge   pins  centre line, um  pitch, um
+=====  ====  ===============  =========
+west   28    x = 0.36         1.68
+east   29    x = 1700.76      1.68
+south  104   y = 0.36         2.88
+north  0     --               --
+=====  ====  ===============  =========
+
+===============  =====  ===  =====  =================================  ==================
+port             width  dir  edge   layer                              pin centres, um
+===============  =====  ===  =====  =================================  ==================
+``in_i``         12     in   west   Metal3                             y 402.78 to 421.26
+``in_q``         12     in   west   Metal3                             y 422.94 to 441.42
+``in_tag``       3      in   west   Metal3                             y 443.10 to 446.46
+``in_valid``     1      in   west   Metal3                             y 448.14
+``out_i``        12     out  east   Metal3                             y 401.94 to 420.42
+``out_q``        12     out  east   Metal3                             y 422.10 to 440.58
+``out_sym``      1      out  east   Metal3                             y 442.26
+``out_tag``      3      out  east   Metal3                             y 443.94 to 447.30
+``out_valid``    1      out  east   Metal3                             y 448.98
+``apb_pwdata``   32     in   south  Metal2 even bits, Metal4 odd bits  x 76.80 to 166.08
+``apb_paddr``    12     in   south  Metal2 even bits, Metal4 odd bits  x 168.96 to 200.64
+``apb_psel``     1      in   south  Metal2                             x 203.52
+``apb_penable``  1      in   south  Metal4                             x 206.40
+``apb_pwrite``   1      in   south  Metal2                             x 209.28
+``apb_pready``   1      out  south  Metal4                             x 212.16
+``apb_pslverr``  1      out  south  Metal2                             x 215.04
+``apb_prdata``   32     out  south  Metal4 even bits, Metal2 odd bits  x 217.92 to 307.20
+``scan_in``      9      in   south  Metal4 even bits, Metal2 odd bits  x 310.08 to 333.12
+``scan_out``     9      out  south  Metal2 even bits, Metal4 odd bits  x 336.00 to 359.04
+``scan_en``      1      in   south  Metal4                             x 361.92
+``test_mode``    1      in   south  Metal2                             x 364.80
+``rst_n``        1      in   south  Metal4                             x 367.68
+``pclk``         1      in   south  Metal2                             x 370.56
+``clk_dsp``      1      in   south  Metal4                             x 373.44
+===============  =====  ===  =====  =================================  ==================
+
+Run 37's final DEF holds the 89 port diodes of section Pins
+(``port_diode_1`` to ``port_diode_89``). The LEF of its views gives a diffusion area of 2.0154 um2
+at each of the 89 input pins and 0.7086 um2 at each of the 72 output pins,
+as in release 1.3.
+
+Power grid and feed points
+--------------------------
+
+The supply pins are TopMetal1 stripe pairs, built as in section Power:
+``VDD`` and ``VSS`` stripes 4.0 um wide across the core, each ``VSS``
+stripe 4.0 um west of a ``VDD`` stripe, Metal1 rails joined to them by via
+stacks, and Metal5 stripes over the six SRAMs only. The derivative has 11
+pairs at a pitch of 151.2 um, against 24 at 75.6 um in release 1.3. The
+table is written by ``scripts/pin_table.py`` from run 37's final DEF. The
+LEF check of run 37's views finds 11 TopMetal1 shapes on each of ``VDD``
+and ``VSS``, as in the DEF.
+
+======  =============  ===============  =============  ===============
+stripe  ``VDD`` x, um  ``VDD`` y, um    ``VSS`` x, um  ``VSS`` y, um
+======  =============  ===============  =============  ===============
+1       98.56          11.12 to 839.79  90.56          10.71 to 839.38
+2       249.76         11.12 to 839.79  241.76         10.71 to 839.38
+3       400.96         11.12 to 839.38  392.96         11.12 to 839.38
+4       552.16         11.12 to 839.38  544.16         11.12 to 839.38
+5       703.36         11.12 to 839.38  695.36         11.12 to 839.38
+6       854.56         11.12 to 839.38  846.56         11.12 to 839.38
+7       1005.76        11.12 to 839.38  997.76         11.12 to 839.38
+8       1156.96        11.12 to 839.38  1148.96        11.12 to 839.38
+9       1308.16        11.12 to 839.38  1300.16        11.12 to 839.38
+10      1459.36        11.12 to 839.38  1451.36        11.12 to 839.38
+11      1610.56        11.12 to 839.38  1602.56        11.12 to 839.38
+======  =============  ===============  =============  ===============
+
+The derivative's drop figure assumes the chip's TopMetal2 straps as in
+section Power, three horizontal straps over the block with vias at each
+crossing, here at 1/6, 1/2 and 5/6 of the derivative's die height. Each
+crossing is a feed point at the stripe's centre line, 33 a net
+(``signoff/ctr_compact_power.toml``, generated by ``make power_sources
+VARIANT=compact``). Runs 38 and 38g read this file.
+``scripts/power_sources.py`` on run 37's final DEF writes the same 66
+points as the committed file, its header line aside.
+
+===========  ===========  ==========  ==========
+strap        y, um        VDD points  VSS points
+===========  ===========  ==========  ==========
+1/6 height   141.75       11          11
+1/2 height   425.25       11          11
+5/6 height   708.75       11          11
+===========  ===========  ==========  ==========
