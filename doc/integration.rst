@@ -1384,3 +1384,39 @@ strap        y, um        VDD points  VSS points
 1/2 height   425.25       11          11
 5/6 height   708.75       11          11
 ===========  ===========  ==========  ==========
+
+Clocks of the derivative
+------------------------
+
+The derivative's clocks, periods and modes are those of section Clocks. Its
+trees are built from the same pins with release 1.3's settings. The
+insertion delay that the chip sees is the mean clock arrival at the block's
+registers of that clock (``clock_arrival_*`` of ``report.json``), measured
+by each sign-off run on its own extraction at each corner. Runs 38 and 38g
+give the same figures, in ``func`` and ``shift``, as runs 28 and 28g do.
+
+=========  ============  ====================  ======================  ====================
+clock      runs          slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
+=========  ============  ====================  ======================  ====================
+clk_dsp    38 and 38g    1.370 ns              0.881 ns                0.601 ns
+pclk       38 and 38g    1.041 ns              0.664 ns                0.447 ns
+clk_dsp    28 and 28g    1.458 ns              0.936 ns                0.636 ns
+pclk       28 and 28g    1.153 ns              0.731 ns                0.494 ns
+=========  ============  ====================  ======================  ====================
+
+Both trees reach 4,842 clock pins in the ``clocks`` check of runs 38 and
+28. The chip must take the derivative's insertion delays with the
+derivative, not release 1.3's. The largest offset of a port register's
+clock from the mean arrival of its clock (``port_skew_ns``) is 0.041 ns in
+runs 38 and 38g, against 0.038 ns in runs 28 and 28g.
+
+Timing
+------
+
+=====================================  ===========  ===========  ===========  ===========
+figure                                 run 38,      run 38g,     run 28,      run 28g,
+                                       142 MHz      160 MHz      142 MHz      160 MHz
+=====================================  ===========  ===========  ===========  ===========
+setup WNS, ``func``, slow corner       +0.910 ns    +0.120 ns    +0.863 ns    +0.073 ns
+hold WNS, ``func``, fast corner        +0.126 ns    +0.126 ns    +0.118 ns    +0.118 ns
+=====================================  ===========  ===========  ===========  ===========
