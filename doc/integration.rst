@@ -1420,3 +1420,132 @@ figure                                 run 38,      run 38g,     run 28,      ru
 setup WNS, ``func``, slow corner       +0.910 ns    +0.120 ns    +0.863 ns    +0.073 ns
 hold WNS, ``func``, fast corner        +0.126 ns    +0.126 ns    +0.118 ns    +0.118 ns
 =====================================  ===========  ===========  ===========  ===========
+
+Power by group
+--------------
+
+Runs 38 and 38g report the power as runs 28 and 28g do (section Power by
+group and unit): typical corner (1.20 V, 25 C), mode ``func``, ``workload``
+with ``clk_dsp`` at 7.04 ns at 142 MHz and ``g160_workload`` with
+``clk_dsp`` at 6.24 ns at 160 MHz, without glitch power.
+
+==============  ===========  ===========  ===========  ===========
+group, mW       run 38,      run 38g,     run 28,      run 28g,
+                142 MHz      160 MHz      142 MHz      160 MHz
+==============  ===========  ===========  ===========  ===========
+internal        22.68        25.51        22.91        25.77
+switching       14.93        16.79        15.06        16.94
+leakage         0.009        0.009        0.009        0.009
+clock           5.12         5.75         5.69         6.40
+sequential      15.90        17.89        15.89        17.88
+combinational   16.60        18.67        16.40        18.44
+macro (SRAMs)   0.001        0.001        0.001        0.001
+total           37.62        42.31        37.98        42.72
+==============  ===========  ===========  ===========  ===========
+
+The derivative takes 0.96% less than release 1.3 at each grade. Its signal
+wire is 1,955,444 um against 2,103,021 um (``wire_length_um`` of runs 38
+and 28), and its wire capacitance at the typical corner 272.7 pF against
+284.7 pF.
+
+IR drop of the derivative
+-------------------------
+
+The limit is the specification's 3% per rail. Runs 38 and 38g judge the
+drop as runs 28 and 28g do (section IR drop), with each rail held ideal at
+the 33 feed points of ``signoff/ctr_compact_power.toml`` instead of 72.
+
+==========  ================  ================  ================  ================  =====
+figure      run 38, 142 MHz   run 38g, 160 MHz  run 28, 142 MHz   run 28g, 160 MHz  limit
+==========  ================  ================  ================  ================  =====
+power       37.6 mW           42.3 mW           38.0 mW           42.7 mW           --
+VDD drop    0.202% (2.42 mV)  0.227% (2.72 mV)  0.058% (0.70 mV)  0.065% (0.78 mV)  3%
+VSS drop    0.158% (1.90 mV)  0.178% (2.14 mV)  0.062% (0.75 mV)  0.070% (0.84 mV)  3%
+==========  ================  ================  ================  ================  =====
+
+The drop of each rail is from the run's ``ir`` check. In runs 38 and 38g
+the worse rail is ``VDD``, whose drop is ``ir_drop_pct`` and ``ir_drop_mv``
+of ``report.json``. The worst ``VDD`` drop lies at ``u_sincos.s3_sin[8]``
+(run 38) and ``u_sincos.s3_sin[7]`` (run 38g), both near (350, 786) um, and
+the worst ``VSS`` drop at ``rebuffer17902`` (1681.8, 623.3 um) in both. The
+chip's drop up to the feed points adds to these figures, as in section IR
+drop.
+
+Register file
+-------------
+
+``make regfile VARIANT=compact`` and ``make regfile_g160 VARIANT=compact``
+time ``u_ctx`` port by port as in section Hand-off views. They ran on run
+37's final netlist with the parasitics of runs 38 and 38g
+(``SIGNOFF_OUT=build/signoff/r38-compact``, ``THREADS=4``), and wrote
+``reports/regfile_*.rpt`` of run 37. They ran in the copy of bbc687a of the
+hand-off views, where no stage ran. Setup is at the slow corner and hold at
+the fast corner. Hold is the same at both grades. In each session the
+block's worst slack equals the sign-off's ``report.json`` (difference
+0.0000 ns).
+
+==========  ==================  ==================  ==================
+port        setup, 142 MHz, ns  setup, 160 MHz, ns  hold, fast, ns
+==========  ==================  ==================  ==================
+RA          1.217               0.427               0.217
+RB          1.016               0.226               0.247
+RC          2.963               2.173               0.213
+RD          0.915               0.125               0.169
+WA          5.240               4.450               0.156
+WB          2.439               1.649               0.246
+WC          1.752               0.962               0.212
+WA gate     2.960               2.170               0.591
+WB gate     2.782               1.992               0.427
+WC gate     2.494               1.704               0.817
+==========  ==================  ==================  ==================
+
+Read port RD holds the file's worst setup slack at both grades, against RA
+at 0.863 and 0.073 ns in release 1.3 (run 29). The block's worst setup
+slack, 0.910 and 0.120 ns, lies outside the file. The file has 3,671 cells
+named ``u_ctx.*`` with 127,505.1 um2 (run 29: 3,669 and 127,499.7 um2), and
+its read multiplexer cells merged into other units take 11,692.0 um2. Its
+registers, clock gates and multiplexers have 379 hold buffers of 2,796.0 um2
+(run 29: 503 and 3,686.9 um2).
+
+Spare cells and scan chains
+---------------------------
+
+``flow/spares.tcl`` places 42 groups of the cells of section Spare cells in
+run 37: 798 cells and 9,449.4 um2, 1.51% of the placed logic's 626,855.2 um2
+before them (``reports/spares.rpt``). Twelve groups lie by the APB register
+bank, two by the port registers of the west, east and south edges each, and
+24 on an 8 by 4 grid over the core. The derivative uses no spare. Its 588
+spares that are not ties are free, and their open outputs are the 588
+drivers without parasitics of the SPEF check.
+
+The stitching step in run 37's placement log reports nine chains: chains 0
+to 6 of 485 flip-flops, chain 7 of 482 and chain 8 of 917, the lengths of
+release 1.3. No scan flush of run 37's final netlist is recorded here.
+
+Signals are routed on Metal2 to Metal5 (``wire_length_*`` of run 38), and
+the abstract LEF has obstructions on Metal1 to TopMetal1 and none on
+TopMetal2.
+The GDS holds no metal fill. Run 37's rows hold 41,873 filler cells. The
+chip's fill and density check cover the block as in section Layers and fill
+left to the chip.
+
+What holds for the derivative
+-----------------------------
+
+The derivative is built from release 1.3's RTL and constraint files, and
+only the layout's variant differs. Its synthesized netlist is run 27's. The
+following therefore hold for it unchanged, by construction: the ports and
+registers of Callirrhoe-CTR ports and registers, and the sections
+Constraints by mode, Timing exceptions, Port budgets, Drivers and loads,
+Reset, Test (ports, modes and use), SRAM BIST, Latencies (the cycle counts)
+and Carrier acquisition. The clock gates and their enables of section Power,
+Clock gates are RTL and hold too. Runs 38 and 38g also counted 14
+exceptions over the two modes of each grade, on 14,738 excepted endpoints of
+29,484, with the largest ``set_max_delay`` at 7.04 ns (run 38) and 6.25 ns
+(run 38g), as runs 28 and 28g did. Their bench measured an output latency of
+7 cycles, a loop latency of 12 cycles and 1.0 sample per cycle. No run of
+``make netlist_latency`` on run 37's final netlist is recorded here.
+
+The figures measured on a layout in the other sections are those of release
+1.3 and earlier releases, and do not describe the derivative. For the
+derivative, the figures of this section apply.
