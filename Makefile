@@ -249,6 +249,7 @@ CORRELATION ?= $(BUILD)/correlation
 CORRELATE_ENDPOINTS ?= 1000
 CORRELATE_MARGIN := $(shell sed -n 's/^set eco_setup_margin //p' flow/variants/$(VARIANT).tcl)
 CORRELATE_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' flow/eco.tcl)
+CORRELATE_FAST_SCALE := $(shell sed -n 's/^set fast_capacitance_scale //p' flow/variants/$(VARIANT).tcl)
 CORRELATE_COMMAND = make $@ VARIANT=$(VARIANT) BUILD=$(BUILD) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) CORRELATION=$(CORRELATION)
 
 # one table of scripts/correlate.tcl: check, corner, mode, table file name without .tsv
@@ -274,7 +275,7 @@ correlate_hold:
 	$(call correlate_table,hold,fast,func,hold_func)
 	$(call correlate_table,hold,fast,shift,hold_shift)
 	python3 scripts/correlate_summary.py $(CORRELATION)/hold_func.tsv $(CORRELATION)/hold_shift.tsv \
-		--margin $(CORRELATE_HOLD_MARGIN) \
+		--margin $(CORRELATE_HOLD_MARGIN) --fast-scale $(CORRELATE_FAST_SCALE) \
 		--signoff-facts $(CORRELATE_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_fast)/sta.tsv \
 		--signoff-facts $(CORRELATE_SIGNOFF)/timing/shift/$(SIGNOFF_CORNER_fast)/sta.tsv \
 		--command "$(CORRELATE_COMMAND)" > $(CORRELATION)/correlation_hold.rst

@@ -155,9 +155,10 @@ read_spef -corner $corner $::env(FLOW_SPEF)
 time_again a
 
 # (c) the routed wires extracted and read by the flow's own procedure, where one is named: scaled at the slow corner,
-# as extracted at the fast one
+# and at the fast one by the layout's variant (VARIANT, flow/variants)
 set extraction [expr {[info exists ::env(FLOW_EXTRACTION)] ? $::env(FLOW_EXTRACTION) : ""}]
 if {$extraction ne ""} {
+    source flow/variants/$::env(VARIANT).tcl
     source $extraction
     extract_wires $::env(EXTRACTION_SPEF)
     time_again c

@@ -114,14 +114,15 @@ def heading(text, level):
     return [text, "=-~^"[level] * len(text), ""]
 
 
-def summarize(path, facts_path, margin, level):
+def summarize(path, facts_path, margin, fast_scale, level):
     """The sections of one table, their headings at the given level."""
     rows_all, endpoints, nets = read_table(path)
     source, (check, corner, mode) = read_source(path)
     timed_c = all(row["slack_c"] for row in endpoints)
     roles = sorted({row["check"] for row in endpoints})
     reading = ("scaled as the flow reads it at this corner" if corner == "slow"
-               else "unscaled, as the flow reads it at this corner")
+               else "unscaled, as the flow reads it at this corner" if fast_scale == 1.0
+               else f"its capacitance scaled by {fast_scale:g}, as the flow reads it at this corner")
     out = [f"Table: {source}.", ""]
     out += [f"The table holds the {len(endpoints):,} {check} endpoints ({words(roles)} checks) with the least "
             f"slack on sign-off's parasitics (b), each once, at the {corner} corner in mode ``{mode}``. Slack (a) is "
@@ -218,6 +219,8 @@ def main():
     parser.add_argument("--signoff-facts", action="append", default=[],
                         help="the sign-off run's timing facts of each table's mode and corner, in the tables' order")
     parser.add_argument("--margin", type=float, required=True, help="the ECO stage's margin of the check in ns")
+    parser.add_argument("--fast-scale", type=float, default=1.0,
+                        help="the capacitance scale at which the flow reads the fast corner (flow/variants)")
     parser.add_argument("--command", required=True, help="the command that made the tables, for the header")
     arguments = parser.parse_args()
     if arguments.signoff_facts and len(arguments.signoff_facts) != len(arguments.tables):
@@ -234,10 +237,10 @@ def main():
     facts = arguments.signoff_facts or [None] * len(arguments.tables)
     for path, facts_path in zip(arguments.tables, facts):
         if len(arguments.tables) == 1:
-            out += summarize(path, facts_path, arguments.margin, 1)
+            out += summarize(path, facts_path, arguments.margin, arguments.fast_scale, 1)
         else:
             out += heading(f"Mode {read_source(path)[1][2]}", 1)
-            out += summarize(path, facts_path, arguments.margin, 2)
+            out += summarize(path, facts_path, arguments.margin, arguments.fast_scale, 2)
     # prose is wrapped; tables and the literal command are not
     out = [text if "\n" in text or text.startswith(" ") else paragraph(text) for text in out]
     print("\n".join(out).rstrip())
