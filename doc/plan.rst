@@ -2011,6 +2011,105 @@ Reasons:
   its pins to the capture registers. That wire does not lengthen in the
   smaller band.
 
+Candidates and choice
+---------------------
+
+Three candidates were judged at placement and global route. Each was then
+taken on to a routed layout, since the flow gives no power estimate before
+routing and the sign-off's power check found no routed net in a
+global-route DEF (run 35). Setup is at 6.25 ns, slow corner, on the flow's
+estimates at placement and global route and on ``flow/extraction.tcl``
+after routing; hold at the fast corner. Power is ``signoff run --only
+power`` on the routed layout (142 MHz, ``workload``, typical corner).
+
+=================================  ==============  ==============  ==============
+figure                             A (run 34)      compact (37)    B (run 36)
+=================================  ==============  ==============  ==============
+die, um                            1701.12 x       1701.12 x       1663.20 x
+                                   850.50          850.50          831.60
+die area, um2                      1,446,802.6     1,446,802.6     1,383,117.1
+stripe pairs, first from core      11, 20.00 um    11, 73.28 um    11, 54.32 um
+utilization, placement             68.30%          68.30%          71.47%
+utilization, routed                70.33%          70.64%          73.61%
+placed setup                       +0.157 ns       +0.152 ns       +0.156 ns
+global-route setup                 +0.118 ns       -0.100 ns       +0.123 ns
+gcell edges over adjusted cap.     2 (free)        0               0
+half-perimeter wire, global route  1,791,473 um    1,786,960 um    1,735,420 um
+hold buffers, global route         425             420             434
+setup before ECO, extracted        -0.010 ns       -0.168 ns       -0.108 ns
+setup after ECO, extracted         +0.045 ns       +0.057 ns       +0.002 ns
+hold after ECO, extracted          +0.119 ns       +0.133 ns       +0.123 ns
+hold buffers, routed               918             1,123           1,133
+power, 142 MHz                     37.377 mW (39)  37.619 mW (38)  37.341 mW (39)
+=================================  ==============  ==============  ==============
+
+Run 34 is ``make global_route VARIANT=compact THREADS=8`` at 9bd1098, whose
+stripes start 20 um from the west core edge as in variant ``ctr``; its
+routed layout was built from the same commit at 4 threads, with the same
+figures to global route. Run 36 is ``make finish VARIANT=compact_b
+THREADS=3`` at 704a5a0. Run 37 is the derivative's layout, ``make finish
+VARIANT=compact THREADS=8`` at 704a5a0.
+
+Reading the three:
+
+* Congestion is no limit at either outline. Candidate A's global route left
+  2 gcell edges one track over the adjusted capacity, each with free tracks,
+  in ``u_ctx``, ``u_acq`` and ``u_cloop`` in the band; run 27 left 11. With
+  the stripes moved (run 37) and in the smaller outline (run 36), none.
+  The placed pictures (``runs/r34-placed.png``, ``runs/r36-placed.png``,
+  ``runs/r37-placed.png``) show cells over every row at each candidate, with
+  small unfilled patches and no empty region.
+* Timing is set by a few long paths, not by the outline. At run 37's global
+  route the worst path is ``u_fd4.s6_z2_q`` to ``u_acq.s7_metric``, 38
+  cells of the fourth-power detector's metric, with its capture clock
+  0.132 ns earlier than its launch clock; the ECO stage repaired it from
+  -0.168 ns to +0.057 ns on extracted wires. In candidate B the ECO stage
+  stopped at +0.002 ns, below its margin of 0.04 ns: the smaller outline
+  leaves the repair less room (73.61% routed utilization).
+* Power differs by 0.28 mW at most between the three (0.7%). Run 37 is the
+  highest: its ECO stage repaired from -0.168 ns and its layout holds 1,123
+  hold buffers (A: 918). Candidate B's 3% less wire than A saved 0.04 mW.
+
+Choice: variant ``compact``, 1701.12 x 850.50 um, with the stripes of the
+section Power grid. It is the largest outline within 1,450,000 um2, and the
+only candidate whose ECO stage met its margin with the grid chosen from the
+drop analysis. Candidate A, on the same outline, met the margin too, with
+0.24 mW less power, but its stripes leave the east 126.56 um of the core
+without a stripe, more than half the pitch that the drop analysis assumed.
+Candidate B is 4.4% smaller but missed the ECO margin of 0.04 ns at
+6.25 ns, so it would not close at both grades with the same margins.
+
+Result
+------
+
+Run 37 is the derivative's layout. Sign-off runs 38 (``signoff/ctr_compact.toml``,
+142 MHz) and 38g (``signoff/ctr_compact_g160.toml``, 160 MHz) gave SIGNOFF PASS,
+30 checks passed each. Against the expected figures and run 27:
+
+=================================  ================  ==============  ================
+figure                             run 27 (28, 28g)  expected        run 37 (38, 38g)
+=================================  ================  ==============  ================
+routed utilization                 59.81%            70.6%           70.64%
+signal wire                        2,103,021 um      1,950,000 um    1,955,444 um
+wire capacitance, typical          284.7 pF          --              272.7 pF
+global-route overflow              none              none            none
+setup, 6.25 ns, slow               +0.073 ns         +0.04 ns        +0.120 ns
+setup, 7.04 ns, slow               +0.863 ns         --              +0.910 ns
+hold, fast                         +0.118 ns         --              +0.126 ns
+power, 142 MHz                     37.98 mW          37.0 to 37.98   37.62 mW
+power, 160 MHz                     42.72 mW          41.6 to 42.72   42.31 mW
+IR drop, worst rail, 160 MHz       0.070%            0.18 to 0.22%   0.227%
+``clk_dsp`` mean arrival, slow     1.458 ns          at most run 27  1.370 ns
+clock skew (sign-off's figure)     0.101 ns          same order      0.152 ns
+=================================  ================  ==============  ================
+
+The wire fell by 7.0%, as expected, but its capacitance by 4.2% only, and
+switching power by 0.13 mW (142 MHz). Most of the 0.36 mW saved at 142 MHz
+is in the clock trees' buffers (5.56 to 4.99 mW, runs/r38-power.rst); the
+repair cells rose by 0.31 mW. The worst drop at 160 MHz is 0.227% (2.73 mV),
+0.007 points above the estimate's high end (runs/r38-ir.rst). The clock skew
+rose from 0.101 to 0.152 ns at the same tree settings.
+
 RTL freeze and outline
 ======================
 
