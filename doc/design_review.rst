@@ -1170,3 +1170,254 @@ under legal use.
   ran only in the register bank's directed harness, which is not part of the
   repository and ran before the ECO, so no run checks ``setup_word`` in that
   case (AR-10).
+
+Review of release 1.4's derivative
+----------------------------------
+
+Release 1.4 adds ``ctr_compact``, a second layout of the block in a 2:1
+outline of at most 1,450,000 um2, beside release 1.3's layout. This review
+worked the cases below against the statement of work and the architecture.
+It read the plan's section Compact derivative with all its subsections;
+``signoff/ctr_compact.limits.toml``, ``scripts/compact_limits.py``,
+``tests/limits/test_compact_limits.py``, ``runs/limits-check.rst`` and
+``signoff/ctr.limits.toml``; the sign-off configurations of both layouts
+and ``signoff/ctr_compact_power.toml``; ``flow/variants/ctr.tcl``,
+``compact.tcl`` and ``compact_b.tcl`` and ``git diff 6280465 HEAD -- flow
+Makefile scripts/floorplan_targets.tcl``; ``runs/r27-correlation.rst``,
+``runs/r27-correlation-hold.rst``, ``runs/r37-correlation.rst``,
+``runs/r37-correlation-hold.rst``, ``flow/extraction.tcl`` and
+``flow/eco.tcl``; ``runs/r28-ir.rst`` and ``runs/r38-ir.rst`` (tables and
+findings); the integration notes, section Compact derivative ctr_compact;
+the ``report.json`` and logs of runs 38, 38g and both runs 39; the reports
+of ``build/r37``, ``build/candA`` and ``build/ctr_compact_b``. It did not
+read ``scripts/ir_drop.py`` or ``scripts/pin_table.py``.
+
+It ran, outside the repository: the limits test on a copy of HEAD (5 tests,
+OK) and on three altered copies (``ir_drop_pct`` 4.0 and a max of
+1,450,001 um2 fail as recorded; a generator whose area is 150 um2 low
+passes, D-6); ``flow/gds.py`` on run 37's final DEF, and a record by record
+comparison of its output with run 37's GDS; Python probes of the final DEFs
+of runs 27 and 37 and of candidate A (rail ends against via stacks, stripe
+centres, pins by edge); SHA-256 of final DEFs, netlists and flow SPEF files;
+``make -n early VARIANT=compact`` and ``make -n test``. It read, and did not
+run, the build of run 41 (``make signoff`` in a copy of f7c6ff0, still
+running then). It did not run the sign-off command, the bench, any stage of
+``build/r37``, ``make correlate`` or ``scripts/ir_drop.py``, and no IR drop
+of candidate A.
+
+Confirmed without a case: ``signoff/ctr.limits.toml`` equals the locked copy,
+and the derivative's limits differ from it in the two generated header lines
+and the ``die_area_um2`` goal alone; the 160 MHz configuration of the
+derivative differs from its 142 MHz one as ``signoff/ctr_g160.toml`` does
+from ``signoff/ctr.toml``; the plan's outline recomputes (225 rows of
+3.78 um, 3,544 sites of 0.48 um, 1,446,802.56 um2, core 1666.56 x
+827.82 um, starting utilization 66.09%, band 590.26 um, west region
+376.32 um), and the SRAM corners and TopMetal1 stripe centres of run 37's
+DEF are the plan's; the 163 pins of run 37 keep the names, edges, layers and
+order along each edge of run 27's; nothing under ``rtl/``, ``tb/`` or
+``constraints/`` and no line of ``design.json`` changed since 6280465; runs
+38 and 38g read ``build/r37/final.def`` and gave SIGNOFF PASS with 30
+checks passed, 37.619 and 42.312 mW against 37.983 and 42.720 mW, VDD drop
+0.2017% and 0.2271%, setup +0.910 and +0.120 ns, hold +0.126 ns, a die of
+1,446,802.56 um2 at 2.0001:1; run 37's GDS, streamed by an 8-thread build,
+equals a new stream of its final DEF record for record, the date records
+aside, and the final DEF, netlist and flow SPEF of ``build/r37`` (4 threads)
+and ``build/ctr_compact`` (2 threads) are the same files; the copy of
+f7c6ff0 that run 41 builds gave release 1.3's final DEF, netlist and flow
+SPEF equal to run 27's by SHA-256 and its GDS equal record for record, the
+dates aside, and from f7c6ff0 to HEAD only the correlation lines of the
+``Makefile`` and ``scripts/correlate.tcl`` changed; the candidates' setup
+at global route and setup and hold after the ECO stage match the summaries in
+``build/candA``, ``build/r37`` and ``build/ctr_compact_b``, and their power
+the ``report.json`` of runs 38 and 39; the ECO setup margin of 0.04 ns
+covers run 27's greatest optimism of 0.035 ns and holds at 1,000 of 1,000
+endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
+1,000 in each mode (greatest +0.026 ns at a scale of 0.88); run 37 holds
+1,123 hold buffers, 1.71% of its cell area; the drop estimate of
+``runs/r28-ir.rst`` recomputes to 2.12 to 2.64 mV from its factors 2.36 and
+4.72.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run
+   * - D-1
+     - The choice rejects candidate A because its stripes leave the east
+       126.56 um of the core without a stripe, more than half the pitch.
+       Run 37's grid leaves longer rail ends. The rails west of both SRAM
+       rows end at the keep-out (x 383.52 um), 133.76 um (``VDD``, last
+       stack at x 249.76 um) and 141.76 um (``VSS``, x 241.76 um) from
+       their last stack, against 126.56 and 134.56 um at candidate A's east
+       edge. In run 37 each of the 110 rails of each net has an end more
+       than 75.6 um (half the pitch) past its last stack, since the
+       ``VDD`` west ends and the ``VSS`` east ends lie 81.28 um past it. In
+       candidate A, 75 of 110 do. The comment "no farther than half a
+       pitch" in ``flow/variants/compact.tcl`` holds only for the stripe
+       nearer each core edge. The derivative's worst drop lies at such a
+       rail end.
+       Candidate A's drop was never run (run 39 ran power alone). At global
+       route, the stage the plan names for judging, compact ranked last in
+       setup (-0.100 ns against +0.118 and +0.123 ns).
+     - medium
+     - Open
+     - An IR drop run of candidate A's routed layout (``build/candA``) at
+       both grades, reported by ``scripts/ir_drop.py`` beside runs 38 and
+       38g, and the choice restated on the measured drops
+   * - D-2
+     - About half of the derivative's worst drop is taken by difference. At
+       the ``VDD`` worst pin of run 38 the path gives stripe 0.296, stack
+       0.560 and rail 0.395 mV, and 1.169 of 2.420 mV (48%) at 10 joints
+       through pin shapes. At the ``VSS`` worst pin it is 0.982 of
+       1.897 mV (52%). At 160 MHz it is 1.317 of 2.725 mV and 1.109 of
+       2.139 mV. ``runs/r28-ir.rst`` states that it does not explain such
+       steps (0.343 mV in 2.7 um of rail in run 28). Release 1.3's two
+       worst pins have none, so its worst drop is explained and the
+       derivative's only in part.
+     - medium
+     - Open
+     - A record of runs 38 and 38g that names the resistance behind the
+       joints on the two worst paths and closes each split without a rest
+   * - D-3
+     - CI does not touch the derivative's layout. ``make test`` runs with
+       ``VARIANT`` ctr only (``make -n test`` names no compact target), so
+       ``place_check``, ``targets``, ``early``, ``equivalence``,
+       ``scan_flush`` and ``xcheck`` never run on it there. ``make early``
+       ignores ``VARIANT``: ``make -n early VARIANT=compact`` runs
+       ``signoff/ctr.toml`` and ``signoff/ctr_g160.toml`` on the
+       derivative's ``place.def`` into ``build/signoff/ctr.early``. The
+       derivative's two configurations are first read by a full sign-off,
+       and the compact outline check of ``scripts/floorplan_targets.tcl``
+       runs only in ``make signoff``.
+     - medium
+     - Open
+     - ``make test`` with the derivative's placement, ``place_check``,
+       ``targets`` and ``early`` on ``signoff/ctr_compact.toml`` and
+       ``signoff/ctr_compact_g160.toml``, seen in a CI log
+   * - D-4
+     - The project's own scripts on run 37 have no record. ``build/r37``
+       holds SCAN PASS (9 chains, 949 shifts, 0 mismatches), XCHECK PASS on
+       the RTL and the final netlist, NETLIST LATENCY PASS (7 and 12 cycles,
+       1.0 sample a cycle) and the floorplan and scan targets of its
+       floorplan and placement with no fault. No file in ``runs/`` reports them, and the integration
+       notes, section Compact derivative ctr_compact, state that no scan
+       flush and no ``make netlist_latency`` of run 37 is recorded. The
+       statement of work asks for both latencies measured on the signed-off
+       netlist, and sign-off needs those scripts to pass.
+     - medium
+     - Open
+     - A record of ``scan_flush``, ``xcheck``, ``targets`` and
+       ``netlist_latency`` on run 37's final netlist, or of ``make
+       signoff_layout VARIANT=compact``
+   * - D-5
+     - The fast corner's scale of 0.88 rests on no committed correlation of
+       run 27. The plan ties it to run 27's hold optimism of 0.105 ns
+       (``scan_in[6]`` to ``u_ctx.g_channel[2].stored_c[119]``). That
+       record puts the difference in net delay: nets of 500 um or more read
+       67.0 ps in the flow against 35.6 ps at sign-off, which a 12%
+       capacitance scale closes only in part. R-6 names a one-off run at
+       0.88 that was not committed. On run 37 the scale moves the greatest
+       difference from +0.029 ns (a) to +0.026 ns (c) only.
+     - low
+     - Open
+     - ``make correlate_hold VARIANT=compact BUILD=build/ctr`` against run
+       28g (run 27 at 0.88), committed beside
+       ``runs/r27-correlation-hold.rst``
+   * - D-6
+     - The limits test cannot see a wrong window in a regenerated file. With
+       the generator's area set 150 um2 low and the file regenerated, all 5
+       tests pass with min 1,446,651 and max 1,446,654 um2, which excludes
+       run 37's die of 1,446,802.56 um2. ``test_window_has_the_locked_form``
+       checks the window rule on the locked outline, and no test holds the
+       derived goal to the die of ``flow/variants/compact.tcl``. Only the
+       next sign-off's goals check would see it.
+     - low
+     - Open
+     - A test that reads the die of ``flow/variants/compact.tcl`` on its own
+       and requires it inside the derived goal, seen to fail on this copy
+   * - D-7
+     - ``make signoff`` does not run the limits test. The derivative's
+       ``lock`` check passes with "this configuration includes no locked
+       \*.limits.toml, so its limits are its own" (run 38's log), so a full
+       sign-off at a commit whose derived limits were edited by hand would
+       judge against them. Only ``make test`` guards the file.
+     - low
+     - Open
+     - ``make signoff_layout`` runs ``limits_check`` before the sign-off
+       runs, seen to stop on an altered copy
+   * - D-8
+     - Figures of the drop findings do not match their sources.
+       ``runs/r38-ir.rst`` gives rail ends "up to 104 um from a stack" at
+       the SRAM rows' west edge, where the DEF gives 133.76 um (``VDD``)
+       and 141.76 um (``VSS``). It gives the ``VSS`` rest of 0.982 mV as
+       "one joint", where its table gives 11. It says run 27's pitch "put a
+       stripe within 38 um of every rail end", where run 27's east rail
+       ends lie 43.28 um (``VDD``) and 51.28 um (``VSS``) from the last
+       stack. The plan's Result gives 0.227% as "0.007 points above the
+       estimate's high end", which is the ``VSS`` estimate at 160 MHz
+       (2.64 mV). Against its own estimate the ``VDD`` pin is 0.37 mV (15%)
+       above at 160 MHz and 0.30 mV above at 142 MHz, and it lies at a rail
+       end, which the estimate did not model.
+     - low
+     - Open
+     - The texts corrected against ``build/r37/final.def``,
+       ``build/ctr/final.def`` and the tables of ``runs/r38-ir.rst``
+   * - D-9
+     - The plan names the wrong build and run for two figures. Section
+       Candidates and choice gives run 37 as ``make finish VARIANT=compact
+       THREADS=8`` at 704a5a0. The stage stamps of ``build/r37`` record
+       4 threads, and the integration notes give ``THREADS=4`` with the
+       stamps of bbc687a and the GDS of the earlier 8-thread build. Section
+       Placement, clock trees and the ECO stage gives 1.437 ns as run 27's
+       ``clk_dsp`` mean arrival. That is run 23's figure. Run 28 gives
+       1.458 ns, the figure of section Result.
+     - low
+     - Open
+     - The plan's sentences corrected against the stamps of ``build/r37``
+       and ``runs/r27-release.rst``
+   * - D-10
+     - Two files describe runs that do not match them.
+       ``flow/variants/compact_b.tcl`` says candidate B is "judged at
+       placement and global route only", while run 36 is ``make finish
+       VARIANT=compact_b`` and run 39 signs off its power.
+       ``runs/limits-check.rst`` ran on "a copy of 85e2def", which no commit
+       of main holds. 9eec8af holds the same limits, generator and test.
+     - low
+     - Open
+     - The header and the record corrected; ``git merge-base
+       --is-ancestor`` of each cited commit against main
+   * - D-11
+     - The runs table in ``runs/README.rst`` ends at run 33. Runs 34 to 39
+       have no rows. Run 35, the failed power check on a global-route DEF
+       that decided to route every candidate, has no record. Two power runs
+       carry the number 39 (``build/signoff/r39-candA-power`` and
+       ``r39-candB-power``).
+     - low
+     - Open
+     - Rows 34 to 39 in ``runs/README.rst``, one number a run, and a record
+       of run 35
+   * - D-12
+     - ``README.md``, section Build, still describes ``make signoff`` as
+       ``signoff/ctr.toml`` and ``signoff/ctr_g160.toml`` on one layout in
+       about 70 minutes. The ``Makefile`` now builds and signs off both
+       layouts, one after the other. No line of ``README.md`` names the
+       derivative.
+     - low
+     - Open
+     - ``README.md`` with the derivative's targets and results and the
+       present ``make signoff``
+   * - D-13
+     - The choice says candidate B "would not close at both grades with the
+       same margins". B's ECO stage ended at +0.002 ns on the flow's
+       extraction at 6.25 ns, under the 0.04 ns margin. On run 37 the flow
+       reads at most 0.014 ns more than sign-off and a median of 0.032 ns
+       less (``runs/r37-correlation.rst``), and no sign-off timing run of B
+       exists. B's closure at 160 MHz is not shown either way.
+     - low
+     - Open
+     - The sentence held to the flow's margin, or a sign-off timing run of
+       run 36 at 160 MHz
