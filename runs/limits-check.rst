@@ -6,10 +6,11 @@ Limits of the derivative ctr_compact: the test on bad inputs
 ``signoff/ctr.limits.toml``. Both files are parsed. Every key, table and
 array entry must be equal except the ``die_area_um2`` goal, whose max must
 be at most 1,450,000 um2, and the committed file must equal the output of
-``scripts/compact_limits.py``. Each run below used a copy of 85e2def in a
+``scripts/compact_limits.py``. Each run below used a copy of the files of
+9eec8af, as made on a branch that did not yet hold the variant file, in a
 folder outside the repository. The copy was given the variant file
-``flow/variants/compact.tcl`` (die 1701.12 x 850.50 um), which 85e2def does
-not hold yet. Then one line was changed. Command, from the copy's root::
+``flow/variants/compact.tcl`` (die 1701.12 x 850.50 um). Then one line was
+changed. Command, from the copy's root::
 
     python3 -m unittest discover -s tests/limits
 
@@ -74,3 +75,22 @@ The test then errors in ``test_committed_file_is_the_generators_output`` with
 the same message (FAILED (errors=1), exit 1). Without
 ``flow/variants/compact.tcl`` the same test errors with FileNotFoundError
 (exit 1).
+
+A generator that gets the area wrong
+------------------------------------
+
+Design review case D-6: a generator whose area is 150 um2 low, with the file
+regenerated from it, must fail the test. The test
+``test_window_holds_the_variants_die`` reads the die of
+``flow/variants/compact.tcl`` without the generator and requires the window
+to hold it. In a copy of aaa7398 with that test, ``area()`` of
+``scripts/compact_limits.py`` was made to return 150 um2 less and the file
+regenerated (window 1,446,651 to 1,446,654 um2).
+``python3 -m unittest discover -s tests/limits`` gave FAILED (failures=2),
+exit 1::
+
+    FAIL: test_window_has_the_locked_form
+    FAIL: test_window_holds_the_variants_die
+    AssertionError: 1446802.5599999998 not less than or equal to 1446654.0
+
+On the unchanged copy the six tests pass.

@@ -53,6 +53,15 @@ class CompactLimits(unittest.TestCase):
         width, height = re.search(r"(\d+\.\d+) x (\d+\.\d+) um =", SOURCE.read_text()).groups()
         self.assertEqual(generator.window(generator.area(width, height)), (source["min"], source["max"]))
 
+    def test_window_holds_the_variants_die(self):
+        # the die of flow/variants/compact.tcl, read here without the generator
+        text = (ROOT / "flow/variants/compact.tcl").read_text()
+        width = float(re.search(r"^set die_width (\S+)$", text, re.M).group(1))
+        height = float(re.search(r"^set die_height (\S+)$", text, re.M).group(1))
+        _, derived = split_outline(self.derived)
+        self.assertLessEqual(derived["min"], width * height)
+        self.assertLessEqual(width * height, derived["max"])
+
     def test_committed_file_is_the_generators_output(self):
         variant = (ROOT / generator.VARIANT).read_text()
         self.assertEqual(DERIVED.read_text(), generator.render(SOURCE.read_text(), variant))
