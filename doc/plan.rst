@@ -1964,7 +1964,8 @@ Placement, clock trees and the ECO stage
   spacing chosen by the builder). Those settings are set by the library and
   the sinks, not by the outline. The trees span 15% less area, so the
   insertion delay is expected at or below run 27's (``clk_dsp`` mean
-  arrival 1.437 ns at the slow corner), with skew of the same order.
+  arrival 1.458 ns at the slow corner, sign-off run 28), with skew of the
+  same order.
 * The ECO stage's setup margin is 0.04 ns: the flow's greatest optimism
   against sign-off over run 27's worst 1,000 setup endpoints at 6.25 ns
   (0.035 ns, runs/r27-correlation.rst) rounded up. The fast corner reads
@@ -2022,33 +2023,39 @@ estimates at placement and global route and on ``flow/extraction.tcl``
 after routing; hold at the fast corner. Power is ``signoff run --only
 power`` on the routed layout (142 MHz, ``workload``, typical corner).
 
-=================================  ==============  ==============  ==============
-figure                             A (run 34)      compact (37)    B (run 36)
-=================================  ==============  ==============  ==============
-die, um                            1701.12 x       1701.12 x       1663.20 x
-                                   850.50          850.50          831.60
-die area, um2                      1,446,802.6     1,446,802.6     1,383,117.1
-stripe pairs, first from core      11, 20.00 um    11, 73.28 um    11, 54.32 um
-utilization, placement             68.30%          68.30%          71.47%
-utilization, routed                70.33%          70.64%          73.61%
-placed setup                       +0.157 ns       +0.152 ns       +0.156 ns
-global-route setup                 +0.118 ns       -0.100 ns       +0.123 ns
-gcell edges over adjusted cap.     2 (free)        0               0
-half-perimeter wire, global route  1,791,473 um    1,786,960 um    1,735,420 um
-hold buffers, global route         425             420             434
-setup before ECO, extracted        -0.010 ns       -0.168 ns       -0.108 ns
-setup after ECO, extracted         +0.045 ns       +0.057 ns       +0.002 ns
-hold after ECO, extracted          +0.119 ns       +0.133 ns       +0.123 ns
-hold buffers, routed               918             1,123           1,133
-power, 142 MHz                     37.377 mW (39)  37.619 mW (38)  37.341 mW (39)
-=================================  ==============  ==============  ==============
+=================================  ===============  ===============  ===============
+figure                             A (run 34)       compact (37)     B (run 36)
+=================================  ===============  ===============  ===============
+die, um                            1701.12 x        1701.12 x        1663.20 x
+                                   850.50           850.50           831.60
+die area, um2                      1,446,802.6      1,446,802.6      1,383,117.1
+stripe pairs, first from core      11, 20.00 um     11, 73.28 um     11, 54.32 um
+utilization, placement             68.30%           68.30%           71.47%
+utilization, routed                70.33%           70.64%           73.61%
+placed setup                       +0.157 ns        +0.152 ns        +0.156 ns
+global-route setup                 +0.118 ns        -0.100 ns        +0.123 ns
+gcell edges over adjusted cap.     2 (free)         0                0
+half-perimeter wire, global route  1,791,473 um     1,786,960 um     1,735,420 um
+hold buffers, global route         425              420              434
+setup before ECO, extracted        -0.010 ns        -0.168 ns        -0.108 ns
+setup after ECO, extracted         +0.045 ns        +0.057 ns        +0.002 ns
+hold after ECO, extracted          +0.119 ns        +0.133 ns        +0.123 ns
+hold buffers, routed               918              1,123            1,133
+power, 142 MHz                     37.377 mW (39a)  37.619 mW (38)   37.341 mW (39b)
+=================================  ===============  ===============  ===============
 
 Run 34 is ``make global_route VARIANT=compact THREADS=8`` at 9bd1098, whose
 stripes start 20 um from the west core edge as in variant ``ctr``; its
 routed layout was built from the same commit at 4 threads, with the same
 figures to global route. Run 36 is ``make finish VARIANT=compact_b
 THREADS=3`` at 704a5a0. Run 37 is the derivative's layout, ``make finish
-VARIANT=compact THREADS=8`` at 704a5a0.
+VARIANT=compact`` at 704a5a0: built at 8 threads to GDS, then rebuilt in
+place at 4 threads by ``make power_sources VARIANT=compact``, whose default
+thread count changed the stages' stamps; the signed-off DEF, netlist and
+SPEF are the 4-thread build's, equal byte for byte to a later 2-thread
+rebuild, and the GDS is the 8-thread build's, equal to a fresh stream of the
+DEF but for its dates (runs/r37-release.rst). Runs 39a and 39b are the
+power checks of the routed candidates A and B.
 
 Reading the three:
 
@@ -2076,8 +2083,10 @@ only candidate whose ECO stage met its margin with the grid chosen from the
 drop analysis. Candidate A, on the same outline, met the margin too, with
 0.24 mW less power, but its stripes leave the east 126.56 um of the core
 without a stripe, more than half the pitch that the drop analysis assumed.
-Candidate B is 4.4% smaller but missed the ECO margin of 0.04 ns at
-6.25 ns, so it would not close at both grades with the same margins.
+Candidate B is 4.4% smaller but its ECO stage missed the margin of
+0.04 ns at 6.25 ns (+0.002 ns on the flow's extraction). B was not signed
+off; choosing it would need SIGNOFF PASS at both grades with the margins of
+the others, which no run has shown.
 
 Result
 ------
@@ -2106,8 +2115,11 @@ clock skew (sign-off's figure)     0.101 ns          same order      0.152 ns
 The wire fell by 7.0%, as expected, but its capacitance by 4.2% only, and
 switching power by 0.13 mW (142 MHz). Most of the 0.36 mW saved at 142 MHz
 is in the clock trees' buffers (5.56 to 4.99 mW, runs/r38-power.rst); the
-repair cells rose by 0.31 mW. The worst drop at 160 MHz is 0.227% (2.73 mV),
-0.007 points above the estimate's high end (runs/r38-ir.rst). The clock skew
+repair cells rose by 0.31 mW. The worst drop at 160 MHz is 0.227% (2.73 mV,
+VDD), 0.37 mV above the estimate for VDD at 160 MHz (2.36 mV) and 0.007
+points above the estimate's high end, which was VSS's (runs/r38-ir.rst). The
+estimate took the worst pin mid-span; the derivative's worst pins lie at
+rail ends fed from one side. The clock skew
 rose from 0.101 to 0.152 ns at the same tree settings.
 
 RTL freeze and outline

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one layout of block ``ctr``. Setup WNS and TNS are at the slow
+Each row is one layout of block ``ctr``; from run 34 on, a row names the
+derivative ``ctr_compact`` (variant ``compact``) or a candidate outline for
+it where it is one. Setup WNS and TNS are at the slow
 corner, hold WNS at the fast corner. Overflow counts gcell edges over the
 global router's adjusted capacity after repair. DRC counts the detailed
 router's markers. Area is the standard-cell area without fill, in um2; the
@@ -57,6 +59,19 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 32     b73b500  release (so)   +0.863     0        +0.118     --        0     676,989  ``r27-release.rst``
 32g    b73b500  160 MHz (so)   +0.073     0        +0.118     --        0     676,989  ``r27-release.rst``
 33     b73b500  release (so)   +0.863     0        +0.118     --        0     676,989  ``r27-release.rst``
+34     9bd1098  GR, cand. A    +0.118     0        +0.100     2         --    669,601  ``r37-release.rst``
+34     9bd1098  GDS, cand. A   +0.045     0        +0.119     --        0     673,396  ``r37-release.rst``
+35     9bd1098  power (so)     --         --       --         --        --    --       ``r37-release.rst``
+36     704a5a0  GR, cand. B    +0.123     0        +0.101     0         --    667,650  ``r37-release.rst``
+36     704a5a0  GDS, cand. B   +0.002     0        +0.123     --        0     672,874  ``r37-release.rst``
+37     704a5a0  GR, compact    -0.100     -0.261   +0.101     0         --    672,449  ``r37-release.rst``
+37     704a5a0  GDS, compact   +0.057     0        +0.133     --        0     677,655  ``r37-release.rst``
+38     bbc687a  compact (so)   +0.910     0        +0.126     --        0     677,655  ``r37-release.rst``
+38g    bbc687a  compact, 160   +0.120     0        +0.126     --        0     677,655  ``r37-release.rst``
+39a    bbc687a  power (so)     --         --       --         --        --    --       ``r37-release.rst``
+39b    bbc687a  power (so)     --         --       --         --        --    --       ``r37-release.rst``
+40     8ee4d92  GDS, 6.25 ns   +0.025     0        +0.120     0         0     676,989  ``r37-release.rst``
+43     90d817f  correlation    --         --       --         --        --    --       ``r37-correlation.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -165,3 +180,28 @@ timing with sign-off's on runs 22 and 27 (``make correlate``, ``make
 correlate_hold``). Run 31 proves the RTL of release 1.3 equal to release
 1.2's in the functional mode (``make rtl_release_proof``,
 ``r31-rtl-proof.rst``).
+
+Runs 34 to 43 are release 1.4's: the derivative ``ctr_compact`` in a smaller
+outline (plan, section Compact derivative). Runs 34 and 36 are candidates A
+(``make global_route VARIANT=compact THREADS=8`` at 9bd1098, stripes from
+20 um) and B (``make finish VARIANT=compact_b THREADS=3`` at 704a5a0,
+1663.20 x 831.60 um), judged at placement and global route and then routed
+for power; candidate A's routed layout was built from the same commit at 4
+threads, with the same figures to global route. Run 35, ``signoff run
+--only power`` on candidate A's global-route DEF, stopped: the sign-off's
+extraction found no routed net. Runs 39a and 39b are that power check on the
+routed candidates A and B. Run 37 is the derivative's layout (``make finish
+VARIANT=compact`` at 704a5a0), and runs 38 and 38g are its sign-off at
+142 MHz and 160 MHz, each with ``--record`` (SIGNOFF PASS). Run 40 rebuilt
+release 1.3's layout with the variant flow at 8ee4d92 (``make finish
+VARIANT=ctr THREADS=8`` in ``build/ctr_check``): final DEF, netlist and
+SPEF equal run 27's byte for byte. Run 43 is ``make correlate`` and ``make
+correlate_hold`` on run 37 against run 38g. RELEASE_RUNS_41_42
+``r37-release.rst`` gives them beside run 27; ``r34-placed.png``,
+``r36-placed.png`` and ``r37-placed.png`` show the candidates placed and
+``r37-routed.png`` the derivative routed. ``r38-power.rst`` and
+``r38-ir.rst`` give power by group and unit and the IR drop by supply path
+of runs 28, 38, 28g and 38g; ``r28-ir.rst`` that of release 1.2 and 1.3.
+``r37-correlation.rst`` and ``r37-correlation-hold.rst`` compare the flow's
+timing with sign-off's on run 37. ``limits-check.rst`` shows the
+derivative's limits test failing on changed bars.

@@ -557,26 +557,26 @@ and global route and on ``flow/extraction.tcl`` after routing; hold at the
 fast corner. Power is ``signoff run --only power`` on the routed layout
 (142 MHz, ``workload``, typical corner).
 
-=================================  ==============  ==============  ==============
-figure                             A (run 34)      compact (37)    B (run 36)
-=================================  ==============  ==============  ==============
-die, um                            1701.12 x       1701.12 x       1663.20 x
-                                   850.50          850.50          831.60
-die area, um2                      1,446,802.6     1,446,802.6     1,383,117.1
-stripe pairs, first from core      11, 20.00 um    11, 73.28 um    11, 54.32 um
-utilization, placement             68.30%          68.30%          71.47%
-utilization, routed                70.33%          70.64%          73.61%
-placed setup                       +0.157 ns       +0.152 ns       +0.156 ns
-global-route setup                 +0.118 ns       -0.100 ns       +0.123 ns
-gcell edges over adjusted cap.     2 (free)        0               0
-half-perimeter wire, global route  1,791,473 um    1,786,960 um    1,735,420 um
-hold buffers, global route         425             420             434
-setup before ECO, extracted        -0.010 ns       -0.168 ns       -0.108 ns
-setup after ECO, extracted         +0.045 ns       +0.057 ns       +0.002 ns
-hold after ECO, extracted          +0.119 ns       +0.133 ns       +0.123 ns
-hold buffers, routed               918             1,123           1,133
-power, 142 MHz                     37.377 mW (39)  37.619 mW (38)  37.341 mW (39)
-=================================  ==============  ==============  ==============
+=================================  ===============  ===============  ===============
+figure                             A (run 34)       compact (37)     B (run 36)
+=================================  ===============  ===============  ===============
+die, um                            1701.12 x        1701.12 x        1663.20 x
+                                   850.50           850.50           831.60
+die area, um2                      1,446,802.6      1,446,802.6      1,383,117.1
+stripe pairs, first from core      11, 20.00 um     11, 73.28 um     11, 54.32 um
+utilization, placement             68.30%           68.30%           71.47%
+utilization, routed                70.33%           70.64%           73.61%
+placed setup                       +0.157 ns        +0.152 ns        +0.156 ns
+global-route setup                 +0.118 ns        -0.100 ns        +0.123 ns
+gcell edges over adjusted cap.     2 (free)         0                0
+half-perimeter wire, global route  1,791,473 um     1,786,960 um     1,735,420 um
+hold buffers, global route         425              420              434
+setup before ECO, extracted        -0.010 ns        -0.168 ns        -0.108 ns
+setup after ECO, extracted         +0.045 ns        +0.057 ns        +0.002 ns
+hold after ECO, extracted          +0.119 ns        +0.133 ns        +0.123 ns
+hold buffers, routed               918              1,123            1,133
+power, 142 MHz                     37.377 mW (39a)  37.619 mW (38)   37.341 mW (39b)
+=================================  ===============  ===============  ===============
 
 The table is the plan's. Each figure of it was read again for this record
 and agrees with its source: the stage summaries of ``build/candA``,

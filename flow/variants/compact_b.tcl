@@ -1,5 +1,5 @@
-# variant compact_b: candidate B of the derivative's outline, judged at placement and global route only (plan,
-# Compact derivative, candidates); the derivative is built in variant compact
+# variant compact_b: candidate B of the derivative's outline, judged at placement and global route and routed for
+# its power (plan, Compact derivative, Candidates and choice); the derivative is built in variant compact
 
 # outline: die 2:1, 3,465 sites by 220 rows (1,383,117.1 um2); the core corner lies 36 sites and three rows inside
 # the die
