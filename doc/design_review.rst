@@ -1264,10 +1264,17 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        route, the stage the plan names for judging, compact ranked last in
        setup (-0.100 ns against +0.118 and +0.123 ns).
      - medium
-     - Open
-     - An IR drop run of candidate A's routed layout (``build/candA``) at
-       both grades, reported by ``scripts/ir_drop.py`` beside runs 38 and
-       38g, and the choice restated on the measured drops
+     - Measured: run 44 (``signoff run signoff/ctr_compact.toml --only
+       power,ir`` on candidate A's routed layout, with A's own 72 feed
+       points from ``scripts/power_sources.py``) gives 2.684 mV (0.224%,
+       ``VDD``) at the east core edge (1660.32, 642.60 um), beyond A's last
+       stripe, against run 38's 2.420 mV (0.202%): the chosen offset
+       lowers the worst drop by 0.26 mV at 142 MHz. The comment in
+       ``flow/variants/compact.tcl`` holds for the stripe nearest each core
+       edge only; it stays, so that the release commit's flow files stand.
+       The global-route setup of -0.100 ns was closed by the ECO stage
+       (+0.057 ns, sign-off +0.120 ns at 160 MHz).
+     - Run 44 (``build/signoff/r44-candA-ir``); run 38
    * - D-2
      - About half of the derivative's worst drop is taken by difference. At
        the ``VDD`` worst pin of run 38 the path gives stripe 0.296, stack
@@ -1279,7 +1286,10 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        worst pins have none, so its worst drop is explained and the
        derivative's only in part.
      - medium
-     - Open
+     - None. The current files give the joints' current, not their
+       resistance, and the sign-off's solver is the command's and is not
+       examined here. The worst drop is 0.227% at 160 MHz, a thirteenth of
+       the 3% limit. Stays open as a limit of the analysis.
      - A record of runs 38 and 38g that names the resistance behind the
        joints on the two worst paths and closes each split without a rest
    * - D-3
@@ -1294,10 +1304,11 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        and the compact outline check of ``scripts/floorplan_targets.tcl``
        runs only in ``make signoff``.
      - medium
-     - Open
-     - ``make test`` with the derivative's placement, ``place_check``,
-       ``targets`` and ``early`` on ``signoff/ctr_compact.toml`` and
-       ``signoff/ctr_compact_g160.toml``, seen in a CI log
+     - Fixed after the release commit: ``make test`` runs
+       ``compact_check`` (``make VARIANT=compact place_check targets
+       early``), and ``make early`` takes the variant's two configurations
+       into ``build/signoff/NAME.early``.
+     - ``make test`` in CI at the final commit (``compact_check``)
    * - D-4
      - The project's own scripts on run 37 have no record. ``build/r37``
        holds SCAN PASS (9 chains, 949 shifts, 0 mismatches), XCHECK PASS on
@@ -1309,10 +1320,12 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        statement of work asks for both latencies measured on the signed-off
        netlist, and sign-off needs those scripts to pass.
      - medium
-     - Open
-     - A record of ``scan_flush``, ``xcheck``, ``targets`` and
-       ``netlist_latency`` on run 37's final netlist, or of ``make
-       signoff_layout VARIANT=compact``
+     - Fixed: ``runs/r37-release.rst``, section Project scripts on run 37,
+       records the scan flush, the reset X check, the targets and both
+       latencies on run 37's final netlist; run 41 (``make signoff``, part
+       ``VARIANT=compact``) runs them all on its own build. The integration
+       notes name them.
+     - Runs 37 and 41; ``runs/r37-release.rst``
    * - D-5
      - The fast corner's scale of 0.88 rests on no committed correlation of
        run 27. The plan ties it to run 27's hold optimism of 0.105 ns
@@ -1323,10 +1336,15 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        0.88 that was not committed. On run 37 the scale moves the greatest
        difference from +0.029 ns (a) to +0.026 ns (c) only.
      - low
-     - Open
-     - ``make correlate_hold VARIANT=compact BUILD=build/ctr`` against run
-       28g (run 27 at 0.88), committed beside
-       ``runs/r27-correlation-hold.rst``
+     - Measured: run 45 (``make correlate_hold VARIANT=compact
+       BUILD=build/ctr`` against run 28g, ``runs/r27-correlation-hold-088.rst``)
+       reads run 27 with the fast corner at 0.88: the greatest hold
+       optimism falls from 0.105 to 0.081 ns in mode ``func``; the 99th
+       percentile from 0.031 to 0.030 ns. The scale is sign-off's own
+       (``*C_UNIT 0.88`` in its fast SPEF) and closes part of the
+       difference; the ECO stage's hold margin of 0.1 ns covers the rest
+       on both layouts.
+     - Run 45, ``runs/r27-correlation-hold-088.rst``
    * - D-6
      - The limits test cannot see a wrong window in a regenerated file. With
        the generator's area set 150 um2 low and the file regenerated, all 5
@@ -1336,9 +1354,9 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        derived goal to the die of ``flow/variants/compact.tcl``. Only the
        next sign-off's goals check would see it.
      - low
-     - Open
-     - A test that reads the die of ``flow/variants/compact.tcl`` on its own
-       and requires it inside the derived goal, seen to fail on this copy
+     - Fixed: ``test_window_holds_the_variants_die`` reads the die of
+       ``flow/variants/compact.tcl`` without the generator.
+     - ``make limits_check``; ``runs/limits-check.rst`` (fails on a generator 150 um2 low)
    * - D-7
      - ``make signoff`` does not run the limits test. The derivative's
        ``lock`` check passes with "this configuration includes no locked
@@ -1346,9 +1364,9 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        sign-off at a commit whose derived limits were edited by hand would
        judge against them. Only ``make test`` guards the file.
      - low
-     - Open
-     - ``make signoff_layout`` runs ``limits_check`` before the sign-off
-       runs, seen to stop on an altered copy
+     - Fixed after the release commit: ``make signoff`` runs ``make
+       limits_check`` before either part.
+     - ``make signoff`` on a copy with an altered limits file stops at ``limits_check`` (``runs/limits-check.rst``)
    * - D-8
      - Figures of the drop findings do not match their sources.
        ``runs/r38-ir.rst`` gives rail ends "up to 104 um from a stack" at
@@ -1363,7 +1381,9 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        above at 160 MHz and 0.30 mV above at 142 MHz, and it lies at a rail
        end, which the estimate did not model.
      - low
-     - Open
+     - Fixed: ``runs/r38-ir.rst`` and the plan's Result give the rail
+       ends beyond their last stack from the DEFs, the 11 joints and the
+       drop against the ``VDD`` estimate.
      - The texts corrected against ``build/r37/final.def``,
        ``build/ctr/final.def`` and the tables of ``runs/r38-ir.rst``
    * - D-9
@@ -1376,7 +1396,9 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        ``clk_dsp`` mean arrival. That is run 23's figure. Run 28 gives
        1.458 ns, the figure of section Result.
      - low
-     - Open
+     - Fixed: the plan gives how run 37 was built (8 threads to GDS,
+       rebuilt in place at 4 threads by ``make power_sources
+       VARIANT=compact``) and run 28's 1.458 ns.
      - The plan's sentences corrected against the stamps of ``build/r37``
        and ``runs/r27-release.rst``
    * - D-10
@@ -1387,7 +1409,8 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        ``runs/limits-check.rst`` ran on "a copy of 85e2def", which no commit
        of main holds. 9eec8af holds the same limits, generator and test.
      - low
-     - Open
+     - Fixed: ``flow/variants/compact_b.tcl``'s header says that run 36
+       was routed for its power; ``runs/limits-check.rst`` names 9eec8af.
      - The header and the record corrected; ``git merge-base
        --is-ancestor`` of each cited commit against main
    * - D-11
@@ -1397,7 +1420,8 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        carry the number 39 (``build/signoff/r39-candA-power`` and
        ``r39-candB-power``).
      - low
-     - Open
+     - Fixed: rows 34 to 45 in ``runs/README.rst``, runs 39a and 39b, and
+       run 35 described there and in ``runs/r37-release.rst``.
      - Rows 34 to 39 in ``runs/README.rst``, one number a run, and a record
        of run 35
    * - D-12
@@ -1407,7 +1431,8 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        layouts, one after the other. No line of ``README.md`` names the
        derivative.
      - low
-     - Open
+     - Fixed: ``README.md`` states release 1.4 with both layouts, their
+       figures at both grades and the present ``make signoff``.
      - ``README.md`` with the derivative's targets and results and the
        present ``make signoff``
    * - D-13
@@ -1418,6 +1443,7 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        less (``runs/r37-correlation.rst``), and no sign-off timing run of B
        exists. B's closure at 160 MHz is not shown either way.
      - low
-     - Open
+     - Fixed: the plan says that B's ECO stage missed its margin and
+       that B was not signed off; its closure at 160 MHz is not shown.
      - The sentence held to the flow's margin, or a sign-off timing run of
        run 36 at 160 MHz

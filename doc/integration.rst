@@ -1520,7 +1520,10 @@ drivers without parasitics of the SPEF check.
 
 The stitching step in run 37's placement log reports nine chains: chains 0
 to 6 of 485 flip-flops, chain 7 of 482 and chain 8 of 917, the lengths of
-release 1.3. No scan flush of run 37's final netlist is recorded here.
+release 1.3. ``make scan_flush TEST_STAGE=final`` on run 37's final netlist
+traced the nine chains (4,794 flip-flops) and flushed them with no mismatch
+(SCAN PASS, 949 shifts at 20.0 ns; runs/r37-release.rst, section Project
+scripts on run 37).
 
 Signals are routed on Metal2 to Metal5 (``wire_length_*`` of run 38), and
 the abstract LEF has obstructions on Metal1 to TopMetal1 and none on
@@ -1543,8 +1546,9 @@ Clock gates are RTL and hold too. Runs 38 and 38g also counted 14
 exceptions over the two modes of each grade, on 14,738 excepted endpoints of
 29,484, with the largest ``set_max_delay`` at 7.04 ns (run 38) and 6.25 ns
 (run 38g), as runs 28 and 28g did. Their bench measured an output latency of
-7 cycles, a loop latency of 12 cycles and 1.0 sample per cycle. No run of
-``make netlist_latency`` on run 37's final netlist is recorded here.
+7 cycles, a loop latency of 12 cycles and 1.0 sample per cycle, and ``make
+netlist_latency TEST_STAGE=final`` gave the same on run 37's final netlist
+(runs/r37-release.rst, section Project scripts on run 37).
 
 The figures measured on a layout in the other sections are those of release
 1.3 and earlier releases, and do not describe the derivative. For the

@@ -94,3 +94,17 @@ exit 1::
     AssertionError: 1446802.5599999998 not less than or equal to 1446654.0
 
 On the unchanged copy the six tests pass.
+
+make signoff on an altered file
+-------------------------------
+
+Design review case D-7: ``make signoff`` runs ``make limits_check`` before
+either part. In a copy of the files of aaa7398 with the Makefile of the
+commit that adds this, ``ir_drop_pct`` of ``signoff/ctr_compact.limits.toml``
+was set to 4.0. ``make signoff THREADS=8 SIGNOFF_RUN=x`` stopped at the
+limits test, exit 2, before any build::
+
+    FAIL: test_committed_file_is_the_generators_output
+    FAIL: test_every_bar_but_the_outline_is_the_specifications
+    FAILED (failures=2)
+    make[1]: *** [Makefile:309: limits_check] Error 1

@@ -608,6 +608,35 @@ Variant ``compact`` was chosen: the largest outline within 1,450,000 um2,
 and the only candidate whose ECO stage met its margin with the grid chosen
 from the drop analysis. The plan gives the reasons.
 
+Project scripts on run 37
+-------------------------
+
+The project's own checks ran on run 37's build (``build/r37``) with its
+stage stamps held (make's ``-o`` on each stamp, so that nothing was rebuilt),
+at f7c6ff0, by::
+
+    make -k targets measure measure_g160 scan_flush xcheck netlist_latency VARIANT=compact \
+        BUILD=build/r37 THREADS=8 TEST_BUILD=build/r37/tests TEST_STAGE=final -o ...
+
+All passed (exit 0):
+
+- ``targets``: the floorplan and the placement meet variant ``compact``'s
+  outline (1701.12 x 850.50 um die, 1666.56 x 827.82 um core), SRAM rows,
+  keep-outs, pin edges and nine chains, with no fault.
+- ``scan_flush``: SCAN CHAINS PASS (chains 0 to 6 of 485 flip-flops, chain 7
+  of 482 and chain 8 of 917, on ``clk_dsp`` and ``pclk``), then SCAN PASS: 9
+  chains, 949 shifts at 20.0 ns, 0 mismatches.
+- ``xcheck``: XCHECK PASS on the RTL and on the final netlist, 215
+  ``clk_dsp`` and 76 ``pclk`` cycles judged, no unknown or non-zero output.
+- ``netlist_latency``: NETLIST LATENCY PASS, output latency 7 cycles, loop
+  latency 12 cycles, 1.000 sample per cycle, on the bench's ``workload``
+  with the final netlist.
+- ``measure`` and ``measure_g160``: the utilization, hold-buffer,
+  insertion-delay and stage-slack reports of this record.
+
+Run 41 (``make signoff``, part ``VARIANT=compact``) runs the same scripts on
+its own build of the release commit.
+
 Findings
 --------
 
