@@ -2083,6 +2083,9 @@ only candidate whose ECO stage met its margin with the grid chosen from the
 drop analysis. Candidate A, on the same outline, met the margin too, with
 0.24 mW less power, but its stripes leave the east 126.56 um of the core
 without a stripe, more than half the pitch that the drop analysis assumed.
+Run 44, after the choice, measured candidate A's drop with its own feed
+points: 2.684 mV (0.224%, ``VDD``, 142 MHz) at the east core edge beyond
+its last stripe, against run 38's 2.420 mV (0.202%).
 Candidate B is 4.4% smaller but its ECO stage missed the margin of
 0.04 ns at 6.25 ns (+0.002 ns on the flow's extraction). B was not signed
 off; choosing it would need SIGNOFF PASS at both grades with the margins of
