@@ -135,6 +135,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 signoff:
 	$(if $(filter command line,$(origin BUILD) $(origin SIGNOFF_OUT) $(origin SIGNOFF_BUILD)),\
 		$(error make signoff builds two layouts: name its runs by SIGNOFF_RUN, or run make signoff_layout alone))
+	$(MAKE) limits_check
 	$(MAKE) signoff_layout VARIANT=ctr
 	$(MAKE) signoff_layout VARIANT=compact
 
@@ -283,8 +284,8 @@ correlate_hold:
 
 # constraints against the placed layout, in every mode, at both grades
 early: $(BUILD)/place.odb
-	$(SIGNOFF) run signoff/ctr.toml --early $(BUILD)/place.def --out build/signoff/ctr.early
-	$(SIGNOFF) run signoff/ctr_g160.toml --early $(BUILD)/place.def --out build/signoff/ctr_g160.early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/$(LAYOUT_NAME).early
+	$(SIGNOFF) run $(SIGNOFF_G160_CONFIG) --early $(BUILD)/place.def --out build/signoff/$(LAYOUT_NAME)_g160.early
 
 picture: $(BUILD)/final.odb
 	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
@@ -292,10 +293,16 @@ picture: $(BUILD)/final.odb
 clean:
 	rm -rf $(BUILD)
 
-# the test command of README.md, as CI runs it: model, vectors, bench, coverage and mutants by sign-off, the flow
-# through placement with its constraint and floorplan checks, the early sign-off, the equivalence of the placed
-# netlist, and the scan flush and four-state reset check of that netlist
-.PHONY: test limits_check model_test vectors_check bench_check
+# the test command of README.md, as CI runs it: the derivative's limits, model, vectors, bench, coverage and mutants
+# by sign-off, the flow through placement with its constraint and floorplan checks, the early sign-off, the
+# equivalence of the placed netlist, the scan flush and four-state reset check of that netlist, and the derivative
+# through placement with its constraint and floorplan checks and early sign-off
+.PHONY: test limits_check model_test vectors_check bench_check compact_check
+
+# the derivative ctr_compact through placement: its constraints at both grades, its floorplan and scan targets, and
+# the early sign-off of its two configurations
+compact_check:
+	$(MAKE) VARIANT=compact place_check targets early
 
 # the derivative ctr_compact's limits: the specification's in every bar but the outline goal, and as generated
 limits_check:
@@ -305,7 +312,8 @@ limits_check:
 .PHONY: compact_limits
 compact_limits:
 	python3 scripts/compact_limits.py
-test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck
+test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck \
+	compact_check
 
 model_test:
 	python3 -m unittest discover -s tests/model
