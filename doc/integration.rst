@@ -1206,9 +1206,13 @@ every other flow script is shared with release 1.3's layout. The chip takes
 either layout. Callirrhoe-CTR carrier and timing recovery: plan, section
 Compact derivative, derives the outline, SRAM rows, pins and power grid.
 
-Run 37 is the derivative's layout. ``make finish VARIANT=compact THREADS=4``
-built it in ``build/ctr_compact``, and ``build/r37`` holds a copy. The input
-hashes in its stage stamps equal those of the files at bbc687a. Its synthesized netlist is run 27's byte for byte, since synthesis
+Run 37 is the derivative's layout. ``make finish VARIANT=compact
+THREADS=8`` at 704a5a0 built it in ``build/ctr_compact``, and ``make
+power_sources VARIANT=compact``, at the default of 4 threads, then rebuilt
+every stage in place, since the thread count is part of each stage's stamp.
+The signed-off DEF, netlist and SPEF are that rebuild's, and ``build/r37``
+holds a copy. The input hashes in its stage stamps equal those of the files
+at bbc687a. Its synthesized netlist is run 27's byte for byte, since synthesis
 does not depend on the variant. Its GDS file was streamed by an earlier
 ``make finish VARIANT=compact THREADS=8`` and is older than its final
 database. A stream of run 37's final DEF by ``flow/gds.py`` gives the same
