@@ -1846,9 +1846,11 @@ VARIANT=compact`` builds the derivative in ``build/ctr_compact``. A variant
 sets the die and core, the target density of global placement, the pitch
 and offset of the TopMetal1 stripes, the ECO stage's setup margin and the
 fast corner's capacitance scale. Every other script is shared. This section
-was written before the derivative's first full layout, while candidate A
-ran to global route; the expectations below come from run 27 and
-candidate A's floorplan.
+was written before the derivative's first full layout. Candidate A (run 34)
+had run to global route, and its floorplan, wire and congestion are quoted
+below; the other expectations come from run 27. The section was committed
+(704a5a0) while run 37 ran to global route, before any routed layout of the
+derivative.
 
 Outline and core
 ----------------
