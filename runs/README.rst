@@ -71,7 +71,14 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 39a    bbc687a  power (so)     --         --       --         --        --    --       ``r37-release.rst``
 39b    bbc687a  power (so)     --         --       --         --        --    --       ``r37-release.rst``
 40     8ee4d92  GDS, 6.25 ns   +0.025     0        +0.120     0         0     676,989  ``r37-release.rst``
+41     f7c6ff0  release (so)   +0.863     0        +0.118     --        0     676,989  ``r37-release.rst``
+41g    f7c6ff0  160 MHz (so)   +0.073     0        +0.118     --        0     676,989  ``r37-release.rst``
+41c    f7c6ff0  compact (so)   +0.910     0        +0.126     --        0     677,655  ``r37-release.rst``
+41cg   f7c6ff0  compact, 160   +0.120     0        +0.126     --        0     677,655  ``r37-release.rst``
+42     f7c6ff0  release (so)   +0.863     0        +0.118     --        0     676,989  ``r37-release.rst``
 43     90d817f  correlation    --         --       --         --        --    --       ``r37-correlation.rst``
+44     aaa7398  IR, cand. A    --         --       --         --        --    673,396  ``r37-release.rst``
+45     aaa7398  correlation    --         --       --         --        --    --       ``r27-correlation-hold-088.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -196,7 +203,15 @@ VARIANT=compact`` at 704a5a0), and runs 38 and 38g are its sign-off at
 release 1.3's layout with the variant flow at 8ee4d92 (``make finish
 VARIANT=ctr THREADS=8`` in ``build/ctr_check``): final DEF, netlist and
 SPEF equal run 27's byte for byte. Run 43 is ``make correlate`` and ``make
-correlate_hold`` on run 37 against run 38g. RELEASE_RUNS_41_42
+correlate_hold`` on run 37 against run 38g. Run 41 is ``make signoff THREADS=8 SIGNOFF_RUN=r41`` in a clean clone at
+f7c6ff0, the release commit: both layouts, one after the other, rebuilt byte
+for byte (run 27's and run 37's final DEF, netlist and SPEF), SIGNOFF PASS
+four times (30 passed each) and every project script passing, in
+113 minutes. Run 42 is ``signoff run signoff/ctr.toml --release`` at
+f7c6ff0 on run 27's build: SIGNOFF PASS, 31 passed. Run 44 is ``signoff run
+--only power,ir`` on candidate A's routed layout with its own feed points,
+and run 45 ``make correlate_hold`` on run 27 with the fast corner at 0.88
+(``r27-correlation-hold-088.rst``).
 ``r37-release.rst`` gives them beside run 27; ``r34-placed.png``,
 ``r36-placed.png`` and ``r37-placed.png`` show the candidates placed and
 ``r37-routed.png`` the derivative routed. ``r38-power.rst`` and

@@ -637,6 +637,28 @@ All passed (exit 0):
 Run 41 (``make signoff``, part ``VARIANT=compact``) runs the same scripts on
 its own build of the release commit.
 
+Release runs 41 and 42
+----------------------
+
+Run 41 is ``make signoff THREADS=8 SIGNOFF_RUN=r41`` in a clean clone of
+f7c6ff0, the release commit, from 23:54 to 01:47 UTC (113 minutes): part
+``VARIANT=ctr`` in 61 minutes, part ``VARIANT=compact`` in 52. Each part
+built its layout from the commit in its own folder
+(``build/ctr/signoff-build``, ``build/ctr_compact/signoff-build``), ran the
+layout's two configurations side by side at 4 cores each, then the
+project's scripts. Part ``ctr``'s final DEF, netlist and SPEF equal run
+27's byte for byte, and part ``compact``'s synthesized netlist, final DEF,
+netlist and SPEF equal run 37's. All four runs gave SIGNOFF PASS with 30
+checks passed, ``record`` among them (``lock``, ``frozen``, ``rebuilt`` and
+``levels`` not applicable), and their figures equal those of runs 28, 28g,
+38 and 38g. Every script passed on both builds: scan flush, X check,
+targets, measurements at both grades, register-file reports at both grades,
+netlist latency and the hand-off views with their eleven read-back checks.
+
+Run 42 is ``signoff run signoff/ctr.toml --release -j 4`` from a checkout of
+f7c6ff0 on run 27's build: SIGNOFF PASS, 31 checks passed, ``lock`` and
+``record`` among them.
+
 Findings
 --------
 
