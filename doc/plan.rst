@@ -2127,6 +2127,205 @@ estimate took the worst pin mid-span; the derivative's worst pins lie at
 rail ends fed from one side. The clock skew
 rose from 0.101 to 0.152 ns at the same tree settings.
 
+Memory derivative
+=================
+
+Release 1.5 adds ``ctr_pair``: the block's function, bit for bit at the
+ports, with its constraints, speed grades, edges and pin order, on three
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um, 93,180.5 um2) in
+place of six ``RM_IHPSG13_1P_256x32_c2_bm_bist``. Each 256x64 macro holds the
+sweep metrics of two channels, one channel in each 32-bit half. A chip that
+carries the 256x64 macro with its BIST collar then tests and repairs three
+macros in place of six. Layouts ``ctr`` and ``ctr_compact`` keep their RTL.
+The derivative's own file list selects the memory organization; the engine
+of section SRAM engine and the rest of the RTL are shared. This part of the
+section was written before the derivative's RTL.
+
+Memory organization and file list
+---------------------------------
+
+The package ``ctr_memory_pkg`` holds one constant, ``SRAM_PAIR``. The block's
+file list (``design.json``) takes ``rtl/ctr_memory_six.sv``, with
+``SRAM_PAIR`` 0. The derivative's file list (``designs/ctr_pair.json``)
+takes ``rtl/ctr_memory_pair.sv``, with ``SRAM_PAIR`` 1, and the two modules
+of the derivative:
+
+* ``ctr_sram_pairs``: the channel-to-macro map. It takes the engine's
+  per-channel SRAM interface (``sram_memory_enable``, ``sram_write_enable``,
+  ``sram_read_enable``, ``sram_address``, ``sram_write_data``,
+  ``sram_read_data``) unchanged and instantiates one ``ctr_sram_pair`` per
+  macro.
+* ``ctr_sram_pair``: the wrapper of one 256x64 macro, with its ties, the
+  merge of its two channels' inputs and the split of ``A_DOUT``.
+
+In ``ctr_top`` the loop ``g_sram`` of ``ctr_sram`` runs ``NUM_CH`` times
+when ``SRAM_PAIR`` is 0 and not at all when it is 1; the block ``g_pair``
+holds ``ctr_sram_pairs`` when ``SRAM_PAIR`` is 1. With ``SRAM_PAIR`` 0 the
+instance names, the netlist and the layouts of releases 1.3 and 1.4 stay as
+they are. No port, register, cycle or latency of the engine
+(``u_acq``) changes.
+
+Word layout and channel map
+---------------------------
+
+Macro ``m`` holds a low channel in bits 31:0 and a high channel in bits
+63:32, at the same address: the word of sweep step ``k`` of both channels
+lies at address ``k``.
+
+==========  ===================  ===================  ===================
+``NUM_CH``  macro 0 (low, high)  macro 1 (low, high)  macro 2 (low, high)
+==========  ===================  ===================  ===================
+6           0, 1                 2, 3                 4, 5
+5           0, 1                 2, 3                 4, none
+4           0, 2                 1, 3                 none
+==========  ===================  ===================  ===================
+
+At 6 and 5 the pairs are adjacent channels, ``(2m, 2m + 1)``. At 4 the pairs
+are ``(m, m + 2)``; the reason is in Slot schedule below. At 5, macro 2's
+high half is unused: its bit mask stays 0 and its ``A_DOUT[63:32]`` is
+unread. ``ctr_sram_pairs`` instantiates ``(NUM_CH + 1) / 2`` macros.
+
+Inputs, bit mask and read capture
+---------------------------------
+
+The engine's per-channel input registers stay as they are and still stand
+before the macro pins; ``ctr_sram_pair`` merges the two channels' registers
+with gates only:
+
+* ``A_MEN``, ``A_WEN``, ``A_REN``: the OR of the two channels' enables.
+* ``A_ADDR``: the high channel's address when its memory enable is 1, else
+  the low channel's. The two enables are never 1 together (Slot schedule).
+* ``A_DIN``: the high channel's write data in bits 63:32, the low channel's
+  in 31:0, always; the bit mask decides what is written.
+* ``A_BM``: bits 31:0 equal the low channel's write enable, bits 63:32 the
+  high channel's. A write (a ``CLEAR`` write of 0 or a ``SWEEP`` write-back)
+  changes only its channel's half. A read ignores the mask.
+* ``A_DOUT[31:0]`` goes to the low channel's read data and
+  ``A_DOUT[63:32]`` to the high channel's, as wires. The engine's capture
+  register of a channel (``u_acq.capture[c]``) loads at edge 10 only after a
+  read of its own channel, as now; the other half of the word is never
+  loaded. A write leaves ``A_DOUT`` as it is (the macro has no write-through
+  unless ``A_WEN`` and ``A_REN`` are both 1, which the engine never drives).
+* Ties, as in ``ctr_sram``: ``A_DLY`` 1 (the macro's datasheet), ``A_BIST_EN``
+  0, and ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+  ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` 0. A chip that adds the
+  BIST collar drives the BIST inputs from its own controller; the block's
+  pins for them are not brought out, as in the block.
+
+Slot schedule
+-------------
+
+From section SRAM engine, a sample accepted at edge 0 that starts an
+operation gives its macro at most two operations: one at edge 9 (the
+``CLEAR`` write, the ``PEAK`` read, or the ``SWEEP`` read) and, for a
+``SWEEP`` read-add-write, the write at edge 12. ``START``, ``TRACK`` and
+``VSB`` start none, and a stale sample (a restart, or an ``APPLY`` that
+restarts the channel, while the sample is in the pipeline) starts none.
+Section Input stage and alignment fixes when samples are accepted: while
+aligned, the slot counter advances every cycle, so channel ``c``'s samples
+are accepted only at cycles ``a + c`` modulo ``NUM_CH``, where ``a`` is the
+cycle of an accepted tag 0.
+
+Two channels ``c`` and ``d`` that share a macro give it operations at
+cycles ``a + c + {9, 12}`` and ``a + d + {9, 12}`` modulo ``NUM_CH``. They
+meet only if ``d - c`` is 3 or -3 modulo ``NUM_CH``, or 0. Against each
+channel pairing:
+
+==========  ======  ==========================  ==========================  =========
+``NUM_CH``  pair    low channel's cycles        high channel's cycles       overlap
+==========  ======  ==========================  ==========================  =========
+6           0, 1    3, 0                        4, 1                        none
+6           2, 3    5, 2                        0, 3                        none
+6           4, 5    1, 4                        2, 5                        none
+5           0, 1    4, 2                        0, 3                        none
+5           2, 3    1, 4                        2, 0                        none
+4           0, 2    1, 0                        3, 2                        none
+4           1, 3    2, 1                        0, 3                        none
+4           0, 1    1, 0                        2, 1                        cycle 1
+==========  ======  ==========================  ==========================  =========
+
+Cycles are ``(a + c + 9)`` and ``(a + c + 12)`` modulo ``NUM_CH`` with
+``a = 0``. The last row is the pairing that the derivative does not use: at
+4, adjacent channels would put channel 1's write-back on channel 0's next
+read (``d - c = 1`` is -3 modulo 4), which is why the map of 4 pairs
+``(m, m + 2)``. The table holds for every state pairing, since every state
+uses a subset of the two cycles:
+
+===================  ==================================  ==================================
+low, high            low channel                         high channel
+===================  ==================================  ==================================
+``CLEAR``            write at 9                          as low
+``SWEEP``            read at 9, write at 12 (dwell end)  as low
+``PEAK``             read at 9                           as low
+``START``            none                                none
+``TRACK``, ``VSB``   none                                none
+restart, ``APPLY``   none while stale; the restarted     as low
+                     channel's ``START`` and ``CLEAR``
+                     keep its slot
+===================  ==================================  ==================================
+
+One channel's own operations never meet either: its next sample comes
+``NUM_CH`` (4 or more) cycles later, so its next operation at 9 comes at 13
+or later, after its write at 12. This is as in the block.
+
+The alignment can change. After a tag mismatch at cycle ``m`` the input
+stage blanks ``NUM_CH - 1`` cycles and accepts the next tag 0 at
+``m + NUM_CH`` or later; the last sample of the old alignment was accepted
+at ``m - 1`` or earlier. A sample of the old alignment and one of the new
+are therefore ``NUM_CH + 1`` (5 or more) cycles apart, never 3, and the
+macro sees no two operations across a realignment either. Reset clears the
+engine's pipeline and accepts nothing before the first tag 0.
+
+The property, that no macro has both channels' memory enables at 1 in one
+cycle, is checked twice:
+
+* an assertion in ``ctr_sram_pair``, which fires in every bench run of the
+  derivative (``signoff/ctr_pair.toml``, check ``bench``);
+* a proof by a property checker (SymbiYosys, IC3) over the real
+  ``ctr_in``, ``ctr_acq`` and ``ctr_sram_pairs`` with every other input
+  free, which includes any acquisition state in any sample, at ``NUM_CH`` 4,
+  5 and 6.
+
+Both are seen to fail on a map that collides: the map ``(0, 1)`` at
+``NUM_CH`` 4 for the proof, and a fault that pairs channels 0 and 3 at 6 for
+the bench (``d - c = 3``).
+
+Read path
+---------
+
+The read path is the first thing to close. In run 38g (160 MHz, ``ctr_compact``)
+six of the ten worst setup endpoints are reads of SRAM 0 into
+``u_acq.capture[0]``, the worst at +0.129 ns: the macro's access of
+5.437 ns, two ``sg13g2_nand2_2``, and a capture clock that passes
+``u_acq.g_channel[0].u_capture_gate`` and arrives 0.095 ns before the
+macro's clock pin. In run 37 the capture registers lie in the row under
+their macro's pin edge: ``capture[0]`` from x 395 to 805 um at y 692 to
+703 um, under a macro at x 393.6 to 810.2 um whose pin edge is at y
+720.38 um.
+
+The slow Liberty of the 256x64 macro gives ``A_CLK`` to ``A_DOUT`` 0.0247 ns
+later than the 256x32's at every point of its table (5.1510 against
+5.1263 ns rising, 5.0408 against 5.0161 ns falling, at 0.008 ns and
+0.8 fF). Its ``A_DOUT[31:0]`` lie from x 10.6 to 359.3 um of the macro and
+``A_DOUT[63:32]`` from 425.0 to 773.6 um, 11.2 um apart, as the 256x32's
+32 outputs do over 10.6 to 405.8 um. Each channel's capture register keeps
+32 flip-flops under one half of the pin edge, over 349 um against 395 um,
+and ``A_DOUT`` keeps one load. With the same placement of capture
+registers and clock gates, the expected worst read slack at 6.25 ns is
++0.129 - 0.025 = +0.104 ns, slow corner, mode ``func``. The clock pin of
+the 256x64 lies in the middle of the pin edge (x 386.4 um), and each capture
+gate clocks 32 flip-flops within 400 um of it. Any other change of the
+capture clock against the macro clock moves the slack one for one; the
+layout's record gives it.
+
+The merge gates stand on the input side, where the paths have time: in the
+timing of run 18 at 6.25 ns (section Speed grade 160 MHz, SRAM read path)
+the SRAM inputs' setup slack was +4.261 ns or more at the slow corner and
+their hold slack +0.168 ns or more at the fast corner. The address select
+and the enables' OR add one gate before the macro's pins, which adds to the
+hold margin of the inputs (the macro asks about 0.35 ns of hold at the fast
+corner).
+
 RTL freeze and outline
 ======================
 
