@@ -1447,3 +1447,141 @@ endpoints of run 37 (greatest +0.014 ns), and the hold margin at 1,000 of
        that B was not signed off; its closure at 160 MHz is not shown.
      - The sentence held to the flow's margin, or a sign-off timing run of
        run 36 at 160 MHz
+
+Review of release 1.5's memory derivative, before its RTL
+---------------------------------------------------------
+
+Release 1.5 adds ``ctr_pair``, the block on three 256x64 SRAMs shared by
+channel pairs. This review worked the cases below against the statement of
+work, the architecture and the RTL, before the derivative's RTL existed. It
+read the plan's section Memory derivative as of d800d6e, and for reference
+the sections Input stage and alignment, Acquisition and SRAM engine;
+``rtl/ctr_in.sv``, ``rtl/ctr_acq.sv``, ``rtl/ctr_top.sv`` and
+``rtl/ctr_sram.sv``; the datasheet, Verilog model and behavioural core
+model of ``RM_IHPSG13_1P_256x64_c2_bm_bist``; the Liberty and LEF of both
+macros; and ``signoff help function``. It recomputed the slot table's eight
+rows, the realignment gap and the Liberty's access times, and traced the
+cycle numbers in the RTL: enables registered at edge 8, macro operation at
+edge 9, capture at edge 10, write-back registered at edge 11 and written at
+edge 12. It ran small throw-away cases of a zero-trip generate loop in
+Yosys, Verilator and Icarus. It did not check the run 37, 38g and 18 figures
+that the section quotes, the channel modes of the ``workload`` run, Poppy,
+eqcheck or the sign-off's design check on the new files, or which merge
+faults the bench catches.
+
+Confirmed without a case: the cycle numbers and the slot table; two
+operations meet only at a distance of 0 or 3 cycles; a realignment leaves
+at least ``NUM_CH`` + 1 cycles between the old and the new samples; stale
+samples, reset, ``in_valid`` gaps and tags of ``NUM_CH`` or more add no
+collision; the macro model writes ``(memory & ~A_BM) | (A_DIN & A_BM)`` and
+leaves ``A_DOUT`` unchanged on a write without ``A_REN``; the 256x64 is
+0.0247 to 0.0248 ns slower at all 42 points of the slow tables; the LEF pin
+positions are the section's; the sign-off allows assertions in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run
+   * - M-1
+     - The derivative departs from the statement of work ("one SRAM per
+       channel") and from the architecture's sections Memories, Floorplan
+       and Size, and the section named none of them.
+     - high
+     - Fixed: the section names the departure; ``ctr`` and ``ctr_compact``
+       remain the layouts that meet those documents as written.
+     - The plan's section Memory derivative, first paragraphs
+   * - M-2
+     - The section's reason, that a chip "tests and repairs three macros"
+       through the BIST collar, contradicts its own ties: the BIST inputs
+       are tied off inside the block and no port brings them out. The macro
+       has no repair function.
+     - high
+     - Fixed: the claim is dropped. The section and the integration notes
+       say that the arrays are reached only through the function, as in
+       block ``ctr``.
+     - The plan's section Memory derivative, Inputs, bit mask and read
+       capture; the integration notes' section on the derivative
+   * - M-3
+     - The section had no outline, macro placement, power grid or limits,
+       and about a dozen scripts name the 256x32 or the ``g_sram`` names;
+       ``flow/floorplan.tcl`` stops on a macro without a channel index.
+       Three 256x64 do not fit in one row of either outline.
+     - high
+     - Fixed in the plan's floorplan part (two macros in the north row, one
+       in the south row), written before routing; the flow finds the macro
+       from the design file.
+     - ``make floorplan VARIANT=pair``; the candidates at placement and
+       global route
+   * - M-4
+     - "``ctr`` and ``ctr_compact`` keep their RTL" was not so:
+       ``rtl/ctr_top.sv`` and ``design.json`` change. The byte-for-byte
+       claim named no run.
+     - medium
+     - Fixed: the section says what changes and names the rebuild as the
+       test.
+     - Synthesis of the block from the changed files against run 41's
+       ``synth.v``; both layouts rebuilt to the final DEF, netlist and SPEF
+       and compared with release 1.4's
+   * - M-5
+     - The bench's only planned fault was a wrong channel map. In
+       ``acquisition`` and ``g160_acquisition`` only channels 0, 2 and 4
+       sweep, so the high halves are unused there. No run restarts one
+       channel while its partner sweeps or reads its peak, and ``NUM_CH`` 4
+       and 5 are never simulated. By reasoning, a bit mask of all ones or
+       a wrong address select could go unseen.
+     - medium
+     - Five merge faults are planted for the bench beside the colliding
+       map. The bench list is locked and stays; a fault that it does not
+       catch is listed with the case that it does not drive. ``NUM_CH`` 4
+       and 5 are covered by the proof only.
+     - ``tests/faults/pair_*.patch`` against the bench of
+       ``signoff/ctr_pair.toml``
+   * - M-6
+     - The assertion had no stated form or reset. In the four-state run
+       its enables are unknown before reset.
+     - medium
+     - Fixed: an immediate assertion without an action block, evaluated
+       only once the synchronized reset is released.
+     - ``make xcheck`` on the derivative; the bench with the colliding map
+   * - M-7
+     - The proof did not say how it treats the clock-gate cell and reset,
+       which engine it uses, or that an undecided result fails. Write and
+       read enable together at one macro (write-through) was not covered.
+     - medium
+     - Fixed: the section states the harness, the cut clock gate, reset,
+       the IC3 engine and the verdicts, and adds the write-through
+       property.
+     - The proof at ``NUM_CH`` 4, 5 and 6, and its failing run on the map
+       ``(0, 1)`` at 4
+   * - M-8
+     - The partner's next operation starts on the capture edge (its read at
+       6 and 5, its write-back at 4). The section did not state the case.
+     - low
+     - Fixed: the section states it; the macro's fast clock-to-output of
+       1.85 ns or more keeps the captured word, and static timing checks it
+       as hold.
+     - Hold of ``A_DOUT`` into ``u_acq.capture`` at the fast corner in the
+       derivative's sign-off
+   * - M-9
+     - The input margins quoted from run 18 do not cover the new input
+       paths: the bit mask at a fanout of 32 a half and the address select.
+     - low
+     - Fixed: the section lists them for measurement.
+     - The derivative's record: setup and hold of the SRAM inputs
+   * - M-10
+     - No area or power figures for the macros.
+     - low
+     - Fixed: the section gives the area and an estimate of the macros'
+       own power from the datasheets and run 41's activity.
+     - The plan's section Memory derivative, Area and the macros' own power
+   * - M-11
+     - The outputs' spacing was misstated against the 256x32's, and the
+       assertion was said to fire in every run where it is evaluated.
+     - low
+     - Fixed: both sentences reworded.
+     - The plan's section Memory derivative

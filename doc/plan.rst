@@ -2134,12 +2134,22 @@ Release 1.5 adds ``ctr_pair``: the block's function, bit for bit at the
 ports, with its constraints, speed grades, edges and pin order, on three
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um, 93,180.5 um2) in
 place of six ``RM_IHPSG13_1P_256x32_c2_bm_bist``. Each 256x64 macro holds the
-sweep metrics of two channels, one channel in each 32-bit half. A chip that
-carries the 256x64 macro with its BIST collar then tests and repairs three
-macros in place of six. Layouts ``ctr`` and ``ctr_compact`` keep their RTL.
-The derivative's own file list selects the memory organization; the engine
-of section SRAM engine and the rest of the RTL are shared. This part of the
-section was written before the derivative's RTL.
+sweep metrics of two channels, one channel in each 32-bit half. A chip whose
+memory list carries the 256x64 macro then lists three macros for this block
+in place of six. The block ties the macros' built-in self-test inputs off,
+as the block does; neither layout brings them out (section Inputs, bit mask
+and read capture).
+
+The derivative departs from the statement of work and the architecture in
+one point: one SRAM per channel (statement of work, channel count; the
+architecture's sections Memories, Floorplan and Size). Block ``ctr`` and
+``ctr_compact`` keep one 256x32 a channel and remain the layouts that meet
+those documents as written. Every other requirement holds for the
+derivative unchanged. The derivative's own file list selects the memory
+organization; the engine of section SRAM engine and the rest of the RTL are
+shared. ``rtl/ctr_top.sv`` and ``design.json`` change for the selection
+(section Memory organization and file list); the block's netlist does not.
+This part of the section was written before the derivative's RTL.
 
 Memory organization and file list
 ---------------------------------
@@ -2161,8 +2171,9 @@ of the derivative:
 In ``ctr_top`` the loop ``g_sram`` of ``ctr_sram`` runs ``NUM_CH`` times
 when ``SRAM_PAIR`` is 0 and not at all when it is 1; the block ``g_pair``
 holds ``ctr_sram_pairs`` when ``SRAM_PAIR`` is 1. With ``SRAM_PAIR`` 0 the
-instance names, the netlist and the layouts of releases 1.3 and 1.4 stay as
-they are. No port, register, cycle or latency of the engine
+instance names stay, and the synthesized netlist of the block is expected to
+stay byte for byte. The rebuild of both released layouts from the changed
+files, compared with release 1.4's (f7c6ff0), is the test. No port, register, cycle or latency of the engine
 (``u_acq``) changes.
 
 Word layout and channel map
@@ -2208,9 +2219,20 @@ with gates only:
   unless ``A_WEN`` and ``A_REN`` are both 1, which the engine never drives).
 * Ties, as in ``ctr_sram``: ``A_DLY`` 1 (the macro's datasheet), ``A_BIST_EN``
   0, and ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
-  ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` 0. A chip that adds the
-  BIST collar drives the BIST inputs from its own controller; the block's
-  pins for them are not brought out, as in the block.
+  ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` 0. The block has no
+  port for them, so a chip's memory test reaches the arrays only through the
+  function (the sweep's clear, write and read), as in block ``ctr``. The
+  macro has no repair function. The integration notes state this.
+* The capture edge. A channel's capture register loads ``A_DOUT`` at edge
+  10, the edge at which the partner's operation of the next slot can start
+  (its read at ``NUM_CH`` 6 and 5, its write-back at 4, Slot schedule). The
+  macro changes ``A_DOUT`` only after its clock-to-output delay from that
+  edge, at least 1.85 ns at the fast corner (Liberty of the 256x64), so the
+  capture takes the word of its own read. Static timing checks this as the
+  hold of ``A_DOUT`` into ``u_acq.capture``; in the zero-delay bench the
+  macro model's nonblocking update gives the same order. The runs
+  ``workload``, ``qam_fast`` and ``qam256_offset`` sweep both channels of a
+  pair and reach this edge.
 
 Slot schedule
 -------------
@@ -2279,16 +2301,28 @@ engine's pipeline and accepts nothing before the first tag 0.
 The property, that no macro has both channels' memory enables at 1 in one
 cycle, is checked twice:
 
-* an assertion in ``ctr_sram_pair``, which fires in every bench run of the
-  derivative (``signoff/ctr_pair.toml``, check ``bench``);
-* a proof by a property checker (SymbiYosys, IC3) over the real
-  ``ctr_in``, ``ctr_acq`` and ``ctr_sram_pairs`` with every other input
-  free, which includes any acquisition state in any sample, at ``NUM_CH`` 4,
-  5 and 6.
+* an immediate assertion in ``ctr_sram_pair``, evaluated at every clock
+  edge once the synchronized reset is released, in every bench run of the
+  derivative (``signoff/ctr_pair.toml``, check ``bench``); it has no action
+  block, and before reset it is not evaluated, so the four-state run
+  (``make xcheck``) does not see it fire on unknown enables;
+* a proof by a property checker (SymbiYosys with the IC3 engine ``abc
+  pdr``) over the real ``ctr_in``, ``ctr_acq`` and ``ctr_sram_pairs`` at
+  ``NUM_CH`` 4, 5 and 6. Every other input is free, which includes any
+  acquisition state in any sample (the context read) and any restart. The
+  harness starts in reset and then holds ``rst_n`` free. The clock-gate
+  cell is cut out: no register on a gated clock is in the cone of the
+  enables. The macro is a black box; the property is on its inputs. The
+  proof also shows that a macro never sees ``A_WEN`` and ``A_REN`` together
+  (no write-through). A bound or an undecided result fails the check.
 
 Both are seen to fail on a map that collides: the map ``(0, 1)`` at
 ``NUM_CH`` 4 for the proof, and a fault that pairs channels 0 and 3 at 6 for
-the bench (``d - c = 3``).
+the bench (``d - c = 3``). Five more faults of the merge are planted for
+the bench: a bit mask of all ones, the bit mask's halves swapped, the read
+data's halves swapped, the write data's halves swapped, and the address
+selected by the low channel's enable. One that the bench does not catch is
+listed with the case that the bench does not drive.
 
 Read path
 ---------
@@ -2307,8 +2341,9 @@ The slow Liberty of the 256x64 macro gives ``A_CLK`` to ``A_DOUT`` 0.0247 ns
 later than the 256x32's at every point of its table (5.1510 against
 5.1263 ns rising, 5.0408 against 5.0161 ns falling, at 0.008 ns and
 0.8 fF). Its ``A_DOUT[31:0]`` lie from x 10.6 to 359.3 um of the macro and
-``A_DOUT[63:32]`` from 425.0 to 773.6 um, 11.2 um apart, as the 256x32's
-32 outputs do over 10.6 to 405.8 um. Each channel's capture register keeps
+``A_DOUT[63:32]`` from 425.0 to 773.6 um, 11.25 um apart within each half.
+The 256x32's 32 outputs lie over 10.6 to 405.8 um, in two groups of 16 at
+the same spacing. Each channel's capture register keeps
 32 flip-flops under one half of the pin edge, over 349 um against 395 um,
 and ``A_DOUT`` keeps one load. With the same placement of capture
 registers and clock gates, the expected worst read slack at 6.25 ns is
@@ -2323,8 +2358,26 @@ timing of run 18 at 6.25 ns (section Speed grade 160 MHz, SRAM read path)
 the SRAM inputs' setup slack was +4.261 ns or more at the slow corner and
 their hold slack +0.168 ns or more at the fast corner. The address select
 and the enables' OR add one gate before the macro's pins, which adds to the
-hold margin of the inputs (the macro asks about 0.35 ns of hold at the fast
-corner).
+hold margin of the inputs. Two kinds of input path are new and are measured on the
+derivative's layout: the bit mask, each half driven by one write-enable
+register at a fanout of 32 across 350 um, and the address select.
+
+Area and the macros' own power
+------------------------------
+
+Three 256x64 take 279,541.6 um2 against six 256x32's 296,931.0 um2
+(-17,389.4 um2, -5.9%). The sign-off's power gives the six 256x32 0.001 mW
+(run 38); this section does not trace that figure. From the
+datasheets, as an estimate: an access costs 37.73 pJ in the 256x32 and
+72.56 pJ in the 256x64 (total typical power, 1.20 V, 25 C, in uW/MHz), and
+leakage is 99.0 and 198.0 nW a macro. In sign-off run 41's activity of
+``workload`` (142 MHz) each of the four sweeping channels' macros sees
+151,461 accesses a second; channels 3 and 4 see none. The same 605,844
+accesses a second cost 22.9 uW in six 256x32 and 44.0 uW in three 256x64,
+and leakage is 0.59 uW either way: about 23.5 against 44.6 uW, +0.021 mW,
+0.06% of the block's 37.62 mW (run 38). The 160 MHz workload gives the same
+rate (151,660 a second, run 41's 160 MHz run). The estimate takes the datasheet's figure
+for every access, read or write, whatever the bit mask.
 
 RTL freeze and outline
 ======================
