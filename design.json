@@ -2,6 +2,7 @@
   "top": "ctr_top",
   "files": [
     "rtl/ctr_pkg.sv",
+    "rtl/ctr_memory_six.sv",
     "rtl/ctr_sync.sv",
     "rtl/ctr_reset_sync.sv",
     "rtl/ctr_clock_gate.sv",

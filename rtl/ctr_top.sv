@@ -495,7 +495,8 @@ module ctr_top
     .stat_peak          (stat_peak)
   );
 
-  for (genvar c = 0; c < NUM_CH; c++) begin : g_sram
+  // one 256x32 SRAM a channel; the memory derivative's file list puts channel pairs on 256x64 SRAMs instead
+  for (genvar c = 0; c < (ctr_memory_pkg::SRAM_PAIR ? 0 : NUM_CH); c++) begin : g_sram
     ctr_sram u_sram (
       .clk           (clk_dsp),
       .memory_enable (sram_memory_enable[c]),
@@ -504,6 +505,21 @@ module ctr_top
       .address       (sram_address[8*c +: 8]),
       .write_data    (sram_write_data[32*c +: 32]),
       .read_data     (sram_read_data[32*c +: 32])
+    );
+  end
+
+  if (ctr_memory_pkg::SRAM_PAIR) begin : g_pair
+    ctr_sram_pairs #(
+      .NUM_CH (NUM_CH)
+    ) u_sram (
+      .clk           (clk_dsp),
+      .rst_n         (drst_n),
+      .memory_enable (sram_memory_enable),
+      .write_enable  (sram_write_enable),
+      .read_enable   (sram_read_enable),
+      .address       (sram_address),
+      .write_data    (sram_write_data),
+      .read_data     (sram_read_data)
     );
   end
 
