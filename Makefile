@@ -348,6 +348,15 @@ rtl_release_proof:
 	$(if $(OLD),,$(error OLD names the older commit, as in make rtl_release_proof OLD=7f42a5b))
 	tools/rtl_release_proof.sh $(OLD) $(BUILD)/rtl_release_proof $(PATCH)
 
+# the proof of the memory derivative's slot schedule (plan, Memory derivative, Slot schedule): SymbiYosys proves at
+# NUM_CH 4, 5 and 6 that no 256x64 macro sees both channels' memory enables at 1 in one cycle, nor A_WEN with A_REN,
+# with the clock-gate cells cut and with them modelled; the adjacent map at NUM_CH 4 must fail with a counterexample,
+# and a read enable on a gated-clock register must be refused by the cut (tools/pair_proof.sh); outputs in PAIR_PROOF
+PAIR_PROOF ?= $(BUILD)/pair_proof
+.PHONY: pair_proof
+pair_proof:
+	tools/pair_proof.sh $(PAIR_PROOF)
+
 # hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, netlist, SPEF and timing
 # view by corner, and the constraints by mode, flattened on the routed block. Each corner's SPEF is the sign-off's
 # extraction of this layout, copied from the run in $(SIGNOFF_OUT), and the timing views and constraints are written
