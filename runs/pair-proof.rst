@@ -5,7 +5,7 @@ The proof of the plan's section Memory derivative, subsection Slot schedule:
 no ``RM_IHPSG13_1P_256x64_c2_bm_bist`` of ``ctr_pair`` sees both channels'
 memory enables at 1 in one cycle, and none sees ``A_WEN`` and ``A_REN`` at 1
 together (no write-through), at ``NUM_CH`` 4, 5 and 6, in every state that
-the RTL reaches from reset. Command, at bf2343a, with the output folder
+the RTL reaches from reset. Command, at 8fff569 (the same files as the branch commit bf2343a), with the output folder
 outside the repository::
 
     make pair_proof PAIR_PROOF=/var/cache/ctr-build/proof/pair_proof
@@ -145,7 +145,7 @@ design whose enables depend on a gated register.
 Probes by hand
 --------------
 
-Each on a copy of bf2343a (``git archive``), outside the repository:
+Each on a copy of bf2343a, whose files equal 8fff569's (``git archive``), outside the repository:
 
 - ``make pair_proof`` with ``sby`` off ``PATH``: ``pair_proof: sby not
   found``, make exit 2.
