@@ -234,6 +234,17 @@ regfile_g160: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
 	done
 	@cat $(BUILD)/reports/regfile_slow_g160.rpt $(BUILD)/reports/regfile_fast_g160.rpt
 
+# the pair of register clock pins behind the clock skew figure (clock_skew_ns) of the sign-off run in $(SIGNOFF_OUT),
+# and the clock path of each stage by stage, on the layout in $(BUILD), timed in a session set up as the sign-off's;
+# nothing is rebuilt: make skew_trace BUILD=FOLDER SIGNOFF_OUT=FOLDER [SKEW_TRACE=FILE]
+.PHONY: skew_trace
+SKEW_TRACE ?= $(BUILD)/reports/skew_trace_$(notdir $(SIGNOFF_OUT)).rpt
+skew_trace:
+	@mkdir -p $(dir $(SKEW_TRACE))
+	LAYOUT=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) REPORT=$(SKEW_TRACE) $(SIGNOFF_TIMER) scripts/skew_trace.tcl \
+		> $(basename $(SKEW_TRACE)).log 2>&1 || { tail -5 $(basename $(SKEW_TRACE)).log; exit 1; }
+	@cat $(SKEW_TRACE)
+
 # power by group, by unit and by register group of one or more sign-off runs, from their power and activity
 # reports: make power_breakdown RUN=build/signoff/NAME [OUT=FILE]
 power_breakdown:
