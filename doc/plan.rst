@@ -2125,7 +2125,12 @@ VDD), 0.37 mV above the estimate for VDD at 160 MHz (2.36 mV) and 0.007
 points above the estimate's high end, which was VSS's (runs/r38-ir.rst). The
 estimate took the worst pin mid-span; the derivative's worst pins lie at
 rail ends fed from one side. The clock skew
-rose from 0.101 to 0.152 ns at the same tree settings.
+rose from 0.101 to 0.152 ns at the same tree settings. Sign-off's figure is
+the spread of the ``clk_dsp`` register latencies at the slow corner. In the
+derivative its earliest and latest registers lie in different top branches
+of the tree; the extracted wires made the west branch faster and the branch
+behind ``u_ctx.g_channel[1].u_gate_c`` slower than the tree builder's
+estimate (run 46, runs/clock-skew.rst).
 
 Memory derivative
 =================

@@ -79,6 +79,7 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 43     90d817f  correlation    --         --       --         --        --    --       ``r37-correlation.rst``
 44     aaa7398  IR, cand. A    --         --       --         --        --    673,396  ``r37-release.rst``
 45     aaa7398  correlation    --         --       --         --        --    --       ``r27-correlation-hold-088.rst``
+46     33ef475  skew trace     --         --       --         --        --    --       ``clock-skew.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -220,3 +221,8 @@ of runs 28, 38, 28g and 38g; ``r28-ir.rst`` that of release 1.2 and 1.3.
 ``r37-correlation.rst`` and ``r37-correlation-hold.rst`` compare the flow's
 timing with sign-off's on run 37. ``limits-check.rst`` shows the
 derivative's limits test failing on changed bars.
+
+Run 46 traces the sign-off's clock skew of runs 41 and 41c (0.101 and
+0.152 ns) to its pair of registers and their clock paths, at 33ef475 on
+run 41's builds and sign-off runs, with ``make skew_trace`` and
+``scripts/stage_skew.tcl`` (``clock-skew.rst``).

@@ -499,7 +499,8 @@ The insertion delay of ``clk_dsp`` fell by 0.088 ns at the slow corner, and
 that of ``pclk`` by 0.112 ns. Sign-off's clock skew rose by 0.051 ns at the
 same tree settings. The flow's skew over the ``clk_dsp`` flip-flops rose by
 0.017 ns at the slow corner and fell by 0.008 ns at the fast corner. The
-cause of sign-off's rise was not traced.
+cause of sign-off's rise was not traced in this record; run 46 traces it
+(runs/clock-skew.rst).
 
 DRC, LVS and antennas
 ---------------------
@@ -695,7 +696,7 @@ Findings
 * The insertion delay of ``clk_dsp`` fell from 1.458 to 1.370 ns at the slow
   corner (sign-off's mean arrival), and that of ``pclk`` from 1.153 to
   1.041 ns. Sign-off's clock skew rose from 0.101 to 0.152 ns. Its cause was
-  not traced.
+  not traced in this record; run 46 traces it (runs/clock-skew.rst).
 * The worst static IR drop rose from 0.070% to 0.227% of the supply at
   160 MHz (VDD, run 38g). The grid has 11 stripe pairs at 151.2 um against
   24 at 75.6 um, and 33 feed points a net against 72. The limit is 3%.

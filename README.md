@@ -228,6 +228,10 @@ are listed misses run as expected failures.
 - `make measure`, `make measure_g160`, `make regfile SIGNOFF_RUN=NAME`,
   `make regfile_g160 SIGNOFF_RUN=NAME`, `make netlist_latency
   TEST_STAGE=final`: the project's own measurements of the routed layout.
+- `make skew_trace BUILD=FOLDER SIGNOFF_OUT=FOLDER`: the pair of registers
+  behind a sign-off run's clock skew figure and the clock path of each,
+  stage by stage (`scripts/skew_trace.tcl`, run 46 in
+  [runs/clock-skew.rst](runs/clock-skew.rst)).
 - `make correlate`, `make correlate_hold`, `make power_breakdown`,
   `make power_sources`, `make compact_limits`: flow timing against
   sign-off, power by group and unit, the sign-off's feed points, and the
