@@ -45,24 +45,53 @@ puts $summary [format "die                        %8.2f x %.2f um (%.4f:1)" $die
 puts $summary [format "starting utilization       %8.2f %%" [expr {100 * ($cell_area + $memory_area) / ($core_width * $core_height)}]]
 close $summary
 
-# memories: channels 0 to 2 in the north row, pins facing south; 3 to 5 in the south row, pins facing north;
-# both rows flush with the east core edge, columns aligned, channel 0 and 3 westmost
-set gap 20.16
+# memories: the design's SRAMs by index, the last [N] of the instance name. The first half, rounded up, stands in the
+# north row with pins facing south, the rest in the south row with pins facing north. Each row is flush with the east
+# core edge and runs west to east in index order, on the site grid, each macro 20.16 um or more from the next so that
+# their keep-outs do not overlap. Six macros put channels 0 to 2 north and 3 to 5 south in aligned columns; three put
+# macros 0 and 1 north and macro 2 south, under macro 1.
 foreach inst $memories {
     set name [$inst getName]
-    if {![regexp {_sram\\?\[(\d+)\\?\]} $name -> channel]} {
-        error "memory $name has no channel index"
+    if {[[$inst getMaster] getName] ne $sram_cell} {
+        error "memory $name is a [[$inst getMaster] getName], not the design's $sram_cell"
     }
-    set master [$inst getMaster]
-    set width [expr {double([$master getWidth]) / $dbu}]
-    set height [expr {double([$master getHeight]) / $dbu}]
-    set column [expr {$channel % 3}]
-    set x [expr {$core_right - (3 - $column) * $width - (2 - $column) * $gap}]
-    set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
-    if {$channel < 3} {
-        place_inst -name $name -location [list $x [expr {$core_top - $height}]] -orientation R0 -status FIRM
+    set indices [regexp -all -inline {\\?\[(\d+)\\?\]} $name]
+    if {![llength $indices]} {
+        error "memory $name has no index"
+    }
+    set index_of($name) [lindex $indices end]
+    set memory([lindex $indices end]) $inst
+}
+set count [llength $memories]
+if {$count != $::env(SRAM_COUNT)} {
+    error "$count memories in the netlist, $::env(SRAM_COUNT) in the design"
+}
+for {set index 0} {$index < $count} {incr index} {
+    if {![info exists memory($index)]} {
+        error "no memory of index $index among $count"
+    }
+}
+set north_count [expr {($count + 1) / 2}]
+
+# x of each memory, from the east end of its row westwards, rounded down to the site grid
+set gap 20.16
+foreach {east_index west_index} [list [expr {$north_count - 1}] 0 [expr {$count - 1}] $north_count] {
+    set east $core_right
+    for {set index $east_index} {$index >= $west_index} {incr index -1} {
+        set x [expr {$east - double([[$memory($index) getMaster] getWidth]) / $dbu}]
+        set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+        set memory_x($index) $x
+        set east [expr {$x - $gap}]
+    }
+}
+foreach inst $memories {
+    set name [$inst getName]
+    set index $index_of($name)
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    if {$index < $north_count} {
+        place_inst -name $name -location [list $memory_x($index) [expr {$core_top - $height}]] -orientation R0 -status FIRM
     } else {
-        place_inst -name $name -location [list $x $core_bottom] -orientation MX -status FIRM
+        place_inst -name $name -location [list $memory_x($index) $core_bottom] -orientation MX -status FIRM
     }
 }
 

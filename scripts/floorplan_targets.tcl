@@ -1,7 +1,8 @@
-# CI check of the floorplan and scan targets on a saved layout (STAGE floorplan or place) of a variant (VARIANT ctr or
-# compact), and of the flow's routing layers: the variant's outline (ctr: the outline frozen at RTL freeze, 2:1,
-# sized for 53 % starting utilization; compact: the derivative's, 2:1, at most 1,450,000 um2), memory rows and
-# orientation, keep-outs, pin sides, nine scan chains
+# CI check of the floorplan and scan targets on a saved layout (STAGE floorplan or place) of a variant (VARIANT ctr,
+# compact or pair), and of the flow's routing layers: the variant's outline (ctr: the outline frozen at RTL freeze,
+# 2:1, sized for 53 % starting utilization; compact: the derivative's, 2:1, at most 1,450,000 um2; pair: the memory
+# derivative's, 2:1, at most the compact die), memory rows and orientation for the design's SRAM_COUNT macros,
+# keep-outs, pin sides, nine scan chains
 read_db $::env(DATABASE)
 set stage $::env(STAGE)
 set block [ord::get_db_block]
@@ -27,10 +28,12 @@ if {abs($ratio - 2.0) > 0.002} {
     lappend faults [format "die ratio %.4f, not 2:1" $ratio]
 }
 note [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
-# each variant's outline as the plan gives it (RTL freeze and outline; Compact derivative, Outline and core)
+# each variant's outline as the plan gives it (RTL freeze and outline; Compact derivative, Outline and core) or as
+# flow/variants/pair.tcl derives it
 set outlines {
     ctr     {die {1844.64 922.32} core {1810.08 899.64}}
     compact {die {1701.12 850.50} core {1666.56 827.82}}
+    pair    {die {1679.04 839.16} core {1644.48 816.48}}
 }
 set variant $::env(VARIANT)
 if {![dict exists $outlines $variant]} {
@@ -44,8 +47,10 @@ foreach name {die core} {
             [microns [$box dy]] $variant $width $height]
     }
 }
-if {$variant eq "compact" && [microns [$die dx]] * [microns [$die dy]] > 1450000.0} {
-    lappend faults [format "die %.1f um2, over 1,450,000 um2" [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+set ceilings {compact 1450000.0 pair 1446803.0}
+if {[dict exists $ceilings $variant] && [microns [$die dx]] * [microns [$die dy]] > [dict get $ceilings $variant]} {
+    lappend faults [format "die %.1f um2, over %.0f um2" [expr {[microns [$die dx]] * [microns [$die dy]]}] \
+        [dict get $ceilings $variant]]
 }
 
 # starting utilization: cells with scan flops and memories over the core, at the floorplan. The frozen outline
@@ -60,46 +65,55 @@ if {$stage eq "floorplan"} {
     note [format "starting utilization %.2f %% (the frozen outline gave 52.98 %% on the RTL of the freeze)" $utilization]
 }
 
-# memories: channels 0 to 2 north in R0, 3 to 5 south in MX, flush with the core's north, south and east edges,
-# columns aligned, 20 um apart at least
+# memories: the design's SRAM_COUNT macros by index (the last [N] of the name), the first half, rounded up, north in
+# R0 and the rest south in MX, flush with the core's north and south edges, each row flush with the east edge,
+# neighbours 20 um apart at least, the south row's columns under the north row's east columns
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        regexp {_sram\\?\[(\d+)\\?\]} [$inst getName] -> channel
-        set memory($channel) $inst
+        set indices [regexp -all -inline {\\?\[(\d+)\\?\]} [$inst getName]]
+        if {[llength $indices]} {
+            set memory([lindex $indices end]) $inst
+        }
         lappend memories $inst
     }
 }
-if {[llength $memories] != 6} {
-    lappend faults "[llength $memories] memories, not 6"
+set count $::env(SRAM_COUNT)
+if {[llength $memories] != $count} {
+    lappend faults "[llength $memories] memories, not $count"
 }
-foreach channel {0 1 2 3 4 5} {
-    if {![info exists memory($channel)]} {
-        lappend faults "no memory of channel $channel"
+set north_count [expr {($count + 1) / 2}]
+for {set index 0} {$index < $count} {incr index} {
+    if {![info exists memory($index)]} {
+        lappend faults "no memory of index $index"
         continue
     }
-    set inst $memory($channel)
+    set inst $memory($index)
     set box [$inst getBBox]
-    set north [expr {$channel < 3}]
+    set north [expr {$index < $north_count}]
+    set last [expr {$north ? $north_count - 1 : $count - 1}]
     set orient [$inst getOrient]
-    note [format "memory %d at %.2f %.2f, %s" $channel [microns [$box xMin]] [microns [$box yMin]] $orient]
+    note [format "memory %d (%s) at %.2f %.2f, %s" $index [$inst getName] [microns [$box xMin]] [microns [$box yMin]] $orient]
     if {$orient ne ($north ? "R0" : "MX")} {
-        lappend faults "memory $channel is $orient"
+        lappend faults "memory $index is $orient"
     }
     if {$north && [$box yMax] != [$core yMax] || !$north && [$box yMin] != [$core yMin]} {
-        lappend faults "memory $channel is not flush with the core's [expr {$north ? "north" : "south"}] edge"
+        lappend faults "memory $index is not flush with the core's [expr {$north ? "north" : "south"}] edge"
     }
-    if {$channel % 3 == 2 && [$core xMax] - [$box xMax] > 0.48 * $dbu} {
-        lappend faults "memory $channel is not flush with the core's east edge"
+    if {$index == $last && [$core xMax] - [$box xMax] > 0.48 * $dbu} {
+        lappend faults "memory $index is not flush with the core's east edge"
     }
-    if {$channel % 3 != 2 && [info exists memory([expr {$channel + 1}])]} {
-        set gap [microns [expr {[[$memory([expr {$channel + 1}]) getBBox] xMin] - [$box xMax]}]]
+    if {$index != $last && [info exists memory([expr {$index + 1}])]} {
+        set gap [microns [expr {[[$memory([expr {$index + 1}]) getBBox] xMin] - [$box xMax]}]]
+        note [format "memories %d and %d are %.2f um apart" $index [expr {$index + 1}] $gap]
         if {$gap < 20.0} {
-            lappend faults [format "memories %d and %d are %.2f um apart" $channel [expr {$channel + 1}] $gap]
+            lappend faults [format "memories %d and %d are %.2f um apart" $index [expr {$index + 1}] $gap]
         }
     }
-    if {$channel >= 3 && [info exists memory([expr {$channel - 3}])] && [[$memory([expr {$channel - 3}]) getBBox] xMin] != [$box xMin]} {
-        lappend faults "memory $channel is not in the column of memory [expr {$channel - 3}]"
+    # a south macro lies under the north macro as many places from the east end
+    set above [expr {$index - $count + $north_count}]
+    if {!$north && [info exists memory($above)] && [[$memory($above) getBBox] xMin] != [$box xMin]} {
+        lappend faults "memory $index is not in the column of memory $above"
     }
 }
 
