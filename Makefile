@@ -315,14 +315,15 @@ clean:
 compact_check:
 	$(MAKE) VARIANT=compact place_check targets early
 
-# the derivative ctr_compact's limits: the specification's in every bar but the outline goal, and as generated
+# the derivatives' limits: the specification's in every bar but the outline goal, and as generated
 limits_check:
 	python3 -m unittest discover -s tests/limits
 
-# the derivative's limits from the specification's and flow/variants/compact.tcl; the file is committed
-.PHONY: compact_limits
-compact_limits:
-	python3 scripts/compact_limits.py
+# a derivative's limits from the specification's and its variant's outline (make derived_limits VARIANT=compact or
+# pair); the file is committed
+.PHONY: derived_limits
+derived_limits:
+	python3 scripts/derived_limits.py $(VARIANT)
 test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck \
 	compact_check
 
