@@ -108,3 +108,52 @@ limits test, exit 2, before any build::
     FAIL: test_every_bar_but_the_outline_is_the_specifications
     FAILED (failures=2)
     make[1]: *** [Makefile:309: limits_check] Error 1
+
+Limits of the memory derivative ctr_pair
+----------------------------------------
+
+At 622f0b8 the generator is ``scripts/derived_limits.py VARIANT`` and the
+test ``tests/limits/test_derived_limits.py`` runs the six tests above on
+``signoff/ctr_compact.limits.toml`` (class ``CompactLimits``, ceiling
+1,450,000 um2) and on ``signoff/ctr_pair.limits.toml`` (class
+``PairLimits``, ceiling 1,446,803 um2, the compact die). Each run below used
+a copy of ``signoff/``, ``scripts/``, ``tests/limits/`` and
+``flow/variants/`` of 622f0b8 in a folder outside the repository, with one
+change. Command, from the copy's root::
+
+    python3 -m unittest discover -s tests/limits
+
+The clean copy passes: 12 tests, OK, exit 0.
+
+Each changed copy failed (exit 1):
+
+* ``ir_drop_pct`` 4.0 in the pair file: ``every_bar_but_the_outline`` and
+  ``committed_file`` failed (``{'kin[71 chars]ct': 4.0}, ...``).
+* The pair goal's max raised to 1446804.0: ``outline_goal_within_ceiling``
+  and ``committed_file`` failed (``1446804.0 not less than or equal to
+  1446803``).
+* A key ``value`` added to the pair goal: ``outline_goal_keeps_its_keys``
+  and ``committed_file`` failed (``['figure', 'max', 'min', 'value'] !=
+  ['figure', 'max', 'min']``).
+* ``area()`` of the generator 150 um2 low, the pair file regenerated:
+  ``window_has_the_locked_form`` and ``window_holds_the_variants_die``
+  failed (``1408983.2064 not less than or equal to 1408835.0``).
+* The pair die's width set to 1678.56 um, the file not regenerated:
+  ``window_holds_the_variants_die`` and ``committed_file`` failed
+  (``1408982.0 not less than or equal to 1408580.4096``).
+* The pair die set to 1724.16 x 862.68 um: ``window_holds_the_variants_die``
+  failed and ``committed_file`` stopped with an error (``die 1724.16 x
+  862.68 um = 1487398.3488 um2 exceeds 1,446,803 um2``).
+
+The test names are shortened: ``every_bar_but_the_outline`` is
+``test_every_bar_but_the_outline_is_the_specifications`` and
+``committed_file`` is ``test_committed_file_is_the_generators_output``. In
+the copy with the low area, ``CompactLimits`` failed
+``test_window_has_the_locked_form`` and
+``test_committed_file_is_the_generators_output`` as well (4 failures in
+all), since only the pair file was regenerated. In the last copy the
+generator refused to write (exit 1) with the same message. In the copies
+with the changed bar, the raised max, the added key and the moved die
+``python3 scripts/derived_limits.py pair --check`` printed the
+differing lines and ``signoff/ctr_pair.limits.toml differs from the output
+of scripts/derived_limits.py pair``, with exit 1.
