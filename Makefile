@@ -130,14 +130,15 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 
 # sign-off of a copy of HEAD at both speed grades, one layout after the other: make signoff_layout for variant ctr
-# (release 1.3's layout), then for variant compact (the derivative ctr_compact). Each part may be run alone, as
-# make signoff_layout VARIANT=NAME, on the same commit.
+# (release 1.3's layout), for variant compact (the derivative ctr_compact), then for variant pair (the memory
+# derivative ctr_pair). Each part may be run alone, as make signoff_layout VARIANT=NAME, on the same commit.
 signoff:
 	$(if $(filter command line,$(origin BUILD) $(origin SIGNOFF_OUT) $(origin SIGNOFF_BUILD)),\
-		$(error make signoff builds two layouts: name its runs by SIGNOFF_RUN, or run make signoff_layout alone))
+		$(error make signoff builds three layouts: name its runs by SIGNOFF_RUN, or run make signoff_layout alone))
 	$(MAKE) limits_check
 	$(MAKE) signoff_layout VARIANT=ctr
 	$(MAKE) signoff_layout VARIANT=compact
+	$(MAKE) signoff_layout VARIANT=pair
 
 # one layout: built to GDS in $(SIGNOFF_BUILD) and judged there by the sign-off command at 142 MHz
 # ($(SIGNOFF_CONFIG) into $(SIGNOFF_OUT)) and at 160 MHz ($(SIGNOFF_G160_CONFIG) into $(SIGNOFF_OUT)_g160), the two
@@ -304,16 +305,24 @@ picture: $(BUILD)/final.odb
 clean:
 	rm -rf $(BUILD)
 
-# the test command of README.md, as CI runs it: the derivative's limits, model, vectors, bench, coverage and mutants
+# the test command of README.md, as CI runs it: the derivatives' limits, model, vectors, bench, coverage and mutants
 # by sign-off, the flow through placement with its constraint and floorplan checks, the early sign-off, the
-# equivalence of the placed netlist, the scan flush and four-state reset check of that netlist, and the derivative
-# through placement with its constraint and floorplan checks and early sign-off
-.PHONY: test limits_check model_test vectors_check bench_check compact_check
+# equivalence of the placed netlist, the scan flush and four-state reset check of that netlist, the derivative
+# ctr_compact through placement with its constraint and floorplan checks and early sign-off, and the memory derivative
+# ctr_pair with its own bench run and equivalence as well
+.PHONY: test limits_check model_test vectors_check bench_check compact_check pair_check
 
 # the derivative ctr_compact through placement: its constraints at both grades, its floorplan and scan targets, and
 # the early sign-off of its two configurations
 compact_check:
 	$(MAKE) VARIANT=compact place_check targets early
+
+# the memory derivative ctr_pair: the bench on its RTL by sign-off, then through placement with its constraints at
+# both grades, its floorplan and scan targets, the early sign-off of its two configurations and the equivalence of its
+# placed netlist
+pair_check:
+	$(SIGNOFF) run signoff/ctr_pair.toml --only design,bench -j 4 --out build/signoff/ctr_pair.ci
+	$(MAKE) VARIANT=pair place_check targets early equivalence
 
 # the derivatives' limits: the specification's in every bar but the outline goal, and as generated
 limits_check:
@@ -325,7 +334,7 @@ limits_check:
 derived_limits:
 	python3 scripts/derived_limits.py $(VARIANT)
 test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck \
-	compact_check
+	compact_check pair_check
 
 model_test:
 	python3 -m unittest discover -s tests/model
@@ -440,9 +449,9 @@ $(HANDOFF)/check/lib_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOF
 $(HANDOFF)/check/sdc_%.log: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/$(TOP).v scripts/handoff_sdc_check.tcl
 	$(call handoff_check,TOP=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v SDC=$< $(TIMER) scripts/handoff_sdc_check.tcl)
 
-# sign-off's supply feed points, from the final layout's TopMetal1 stripes, into the variant's file; the file is
-# committed
+# sign-off's supply feed points, from the TopMetal1 stripes that the grid stage draws and no later stage moves, into
+# the variant's file; the file is committed
 POWER_SOURCES := signoff/$(LAYOUT_NAME)_power.toml
 .PHONY: power_sources
-power_sources: $(BUILD)/final.odb
-	python3 scripts/power_sources.py $(BUILD)/final.def $(POWER_SOURCES)
+power_sources: $(BUILD)/grid.odb
+	python3 scripts/power_sources.py $(BUILD)/grid.def $(POWER_SOURCES) $(LAYOUT_NAME)
