@@ -13,20 +13,18 @@ FRACTIONS = (1 / 6, 1 / 2, 5 / 6)
 
 
 def stripes(special_nets, net, units):
-    """x centres of the net's vertical TopMetal1 stripes, and their common y extent, in um."""
+    """x centre and y extent of each of the net's vertical TopMetal1 stripes, in um."""
     start = special_nets.index(f"- {net} ")
     end = special_nets.find(";", start)
     body = special_nets[start:end]
-    xs = set()
-    extent = None
+    found = []
     for x1, y1, x2, y2 in re.findall(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", body):
         if x2 != "*" and x2 != x1:
             continue
-        xs.add(int(x1) / units)
-        extent = (int(y1) / units, int(y2) / units)
-    if not xs:
+        found.append((int(x1) / units, int(y1) / units, int(y2) / units))
+    if not found:
         raise SystemExit(f"{net}: no vertical TopMetal1 stripe in the DEF")
-    return sorted(xs), extent
+    return found
 
 
 def main():
@@ -44,12 +42,14 @@ def main():
         "[power]",
     ]
     for net in NETS:
-        xs, (low, high) = stripes(special_nets, net, units)
+        found = stripes(special_nets, net, units)
         points = []
         for fraction in FRACTIONS:
             y = round(height * fraction, 2)
-            if not low <= y <= high:
-                raise SystemExit(f"{net}: strap at {y} um misses the stripes ({low} to {high} um)")
+            # a strap feeds each stripe that reaches it; a short stripe beside a macro may not
+            xs = sorted({x for x, low, high in found if low <= y <= high})
+            if not xs:
+                raise SystemExit(f"{net}: strap at {y} um crosses no stripe")
             points += [f'["TopMetal1", {x:.2f}, {y:.2f}]' for x in xs]
         lines.append(f"sources.{net} = [{', '.join(points)}]")
     open(output, "w").write("\n".join(lines) + "\n")
