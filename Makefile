@@ -299,8 +299,10 @@ early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/$(LAYOUT_NAME).early
 	$(SIGNOFF) run $(SIGNOFF_G160_CONFIG) --early $(BUILD)/place.def --out build/signoff/$(LAYOUT_NAME)_g160.early
 
-picture: $(BUILD)/final.odb
-	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+# picture of the layout at one stage, the final one unless PICTURE_STAGE names another (make picture PICTURE_STAGE=place)
+PICTURE_STAGE ?= final
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
