@@ -1,5 +1,5 @@
-# Sign-off of block ctr, common to both speed grades: port budgets, memories, listed structure, scan, crossings
-# and the faults planted for the bench. Each grade's configuration names its modes' constraints.
+# Sign-off of block ctr, common to both speed grades and every layout: port budgets, listed structure, scan, crossings
+# and the faults planted for the bench. Each configuration names its layout's SRAM and its grade's modes' constraints.
 
 # Scan shift keeps the functional port budgets, against the same clocks at 20 ns, so that every port stays timed.
 [[timing.port]]
@@ -26,9 +26,6 @@ input_pct = [0.0, 40.0]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0.0, 45.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[allow]]
 what = "unread_input"

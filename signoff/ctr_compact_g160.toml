@@ -15,6 +15,10 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# the SRAM of design.json, one a channel
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # the 160 MHz grade: clk_dsp at 6.25 ns in mode func, crossings bounded by 6.25 ns in both modes
 [[mode]]
 name = "func"
