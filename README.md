@@ -34,7 +34,7 @@ signed off at both grades:
   (`make finish VARIANT=compact`), signed off by
   `signoff/ctr_compact.toml` (142 MHz) and `signoff/ctr_compact_g160.toml`
   (160 MHz). Its limits, `signoff/ctr_compact.limits.toml`, are generated
-  from the locked limits by `scripts/compact_limits.py` and differ from them
+  from the locked limits by `scripts/derived_limits.py` and differ from them
   in the outline goal alone (`make limits_check`).
 
 Release 1.4 changes no file under `rtl/` or `tb/`. The flow builds either
@@ -44,6 +44,18 @@ margin and the fast corner's capacitance scale. Variant `ctr` keeps run
 27's settings, and the flow at this release rebuilds run 27's final DEF,
 netlist and SPEF byte for byte (run 40). The derivative's floorplan, grid,
 candidates and choice are in the plan's section Compact derivative.
+
+Release 1.5 adds the memory derivative `ctr_pair`, in work and not signed
+off: the block's function on three `RM_IHPSG13_1P_256x64_c2_bm_bist` in
+place of six `RM_IHPSG13_1P_256x32_c2_bm_bist` (plan, Memory derivative).
+Variant `pair` (`flow/variants/pair.tcl`, die 1679.04 x 839.16 um) builds
+the file list `designs/ctr_pair.json` in `build/ctr_pair`. Its
+configurations are `signoff/ctr_pair.toml` and `signoff/ctr_pair_g160.toml`,
+and its limits, `signoff/ctr_pair.limits.toml`, differ from the locked
+limits in the outline goal alone, at most the compact die. The flow takes
+the SRAM cell from the design file's `macros` and places the SRAMs by one
+rule for either organization, so that layouts `ctr` and `ctr_compact`
+build as released.
 
 Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
 9b8d160 and release 1.3 from b73b500.
@@ -186,8 +198,8 @@ Open:
 
     make test
 
-It checks that the derivative's limits differ from the locked limits in the
-outline goal alone, runs the model's unit tests, regenerates the bench
+It checks that each derivative's limits differ from the locked limits in
+the outline goal alone, runs the model's unit tests, regenerates the bench
 vectors and compares them with `tests/cases`, runs the bench, coverage and
 mutants through the sign-off command (`--only
 lock,design,bench,coverage,mutants`), builds layout `ctr` through placement
@@ -196,35 +208,43 @@ runs the early sign-off of both grades, proves the placed netlist equal to
 the RTL, flushes the scan chains and checks for unknown outputs after reset
 on that netlist, and builds layout `ctr_compact` through placement with its
 constraint checks, floorplan targets and early sign-off at both grades
-(`make compact_check`). CI runs it through `.ci/run`. The model tests that
-are listed misses run as expected failures.
+(`make compact_check`). Last, it runs the bench on the RTL of `ctr_pair`
+through the sign-off command (`--only design,bench`), builds `ctr_pair`
+through placement with the same checks and proves its placed netlist equal
+to its RTL (`make pair_check`). CI runs it through `.ci/run`. The model
+tests that are listed misses run as expected failures.
 
 ## Build
 
-- `make signoff`: the release's sign-off of both layouts, one after the
-  other, after the limits test: `make signoff_layout VARIANT=ctr`, then
-  `make signoff_layout VARIANT=compact`. Each part builds a copy of the committed files to GDS,
+- `make signoff`: the sign-off of the three layouts, one after the
+  other, after the limits test: `make signoff_layout VARIANT=ctr`,
+  `make signoff_layout VARIANT=compact`, then `make signoff_layout
+  VARIANT=pair`. Each part builds a copy of the committed files to GDS,
   runs the layout's two configurations on it side by side (each `record`
   check compares the figures with its rows of `runs/signoff.csv`), then the
   scan flush, the four-state reset check, the floorplan and scan targets,
   the measurements at both grades, the register-file reports at both
   grades, both latencies on the final netlist and the hand-off views with
-  their read-back. It fails unless all four verdicts are SIGNOFF PASS and
-  every script passes. Each part may be run alone on the same commit.
-  Run 41 took 113 minutes on 8 cores (`THREADS=8`): 61 for `ctr` and 52
-  for `compact`.
-- `make finish` (layout `ctr`, in `build/ctr`) and `make finish
-  VARIANT=compact` (layout `ctr_compact`, in `build/ctr_compact`):
+  their read-back. A part fails unless both its verdicts are SIGNOFF PASS
+  and every script passes. Each part may be run alone on the same commit.
+  Run 41, before `ctr_pair`, took 113 minutes on 8 cores (`THREADS=8`): 61
+  for `ctr` and 52 for `compact`.
+- `make finish` (layout `ctr`, in `build/ctr`), `make finish
+  VARIANT=compact` (layout `ctr_compact`, in `build/ctr_compact`) and
+  `make finish VARIANT=pair` (layout `ctr_pair`, in `build/ctr_pair`):
   synthesis, floorplan, power grid, placement with scan, clock trees,
   routing, ECO, fill and GDS, about four minutes with `THREADS=8`. A stage
   runs again only when the content of its inputs or its command changes;
   the thread count is part of the command, so every make call on a build
   must name the same `THREADS`.
 - `make fresh`: the same from a copy of the committed files.
-- `make handoff SIGNOFF_RUN=NAME` (with `VARIANT=compact` for the
-  derivative): GDS, abstract LEF, Liberty at three corners, netlist, SPEF
-  per corner and SDC for modes `func` and `shift` at both grades, each read
-  back; it takes the SPEF from the sign-off run `NAME` of the same layout.
+- `make picture PICTURE_STAGE=NAME`: a picture of the layout at a stage
+  (default `final`), built up to that stage only.
+- `make handoff SIGNOFF_RUN=NAME` (with `VARIANT=compact` or
+  `VARIANT=pair` for a derivative): GDS, abstract LEF, Liberty at three
+  corners, netlist, SPEF per corner and SDC for modes `func` and `shift`
+  at both grades, each read back; it takes the SPEF from the sign-off run
+  `NAME` of the same layout.
 - `make measure`, `make measure_g160`, `make regfile SIGNOFF_RUN=NAME`,
   `make regfile_g160 SIGNOFF_RUN=NAME`, `make netlist_latency
   TEST_STAGE=final`: the project's own measurements of the routed layout.
@@ -233,9 +253,9 @@ are listed misses run as expected failures.
   stage by stage (`scripts/skew_trace.tcl`, run 46 in
   [runs/clock-skew.rst](runs/clock-skew.rst)).
 - `make correlate`, `make correlate_hold`, `make power_breakdown`,
-  `make power_sources`, `make compact_limits`: flow timing against
-  sign-off, power by group and unit, the sign-off's feed points, and the
-  derivative's limits.
+  `make power_sources`, `make derived_limits VARIANT=NAME`: flow timing
+  against sign-off, power by group and unit, the sign-off's feed points
+  (from the grid stage), and a derivative's limits.
 
 `build/` may be a link to a folder elsewhere.
 
@@ -254,12 +274,13 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench |
+| `designs/` | the file list of the memory derivative `ctr_pair` (the block's is `design.json`) |
 | `model/` | bit-exact reference model, speed grades, vector generator, VSB timing attempts |
 | `tests/` | model tests, limits test, generated vectors, scan, reset and netlist tests, mutant, fault and proof patches |
 | `constraints/` | SDC by clock and interface, with the mode files of both grades |
 | `flow/` | layout scripts by stage, the layout variants (`flow/variants`), spare cells, the metal-only ECO procedures |
-| `scripts/` | the project's measurements of the layout, drop and power analysis, the derivative's limits, run comparison |
+| `scripts/` | the project's measurements of the layout, drop and power analysis, the derivatives' limits, run comparison |
 | `tools/` | tool settings, synthesis script, equivalence, RTL release proof, mutant proof and test commands |
-| `signoff/` | sign-off configurations of both layouts at both grades, the grade's and the derivative's limits, feed points, the pending list |
+| `signoff/` | sign-off configurations of the three layouts at both grades, the grade's and the derivatives' limits, feed points, the pending list |
 | `doc/` | plan (specification, floorplan, clocking, speed grade, power, compact derivative), review table, interface and integration notes |
 | `runs/` | table and records of the layout and sign-off runs |
