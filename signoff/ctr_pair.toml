@@ -1,7 +1,7 @@
 # Sign-off of the memory derivative ctr_pair at the 142 MHz grade: block ctr's function, modes and edges on three
 # 256x64 SRAMs (designs/ctr_pair.json), against the specification's limits with the derivative's outline; the rest
 # is in signoff/ctr_block.toml.
-include = ["signoff/ctr_pair.limits.toml", "signoff/ctr_pair_power.toml", "signoff/ctr_block.toml"]
+include = ["signoff/ctr_pair.limits.toml", "signoff/ctr_pair_power.toml", "signoff/ctr_block.toml", "signoff/ctr_pair_faults.toml"]
 name = "ctr_pair"
 design = "designs/ctr_pair.json"
 patience = 3                   # 36,000 cells on a 1.41 mm2 die: the decks and the gate simulation need longer
