@@ -1,17 +1,29 @@
 # build of block ctr: make synth, floorplan, grid, place, clock, global_route, route, eco, finish (GDS), early, picture;
 # make signoff judges a clean copy of HEAD and runs the project's own checks and reports on it
-include tools/tools.mk
 
-DESIGN ?= design.json
 # the layout's variant (flow/variants): ctr, release 1.3's layout in the specification's outline, in build/ctr; compact,
-# the derivative ctr_compact in its smaller outline, in build/ctr_compact
+# the derivative ctr_compact in its smaller outline, in build/ctr_compact; pair, the memory derivative ctr_pair on
+# three 256x64 SRAMs, in build/ctr_pair
 VARIANT ?= ctr
 VARIANTS := $(basename $(notdir $(wildcard flow/variants/*.tcl)))
 $(if $(filter $(VARIANT),$(VARIANTS)),,$(error VARIANT=$(VARIANT) is none of $(VARIANTS)))
 LAYOUT_NAME := $(if $(filter ctr,$(VARIANT)),ctr,ctr_$(VARIANT))
 BUILD ?= build/$(LAYOUT_NAME)
+
+# the design file: the memory derivative has its own file list and SRAM, every other variant builds design.json
+DESIGN_pair := designs/ctr_pair.json
+DESIGN ?= $(or $(DESIGN_$(VARIANT)),design.json)
+$(if $(wildcard $(DESIGN)),,$(error DESIGN=$(DESIGN) of variant $(VARIANT) does not exist))
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+
+include tools/tools.mk
+
+# the design's SRAM (SRAM_CELL, tools/tools.mk) and the number of its instances, for the flow's and checks' scripts
+SRAM_COUNT := $(shell python3 scripts/sram_count.py $(DESIGN) $(SRAM_DIR)/lef/$(SRAM_CELL).lef)
+$(if $(SRAM_COUNT),,$(error no SRAM count for $(DESIGN)))
+export SRAM_CELL
+export SRAM_COUNT
 
 FLOW_SDC := constraints/ctr_flow.sdc
 STREAM ?= $(or $(PYTHON_EXE),python3)
@@ -362,14 +374,14 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 
 .PHONY: equivalence
 equivalence: $(BUILD)/place.v
-	tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
+	DESIGN=$(DESIGN) tools/equivalence.sh $(BUILD)/place.v $(BUILD)/synth_stages $(BUILD)/equivalence
 
 # the RTL of commit OLD proved sequentially equivalent to the working tree's in the functional mode, register by
 # register, clock gates as enables (tools/rtl_release_proof.sh); PATCH, if given, alters a copy of the new RTL
 .PHONY: rtl_release_proof
 rtl_release_proof:
 	$(if $(OLD),,$(error OLD names the older commit, as in make rtl_release_proof OLD=7f42a5b))
-	tools/rtl_release_proof.sh $(OLD) $(BUILD)/rtl_release_proof $(PATCH)
+	DESIGN=$(DESIGN) tools/rtl_release_proof.sh $(OLD) $(BUILD)/rtl_release_proof $(PATCH)
 
 # the proof of the memory derivative's slot schedule (plan, Memory derivative, Slot schedule): SymbiYosys proves at
 # NUM_CH 4, 5 and 6 that no 256x64 macro sees both channels' memory enables at 1 in one cycle, nor A_WEN with A_REN,

@@ -77,8 +77,8 @@ foreach inst [$block getInsts] {
     }
     lappend memories $inst
 }
-if {[llength $memories] != 6} {
-    lappend faults "[llength $memories] memories placed, not 6"
+if {[llength $memories] != $::env(SRAM_COUNT)} {
+    lappend faults "[llength $memories] memories placed, not $::env(SRAM_COUNT)"
 }
 if {[catch {check_placement} message]} {
     lappend faults "placement is not legal: $message"

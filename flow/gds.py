@@ -7,7 +7,7 @@ import klayout.db as db
 build = os.environ["BUILD_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-memory = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+memory = os.environ["SRAM_CELL"]
 
 lefs = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),

@@ -3,7 +3,7 @@
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_cell $::env(SRAM_CELL)
 set build $::env(BUILD_DIR)
 
 # cell and SRAM Liberty of each corner; slow and fast as the flow reads them

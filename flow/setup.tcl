@@ -2,7 +2,8 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+# the design's SRAM, which the Makefile takes from the design file
+set sram_cell $::env(SRAM_CELL)
 set build $::env(BUILD_DIR)
 # the layout's variant (flow/variants): outline, placement density, stripe pitch and ECO settings
 set variant $::env(VARIANT)

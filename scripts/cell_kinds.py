@@ -1,6 +1,8 @@
 """Counts the cells of final DEFs by kind (instance name, then master), side by side as an RST table."""
 
 import argparse
+import glob
+import json
 import os
 import re
 
@@ -25,11 +27,14 @@ KINDS = [
     ("logic: other cells", lambda name, master: True),
 ]
 
-# the kit's views, found as flow/gds.py finds them
+# the kit's views, found as flow/gds.py finds them, with the SRAM of every design file of the project
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
 KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
-LEFS = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"),
-        os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef")]
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DESIGNS = [os.path.join(ROOT, "design.json")] + sorted(glob.glob(os.path.join(ROOT, "designs", "*.json")))
+MACROS = sorted({macro for path in DESIGNS for macro in json.load(open(path))["macros"]})
+LEFS = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")] + \
+       [os.path.join(KIT, "sg13g2_sram", "lef", macro + ".lef") for macro in MACROS]
 
 
 def master_areas(paths):

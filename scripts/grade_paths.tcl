@@ -1,8 +1,9 @@
 # worst paths of a routed layout at one corner under a grade's func constraints, for the speed-grade plan: slack by
-# pipeline stage, failing endpoints and TNS, the worst paths cell by cell, and the SRAM read paths into u_acq.capture
+# pipeline stage, failing endpoints and TNS, the worst paths cell by cell, and the SRAM read paths into u_acq.capture.
+# The design's SRAM cell and count come from SRAM_CELL and SRAM_COUNT, as the Makefile exports them.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_cell $::env(SRAM_CELL)
 set path_count 10
 
 set corner $::env(CORNER)
@@ -183,8 +184,8 @@ foreach side {max min} name {setup hold} {
 
 # SRAM read: from each macro's A_DOUT into its capture registers
 set macros [get_cells -filter "ref_name == $sram_cell" *]
-if {[llength $macros] != 6} {
-    error "grade_paths: [llength $macros] cells $sram_cell, not 6"
+if {[llength $macros] != $::env(SRAM_COUNT)} {
+    error "grade_paths: [llength $macros] cells $sram_cell, not $::env(SRAM_COUNT)"
 }
 puts $file ""
 puts $file "A_DOUT into u_acq.capture: setup, hold and the access (A_CLK to A_DOUT); the macro's inputs: setup, hold"

@@ -8,7 +8,7 @@ set faults {}
 # the routed block as DEF, then the abstract as a library cell
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/$::env(SRAM_CELL).lef
 read_def $::env(DEF)
 read_lef $::env(LEF)
 

@@ -7,7 +7,7 @@ set faults {}
 
 # ports and clocks of the final netlist under the func constraints
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/$::env(SRAM_CELL)_slow_1p08V_125C.lib
 read_verilog $::env(NETLIST)
 link_design $top
 read_sdc $::env(SDC)

@@ -3,7 +3,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_cell $::env(SRAM_CELL)
 set top $::env(TOP)
 set spef $::env(SPEF)
 set faults {}

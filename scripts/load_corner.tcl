@@ -1,7 +1,7 @@
 # timing session of one corner on a saved layout: DATABASE, SDC, SPEF and CORNER (slow or fast) from the environment
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_cell $::env(SRAM_CELL)
 
 set corner $::env(CORNER)
 set corner_libraries {

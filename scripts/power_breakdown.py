@@ -98,6 +98,9 @@ def unit_row(name):
     top = name.split(".")[0]
     if top.startswith("g_sram["):
         return top + " (SRAM)"
+    if top == "g_pair":
+        macro = re.match(r"g_pair\.u_sram\.(g_macro\[\d+\])\.", name)
+        return f"g_pair.{macro.group(1)} (SRAM)" if macro else "g_pair shared"
     if top == "u_ctx":
         channel = re.match(r"u_ctx\.(g_channel\[\d+\])\.", name)
         return f"u_ctx.{channel.group(1)}" if channel else "u_ctx shared"

@@ -8,7 +8,7 @@
 # select lines first meet the stored data.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_cell $::env(SRAM_CELL)
 set top ctr_top
 
 # the sign-off's corner of each role and its cell and memory views. The sign-off extracts once with the kit's rules

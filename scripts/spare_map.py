@@ -6,11 +6,20 @@ usage: spare_map.py DEF SVG
 A spare (an instance named spare_*) counts as used when one of its pins, the clock pin aside, is on a net other than
 its group's tie nets.
 """
+import os
 import re
 import sys
 
 SCALE = 0.5  # pixels per um
-SRAM_SIZE = (416.0, 118.78)  # um, RM_IHPSG13_1P_256x32_c2_bm_bist's LEF outline
+SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "{}.lef")
+
+
+def sram_size(master):
+    """Width and height of an SRAM master, um, from the kit's LEF."""
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", open(SRAM_LEF.format(master)).read(), re.M)
+    if not size:
+        sys.exit(f"spare_map: no SIZE in {SRAM_LEF.format(master)}")
+    return float(size.group(1)), float(size.group(2))
 
 
 def read_def(path):
@@ -45,7 +54,7 @@ def main():
     shapes = [box(0, 0, die[2], die[3], 'fill="white" stroke="black"')]
     for name, (master, x, y) in places.items():
         if master.startswith("RM_IHPSG13"):
-            shapes.append(box(x, y, *SRAM_SIZE, 'fill="#ccd" stroke="#669"'))
+            shapes.append(box(x, y, *sram_size(master), 'fill="#ccd" stroke="#669"'))
     groups = {}
     for name, (master, x, y) in places.items():
         match = re.match(r"spare_([a-z]+\d+)_", name)

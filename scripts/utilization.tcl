@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-if {$memories != 6 || $cell_area == 0.0 || $core_area == 0.0} {
+if {$memories != $::env(SRAM_COUNT) || $cell_area == 0.0 || $core_area == 0.0} {
     error "utilization: $::env(DATABASE) holds $memories memories, [format %.1f $cell_area] um2 of cells, a core of [format %.1f $core_area] um2"
 }
 
