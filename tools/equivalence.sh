@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # proves a layout netlist equal to the RTL in the functional mode with gatesyn's reference and eqcheck
 # usage: tools/equivalence.sh NETLIST STAGES WORK_FOLDER; STAGES is the synthesis stage folder that guides
-# the search; the RTL files come from design.json
+# the search; the RTL files and the SRAM come from the design file DESIGN (default design.json)
 set -euo pipefail
 netlist=$1
 stages=$2
 work=$3
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+sram_cell=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["macros"][0])' "$design")
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
 
 # eqcheck refuses links and inputs in its own folder: work in the real folder, inputs one level down
 rm -rf "$work"

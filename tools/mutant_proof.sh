@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # proves with gatesyn and eqcheck that a mutant of the RTL, given as a patch, changes no output of the block
-# usage: tools/mutant_proof.sh PATCH WORK_FOLDER; run from the repository's root; exit 0 only when both proofs pass
+# usage: tools/mutant_proof.sh PATCH WORK_FOLDER; run from the repository's root; exit 0 only when both proofs pass;
+# the RTL files and the SRAM come from the design file DESIGN (default design.json)
 # The mutated RTL is synthesized. Proof 1 shows the mutant's netlist equal to the mutated RTL (mode settled, as
 # tools/equivalence.sh). Proof 2 shows the same netlist equal to the unchanged RTL in mode reset: from rst_n held
 # low for four ticks of both clocks, every output agrees in every later frame, for all inputs and later resets.
@@ -10,12 +11,14 @@ patch_file=$(realpath "$1")
 work=$2
 budget=${BUDGET:-1500}
 threads=${THREADS:-4}
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+sram_cell=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["macros"][0])' "$design")
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 cell_lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=$sram/lib/${sram_cell}_slow_1p08V_125C.lib
 
 # eqcheck refuses links and inputs in its own folder: work in the real folder, inputs one level down
 rm -rf "$work"
@@ -34,7 +37,7 @@ gatesyn ref --top "$top" --lib "$cell_lib" --lib "$sram_lib" --findings "$work/i
 # the mutant's netlist, by the project's synthesis script
 gatesyn tools/synth.tcl threads="$threads" cell_lib="$cell_lib" macro_libs="$sram_lib" \
     tech_lef="$platform/lef/sg13g2_tech.lef" cell_lef="$platform/lef/sg13g2_stdcell.lef" \
-    macro_lefs="$sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" sdc_dir=/opt/signoff top="$top" \
+    macro_lefs="$sram/lef/$sram_cell.lef" sdc_dir=/opt/signoff top="$top" \
     files="$mutant_files" sdc=constraints/ctr_flow.sdc stages="$work/in/stages" netlist="$work/in/net.v" \
     > "$work/synth.log" 2>&1
 

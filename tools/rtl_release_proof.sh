@@ -2,7 +2,8 @@
 # proves with gatesyn and eqcheck that the RTL of an older commit and the RTL of the working tree are sequentially
 # equivalent in the functional mode, register by register, with clock gates proved as the enables they replace
 # usage: tools/rtl_release_proof.sh OLD_COMMIT WORK_FOLDER [PATCH]; run from the repository's root; PATCH, if given,
-# is applied to a copy of the working tree's RTL (for a check on a bad input); exit 0 only when all three proofs pass
+# is applied to a copy of the working tree's RTL (for a check on a bad input); exit 0 only when all three proofs pass.
+# Both RTLs come from the design file DESIGN (default design.json) of their commit.
 # eqcheck takes a netlist, not a reference, as the candidate, and it left a netlist paired register by register with
 # an RTL undecided (tools/README.rst, section Equivalence). So each RTL is synthesized alike, every
 # register kept under its own name and polarity (--registers keep --block --same-polarity), no hard rewrites
@@ -16,17 +17,24 @@ work=$2
 patch_file=${3:+$(realpath "$3")}
 budget=${BUDGET:-1500}
 threads=${THREADS:-4}
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+sram_cell=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["macros"][0])' "$design")
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib
 
 # eqcheck refuses links and inputs in its own folder: work in the real folder, inputs one level down
 rm -rf "$work"
 mkdir -p "$work/in" "$work/old" "$work/new"
 work=$(realpath "$work")
-git archive "$old" rtl design.json | tar xf - -C "$work/old"
-old_files=$(cd "$work/old" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+git archive "$old" rtl "$design" | tar xf - -C "$work/old"
+old_files=$(cd "$work/old" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+old_sram_cell=$(cd "$work/old" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["macros"][0])' "$design")
+if [ "$old_sram_cell" != "$sram_cell" ]; then
+    echo "rtl_release_proof: $old's $design names the SRAM $old_sram_cell, the working tree's $sram_cell"
+    exit 1
+fi
 tar cf - $files | tar xf - -C "$work/new"
 if [ -n "$patch_file" ]; then
     patch -s -p1 -d "$work/new" < "$patch_file"

@@ -4,7 +4,9 @@ THREADS ?= 4
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_CELL := RM_IHPSG13_1P_256x32_c2_bm_bist
+# the design's SRAM: the first entry of "macros" in the design file, which the Makefile names before it includes this
+SRAM_CELL := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["macros"][0])')
+$(if $(SRAM_CELL),,$(error no SRAM in the "macros" of $(DESIGN)))
 
 # synthesis: gatesyn, by the script tools/synth.tcl
 SYNTH_SCRIPT := tools/synth.tcl
