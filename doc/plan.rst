@@ -2384,6 +2384,115 @@ and leakage is 0.59 uW either way: about 23.5 against 44.6 uW, +0.021 mW,
 rate (151,660 a second, run 41's 160 MHz run). The estimate takes the datasheet's figure
 for every access, read or write, whatever the bit mask.
 
+Floorplan of the derivative
+---------------------------
+
+This part was written before the derivative's first global route, from the
+floorplan and placement of ``make place VARIANT=pair`` (flow of 6585b47 and
+the RTL of 4f24522, 8 threads) and from run 37.
+
+Outline and core. The target is the compact die less the macro and keep-out
+area that the three 256x64 free. In variant compact the two rows of three
+256x32, each with the 10.08 um keep-out on its west and inner side and
+20.16 um between macros, take 2 x 1300.32 x 128.86 = 335,118.5 um2 of the
+core. Rows of two and one 256x64 take 1599.20 x 128.86 + 794.56 x 128.86 =
+308,459.9 um2. The difference, 26,658.6 um2, gives a target die of
+1,420,144 um2. The die_aspect goal asks 1.999 to 2.001. At 223 rows
+(842.94 um) the narrowest width in that window, 3,511 sites (1685.28 um),
+gives 1,420,589.9 um2, above the target, so the die has 222 rows and the
+most sites that the window allows:
+
+=====  =====================  ==================  ==================
+       width x height, um     area, um2           against compact
+=====  =====================  ==================  ==================
+die    1679.04 x 839.16       1,408,983.2         -2.61%
+core   1644.48 x 816.48       1,342,685.0         -2.68%
+=====  =====================  ==================  ==================
+
+The die is 3,498 sites by 222 rows (ratio 2.0009), 0.79% below the target.
+The core keeps the margins of the other variants. Synthesis gives 36,888
+cells against 37,092 for the block; with scan flip-flops the cells take
+612,479.8 um2 and the SRAMs 279,541.6 um2, a starting utilization of
+66.44% (compact: 66.09%).
+
+SRAMs. The south edge carries 104 pins west of the south row (section Pin
+plan), and two 256x64 in one row take 1589.44 um of the core's 1644.48 um.
+So two macros stand in the north row and one in the south row:
+
+* macro 0 (channels 0 and 1) at (72.00, 709.04) um and macro 1 (channels 2
+  and 3) at (876.96, 709.04) um, R0, pins facing south, flush with the
+  north core edge, 20.48 um apart (the 20.16 um gap rounded to the site
+  grid);
+* macro 2 (channels 4 and 5) at (876.96, 11.34) um, MX, pins facing north,
+  flush with the south core edge, in macro 1's column.
+
+Both rows are flush with the east core edge. Only ``u_acq`` reads and
+writes the SRAMs; in run 37 its cells lie between the rows with their mean
+at (1,294, 319) um, and each channel's capture register lies in the row
+under its macro's pin edge. The channels keep the block's order: the
+lower-numbered channels north, the rest south. The north row leaves a strip
+54.72 um wide west of macro 0; the block's west region free of SRAMs at full
+height is gone, and the west units lie in the band and the south-west
+quarter, which no SRAM occupies. The band between the rows is 558.76 um high
+(compact: 590.26 um).
+
+One cost of the wider north row is known before routing. ``u_acq.capture[0]``
+and ``capture[1]`` stand under macro 0, from x about 72 to 860 um, where in
+run 37 ``capture[0]`` stood from 395 to 805 um. Their paths through the
+channel select (``u_acq.word``) into stage 7's registers
+(``u_cloop.s7_carrier``, ``u_acq.s7_*``) are longer. In run 28g such paths
+(``capture[0]`` to ``u_cloop.s7_carrier``) had +0.110 ns at 6.25 ns. They
+are read at global route.
+
+Pin plan. The pins keep the edges, layers and order of section Floorplan,
+Pin plan; ``flow/pins.tcl`` places them from the variant's outline. The
+south row holds 104 pins at the cap pitch of 3.84 um, from x 461.28 to
+856.80 um, 20 um west of the south SRAM, Metal2 and Metal4 alternating.
+
+Power grid. The grid keeps variant compact's layers and pitch: TopMetal1
+stripe pairs at 151.2 um, 11 pairs 62.24 um from the west and east core
+edges, from release 1.4's finding that the drop follows the current near
+one via stack and the rail ends fed from one side (runs/r38-ir.rst). The
+grid builder adds a short pair (x 35.84 and 44.96 um) in the strip west of
+macro 0. Metal5 stripes cross each SRAM's supply pins. The feed points take
+the chip's TopMetal2 straps at 1/6, 1/2 and 5/6 of the die height, 34 a net
+(``signoff/ctr_pair_power.toml``, ``make power_sources VARIANT=pair``).
+
+Spare cells and scan chains. ``flow/spares.tcl`` and ``flow/scan_stitch.tcl``
+run unchanged: 798 spare cells in 42 groups (9,449.4 um2, 1.5% of the
+logic's cell area), off scan and don't-touch, and nine chains by place.
+
+Placement, clock trees and the ECO stage keep variant compact's settings:
+target density 0.70, the same tree settings, ECO setup margin 0.04 ns and
+the fast corner at 0.88 of the capacitance. At placement the cells take
+68.44% of the core with the SRAMs (compact: 68.30%), and setup at 6.25 ns
+reads +0.134 ns at the slow corner on the placement estimate (compact:
++0.152 ns).
+
+Expected figures, against run 37 and with the reason:
+
+=================================  ================  ==============================================
+figure                             run 37 (38, 38g)  derivative, expected
+=================================  ================  ==============================================
+routed utilization                 70.64%            about 71% (2.7% smaller core, 2% fewer cells)
+signal wire                        1,955,444 um      1,900,000 to 1,960,000 um (smaller die, wider
+                                                     spread of the capture registers)
+global-route overflow              none              none
+setup, 6.25 ns, slow               +0.120 ns         at least +0.04 ns (ECO margin); read path
+                                                     about +0.10 ns
+hold buffers                       1.71%             about 1.7%; the 256x64 inputs add a few
+power, 142 MHz                     37.62 mW          at most 37.62 mW: three SRAM clock pins in
+                                                     place of six, less wire
+IR drop, worst rail, 160 MHz       0.227%            0.2% to 0.25% (same pitch, similar current
+                                                     per area)
+clock skew (sign-off's figure)     0.152 ns          0.10 to 0.16 ns (run 46: set by the routed
+                                                     wires of the tree's top branches)
+=================================  ================  ==============================================
+
+Candidates. The target outline above is the first candidate, judged at
+placement and global route. A second or third candidate follows only on a
+cause read in the first one's paths, congestion map or picture.
+
 RTL freeze and outline
 ======================
 
