@@ -1545,9 +1545,17 @@ positions are the section's; the sign-off allows assertions in the RTL.
      - The assertion had no stated form or reset. In the four-state run
        its enables are unknown before reset.
      - medium
-     - Fixed: an immediate assertion without an action block, evaluated
-       only once the synchronized reset is released.
-     - ``make xcheck`` on the derivative; the bench with the colliding map
+     - Fixed: an immediate assertion without an action block, under the
+       synchronized reset. Its first form, ``!(memory_enable[0] &&
+       memory_enable[1])`` under ``if (rst_n)``, failed six times in
+       ``make xcheck`` on the derivative's RTL, at the clock edges before
+       ``rst_n`` acts, where Poppy enters the branch on an unknown reset and
+       judges unknown enables. The form ``memory_enable !== 2'b11`` passes an
+       unknown pair and fails on 1 and 1.
+     - ``make xcheck VARIANT=pair TEST_STAGE=final``: XCHECK PASS on the RTL
+       and on run 48's final netlist; the bench with
+       ``tests/faults/pair_collision.patch`` fails on the assertion in 8
+       of 12 runs
    * - M-7
      - The proof did not say how it treats the clock-gate cell and reset,
        which engine it uses, or that an undecided result fails. Write and

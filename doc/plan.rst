@@ -2306,11 +2306,12 @@ engine's pipeline and accepts nothing before the first tag 0.
 The property, that no macro has both channels' memory enables at 1 in one
 cycle, is checked twice:
 
-* an immediate assertion in ``ctr_sram_pair``, evaluated at every clock
-  edge once the synchronized reset is released, in every bench run of the
-  derivative (``signoff/ctr_pair.toml``, check ``bench``); it has no action
-  block, and before reset it is not evaluated, so the four-state run
-  (``make xcheck``) does not see it fire on unknown enables;
+* an immediate assertion in ``ctr_sram_pair``, ``memory_enable !==
+  2'b11``, evaluated at every clock edge while the synchronized reset is
+  released, in every bench run of the derivative (``signoff/ctr_pair.toml``,
+  check ``bench``); it has no action block, and it passes an unknown pair of
+  enables, which the four-state reset check (``make xcheck``) holds until
+  reset acts;
 * a proof by a property checker (SymbiYosys with the IC3 engine ``abc
   pdr``) over the real ``ctr_in``, ``ctr_acq`` and ``ctr_sram_pairs`` at
   ``NUM_CH`` 4, 5 and 6. Every other input is free, which includes any

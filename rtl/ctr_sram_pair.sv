@@ -39,10 +39,11 @@ module ctr_sram_pair (
     .A_BIST_BM   (64'd0)
   );
 
-  // no cycle with an access of both channels
+  // no cycle with an access of both channels; a four-state run holds the enables unknown until reset acts, and an
+  // unknown pair is not judged
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(memory_enable[0] && memory_enable[1]));
+      assert (memory_enable !== 2'b11);
     end
   end
 

@@ -42,7 +42,10 @@ and one reset for the three, as ``drst_n`` is for them in ``ctr_top``.
   edge, in reset too.
 - The collision property is ``ctr_sram_pair``'s own immediate assertion,
   ``!(memory_enable[0] && memory_enable[1])`` at every clock edge with
-  ``rst_n`` at 1. The script of the ``.sby`` file requires both assertions
+  ``rst_n`` at 1, as of 8fff569. From the next RTL change it reads
+  ``memory_enable !== 2'b11``, which is the same property in two states
+  (the proof's) and passes an unknown pair in four; ``make pair_proof`` at
+  that commit gave the same six PASS and the same counterexample. The script of the ``.sby`` file requires both assertions
   of every macro in the model: 4 at ``NUM_CH`` 4, 6 at 5 and at 6.
 - The reader drives ``A_DOUT``'s never-assigned word and the reset branches
   of the RTL's registers with x. ``setundef -undriven -anyseq`` makes every
