@@ -1524,9 +1524,13 @@ positions are the section's; the sign-off allows assertions in the RTL.
      - medium
      - Fixed: the section says what changes and names the rebuild as the
        test.
-     - Synthesis of the block from the changed files against run 41's
-       ``synth.v``; both layouts rebuilt to the final DEF, netlist and SPEF
-       and compared with release 1.4's
+     - Synthesis of the block from the changed files (4f24522) equals run
+       41's ``synth.v`` byte for byte. ``make fresh VARIANT=ctr`` and
+       ``VARIANT=compact`` from 0d3770e on the branch that became 6585b47
+       rebuilt the synthesized netlist, final DEF, netlist and SPEF of both
+       layouts equal (cmp) to run 41's; ``make rtl_release_proof
+       OLD=d800d6e`` passed its three proofs. The release run repeats the
+       comparison
    * - M-5
      - The bench's only planned fault was a wrong channel map. In
        ``acquisition`` and ``g160_acquisition`` only channels 0, 2 and 4
@@ -1539,8 +1543,12 @@ positions are the section's; the sign-off allows assertions in the RTL.
        map. The bench list is locked and stays; a fault that it does not
        catch is listed with the case that it does not drive. ``NUM_CH`` 4
        and 5 are covered by the proof only.
-     - ``tests/faults/pair_*.patch`` against the bench of
-       ``signoff/ctr_pair.toml``
+     - ``tests/faults/pair_*.patch`` in ``signoff/ctr_pair_faults.toml``:
+       each fails 6 to 9 of the 12 bench runs (run of the bench on each
+       patched copy, outside the repository); run 47 (``--only
+       design,bench,coverage,mutants,faults`` at c396494) caught 13 of 13
+       faults. Run 47's one mutant survivor in the new logic is listed in
+       the derivative's record
    * - M-6
      - The assertion had no stated form or reset. In the four-state run
        its enables are unknown before reset.
@@ -1564,8 +1572,11 @@ positions are the section's; the sign-off allows assertions in the RTL.
      - Fixed: the section states the harness, the cut clock gate, reset,
        the IC3 engine and the verdicts, and adds the write-through
        property.
-     - The proof at ``NUM_CH`` 4, 5 and 6, and its failing run on the map
-       ``(0, 1)`` at 4
+     - ``make pair_proof`` (``runs/pair-proof.rst``): six proofs PASS at
+       ``NUM_CH`` 4, 5 and 6 with the clock-gate cell cut and modelled, the
+       map ``(0, 1), (2, 3)`` at 4 FAILs with a counterexample (channel 1's
+       write-back on channel 0's read), and a read enable on a gated-clock
+       register is refused by the cut
    * - M-8
      - The partner's next operation starts on the capture edge (its read at
        6 and 5, its write-back at 4). The section did not state the case.
