@@ -67,3 +67,37 @@ ctr_g160,setup_slack_ns,0.072826
 ctr_g160,synth_cells,37086
 ctr_g160,timed_endpoints,29484
 ctr_g160,wire_length_um,2.10302e+06
+ctr_pair,bench_loop_latency_cycles,12
+ctr_pair,bench_out_latency_cycles,7
+ctr_pair,bench_samples_per_cycle,1
+ctr_pair,cell_area_um2,667471
+ctr_pair,core_area_um2,1.34269e+06
+ctr_pair,die_area_um2,1.40898e+06
+ctr_pair,die_aspect,2.00086
+ctr_pair,excepted_endpoints,14738
+ctr_pair,exceptions,14
+ctr_pair,hold_slack_ns,0.125459
+ctr_pair,max_delays_ns,7.04
+ctr_pair,period_ns,7.04
+ctr_pair,power_mw,36.9269
+ctr_pair,setup_slack_ns,0.894814
+ctr_pair,synth_cells,36885
+ctr_pair,timed_endpoints,29802
+ctr_pair,wire_length_um,1.87063e+06
+ctr_pair_g160,bench_loop_latency_cycles,12
+ctr_pair_g160,bench_out_latency_cycles,7
+ctr_pair_g160,bench_samples_per_cycle,1
+ctr_pair_g160,cell_area_um2,667471
+ctr_pair_g160,core_area_um2,1.34269e+06
+ctr_pair_g160,die_area_um2,1.40898e+06
+ctr_pair_g160,die_aspect,2.00086
+ctr_pair_g160,excepted_endpoints,14738
+ctr_pair_g160,exceptions,14
+ctr_pair_g160,hold_slack_ns,0.125459
+ctr_pair_g160,max_delays_ns,6.25
+ctr_pair_g160,period_ns,6.25
+ctr_pair_g160,power_mw,41.5019
+ctr_pair_g160,setup_slack_ns,0.104814
+ctr_pair_g160,synth_cells,36885
+ctr_pair_g160,timed_endpoints,29802
+ctr_pair_g160,wire_length_um,1.87063e+06
