@@ -10,7 +10,10 @@ one per channel.
 It runs on ``clk_dsp`` and on ``pclk`` at 50 MHz. Release 1.3 has two speed
 grades on one layout: ``clk_dsp`` at 142 MHz (7.04 ns) and at 160 MHz
 (6.25 ns). Release 1.4 adds the derivative ``ctr_compact``, the same
-block in a smaller outline (section Compact derivative ctr_compact). This
+block in a smaller outline (section Compact derivative ctr_compact).
+Release 1.5 adds the memory derivative ``ctr_pair``, the same function on
+three ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (section Memory derivative
+ctr_pair). This
 document gives what the chip needs to place, connect, constrain and test
 it. The ports and registers are in Callirrhoe-CTR ports and registers.
 
@@ -1557,3 +1560,589 @@ netlist_latency TEST_STAGE=final`` gave the same on run 37's final netlist
 The figures measured on a layout in the other sections are those of release
 1.3 and earlier releases, and do not describe the derivative. For the
 derivative, the figures of this section apply.
+
+Memory derivative ctr_pair
+==========================
+
+Release 1.5 adds ``ctr_pair``, a third layout of the block. It has the
+function, ports, registers, constraints, speed grades, edges and pin order
+of block ``ctr``, and its top module is ``ctr_top``. It holds three
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` in place of six
+``RM_IHPSG13_1P_256x32_c2_bm_bist``. Each 256x64 macro holds the sweep
+metrics of two channels, one channel in each 32-bit half. A chip whose
+memory list carries the 256x64 macro lists three macros for this block.
+The derivative departs from the specification in one point: a channel has
+no SRAM of its own. Layouts ``ctr`` and ``ctr_compact`` keep one 256x32 a
+channel. The derivative's die is 1679.04 x 839.16 um.
+
+The file list ``designs/ctr_pair.json`` takes ``rtl/ctr_memory_pair.sv``,
+``rtl/ctr_sram_pairs.sv`` and ``rtl/ctr_sram_pair.sv``. The rest of the RTL
+is the block's. ``make finish VARIANT=pair`` builds the layout in
+``build/ctr_pair`` with the settings of ``flow/variants/pair.tcl``; every
+other flow script is shared with the other layouts. Callirrhoe-CTR carrier
+and timing recovery: plan, section Memory derivative, gives the memory
+organization, the slot schedule that keeps the two channels of a macro
+apart, the read path and the floorplan.
+
+Run 48 is the derivative's layout. ``make finish VARIANT=pair THREADS=8``
+at 562744d built it in ``build/ctr_pair`` and streamed its GDS
+(``flow/gds.py``) after the final stage. Commit 0e7cf1e changes the
+collision assertion of ``rtl/ctr_sram_pair.sv`` alone. Synthesis of
+0e7cf1e's RTL in ``build/ctr_pair`` wrote a netlist equal byte for byte to
+run 48's (the hash in run 48's floorplan stamp).
+
+Two sign-off runs judged run 48. Run 49 is ``signoff run
+signoff/ctr_pair.toml --record -j 7 --out build/signoff/r49`` at 142 MHz.
+Run 49g is ``signoff run signoff/ctr_pair_g160.toml --record -j 7 --out
+build/signoff/r49g`` at 160 MHz. The two ran side by side, 47 minutes each.
+Each report lists 51 input files: run 48's final DEF, GDS and synthesis
+netlist, and 48 files of the repository, each equal to its copy at
+0e7cf1e. Both gave SIGNOFF PASS, with 30 checks passed and ``frozen``,
+``rebuilt``, ``levels`` and ``record`` not applicable. Both ran with
+``--record``, so each wrote its 17 figures to ``runs/signoff.csv`` (rows
+``ctr_pair`` and ``ctr_pair_g160``), and ``record`` compared none. Their
+limits are ``signoff/ctr_pair.limits.toml``, whose outline goal is the
+derivative's die (1,408,982 to 1,408,985 um2, aspect 1.999 to 2.001).
+Figures of runs 49 and 49g are read from their ``report.json``. Those of
+``ctr_compact`` are from run 37 and its sign-off runs 38 and 38g (section
+Compact derivative ctr_compact).
+
+Hand-off views of the memory derivative
+---------------------------------------
+
+The derivative has the views of section Hand-off views, with the same file
+names and the same read-back checks. ``make handoff VARIANT=pair`` writes
+them to ``build/ctr_pair/handoff/`` on the parasitics of a sign-off run of
+the derivative (``SIGNOFF_OUT``). ``make signoff`` writes them in the
+derivative's own build (``build/ctr_pair/signoff-build/handoff/``).
+
+Run 48's views were written by ``make VARIANT=pair THREADS=8
+SIGNOFF_OUT=build/signoff/r49 handoff`` at 0e7cf1e. No layout stage ran:
+run 48's final database, DEF and GDS keep their times, and the command's
+log shows only the copies of run 48's final GDS and netlist and the view
+and check scripts. Each SPEF is run 49's extraction at its corner, byte for
+byte. Run 49g's extraction is the same byte for byte, so the views serve
+both grades.
+
+All eleven read-back checks passed: the LEF, three SPEF, three Liberty and
+four SDC checks.
+
+* LEF: macro ``ctr_top`` of 1679.04 x 839.16 um, 163 pins for the 163 ports
+  with ``VDD`` and ``VSS``, 12 TopMetal1 shapes on each of ``VDD`` and
+  ``VSS`` as in the final DEF, obstructions on Metal1 to TopMetal1. The 12
+  shapes of a net are its 11 full-height stripes and its stripe of the short
+  pair west of macro 0.
+* SPEF: 43,254 nets in each (run 37: 44,196), ``C_UNIT`` 1.12, 0.88 and
+  1 pF at slow, fast and typical. In each, 588 drivers of ``ctr_top.v``
+  have no parasitics. They are the open outputs of the 588 spare cells that
+  are not ties, and no other driver lacks parasitics.
+* Liberty: 161 signal ports in each view, ``clk_dsp`` and ``pclk`` the only
+  clock pins.
+* SDC: ``clk_dsp`` at 7.04 ns in ``ctr_top_func.sdc``, 6.25 ns in
+  ``ctr_top_func_g160.sdc`` and 20 ns in both ``shift`` files, with
+  ``pclk`` at 20 ns in all four.
+
+The abstract LEF gives a diffusion area of 2.0154 um2 at each of the 89
+input pins and 0.7086 um2 at each of the 72 output pins, as run 37's views
+do. Run 48's final DEF holds the 89 port diodes of section Pins
+(``port_diode_1`` to ``port_diode_89``). The LEF has no shape on TopMetal2.
+
+``make handoff`` runs no DRC or LVS on the GDS. Runs 49 and 49g judge DRC
+and LVS of run 48's GDS, with the 256x64 macro a black box that is not
+checked inside (the kit's macro).
+
+Outline of the memory derivative
+--------------------------------
+
+Runs 49 and 49g measured the die and the core below, and the LEF check of
+run 48's views reads the same die. The core keeps the margins of the other
+layouts: 17.28 um inside the die on the west and east edges and 11.34 um
+on the south and north edges. The aspect is 2.0009 (``die_aspect`` of runs
+49 and 49g).
+
+=====  ==============================  ==============================
+       run 48 (``ctr_pair``)           run 37 (``ctr_compact``)
+=====  ==============================  ==============================
+die    1679.04 x 839.16 um,            1701.12 x 850.50 um,
+       1,408,983.2 um2                 1,446,802.6 um2
+core   1644.48 x 816.48 um,            1666.56 x 827.82 um,
+       1,342,685.0 um2                 1,379,611.7 um2
+=====  ==============================  ==============================
+
+The die is 2.61% and the core 2.68% smaller than run 37's. Cells and SRAMs
+fill 70.53% of the core in run 48, against 70.64% in run 37
+(``utilisation_pct`` of runs 49 and 38). The standard cells take
+667,470.6 um2 and the SRAMs 279,541.6 um2 (``reports/utilization_final.rpt``
+of run 48), against 677,654.8 um2 and 296,931.0 um2 in run 37. The starting
+utilization is 66.44% (``reports/floorplan_outline.rpt`` of run 48),
+against 66.09%.
+
+Pins of the memory derivative
+-----------------------------
+
+The signal pins keep the shape of section Pins (0.20 x 0.72 um at the die
+edge, long side perpendicular to it), and the edges, layers, directions and
+order of the other layouts. The tables below are written by
+``scripts/pin_table.py`` from run 48's final DEF. On run 37's final DEF the
+script gives the tables of section Compact derivative ctr_compact. The two
+DEFs give the same ports, widths, directions, edges and layers in the same
+order. Only the positions differ:
+
+* The south row runs from x 461.28 to 856.80 um (run 37: 76.80 to
+  373.44 um) and ends 20.16 um west of macro 2 (x 876.96 um).
+* The south row's pitch is 3.84 um, release 1.3's, against 2.88 um in
+  run 37.
+* The west and east rows lie 5.88 um lower than in run 37, and the east
+  pins' centre line is at x 1678.68 um (run 37: 1700.76 um).
+
+The clock of each port is that of section Pins.
+
+=====  ====  ===============  =========
+edge   pins  centre line, um  pitch, um
+=====  ====  ===============  =========
+west   28    x = 0.36         1.68
+east   29    x = 1678.68      1.68
+south  104   y = 0.36         3.84
+north  0     --               --
+=====  ====  ===============  =========
+
+===============  =====  ===  =====  =================================  ==================
+port             width  dir  edge   layer                              pin centres, um
+===============  =====  ===  =====  =================================  ==================
+``in_i``         12     in   west   Metal3                             y 396.90 to 415.38
+``in_q``         12     in   west   Metal3                             y 417.06 to 435.54
+``in_tag``       3      in   west   Metal3                             y 437.22 to 440.58
+``in_valid``     1      in   west   Metal3                             y 442.26
+``out_i``        12     out  east   Metal3                             y 396.06 to 414.54
+``out_q``        12     out  east   Metal3                             y 416.22 to 434.70
+``out_sym``      1      out  east   Metal3                             y 436.38
+``out_tag``      3      out  east   Metal3                             y 438.06 to 441.42
+``out_valid``    1      out  east   Metal3                             y 443.10
+``apb_pwdata``   32     in   south  Metal2 even bits, Metal4 odd bits  x 461.28 to 580.32
+``apb_paddr``    12     in   south  Metal2 even bits, Metal4 odd bits  x 584.16 to 626.40
+``apb_psel``     1      in   south  Metal2                             x 630.24
+``apb_penable``  1      in   south  Metal4                             x 634.08
+``apb_pwrite``   1      in   south  Metal2                             x 637.92
+``apb_pready``   1      out  south  Metal4                             x 641.76
+``apb_pslverr``  1      out  south  Metal2                             x 645.60
+``apb_prdata``   32     out  south  Metal4 even bits, Metal2 odd bits  x 649.44 to 768.48
+``scan_in``      9      in   south  Metal4 even bits, Metal2 odd bits  x 772.32 to 803.04
+``scan_out``     9      out  south  Metal2 even bits, Metal4 odd bits  x 806.88 to 837.60
+``scan_en``      1      in   south  Metal4                             x 841.44
+``test_mode``    1      in   south  Metal2                             x 845.28
+``rst_n``        1      in   south  Metal4                             x 849.12
+``pclk``         1      in   south  Metal2                             x 852.96
+``clk_dsp``      1      in   south  Metal4                             x 856.80
+===============  =====  ===  =====  =================================  ==================
+
+Power grid and feed points of the memory derivative
+---------------------------------------------------
+
+The supply pins are TopMetal1 stripes, 4.0 um wide, built as in section
+Power: Metal1 rails joined to them by via stacks, and Metal5 stripes over
+the three SRAMs only (run 48's final DEF). The grid keeps
+``ctr_compact``'s pitch. Stripes 2 to 12 are 11 full-height pairs at a
+pitch of 151.2 um, each ``VSS`` stripe 4.0 um west of its ``VDD`` stripe.
+The westmost ``VSS`` and the eastmost ``VDD`` centre lines lie 62.24 um
+inside the core's west and east edges. Stripe 1 is the short pair in the
+strip, 54.72 um wide, between the core's west edge and macro 0. It spans
+y 691.11 to 828.45 um, beside macro 0 (y 709.04 to 827.82 um). Its ``VSS``
+stripe lies 5.12 um east
+of its ``VDD`` stripe, the other way round from the full pairs. The table is
+written by ``scripts/pin_table.py`` from run 48's final DEF.
+
+======  =============  ================  =============  ================
+stripe  ``VDD`` x, um  ``VDD`` y, um     ``VSS`` x, um  ``VSS`` y, um
+======  =============  ================  =============  ================
+1       35.84          691.52 to 828.04  44.96          691.11 to 828.45
+2       87.52          11.12 to 828.04   79.52          10.71 to 828.04
+3       238.72         11.12 to 828.04   230.72         10.71 to 828.04
+4       389.92         11.12 to 828.04   381.92         10.71 to 828.04
+5       541.12         11.12 to 828.04   533.12         10.71 to 828.04
+6       692.32         11.12 to 828.04   684.32         10.71 to 828.04
+7       843.52         11.12 to 828.04   835.52         10.71 to 828.04
+8       994.72         11.12 to 828.04   986.72         11.12 to 828.04
+9       1145.92        11.12 to 828.04   1137.92        11.12 to 828.04
+10      1297.12        11.12 to 828.04   1289.12        11.12 to 828.04
+11      1448.32        11.12 to 828.04   1440.32        11.12 to 828.04
+12      1599.52        11.12 to 828.04   1591.52        11.12 to 828.04
+======  =============  ================  =============  ================
+
+The derivative's drop figure assumes the chip's TopMetal2 straps as in
+section Power: three horizontal straps over the block with vias at each
+crossing, here at 1/6, 1/2 and 5/6 of the derivative's die height. Each
+crossing is a feed point at the stripe's centre line, 34 a net
+(``signoff/ctr_pair_power.toml``, generated by ``make power_sources
+VARIANT=pair`` from the grid stage's DEF). Only the 5/6 strap crosses the
+short pair, which therefore has one feed point a net. Runs 49 and 49g read
+this file. ``scripts/power_sources.py`` on run 48's grid DEF and on its
+final DEF writes the committed file byte for byte.
+
+===========  ===========  ==========  ==========
+strap        y, um        VDD points  VSS points
+===========  ===========  ==========  ==========
+1/6 height   139.86       11          11
+1/2 height   419.58       11          11
+5/6 height   699.30       12          12
+===========  ===========  ==========  ==========
+
+SRAMs of the memory derivative
+------------------------------
+
+The macros stand in two rows: macros 0 and 1 in the north row, macro 2 in
+the south row. The positions and orientations
+are those of run 48's final DEF (orientations ``N`` and ``FS``, which the
+flow's reports name R0 and MX) and of ``reports/targets_place.rpt`` of run
+48. Each macro is 784.48 x 118.78 um (93,180.5 um2, the datasheet's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 12 22
+
+   * - instance
+     - channels, bits 31:0 and 63:32
+     - lower-left corner, um
+     - orientation
+     - pins face
+   * - ``g_pair.u_sram.g_macro[0].u_pair.u_macro``
+     - 0, 1
+     - 72.00, 709.04
+     - R0
+     - south, flush with the north core edge
+   * - ``g_pair.u_sram.g_macro[1].u_pair.u_macro``
+     - 2, 3
+     - 876.96, 709.04
+     - R0
+     - south, flush with the north core edge
+   * - ``g_pair.u_sram.g_macro[2].u_pair.u_macro``
+     - 4, 5
+     - 876.96, 11.34
+     - MX
+     - north, flush with the south core edge
+
+Macros 0 and 1 are 20.48 um apart, and macro 2 stands in macro 1's column.
+At placement no cell lies within 10 um of a macro
+(``reports/targets_place.rpt`` of run 48).
+
+Ties and the chip's memory test
+-------------------------------
+
+Each macro sits behind the wrapper ``ctr_sram_pair``. Its built-in
+self-test port is tied off inside the block and does not reach the
+boundary, as in block ``ctr`` (section SRAM BIST). The bit mask differs from
+the block's: it selects the half of the channel that writes. In run 48's
+final netlist an ``sg13g2_tielo`` drives each of the 141 bits of the BIST
+inputs of each macro and an ``sg13g2_tiehi`` drives its ``A_DLY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - SRAM pin
+     - tie or source
+     - note
+   * - ``A_BIST_EN``
+     - 0
+     - functional port selected
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+     -
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     -
+   * - ``A_DLY``
+     - 1
+     - the datasheet's setting: tie to 1
+   * - ``A_BM[31:0]``, ``A_BM[63:32]``
+     - the low and the high channel's write enable
+     - a write changes its channel's half only
+
+For a chip's memory test this means:
+
+* The block brings out no BIST port. The chip's memory test controller
+  cannot reach the three macros.
+* The arrays are reached only through the function. A channel's ``CLEAR``
+  pass writes 0 into every word of its sweep in its half. Its ``SWEEP``
+  passes read each word and write back the word plus the dwell's metric.
+  Its ``PEAK`` pass reads each word.
+* No register reads an SRAM word. A word reaches the ports only through the
+  peak index ``PEAK[c]`` and the carrier that it seeds.
+* The datasheet lists no repair or redundancy pin, and the macro has no
+  repair. A chip's repair flow has nothing to program for this block.
+* With ``A_BIST_EN`` tied to 0, the datasheet's rule for the cycles around
+  a change of ``A_BIST_EN`` never applies.
+* The scan chains cover the registers around each macro, not its array.
+
+Word layout
+-----------
+
+Macro ``m`` holds a low channel in bits 31:0 and a high channel in bits
+63:32, at the same address. The word of sweep step ``k`` (``acq_step``) of
+a channel lies at address ``k``. A sweep of ``K`` steps (``KM1`` + 1, at
+most 256) uses addresses 0 to ``K`` - 1. At ``NUM_CH`` 6, the layout's
+channel count, channel ``2m`` lies in bits 31:0 and channel ``2m + 1`` in
+bits 63:32 of macro ``m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 26 26
+
+   * - ``NUM_CH``
+     - macros
+     - macro 0 (bits 31:0, 63:32)
+     - macro 1 (bits 31:0, 63:32)
+     - macro 2 (bits 31:0, 63:32)
+   * - 6
+     - 3
+     - 0, 1
+     - 2, 3
+     - 4, 5
+   * - 5
+     - 3
+     - 0, 1
+     - 2, 3
+     - 4, none
+   * - 4
+     - 2
+     - 0, 2
+     - 1, 3
+     - --
+
+Layout ``ctr_pair`` is built at ``NUM_CH`` 6. The rows for 5 and 4 are the
+maps of ``ctr_sram_pairs`` at those channel counts, with ``(NUM_CH + 1) /
+2`` macros. At 5, macro 2's high half is unused: its bit mask stays 0 and
+its ``A_DOUT[63:32]`` is unread. At 4, the pairs are ``(m, m + 2)``, since
+adjacent channels would give one macro two operations in one cycle
+(Callirrhoe-CTR carrier and timing recovery: plan, section Memory
+derivative, Slot schedule). The datasheet's section on the physical
+organization names row address bits ``ADDR[8:2]``, which the 8-bit
+``A_ADDR`` does not have, so these notes give no bit-cell map.
+
+Clocks of the memory derivative
+-------------------------------
+
+The derivative's clocks, periods and modes are those of section Clocks. Its
+trees are built from the same pins with the same settings. The insertion
+delay that the chip sees is the mean clock arrival at the block's registers
+of that clock (``clock_arrival_*`` of ``report.json``), measured by each
+sign-off run on its own extraction at each corner. Runs 49 and 49g give the
+same figures, in ``func`` and ``shift``.
+
+=========  ============  ====================  ======================  ====================
+clock      runs          slow (1.08 V, 125 C)  typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
+=========  ============  ====================  ======================  ====================
+clk_dsp    49 and 49g    1.335 ns              0.845 ns                0.568 ns
+pclk       49 and 49g    1.043 ns              0.665 ns                0.446 ns
+clk_dsp    38 and 38g    1.370 ns              0.881 ns                0.601 ns
+pclk       38 and 38g    1.041 ns              0.664 ns                0.447 ns
+=========  ============  ====================  ======================  ====================
+
+Both trees reach 4,839 clock pins in the ``clocks`` check of runs 49 and
+49g, against 4,842 in runs 38 and 38g: three SRAM clock pins in place of
+six. The chip must take the derivative's insertion delays with the
+derivative, not those of ``ctr_compact`` or block ``ctr``.
+
+The sign-off's ``clock_skew_ns``, the spread of the arrivals at the 3,905
+``clk_dsp`` flip-flops at the slow corner, is 0.161 ns in runs 49 and 49g,
+against 0.152 ns in runs 38 and 38g. The plan expected 0.10 to 0.16 ns.
+The skew below is in ``func``. The port register offsets are the largest
+offset of a port register's clock from the mean arrival of its clock, from
+runs 49 and 49g (the same figures) and runs 38 and 38g. The flip-flop
+figures are those of ``make measure`` on runs 48 and 37, on the flow's own
+extraction at the slow and fast corners only (``reports/clock_skew_*.rpt``).
+``make measure_g160`` gives the same figures on run 48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 26 26
+
+   * - clock
+     - corner
+     - port registers, runs 49 and 49g
+     - port registers, runs 38 and 38g
+     - flip-flops, earliest to latest and skew (run 48)
+     - flip-flops, earliest to latest and skew (run 37)
+   * - ``clk_dsp``
+     - slow
+     - 0.080 ns
+     - 0.041 ns
+     - 1.238 to 1.403 ns, 0.166 ns
+     - 1.294 to 1.436 ns, 0.142 ns
+   * - ``clk_dsp``
+     - typical
+     - 0.036 ns
+     - 0.027 ns
+     - --
+     - --
+   * - ``clk_dsp``
+     - fast
+     - 0.016 ns
+     - 0.026 ns
+     - 0.538 to 0.608 ns, 0.070 ns
+     - 0.593 to 0.645 ns, 0.051 ns
+   * - ``pclk``
+     - slow
+     - 0.032 ns
+     - 0.028 ns
+     - 1.032 to 1.084 ns, 0.052 ns
+     - 1.027 to 1.074 ns, 0.047 ns
+   * - ``pclk``
+     - typical
+     - 0.031 ns
+     - 0.032 ns
+     - --
+     - --
+   * - ``pclk``
+     - fast
+     - 0.021 ns
+     - 0.023 ns
+     - 0.442 to 0.472 ns, 0.030 ns
+     - 0.443 to 0.471 ns, 0.027 ns
+
+The largest ``clk_dsp`` port register offset of runs 49 and 49g lies at
+``u_in.s0_i[4]``, whose clock arrives at 1.255 ns against the mean of
+1.335 ns (slow corner). The flow counts 3,905 ``clk_dsp`` flip-flops and
+931 ``pclk`` flip-flops, spare flip-flops included, as in run 37. In run 48
+the clock pins of macros 0, 1 and 2 arrive 0.066, 0.040 and 0.050 ns before
+the mean of the ``clk_dsp`` flip-flops at the slow corner, and 0.037, 0.017
+and 0.022 ns before it at the fast corner (flow's extraction). In run 37 the
+six SRAM clock pins arrived between 0.034 and 0.054 ns (slow) and between
+0.013 and 0.026 ns (fast) before that mean.
+
+Timing of the memory derivative
+-------------------------------
+
+=====================================  ===========  ===========  ===========  ===========
+figure                                 run 49,      run 49g,     run 38,      run 38g,
+                                       142 MHz      160 MHz      142 MHz      160 MHz
+=====================================  ===========  ===========  ===========  ===========
+setup WNS, ``func``, slow corner       +0.895 ns    +0.105 ns    +0.910 ns    +0.120 ns
+hold WNS, ``func``, fast corner        +0.125 ns    +0.125 ns    +0.126 ns    +0.126 ns
+=====================================  ===========  ===========  ===========  ===========
+
+In runs 49 and 49g the worst setup path runs from ``u_in.s0_select[0]`` to
+``u_tnco.s1_tacc[19]``, and the worst hold path from ``in_q[1]`` to
+``u_in.s0_q[1]``. In run 49g the worst read of an SRAM, from macro 1 into
+``u_acq.capture[3][24]``, has +0.108 ns, and the path from
+``u_acq.capture[0][0]`` through the channel select into
+``u_cloop.s7_carrier[29]`` has +0.114 ns (``setup.rpt`` of mode ``func``,
+slow corner). The plan expected about +0.104 ns on the read.
+
+``make regfile`` and ``make regfile_g160`` have not been run on run 48 with
+the parasitics of runs 49 and 49g. The register file's port-by-port slack
+of the derivative is not given here.
+
+Power by group of the memory derivative
+---------------------------------------
+
+Runs 49 and 49g report the power as runs 38 and 38g do (section Power by
+group and unit): typical corner (1.20 V, 25 C), mode ``func``,
+``workload`` with ``clk_dsp`` at 7.04 ns at 142 MHz and ``g160_workload``
+with ``clk_dsp`` at 6.24 ns at 160 MHz, without glitch power.
+
+==============  ===========  ===========  ===========  ===========
+group, mW       run 49,      run 49g,     run 38,      run 38g,
+                142 MHz      160 MHz      142 MHz      160 MHz
+==============  ===========  ===========  ===========  ===========
+internal        22.42        25.21        22.68        25.51
+switching       14.50        16.29        14.93        16.79
+leakage         0.009        0.009        0.009        0.009
+clock           4.81         5.41         5.12         5.75
+sequential      15.86        17.84        15.90        17.89
+combinational   16.26        18.25        16.60        18.67
+macro (SRAMs)   0.004        0.004        0.001        0.001
+total           36.93        41.50        37.62        42.31
+==============  ===========  ===========  ===========  ===========
+
+The derivative takes 1.84% less than ``ctr_compact`` at 142 MHz and 1.91%
+less at 160 MHz. Its signal wire is 1,870,630 um against 1,955,444 um
+(``wire_length_um`` of runs 49 and 38), and its wire capacitance at the
+typical corner 260.9 pF against 272.7 pF. The plan expected 1,900,000 to
+1,960,000 um of signal wire.
+
+The macro group is 0.0043 mW in runs 49 and 49g, against 0.0010 mW in runs
+38 and 38g. In run 49 each 256x64 has 0.198 uW of leakage, the datasheet's
+198 nW. Their internal power is 1.85, 0.93 and 0.94 uW for macros 0, 1 and
+2 (``power/instances.tsv`` of run 49). This section does not trace these
+figures. The plan's estimate of the macros' own power from the datasheets
+is larger: "an access costs 37.73 pJ in the 256x32 and 72.56 pJ in the
+256x64 (total typical power, 1.20 V, 25 C, in uW/MHz), and leakage is 99.0
+and 198.0 nW a macro", which gives "about 23.5 against 44.6 uW, +0.021 mW,
+0.06% of the block's 37.62 mW (run 38)" for ``workload`` at 142 MHz
+(Callirrhoe-CTR carrier and timing recovery: plan, section Memory
+derivative, Area and the macros' own power). It is an estimate, not a
+measurement.
+
+IR drop of the memory derivative
+--------------------------------
+
+The limit is the specification's 3% per rail. Runs 49 and 49g judge the
+drop as runs 38 and 38g do (section IR drop), with each rail held ideal at
+the 34 feed points of ``signoff/ctr_pair_power.toml``.
+
+==========  ================  ================  ================  ================  =====
+figure      run 49, 142 MHz   run 49g, 160 MHz  run 38, 142 MHz   run 38g, 160 MHz  limit
+==========  ================  ================  ================  ================  =====
+power       36.9 mW           41.5 mW           37.6 mW           42.3 mW           --
+VDD drop    0.172% (2.07 mV)  0.193% (2.32 mV)  0.202% (2.42 mV)  0.227% (2.72 mV)  3%
+VSS drop    0.237% (2.84 mV)  0.265% (3.17 mV)  0.158% (1.90 mV)  0.178% (2.14 mV)  3%
+==========  ================  ================  ================  ================  =====
+
+The drop of each rail is from the run's ``ir`` check. In runs 49 and 49g
+the worse rail is ``VSS``, whose drop is ``ir_drop_pct`` and
+``ir_drop_mv`` of ``report.json``; in runs 38 and 38g it was ``VDD``. The
+worst ``VSS`` drop lies at ``output8168`` (1660.77, 426.93 um), the output
+buffer of ``out_q[6]`` at the east core edge, 69 um east of the eastmost
+``VSS`` stripe. The worst ``VDD`` drop lies at the ``clk_dsp`` tree buffer
+``clkbuf_3_0_0_clk_dsp`` (132.72, 295.35 um). Both places are the same in
+runs 49 and 49g. The plan expected 0.2% to 0.25% on the worse rail at
+160 MHz, and run 49g gives 0.265%. The chip's drop up to the feed points
+adds to these figures, as in section IR drop.
+
+Spare cells and scan chains of the memory derivative
+----------------------------------------------------
+
+``flow/spares.tcl`` places 42 groups of the cells of section Spare cells in
+run 48: 798 cells and 9,449.4 um2, 1.52% of the placed logic's
+623,582.1 um2 before them (``reports/spares.rpt``). Twelve groups lie by the
+APB register bank, two by the port registers of the west, east and south
+edges each, and 24 on an 8 by 4 grid over the core. The derivative uses no
+spare. Its 588 spares that are not ties are free, and their open outputs
+are the 588 drivers without parasitics of the SPEF check.
+
+Run 48 has nine chains: chains 0 to 6 of 485 flip-flops, chain 7 of 482
+and chain 8 of 917, 4,794 in all, the lengths of the other layouts. The
+project's scan flush on run 48's final netlist traced the nine chains and
+shifted them with no mismatch (``SCAN PASS 9 chains, 949 shifts at
+20.0 ns``).
+
+Signals are routed on Metal2 to Metal5 (``wire_length_*`` of run 49), and
+the abstract LEF has obstructions on Metal1 to TopMetal1 and none on
+TopMetal2. The GDS holds no metal fill. Run 48's rows hold 41,332 filler
+cells. The chip's fill and density check cover the block as in section
+Layers and fill left to the chip.
+
+What holds for the memory derivative
+------------------------------------
+
+The derivative's RTL is the block's but for the memory organization, and
+its constraint files are the block's. Its synthesized netlist has 36,885
+cells against 37,086 (``synth_cells`` of runs 49 and 38), with 4,794
+registers in both. The following hold for it unchanged: the ports and
+registers of Callirrhoe-CTR ports and registers, and the sections
+Constraints by mode, Timing exceptions, Port budgets, Drivers and loads,
+Reset, Test (ports, modes and use), Latencies (the cycle counts) and
+Carrier acquisition. The clock gates and their enables of section Power,
+Clock gates are RTL and hold too; run 48 has 41 clock gates. Section SRAM
+BIST does not hold: section Ties and the chip's memory test replaces it.
+
+Runs 49 and 49g counted 14 exceptions over the two modes of each grade, on
+14,738 excepted endpoints of 29,802, with the largest ``set_max_delay`` at
+7.04 ns (run 49) and 6.25 ns (run 49g). Their bench passed all 16 items and
+measured an output latency of 7 cycles, a loop latency of 12 cycles and 1.0
+sample per cycle. The project's netlist latency run on run 48's final
+netlist gave the same over 60,000 cycles and 49,695 interpolants of
+``workload`` at 7.04 ns (``NETLIST LATENCY PASS``).
+
+The figures measured on a layout in the other sections do not describe
+this derivative. For it, the figures of this section apply.
