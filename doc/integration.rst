@@ -2028,9 +2028,32 @@ In runs 49 and 49g the worst setup path runs from ``u_in.s0_select[0]`` to
 ``u_cloop.s7_carrier[29]`` has +0.114 ns (``setup.rpt`` of mode ``func``,
 slow corner). The plan expected about +0.104 ns on the read.
 
-``make regfile`` and ``make regfile_g160`` have not been run on run 48 with
-the parasitics of runs 49 and 49g. The register file's port-by-port slack
-of the derivative is not given here.
+``make regfile VARIANT=pair THREADS=8 SIGNOFF_OUT=build/signoff/r49`` and
+``make regfile_g160`` with the same arguments (run 49g's folder reached as
+``build/signoff/r49_g160``, the name that target reads) timed ``u_ctx`` port by
+port on run 48's final netlist with the parasitics of runs 49 and 49g, at
+60f5fca. Setup is at the slow corner and hold at the
+fast corner; hold is the same at both grades. In each session the block's
+worst slack equals the sign-off's ``report.json`` (difference 0.0000 ns).
+
+==========  ==================  ==================  ==================
+port        setup, 142 MHz, ns  setup, 160 MHz, ns  hold, fast, ns
+==========  ==================  ==================  ==================
+RA          0.895               0.105               0.248
+RB          0.944               0.154               0.243
+RC          3.383               2.593               0.216
+RD          0.923               0.133               0.187
+WA          5.504               4.714               0.137
+WB          2.518               1.728               0.227
+WC          1.840               1.050               0.192
+WA gate     3.997               3.207               0.550
+WB gate     2.911               2.121               0.402
+WC gate     3.411               2.621               0.625
+==========  ==================  ==================  ==================
+
+Read port RA holds the file's worst setup slack and the block's worst
+setup slack at both grades (0.895 and 0.105 ns), against RD at 0.915 and
+0.125 ns in run 37.
 
 Power by group of the memory derivative
 ---------------------------------------
