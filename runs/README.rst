@@ -3,11 +3,13 @@ Runs
 
 Each row is one layout of block ``ctr``; from run 34 on, a row names the
 derivative ``ctr_compact`` (variant ``compact``) or a candidate outline for
-it where it is one. Setup WNS and TNS are at the slow
-corner, hold WNS at the fast corner. Overflow counts gcell edges over the
-global router's adjusted capacity after repair. DRC counts the detailed
-router's markers. Area is the standard-cell area without fill, in um2; the
-six SRAMs add 296,931 um2. A figure marked (so) comes from the sign-off
+it where it is one, and rows ``pair`` name the memory derivative
+``ctr_pair`` (variant ``pair``). Setup WNS and TNS are at the slow corner,
+hold WNS at the fast corner. Overflow counts gcell edges over the global
+router's adjusted capacity after repair. DRC counts the detailed router's
+markers. Area is the standard-cell area without fill, in um2; the six SRAMs
+add 296,931 um2, and the three SRAMs of ``ctr_pair`` (runs 47 to 49)
+279,542 um2. A figure marked (so) comes from the sign-off
 command on extracted parasitics, every other from the flow: the placement or
 global-route estimate, and the flow's own extraction (nominal rules) from
 the ECO stage on.
@@ -80,6 +82,11 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 44     aaa7398  IR, cand. A    --         --       --         --        --    673,396  ``r37-release.rst``
 45     aaa7398  correlation    --         --       --         --        --    --       ``r27-correlation-hold-088.rst``
 46     33ef475  skew trace     --         --       --         --        --    --       ``clock-skew.rst``
+47     562744d  function (so)  --         --       --         --        --    --       ``r48-release.rst``
+48     562744d  GR, pair       +0.088     0        +0.100     0         --    663,347  ``r48-release.rst``
+48     562744d  GDS, pair      +0.037     0        +0.130     --        0     667,471  ``r48-release.rst``
+49     0e7cf1e  pair (so)      +0.895     0        +0.125     --        0     667,471  ``r48-release.rst``
+49g    0e7cf1e  pair, 160      +0.105     0        +0.125     --        0     667,471  ``r48-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -226,3 +233,23 @@ Run 46 traces the sign-off's clock skew of runs 41 and 41c (0.101 and
 0.152 ns) to its pair of registers and their clock paths, at 33ef475 on
 run 41's builds and sign-off runs, with ``make skew_trace`` and
 ``scripts/stage_skew.tcl`` (``clock-skew.rst``).
+
+Runs 47 to 49 are release 1.5's: the memory derivative ``ctr_pair`` on three
+256x64 SRAMs (variant ``pair``, plan, Memory derivative). Run 47 is
+``signoff run signoff/ctr_pair.toml --only design,bench,coverage,mutants,faults``
+at 562744d: its five checks passed, and mutant 13, in the address select of
+macro 1, survives. Run 48 is the derivative's layout, ``make global_route``
+and ``make finish VARIANT=pair THREADS=8`` at 562744d in ``build/ctr_pair``,
+in the plan's target outline, the one candidate judged; its rows give the
+flow's figures at 6.25 ns after global route and at GDS. Its ECO stage
+ended 0.003 ns under its margin of 0.04 ns. Runs 49 and 49g are its
+sign-off at 142 MHz and 160 MHz, each with ``--record`` (SIGNOFF PASS, 30
+checks each). They judged the files of 0e7cf1e, whose assertion change
+leaves the synthesized netlist and the layout as they are.
+``r48-release.rst`` gives them beside run 37, with ``make correlate`` and
+``make correlate_hold`` on run 48 against run 49g
+(``r48-correlation.rst``, ``r48-correlation-hold.rst``: setup optimism at
+most 0.020 ns, hold at most 0.023 ns) and ``make skew_trace`` on runs 49
+and 49g. ``r49-power.rst`` and ``r49-ir.rst`` give power by group and unit
+and the IR drop by supply path of runs 38, 49, 38g and 49g;
+``r48-placed.png`` and ``r48-routed.png`` show run 48.
