@@ -2494,6 +2494,72 @@ Candidates. The target outline above is the first candidate, judged at
 placement and global route. A second or third candidate follows only on a
 cause read in the first one's paths, congestion map or picture.
 
+Result of the derivative
+------------------------
+
+Run 48 is the derivative's layout: ``make finish VARIANT=pair THREADS=8``
+at 562744d in ``build/ctr_pair``, in about four minutes. The one candidate,
+the target outline, had no overflow and +0.088 ns of setup at 6.25 ns at
+global route (flow's correlated extraction, slow corner), so no second
+candidate was built and the target outline holds (1,408,983 um2 against
+the target of 1,420,144 um2). Runs 49 (``signoff/ctr_pair.toml``, 142 MHz)
+and 49g (``signoff/ctr_pair_g160.toml``, 160 MHz), each with ``--record``,
+judged run 48 with the files of 0e7cf1e and gave SIGNOFF PASS, 30 checks
+passed each (``runs/r48-release.rst``). Against the expected figures and
+run 37:
+
+=================================  ================  ==================  ==================
+figure                             run 37 (38, 38g)  expected            run 48 (49, 49g)
+=================================  ================  ==================  ==================
+routed utilization                 70.64%            about 71%           70.53%
+signal wire                        1,955,444 um      1,900,000 to        1,870,630 um
+                                                     1,960,000 um
+global-route overflow              none              none                none
+setup, 6.25 ns, slow               +0.120 ns         at least +0.04 ns   +0.105 ns
+worst SRAM read, 6.25 ns, slow     +0.129 ns         about +0.104 ns     +0.108 ns
+setup, 7.04 ns, slow               +0.910 ns         --                  +0.895 ns
+hold, fast                         +0.126 ns         --                  +0.125 ns
+hold buffers                       1.71%             about 1.7%          1.68%
+power, 142 MHz                     37.62 mW          at most 37.62 mW    36.93 mW
+power, 160 MHz                     42.31 mW          at most 42.31 mW    41.50 mW
+IR drop, worst rail, 160 MHz       0.227%            0.2% to 0.25%       0.265%
+clock skew (sign-off's figure)     0.152 ns          0.10 to 0.16 ns     0.161 ns
+=================================  ================  ==================  ==================
+
+* The worst read is macro 1's into ``u_acq.capture[3][24]`` (high half):
+  +0.108 ns at 6.25 ns, 0.004 ns above the estimate. The reads of macros
+  0 and 2 have +0.139 and +0.142 ns. The capture clocks of the six halves
+  arrive 0.031 to 0.062 ns before their macro's clock. The longer spread of
+  ``capture[0]`` and ``capture[1]`` under macro 0 did not bind: the path
+  from ``u_acq.capture[0][0]`` into ``u_cloop.s7_carrier[29]`` has
+  +0.114 ns. The block's worst endpoint at both grades is read port RA of
+  the register file (+0.105 ns at 6.25 ns).
+* The new SRAM input paths have time: the bit mask +2.662 ns or more and
+  the address select +3.590 ns of setup, and every SRAM input +0.244 ns or
+  more of hold at the fast corner. Macro 0's write enable has +0.571 ns of
+  setup, with four hold delay cells and the bit mask's buffers on its path.
+* The ECO stage ended at +0.037 ns on the flow's extraction, 0.003 ns
+  under its margin of 0.04 ns. On this layout the flow reads at most
+  0.020 ns more setup slack than sign-off over the 1,000 worst endpoints,
+  and that endpoint has +0.109 ns at sign-off (``runs/r48-correlation.rst``).
+* Power fell by 1.84% and 1.91% at the two grades; 0.31 of the 0.69 mW
+  saved at 142 MHz is in the clock group (4.81 against 5.12 mW,
+  ``runs/r49-power.rst``). The
+  sign-off gives the three macros 0.004 mW; the datasheet estimate above
+  (44.6 uW) is not a sign-off figure.
+* The wire fell by 4.3%, more than expected; the half-perimeter wire after
+  global route fell by 4.2% too, so the saving was made at placement.
+* The worst IR drop, 0.265% (3.175 mV, ``VSS``, 160 MHz), lies at an output
+  buffer of the east port column on a rail end fed from one side; 1.863 mV
+  of it lies in joints through cells' pin shapes that the analysis does not
+  split (``runs/r49-ir.rst``, design review D-2). It is above the expected
+  range and about one eleventh of the 3% limit.
+* The clock skew, 0.161 ns, has run 37's cause (``runs/clock-skew.rst``):
+  the earliest register lies in the west branch, which came out 0.049 ns
+  faster after routing, and the latest behind a ``u_gate_c`` clock gate of
+  ``u_ctx`` whose first buffer is weak. The tree read 0.103 ns already on
+  the placement estimate (run 37: 0.073 ns).
+
 RTL freeze and outline
 ======================
 
