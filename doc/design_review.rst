@@ -1584,14 +1584,17 @@ positions are the section's; the sign-off allows assertions in the RTL.
      - Fixed: the section states it; the macro's fast clock-to-output of
        1.85 ns or more keeps the captured word, and static timing checks it
        as hold.
-     - Hold of ``A_DOUT`` into ``u_acq.capture`` at the fast corner in the
-       derivative's sign-off
+     - Run 49: hold of ``A_DOUT`` into ``u_acq.capture`` at the fast corner
+       +1.785 ns or more (``runs/r48-release.rst``)
    * - M-9
      - The input margins quoted from run 18 do not cover the new input
        paths: the bit mask at a fanout of 32 a half and the address select.
      - low
      - Fixed: the section lists them for measurement.
-     - The derivative's record: setup and hold of the SRAM inputs
+     - Runs 49 and 49g (``runs/r48-release.rst``): bit mask +2.662 ns or
+       more and address select +3.590 ns of setup at 6.25 ns, every SRAM
+       input +0.244 ns or more of hold at the fast corner; macro 0's write
+       enable +0.571 ns of setup
    * - M-10
      - No area or power figures for the macros.
      - low
