@@ -6,74 +6,61 @@ the channelizer, in channel round robin, and gives each of the six equalizers
 derotated T/2 interpolants with a symbol strobe. Each channel has a Farrow
 resampler with a Gardner timing loop, a carrier NCO with derotator and
 reduced-constellation or pilot phase detector, and a fourth-power frequency
-sweep whose metrics live in the channel's own 256x32 SRAM. The block is one
+sweep whose metrics live in the channel's own 256x32 SRAM (in the memory
+derivative, one 256x64 SRAM for each pair of channels). The block is one
 flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), on `clk_dsp` at
 142 MHz, or at 160 MHz in the 160 MHz speed grade, with an APB3 register
 bank on `pclk`.
 
-![Routed layout of the derivative ctr_compact, release 1.4 (run 37): SRAM rows north and south, logic band between them, data from west to east, TopMetal1 stripe pairs at 151.2 um](runs/r37-routed.png)
+![Routed layout of the memory derivative ctr_pair, release 1.5 (run 48): two 256x64 SRAMs in the north row, one in the south row east of the south pins, logic band between them, data from west to east, TopMetal1 stripe pairs at 151.2 um](runs/r48-routed.png)
 
 The plan, which is the specification with its floorplan, clocking, speed
-grade and compact derivative, is [doc/plan.rst](doc/plan.rst). The review
+grade and both derivatives, is [doc/plan.rst](doc/plan.rst). The review
 findings and their tests are in [doc/design_review.rst](doc/design_review.rst),
 and the user documents are in [doc/](doc/index.rst).
 
 ## Release
 
-This is release 1.4 of the block, at commit f7c6ff0. It has two layouts of
-the same RTL, constraints, function, speed grades, edges and pin order, each
-signed off at both grades:
+This is release 1.5 of the block, at commit 2dadaf0. It has three layouts
+with the same function, bit for bit at the ports, and the same constraints,
+speed grades, edges and pin order, each signed off at both grades:
 
 - `ctr`, release 1.3's layout in the specification's outline, 1844.64 x
-  922.32 um (1,701,348 um2): variant `ctr` (`flow/variants/ctr.tcl`), built
-  in `build/ctr`, signed off by `signoff/ctr.toml` (142 MHz, the locked
-  `signoff/ctr.limits.toml`) and `signoff/ctr_g160.toml` (160 MHz).
-- `ctr_compact`, the derivative for a chip with less room, 1701.12 x
-  850.50 um (1,446,802.6 um2, 15.0% smaller): variant `compact`
-  (`flow/variants/compact.tcl`), built in `build/ctr_compact`
-  (`make finish VARIANT=compact`), signed off by
-  `signoff/ctr_compact.toml` (142 MHz) and `signoff/ctr_compact_g160.toml`
-  (160 MHz). Its limits, `signoff/ctr_compact.limits.toml`, are generated
-  from the locked limits by `scripts/derived_limits.py` and differ from them
-  in the outline goal alone (`make limits_check`).
+  922.32 um (1,701,348 um2), six `RM_IHPSG13_1P_256x32_c2_bm_bist`:
+  variant `ctr` (`flow/variants/ctr.tcl`), built in `build/ctr`, signed off
+  by `signoff/ctr.toml` (142 MHz, the locked `signoff/ctr.limits.toml`)
+  and `signoff/ctr_g160.toml` (160 MHz).
+- `ctr_compact`, release 1.4's derivative for a chip with less room,
+  1701.12 x 850.50 um (1,446,802.6 um2), six 256x32: variant `compact`,
+  built in `build/ctr_compact`, signed off by `signoff/ctr_compact.toml`
+  and `signoff/ctr_compact_g160.toml`.
+- `ctr_pair`, the memory derivative, 1679.04 x 839.16 um (1,408,983.2 um2,
+  2.6% below the compact die), three `RM_IHPSG13_1P_256x64_c2_bm_bist`,
+  each holding two channels' sweep metrics, one in each 32-bit half:
+  variant `pair` (`flow/variants/pair.tcl`) on the file list
+  `designs/ctr_pair.json`, built in `build/ctr_pair`, signed off by
+  `signoff/ctr_pair.toml` and `signoff/ctr_pair_g160.toml`.
 
-Release 1.4 changes no file under `rtl/` or `tb/`. The flow builds either
-layout from one set of scripts; a variant sets the outline, the placement
-density, the TopMetal1 stripe pitch and offset, the ECO stage's setup
-margin and the fast corner's capacitance scale. Variant `ctr` keeps run
-27's settings, and the flow at this release rebuilds run 27's final DEF,
-netlist and SPEF byte for byte (run 40). The derivative's floorplan, grid,
-candidates and choice are in the plan's section Compact derivative.
-
-Release 1.5 adds the memory derivative `ctr_pair`, in work and not signed
-off: the block's function on three `RM_IHPSG13_1P_256x64_c2_bm_bist` in
-place of six `RM_IHPSG13_1P_256x32_c2_bm_bist` (plan, Memory derivative).
-Variant `pair` (`flow/variants/pair.tcl`, die 1679.04 x 839.16 um) builds
-the file list `designs/ctr_pair.json` in `build/ctr_pair`. Its
-configurations are `signoff/ctr_pair.toml` and `signoff/ctr_pair_g160.toml`,
-and its limits, `signoff/ctr_pair.limits.toml`, differ from the locked
-limits in the outline goal alone, at most the compact die. The flow takes
-the SRAM cell from the design file's `macros` and places the SRAMs by one
-rule for either organization, so that layouts `ctr` and `ctr_compact`
-build as released.
+The derivatives' limits, `signoff/ctr_compact.limits.toml` and
+`signoff/ctr_pair.limits.toml`, are generated from the locked limits by
+`scripts/derived_limits.py` and differ from them in the outline goal alone
+(`make limits_check`). The memory derivative departs from one SRAM per
+channel, which `ctr` and `ctr_compact` keep; the plan's section Memory
+derivative gives the word layout, the channel map at `NUM_CH` 4 to 6, the
+slot schedule that keeps each macro to one access a cycle (proved by `make
+pair_proof`, and asserted in every bench run), its floorplan and its
+result. The package `ctr_memory_pkg` selects the organization by file list
+(`rtl/ctr_memory_six.sv` in `design.json`, `rtl/ctr_memory_pair.sv` in
+`designs/ctr_pair.json`); `rtl/ctr_top.sv` keeps the block's instance names,
+and the block's synthesized netlist and both released layouts rebuild byte
+for byte at this release. The flow builds all three layouts from one set of
+scripts; it takes the SRAM cell from the design file and places the SRAMs
+by one rule.
 
 Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
-9b8d160 and release 1.3 from b73b500.
+9b8d160, release 1.3 from b73b500 and release 1.4 from f7c6ff0.
 
-The release runs were made at f7c6ff0. Run 41 is `make signoff THREADS=8`
-in a clean clone, both layouts one after the other. Part `ctr` rebuilt run
-27's final DEF, netlist and SPEF byte for byte and gave SIGNOFF PASS at
-142 MHz and at 160 MHz (30 checks passed each, the `record` check among
-them); part `compact` rebuilt run 37's synthesized netlist, final DEF,
-netlist and SPEF byte for byte and gave SIGNOFF PASS at both grades (30
-passed each). Every project script passed on both builds, the hand-off
-views with their eleven read-back checks among them. Run 42 is `signoff run
-signoff/ctr.toml --release` from a checkout of f7c6ff0 on run 27's layout:
-SIGNOFF PASS, 31 checks passed, the lock and record checks among them. The
-commits after f7c6ff0 change documents, records, the correlation scripts
-and the test targets (`make test` checks the derivative through placement,
-`make signoff` runs the limits test first); none changes `rtl/`,
-`constraints/`, `flow/`, `signoff/` or a layout.
+RELEASE_RUNS_PARAGRAPH
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
@@ -82,44 +69,54 @@ model tests, so its verdicts do not show them.
 ## Targets and results
 
 Figures are from sign-off runs 28 and 28g (layout `ctr`, run 27, built by
-`make finish THREADS=8` at fafebe2 and unchanged since) and 38 and 38g
-(layout `ctr_compact`, run 37, built by `make finish VARIANT=compact` at
-704a5a0), and from the project's scripts on those builds. Slow corner is
-`slow_1p08V_125C` with maximum RC, fast corner `fast_1p32V_m40C` with
-minimum RC, both with 5% OCV; power and IR drop at the typical corner
-`typ_1p20V_25C`.
+`make finish THREADS=8` at fafebe2 and unchanged since), 38 and 38g
+(layout `ctr_compact`, run 37, built at 704a5a0) and 49 and 49g (layout
+`ctr_pair`, run 48, built by `make finish VARIANT=pair THREADS=8` at
+562744d and judged with the files of 0e7cf1e), and from the project's
+scripts on those builds. The release runs at 2dadaf0 (run 50, below)
+repeat them. Slow corner is `slow_1p08V_125C` with maximum RC, fast corner
+`fast_1p32V_m40C` with minimum RC, both with 5% OCV; power and IR drop at
+the typical corner `typ_1p20V_25C`.
 
-| target | limit | `ctr`, 142 MHz (run 28) | `ctr`, 160 MHz (run 28g) | `ctr_compact`, 142 MHz (run 38) | `ctr_compact`, 160 MHz (run 38g) | source |
-|---|---|---|---|---|---|---|
-| outline | 2:1; `ctr`: the specification's, fixed at RTL freeze; `ctr_compact`: at most 1,450,000 um2 | 1844.64 x 922.32 um, 1,701,348 um2 | the same | 1701.12 x 850.50 um, 1,446,803 um2, aspect 2.0001 | the same | goals; `make targets` |
-| power, sign-off workload | `ctr_compact`: at most release 1.3's (37.98, 42.72 mW) | 37.98 mW | 42.72 mW | 37.62 mW | 42.31 mW | power |
-| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.863 ns WNS, TNS 0 | +0.073 ns | +0.910 ns | +0.120 ns | slack |
-| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.118 ns | +0.118 ns | +0.126 ns | +0.126 ns | slack |
-| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.861 ns | +1.071 ns | +2.025 ns | +1.235 ns | slack |
-| `pclk` and crossings | 20 ns, asynchronous; crossings bounded by the `clk_dsp` period | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns | slack, constrained, crossings |
-| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | met | met | met | sdc, slack |
-| utilization after routing | | 59.81% | the same | 70.64% | the same | placement, `make measure` |
-| spare cells | about 1.5% of the logic's cell area, off scan, kept | 798 cells, 42 groups, 1.51% | the same | 798 cells, 42 groups, 1.51% | the same | `reports/spares.rpt` |
-| equivalence | every register proved | 4,794 of 4,794 | the same | 4,794 of 4,794 | the same | equiv |
-| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | met | met | met | routing, grid |
-| static IR drop | 3% per rail | 0.062% (0.75 mV) | 0.070% (0.84 mV) | 0.202% (2.42 mV) | 0.227% (2.73 mV) | ir and power |
-| hold buffers | under 8% of cell area | 1.86% | the same | 1.71% | the same | `make measure` |
-| clock tree, slow | | `clk_dsp` mean arrival 1.458 ns, skew 0.101 ns | the same | 1.370 ns, skew 0.152 ns | the same | clocks (report.json) |
-| output latency | 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench workload, RTL and final netlist |
-| loop latency | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload, RTL and final netlist |
-| throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | bench workload |
-| size | about 31,000 cells, at most 62,000 | 37,086 cells, six SRAMs | the same | 37,086 cells, six SRAMs | the same | size |
-| DRC, LVS | clean, no waiver | clean | clean | clean | clean | drc, lvs |
-| scan | nine chains, full scan | flush passes | the same | flush passes | the same | `make scan_flush` |
-| VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels meet the model test | missed: 0 of 6 | the same RTL: missed | missed | `test_vsb_timing_locks`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst) |
+| target | limit | `ctr`, 142 MHz (run 28) | `ctr`, 160 MHz (run 28g) | `ctr_compact`, 142 MHz (run 38) | `ctr_compact`, 160 MHz (run 38g) | `ctr_pair`, 142 MHz (run 49) | `ctr_pair`, 160 MHz (run 49g) | source |
+|---|---|---|---|---|---|---|---|---|
+| outline | 2:1; `ctr`: the specification's, fixed at RTL freeze; `ctr_compact`: at most 1,450,000 um2; `ctr_pair`: at most the compact die | 1844.64 x 922.32 um, 1,701,348 um2 | the same | 1701.12 x 850.50 um, 1,446,803 um2, aspect 2.0001 | the same | 1679.04 x 839.16 um, 1,408,983 um2, aspect 2.0009 | the same | goals; `make targets` |
+| SRAMs | `ctr`, `ctr_compact`: one 256x32 a channel; `ctr_pair`: one 256x64 a channel pair | six 256x32 | the same | six 256x32 | the same | three 256x64 | the same | macros |
+| power, sign-off workload | `ctr_compact`: at most release 1.3's (37.98, 42.72 mW); `ctr_pair`: at most `ctr_compact`'s (37.62, 42.31 mW) | 37.98 mW | 42.72 mW | 37.62 mW | 42.31 mW | 36.93 mW | 41.50 mW | power |
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.863 ns WNS, TNS 0 | +0.073 ns | +0.910 ns | +0.120 ns | +0.895 ns | +0.105 ns | slack |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.118 ns | +0.118 ns | +0.126 ns | +0.126 ns | +0.125 ns | +0.125 ns | slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.861 ns | +1.071 ns | +2.025 ns | +1.235 ns | +2.326 ns | +1.536 ns | slack |
+| `pclk` and crossings | 20 ns, asynchronous; crossings bounded by the `clk_dsp` period | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns | met; bound 7.04 ns | met; bound 6.25 ns | slack, constrained, crossings |
+| port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | met | met | met | met | met | sdc, slack |
+| utilization after routing | | 59.81% | the same | 70.64% | the same | 70.53% | the same | placement, `make measure` |
+| spare cells | about 1.5% of the logic's cell area, off scan, kept | 798 cells, 42 groups, 1.51% | the same | 798 cells, 42 groups, 1.51% | the same | 798 cells, 42 groups, 1.52% | the same | `reports/spares.rpt` |
+| equivalence | every register proved | 4,794 of 4,794 | the same | 4,794 of 4,794 | the same | 4,794 of 4,794 | the same | equiv |
+| routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | met | met | met | met | met | routing, grid |
+| static IR drop | 3% per rail | 0.062% (0.75 mV) | 0.070% (0.84 mV) | 0.202% (2.42 mV) | 0.227% (2.73 mV) | 0.237% (2.84 mV) | 0.265% (3.18 mV) | ir and power |
+| hold buffers | under 8% of cell area | 1.86% | the same | 1.71% | the same | 1.68% | the same | `make measure` |
+| clock tree, slow | | `clk_dsp` mean arrival 1.458 ns, skew 0.101 ns | the same | 1.370 ns, skew 0.152 ns | the same | 1.335 ns, skew 0.161 ns | the same | clocks (report.json) |
+| output latency | 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench workload, RTL and final netlist |
+| loop latency | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload, RTL and final netlist |
+| throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench workload |
+| size | about 31,000 cells, at most 62,000 | 37,086 cells | the same | 37,086 cells | the same | 36,885 cells | the same | size |
+| DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean | clean | drc, lvs |
+| scan | nine chains, full scan | flush passes | the same | flush passes | the same | flush passes | the same | `make scan_flush` |
+| VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels meet the model test | missed: 0 of 6 | the same RTL: missed | missed | the same function: missed | missed | `test_vsb_timing_locks`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst) |
 
-The derivative's record beside release 1.3's is
-[runs/r37-release.rst](runs/r37-release.rst); its power by group and unit is
-in [runs/r38-power.rst](runs/r38-power.rst), its IR drop in
-[runs/r38-ir.rst](runs/r38-ir.rst), and its flow timing against sign-off in
-[runs/r37-correlation.rst](runs/r37-correlation.rst) and
-[runs/r37-correlation-hold.rst](runs/r37-correlation-hold.rst). Release
-1.3's layout is recorded in [runs/r27-release.rst](runs/r27-release.rst).
+The memory derivative's record beside `ctr_compact`'s is
+[runs/r48-release.rst](runs/r48-release.rst); its power by group and unit
+is in [runs/r49-power.rst](runs/r49-power.rst), its IR drop in
+[runs/r49-ir.rst](runs/r49-ir.rst), its flow timing against sign-off in
+[runs/r48-correlation.rst](runs/r48-correlation.rst) and
+[runs/r48-correlation-hold.rst](runs/r48-correlation-hold.rst), its function
+by sign-off and planted faults in
+[runs/r47-pair-function.rst](runs/r47-pair-function.rst) and the proof of
+its slot schedule in [runs/pair-proof.rst](runs/pair-proof.rst).
+`ctr_compact` is recorded in [runs/r37-release.rst](runs/r37-release.rst)
+and release 1.3's layout in [runs/r27-release.rst](runs/r27-release.rst).
+The sign-off's clock skew of `ctr` and `ctr_compact` is traced in
+[runs/clock-skew.rst](runs/clock-skew.rst), and that of `ctr_pair` in its
+record.
 
 ## Status
 
@@ -135,7 +132,7 @@ Closed:
 - release 1.3 (b73b500): power recovery by 17 clock gates at both grades,
   the acquisition false lock closed by programming, the flow's timing
   correlated with sign-off's (runs 26 to 33)
-- release 1.4: the derivative `ctr_compact` in a 2:1 outline 15.0% smaller,
+- release 1.4 (f7c6ff0): the derivative `ctr_compact` in a 2:1 outline 15.0% smaller,
   signed off at both grades with power below release 1.3's (runs 34 to 43);
   its limits generated from the locked limits and tested to differ in the
   outline alone; three candidate outlines judged at placement and global
@@ -148,6 +145,17 @@ Closed:
 - one review of the derivative's plan, limits, configurations, correlation
   and margins (cases D-1 to D-13 in the design review), twelve fixed or
   measured
+- release 1.5 (2dadaf0): the memory derivative `ctr_pair` on three 256x64
+  SRAMs shared by channel pairs, bit-exact at the ports on the locked bench
+  list (run 47), signed off at both grades in the target outline with
+  power below `ctr_compact`'s (runs 48 to 50); its slot schedule proved
+  for `NUM_CH` 4, 5 and 6 and asserted in the bench, with six planted
+  faults of the SRAM merge caught; its plan section written and reviewed
+  before the RTL (cases M-1 to M-11, all fixed or measured); the sign-off's
+  clock skew traced to its register pair and clock paths on all three
+  layouts (run 46 and the derivative's record); hand-off views, register
+  file reports and integration notes of the derivative; layouts `ctr` and
+  `ctr_compact` rebuilt byte for byte and signed off again
 
 Open:
 - VSB timing lock (review findings LR-2 and SR-1; `signoff/pending`, rows
@@ -193,6 +201,22 @@ Open:
   give, so its split by supply path is incomplete (design review D-2).
 - Candidate B (1663.20 x 831.60 um, 1,383,117 um2) was not signed off; its
   ECO stage ended at +0.002 ns at 6.25 ns, under the 0.04 ns margin.
+- `ctr_pair`: the ECO stage ended at +0.037 ns on the flow's extraction,
+  0.003 ns under its margin of 0.04 ns (sign-off +0.105 ns at 6.25 ns).
+  Its worst IR drop (0.265% at 160 MHz) and the sign-off's clock skew
+  (0.161 ns) lie just above the plan's expected ranges; both causes are in
+  its record (a rail end fed from one side at the east port column; the
+  west branch of the tree sped up by routing, as in `ctr_compact`).
+- `ctr_pair`: mutant survivor 13 (channel 3's address bit 5 held at 1 in
+  `ctr_sram_pair`) changes the function only in a sweep of 33 steps or
+  more on a high channel, which the locked bench does not drive
+  ([runs/r47-pair-function.rst](runs/r47-pair-function.rst)). `NUM_CH` 4
+  and 5 of the derivative are proved for the slot schedule but not
+  simulated.
+- `ctr_pair`: the macros' BIST inputs are tied off inside the block, as in
+  `ctr`, so a chip's memory test reaches the arrays only through the
+  function; the macros' own read and write power (sign-off: 0.004 mW) is
+  estimated from the datasheets only (44.6 against 23.5 uW for six 256x32).
 
 ## Test command
 
@@ -211,7 +235,9 @@ constraint checks, floorplan targets and early sign-off at both grades
 (`make compact_check`). Last, it runs the bench on the RTL of `ctr_pair`
 through the sign-off command (`--only design,bench`), builds `ctr_pair`
 through placement with the same checks and proves its placed netlist equal
-to its RTL (`make pair_check`). CI runs it through `.ci/run`. The model
+to its RTL (`make pair_check`). It then proves the derivative's slot schedule at
+`NUM_CH` 4, 5 and 6 and sees the proof fail on a colliding channel map
+(`make pair_proof`, about 20 seconds). CI runs it through `.ci/run`. The model
 tests that are listed misses run as expected failures.
 
 ## Build
@@ -252,6 +278,8 @@ tests that are listed misses run as expected failures.
   behind a sign-off run's clock skew figure and the clock path of each,
   stage by stage (`scripts/skew_trace.tcl`, run 46 in
   [runs/clock-skew.rst](runs/clock-skew.rst)).
+- `make pair_proof`: the memory derivative's slot-schedule proof
+  (`tools/pair_proof.sh`, [runs/pair-proof.rst](runs/pair-proof.rst)).
 - `make correlate`, `make correlate_hold`, `make power_breakdown`,
   `make power_sources`, `make derived_limits VARIANT=NAME`: flow timing
   against sign-off, power by group and unit, the sign-off's feed points
@@ -276,11 +304,11 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `tb/` | self-checking testbench |
 | `designs/` | the file list of the memory derivative `ctr_pair` (the block's is `design.json`) |
 | `model/` | bit-exact reference model, speed grades, vector generator, VSB timing attempts |
-| `tests/` | model tests, limits test, generated vectors, scan, reset and netlist tests, mutant, fault and proof patches |
+| `tests/` | model tests, limits test, generated vectors, scan, reset and netlist tests, the slot-schedule proof of the memory derivative (`tests/formal`), mutant, fault and proof patches |
 | `constraints/` | SDC by clock and interface, with the mode files of both grades |
 | `flow/` | layout scripts by stage, the layout variants (`flow/variants`), spare cells, the metal-only ECO procedures |
 | `scripts/` | the project's measurements of the layout, drop and power analysis, the derivatives' limits, run comparison |
 | `tools/` | tool settings, synthesis script, equivalence, RTL release proof, mutant proof and test commands |
 | `signoff/` | sign-off configurations of the three layouts at both grades, the grade's and the derivatives' limits, feed points, the pending list |
-| `doc/` | plan (specification, floorplan, clocking, speed grade, power, compact derivative), review table, interface and integration notes |
+| `doc/` | plan (specification, floorplan, clocking, speed grade, power, compact and memory derivatives), review table, interface and integration notes |
 | `runs/` | table and records of the layout and sign-off runs |
