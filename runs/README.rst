@@ -82,7 +82,7 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 44     aaa7398  IR, cand. A    --         --       --         --        --    673,396  ``r37-release.rst``
 45     aaa7398  correlation    --         --       --         --        --    --       ``r27-correlation-hold-088.rst``
 46     33ef475  skew trace     --         --       --         --        --    --       ``clock-skew.rst``
-47     562744d  function (so)  --         --       --         --        --    --       ``r48-release.rst``
+47     c396494  function (so)  --         --       --         --        --    --       ``r48-release.rst``
 48     562744d  GR, pair       +0.088     0        +0.100     0         --    663,347  ``r48-release.rst``
 48     562744d  GDS, pair      +0.037     0        +0.130     --        0     667,471  ``r48-release.rst``
 49     0e7cf1e  pair (so)      +0.895     0        +0.125     --        0     667,471  ``r48-release.rst``
@@ -237,7 +237,7 @@ run 41's builds and sign-off runs, with ``make skew_trace`` and
 Runs 47 to 49 are release 1.5's: the memory derivative ``ctr_pair`` on three
 256x64 SRAMs (variant ``pair``, plan, Memory derivative). Run 47 is
 ``signoff run signoff/ctr_pair.toml --only design,bench,coverage,mutants,faults``
-at 562744d: its five checks passed, and mutant 13, in the address select of
+at c396494: its five checks passed, and mutant 13, in the address select of
 macro 1, survives. Run 48 is the derivative's layout, ``make global_route``
 and ``make finish VARIANT=pair THREADS=8`` at 562744d in ``build/ctr_pair``,
 in the plan's target outline, the one candidate judged; its rows give the
