@@ -87,6 +87,13 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 48     562744d  GDS, pair      +0.037     0        +0.130     --        0     667,471  ``r48-release.rst``
 49     0e7cf1e  pair (so)      +0.895     0        +0.125     --        0     667,471  ``r48-release.rst``
 49g    0e7cf1e  pair, 160      +0.105     0        +0.125     --        0     667,471  ``r48-release.rst``
+50     2dadaf0  release (so)   +0.863     0        +0.118     --        0     676,989  ``README.rst``
+50g    2dadaf0  160 MHz (so)   +0.073     0        +0.118     --        0     676,989  ``README.rst``
+50c    2dadaf0  compact (so)   +0.910     0        +0.126     --        0     677,655  ``README.rst``
+50cg   2dadaf0  compact, 160   +0.120     0        +0.126     --        0     677,655  ``README.rst``
+50p    2dadaf0  pair (so)      +0.895     0        +0.125     --        0     667,471  ``README.rst``
+50pg   2dadaf0  pair, 160      +0.105     0        +0.125     --        0     667,471  ``README.rst``
+51     2dadaf0  release (so)   +0.863     0        +0.118     --        0     676,989  ``README.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -253,3 +260,16 @@ most 0.020 ns, hold at most 0.023 ns) and ``make skew_trace`` on runs 49
 and 49g. ``r49-power.rst`` and ``r49-ir.rst`` give power by group and unit
 and the IR drop by supply path of runs 38, 49, 38g and 49g;
 ``r48-placed.png`` and ``r48-routed.png`` show run 48.
+
+Runs 50 and 51 are release 1.5's release runs at 2dadaf0. Run 50 is
+``make signoff`` in parts in a clean clone (``make limits_check``, then
+``make signoff_layout SIGNOFF_RUN=r50 THREADS=8`` for each variant): parts
+``ctr`` (50, 50g) and ``compact`` (50c, 50cg) side by side, 79 and 74
+minutes, then part ``pair`` (50p, 50pg), 60 minutes. Each part rebuilt its
+layout's synthesized netlist, final DEF, netlist and SPEF equal (cmp) to
+runs 27, 37 and 48, gave SIGNOFF PASS twice (30 checks each, ``record``
+among them) and passed every project script, the hand-off views' eleven
+read-back checks among them. Run 51 is ``signoff run signoff/ctr.toml
+--release -j 4`` from a checkout of 2dadaf0 on part ``ctr``'s build,
+28.5 minutes: SIGNOFF PASS, 31 checks passed, ``lock`` and ``record``
+among them. The README gives the figures and the release.

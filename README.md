@@ -60,7 +60,21 @@ by one rule.
 Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
 9b8d160, release 1.3 from b73b500 and release 1.4 from f7c6ff0.
 
-RELEASE_RUNS_PARAGRAPH
+The release runs were made at 2dadaf0. Run 50 is `make signoff` in parts
+in a clean clone (`make limits_check`, then `make signoff_layout
+SIGNOFF_RUN=r50 THREADS=8` for each variant), so that the six sign-off
+runs fit one session. Parts `ctr` and `compact` ran side by side (79 and
+74 minutes), then part `pair` (60 minutes). Each part rebuilt its
+layout byte for byte: run 27's, run 37's and run 48's synthesized netlist,
+final DEF, netlist and SPEF. All six runs gave SIGNOFF PASS (30 checks
+passed each, the `record` check among them), with the figures of runs 28,
+28g, 38, 38g, 49 and 49g, and every project script passed on all three
+builds, the hand-off views with their eleven read-back checks among them.
+Run 51 is `signoff run signoff/ctr.toml --release` from a checkout of
+2dadaf0 on part `ctr`'s build: SIGNOFF PASS, 31 checks passed, the lock
+and record checks among them. The commits after 2dadaf0 change documents,
+records and the test target (`make test` runs `make pair_proof`); none
+changes `rtl/`, `constraints/`, `flow/`, `signoff/` or a layout.
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
@@ -254,7 +268,9 @@ tests that are listed misses run as expected failures.
   their read-back. A part fails unless both its verdicts are SIGNOFF PASS
   and every script passes. Each part may be run alone on the same commit.
   Run 41, before `ctr_pair`, took 113 minutes on 8 cores (`THREADS=8`): 61
-  for `ctr` and 52 for `compact`.
+  for `ctr` and 52 for `compact`, one after the other. Run 50 ran the
+  parts `ctr` and `compact` side by side (79 and 74 minutes, 15 cores and
+  a CI run shared), then `pair` (60 minutes).
 - `make finish` (layout `ctr`, in `build/ctr`), `make finish
   VARIANT=compact` (layout `ctr_compact`, in `build/ctr_compact`) and
   `make finish VARIANT=pair` (layout `ctr_pair`, in `build/ctr_pair`):
