@@ -1,4 +1,4 @@
-// Self-checking testbench of ctr_top: runs the vector set tests/cases/<test> named by +test.
+// Self-checking testbench of ctr_top: runs the vector set tests/cases/<test> named by +test, then a +part.
 `timescale 1ns / 1ps
 
 module ctr_tb;
@@ -76,6 +76,30 @@ module ctr_tb;
   int window_samples;
   logic apb_done;
   int apb_last_edge;
+  int dsp_edge = -1;
+  logic dsp_released;
+  logic dsp_reset;
+  event word_time;
+
+  // the host's APB master drives the bus up to a part's bus window, the part's bus driver from then on
+  logic master_psel;
+  logic master_penable;
+  logic master_pwrite;
+  logic [11:0] master_paddr;
+  logic [31:0] master_pwdata;
+  logic bus_drive;
+  logic bus_psel;
+  logic bus_penable;
+  logic bus_pwrite;
+  logic [11:0] bus_paddr;
+  logic [31:0] bus_pwdata;
+  logic bus_done;
+
+  assign apb_psel = bus_drive ? bus_psel : master_psel;
+  assign apb_penable = bus_drive ? bus_penable : master_penable;
+  assign apb_pwrite = bus_drive ? bus_pwrite : master_pwrite;
+  assign apb_paddr = bus_drive ? bus_paddr : master_paddr;
+  assign apb_pwdata = bus_drive ? bus_pwdata : master_pwdata;
 
   ctr_tb_monitor monitor (
     .clk_dsp(clk_dsp),
@@ -99,23 +123,26 @@ module ctr_tb;
     .apb_pslverr(apb_pslverr),
     .window_first(window_first),
     .window_last(window_last),
+    .edge_number(dsp_edge),
     .edge_index(edge_index),
     .judged(judged),
     .port_valid(port_valid),
     .port_word(port_word),
     .out_latency(out_latency),
-    .window_samples(window_samples)
+    .window_samples(window_samples),
+    .dsp_released(dsp_released),
+    .dsp_reset(dsp_reset)
   );
 
   ctr_tb_apb apb_master (
     .pclk(pclk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
+    .apb_psel(master_psel),
+    .apb_penable(master_penable),
+    .apb_pwrite(master_pwrite),
+    .apb_paddr(master_paddr),
+    .apb_pwdata(master_pwdata),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
@@ -123,9 +150,33 @@ module ctr_tb;
     .last_edge(apb_last_edge)
   );
 
+  ctr_tb_bus part_bus (
+    .pclk(pclk),
+    .dsp_reset(dsp_reset),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .out_i(out_i),
+    .out_q(out_q),
+    .out_tag(out_tag),
+    .out_valid(out_valid),
+    .out_sym(out_sym),
+    .drive(bus_drive),
+    .apb_psel(bus_psel),
+    .apb_penable(bus_penable),
+    .apb_pwrite(bus_pwrite),
+    .apb_paddr(bus_paddr),
+    .apb_pwdata(bus_pwdata),
+    .done(bus_done)
+  );
+
   real period_ns = 7.04;
   string test_name;
   string case_dir;
+  string part_name = "";
+  string part_dir;
+  int part_first;
+  int part_count;
   logic [31:0] meta [16];
   logic [31:0] stim [MAX_CYCLES + 1];
   logic [31:0] expect_words [MAX_WORDS];
@@ -160,14 +211,13 @@ module ctr_tb;
     return 1;
   endfunction
 
-  // stream files: edge and word pairs in edge order, then END_WORD
-  function automatic int stream_length(string path, int which);
+  // stream files: edge and word pairs in edge order, then END_WORD, from pair first on, at edges after previous
+  // and up to last_edge; no pair at an edge that a held clk_dsp does not have
+  function automatic int stream_length(string path, int which, int first, int previous, int last_edge);
     logic [31:0] edge_word;
     logic [31:0] data_word;
-    int previous;
 
-    previous = -1;
-    for (int i = 0; 2 * i + 1 < MAX_WORDS; i++) begin
+    for (int i = first; 2 * i + 1 < MAX_WORDS; i++) begin
       edge_word = which == 0 ? expect_words[2 * i] : which == 1 ? carrier_words[2 * i] : timing_words[2 * i];
       data_word = which == 0 ? expect_words[2 * i + 1] : which == 1 ? carrier_words[2 * i + 1]
                                                                      : timing_words[2 * i + 1];
@@ -176,14 +226,15 @@ module ctr_tb;
           fail($sformatf("%s: words after the end marker", path));
           return -1;
         end
-        return i;
+        return i - first;
       end
       if (edge_word == EMPTY || data_word == EMPTY) begin
         fail($sformatf("%s: no end marker", path));
         return -1;
       end
-      if (int'(edge_word) <= previous || edge_word > cycles + TAIL_CYCLES || data_word[31:28] != 4'd0) begin
-        fail($sformatf("%s: interpolant %0d: bad edge %0d or word %08x", path, i, edge_word, data_word));
+      if (int'(edge_word) <= previous || int'(edge_word) > last_edge || data_word[31:28] != 4'd0
+          || int'(edge_word) < cycles && stim[int'(edge_word)][30]) begin
+        fail($sformatf("%s: interpolant %0d: bad edge %0d or word %08x", path, i - first, edge_word, data_word));
         return -1;
       end
       previous = int'(edge_word);
@@ -253,7 +304,7 @@ module ctr_tb;
     foreach (expect_words[i])
       expect_words[i] = EMPTY;
     $readmemh(path, expect_words);
-    if (stream_length(path, 0) != expected_count) begin
+    if (stream_length(path, 0, 0, -1, cycles + TAIL_CYCLES) != expected_count) begin
       fail($sformatf("%s: does not hold the %0d interpolants of meta.hex", path, expected_count));
       return 0;
     end
@@ -265,7 +316,7 @@ module ctr_tb;
       foreach (carrier_words[i])
         carrier_words[i] = EMPTY;
       $readmemh(path, carrier_words);
-      carrier_count = stream_length(path, 1);
+      carrier_count = stream_length(path, 1, 0, -1, cycles + TAIL_CYCLES);
       if (carrier_count < 0)
         return 0;
 
@@ -275,7 +326,7 @@ module ctr_tb;
       foreach (timing_words[i])
         timing_words[i] = EMPTY;
       $readmemh(path, timing_words);
-      timing_count = stream_length(path, 2);
+      timing_count = stream_length(path, 2, 0, -1, cycles + TAIL_CYCLES);
       if (timing_count < 0)
         return 0;
     end
@@ -283,16 +334,94 @@ module ctr_tb;
     return apb_master.load({case_dir, "apb.hex"});
   endfunction
 
+  // a part goes on from the host's last cycle: its stimulus and expected words follow the host's, its bus window
+  // follows the host's last APB transfer
+  function automatic bit load_part();
+    string path;
+    logic [31:0] part_meta [16];
+    int words;
+    int part_expected;
+    int previous;
+
+    path = {part_dir, "meta.hex"};
+    if (!open_check(path))
+      return 0;
+    foreach (part_meta[i])
+      part_meta[i] = EMPTY;
+    $readmemh(path, part_meta);
+    for (int i = 0; i < META_WORDS; i++)
+      if (part_meta[i] == EMPTY) begin
+        fail($sformatf("%s: fewer than %0d words", path, META_WORDS));
+        return 0;
+      end
+    for (int i = 5; i <= META_WORDS; i++)
+      if (part_meta[i] != (i < META_WORDS ? 32'd0 : EMPTY)) begin
+        fail($sformatf("%s: words 5 to 11 are not 0 or the file is too long", path));
+        return 0;
+      end
+    part_first = int'(part_meta[0]);
+    words = int'(part_meta[1]);
+    part_expected = int'(part_meta[2]);
+    if (part_first != cycles) begin
+      fail($sformatf("%s: first cycle %0d is not the host's cycle count %0d", path, part_first, cycles));
+      return 0;
+    end
+    if (words < 1 || words > MAX_CYCLES - cycles || part_expected < 0) begin
+      fail($sformatf("%s: bad cycle count %0d or interpolant count %0d", path, words, part_expected));
+      return 0;
+    end
+    if (int'(part_meta[3]) <= apb_master.last_edge) begin
+      fail($sformatf("%s: bus window starts at pclk edge %0d, not after the host's last APB transfer at edge %0d",
+                     path, part_meta[3], apb_master.last_edge));
+      return 0;
+    end
+
+    // bit 30 of a part's word holds clk_dsp
+    path = {part_dir, "stim.hex"};
+    if (!open_check(path))
+      return 0;
+    $readmemh(path, stim, part_first);
+    for (int k = part_first; k < part_first + words; k++)
+      if (stim[k][31] != 1'b0) begin
+        fail($sformatf("%s: word %0d is %08x: missing or with unused bits set", path, k - part_first, stim[k]));
+        return 0;
+      end
+    if (stim[part_first + words] != EMPTY) begin
+      fail($sformatf("%s: more than %0d words", path, words));
+      return 0;
+    end
+    cycles = part_first + words;
+
+    path = {part_dir, "expect.hex"};
+    if (!open_check(path))
+      return 0;
+    previous = expected_count > 0 ? int'(expect_words[2 * expected_count - 2]) : -1;
+    expect_words[2 * expected_count] = EMPTY;
+    $readmemh(path, expect_words, 2 * expected_count);
+    if (stream_length(path, 0, expected_count, previous, cycles + TAIL_CYCLES) != part_expected) begin
+      fail($sformatf("%s: does not hold the %0d interpolants of meta.hex", path, part_expected));
+      return 0;
+    end
+    part_count = part_expected;
+    expected_count += part_expected;
+
+    return part_bus.load({part_dir, "bus.hex"}, int'(part_meta[3]), int'(part_meta[4]));
+  endfunction
+
   // clocks and stimulus
 
+  // rising edge k at P (k + 1), none for a held word k; word_time marks the instant P / 2 before each edge k > 0
   task automatic run_dsp_clock();
     #(period_ns);
-    clk_dsp = 1'b1;
-    forever begin
+    for (int k = 0; ; k++) begin
+      if (!(k < cycles && stim[k][30])) begin
+        dsp_edge = k;
+        clk_dsp = 1'b1;
+      end
       #(period_ns / 2.0);
       clk_dsp = 1'b0;
+      -> word_time;
       #(period_ns / 2.0);
-      clk_dsp = 1'b1;
     end
   endtask
 
@@ -307,14 +436,16 @@ module ctr_tb;
     end
   endtask
 
-  // word k is driven half a period before edge k; after the last word rst_n is 1, in_valid and test_mode 0
+  // word k is driven half a period before edge k, by time, so also before a held edge; after the last word rst_n
+  // is 1, in_valid and test_mode 0. A held word needs the clk_dsp domain in reset: rst_n 0 in the word, or the
+  // model's synchronizer not yet released with test_mode 0.
   task automatic drive_stimulus();
     logic [31:0] word;
 
     #(period_ns / 2.0);
     for (int k = 0; k <= cycles + TAIL_CYCLES; k++) begin
       if (k > 0)
-        @(negedge clk_dsp);
+        @(word_time);
       word = k < cycles ? stim[k] : 32'h2000_0000;
       rst_n = word[29];
       in_valid = word[28];
@@ -322,6 +453,11 @@ module ctr_tb;
       test_mode = word[24];
       in_i = word[23:12];
       in_q = word[11:0];
+      if (k < cycles && word[30] && word[29] && (word[24] || dsp_released)) begin
+        fail($sformatf("%sstim.hex: word %0d holds clk_dsp edge %0d outside the clk_dsp domain's reset", part_dir,
+                       k - part_first, k));
+        finish_run();
+      end
     end
   endtask
 
@@ -331,6 +467,8 @@ module ctr_tb;
     limit_ns = (cycles + TAIL_CYCLES + 2) * period_ns;
     if (PCLK_FIRST_EDGE_NS + (apb_last_edge + 1) * PCLK_PERIOD_NS > limit_ns)
       limit_ns = PCLK_FIRST_EDGE_NS + (apb_last_edge + 1) * PCLK_PERIOD_NS;
+    if (PCLK_FIRST_EDGE_NS + (part_bus.last_edge + 1) * PCLK_PERIOD_NS > limit_ns)
+      limit_ns = PCLK_FIRST_EDGE_NS + (part_bus.last_edge + 1) * PCLK_PERIOD_NS;
     #(limit_ns + WATCHDOG_MARGIN_NS);
     watchdog_message = $sformatf("watchdog: the run did not end within %0.0f ns", limit_ns + WATCHDOG_MARGIN_NS);
     fail(watchdog_message);
@@ -486,16 +624,24 @@ module ctr_tb;
       finish_run();
     $display("run %s: %0d cycles, %0d interpolants, %0d APB transfers, clk_dsp period %0.3f ns", test_name, cycles,
              expected_count, apb_master.transfer_count, period_ns);
+    if ($value$plusargs("part=%s", part_name)) begin
+      part_dir = {"tests/cases/", part_name, "/"};
+      if (!load_part())
+        finish_run();
+      $display("part %s: %0d cycles from cycle %0d, %0d interpolants, pclk edges %0d to %0d", part_name,
+               cycles - part_first, part_first, part_count, part_bus.first_edge, part_bus.last_edge);
+    end
 
     fork
       run_dsp_clock();
       run_pclk();
       drive_stimulus();
       apb_master.run();
+      part_bus.run();
       watchdog();
     join_none
 
-    wait (stream_done && apb_done);
+    wait (stream_done && apb_done && bus_done);
     final_checks();
     finish_run();
   end

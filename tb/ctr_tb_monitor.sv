@@ -23,12 +23,15 @@ module ctr_tb_monitor (
   input  logic        apb_pslverr,
   input  int          window_first,
   input  int          window_last,
+  input  int          edge_number,
   output int          edge_index,
   output logic        judged,
   output logic        port_valid,
   output logic [31:0] port_word,
   output int          out_latency,
-  output int          window_samples
+  output int          window_samples,
+  output logic        dsp_released,
+  output logic        dsp_reset
 );
   import ctr_tb_pkg::*;
 
@@ -37,6 +40,8 @@ module ctr_tb_monitor (
   // ports and reset state as the block sees them at each clk_dsp edge
   logic [1:0] reset_sync;
   logic reset_seen = 1'b0;
+  int reset_falls = 0;
+  int reset_falls_at_edge = 0;
   int captured_edge = -1;
   logic captured_judged = 1'b0;
   logic active;
@@ -86,8 +91,11 @@ module ctr_tb_monitor (
     end
   end
 
-  always @(negedge rst_n)
+  // a reset pulse between two edges, which a held edge of clk_dsp makes possible, still counts at the next edge
+  always @(negedge rst_n) begin
     reset_seen = 1'b1;
+    reset_falls++;
+  end
 
   // model of the clk_dsp domain's reset synchronizer, which test_mode bypasses
   always_ff @(posedge clk_dsp or negedge rst_n)
@@ -96,17 +104,23 @@ module ctr_tb_monitor (
     else
       reset_sync <= {reset_sync[0], 1'b1};
 
+  // the synchronizer's release, and the domain's reset as the block's flip-flops see it
+  assign dsp_released = reset_sync[1];
+  assign dsp_reset = !(test_mode ? rst_n : reset_sync[1]);
+
   always_ff @(posedge pclk)
     if (apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr[11:2] == 10'd0 && apb_pwdata[0]
         && !apb_pslverr)
       apply_toggle <= !apply_toggle;
 
+  // edges are numbered by the clock generator's index k, which counts the held edges too
   always_ff @(posedge clk_dsp) begin
     apply_stages <= {apply_stages[0], apply_toggle};
     apply_seen <= apply_stages[1];
-    captured_edge <= captured_edge + 1;
+    captured_edge <= edge_number;
     captured_judged <= reset_seen;
-    active <= test_mode ? rst_n : reset_sync[1];
+    active <= !dsp_reset && reset_falls == reset_falls_at_edge;
+    reset_falls_at_edge <= reset_falls;
     captured_valid <= out_valid;
     captured_word <= {4'd0, out_tag, out_sym, out_i, out_q};
     captured_scan_out <= scan_out;
