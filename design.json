@@ -36,7 +36,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "ctr_tb",
-    "files": ["tb/ctr_tb_pkg.sv", "tb/ctr_tb_apb.sv", "tb/ctr_tb_monitor.sv", "tb/ctr_tb.sv"],
+    "files": ["tb/ctr_tb_pkg.sv", "tb/ctr_tb_apb.sv", "tb/ctr_tb_monitor.sv", "tb/ctr_tb_bus.sv", "tb/ctr_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
