@@ -99,3 +99,25 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/release_1_0_write.patch"
 fails = "bench"
+
+# faults of the register bank, the configuration crossing and the reset synchronizers that only the parts of the
+# runs apb, reset_restart and sweep_change show: release 1.5's twelve runs pass on each (tools/fault_runs.sh)
+[[fault]]
+patch = "tests/faults/capture_in_setup_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/write_read_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_in_dsp_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_sync_first_stage.patch"
+fails = "bench"
