@@ -13,6 +13,9 @@ CLK_PERIOD = 7040
 PCLK_PERIOD = 20000
 PCLK_OFFSET = 10000
 
+HOLD = 1 << 30  # stim word bit: no rising clk_dsp edge for this word (bench parts)
+FULL_MASK = 0xFFFFFFFF
+
 GROUP_A = ("win_i", "win_q", "tacc", "onflag")
 GROUP_B = ("cphase",)
 GROUP_C = ("tctl", "tint", "g_on_i", "g_on_q", "g_mid_i", "g_mid_q", "g_valid", "cfreq", "cint",
@@ -84,7 +87,11 @@ class Transfer:
 
 
 class CtrModel:
-    """ctr_top at NUM_CH channels, driven by the vector format's stimulus and APB transfers."""
+    """ctr_top at NUM_CH channels, driven by the vector format's stimulus and APB transfers.
+
+    APB comes either as transfers (the hosts' apb.hex) or, for the pclk edges of a bench part, as a bus trace of
+    the values that stand at each edge (bus.hex); both act on the same pclk state.
+    """
 
     def __init__(self, num_ch=NUM_CH, suppress=None, trace=None, period=CLK_PERIOD):
         self.num_ch = num_ch
@@ -101,6 +108,7 @@ class CtrModel:
         self.restart_log = []
         self.apply_edges = []
         self.error_log = []
+        self.bus_samples = {}
         self._reset_clk()
         self._reset_pclk()
         self.clk_sync = [0, 0]
@@ -136,6 +144,9 @@ class CtrModel:
         self.apb_regs = rg.config_resets(self.num_ch)
         self.pready = 0
         self.pslverr = 0
+        # apb_prdata as it stands, and the mask of its bits that the model knows (a status read's settled bits)
+        self.prdata = 0
+        self.prdata_mask = FULL_MASK
         self.hold = None
         self.req = 0
         self.ack_sync = [0, 0]
@@ -163,12 +174,20 @@ class CtrModel:
 
     # run
 
-    def run(self, stim, transfers, cycles):
-        """Run cycles clk_dsp edges; stim words past its end hold rst_n 1 and in_valid 0."""
+    def run(self, stim, transfers, cycles, bus=None):
+        """Run cycles clk_dsp edges; stim words past its end hold rst_n 1 and in_valid 0.
+
+        bus, when given, is {m: (psel, penable, pwrite, paddr, pwdata)}: the APB inputs that stand at pclk edge m.
+        The outputs sampled at each of those edges, before the edge's own update, go to bus_samples.
+        """
+        bus = bus or {}
         pending = sorted(transfers, key=lambda t: t.edge)
         for first, second in zip(pending, pending[1:]):
             if second.edge - first.edge < 3:
                 raise ValueError(f"APB transfers at pclk edges {first.edge} and {second.edge} overlap")
+        for t in pending:
+            if t.edge in bus or t.edge - 1 in bus:
+                raise ValueError(f"APB transfer at pclk edge {t.edge} meets the bus trace")
         by_setup = {t.edge - 1: t for t in pending if t.setup}
         by_done = {t.edge: t for t in pending}
         pclk_edge = 0
@@ -177,17 +196,28 @@ class CtrModel:
             word = stim[k] if k < len(stim) else 1 << 29
             drive = clk_time(k, self.period) - self.period // 2
             while pclk_time(pclk_edge) < drive:
-                self._pclk_edge(pclk_edge, by_setup, by_done)
+                self._pclk_edge(pclk_edge, by_setup, by_done, bus)
                 pclk_edge += 1
             self._drive(word, drive)
             while pclk_time(pclk_edge) < clk_time(k, self.period):
-                self._pclk_edge(pclk_edge, by_setup, by_done)
+                self._pclk_edge(pclk_edge, by_setup, by_done, bus)
                 pclk_edge += 1
+            if word & HOLD:
+                if not self._may_hold():
+                    raise ValueError(f"clk_dsp held at edge {k} outside the clk_dsp domain's reset")
+                continue
             self._clk_edge(k)
         for t in pending:
             if not t.completed:
                 raise ValueError(f"APB transfer at pclk edge {t.edge} lies past the run")
+        if bus and max(bus) >= pclk_edge:
+            raise ValueError(f"bus trace to pclk edge {max(bus)} lies past the run")
         return self.outputs
+
+    def _may_hold(self):
+        """A clk_dsp edge may be left out only while the clk_dsp domain is in reset: rst_n 0, or its synchronizer
+        not yet released (test_mode 0)."""
+        return not self.rst_n or (not self.test_mode and not self.clk_sync[1])
 
     def _drive(self, word, time):
         rst_n = (word >> 29) & 1
@@ -208,7 +238,11 @@ class CtrModel:
 
     # pclk domain
 
-    def _pclk_edge(self, m, by_setup, by_done):
+    def _pclk_edge(self, m, by_setup, by_done, bus):
+        values = bus.get(m)
+        if values is not None:
+            self._bus_edge(m, *values)
+            return
         active = self._domain_active(self.pclk_sync)
         if self.rst_n:
             self.pclk_sync = [1, self.pclk_sync[0]]
@@ -242,33 +276,58 @@ class CtrModel:
         if done.kind == 1 and not done.pslverr:
             self._apb_write(done)
 
+    def _bus_edge(self, m, psel, penable, pwrite, paddr, pwdata):
+        """One pclk edge of a bus trace, by the rules of the specification's section APB3 slave."""
+        self.bus_samples[m] = (self.pready, self.pslverr, self.prdata & self.prdata_mask, self.prdata_mask)
+        active = self._domain_active(self.pclk_sync)
+        if self.rst_n:
+            self.pclk_sync = [1, self.pclk_sync[0]]
+        paddr &= 0xFFF
+        # apb_pready stands 0 in reset, so no edge in reset completes
+        completing = psel and penable and self.pready
+        if psel and not completing:
+            if active:
+                # capture edge: read data and response from the state just before the edge
+                self.prdata, self.prdata_mask, self.pslverr = self._capture(paddr, pwrite, pclk_time(m))
+            # setup_word has no reset: it loads in reset too
+            self.setup_word = paddr >> 2
+        if not active:
+            return
+        self.pready = 1
+        self.ack_sync = [self.ack, self.ack_sync[0]]
+        if completing and pwrite and not self.pslverr and paddr >> 2 == self.setup_word:
+            self._register_write(paddr & ~3, pwdata)
+
     def pending(self):
         return self.req != self.ack_sync[1]
 
+    def _capture(self, address, pwrite, time):
+        """apb_prdata, the mask of its known bits, and apb_pslverr registered at a capture edge."""
+        masks = rg.config_masks(self.num_ch)
+        address &= ~3
+        mapped = (address in (rg.CTRL, rg.ID) or address in masks or address in rg.status_addresses(self.num_ch))
+        if pwrite:
+            if address == rg.CTRL:
+                return 0, FULL_MASK, int(self.pending())
+            return 0, FULL_MASK, int(address not in masks)
+        if not mapped:
+            return 0, FULL_MASK, 1
+        if address == rg.CTRL:
+            return int(self.pending()), FULL_MASK, 0
+        if address == rg.ID:
+            return rg.ID_VALUE | self.num_ch, FULL_MASK, 0
+        if address in masks:
+            return self.apb_regs[address], FULL_MASK, 0
+        value, mask = self.status_read(address, time)
+        return value, mask, 0
+
     def _apb_respond(self, t, time):
         t.setup_time = time
-        masks = rg.config_masks(self.num_ch)
-        address = t.address & ~3
-        if t.kind == 1:
-            t.mask = 0
-            if address == rg.CTRL:
-                t.pslverr = int(self.pending())
-            else:
-                t.pslverr = int(address not in masks)
-            return
-        t.mask = 0xFFFFFFFF
-        if address == rg.CTRL:
-            t.prdata = int(self.pending())
-        elif address == rg.ID:
-            t.prdata = rg.ID_VALUE | self.num_ch
-        elif address in masks:
-            t.prdata = self.apb_regs[address]
-        elif address in rg.status_addresses(self.num_ch):
-            t.prdata, t.mask = self.status_read(address, time)
-        else:
-            t.pslverr = 1
-            t.prdata = 0
-            t.mask = 0
+        prdata, mask, t.pslverr = self._capture(t.address, t.kind == 1, time)
+        self.prdata, self.prdata_mask = prdata, mask
+        # a transfer's read compare mask: none for a write, none for a read that returns an error
+        t.mask = 0 if t.kind == 1 or t.pslverr else mask
+        t.prdata = prdata
 
     def status_read(self, address, time, window=16 * PCLK_PERIOD):
         """Status word at time, with a mask of the bits that held still over the window before it.
@@ -294,11 +353,15 @@ class CtrModel:
         address = (t.address if t.access_address is None else t.access_address) & ~3
         if address >> 2 != self.setup_word:
             return
+        self._register_write(address, t.data)
+
+    def _register_write(self, address, data):
+        """A write that lands at its completing edge: a configuration register, or CTRL's command."""
         masks = rg.config_masks(self.num_ch)
         if address != rg.CTRL and address not in masks:
             return
         if address == rg.CTRL:
-            command = t.data & 3
+            command = data & 3
             if command:
                 self.hold = (dict(self.apb_regs), command)
                 self.req ^= 1
@@ -306,7 +369,7 @@ class CtrModel:
                 mode = self.apb_regs[rg.MODE]
                 self.apb_regs[rg.MODE] = mode & ~(((1 << self.num_ch) - 1) << 8)
             return
-        self.apb_regs[address] = t.data & masks[address]
+        self.apb_regs[address] = data & masks[address]
 
     # clk_dsp domain
 
@@ -585,6 +648,7 @@ class CtrModel:
         c = s.tag
         if s.sram is not None:
             kind, address, value = s.sram
+            address = self._sram_address(c, address)
             if kind == "write":
                 self._schedule(e + 1, ("write", c, address, 0))
             else:
@@ -593,6 +657,10 @@ class CtrModel:
         self.lock[c] = s.write_c["lock_bit"]
         if s.peak is not None:
             self.peak[c] = s.peak
+
+    def _sram_address(self, channel, address):
+        """The SRAM word of a sweep step; a model test overrides it to model a faulty address."""
+        return address
 
     def _schedule(self, edge, event):
         self.sram_events.setdefault(edge, []).append(event)

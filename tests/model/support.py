@@ -7,6 +7,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import bench_runs  # noqa: E402
+import parts  # noqa: E402
 from grades import G142  # noqa: E402
 
 
@@ -16,3 +17,12 @@ def simulated(name, grade=G142):
     run = bench_runs.build(name, grade)
     run.simulate()
     return run
+
+
+@functools.lru_cache(maxsize=None)
+def part(name):
+    """The bench part of that name, simulated once with its host and its trace."""
+    built = parts.BUILDERS[name]()
+    built.host_run = simulated(built.host)
+    built.simulate(keep_trace=True)
+    return built
