@@ -62,10 +62,6 @@ class Part:
             if stream is not None:
                 self.stim[k - self.first] = tr.word(1, c, stream[0][n], stream[1][n])
 
-    def clear_traffic(self, start, end):
-        for k in range(start, end):
-            self.stim[k - self.first] = IDLE_WORD
-
     def drive_time(self, k):
         return cm.clk_time(k, self.period) - self.period // 2
 
@@ -91,7 +87,11 @@ class Part:
         if hold_after:
             for j in range(k, rise + hold_after):
                 self.stim[j - self.first] |= cm.HOLD
-        return rise, rise + hold_after + 2, tr.first_active_pclk(rise, period=self.period)
+        clk_first = rise + hold_after + 2
+        # a second sample with tag 0 at the edge before: ignored there, it would align a domain that left reset
+        # one edge early, and the sample at the first active edge would then be a tag error
+        self.stim[clk_first - 1 - self.first] = self.stim[clk_first - self.first]
+        return rise, clk_first, tr.first_active_pclk(rise, period=self.period)
 
     # bus
 
@@ -487,33 +487,39 @@ def dsp_late():
 SWEEP_WIDE_PLANS = 1300
 SWEEP_CHANNEL = 3
 SWEEP_STEPS = 40
-SWEEP_DWELL = 8
-SWEEP_STEP_HZ = 12.5e3
+# 25 kHz is 100 kHz in z^4, which turns by 0.23 of a cycle over 16 symbols at 6.952 Msym/s
+SWEEP_DWELL = 16
+SWEEP_STEP_HZ = 25e3
 # the carrier's step: 32 or more, with its alias 32 steps earlier inside the sweep
 CARRIER_STEP = 36
+# channel 3's carrier in the part, so that the sweep from -520 kHz stays inside the 16-bit carrier word
+SWEEP_CARRIER_HZ = 380e3
+# cycles of traffic before the APPLY, in which the timing loops pull in on the part's new symbols
+SWEEP_SETTLE = 3000
 
 
 def sweep_plans():
-    """sweep_change's channels with new symbols; the carrier offsets and rates stay."""
+    """sweep_change's channels with new symbols. Channel 3 carries 4-QAM, the corner points alone, whose fourth
+    power has no self-noise, so that a short dwell resolves the sweep's steps; its carrier is SWEEP_CARRIER_HZ."""
     plans = B.sweep_change().plans
     for c, plan in enumerate(plans):
         plan.seed = SWEEP_WIDE_PLANS + c
         plan.timing_error = None
+    plans[SWEEP_CHANNEL].offset_hz = SWEEP_CARRIER_HZ
+    plans[SWEEP_CHANNEL].order = 4
     return plans
 
 
 def sweep_wide():
-    part = Part("sweep_wide", "sweep_change", 9000)
+    part = Part("sweep_wide", "sweep_change", 20000)
     start = part.traffic_start()
-    plans = sweep_plans()
-    part.traffic(plans, start)
+    part.traffic(sweep_plans(), start)
     grade = part.host_run.grade
-    carrier = plans[SWEEP_CHANNEL].offset_hz
-    f_start = R.frequency_word(carrier - CARRIER_STEP * SWEEP_STEP_HZ, grade)
+    f_start = R.frequency_word(SWEEP_CARRIER_HZ - CARRIER_STEP * SWEEP_STEP_HZ, grade)
     f_step = R.frequency_word(SWEEP_STEP_HZ, grade)
     settings = [(rg.SWEEP_START, f_start & 0xFFFF), (rg.SWEEP_STEP, f_step & 0xFFFF),
                 (rg.SWEEP_SIZE, R.sweep_size(SWEEP_STEPS, 1, SWEEP_DWELL)), (rg.MODE, 1 << (8 + SWEEP_CHANNEL))]
-    m = tr.pclk_after(start) + 4
+    m = tr.pclk_after(start + SWEEP_SETTLE) + 4
     if m <= last_host_edge(part.host_run):
         raise ValueError("the part's bus trace starts before the host's last transfer")
     first = m
@@ -526,9 +532,10 @@ def sweep_wide():
     m = reads
     for address in (rg.PEAK + 4 * SWEEP_CHANNEL, rg.ACQ, rg.STATUS):
         m = part.read(m, address) + 1
-    part.episode("s", f"channel 3 restarted by its MODE restart bit into a sweep of {SWEEP_STEPS} steps of "
-                 f"12.5 kHz, 1 pass, dwell {SWEEP_DWELL}, from {f_start} (carrier at step {CARRIER_STEP}); "
-                 "PEAK[3], ACQ and STATUS read after it", first=first, apply=apply, peak_read=reads + 1,
+    part.episode("s", f"channel 3 (carrier {SWEEP_CARRIER_HZ / 1e3:+.0f} kHz) restarted by its MODE restart bit "
+                 f"into a sweep of {SWEEP_STEPS} steps of {SWEEP_STEP_HZ / 1e3:.0f} kHz, 1 pass, dwell "
+                 f"{SWEEP_DWELL}, from word {f_start} (carrier at step {CARRIER_STEP}); PEAK[3], ACQ and STATUS "
+                 "read after it", first=first, apply=apply, peak_read=reads + 1,
                  edge_a=tr.apply_edge(apply, part.period))
     return part
 

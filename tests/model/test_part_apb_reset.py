@@ -89,6 +89,9 @@ class ApbReset(PartCase):
                 continue
             with self.subTest(episode=episode.name):
                 first = episode["clk_first"]
+                word = self.part.stim[first - self.part.first]
+                self.assertEqual(self.part.stim[first - 1 - self.part.first], word)
+                self.assertEqual(word >> 25 & 0x1F, 0b11000)  # rst_n 1, in_valid 1, tag 0
                 samples = self.accepted_at(first)
                 self.assertEqual([s.tag for s in samples], [0])
                 self.assertEqual(outputs[first + LATENCY] >> 25, 0)

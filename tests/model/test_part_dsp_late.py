@@ -5,9 +5,8 @@ import unittest
 
 import support  # noqa: F401
 import ctr_model as cm
-import registers as rg
 import stimulus as st
-from test_part_apb_reset import FULL, LATENCY, PartCase
+from test_part_apb_reset import LATENCY, PartCase
 
 # the timing step written to channel 1 (6.952 Msym/s): 111552, one interpolant per 1.70 samples
 SLOW_CHANNEL = 1
@@ -66,6 +65,10 @@ class DspLate(PartCase):
 
     def test_b_tag_0_at_first_active_edge_is_edge_0(self):
         e = self.part.find("b")
+        # a sample with tag 0 at the edge before as well, which the domain ignores
+        word = self.part.stim[e["clk_first"] - self.part.first]
+        self.assertEqual(self.part.stim[e["clk_first"] - 1 - self.part.first], word)
+        self.assertEqual(word >> 25 & 0x1F, 0b11000)
         self.assertEqual([s.tag for s in self.accepted_at(e["clk_first"])], [0])
         self.assertEqual(dict(self.model.outputs)[e["clk_first"] + LATENCY] >> 25, 0)
         self.assertEqual(self.response(e["errcount"]), (0, 0))

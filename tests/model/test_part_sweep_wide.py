@@ -60,11 +60,7 @@ class SweepWide(PartCase):
         self.assertEqual([(t.edge, t.prdata, t.mask, t.pslverr) for t in self.part.transfers],
                          [(t.edge, t.prdata, t.mask, t.pslverr) for t in host.transfers])
         self.assertEqual(self.model.bus_samples[self.part.window()[0]][:2], (1, 0))
-        self.assertEqual(rg.PEAK + 4 * parts.SWEEP_CHANNEL, self.part.bus[e_peak(self.part) - 1][3])
-
-
-def e_peak(part):
-    return part.find("s")["peak_read"]
+        self.assertEqual(self.part.bus[self.part.find("s")["peak_read"] - 1][3], rg.PEAK + 4 * parts.SWEEP_CHANNEL)
 
 
 if __name__ == "__main__":
