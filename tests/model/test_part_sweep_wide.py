@@ -49,14 +49,16 @@ class SweepWide(PartCase):
         self.assertEqual(self.stuck.bus_samples[e["peak_read"]][2], parts.CARRIER_STEP - ALIAS)
         self.assertNotEqual(self.channel_outputs(self.stuck, parts.SWEEP_CHANNEL),
                             self.channel_outputs(self.model, parts.SWEEP_CHANNEL))
+        # long lists: compared whole, without unittest's difference listing
         for channel in range(6):
             if channel != parts.SWEEP_CHANNEL:
-                self.assertEqual(self.channel_outputs(self.stuck, channel), self.channel_outputs(self.model, channel))
-        self.assertEqual(self.part.host_outputs(self.stuck), self.part.host_outputs(self.model))
+                same = self.channel_outputs(self.stuck, channel) == self.channel_outputs(self.model, channel)
+                self.assertTrue(same, f"channel {channel}'s interpolants differ")
+        self.assertTrue(self.part.host_outputs(self.stuck) == self.part.host_outputs(self.model))
 
     def test_host_share_is_host(self):
         host = support.simulated("sweep_change")
-        self.assertEqual(self.part.host_outputs(self.model), host.outputs)
+        self.assertTrue(self.part.host_outputs(self.model) == host.outputs, "the host's interpolants differ")
         self.assertEqual([(t.edge, t.prdata, t.mask, t.pslverr) for t in self.part.transfers],
                          [(t.edge, t.prdata, t.mask, t.pslverr) for t in host.transfers])
         self.assertEqual(self.model.bus_samples[self.part.window()[0]][:2], (1, 0))
