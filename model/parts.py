@@ -395,6 +395,8 @@ def apb_reset():
 DSP_LATE_PLANS = 1200
 # words that clk_dsp stays held after rst_n rises: about 95 pclk cycles
 DSP_HOLD_WORDS = 270
+# the TSTEP[0] value of case w's write without a setup phase
+NO_SETUP_STEP = 0x0F00D
 
 
 def dsp_late():
@@ -448,8 +450,16 @@ def dsp_late():
     # clk_dsp domain is in reset; the two toggles cancel
     fall = tr.cycle_after(m, part.period) + 600
     rise, clk_first, p1 = part.pulse(fall, start, hold_after=DSP_HOLD_WORDS)
-    m = part.read(p1, rg.TSTEP)
-    first_read = m - 1
+    # the first accesses without a setup phase: apb_psel and apb_penable rise together, a read whose first phase
+    # stands at the first active edge (its capture edge), then at once a write whose first phase stands at the next
+    # edge after its completing one, which completes there with the read's response, and a read back
+    part.drive(p1, 1, 1, 0, rg.TSTEP)
+    part.drive(p1 + 1, 1, 1, 0, rg.TSTEP)
+    first_read = p1 + 1
+    part.drive(p1 + 2, 1, 1, 1, rg.TSTEP, NO_SETUP_STEP)
+    no_setup_write = p1 + 2
+    m = part.read(p1 + 3, rg.TSTEP)
+    read_back = m - 1
     for address, value in settings:
         m = part.write(m, address, value)
     apply = m + 1
@@ -471,12 +481,13 @@ def dsp_late():
     if tr.pclk_after(clk_start, part.period) <= m + 2:
         raise ValueError("clk_dsp starts before the transfers made while it is held")
     m = part.read(tr.pclk_after(clk_first + 8, part.period) + 3, rg.CTRL)
-    part.episode("w", "after a fresh reset with clk_dsp held: a TSTEP[0] read at the earliest edge returns the "
-                 "reset value; the configuration, a CTRL write of APPLY (CTRL reads 1), then a CTRL write of APPLY "
+    part.episode("w", "after a fresh reset with clk_dsp held: a TSTEP[0] read without a setup phase at the earliest "
+                 "edge returns the reset value, a TSTEP[0] write without a setup phase right after it lands and a read "
+                 "back returns it; the configuration, a CTRL write of APPLY (CTRL reads 1), then a CTRL write of APPLY "
                  "set up as a read (read data 1, apb_pslverr 0): the two toggles cancel, CTRL reads 0, the MODE "
                  "restart bits are 0; clk_dsp starts and no edge A comes: the channels run on the reset "
                  "configuration", fall=fall, rise=rise, clk_start=clk_start, clk_first=clk_first, first_active=p1,
-                 read=first_read, apply=apply, ctrl_read=ctrl_read, second=second, ctrl_reads=tuple(reads),
+                 read=first_read, write=no_setup_write, read_back=read_back, apply=apply, ctrl_read=ctrl_read, second=second, ctrl_reads=tuple(reads),
                  mode_read=mode_read, ctrl_after=m - 1)
     part.finish(tr.cycle_after(m, part.period) + 500)
     return part

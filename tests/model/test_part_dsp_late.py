@@ -82,6 +82,18 @@ class DspLate(PartCase):
         rate = self.interpolants_per_sample(SLOW_CHANNEL, e["edge_a"] + 12, self.part.find("w")["fall"] - 1)
         self.assertAlmostEqual(rate, 65536 / st.nominal_step(6.952e6, 6), delta=0.02)
 
+    def test_w_first_accesses_without_setup_phase(self):
+        # the read's first phase stands at the first active edge, which captures it; the write's first phase
+        # stands at the edge after the read's completing one and completes there with the read's response 0
+        e = self.part.find("w")
+        for m in (e["first_active"], e["read"], e["write"]):
+            self.assertEqual(self.part.bus[m][:2], (1, 1))
+        self.assertEqual(self.sample(e["first_active"])[0], 0)
+        self.assertEqual(self.response(e["read"]), (0, 0x10000))
+        self.assertEqual(e["write"], e["read"] + 1)
+        self.assertEqual(self.sample(e["write"])[:2], (1, 0))
+        self.assertEqual(self.response(e["read_back"]), (0, 0x0F00D))
+
     def test_w_toggles_cancel_with_clk_dsp_in_reset(self):
         e = self.part.find("w")
         self.assertEqual(self.response(e["read"]), (0, 0x10000))
