@@ -322,9 +322,43 @@ clean:
 # the test command of README.md, as CI runs it: the derivatives' limits, model, vectors, bench, coverage and mutants
 # by sign-off, the flow through placement with its constraint and floorplan checks, the early sign-off, the
 # equivalence of the placed netlist, the scan flush and four-state reset check of that netlist, the derivative
-# ctr_compact through placement with its constraint and floorplan checks and early sign-off, and the memory derivative
-# ctr_pair with its own bench run and equivalence as well
-.PHONY: test limits_check model_test vectors_check bench_check compact_check pair_check
+# ctr_compact through placement with its constraint and floorplan checks and early sign-off, the memory derivative
+# ctr_pair with its own bench run and equivalence as well, and the proofs of TEST_PROOFS.
+# make test runs four groups side by side, each a make of its own on fixed threads, 11 in all of the machine's 15:
+#   ctr          4 threads  bench_check (sign-off -j 4), then layout ctr through placement (THREADS=4) with
+#                           place_check, targets, early (two openroad runs of one thread each), equivalence (eqcheck,
+#                           4 threads), scan_flush and xcheck (poppy, 1 thread), one after the other
+#   derivatives  4 threads  compact_check, then pair_check (sign-off -j 4, layouts at THREADS=4)
+#   model        2 threads  limits_check, vectors_check and the modules of model_test, two side by side, one thread each
+#   proofs       1 thread   the targets of TEST_PROOFS side by side: pair_proof (SymbiYosys, one task at a time)
+# Each group writes its output to $(TEST_LOGS)/GROUP.log. When all have ended, make test prints the logs in this
+# order and each group's exit status and time, and fails when any group failed. A group stops at its first failing
+# target, as make without -k does; the other groups run to their end.
+TEST_GROUPS := ctr derivatives model proofs
+TEST_PROOFS := pair_proof
+TEST_LOGS := build/test_logs
+.PHONY: test $(TEST_GROUPS:%=test_%) limits_check model_test vectors_check bench_check compact_check pair_check
+
+test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@for group in $(TEST_GROUPS); do \
+		{ start=$$(date +%s); $(MAKE) -j1 --no-print-directory test_$$group > $(TEST_LOGS)/$$group.log 2>&1; \
+			echo "$$? $$(( $$(date +%s) - start ))" > $(TEST_LOGS)/$$group.status; } & \
+	done; wait
+	@for group in $(TEST_GROUPS); do echo "=== group $$group ($(TEST_LOGS)/$$group.log)"; cat $(TEST_LOGS)/$$group.log; done
+	@failed=; for group in $(TEST_GROUPS); do \
+		read code seconds < $(TEST_LOGS)/$$group.status || code=none; \
+		echo "make test: group $$group exit $$code, $$seconds s"; \
+		[ "$$code" = 0 ] || failed="$$failed $$group"; \
+	done; \
+	[ -z "$$failed" ] || { echo "make test: failed in group$$failed"; exit 1; }
+
+test_ctr: bench_check place_check targets early equivalence scan_flush xcheck
+test_derivatives: compact_check pair_check
+test_model:
+	$(MAKE) -j 2 --output-sync=target limits_check vectors_check model_test
+test_proofs:
+	$(MAKE) -j $(words $(TEST_PROOFS)) --output-sync=target $(TEST_PROOFS)
 
 # the derivative ctr_compact through placement: its constraints at both grades, its floorplan and scan targets, and
 # the early sign-off of its two configurations
@@ -347,11 +381,14 @@ limits_check:
 .PHONY: derived_limits
 derived_limits:
 	python3 scripts/derived_limits.py $(VARIANT)
-test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck \
-	compact_check pair_check pair_proof
 
-model_test:
-	python3 -m unittest discover -s tests/model
+# the model's unit tests, one target for each module that unittest's discovery finds (test*.py), so that make -j runs
+# them side by side; each runs as python3 -m unittest discover -s tests/model does, on its module alone
+MODEL_TESTS := $(patsubst tests/model/%.py,model_test.%,$(wildcard tests/model/test*.py))
+.PHONY: $(MODEL_TESTS)
+model_test: $(MODEL_TESTS)
+$(MODEL_TESTS): model_test.%:
+	python3 -m unittest discover -s tests/model -p $*.py
 
 vectors_check:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)
