@@ -246,13 +246,20 @@ runs the early sign-off of both grades, proves the placed netlist equal to
 the RTL, flushes the scan chains and checks for unknown outputs after reset
 on that netlist, and builds layout `ctr_compact` through placement with its
 constraint checks, floorplan targets and early sign-off at both grades
-(`make compact_check`). Last, it runs the bench on the RTL of `ctr_pair`
+(`make compact_check`). It runs the bench on the RTL of `ctr_pair`
 through the sign-off command (`--only design,bench`), builds `ctr_pair`
 through placement with the same checks and proves its placed netlist equal
-to its RTL (`make pair_check`). It then proves the derivative's slot schedule at
+to its RTL (`make pair_check`). It proves the derivative's slot schedule at
 `NUM_CH` 4, 5 and 6 and sees the proof fail on a colliding channel map
 (`make pair_proof`, about 20 seconds). CI runs it through `.ci/run`. The model
 tests that are listed misses run as expected failures.
+
+The checks run in four groups side by side on 11 threads: `ctr`,
+`derivatives`, `model` and `proofs`. The Makefile's comment at target
+`test` lists each group's targets and threads. The layouts keep
+`THREADS=4`. Each group writes `build/test_logs/GROUP.log`; `make test`
+prints the four logs when all groups have ended and fails when any group
+fails.
 
 ## Build
 
