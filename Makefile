@@ -383,10 +383,13 @@ derived_limits:
 	python3 scripts/derived_limits.py $(VARIANT)
 
 # the model's unit tests, one target for each module that unittest's discovery finds (test*.py), so that make -j runs
-# them side by side; each runs as python3 -m unittest discover -s tests/model does, on its module alone
+# them side by side; each runs as python3 -m unittest discover -s tests/model does, on its module alone. A package
+# under tests/model, which discovery would enter and these targets do not, fails model_test.
 MODEL_TESTS := $(patsubst tests/model/%.py,model_test.%,$(wildcard tests/model/test*.py))
 .PHONY: $(MODEL_TESTS)
 model_test: $(MODEL_TESTS)
+	@if ls tests/model/*/__init__.py > /dev/null 2>&1; then \
+		echo "model_test: a package under tests/model has tests that no target runs"; exit 1; fi
 $(MODEL_TESTS): model_test.%:
 	python3 -m unittest discover -s tests/model -p $*.py
 
