@@ -306,10 +306,11 @@ correlate_hold:
 		--command "$(CORRELATE_COMMAND)" > $(CORRELATION)/correlation_hold.rst
 	@grep -A5 '^difference' $(CORRELATION)/correlation_hold.rst
 
-# constraints against the placed layout, in every mode, at both grades
+# constraints against the placed layout, in every mode, at both grades; each run on 4 cores, which make test's groups
+# count on (without -j the sign-off takes every core of the machine)
 early: $(BUILD)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/$(LAYOUT_NAME).early
-	$(SIGNOFF) run $(SIGNOFF_G160_CONFIG) --early $(BUILD)/place.def --out build/signoff/$(LAYOUT_NAME)_g160.early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j 4 --out build/signoff/$(LAYOUT_NAME).early
+	$(SIGNOFF) run $(SIGNOFF_G160_CONFIG) --early $(BUILD)/place.def -j 4 --out build/signoff/$(LAYOUT_NAME)_g160.early
 
 # picture of the layout at one stage, the final one unless PICTURE_STAGE names another (make picture PICTURE_STAGE=place)
 PICTURE_STAGE ?= final
@@ -326,8 +327,8 @@ clean:
 # ctr_pair with its own bench run and equivalence as well, and the proofs of TEST_PROOFS.
 # make test runs four groups side by side, each a make of its own on fixed threads, 11 in all of the machine's 15:
 #   ctr          4 threads  bench_check (sign-off -j 4), then layout ctr through placement (THREADS=4) with
-#                           place_check, targets, early (two openroad runs of one thread each), equivalence (eqcheck,
-#                           4 threads), scan_flush and xcheck (poppy, 1 thread), one after the other
+#                           place_check, targets, early (sign-off -j 4), equivalence (eqcheck, 4 threads), scan_flush
+#                           and xcheck (poppy, 1 thread), one after the other
 #   derivatives  4 threads  compact_check, then pair_check (sign-off -j 4, layouts at THREADS=4)
 #   model        2 threads  limits_check, vectors_check and the modules of model_test, two side by side, one thread each
 #   proofs       1 thread   the targets of TEST_PROOFS side by side: pair_proof (SymbiYosys, one task at a time)
