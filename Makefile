@@ -392,6 +392,14 @@ PAIR_PROOF ?= $(BUILD)/pair_proof
 pair_proof:
 	tools/pair_proof.sh $(PAIR_PROOF)
 
+# the proofs of mutant survivors 4 and 23 (tools/survivor_proof.sh): SymbiYosys proves that each mutant changes no
+# output of the block, and a mutant of the same signal that does change one, and a bad input of each harness, must
+# fail with a counterexample; at most 4 runs at a time; outputs in SURVIVOR_PROOF
+SURVIVOR_PROOF ?= $(BUILD)/survivor_proof
+.PHONY: survivor_proof
+survivor_proof:
+	tools/survivor_proof.sh $(SURVIVOR_PROOF)
+
 # hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, netlist, SPEF and timing
 # view by corner, and the constraints by mode, flattened on the routed block. Each corner's SPEF is the sign-off's
 # extraction of this layout, copied from the run in $(SIGNOFF_OUT), and the timing views and constraints are written
