@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# proves with SymbiYosys that mutant survivors 4 and 23 change no output of the block, then sees a mutant of the same
+# signal that does change an output, and a bad input of each harness, fail with a counterexample
+# usage: tools/survivor_proof.sh WORK_FOLDER; run from the repository's root; at most 4 runs at a time, one core each;
+# exit 0 only when every run ends as expected:
+#   s4_wave, s4_loops: tasks wave and loops of tests/formal/survivor_farrow.sby with the mutant of
+#     tests/mutants/farrow_s1_a1_q_unreset.patch: PASS, exit 0;
+#   s4_wave_stuck: task wave with the mutant of tests/mutants/farrow_s1_a1_q_bit0_stuck.patch: FAIL, exit 2, on an
+#     assertion of tests/formal/survivor_farrow.sv;
+#   s4_loops_unqualified: task loops with tests/formal/survivor_loops_unqualified.patch: FAIL, exit 2, on an assertion
+#     of tests/formal/survivor_loops.sv.
+# Any other status (UNKNOWN, TIMEOUT, ERROR, a FAIL of a proof), a missing tool or file, or a patch that does not
+# apply fails the script. Each counterexample is summarised by tests/formal/survivor_trace.py.
+set -euo pipefail
+work=$1
+jobs=4
+farrow_sby=tests/formal/survivor_farrow.sby
+sources="rtl tests/formal"
+
+for tool in sby yosys yosys-abc python3 patch; do
+    command -v "$tool" > /dev/null || { echo "survivor_proof: $tool not found" >&2; exit 1; }
+done
+for file in "$farrow_sby" tests/formal/survivor_farrow.sv tests/formal/survivor_loops.sv tests/formal/survivor_top.v \
+    tests/formal/survivor_cut.py tests/formal/survivor_init.py tests/formal/survivor_trace.py \
+    tests/formal/sg13g2_slgcp_1.sv tests/formal/survivor_loops_unqualified.patch \
+    tests/mutants/farrow_s1_a1_q_unreset.patch tests/mutants/farrow_s1_a1_q_bit0_stuck.patch; do
+    [ -f "$file" ] || { echo "survivor_proof: $file missing" >&2; exit 1; }
+done
+
+rm -rf "$work"
+mkdir -p "$work"
+work=$(realpath "$work")
+
+# prepare NAME MODULE MUTANT_PATCH [HARNESS_PATCH]: WORK/NAME.src holds rtl/ and tests/formal/, and
+# mutant/MODULE_mutant.sv, rtl/MODULE.sv patched by MUTANT_PATCH with its module renamed MODULE_mutant; HARNESS_PATCH,
+# if given, is applied to the copy
+prepare() {
+    local name=$1 module=$2 mutant_patch=$3 harness_patch=${4:-} src=$work/$1.src
+    mkdir -p "$src/mutant" "$work/$name.patched"
+    tar cf - $sources | tar xf - -C "$src"
+    tar cf - "rtl/$module.sv" | tar xf - -C "$work/$name.patched"
+    patch -s -p1 --forward --batch -d "$work/$name.patched" < "$mutant_patch" ||
+        { echo "survivor_proof: $mutant_patch does not apply" >&2; return 1; }
+    sed "s/^module $module\$/module ${module}_mutant/" "$work/$name.patched/rtl/$module.sv" > "$src/mutant/${module}_mutant.sv"
+    [ "$(grep -c "^module ${module}_mutant\$" "$src/mutant/${module}_mutant.sv")" = 1 ] ||
+        { echo "survivor_proof: no module $module in the patched rtl/$module.sv" >&2; return 1; }
+    if [ -n "$harness_patch" ]; then
+        patch -s -p1 --forward --batch -d "$src" < "$harness_patch" ||
+            { echo "survivor_proof: $harness_patch does not apply" >&2; return 1; }
+    fi
+}
+
+# run NAME SBY TASK STATUS CODE: one task of the .sby file in WORK/NAME.src, in WORK/NAME; writes WORK/NAME.result
+# and returns 1 unless the task ends with STATUS and exit CODE
+run() {
+    local name=$1 sby_file=$2 task=$3 expected=$4 expected_code=$5 start end code status
+    start=$(date +%s.%N)
+    (cd "$work/$name.src" && sby -f "$sby_file" -d "$work/$name" "$task") > "$work/$name.log" 2>&1 && code=0 || code=$?
+    end=$(date +%s.%N)
+    status=$(cut -d' ' -f1 "$work/$name/status" 2>/dev/null || echo none)
+    printf 'survivor_proof: %-21s task %-6s %-7s exit %2s  %6.1f s\n' "$name" "$task" "$status" "$code" \
+        "$(echo "$end - $start" | bc)" > "$work/$name.result"
+    if [ "$status" != "$expected" ] || [ "$code" != "$expected_code" ]; then
+        echo "survivor_proof: $name ended $status (exit $code), expected $expected (exit $expected_code);" \
+            "see $work/$name.log" >> "$work/$name.result"
+        return 1
+    fi
+}
+
+# must_fail NAME HARNESS TRACE_ARGS...: after a FAIL, requires the failed assertion in tests/formal/HARNESS and
+# summarises the counterexample
+must_fail() {
+    local name=$1 harness=$2
+    shift 2
+    grep 'summary:   failed assertion' "$work/$name.log" | sed "s/.*summary: */survivor_proof: $name: /"
+    if ! grep -q "summary:   failed assertion .* at $harness:" "$work/$name.log"; then
+        echo "survivor_proof: $name failed without an assertion of $harness" >&2
+        return 1
+    fi
+    python3 tests/formal/survivor_trace.py "$work/$name/engine_0/trace.vcd" "$@" > "$work/$name.trace" || return 1
+    tail -n 1 "$work/$name.trace" | sed "s/^/survivor_proof: $name: /"
+}
+
+failed=0
+prepare s4_wave ctr_farrow tests/mutants/farrow_s1_a1_q_unreset.patch || failed=$((failed + 1))
+prepare s4_loops ctr_farrow tests/mutants/farrow_s1_a1_q_unreset.patch || failed=$((failed + 1))
+prepare s4_wave_stuck ctr_farrow tests/mutants/farrow_s1_a1_q_bit0_stuck.patch || failed=$((failed + 1))
+prepare s4_loops_unqualified ctr_farrow tests/mutants/farrow_s1_a1_q_unreset.patch \
+    tests/formal/survivor_loops_unqualified.patch || failed=$((failed + 1))
+[ "$failed" = 0 ] || { echo "survivor_proof: FAIL, a copy could not be prepared" >&2; exit 1; }
+
+# the runs, at most $jobs at a time; each writes its own result file
+runs=(
+    "s4_wave $farrow_sby wave PASS 0"
+    "s4_loops $farrow_sby loops PASS 0"
+    "s4_wave_stuck $farrow_sby wave FAIL 2"
+    "s4_loops_unqualified $farrow_sby loops FAIL 2"
+)
+for entry in "${runs[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n || true
+    done
+    # shellcheck disable=SC2086
+    run $entry &
+done
+wait || true
+for entry in "${runs[@]}"; do
+    name=${entry%% *}
+    if [ ! -f "$work/$name.result" ]; then
+        echo "survivor_proof: $name left no result" >&2
+        failed=$((failed + 1))
+        continue
+    fi
+    cat "$work/$name.result"
+    [ "$(wc -l < "$work/$name.result")" = 1 ] || failed=$((failed + 1))
+done
+
+if grep -q ' FAIL ' "$work/s4_wave_stuck.result"; then
+    must_fail s4_wave_stuck survivor_farrow.sv rst_free clk u_harness.u_in.s5_strobe u_harness.u_farrow_a.s1_a1_q \
+        u_harness.u_farrow_b.s1_a1_q 'u_harness.g_copy<0>.u_out.out_i' 'u_harness.g_copy<1>.u_out.out_i' \
+        'u_harness.g_copy<0>.u_out.out_q' 'u_harness.g_copy<1>.u_out.out_q' \
+        -- u_harness.u_farrow_a.s3_y_q u_harness.u_farrow_b.s3_y_q || failed=$((failed + 1))
+fi
+if grep -q ' FAIL ' "$work/s4_loops_unqualified.result"; then
+    must_fail s4_loops_unqualified survivor_loops.sv rst_free clk u_harness.u_in.s6_ontime \
+        'u_harness.g_copy<0>.u_acq.s7_acq' 'u_harness.g_copy<1>.u_acq.s7_acq' \
+        -- 'u_harness.g_copy<0>.u_acq.z4_i' 'u_harness.g_copy<1>.u_acq.z4_i' || failed=$((failed + 1))
+fi
+
+if [ "$failed" != 0 ]; then
+    echo "survivor_proof: FAIL, $failed runs or checks not as expected" >&2
+    exit 1
+fi
+echo "survivor_proof: PASS, survivor 4 proved (tasks wave and loops); the stuck bit and the unqualified z4 fail with" \
+    "counterexamples"
