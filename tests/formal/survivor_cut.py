@@ -54,8 +54,13 @@ def main(in_path, out_path, type_list):
                 for index, bit in enumerate(bits):
                     drivers[bit] = (name, port, index)
 
-    # signature of a bit: constants and the names of registers and inputs, through the combinational cells
+    # signature of a bit: constants and the names of registers and inputs, through the combinational cells; each
+    # distinct signature is numbered in the order found, so that the result does not depend on Python's hashing
     memo = {}
+    numbers = {}
+
+    def number(key):
+        return numbers.setdefault(key, len(numbers))
 
     def signature(bit, norm):
         if not isinstance(bit, int):
@@ -83,8 +88,8 @@ def main(in_path, out_path, type_list):
             if missing:
                 stack.extend(missing)
                 continue
-            memo[(top, norm)] = hash((cell["type"], tuple(sorted(cell["parameters"].items())), driver[1],
-                                      driver[2], tuple(
+            memo[(top, norm)] = number((cell["type"], tuple(sorted(cell["parameters"].items())), driver[1],
+                                        driver[2], tuple(
                 (port, tuple(memo.get((b, norm), b) for b in cell["connections"][port]))
                 for port in sorted(cell["connections"]) if cell["port_directions"][port] == "input")))
             stack.pop()

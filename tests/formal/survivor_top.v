@@ -16,10 +16,22 @@ module survivor_loops_top (input rst_free);
   survivor_loops u_harness (.clk(clk), .rst_n(rst_free));
 endmodule
 
-// pclk and prst_n: any waveform, in any relation to clk and rst_n
+// pclk and prst_n: any waveform, in any relation to clk and rst_n; the tracked SRAM word: any channel and address,
+// held through the run
 module survivor_metric_top (input rst_free, input pclk, input prst_n);
+  reg clk = 1'b0;
+  (* anyconst *) reg [2:0] track_ch;
+  (* anyconst *) reg [7:0] track_addr;
+  always @($global_clock) clk <= !clk;
+  always @* if ($initstate) assume (!rst_free);
+  survivor_metric u_harness (.clk(clk), .rst_n(rst_free), .pclk(pclk), .prst_n(prst_n), .track_ch(track_ch),
+    .track_addr(track_addr));
+endmodule
+
+// pclk and prst_n: any waveform, in any relation to clk and rst_n
+module survivor_peak_top (input rst_free, input pclk, input prst_n);
   reg clk = 1'b0;
   always @($global_clock) clk <= !clk;
   always @* if ($initstate) assume (!rst_free);
-  survivor_metric u_harness (.clk(clk), .rst_n(rst_free), .pclk(pclk), .prst_n(prst_n));
+  survivor_peak u_harness (.clk(clk), .rst_n(rst_free), .pclk(pclk), .prst_n(prst_n));
 endmodule
