@@ -1,14 +1,19 @@
 #!/usr/bin/env bash
-# proves with SymbiYosys that mutant survivors 4 and 23 change no output of the block, then sees a mutant of the same
-# signal that does change an output, and a bad input of each harness, fail with a counterexample
-# usage: tools/survivor_proof.sh WORK_FOLDER; run from the repository's root; at most 4 runs at a time, one core each;
+# proves with SymbiYosys that mutant survivor 4 changes no output of the block, sees a mutant of the same signal that
+# does change an output, and a bad input of each harness, fail with a counterexample; then shows survivor 23 at the
+# ports with scan_en at 1 (tests/formal/survivor_scan_probe.sh), which no proof can pass
+# usage: tools/survivor_proof.sh WORK_FOLDER; run from the repository's root; at most 4 cores at a time;
 # exit 0 only when every run ends as expected:
 #   s4_wave, s4_loops: tasks wave and loops of tests/formal/survivor_farrow.sby with the mutant of
 #     tests/mutants/farrow_s1_a1_q_unreset.patch: PASS, exit 0;
 #   s4_wave_stuck: task wave with the mutant of tests/mutants/farrow_s1_a1_q_bit0_stuck.patch: FAIL, exit 2, on an
 #     assertion of tests/formal/survivor_farrow.sv;
 #   s4_loops_unqualified: task loops with tests/formal/survivor_loops_unqualified.patch: FAIL, exit 2, on an assertion
-#     of tests/formal/survivor_loops.sv.
+#     of tests/formal/survivor_loops.sv;
+#   s23_scan: tests/formal/survivor_scan_probe.sh with tests/mutants/acq_word_bit27.patch: exit 0 (the RTL and the
+#     mutant agree with scan_en at 0 and differ with scan_en at 1 for 12 cycles);
+#   s23_scan_unchanged: the same with tests/mutants/farrow_s1_a1_q_unreset.patch, which this stimulus does not show:
+#     exit 1 (no difference).
 # Any other status (UNKNOWN, TIMEOUT, ERROR, a FAIL of a proof), a missing tool or file, or a patch that does not
 # apply fails the script. Each counterexample is summarised by tests/formal/survivor_trace.py.
 set -euo pipefail
@@ -17,12 +22,13 @@ jobs=4
 farrow_sby=tests/formal/survivor_farrow.sby
 sources="rtl tests/formal"
 
-for tool in sby yosys yosys-abc python3 patch; do
+for tool in sby yosys yosys-abc python3 patch verilator; do
     command -v "$tool" > /dev/null || { echo "survivor_proof: $tool not found" >&2; exit 1; }
 done
 for file in "$farrow_sby" tests/formal/survivor_farrow.sv tests/formal/survivor_loops.sv tests/formal/survivor_top.v \
     tests/formal/survivor_cut.py tests/formal/survivor_init.py tests/formal/survivor_trace.py \
-    tests/formal/sg13g2_slgcp_1.sv tests/formal/survivor_loops_unqualified.patch \
+    tests/formal/sg13g2_slgcp_1.sv tests/formal/survivor_loops_unqualified.patch tests/formal/survivor_scan_probe.sh \
+    tests/formal/survivor_scan_probe.sv tests/mutants/acq_word_bit27.patch \
     tests/mutants/farrow_s1_a1_q_unreset.patch tests/mutants/farrow_s1_a1_q_bit0_stuck.patch; do
     [ -f "$file" ] || { echo "survivor_proof: $file missing" >&2; exit 1; }
 done
@@ -116,9 +122,9 @@ for entry in "${runs[@]}"; do
 done
 
 if grep -q ' FAIL ' "$work/s4_wave_stuck.result"; then
-    must_fail s4_wave_stuck survivor_farrow.sv rst_free clk u_harness.u_in.s5_strobe u_harness.u_farrow_a.s1_a1_q \
-        u_harness.u_farrow_b.s1_a1_q 'u_harness.g_copy<0>.u_out.out_i' 'u_harness.g_copy<1>.u_out.out_i' \
-        'u_harness.g_copy<0>.u_out.out_q' 'u_harness.g_copy<1>.u_out.out_q' \
+    must_fail s4_wave_stuck survivor_farrow.sv rst_free clk u_harness.u_in.s5_strobe u_harness.u_in.s6_ontime \
+        u_harness.u_farrow_a.s1_a1_q u_harness.u_farrow_b.s1_a1_q 'u_harness.g_copy<0>.u_out.out_q' \
+        'u_harness.g_copy<1>.u_out.out_q' 'u_harness.g_copy<0>.u_fd4.z4_i' 'u_harness.g_copy<1>.u_fd4.z4_i' \
         -- u_harness.u_farrow_a.s3_y_q u_harness.u_farrow_b.s3_y_q || failed=$((failed + 1))
 fi
 if grep -q ' FAIL ' "$work/s4_loops_unqualified.result"; then
@@ -127,9 +133,30 @@ if grep -q ' FAIL ' "$work/s4_loops_unqualified.result"; then
         -- 'u_harness.g_copy<0>.u_acq.z4_i' 'u_harness.g_copy<1>.u_acq.z4_i' || failed=$((failed + 1))
 fi
 
+# survivor 23 at the ports: two probes side by side, two Verilator threads each
+probe() {
+    local name=$1 patch_file=$2 expected_code=$3 code
+    tests/formal/survivor_scan_probe.sh "$work/$name" "$patch_file" > "$work/$name.log" 2>&1 && code=0 || code=$?
+    {
+        sed "s/^survivor_scan_probe: /survivor_proof: $name: /" "$work/$name.log" | grep "^survivor_proof"
+        if [ "$code" != "$expected_code" ]; then
+            echo "survivor_proof: $name ended with exit $code, expected $expected_code; see $work/$name.log"
+        fi
+    } > "$work/$name.result"
+    [ "$code" = "$expected_code" ]
+}
+probe s23_scan tests/mutants/acq_word_bit27.patch 0 &
+probe s23_scan_unchanged tests/mutants/farrow_s1_a1_q_unreset.patch 1 &
+wait || true
+for name in s23_scan s23_scan_unchanged; do
+    cat "$work/$name.result"
+    ! grep -q 'ended with exit' "$work/$name.result" || failed=$((failed + 1))
+done
+grep -q 'scan_en 1 in cycles .* differ' "$work/s23_scan.result" || failed=$((failed + 1))
+
 if [ "$failed" != 0 ]; then
     echo "survivor_proof: FAIL, $failed runs or checks not as expected" >&2
     exit 1
 fi
 echo "survivor_proof: PASS, survivor 4 proved (tasks wave and loops); the stuck bit and the unqualified z4 fail with" \
-    "counterexamples"
+    "counterexamples; survivor 23 shows at the ports with scan_en at 1"
