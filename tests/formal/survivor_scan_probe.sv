@@ -1,7 +1,9 @@
 // probe bench of survivor 23 at the ports of ctr_top (tests/formal/survivor_scan_probe.sh builds it twice, on the RTL
-// and on the mutant): SWEEP_SIZE KM1 = 2, SWEEP_STEP 0x100 and an APPLY, then one sample a clk_dsp cycle in slot order
-// with data from a 16-bit LFSR, and scan_en at 1 from cycle +scan_from to cycle +scan_to - 1 (test_mode 0); prints
-// every interpolant on the out ports and 300 rounds of ACQ and PEAK[c] reads. Inputs change at falling edges.
+// and on the mutant): SWEEP_SIZE +sweep_size (default 0x2, KM1 = 2), SWEEP_STEP 0x100 and an APPLY, then one sample a
+// clk_dsp cycle in slot order with data from a 16-bit LFSR seeded by +seed (default 0xACE1), and scan_en at 1 from
+// cycle +scan_from to cycle +scan_to - 1 (test_mode 0); with +restart_round=N, round N of the reads is followed by a
+// MODE write that sets every restart bit and an APPLY; prints every interpolant on the out ports and 300 rounds of
+// ACQ and PEAK[c] reads. Inputs change at falling edges.
 `timescale 1ns/1ps
 module survivor_scan_probe;
   logic        clk_dsp = 1'b0;
@@ -31,6 +33,9 @@ module survivor_scan_probe;
   int          cycle = 0;
   int          scan_from;
   int          scan_to;
+  int          sweep_size;
+  int          seed;
+  int          restart_round;
 
   ctr_top dut (
     .clk_dsp, .rst_n, .in_i, .in_q, .in_tag, .in_valid, .out_i, .out_q, .out_tag, .out_valid, .out_sym, .pclk,
@@ -79,18 +84,31 @@ module survivor_scan_probe;
     if (!$value$plusargs("scan_to=%d", scan_to)) begin
       scan_to = -1;
     end
+    if (!$value$plusargs("sweep_size=%h", sweep_size)) begin
+      sweep_size = 32'h0000_0002;
+    end
+    if ($value$plusargs("seed=%h", seed)) begin
+      lfsr = 16'(seed);
+    end
+    if (!$value$plusargs("restart_round=%d", restart_round)) begin
+      restart_round = -1;
+    end
     repeat (4) @(posedge pclk);
     rst_n = 1'b1;
     repeat (4) @(posedge pclk);
-    apb(1'b1, 12'h01C, 32'h0000_0002);
+    apb(1'b1, 12'h01C, 32'(sweep_size));
     apb(1'b1, 12'h018, 32'h0000_0100);
     apb(1'b1, 12'h000, 32'h0000_0001);
     repeat (4) @(posedge pclk);
     go = 1'b1;
-    repeat (300) begin
+    for (int round = 0; round < 300; round++) begin
       apb(1'b0, 12'h088, '0);
       for (int c = 0; c < 6; c++) begin
         apb(1'b0, 12'h0C0 + 12'(4 * c), '0);
+      end
+      if (round == restart_round) begin
+        apb(1'b1, 12'h008, 32'h0000_3F00);
+        apb(1'b1, 12'h000, 32'h0000_0001);
       end
     end
     $finish;
