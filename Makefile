@@ -348,7 +348,7 @@ limits_check:
 derived_limits:
 	python3 scripts/derived_limits.py $(VARIANT)
 test: limits_check model_test vectors_check bench_check place_check targets early equivalence scan_flush xcheck \
-	compact_check pair_check pair_proof
+	compact_check pair_check pair_proof survivor_proof
 
 model_test:
 	python3 -m unittest discover -s tests/model
