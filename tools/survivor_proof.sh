@@ -10,6 +10,8 @@
 #     assertion of tests/formal/survivor_farrow.sv;
 #   s4_loops_unqualified: task loops with tests/formal/survivor_loops_unqualified.patch: FAIL, exit 2, on an assertion
 #     of tests/formal/survivor_loops.sv;
+#   s4_reach: task wave with the survivor-4 mutant and tests/formal/survivor_farrow_reach.patch, which asserts that
+#     the copies' s3_y_q never differ: FAIL, exit 2, so the model reaches the mutant's difference;
 #   s23_scan: tests/formal/survivor_scan_probe.sh with tests/mutants/acq_word_bit27.patch: exit 0 (the RTL and the
 #     mutant agree with scan_en at 0 and differ with scan_en at 1 for 12 cycles);
 #   s23_scan_unchanged: the same with tests/mutants/farrow_s1_a1_q_unreset.patch, which this stimulus does not show:
@@ -28,6 +30,7 @@ done
 for file in "$farrow_sby" tests/formal/survivor_farrow.sv tests/formal/survivor_loops.sv tests/formal/survivor_top.v \
     tests/formal/survivor_cut.py tests/formal/survivor_init.py tests/formal/survivor_trace.py \
     tests/formal/sg13g2_slgcp_1.sv tests/formal/survivor_loops_unqualified.patch tests/formal/survivor_scan_probe.sh \
+    tests/formal/survivor_farrow_reach.patch \
     tests/formal/survivor_scan_probe.sv tests/mutants/acq_word_bit27.patch \
     tests/mutants/farrow_s1_a1_q_unreset.patch tests/mutants/farrow_s1_a1_q_bit0_stuck.patch; do
     [ -f "$file" ] || { echo "survivor_proof: $file missing" >&2; exit 1; }
@@ -93,6 +96,8 @@ prepare s4_loops ctr_farrow tests/mutants/farrow_s1_a1_q_unreset.patch || failed
 prepare s4_wave_stuck ctr_farrow tests/mutants/farrow_s1_a1_q_bit0_stuck.patch || failed=$((failed + 1))
 prepare s4_loops_unqualified ctr_farrow tests/mutants/farrow_s1_a1_q_unreset.patch \
     tests/formal/survivor_loops_unqualified.patch || failed=$((failed + 1))
+prepare s4_reach ctr_farrow tests/mutants/farrow_s1_a1_q_unreset.patch tests/formal/survivor_farrow_reach.patch ||
+    failed=$((failed + 1))
 [ "$failed" = 0 ] || { echo "survivor_proof: FAIL, a copy could not be prepared" >&2; exit 1; }
 
 # the runs, at most $jobs at a time; each writes its own result file
@@ -101,6 +106,7 @@ runs=(
     "s4_loops $farrow_sby loops PASS 0"
     "s4_wave_stuck $farrow_sby wave FAIL 2"
     "s4_loops_unqualified $farrow_sby loops FAIL 2"
+    "s4_reach $farrow_sby wave FAIL 2"
 )
 for entry in "${runs[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
@@ -133,6 +139,12 @@ if grep -q ' FAIL ' "$work/s4_loops_unqualified.result"; then
         -- 'u_harness.g_copy<0>.u_acq.z4_i' 'u_harness.g_copy<1>.u_acq.z4_i' || failed=$((failed + 1))
 fi
 
+if grep -q ' FAIL ' "$work/s4_reach.result"; then
+    must_fail s4_reach survivor_farrow.sv rst_free clk u_harness.u_farrow_a.s1_a1_q u_harness.u_farrow_b.s1_a1_q \
+        u_harness.u_farrow_a.s2_p_q u_harness.u_farrow_b.s2_p_q \
+        -- u_harness.u_farrow_a.s3_y_q u_harness.u_farrow_b.s3_y_q || failed=$((failed + 1))
+fi
+
 # survivor 23 at the ports: two probes side by side, two Verilator threads each
 probe() {
     local name=$1 patch_file=$2 expected_code=$3 code
@@ -159,4 +171,4 @@ if [ "$failed" != 0 ]; then
     exit 1
 fi
 echo "survivor_proof: PASS, survivor 4 proved (tasks wave and loops); the stuck bit and the unqualified z4 fail with" \
-    "counterexamples; survivor 23 shows at the ports with scan_en at 1"
+    "counterexamples, and the mutant's difference reaches s3_y_q; survivor 23 shows at the ports with scan_en at 1"
