@@ -394,7 +394,7 @@ pair_proof:
 
 # the proofs of mutant survivors 4 and 23 (tools/survivor_proof.sh): SymbiYosys proves that each mutant changes no
 # output of the block, and a mutant of the same signal that does change one, and a bad input of each harness, must
-# fail with a counterexample; at most 4 runs at a time; outputs in SURVIVOR_PROOF
+# fail with a counterexample; on at most 4 cores, or SURVIVOR_PROOF_CORES; outputs in SURVIVOR_PROOF
 SURVIVOR_PROOF ?= $(BUILD)/survivor_proof
 .PHONY: survivor_proof
 survivor_proof:

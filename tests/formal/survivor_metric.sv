@@ -1,6 +1,7 @@
 // proof harness of the metric bound that survivor 23 rests on: ctr_in, ctr_ctx, ctr_acq and ctr_config_cdc wired as
 // ctr_top and ctr_apb wire them, in mode func (scan_en 0); one SRAM word, of channel track_ch at address track_addr,
-// both any constant (tests/formal/survivor_top.v), is modelled exactly, and every other read returns any word
+// both any constant (tests/formal/survivor_top.v), is modelled exactly, and every other read returns any word; beside
+// the assertion, an invariant that counts the passes added to the word since CLEAR and makes it inductive
 module survivor_metric
   import ctr_pkg::*;
 #(
@@ -322,6 +323,92 @@ module survivor_metric
   always_comb begin
     if (hit && sram_read_enable[track_ch]) begin
       assert (word < 32'h0020_0000);
+    end
+  end
+
+  // the invariant that makes the assertion above inductive (k-induction over 16 steps, 8 cycles, which span an add
+  // from its start to its write)
+
+  survivor_spacing #(
+    .NUM_CH (NUM_CH)
+  ) u_spacing (
+    .aligned      (u_in.aligned),
+    .blanking     (u_in.blanking),
+    .slot         (u_in.slot),
+    .s0_select    (s0_select),
+    .stage_valid  ({s7_valid, u_in.s6_valid, u_in.s5_valid, u_in.s4_valid, u_in.s3_valid, s2_valid, s1_valid}),
+    .stage_select ({s7_select, s6_select, s5_select, s4_select, u_in.s3_select, s2_select, s1_select})
+  );
+
+  // every state but TRACK and VSB is still acquiring, and an APPLY restarts it
+  function automatic logic acquiring(input acq_t acq);
+    return acq.acq_state != ACQ_TRACK && acq.acq_state != ACQ_VSB;
+  endfunction
+
+  // the step of CLEAR, SWEEP and PEAK stays within KM1 and the pass of SWEEP within PM1
+  function automatic logic in_range(input acq_t acq, input logic [7:0] km1, input logic [3:0] pm1);
+    case (acq.acq_state)
+      ACQ_CLEAR: return acq.acq_step <= km1;
+      ACQ_SWEEP: return acq.acq_step <= km1 && acq.acq_pass <= pm1;
+      ACQ_PEAK:  return acq.acq_step <= km1;
+      default:   return 1'b1;
+    endcase
+  endfunction
+
+  acq_t [NUM_CH-1:0] stored;
+
+  for (genvar c = 0; c < NUM_CH; c++) begin : g_stored
+    assign stored[c] = u_ctx.g_channel[c].stored_c.acq;
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CH; c++) begin
+      assert (in_range(stored[c], cfg_km1, cfg_pm1));
+    end
+    if (!u_in.s6_stale) begin
+      assert (in_range(u_acq.s6_acq, cfg_km1, cfg_pm1));
+    end
+    if (u_in.s6_valid && !u_in.s6_stale) begin
+      for (int c = 0; c < NUM_CH; c++) begin
+        assert (!s6_select[c] || u_acq.s6_acq == stored[c]);
+      end
+    end
+    if (s7_valid && !s7_stale) begin
+      assert (in_range(s7_acq, cfg_km1, cfg_pm1));
+      for (int c = 0; c < NUM_CH; c++) begin
+        assert (!(s7_select[c] && acquiring(s7_acq)) || acquiring(stored[c]));
+      end
+    end
+  end
+
+  // the tracked word after the write at the pins, if any, against the passes added since CLEAR: an add whose
+  // read has started and whose write has not reached the pins counts as added in the step but not in the word
+  localparam logic [32:0] METRIC_MAX = 33'h1_0000;
+
+  acq_t        tracked;
+  logic        pending_write;
+  logic [31:0] word_after;
+  logic        add_open;
+  logic [32:0] word_count;
+
+  assign tracked       = stored[track_ch];
+  assign pending_write = hit && sram_write_enable[track_ch];
+  assign word_after    = pending_write ? sram_write_data[32*track_ch +: 32] : word;
+  assign add_open      = ((u_acq.s8_add && u_acq.s8_select[track_ch]) || (u_acq.s9_add && u_acq.s9_select[track_ch]) ||
+                          (u_acq.s10_add && u_acq.s10_select[track_ch])) && u_acq.address[track_ch] == track_addr;
+  assign word_count    = {1'b0, word_after} + (add_open ? METRIC_MAX : 33'd0);
+
+  always_comb begin
+    if (track_addr <= cfg_km1) begin
+      if (tracked.acq_state == ACQ_CLEAR && track_addr < tracked.acq_step) begin
+        assert (word_after == '0 && !add_open);
+      end
+      if (tracked.acq_state == ACQ_SWEEP) begin
+        assert (word_count <= 33'(tracked.acq_pass + (track_addr < tracked.acq_step ? 5'd1 : 5'd0)) * METRIC_MAX);
+      end
+      if (tracked.acq_state == ACQ_PEAK) begin
+        assert (word_count <= 33'(cfg_pm1 + 5'd1) * METRIC_MAX);
+      end
     end
   end
 
