@@ -325,18 +325,19 @@ clean:
 # equivalence of the placed netlist, the scan flush and four-state reset check of that netlist, the derivative
 # ctr_compact through placement with its constraint and floorplan checks and early sign-off, the memory derivative
 # ctr_pair with its own bench run and equivalence as well, and the proofs of TEST_PROOFS.
-# make test runs four groups side by side, each a make of its own on fixed threads, 11 in all of the machine's 15:
+# make test runs four groups side by side, each a make of its own on fixed threads, 14 in all of the machine's 15:
 #   ctr          4 threads  bench_check (sign-off -j 4), then layout ctr through placement (THREADS=4) with
 #                           place_check, targets, early (sign-off -j 4), equivalence (eqcheck, 4 threads), scan_flush
 #                           and xcheck (poppy, 1 thread), one after the other
 #   derivatives  4 threads  compact_check, then pair_check (sign-off -j 4, layouts at THREADS=4)
 #   model        2 threads  limits_check, vectors_check and the modules of model_test, two side by side, one thread each
-#   proofs       1 thread   the targets of TEST_PROOFS side by side: pair_proof (SymbiYosys, one task at a time)
+#   proofs       4 threads  the targets of TEST_PROOFS one after the other: pair_proof (SymbiYosys, one task at a
+#                           time), then survivor_proof (SymbiYosys and Verilator, at most 4 cores)
 # Each group writes its output to $(TEST_LOGS)/GROUP.log. When all have ended, make test prints the logs in this
 # order and each group's exit status and time, and fails when any group failed. A group stops at its first failing
 # target, as make without -k does; the other groups run to their end.
 TEST_GROUPS := ctr derivatives model proofs
-TEST_PROOFS := pair_proof
+TEST_PROOFS := pair_proof survivor_proof
 TEST_LOGS := build/test_logs
 .PHONY: test $(TEST_GROUPS:%=test_%) limits_check model_test vectors_check bench_check compact_check pair_check
 
@@ -358,8 +359,7 @@ test_ctr: bench_check place_check targets early equivalence scan_flush xcheck
 test_derivatives: compact_check pair_check
 test_model:
 	$(MAKE) -j 2 --output-sync=target limits_check vectors_check model_test
-test_proofs:
-	$(MAKE) -j $(words $(TEST_PROOFS)) --output-sync=target $(TEST_PROOFS)
+test_proofs: $(TEST_PROOFS)
 
 # the derivative ctr_compact through placement: its constraints at both grades, its floorplan and scan targets, and
 # the early sign-off of its two configurations
@@ -432,6 +432,14 @@ PAIR_PROOF ?= $(BUILD)/pair_proof
 .PHONY: pair_proof
 pair_proof:
 	tools/pair_proof.sh $(PAIR_PROOF)
+
+# the proofs of mutant survivors 4 and 23 (tools/survivor_proof.sh): SymbiYosys proves that each mutant changes no
+# output of the block, and a mutant of the same signal that does change one, and a bad input of each harness, must
+# fail with a counterexample; on at most 4 cores, or SURVIVOR_PROOF_CORES; outputs in SURVIVOR_PROOF
+SURVIVOR_PROOF ?= $(BUILD)/survivor_proof
+.PHONY: survivor_proof
+survivor_proof:
+	tools/survivor_proof.sh $(SURVIVOR_PROOF)
 
 # hand-off views for the chip under $(BUILD)/handoff, each read back: GDS, abstract LEF, netlist, SPEF and timing
 # view by corner, and the constraints by mode, flattened on the routed block. Each corner's SPEF is the sign-off's
