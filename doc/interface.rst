@@ -363,10 +363,13 @@ transfer, because the write lands at the completing edge and the next
 capture edge comes one edge later at the earliest. ``CTRL`` reads the
 pending bit, not the data written. After a ``CTRL`` write that starts a
 configuration transfer, bit 0 reads 1 from the next transfer on, until the
-transfer ends (see Configuration transfer). No bench run makes back-to-back
-transfers: every run leaves at least one idle ``pclk`` cycle between two
-transfers. The run ``apb`` reads ``CTRL`` one idle cycle after a ``CTRL``
-write that starts a transfer, and expects bit 0 to be 1.
+transfer ends (see Configuration transfer). The run ``apb`` reads ``CTRL``
+one idle cycle after a ``CTRL`` write that starts a transfer, and expects bit
+0 to be 1. Its part ``apb_reset`` (case e1) makes back-to-back transfers,
+with no idle ``pclk`` cycle: a ``CGAIN`` write then a ``CGAIN`` read, which
+returns the new value, and a ``CTRL`` write that starts a transfer then at
+once a ``CTRL`` read, which returns 1. The bench's parts are listed under
+Bench runs of these cases, below.
 
 A write starts a configuration transfer only if ``apb_paddr[11:2]`` names
 ``CTRL`` at its capture edge and at its completing edge, the captured
@@ -451,11 +454,16 @@ Other moves
 
 APB3 holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` from the setup
 phase to the access phase, and sets up every transfer. The bank gives the
-outcomes below where the master breaks these rules. The bench moves only
-``apb_paddr``, and only in writes. It holds ``apb_pwrite`` and
-``apb_pwdata`` over both phases. Of the cases below it drives the first and
-the last: the run ``apb`` of release 1.1 ends with two writes without a
-setup phase.
+outcomes below where the master breaks these rules. The run ``apb`` moves
+``apb_paddr`` in writes, and ends with two writes without a setup phase
+(release 1.1). Its part ``apb_reset`` drives a write set up as a read at a
+writable register, a read-only register, an unmapped address and ``CTRL``
+while a transfer is pending (cases e2 and e3), ``apb_pwrite`` falling
+between the phases (e4) and ``apb_psel`` falling in the access phase (e5,
+and a5 in a reset). The part ``dsp_late`` drives a ``CTRL`` write set up as
+a read with the ``clk_dsp`` domain in reset (case w) and a read and a write
+without a setup phase (w). No bench run moves ``apb_paddr[11:2]`` in a read
+or moves ``apb_pwdata``.
 
 .. list-table::
    :header-rows: 1
@@ -537,11 +545,9 @@ The bench runs ``reset_traffic`` (an ``ID`` read after each of six ``rst_n``
 pulses) and ``tag_errors`` (a ``STATUS`` read after an ``rst_n`` pulse in
 test mode) make a read whose capture edge is the first active edge. The run ``apb``
 of release 1.1 writes in the first cycle after a reset, without a setup
-phase (above). No bench run holds a transfer through a reset, has a
-transfer in progress when ``rst_n`` falls, or resets the ``clk_dsp`` domain
-alone. The held transfer was run only in the register
-bank's directed harness (see Measured figures), against the register bank
-before the ECO, so no run has checked ``setup_word`` in that case.
+phase (above). The part ``apb_reset`` of the run ``apb`` holds transfers
+through resets under traffic and checks ``apb_pready``, ``apb_prdata`` and
+``apb_pslverr`` at every ``pclk`` edge (Bench runs of these cases, below).
 
 Register map
 ============
@@ -1520,7 +1526,11 @@ rises: 14.08 to 21.12 ns (12.5 to 18.75 ns at 160 MHz) for ``clk_dsp`` and
 Because both domains share ``rst_n``, one domain is in reset alone only in
 the release window. At the nominal periods the ``clk_dsp`` domain leaves
 first, so the window has ``pclk`` in reset. The other order arises where
-``clk_dsp`` starts later than ``pclk``.
+``clk_dsp`` starts later than ``pclk``. The part ``apb_reset`` of the run
+``apb`` drives the first order (case c), and the part ``dsp_late`` of the run
+``reset_restart`` the second, with ``clk_dsp`` held after ``rst_n`` rises
+(case b); every reset of both parts has a sample with tag 0 at the first
+active ``clk_dsp`` edge (Bench runs of these cases).
 
 First access after each reset:
 
@@ -1593,6 +1603,88 @@ Requests that meet
    * - sample accepted in the cycle of edge *A*
      - uses the old or new configuration by the stage rule above
 
+Bench runs of these cases
+=========================
+
+Release 1.6 drives each case of the sections APB3 slave, Transfers and reset
+and Resets below in a bench run. The bench's list holds twelve runs, the
+most that the sign-off takes, so the new cases run as parts: a part continues
+a host run in the same simulation after the host's last word
+(``+test=HOST +part=PART``), and the host's own vectors are unchanged. The
+model gives every expected value. Within a part the bench drives the APB bus
+from a trace, one word per ``pclk`` edge, and compares ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` at every ``pclk`` edge; it compares the
+out ports at every ``clk_dsp`` edge, and at every ``pclk`` edge while the
+``clk_dsp`` domain is in reset. A stimulus word can hold ``clk_dsp``, which
+then has no rising edge, while that domain is in reset. The file format and
+each case's edges are in ``tests/cases/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - case
+     - run and part
+     - what the part shows
+   * - ``rst_n`` falls in the setup phase of a write and of a read, and in
+       the access phase of each; the master holds the transfer
+     - ``apb`` with ``apb_reset``, cases a1 to a4
+     - ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` 0 from the fall
+       to the first active edge; out ports 0 from the fall to the first
+       active ``clk_dsp`` edge; capture at the first active ``pclk`` edge
+       and completion at the next; the held write lands; the held read
+       returns the reset value; a write completed before the fall is undone
+   * - the master drops ``apb_psel`` in the reset
+     - ``apb_reset``, a5
+     - nothing completes or is written
+   * - a held ``CTRL`` write while a transfer is pending
+     - ``apb_reset``, a6
+     - finds nothing pending, starts a transfer; edge *A* restarts the
+       channels
+   * - the held write's address moves before the first active edge, or
+       between it and the completing edge
+     - ``apb_reset``, a7 to a9
+     - the moved-to register is written; nothing is written, with the
+       response captured at the first active edge
+   * - the ``pclk`` domain alone in reset, release window at the nominal
+       periods
+     - ``apb_reset``, c
+     - samples accepted on the reset configuration; APB outputs 0; a
+       transfer presented then is held and lands
+   * - first access after the full reset and after the ``pclk`` domain's
+       reset: a write and a read with and without a setup phase, and a
+       sample with tag 0 at the first active ``clk_dsp`` edge
+     - ``apb_reset``, d1 to d4, and every reset of the part
+     - capture at the first active ``pclk`` edge, completion at the next;
+       the sample is edge 0; the sample with tag 0 one edge earlier is
+       ignored and is no tag error
+   * - back-to-back transfers; ``CTRL`` write then ``CTRL`` read;
+       writes set up as reads; ``apb_pwrite`` falling; ``apb_psel``
+       falling
+     - ``apb_reset``, e1 to e5
+     - as in APB3 slave and Other moves, the pending case included (e3:
+       a second transfer, edge *A* restarts the channel of its restart
+       bit)
+   * - the ``clk_dsp`` domain alone in reset: ``clk_dsp`` starts later
+       than ``pclk``
+     - ``reset_restart`` with ``dsp_late``, case b
+     - APB writes and reads complete; a ``CTRL`` write starts a transfer
+       that stays pending (``CTRL`` reads 1); status reads return 0; no
+       sample accepted; out ports 0; edge *A* at the third active
+       ``clk_dsp`` edge after both the write and the release
+   * - first access after the ``clk_dsp`` domain's reset
+     - ``dsp_late``, b and w
+     - the sample with tag 0 at the first active ``clk_dsp`` edge is edge
+       0; a write and a read at the first active ``pclk`` edge, with a
+       setup phase (b) and without one (w)
+   * - a ``CTRL`` write set up as a read while a transfer is pending and
+       the ``clk_dsp`` domain is in reset
+     - ``dsp_late``, w
+     - the two toggles cancel; no edge *A*; ``CTRL`` reads 0
+
+The faults planted for these runs are listed in the design review (Release
+1.6: reset and APB cases).
+
 Measured figures
 ================
 
@@ -1605,7 +1697,9 @@ findings, Second plan review, SR-4). Since then the register bank has
 changed only in those register fields and the widths that carry them; the
 request, acknowledge and synchronizer logic the figures measure is
 unchanged. The runs were not repeated. Their harnesses are
-not yet part of the repository.
+not part of the repository. The bench parts of release 1.6 (Bench runs of
+these cases, above) drive the first access after reset, the transfer held
+over reset and the ``CTRL`` write while pending against the current RTL.
 
 .. list-table::
    :header-rows: 1
