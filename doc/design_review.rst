@@ -469,7 +469,8 @@ case.
        first active edge for a transfer held in reset. The sentences on
        the first transfer after reset follow this rule.
      - Bench runs ``reset_traffic`` and ``tag_errors``: reads captured at
-       the first active edge. The held transfer: see AR-10.
+       the first active edge. The held transfer: see AR-10. Release 1.6:
+       part ``apb_reset`` of the run ``apb``, cases a1 to a9 and d1 to d4.
    * - AR-4
      - The section did not say which address a write held through reset is
        compared with, whether it lands, what a transfer does as ``rst_n``
@@ -482,7 +483,13 @@ case.
        pending; ``apb_pready`` falls with ``rst_n``, so an incomplete
        transfer is held and a completed write is undone. Reset values and
        the first active edge: a pointer to Resets, which gives both.
-     - none
+     - Release 1.6: part ``apb_reset`` of the run ``apb``. Cases a1 to a4:
+       ``rst_n`` falls in the setup and in the access phase of a write and
+       of a read, the held transfers complete one edge after the first
+       active edge, the held write lands, a completed write is undone; a5:
+       ``apb_psel`` dropped in the reset; a6: a held ``CTRL`` write finds
+       nothing pending; a7 to a9: the address compared with ``setup_word``.
+       Faults ``capture_in_setup_only`` and ``write_read_data`` fail it.
    * - AR-5
      - An access phase without a setup phase of its own had no stated
        outcome.
@@ -493,7 +500,8 @@ case.
        The bench of release 1.1 then drove it (transfer kind 4 of
        ``eco/apb_bench.patch``, 1764fa6, now in ``tb/ctr_tb_apb.sv``), for
        survivor 23.
-     - none
+     - Run ``apb`` (release 1.1); release 1.6: part ``apb_reset``, cases d3
+       and d4, and part ``dsp_late``, case w, at the first active edge.
    * - AR-6
      - The section did not say which ``apb_pwrite`` and ``apb_pwdata``
        count, what a moved read returns, what a falling ``apb_psel`` does,
@@ -505,8 +513,14 @@ case.
        falling ``apb_psel`` completes nothing; a move in
        ``apb_paddr[1:0]`` lands. Found in doing so: a write set up as a
        read skips the pending check. Listed under Other weaknesses.
-     - Bench run ``apb``: the move from 0x020 to 0x022 lands. The other
-       cases: none.
+     - Bench run ``apb``: the move from 0x020 to 0x022 lands. Release 1.6:
+       part ``apb_reset``, case e2 (writes set up as reads at ``CGAIN``,
+       ``ID`` and 0x110), e3 (a ``CTRL`` write set up as a read while a
+       transfer is pending starts a second one), e4 (``apb_pwrite`` falling)
+       and e5 (``apb_psel`` falling); part ``dsp_late``, case w (the same
+       ``CTRL`` write with the ``clk_dsp`` domain in reset: the toggles
+       cancel). Not driven: a read whose ``apb_paddr[11:2]`` moves, and a
+       moved ``apb_pwdata``.
    * - AR-7
      - The ``CTRL`` pending check had no time of sampling, and the section
        did not say which writes start a configuration transfer.
@@ -527,7 +541,9 @@ case.
        ``ctr_config_cdc`` agrees: transfers complete, and a ``CTRL`` write
        starts a transfer that stays pending until the ``clk_dsp`` domain
        leaves reset. The section now points there.
-     - none
+     - Release 1.6: part ``dsp_late`` of the run ``reset_restart``, case b,
+       with ``clk_dsp`` held after ``rst_n`` rises. Faults
+       ``request_in_dsp_reset`` and ``reset_sync_first_stage`` fail it.
    * - AR-9
      - Back-to-back read-back holds, but the section did not say what
        ``CTRL`` reads back.
@@ -536,7 +552,10 @@ case.
        after a ``CTRL`` write that starts a transfer. Also stated: no bench
        run makes back-to-back transfers.
      - Bench run ``apb``: a ``CTRL`` read one idle cycle after such a
-       write.
+       write. Release 1.6: part ``apb_reset``, case e1, a ``CTRL`` read back
+       to back after a ``CTRL`` write that starts a transfer (reads 1), and a
+       write then a read of ``CGAIN`` back to back. Fault ``late_pending``
+       fails it.
    * - AR-10
      - The tests were not named: the six moved writes were not listed, the
        held transfer ran only in a directed harness, and no bench run
@@ -549,7 +568,10 @@ case.
        writes in the first cycle after a reset. Listed under Other
        weaknesses.
      - Bench runs ``apb`` (release 1.1), ``reset_traffic`` and
-       ``tag_errors``
+       ``tag_errors``. Release 1.6: the held transfer and every reset case
+       run in the parts ``apb_reset`` and ``dsp_late`` against the current
+       RTL, ``setup_word`` included (AR-4); the directed harness is no
+       longer the only run.
 
 Speed grade review of release 1.2
 ---------------------------------
@@ -1100,9 +1122,19 @@ under legal use.
   the unselected ``u_acq.word``) change no output by reasoning: every source
   of ``s1_a1_q`` is cleared by the same reset, and every metric word that
   ``PEAK`` reads stays below 2^21. The equivalence checker left both proofs
-  undecided within 1,500 s (``runs/r13-mutants.rst``), so neither is proved.
+  undecided within 1,500 s (``runs/r13-mutants.rst``).
   On the clock-gated RTL of 456c0d3 they are survivors 4 and 23 of the
-  draw ``all`` (``runs/r26-mutants.rst``).
+  draw ``all`` (``runs/r26-mutants.rst``). Release 1.6 proves both with
+  the property checker (``make survivor_proof``,
+  ``runs/survivor-proof.rst``): survivor 4 from reset with ``rst_n``,
+  ``test_mode`` and ``scan_en`` free; survivor 23 in mode func
+  (``scan_en`` 0, ``test_mode`` free), by k-induction on stated
+  invariants. Survivor 23 changes ``PEAK[4]`` and channel 4's interpolants
+  where ``scan_en`` is 1 for 12 ``clk_dsp`` cycles during a sweep with
+  ``test_mode`` 0, an input that no mode of the interface specification
+  allows: with ``scan_en`` 1 the context's clock gates run at every edge
+  and every channel's acquisition record loads the stage-7 record of
+  whatever channel is there.
 * In release 1.0 a write whose address moves between the setup and the
   access phase, which APB3 forbids, writes the register that the access
   phase names. A write set up at a writable register with its access phase
@@ -1146,8 +1178,9 @@ under legal use.
   time, reloads the holding register and, with ``APPLY``, clears the
   ``MODE`` restart bits, where a refused write has no effect. In the release
   window with the ``clk_dsp`` domain still in reset the two toggles cancel,
-  so neither transfer is carried out and ``CTRL`` reads 0. No bench run
-  drives it (AR-6).
+  so neither transfer is carried out and ``CTRL`` reads 0. Release 1.6
+  drives both cases: part ``apb_reset``, case e3, and part ``dsp_late``,
+  case w (AR-6).
 * An access phase without a setup phase of its own, which APB3 forbids,
   completes at once with the last captured response. It writes if that
   response is 0 and its word address equals ``setup_word``, which has no
@@ -1164,12 +1197,12 @@ under legal use.
   1.2's layout), ``make scan_flush TEST_STAGE=final`` shifts the nine chains
   (917 flip-flops on chain 8, 4,794 in all) with no mismatch (SCAN PASS);
   ``make signoff`` runs it again in run 24.
-* No bench run holds a transfer through a reset, has a transfer in progress
-  when ``rst_n`` falls, resets the ``clk_dsp`` domain alone or makes
-  back-to-back transfers. The held transfer
-  ran only in the register bank's directed harness, which is not part of the
-  repository and ran before the ECO, so no run checks ``setup_word`` in that
-  case (AR-10).
+* Up to release 1.5 no bench run held a transfer through a reset, had a
+  transfer in progress when ``rst_n`` fell, reset the ``clk_dsp`` domain
+  alone or made back-to-back transfers, and the held transfer ran only in
+  the register bank's directed harness, before the ECO (AR-10). Release 1.6
+  drives each of these in the parts ``apb_reset`` and ``dsp_late`` (Release
+  1.6: reset and APB cases, below).
 
 Review of release 1.4's derivative
 ----------------------------------
@@ -1607,3 +1640,61 @@ positions are the section's; the sign-off allows assertions in the RTL.
      - low
      - Fixed: both sentences reworded.
      - The plan's section Memory derivative
+
+Release 1.6: reset and APB cases
+--------------------------------
+
+Release 1.6 adds bench parts for the cases that rows AR-4, AR-6, AR-8, AR-9
+and AR-10 left without a run (Callirrhoe-CTR ports and registers, section
+Bench runs of these cases; ``runs/r52-bench-parts.rst``). The RTL is that of
+release 1.5. Every new run passes on it with the outcome that the model and
+the specification's text give: no new run found a fault in the RTL, the
+model or the specification, so no RTL change and no new review row follow
+from them.
+
+Each new kind of check was seen to fail on a planted fault that the twelve
+runs of release 1.5 pass (run 53, ``tools/fault_runs.sh``). The five faults
+stand in the sign-off's faults table of every configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - change
+     - run that fails
+   * - ``capture_in_setup_only``
+     - register bank: a capture edge needs ``apb_penable`` 0, so a transfer
+       held through a reset is not captured at the first active edge
+     - ``apb`` with ``apb_reset`` (held read, a3); ``reset_restart`` with
+       ``dsp_late`` (case w)
+   * - ``write_read_data``
+     - register bank: a write's capture edge registers its address's read
+       data in place of 0
+     - all three parts: the bus checker compares ``apb_prdata`` at every
+       edge, where release 1.5's master compares it at reads only
+   * - ``late_pending``
+     - configuration crossing: pending taken from the request one ``pclk``
+       cycle late
+     - ``apb_reset`` (``CTRL`` read back to back, e1) and ``dsp_late``
+   * - ``request_in_dsp_reset``
+     - configuration crossing: the request toggle and holding register
+       reset by the ``clk_dsp`` domain's reset
+     - ``dsp_late``, case b
+   * - ``reset_sync_first_stage``
+     - reset synchronizers: the first stage samples ``rst_n`` with no
+       asynchronous reset, so a domain whose clock stops in the reset
+       leaves it one edge early
+     - ``dsp_late``, case b
+
+Mutant survivor 13 of ``ctr_pair``'s draw (channel 3's address bit 5 held
+at 1), which no run of release 1.5 drove, is caught by the part
+``sweep_wide`` (run 52). Survivors 4 and 23 of the block's draw are proved
+(``runs/survivor-proof.rst``); survivor 23 only in mode func, as the list
+of other weaknesses says.
+
+Not driven by any run: a read whose ``apb_paddr[11:2]`` moves between the
+phases, and an ``apb_pwdata`` that moves (AR-6). The bench's out-port check
+at ``pclk`` edges while ``clk_dsp`` is held has no fault of the RTL that
+only it catches: ``ctr_out`` resets asynchronously, and a synchronous reset
+there also fails the hosts' stream checks at their reset pulses.
