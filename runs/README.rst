@@ -94,6 +94,17 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 50p    2dadaf0  pair (so)      +0.895     0        +0.125     --        0     667,471  ``README.rst``
 50pg   2dadaf0  pair, 160      +0.105     0        +0.125     --        0     667,471  ``README.rst``
 51     2dadaf0  release (so)   +0.863     0        +0.118     --        0     676,989  ``README.rst``
+52     b1f8cfc  function (so)  --         --       --         --        --    --       ``r52-bench-parts.rst``
+53     1ac22d2  fault runs     --         --       --         --        --    --       ``r52-bench-parts.rst``
+54     bfaf468  mutant proof   --         --       --         --        --    --       ``survivor-proof.rst``
+55     1ac22d2  release (so)   +0.863     0        +0.118     --        0     676,989  ``r55-release.rst``
+55g    1ac22d2  160 MHz (so)   +0.073     0        +0.118     --        0     676,989  ``r55-release.rst``
+55c    1ac22d2  compact (so)   +0.910     0        +0.126     --        0     677,655  ``r55-release.rst``
+55cg   1ac22d2  compact, 160   +0.120     0        +0.126     --        0     677,655  ``r55-release.rst``
+55p    1ac22d2  pair (so)      +0.895     0        +0.125     --        0     667,471  ``r55-release.rst``
+55pg   1ac22d2  pair, 160      +0.105     0        +0.125     --        0     667,471  ``r55-release.rst``
+56     54d2605  release (so)   +0.863     0        +0.118     --        0     676,989  ``r55-release.rst``
+57     54d2605  CI             --         --       --         --        --    --       ``r55-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -273,3 +284,14 @@ read-back checks among them. Run 51 is ``signoff run signoff/ctr.toml
 --release -j 4`` from a checkout of 2dadaf0 on part ``ctr``'s build,
 28.5 minutes: SIGNOFF PASS, 31 checks passed, ``lock`` and ``record``
 among them. The README gives the figures and the release.
+
+Runs 52 to 57 are release 1.6's. Run 52 is ``signoff run --only
+lock,design,bench,coverage,mutants,faults`` of ``signoff/ctr.toml`` and
+``signoff/ctr_pair.toml`` on the bench with its parts, and run 53 is
+``tools/fault_runs.sh`` with the five new faults (``r52-bench-parts.rst``).
+Run 54 is ``make survivor_proof``, which proves mutant survivors 4 and 23
+(``survivor-proof.rst``). Run 55 is ``make signoff`` in parts in a clean
+clone at 1ac22d2, run 56 ``signoff run signoff/ctr.toml --release`` from a
+checkout of 54d2605 on part ``ctr``'s build, and run 57 ``.ci/run`` on a
+clean clone (``r55-release.rst``). Run 55 rebuilt the three layouts of
+release 1.5 byte for byte, so its rows give their figures again.
