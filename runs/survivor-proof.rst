@@ -11,12 +11,13 @@ property proofs that release 1.6 asks for, and what they do not cover.
   changes, from reset, with ``rst_n``, ``test_mode`` and ``scan_en`` free
   in every step.
 - Survivor 23 (``tests/mutants/acq_word_bit27.patch``, bit 27 of the
-  unselected ``u_acq.word`` of channel 4 set): killed at the ports with
-  ``scan_en`` at 1 for 12 ``clk_dsp`` cycles during a sweep
-  (``test_mode`` 0). In mode func (``scan_en`` 0, ``test_mode`` and
-  ``rst_n`` free) it is proved: no output of ``ctr_top`` changes, from
-  reset, under the composition step and the assumptions of section Mode
-  func: proved.
+  unselected ``u_acq.word`` of channel 4 set): proved in mode func
+  (``scan_en`` 0, ``test_mode`` and ``rst_n`` free). No output of
+  ``ctr_top`` changes, from reset, under the composition step and the
+  assumptions of section Mode func. With ``scan_en`` at 1 for 12
+  ``clk_dsp`` cycles during a sweep and ``test_mode`` 0, which no mode of
+  the interface specification allows, it changes outputs (section The port
+  sequence); no bench run of the sign-off drives that input.
 
 Command, at 816a59e, with the output folder outside the repository::
 
@@ -41,7 +42,10 @@ two cores while layout runs used the rest of the machine, at bfaf468::
     SURVIVOR_PROOF_CORES=2 make survivor_proof SURVIVOR_PROOF=/var/cache/ctr-build/wt-proof/sp_final
 
 Exit 0, 391.8 s wall (SymbiYosys runs 308 s, then the probes 40 s and
-41 s). Tools: SBY v0.68, Yosys 0.69+post with ``read_slang``, Yices 2.7.0
+41 s). This is run 54 of the runs table. The same command with the
+default of 4 cores on main at 518f1c2, whose survivor harnesses, patches
+and ``tools/survivor_proof.sh`` equal bfaf468's, exited 0 in 254 s wall,
+beside a layout sign-off of 8 threads. Tools: SBY v0.68, Yosys 0.69+post with ``read_slang``, Yices 2.7.0
 (``yices-smt2``), ABC 1.01 (``yosys-abc``), Verilator 5.046. Statuses:
 
 ========================  ==============  ======  ====  ======
