@@ -519,8 +519,9 @@ case.
        transfer is pending starts a second one), e4 (``apb_pwrite`` falling)
        and e5 (``apb_psel`` falling); part ``dsp_late``, case w (the same
        ``CTRL`` write with the ``clk_dsp`` domain in reset: the toggles
-       cancel). Not driven: a read whose ``apb_paddr[11:2]`` moves, and a
-       moved ``apb_pwdata``.
+       cancel). Not driven: a read whose ``apb_paddr[11:2]`` moves, a
+       moved ``apb_pwdata``, and a write moved to ``CTRL`` while a
+       transfer is pending.
    * - AR-7
      - The ``CTRL`` pending check had no time of sampling, and the section
        did not say which writes start a configuration transfer.
@@ -1694,7 +1695,8 @@ at 1), which no run of release 1.5 drove, is caught by the part
 of other weaknesses says.
 
 Not driven by any run: a read whose ``apb_paddr[11:2]`` moves between the
-phases, and an ``apb_pwdata`` that moves (AR-6). The bench's out-port check
+phases, an ``apb_pwdata`` that moves, and a write whose address moves to
+``CTRL`` while a transfer is pending (AR-6). The bench's out-port check
 at ``pclk`` edges while ``clk_dsp`` is held has no fault of the RTL that
 only it catches: ``ctr_out`` resets asynchronously, and a synchronous reset
 there also fails the hosts' stream checks at their reset pulses.
