@@ -12,7 +12,7 @@ flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), on `clk_dsp` at
 142 MHz, or at 160 MHz in the 160 MHz speed grade, with an APB3 register
 bank on `pclk`.
 
-![Routed layout of the memory derivative ctr_pair, release 1.5 (run 48): two 256x64 SRAMs in the north row, one in the south row east of the south pins, logic band between them, data from west to east, TopMetal1 stripe pairs at 151.2 um](runs/r48-routed.png)
+![Routed layout of the memory derivative ctr_pair, releases 1.5 and 1.6 (run 48): two 256x64 SRAMs in the north row, one in the south row east of the south pins, logic band between them, data from west to east, TopMetal1 stripe pairs at 151.2 um](runs/r48-routed.png)
 
 The plan, which is the specification with its floorplan, clocking, speed
 grade and both derivatives, is [doc/plan.rst](doc/plan.rst). The review
@@ -21,7 +21,7 @@ and the user documents are in [doc/](doc/index.rst).
 
 ## Release
 
-This is release 1.5 of the block, at commit 2dadaf0. It has three layouts
+This is release 1.6 of the block, at commit 54d2605. It has three layouts
 with the same function, bit for bit at the ports, and the same constraints,
 speed grades, edges and pin order, each signed off at both grades:
 
@@ -57,24 +57,69 @@ for byte at this release. The flow builds all three layouts from one set of
 scripts; it takes the SRAM cell from the design file and places the SRAMs
 by one rule.
 
-Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
-9b8d160, release 1.3 from b73b500 and release 1.4 from f7c6ff0.
+Release 1.6 keeps release 1.5's RTL, constraints, flow and layouts. It
+adds to the bench and to the proofs:
 
-The release runs were made at 2dadaf0. Run 50 is `make signoff` in parts
-in a clean clone (`make limits_check`, then `make signoff_layout
-SIGNOFF_RUN=r50 THREADS=8` for each variant), so that the six sign-off
-runs fit one session. Parts `ctr` and `compact` ran side by side (79 and
-74 minutes), then part `pair` (60 minutes). Each part rebuilt its
-layout byte for byte: run 27's, run 37's and run 48's synthesized netlist,
-final DEF, netlist and SPEF. All six runs gave SIGNOFF PASS (30 checks
+- Bench parts for every reset case and APB corner case of the interface
+  specification (sections APB3 slave, Transfers and reset, Resets; its
+  section Bench runs of these cases lists them). The bench's list keeps its
+  twelve runs, the most that the sign-off takes; a part continues a host run
+  in the same simulation after the host's last stimulus word, and the hosts'
+  vectors and checks are unchanged. Part `apb_reset` of the run `apb`:
+  `rst_n` falling in the setup and the access phase of a write and of a
+  read, the transfer held through the reset, `apb_psel` dropped in the
+  reset, a held `CTRL` write, the held write's moved address, the `pclk`
+  domain alone in reset, the first access after each reset with and
+  without a setup phase, back-to-back transfers, writes set up as reads,
+  `apb_pwrite` and `apb_psel` falling (cases a1 to a9, c, d1 to d4, e1 to
+  e5). Part `dsp_late` of the run `reset_restart`: the `clk_dsp` domain
+  alone in reset, with `clk_dsp` held after `rst_n` rises, and the first
+  accesses after it (cases b and w). Part `sweep_wide` of the run
+  `sweep_change`: a 40-step sweep on channel 3, which kills mutant 13 of
+  `ctr_pair`'s draw. Within a part the bench compares `apb_pready`,
+  `apb_pslverr` and `apb_prdata` at every `pclk` edge, and the out ports at
+  every `clk_dsp` edge and at every `pclk` edge while the `clk_dsp` domain
+  is in reset. The model gives every expected value
+  ([runs/r52-bench-parts.rst](runs/r52-bench-parts.rst)).
+- Five planted faults of the register bank, the configuration crossing
+  and the reset synchronizers, in the sign-off's faults table of every
+  configuration: each fails a new part and no run of release 1.5 (run 53,
+  `tools/fault_runs.sh`).
+- Proofs of mutant survivors 4 and 23 (`make survivor_proof`,
+  [runs/survivor-proof.rst](runs/survivor-proof.rst)). Survivor 4 is
+  proved from reset with `rst_n`, `test_mode` and `scan_en` free.
+  Survivor 23 is proved in mode func (`scan_en` 0, `test_mode` free) by
+  k-induction on stated invariants. Each proof fails, as it must, on a
+  mutant of the same signal that changes an output.
+- `make test` in four groups side by side on 14 threads: `.ci/run` took
+  13 minutes 24 seconds on a clean clone at 54d2605 (run 57), against
+  32 minutes 53 seconds at 5f80519.
+
+No new run failed on the RTL of release 1.5, so the RTL is unchanged.
+
+Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
+9b8d160, release 1.3 from b73b500, release 1.4 from f7c6ff0 and release 1.5
+from 2dadaf0.
+
+The release runs were made at 1ac22d2 and 54d2605
+([runs/r55-release.rst](runs/r55-release.rst)). Run 55 is `make signoff`
+in parts in a clean clone at 1ac22d2 (`make limits_check`, then `make
+signoff_layout SIGNOFF_RUN=r55 THREADS=8` for each variant): parts `ctr`
+and `compact` side by side (82 and 83 minutes), then part `pair`
+(68 minutes). Each part rebuilt its layout byte for byte: its
+synthesized netlist, final DEF and netlist equal those of 2dadaf0 built
+again on the same machine. All six runs gave SIGNOFF PASS (30 checks
 passed each, the `record` check among them), with the figures of runs 28,
 28g, 38, 38g, 49 and 49g, and every project script passed on all three
 builds, the hand-off views with their eleven read-back checks among them.
-Run 51 is `signoff run signoff/ctr.toml --release` from a checkout of
-2dadaf0 on part `ctr`'s build: SIGNOFF PASS, 31 checks passed, the lock
-and record checks among them. The commits after 2dadaf0 change documents,
-records and the test target (`make test` runs `make pair_proof`); none
-changes `rtl/`, `constraints/`, `flow/`, `signoff/` or a layout.
+The new bench ran in each: the twelve runs with their three parts on the
+RTL, the synthesized and the final netlist, the five new faults caught,
+mutants 28 of 30 and 20 of 20. Run 56 is `signoff run signoff/ctr.toml
+--release` from a checkout of 54d2605 on part `ctr`'s build: SIGNOFF
+PASS, 31 checks passed, the lock and record checks among them. Commits 1ac22d2 to 54d2605 add the survivor proofs, their make targets and
+documents; none changes `rtl/`, `constraints/`, `flow/`, `signoff/`,
+`tb/`, the vectors, the model or a layout. Later commits change documents
+and records only.
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
@@ -87,8 +132,9 @@ Figures are from sign-off runs 28 and 28g (layout `ctr`, run 27, built by
 (layout `ctr_compact`, run 37, built at 704a5a0) and 49 and 49g (layout
 `ctr_pair`, run 48, built by `make finish VARIANT=pair THREADS=8` at
 562744d and judged with the files of 0e7cf1e), and from the project's
-scripts on those builds. The release runs at 2dadaf0 (run 50, below)
-repeat them. Slow corner is `slow_1p08V_125C` with maximum RC, fast corner
+scripts on those builds. The release runs of release 1.5 at 2dadaf0
+(run 50) and of release 1.6 at 1ac22d2 (run 55, above) repeat them. Slow
+corner is `slow_1p08V_125C` with maximum RC, fast corner
 `fast_1p32V_m40C` with minimum RC, both with 5% OCV; power and IR drop at
 the typical corner `typ_1p20V_25C`.
 
@@ -170,6 +216,14 @@ Closed:
   layouts (run 46 and the derivative's record); hand-off views, register
   file reports and integration notes of the derivative; layouts `ctr` and
   `ctr_compact` rebuilt byte for byte and signed off again
+- release 1.6 (54d2605): every reset case and APB corner case of the
+  interface specification driven by a bench part (`apb_reset`,
+  `dsp_late`) and checked at every `pclk` edge, with five planted faults
+  that only the new parts catch (runs 52 and 53); mutant survivor 13 of
+  `ctr_pair` killed by the part `sweep_wide`; survivors 4 and 23 proved
+  (`make survivor_proof`, survivor 23 in mode func); `make test` in four
+  groups side by side, 13 minutes 24 seconds in CI (run 57); the three
+  layouts rebuilt and signed off again at both grades (runs 55 and 56)
 
 Open:
 - VSB timing lock (review findings LR-2 and SR-1; `signoff/pending`, rows
@@ -202,10 +256,17 @@ Open:
   the sign-off command holds them to the locked 7.04 ns, since an included
   file cannot set that bar again.
 - A moved write to a writable address completes with `apb_pslverr` = 0 and
-  is lost; no status records it. Other APB3 breaches and reset cases that no
-  bench run drives are listed in the design review (AR-4 to AR-10).
-- Mutant survivors 4 and 23 change no output by reasoning, but the
-  equivalence checker left both proofs undecided.
+  is lost; no status records it. No bench run drives a read whose
+  `apb_paddr[11:2]` moves between the phases, an `apb_pwdata` that
+  moves, or a write whose address moves to `CTRL` while a transfer is
+  pending (design review AR-6; interface specification, Other moves).
+- Mutant survivor 23 is proved in mode func only. With `scan_en` 1 and
+  `test_mode` 0, which no mode of the interface specification allows, it
+  changes `PEAK[4]` and channel 4's interpolants
+  ([runs/survivor-proof.rst](runs/survivor-proof.rst)). Both survivor
+  proofs rest on a composition argument over `ctr_top` that is not a run,
+  and cover the block `ctr` only; `ctr_pair`'s draw, whose survivors 4
+  and 23 are the same mutants, was not run through them.
 - Not judged by the sign-off command: metal density, the inside of the
   SRAMs, glitch power. The static IR drop assumes three chip TopMetal2
   straps across the block's TopMetal1 pins; the chip's grid adds its own
@@ -221,12 +282,8 @@ Open:
   (0.161 ns) lie just above the plan's expected ranges; both causes are in
   its record (a rail end fed from one side at the east port column; the
   west branch of the tree sped up by routing, as in `ctr_compact`).
-- `ctr_pair`: mutant survivor 13 (channel 3's address bit 5 held at 1 in
-  `ctr_sram_pair`) changes the function only in a sweep of 33 steps or
-  more on a high channel, which the locked bench does not drive
-  ([runs/r47-pair-function.rst](runs/r47-pair-function.rst)). `NUM_CH` 4
-  and 5 of the derivative are proved for the slot schedule but not
-  simulated.
+- `ctr_pair`: `NUM_CH` 4 and 5 of the derivative are proved for the slot
+  schedule but not simulated.
 - `ctr_pair`: the macros' BIST inputs are tied off inside the block, as in
   `ctr`, so a chip's memory test reaches the arrays only through the
   function; the macros' own read and write power (sign-off: 0.004 mW) is
@@ -238,9 +295,10 @@ Open:
 
 It checks that each derivative's limits differ from the locked limits in
 the outline goal alone, runs the model's unit tests, regenerates the bench
-vectors and compares them with `tests/cases`, runs the bench, coverage and
-mutants through the sign-off command (`--only
-lock,design,bench,coverage,mutants`), builds layout `ctr` through placement
+vectors and compares them with `tests/cases`, runs the bench (twelve
+runs, three with a part), coverage and mutants through the sign-off
+command (`--only lock,design,bench,coverage,mutants`), builds layout `ctr`
+through placement
 and checks its constraints at both grades, its floorplan and scan targets,
 runs the early sign-off of both grades, proves the placed netlist equal to
 the RTL, flushes the scan chains and checks for unknown outputs after reset
@@ -251,15 +309,21 @@ through the sign-off command (`--only design,bench`), builds `ctr_pair`
 through placement with the same checks and proves its placed netlist equal
 to its RTL (`make pair_check`). It proves the derivative's slot schedule at
 `NUM_CH` 4, 5 and 6 and sees the proof fail on a colliding channel map
-(`make pair_proof`, about 20 seconds). CI runs it through `.ci/run`. The model
-tests that are listed misses run as expected failures.
+(`make pair_proof`, about 20 seconds). It proves mutant survivors 4 and 23
+and sees each proof fail on a mutant that changes an output (`make
+survivor_proof`, about 4 minutes on 4 cores). CI runs it through
+`.ci/run`. The model tests that are listed misses run as expected
+failures.
 
-The checks run in four groups side by side on 11 threads: `ctr`,
+The checks run in four groups side by side on 14 threads: `ctr`,
 `derivatives`, `model` and `proofs`. The Makefile's comment at target
 `test` lists each group's targets and threads. The layouts keep
 `THREADS=4`. Each group writes `build/test_logs/GROUP.log`; `make test`
 prints the four logs when all groups have ended and fails when any group
-fails.
+fails. Run 57, `.ci/run` on a clean clone with an empty HOME at 54d2605,
+passed in 13 minutes 24 seconds on the machine's 15 cores with nothing
+else running: group `ctr` 545 s, `derivatives` 488 s, `model` 799 s,
+`proofs` 270 s.
 
 ## Build
 
@@ -277,7 +341,8 @@ fails.
   Run 41, before `ctr_pair`, took 113 minutes on 8 cores (`THREADS=8`): 61
   for `ctr` and 52 for `compact`, one after the other. Run 50 ran the
   parts `ctr` and `compact` side by side (79 and 74 minutes, 15 cores and
-  a CI run shared), then `pair` (60 minutes).
+  a CI run shared), then `pair` (60 minutes); run 55 the same on 15 cores
+  (82 and 83 minutes, then 68 minutes for `pair`).
 - `make finish` (layout `ctr`, in `build/ctr`), `make finish
   VARIANT=compact` (layout `ctr_compact`, in `build/ctr_compact`) and
   `make finish VARIANT=pair` (layout `ctr_pair`, in `build/ctr_pair`):
@@ -303,6 +368,10 @@ fails.
   [runs/clock-skew.rst](runs/clock-skew.rst)).
 - `make pair_proof`: the memory derivative's slot-schedule proof
   (`tools/pair_proof.sh`, [runs/pair-proof.rst](runs/pair-proof.rst)).
+- `make survivor_proof`: the proofs of mutant survivors 4 and 23 with
+  their must-fail runs and the scan probe of survivor 23
+  (`tools/survivor_proof.sh`, on at most 4 cores or
+  `SURVIVOR_PROOF_CORES`; [runs/survivor-proof.rst](runs/survivor-proof.rst)).
 - `make correlate`, `make correlate_hold`, `make power_breakdown`,
   `make power_sources`, `make derived_limits VARIANT=NAME`: flow timing
   against sign-off, power by group and unit, the sign-off's feed points
@@ -327,11 +396,11 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `tb/` | self-checking testbench |
 | `designs/` | the file list of the memory derivative `ctr_pair` (the block's is `design.json`) |
 | `model/` | bit-exact reference model, speed grades, vector generator, VSB timing attempts |
-| `tests/` | model tests, limits test, generated vectors, scan, reset and netlist tests, the slot-schedule proof of the memory derivative (`tests/formal`), mutant, fault and proof patches |
+| `tests/` | model tests, limits test, generated vectors with the bench parts (`tests/cases`), scan, reset and netlist tests, the slot-schedule proof of the memory derivative and the survivor proofs (`tests/formal`), mutant, fault and proof patches |
 | `constraints/` | SDC by clock and interface, with the mode files of both grades |
 | `flow/` | layout scripts by stage, the layout variants (`flow/variants`), spare cells, the metal-only ECO procedures |
 | `scripts/` | the project's measurements of the layout, drop and power analysis, the derivatives' limits, run comparison |
-| `tools/` | tool settings, synthesis script, equivalence, RTL release proof, mutant proof and test commands |
+| `tools/` | tool settings, synthesis script, equivalence, RTL release proof, mutant and survivor proofs, fault runs and test commands |
 | `signoff/` | sign-off configurations of the three layouts at both grades, the grade's and the derivatives' limits, feed points, the pending list |
 | `doc/` | plan (specification, floorplan, clocking, speed grade, power, compact and memory derivatives), review table, interface and integration notes |
 | `runs/` | table and records of the layout and sign-off runs |
