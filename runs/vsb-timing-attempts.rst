@@ -266,7 +266,7 @@ therefore keeps the decision-directed error.
 Attempt 5: the planned pilot loop, decision-directed timing error
 -----------------------------------------------------------------
 
-The issue's next step was a timing error that does not depend on the
+The next step was a timing error that does not depend on the
 carrier phase. No VSB timing error without the pilot is free of it: the
 in-phase rail carries the timing only in its component at the symbol rate,
 whose phase is twice the carrier phase plus the timing phase, and only the
