@@ -691,6 +691,9 @@ address   name          acc  reset        fields
 0x0C0+4c  PEAK[c]       RO   0            [7:0] peak index of channel c
 ========  ============  ===  ===========  ===================================================
 
+The memory test adds MBIST_CTRL, MBIST_STATUS and MBIST_RESULT[m] at 0x300
+to 0x354 (section Memory test, Registers).
+
 Configuration registers read back the value last written over APB, not the
 active configuration. The registers TSTEP[c], TGAIN[c], VSTART[c] and
 PEAK[c] of channels ``NUM_CH`` and above are unmapped. Bits of channels
@@ -735,6 +738,287 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
 per channel on the SRAM address and data registers (sweep enables), and, from
 release 1.3, 17 on registers that change far less often than their clock
 (section Power).
+
+Memory test
+===========
+
+The block tests its SRAM arrays with a memory built-in self-test (MBIST)
+through each macro's BIST port. The chip's test controller starts it over APB
+and reads the result over APB. All macros are tested side by side at the
+``clk_dsp`` rate in mode ``func``. The test needs no port of its own, so the
+block's ports, pin order, modes and constraints stay as they are. The test is
+the same RTL in both memory organizations of ``ctr_memory_pkg``: six 256x32
+words of 32 bits in block ``ctr``, three 256x64 words of 64 bits in the memory
+derivative ``ctr_pair``. Below, ``NUM_MACROS`` is ``NUM_CH`` in ``ctr`` and
+``NUM_CH / 2`` in ``ctr_pair``, and ``WIDTH`` is 32 or 64.
+
+Algorithm
+---------
+
+The test runs three passes over every word, 28 operations a word in all:
+
+=====  ========================  ==============================================  =========
+pass   background *B*            elements                                        operations
+=====  ========================  ==============================================  =========
+1      checkerboard              March C-: up(w B); up(r B, w ~B); up(r ~B,      10 N
+                                 w B); down(r B, w ~B); down(r ~B, w B);
+                                 up(r B)
+2      solid 0                   March C- as pass 1                              10 N
+3      solid 0 (from pass 2)     bit mask: up(w 1 under K, r K, w 1 under ~K,    8 N
+                                 r 1, w 0 under K, r ~K, w 0 under ~K, r 0)
+=====  ========================  ==============================================  =========
+
+*N* is 256, up counts the address from 0 to 255 and down from 255 to 0. The
+checkerboard word of address *a* has bit *i* equal to ``i[0] ^ a[0]``, a
+logical checkerboard across bits and words. ``K`` is the mask with every
+even bit set. "w 1 under K" writes all ones with ``A_BIST_BM = K``, so only
+the even bits change, and the read that follows expects ``K``. Pass 3 sees
+each bit kept at 0 and at 1 by a masked write, and written to 0 and 1 by an
+unmasked one. The derivative's function writes one half of each 64-bit word
+by ``A_BM`` (Memory derivative, Inputs, bit mask and read capture), so pass 3
+tests what its function relies on. Every operation takes one ``clk_dsp``
+cycle, and a read and the write after it on one address are in consecutive
+cycles.
+
+March C- finds stuck-at cells, transition faults, address decoder faults
+(two addresses aliased, or an address that reaches no word) and idempotent
+and inversion coupling between cells. The checkerboard pass adds coupling
+between neighbouring bits of one word, which the solid pass cannot sense,
+since it writes every bit of a word to the same value. The passes cover the
+logical word only: the kit gives no map of bits and words to the array, so
+the checkerboard is not a physical one.
+
+The test takes 7,178 ``clk_dsp`` cycles from edge *A* of its start (Timing
+of the test): 50.53 us at 142 MHz and 44.79 us at 160 MHz (6.24 ns). After
+it every word holds 0.
+
+Units
+-----
+
+==================  ================================  ===============================================
+unit                instances                         function
+==================  ================================  ===============================================
+``ctr_mbist_seq``   ``u_mbist``                       sequencer: the passes, elements, operations and
+                                                      address; one command a cycle to every macro
+``ctr_mbist_port``  ``u_port`` in each SRAM wrapper   command register next to the macro; drives
+                                                      ``A_BIST_*`` and expands data and mask
+``ctr_mbist_check`` ``u_mbist_check[m]``, one a       compares the captured read word with the
+                    macro                             expected word; keeps the first failure
+==================  ================================  ===============================================
+
+The SRAM wrappers ``ctr_sram`` and ``ctr_sram_pair`` instantiate
+``ctr_mbist_port`` with ``WIDTH`` 32 and 64. The test reads through the
+engine's capture registers ``u_acq.capture[c]``, so ``A_DOUT`` keeps its one
+load. The macro word of macro *m* is ``capture[m]`` in ``ctr`` and
+``{capture[2m+1], capture[2m]}`` in ``ctr_pair``.
+
+The command is 17 bits, from the sequencer's output register to each port
+register: ``enable`` (the requested ``A_BIST_EN``), ``memory_enable``,
+``write_enable``, ``read_enable``, ``address[7:0]``, ``data_even``,
+``data_odd``, ``row``, ``mask_even`` and ``mask_odd``. The port drives
+``A_BIST_DIN[i]`` with ``(i[0] ? data_odd : data_even) ^ (row & address[0])``
+and ``A_BIST_BM[i]`` with ``i[0] ? mask_odd : mask_even``. For a read the
+data bits give the expected word in the same form. The check keeps the read's
+address, data bits and ``row`` for two cycles, to meet its word in the
+capture register.
+
+Macro interface
+---------------
+
+``A_BIST_CLK`` is the net that drives ``A_CLK`` (``clk_dsp``), so the macro
+runs on one clock in both states of ``A_BIST_EN``. ``A_BIST_EN``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` come from flip-flops of ``u_port``.
+``A_BIST_REN`` and ``A_BIST_WEN`` are never 1 together (no write-through).
+``A_DLY`` stays tied to 1 and ``A_BM`` follows the function as before.
+
+The datasheet allows no read, write or write-through in the cycle before and
+the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and ``A_BIST_MEN``
+at 0 there. The sequencer keeps two quiet edges on each side of each change
+(Timing of the test). An assertion in each SRAM wrapper checks this at every
+edge of every run.
+
+Timing of the read path. The Liberty of both macros times ``A_DOUT`` from
+``A_CLK`` alone and the ``A_BIST_*`` inputs from ``A_BIST_CLK``; it gives
+``A_BIST_EN`` no check. Sign-off timing therefore covers the setup and hold of
+every ``A_BIST_*`` input but ``A_BIST_EN`` at ``A_BIST_CLK``, and the read
+path of the test as the function's path: from ``A_CLK`` through ``A_DOUT``
+into ``u_acq.capture[c]``. This holds for the test's reads because
+``A_BIST_CLK`` and ``A_CLK`` are one net and the datasheet gives the BIST
+port the function's timing. Not covered are the macro's internal clock
+multiplexer (the datasheet's statement stands in for it) and the small skew
+between the ``A_CLK`` and ``A_BIST_CLK`` pins of one macro, which the clock
+tree report gives for each layout. ``A_BIST_EN`` is static for the whole test
+with two quiet edges each side; its path is not timed, and the wrapper's
+assertion is its check.
+
+Registers
+---------
+
+The test adds three registers in the unmapped space. Every read of them comes
+from the ``pclk`` copy of the status crossing.
+
+==============  ==============  ===  =====  ===============================================
+address         name            acc  reset  fields
+==============  ==============  ===  =====  ===============================================
+0x300           MBIST_CTRL      RW   0      [0] START (write 1; reads 0)
+0x304           MBIST_STATUS    RO   0      [0] BUSY, [1] DONE, [2] FAIL (any macro),
+                                            [8+m] FAIL of macro m
+0x340+4m        MBIST_RESULT[m] RO   0      [7:0] first failing address, [13:8] lowest
+                                            failing bit of that read, [14] more than one bit
+                                            failed in that read, [15] FAIL of macro m
+==============  ==============  ===  =====  ===============================================
+
+MBIST_RESULT[m] of macros ``NUM_MACROS`` and above is unmapped, and bits of
+such macros in MBIST_STATUS read 0. A write to MBIST_STATUS or
+MBIST_RESULT[m] is a write to a read-only register. These addresses lie two
+or more address bits away from every other register.
+
+The first failure of a macro is its first read, in the order of the test,
+whose word differs from the expected word. DONE is 1 from the end of a test
+to the next start or reset; FAIL and each result hold until then. A test that
+passes leaves every MBIST_RESULT[m] at 0 and MBIST_STATUS at 0x2.
+
+Start and status crossings
+--------------------------
+
+A write of 1 to ``MBIST_CTRL.START`` starts a configuration transfer with the
+command ``MEMTEST`` alone, under the rules of Configuration transfer: it is
+refused with ``apb_pslverr`` and has no effect while a transfer is pending,
+it loads no configuration, restarts no channel, leaves the restart bits set,
+and makes the transfer pending until its acknowledge returns. A write of 0 to
+``START`` does nothing. At edge *A* of the transfer the ``clk_dsp`` domain
+starts the test if none runs, and otherwise ignores the command.
+
+The status (BUSY, DONE, FAIL and every result) joins the status crossing:
+the ``clk_dsp`` values enter the holding register ``u_apb.u_status.hold_*``
+with the others and the ``pclk`` copy, so a change is visible over APB within
+about 10 ``pclk`` cycles. The start carries the configuration transfer's
+bound and the status the status crossing's: both are ``set_max_delay`` 7.04
+ns in every mode (Crossings). No new crossing structure is added.
+
+Timing of the test
+------------------
+
+Edges are ``clk_dsp`` edges counted from edge *A* of the start.
+
+=========  ==================================================================
+edge       event
+=========  ==================================================================
+*A*        BUSY 1, DONE, FAIL and the results 0; ``memory_test_hold`` 1
+*A* + 5    last possible operation of the function at a macro (a
+           ``SWEEP`` write-back of a sample whose stage 7 came before *A*)
+*A* + 7    ``A_BIST_EN`` rises (port register); no operation at *A* + 7
+           and *A* + 8
+*A* + 9    first test operation at the macros
+*A* + 7176 last test operation (*L*), a read
+*A* + 7178 ``A_BIST_EN`` falls; the last read's compare is registered;
+           BUSY 0, DONE 1 and ``memory_test_hold`` 0 (edge *E*); no
+           operation at *E* - 1 and *E*
+*E* + 3    first possible operation of the function
+=========  ==================================================================
+
+The operations of the test are the 7,168 cycles from *A* + 9 to *L*, one a
+cycle with no gap. ``A_BIST_EN`` changes after the edges *A* + 7 and *E*, so
+the macro sees the quiet edges *A* + 7, *A* + 8 and *E* - 1, *E*, *E* + 1,
+*E* + 2.
+
+The function during the test
+----------------------------
+
+``memory_test_hold`` is loaded at edge *A* and edge *E* as the active
+configuration is, and stage 7 reads it as it reads the mode: a sample with
+edge 0 at *a* is held if *A* <= *a* + 6 < *E*. A held sample is one of a
+QAM channel whose ``acq_state`` is ``START``, ``CLEAR``, ``SWEEP``, ``PEAK``
+or code 6 or 7. It writes 0 to every carrier field, as a stale sample does,
+starts no SRAM operation, and sets its channel's status state to ``START``
+and lock bit to 0; its peak index status keeps its value. The channel
+therefore waits in ``START`` with its carrier at 0 until the test ends, and
+its first sample after that starts a new acquisition: ``CLEAR`` writes 0 to
+words 0 to ``KM1`` before the sweep adds into them, so the test's patterns
+never reach a metric. Every other sample runs as usual: channels in
+``TRACK`` and ``VSB`` keep tracking, every channel's timing loop runs, and the
+out ports give every interpolant with its usual latency. A channel that an
+``APPLY`` restarts during the test restarts into ``START`` and waits there.
+
+Edge cases
+----------
+
+===============================================  ==========================================================
+case                                             outcome
+===============================================  ==========================================================
+a start while a test runs                        the transfer completes; at its edge *A* the command is
+                                                 ignored: the running test, its timing and its status
+                                                 go on unchanged
+a start while a transfer is pending             ``apb_pslverr``, no effect
+an ``APPLY`` or ``CLEAR_ERR`` while a test runs  takes effect at its edge *A* as usual; the test goes on
+``rst_n`` falls during a test                    both domains reset at once: the test stops, the port
+                                                 registers clear ``A_BIST_EN`` and the enables, the status
+                                                 reads 0; the word being accessed at that edge can be
+                                                 left corrupted, which a later sweep's ``CLEAR`` overwrites
+the ``pclk`` domain alone in reset during a      cannot occur: a reset of one domain alone occurs only in
+test                                             the release window (Clocks, reset and modes), and the
+                                                 ``rst_n`` before it stopped the test
+``test_mode`` 1 during a test                    no effect while ``rst_n`` is 1: the test completes as
+                                                 in mode ``func``
+``scan_en`` 1 during a test                      the flip-flops shift: the test's state, the port registers
+                                                 and the status are lost, and the macros see the chain
+                                                 data; the result is void and the test must be started
+                                                 again in mode ``func``
+scan shift and capture                           the port registers are scan flip-flops, so ``A_BIST_EN``
+                                                 and the enables follow the chain data: the macros can
+                                                 switch ports and write any word, as their function port
+                                                 already can. The array content after scan is undefined;
+                                                 the test's first element writes every word
+===============================================  ==========================================================
+
+Clock gating and scan
+---------------------
+
+The sequencer, the port registers and the checks' delay and compare
+registers run on a clock gate that is open from edge *A* of a start to edge
+*E* and in reset, so their clocks stop while no test runs. The results and
+DONE and FAIL load only at the start and at a failure. Every flip-flop of the
+test is on the ``clk_dsp`` scan chains. ``u_acq.capture[c]`` also loads at
+the edge after each test read of its macro.
+
+Floorplan
+---------
+
+The test follows the data flow of the SRAM engine. ``u_mbist`` sits in the
+band between the SRAM pin edges with ``u_acq``. Each ``u_port`` sits next to
+its macro's pins, in front of the macro like the engine's input registers,
+and each check next to its capture registers. Placement finds these places
+from the connections; no region is added.
+
+Between the sequencer and a macro there are two register stages: the
+sequencer's output register and the port register. The sequencer's output
+reaches every port register in one cycle: from the band's centre the
+farthest macro pin edge is about 800 um away (Manhattan), and the macros'
+far ends stand 1.7 mm apart, so one stage at the centre serves all of them.
+The port register is within 100 um of the pins, as the engine's are. From a
+check to the status holding register near the south-west corner is up to
+2.1 mm, in one cycle; the results do not change during that cycle but are
+timed as a register path at the grade's clock.
+
+Size estimate (before synthesis; the synthesized figures follow in the
+result):
+
+==============  =========  ========================================  ====================
+layout          macros     cells                                     area, um2
+==============  =========  ========================================  ====================
+``ctr``         6 x 32     sequencer 300, ports 6 x 40, checks 6 x   about 36,000 (4.6%
+                           150, status crossing 300, APB 100:        of run 27's cells)
+                           about 1,900
+``ctr_compact`` 6 x 32     as ``ctr``                                about 36,000
+``ctr_pair``    3 x 64     sequencer 300, ports 3 x 60, checks 3 x   about 28,000
+                           250, status crossing 160, APB 80:
+                           about 1,500
+==============  =========  ========================================  ====================
+
+The outlines stay as released. The estimate is 2.2% of the core area of
+``ctr`` (1,628,420 um2), 2.6% of ``ctr_compact`` (1,379,611.7 um2) and 2.1%
+of ``ctr_pair`` (1,342,685.0 um2).
 
 Size
 ====
