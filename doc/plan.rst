@@ -577,8 +577,9 @@ SRAM engine
 -----------
 
 Each channel has one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (``u_sram[c]``)
-behind the wrapper ``ctr_sram``. ``A_DLY`` is tied to 1, the BIST inputs are
-tied off, ``A_BM`` is all ones, and ``A_MEN`` is 1 only in a cycle with an
+behind the wrapper ``ctr_sram``. ``A_DLY`` is tied to 1, the BIST inputs come
+from the memory test (section Memory test; tied off up to release 1.6),
+``A_BM`` is all ones, and ``A_MEN`` is 1 only in a cycle with an
 access. Address, data and enables are registered next to each macro.
 
 An operation decided in stage 7 is registered into its channel's SRAM input
@@ -750,7 +751,7 @@ block's ports, pin order, modes and constraints stay as they are. The test is
 the same RTL in both memory organizations of ``ctr_memory_pkg``: six 256x32
 words of 32 bits in block ``ctr``, three 256x64 words of 64 bits in the memory
 derivative ``ctr_pair``. Below, ``NUM_MACROS`` is ``NUM_CH`` in ``ctr`` and
-``NUM_CH / 2`` in ``ctr_pair``, and ``WIDTH`` is 32 or 64.
+``(NUM_CH + 1) / 2`` in ``ctr_pair``, and ``WIDTH`` is 32 or 64.
 
 Algorithm
 ---------
@@ -764,53 +765,66 @@ pass   background *B*            elements                                       
                                  w B); down(r B, w ~B); down(r ~B, w B);
                                  up(r B)
 2      solid 0                   March C- as pass 1                              10 N
-3      solid 0 (from pass 2)     bit mask: up(w 1 under K, r K, w 1 under ~K,    8 N
-                                 r 1, w 0 under K, r ~K, w 0 under ~K, r 0)
+3      solid 0 (from pass 2)     bit mask: up(w (1, 1) under K, r K, w (0, 1)    8 N
+                                 under ~K, r 1, w (0, 0) under K, r ~K,
+                                 w (1, 0) under ~K, r 0)
 =====  ========================  ==============================================  =========
 
 *N* is 256, up counts the address from 0 to 255 and down from 255 to 0. The
 checkerboard word of address *a* has bit *i* equal to ``i[0] ^ a[0]``, a
 logical checkerboard across bits and words. ``K`` is the mask with every
-even bit set. "w 1 under K" writes all ones with ``A_BIST_BM = K``, so only
-the even bits change, and the read that follows expects ``K``. Pass 3 sees
-each bit kept at 0 and at 1 by a masked write, and written to 0 and 1 by an
-unmasked one. The derivative's function writes one half of each 64-bit word
-by ``A_BM`` (Memory derivative, Inputs, bit mask and read capture), so pass 3
-tests what its function relies on. Every operation takes one ``clk_dsp``
-cycle, and a read and the write after it on one address are in consecutive
-cycles.
+even bit set. "w (1, 0) under ~K" writes 1 to the even bits and 0 to the odd
+bits with ``A_BIST_BM = ~K``, so only the odd bits change. In pass 3 every
+masked write offers each masked bit the value opposite to the one it holds,
+so each bit is seen kept at 0 and at 1 by a masked write and written to 0
+and to 1 by an unmasked one. This tests the BIST port's bit mask and the
+array behind it. The function's own inputs (``A_BM``, ``A_ADDR``, ``A_DIN``
+and the enables, and the derivative's merge gates before them) are not
+reached by the test: with ``A_BIST_EN`` at 1 the macro ignores them. The
+function's bench runs cover them; in production they are not tested. Every
+operation takes one ``clk_dsp`` cycle, and a read and the write after it on
+one address are in consecutive cycles.
 
 March C- finds stuck-at cells, transition faults, address decoder faults
 (two addresses aliased, or an address that reaches no word) and idempotent
-and inversion coupling between cells. The checkerboard pass adds coupling
-between neighbouring bits of one word, which the solid pass cannot sense,
-since it writes every bit of a word to the same value. The passes cover the
-logical word only: the kit gives no map of bits and words to the array, so
-the checkerboard is not a physical one.
+and inversion coupling between cells of different words. The checkerboard
+pass adds coupling between two bits of one word whose indices differ in
+parity, which the solid pass cannot sense, since it writes every bit of a
+word to the same value. Coupling between two bits of one word with indices
+of equal parity (bits 0 and 2, for example) is not covered: every pattern of
+the test gives them equal values. The passes follow the logical word. The
+datasheet's section Physical Layout gives an address scrambling and a bit
+translation, but it does not fit the 256x32 organization (six row bits from
+``ADDR[8:2]`` of an 8-bit address), so the test does not use it and its
+checkerboard is not a physical one.
 
-The test takes 7,178 ``clk_dsp`` cycles from edge *A* of its start (Timing
-of the test): 50.53 us at 142 MHz and 44.79 us at 160 MHz (6.24 ns). After
-it every word holds 0.
+The test takes 7,179 ``clk_dsp`` cycles from edge *A* of its start (Timing
+of the test): 50.54 us at 7.04 ns (142 MHz grade) and 44.87 us at 6.25 ns
+(160 MHz grade). After it every word holds 0.
 
 Units
 -----
 
-==================  ================================  ===============================================
-unit                instances                         function
-==================  ================================  ===============================================
-``ctr_mbist_seq``   ``u_mbist``                       sequencer: the passes, elements, operations and
-                                                      address; one command a cycle to every macro
-``ctr_mbist_port``  ``u_port`` in each SRAM wrapper   command register next to the macro; drives
-                                                      ``A_BIST_*`` and expands data and mask
-``ctr_mbist_check`` ``u_mbist_check[m]``, one a       compares the captured read word with the
-                    macro                             expected word; keeps the first failure
-==================  ================================  ===============================================
+===================  ================================  ===============================================
+unit                 instances                         function
+===================  ================================  ===============================================
+``ctr_mbist_seq``    ``u_mbist``                       sequencer: the passes, elements, operations and
+                                                       address; one command a cycle to every macro
+``ctr_mbist_port``   ``u_port`` in each SRAM wrapper   command register next to the macro; drives
+                                                       ``A_BIST_*`` and expands data and mask
+``ctr_mbist_check``  ``u_mbist_check[m]``, one a       compares the captured read word with the
+                     macro                             expected word; keeps the first failure
+===================  ================================  ===============================================
 
 The SRAM wrappers ``ctr_sram`` and ``ctr_sram_pair`` instantiate
 ``ctr_mbist_port`` with ``WIDTH`` 32 and 64. The test reads through the
 engine's capture registers ``u_acq.capture[c]``, so ``A_DOUT`` keeps its one
 load. The macro word of macro *m* is ``capture[m]`` in ``ctr`` and
-``{capture[2m+1], capture[2m]}`` in ``ctr_pair``.
+``{capture[high], capture[low]}`` in ``ctr_pair``, with the channels of the
+derivative's map (Memory derivative, Word layout and channel map): (2m, 2m +
+1) at ``NUM_CH`` 5 and 6, (m, m + 2) at 4. At ``NUM_CH`` 5 the high half of
+macro 2 has no channel and no capture register: the test writes it and
+compares bits 31:0 of that macro only.
 
 The command is 17 bits, from the sequencer's output register to each port
 register: ``enable`` (the requested ``A_BIST_EN``), ``memory_enable``,
@@ -826,17 +840,23 @@ Macro interface
 ---------------
 
 ``A_BIST_CLK`` is the net that drives ``A_CLK`` (``clk_dsp``), so the macro
-runs on one clock in both states of ``A_BIST_EN``. ``A_BIST_EN``,
-``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
-``A_BIST_DIN`` and ``A_BIST_BM`` come from flip-flops of ``u_port``.
-``A_BIST_REN`` and ``A_BIST_WEN`` are never 1 together (no write-through).
-``A_DLY`` stays tied to 1 and ``A_BM`` follows the function as before.
+runs on one clock in both states of ``A_BIST_EN`` and each macro has two
+clock pins on the ``clk_dsp`` tree. ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN`` and ``A_BIST_ADDR`` come straight from flip-flops of
+``u_port``, ``A_BIST_DIN`` and ``A_BIST_BM`` through the expansion gates
+after them, and ``A_BIST_EN`` from a flip-flop through an AND gate with
+``!test_mode``. ``A_BIST_REN`` and ``A_BIST_WEN`` are never 1 together (no
+write-through). ``A_DLY`` stays tied to 1 and ``A_BM`` follows the function
+as before.
 
 The datasheet allows no read, write or write-through in the cycle before and
 the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and ``A_BIST_MEN``
 at 0 there. The sequencer keeps two quiet edges on each side of each change
 (Timing of the test). An assertion in each SRAM wrapper checks this at every
-edge of every run.
+edge of every run in which ``test_mode`` is 0. With ``test_mode`` at 1 (scan
+shift and capture) ``A_BIST_EN`` is held at 0, so chain data never switch
+the macro to its BIST port; the function port sees chain data there as in
+release 1.6.
 
 Timing of the read path. The Liberty of both macros times ``A_DOUT`` from
 ``A_CLK`` alone and the ``A_BIST_*`` inputs from ``A_BIST_CLK``; it gives
@@ -858,70 +878,86 @@ Registers
 The test adds three registers in the unmapped space. Every read of them comes
 from the ``pclk`` copy of the status crossing.
 
-==============  ==============  ===  =====  ===============================================
-address         name            acc  reset  fields
-==============  ==============  ===  =====  ===============================================
-0x300           MBIST_CTRL      RW   0      [0] START (write 1; reads 0)
-0x304           MBIST_STATUS    RO   0      [0] BUSY, [1] DONE, [2] FAIL (any macro),
-                                            [8+m] FAIL of macro m
-0x340+4m        MBIST_RESULT[m] RO   0      [7:0] first failing address, [13:8] lowest
-                                            failing bit of that read, [14] more than one bit
-                                            failed in that read, [15] FAIL of macro m
-==============  ==============  ===  =====  ===============================================
+==============  ===============  ===  =====  ===============================================
+address         name             acc  reset  fields
+==============  ===============  ===  =====  ===============================================
+0x300           MBIST_CTRL       RW   0      [0] START (write 1; reads 0)
+0x304           MBIST_STATUS     RO   below  [0] BUSY, [1] DONE, [2] FAIL (any macro),
+                                             [3] IGNORED, [8+m] FAIL of macro m,
+                                             [19:16] ``NUM_MACROS``, [20] 1 for 64-bit words
+0x340+4m        MBIST_RESULT[m]  RO   0      [7:0] first failing address, [13:8] lowest
+                                             failing bit of that read, [14] more than one bit
+                                             failed in that read, [15] FAIL of macro m
+==============  ===============  ===  =====  ===============================================
 
-MBIST_RESULT[m] of macros ``NUM_MACROS`` and above is unmapped, and bits of
-such macros in MBIST_STATUS read 0. A write to MBIST_STATUS or
+MBIST_STATUS resets to ``NUM_MACROS`` << 16 in ``ctr`` (0x00060000) and to
+``NUM_MACROS`` << 16 | 1 << 20 in ``ctr_pair`` (0x00130000 at 6), so
+software can tell the organization. MBIST_RESULT[m] of macros ``NUM_MACROS``
+and above is unmapped, and bits of such macros in MBIST_STATUS read 0: at
+``NUM_CH`` 6, 0x34C to 0x354 are unmapped in ``ctr_pair``, and the lowest
+failing bit ranges over 0 to 63 there. A write to MBIST_STATUS or
 MBIST_RESULT[m] is a write to a read-only register. These addresses lie two
 or more address bits away from every other register.
 
 The first failure of a macro is its first read, in the order of the test,
 whose word differs from the expected word. DONE is 1 from the end of a test
-to the next start or reset; FAIL and each result hold until then. A test that
-passes leaves every MBIST_RESULT[m] at 0 and MBIST_STATUS at 0x2.
+to the next start or reset; FAIL and each result hold until then. IGNORED is
+set by a start that finds a test running and cleared by a start that begins
+a test. A test that passes leaves every MBIST_RESULT[m] at 0 and
+MBIST_STATUS at its reset value with DONE set (0x00060002 in ``ctr``).
 
 Start and status crossings
 --------------------------
 
 A write of 1 to ``MBIST_CTRL.START`` starts a configuration transfer with the
-command ``MEMTEST`` alone, under the rules of Configuration transfer: it is
-refused with ``apb_pslverr`` and has no effect while a transfer is pending,
-it loads no configuration, restarts no channel, leaves the restart bits set,
-and makes the transfer pending until its acknowledge returns. A write of 0 to
-``START`` does nothing. At edge *A* of the transfer the ``clk_dsp`` domain
-starts the test if none runs, and otherwise ignores the command.
+command ``MEMTEST`` alone, under the rules of Configuration transfer: it
+loads no configuration, restarts no channel, leaves the restart bits set,
+and makes the transfer pending until its acknowledge returns. A write to
+MBIST_CTRL while a transfer is pending, whatever its data, is refused with
+``apb_pslverr`` and has no effect, as one to ``CTRL`` is. A write of 0 to
+``START`` while no transfer is pending does nothing. At edge *A* of the
+transfer the ``clk_dsp`` domain starts the test if BUSY is 0 before that
+edge, and otherwise sets IGNORED. A start whose edge *A* is the edge *E* of
+a running test is therefore ignored.
 
-The status (BUSY, DONE, FAIL and every result) joins the status crossing:
-the ``clk_dsp`` values enter the holding register ``u_apb.u_status.hold_*``
-with the others and the ``pclk`` copy, so a change is visible over APB within
-about 10 ``pclk`` cycles. The start carries the configuration transfer's
-bound and the status the status crossing's: both are ``set_max_delay`` 7.04
-ns in every mode (Crossings). No new crossing structure is added.
+The status (BUSY, DONE, FAIL, IGNORED and every result) joins the status
+crossing: the ``clk_dsp`` values enter the holding register
+``u_apb.u_status.hold_*`` with the others and the ``pclk`` copy, so a change
+is visible over APB within about 10 ``pclk`` cycles. So that a poll right
+after a start never reads the previous test's DONE, the ``pclk`` domain sets
+a flag at the edge that completes an accepted ``START`` write and clears it
+at the first load of the ``pclk`` copy whose snapshot was requested after
+that transfer's acknowledge arrived. While the flag is set, MBIST_STATUS
+reads BUSY 1 and DONE 0, and its other bits as the copy gives them. The
+start carries the configuration transfer's bound and the status the status
+crossing's, as section Crossings gives them. No new crossing structure is
+added.
 
 Timing of the test
 ------------------
 
 Edges are ``clk_dsp`` edges counted from edge *A* of the start.
 
-=========  ==================================================================
-edge       event
-=========  ==================================================================
-*A*        BUSY 1, DONE, FAIL and the results 0; ``memory_test_hold`` 1
-*A* + 5    last possible operation of the function at a macro (a
-           ``SWEEP`` write-back of a sample whose stage 7 came before *A*)
-*A* + 7    ``A_BIST_EN`` rises (port register); no operation at *A* + 7
-           and *A* + 8
-*A* + 9    first test operation at the macros
-*A* + 7176 last test operation (*L*), a read
-*A* + 7178 ``A_BIST_EN`` falls; the last read's compare is registered;
-           BUSY 0, DONE 1 and ``memory_test_hold`` 0 (edge *E*); no
-           operation at *E* - 1 and *E*
-*E* + 3    first possible operation of the function
-=========  ==================================================================
+===========  ==================================================================
+edge         event
+===========  ==================================================================
+*A*          BUSY 1, DONE, FAIL and the results 0; ``memory_test_hold`` 1
+*A* + 5      last possible operation of the function at a macro (a
+             ``SWEEP`` write-back of a sample whose stage 7 came before *A*)
+*A* + 7      the port register loads ``A_BIST_EN`` 1; no operation at
+             *A* + 6 to *A* + 9
+*A* + 10     first test operation at the macros
+*A* + 7177   last test operation (*L*), a read
+*A* + 7179   the port register loads ``A_BIST_EN`` 0; the last read's compare
+             is registered; BUSY 0, DONE 1 and ``memory_test_hold`` 0 (edge
+             *E*); no operation at *E* - 1 to *E* + 2
+*E* + 3      first possible operation of the function
+===========  ==================================================================
 
-The operations of the test are the 7,168 cycles from *A* + 9 to *L*, one a
-cycle with no gap. ``A_BIST_EN`` changes after the edges *A* + 7 and *E*, so
-the macro sees the quiet edges *A* + 7, *A* + 8 and *E* - 1, *E*, *E* + 1,
-*E* + 2.
+The operations of the test are the 7,168 cycles from *A* + 10 to *L*, one a
+cycle with no gap. The macro samples ``A_BIST_EN`` 1 first at *A* + 8 and 0
+first at *E* + 1, so it sees two quiet edges on each side of each change:
+*A* + 6, *A* + 7 and *A* + 8, *A* + 9; *E* - 1, *E* and *E* + 1, *E* + 2.
 
 The function during the test
 ----------------------------
@@ -948,9 +984,9 @@ Edge cases
 case                                             outcome
 ===============================================  ==========================================================
 a start while a test runs                        the transfer completes; at its edge *A* the command is
-                                                 ignored: the running test, its timing and its status
-                                                 go on unchanged
-a start while a transfer is pending             ``apb_pslverr``, no effect
+                                                 ignored and IGNORED is set: the running test and its
+                                                 timing go on unchanged
+a start while a transfer is pending              ``apb_pslverr``, no effect
 an ``APPLY`` or ``CLEAR_ERR`` while a test runs  takes effect at its edge *A* as usual; the test goes on
 ``rst_n`` falls during a test                    both domains reset at once: the test stops, the port
                                                  registers clear ``A_BIST_EN`` and the enables, the status
@@ -959,17 +995,19 @@ an ``APPLY`` or ``CLEAR_ERR`` while a test runs  takes effect at its edge *A* as
 the ``pclk`` domain alone in reset during a      cannot occur: a reset of one domain alone occurs only in
 test                                             the release window (Clocks, reset and modes), and the
                                                  ``rst_n`` before it stopped the test
-``test_mode`` 1 during a test                    no effect while ``rst_n`` is 1: the test completes as
-                                                 in mode ``func``
+``test_mode`` 1 during a test, with ``rst_n`` 1  the ports hold ``A_BIST_EN`` at 0, so the macros perform
+                                                 no test operation while it lasts; the sequencer goes on,
+                                                 and a read in that time compares the word that the
+                                                 macro last put out. The test ends at *E*; its result is
+                                                 void, and it must be started again in mode ``func``
 ``scan_en`` 1 during a test                      the flip-flops shift: the test's state, the port registers
-                                                 and the status are lost, and the macros see the chain
-                                                 data; the result is void and the test must be started
-                                                 again in mode ``func``
-scan shift and capture                           the port registers are scan flip-flops, so ``A_BIST_EN``
-                                                 and the enables follow the chain data: the macros can
-                                                 switch ports and write any word, as their function port
-                                                 already can. The array content after scan is undefined;
-                                                 the test's first element writes every word
+                                                 and the status are lost; the result is void and the test
+                                                 must be started again in mode ``func``
+scan shift and capture                           ``A_BIST_EN`` is held at 0 by ``test_mode``, so the macros
+                                                 stay on their function port, whose inputs follow the
+                                                 chain data as in release 1.6. The array content after
+                                                 scan is undefined; the test's first element writes every
+                                                 word
 ===============================================  ==========================================================
 
 Clock gating and scan
@@ -978,7 +1016,8 @@ Clock gating and scan
 The sequencer, the port registers and the checks' delay and compare
 registers run on a clock gate that is open from edge *A* of a start to edge
 *E* and in reset, so their clocks stop while no test runs. The results and
-DONE and FAIL load only at the start and at a failure. Every flip-flop of the
+FAIL load only at the start and at a failure, and BUSY, DONE and IGNORED at
+a start and at *E*. Every flip-flop of the
 test is on the ``clk_dsp`` scan chains. ``u_acq.capture[c]`` also loads at
 the edge after each test read of its macro.
 
@@ -993,32 +1032,51 @@ from the connections; no region is added.
 
 Between the sequencer and a macro there are two register stages: the
 sequencer's output register and the port register. The sequencer's output
-reaches every port register in one cycle: from the band's centre the
-farthest macro pin edge is about 800 um away (Manhattan), and the macros'
-far ends stand 1.7 mm apart, so one stage at the centre serves all of them.
-The port register is within 100 um of the pins, as the engine's are. From a
-check to the status holding register near the south-west corner is up to
-2.1 mm, in one cycle; the results do not change during that cycle but are
-timed as a register path at the grade's clock.
+reaches every port register in one cycle. In ``ctr`` the band's centre is
+(1182.24, 461.16) um and the farthest BIST pin, at the west end of macro 0's
+pin edge (537.12, 792.20), is 976 um away (Manhattan); the far ends of the
+pin edges stand 1,290 um apart along x in ``ctr`` and ``ctr_compact`` and
+1,589 um in ``ctr_pair``. A buffered wire of 1 mm takes well under one
+period, so one stage at the centre serves every macro at 6.25 ns. The port
+register is within 100 um of the pins, as the engine's are. From a check to
+the status holding register near the south-west corner is up to 2.1 mm, in
+one cycle; the results do not change during that cycle but are timed as a
+register path at the grade's clock. The layout record gives the worst path
+from the sequencer to a port.
 
 Size estimate (before synthesis; the synthesized figures follow in the
 result):
 
-==============  =========  ========================================  ====================
-layout          macros     cells                                     area, um2
-==============  =========  ========================================  ====================
-``ctr``         6 x 32     sequencer 300, ports 6 x 40, checks 6 x   about 36,000 (4.6%
-                           150, status crossing 300, APB 100:        of run 27's cells)
-                           about 1,900
-``ctr_compact`` 6 x 32     as ``ctr``                                about 36,000
-``ctr_pair``    3 x 64     sequencer 300, ports 3 x 60, checks 3 x   about 28,000
-                           250, status crossing 160, APB 80:
-                           about 1,500
-==============  =========  ========================================  ====================
+================  =========  ========================================  ====================
+layout            macros     cells                                     area, um2
+================  =========  ========================================  ====================
+``ctr``           6 x 32     sequencer 300, ports 6 x 40, checks 6 x   about 36,000 (5.9%
+                             150, status crossing 300, APB 100:        of run 27's cells
+                             about 1,900                               with scan flops)
+``ctr_compact``   6 x 32     as ``ctr``                                about 36,000
+``ctr_pair``      3 x 64     sequencer 300, ports 3 x 60, checks 3 x   about 28,000
+                             250, status crossing 160, APB 80:
+                             about 1,500
+================  =========  ========================================  ====================
 
 The outlines stay as released. The estimate is 2.2% of the core area of
 ``ctr`` (1,628,420 um2), 2.6% of ``ctr_compact`` (1,379,611.7 um2) and 2.1%
 of ``ctr_pair`` (1,342,685.0 um2).
+
+Power
+-----
+
+During the test every macro performs one operation a cycle, half reads and
+half writes. The typical Liberty gives 33.45 pJ a write and 26.01 pJ a read
+of the 256x32 and 63.44 and 49.63 pJ of the 256x64. Six 256x32 then take
+about 25 mW at 142 MHz and 28.5 mW at 160 MHz, three 256x64 about 24 and
+27 mW (estimates from the Liberty, before layout), some two thirds on top of
+the workload's power. While no test runs the test's clocks stop, and the
+workload's power may rise by at most 2% over release 1.6's. A sign-off run
+of the power and static drop checks on the activity of a bench run that
+drives a whole test gives the test's power and its drop against the 3%
+limit.
+
 
 Size
 ====
@@ -1343,7 +1401,8 @@ between a clock pin and its registers are the tree's buffers and, on
      - 7.04 ns
      - 20 ns
      - every register outside ``u_apb``, the ``clk_dsp`` side of the
-       crossings in ``u_apb``, and the clock pins ``A_CLK`` of the six SRAMs
+       crossings in ``u_apb``, and the clock pins ``A_CLK`` and ``A_BIST_CLK``
+       of the six SRAMs
      - 0 to 7
    * - ``pclk``
      - 20 ns
@@ -1381,7 +1440,8 @@ the ``clk_dsp`` tree 22 levels deep with 2.5 ns of latency, so the spacing is
 left to the builder. The clock gates sit inside the ``clk_dsp`` tree. The
 builder passes through them, so the registers behind a gate are sinks of the
 same tree and are balanced with the ungated registers. The six SRAM clock pins
-are sinks of the ``clk_dsp`` tree like the flip-flops, with no offset.
+are sinks of the ``clk_dsp`` tree like the flip-flops, with no offset. From
+release 1.7 each SRAM's ``A_BIST_CLK`` is a second sink on the same net.
 
 After the trees are built, the constraints are read again, so that each port
 budget counts from the mean clock arrival at the block's own registers of that
@@ -2506,12 +2566,11 @@ with gates only:
   read of its own channel, as now; the other half of the word is never
   loaded. A write leaves ``A_DOUT`` as it is (the macro has no write-through
   unless ``A_WEN`` and ``A_REN`` are both 1, which the engine never drives).
-* Ties, as in ``ctr_sram``: ``A_DLY`` 1 (the macro's datasheet), ``A_BIST_EN``
-  0, and ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
-  ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` 0. The block has no
-  port for them, so a chip's memory test reaches the arrays only through the
-  function (the sweep's clear, write and read), as in block ``ctr``. The
-  macro has no repair function. The integration notes state this.
+* Ties, as in ``ctr_sram``: ``A_DLY`` 1 (the macro's datasheet). Up to
+  release 1.6 ``A_BIST_EN`` and the other BIST inputs were tied to 0 and a
+  chip's memory test reached the arrays only through the function. From
+  release 1.7 the memory test drives them through ``ctr_mbist_port`` with
+  ``WIDTH`` 64 (section Memory test). The macro has no repair function.
 * The capture edge. A channel's capture register loads ``A_DOUT`` at edge
   10, the edge at which the partner's operation of the next slot can start
   (its read at ``NUM_CH`` 6 and 5, its write-back at 4, Slot schedule). The
