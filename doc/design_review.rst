@@ -1700,3 +1700,156 @@ phases, an ``apb_pwdata`` that moves, and a write whose address moves to
 at ``pclk`` edges while ``clk_dsp`` is held has no fault of the RTL that
 only it catches: ``ctr_out`` resets asynchronously, and a synchronous reset
 there also fails the hosts' stream checks at their reset pulses.
+
+Review of release 1.7's memory test, before its RTL
+---------------------------------------------------
+
+Release 1.7 adds a memory built-in self-test of every SRAM through the
+macros' BIST port. This review read the statement of work and the plan at
+db34f4f, with the section Memory test worked against the sections
+Configuration transfer, Restart, Registers, Status crossing, Acquisition,
+SRAM engine, Scan and clock gating, Crossings, Memory derivative, Floorplan
+and Speed grade 160 MHz, and the kit's datasheet, Liberty and LEF of both
+macros. It recomputed every figure of the section. Nothing was simulated or
+built. The fixes are in the plan from 3eb3d44, before any RTL of the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run
+   * - MT-1
+     - Pass 3 never caught a masked write on an even bit: every masked write
+       under ~K offered the even bits the value they already held, so a mask
+       bit stuck at 1 on bit 0 escaped (16 of 32 bits, 32 of 64).
+     - high
+     - Fixed: each masked write offers the masked half the opposite value, w
+       (1, 1) under K, w (0, 1) under ~K, w (0, 0) under K, w (1, 0) under
+       ~K; still 8 N, ending at 0.
+     - Memory fault of kind bit mask (a masked bit written) on an even and an
+       odd bit.
+   * - MT-2
+     - The rise of ``A_BIST_EN`` had one quiet edge after the change: the
+       macro samples it first at A + 8 and the first operation came at A + 9.
+     - high
+     - Fixed: first operation at A + 10, E = A + 7179, 7,179 cycles; two
+       quiet edges each side of both changes; the wrapper's assertion checks
+       them.
+     - Assertion in ``ctr_sram`` and ``ctr_sram_pair`` in every bench run.
+   * - MT-3
+     - In ``ctr_pair`` at ``NUM_CH`` 5, ``NUM_MACROS = NUM_CH / 2`` is 2, so
+       macro 2 was never checked, and ``capture[5]`` does not exist.
+     - high
+     - Fixed: ``NUM_MACROS = (NUM_CH + 1) / 2``; at 5, macro 2 is compared on
+       bits 31:0 only.
+     - None at ``NUM_CH`` 5: the layouts and runs are at 6. Listed as not
+       run.
+   * - MT-4
+     - In ``ctr_pair`` at ``NUM_CH`` 4 the macro word ``{capture[2m+1],
+       capture[2m]}`` ignored the (m, m + 2) map, so a fault would be
+       reported against the wrong macro.
+     - high
+     - Fixed: the macro word follows the derivative's channel map.
+     - None at ``NUM_CH`` 4. Listed as not run.
+   * - MT-5
+     - A poll right after START could read the previous test's DONE and
+       results, since the status copy is a free-running snapshot.
+     - medium
+     - Fixed: a ``pclk`` flag, set by an accepted START and cleared by the
+       first copy requested after the transfer's acknowledge, makes
+       MBIST_STATUS read BUSY 1 and DONE 0.
+     - Bench part of the edge cases: MBIST_STATUS read in the cycles right
+       after a START that follows a passed test.
+   * - MT-6
+     - The outcome of a start whose edge A is the edge E of a running test
+       was not given.
+     - medium
+     - Fixed: a start is taken only if BUSY is 0 before its edge A, so it is
+       ignored at E; IGNORED shows it.
+     - Bench part of the edge cases: start while a test runs.
+   * - MT-7
+     - The response to a write of 0 to MBIST_CTRL while a transfer is pending
+       was not given.
+     - medium
+     - Fixed: any write to MBIST_CTRL while pending returns ``apb_pslverr``,
+       as ``CTRL`` does.
+     - Bench part of the edge cases: start while a transfer is pending.
+   * - MT-8
+     - Scan shift would toggle ``A_BIST_EN`` next to memory operations, which
+       the datasheet forbids, where it was tied to 0 before.
+     - medium
+     - Fixed: ``A_BIST_EN`` is the port flip-flop AND ``!test_mode``; the
+       assertion holds with ``test_mode`` 0.
+     - Scan shift simulation through every chain; bench part with
+       ``test_mode`` 1 during a test.
+   * - MT-9
+     - The function's own macro inputs (``A_BM``, ``A_ADDR``, ``A_DIN``,
+       enables, the derivative's merge gates) are not reached by the test;
+       the claim that pass 3 tests what the derivative's function relies on
+       did not hold.
+     - medium
+     - Claim narrowed to the array and the BIST port; the function's inputs
+       are listed as untested in production.
+     - None (a limit of the test).
+   * - MT-10
+     - Two bits of one word with indices of equal parity never hold different
+       values, so their coupling escapes (240 of 496 pairs at 32 bits); the
+       datasheet does give a bit map, which is self-inconsistent.
+     - medium
+     - Claim narrowed to pairs of opposite parity; the datasheet's map is
+       cited with the reason it is not used. No further backgrounds in this
+       release.
+     - Memory fault of kind coupling between an even and an odd bit. Same-
+       parity coupling listed as not covered.
+   * - MT-11
+     - SRAM engine, Clocking, Clock tree and the derivative's ties still had
+       the BIST inputs tied off.
+     - medium
+     - Fixed in those sections.
+     - None (text).
+   * - MT-12
+     - ``ctr_pair`` differs from ``ctr`` in the memory test's registers, and
+       ID cannot tell the organizations apart.
+     - medium
+     - Fixed: MBIST_STATUS gives ``NUM_MACROS`` and the word width; the
+       differences are stated. ID is unchanged, since every run reads it.
+     - Bench part mbist in both organizations reads MBIST_STATUS.
+   * - MT-13
+     - The test's power and IR drop were neither estimated nor checked: about
+       25 mW more at 142 MHz from the typical Liberty.
+     - medium
+     - Estimate added; a sign-off power and static-drop run on the activity
+       of a bench run with a whole test gives the figures.
+     - Sign-off power and drop run on the memory test's activity.
+   * - MT-14
+     - The 160 MHz test time used 6.24 ns.
+     - low
+     - Fixed: 44.87 us at 6.25 ns.
+     - None (text).
+   * - MT-15
+     - The crossings' bound was restated as 7.04 ns in every mode, against
+       6.25 ns in the 160 MHz grade's constraints.
+     - low
+     - Fixed: the section refers to Crossings.
+     - None (text).
+   * - MT-16
+     - The area share of 4.6% could not be reproduced.
+     - low
+     - Fixed: 5.9% of run 27's synthesized cell area with scan flops.
+     - None (text).
+   * - MT-17
+     - The floorplan distances did not match the outlines (976 um to the
+       farthest BIST pin, not about 800 um; no measure gave 1.7 mm).
+     - low
+     - Fixed: the computed distances of each layout are quoted.
+     - Layout record: worst path from the sequencer to a port.
+   * - MT-18
+     - DONE was said to load only at a start and a failure; ``A_BIST_DIN``
+       and ``A_BIST_BM`` were said to come straight from flip-flops.
+     - low
+     - Fixed wording.
+     - None (text).
