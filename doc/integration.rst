@@ -891,6 +891,20 @@ Each mode also holds two ports constant by ``set_case_analysis``.
      - every flip-flop takes its scan input, and the resets bypass their
        synchronizers
 
+The memory test of release 1.7 adds no exception. Its start is a
+configuration transfer, and its status and results pass
+``u_apb.u_status.hold_*`` with the rest of the status, so the rows above
+cover both of its crossings. Its paths inside ``clk_dsp`` are timed in one
+cycle at the grade's clock: from the sequencer's output register to every
+port register, and from each check to the status holding register. Its
+``A_BIST_*`` inputs are timed at ``A_BIST_CLK``. The macro's Liberty gives
+``A_BIST_EN`` no check, so its path ends at the pin untimed. That is no
+exception: ``A_BIST_EN`` is static for the whole test, with two quiet edges
+each side, and the assertion in each SRAM wrapper is its check. In
+``shift`` the case analysis of ``test_mode`` at 1 holds ``A_BIST_EN`` at 0.
+The number of excepted endpoints of release 1.7 is given by the run record
+of release 1.7.
+
 Sign-off runs 28 and 28g each counted 14 exceptions over the two modes of
 their grade on run 27's layout, the ten above and the four case analyses, as
 runs 23 and 23g did on release 1.2's. Each found a reason beside every
@@ -1023,7 +1037,8 @@ eco_scan_flush``, 08e76ce).
        gate, so every gated clock runs during shift.
    * - ``test_mode``
      - 1 bypasses both reset synchronizers, so ``rst_n`` reaches the
-       flip-flops directly. Set to 1 in ``shift``.
+       flip-flops directly, and holds ``A_BIST_EN`` of every SRAM at 0.
+       Set to 1 in ``shift``.
    * - ``rst_n``
      - held at 1 while the chains shift
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
@@ -1037,35 +1052,268 @@ In ``func``, ``scan_en`` and ``test_mode`` must be 0.
 SRAM BIST
 ---------
 
+From release 1.7 the block tests its SRAMs itself. A memory built-in
+self-test (MBIST) drives each macro's BIST port, and the chip's test
+controller starts it and reads its result over APB. The test adds no pin,
+mode or constraint file: the ports, the pin order, the modes and the
+constraint files of the sections above stay as they are. Callirrhoe-CTR
+ports and registers, section Memory test, gives the registers and the
+outcome of every request, and Callirrhoe-CTR carrier and timing recovery:
+plan, section Memory test, the algorithm, the units and the timing inside
+the block. This section was written from the plan before the test's RTL.
+
+Up to release 1.6 the BIST inputs were tied to 0, ``A_BIST_EN`` among them,
+and the chip had no BIST access to the SRAMs through the block's pins. The
+layouts whose figures these notes give (runs 27, 37 and 48) are of that
+kind.
+
+Pins of each SRAM
+~~~~~~~~~~~~~~~~~
+
 Each SRAM sits behind the wrapper ``ctr_sram`` (instance
-``g_sram[c].u_sram.u_macro``). Its built-in self-test port is tied off inside
-the block and does not reach the boundary.
+``g_sram[c].u_sram.u_macro``). The wrapper's port register ``u_port``
+(``ctr_mbist_port``, ``WIDTH`` 32) drives the BIST port, on commands from
+the sequencer ``u_mbist``. No BIST pin reaches the block's boundary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 18 46
+   :widths: 36 26 38
 
    * - SRAM pin
-     - tie
+     - driver
      - note
+   * - ``A_CLK``
+     - ``clk_dsp``
+     - a sink of the ``clk_dsp`` tree
+   * - ``A_BIST_CLK``
+     - the net that drives ``A_CLK``
+     - a second sink of the ``clk_dsp`` tree; the macro runs on one clock
+       whichever port it takes
    * - ``A_BIST_EN``
-     - 0
-     - functional port selected
-   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
-     - 0
-     -
-   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
-     - 0
-     -
+     - a flip-flop of ``u_port``, through an AND gate with ``!test_mode``
+     - 1 selects the BIST port. 1 only from edge *A* + 7 to edge *E* of a
+       test; held at 0 while ``test_mode`` is 1
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``
+     - flip-flops of ``u_port``
+     - ``A_BIST_WEN`` and ``A_BIST_REN`` are never 1 together
+   * - ``A_BIST_DIN``, ``A_BIST_BM``
+     - gates after flip-flops of ``u_port``
+     - data and bit mask expanded from the command's even and odd bits
+   * - ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``
+     - the engine's input registers
+     - the function's port
    * - ``A_DLY``
-     - 1
+     - tie 1
      - required by the macro
    * - ``A_BM``
-     - all ones
-     - every bit written
+     - tie, all ones
+     - every bit written by the function
 
-The chip therefore has no BIST access to these SRAMs through the block's pins.
-The scan chains cover the registers around each SRAM, not its array.
+The datasheet allows no read, write or write-through in the cycle before and
+the cycle after a change of ``A_BIST_EN``. The sequencer keeps two quiet
+edges on each side of each change, with ``A_MEN`` and ``A_BIST_MEN`` at 0.
+An assertion in each SRAM wrapper checks this at every edge of every bench
+run in which ``test_mode`` is 0. The test reads each word through the
+engine's capture register ``u_acq.capture[c]``, so ``A_DOUT`` keeps its one
+load.
+
+Sequence
+~~~~~~~~
+
+The chip's test controller runs the test in mode ``func`` (``scan_en`` and
+``test_mode`` 0), with ``clk_dsp`` at its grade's period, ``pclk`` running
+and ``rst_n`` released. The channelizer may send traffic meanwhile.
+
+1. Read ``CTRL`` (0x000) until bit 0 reads 0: no configuration transfer is
+   pending.
+2. Write 0x00000001 to ``MBIST_CTRL`` (0x300): ``START`` = 1. A response
+   with ``apb_pslverr`` 1 means that a transfer was pending and nothing
+   started; go back to step 1.
+3. Wait for the test's duration (below).
+4. Read ``MBIST_STATUS`` (0x304) until ``BUSY`` (bit 0) reads 0 and
+   ``DONE`` (bit 1) reads 1. A read right after the start returns ``BUSY``
+   1 and ``DONE`` 0, never the previous test's ``DONE``.
+5. Check ``IGNORED`` (bit 3). A 1 means that the start found a test running
+   and began none; the result is that earlier test's. Start again at step 1.
+6. Read ``FAIL`` (bit 2) and ``FAIL`` of macro m (bit 8 + m), and read
+   ``MBIST_RESULT[m]`` (0x340 + 4m) for m = 0 to ``NUM_MACROS`` - 1.
+
+``NUM_MACROS`` (bits 19:16) and the word width (bit 20) tell the
+organization: 6 and 0 in ``ctr`` and ``ctr_compact``, 3 and 1 in
+``ctr_pair``. A passed test reads ``MBIST_STATUS`` = 0x00060002 in ``ctr``
+and ``ctr_compact`` (0x00130002 in ``ctr_pair``) and every
+``MBIST_RESULT[m]`` = 0.
+
+Duration
+~~~~~~~~
+
+The test takes 7,179 ``clk_dsp`` cycles from edge *A* of its start to its
+end: 50.54 us at 7.04 ns (142 MHz grade) and 44.87 us at 6.25 ns (160 MHz
+grade), in every layout and whatever the traffic. The crossings add to it.
+Edge *A* comes 2 to 3 ``clk_dsp`` periods after the ``pclk`` edge that
+completes the ``START`` write, or 4 where a synchronizer resolves late. The
+end reaches ``MBIST_STATUS`` within about 10 ``pclk`` cycles (200 ns). A
+first read 50.8 us (142 MHz grade) or 45.1 us (160 MHz grade) after the
+write returns ``DONE`` 1. The test runs only in mode ``func``.
+
+Reading a failure
+~~~~~~~~~~~~~~~~~
+
+``FAIL`` of macro m and ``MBIST_RESULT[m]`` bit 15 say that macro m failed.
+``MBIST_RESULT[m]`` gives its first failing read in the order of the test:
+
+* bits 7:0, the word address of that read, 0 to 255;
+* bits 13:8, the lowest bit of that read's word that differs from the
+  expected word, 0 to 31 (0 to 63 in ``ctr_pair``);
+* bit 14, 1 if more than one bit of that read differs.
+
+Later failures of the macro are not recorded, and the result gives neither
+the pass nor the element of the failing read, nor the expected word.
+Address and bit are the macro's logical address and data bit (``A_ADDR``,
+``A_DOUT``); these notes give no bit-cell map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 37 37
+
+   * - m
+     - ``MBIST_RESULT[m]``
+     - macro in ``ctr`` and ``ctr_compact``
+     - macro in ``ctr_pair`` (channels in bits 31:0, 63:32)
+   * - 0
+     - 0x340
+     - ``g_sram[0].u_sram.u_macro`` (channel 0)
+     - ``g_pair.u_sram.g_macro[0].u_pair.u_macro`` (0, 1)
+   * - 1
+     - 0x344
+     - ``g_sram[1].u_sram.u_macro`` (channel 1)
+     - ``g_pair.u_sram.g_macro[1].u_pair.u_macro`` (2, 3)
+   * - 2
+     - 0x348
+     - ``g_sram[2].u_sram.u_macro`` (channel 2)
+     - ``g_pair.u_sram.g_macro[2].u_pair.u_macro`` (4, 5)
+   * - 3
+     - 0x34C
+     - ``g_sram[3].u_sram.u_macro`` (channel 3)
+     - none; unmapped
+   * - 4
+     - 0x350
+     - ``g_sram[4].u_sram.u_macro`` (channel 4)
+     - none; unmapped
+   * - 5
+     - 0x354
+     - ``g_sram[5].u_sram.u_macro`` (channel 5)
+     - none; unmapped
+
+The table holds at ``NUM_CH`` 6, the layouts' channel count. The 256x32
+macros stand as Callirrhoe-CTR carrier and timing recovery: plan, section
+Floorplan, SRAM rows, places them, and the 256x64 macros as section SRAMs
+of the memory derivative gives.
+
+Coverage
+~~~~~~~~
+
+The test runs three passes over every word of every macro, 28 operations a
+word: March C- on a checkerboard background, March C- on a solid background,
+and a bit-mask pass. It covers the array and the BIST port:
+
+* stuck-at cells, transition faults and address decoder faults (two
+  addresses aliased, or an address that reaches no word);
+* idempotent and inversion coupling between cells of different words;
+* coupling between two bits of one word whose indices differ in parity
+  (the checkerboard pass);
+* the BIST port's bit mask: each bit is seen kept at 0 and at 1 by a masked
+  write, and written to 0 and to 1 by an unmasked one.
+
+It does not cover:
+
+* the function's own macro inputs (``A_BM``, ``A_ADDR``, ``A_DIN``,
+  ``A_MEN``, ``A_WEN``, ``A_REN``, and the derivative's merge gates before
+  them). With ``A_BIST_EN`` at 1 the macro ignores them. The function's
+  bench runs cover them; in production they are not tested;
+* coupling between two bits of one word whose indices have equal parity
+  (bits 0 and 2, for example): every pattern of the test gives them equal
+  values;
+* the physical layout of the array. The datasheet's address scrambling and
+  bit translation do not fit the 256x32 organization (six row bits from
+  ``ADDR[8:2]`` of an 8-bit address), so the test does not use them, and
+  its checkerboard is a logical one;
+* data retention: the operations follow one another every cycle with no
+  pause;
+* the macro's internal clock multiplexer between ``A_CLK`` and
+  ``A_BIST_CLK``, for which the datasheet's statement that the BIST port
+  has the function's timing stands in.
+
+The macro has no repair or redundancy pin, so a chip's repair flow has
+nothing to program for this block. The scan chains cover the registers
+around each SRAM, not its array.
+
+Scan and the test
+~~~~~~~~~~~~~~~~~
+
+``test_mode`` 1 holds ``A_BIST_EN`` at 0, so scan shift and capture never
+switch a macro to its BIST port. The function port sees the chain data
+there, as up to release 1.6, and the array content after scan is undefined.
+The test's first element writes every word, and the function clears every
+word before it reads it. The test's flip-flops are on the ``clk_dsp``
+chains, and the shift overwrites the test's state and status. A result read
+after scan is therefore void, and so is a test during which ``scan_en`` or
+``test_mode`` was 1. The controller releases ``rst_n`` after scan and runs
+the test again in mode ``func``. The chain lengths of release 1.7 are given
+by the run record of release 1.7.
+
+The function during the test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps working during the test. Every interpolant leaves with its
+usual latency. QAM channels in ``TRACK`` and VSB channels keep tracking.
+QAM channels that are acquiring (``START``, ``CLEAR``, ``SWEEP``, ``PEAK``)
+wait in ``START`` with their carrier at 0 and begin a new acquisition when
+the test ends, so their acquisition time counts from the end of the test
+(Callirrhoe-CTR ports and registers, section Memory test, The function
+during the test).
+
+Power and timing of the test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test's figures of power and timing follow from the layout and sign-off
+runs of release 1.7. Before layout the plan estimates them from the macros'
+Liberty (Callirrhoe-CTR carrier and timing recovery: plan, section Memory
+test, Power and Floorplan):
+
+* During the test every macro performs one operation a cycle, half reads and
+  half writes. Six 256x32 take about 25 mW at 142 MHz and 28.5 mW at
+  160 MHz, three 256x64 about 24 and 27 mW (typical Liberty, 1.20 V, 25 C),
+  on top of the workload's power. While no test runs the test's clocks
+  stop, and the workload's power may rise by at most 2% over release 1.6's.
+* The test's logic is about 1,900 cells and 36,000 um2 in ``ctr`` and
+  ``ctr_compact``, and about 1,500 cells and 28,000 um2 in ``ctr_pair``.
+  The outlines stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - power during the test, 142 and 160 MHz, each layout
+     - given by the run record of release 1.7
+   * - IR drop during the test, each rail, against the 3% limit
+     - given by the run record of release 1.7
+   * - power and IR drop of the workload with the test idle
+     - given by the run record of release 1.7
+   * - worst path from the sequencer to a port register
+     - given by the run record of release 1.7
+   * - skew between the ``A_CLK`` and ``A_BIST_CLK`` pins of each macro
+     - given by the run record of release 1.7
+   * - cells and area of the test
+     - given by the run record of release 1.7
+
+Sign-off timing covers the setup and hold of every ``A_BIST_*`` input but
+``A_BIST_EN`` at ``A_BIST_CLK``, and the test's read path as the function's
+path, from ``A_CLK`` through ``A_DOUT`` into ``u_acq.capture[c]``. The
+macro's Liberty gives ``A_BIST_EN`` no check. Section Timing exceptions
+gives the rest.
 
 Spare cells
 ===========
@@ -1549,7 +1797,10 @@ registers of Callirrhoe-CTR ports and registers, and the sections
 Constraints by mode, Timing exceptions, Port budgets, Drivers and loads,
 Reset, Test (ports, modes and use), SRAM BIST, Latencies (the cycle counts)
 and Carrier acquisition. The clock gates and their enables of section Power,
-Clock gates are RTL and hold too. Runs 38 and 38g also counted 14
+Clock gates are RTL and hold too. From release 1.7 the shared RTL carries
+the memory test, and ``ctr_compact`` has it with the macros, instance names
+and register values of block ``ctr`` (section SRAM BIST). Runs 38 and 38g
+also counted 14
 exceptions over the two modes of each grade, on 14,738 excepted endpoints of
 29,484, with the largest ``set_max_delay`` at 7.04 ns (run 38) and 6.25 ns
 (run 38g), as runs 28 and 28g did. Their bench measured an output latency of
@@ -1827,50 +2078,80 @@ At placement no cell lies within 10 um of a macro
 Ties and the chip's memory test
 -------------------------------
 
-Each macro sits behind the wrapper ``ctr_sram_pair``. Its built-in
-self-test port is tied off inside the block and does not reach the
-boundary, as in block ``ctr`` (section SRAM BIST). The bit mask differs from
-the block's: it selects the half of the channel that writes. In run 48's
-final netlist an ``sg13g2_tielo`` drives each of the 141 bits of the BIST
-inputs of each macro and an ``sg13g2_tiehi`` drives its ``A_DLY``.
+Each macro sits behind the wrapper ``ctr_sram_pair``. From release 1.7 the
+memory test drives its BIST port as in block ``ctr`` (section SRAM BIST),
+through the wrapper's ``u_port`` (``ctr_mbist_port``) with ``WIDTH`` 64.
+The function's bit mask differs from the block's: it selects the half of
+the channel that writes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 42
+   :widths: 36 26 38
 
    * - SRAM pin
-     - tie or source
+     - driver
      - note
+   * - ``A_CLK``, ``A_BIST_CLK``
+     - ``clk_dsp``, one net
+     - two sinks of the ``clk_dsp`` tree
    * - ``A_BIST_EN``
-     - 0
-     - functional port selected
-   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
-     - 0
+     - a flip-flop of ``u_port``, through an AND gate with ``!test_mode``
+     - 1 selects the BIST port; held at 0 while ``test_mode`` is 1
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``
+     - flip-flops of ``u_port``
      -
-   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
-     - 0
-     -
+   * - ``A_BIST_DIN``, ``A_BIST_BM``
+     - gates after flip-flops of ``u_port``
+     - 64 bits each
+   * - ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``
+     - the merge of the two channels' input registers
+     - the function's port
    * - ``A_DLY``
-     - 1
+     - tie 1
      - the datasheet's setting: tie to 1
    * - ``A_BM[31:0]``, ``A_BM[63:32]``
      - the low and the high channel's write enable
      - a write changes its channel's half only
 
-For a chip's memory test this means:
+Up to release 1.6 the BIST inputs were tied to 0: in run 48's final netlist
+an ``sg13g2_tielo`` drives each of the 141 bits of the BIST inputs of each
+macro and an ``sg13g2_tiehi`` drives its ``A_DLY``. The chip's memory test
+controller could not reach the three macros, and the arrays were reached
+only through the function.
 
-* The block brings out no BIST port. The chip's memory test controller
-  cannot reach the three macros.
-* The arrays are reached only through the function. A channel's ``CLEAR``
-  pass writes 0 into every word of its sweep in its half. Its ``SWEEP``
-  passes read each word and write back the word plus the dwell's metric.
-  Its ``PEAK`` pass reads each word.
-* No register reads an SRAM word. A word reaches the ports only through the
-  peak index ``PEAK[c]`` and the carrier that it seeds.
+For a chip's memory test from release 1.7 this means:
+
+* The chip's test controller runs the sequence of section SRAM BIST. The
+  derivative has three macros: ``MBIST_STATUS`` reads 0x00130000 after
+  reset (``NUM_MACROS`` 3, bit 20 set for 64-bit words) and 0x00130002
+  after a passed test. ``MBIST_RESULT[0]`` to ``MBIST_RESULT[2]`` lie at
+  0x340 to 0x348; 0x34C to 0x354 are unmapped.
+* The test takes 7,179 ``clk_dsp`` cycles, as in block ``ctr``: 50.54 us at
+  7.04 ns and 44.87 us at 6.25 ns, plus the crossings.
+* Macro m is ``g_pair.u_sram.g_macro[m].u_pair.u_macro``. The lowest
+  failing bit ranges over 0 to 63. Bits 0 to 31 lie in the low channel's
+  half and bits 32 to 63 in the high channel's (section Word layout).
+* The test reads the macro word through the two channels' capture
+  registers, ``{capture[high], capture[low]}`` by the channel map, so
+  ``A_DOUT`` keeps its one load. At ``NUM_CH`` 5 the high half of macro 2
+  has no capture register, and only its bits 31:0 are compared. The layout
+  is built at ``NUM_CH`` 6.
+* The merge gates (the OR of the enables, the address select and the bit
+  mask's halves) are not reached by the test, nor is the macro's function
+  port. The function's bench runs cover them; in production they are not
+  tested.
 * The datasheet lists no repair or redundancy pin, and the macro has no
   repair. A chip's repair flow has nothing to program for this block.
-* With ``A_BIST_EN`` tied to 0, the datasheet's rule for the cycles around
-  a change of ``A_BIST_EN`` never applies.
+* The sequencer keeps two quiet edges on each side of each change of
+  ``A_BIST_EN``, as the datasheet asks. The assertion in ``ctr_sram_pair``
+  checks them in every bench run in which ``test_mode`` is 0.
+* No register reads an SRAM word. A word reaches the ports only through
+  the peak index ``PEAK[c]`` and the carrier that it seeds, and the test's
+  result only through ``MBIST_STATUS`` and ``MBIST_RESULT[m]``.
+* The plan estimates the test's power at about 24 mW at 142 MHz and 27 mW
+  at 160 MHz on top of the workload's (three 256x64, typical Liberty,
+  before layout). The derivative's figures of power, IR drop and timing
+  during the test are given by the run record of release 1.7.
 * The scan chains cover the registers around each macro, not its array.
 
 Word layout
@@ -2157,7 +2438,9 @@ Constraints by mode, Timing exceptions, Port budgets, Drivers and loads,
 Reset, Test (ports, modes and use), Latencies (the cycle counts) and
 Carrier acquisition. The clock gates and their enables of section Power,
 Clock gates are RTL and hold too; run 48 has 41 clock gates. Section SRAM
-BIST does not hold: section Ties and the chip's memory test replaces it.
+BIST holds from release 1.7 for the sequence, the duration, the coverage,
+scan and the test's timing; section Ties and the chip's memory test gives
+the derivative's macros, register values and bit ranges.
 
 Runs 49 and 49g counted 14 exceptions over the two modes of each grade, on
 14,738 excepted endpoints of 29,802, with the largest ``set_max_delay`` at

@@ -160,7 +160,8 @@ when ``rst_n`` falls.
      - in
      - --
      - --
-     - bypasses the reset synchronizers
+     - bypasses the reset synchronizers; holds the ``A_BIST_EN`` input of
+       every SRAM at 0 (see Memory test)
    * - ``scan_in``
      - 9
      - in
@@ -349,8 +350,8 @@ the captured ``apb_pslverr`` is 0 and ``apb_paddr[11:2]`` equals
      - hold the values of the last capture edge
    * - ``apb_pslverr`` = 1
      - judged at the capture edge: unmapped address, write to a read-only
-       register, or write to ``CTRL`` with any data while a transfer is
-       pending; the access has no other effect
+       register, or write to ``CTRL`` or ``MBIST_CTRL`` with any data while a
+       transfer is pending; the access has no other effect
    * - write data
      - ``apb_pwdata`` at the completing edge
    * - byte address
@@ -374,11 +375,14 @@ Bench runs of these cases, below.
 A write starts a configuration transfer only if ``apb_paddr[11:2]`` names
 ``CTRL`` at its capture edge and at its completing edge, the captured
 ``apb_pslverr`` is 0, ``apb_pwrite`` is 1 at the completing edge and
-``apb_pwdata[1:0]`` there is not 00. The pending check takes pending as it
+``apb_pwdata[1:0]`` there is not 00. A write to ``MBIST_CTRL`` starts one
+under the same conditions, with ``apb_pwdata[0]`` 1 at the completing edge
+(see Memory test). The pending check takes pending as it
 stands just before the capture edge. It is part of the captured response
 only where ``apb_pwrite`` is 1 at the capture edge too (see Other moves).
 Pending cannot rise between the capture edge and the completing edge,
-because only a completing ``CTRL`` write starts a transfer.
+because only a completing ``CTRL`` or ``MBIST_CTRL`` write starts a
+transfer.
 
 Write with a moved address
 --------------------------
@@ -387,12 +391,12 @@ A write whose word address (``apb_paddr[11:2]``) at the completing edge
 differs from ``setup_word``, which APB3 forbids, writes nothing. It changes
 no register and starts no configuration transfer. Its ``apb_pslverr`` is the
 response captured from the setup phase's address: 1 where that address
-gives an error (unmapped, read-only, or ``CTRL`` while a transfer is
-pending), and 0 for a writable address. A moved write whose setup address is
+gives an error (unmapped, read-only, or ``CTRL`` or ``MBIST_CTRL`` while a
+transfer is pending), and 0 for a writable address. A moved write whose setup address is
 writable therefore completes with ``apb_pslverr`` = 0 and is lost. No status
 bit or count records it. Software can find it only by reading the register
-back. A write moved between ``CTRL`` and another register starts no
-transfer. The access phase's address reaches no output.
+back. A write moved between ``CTRL`` or ``MBIST_CTRL`` and another register
+starts no transfer. The access phase's address reaches no output.
 
 The response cannot follow the access phase's address. The bank has no wait
 states, so that address is first present at the completing edge, where the
@@ -484,13 +488,15 @@ or moves ``apb_pwdata``.
      - The transfer returns the read data and the response of a read: 1 at an
        unmapped address, where nothing is written, and 0 at every mapped
        address. The write then lands if the word address holds, at a
-       writable register or ``CTRL``. A read-only register keeps its value.
-       A ``CTRL`` write set up in this way while a transfer is pending is
-       not refused and starts a second transfer (Design review findings,
-       Other weaknesses).
+       writable register, ``CTRL`` or ``MBIST_CTRL``. A read-only register
+       keeps its value. A ``CTRL`` write set up in this way while a transfer
+       is pending is not refused and starts a second transfer (Design review
+       findings, Other weaknesses). An ``MBIST_CTRL`` write is judged as a
+       ``CTRL`` write is, so one set up in this way while a transfer is
+       pending starts a second transfer too.
    * - ``apb_pwdata`` moves
      - The data at the completing edge is written. For ``CTRL`` its bits
-       [1:0] there decide the transfer.
+       [1:0] there decide the transfer, for ``MBIST_CTRL`` its bit [0].
    * - ``apb_psel`` falls in the access phase
      - No transfer completes and nothing is written. ``apb_prdata`` and
        ``apb_pslverr`` hold.
@@ -648,11 +654,37 @@ Register map
      - RO
      - 0
      - peak index of channel c, c = 0 to ``NUM_CH`` - 1
+   * - 0x300
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - memory test start
+   * - 0x304
+     - ``MBIST_STATUS``
+     - RO
+     - 0x00060000; 0x00130000 in ``ctr_pair``
+     - memory test state, failing macros and memory organization
+   * - 0x340 + 4m
+     - ``MBIST_RESULT[m]``
+     - RO
+     - 0
+     - first failure of macro m, m = 0 to ``NUM_MACROS`` - 1
+
+``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_RESULT[m]`` come with the memory
+test of release 1.7 (see Memory test). ``NUM_MACROS`` is the number of SRAM
+macros: ``NUM_CH`` in block ``ctr`` and its derivative ``ctr_compact``, which
+hold one 256x32 macro a channel, and (``NUM_CH`` + 1) / 2 in the memory
+derivative ``ctr_pair``, which holds one 256x64 macro for two channels
+(Callirrhoe-CTR integration notes, section Memory derivative ctr_pair). At
+``NUM_CH`` = 6 it is 6 and 3. ``MBIST_STATUS`` resets to ``NUM_MACROS`` << 16
+in ``ctr`` and ``ctr_compact`` and to ``NUM_MACROS`` << 16 | 1 << 20 in
+``ctr_pair``. Every other register is the same in the three layouts.
 
 Every other address is unmapped, including 0x00C and ``TSTEP[c]``,
 ``TGAIN[c]``, ``VSTART[c]`` and ``PEAK[c]`` for c of ``NUM_CH`` or more
 (0x058, 0x05C, 0x078, 0x07C, 0x0B8, 0x0BC, 0x0D8 and 0x0DC at ``NUM_CH`` =
-6). An access to any of them
+6), 0x308 to 0x33C, and ``MBIST_RESULT[m]`` for m of ``NUM_MACROS`` or more
+(0x34C to 0x354 in ``ctr_pair`` at ``NUM_CH`` = 6). An access to any of them
 returns ``apb_pslverr`` = 1 and read data 0.
 
 Fields
@@ -679,7 +711,8 @@ transfer).
      - W1, R
      - 0
      - write 1: start a transfer that loads the active configuration and
-       restarts channels. Reads 1 while any transfer is pending.
+       restarts channels. Reads 1 while any transfer is pending, a memory
+       test's start included.
    * - ``CTRL``
      - [1]
      - ``CLEAR_ERR``
@@ -858,11 +891,94 @@ transfer).
      - R
      - 0
      - sweep step of the last peak search
+   * - ``MBIST_CTRL``
+     - [0]
+     - ``START``
+     - W1
+     - 0
+     - write 1: start a transfer with the command ``MEMTEST``, which starts
+       the memory test. Reads 0.
+   * - ``MBIST_STATUS``
+     - [0]
+     - ``BUSY``
+     - R
+     - 0
+     - 1 from edge *A* of a start that begins a test to the test's end
+       (edge *E*). Reads 1 while the start flag is set.
+   * - ``MBIST_STATUS``
+     - [1]
+     - ``DONE``
+     - R
+     - 0
+     - 1 from the end of a test to the next start that begins a test, or
+       reset. Reads 0 while the start flag is set.
+   * - ``MBIST_STATUS``
+     - [2]
+     - ``FAIL``
+     - R
+     - 0
+     - 1 once any macro has failed in the test
+   * - ``MBIST_STATUS``
+     - [3]
+     - ``IGNORED``
+     - R
+     - 0
+     - set by a start that finds a test running, cleared by a start that
+       begins a test
+   * - ``MBIST_STATUS``
+     - [8+m]
+     - ``FAIL`` of macro m
+     - R
+     - 0
+     - 1 once macro m has failed in the test
+   * - ``MBIST_STATUS``
+     - [19:16]
+     - ``NUM_MACROS``
+     - R
+     - 6; 3 in ``ctr_pair``
+     - number of SRAM macros; the reset column gives it at ``NUM_CH`` = 6
+   * - ``MBIST_STATUS``
+     - [20]
+     - word width
+     - R
+     - 0; 1 in ``ctr_pair``
+     - 0 for 32-bit words (``ctr``, ``ctr_compact``), 1 for 64-bit words
+       (``ctr_pair``)
+   * - ``MBIST_RESULT[m]``
+     - [7:0]
+     - first failing address
+     - R
+     - 0
+     - address of macro m's first failing read
+   * - ``MBIST_RESULT[m]``
+     - [13:8]
+     - lowest failing bit
+     - R
+     - 0
+     - lowest bit index at which that read differs from the expected word,
+       0 to 31 (0 to 63 in ``ctr_pair``)
+   * - ``MBIST_RESULT[m]``
+     - [14]
+     - more than one bit
+     - R
+     - 0
+     - 1 if that read differs in more than one bit
+   * - ``MBIST_RESULT[m]``
+     - [15]
+     - ``FAIL`` of macro m
+     - R
+     - 0
+     - as ``MBIST_STATUS`` [8+m]
 
 Bits for channels ``NUM_CH`` and above (``MODE`` [7:6] and [15:14], ``STATUS``
 [15:14], ``ACQ`` [23:18] at ``NUM_CH`` = 6) read 0 and ignore writes. A
 ``CTRL`` write with bits [1:0] both 0 while no transfer is pending completes
 without error and does nothing. Bits [31:2] of a ``CTRL`` write are ignored.
+Bits of macros ``NUM_MACROS`` and above in ``MBIST_STATUS`` read 0
+(``MBIST_STATUS`` [13:11] in ``ctr_pair`` at ``NUM_CH`` = 6). An
+``MBIST_CTRL`` write with bit [0] 0 while no transfer is pending completes
+without error and does nothing. Bits [31:1] of an ``MBIST_CTRL`` write are
+ignored.
 
 Settings by clock rate
 ----------------------
@@ -1376,10 +1492,10 @@ whole, at one edge (edge *A*).
      - edge
      - action
    * - ``pclk``
-     - *P*, completes the ``CTRL`` write
+     - *P*, completes the ``CTRL`` or ``MBIST_CTRL`` write
      - configuration registers copied into the holding register; request
        toggles; ``CTRL[0]`` reads 1; with ``APPLY``, the ``MODE`` restart
-       bits clear
+       bits clear; with ``MEMTEST``, the start flag is set
    * - ``clk_dsp``
      - first edge after *P*
      - request enters the first synchronizer stage
@@ -1389,8 +1505,9 @@ whole, at one edge (edge *A*).
    * - ``clk_dsp``
      - third edge after *P* (edge *A*)
      - with ``APPLY``: active configuration loaded, channels restarted; with
-       ``CLEAR_ERR``: tag-error count and sticky bit cleared; acknowledge
-       toggles
+       ``CLEAR_ERR``: tag-error count and sticky bit cleared; with
+       ``MEMTEST``: memory test started, or ``IGNORED`` set if a test runs;
+       acknowledge toggles
    * - ``pclk``
      - second edge after *A*
      - acknowledge has passed two stages; the transfer is no longer pending
@@ -1406,7 +1523,10 @@ count.
 
 A write of 1 to ``CLEAR_ERR`` alone starts a transfer with the same timing.
 It loads no configuration, restarts no channel and leaves the ``MODE``
-restart bits as they are.
+restart bits as they are. A write of 1 to ``MBIST_CTRL.START`` starts a
+transfer with the command ``MEMTEST`` alone, with the same timing and the
+same rules. It too loads no configuration, restarts no channel and leaves
+the restart bits as they are (see Memory test).
 
 Every stage reads the active configuration directly. Stage *k* of a sample
 with edge 0 at *a* uses the new configuration if *a* + *k* - 1 >= *A*.
@@ -1474,10 +1594,12 @@ sweep before the sweep reads it, so such a write never reaches a metric.
 Status crossing
 ===============
 
-``STATUS``, ``ERRCOUNT``, ``ACQ`` and ``PEAK[c]`` read a ``pclk`` copy of
-the status. The ``clk_dsp`` domain updates a channel's state, lock bit and
-peak index at edge 8 of each sample that is not stale, and the tag-error
-count and sticky bit at edge 1 of a tag error. A free-running request and
+``STATUS``, ``ERRCOUNT``, ``ACQ``, ``PEAK[c]``, ``MBIST_STATUS`` and
+``MBIST_RESULT[m]`` read a ``pclk`` copy of the status. The ``clk_dsp``
+domain updates a channel's state, lock bit and peak index at edge 8 of each
+sample that is not stale, the tag-error count and sticky bit at edge 1 of a
+tag error, and the memory test's status and results at the edges that
+Memory test gives. A free-running request and
 acknowledge pair, each through a two-stage synchronizer, snapshots all of
 them into a holding register at one ``clk_dsp`` edge and then loads the
 whole ``pclk`` copy at one ``pclk`` edge. One round takes 3 or 4 ``pclk``
@@ -1489,15 +1611,255 @@ edge. A read then returns it if its setup phase ends after the copy's edge.
 Each synchronizer that resolves one edge later adds up to one ``pclk``
 cycle. The figures measured are under Measured figures.
 
+Memory test
+===========
+
+From release 1.7 the block tests its SRAM arrays with a memory built-in
+self-test (MBIST) through each macro's BIST port. Software starts it with
+``MBIST_CTRL`` and reads its outcome in ``MBIST_STATUS`` and
+``MBIST_RESULT[m]``. The test adds no port and no mode. It runs in mode
+``func`` on every macro side by side, at the ``clk_dsp`` rate of the grade,
+while the function goes on as The function during the test gives. The
+algorithm, its coverage and the timing inside the block are in
+Callirrhoe-CTR carrier and timing recovery: plan, section Memory test. This
+section was written from that section before the test's RTL. No run has
+measured the test, and no bench part of release 1.6 drives it.
+
+Start
+-----
+
+A write of 1 to ``MBIST_CTRL.START`` starts a configuration transfer with
+the command ``MEMTEST`` alone, under the rules of Configuration transfer.
+The transfer loads no configuration, restarts no channel and leaves the
+``MODE`` restart bits set. It is pending from its completing edge *P* until
+its acknowledge returns, and ``CTRL[0]`` reads 1 while it is pending.
+``MBIST_CTRL`` always reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - write
+     - outcome
+   * - ``MBIST_CTRL`` with bit [0] 1, no transfer pending
+     - accepted: ``apb_pslverr`` 0; a ``MEMTEST`` transfer starts at *P*;
+       the start flag is set at *P*
+   * - ``MBIST_CTRL`` with any data while a transfer is pending (``APPLY``,
+       ``CLEAR_ERR`` or ``MEMTEST``)
+     - refused: ``apb_pslverr`` 1; no effect on the pending transfer or the
+       start flag
+   * - ``MBIST_CTRL`` with bit [0] 0, no transfer pending
+     - ``apb_pslverr`` 0; nothing happens
+   * - ``CTRL`` with any data while a ``MEMTEST`` transfer is pending
+     - refused: ``apb_pslverr`` 1; no effect
+   * - ``MBIST_STATUS`` or ``MBIST_RESULT[m]``
+     - write to a read-only register: ``apb_pslverr`` 1; no effect
+
+At edge *A* of the transfer the ``clk_dsp`` domain starts the test if
+``BUSY`` is 0 just before that edge. Otherwise it sets ``IGNORED``, and the
+running test, its timing and its results go on unchanged. A start whose edge
+*A* is the edge *E* at which a running test ends is therefore ignored.
+
+The start flag is a ``pclk`` register. It is set at the edge that completes
+an accepted ``START`` write, and cleared at the first load of the ``pclk``
+copy of the status whose snapshot was requested after that transfer's
+acknowledge arrived. That copy was taken after edge *A*. While the flag is
+set, ``MBIST_STATUS`` reads ``BUSY`` 1 and ``DONE`` 0, and its other bits as
+the copy gives them. A read of ``MBIST_STATUS`` after a ``START`` write
+therefore never returns the previous test's ``DONE``. ``FAIL``, ``IGNORED``,
+the bits ``FAIL`` of macro m and ``MBIST_RESULT[m]`` can still return the
+previous test's values while the flag is set. A read of ``MBIST_STATUS``
+with ``DONE`` 1 comes from a copy taken after edge *E*.
+
+Status and results
+------------------
+
+Every read of ``MBIST_STATUS`` and ``MBIST_RESULT[m]`` comes from the
+``pclk`` copy of the status crossing (see Status crossing).
+
+At edge *A* of a start that begins a test, ``BUSY`` becomes 1 and
+``DONE``, ``FAIL``, ``IGNORED``, the bits ``FAIL`` of macro m and every
+``MBIST_RESULT[m]`` become 0. At edge *E*, ``BUSY`` becomes 0 and ``DONE``
+1. The first failure of macro m is its first read, in the order of the
+test, whose word differs from the expected word. At it, ``MBIST_RESULT[m]``
+takes the read's address, the lowest bit index at which the word differs,
+bit [14] = 1 if it differs in more than one bit, and bit [15] = 1, and
+``MBIST_STATUS`` sets ``FAIL`` and ``FAIL`` of macro m. Later failures of
+that macro change nothing. The fields of a failure can appear while
+``BUSY`` is 1. After edge *E* they do not change until the next start that
+begins a test, or reset, so they are final in every read that follows a
+read of ``DONE`` 1.
+
+A test that passes leaves every ``MBIST_RESULT[m]`` at 0 and
+``MBIST_STATUS`` at its reset value with ``DONE`` set: 0x00060002 in
+``ctr`` and ``ctr_compact`` and 0x00130002 in ``ctr_pair``, at ``NUM_CH`` =
+6. ``IGNORED`` 1 with ``DONE`` 1 means that the last start found a test
+running: the results are that test's, and the ignored start began none.
+
+Macro m is the SRAM of channel m in ``ctr`` and ``ctr_compact``. In
+``ctr_pair`` it is the macro that holds channels 2m (bits 31:0) and 2m + 1
+(bits 63:32) at ``NUM_CH`` 6 and 5, and channels m and m + 2 at 4; at
+``NUM_CH`` 5 only bits 31:0 of macro 2 are compared. The address is the
+macro's word address, 0 to 255, and the bit index the bit of its data word.
+
+Timing at the ports
+-------------------
+
+Edges *A* and *E* are ``clk_dsp`` edges. *P* is the ``pclk`` edge that
+completes the ``START`` write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - edge
+     - seen at the ports and registers
+   * - *P*
+     - the write completes; ``CTRL[0]`` reads 1 and ``MBIST_STATUS`` reads
+       ``BUSY`` 1 and ``DONE`` 0 from the next transfer on
+   * - *A*, the third ``clk_dsp`` edge after *P*
+     - the test begins; QAM channels in acquisition are held from the
+       samples whose stage 7 lies at or after *A* (The function during the
+       test)
+   * - second ``pclk`` edge after *A*
+     - the transfer is no longer pending; ``CTRL[0]`` reads 0 from the next
+       setup phase
+   * - *A* + 10 to *A* + 7177
+     - the 7,168 test operations at the macros, one a cycle
+   * - *E* = *A* + 7179
+     - the test ends: ``BUSY`` 0, ``DONE`` 1, the last read's compare
+       registered; the hold of the QAM channels ends
+   * - within about 10 ``pclk`` cycles after *E*
+     - ``MBIST_STATUS`` reads ``BUSY`` 0 and ``DONE`` 1
+
+The test takes 7,179 ``clk_dsp`` cycles from edge *A* to edge *E*: 50.54 us
+at 7.04 ns (142 MHz grade) and 44.87 us at 6.25 ns (160 MHz grade), in both
+memory organizations. Edge *A* lies 2 to 3 ``clk_dsp`` periods after *P*,
+or 4 where the request's synchronizer resolves one edge late (see
+Configuration transfer). A status change at *E* reaches the ``pclk`` copy
+within 7 ``pclk`` cycles (140 ns) while every synchronizer resolves at its
+first edge, and each synchronizer that resolves one edge later adds up to
+one ``pclk`` cycle (see Status crossing). A read then returns it if its
+setup phase ends after the copy's edge, about 10 ``pclk`` cycles (200 ns)
+after *E* at the latest. A read of ``MBIST_STATUS`` that starts 50.8 us
+(142 MHz grade) or 45.1 us (160 MHz grade) after *P* thus returns ``DONE``
+1: 7,183 ``clk_dsp`` periods at most from *P* to *E*, and 10 ``pclk``
+cycles.
+
+The function during the test
+----------------------------
+
+A sample with edge 0 at *a* is held if *A* <= *a* + 6 < *E*, that is with
+edge 0 from *A* - 6 to *E* - 7, and if it belongs to a QAM channel whose
+``acq_state`` is ``START``, ``CLEAR``, ``SWEEP`` or ``PEAK`` (codes 0 to 3),
+or code 6 or 7. A held sample writes 0 to every carrier field, as a stale
+sample does (see Restart), starts no SRAM operation, and sets its channel's
+status state to ``START`` and lock bit to 0. Its peak index keeps its value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port or register
+     - during the test
+   * - ``out_i``, ``out_q``, ``out_tag``, ``out_valid``, ``out_sym``
+     - every interpolant of every channel, with its usual latency, order
+       and on-time alternation. A held channel's interpolants are derotated
+       with its carrier fields at 0, as in ``START``.
+   * - ``ACQ``
+     - 0 (``START``) for each held channel; the state as usual for every
+       other channel
+   * - ``STATUS``
+     - lock bit 0 for each held channel; as usual for every other channel
+       and for the tag-error sticky bit
+   * - ``PEAK[c]``
+     - unchanged for a held channel; as usual for every other channel
+   * - ``ERRCOUNT``
+     - as usual
+
+QAM channels in ``TRACK`` and VSB channels keep tracking, and every
+channel's timing loop runs. A held channel waits in ``START`` with its
+carrier at 0 until the test ends. Its first sample with edge 0 at *E* - 6 or
+later starts a new acquisition, as after a restart: ``CLEAR`` writes 0 to
+words 0 to ``KM1`` before the sweep adds into them, so the test's patterns
+never reach a metric. The sweep and the restart allowance of such a channel
+(see Software restart of a QAM channel) count from the end of the test;
+software counts them from the first read of ``MBIST_STATUS`` with ``DONE``
+1. An ``APPLY`` during the test takes effect at its edge *A* as usual. A QAM
+channel that it restarts enters ``START`` and waits there until the test
+ends.
+
+The last SRAM operation of the function before the test is at edge *A* + 5,
+and the first after it at edge *E* + 3. The macros take their BIST port from
+edge *A* + 7 to edge *E*.
+
+Edge cases
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - a start while a test runs
+     - the write is accepted and the transfer completes as usual; at its
+       edge *A*, ``IGNORED`` is set and the running test and its timing go
+       on unchanged. ``MBIST_STATUS`` reads ``BUSY`` 1 and ``DONE`` 0 until
+       that test ends, then ``DONE`` 1 and ``IGNORED`` 1 with that test's
+       results.
+   * - a start while a transfer is pending
+     - ``apb_pslverr`` 1; no effect
+   * - an ``APPLY`` or ``CLEAR_ERR`` while a test runs
+     - takes effect at its edge *A* as usual; the test goes on
+   * - ``rst_n`` falls during a test
+     - both domains reset at once: the test stops, the macros return to
+       their function port, and the status and results return to their
+       reset values (``MBIST_STATUS`` 0x00060000, 0x00130000 in
+       ``ctr_pair``; ``DONE`` 0). The word accessed at that edge can be left
+       corrupted; a later sweep's ``CLEAR`` overwrites it before the sweep
+       reads it. The test must be started again.
+   * - the ``pclk`` domain alone in reset during a test
+     - cannot occur: one domain is in reset alone only in the release
+       window (see Resets), and the ``rst_n`` before it stopped the test
+   * - a ``START`` write while the ``clk_dsp`` domain alone is in reset
+     - the transfer stays pending; the test begins at edge *A*, the third
+       active ``clk_dsp`` edge after both the write and the release
+   * - ``test_mode`` 1 during a test, with ``rst_n`` 1
+     - each macro's ``A_BIST_EN`` is held at 0, so the macros perform no
+       test operation while it lasts; the sequencer goes on, and a read in
+       that time compares the word that the macro last put out. The test
+       ends at *E*. Its result is void, whatever ``FAIL`` reads, and the
+       test must be started again in mode ``func``.
+   * - ``scan_en`` 1 during a test
+     - the flip-flops shift: the test's state, the macros' BIST inputs and
+       the status are lost. ``MBIST_STATUS`` and ``MBIST_RESULT[m]`` read
+       what the chains left. The result is void; after a reset the test
+       must be started again in mode ``func``.
+   * - scan shift and capture
+     - ``A_BIST_EN`` is held at 0 by ``test_mode``, so the macros stay on
+       their function port, whose inputs follow the chain data as in
+       release 1.6. The array content after scan is undefined; the test's
+       first element writes every word. A result read after scan is void.
+   * - a function SRAM operation and a test operation at one macro
+     - cannot meet: the function's last operation before the test is at
+       *A* + 5, the test's lie from *A* + 10 to *E* - 2, and the function's
+       next at *E* + 3
+   * - reads of ``MBIST_STATUS`` and ``MBIST_RESULT[m]`` in turn
+     - each read returns one whole copy, and two reads can come from
+       different copies (see Requests that meet). After a read of ``DONE``
+       1 the results are final.
+
 Resets
 ======
 
 ``rst_n`` is asserted asynchronously and clears both domains at once. The
 out ports, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` go to 0 without
-waiting for a clock edge. A pending configuration transfer is lost, and the
-configuration registers, the active configuration and the status return to
-their reset values. The SRAM contents are not reset. A channel's sweep clears
-the words it uses before it reads them.
+waiting for a clock edge. A pending configuration transfer is lost, a
+running memory test stops, and the configuration registers, the active
+configuration and the status return to their reset values. The SRAM
+contents are not reset. A channel's sweep clears the words it uses before it
+reads them, and the memory test writes every word before it reads it.
 
 Each domain releases the reset through its own two-stage synchronizer. Its
 first active edge is the third rising edge of its clock after ``rst_n``
@@ -1513,8 +1875,8 @@ rises: 14.08 to 21.12 ns (12.5 to 18.75 ns at 160 MHz) for ``clk_dsp`` and
      - what the other domain sees
    * - ``clk_dsp``
      - no sample is accepted; ``out_valid`` and the other out ports are 0
-     - APB transfers complete. A ``CTRL`` write starts a transfer that
-       stays pending. Edge *A* is the third active ``clk_dsp`` edge after
+     - APB transfers complete. A ``CTRL`` or ``MBIST_CTRL`` write starts a
+       transfer that stays pending. Edge *A* is the third active ``clk_dsp`` edge after
        both the write and the release. Status reads return the last copy,
        0 after a full reset.
    * - ``pclk``
@@ -1538,8 +1900,9 @@ First access after each reset:
   edge 0 and accepted if ``in_valid`` is 1 and its tag is 0. Earlier samples
   are ignored and are not tag errors.
 * ``pclk``: see APB3 slave. The first transfer after reset reads the reset
-  values. The first status copy after reset holds 0, and real status follows
-  within the crossing's latency.
+  values. The first status copy after reset holds the status's reset values
+  (0, and ``MBIST_STATUS`` 0x00060000, 0x00130000 in ``ctr_pair``), and real
+  status follows within the crossing's latency.
 
 With ``test_mode`` 1 the reset synchronizers are bypassed. ``rst_n`` then
 acts on both domains directly, at assertion and release: each domain's first
@@ -1557,10 +1920,16 @@ Requests that meet
 
    * - case
      - outcome
-   * - ``CTRL`` write while a transfer is pending
+   * - ``CTRL`` or ``MBIST_CTRL`` write while a transfer is pending
      - ``apb_pslverr`` 1, whatever the data; no effect on the pending
-       transfer, the holding register or the ``MODE`` restart bits. Pending
-       is taken as it stands at the end of the write's setup phase.
+       transfer, the holding register, the ``MODE`` restart bits or the
+       start flag. Pending is taken as it stands at the end of the write's
+       setup phase. A ``MEMTEST`` transfer is pending as the others are.
+   * - ``START`` while a memory test runs, or at the edge at which it ends
+     - the start is ignored and ``IGNORED`` is set; the running test goes on
+       (see Memory test, Edge cases)
+   * - ``APPLY`` or ``CLEAR_ERR`` while a memory test runs
+     - takes effect at its edge *A* as usual; the test goes on
    * - ``APPLY`` and ``CLEAR_ERR`` in one write
      - one transfer; both act at the same edge *A*; the restart bits clear
    * - ``CLEAR_ERR`` alone while restart bits wait for an ``APPLY``
