@@ -12,5 +12,6 @@ source constraints/ctr_budgets.sdc
 source constraints/ctr_crossings.sdc
 
 # hold into the SRAMs: sign-off's fast corner, on 0.88 of the nominal capacitance, read 0.038 ns less hold at an
-# SRAM data pin than the flow's extraction (0.026 against 0.064 ns), so the flow keeps 0.1 ns more there
-set_clock_uncertainty -hold 0.15 [get_pins -hierarchical */A_CLK]
+# SRAM data pin than the flow's extraction (0.026 against 0.064 ns), so the flow keeps 0.1 ns more there; the BIST
+# inputs are checked at A_BIST_CLK, the same net
+set_clock_uncertainty -hold 0.15 [get_pins -hierarchical {*/A_CLK */A_BIST_CLK}]

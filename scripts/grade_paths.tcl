@@ -211,7 +211,7 @@ foreach macro $macros {
         error "grade_paths: A_DOUT of [get_full_name $macro] ends at $capture"
     }
     foreach side {max min} {
-        set inputs [get_pins -of_objects $macro -filter "direction == input && name != A_CLK"]
+        set inputs [get_pins -of_objects $macro -filter "direction == input && name != A_CLK && name != A_BIST_CLK"]
         set slacks [lsearch -all -inline -not -regexp [lmap pin $inputs { slack_of $pin $side }] {^$|e\+}]
         set input_slack($side) [tcl::mathfunc::min {*}$slacks]
     }
@@ -221,6 +221,15 @@ foreach macro $macros {
         set worst_read $read_slack(max)
         set worst_dout $dout
     }
+}
+
+# the BIST read is timed from A_CLK alone; A_BIST_CLK is the same net, so its arrival is given beside A_CLK's
+puts $file ""
+puts $file "clock arrival at each macro's A_CLK and A_BIST_CLK, late, ns"
+puts $file [format "%-28s %9s %9s %9s" macro A_CLK A_BIST_CLK difference]
+foreach macro $macros {
+    set arrivals [lmap name {A_CLK A_BIST_CLK} { get_property [get_pins -of_objects $macro -filter "name == $name"] arrival_max_rise }]
+    puts $file [format "%-28s %9.3f %9.3f %9.3f" [get_full_name $macro] {*}$arrivals [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]]
 }
 
 # worst paths, one per endpoint, and the worst path of each stage: a summary of each, then the worst paths in full.
