@@ -975,7 +975,8 @@ words 0 to ``KM1`` before the sweep adds into them, so the test's patterns
 never reach a metric. Every other sample runs as usual: channels in
 ``TRACK`` and ``VSB`` keep tracking, every channel's timing loop runs, and the
 out ports give every interpolant with its usual latency. A channel that an
-``APPLY`` restarts during the test restarts into ``START`` and waits there.
+``APPLY`` restarts during the test restarts into ``START`` and, in mode QAM,
+waits there; a VSB channel restarts and tracks as usual.
 
 Edge cases
 ----------
@@ -990,7 +991,7 @@ a start while a transfer is pending              ``apb_pslverr``, no effect
 an ``APPLY`` or ``CLEAR_ERR`` while a test runs  takes effect at its edge *A* as usual; the test goes on
 ``rst_n`` falls during a test                    both domains reset at once: the test stops, the port
                                                  registers clear ``A_BIST_EN`` and the enables, the status
-                                                 reads 0; the word being accessed at that edge can be
+                                                 returns to its reset value; the word being accessed at that edge can be
                                                  left corrupted, which a later sweep's ``CLEAR`` overwrites
 the ``pclk`` domain alone in reset during a      cannot occur: a reset of one domain alone occurs only in
 test                                             the release window (Clocks, reset and modes), and the
