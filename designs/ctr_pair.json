@@ -6,6 +6,7 @@
     "rtl/ctr_sync.sv",
     "rtl/ctr_reset_sync.sv",
     "rtl/ctr_clock_gate.sv",
+    "rtl/ctr_mbist_port.sv",
     "rtl/ctr_sram.sv",
     "rtl/ctr_sram_pair.sv",
     "rtl/ctr_sram_pairs.sv",
@@ -28,6 +29,8 @@
     "rtl/ctr_fd4.sv",
     "rtl/ctr_cloop.sv",
     "rtl/ctr_acq.sv",
+    "rtl/ctr_mbist_seq.sv",
+    "rtl/ctr_mbist_check.sv",
     "rtl/ctr_top.sv"
   ],
   "inc": [],

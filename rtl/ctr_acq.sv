@@ -1,4 +1,4 @@
-// carrier acquisition: sweep, peak search and the metric SRAM engine (stages 7 to 12)
+// carrier acquisition: sweep, peak search and the metric SRAM engine (stages 7 to 12); the hold of the memory test
 module ctr_acq
   import ctr_pkg::*;
 #(
@@ -28,6 +28,10 @@ module ctr_acq
   input  logic [9:0]           cfg_dm1,
   input  logic [10:0]          cfg_pilot_level,
 
+  // memory test: the hold, read in stage 7 as the mode is, and the capture after each test read of a channel's macro
+  input  logic                 memory_test_hold,
+  input  logic [NUM_CH-1:0]    test_capture,
+
   // carrier loop control in stage 7
   output logic                 track,
   output logic                 pilot_track,
@@ -39,6 +43,7 @@ module ctr_acq
   output logic signed [15:0]   seed_cfreq,
 
   output acq_t                 s7_acq,
+  output logic                 s7_held,
 
   // metric SRAMs
   output logic [NUM_CH-1:0]    sram_memory_enable,
@@ -47,6 +52,7 @@ module ctr_acq
   output logic [NUM_CH*8-1:0]  sram_address,
   output logic [NUM_CH*32-1:0] sram_write_data,
   input  logic [NUM_CH*32-1:0] sram_read_data,
+  output logic [NUM_CH*32-1:0] capture_word,
 
   output logic [NUM_CH*8-1:0]  stat_peak
 );
@@ -81,6 +87,7 @@ module ctr_acq
   logic               sram_add;
   logic [16:0]        sram_metric;
   logic               peak_load;
+  logic               held;
 
   logic               s7_sram_read;
   logic               s7_sram_write;
@@ -152,6 +159,10 @@ module ctr_acq
   assign pass_last  = s6_acq.acq_pass == cfg_pm1;
   assign greater    = word > {s6_acq.fd_i, s6_acq.fd_q};
   assign index      = greater ? cfg_km1 : s6_acq.acq_dwell[7:0];
+
+  // a QAM channel still acquiring waits in START while the memory test runs: its sample writes 0 to the carrier
+  // fields as a stale one does, starts no SRAM operation and keeps the peak index
+  assign held = memory_test_hold && !vsb && s6_acq.acq_state != ACQ_TRACK && s6_acq.acq_state != ACQ_VSB;
 
   // products k f_step for the sweep frequency, ahead of the late step and peak decisions
   assign product_step  = $signed({1'b0, s6_acq.acq_step}) * 25'(cfg_f_step);
@@ -283,6 +294,7 @@ module ctr_acq
       s7_metric     <= '0;
       s7_peak_load  <= 1'b0;
       s7_peak_index <= '0;
+      s7_held       <= 1'b0;
     end else begin
       s6_acq        <= rd_acq;
       s7_acq        <= acq_next;
@@ -293,11 +305,12 @@ module ctr_acq
       s7_metric     <= sram_metric;
       s7_peak_load  <= peak_load;
       s7_peak_index <= index;
+      s7_held       <= held;
     end
   end
 
   // engine: start at edge 8, read at 9, capture at 10, add at 11, write at 12
-  assign start = s7_valid && !s7_stale && (s7_sram_read || s7_sram_write);
+  assign start = s7_valid && !s7_stale && !s7_held && (s7_sram_read || s7_sram_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,11 +388,11 @@ module ctr_acq
       end
     end
 
-    // the captured word and the peak index change only on the sweep's reads and peak loads: their clocks run
-    // only then, and in reset as the free clock did, so that a simulation that starts in reset loads the reset
-    // values
-    assign capture_load = s9_read && s9_select[c];
-    assign peak_update  = restart_now[c] || (s7_valid && !s7_stale && s7_peak_load && s7_select[c]);
+    // the captured word and the peak index change only on the sweep's reads, the memory test's reads and peak
+    // loads: their clocks run only then, and in reset as the free clock did, so that a simulation that starts in
+    // reset loads the reset values
+    assign capture_load = (s9_read && s9_select[c]) || test_capture[c];
+    assign peak_update  = restart_now[c] || (s7_valid && !s7_stale && !s7_held && s7_peak_load && s7_select[c]);
 
     ctr_clock_gate u_capture_gate (
       .clk         (clk),
@@ -409,7 +422,7 @@ module ctr_acq
         peak[c] <= '0;
       end else if (restart_now[c]) begin
         peak[c] <= '0;
-      end else if (s7_valid && !s7_stale && s7_peak_load && s7_select[c]) begin
+      end else if (s7_valid && !s7_stale && !s7_held && s7_peak_load && s7_select[c]) begin
         peak[c] <= s7_peak_index;
       end
     end
@@ -419,6 +432,7 @@ module ctr_acq
     assign sram_address[8*c +: 8]      = address[c];
     assign sram_write_data[32*c +: 32] = data[c];
     assign stat_peak[8*c +: 8]         = peak[c];
+    assign capture_word[32*c +: 32]    = capture[c];
   end
 
 endmodule

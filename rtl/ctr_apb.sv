@@ -1,6 +1,7 @@
 // register bank: APB3 slave, configuration transfer and status crossing
 module ctr_apb #(
-  parameter int NUM_CH = 6
+  parameter int NUM_CH     = 6,
+  parameter int NUM_MACROS = 6
 ) (
   // pclk domain
   input  logic                 pclk,
@@ -42,6 +43,7 @@ module ctr_apb #(
   output logic                 apply_now,
   output logic [NUM_CH-1:0]    restart_now,
   output logic                 clear_err_now,
+  output logic                 memory_test_now,
   input  logic [NUM_CH*3-1:0]  ctx_acq_state,
 
   // status into the crossing
@@ -49,13 +51,17 @@ module ctr_apb #(
   input  logic [NUM_CH*3-1:0]  stat_state,
   input  logic [NUM_CH*8-1:0]  stat_peak,
   input  logic                 stat_err_sticky,
-  input  logic [15:0]          stat_err_count
+  input  logic [15:0]          stat_err_count,
+  input  logic                 stat_mbist_busy,
+  input  logic                 stat_mbist_done,
+  input  logic [NUM_MACROS*16-1:0] stat_mbist_result
 );
 
   logic                 pending;
   logic                 take;
   logic                 take_apply;
   logic                 take_clear_err;
+  logic                 take_memory_test;
   logic [NUM_CH-1:0]    mode;
   logic [NUM_CH-1:0]    restart;
   logic [NUM_CH*20-1:0] tstep;
@@ -79,9 +85,13 @@ module ctr_apb #(
   logic [NUM_CH*8-1:0]  status_peak;
   logic                 status_err_sticky;
   logic [15:0]          status_err_count;
+  logic                 status_mbist_busy;
+  logic                 status_mbist_done;
+  logic [NUM_MACROS*16-1:0] status_mbist_result;
 
   ctr_apb_regs #(
-    .NUM_CH (NUM_CH)
+    .NUM_CH     (NUM_CH),
+    .NUM_MACROS (NUM_MACROS)
   ) u_regs (
     .pclk              (pclk),
     .prst_n            (prst_n),
@@ -98,6 +108,7 @@ module ctr_apb #(
     .take              (take),
     .take_apply        (take_apply),
     .take_clear_err    (take_clear_err),
+    .take_memory_test  (take_memory_test),
     .mode              (mode),
     .restart           (restart),
     .tstep             (tstep),
@@ -120,7 +131,10 @@ module ctr_apb #(
     .status_state      (status_state),
     .status_peak       (status_peak),
     .status_err_sticky (status_err_sticky),
-    .status_err_count  (status_err_count)
+    .status_err_count  (status_err_count),
+    .status_mbist_busy (status_mbist_busy),
+    .status_mbist_done (status_mbist_done),
+    .status_mbist_result (status_mbist_result)
   );
 
   ctr_config_cdc #(
@@ -132,6 +146,7 @@ module ctr_apb #(
     .take           (take),
     .take_apply     (take_apply),
     .take_clear_err (take_clear_err),
+    .take_memory_test (take_memory_test),
     .pending        (pending),
     .mode           (mode),
     .restart        (restart),
@@ -173,11 +188,13 @@ module ctr_apb #(
     .apply_now      (apply_now),
     .restart_now    (restart_now),
     .clear_err_now  (clear_err_now),
+    .memory_test_now (memory_test_now),
     .ctx_acq_state  (ctx_acq_state)
   );
 
   ctr_status_cdc #(
-    .NUM_CH (NUM_CH)
+    .NUM_CH     (NUM_CH),
+    .NUM_MACROS (NUM_MACROS)
   ) u_status (
     .clk_dsp           (clk_dsp),
     .drst_n            (drst_n),
@@ -187,13 +204,19 @@ module ctr_apb #(
     .stat_peak         (stat_peak),
     .stat_err_sticky   (stat_err_sticky),
     .stat_err_count    (stat_err_count),
+    .stat_mbist_busy   (stat_mbist_busy),
+    .stat_mbist_done   (stat_mbist_done),
+    .stat_mbist_result (stat_mbist_result),
     .pclk              (pclk),
     .prst_n            (prst_n),
     .status_lock       (status_lock),
     .status_state      (status_state),
     .status_peak       (status_peak),
     .status_err_sticky (status_err_sticky),
-    .status_err_count  (status_err_count)
+    .status_err_count  (status_err_count),
+    .status_mbist_busy (status_mbist_busy),
+    .status_mbist_done (status_mbist_done),
+    .status_mbist_result (status_mbist_result)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 // APB3 slave and register map of the block, pclk domain
 module ctr_apb_regs #(
-  parameter int NUM_CH = 6
+  parameter int NUM_CH     = 6,
+  parameter int NUM_MACROS = 6
 ) (
   input  logic                 pclk,
   input  logic                 prst_n,
@@ -22,6 +23,7 @@ module ctr_apb_regs #(
   output logic                 take,
   output logic                 take_apply,
   output logic                 take_clear_err,
+  output logic                 take_memory_test,
 
   // configuration registers
   output logic [NUM_CH-1:0]    mode,
@@ -48,7 +50,10 @@ module ctr_apb_regs #(
   input  logic [NUM_CH*3-1:0]  status_state,
   input  logic [NUM_CH*8-1:0]  status_peak,
   input  logic                 status_err_sticky,
-  input  logic [15:0]          status_err_count
+  input  logic [15:0]          status_err_count,
+  input  logic                 status_mbist_busy,
+  input  logic                 status_mbist_done,
+  input  logic [NUM_MACROS*16-1:0] status_mbist_result
 );
 
   localparam logic [9:0] ADDR_CTRL        = 10'h000;
@@ -68,6 +73,9 @@ module ctr_apb_regs #(
   localparam logic [9:0] ADDR_ACQ         = 10'h022;
   localparam logic [9:0] ADDR_VSTART      = 10'h028;
   localparam logic [9:0] ADDR_PEAK        = 10'h030;
+  localparam logic [9:0] ADDR_MBIST_CTRL  = 10'h0C0;
+  localparam logic [9:0] ADDR_MBIST_STATUS = 10'h0C1;
+  localparam logic [9:0] ADDR_MBIST_RESULT = 10'h0D0;
 
   localparam logic [31:0] ID_VALUE    = 32'h4354_0100 | 32'(NUM_CH);
   localparam logic [19:0] TSTEP_RESET = 20'h1_0000;
@@ -80,6 +88,9 @@ module ctr_apb_regs #(
   logic        tgain_hit;
   logic        vstart_hit;
   logic        peak_hit;
+  logic        result_hit;
+  logic        command;
+  logic [NUM_MACROS-1:0] mbist_fail;
   logic        mapped;
   logic        read_only;
   logic        error;
@@ -95,12 +106,19 @@ module ctr_apb_regs #(
   assign tgain_hit  = word[9:3] == ADDR_TGAIN[9:3] && 32'(channel) < NUM_CH;
   assign vstart_hit = word[9:3] == ADDR_VSTART[9:3] && 32'(channel) < NUM_CH;
   assign peak_hit   = word[9:3] == ADDR_PEAK[9:3] && 32'(channel) < NUM_CH;
+  assign result_hit = word[9:3] == ADDR_MBIST_RESULT[9:3] && 32'(channel) < NUM_MACROS;
+
+  // the FAIL bit of each macro's result
+  for (genvar m = 0; m < NUM_MACROS; m++) begin : g_fail
+    assign mbist_fail[m] = status_mbist_result[16*m+15];
+  end
 
   always_comb begin
     mapped    = 1'b1;
     read_only = 1'b0;
     case (word)
       ADDR_CTRL,
+      ADDR_MBIST_CTRL,
       ADDR_MODE,
       ADDR_CGAIN,
       ADDR_SWEEP_START,
@@ -114,17 +132,20 @@ module ctr_apb_regs #(
       ADDR_ID,
       ADDR_STATUS,
       ADDR_ERRCOUNT,
-      ADDR_ACQ: begin
+      ADDR_ACQ,
+      ADDR_MBIST_STATUS: begin
         read_only = 1'b1;
       end
       default: begin
-        mapped    = tstep_hit || tgain_hit || vstart_hit || peak_hit;
-        read_only = peak_hit;
+        mapped    = tstep_hit || tgain_hit || vstart_hit || peak_hit || result_hit;
+        read_only = peak_hit || result_hit;
       end
     endcase
   end
 
-  assign error = !mapped || (apb_pwrite && read_only) || (apb_pwrite && word == ADDR_CTRL && pending);
+  // MBIST_CTRL starts a configuration transfer as CTRL does, under the same pending rule
+  assign command = word == ADDR_CTRL || word == ADDR_MBIST_CTRL;
+  assign error   = !mapped || (apb_pwrite && read_only) || (apb_pwrite && command && pending);
 
   // read mux
   always_comb begin
@@ -176,6 +197,12 @@ module ctr_apb_regs #(
       ADDR_ACQ: begin
         read_value[NUM_CH*3-1:0] = status_state;
       end
+      ADDR_MBIST_STATUS: begin
+        read_value[0]              = status_mbist_busy;
+        read_value[1]              = status_mbist_done;
+        read_value[2]              = |mbist_fail;
+        read_value[NUM_MACROS+7:8] = mbist_fail;
+      end
       default: begin
         for (int c = 0; c < NUM_CH; c++) begin
           if (tstep_hit && channel == 3'(c)) begin
@@ -190,6 +217,11 @@ module ctr_apb_regs #(
           end
           if (peak_hit && channel == 3'(c)) begin
             read_value[7:0] = status_peak[8*c+:8];
+          end
+        end
+        for (int m = 0; m < NUM_MACROS; m++) begin
+          if (result_hit && channel == 3'(m)) begin
+            read_value[15:0] = status_mbist_result[16*m+:16];
           end
         end
       end
@@ -223,9 +255,10 @@ module ctr_apb_regs #(
 
   // access phase: write lands at the completing edge
   assign write          = apb_psel && apb_penable && apb_pready && apb_pwrite && !apb_pslverr && word == setup_word;
-  assign take           = write && word == ADDR_CTRL && apb_pwdata[1:0] != 2'b00;
-  assign take_apply     = apb_pwdata[0];
-  assign take_clear_err = apb_pwdata[1];
+  assign take             = write && ((word == ADDR_CTRL && apb_pwdata[1:0] != 2'b00) || (word == ADDR_MBIST_CTRL && apb_pwdata[0]));
+  assign take_apply       = word == ADDR_CTRL && apb_pwdata[0];
+  assign take_clear_err   = word == ADDR_CTRL && apb_pwdata[1];
+  assign take_memory_test = word == ADDR_MBIST_CTRL;
 
   // the configuration registers change only on a write: their clock runs only then, and in reset as the free
   // clock did, so that a simulation that starts in reset loads the reset values

@@ -9,6 +9,7 @@ module ctr_config_cdc #(
   input  logic                        take,
   input  logic                        take_apply,
   input  logic                        take_clear_err,
+  input  logic                        take_memory_test,
   output logic                        pending,
   input  logic [NUM_CH-1:0]           mode,
   input  logic [NUM_CH-1:0]           restart,
@@ -52,6 +53,7 @@ module ctr_config_cdc #(
   output logic                        apply_now,
   output logic [NUM_CH-1:0]           restart_now,
   output logic                        clear_err_now,
+  output logic                        memory_test_now,
   input  logic [NUM_CH*3-1:0]         ctx_acq_state
 );
 
@@ -70,6 +72,7 @@ module ctr_config_cdc #(
   // holding register, stable while the transfer is pending
   logic                 hold_apply;
   logic                 hold_clear_err;
+  logic                 hold_memory_test;
   logic [NUM_CH-1:0]    hold_mode;
   logic [NUM_CH-1:0]    hold_restart;
   logic [NUM_CH*20-1:0] hold_tstep;
@@ -103,6 +106,7 @@ module ctr_config_cdc #(
       request        <= 1'b0;
       hold_apply     <= 1'b0;
       hold_clear_err <= 1'b0;
+      hold_memory_test <= 1'b0;
       hold_mode      <= '0;
       hold_restart   <= '0;
       hold_tstep     <= {NUM_CH{TSTEP_RESET}};
@@ -125,6 +129,7 @@ module ctr_config_cdc #(
       request        <= !request;
       hold_apply     <= take_apply;
       hold_clear_err <= take_clear_err;
+      hold_memory_test <= take_memory_test;
       hold_mode      <= mode;
       hold_restart   <= restart;
       hold_tstep     <= tstep;
@@ -165,6 +170,7 @@ module ctr_config_cdc #(
   assign transfer_now  = request_sync != acknowledge;
   assign apply_now     = transfer_now && hold_apply;
   assign clear_err_now = transfer_now && hold_clear_err;
+  assign memory_test_now = transfer_now && hold_memory_test;
 
   // restart rule: every state but TRACK and VSB is still acquiring
   for (genvar c = 0; c < NUM_CH; c++) begin : g_restart

@@ -62,4 +62,19 @@ package ctr_pkg;
     acq_t     acq;
   } group_c_t;
 
+  // memory test command, from the sequencer's output register to every port register and check; for a read the
+  // data bits give the expected word in the same form as a write's
+  typedef struct packed {
+    logic       enable;
+    logic       memory_enable;
+    logic       write_enable;
+    logic       read_enable;
+    logic [7:0] address;
+    logic       data_even;
+    logic       data_odd;
+    logic       row;
+    logic       mask_even;
+    logic       mask_odd;
+  } mbist_command_t;
+
 endpackage

@@ -1,15 +1,48 @@
-// single-port 256 x 32 SRAM wrapper; built-in self-test port tied off
-module ctr_sram (
-  input  logic        clk,
-  input  logic        memory_enable,
-  input  logic        write_enable,
-  input  logic        read_enable,
-  input  logic [7:0]  address,
-  input  logic [31:0] write_data,
-  output logic [31:0] read_data
+// single-port 256 x 32 SRAM wrapper with the memory test port
+module ctr_sram
+  import ctr_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           memory_enable,
+  input  logic           write_enable,
+  input  logic           read_enable,
+  input  logic [7:0]     address,
+  input  logic [31:0]    write_data,
+  output logic [31:0]    read_data,
+
+  // memory test
+  input  logic           test_run,
+  input  mbist_command_t test_command
 );
 
-  // A_DLY must be tied high; all bits written
+  logic        bist_enable;
+  logic        bist_memory_enable;
+  logic        bist_write_enable;
+  logic        bist_read_enable;
+  logic [7:0]  bist_address;
+  logic [31:0] bist_data;
+  logic [31:0] bist_mask;
+
+  ctr_mbist_port #(
+    .WIDTH (32)
+  ) u_port (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .run                (test_run),
+    .command            (test_command),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write_enable  (bist_write_enable),
+    .bist_read_enable   (bist_read_enable),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask)
+  );
+
+  // A_DLY must be tied high; all bits written; A_BIST_CLK is the net of A_CLK
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
@@ -20,14 +53,23 @@ module ctr_sram (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
+
+  // the datasheet: no access at the edge before and the edge after a change of A_BIST_EN, and no write-through on
+  // the test port
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bist_enable == $past(bist_enable) || !(memory_enable || bist_memory_enable || $past(memory_enable || bist_memory_enable)));
+      assert (!(bist_memory_enable && bist_write_enable && bist_read_enable));
+    end
+  end
 
 endmodule

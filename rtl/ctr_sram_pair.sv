@@ -1,24 +1,55 @@
-// single-port 256 x 64 SRAM wrapper shared by two channels, low channel in bits 31:0 and high channel in bits 63:32;
-// built-in self-test port tied off
-module ctr_sram_pair (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [1:0]  memory_enable,
-  input  logic [1:0]  write_enable,
-  input  logic [1:0]  read_enable,
-  input  logic [15:0] address,
-  input  logic [63:0] write_data,
-  output logic [63:0] read_data
+// single-port 256 x 64 SRAM wrapper shared by two channels, low channel in bits 31:0 and high channel in bits 63:32,
+// with the memory test port
+module ctr_sram_pair
+  import ctr_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic [1:0]     memory_enable,
+  input  logic [1:0]     write_enable,
+  input  logic [1:0]     read_enable,
+  input  logic [15:0]    address,
+  input  logic [63:0]    write_data,
+  output logic [63:0]    read_data,
+
+  // memory test
+  input  logic           test_run,
+  input  mbist_command_t test_command
 );
 
   logic [7:0]  macro_address;
   logic [63:0] bit_mask;
+  logic        bist_enable;
+  logic        bist_memory_enable;
+  logic        bist_write_enable;
+  logic        bist_read_enable;
+  logic [7:0]  bist_address;
+  logic [63:0] bist_data;
+  logic [63:0] bist_mask;
 
   // the slot schedule gives the two channels accesses in different cycles, so the high channel's enable selects
   assign macro_address = memory_enable[1] ? address[15:8] : address[7:0];
   assign bit_mask      = {{32{write_enable[1]}}, {32{write_enable[0]}}};
 
-  // A_DLY must be tied high; a write changes only its channel's half
+  ctr_mbist_port #(
+    .WIDTH (64)
+  ) u_port (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .run                (test_run),
+    .command            (test_command),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write_enable  (bist_write_enable),
+    .bist_read_enable   (bist_read_enable),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask)
+  );
+
+  // A_DLY must be tied high; a write changes only its channel's half; A_BIST_CLK is the net of A_CLK
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (|memory_enable),
@@ -29,14 +60,14 @@ module ctr_sram_pair (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        (bit_mask),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
 
   // no cycle with an access of both channels; a four-state run holds the enables unknown until reset acts, and an
@@ -44,6 +75,15 @@ module ctr_sram_pair (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (memory_enable !== 2'b11);
+    end
+  end
+
+  // the datasheet: no access at the edge before and the edge after a change of A_BIST_EN, and no write-through on
+  // the test port
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bist_enable == $past(bist_enable) || !(|memory_enable || bist_memory_enable || $past(|memory_enable || bist_memory_enable)));
+      assert (!(bist_memory_enable && bist_write_enable && bist_read_enable));
     end
   end
 

@@ -1,15 +1,22 @@
 // metric SRAMs of the memory derivative: each 256x64 SRAM holds two channels, one in each 32-bit half
-module ctr_sram_pairs #(
+module ctr_sram_pairs
+  import ctr_pkg::*;
+#(
   parameter int NUM_CH = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [NUM_CH-1:0]    memory_enable,
   input  logic [NUM_CH-1:0]    write_enable,
   input  logic [NUM_CH-1:0]    read_enable,
   input  logic [NUM_CH*8-1:0]  address,
   input  logic [NUM_CH*32-1:0] write_data,
-  output logic [NUM_CH*32-1:0] read_data
+  output logic [NUM_CH*32-1:0] read_data,
+
+  // memory test
+  input  logic                 test_run,
+  input  mbist_command_t       test_command
 );
 
   localparam int NUM_MACROS = (NUM_CH + 1) / 2;
@@ -60,12 +67,15 @@ module ctr_sram_pairs #(
     ctr_sram_pair u_pair (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .memory_enable (macro_memory_enable),
       .write_enable  (macro_write_enable),
       .read_enable   (macro_read_enable),
       .address       (macro_address),
       .write_data    (macro_write_data),
-      .read_data     (macro_read_data)
+      .read_data     (macro_read_data),
+      .test_run      (test_run),
+      .test_command  (test_command)
     );
   end
 

@@ -1,6 +1,7 @@
 // status crossing from clk_dsp into the pclk copy read by the status registers
 module ctr_status_cdc #(
-  parameter int NUM_CH = 6
+  parameter int NUM_CH     = 6,
+  parameter int NUM_MACROS = 6
 ) (
   // clk_dsp domain
   input  logic                  clk_dsp,
@@ -11,6 +12,9 @@ module ctr_status_cdc #(
   input  logic [NUM_CH*8-1:0]   stat_peak,
   input  logic                  stat_err_sticky,
   input  logic [15:0]           stat_err_count,
+  input  logic                  stat_mbist_busy,
+  input  logic                  stat_mbist_done,
+  input  logic [NUM_MACROS*16-1:0] stat_mbist_result,
 
   // pclk domain
   input  logic                  pclk,
@@ -19,7 +23,10 @@ module ctr_status_cdc #(
   output logic [NUM_CH*3-1:0]   status_state,
   output logic [NUM_CH*8-1:0]   status_peak,
   output logic                  status_err_sticky,
-  output logic [15:0]           status_err_count
+  output logic [15:0]           status_err_count,
+  output logic                  status_mbist_busy,
+  output logic                  status_mbist_done,
+  output logic [NUM_MACROS*16-1:0] status_mbist_result
 );
 
   logic                  request;
@@ -37,6 +44,9 @@ module ctr_status_cdc #(
   logic [NUM_CH*8-1:0]   hold_peak;
   logic                  hold_err_sticky;
   logic [15:0]           hold_err_count;
+  logic                  hold_mbist_busy;
+  logic                  hold_mbist_done;
+  logic [NUM_MACROS*16-1:0] hold_mbist_result;
 
   // request from pclk
   ctr_sync u_request_sync (
@@ -66,6 +76,9 @@ module ctr_status_cdc #(
       hold_peak       <= '0;
       hold_err_sticky <= 1'b0;
       hold_err_count  <= '0;
+      hold_mbist_busy <= 1'b0;
+      hold_mbist_done <= 1'b0;
+      hold_mbist_result <= '0;
     end else if (snapshot) begin
       acknowledge     <= request_sync;
       hold_lock       <= stat_lock;
@@ -73,6 +86,9 @@ module ctr_status_cdc #(
       hold_peak       <= stat_peak;
       hold_err_sticky <= stat_err_sticky;
       hold_err_count  <= stat_err_count;
+      hold_mbist_busy <= stat_mbist_busy;
+      hold_mbist_done <= stat_mbist_done;
+      hold_mbist_result <= stat_mbist_result;
     end
   end
 
@@ -102,6 +118,9 @@ module ctr_status_cdc #(
       status_peak       <= '0;
       status_err_sticky <= 1'b0;
       status_err_count  <= '0;
+      status_mbist_busy <= 1'b0;
+      status_mbist_done <= 1'b0;
+      status_mbist_result <= '0;
     end else if (copy) begin
       request           <= !request;
       status_lock       <= hold_lock;
@@ -109,6 +128,9 @@ module ctr_status_cdc #(
       status_peak       <= hold_peak;
       status_err_sticky <= hold_err_sticky;
       status_err_count  <= hold_err_count;
+      status_mbist_busy <= hold_mbist_busy;
+      status_mbist_done <= hold_mbist_done;
+      status_mbist_result <= hold_mbist_result;
     end
   end
 

@@ -37,6 +37,10 @@ module ctr_top
   output logic [8:0]  scan_out
 );
 
+  // memory organization: six 256x32 macros, or channel pairs on 256x64 macros in the memory derivative
+  localparam int NUM_MACROS = ctr_memory_pkg::SRAM_PAIR ? (NUM_CH + 1) / 2 : NUM_CH;
+  localparam int WIDTH      = ctr_memory_pkg::SRAM_PAIR ? 64 : 32;
+
   logic                 drst_n;
   logic                 prst_n;
 
@@ -60,6 +64,7 @@ module ctr_top
   logic [10:0]          cfg_pilot_level;
   logic [NUM_CH-1:0]    restart_now;
   logic                 clear_err_now;
+  logic                 memory_test_now;
 
   // status
   logic [NUM_CH*3-1:0]  stored_acq_state;
@@ -85,6 +90,8 @@ module ctr_top
   logic                 s6_ontime;
   logic                 s7_valid;
   logic                 s7_stale;
+  logic                 s7_held;
+  logic                 s7_void;
   logic [NUM_CH-1:0]    s7_select;
 
   // context reads
@@ -149,6 +156,17 @@ module ctr_top
   logic [NUM_CH*8-1:0]  sram_address;
   logic [NUM_CH*32-1:0] sram_write_data;
   logic [NUM_CH*32-1:0] sram_read_data;
+  logic [NUM_CH*32-1:0] capture_word;
+
+  // memory test
+  logic                 mbist_start;
+  logic                 mbist_busy;
+  logic                 mbist_done;
+  logic                 memory_test_hold;
+  mbist_command_t       mbist_command;
+  logic [NUM_MACROS-1:0] mbist_capture;
+  logic [NUM_CH-1:0]    test_capture;
+  logic [NUM_MACROS*16-1:0] mbist_result;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -168,7 +186,8 @@ module ctr_top
   );
 
   ctr_apb #(
-    .NUM_CH (NUM_CH)
+    .NUM_CH     (NUM_CH),
+    .NUM_MACROS (NUM_MACROS)
   ) u_apb (
     .pclk            (pclk),
     .prst_n          (prst_n),
@@ -206,12 +225,16 @@ module ctr_top
     /* verilator lint_on PINCONNECTEMPTY */
     .restart_now     (restart_now),
     .clear_err_now   (clear_err_now),
+    .memory_test_now (memory_test_now),
     .ctx_acq_state   (stored_acq_state),
     .stat_lock       (stored_lock),
     .stat_state      (stored_acq_state),
     .stat_peak       (stat_peak),
     .stat_err_sticky (err_sticky),
-    .stat_err_count  (err_count)
+    .stat_err_count  (err_count),
+    .stat_mbist_busy (mbist_busy),
+    .stat_mbist_done (mbist_done),
+    .stat_mbist_result (mbist_result)
   );
 
   ctr_in #(
@@ -264,7 +287,7 @@ module ctr_top
     .s4_select        (s4_select),
     .s5_select        (s5_select),
     .s7_valid         (s7_valid),
-    .s7_stale         (s7_stale),
+    .s7_stale         (s7_void),
     .s7_select        (s7_select),
     .ra_win_i         (ra_win_i),
     .ra_win_q         (ra_win_q),
@@ -477,6 +500,8 @@ module ctr_top
     .cfg_pm1            (cfg_pm1),
     .cfg_dm1            (cfg_dm1),
     .cfg_pilot_level    (cfg_pilot_level),
+    .memory_test_hold   (memory_test_hold),
+    .test_capture       (test_capture),
     .track              (track),
     .pilot_track        (pilot_track),
     .pilot_set          (pilot_set),
@@ -486,25 +511,46 @@ module ctr_top
     .seed_cint          (seed_cint),
     .seed_cfreq         (seed_cfreq),
     .s7_acq             (s7_acq),
+    .s7_held            (s7_held),
     .sram_memory_enable (sram_memory_enable),
     .sram_write_enable  (sram_write_enable),
     .sram_read_enable   (sram_read_enable),
     .sram_address       (sram_address),
     .sram_write_data    (sram_write_data),
     .sram_read_data     (sram_read_data),
+    .capture_word       (capture_word),
     .stat_peak          (stat_peak)
+  );
+
+  // a held sample writes the carrier fields as a stale one does
+  assign s7_void = s7_stale || s7_held;
+
+  ctr_mbist_seq u_mbist (
+    .clk              (clk_dsp),
+    .rst_n            (drst_n),
+    .scan_en          (scan_en),
+    .start_request    (memory_test_now),
+    .start            (mbist_start),
+    .busy             (mbist_busy),
+    .done             (mbist_done),
+    .memory_test_hold (memory_test_hold),
+    .command          (mbist_command)
   );
 
   // one 256x32 SRAM a channel; the memory derivative's file list puts channel pairs on 256x64 SRAMs instead
   for (genvar c = 0; c < (ctr_memory_pkg::SRAM_PAIR ? 0 : NUM_CH); c++) begin : g_sram
     ctr_sram u_sram (
       .clk           (clk_dsp),
+      .rst_n         (drst_n),
+      .scan_en       (scan_en),
       .memory_enable (sram_memory_enable[c]),
       .write_enable  (sram_write_enable[c]),
       .read_enable   (sram_read_enable[c]),
       .address       (sram_address[8*c +: 8]),
       .write_data    (sram_write_data[32*c +: 32]),
-      .read_data     (sram_read_data[32*c +: 32])
+      .read_data     (sram_read_data[32*c +: 32]),
+      .test_run      (mbist_busy),
+      .test_command  (mbist_command)
     );
   end
 
@@ -514,12 +560,50 @@ module ctr_top
     ) u_sram (
       .clk           (clk_dsp),
       .rst_n         (drst_n),
+      .scan_en       (scan_en),
       .memory_enable (sram_memory_enable),
       .write_enable  (sram_write_enable),
       .read_enable   (sram_read_enable),
       .address       (sram_address),
       .write_data    (sram_write_data),
-      .read_data     (sram_read_data)
+      .read_data     (sram_read_data),
+      .test_run      (mbist_busy),
+      .test_command  (mbist_command)
+    );
+  end
+
+  // one memory test check a macro, on the capture registers of the macro's channels: channel m in block ctr; in the
+  // memory derivative the channel pairs of ctr_sram_pairs, (2m, 2m + 1), or (m, m + 2) at NUM_CH 4
+  for (genvar m = 0; m < NUM_MACROS; m++) begin : g_mbist
+    localparam int LOW = ctr_memory_pkg::SRAM_PAIR ? ((NUM_CH == 4) ? m : 2 * m) : m;
+    localparam int HIGH = (NUM_CH == 4) ? m + 2 : 2 * m + 1;
+    localparam int COMPARED = (ctr_memory_pkg::SRAM_PAIR && HIGH < NUM_CH) ? 64 : 32;
+
+    logic [WIDTH-1:0] word;
+
+    assign word[31:0]   = capture_word[32*LOW +: 32];
+    assign test_capture[LOW] = mbist_capture[m];
+
+    if (COMPARED == 64) begin : g_high
+      assign word[WIDTH-1:32]   = capture_word[32*HIGH +: 32];
+      assign test_capture[HIGH] = mbist_capture[m];
+    end else if (WIDTH == 64) begin : g_unused
+      assign word[WIDTH-1:32] = '0;
+    end
+
+    ctr_mbist_check #(
+      .WIDTH    (WIDTH),
+      .COMPARED (COMPARED)
+    ) u_mbist_check (
+      .clk          (clk_dsp),
+      .rst_n        (drst_n),
+      .scan_en      (scan_en),
+      .run          (mbist_busy),
+      .start        (mbist_start),
+      .command      (mbist_command),
+      .capture_load (mbist_capture[m]),
+      .word         (word),
+      .result       (mbist_result[16*m +: 16])
     );
   end
 
