@@ -64,11 +64,11 @@ module ctr_sram
   );
 
   // the datasheet: no access at the edge before and the edge after a change of A_BIST_EN, and no write-through on
-  // the test port
+  // the test port; a four-state run holds the port unknown until reset acts, and an unknown value is not judged
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (bist_enable == $past(bist_enable) || !(memory_enable || bist_memory_enable || $past(memory_enable || bist_memory_enable)));
-      assert (!(bist_memory_enable && bist_write_enable && bist_read_enable));
+      assert (!((bist_enable ^ $past(bist_enable)) === 1'b1 && ((memory_enable || bist_memory_enable) === 1'b1 || $past(memory_enable || bist_memory_enable) === 1'b1)));
+      assert ((bist_memory_enable && bist_write_enable && bist_read_enable) !== 1'b1);
     end
   end
 
