@@ -56,24 +56,24 @@ module ctr_apb_regs #(
   input  logic [NUM_MACROS*16-1:0] status_mbist_result
 );
 
-  localparam logic [9:0] ADDR_CTRL        = 10'h000;
-  localparam logic [9:0] ADDR_ID          = 10'h001;
-  localparam logic [9:0] ADDR_MODE        = 10'h002;
-  localparam logic [9:0] ADDR_CGAIN       = 10'h004;
-  localparam logic [9:0] ADDR_SWEEP_START = 10'h005;
-  localparam logic [9:0] ADDR_SWEEP_STEP  = 10'h006;
-  localparam logic [9:0] ADDR_SWEEP_SIZE  = 10'h007;
-  localparam logic [9:0] ADDR_CORNER      = 10'h008;
-  localparam logic [9:0] ADDR_LOCK        = 10'h009;
-  localparam logic [9:0] ADDR_VLOCK       = 10'h00A;
-  localparam logic [9:0] ADDR_TSTEP       = 10'h010;
-  localparam logic [9:0] ADDR_TGAIN       = 10'h018;
-  localparam logic [9:0] ADDR_STATUS      = 10'h020;
-  localparam logic [9:0] ADDR_ERRCOUNT    = 10'h021;
-  localparam logic [9:0] ADDR_ACQ         = 10'h022;
-  localparam logic [9:0] ADDR_VSTART      = 10'h028;
-  localparam logic [9:0] ADDR_PEAK        = 10'h030;
-  localparam logic [9:0] ADDR_MBIST_CTRL  = 10'h0C0;
+  localparam logic [9:0] ADDR_CTRL         = 10'h000;
+  localparam logic [9:0] ADDR_ID           = 10'h001;
+  localparam logic [9:0] ADDR_MODE         = 10'h002;
+  localparam logic [9:0] ADDR_CGAIN        = 10'h004;
+  localparam logic [9:0] ADDR_SWEEP_START  = 10'h005;
+  localparam logic [9:0] ADDR_SWEEP_STEP   = 10'h006;
+  localparam logic [9:0] ADDR_SWEEP_SIZE   = 10'h007;
+  localparam logic [9:0] ADDR_CORNER       = 10'h008;
+  localparam logic [9:0] ADDR_LOCK         = 10'h009;
+  localparam logic [9:0] ADDR_VLOCK        = 10'h00A;
+  localparam logic [9:0] ADDR_TSTEP        = 10'h010;
+  localparam logic [9:0] ADDR_TGAIN        = 10'h018;
+  localparam logic [9:0] ADDR_STATUS       = 10'h020;
+  localparam logic [9:0] ADDR_ERRCOUNT     = 10'h021;
+  localparam logic [9:0] ADDR_ACQ          = 10'h022;
+  localparam logic [9:0] ADDR_VSTART       = 10'h028;
+  localparam logic [9:0] ADDR_PEAK         = 10'h030;
+  localparam logic [9:0] ADDR_MBIST_CTRL   = 10'h0C0;
   localparam logic [9:0] ADDR_MBIST_STATUS = 10'h0C1;
   localparam logic [9:0] ADDR_MBIST_RESULT = 10'h0D0;
 
@@ -89,7 +89,7 @@ module ctr_apb_regs #(
   logic        vstart_hit;
   logic        peak_hit;
   logic        result_hit;
-  logic        command;
+  logic        command_register;
   logic [NUM_MACROS-1:0] mbist_fail;
   logic        mapped;
   logic        read_only;
@@ -144,8 +144,8 @@ module ctr_apb_regs #(
   end
 
   // MBIST_CTRL starts a configuration transfer as CTRL does, under the same pending rule
-  assign command = word == ADDR_CTRL || word == ADDR_MBIST_CTRL;
-  assign error   = !mapped || (apb_pwrite && read_only) || (apb_pwrite && command && pending);
+  assign command_register = word == ADDR_CTRL || word == ADDR_MBIST_CTRL;
+  assign error            = !mapped || (apb_pwrite && read_only) || (apb_pwrite && command_register && pending);
 
   // read mux
   always_comb begin

@@ -106,7 +106,7 @@ module ctr_mbist_seq
 
   // A_BIST_EN at the sequencer's output from edge A + 6 to A + 7176: one edge before the first operation's command
   // and two after the last's
-  assign enable_next = lead == LEAD_LAST || active || (busy && lead == LEAD_LAST + 3'd1 && tail < 2'd2);
+  assign enable_next = lead == LEAD_LAST || active || (lead == LEAD_LAST + 3'd1 && tail < 2'd2);
 
   always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
