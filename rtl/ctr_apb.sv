@@ -1,7 +1,8 @@
 // register bank: APB3 slave, configuration transfer and status crossing
 module ctr_apb #(
   parameter int NUM_CH     = 6,
-  parameter int NUM_MACROS = 6
+  parameter int NUM_MACROS = 6,
+  parameter int WIDTH      = 32
 ) (
   // pclk domain
   input  logic                 pclk,
@@ -54,6 +55,7 @@ module ctr_apb #(
   input  logic [15:0]          stat_err_count,
   input  logic                 stat_mbist_busy,
   input  logic                 stat_mbist_done,
+  input  logic                 stat_mbist_ignored,
   input  logic [NUM_MACROS*16-1:0] stat_mbist_result
 );
 
@@ -87,11 +89,14 @@ module ctr_apb #(
   logic [15:0]          status_err_count;
   logic                 status_mbist_busy;
   logic                 status_mbist_done;
+  logic                 status_mbist_ignored;
+  logic                 status_load;
   logic [NUM_MACROS*16-1:0] status_mbist_result;
 
   ctr_apb_regs #(
     .NUM_CH     (NUM_CH),
-    .NUM_MACROS (NUM_MACROS)
+    .NUM_MACROS (NUM_MACROS),
+    .WIDTH      (WIDTH)
   ) u_regs (
     .pclk              (pclk),
     .prst_n            (prst_n),
@@ -134,7 +139,9 @@ module ctr_apb #(
     .status_err_count  (status_err_count),
     .status_mbist_busy (status_mbist_busy),
     .status_mbist_done (status_mbist_done),
-    .status_mbist_result (status_mbist_result)
+    .status_mbist_ignored (status_mbist_ignored),
+    .status_mbist_result (status_mbist_result),
+    .status_load       (status_load)
   );
 
   ctr_config_cdc #(
@@ -206,6 +213,7 @@ module ctr_apb #(
     .stat_err_count    (stat_err_count),
     .stat_mbist_busy   (stat_mbist_busy),
     .stat_mbist_done   (stat_mbist_done),
+    .stat_mbist_ignored (stat_mbist_ignored),
     .stat_mbist_result (stat_mbist_result),
     .pclk              (pclk),
     .prst_n            (prst_n),
@@ -216,7 +224,9 @@ module ctr_apb #(
     .status_err_count  (status_err_count),
     .status_mbist_busy (status_mbist_busy),
     .status_mbist_done (status_mbist_done),
-    .status_mbist_result (status_mbist_result)
+    .status_mbist_ignored (status_mbist_ignored),
+    .status_mbist_result (status_mbist_result),
+    .status_load       (status_load)
   );
 
 endmodule

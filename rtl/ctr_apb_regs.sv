@@ -1,7 +1,8 @@
 // APB3 slave and register map of the block, pclk domain
 module ctr_apb_regs #(
   parameter int NUM_CH     = 6,
-  parameter int NUM_MACROS = 6
+  parameter int NUM_MACROS = 6,
+  parameter int WIDTH      = 32
 ) (
   input  logic                 pclk,
   input  logic                 prst_n,
@@ -53,7 +54,9 @@ module ctr_apb_regs #(
   input  logic [15:0]          status_err_count,
   input  logic                 status_mbist_busy,
   input  logic                 status_mbist_done,
-  input  logic [NUM_MACROS*16-1:0] status_mbist_result
+  input  logic                 status_mbist_ignored,
+  input  logic [NUM_MACROS*16-1:0] status_mbist_result,
+  input  logic                 status_load
 );
 
   localparam logic [9:0] ADDR_CTRL         = 10'h000;
@@ -91,6 +94,8 @@ module ctr_apb_regs #(
   logic        result_hit;
   logic        command_register;
   logic [NUM_MACROS-1:0] mbist_fail;
+  logic        stale_status;
+  logic        fresh_request;
   logic        mapped;
   logic        read_only;
   logic        error;
@@ -198,10 +203,13 @@ module ctr_apb_regs #(
         read_value[NUM_CH*3-1:0] = status_state;
       end
       ADDR_MBIST_STATUS: begin
-        read_value[0]              = status_mbist_busy;
-        read_value[1]              = status_mbist_done;
+        read_value[0]              = status_mbist_busy || stale_status;
+        read_value[1]              = status_mbist_done && !stale_status;
         read_value[2]              = |mbist_fail;
+        read_value[3]              = status_mbist_ignored;
         read_value[NUM_MACROS+7:8] = mbist_fail;
+        read_value[19:16]          = 4'(NUM_MACROS);
+        read_value[20]             = WIDTH == 64;
       end
       default: begin
         for (int c = 0; c < NUM_CH; c++) begin
@@ -259,6 +267,24 @@ module ctr_apb_regs #(
   assign take_apply       = word == ADDR_CTRL && apb_pwdata[0];
   assign take_clear_err   = word == ADDR_CTRL && apb_pwdata[1];
   assign take_memory_test = word == ADDR_MBIST_CTRL;
+
+  // so that a poll right after an accepted START never reads the previous test's DONE, the status reads BUSY 1
+  // and DONE 0 from that write until the first copy whose snapshot was requested after the transfer's
+  // acknowledge arrived: the copy that requests a snapshot while no transfer is pending, then the next one
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      stale_status  <= 1'b0;
+      fresh_request <= 1'b0;
+    end else if (take && take_memory_test) begin
+      stale_status  <= 1'b1;
+      fresh_request <= 1'b0;
+    end else if (stale_status && status_load && fresh_request) begin
+      stale_status  <= 1'b0;
+      fresh_request <= 1'b0;
+    end else if (stale_status && status_load && !pending) begin
+      fresh_request <= 1'b1;
+    end
+  end
 
   // the configuration registers change only on a write: their clock runs only then, and in reset as the free
   // clock did, so that a simulation that starts in reset loads the reset values

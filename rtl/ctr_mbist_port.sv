@@ -7,6 +7,7 @@ module ctr_mbist_port
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             run,
   input  mbist_command_t   command,
   output logic             bist_enable,
@@ -19,6 +20,7 @@ module ctr_mbist_port
 );
 
   logic port_clk;
+  logic enable;
   logic data_even;
   logic data_odd;
   logic mask_even;
@@ -32,11 +34,10 @@ module ctr_mbist_port
     .gated_clk   (port_clk)
   );
 
-  // the row term of the checkerboard is taken into the data bits ahead of the register, so that every A_BIST_*
-  // input comes from a flip-flop
+  // the row term of the checkerboard is taken into the data bits ahead of the register
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable        <= 1'b0;
+      enable             <= 1'b0;
       bist_memory_enable <= 1'b0;
       bist_write_enable  <= 1'b0;
       bist_read_enable   <= 1'b0;
@@ -46,7 +47,7 @@ module ctr_mbist_port
       mask_even          <= 1'b0;
       mask_odd           <= 1'b0;
     end else begin
-      bist_enable        <= command.enable;
+      enable             <= command.enable;
       bist_memory_enable <= command.memory_enable;
       bist_write_enable  <= command.write_enable;
       bist_read_enable   <= command.read_enable;
@@ -57,6 +58,9 @@ module ctr_mbist_port
       mask_odd           <= command.mask_odd;
     end
   end
+
+  // test_mode holds the macro on its function port, so that chain data never switch it to the test port
+  assign bist_enable = enable && !test_mode;
 
   // bit i takes the odd or the even value by i[0]
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit

@@ -14,14 +14,17 @@ module ctr_mbist_seq
   output logic           start,
   output logic           busy,
   output logic           done,
+  output logic           ignored,
   output logic           memory_test_hold,
   output mbist_command_t command
 );
 
-  // edges from A: the port register raises A_BIST_EN at A + 7, the first operation is at A + 9, the last at
-  // A + 7176, A_BIST_EN falls and BUSY ends at A + 7178
-  localparam logic [2:0] LEAD_LAST = 3'd5;
-  localparam logic [1:0] TAIL_LAST = 2'd3;
+  // edges from A: the port register loads A_BIST_EN 1 at A + 7, the first operation is at A + 10, the last at
+  // A + 7177, the port register loads A_BIST_EN 0 and BUSY ends at A + 7179 (edge E): two quiet edges each side
+  localparam logic [2:0] LEAD_ENABLE = 3'd5;
+  localparam logic [2:0] LEAD_ACTIVE = 3'd6;
+  localparam logic [2:0] LEAD_DONE   = 3'd7;
+  localparam logic [1:0] TAIL_LAST   = 2'd3;
   localparam logic [2:0] ELEMENT_LAST = 3'd5;
 
   logic           seq_clk;
@@ -57,7 +60,8 @@ module ctr_mbist_seq
 
   // the operation of the current step: passes 0 (checkerboard) and 1 (solid 0) run March C-, elements
   // up(w B); up(r B, w ~B); up(r ~B, w B); down(r B, w ~B); down(r ~B, w B); up(r B); pass 2 runs the bit mask
-  // up(w 1 under K, r K, w 1 under ~K, r 1, w 0 under K, r ~K, w 0 under ~K, r 0)
+  // up(w (1, 1) under K, r K, w (0, 1) under ~K, r 1, w (0, 0) under K, r ~K, w (1, 0) under ~K, r 0), with the
+  // (even, odd) data of each write
   assign checkerboard = pass == 2'd0;
   assign mask_pass    = pass == 2'd2;
   assign down         = !mask_pass && (element == 3'd3 || element == 3'd4);
@@ -89,8 +93,9 @@ module ctr_mbist_seq
     command_next.read_enable   = active && !write;
     command_next.address       = active ? (down ? ~count : count) : 8'd0;
     if (active && mask_pass) begin
-      // K has every even bit set: writes of 1 and 0 under K and ~K; reads expect K, 1, ~K, 0
-      command_next.data_even = !operation[2];
+      // K has every even bit set; every masked write offers each masked bit the value opposite to the one it
+      // holds; reads expect K, 1, ~K, 0
+      command_next.data_even = write ? !(operation[2] ^ operation[1]) : !operation[2];
       command_next.data_odd  = write ? !operation[2] : operation[1] ^ operation[2];
       command_next.mask_even = !operation[1];
       command_next.mask_odd  = operation[1];
@@ -104,14 +109,15 @@ module ctr_mbist_seq
     end
   end
 
-  // A_BIST_EN at the sequencer's output from edge A + 6 to A + 7176: one edge before the first operation's command
-  // and two after the last's
-  assign enable_next = lead == LEAD_LAST || active || (lead == LEAD_LAST + 3'd1 && tail < 2'd2);
+  // A_BIST_EN at the sequencer's output from edge A + 6 to A + 7177: two edges before the first operation's
+  // command and two after the last's
+  assign enable_next = lead == LEAD_ENABLE || lead == LEAD_ACTIVE || active || (lead == LEAD_DONE && tail < 2'd2);
 
   always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
       done      <= 1'b0;
+      ignored   <= 1'b0;
       lead      <= '0;
       tail      <= '0;
       active    <= 1'b0;
@@ -123,6 +129,7 @@ module ctr_mbist_seq
     end else if (start) begin
       busy      <= 1'b1;
       done      <= 1'b0;
+      ignored   <= 1'b0;
       lead      <= '0;
       tail      <= '0;
       active    <= 1'b0;
@@ -133,10 +140,14 @@ module ctr_mbist_seq
       command   <= '0;
     end else if (busy) begin
       command <= command_next;
-      if (lead != LEAD_LAST + 3'd1) begin
+      // a start that finds the test running is ignored
+      if (start_request) begin
+        ignored <= 1'b1;
+      end
+      if (lead != LEAD_DONE) begin
         lead <= lead + 3'd1;
       end
-      if (lead == LEAD_LAST) begin
+      if (lead == LEAD_ACTIVE) begin
         active <= 1'b1;
       end
       if (active) begin
@@ -155,7 +166,7 @@ module ctr_mbist_seq
         end else begin
           operation <= operation + 3'd1;
         end
-      end else if (lead == LEAD_LAST + 3'd1) begin
+      end else if (lead == LEAD_DONE) begin
         tail <= tail + 2'd1;
         if (tail == TAIL_LAST) begin
           busy <= 1'b0;

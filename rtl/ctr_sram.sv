@@ -5,6 +5,7 @@ module ctr_sram
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
+  input  logic           test_mode,
   input  logic           memory_enable,
   input  logic           write_enable,
   input  logic           read_enable,
@@ -31,6 +32,7 @@ module ctr_sram
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .run                (test_run),
     .command            (test_command),
     .bist_enable        (bist_enable),
@@ -64,9 +66,10 @@ module ctr_sram
   );
 
   // the datasheet: no access at the edge before and the edge after a change of A_BIST_EN, and no write-through on
-  // the test port; a four-state run holds the port unknown until reset acts, and an unknown value is not judged
+  // the test port, in mode func (test_mode holds A_BIST_EN at 0); a four-state run holds the port unknown until
+  // reset acts, and an unknown value is not judged
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!((bist_enable ^ $past(bist_enable)) === 1'b1 && ((memory_enable || bist_memory_enable) === 1'b1 || $past(memory_enable || bist_memory_enable) === 1'b1)));
       assert ((bist_memory_enable && bist_write_enable && bist_read_enable) !== 1'b1);
     end

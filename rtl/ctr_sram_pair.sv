@@ -6,6 +6,7 @@ module ctr_sram_pair
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
+  input  logic           test_mode,
   input  logic [1:0]     memory_enable,
   input  logic [1:0]     write_enable,
   input  logic [1:0]     read_enable,
@@ -38,6 +39,7 @@ module ctr_sram_pair
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .run                (test_run),
     .command            (test_command),
     .bist_enable        (bist_enable),
@@ -79,9 +81,10 @@ module ctr_sram_pair
   end
 
   // the datasheet: no access at the edge before and the edge after a change of A_BIST_EN, and no write-through on
-  // the test port; a four-state run holds the port unknown until reset acts, and an unknown value is not judged
+  // the test port, in mode func (test_mode holds A_BIST_EN at 0); a four-state run holds the port unknown until
+  // reset acts, and an unknown value is not judged
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!((bist_enable ^ $past(bist_enable)) === 1'b1 && ((|memory_enable || bist_memory_enable) === 1'b1 || $past(|memory_enable || bist_memory_enable) === 1'b1)));
       assert ((bist_memory_enable && bist_write_enable && bist_read_enable) !== 1'b1);
     end

@@ -14,6 +14,7 @@ module ctr_status_cdc #(
   input  logic [15:0]           stat_err_count,
   input  logic                  stat_mbist_busy,
   input  logic                  stat_mbist_done,
+  input  logic                  stat_mbist_ignored,
   input  logic [NUM_MACROS*16-1:0] stat_mbist_result,
 
   // pclk domain
@@ -26,7 +27,10 @@ module ctr_status_cdc #(
   output logic [15:0]           status_err_count,
   output logic                  status_mbist_busy,
   output logic                  status_mbist_done,
-  output logic [NUM_MACROS*16-1:0] status_mbist_result
+  output logic                  status_mbist_ignored,
+  output logic [NUM_MACROS*16-1:0] status_mbist_result,
+  // the copy loads at the next edge, and a new snapshot is requested
+  output logic                  status_load
 );
 
   logic                  request;
@@ -46,6 +50,7 @@ module ctr_status_cdc #(
   logic [15:0]           hold_err_count;
   logic                  hold_mbist_busy;
   logic                  hold_mbist_done;
+  logic                  hold_mbist_ignored;
   logic [NUM_MACROS*16-1:0] hold_mbist_result;
 
   // request from pclk
@@ -78,6 +83,7 @@ module ctr_status_cdc #(
       hold_err_count  <= '0;
       hold_mbist_busy <= 1'b0;
       hold_mbist_done <= 1'b0;
+      hold_mbist_ignored <= 1'b0;
       hold_mbist_result <= '0;
     end else if (snapshot) begin
       acknowledge     <= request_sync;
@@ -88,6 +94,7 @@ module ctr_status_cdc #(
       hold_err_count  <= stat_err_count;
       hold_mbist_busy <= stat_mbist_busy;
       hold_mbist_done <= stat_mbist_done;
+      hold_mbist_ignored <= stat_mbist_ignored;
       hold_mbist_result <= stat_mbist_result;
     end
   end
@@ -100,7 +107,8 @@ module ctr_status_cdc #(
   );
 
   // copy in pclk once the acknowledge is back, then request again
-  assign copy = acknowledge_sync == request;
+  assign copy        = acknowledge_sync == request;
+  assign status_load = copy;
 
   // the copy's clock runs only when the copy is taken, and in reset
   ctr_clock_gate u_copy_gate (
@@ -120,6 +128,7 @@ module ctr_status_cdc #(
       status_err_count  <= '0;
       status_mbist_busy <= 1'b0;
       status_mbist_done <= 1'b0;
+      status_mbist_ignored <= 1'b0;
       status_mbist_result <= '0;
     end else if (copy) begin
       request           <= !request;
@@ -130,6 +139,7 @@ module ctr_status_cdc #(
       status_err_count  <= hold_err_count;
       status_mbist_busy <= hold_mbist_busy;
       status_mbist_done <= hold_mbist_done;
+      status_mbist_ignored <= hold_mbist_ignored;
       status_mbist_result <= hold_mbist_result;
     end
   end

@@ -162,6 +162,7 @@ module ctr_top
   logic                 mbist_start;
   logic                 mbist_busy;
   logic                 mbist_done;
+  logic                 mbist_ignored;
   logic                 memory_test_hold;
   mbist_command_t       mbist_command;
   logic [NUM_MACROS-1:0] mbist_capture;
@@ -187,7 +188,8 @@ module ctr_top
 
   ctr_apb #(
     .NUM_CH     (NUM_CH),
-    .NUM_MACROS (NUM_MACROS)
+    .NUM_MACROS (NUM_MACROS),
+    .WIDTH      (WIDTH)
   ) u_apb (
     .pclk            (pclk),
     .prst_n          (prst_n),
@@ -234,6 +236,7 @@ module ctr_top
     .stat_err_count  (err_count),
     .stat_mbist_busy (mbist_busy),
     .stat_mbist_done (mbist_done),
+    .stat_mbist_ignored (mbist_ignored),
     .stat_mbist_result (mbist_result)
   );
 
@@ -533,6 +536,7 @@ module ctr_top
     .start            (mbist_start),
     .busy             (mbist_busy),
     .done             (mbist_done),
+    .ignored          (mbist_ignored),
     .memory_test_hold (memory_test_hold),
     .command          (mbist_command)
   );
@@ -543,6 +547,7 @@ module ctr_top
       .clk           (clk_dsp),
       .rst_n         (drst_n),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .memory_enable (sram_memory_enable[c]),
       .write_enable  (sram_write_enable[c]),
       .read_enable   (sram_read_enable[c]),
@@ -561,6 +566,7 @@ module ctr_top
       .clk           (clk_dsp),
       .rst_n         (drst_n),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .memory_enable (sram_memory_enable),
       .write_enable  (sram_write_enable),
       .read_enable   (sram_read_enable),
