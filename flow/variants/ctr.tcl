@@ -1,5 +1,5 @@
-# variant ctr: release 1.3's layout in the outline fixed at RTL freeze (plan, RTL freeze and outline); these
-# settings built run 27, and the layout stays as built while they stay as they are
+# variant ctr: the block's layout in the outline fixed at RTL freeze (plan, RTL freeze and outline); up to release
+# 1.6 these settings, with an ECO margin of 0.02 ns, built run 27
 
 # outline: die 2:1, 3,843 sites by 244 rows; the core corner lies 36 sites and three rows inside the die
 set die_width 1844.64
@@ -16,7 +16,8 @@ set place_density 0.60
 set stripe_pitch 75.6
 set stripe_offset 20.0
 
-# ECO stage: setup margin from run 22's correlation (runs/r22-correlation.rst); the fast corner reads the extraction
-# unscaled
-set eco_setup_margin 0.02
+# ECO stage: setup margin of 0.04 ns, the flow's greatest optimism against sign-off over run 27's worst 1,000 setup
+# endpoints (0.035 ns, runs/r27-correlation.rst) rounded up, as in the derivatives; the fast corner reads the
+# extraction unscaled
+set eco_setup_margin 0.04
 set fast_capacitance_scale 1.0
