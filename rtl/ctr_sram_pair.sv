@@ -81,10 +81,10 @@ module ctr_sram_pair
   end
 
   // the datasheet: no access at the edge before and the edge after a change of A_BIST_EN, and no write-through on
-  // the test port, in mode func (test_mode holds A_BIST_EN at 0); a four-state run holds the port unknown until
-  // reset acts, and an unknown value is not judged
+  // the test port, in mode func (test_mode holds A_BIST_EN at 0, so the edge after test_mode falls is not judged
+  // either); a four-state run holds the port unknown until reset acts, and an unknown value is not judged
   always_ff @(posedge clk) begin
-    if (rst_n && !test_mode) begin
+    if (rst_n && !test_mode && !$past(test_mode)) begin
       assert (!((bist_enable ^ $past(bist_enable)) === 1'b1 && ((|memory_enable || bist_memory_enable) === 1'b1 || $past(|memory_enable || bist_memory_enable) === 1'b1)));
       assert ((bist_memory_enable && bist_write_enable && bist_read_enable) !== 1'b1);
     end
