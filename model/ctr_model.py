@@ -1,6 +1,7 @@
 """Cycle-level, bit-exact reference model of ctr_top: both clock domains, every pipeline edge."""
 
 import datapath as dp
+import mbist as mb
 import registers as rg
 from arith import sat, usat
 
@@ -14,6 +15,7 @@ PCLK_PERIOD = 20000
 PCLK_OFFSET = 10000
 
 HOLD = 1 << 30  # stim word bit: no rising clk_dsp edge for this word (bench parts)
+MEMTEST = 4  # the command of a configuration transfer that MBIST_CTRL.START starts
 FULL_MASK = 0xFFFFFFFF
 
 GROUP_A = ("win_i", "win_q", "tacc", "onflag")
@@ -95,6 +97,9 @@ class CtrModel:
 
     def __init__(self, num_ch=NUM_CH, suppress=None, trace=None, period=CLK_PERIOD):
         self.num_ch = num_ch
+        self.organize("six")
+        self.test_log = []
+        self.last_edge = -1
         self.period = period
         self.suppress = suppress or {}
         self.trace = trace
@@ -139,6 +144,16 @@ class CtrModel:
         self.peak = [0] * self.num_ch
         self.errcount = 0
         self.sticky = 0
+        self._reset_test()
+
+    def _reset_test(self):
+        """The memory test's clk_dsp state: status, results, memory_test_hold and the events of a running test."""
+        self.test_busy = 0
+        self.test_done = 0
+        self.test_results = [0] * self.num_macros
+        self.test_start = None
+        self.test_events = {}
+        self.test_hold = 0
 
     def _reset_pclk(self):
         self.apb_regs = rg.config_resets(self.num_ch)
@@ -165,6 +180,11 @@ class CtrModel:
         words[rg.STATUS] = status
         words[rg.ERRCOUNT] = self.errcount
         words[rg.ACQ] = acq
+        fail = 0
+        for m, result in enumerate(self.test_results):
+            words[rg.MBIST_RESULT + 4 * m] = result
+            fail |= (result >> 15 & 1) << (8 + m)
+        words[rg.MBIST_STATUS] = self.test_busy | self.test_done << 1 | int(fail != 0) << 2 | fail
         return words
 
     def _log_status(self, time):
@@ -225,6 +245,7 @@ class CtrModel:
         self.port = ((word >> 28) & 1, (word >> 25) & 7, _s12((word >> 12) & 0xFFF), _s12(word & 0xFFF))
         self.rst_n = rst_n
         if rst_n == 0:
+            self._abort_test()
             self.reset_time = time
             self._reset_clk()
             self._reset_pclk()
@@ -305,6 +326,13 @@ class CtrModel:
         """apb_prdata, the mask of its known bits, and apb_pslverr registered at a capture edge."""
         masks = rg.config_masks(self.num_ch)
         address &= ~3
+        if address == rg.MBIST_CTRL:
+            return 0, FULL_MASK, int(pwrite and self.pending())
+        if address in rg.mbist_status_addresses(self.num_macros):
+            if pwrite:
+                return 0, FULL_MASK, 1
+            value, mask = self.status_read(address, time)
+            return value, mask, 0
         mapped = (address in (rg.CTRL, rg.ID) or address in masks or address in rg.status_addresses(self.num_ch))
         if pwrite:
             if address == rg.CTRL:
@@ -358,6 +386,12 @@ class CtrModel:
     def _register_write(self, address, data):
         """A write that lands at its completing edge: a configuration register, or CTRL's command."""
         masks = rg.config_masks(self.num_ch)
+        if address == rg.MBIST_CTRL:
+            # START: a transfer with the command MEMTEST alone; the restart bits stay
+            if data & 1:
+                self.hold = (dict(self.apb_regs), MEMTEST)
+                self.req ^= 1
+            return
         if address != rg.CTRL and address not in masks:
             return
         if address == rg.CTRL:
@@ -374,6 +408,7 @@ class CtrModel:
     # clk_dsp domain
 
     def _clk_edge(self, e):
+        self.last_edge = e
         out = self.out_reg
         if out is not None:
             self.outputs.append((e, out))
@@ -409,6 +444,7 @@ class CtrModel:
                 values = carrier_cleared(values)
             self.context[channel].update(values)
         self._sram_edge(e)
+        self._test_edge(e)
 
         take = self.req_sync[1] != self.req_seen
         self.req_sync = [self.req, self.req_sync[0]]
@@ -425,6 +461,8 @@ class CtrModel:
     def _take_request(self, e, stored):
         """Edge A: load the configuration and restart channels; stored is acq_state as it was before edge A."""
         registers, command = self.hold
+        if command & MEMTEST:
+            self._start_test(e)
         if command & 2:
             self.errcount = 0
             self.sticky = 0
@@ -549,6 +587,11 @@ class CtrModel:
             wc["g_mid_i"] = s.z_i
             wc["g_mid_q"] = s.z_q
         self._acquisition(s, cfg, wc)
+        if self.test_hold and not cfg.mode[c] and rd["acq_state"] in ACQUIRING:
+            # held by the memory test: carrier fields 0, no SRAM operation, status START and lock 0, peak kept
+            s.sram = None
+            s.peak = None
+            wc = carrier_cleared(wc)
         s.write_c = wc
 
     def _fs(self, cfg, k):
@@ -657,6 +700,80 @@ class CtrModel:
         self.lock[c] = s.write_c["lock_bit"]
         if s.peak is not None:
             self.peak[c] = s.peak
+
+    # memory test
+
+    def organize(self, memory, faults=()):
+        """The memory organization (six 256x32 macros, or three 256x64) and the faults planted at macro pins."""
+        macros, self.width = mb.ORGANIZATIONS[memory]
+        self.num_macros = macros * self.num_ch // NUM_CH
+        self.faults = list(faults)
+        self._reset_test()
+
+    def macro_words(self, m):
+        """The 256 words of macro m as its pins see them."""
+        if self.width == 32:
+            return list(self.memory[m])
+        return [low | high << 32 for low, high in zip(self.memory[2 * m], self.memory[2 * m + 1])]
+
+    def _set_macro_words(self, m, words):
+        if self.width == 32:
+            self.memory[m] = list(words)
+            return
+        self.memory[2 * m] = [w & 0xFFFFFFFF for w in words]
+        self.memory[2 * m + 1] = [w >> 32 for w in words]
+
+    def _faults_of(self, m):
+        return [f for f in self.faults if f.macro == m]
+
+    def _start_test(self, a):
+        """Edge A of a start: the test starts unless one runs. Its results follow from the March passes over each
+        macro; the first failure of macro m loads at its read's compare edge, the end at edge E."""
+        if self.test_busy:
+            if abs(self.test_start + mb.END - a) <= 3:
+                raise ValueError(f"a start's edge A {a} meets the end of the running test")
+            return
+        self.test_busy = 1
+        self.test_done = 0
+        self.test_results = [0] * self.num_macros
+        self.test_start = a
+        self.test_hold = 1
+        self.test_events = {}
+        self.test_log.append(a)
+        end = []
+        for m in range(self.num_macros):
+            words, last_read, first = mb.run_test(self.macro_words(m), self.width, self._faults_of(m))
+            if first is not None:
+                edge = a + mb.FIRST_OPERATION + first[0] + mb.COMPARE_DELAY
+                self.test_events.setdefault(edge, []).append(("fail", m, first[1]))
+            end.append((m, words, last_read))
+        self.test_events.setdefault(a + mb.END, []).append(("end", end))
+
+    def _test_edge(self, e):
+        for event in self.test_events.pop(e, []):
+            if event[0] == "fail":
+                self.test_results[event[1]] = event[2]
+                continue
+            # edge E: BUSY 0, DONE 1, memory_test_hold 0; the capture registers hold each macro's last read
+            for m, words, last_read in event[1]:
+                self._set_macro_words(m, words)
+                if self.width == 32:
+                    self.capture[m] = last_read
+                else:
+                    self.capture[2 * m] = last_read & 0xFFFFFFFF
+                    self.capture[2 * m + 1] = last_read >> 32
+            self.test_busy = 0
+            self.test_done = 1
+            self.test_hold = 0
+
+    def _abort_test(self):
+        """rst_n falls during a test: the macros keep the words of the operations done up to the last edge."""
+        if not self.test_busy:
+            return
+        done = min(max(self.last_edge - (self.test_start + mb.FIRST_OPERATION) + 1, 0), mb.OPERATIONS)
+        for m in range(self.num_macros):
+            words, _, _ = mb.run_test(self.macro_words(m), self.width, self._faults_of(m), done)
+            self._set_macro_words(m, words)
 
     def _sram_address(self, channel, address):
         """The SRAM word of a sweep step; a model test overrides it to model a faulty address."""

@@ -5,7 +5,10 @@ import pathlib
 import sys
 
 import bench_runs
+import mbist_parts
 import parts
+
+parts.BUILDERS.update(mbist_parts.BUILDERS)
 
 
 def hex_lines(words):

@@ -34,6 +34,9 @@ class Part:
         self.model = None
         self.trace = None
         self.transfers = None
+        # the memory organization of the model run and the faults planted at macro pins (memory test parts)
+        self.memory = "six"
+        self.faults = ()
 
     # stimulus
 
@@ -142,6 +145,7 @@ class Part:
         """The host and the part in one model run; returns the model."""
         trace = [] if keep_trace else None
         model = model_class(NUM_CH, trace=trace, period=self.period)
+        model.organize(self.memory, self.faults)
         transfers = [cm.Transfer(t.kind, t.address, t.data, t.edge, t.access_address, t.setup)
                      for t in self.host_run.transfers]
         model.run(self.host_run.stim + self.stim, transfers, self.first + len(self.stim) + 20, self.bus_trace())

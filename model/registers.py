@@ -17,6 +17,9 @@ STATUS = 0x080
 ERRCOUNT = 0x084
 ACQ = 0x088
 PEAK = 0x0C0
+MBIST_CTRL = 0x300
+MBIST_STATUS = 0x304
+MBIST_RESULT = 0x340
 
 ID_VALUE = 0x43540100
 
@@ -53,6 +56,11 @@ def config_resets(num_ch):
 def status_addresses(num_ch):
     """Read-only status registers, by address."""
     return [STATUS, ERRCOUNT, ACQ] + [PEAK + 4 * c for c in range(num_ch)]
+
+
+def mbist_status_addresses(num_macros):
+    """The memory test's read-only registers, by address: MBIST_STATUS and MBIST_RESULT[m] of each macro."""
+    return [MBIST_STATUS] + [MBIST_RESULT + 4 * m for m in range(num_macros)]
 
 
 def signed16(value):

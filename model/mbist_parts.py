@@ -1,0 +1,299 @@
+"""The bench parts of the memory test (plan, section Memory test) and of the APB moves left undriven by release 1.6.
+
+mbist and mbist_pair: full tests and the edge cases, in the two memory organizations; mbist_traffic: a test under
+traffic; apb_moves: a moved read address, a moved apb_pwdata and a write moved to CTRL while a transfer is pending;
+mbist_<fault>: a test over a macro with one planted fault, for the fault patches tests/faults/mem_*.patch.
+"""
+
+import bench_runs as B
+import mbist as mb
+import parts as P
+import registers as rg
+import runs as R
+import traffic as tr
+from runs import NUM_CH
+
+# pclk edges from a status change in clk_dsp to a read that the mask rule of the status crossing compares whole
+SETTLED = 20
+# the host of mbist and the fault parts: its function uses SRAM words 0 to 7 alone (SMALL_SWEEP)
+MBIST_HOST = "tag_errors"
+TRAFFIC_HOST = "qam_fast"
+MOVES_HOST = "qam256_offset"
+# clk_dsp words of test_mode 1 during the first test, from A + TEST_MODE_FROM
+TEST_MODE_FROM = 2000
+TEST_MODE_WORDS = 300
+# the rst_n fall in the second test, clk_dsp edges after its edge A
+RESET_AFTER = 3000
+
+# faults of the fault parts: macro 1, at words that the host's function never addresses
+FAULT_MACRO = 1
+FAULTS = {
+    "mbist_stuck0": mb.Fault("stuck0", FAULT_MACRO, 0xB5, 6),
+    "mbist_stuck1": mb.Fault("stuck1", FAULT_MACRO, 0x4A, 13),
+    "mbist_alias": mb.Fault("alias", FAULT_MACRO, 0xC3, 0, 0xC2),
+    "mbist_coupling": mb.Fault("coupling", FAULT_MACRO, 0x9D, 5, 4),
+    "mbist_mask": mb.Fault("mask", FAULT_MACRO, 0x66, 9),
+}
+# the results that the fault parts read: MBIST_RESULT[m] of the macros that both organizations have
+FAULT_RESULTS = 3
+
+
+def first_bus_edge(part):
+    m = tr.pclk_after(part.first + P.IDLE_WORDS) + 4
+    if m <= P.last_host_edge(part.host_run):
+        raise ValueError(f"part {part.name}: the bus trace starts before the host's last transfer")
+    return m
+
+
+def reads(part, m, addresses):
+    """Reads one after another; returns the completing edge of each and the next free edge."""
+    done = []
+    for address in addresses:
+        done.append(m + 1)
+        m = part.read(m, address)
+    return tuple(done), m
+
+
+def test_registers(macros):
+    return [rg.MBIST_CTRL, rg.MBIST_STATUS] + [rg.MBIST_RESULT + 4 * m for m in range(macros)]
+
+
+def start(part, m):
+    """A write of MBIST_CTRL.START set up at edge m; returns its edge A, its end E and the next free edge."""
+    edge_a = tr.apply_edge(m + 1, part.period)
+    return edge_a, edge_a + mb.END, part.write(m, rg.MBIST_CTRL, 1)
+
+
+def after(part, edge):
+    """The first pclk edge at which a status change at clk_dsp edge edge reads settled."""
+    return tr.pclk_after(edge, part.period) + SETTLED
+
+
+def mbist(name="mbist", memory="six"):
+    part = P.Part(name, MBIST_HOST, 26000)
+    part.memory = memory
+    macros = mb.ORGANIZATIONS[memory][0]
+    everything = test_registers(6)
+    m = first_bus_edge(part)
+    done, m = reads(part, m, everything + [rg.ERRCOUNT])
+    part.episode("r0", "every register of the test before any start: 0, MBIST_RESULT[m] of macros NUM_MACROS and up "
+                 "unmapped (apb_pslverr 1)", reads=done)
+
+    # t1: a start, at once a second start while that transfer is pending: refused
+    first = m
+    edge_a, edge_e, m = start(part, m)
+    refused = m + 1
+    m = part.write(m, rg.MBIST_CTRL, 1)
+    part.episode("t1", "a start, then at once a second start while its transfer is pending: apb_pslverr 1, no effect",
+                 start=first + 1, refused=refused, edge_a=edge_a, edge_e=edge_e)
+    busy, m = reads(part, max(m, after(part, edge_a)), [rg.MBIST_STATUS, rg.CTRL])
+
+    # t2: a start while the test runs: the transfer completes, its edge A ignores the command
+    second = max(m, after(part, edge_a + 1000))
+    ignored_a, _, m = start(part, second)
+    done2, m = reads(part, m, [rg.CTRL])
+    late, m = reads(part, after(part, ignored_a), [rg.MBIST_STATUS, rg.CTRL])
+    part.episode("t2", "a start while a test runs: apb_pslverr 0, CTRL reads 1, its edge A ignores the command, "
+                 "MBIST_STATUS reads BUSY", start=second + 1, edge_a=ignored_a, ctrl_read=done2[0], reads=late)
+
+    # t3: APPLY and CLEAR_ERR while the test runs: they take effect at their edge A
+    apply_first = m
+    m = part.write(m, rg.MODE, 1 << 8)
+    apply_a = tr.apply_edge(m + 1, part.period)
+    m = part.write(m, rg.CTRL, 3)
+    refused3 = m + 1
+    m = part.write(m, rg.MBIST_CTRL, 1)
+    done3, m = reads(part, after(part, apply_a), [rg.CTRL, rg.MODE, rg.ERRCOUNT, rg.MBIST_STATUS])
+    part.episode("t3", "a restart bit and a CTRL write of APPLY and CLEAR_ERR while the test runs: its edge A loads "
+                 "the configuration, clears ERRCOUNT and the restart bits; the test goes on; a start at once after it, while that transfer is "
+                 "pending, is refused", first=apply_first, refused=refused3,
+                 edge_a=apply_a, reads=done3)
+
+    # t4: test_mode 1 during the test, rst_n 1
+    for k in range(edge_a + TEST_MODE_FROM, edge_a + TEST_MODE_FROM + TEST_MODE_WORDS):
+        part.stim[k - part.first] |= tr.TEST_MODE
+    part.episode("t4", "test_mode 1 for 300 clk_dsp words during the test, rst_n 1: no effect",
+                 first=edge_a + TEST_MODE_FROM, count=TEST_MODE_WORDS)
+
+    # the end of the first test: DONE, every result 0
+    if tr.pclk_after(edge_e, part.period) <= m:
+        raise ValueError("the first test ends before its reads")
+    end1, m = reads(part, after(part, edge_e), everything + [rg.CTRL])
+    part.episode("e1", f"the end of the first test at edge E = A + {mb.END}: MBIST_STATUS 0x2, every result 0",
+                 reads=end1)
+
+    # t5: rst_n falls during a second test
+    edge_a2, _, m = start(part, m)
+    busy2, m = reads(part, after(part, edge_a2), [rg.MBIST_STATUS])
+    fall = edge_a2 + RESET_AFTER
+    if tr.pclk_after(fall, part.period) <= m + 1:
+        raise ValueError("the reset of the second test comes before its reads")
+    for k in range(fall, fall + tr.RESET_CYCLES):
+        part.stim[k - part.first] &= ~(1 << 29)
+    rise = fall + tr.RESET_CYCLES
+    first_active = tr.first_active_pclk(rise, period=part.period)
+    reset_reads, m = reads(part, first_active + SETTLED, everything)
+    part.episode("t5", "rst_n falls 3000 edges after a second test's edge A: the test stops, every register of the "
+                 "test reads 0 after the reset", edge_a=edge_a2, busy=busy2, fall=fall, rise=rise,
+                 first_active=first_active, reads=reset_reads)
+
+    # t6: a third test after the reset passes
+    edge_a3, edge_e3, m = start(part, m)
+    busy3, m = reads(part, after(part, edge_a3), [rg.MBIST_STATUS])
+    end3, m = reads(part, after(part, edge_e3), everything)
+    part.episode("t6", "a test after the reset: BUSY, then MBIST_STATUS 0x2 and every result 0", edge_a=edge_a3,
+                 edge_e=edge_e3, busy=busy3, reads=end3)
+    part.episode("a", "the first test: MBIST_STATUS while BUSY (0x1), at the end (0x2), every MBIST_RESULT[m]",
+                 busy=busy, end=end1, macros=macros)
+    part.finish(tr.cycle_after(m, part.period) + 40)
+    return part
+
+
+def mbist_pair():
+    return mbist("mbist_pair", "pair")
+
+
+# mbist_traffic: a test under traffic with tracking channels and one channel sweeping
+
+TRAFFIC_PLANS = 1400
+SWEEP_CHANNEL = 2
+RESTART_CHANNEL = 4
+SETTLE = 3000
+# pclk edges from the APPLY that restarts the sweeping channel to the start of the test
+SWEEP_LEAD = 60
+
+
+def mbist_traffic():
+    part = P.Part("mbist_traffic", TRAFFIC_HOST, 17000)
+    begin = part.traffic_start()
+    plans = B.small_plans(TRAFFIC_PLANS)
+    part.traffic(plans, begin)
+    m = first_bus_edge(part)
+    for address, value in R.base_settings(plans, sweep=B.SMALL_SWEEP):
+        m = part.write(m, address, value)
+    m = part.write(m, rg.CTRL, 1)
+    # channel 2 restarted into a new sweep, then the test while it sweeps
+    m = tr.pclk_after(begin + SETTLE, part.period)
+    m = part.write(m, rg.MODE, 1 << (8 + SWEEP_CHANNEL))
+    sweep_a = tr.apply_edge(m + 1, part.period)
+    m = part.write(m, rg.CTRL, 1)
+    m += SWEEP_LEAD
+    edge_a, edge_e, m = start(part, m)
+    busy, m = reads(part, after(part, edge_a), [rg.MBIST_STATUS, rg.ACQ, rg.STATUS, rg.PEAK + 4 * SWEEP_CHANNEL])
+    # channel 4 restarted by an APPLY during the test: it waits in START
+    m = max(m, after(part, edge_a + 2500))
+    m = part.write(m, rg.MODE, 1 << (8 + RESTART_CHANNEL))
+    restart_a = tr.apply_edge(m + 1, part.period)
+    m = part.write(m, rg.CTRL, 1)
+    held, m = reads(part, after(part, restart_a), [rg.ACQ, rg.STATUS, rg.MBIST_STATUS])
+    later, m = reads(part, after(part, edge_e + 3000), [rg.MBIST_STATUS, rg.ACQ, rg.STATUS,
+                                                         rg.PEAK + 4 * SWEEP_CHANNEL, rg.PEAK + 4 * RESTART_CHANNEL])
+    part.episode("c", "16-QAM traffic on six channels with an 8-step sweep; channel 2 restarted into a sweep, the test "
+                 "started while it sweeps; channel 4 restarted during the test; the test's hold keeps channels 2 "
+                 "and 4 in START with carrier 0, the others track; after edge E channels 2 and 4 acquire again",
+                 sweep_a=sweep_a, edge_a=edge_a, edge_e=edge_e, restart_a=restart_a, busy=busy, held=held,
+                 later=later)
+    part.finish(tr.cycle_after(m, part.period) + 200)
+    return part
+
+
+# apb_moves: the APB moves of the interface specification that release 1.6 left undriven (AR-6)
+
+MOVED_READS = ((rg.CGAIN, rg.ID), (rg.ID, rg.CGAIN), (B.MOVED_ADDRESS, rg.CGAIN), (rg.CGAIN, B.MOVED_ADDRESS),
+               (rg.MBIST_STATUS, rg.CTRL), (rg.TSTEP + 4, rg.MBIST_RESULT))
+
+
+def apb_moves():
+    part = P.Part("apb_moves", MOVES_HOST, 3000)
+    m = first_bus_edge(part)
+    m = part.write(m, rg.CGAIN, 0x0A03)
+    m = part.write(m, rg.TSTEP + 4, 0x2468A)
+    # r: apb_paddr[11:2] moves between the setup and the access phase of a read
+    moved = []
+    for setup, access in MOVED_READS:
+        part.drive(m, 1, 0, 0, setup)
+        part.drive(m + 1, 1, 1, 0, access)
+        moved.append(m + 1)
+        m += 2
+    part.episode("r", "reads whose apb_paddr[11:2] moves between the phases: each returns the read data and response "
+                 "of its setup phase's address", done=tuple(moved))
+
+    # d: apb_pwdata moves between the phases: the completing edge's data is written
+    part.drive(m, 1, 0, 1, rg.CGAIN, 0x0101)
+    part.drive(m + 1, 1, 1, 1, rg.CGAIN, 0x0B04)
+    data_write = m + 1
+    m = part.read(m + 2, rg.CGAIN)
+    part.drive(m, 1, 0, 1, rg.CTRL, 1)
+    part.drive(m + 1, 1, 1, 1, rg.CTRL, 0)
+    ctrl_none = m + 1
+    m = part.read(m + 2, rg.CTRL)
+    part.drive(m, 1, 0, 1, rg.MBIST_CTRL, 1)
+    part.drive(m + 1, 1, 1, 1, rg.MBIST_CTRL, 0)
+    start_none = m + 1
+    m = part.read(m + 2, rg.CTRL)
+    part.drive(m, 1, 0, 1, rg.CTRL, 0)
+    part.drive(m + 1, 1, 1, 1, rg.CTRL, 1)
+    ctrl_apply = m + 1
+    ctrl_reads, m = reads(part, m + 2, [rg.CTRL])
+    later, m = reads(part, m + 12, [rg.CTRL, rg.MBIST_STATUS])
+    part.episode("d", "writes whose apb_pwdata moves between the phases: CGAIN takes the completing edge's data; "
+                 "CTRL with APPLY at the setup phase only starts nothing; MBIST_CTRL with START at the setup phase "
+                 "only starts nothing; CTRL with APPLY at the completing edge only starts a transfer",
+                 write=data_write, ctrl_none=ctrl_none, start_none=start_none, ctrl_apply=ctrl_apply,
+                 ctrl_reads=ctrl_reads, later=later)
+
+    # p: a write moved to CTRL while a transfer is pending, and one moved from CTRL; each right after the CTRL write
+    # that starts the transfer, so that its capture edge finds the transfer pending
+    m = part.write(m, rg.MODE, 0x0800)
+    clear = m + 1
+    m = part.write(m, rg.CTRL, 2)
+    part.drive(m, 1, 0, 1, rg.CGAIN, 1)
+    part.drive(m + 1, 1, 1, 1, rg.CTRL, 1)
+    moved_to = m + 1
+    to_reads, m = reads(part, m + 14, [rg.CTRL, rg.MODE, rg.CGAIN])
+    clear2 = m + 1
+    m = part.write(m, rg.CTRL, 2)
+    part.drive(m, 1, 0, 1, rg.CTRL, 0x0C05)
+    part.drive(m + 1, 1, 1, 1, rg.CGAIN, 0x0C05)
+    moved_from = m + 1
+    from_reads, m = reads(part, m + 14, [rg.CTRL, rg.MODE, rg.CGAIN])
+    part.episode("p", "a restart bit and a CTRL write of CLEAR_ERR; at once a write set up at CGAIN and moved to CTRL "
+                 "with APPLY: apb_pslverr 0, it writes nothing and starts no transfer (CTRL 0, the restart bit "
+                 "stays, CGAIN keeps 0x0B04); after a second CLEAR_ERR, at once a write set up at CTRL and moved to "
+                 "CGAIN: apb_pslverr 1, it writes nothing", clear=clear, moved_to=moved_to, to_reads=to_reads,
+                 clear2=clear2, moved_from=moved_from, from_reads=from_reads)
+    part.finish(tr.cycle_after(m, part.period) + 40)
+    return part
+
+
+# fault parts: one test over a macro with a planted fault; the results of macros 0 to 2
+
+def fault_part(name):
+    part = P.Part(name, MBIST_HOST, 8200)
+    part.faults = (FAULTS[name],)
+    m = first_bus_edge(part)
+    edge_a, edge_e, m = start(part, m)
+    busy, m = reads(part, after(part, edge_a), [rg.MBIST_STATUS])
+    fault = FAULTS[name]
+    failed = edge_a + mb.FIRST_OPERATION + mb.COMPARE_DELAY
+    failed += mb.run_test([0] * mb.WORDS, 32, [fault])[2][0]
+    early, m = reads(part, max(m, after(part, failed)), [rg.MBIST_STATUS, rg.MBIST_RESULT + 4 * fault.macro])
+    end, m = reads(part, after(part, edge_e), test_registers(FAULT_RESULTS))
+    part.episode("f", f"a test over macro {fault.macro} with a {fault.kind} fault at word {fault.address:#04x}: "
+                 "BUSY, then FAIL of the macro with its first failure while BUSY, then DONE with the same result",
+                 edge_a=edge_a, edge_e=edge_e, failed=failed, busy=busy, early=early, end=end)
+    part.finish(tr.cycle_after(m, part.period) + 40)
+    return part
+
+
+def _fault_builder(name):
+    return lambda: fault_part(name)
+
+
+BUILDERS = {
+    "mbist": mbist,
+    "mbist_pair": mbist_pair,
+    "mbist_traffic": mbist_traffic,
+    "apb_moves": apb_moves,
+}
+BUILDERS.update({name: _fault_builder(name) for name in FAULTS})
