@@ -16,6 +16,10 @@ PCLK_OFFSET = 10000
 
 HOLD = 1 << 30  # stim word bit: no rising clk_dsp edge for this word (bench parts)
 MEMTEST = 4  # the command of a configuration transfer that MBIST_CTRL.START starts
+# the start flag: a capture edge up to FLAG_SET pclk edges after the acknowledge of the START transfer arrived sees
+# it set, one later than FLAG_CLEAR edges after it sees it cleared; between the two the mask rule decides
+FLAG_SET = 3
+FLAG_CLEAR = 12
 FULL_MASK = 0xFFFFFFFF
 
 GROUP_A = ("win_i", "win_q", "tacc", "onflag")
@@ -150,10 +154,14 @@ class CtrModel:
         """The memory test's clk_dsp state: status, results, memory_test_hold and the events of a running test."""
         self.test_busy = 0
         self.test_done = 0
+        self.test_ignored = 0
         self.test_results = [0] * self.num_macros
         self.test_start = None
         self.test_events = {}
         self.test_hold = 0
+        # the macros of a running test from its first operation on, and each macro's A_DOUT
+        self.test_macros = None
+        self.test_dout = [None] * self.num_macros
 
     def _reset_pclk(self):
         self.apb_regs = rg.config_resets(self.num_ch)
@@ -165,6 +173,8 @@ class CtrModel:
         self.hold = None
         self.req = 0
         self.ack_sync = [0, 0]
+        # the start flag: [pclk edge that set it, pclk edge at which its transfer's acknowledge arrived], or None
+        self.start_flag = None
 
     # status
 
@@ -184,7 +194,8 @@ class CtrModel:
         for m, result in enumerate(self.test_results):
             words[rg.MBIST_RESULT + 4 * m] = result
             fail |= (result >> 15 & 1) << (8 + m)
-        words[rg.MBIST_STATUS] = self.test_busy | self.test_done << 1 | int(fail != 0) << 2 | fail
+        words[rg.MBIST_STATUS] = (self.test_busy | self.test_done << 1 | int(fail != 0) << 2
+                                  | self.test_ignored << 3 | fail | self.status_constant)
         return words
 
     def _log_status(self, time):
@@ -260,6 +271,7 @@ class CtrModel:
     # pclk domain
 
     def _pclk_edge(self, m, by_setup, by_done, bus):
+        self.pclk_edge_now = m
         values = bus.get(m)
         if values is not None:
             self._bus_edge(m, *values)
@@ -284,6 +296,7 @@ class CtrModel:
         self.pready = 1
         ack = self.ack
         self.ack_sync = [ack, self.ack_sync[0]]
+        self._flag_edge(m)
         if done is None:
             return
         if not done.setup:
@@ -299,6 +312,7 @@ class CtrModel:
 
     def _bus_edge(self, m, psel, penable, pwrite, paddr, pwdata):
         """One pclk edge of a bus trace, by the rules of the specification's section APB3 slave."""
+        self.pclk_edge_now = m
         self.bus_samples[m] = (self.pready, self.pslverr, self.prdata & self.prdata_mask, self.prdata_mask)
         active = self._domain_active(self.pclk_sync)
         if self.rst_n:
@@ -316,11 +330,17 @@ class CtrModel:
             return
         self.pready = 1
         self.ack_sync = [self.ack, self.ack_sync[0]]
+        self._flag_edge(m)
         if completing and pwrite and not self.pslverr and paddr >> 2 == self.setup_word:
             self._register_write(paddr & ~3, pwdata)
 
     def pending(self):
         return self.req != self.ack_sync[1]
+
+    def _flag_edge(self, m):
+        """The start flag notes the pclk edge at which its transfer's acknowledge arrives."""
+        if self.start_flag is not None and self.start_flag[1] is None and not self.pending():
+            self.start_flag[1] = m
 
     def _capture(self, address, pwrite, time):
         """apb_prdata, the mask of its known bits, and apb_pslverr registered at a capture edge."""
@@ -332,6 +352,8 @@ class CtrModel:
             if pwrite:
                 return 0, FULL_MASK, 1
             value, mask = self.status_read(address, time)
+            if address == rg.MBIST_STATUS:
+                value, mask = self._flagged(value, mask, (time - PCLK_OFFSET) // PCLK_PERIOD, time)
             return value, mask, 0
         mapped = (address in (rg.CTRL, rg.ID) or address in masks or address in rg.status_addresses(self.num_ch))
         if pwrite:
@@ -357,24 +379,44 @@ class CtrModel:
         t.mask = 0 if t.kind == 1 or t.pslverr else mask
         t.prdata = prdata
 
-    def status_read(self, address, time, window=16 * PCLK_PERIOD):
-        """Status word at time, with a mask of the bits that held still over the window before it.
-
-        The window starts no earlier than the last reset: the pclk copy and the holding register are
-        reset with the status, so no value from before it can be read.
-        """
-        start = max(time - window, self.reset_time)
+    def status_values(self, address, start, time):
+        """The values that the status word at address took from start to time."""
         values = [0]
         for when, words in self.status_history:
             if when <= start:
                 values = [words[address]]
             elif when <= time:
                 values.append(words[address])
+        return values
+
+    def status_read(self, address, time, window=16 * PCLK_PERIOD):
+        """Status word at time, with a mask of the bits that held still over the window before it.
+
+        The window starts no earlier than the last reset: the pclk copy and the holding register are
+        reset with the status, so no value from before it can be read.
+        """
+        values = self.status_values(address, max(time - window, self.reset_time), time)
         value = values[-1]
         flips = 0
         for word in values:
             flips |= word ^ value
         return value, 0xFFFFFFFF & ~flips
+
+    def _flagged(self, value, mask, m, time):
+        """MBIST_STATUS captured at pclk edge m (at time): BUSY 1 and DONE 0 while the start flag is set. Where the
+        flag's clearing is not yet certain, the copy that clears it was snapshot after the acknowledge arrived, so
+        BUSY and DONE are known where every status value since then agrees with the flag's."""
+        flag = self.start_flag
+        if flag is None or (flag[1] is not None and m > flag[1] + FLAG_CLEAR):
+            return value, mask
+        flagged = (value & ~3) | 1
+        if flag[1] is None or m <= flag[1] + FLAG_SET:
+            return flagged, mask | 3
+        since = self.status_values(rg.MBIST_STATUS, pclk_time(flag[1]), time)
+        differ = 0
+        for word in since:
+            differ |= (word ^ flagged) & 3
+        return flagged, (mask | 3) & ~differ
 
     def _apb_write(self, t):
         # a write lands only where its word address at the completing edge equals setup_word
@@ -391,6 +433,7 @@ class CtrModel:
             if data & 1:
                 self.hold = (dict(self.apb_regs), MEMTEST)
                 self.req ^= 1
+                self.start_flag = [self.pclk_edge_now, None]
             return
         if address != rg.CTRL and address not in masks:
             return
@@ -420,6 +463,7 @@ class CtrModel:
         self._clk_active(e)
 
     def _clk_active(self, e):
+        busy = self.test_busy
         writes = []
         slots = self.slots
         new_slots = [None] * 8
@@ -451,18 +495,19 @@ class CtrModel:
         if take:
             self.req_seen ^= 1
             self.ack ^= 1
-            self._take_request(e, stored)
+            self._take_request(e, stored, busy)
 
         valid, tag, x_i, x_q = self.port
         self.input_reg = (e, valid, tag, x_i, x_q)
         self.slots = new_slots
         self._log_status(clk_time(e, self.period))
 
-    def _take_request(self, e, stored):
-        """Edge A: load the configuration and restart channels; stored is acq_state as it was before edge A."""
+    def _take_request(self, e, stored, busy):
+        """Edge A: load the configuration and restart channels; stored is acq_state and busy BUSY as they were
+        before edge A."""
         registers, command = self.hold
         if command & MEMTEST:
-            self._start_test(e)
+            self._start_test(e, busy)
         if command & 2:
             self.errcount = 0
             self.sticky = 0
@@ -705,75 +750,116 @@ class CtrModel:
 
     def organize(self, memory, faults=()):
         """The memory organization (six 256x32 macros, or three 256x64) and the faults planted at macro pins."""
-        macros, self.width = mb.ORGANIZATIONS[memory]
-        self.num_macros = macros * self.num_ch // NUM_CH
+        self.memory_kind = memory
+        self.width = mb.ORGANIZATIONS[memory][1]
+        self.num_macros = mb.num_macros(memory, self.num_ch)
+        self.status_constant = mb.status_constant(memory, self.num_ch)
+        # the high half of a 64-bit macro that has no channel (NUM_CH 5)
+        self.unmapped_half = {}
         self.faults = list(faults)
         self._reset_test()
 
+    def _halves(self, m):
+        """Macro m's words by half: the channel words of bits 31:0 and, for 64-bit words, of bits 63:32."""
+        low, high = mb.macro_channels(self.memory_kind, self.num_ch, m)
+        if self.width == 32:
+            return (self.memory[low],)
+        if high is None:
+            return self.memory[low], self.unmapped_half.setdefault(m, [0] * mb.WORDS)
+        return self.memory[low], self.memory[high]
+
     def macro_words(self, m):
         """The 256 words of macro m as its pins see them."""
-        if self.width == 32:
-            return list(self.memory[m])
-        return [low | high << 32 for low, high in zip(self.memory[2 * m], self.memory[2 * m + 1])]
+        halves = self._halves(m)
+        if len(halves) == 1:
+            return list(halves[0])
+        return [low | high << 32 for low, high in zip(*halves)]
 
     def _set_macro_words(self, m, words):
-        if self.width == 32:
-            self.memory[m] = list(words)
-            return
-        self.memory[2 * m] = [w & 0xFFFFFFFF for w in words]
-        self.memory[2 * m + 1] = [w >> 32 for w in words]
+        halves = self._halves(m)
+        for h, half in enumerate(halves):
+            half[:] = [w >> (32 * h) & 0xFFFFFFFF for w in words]
+
+    def _compared(self, m):
+        """The bits of macro m's word that its check compares: bits 31:0 where the high half has no channel."""
+        if self.width == 64 and mb.macro_channels(self.memory_kind, self.num_ch, m)[1] is None:
+            return 0xFFFFFFFF
+        return (1 << self.width) - 1
 
     def _faults_of(self, m):
         return [f for f in self.faults if f.macro == m]
 
-    def _start_test(self, a):
-        """Edge A of a start: the test starts unless one runs. Its results follow from the March passes over each
-        macro; the first failure of macro m loads at its read's compare edge, the end at edge E."""
-        if self.test_busy:
-            if abs(self.test_start + mb.END - a) <= 3:
-                raise ValueError(f"a start's edge A {a} meets the end of the running test")
+    def _start_test(self, a, busy):
+        """Edge A of a start: the test starts if BUSY was 0 before the edge, and otherwise IGNORED is set."""
+        if busy:
+            self.test_ignored = 1
             return
         self.test_busy = 1
         self.test_done = 0
+        self.test_ignored = 0
         self.test_results = [0] * self.num_macros
         self.test_start = a
         self.test_hold = 1
-        self.test_events = {}
+        self.test_events = {a + mb.END: [("end",)]}
+        self.test_macros = None
+        self.test_ops = mb.march_ops(self.width)
+        self.test_dout = [None] * self.num_macros
+        self.test_failed = set()
         self.test_log.append(a)
-        end = []
-        for m in range(self.num_macros):
-            words, last_read, first = mb.run_test(self.macro_words(m), self.width, self._faults_of(m))
-            if first is not None:
-                edge = a + mb.FIRST_OPERATION + first[0] + mb.COMPARE_DELAY
-                self.test_events.setdefault(edge, []).append(("fail", m, first[1]))
-            end.append((m, words, last_read))
-        self.test_events.setdefault(a + mb.END, []).append(("end", end))
 
     def _test_edge(self, e):
-        for event in self.test_events.pop(e, []):
+        """One clk_dsp edge of the test: the compare registered at this edge, the end at edge E, and the operation at
+        the macros, which each macro performs only while test_mode is 0 (A_BIST_EN is the port flip-flop AND
+        !test_mode)."""
+        events = self.test_events.pop(e, [])
+        for event in events:
             if event[0] == "fail":
                 self.test_results[event[1]] = event[2]
-                continue
-            # edge E: BUSY 0, DONE 1, memory_test_hold 0; the capture registers hold each macro's last read
-            for m, words, last_read in event[1]:
-                self._set_macro_words(m, words)
-                if self.width == 32:
-                    self.capture[m] = last_read
-                else:
-                    self.capture[2 * m] = last_read & 0xFFFFFFFF
-                    self.capture[2 * m + 1] = last_read >> 32
+        if any(event[0] == "end" for event in events):
+            # edge E: BUSY 0, DONE 1, memory_test_hold 0; the capture registers hold each macro's A_DOUT
+            for m, macro in enumerate(self.test_macros):
+                self._set_macro_words(m, macro.words)
+                low, high = mb.macro_channels(self.memory_kind, self.num_ch, m)
+                self.capture[low] = self.test_dout[m] & 0xFFFFFFFF
+                if self.width == 64 and high is not None:
+                    self.capture[high] = self.test_dout[m] >> 32
             self.test_busy = 0
             self.test_done = 1
             self.test_hold = 0
+            self.test_macros = None
+            return
+        if not self.test_busy:
+            return
+        i = e - (self.test_start + mb.FIRST_OPERATION)
+        if i < 0 or i >= mb.OPERATIONS:
+            return
+        if i == 0:
+            self.test_macros = [mb.Macro(self.width, self.macro_words(m), self._faults_of(m))
+                                for m in range(self.num_macros)]
+        op = self.test_ops[i]
+        for m, macro in enumerate(self.test_macros):
+            if self.test_mode:
+                if op[0] == "w":
+                    continue
+                if self.test_dout[m] is None:
+                    raise ValueError(f"test read at edge {e} under test_mode 1 before macro {m} put out a word")
+                word = self.test_dout[m]
+            elif op[0] == "w":
+                macro.write(op[1], op[2], op[3])
+                continue
+            else:
+                word = macro.read(op[1])
+                self.test_dout[m] = word
+            diff = (word ^ op[2]) & self._compared(m)
+            if diff and m not in self.test_failed:
+                self.test_failed.add(m)
+                self.test_events.setdefault(e + mb.COMPARE_DELAY, []).append(("fail", m, mb.result_word(op[1], diff)))
 
     def _abort_test(self):
         """rst_n falls during a test: the macros keep the words of the operations done up to the last edge."""
-        if not self.test_busy:
-            return
-        done = min(max(self.last_edge - (self.test_start + mb.FIRST_OPERATION) + 1, 0), mb.OPERATIONS)
-        for m in range(self.num_macros):
-            words, _, _ = mb.run_test(self.macro_words(m), self.width, self._faults_of(m), done)
-            self._set_macro_words(m, words)
+        if self.test_busy and self.test_macros is not None:
+            for m, macro in enumerate(self.test_macros):
+                self._set_macro_words(m, macro.words)
 
     def _sram_address(self, channel, address):
         """The SRAM word of a sweep step; a model test overrides it to model a faulty address."""

@@ -24,6 +24,8 @@ TEST_MODE_FROM = 2000
 TEST_MODE_WORDS = 300
 # the rst_n fall in the second test, clk_dsp edges after its edge A
 RESET_AFTER = 3000
+# reads of MBIST_STATUS back to back right after a START write, while the start flag is set
+FLAG_READS = 4
 
 # faults of the fault parts: macro 1, at words that the host's function never addresses
 FAULT_MACRO = 1
@@ -33,6 +35,7 @@ FAULTS = {
     "mbist_alias": mb.Fault("alias", FAULT_MACRO, 0xC3, 0, 0xC2),
     "mbist_coupling": mb.Fault("coupling", FAULT_MACRO, 0x9D, 5, 4),
     "mbist_mask": mb.Fault("mask", FAULT_MACRO, 0x66, 9),
+    "mbist_mask_even": mb.Fault("mask", FAULT_MACRO, 0x7C, 8),
 }
 # the results that the fault parts read: MBIST_RESULT[m] of the macros that both organizations have
 FAULT_RESULTS = 3
@@ -69,6 +72,18 @@ def after(part, edge):
     return tr.pclk_after(edge, part.period) + SETTLED
 
 
+def start_at_end(part, m):
+    """The first pclk edge from m on at which a START set up there begins a test whose edge E is the edge A of a
+    START that completes at some later pclk edge; returns the two set-up edges."""
+    for first in range(m, m + 20):
+        edge_e = tr.apply_edge(first + 1, part.period) + mb.END
+        second = tr.pclk_after(edge_e - 4, part.period)
+        for p in range(second - 2, second + 3):
+            if tr.apply_edge(p, part.period) == edge_e:
+                return first, p - 1
+    raise ValueError(f"no START from pclk edge {m} on has an edge E that a second START's edge A can meet")
+
+
 def mbist(name="mbist", memory="six"):
     part = P.Part(name, MBIST_HOST, 26000)
     part.memory = memory
@@ -79,13 +94,16 @@ def mbist(name="mbist", memory="six"):
     part.episode("r0", "every register of the test before any start: 0, MBIST_RESULT[m] of macros NUM_MACROS and up "
                  "unmapped (apb_pslverr 1)", reads=done)
 
-    # t1: a start, at once a second start while that transfer is pending: refused
+    # t1: a start, at once a write of 0 while that transfer is pending: refused; MBIST_STATUS right after it reads
+    # BUSY 1 and DONE 0 (the start flag)
     first = m
     edge_a, edge_e, m = start(part, m)
-    refused = m + 1
-    m = part.write(m, rg.MBIST_CTRL, 1)
-    part.episode("t1", "a start, then at once a second start while its transfer is pending: apb_pslverr 1, no effect",
-                 start=first + 1, refused=refused, edge_a=edge_a, edge_e=edge_e)
+    refused_zero = m + 1
+    m = part.write(m, rg.MBIST_CTRL, 0)
+    flag1, m = reads(part, m, [rg.MBIST_STATUS] * FLAG_READS)
+    part.episode("t1", "a start, then at once a write of 0 to MBIST_CTRL while its transfer is pending: "
+                 "apb_pslverr 1, no effect; MBIST_STATUS reads BUSY 1 and DONE 0 right after it",
+                 start=first + 1, refused_zero=refused_zero, edge_a=edge_a, edge_e=edge_e, flag=flag1)
     busy, m = reads(part, max(m, after(part, edge_a)), [rg.MBIST_STATUS, rg.CTRL])
 
     # t2: a start while the test runs: the transfer completes, its edge A ignores the command
@@ -93,8 +111,9 @@ def mbist(name="mbist", memory="six"):
     ignored_a, _, m = start(part, second)
     done2, m = reads(part, m, [rg.CTRL])
     late, m = reads(part, after(part, ignored_a), [rg.MBIST_STATUS, rg.CTRL])
-    part.episode("t2", "a start while a test runs: apb_pslverr 0, CTRL reads 1, its edge A ignores the command, "
-                 "MBIST_STATUS reads BUSY", start=second + 1, edge_a=ignored_a, ctrl_read=done2[0], reads=late)
+    part.episode("t2", "a start while a test runs: apb_pslverr 0, CTRL reads 1, its edge A ignores the command and "
+                 "sets IGNORED, MBIST_STATUS reads BUSY", start=second + 1, edge_a=ignored_a, ctrl_read=done2[0],
+                 reads=late)
 
     # t3: APPLY and CLEAR_ERR while the test runs: they take effect at their edge A
     apply_first = m
@@ -112,18 +131,23 @@ def mbist(name="mbist", memory="six"):
     # t4: test_mode 1 during the test, rst_n 1
     for k in range(edge_a + TEST_MODE_FROM, edge_a + TEST_MODE_FROM + TEST_MODE_WORDS):
         part.stim[k - part.first] |= tr.TEST_MODE
-    part.episode("t4", "test_mode 1 for 300 clk_dsp words during the test, rst_n 1: no effect",
-                 first=edge_a + TEST_MODE_FROM, count=TEST_MODE_WORDS)
+    part.episode("t4", "test_mode 1 for 300 clk_dsp words during the test, rst_n 1: A_BIST_EN is held at 0, the "
+                 "macros perform none of those operations, a read among them compares the word that the macro last "
+                 "put out; every macro fails, the test ends at E", first=edge_a + TEST_MODE_FROM,
+                 count=TEST_MODE_WORDS)
 
     # the end of the first test: DONE, every result 0
     if tr.pclk_after(edge_e, part.period) <= m:
         raise ValueError("the first test ends before its reads")
     end1, m = reads(part, after(part, edge_e), everything + [rg.CTRL])
-    part.episode("e1", f"the end of the first test at edge E = A + {mb.END}: MBIST_STATUS 0x2, every result 0",
-                 reads=end1)
+    part.episode("e1", f"the end of the first test at edge E = A + {mb.END}: DONE, IGNORED, FAIL and each macro's "
+                 "first failure under test_mode", reads=end1)
 
-    # t5: rst_n falls during a second test
+    # t5: a second test, started after the first ended with DONE; rst_n falls during it
     edge_a2, _, m = start(part, m)
+    refused = m + 1
+    m = part.write(m, rg.MBIST_CTRL, 1)
+    flag2, m = reads(part, m, [rg.MBIST_STATUS] * FLAG_READS)
     busy2, m = reads(part, after(part, edge_a2), [rg.MBIST_STATUS])
     fall = edge_a2 + RESET_AFTER
     if tr.pclk_after(fall, part.period) <= m + 1:
@@ -133,17 +157,34 @@ def mbist(name="mbist", memory="six"):
     rise = fall + tr.RESET_CYCLES
     first_active = tr.first_active_pclk(rise, period=part.period)
     reset_reads, m = reads(part, first_active + SETTLED, everything)
-    part.episode("t5", "rst_n falls 3000 edges after a second test's edge A: the test stops, every register of the "
-                 "test reads 0 after the reset", edge_a=edge_a2, busy=busy2, fall=fall, rise=rise,
-                 first_active=first_active, reads=reset_reads)
+    part.episode("t5", "a second start after the first test ended, then at once a second start while its transfer is "
+                 "pending: apb_pslverr 1, no effect; MBIST_STATUS reads BUSY 1 and DONE 0 right after them, not the "
+                 "first test's DONE; rst_n falls 3000 edges after its edge A: the test stops, every register of the "
+                 "test reads its reset value after the reset", edge_a=edge_a2, refused=refused, flag=flag2, busy=busy2, fall=fall, rise=rise, first_active=first_active, reads=reset_reads)
 
     # t6: a third test after the reset passes
     edge_a3, edge_e3, m = start(part, m)
     busy3, m = reads(part, after(part, edge_a3), [rg.MBIST_STATUS])
     end3, m = reads(part, after(part, edge_e3), everything)
-    part.episode("t6", "a test after the reset: BUSY, then MBIST_STATUS 0x2 and every result 0", edge_a=edge_a3,
-                 edge_e=edge_e3, busy=busy3, reads=end3)
-    part.episode("a", "the first test: MBIST_STATUS while BUSY (0x1), at the end (0x2), every MBIST_RESULT[m]",
+    part.episode("t6", "a test after the reset: BUSY, then MBIST_STATUS at its reset value with DONE and every "
+                 "result 0", edge_a=edge_a3, edge_e=edge_e3, busy=busy3, reads=end3)
+
+    # t7: a start whose edge A is the edge E of a running test: ignored, IGNORED set
+    first4, second4 = start_at_end(part, m)
+    edge_a4, edge_e4, m = start(part, first4)
+    if second4 < after(part, edge_a4) + 4:
+        raise ValueError("the second start of t7 comes before the reads of the fourth test")
+    busy4, m = reads(part, after(part, edge_a4), [rg.MBIST_STATUS])
+    at_end, _, m = start(part, second4)
+    flag4, m = reads(part, m, [rg.MBIST_STATUS] * FLAG_READS)
+    end4, m = reads(part, after(part, edge_e4), everything + [rg.CTRL])
+    if at_end != edge_e4:
+        raise ValueError("t7: the second start's edge A is not edge E")
+    part.episode("t7", "a fourth test, and a start whose edge A is that test's edge E: the start is ignored and sets "
+                 "IGNORED; MBIST_STATUS reads BUSY 1 and DONE 0 right after its START write, then DONE and "
+                 "IGNORED with every result 0", edge_a=edge_a4, edge_e=edge_e4, second=second4 + 1, busy=busy4,
+                 flag=flag4, reads=end4)
+    part.episode("a", "the first test: MBIST_STATUS while BUSY, at the end, every MBIST_RESULT[m]",
                  busy=busy, end=end1, macros=macros)
     part.finish(tr.cycle_after(m, part.period) + 40)
     return part
