@@ -3,6 +3,7 @@
 mbist and mbist_pair: full tests and the edge cases, in the two memory organizations; mbist_traffic: a test under
 traffic; apb_moves: a moved read address, a moved apb_pwdata and a write moved to CTRL while a transfer is pending;
 mbist_<fault>: a test over a macro with one planted fault, for the fault patches tests/faults/mem_*.patch.
+mbist_pair is mbist in the memory derivative ctr_pair; every other part has a copy named _pair for ctr_pair.
 """
 
 import bench_runs as B
@@ -204,8 +205,9 @@ SETTLE = 3000
 SWEEP_LEAD = 60
 
 
-def mbist_traffic():
-    part = P.Part("mbist_traffic", TRAFFIC_HOST, 17000)
+def mbist_traffic(name="mbist_traffic", memory="six"):
+    part = P.Part(name, TRAFFIC_HOST, 17000)
+    part.memory = memory
     begin = part.traffic_start()
     plans = B.small_plans(TRAFFIC_PLANS)
     part.traffic(plans, begin)
@@ -244,8 +246,9 @@ MOVED_READS = ((rg.CGAIN, rg.ID), (rg.ID, rg.CGAIN), (B.MOVED_ADDRESS, rg.CGAIN)
                (rg.MBIST_STATUS, rg.CTRL), (rg.TSTEP + 4, rg.MBIST_RESULT))
 
 
-def apb_moves():
-    part = P.Part("apb_moves", MOVES_HOST, 3000)
+def apb_moves(name="apb_moves", memory="six"):
+    part = P.Part(name, MOVES_HOST, 3000)
+    part.memory = memory
     m = first_bus_edge(part)
     m = part.write(m, rg.CGAIN, 0x0A03)
     m = part.write(m, rg.TSTEP + 4, 0x2468A)
@@ -309,8 +312,9 @@ def apb_moves():
 
 # fault parts: one test over a macro with a planted fault; the results of macros 0 to 2
 
-def fault_part(name):
-    part = P.Part(name, MBIST_HOST, 8200)
+def fault_part(name, memory="six"):
+    part = P.Part(name if memory == "six" else f"{name}_pair", MBIST_HOST, 8200)
+    part.memory = memory
     part.faults = (FAULTS[name],)
     m = first_bus_edge(part)
     edge_a, edge_e, m = start(part, m)
@@ -327,14 +331,19 @@ def fault_part(name):
     return part
 
 
-def _fault_builder(name):
-    return lambda: fault_part(name)
+def _fault_builder(name, memory):
+    return lambda: fault_part(name, memory)
 
 
+# the parts read MBIST_STATUS, whose [19:16] NUM_MACROS and [20] word width differ by organization: each part has a
+# copy named _pair for ctr_pair
 BUILDERS = {
     "mbist": mbist,
     "mbist_pair": mbist_pair,
     "mbist_traffic": mbist_traffic,
+    "mbist_traffic_pair": lambda: mbist_traffic("mbist_traffic_pair", "pair"),
     "apb_moves": apb_moves,
+    "apb_moves_pair": lambda: apb_moves("apb_moves_pair", "pair"),
 }
-BUILDERS.update({name: _fault_builder(name) for name in FAULTS})
+BUILDERS.update({name: _fault_builder(name, "six") for name in FAULTS})
+BUILDERS.update({f"{name}_pair": _fault_builder(name, "pair") for name in FAULTS})
