@@ -2,7 +2,9 @@ Run 58: bench parts and reference model of the memory test
 ==========================================================
 
 The reference model and the bench parts of the memory test were written from
-the plan (section Memory test) alone. They were run against the memory test
+the plan (section Memory test) alone. Sections Model to Open points give the
+state at 24d4532, against the plan before its design review. Section Revision
+after the review gives the state after it. They were run against the memory test
 RTL at b6fb0ae, merged with this branch in a scratch copy.
 
 Model
@@ -86,3 +88,136 @@ Open points
 - A held sample cannot write ``cphase``, because group B is written in
   stage 3. The model keeps ``cphase`` at its last value. The RTL does the
   same: ``mbist_traffic`` passes.
+
+Revision after the review
+=========================
+
+The plan's section Memory test was revised after its design review (rows
+MT-1 to MT-18). The model, the parts and the fault patches follow the
+revision. The RTL was revised to the same plan at 4f238fd on the RTL branch.
+
+Model
+-----
+
+- Pass 3 is up(w (1, 1) under K, r K, w (0, 1) under ~K, r 1, w (0, 0)
+  under K, r ~K, w (1, 0) under ~K, r 0). A masked write of an even bit, which
+  the pass before the review missed (MT-1), now fails a test.
+- The first test operation is at edge *A* + 10, the last at *A* + 7177, and
+  edge *E* is *A* + 7179.
+- ``NUM_MACROS`` is ``NUM_CH`` in ``ctr`` and (``NUM_CH`` + 1) / 2 in
+  ``ctr_pair``. The macro word follows the derivative's channel map. At
+  ``NUM_CH`` 5 the check of macro 2 compares bits 31:0 only.
+- ``MBIST_STATUS`` has ``IGNORED`` in [3], ``NUM_MACROS`` in [19:16] and 1
+  for 64-bit words in [20]: 0x00060000 and 0x00130000 after reset. A start
+  is taken only if ``BUSY`` was 0 before its edge *A*; otherwise it sets
+  ``IGNORED``. A start that begins a test clears it.
+- The start flag is set at the ``pclk`` edge that completes an accepted
+  ``START`` write. The model holds it set at every capture edge up to 3
+  ``pclk`` edges after the transfer's acknowledge arrives and cleared from 13
+  edges after it. Between the two, ``BUSY`` and ``DONE`` are compared only
+  where every status value since the acknowledge agrees with the flag's.
+- Any write to ``MBIST_CTRL`` while a transfer is pending returns
+  ``apb_pslverr`` 1 and has no effect.
+- The model runs the test one operation a ``clk_dsp`` edge. A macro performs
+  an operation only at an edge with ``test_mode`` 0. A read at an edge with
+  ``test_mode`` 1 compares the word that the macro last put out.
+- A held sample keeps ``cphase`` as the RTL does (open point below).
+
+Parts
+-----
+
+``mbist`` and ``mbist_pair`` add a write of 0 to ``MBIST_CTRL`` while the
+``MEMTEST`` transfer is pending (t1), a ``START`` refused while a ``MEMTEST``
+transfer is pending (t5), reads of ``MBIST_STATUS`` in the ``pclk`` cycles
+right after a ``START`` write (t1, t5 and t7), and a start whose edge *A* is
+edge *E* of a running test (t7: *A* 40798, *E* 47977, second ``START``
+completing at ``pclk`` edge 16887). In t4, ``test_mode`` 1 for 300 words
+makes every macro fail; the first test ends with ``MBIST_STATUS``
+0x00063F0E and every ``MBIST_RESULT[m]`` 0x0000C09C in ``ctr``.
+``MBIST_STATUS`` differs by organization, so every other part has a copy for
+``ctr_pair`` named ``_pair``; ``designs/ctr_pair.json`` and
+``tests/faults/mem_pair_faults.txt`` name the copies. ``mbist_mask_even``
+(and its copy) plants a masked write of bit 8 at word 0x7C, with the patches
+``mem_mask_even.patch`` and ``mem_pair_mask_even.patch``. Every fault patch
+was rebased on the RTL at 4f238fd and applies with no offset.
+
+Results
+-------
+
+- ``python3 model/gen_vectors.py --out DIR NAMES`` in five groups, at most
+  three at once: 1 min 54 s, 3 min 40 s, 29 s, 27 s and 30 s. The sixteen host
+  runs and ``apb_reset``, ``dsp_late`` and ``sweep_wide`` gave the committed
+  files byte for byte; the memory test parts changed as above.
+- ``python3 -m unittest test_mbist`` in ``tests/model``: 24 tests, OK, 14 s.
+  The other model tests were not run.
+- ``tools/mem_fault_runs.sh`` with the corrected tables at 24d4532, merged
+  with the RTL at b6fb0ae (three threads): every row as expected, 42 rows,
+  exit 0 for both organizations, 6 min 26 s for both.
+- The twelve runs of ``design.json`` in a scratch clone of ef7f72b merged with
+  the RTL at 4f238fd (Verilator 5.046, as ``tools/fault_runs.sh`` builds the
+  bench): eleven BENCH PASS; ``+test=tag_errors +part=mbist`` fails. The
+  twelve runs of ``designs/ctr_pair.json``: eleven BENCH PASS;
+  ``+test=tag_errors +part=mbist_pair`` fails. About 7 s for each list.
+- Both fail at the same place: the wrapper assertion on ``A_BIST_EN``
+  (``rtl/ctr_sram.sv`` line 73, ``rtl/ctr_sram_pair.sv`` line 88) stops the
+  simulation at 178781 ns, ``clk_dsp`` edge 25394, in ``g_sram[0]`` and
+  ``g_pair.u_sram.g_macro[0]``. That is the first edge with ``test_mode`` 0
+  after case t4 (``test_mode`` 1 at cycles 25094 to 25393, during the first
+  test). ``A_BIST_EN`` rises there from the 0 that ``test_mode`` held, next
+  to test operations. The assertion is skipped at edges with ``test_mode``
+  1, but its ``$past`` term reaches into them. The bench expects no
+  assertion in that run; the simulator stops.
+- Built with ``--no-assert`` (a diagnostic build in the scratch clone, not a
+  bench run), ``mbist`` and ``mbist_pair`` print BENCH PASS with no
+  mismatch: every read of the parts, the start flag reads, ``IGNORED`` at
+  edge *E*, the results under ``test_mode`` and the reset values agree with
+  the RTL.
+- Before the ``_pair`` copies, ``designs/ctr_pair.json`` ran the parts of
+  ``ctr``: ``mbist_traffic`` failed with 2679 mismatches (first at ``pclk``
+  edge 15234: ``apb_prdata`` 0x00130001, expected 0x00060001) and
+  ``apb_moves`` with 4 (first at 21146: 0x00130000, expected 0x00060000).
+  The RTL was right; the copies mend the parts.
+- ``tools/mem_fault_runs.sh`` at c54301a merged with the RTL at 4f238fd (four
+  threads): ``ctr`` 3 min 0 s, ``ctr_pair`` 2 min 47 s, exit 1 for both. 44
+  rows end as expected. Four do not: ``clean_mbist``, ``compare_bit_mbist``,
+  ``clean_mbist_pair`` and ``compare_bit_mbist_pair`` fail where a pass is
+  expected, each at the wrapper assertion above. Every row that expects
+  ``mbist`` or ``mbist_pair`` to fail also stops at that assertion, so those
+  rows do not show that the fault is caught.
+- A copy of ``tools/mem_fault_runs.sh`` outside the repository that adds
+  ``--no-assert`` to the build (a diagnostic, not the project's script), on
+  the rows of each table that run ``mbist`` or ``mbist_pair``: all 18 rows
+  as expected, exit 0 for both organizations, 2 min 57 s and 2 min 53 s.
+  The clean RTL passes; each memory fault, ``mbist_skip_word.patch`` and
+  the even-bit mask fault fail on read data (for the stuck-at, alias and
+  coupling faults first at ``pclk`` edge 8524, ``MBIST_STATUS`` 0x0006020D
+  against 0x00060009; for both mask faults at 14346, 0x00060206 against
+  0x00060002); with ``mbist_compare_bit.patch`` the parts pass, as before.
+
+Open points after the revision
+------------------------------
+
+- The wrapper assertion on ``A_BIST_EN`` fails ``mbist`` and ``mbist_pair``
+  on the revised RTL at the first edge after ``test_mode`` falls during a
+  test. ``A_BIST_EN`` does change next to test operations there, against
+  the datasheet, in a case that the plan allows with a void result. Either
+  the assertion leaves out the edge after ``test_mode`` falls, or the plan
+  and the part drop ``test_mode`` 1 during a running test. The part keeps
+  case t4 and the runs stay failing until one of the two is decided.
+- The rows of the case tables that expect ``mbist`` or ``mbist_pair`` to
+  fail do not show the fault while the assertion stops both parts first.
+- A held sample keeps ``cphase``: group B is written in stage 3, before the
+  hold is decided in stage 7. The plan and the interface specification say
+  that a held sample writes 0 to every carrier field, and that a held
+  channel's interpolants are derotated with its carrier fields at 0. They
+  should say: "A held sample writes 0 to every carrier field except
+  ``cphase``. Stage 3 writes ``cphase`` before the hold is decided in stage
+  7, advanced by the ``cfreq`` that stage 2 reads. Once a held sample's
+  ``cfreq`` of 0 is in the context, ``cphase`` keeps its value until the
+  hold ends. A held channel's interpolants are derotated by that
+  ``cphase``, not by 0."
+- The model's bounds for the start flag (set up to 3 ``pclk`` edges after
+  the acknowledge arrives, cleared from 13 after it) are the model's, not the
+  specification's. The runs on the RTL at 4f238fd agree with them.
+- ``NUM_CH`` 4 and 5 in ``ctr_pair`` are covered by model tests only; no
+  bench run is at those values (MT-3, MT-4).
