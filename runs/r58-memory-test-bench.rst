@@ -148,6 +148,8 @@ Results
   three at once: 1 min 54 s, 3 min 40 s, 29 s, 27 s and 30 s. The sixteen host
   runs and ``apb_reset``, ``dsp_late`` and ``sweep_wide`` gave the committed
   files byte for byte; the memory test parts changed as above.
+- ``make vectors_check BUILD=...`` at 36a41a5 (one thread): every run and
+  part regenerated, no difference from ``tests/cases``, exit 0, 6 min 22 s.
 - ``python3 -m unittest test_mbist`` in ``tests/model``: 24 tests, OK, 14 s.
   The other model tests were not run.
 - ``tools/mem_fault_runs.sh`` with the corrected tables at 24d4532, merged
@@ -192,7 +194,7 @@ Results
   the even-bit mask fault fail on read data (for the stuck-at, alias and
   coupling faults first at ``pclk`` edge 8524, ``MBIST_STATUS`` 0x0006020D
   against 0x00060009; for both mask faults at 14346, 0x00060206 against
-  0x00060002); with ``mbist_compare_bit.patch`` the parts pass, as before.
+  0x00060002; 0x0013 in [31:16] in ``ctr_pair``); with ``mbist_compare_bit.patch`` the parts pass, as before.
 
 Open points after the revision
 ------------------------------
