@@ -1,6 +1,7 @@
 """Cycle-level, bit-exact reference model of ctr_top: both clock domains, every pipeline edge."""
 
 import datapath as dp
+import mbist as mb
 import registers as rg
 from arith import sat, usat
 
@@ -14,6 +15,11 @@ PCLK_PERIOD = 20000
 PCLK_OFFSET = 10000
 
 HOLD = 1 << 30  # stim word bit: no rising clk_dsp edge for this word (bench parts)
+MEMTEST = 4  # the command of a configuration transfer that MBIST_CTRL.START starts
+# the start flag: a capture edge up to FLAG_SET pclk edges after the acknowledge of the START transfer arrived sees
+# it set, one later than FLAG_CLEAR edges after it sees it cleared; between the two the mask rule decides
+FLAG_SET = 3
+FLAG_CLEAR = 12
 FULL_MASK = 0xFFFFFFFF
 
 GROUP_A = ("win_i", "win_q", "tacc", "onflag")
@@ -95,6 +101,9 @@ class CtrModel:
 
     def __init__(self, num_ch=NUM_CH, suppress=None, trace=None, period=CLK_PERIOD):
         self.num_ch = num_ch
+        self.organize("six")
+        self.test_log = []
+        self.last_edge = -1
         self.period = period
         self.suppress = suppress or {}
         self.trace = trace
@@ -139,6 +148,20 @@ class CtrModel:
         self.peak = [0] * self.num_ch
         self.errcount = 0
         self.sticky = 0
+        self._reset_test()
+
+    def _reset_test(self):
+        """The memory test's clk_dsp state: status, results, memory_test_hold and the events of a running test."""
+        self.test_busy = 0
+        self.test_done = 0
+        self.test_ignored = 0
+        self.test_results = [0] * self.num_macros
+        self.test_start = None
+        self.test_events = {}
+        self.test_hold = 0
+        # the macros of a running test from its first operation on, and each macro's A_DOUT
+        self.test_macros = None
+        self.test_dout = [None] * self.num_macros
 
     def _reset_pclk(self):
         self.apb_regs = rg.config_resets(self.num_ch)
@@ -150,6 +173,8 @@ class CtrModel:
         self.hold = None
         self.req = 0
         self.ack_sync = [0, 0]
+        # the start flag: [pclk edge that set it, pclk edge at which its transfer's acknowledge arrived], or None
+        self.start_flag = None
 
     # status
 
@@ -165,6 +190,12 @@ class CtrModel:
         words[rg.STATUS] = status
         words[rg.ERRCOUNT] = self.errcount
         words[rg.ACQ] = acq
+        fail = 0
+        for m, result in enumerate(self.test_results):
+            words[rg.MBIST_RESULT + 4 * m] = result
+            fail |= (result >> 15 & 1) << (8 + m)
+        words[rg.MBIST_STATUS] = (self.test_busy | self.test_done << 1 | int(fail != 0) << 2
+                                  | self.test_ignored << 3 | fail | self.status_constant)
         return words
 
     def _log_status(self, time):
@@ -225,6 +256,7 @@ class CtrModel:
         self.port = ((word >> 28) & 1, (word >> 25) & 7, _s12((word >> 12) & 0xFFF), _s12(word & 0xFFF))
         self.rst_n = rst_n
         if rst_n == 0:
+            self._abort_test()
             self.reset_time = time
             self._reset_clk()
             self._reset_pclk()
@@ -239,6 +271,7 @@ class CtrModel:
     # pclk domain
 
     def _pclk_edge(self, m, by_setup, by_done, bus):
+        self.pclk_edge_now = m
         values = bus.get(m)
         if values is not None:
             self._bus_edge(m, *values)
@@ -263,6 +296,7 @@ class CtrModel:
         self.pready = 1
         ack = self.ack
         self.ack_sync = [ack, self.ack_sync[0]]
+        self._flag_edge(m)
         if done is None:
             return
         if not done.setup:
@@ -278,6 +312,7 @@ class CtrModel:
 
     def _bus_edge(self, m, psel, penable, pwrite, paddr, pwdata):
         """One pclk edge of a bus trace, by the rules of the specification's section APB3 slave."""
+        self.pclk_edge_now = m
         self.bus_samples[m] = (self.pready, self.pslverr, self.prdata & self.prdata_mask, self.prdata_mask)
         active = self._domain_active(self.pclk_sync)
         if self.rst_n:
@@ -295,16 +330,31 @@ class CtrModel:
             return
         self.pready = 1
         self.ack_sync = [self.ack, self.ack_sync[0]]
+        self._flag_edge(m)
         if completing and pwrite and not self.pslverr and paddr >> 2 == self.setup_word:
             self._register_write(paddr & ~3, pwdata)
 
     def pending(self):
         return self.req != self.ack_sync[1]
 
+    def _flag_edge(self, m):
+        """The start flag notes the pclk edge at which its transfer's acknowledge arrives."""
+        if self.start_flag is not None and self.start_flag[1] is None and not self.pending():
+            self.start_flag[1] = m
+
     def _capture(self, address, pwrite, time):
         """apb_prdata, the mask of its known bits, and apb_pslverr registered at a capture edge."""
         masks = rg.config_masks(self.num_ch)
         address &= ~3
+        if address == rg.MBIST_CTRL:
+            return 0, FULL_MASK, int(pwrite and self.pending())
+        if address in rg.mbist_status_addresses(self.num_macros):
+            if pwrite:
+                return 0, FULL_MASK, 1
+            value, mask = self.status_read(address, time)
+            if address == rg.MBIST_STATUS:
+                value, mask = self._flagged(value, mask, (time - PCLK_OFFSET) // PCLK_PERIOD, time)
+            return value, mask, 0
         mapped = (address in (rg.CTRL, rg.ID) or address in masks or address in rg.status_addresses(self.num_ch))
         if pwrite:
             if address == rg.CTRL:
@@ -329,24 +379,44 @@ class CtrModel:
         t.mask = 0 if t.kind == 1 or t.pslverr else mask
         t.prdata = prdata
 
-    def status_read(self, address, time, window=16 * PCLK_PERIOD):
-        """Status word at time, with a mask of the bits that held still over the window before it.
-
-        The window starts no earlier than the last reset: the pclk copy and the holding register are
-        reset with the status, so no value from before it can be read.
-        """
-        start = max(time - window, self.reset_time)
+    def status_values(self, address, start, time):
+        """The values that the status word at address took from start to time."""
         values = [0]
         for when, words in self.status_history:
             if when <= start:
                 values = [words[address]]
             elif when <= time:
                 values.append(words[address])
+        return values
+
+    def status_read(self, address, time, window=16 * PCLK_PERIOD):
+        """Status word at time, with a mask of the bits that held still over the window before it.
+
+        The window starts no earlier than the last reset: the pclk copy and the holding register are
+        reset with the status, so no value from before it can be read.
+        """
+        values = self.status_values(address, max(time - window, self.reset_time), time)
         value = values[-1]
         flips = 0
         for word in values:
             flips |= word ^ value
         return value, 0xFFFFFFFF & ~flips
+
+    def _flagged(self, value, mask, m, time):
+        """MBIST_STATUS captured at pclk edge m (at time): BUSY 1 and DONE 0 while the start flag is set. Where the
+        flag's clearing is not yet certain, the copy that clears it was snapshot after the acknowledge arrived, so
+        BUSY and DONE are known where every status value since then agrees with the flag's."""
+        flag = self.start_flag
+        if flag is None or (flag[1] is not None and m > flag[1] + FLAG_CLEAR):
+            return value, mask
+        flagged = (value & ~3) | 1
+        if flag[1] is None or m <= flag[1] + FLAG_SET:
+            return flagged, mask | 3
+        since = self.status_values(rg.MBIST_STATUS, pclk_time(flag[1]), time)
+        differ = 0
+        for word in since:
+            differ |= (word ^ flagged) & 3
+        return flagged, (mask | 3) & ~differ
 
     def _apb_write(self, t):
         # a write lands only where its word address at the completing edge equals setup_word
@@ -358,6 +428,13 @@ class CtrModel:
     def _register_write(self, address, data):
         """A write that lands at its completing edge: a configuration register, or CTRL's command."""
         masks = rg.config_masks(self.num_ch)
+        if address == rg.MBIST_CTRL:
+            # START: a transfer with the command MEMTEST alone; the restart bits stay
+            if data & 1:
+                self.hold = (dict(self.apb_regs), MEMTEST)
+                self.req ^= 1
+                self.start_flag = [self.pclk_edge_now, None]
+            return
         if address != rg.CTRL and address not in masks:
             return
         if address == rg.CTRL:
@@ -374,6 +451,7 @@ class CtrModel:
     # clk_dsp domain
 
     def _clk_edge(self, e):
+        self.last_edge = e
         out = self.out_reg
         if out is not None:
             self.outputs.append((e, out))
@@ -385,6 +463,7 @@ class CtrModel:
         self._clk_active(e)
 
     def _clk_active(self, e):
+        busy = self.test_busy
         writes = []
         slots = self.slots
         new_slots = [None] * 8
@@ -409,22 +488,26 @@ class CtrModel:
                 values = carrier_cleared(values)
             self.context[channel].update(values)
         self._sram_edge(e)
+        self._test_edge(e)
 
         take = self.req_sync[1] != self.req_seen
         self.req_sync = [self.req, self.req_sync[0]]
         if take:
             self.req_seen ^= 1
             self.ack ^= 1
-            self._take_request(e, stored)
+            self._take_request(e, stored, busy)
 
         valid, tag, x_i, x_q = self.port
         self.input_reg = (e, valid, tag, x_i, x_q)
         self.slots = new_slots
         self._log_status(clk_time(e, self.period))
 
-    def _take_request(self, e, stored):
-        """Edge A: load the configuration and restart channels; stored is acq_state as it was before edge A."""
+    def _take_request(self, e, stored, busy):
+        """Edge A: load the configuration and restart channels; stored is acq_state and busy BUSY as they were
+        before edge A."""
         registers, command = self.hold
+        if command & MEMTEST:
+            self._start_test(e, busy)
         if command & 2:
             self.errcount = 0
             self.sticky = 0
@@ -549,6 +632,11 @@ class CtrModel:
             wc["g_mid_i"] = s.z_i
             wc["g_mid_q"] = s.z_q
         self._acquisition(s, cfg, wc)
+        if self.test_hold and not cfg.mode[c] and rd["acq_state"] in ACQUIRING:
+            # held by the memory test: carrier fields 0, no SRAM operation, status START and lock 0, peak kept
+            s.sram = None
+            s.peak = None
+            wc = carrier_cleared(wc)
         s.write_c = wc
 
     def _fs(self, cfg, k):
@@ -657,6 +745,121 @@ class CtrModel:
         self.lock[c] = s.write_c["lock_bit"]
         if s.peak is not None:
             self.peak[c] = s.peak
+
+    # memory test
+
+    def organize(self, memory, faults=()):
+        """The memory organization (six 256x32 macros, or three 256x64) and the faults planted at macro pins."""
+        self.memory_kind = memory
+        self.width = mb.ORGANIZATIONS[memory][1]
+        self.num_macros = mb.num_macros(memory, self.num_ch)
+        self.status_constant = mb.status_constant(memory, self.num_ch)
+        # the high half of a 64-bit macro that has no channel (NUM_CH 5)
+        self.unmapped_half = {}
+        self.faults = list(faults)
+        self._reset_test()
+
+    def _halves(self, m):
+        """Macro m's words by half: the channel words of bits 31:0 and, for 64-bit words, of bits 63:32."""
+        low, high = mb.macro_channels(self.memory_kind, self.num_ch, m)
+        if self.width == 32:
+            return (self.memory[low],)
+        if high is None:
+            return self.memory[low], self.unmapped_half.setdefault(m, [0] * mb.WORDS)
+        return self.memory[low], self.memory[high]
+
+    def macro_words(self, m):
+        """The 256 words of macro m as its pins see them."""
+        halves = self._halves(m)
+        if len(halves) == 1:
+            return list(halves[0])
+        return [low | high << 32 for low, high in zip(*halves)]
+
+    def _set_macro_words(self, m, words):
+        halves = self._halves(m)
+        for h, half in enumerate(halves):
+            half[:] = [w >> (32 * h) & 0xFFFFFFFF for w in words]
+
+    def _compared(self, m):
+        """The bits of macro m's word that its check compares: bits 31:0 where the high half has no channel."""
+        if self.width == 64 and mb.macro_channels(self.memory_kind, self.num_ch, m)[1] is None:
+            return 0xFFFFFFFF
+        return (1 << self.width) - 1
+
+    def _faults_of(self, m):
+        return [f for f in self.faults if f.macro == m]
+
+    def _start_test(self, a, busy):
+        """Edge A of a start: the test starts if BUSY was 0 before the edge, and otherwise IGNORED is set."""
+        if busy:
+            self.test_ignored = 1
+            return
+        self.test_busy = 1
+        self.test_done = 0
+        self.test_ignored = 0
+        self.test_results = [0] * self.num_macros
+        self.test_start = a
+        self.test_hold = 1
+        self.test_events = {a + mb.END: [("end",)]}
+        self.test_macros = None
+        self.test_ops = mb.march_ops(self.width)
+        self.test_dout = [None] * self.num_macros
+        self.test_failed = set()
+        self.test_log.append(a)
+
+    def _test_edge(self, e):
+        """One clk_dsp edge of the test: the compare registered at this edge, the end at edge E, and the operation at
+        the macros, which each macro performs only while test_mode is 0 (A_BIST_EN is the port flip-flop AND
+        !test_mode)."""
+        events = self.test_events.pop(e, [])
+        for event in events:
+            if event[0] == "fail":
+                self.test_results[event[1]] = event[2]
+        if any(event[0] == "end" for event in events):
+            # edge E: BUSY 0, DONE 1, memory_test_hold 0; the capture registers hold each macro's A_DOUT
+            for m, macro in enumerate(self.test_macros):
+                self._set_macro_words(m, macro.words)
+                low, high = mb.macro_channels(self.memory_kind, self.num_ch, m)
+                self.capture[low] = self.test_dout[m] & 0xFFFFFFFF
+                if self.width == 64 and high is not None:
+                    self.capture[high] = self.test_dout[m] >> 32
+            self.test_busy = 0
+            self.test_done = 1
+            self.test_hold = 0
+            self.test_macros = None
+            return
+        if not self.test_busy:
+            return
+        i = e - (self.test_start + mb.FIRST_OPERATION)
+        if i < 0 or i >= mb.OPERATIONS:
+            return
+        if i == 0:
+            self.test_macros = [mb.Macro(self.width, self.macro_words(m), self._faults_of(m))
+                                for m in range(self.num_macros)]
+        op = self.test_ops[i]
+        for m, macro in enumerate(self.test_macros):
+            if self.test_mode:
+                if op[0] == "w":
+                    continue
+                if self.test_dout[m] is None:
+                    raise ValueError(f"test read at edge {e} under test_mode 1 before macro {m} put out a word")
+                word = self.test_dout[m]
+            elif op[0] == "w":
+                macro.write(op[1], op[2], op[3])
+                continue
+            else:
+                word = macro.read(op[1])
+                self.test_dout[m] = word
+            diff = (word ^ op[2]) & self._compared(m)
+            if diff and m not in self.test_failed:
+                self.test_failed.add(m)
+                self.test_events.setdefault(e + mb.COMPARE_DELAY, []).append(("fail", m, mb.result_word(op[1], diff)))
+
+    def _abort_test(self):
+        """rst_n falls during a test: the macros keep the words of the operations done up to the last edge."""
+        if self.test_busy and self.test_macros is not None:
+            for m, macro in enumerate(self.test_macros):
+                self._set_macro_words(m, macro.words)
 
     def _sram_address(self, channel, address):
         """The SRAM word of a sweep step; a model test overrides it to model a faulty address."""
