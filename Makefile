@@ -426,16 +426,18 @@ rtl_release_proof:
 
 # the proof of the memory derivative's slot schedule (plan, Memory derivative, Slot schedule): SymbiYosys proves at
 # NUM_CH 4, 5 and 6 that no 256x64 macro sees both channels' memory enables at 1 in one cycle, nor A_WEN with A_REN,
-# with the clock-gate cells cut and with them modelled; the adjacent map at NUM_CH 4 must fail with a counterexample,
-# and a read enable on a gated-clock register must be refused by the cut (tools/pair_proof.sh); outputs in PAIR_PROOF
+# with no memory test running, with the clock-gate cells cut and with them modelled; the adjacent map at NUM_CH 4 must
+# fail with a counterexample, and a read enable on a gated-clock register must be refused by the cut
+# (tools/pair_proof.sh); outputs in PAIR_PROOF
 PAIR_PROOF ?= $(BUILD)/pair_proof
 .PHONY: pair_proof
 pair_proof:
 	tools/pair_proof.sh $(PAIR_PROOF)
 
 # the proofs of mutant survivors 4 and 23 (tools/survivor_proof.sh): SymbiYosys proves that each mutant changes no
-# output of the block, and a mutant of the same signal that does change one, and a bad input of each harness, must
-# fail with a counterexample; on at most 4 cores, or SURVIVOR_PROOF_CORES; outputs in SURVIVOR_PROOF
+# output of the block with no memory test running, and a mutant of the same signal that does change one, and a bad
+# input of each harness, must fail with a counterexample; on at most 4 cores, or SURVIVOR_PROOF_CORES; outputs in
+# SURVIVOR_PROOF
 SURVIVOR_PROOF ?= $(BUILD)/survivor_proof
 .PHONY: survivor_proof
 survivor_proof:

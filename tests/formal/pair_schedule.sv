@@ -1,5 +1,7 @@
 // proof harness of the memory derivative's slot schedule: ctr_in, ctr_acq and ctr_sram_pairs wired as ctr_top
-// wires them, every other input free; reset is low in the first cycle and free after it
+// wires them, every other input free; reset is low in the first cycle and free after it. The proof is of the function
+// with no memory test running: the memory test's hold and capture loads at ctr_acq, and its run and command at
+// ctr_sram_pairs, are tied to 0, the values that ctr_mbist_seq and ctr_mbist_check give while no test runs
 module pair_schedule
   import ctr_pkg::*;
 #(
@@ -8,6 +10,7 @@ module pair_schedule
   input  logic                 clk,
   input  logic                 rst_free,
   input  logic                 scan_en,
+  input  logic                 test_mode,
 
   input  logic signed [11:0]   in_i,
   input  logic signed [11:0]   in_q,
@@ -67,6 +70,7 @@ module pair_schedule
   logic signed [19:0]   seed_cint;
   logic signed [15:0]   seed_cfreq;
   acq_t                 s7_acq;
+  logic                 s7_held;
   logic [NUM_CH*8-1:0]  stat_peak;
 
   logic [NUM_CH-1:0]    sram_memory_enable;
@@ -75,6 +79,7 @@ module pair_schedule
   logic [NUM_CH*8-1:0]  sram_address;
   logic [NUM_CH*32-1:0] sram_write_data;
   logic [NUM_CH*32-1:0] sram_read_data;
+  logic [NUM_CH*32-1:0] capture_word;
 
   // the reset of the clk_dsp units (drst_n in ctr_top): low in the first cycle, then any sequence, which covers the
   // reset synchronizer's output and a reset at any cycle
@@ -142,6 +147,8 @@ module pair_schedule
     .cfg_pm1            (cfg_pm1),
     .cfg_dm1            (cfg_dm1),
     .cfg_pilot_level    (cfg_pilot_level),
+    .memory_test_hold   (1'b0),
+    .test_capture       ('0),
     .track              (track),
     .pilot_track        (pilot_track),
     .pilot_set          (pilot_set),
@@ -151,12 +158,14 @@ module pair_schedule
     .seed_cint          (seed_cint),
     .seed_cfreq         (seed_cfreq),
     .s7_acq             (s7_acq),
+    .s7_held            (s7_held),
     .sram_memory_enable (sram_memory_enable),
     .sram_write_enable  (sram_write_enable),
     .sram_read_enable   (sram_read_enable),
     .sram_address       (sram_address),
     .sram_write_data    (sram_write_data),
     .sram_read_data     (sram_read_data),
+    .capture_word       (capture_word),
     .stat_peak          (stat_peak)
   );
 
@@ -167,12 +176,16 @@ module pair_schedule
   ) u_sram (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .memory_enable (sram_memory_enable),
     .write_enable  (sram_write_enable),
     .read_enable   (sram_read_enable),
     .address       (sram_address),
     .write_data    (sram_write_data),
-    .read_data     (sram_read_data)
+    .read_data     (sram_read_data),
+    .test_run      (1'b0),
+    .test_command  ('0)
   );
 
 endmodule

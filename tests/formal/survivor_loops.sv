@@ -1,6 +1,8 @@
 // second miter of survivor 4: the timing loop, the carrier loop and the acquisition twice, behind one ctr_in and one
 // reset; copy b takes the timing error, the carrier error and z^4 of copy a where their qualifier is 1 and a free
-// value where it is 0, the difference that survivor_farrow.sv allows; every other input is free and the same for both
+// value where it is 0, the difference that survivor_farrow.sv allows; every other input is free and the same for both.
+// The proof is of the function with no memory test running: the memory test's hold and capture loads at ctr_acq are
+// tied to 0, the values that ctr_mbist_seq and ctr_mbist_check give while no test runs
 module survivor_loops
   import ctr_pkg::*;
 #(
@@ -142,6 +144,8 @@ module survivor_loops
   logic [1:0][NUM_CH*8-1:0]    sram_address;
   logic [1:0][NUM_CH*32-1:0]   sram_write_data;
   logic [1:0][NUM_CH*8-1:0]    stat_peak;
+  logic [1:0]                  s7_held;
+  logic [1:0][NUM_CH*32-1:0]   capture_word;
 
   for (genvar k = 0; k < 2; k++) begin : g_copy
     ctr_tloop #(
@@ -204,6 +208,8 @@ module survivor_loops
       .cfg_pm1            (cfg_pm1),
       .cfg_dm1            (cfg_dm1),
       .cfg_pilot_level    (cfg_pilot_level),
+      .memory_test_hold   (1'b0),
+      .test_capture       ('0),
       .track              (track[k]),
       .pilot_track        (pilot_track[k]),
       .pilot_set          (pilot_set[k]),
@@ -213,17 +219,20 @@ module survivor_loops
       .seed_cint          (seed_cint[k]),
       .seed_cfreq         (seed_cfreq[k]),
       .s7_acq             (s7_acq[k]),
+      .s7_held            (s7_held[k]),
       .sram_memory_enable (sram_memory_enable[k]),
       .sram_write_enable  (sram_write_enable[k]),
       .sram_read_enable   (sram_read_enable[k]),
       .sram_address       (sram_address[k]),
       .sram_write_data    (sram_write_data[k]),
       .sram_read_data     (sram_read_data),
+      .capture_word       (capture_word[k]),
       .stat_peak          (stat_peak[k])
     );
   end
 
-  // every output that leaves the three units: the context writes, the SRAM ports and the peak status
+  // every output that leaves the three units: the context writes, the SRAM ports, the peak status, and the hold flag
+  // and the captured words that ctr_top gives the context store and the memory test's checks
   always_comb begin
     assert (s7_timing[0] == s7_timing[1]);
     assert (s7_carrier[0] == s7_carrier[1]);
@@ -234,6 +243,8 @@ module survivor_loops
     assert (sram_address[0] == sram_address[1]);
     assert (sram_write_data[0] == sram_write_data[1]);
     assert (stat_peak[0] == stat_peak[1]);
+    assert (s7_held[0] == s7_held[1]);
+    assert (capture_word[0] == capture_word[1]);
   end
 
 endmodule

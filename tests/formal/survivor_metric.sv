@@ -1,7 +1,11 @@
 // proof harness of the metric bound that survivor 23 rests on: ctr_in, ctr_ctx, ctr_acq and ctr_config_cdc wired as
 // ctr_top and ctr_apb wire them, in mode func (scan_en 0); one SRAM word, of channel track_ch at address track_addr,
 // both any constant (tests/formal/survivor_top.v), is modelled exactly, and every other read returns any word; beside
-// the assertion, an invariant that counts the passes added to the word since CLEAR and makes it inductive
+// the assertion, an invariant that counts the passes added to the word since CLEAR and makes it inductive.
+// The proof is of the function with no memory test running: the memory test's hold and capture loads at ctr_acq, and
+// the memory test request of the configuration transfer, are tied to 0, the values that ctr_mbist_seq, ctr_mbist_check
+// and a transfer without MEMTEST give while no test runs; the context store takes s7_stale or s7_held, as ctr_top's
+// s7_void
 module survivor_metric
   import ctr_pkg::*;
 #(
@@ -58,6 +62,8 @@ module survivor_metric
   logic                 s6_ontime;
   logic                 s7_valid;
   logic                 s7_stale;
+  logic                 s7_held;
+  logic                 s7_void;
   logic [NUM_CH-1:0]    s7_select;
   logic                 err_sticky;
   logic [15:0]          err_count;
@@ -90,6 +96,8 @@ module survivor_metric
 
   // unused outputs of the units
   /* verilator lint_off UNUSEDSIGNAL */
+  logic                 memory_test_now;
+  logic [NUM_CH*32-1:0] capture_word;
   logic [NUM_CH*20-1:0] cfg_tstep;
   logic [NUM_CH*4-1:0]  cfg_kpt;
   logic [NUM_CH*4-1:0]  cfg_kit;
@@ -130,6 +138,7 @@ module survivor_metric
     .take            (take),
     .take_apply      (take_apply),
     .take_clear_err  (take_clear_err),
+    .take_memory_test (1'b0),
     .pending         (pending),
     .mode            (mode),
     .restart         (restart),
@@ -171,6 +180,7 @@ module survivor_metric
     .apply_now       (apply_now),
     .restart_now     (restart_now),
     .clear_err_now   (clear_err_now),
+    .memory_test_now (memory_test_now),
     .ctx_acq_state   (stored_acq_state)
   );
 
@@ -208,6 +218,9 @@ module survivor_metric
     .err_count     (err_count)
   );
 
+  // a held sample writes the context as a stale one does, as in ctr_top
+  assign s7_void = s7_stale || s7_held;
+
   // the context store; the fields that the acquisition does not read are written with zeros
   ctr_ctx #(
     .NUM_CH (NUM_CH)
@@ -225,7 +238,7 @@ module survivor_metric
     .s4_select        (s4_select),
     .s5_select        (s5_select),
     .s7_valid         (s7_valid),
-    .s7_stale         (s7_stale),
+    .s7_stale         (s7_void),
     .s7_select        (s7_select),
     .ra_win_i         (ra_win_i),
     .ra_win_q         (ra_win_q),
@@ -277,6 +290,8 @@ module survivor_metric
     .cfg_pm1            (cfg_pm1),
     .cfg_dm1            (cfg_dm1),
     .cfg_pilot_level    (cfg_pilot_level),
+    .memory_test_hold   (1'b0),
+    .test_capture       ('0),
     .track              (track),
     .pilot_track        (pilot_track),
     .pilot_set          (pilot_set),
@@ -286,12 +301,14 @@ module survivor_metric
     .seed_cint          (seed_cint),
     .seed_cfreq         (seed_cfreq),
     .s7_acq             (s7_acq),
+    .s7_held            (s7_held),
     .sram_memory_enable (sram_memory_enable),
     .sram_write_enable  (sram_write_enable),
     .sram_read_enable   (sram_read_enable),
     .sram_address       (sram_address),
     .sram_write_data    (sram_write_data),
     .sram_read_data     (sram_read_data),
+    .capture_word       (capture_word),
     .stat_peak          (stat_peak)
   );
 

@@ -2,7 +2,12 @@
 // copy b with the mutant (module ctr_acq_mutant, bit 27 of the unselected word of channel 4 set), wired as ctr_top and
 // ctr_apb wire them, the configuration's restart rule reading copy a's stored states, in mode func (scan_en 0);
 // every word that an SRAM read gives is any value below 2^21, the bound that survivor_metric.sv proves; beside the
-// assertions on the outputs, an invariant between the copies that makes them inductive
+// assertions on the outputs, an invariant between the copies that makes them inductive.
+// The proof is of the function with no memory test running: the memory test's hold and capture loads at ctr_acq, and
+// the memory test request of the configuration transfer, are tied to 0, the values that ctr_mbist_seq, ctr_mbist_check
+// and a transfer without MEMTEST give while no test runs; each context store takes s7_stale or its copy's s7_held, as
+// ctr_top's s7_void; the captured words, which ctr_top gives the memory test's checks, are the capture registers that
+// the invariant holds equal
 module survivor_peak
   import ctr_pkg::*;
 #(
@@ -94,9 +99,13 @@ module survivor_peak
   logic [1:0]                 load_frequency;
   logic [1:0][19:0]           seed_cint;
   logic [1:0][15:0]           seed_cfreq;
+  logic [1:0]                 s7_held;
+  logic [1:0]                 s7_void;
 
   // unused outputs of the units
   /* verilator lint_off UNUSEDSIGNAL */
+  logic                 memory_test_now;
+  logic [1:0][NUM_CH*32-1:0] capture_word;
   logic [NUM_CH*20-1:0] cfg_tstep;
   logic [NUM_CH*4-1:0]  cfg_kpt;
   logic [NUM_CH*4-1:0]  cfg_kit;
@@ -139,6 +148,7 @@ module survivor_peak
     .take            (take),
     .take_apply      (take_apply),
     .take_clear_err  (take_clear_err),
+    .take_memory_test (1'b0),
     .pending         (pending),
     .mode            (mode),
     .restart         (restart),
@@ -180,6 +190,7 @@ module survivor_peak
     .apply_now       (apply_now),
     .restart_now     (restart_now),
     .clear_err_now   (clear_err_now),
+    .memory_test_now (memory_test_now),
     .ctx_acq_state   (stored_acq_state[0])
   );
 
@@ -220,6 +231,9 @@ module survivor_peak
   // copy a with rtl/ctr_acq.sv, copy b with the mutant; the context stores of each, the fields that the acquisition
   // does not write written with zeros, the carrier fields with any value, the same for both
   for (genvar k = 0; k < 2; k++) begin : g_copy
+    // a held sample writes the context as a stale one does, as in ctr_top
+    assign s7_void[k] = s7_stale || s7_held[k];
+
     ctr_ctx #(
       .NUM_CH (NUM_CH)
     ) u_ctx (
@@ -236,7 +250,7 @@ module survivor_peak
       .s4_select        (s4_select),
       .s5_select        (s5_select),
       .s7_valid         (s7_valid),
-      .s7_stale         (s7_stale),
+      .s7_stale         (s7_void[k]),
       .s7_select        (s7_select),
       .ra_win_i         (ra_win_i[k]),
       .ra_win_q         (ra_win_q[k]),
@@ -290,6 +304,8 @@ module survivor_peak
         .cfg_pm1            (cfg_pm1),
         .cfg_dm1            (cfg_dm1),
         .cfg_pilot_level    (cfg_pilot_level),
+        .memory_test_hold   (1'b0),
+        .test_capture       ('0),
         .track              (track[k]),
         .pilot_track        (pilot_track[k]),
         .pilot_set          (pilot_set[k]),
@@ -299,12 +315,14 @@ module survivor_peak
         .seed_cint          (seed_cint[k]),
         .seed_cfreq         (seed_cfreq[k]),
         .s7_acq             (s7_acq[k]),
+        .s7_held            (s7_held[k]),
         .sram_memory_enable (sram_memory_enable[k]),
         .sram_write_enable  (sram_write_enable[k]),
         .sram_read_enable   (sram_read_enable[k]),
         .sram_address       (sram_address[k]),
         .sram_write_data    (sram_write_data[k]),
         .sram_read_data     (sram_read_data),
+        .capture_word       (capture_word[k]),
         .stat_peak          (stat_peak[k])
       );
     end else begin : g_unit
@@ -332,6 +350,8 @@ module survivor_peak
         .cfg_pm1            (cfg_pm1),
         .cfg_dm1            (cfg_dm1),
         .cfg_pilot_level    (cfg_pilot_level),
+        .memory_test_hold   (1'b0),
+        .test_capture       ('0),
         .track              (track[k]),
         .pilot_track        (pilot_track[k]),
         .pilot_set          (pilot_set[k]),
@@ -341,12 +361,14 @@ module survivor_peak
         .seed_cint          (seed_cint[k]),
         .seed_cfreq         (seed_cfreq[k]),
         .s7_acq             (s7_acq[k]),
+        .s7_held            (s7_held[k]),
         .sram_memory_enable (sram_memory_enable[k]),
         .sram_write_enable  (sram_write_enable[k]),
         .sram_read_enable   (sram_read_enable[k]),
         .sram_address       (sram_address[k]),
         .sram_write_data    (sram_write_data[k]),
         .sram_read_data     (sram_read_data),
+        .capture_word       (capture_word[k]),
         .stat_peak          (stat_peak[k])
       );
     end
