@@ -5,7 +5,111 @@ The proof of the plan's section Memory derivative, subsection Slot schedule:
 no ``RM_IHPSG13_1P_256x64_c2_bm_bist`` of ``ctr_pair`` sees both channels'
 memory enables at 1 in one cycle, and none sees ``A_WEN`` and ``A_REN`` at 1
 together (no write-through), at ``NUM_CH`` 4, 5 and 6, in every state that
-the RTL reaches from reset. Command, at 8fff569 (the same files as the branch commit bf2343a), with the output folder
+the RTL reaches from reset with no memory test running.
+
+Release 1.7's RTL
+-----------------
+
+Release 1.7 adds the memory test (plan, section Memory test). ``ctr_acq``
+takes ``memory_test_hold`` and ``test_capture``, and each ``ctr_sram_pair``
+instantiates the test port ``ctr_mbist_port`` and holds two assertions of
+it beside the collision assertion. On that RTL the release 1.6 harness
+failed: ``read_slang`` stopped on ``pair_schedule.f``, which lacked
+``rtl/ctr_mbist_port.sv``. Commit a32d1fa changes the harness and the
+``.sby`` file; the properties and the engine stay as they were.
+
+- ``tests/formal/pair_schedule.sv`` ties ``ctr_acq``'s
+  ``memory_test_hold`` and ``test_capture`` to 0, and ``ctr_sram_pairs``'
+  ``test_run`` and ``test_command`` to 0. These are the values that
+  ``ctr_mbist_seq`` and ``ctr_mbist_check`` give while no test runs:
+  ``memory_test_hold`` is ``busy``, the command register is 0 from reset
+  and loads 0 at the edge that ends a test, and the capture load is the
+  check's ``read_2``, 0 outside a test. The proof is therefore of the
+  function with no memory test running. ``test_mode`` is a free input, as
+  ``scan_en`` is, and goes to ``ctr_sram_pairs``. ``s7_held`` and
+  ``capture_word`` are connected and read by nothing in the harness.
+- ``tests/formal/pair_schedule.sby`` reads ``rtl/ctr_mbist_port.sv``. It
+  requires 14, 18 and 21 clock-gate cells at ``NUM_CH`` 4, 5 and 6 (one
+  more for each macro's test port), and as many latches in the cell tasks.
+- The ``.sby`` file counts the assertions as read, before any
+  optimization: four a macro, that is ``ctr_sram_pair``'s collision
+  assertion, its two assertions of the test port (no access at the edges
+  next to a change of ``A_BIST_EN``, no write-through on the test port)
+  and the macro model's write-through assertion; 8 at ``NUM_CH`` 4, 12 at
+  5 and at 6. The release 1.6 file counted 2 a macro after the cut's
+  ``opt -full``. With the test's run and command at 0 the port's registers
+  hold their reset value 0, and ``opt -full`` folds the two test-port
+  assertions to true and merges equal ones, so the cut tasks keep 6 or 8
+  after it. The cut's fan-in check then passes: no assertion's fan-in holds
+  the port's clock gate.
+
+Command, at d046f83 (harness of a32d1fa; d046f83 changes only
+``tools/README.rst``), with the output folder outside the repository::
+
+    make pair_proof PAIR_PROOF=/var/cache/ctr-build/proofs/pair_proof_d046f83
+
+Exit 0, 27.1 s wall, one task at a time on one core. ``make test_proofs``
+at the same commit ran it as well (section Run of make test_proofs below).
+Tools as below.
+
+==========  ==========  ======  ======  ======  ======  =======  =====================
+task        clock gate  status  wall s  engine  frames  outputs  inputs, latches, ANDs
+                                        s
+==========  ==========  ======  ======  ======  ======  =======  =====================
+ch4         cut         PASS    2.2     0.36    17      5        384, 114, 1,018
+ch5         cut         PASS    1.6     0.29    18      7        416, 129, 1,169
+ch6         cut         PASS    2.0     0.50    20      7        450, 146, 1,332
+ch4_cell    modelled    PASS    3.7     1.73    35      8        401, 250, 1,616
+ch5_cell    modelled    PASS    4.4     2.26    36      12       442, 294, 1,904
+ch6_cell    modelled    PASS    5.5     1.73    31      12       475, 325, 2,119
+==========  ==========  ======  ======  ======  ======  =======  =====================
+
+Wall times are this command's; engine time, frames (the highest frame in
+which an output was proved) and the AIGER header are those of the same
+tasks in ``make test_proofs``'s folder ``build/ctr/pair_proof``. Outputs
+are the AIGER model's bad-state properties, every one proved. In the cut
+tasks they are the release 1.6 proof's 4, 6 and 6 and one that the two
+folded test-port assertions became. In the cell tasks all four
+assertions of every macro stand, and PDR proves the test port's two with
+the port's clock gate modelled.
+
+The must-fail runs ended as before:
+
+- ``adjacent_map`` (task ``ch4``, ``tests/proofs/pair_adjacent_map.patch``):
+  FAIL, exit 2, 4.8 s, both assertions of macro 0 failed at step 15,
+  ``ctr_sram_pair.sv`` line 79 and the macro model's line 29. The trace of
+  ``tests/formal/pair_trace.py`` is the one of section The map that
+  collides, step for step: channel 1's read at step 11, channel 1's
+  write-back and channel 0's read on macro 0 at step 14.
+- ``gated_read_enable`` (task ``ch6``,
+  ``tests/proofs/pair_gated_read_enable.patch``): ERROR, exit 16, 1.0 s,
+  at the cut's fan-in check, the only error in its log.
+
+Run of make test_proofs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j1 --no-print-directory test_proofs``, as ``make test``'s group
+proofs runs it, at d046f83 in a checkout whose ``build`` lies outside the
+repository: exit 0, 280 s wall, pair_proof then survivor_proof (at most 4
+cores). Its pair_proof part: the same statuses, tasks of 1.3 to 4.2 s,
+``adjacent_map`` FAIL in 2.2 s with the same trace, ``gated_read_enable``
+ERROR at the cut in 1.1 s.
+
+Probe by hand: the hold free
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of a32d1fa's sources outside the repository, with
+``memory_test_hold`` and ``test_capture`` free inputs in every cycle
+instead of 0 (``test_run`` and ``test_command`` still 0): all six tasks
+PASS, 1.7 to 5.0 s each. The slot schedule at the function port thus
+holds whatever sequence the hold takes. This is a probe, not part of
+``make pair_proof``; it does not model the test port in a running test.
+
+Release 1.6
+-----------
+
+The sections below are the record of the proof on release 1.6's RTL, before
+the memory test. Command, at 8fff569 (the same files as the branch commit bf2343a), with the output folder
 outside the repository::
 
     make pair_proof PAIR_PROOF=/var/cache/ctr-build/proof/pair_proof
@@ -17,7 +121,7 @@ statuses and the same counterexample. Tools: SBY v0.68, Yosys 0.69+post
 with ``read_slang``, ABC 1.01 (``yosys-abc``).
 
 Harness
--------
+~~~~~~~
 
 ``tests/formal/pair_schedule.sv`` instantiates the real ``ctr_in``,
 ``ctr_acq`` and ``ctr_sram_pairs`` (files of ``rtl/``, unchanged) and wires
@@ -52,14 +156,14 @@ and one reset for the three, as ``drst_n`` is for them in ``ctr_top``.
   x a free input in every cycle.
 
 Engine
-------
+~~~~~~
 
 ``abc pdr`` (IC3), mode ``prove``, 900 s a task. A task passes on status
 PASS alone. UNKNOWN, TIMEOUT and ERROR fail the script, as does a missing
 tool or file.
 
 The clock-gate cell
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Tasks ``ch4``, ``ch5`` and ``ch6`` cut ``sg13g2_slgcp_1``, the cell inside
 ``ctr_clock_gate``. ``read_slang`` reads it as a black box. The script keeps
@@ -89,7 +193,7 @@ latches before that. With the cell modelled, the proof passes at 4, 5 and
 6. Cutting the cell is not needed for the result.
 
 Results
--------
+~~~~~~~
 
 Wall time is the task's, from ``tools/pair_proof.sh``; engine time and
 frames are ABC's own figures (the frame in which the last assertion was
@@ -112,7 +216,7 @@ Each task proved all its assertions (4, 6, 6). The second run gave wall
 times of 1.4 to 4.0 s.
 
 The map that collides
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/proofs/pair_adjacent_map.patch`` pairs adjacent channels at
 ``NUM_CH`` 4, the map ``(0, 1)``, ``(2, 3)``, in a patched copy of the
@@ -136,7 +240,7 @@ This is the plan's row ``(0, 1)`` at 4: channel 1's write-back on channel
 0's next read, cycle 1 modulo 4.
 
 A register on a gated clock in the fan-in
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/proofs/pair_gated_read_enable.patch`` makes each read enable depend
 on ``capture[c][31]``, a register on the gated clock of
@@ -146,7 +250,7 @@ t:sg13g2_slgcp_1 %i``, the only error in its log. The cut thus refuses a
 design whose enables depend on a gated register.
 
 Probes by hand
---------------
+~~~~~~~~~~~~~~
 
 Each on a copy of bf2343a, whose files equal 8fff569's (``git archive``), outside the repository:
 
@@ -169,6 +273,12 @@ Each on a copy of bf2343a, whose files equal 8fff569's (``git archive``), outsid
 Limits of the proof
 -------------------
 
+- Since release 1.7 the proof holds with no memory test running: the
+  harness ties the test's hold, capture loads, run and command to 0. A
+  running test, the function port after a test, and the test port's
+  assertions with the test running are not in the proof. The probe with
+  the hold free (section Release 1.7's RTL) covers the function port for
+  any hold sequence, by hand only.
 - Over-approximations, sound for a safety property: the free context read
   (any state in any sample, unrelated to the channel's last write-back),
   the free timing strobe ``s1_strobe`` and ``s1_ontime``, free

@@ -19,6 +19,155 @@ property proofs that release 1.6 asks for, and what they do not cover.
   the interface specification allows, it changes outputs (section The port
   sequence); no bench run of the sign-off drives that input.
 
+Since release 1.7 both proofs hold with no memory test running (section
+Release 1.7's RTL).
+
+Release 1.7's RTL
+-----------------
+
+Release 1.7 adds the memory test (plan, section Memory test). ``ctr_acq``
+takes ``memory_test_hold`` and ``test_capture`` and gives ``s7_held`` and
+``capture_word``; ``ctr_config_cdc`` takes ``take_memory_test`` and gives
+``memory_test_now``; ``ctr_top`` gives the context store ``s7_void``
+(``s7_stale`` or ``s7_held``) in place of ``s7_stale``. The release 1.6
+harnesses left the new inputs unconnected. The reader left them undriven,
+and ``setundef -undriven -anyseq`` made each a free value in every step,
+one for each copy. A run of ``make survivor_proof`` on dcae77b, stopped
+after its first results, had ``s23_peak`` end ERROR (exit 16): the
+induction failed on ``channel_regs`` (``survivor_peak.sv`` line 505 of
+then), which holds the capture registers. The free ``test_capture`` of
+each copy feeds them; the failure was not traced further.
+
+Commit a32d1fa changes the harnesses; the assertions of release 1.6, the
+invariants, the assumptions and the engines stay as they were.
+
+- ``survivor_loops.sv``, ``survivor_metric.sv`` and ``survivor_peak.sv``
+  tie ``memory_test_hold`` and ``test_capture`` of every ``ctr_acq`` to 0.
+  These are the values that ``ctr_mbist_seq`` and ``ctr_mbist_check`` give
+  while no test runs: ``memory_test_hold`` is the sequencer's ``busy``,
+  and the capture load is the check's ``read_2``, a delay of the
+  command's read bits, which are 0 from reset, 0 at the edge that ends a
+  test and 0 between tests. The proofs are therefore of
+  the function with no memory test running.
+- ``survivor_metric.sv`` and ``survivor_peak.sv`` tie ``ctr_config_cdc``'s
+  ``take_memory_test`` to 0 (a transfer without ``MEMTEST``); its
+  ``memory_test_now`` reaches nothing in the harness, as no sequencer is
+  in it. Each context store takes ``s7_stale`` or its copy's ``s7_held``,
+  as ``ctr_top``'s ``s7_void``.
+- ``survivor_loops.sv`` also asserts ``s7_held`` and ``capture_word`` of
+  the two copies equal in every step: with them the miter again covers
+  every output that leaves the three units. In task ``peak``
+  ``capture_word`` is the capture registers, which the invariant already
+  holds equal (``channel_regs``), and ``s7_held`` goes only to its copy's
+  context store.
+
+Composition, added to the step of section Mode func and to survivor 4's:
+in ``ctr_top`` ``s7_held`` goes only to ``s7_void``, and ``capture_word``
+only to the ``word`` of each ``ctr_mbist_check``. There it counts only
+through ``failure``, which needs ``read_3``, a further delay of the same
+read bits and so 0 with no test running. With no test running the
+captured words reach no output. This is
+reasoning on the RTL, not a run.
+
+Command, at d046f83 (harnesses of a32d1fa; d046f83 changes only
+``tools/README.rst``), with the output folder outside the repository::
+
+    make survivor_proof SURVIVOR_PROOF=/var/cache/ctr-build/proofs/survivor_proof_d046f83
+
+Exit 0, 249.8 s wall, on the default of 4 cores, beside other work on the
+machine. ``make -j1 --no-print-directory test_proofs`` at the same commit,
+as ``make test``'s group proofs runs it, exited 0 in 280 s wall in all,
+pair_proof included, with the same statuses. Tools: SBY v0.68, Yosys
+0.69+post with ``read_slang``, Yices 2.7.0, ABC 1.01 (``yosys-abc``),
+Verilator 5.046.
+
+========================  ==============  ======  ====  =============  =============================
+run                       task            status  exit  wall s         model
+                                                        (test_proofs)
+========================  ==============  ======  ====  =============  =============================
+``s23_peak``              ``peak``        PASS    0     175.1 (175.6)  19,235 cells, 2,444 FF bits
+``s4_wave``               ``wave``        PASS    0     102.2 (89.8)   1,041, 1,718, 35,603
+``s4_wave_stuck``         ``wave``        FAIL    2     66.9 (65.1)    1,026, 1,705, 35,440
+``s4_reach``              ``wave``        FAIL    2     93.4 (89.8)    1,041, 1,718, 35,605
+``s4_loops_unqualified``  ``loops``       FAIL    2     63.7 (62.9)    1,561, 3,092, 32,365
+``s23_peak_bit0``         ``peak_bmc``    FAIL    2     57.9 (58.2)    14,522 cells
+``s23_metric``            ``metric``      PASS    0     51.8 (70.2)    9,183 cells, 1,134 FF bits
+``s4_loops``              ``loops``       PASS    0     46.4 (45.6)    1,561, 3,092, 32,413
+``s23_metric_unclear``    ``metric_bmc``  FAIL    2     22.0 (24.2)    9,169 cells
+========================  ==============  ======  ====  =============  =============================
+
+The model column gives the AIGER header (inputs, latches, AND gates) for
+the ABC runs and the cells and flip-flop bits of ``stat`` for the yices
+runs, as in the tables below. Those of ``s23_metric``, ``s23_peak``,
+``s4_wave``, ``s4_wave_stuck`` and ``s4_reach`` equal release 1.6's: the
+tied memory test logic folds away. ``s4_loops`` and
+``s4_loops_unqualified`` have 769 AND gates more than release 1.6's
+31,644 and 31,596, and 11 outputs, two more, for the assertions on
+``s7_held`` and ``capture_word``. ``survivor_cut.py`` cut the pairs of
+release 1.6: 13 in task ``wave``, 40 in ``loops``, 2 in ``peak``.
+``survivor_init.py`` started the registers of release 1.6 at their reset
+value: 83 flip-flops in ``s4_wave``, 177 flip-flops and 36 latches in
+``s4_loops``, 143 in ``s23_metric`` and 309 in ``s23_peak``.
+
+The must-fail runs of this command:
+
+- ``s4_wave_stuck``: FAIL at step 15 on ``s6_on_i`` and the ``z4``
+  assertion (``survivor_farrow.sv`` lines 229 and 233); the copies'
+  ``s3_y_q`` first differ at step 9. In ``make test_proofs`` it failed at
+  step 17 on ``out_i`` (line 221); ABC's PDR gives other
+  counterexamples from run to run, as noted below.
+- ``s4_loops_unqualified``: FAIL at step 17 on ``s7_acq`` (now
+  ``survivor_loops.sv`` line 240); the copies' ``z4_i`` differ at step 16
+  (0x2240 and 0x0080).
+- ``s4_reach``: FAIL at step 5; the copies' ``s3_y_q`` differ there.
+- ``s23_peak_bit0``: FAIL at step 101 on ``related`` for the stage-7
+  record (now ``survivor_peak.sv`` line 552), copy a's ``s7_acq``
+  0x4c04400 and copy b's 0x6c04400, as in release 1.6.
+- ``s23_metric_unclear``: FAIL at step 31 on the ``SWEEP`` bound (now
+  ``survivor_metric.sv`` line 424): channel 0, address 0, ``KM1`` 0,
+  stored record 0x800000; the tracked word holds its free first value 8.
+
+The scan probes printed the same 18 of 18 stimuli with ``scan_en`` 0
+(256,884 interpolants, 37,800 reads), and with ``scan_en`` 1 in cycles 99
+to 110 ``s23_scan`` differed in 2,775 lines, the count of release 1.6,
+while ``s23_scan_unchanged`` printed the same. The probe builds
+``ctr_top`` of ``design.json`` with the memory test idle: no stimulus
+writes ``MBIST_CTRL``.
+
+The memory derivative ctr_pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proofs were not run on the file list of ``designs/ctr_pair.json``,
+because that run would read the same files. The harnesses instantiate
+units below ``ctr_top``: ``ctr_in``, ``ctr_farrow``, ``ctr_derot``,
+``ctr_out``, ``ctr_ted``, ``ctr_cpd``, ``ctr_fd4``, ``ctr_tloop``,
+``ctr_cloop``, ``ctr_acq``, ``ctr_ctx`` and ``ctr_config_cdc``, with
+``NUM_CH`` 6. The ``[files]`` of ``tests/formal/survivor_farrow.sby``
+and ``tests/formal/survivor_acq.sby`` name 12 and 7 files of ``rtl/``,
+each in both file lists. The lists differ in ``rtl/ctr_memory_six.sv``
+against ``rtl/ctr_memory_pair.sv`` (package ``ctr_memory_pkg``), and in
+``rtl/ctr_sram_pair.sv`` and ``rtl/ctr_sram_pairs.sv``. Only
+``ctr_top`` reads ``ctr_memory_pkg``, and no harness instantiates
+``ctr_top`` or an SRAM wrapper. The models are therefore the same for
+both lists.
+
+What differs is the composition step, an argument on ``ctr_top``. In
+``ctr_pair`` the acquisition's SRAM pins go to ``ctr_sram_pairs``, so
+equal pins still give equal macro pins. Task ``metric`` models each
+channel's word alone. In ``ctr_pair`` that word is one half of a 256x64
+word: a write changes only its channel's half (``A_BM`` from the write
+enables), a read takes the channel's address (``macro_address`` by
+``memory_enable[1]``), and no two channels of a macro access it in one
+cycle, which ``make pair_proof`` proves with no memory test running. The
+engine captures the read word at the edge after its read, before another
+access of the macro can change ``A_DOUT``. The half-word mask and the
+address select are read in the RTL and caught by bench faults
+(``pair_mask_ones``, ``pair_mask_swap``, ``pair_address_low``); they
+are not proved. The scan probe ran on the block's list only.
+
+Runs on release 1.6's RTL
+-------------------------
+
 Command, at 816a59e, with the output folder outside the repository::
 
     make survivor_proof SURVIVOR_PROOF=/var/cache/ctr-build/wt-proof/survivor_proof_a
@@ -118,7 +267,8 @@ composition step is an argument on ``rtl/ctr_top.sv``, not a run.
   free and shared. The assertions: ``s7_timing``, ``s7_carrier``,
   ``s7_acq``, ``sram_memory_enable``, ``sram_write_enable``,
   ``sram_read_enable``, ``sram_address``, ``sram_write_data`` and
-  ``stat_peak`` equal in every step.
+  ``stat_peak`` equal in every step, and since a32d1fa ``s7_held`` and
+  ``capture_word``.
 
 Together they cover every output of the changed units: the out ports, the
 context writes (``wa_*``, ``wc_*``; ``wb_cphase`` comes from ``u_cnco``),
@@ -514,8 +664,13 @@ Findings
 Limits
 ------
 
-- ``NUM_CH`` 6 only, the block ``ctr``. The derivative ``ctr_pair`` was not
-  run.
+- With no memory test running only, since release 1.7: the harnesses tie
+  the test's hold, capture loads and request to 0. A running test and the
+  function after a test are not in the proofs.
+- ``NUM_CH`` 6 only, the block ``ctr``. The proofs were not run on
+  ``ctr_pair``'s file list, which gives the same models; its composition
+  step rests on the SRAM wrapper as section The memory derivative ctr_pair
+  states.
 - Survivor 4's proof assumes the composition step above and the
   clock-gate latch model of ``u_acq`` (the cell's Liberty function, not
   the kit's Verilog model). Everything outside the two miters is not in a
