@@ -163,7 +163,7 @@ signoff:
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
 SIGNOFF_G160_OUT = $(abspath $(SIGNOFF_OUT))_g160
-SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile regfile_g160 netlist_latency handoff
+SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile regfile_g160 netlist_latency handoff memtest_power
 SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source VARIANT=$(VARIANT) BUILD=$(abspath $(SIGNOFF_BUILD)) \
 	SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
 SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -183,6 +183,15 @@ signoff_layout:
 	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_LOG) | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_LOG); exit 1; }
 	@grep '^SIGNOFF [A-Z]* ' $(SIGNOFF_G160_OUT).log | tail -n 1 | grep '^SIGNOFF PASS ' || { tail -40 $(SIGNOFF_G160_OUT).log; exit 1; }
 	@if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
+
+# the memory test's power and static drop on the layout in $(BUILD) at 142 MHz: sign-off's power and ir checks alone, on
+# the activity of the bench run that drives a whole test (signoff/NAME_memtest.toml), into $(SIGNOFF_OUT)_memtest
+MEMTEST_OUT = $(abspath $(SIGNOFF_OUT))_memtest
+.PHONY: memtest_power
+memtest_power: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(LAYOUT_NAME)_memtest.toml --only power,ir -j $(THREADS) -D build=$(abspath $(BUILD)) \
+		--out $(MEMTEST_OUT) > $(MEMTEST_OUT).log 2>&1 || { tail -20 $(MEMTEST_OUT).log; exit 1; }
+	@grep -E '^(PASS|FAIL)  |^figures' $(MEMTEST_OUT).log
 
 # CI: the placed block under each sign-off mode's constraints at both grades; fails on an unconstrained endpoint, a name that
 # matches nothing, an illegal memory or an unconnected supply

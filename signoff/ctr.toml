@@ -1,6 +1,6 @@
 # Sign-off of block ctr at the 142 MHz grade (the specification's limits): its modes and files; the rest is in
 # signoff/ctr_block.toml.
-include = ["signoff/ctr.limits.toml", "signoff/ctr_power.toml", "signoff/ctr_block.toml"]
+include = ["signoff/ctr.limits.toml", "signoff/ctr_power.toml", "signoff/ctr_block.toml", "signoff/ctr_memory_faults.toml"]
 design = "design.json"
 patience = 3                   # 36,000 cells on a 1.65 mm2 die: the decks and the gate simulation need longer
 

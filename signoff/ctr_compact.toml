@@ -1,6 +1,6 @@
 # Sign-off of the derivative ctr_compact at the 142 MHz grade: block ctr's RTL, modes and files in the smaller 2:1
 # outline, against the specification's limits with the derivative's outline; the rest is in signoff/ctr_block.toml.
-include = ["signoff/ctr_compact.limits.toml", "signoff/ctr_compact_power.toml", "signoff/ctr_block.toml"]
+include = ["signoff/ctr_compact.limits.toml", "signoff/ctr_compact_power.toml", "signoff/ctr_block.toml", "signoff/ctr_memory_faults.toml"]
 name = "ctr_compact"
 design = "design.json"
 patience = 3                   # 36,000 cells on a 1.45 mm2 die: the decks and the gate simulation need longer

@@ -1,7 +1,7 @@
 # Sign-off of the derivative ctr_compact at the 160 MHz speed grade: the same layout as signoff/ctr_compact.toml,
 # with clk_dsp at 6.25 ns. The grade's limits come first, so that its clock entry binds, then the specification's
 # limits with the derivative's outline for every other bar.
-include = ["signoff/ctr_g160.limits.toml", "signoff/ctr_compact.limits.toml", "signoff/ctr_compact_power.toml", "signoff/ctr_block.toml"]
+include = ["signoff/ctr_g160.limits.toml", "signoff/ctr_compact.limits.toml", "signoff/ctr_compact_power.toml", "signoff/ctr_block.toml", "signoff/ctr_memory_faults.toml"]
 name = "ctr_compact_g160"
 design = "design.json"
 patience = 3                   # 36,000 cells on a 1.45 mm2 die: the decks and the gate simulation need longer
