@@ -15,11 +15,13 @@ if {$stage eq "place"} {
 }
 
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "name =~ A_BIST_*"]
+# the test port of each macro: in ctr_sram (g_sram[c]) or in ctr_sram_pair (g_pair...g_macro[m])
+set ports [concat [get_cells -quiet g_sram*.u_port.*] [get_cells -quiet g_pair.*.u_port.*]]
 set groups [list \
     "start into the sequencer"     [get_cells u_apb.u_config.hold_memory_test*] [get_cells u_mbist.*] \
-    "sequencer to ports"           [get_cells u_mbist.*] [get_cells g_sram*.u_port.*] \
+    "sequencer to ports"           [get_cells u_mbist.*] $ports \
     "sequencer to checks"          [get_cells u_mbist.*] [get_cells g_mbist*.u_mbist_check.*] \
-    "ports to macros"              [get_cells g_sram*.u_port.*] $sram_pins \
+    "ports to macros"              $ports $sram_pins \
     "checks to capture"            [get_cells g_mbist*.u_mbist_check.*] [get_cells u_acq.capture*] \
     "capture to checks"            [get_cells u_acq.capture*] [get_cells g_mbist*.u_mbist_check.*] \
     "checks to status"             [get_cells g_mbist*.u_mbist_check.*] [get_cells u_apb.u_status.hold_*] \
