@@ -812,8 +812,8 @@ unit                 instances                         function
                                                        address; one command a cycle to every macro
 ``ctr_mbist_port``   ``u_port`` in each SRAM wrapper   command register next to the macro; drives
                                                        ``A_BIST_*`` and expands data and mask
-``ctr_mbist_check``  ``u_mbist_check[m]``, one a       compares the captured read word with the
-                     macro                             expected word; keeps the first failure
+``ctr_mbist_check``  ``g_mbist[m].u_mbist_check``,     compares the captured read word with the
+                     one a macro                       expected word; keeps the first failure
 ===================  ================================  ===============================================
 
 The SRAM wrappers ``ctr_sram`` and ``ctr_sram_pair`` instantiate
@@ -829,12 +829,14 @@ compares bits 31:0 of that macro only.
 The command is 17 bits, from the sequencer's output register to each port
 register: ``enable`` (the requested ``A_BIST_EN``), ``memory_enable``,
 ``write_enable``, ``read_enable``, ``address[7:0]``, ``data_even``,
-``data_odd``, ``row``, ``mask_even`` and ``mask_odd``. The port drives
-``A_BIST_DIN[i]`` with ``(i[0] ? data_odd : data_even) ^ (row & address[0])``
-and ``A_BIST_BM[i]`` with ``i[0] ? mask_odd : mask_even``. For a read the
+``data_odd``, ``row``, ``mask_even`` and ``mask_odd``. The port registers
+``data_even ^ (row & address[0])`` and ``data_odd ^ (row & address[0])``, so
+``A_BIST_DIN[i]`` is the even or the odd one of these flip-flops by ``i[0]``,
+and ``A_BIST_BM[i]`` is ``mask_odd`` or ``mask_even`` likewise. For a read the
 data bits give the expected word in the same form. The check keeps the read's
-address, data bits and ``row`` for two cycles, to meet its word in the
-capture register.
+address and expected bits for three edges, from the sequencer's output
+register to the capture register, and its result registers load from the
+compare.
 
 Macro interface
 ---------------
@@ -842,10 +844,10 @@ Macro interface
 ``A_BIST_CLK`` is the net that drives ``A_CLK`` (``clk_dsp``), so the macro
 runs on one clock in both states of ``A_BIST_EN`` and each macro has two
 clock pins on the ``clk_dsp`` tree. ``A_BIST_MEN``, ``A_BIST_WEN``,
-``A_BIST_REN`` and ``A_BIST_ADDR`` come straight from flip-flops of
-``u_port``, ``A_BIST_DIN`` and ``A_BIST_BM`` through the expansion gates
-after them, and ``A_BIST_EN`` from a flip-flop through an AND gate with
-``!test_mode``. ``A_BIST_REN`` and ``A_BIST_WEN`` are never 1 together (no
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` come
+straight from flip-flops of ``u_port`` (one flip-flop drives the 16 or 32
+even or odd data and mask pins), and ``A_BIST_EN`` from a flip-flop through
+an AND gate with ``!test_mode``. ``A_BIST_REN`` and ``A_BIST_WEN`` are never 1 together (no
 write-through). ``A_DLY`` stays tied to 1 and ``A_BM`` follows the function
 as before.
 
@@ -962,14 +964,19 @@ first at *E* + 1, so it sees two quiet edges on each side of each change:
 The function during the test
 ----------------------------
 
-``memory_test_hold`` is loaded at edge *A* and edge *E* as the active
-configuration is, and stage 7 reads it as it reads the mode: a sample with
+``memory_test_hold`` is the sequencer's BUSY register, loaded at edge *A*
+and edge *E* as the active configuration is, and stage 7 reads it as it
+reads the mode: a sample with
 edge 0 at *a* is held if *A* <= *a* + 6 < *E*. A held sample is one of a
 QAM channel whose ``acq_state`` is ``START``, ``CLEAR``, ``SWEEP``, ``PEAK``
-or code 6 or 7. It writes 0 to every carrier field, as a stale sample does,
-starts no SRAM operation, and sets its channel's status state to ``START``
-and lock bit to 0; its peak index status keeps its value. The channel
-therefore waits in ``START`` with its carrier at 0 until the test ends, and
+or code 6 or 7. It writes 0 to every carrier field but ``cphase``, starts
+no SRAM operation, and sets its channel's status state to ``START``
+and lock bit to 0; its peak index status keeps its value. Stage 3 writes
+``cphase`` before stage 7 decides the hold, advanced by the ``cfreq`` that
+stage 2 reads; once a held sample's ``cfreq`` of 0 is in the context,
+``cphase`` keeps its value until the test ends, and the channel's
+interpolants are derotated by it. The channel therefore waits in ``START``
+with its carrier frequency at 0 until the test ends, and
 its first sample after that starts a new acquisition: ``CLEAR`` writes 0 to
 words 0 to ``KM1`` before the sweep adds into them, so the test's patterns
 never reach a metric. Every other sample runs as usual: channels in
@@ -1078,6 +1085,20 @@ of the power and static drop checks on the activity of a bench run that
 drives a whole test gives the test's power and its drop against the 3%
 limit.
 
+
+Result
+------
+
+Runs 59 to 63 (``runs/r59-memory-test-layouts.rst``) built the three
+layouts with the test. The test adds 2,379 cells and 45,274 um2 to the
+synthesized netlist of ``ctr`` (1,900 cells and 36,000 um2 estimated) and
+1,621 cells and 28,673 um2 to ``ctr_pair``, mostly in the checks' delay
+registers and the status crossing. Every group of the test's paths keeps
+0.38 ns or more at placement; the compare into the checks' result registers
+is the tightest at the final stage (+0.059 ns in ``ctr`` on the flow's
+extraction at 6.25 ns). The workload's power with no test running rose by
+2.2% to 4.0% over release 1.6, above the bound of 2%, mostly in the
+``clk_dsp`` tree (``signoff/pending``).
 
 Size
 ====
