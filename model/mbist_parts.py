@@ -27,6 +27,10 @@ TEST_MODE_WORDS = 300
 RESET_AFTER = 3000
 # reads of MBIST_STATUS back to back right after a START write, while the start flag is set
 FLAG_READS = 4
+# t8: test_mode 1 over the operations DROP_FROM to DROP_FROM + DROP_WORDS - 1 of the fifth test, all writes of pass
+# 1's up(w B); the words there keep the fourth test's final 0, away from words 0 to 7 of the host's function
+DROP_FROM = 50
+DROP_WORDS = 100
 
 # faults of the fault parts: macro 1, at words that the host's function never addresses
 FAULT_MACRO = 1
@@ -86,7 +90,7 @@ def start_at_end(part, m):
 
 
 def mbist(name="mbist", memory="six"):
-    part = P.Part(name, MBIST_HOST, 26000)
+    part = P.Part(name, MBIST_HOST, 34000)
     part.memory = memory
     macros = mb.ORGANIZATIONS[memory][0]
     everything = test_registers(6)
@@ -187,6 +191,24 @@ def mbist(name="mbist", memory="six"):
                  flag=flag4, reads=end4)
     part.episode("a", "the first test: MBIST_STATUS while BUSY, at the end, every MBIST_RESULT[m]",
                  busy=busy, end=end1, macros=macros)
+
+    # t8: a fifth test with test_mode 1 over writes of pass 1's up(w B) alone: the writes are dropped, so the next
+    # element's reads find 0 and each macro fails at the first dropped word; a macro whose reads were write-throughs
+    # of the expected word would not fail
+    edge_a5, edge_e5, m = start(part, m)
+    dropped = range(DROP_FROM, DROP_FROM + DROP_WORDS)
+    if any(op[0] != "w" for op in mb.march_ops(32)[dropped.start:dropped.stop]) or dropped.stop > mb.WORDS:
+        raise ValueError("t8: test_mode covers an operation that is not a write of pass 1's first element")
+    drop_first = edge_a5 + mb.FIRST_OPERATION + dropped.start
+    for k in range(drop_first, drop_first + DROP_WORDS):
+        part.stim[k - part.first] |= tr.TEST_MODE
+    end5, m = reads(part, after(part, edge_e5), everything[1:])
+    part.episode("t8", f"a fifth test with test_mode 1 for {DROP_WORDS} clk_dsp words over the writes of words "
+                 f"{dropped.start:#04x} to {dropped.stop - 1:#04x} in pass 1's up(w B), rst_n 1: those writes are "
+                 "dropped and the words keep the fourth test's 0; up(r B, w ~B) reads them, and every macro fails "
+                 f"first at word {dropped.start:#04x} with the checkerboard word against 0; MBIST_STATUS and every "
+                 "MBIST_RESULT[m] after edge E", edge_a=edge_a5, edge_e=edge_e5, first=drop_first,
+                 count=DROP_WORDS, reads=end5)
     part.finish(tr.cycle_after(m, part.period) + 40)
     return part
 

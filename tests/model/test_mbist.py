@@ -213,6 +213,17 @@ class Mbist(PartCase):
         e = self.part.find("t6")
         self.assertEqual(self.response(e["reads"][1]), (0, self.reset | 2))
 
+    def test_dropped_writes_fail_every_macro_at_the_first_dropped_word(self):
+        # t8: test_mode 1 over writes of pass 1's up(w B) alone; up(r B, w ~B) reads 0 at word DROP_FROM first
+        e = self.part.find("t8")
+        self.assertEqual(e["first"], e["edge_a"] + mb.FIRST_OPERATION + mp.DROP_FROM)
+        macros = self.part.find("a")["macros"]
+        width = 64 if self.reset >> 20 & 1 else 32
+        first = mb.result_word(mp.DROP_FROM, mb.checkerboard(mp.DROP_FROM, width))
+        self.assertEqual(self.response(e["reads"][0]), (0, self.reset | ((1 << macros) - 1) << 8 | 0x6))
+        self.assertEqual([self.response(m) for m in e["reads"][1:1 + macros]], [(0, first)] * macros)
+        self.assertEqual([self.response(m)[0] for m in e["reads"][1 + macros:]], [1] * (6 - macros))
+
 
 class MbistPair(Mbist):
     name = "mbist_pair"
