@@ -223,3 +223,96 @@ Open points after the revision
   specification's. The runs on the RTL at 4f238fd agree with them.
 - ``NUM_CH`` 4 and 5 in ``ctr_pair`` are covered by model tests only; no
   bench run is at those values (MT-3, MT-4).
+
+Case t8: writes dropped under test_mode
+=======================================
+
+Why
+---
+
+``signoff run signoff/ctr.toml --only coverage,mutants`` on release 1.7's
+memory test caught 25 of 30 drawn mutants against a bar of 26. Survivor 23
+is ``g_sram[3].u_sram.u_port.bist_write_enable`` stuck at 1 at pin
+``A_BIST_WEN`` of ``g_sram[3].u_sram.u_macro`` (``rtl/ctr_sram.sv`` line
+48). Every test read of that macro becomes a write-through of the read's
+expected word under an all-ones mask in passes 1 and 2, so ``A_DOUT``
+equals the expected word whatever the array holds. Case t4 does not show it:
+its first failure is a read under ``test_mode``, which compares the stale
+``A_DOUT`` in every macro alike, and the first failure is latched.
+
+Case
+----
+
+``mbist`` and ``mbist_pair`` gain case t8 after t7: a fifth test (*A*
+48091, *E* 55270) with ``test_mode`` 1 and ``rst_n`` 1 at cycles 48151 to
+48250. These are test operations 50 to 149, all writes of pass 1's up(w B)
+to words 0x32 to 0x95 (``DROP_FROM``, ``DROP_WORDS`` in
+``model/mbist_parts.py``). The ports hold ``A_BIST_EN`` at 0, so the writes
+are dropped and the words keep the fourth test's final 0. Words 0 to 7 of
+the host's function lie outside them. up(r B, w ~B) reads word 0x32 first
+and finds 0 against the checkerboard word 0xAAAAAAAA. The model expects,
+after edge *E* (``pclk`` edges 19476 to 19488), ``MBIST_STATUS`` 0x00063F06
+(0x00130706 in ``mbist_pair``) and ``MBIST_RESULT[m]`` 0x0000C132 for every
+macro: word 0x32, lowest failing bit 1, more than one bit. A macro whose reads
+are write-throughs reports no failure. The part is 32,408 cycles long
+(23000 to 55407), up from 25,127.
+
+Results
+-------
+
+All runs were made in the worktree of branch ``mbist-mutant`` at 33134e1 (case
+t8 and its vectors), on release 1.7's RTL, with Verilator 5.046.
+
+- ``python3 model/gen_vectors.py --out tests/cases mbist`` and the same for
+  ``mbist_pair``, side by side: 8.7 s and 8.0 s. ``git diff --stat`` shows
+  changes to ``tests/cases/mbist`` and ``tests/cases/mbist_pair`` alone: lines
+  added to ``stim.hex`` and ``bus.hex``, and the two lengths in
+  ``meta.hex``. The files of every other run and part are unchanged. The
+  bus values at ``pclk`` edges 19476 to 19488 were read back from
+  ``bus.hex`` and agree with the values above.
+- ``python3 -m unittest test_mbist`` in ``tests/model``: 26 tests, OK,
+  17.5 s. The new test asserts the t8 results of both parts. It was seen to
+  fail once on a model copy outside the repository that performs writes
+  under ``test_mode`` (``MBIST_STATUS`` 0x00060002 against 0x00063F06).
+- The twelve runs of ``design.json`` and of ``designs/ctr_pair.json``, built
+  with the compile line of ``tools/fault_runs.sh`` from a ``git archive`` of
+  33134e1 (a script outside the repository): all BENCH PASS, 8.8 s and 8.3 s
+  for the twelve runs. The same with ``--assert`` added: all BENCH PASS,
+  8.1 s and 7.7 s. ``+test=tag_errors +part=mbist`` takes 0.5 s to 0.7 s.
+- ``signoff run signoff/ctr.toml --only bench,coverage,mutants -j 4``:
+  bench PASS (16 of 16 items, 62 s), coverage PASS (63 s), mutants PASS
+  (428 s): 26 of 30 caught in the draw over all modules (2 proved
+  equivalent, 1 set aside), 20 of 20 in control logic; 7 min 10 s.
+  Mutant 23 is caught by ``+test=tag_errors +part=mbist``: ``MBIST_STATUS``
+  reads 0x00063706 against 0x00063F06 at ``pclk`` edge 19476 (no ``FAIL`` of
+  macro 3) and ``MBIST_RESULT[3]`` 0 against 0x0000C132 at 19484.
+  Survivors: 5 (``u_farrow.s1_a1_q`` never reset), 9 (``u_mbist.active``
+  stuck at 0 in the logic of ``u_mbist.tail``), 27 (bit 27 of the constant
+  in ``s6_select[c] ? capture[c] : 32'd0``, in the logic of ``u_acq.word``)
+  and 32 (bit 3 of the constant in ``lowest = 6'(i)``, in
+  ``g_mbist[5].u_mbist_check``).
+- ``signoff run signoff/ctr_pair.toml --only bench,coverage,mutants -j 4``:
+  bench PASS (16 of 16 items, 59 s), coverage PASS (62 s), mutants PASS
+  (434 s): 26 of 30 caught (1 set aside), 20 of 20 in control logic;
+  7 min 15 s. Survivors: 5, 9 and 27 as in ``ctr``, and 20
+  (``g_pair.u_sram.g_macro[0].u_pair.u_port.u_gate.test_enable`` stuck at 1
+  at pin ``SCE`` of ``g_mbist[0].u_mbist_check.u_check_gate.u_cell``).
+- Both draws list the same mutants as the ``coverage,mutants`` runs of
+  7d37bf4, before case t8 (``mutants/mutants.csv``, compared by number, draw
+  and change). The only verdict that changed is mutant 23 of ``ctr``, from
+  survived to caught.
+- ``tools/mem_fault_runs.sh`` at 33134e1 with ``tests/faults/mem_faults.txt``
+  and with ``DESIGN=designs/ctr_pair.json`` (its case table), side by side
+  with ``THREADS=2`` each: 6 min 13 s and 5 min 56 s. Every row ends as
+  expected, 24 of 24 in each table, with no UNEXPECTED line. The exit status
+  was not recorded. ``mbist`` and ``mbist_pair`` still pass with
+  ``mbist_compare_bit.patch``: t8's first failure differs in the odd bits
+  alone, and the patch drops bit 6.
+
+Open points of case t8
+----------------------
+
+- Sign-off check ``faults`` (``signoff/ctr_memory_faults.toml``,
+  ``signoff/ctr_pair_faults.toml``) was not run with the new vectors.
+- Survivors 5, 9, 27 and 32 of the ``ctr`` draw and 5, 9, 20 and 27 of the
+  ``ctr_pair`` draw have no new test here.
