@@ -105,6 +105,16 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 55pg   1ac22d2  pair, 160      +0.105     0        +0.125     --        0     667,471  ``r55-release.rst``
 56     54d2605  release (so)   +0.863     0        +0.118     --        0     676,989  ``r55-release.rst``
 57     54d2605  CI             --         --       --         --        --    --       ``r55-release.rst``
+58     36a41a5  function       --         --       --         --        --    --       ``r58-memory-test-bench.rst``
+59     dcae77b  GDS            +0.013     0        +0.133     --        0     746,705  ``r59-memory-test-layouts.rst``
+59c    dcae77b  GDS, compact   +0.039     0        +0.122     --        0     742,298  ``r59-memory-test-layouts.rst``
+59p    dcae77b  GDS, pair      +0.038     0        +0.141     --        0     720,190  ``r59-memory-test-layouts.rst``
+60     413fc0e  GDS            +0.023     0        +0.133     --        0     746,722  ``r59-memory-test-layouts.rst``
+61     dcae77b  160 MHz (so)   +0.071     0        +0.130     --        --    746,705  ``r59-memory-test-layouts.rst``
+61c    dcae77b  compact, 160   +0.077     0        +0.126     --        --    742,298  ``r59-memory-test-layouts.rst``
+61p    dcae77b  pair, 160      +0.089     0        +0.127     --        --    720,190  ``r59-memory-test-layouts.rst``
+62     413fc0e  power (so)     --         --       --         --        --    --       ``r59-memory-test-layouts.rst``
+63     62f7a31  mutants (so)   --         --       --         --        --    --       ``r59-memory-test-layouts.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied

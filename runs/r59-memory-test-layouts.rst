@@ -132,9 +132,9 @@ misses stand in ``signoff/pending`` as the project's own rows.
 Mutants and coverage
 --------------------
 
-Run 63: coverage passes for both organizations. The mutant check catches 25
-of the 30 mutants of the ``ctr`` draw, against a bar of 26, and passes for
-``ctr_pair``. The survivors of the ``ctr`` draw are:
+Run 63 (at 62f7a31): coverage passes for both organizations. The mutant
+check caught 25 of the 30 mutants of the ``ctr`` draw, against a bar of 26,
+and passed for ``ctr_pair``. The survivors of the ``ctr`` draw are:
 
 * 5: ``u_farrow.s1_a1_q`` never reset;
 * 9: ``u_mbist.active`` stuck at 0 in the logic of ``u_mbist.tail``; the tail
@@ -148,6 +148,15 @@ of the 30 mutants of the ``ctr`` draw, against a bar of 26, and passes for
 * 32: bit 3 of the constant 11 in the lowest-failing-bit search of macro 5,
   which shows only when macro 5 fails first at bit 11.
 
-Survivor 23 gets a better test: a test in part ``mbist`` with ``test_mode``
-held at 1 over writes of pass 1's first element, so that the following reads
-meet words that differ from the expected ones (run record 58).
+Survivor 23 got a better test: case t8 of parts ``mbist`` and
+``mbist_pair``, a fifth test with ``test_mode`` held at 1 over the writes of
+pass 1's first element to words 0x32 to 0x95, so that the next element's
+reads meet words that differ from the expected ones; every macro then
+reports word 0x32, bit 1, more than one bit, and a macro whose reads are
+write-throughs reports none (run record 58). With it the mutant check
+catches 26 of 30 in both draws and 20 of 20 in control logic (sign-off
+``--only bench,coverage,mutants`` at 33134e1, 7 minutes each). Survivors
+5, 9, 27 and 32 of ``ctr`` and 5, 9, 27 and 20 of ``ctr_pair`` (a clock
+gate's test enable stuck at 1) have no new test: 9 and 27 change no output
+that a run can reach, as given above, and 32 shows only on a failure of
+macro 5 at bit 11, which no memory of the bench has.

@@ -97,7 +97,11 @@ def unit_row(name):
     """The unit row of a cell or net named by its unit, or None for a name without one."""
     top = name.split(".")[0]
     if top.startswith("g_sram["):
-        return top + " (SRAM)"
+        return top + (" (memory test port)" if ".u_port." in name else " (SRAM)")
+    if top.startswith("g_mbist["):
+        return "memory test checks"
+    if top == "u_mbist":
+        return "memory test sequencer"
     if top == "g_pair":
         macro = re.match(r"g_pair\.u_sram\.(g_macro\[\d+\])\.", name)
         return f"g_pair.{macro.group(1)} (SRAM)" if macro else "g_pair shared"
