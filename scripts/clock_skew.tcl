@@ -36,10 +36,16 @@ foreach clock {clk_dsp pclk} {
         set figure($clock,$group,mean) $mean
     }
 
-    # each memory against the flops' mean
+    # each memory against the flops' mean; the memory test's A_BIST_CLK is on the same net as A_CLK, and its
+    # arrival is given against A_CLK's, since the Liberty times A_DOUT from A_CLK alone
     foreach pin $memories {
         puts $file [format "%-8s %-44s %9.3f ns, %+.3f ns from the flops' mean" $clock [get_full_name $pin] \
             [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $figure($clock,flops,mean)}]]
+        set bist [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == A_BIST_CLK"]
+        if {[llength $bist]} {
+            puts $file [format "%-8s %-44s %9.3f ns, %+.3f ns from A_CLK" $clock [get_full_name $bist] \
+                [get_property $bist arrival_max_rise] [expr {[get_property $bist arrival_max_rise] - [get_property $pin arrival_max_rise]}]]
+        }
     }
 }
 close $file
