@@ -189,6 +189,7 @@ signoff_layout:
 MEMTEST_OUT = $(abspath $(SIGNOFF_OUT))_memtest
 .PHONY: memtest_power
 memtest_power: $(BUILD)/final.gds
+	@mkdir -p $(dir $(MEMTEST_OUT))
 	$(SIGNOFF) run signoff/$(LAYOUT_NAME)_memtest.toml --only power,ir -j $(THREADS) -D build=$(abspath $(BUILD)) \
 		--out $(MEMTEST_OUT) > $(MEMTEST_OUT).log 2>&1 || { tail -20 $(MEMTEST_OUT).log; exit 1; }
 	@grep -E '^(PASS|FAIL)  |^figures' $(MEMTEST_OUT).log
