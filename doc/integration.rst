@@ -902,8 +902,10 @@ port register, and from each check to the status holding register. Its
 exception: ``A_BIST_EN`` is static for the whole test, with two quiet edges
 each side, and the assertion in each SRAM wrapper is its check. In
 ``shift`` the case analysis of ``test_mode`` at 1 holds ``A_BIST_EN`` at 0.
-The number of excepted endpoints of release 1.7 is given by the run record
-of release 1.7.
+In release 1.7 the sign-off counts 14 exceptions over 17,020 excepted
+endpoints in ``ctr`` and ``ctr_compact`` and 16,024 in ``ctr_pair`` (runs
+64, ``runs/signoff.csv``), against 14,738 in release 1.6: the test's
+registers in the crossings' fan-out.
 
 Sign-off runs 28 and 28g each counted 14 exceptions over the two modes of
 their grade on run 27's layout, the ten above and the four case analyses, as
@@ -1259,8 +1261,9 @@ word before it reads it. The test's flip-flops are on the ``clk_dsp``
 chains, and the shift overwrites the test's state and status. A result read
 after scan is therefore void, and so is a test during which ``scan_en`` or
 ``test_mode`` was 1. The controller releases ``rst_n`` after scan and runs
-the test again in mode ``func``. The chain lengths of release 1.7 are given
-by the run record of release 1.7.
+the test again in mode ``func``. In layout ``ctr`` of release 1.7 (run 60)
+chains 0 to 6 hold 552 flip-flops, chain 7 545 and chain 8 (``pclk``)
+1,019, so a load takes 1,051 shifts at 20 ns.
 
 The function during the test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1276,38 +1279,58 @@ during the test).
 Power and timing of the test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test's figures of power and timing follow from the layout and sign-off
-runs of release 1.7. Before layout the plan estimates them from the macros'
-Liberty (Callirrhoe-CTR carrier and timing recovery: plan, section Memory
-test, Power and Floorplan):
-
-* During the test every macro performs one operation a cycle, half reads and
-  half writes. Six 256x32 take about 25 mW at 142 MHz and 28.5 mW at
-  160 MHz, three 256x64 about 24 and 27 mW (typical Liberty, 1.20 V, 25 C),
-  on top of the workload's power. While no test runs the test's clocks
-  stop, and the workload's power may rise by at most 2% over release 1.6's.
-* The test's logic is about 1,900 cells and 36,000 um2 in ``ctr`` and
-  ``ctr_compact``, and about 1,500 cells and 28,000 um2 in ``ctr_pair``.
-  The outlines stay as released.
+The test's figures come from runs 59 to 65 of release 1.7
+(``runs/r59-memory-test-layouts.rst``). Power and drop are the sign-off
+command's, at the typical corner ``typ_1p20V_25C``, on the activity of the
+third test of bench part ``mbist`` (``mbist_pair`` in ``ctr_pair``) from its
+first operation to its last compare (50.46 us at 142 MHz), with no sample
+traffic (``make memtest_power``). The 160 MHz grade's test power was not
+run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 20 20
 
    * - figure
-     - value
-   * - power during the test, 142 and 160 MHz, each layout
-     - given by the run record of release 1.7
-   * - IR drop during the test, each rail, against the 3% limit
-     - given by the run record of release 1.7
-   * - power and IR drop of the workload with the test idle
-     - given by the run record of release 1.7
-   * - worst path from the sequencer to a port register
-     - given by the run record of release 1.7
-   * - skew between the ``A_CLK`` and ``A_BIST_CLK`` pins of each macro
-     - given by the run record of release 1.7
-   * - cells and area of the test
-     - given by the run record of release 1.7
+     - ``ctr``
+     - ``ctr_compact``
+     - ``ctr_pair``
+   * - power during the test, 142 MHz
+     - 44.57 mW
+     - 43.53 mW
+     - 42.46 mW
+   * - of which the SRAMs
+     - 22.71 mW
+     - 22.71 mW
+     - 23.72 mW
+   * - static IR drop during the test, worst rail (limit 3%)
+     - 0.081% (0.97 mV)
+     - 0.205% (2.46 mV)
+     - 0.110% (1.32 mV)
+   * - workload's power with the test idle, 142 / 160 MHz
+     - 39.50 / 44.42 mW
+     - 38.43 / 43.23 mW
+     - 38.03 / 42.75 mW
+   * - rise over release 1.6 (bound: 2%)
+     - 4.0%
+     - 2.2%
+     - 3.0%
+   * - worst path from the sequencer to a port register, slow corner, 6.25 ns, flow's extraction
+     - +2.816 ns
+     - +2.996 ns
+     - +3.775 ns
+   * - ``A_BIST_CLK`` against ``A_CLK`` of each macro, slow corner
+     - within 0.001 ns
+     - not reported
+     - not reported
+   * - cells and area of the test, synthesized
+     - 2,379 cells, 45,274 um2
+     - as ``ctr``
+     - 1,621 cells, 28,673 um2
+
+The workload's power with the test idle misses the plan's bound of 2% over
+release 1.6 in all three layouts; the run record gives the cause (mostly the
+``clk_dsp`` tree) and ``signoff/pending`` lists it.
 
 Sign-off timing covers the setup and hold of every ``A_BIST_*`` input but
 ``A_BIST_EN`` at ``A_BIST_CLK``, and the test's read path as the function's
@@ -2150,8 +2173,8 @@ For a chip's memory test from release 1.7 this means:
   result only through ``MBIST_STATUS`` and ``MBIST_RESULT[m]``.
 * The plan estimates the test's power at about 24 mW at 142 MHz and 27 mW
   at 160 MHz on top of the workload's (three 256x64, typical Liberty,
-  before layout). The derivative's figures of power, IR drop and timing
-  during the test are given by the run record of release 1.7.
+  before layout). The derivative takes 42.46 mW during the test (23.72 mW
+  in its three SRAMs) with a static drop of 0.110% (section SRAM BIST).
 * The scan chains cover the registers around each macro, not its array.
 
 Word layout
