@@ -12,7 +12,7 @@ flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), on `clk_dsp` at
 142 MHz, or at 160 MHz in the 160 MHz speed grade, with an APB3 register
 bank on `pclk`.
 
-![Routed layout of the memory derivative ctr_pair, releases 1.5 and 1.6 (run 48): two 256x64 SRAMs in the north row, one in the south row east of the south pins, logic band between them, data from west to east, TopMetal1 stripe pairs at 151.2 um](runs/r48-routed.png)
+![Routed layout of the block ctr, release 1.7 (run 60): three 256x32 SRAMs in the north row and three in the south row, flush with the east core edge, the logic band between them with the memory test's ports at the SRAM pins, data from west to east, TopMetal1 stripe pairs](runs/r60-routed.png)
 
 The plan, which is the specification with its floorplan, clocking, speed
 grade and both derivatives, is [doc/plan.rst](doc/plan.rst). The review
@@ -21,105 +21,85 @@ and the user documents are in [doc/](doc/index.rst).
 
 ## Release
 
-This is release 1.6 of the block, at commit 54d2605. It has three layouts
+This is release 1.7 of the block, at commit RELEASE_COMMIT. It has three layouts
 with the same function, bit for bit at the ports, and the same constraints,
 speed grades, edges and pin order, each signed off at both grades:
 
-- `ctr`, release 1.3's layout in the specification's outline, 1844.64 x
-  922.32 um (1,701,348 um2), six `RM_IHPSG13_1P_256x32_c2_bm_bist`:
-  variant `ctr` (`flow/variants/ctr.tcl`), built in `build/ctr`, signed off
-  by `signoff/ctr.toml` (142 MHz, the locked `signoff/ctr.limits.toml`)
-  and `signoff/ctr_g160.toml` (160 MHz).
-- `ctr_compact`, release 1.4's derivative for a chip with less room,
-  1701.12 x 850.50 um (1,446,802.6 um2), six 256x32: variant `compact`,
-  built in `build/ctr_compact`, signed off by `signoff/ctr_compact.toml`
-  and `signoff/ctr_compact_g160.toml`.
-- `ctr_pair`, the memory derivative, 1679.04 x 839.16 um (1,408,983.2 um2,
-  2.6% below the compact die), three `RM_IHPSG13_1P_256x64_c2_bm_bist`,
-  each holding two channels' sweep metrics, one in each 32-bit half:
-  variant `pair` (`flow/variants/pair.tcl`) on the file list
+- `ctr`, the block in the specification's outline, 1844.64 x 922.32 um
+  (1,701,348 um2), six `RM_IHPSG13_1P_256x32_c2_bm_bist`: variant `ctr`
+  (`flow/variants/ctr.tcl`), built in `build/ctr`, signed off by
+  `signoff/ctr.toml` (142 MHz, the locked `signoff/ctr.limits.toml`) and
+  `signoff/ctr_g160.toml` (160 MHz).
+- `ctr_compact`, the derivative for a chip with less room, 1701.12 x
+  850.50 um (1,446,802.6 um2), six 256x32: variant `compact`, built in
+  `build/ctr_compact`, signed off by `signoff/ctr_compact.toml` and
+  `signoff/ctr_compact_g160.toml`.
+- `ctr_pair`, the memory derivative, 1679.04 x 839.16 um (1,408,983.2 um2),
+  three `RM_IHPSG13_1P_256x64_c2_bm_bist`, each holding two channels' sweep
+  metrics, one in each 32-bit half: variant `pair` on the file list
   `designs/ctr_pair.json`, built in `build/ctr_pair`, signed off by
   `signoff/ctr_pair.toml` and `signoff/ctr_pair_g160.toml`.
 
 The derivatives' limits, `signoff/ctr_compact.limits.toml` and
 `signoff/ctr_pair.limits.toml`, are generated from the locked limits by
 `scripts/derived_limits.py` and differ from them in the outline goal alone
-(`make limits_check`). The memory derivative departs from one SRAM per
-channel, which `ctr` and `ctr_compact` keep; the plan's section Memory
-derivative gives the word layout, the channel map at `NUM_CH` 4 to 6, the
-slot schedule that keeps each macro to one access a cycle (proved by `make
-pair_proof`, and asserted in every bench run), its floorplan and its
-result. The package `ctr_memory_pkg` selects the organization by file list
-(`rtl/ctr_memory_six.sv` in `design.json`, `rtl/ctr_memory_pair.sv` in
-`designs/ctr_pair.json`); `rtl/ctr_top.sv` keeps the block's instance names,
-and the block's synthesized netlist and both released layouts rebuild byte
-for byte at this release. The flow builds all three layouts from one set of
-scripts; it takes the SRAM cell from the design file and places the SRAMs
-by one rule.
+(`make limits_check`). The package `ctr_memory_pkg` selects the memory
+organization by file list (`rtl/ctr_memory_six.sv` in `design.json`,
+`rtl/ctr_memory_pair.sv` in `designs/ctr_pair.json`).
 
-Release 1.6 keeps release 1.5's RTL, constraints, flow and layouts. It
-adds to the bench and to the proofs:
+### Memory test
 
-- Bench parts for every reset case and APB corner case of the interface
-  specification (sections APB3 slave, Transfers and reset, Resets; its
-  section Bench runs of these cases lists them). The bench's list keeps its
-  twelve runs, the most that the sign-off takes; a part continues a host run
-  in the same simulation after the host's last stimulus word, and the hosts'
-  vectors and checks are unchanged. Part `apb_reset` of the run `apb`:
-  `rst_n` falling in the setup and the access phase of a write and of a
-  read, the transfer held through the reset, `apb_psel` dropped in the
-  reset, a held `CTRL` write, the held write's moved address, the `pclk`
-  domain alone in reset, the first access after each reset with and
-  without a setup phase, back-to-back transfers, writes set up as reads,
-  `apb_pwrite` and `apb_psel` falling (cases a1 to a9, c, d1 to d4, e1 to
-  e5). Part `dsp_late` of the run `reset_restart`: the `clk_dsp` domain
-  alone in reset, with `clk_dsp` held after `rst_n` rises, and the first
-  accesses after it (cases b and w). Part `sweep_wide` of the run
-  `sweep_change`: a 40-step sweep on channel 3, which kills mutant 13 of
-  `ctr_pair`'s draw. Within a part the bench compares `apb_pready`,
-  `apb_pslverr` and `apb_prdata` at every `pclk` edge, and the out ports at
-  every `clk_dsp` edge and at every `pclk` edge while the `clk_dsp` domain
-  is in reset. The model gives every expected value
-  ([runs/r52-bench-parts.rst](runs/r52-bench-parts.rst)).
-- Five planted faults of the register bank, the configuration crossing
-  and the reset synchronizers, in the sign-off's faults table of every
-  configuration: each fails a new part and no run of release 1.5 (run 53,
-  `tools/fault_runs.sh`).
-- Proofs of mutant survivors 4 and 23 (`make survivor_proof`,
-  [runs/survivor-proof.rst](runs/survivor-proof.rst)). Survivor 4 is
-  proved from reset with `rst_n`, `test_mode` and `scan_en` free.
-  Survivor 23 is proved in mode func (`scan_en` 0, `test_mode` free) by
-  k-induction on stated invariants. Each proof fails, as it must, on a
-  mutant of the same signal that changes an output.
-- `make test` in four groups side by side on 14 threads: `.ci/run` took
-  13 minutes 24 seconds on a clean clone at 54d2605 (run 57), against
-  32 minutes 53 seconds at 5f80519.
+Release 1.7 adds a memory built-in self-test of every SRAM, run at the
+`clk_dsp` rate through each macro's BIST port and controlled over APB
+(plan, section Memory test; interface specification, section Memory test;
+integration notes, section SRAM BIST). All macros are tested side by side
+with March C- on a checkerboard and a solid background and a bit-mask pass
+that offers every masked bit the opposite value: 28 operations a word,
+7,168 in all, 7,179 `clk_dsp` cycles from the start (50.54 us at 142 MHz,
+44.87 us at 160 MHz). The units are `ctr_mbist_seq` (the sequencer),
+`ctr_mbist_port` (a register next to each macro, inside the SRAM wrappers
+`ctr_sram` and `ctr_sram_pair`) and `ctr_mbist_check` (one a macro, on the
+engine's capture registers), each on a clock gate that stops while no test
+runs, every flip-flop on the scan chains. The block's ports, pins, modes,
+constraints and locked limits are unchanged.
 
-No new run failed on the RTL of release 1.5, so the RTL is unchanged.
+A chip's test controller writes 1 to `MBIST_CTRL.START` (0x300), which
+starts a configuration transfer with the command `MEMTEST`; polls
+`MBIST_STATUS` (0x304) until BUSY is 0 and DONE is 1; and reads FAIL, the
+failing macros and each macro's `MBIST_RESULT[m]` (0x340 + 4m): the first
+failing address, the lowest failing bit of that read and whether more bits
+failed. During the test the channels keep tracking and every interpolant
+leaves as usual; QAM channels that were acquiring wait in `START` and
+acquire again after it, so no test pattern reaches a sweep metric. The
+edge cases (a start during a test or a pending transfer, `rst_n`,
+`test_mode` and `scan_en` during a test, scan) are specified in the plan
+and the interface specification.
+
+The plan's section was reviewed before its RTL (design review, cases MT-1
+to MT-18, all fixed or stated as limits). The model gives the registers'
+values and the cycle of each change; bench parts of three host runs check
+them at the ports: `mbist` (host `tag_errors`; `mbist_pair` in
+`ctr_pair`) with eight cases of starts, pending transfers, `test_mode`,
+`rst_n` and a start at the end edge of a test; `mbist_traffic` (host
+`qam_fast`) with a test in mid-traffic and the acquisition after it; and
+`apb_moves` (host `qam256_offset`) with the three APB cases that release
+1.6 left undriven (a read whose address moves, a moved `apb_pwdata`, a
+write moved to `CTRL` while a transfer is pending). The twelve runs keep
+their vectors and checks. Memory faults planted at one macro's pins (a
+cell stuck at 0 and at 1, two aliased addresses, a coupling of two bits of
+one word, a masked odd and a masked even bit written) each fail the
+bench's good part and make their own part report the planted macro,
+address and bit; a controller fault that skips a word fails the good
+parts, and one that ignores a compare bit shows only with a faulty macro
+(`tools/mem_fault_runs.sh`, runs 58; the sign-off's faults table of every
+configuration). The pair and survivor proofs run on the new RTL with no
+test running (`make pair_proof`, `make survivor_proof`).
 
 Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
-9b8d160, release 1.3 from b73b500, release 1.4 from f7c6ff0 and release 1.5
-from 2dadaf0.
+9b8d160, release 1.3 from b73b500, release 1.4 from f7c6ff0, release 1.5
+from 2dadaf0 and release 1.6 from 54d2605.
 
-The release runs were made at 1ac22d2 and 54d2605
-([runs/r55-release.rst](runs/r55-release.rst)). Run 55 is `make signoff`
-in parts in a clean clone at 1ac22d2 (`make limits_check`, then `make
-signoff_layout SIGNOFF_RUN=r55 THREADS=8` for each variant): parts `ctr`
-and `compact` side by side (82 and 83 minutes), then part `pair`
-(68 minutes). Each part rebuilt its layout byte for byte: its
-synthesized netlist, final DEF and netlist equal those of 2dadaf0 built
-again on the same machine. All six runs gave SIGNOFF PASS (30 checks
-passed each, the `record` check among them), with the figures of runs 28,
-28g, 38, 38g, 49 and 49g, and every project script passed on all three
-builds, the hand-off views with their eleven read-back checks among them.
-The new bench ran in each: the twelve runs with their three parts on the
-RTL, the synthesized and the final netlist, the five new faults caught,
-mutants 28 of 30 and 20 of 20. Run 56 is `signoff run signoff/ctr.toml
---release` from a checkout of 54d2605 on part `ctr`'s build: SIGNOFF
-PASS, 31 checks passed, the lock and record checks among them. Commits 1ac22d2 to 54d2605 add the survivor proofs, their make targets and
-documents; none changes `rtl/`, `constraints/`, `flow/`, `signoff/`,
-`tb/`, the vectors, the model or a layout. Later commits change documents
-and records only.
+RELEASE_RUNS
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
@@ -224,6 +204,15 @@ Closed:
   (`make survivor_proof`, survivor 23 in mode func); `make test` in four
   groups side by side, 13 minutes 24 seconds in CI (run 57); the three
   layouts rebuilt and signed off again at both grades (runs 55 and 56)
+- release 1.7 (RELEASE_COMMIT): a memory built-in self-test of every SRAM through
+  the macros' BIST port, controlled over APB, in all three layouts; its plan
+  section reviewed before the RTL (cases MT-1 to MT-18); its model, bench
+  parts and planted memory and controller faults (runs 58); the three APB
+  cases that release 1.6 left undriven driven by part `apb_moves`; mutant
+  survivor 23 of the new draw killed by case t8; the three layouts rebuilt
+  in their outlines with the test, judged at placement (runs 59 to 63) and
+  signed off at both grades (RELEASE_RUN_LIST); the test's power and drop on a
+  bench run that drives it (run 65)
 
 Open:
 - VSB timing lock (review findings LR-2 and SR-1; `signoff/pending`, rows
@@ -245,10 +234,30 @@ Open:
 - QAM acquisition: P 4, D 64 seeds 1.32% of 64-QAM sweeps one step or more
   off at the worst carrier position (the stated bar is 2%; P 5 would give
   0.54%); the software restart rule has no model run of its own.
-- Layout `ctr` keeps release 1.3's ECO settings (setup margin 0.02 ns, fast
-  corner unscaled), below the flow's greatest optimism on its own layout
-  (0.035 ns), so that its layout stays as signed off; it keeps +0.073 ns at
-  6.25 ns at sign-off.
+- The workload's power with no test running rose over release 1.6's by
+  more than the 2% bound of release 1.7 in every layout and grade: `ctr`
+  +4.0% (39.50 and 44.42 mW at 142 and 160 MHz), `ctr_compact` +2.2%
+  (38.43, 43.23 mW), `ctr_pair` +3.0% (38.03, 42.75 mW). In `ctr` the
+  `clk_dsp` tree takes 0.89 mW more (larger buffers, one level deeper),
+  repair cells 0.65 mW and the status crossing 0.14 mW more; the test's
+  own gated registers take 0.04 mW
+  ([runs/r59-memory-test-layouts.rst](runs/r59-memory-test-layouts.rst);
+  `signoff/pending`, row `memtest_power_bound`).
+- Layout `ctr`'s ECO stage now keeps a margin of 0.04 ns but ends at
+  +0.023 ns on the flow's extraction at 6.25 ns, 0.012 ns below the flow's
+  measured optimism of 0.035 ns (row `ctr_eco_margin`); sign-off reads
+  +0.071 ns at 160 MHz.
+- The memory test covers the arrays and the BIST port, not the function's
+  own macro inputs (`A_BM`, `A_ADDR`, `A_DIN`, the enables, the
+  derivative's merge gates), nor coupling between two bits of one word with
+  indices of equal parity; the datasheet's bit map is not used. The test's
+  power at 160 MHz was not run. `ctr_pair` at `NUM_CH` 4 and 5 is tested by
+  the model alone. Mutant survivors 5, 9, 27 and 32 of `ctr`'s draw and 5,
+  9, 27 and 20 of `ctr_pair`'s have no test of their own (the bar, 26 of
+  30, is met). The pair and survivor proofs hold with no test running.
+- The spare cells follow their script's share of 1.5% of the logic: 874
+  cells in `ctr` and `ctr_compact` and 836 in `ctr_pair`, not the 798 of
+  release 1.6.
 - The derivative's worst IR drop lies at rail ends fed from one side, by the
   north SRAM row's keep-out and at the east core edge (runs/r38-ir.rst);
   its grid keeps them at 0.227%, against 3%.
@@ -256,10 +265,7 @@ Open:
   the sign-off command holds them to the locked 7.04 ns, since an included
   file cannot set that bar again.
 - A moved write to a writable address completes with `apb_pslverr` = 0 and
-  is lost; no status records it. No bench run drives a read whose
-  `apb_paddr[11:2]` moves between the phases, an `apb_pwdata` that
-  moves, or a write whose address moves to `CTRL` while a transfer is
-  pending (design review AR-6; interface specification, Other moves).
+  is lost; no status records it.
 - Mutant survivor 23 is proved in mode func only. With `scan_en` 1 and
   `test_mode` 0, which no mode of the interface specification allows, it
   changes `PEAK[4]` and channel 4's interpolants
@@ -284,10 +290,8 @@ Open:
   west branch of the tree sped up by routing, as in `ctr_compact`).
 - `ctr_pair`: `NUM_CH` 4 and 5 of the derivative are proved for the slot
   schedule but not simulated.
-- `ctr_pair`: the macros' BIST inputs are tied off inside the block, as in
-  `ctr`, so a chip's memory test reaches the arrays only through the
-  function; the macros' own read and write power (sign-off: 0.004 mW) is
-  estimated from the datasheets only (44.6 against 23.5 uW for six 256x32).
+- The macros' own read and write power in the workload (sign-off:
+  0.004 mW) is estimated from the datasheets only.
 
 ## Test command
 
@@ -296,7 +300,7 @@ Open:
 It checks that each derivative's limits differ from the locked limits in
 the outline goal alone, runs the model's unit tests, regenerates the bench
 vectors and compares them with `tests/cases`, runs the bench (twelve
-runs, three with a part), coverage and mutants through the sign-off
+runs, six with a part), coverage and mutants through the sign-off
 command (`--only lock,design,bench,coverage,mutants`), builds layout `ctr`
 through placement
 and checks its constraints at both grades, its floorplan and scan targets,
@@ -342,7 +346,8 @@ else running: group `ctr` 545 s, `derivatives` 488 s, `model` 799 s,
   for `ctr` and 52 for `compact`, one after the other. Run 50 ran the
   parts `ctr` and `compact` side by side (79 and 74 minutes, 15 cores and
   a CI run shared), then `pair` (60 minutes); run 55 the same on 15 cores
-  (82 and 83 minutes, then 68 minutes for `pair`).
+  (82 and 83 minutes, then 68 minutes for `pair`). From release 1.7 each
+  part also runs `make memtest_power`.
 - `make finish` (layout `ctr`, in `build/ctr`), `make finish
   VARIANT=compact` (layout `ctr_compact`, in `build/ctr_compact`) and
   `make finish VARIANT=pair` (layout `ctr_pair`, in `build/ctr_pair`):
@@ -372,6 +377,9 @@ else running: group `ctr` 545 s, `derivatives` 488 s, `model` 799 s,
   their must-fail runs and the scan probe of survivor 23
   (`tools/survivor_proof.sh`, on at most 4 cores or
   `SURVIVOR_PROOF_CORES`; [runs/survivor-proof.rst](runs/survivor-proof.rst)).
+- `make memtest_power SIGNOFF_RUN=NAME` (with `VARIANT`): the sign-off's
+  power and static drop checks alone on the activity of a whole memory
+  test (bench part `mbist`, `signoff/NAME_memtest.toml`), 142 MHz.
 - `make correlate`, `make correlate_hold`, `make power_breakdown`,
   `make power_sources`, `make derived_limits VARIANT=NAME`: flow timing
   against sign-off, power by group and unit, the sign-off's feed points
