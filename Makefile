@@ -28,7 +28,7 @@ export SRAM_COUNT
 FLOW_SDC := constraints/ctr_flow.sdc
 STREAM ?= $(or $(PYTHON_EXE),python3)
 SDC := $(wildcard constraints/*.sdc)
-SETUP := flow/setup.tcl flow/variants/$(VARIANT).tcl flow/report.tcl tools/tools.mk
+SETUP := flow/setup.tcl flow/variants/$(VARIANT).tcl flow/report.tcl flow/port_buffers.tcl tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
 export VARIANT

@@ -1,5 +1,6 @@
 # clock trees, then the port budgets against the built trees, timing and hold repair at both corners
 source flow/setup.tcl
+source flow/port_buffers.tcl
 source flow/report.tcl
 load_stage place
 
@@ -18,6 +19,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
+keep_port_buffers
 detailed_placement
 check_placement
 

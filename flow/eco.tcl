@@ -1,5 +1,6 @@
 # timing ECO on the routed database: repair on extracted wires, then reroute only the nets whose cells changed
 source flow/setup.tcl
+source flow/port_buffers.tcl
 source flow/report.tcl
 source flow/extraction.tcl
 set ::clock_tree_built 1
@@ -27,6 +28,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    keep_port_buffers
     detailed_placement
     check_placement
 

@@ -1,5 +1,6 @@
 # port diodes, global routing, repair on its wires at both corners, then antenna repair
 source flow/setup.tcl
+source flow/port_buffers.tcl
 source flow/report.tcl
 source flow/port_diodes.tcl
 set ::clock_tree_built 1
@@ -24,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
+keep_port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 
