@@ -1,4 +1,4 @@
-Runs 59 to 63: the three layouts with the memory test
+Runs 59 to 67: the three layouts with the memory test
 =====================================================
 
 Release 1.7 adds the memory test (plan, Memory test) to the RTL of all three
@@ -160,3 +160,35 @@ catches 26 of 30 in both draws and 20 of 20 in control logic (sign-off
 gate's test enable stuck at 1) have no new test: 9 and 27 change no output
 that a run can reach, as given above, and 32 shows only on a failure of
 macro 5 at bit 11, which no memory of the bench has.
+
+Port buffers
+------------
+
+The first release run of ``ctr_compact`` (part ``compact`` of run 66, at
+4a78a0c) failed sign-off's electrical check at both grades: ``fail
+port_buffers: 1 ports meet logic with no buffer or pad between: rst_n``.
+Timing repair at the clock stage had split the net of ``rst_n`` into three
+buffers and hung the reset bypass multiplexer of ``u_reset_sync_apb``
+(``u_apb._0663_``) on the port itself. The same repair had left ``scan_en``
+on an inverter and ``test_mode`` on a multiplexer in ``ctr_pair``. Runs 62
+to 64 did not include the electrical check, so none showed it earlier. The
+part was stopped.
+
+From 70258f6 the clock, global-route and ECO stages end their repair with
+``keep_port_buffers`` (``flow/port_buffers.tcl``): where an input port
+drives a cell that is neither a buffer, a delay buffer nor its antenna
+diode, one ``sg13g2_buf_4`` goes between the port and those cells. Run 67
+rebuilt the three layouts at 70258f6. The step added one buffer in
+``ctr_compact`` (``rst_n``) and two in ``ctr_pair`` (``scan_en``,
+``test_mode``), each at the clock stage, and none in ``ctr``, whose
+synthesized netlist, final DEF and final netlist equal run 60's (``cmp``).
+
+====================================  ===============  ==============
+figure, run 67                        ``ctr_compact``  ``ctr_pair``
+====================================  ===============  ==============
+flow setup WNS after ECO, 6.25 ns     +0.040 ns        +0.043 ns
+flow hold WNS after ECO               +0.126 ns        +0.140 ns
+====================================  ===============  ==============
+
+Both derivatives now keep an ECO margin above the flow's measured optimism
+of 0.035 ns.
