@@ -1730,8 +1730,7 @@ built. The fixes are in the plan from 3eb3d44, before any RTL of the test.
      - Fixed: each masked write offers the masked half the opposite value, w
        (1, 1) under K, w (0, 1) under ~K, w (0, 0) under K, w (1, 0) under
        ~K; still 8 N, ending at 0.
-     - Memory fault of kind bit mask (a masked bit written) on an even and an
-       odd bit.
+     - Fault parts ``mbist_mask`` (odd bit 9) and ``mbist_mask_even`` (even bit 8) with their patches ``mem_mask`` and ``mem_mask_even`` (run 58, ``tools/mem_fault_runs.sh``; the sign-off's faults table); each shows only with its own patch.
    * - MT-2
      - The rise of ``A_BIST_EN`` had one quiet edge after the change: the
        macro samples it first at A + 8 and the first operation came at A + 9.
@@ -1739,7 +1738,7 @@ built. The fixes are in the plan from 3eb3d44, before any RTL of the test.
      - Fixed: first operation at A + 10, E = A + 7179, 7,179 cycles; two
        quiet edges each side of both changes; the wrapper's assertion checks
        them.
-     - Assertion in ``ctr_sram`` and ``ctr_sram_pair`` in every bench run.
+     - Assertion in ``ctr_sram`` and ``ctr_sram_pair``, judged at every edge of every bench run with ``test_mode`` 0 (runs 58, 66 and 69).
    * - MT-3
      - In ``ctr_pair`` at ``NUM_CH`` 5, ``NUM_MACROS = NUM_CH / 2`` is 2, so
        macro 2 was never checked, and ``capture[5]`` does not exist.
@@ -1762,30 +1761,28 @@ built. The fixes are in the plan from 3eb3d44, before any RTL of the test.
      - Fixed: a ``pclk`` flag, set by an accepted START and cleared by the
        first copy requested after the transfer's acknowledge, makes
        MBIST_STATUS read BUSY 1 and DONE 0.
-     - Bench part of the edge cases: MBIST_STATUS read in the cycles right
-       after a START that follows a passed test.
+     - Part ``mbist``, cases t1 and t5: MBIST_STATUS read in the ``pclk`` cycles right after a START reads BUSY 1 and DONE 0.
    * - MT-6
      - The outcome of a start whose edge A is the edge E of a running test
        was not given.
      - medium
      - Fixed: a start is taken only if BUSY is 0 before its edge A, so it is
        ignored at E; IGNORED shows it.
-     - Bench part of the edge cases: start while a test runs.
+     - Part ``mbist``, cases t2 (a start while a test runs) and t7 (a start whose edge A is edge E).
    * - MT-7
      - The response to a write of 0 to MBIST_CTRL while a transfer is pending
        was not given.
      - medium
      - Fixed: any write to MBIST_CTRL while pending returns ``apb_pslverr``,
        as ``CTRL`` does.
-     - Bench part of the edge cases: start while a transfer is pending.
+     - Part ``mbist``, cases t1 (a write of 0 while pending), t3 and t5.
    * - MT-8
      - Scan shift would toggle ``A_BIST_EN`` next to memory operations, which
        the datasheet forbids, where it was tied to 0 before.
      - medium
      - Fixed: ``A_BIST_EN`` is the port flip-flop AND ``!test_mode``; the
        assertion holds with ``test_mode`` 0.
-     - Scan shift simulation through every chain; bench part with
-       ``test_mode`` 1 during a test.
+     - Scan shift simulation through every chain (``make scan_flush``, runs 66 and 69); part ``mbist``, cases t4 and t8 (``test_mode`` 1 during a test).
    * - MT-9
      - The function's own macro inputs (``A_BM``, ``A_ADDR``, ``A_DIN``,
        enables, the derivative's merge gates) are not reached by the test;
@@ -1817,14 +1814,14 @@ built. The fixes are in the plan from 3eb3d44, before any RTL of the test.
      - medium
      - Fixed: MBIST_STATUS gives ``NUM_MACROS`` and the word width; the
        differences are stated. ID is unchanged, since every run reads it.
-     - Bench part mbist in both organizations reads MBIST_STATUS.
+     - Parts ``mbist`` and ``mbist_pair`` read MBIST_STATUS and every MBIST_RESULT[m] (in ``ctr_pair`` m 3 to 5 answer ``apb_pslverr``).
    * - MT-13
      - The test's power and IR drop were neither estimated nor checked: about
        25 mW more at 142 MHz from the typical Liberty.
      - medium
      - Estimate added; a sign-off power and static-drop run on the activity
        of a bench run with a whole test gives the figures.
-     - Sign-off power and drop run on the memory test's activity.
+     - ``make memtest_power`` (run 65 and the release runs): 44.57, 43.53 and 42.46 mW at 142 MHz, drop 0.081% to 0.205%.
    * - MT-14
      - The 160 MHz test time used 6.24 ns.
      - low
