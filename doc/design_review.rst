@@ -1821,7 +1821,7 @@ built. The fixes are in the plan from 3eb3d44, before any RTL of the test.
      - medium
      - Estimate added; a sign-off power and static-drop run on the activity
        of a bench run with a whole test gives the figures.
-     - ``make memtest_power`` (run 65 and the release runs): 44.57, 43.53 and 42.46 mW at 142 MHz, drop 0.081% to 0.205%.
+     - ``make memtest_power``: run 65, 44.57, 43.53 and 42.46 mW at 142 MHz, drop 0.081% to 0.205%; release runs 66 and 69, 44.57, 43.55 and 42.45 mW, drop 0.081% to 0.190%.
    * - MT-14
      - The 160 MHz test time used 6.24 ns.
      - low

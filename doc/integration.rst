@@ -1279,8 +1279,9 @@ during the test).
 Power and timing of the test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test's figures come from runs 59 to 65 of release 1.7
-(``runs/r59-memory-test-layouts.rst``). Power and drop are the sign-off
+The test's figures come from runs 59 to 69 of release 1.7
+(``runs/r59-memory-test-layouts.rst``, ``runs/r66-release.rst``); power and
+drop are those of the release runs 66 and 69. Power and drop are the sign-off
 command's, at the typical corner ``typ_1p20V_25C``, on the activity of the
 third test of bench part ``mbist`` (``mbist_pair`` in ``ctr_pair``) from its
 first operation to its last compare (50.46 us at 142 MHz), with no sample
@@ -1297,24 +1298,24 @@ run.
      - ``ctr_pair``
    * - power during the test, 142 MHz
      - 44.57 mW
-     - 43.53 mW
-     - 42.46 mW
+     - 43.55 mW
+     - 42.45 mW
    * - of which the SRAMs
      - 22.71 mW
      - 22.71 mW
      - 23.72 mW
    * - static IR drop during the test, worst rail (limit 3%)
      - 0.081% (0.97 mV)
-     - 0.205% (2.46 mV)
-     - 0.110% (1.32 mV)
+     - 0.190% (2.28 mV)
+     - 0.131% (1.58 mV)
    * - workload's power with the test idle, 142 / 160 MHz
      - 39.50 / 44.42 mW
-     - 38.43 / 43.23 mW
-     - 38.03 / 42.75 mW
+     - 38.45 / 43.25 mW
+     - 37.97 / 42.69 mW
    * - rise over release 1.6 (bound: 2%)
      - 4.0%
      - 2.2%
-     - 3.0%
+     - 2.8%, 2.9%
    * - worst path from the sequencer to a port register, slow corner, 6.25 ns, flow's extraction
      - +2.816 ns
      - +2.996 ns
@@ -2173,8 +2174,8 @@ For a chip's memory test from release 1.7 this means:
   result only through ``MBIST_STATUS`` and ``MBIST_RESULT[m]``.
 * The plan estimates the test's power at about 24 mW at 142 MHz and 27 mW
   at 160 MHz on top of the workload's (three 256x64, typical Liberty,
-  before layout). The derivative takes 42.46 mW during the test (23.72 mW
-  in its three SRAMs) with a static drop of 0.110% (section SRAM BIST).
+  before layout). The derivative takes 42.45 mW during the test (23.72 mW
+  in its three SRAMs) with a static drop of 0.131% (section SRAM BIST).
 * The scan chains cover the registers around each macro, not its array.
 
 Word layout

@@ -114,7 +114,20 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 61c    dcae77b  compact, 160   +0.077     0        +0.126     --        --    742,298  ``r59-memory-test-layouts.rst``
 61p    dcae77b  pair, 160      +0.089     0        +0.127     --        --    720,190  ``r59-memory-test-layouts.rst``
 62     413fc0e  power (so)     --         --       --         --        --    --       ``r59-memory-test-layouts.rst``
-63     62f7a31  mutants (so)   --         --       --         --        --    --       ``r59-memory-test-layouts.rst``
+63     de3b8cd  mutants (so)   --         --       --         --        --    --       ``r59-memory-test-layouts.rst``
+64     7d37bf4  record (so)    +0.861     0        +0.130     --        --    746,722  ``r66-release.rst``
+65     52c5f95  test power     --         --       --         --        --    --       ``r66-release.rst``
+66     4a78a0c  release (so)   +0.861     0        +0.130     --        0     746,722  ``r66-release.rst``
+66g    4a78a0c  160 MHz (so)   +0.071     0        +0.130     --        0     746,722  ``r66-release.rst``
+67     70258f6  GDS, compact   +0.040     0        +0.126     --        0     742,589  ``r59-memory-test-layouts.rst``
+67p    70258f6  GDS, pair      +0.043     0        +0.140     --        0     720,008  ``r59-memory-test-layouts.rst``
+68     70258f6  record (so)    +0.869     0        +0.124     --        --    742,589  ``r66-release.rst``
+69c    5c20d9a  compact (so)   +0.869     0        +0.124     --        0     742,589  ``r66-release.rst``
+69cg   5c20d9a  compact, 160   +0.079     0        +0.124     --        0     742,589  ``r66-release.rst``
+69p    5c20d9a  pair (so)      +0.878     0        +0.125     --        0     720,008  ``r66-release.rst``
+69pg   5c20d9a  pair, 160      +0.088     0        +0.125     --        0     720,008  ``r66-release.rst``
+70     5c20d9a  release (so)   +0.861     0        +0.130     --        0     746,722  ``r66-release.rst``
+71     b7cd2da  CI             --         --       --         --        --    --       ``r66-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -305,3 +318,16 @@ clone at 1ac22d2, run 56 ``signoff run signoff/ctr.toml --release`` from a
 checkout of 54d2605 on part ``ctr``'s build, and run 57 ``.ci/run`` on a
 clean clone (``r55-release.rst``). Run 55 rebuilt the three layouts of
 release 1.5 byte for byte, so its rows give their figures again.
+
+Release 1.7 adds the memory test. Run 58 is the model and bench of the test
+with ``tools/mem_fault_runs.sh`` (``r58-memory-test-bench.rst``). Runs 59
+and 60 are the three layouts with the test, run 61 sign-off's slack and
+clock checks at 160 MHz on them, run 62 the workload's power and run 63 the
+coverage and mutant checks (``r59-memory-test-layouts.rst``). Run 64
+renewed ``runs/signoff.csv``, run 65 is ``make memtest_power``, run 66
+part ``ctr`` of ``make signoff`` (its part ``compact`` failed the electrical
+check and was stopped), run 67 the derivatives rebuilt with the flow's
+port-buffer step, run 68 their recorded figures, run 69 parts ``compact``
+and ``pair`` at the release commit 5c20d9a, run 70 ``signoff run
+signoff/ctr.toml --release`` and run 71 ``.ci/run``
+(``r66-release.rst``).

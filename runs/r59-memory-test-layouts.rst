@@ -132,7 +132,7 @@ misses stand in ``signoff/pending`` as the project's own rows.
 Mutants and coverage
 --------------------
 
-Run 63 (at 62f7a31): coverage passes for both organizations. The mutant
+Run 63 (at de3b8cd): coverage passes for both organizations. The mutant
 check caught 25 of the 30 mutants of the ``ctr`` draw, against a bar of 26,
 and passed for ``ctr_pair``. The survivors of the ``ctr`` draw are:
 

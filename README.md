@@ -21,7 +21,7 @@ and the user documents are in [doc/](doc/index.rst).
 
 ## Release
 
-This is release 1.7 of the block, at commit RELEASE_COMMIT. It has three layouts
+This is release 1.7 of the block, at commit 5c20d9a. It has three layouts
 with the same function, bit for bit at the ports, and the same constraints,
 speed grades, edges and pin order, each signed off at both grades:
 
@@ -99,7 +99,38 @@ Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
 9b8d160, release 1.3 from b73b500, release 1.4 from f7c6ff0, release 1.5
 from 2dadaf0 and release 1.6 from 54d2605.
 
-RELEASE_RUNS
+The release runs ([runs/r66-release.rst](runs/r66-release.rst)) are `make
+signoff` in parts in clean clones (`make limits_check`, then `make
+signoff_layout SIGNOFF_RUN=NAME THREADS=8` for each variant) and `signoff
+run signoff/ctr.toml --release`:
+
+- Run 66, part `ctr` at 4a78a0c (110 minutes, beside part `compact`):
+  SIGNOFF PASS at both grades, 30 checks each, the `record` and `faults`
+  checks among them, and every project script passed. The commits from
+  4a78a0c to the release commit add the port-buffer step of the flow
+  (70258f6), which leaves `ctr` unchanged: its synthesized netlist, final
+  DEF and final netlist at 70258f6 equal run 66's. Part `compact` of run 66
+  failed the electrical check on `rst_n` (a cell on the port) and was
+  stopped; the port-buffer step is the fix.
+- Run 69, parts `compact` (98 minutes) and `pair` (109 minutes) side by
+  side at the release commit 5c20d9a. Part `pair`: SIGNOFF PASS at both
+  grades and every script passed. Part `compact`: SIGNOFF PASS at 142 MHz
+  and every script but `regfile_g160` passed; its 160 MHz sign-off process
+  was stopped by the kernel's out-of-memory killer while five sign-off runs
+  shared the machine, so the part ended with exit status 2. The 160 MHz
+  configuration was run again alone on the part's build (run 69cg):
+  SIGNOFF PASS, 30 checks passed, in 63 minutes, and `make regfile_g160`
+  then passed on it. Every script of part `compact` has therefore passed,
+  though not in one make call.
+- Run 70, `signoff run signoff/ctr.toml --release` from a checkout of
+  5c20d9a on run 66's build: SIGNOFF PASS, 31 checks passed, the lock and
+  record checks among them (37 minutes 35 seconds).
+- Run 71, `.ci/run` on a clean clone with an empty HOME at b7cd2da (a
+  later commit that changes documents only): passed in 14 minutes 32
+  seconds. At 4a78a0c it passed in 20 minutes 13 seconds beside two
+  release parts.
+
+Later commits change documents and records only.
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
@@ -107,41 +138,49 @@ model tests, so its verdicts do not show them.
 
 ## Targets and results
 
-Figures are from sign-off runs 28 and 28g (layout `ctr`, run 27, built by
-`make finish THREADS=8` at fafebe2 and unchanged since), 38 and 38g
-(layout `ctr_compact`, run 37, built at 704a5a0) and 49 and 49g (layout
-`ctr_pair`, run 48, built by `make finish VARIANT=pair THREADS=8` at
-562744d and judged with the files of 0e7cf1e), and from the project's
-scripts on those builds. The release runs of release 1.5 at 2dadaf0
-(run 50) and of release 1.6 at 1ac22d2 (run 55, above) repeat them. Slow
-corner is `slow_1p08V_125C` with maximum RC, fast corner
-`fast_1p32V_m40C` with minimum RC, both with 5% OCV; power and IR drop at
-the typical corner `typ_1p20V_25C`.
+Figures are from the release runs of release 1.7 (runs/r66-release.rst):
+sign-off runs 66 and 66g (layout `ctr`, part `ctr` of `make signoff` in a
+clean clone at 4a78a0c; the layout equals the release commit's byte for
+byte), 69c and 69cg (layout `ctr_compact`, part `compact` at the release
+commit 5c20d9a; 69cg run again alone on the part's build) and 69p and 69pg
+(layout `ctr_pair`, part `pair` at 5c20d9a), and from the project's scripts
+on those builds. Slow corner is `slow_1p08V_125C` with maximum RC, fast
+corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV; power and IR
+drop at the typical corner `typ_1p20V_25C`.
 
-| target | limit | `ctr`, 142 MHz (run 28) | `ctr`, 160 MHz (run 28g) | `ctr_compact`, 142 MHz (run 38) | `ctr_compact`, 160 MHz (run 38g) | `ctr_pair`, 142 MHz (run 49) | `ctr_pair`, 160 MHz (run 49g) | source |
+| target | limit | `ctr`, 142 MHz (run 66) | `ctr`, 160 MHz (run 66g) | `ctr_compact`, 142 MHz (run 69c) | `ctr_compact`, 160 MHz (run 69cg) | `ctr_pair`, 142 MHz (run 69p) | `ctr_pair`, 160 MHz (run 69pg) | source |
 |---|---|---|---|---|---|---|---|---|
 | outline | 2:1; `ctr`: the specification's, fixed at RTL freeze; `ctr_compact`: at most 1,450,000 um2; `ctr_pair`: at most the compact die | 1844.64 x 922.32 um, 1,701,348 um2 | the same | 1701.12 x 850.50 um, 1,446,803 um2, aspect 2.0001 | the same | 1679.04 x 839.16 um, 1,408,983 um2, aspect 2.0009 | the same | goals; `make targets` |
 | SRAMs | `ctr`, `ctr_compact`: one 256x32 a channel; `ctr_pair`: one 256x64 a channel pair | six 256x32 | the same | six 256x32 | the same | three 256x64 | the same | macros |
-| power, sign-off workload | `ctr_compact`: at most release 1.3's (37.98, 42.72 mW); `ctr_pair`: at most `ctr_compact`'s (37.62, 42.31 mW) | 37.98 mW | 42.72 mW | 37.62 mW | 42.31 mW | 36.93 mW | 41.50 mW | power |
-| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.863 ns WNS, TNS 0 | +0.073 ns | +0.910 ns | +0.120 ns | +0.895 ns | +0.105 ns | slack |
-| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.118 ns | +0.118 ns | +0.126 ns | +0.126 ns | +0.125 ns | +0.125 ns | slack |
-| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +1.861 ns | +1.071 ns | +2.025 ns | +1.235 ns | +2.326 ns | +1.536 ns | slack |
-| `pclk` and crossings | 20 ns, asynchronous; crossings bounded by the `clk_dsp` period | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns | met; bound 7.04 ns | met; bound 6.25 ns | slack, constrained, crossings |
+| memory test | every SRAM through its BIST port, over APB | 6 macros, 7,179 cycles | the same | 6 macros | the same | 3 macros | the same | bench parts `mbist`, `mbist_traffic`; `tools/mem_fault_runs.sh` |
+| power, sign-off workload, no test running | release 1.7: at most 2% above release 1.6's (37.98, 42.72; 37.62, 42.31; 36.93, 41.50 mW) | 39.50 mW | 44.42 mW | 38.45 mW | 43.25 mW | 37.97 mW | 42.69 mW | power; missed (`signoff/pending`) |
+| power while the memory test runs, 142 MHz | reported | 44.57 mW, SRAMs 22.71 mW, drop 0.081% | not run at 160 MHz | 43.55 mW, drop 0.190% | not run at 160 MHz | 42.45 mW, SRAMs 23.72 mW, drop 0.131% | not run at 160 MHz | `make memtest_power` in the release parts |
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.861 ns | +0.071 ns | +0.869 ns | +0.079 ns | +0.878 ns | +0.088 ns | slack |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.130 ns | +0.130 ns | +0.124 ns | +0.124 ns | +0.125 ns | +0.125 ns | slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +2.458 ns | +1.668 ns | +2.689 ns | +1.899 ns | +2.009 ns | +1.219 ns | slack |
+| `pclk` and crossings | 20 ns, asynchronous; crossings bounded by the `clk_dsp` period | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | slack, constrained, crossings |
 | port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | met | met | met | met | met | sdc, slack |
-| utilization after routing | | 59.81% | the same | 70.64% | the same | 70.53% | the same | placement, `make measure` |
-| spare cells | about 1.5% of the logic's cell area, off scan, kept | 798 cells, 42 groups, 1.51% | the same | 798 cells, 42 groups, 1.51% | the same | 798 cells, 42 groups, 1.52% | the same | `reports/spares.rpt` |
-| equivalence | every register proved | 4,794 of 4,794 | the same | 4,794 of 4,794 | the same | 4,794 of 4,794 | the same | equiv |
+| utilization after routing |  | 64.09% | the same | 75.35% | the same | 74.44% | the same | placement, `make measure` |
+| spare cells | about 1.5% of the logic's cell area, off scan, kept | 874 cells, 46 groups | the same | 874 cells, 46 groups | the same | 836 cells, 44 groups | the same | `reports/spares.rpt` |
+| equivalence | every register proved | 5,428 of 5,428 | 5,428 of 5,428 | 5,428 of 5,428 | 5,428 of 5,428 | 5,137 of 5,137 | 5,137 of 5,137 | equiv |
 | routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | met | met | met | met | met | routing, grid |
-| static IR drop | 3% per rail | 0.062% (0.75 mV) | 0.070% (0.84 mV) | 0.202% (2.42 mV) | 0.227% (2.73 mV) | 0.237% (2.84 mV) | 0.265% (3.18 mV) | ir and power |
-| hold buffers | under 8% of cell area | 1.86% | the same | 1.71% | the same | 1.68% | the same | `make measure` |
-| clock tree, slow | | `clk_dsp` mean arrival 1.458 ns, skew 0.101 ns | the same | 1.370 ns, skew 0.152 ns | the same | 1.335 ns, skew 0.161 ns | the same | clocks (report.json) |
+| static IR drop | 3% per rail | 0.062% (0.75 mV) | 0.070% (0.84 mV) | 0.206% (2.47 mV) | 0.232% (2.79 mV) | 0.153% (1.83 mV) | 0.172% (2.06 mV) | ir and power |
+| hold buffers | under 8% of cell area | 2.15% | the same | 2.28% | the same | 1.96% | the same | `make measure` |
+| clock tree, slow |  | `clk_dsp` mean arrival 1.594 ns, skew 0.135 ns | `clk_dsp` mean arrival 1.594 ns, skew 0.135 ns | `clk_dsp` mean arrival 1.419 ns, skew 0.191 ns | `clk_dsp` mean arrival 1.419 ns, skew 0.191 ns | `clk_dsp` mean arrival 1.323 ns, skew 0.162 ns | `clk_dsp` mean arrival 1.323 ns, skew 0.162 ns | clocks (report.json) |
 | output latency | 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench workload, RTL and final netlist |
 | loop latency | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload, RTL and final netlist |
 | throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench workload |
-| size | about 31,000 cells, at most 62,000 | 37,086 cells | the same | 37,086 cells | the same | 36,885 cells | the same | size |
+| size | about 31,000 cells, at most 62,000 | 39,465 cells | 39,465 cells | 39,465 cells | 39,465 cells | 38,506 cells | 38,506 cells | size |
+| mutants | 26 of 30 and 14 of 20 caught | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | mutants |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean | clean | drc, lvs |
 | scan | nine chains, full scan | flush passes | the same | flush passes | the same | flush passes | the same | `make scan_flush` |
 | VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels meet the model test | missed: 0 of 6 | the same RTL: missed | missed | the same function: missed | missed | `test_vsb_timing_locks`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst) |
+
+The layouts' record for release 1.7 is
+[runs/r59-memory-test-layouts.rst](runs/r59-memory-test-layouts.rst), its
+bench and faults [runs/r58-memory-test-bench.rst](runs/r58-memory-test-bench.rst),
+and the release runs [runs/r66-release.rst](runs/r66-release.rst). Earlier
+releases' records follow.
 
 The memory derivative's record beside `ctr_compact`'s is
 [runs/r48-release.rst](runs/r48-release.rst); its power by group and unit
@@ -204,14 +243,14 @@ Closed:
   (`make survivor_proof`, survivor 23 in mode func); `make test` in four
   groups side by side, 13 minutes 24 seconds in CI (run 57); the three
   layouts rebuilt and signed off again at both grades (runs 55 and 56)
-- release 1.7 (RELEASE_COMMIT): a memory built-in self-test of every SRAM through
+- release 1.7 (5c20d9a): a memory built-in self-test of every SRAM through
   the macros' BIST port, controlled over APB, in all three layouts; its plan
   section reviewed before the RTL (cases MT-1 to MT-18); its model, bench
   parts and planted memory and controller faults (runs 58); the three APB
   cases that release 1.6 left undriven driven by part `apb_moves`; mutant
   survivor 23 of the new draw killed by case t8; the three layouts rebuilt
   in their outlines with the test, judged at placement (runs 59 to 63) and
-  signed off at both grades (RELEASE_RUN_LIST); the test's power and drop on a
+  signed off at both grades (runs 66, 69 and 70); the test's power and drop on a
   bench run that drives it (run 65)
 
 Open:
@@ -237,7 +276,7 @@ Open:
 - The workload's power with no test running rose over release 1.6's by
   more than the 2% bound of release 1.7 in every layout and grade: `ctr`
   +4.0% (39.50 and 44.42 mW at 142 and 160 MHz), `ctr_compact` +2.2%
-  (38.43, 43.23 mW), `ctr_pair` +3.0% (38.03, 42.75 mW). In `ctr` the
+  (38.45, 43.25 mW), `ctr_pair` +2.8% and +2.9% (37.97, 42.69 mW). In `ctr` the
   `clk_dsp` tree takes 0.89 mW more (larger buffers, one level deeper),
   repair cells 0.65 mW and the status crossing 0.14 mW more; the test's
   own gated registers take 0.04 mW
@@ -324,10 +363,11 @@ The checks run in four groups side by side on 14 threads: `ctr`,
 `test` lists each group's targets and threads. The layouts keep
 `THREADS=4`. Each group writes `build/test_logs/GROUP.log`; `make test`
 prints the four logs when all groups have ended and fails when any group
-fails. Run 57, `.ci/run` on a clean clone with an empty HOME at 54d2605,
-passed in 13 minutes 24 seconds on the machine's 15 cores with nothing
-else running: group `ctr` 545 s, `derivatives` 488 s, `model` 799 s,
-`proofs` 270 s.
+fails. Run 71, `.ci/run` on a clean clone with an empty HOME at b7cd2da,
+passed in 14 minutes 32 seconds on the machine's 15 cores beside one
+sign-off run and two scripts of the release parts: group `ctr` 670 s,
+`derivatives` 592 s, `model` 869 s, `proofs` 338 s (release 1.6, run 57:
+13 minutes 24 seconds).
 
 ## Build
 
