@@ -294,6 +294,11 @@ Open:
   the model alone. Mutant survivors 5, 9, 27 and 32 of `ctr`'s draw and 5,
   9, 27 and 20 of `ctr_pair`'s have no test of their own (the bar, 26 of
   30, is met). The pair and survivor proofs hold with no test running.
+- `make signoff` was not one clean call at the release commit: part `ctr`
+  ran at 4a78a0c (its layout equals the release commit's byte for byte),
+  and part `compact`'s 160 MHz sign-off was stopped by the out-of-memory
+  killer and run again alone on the same build (runs 66 and 69,
+  [runs/r66-release.rst](runs/r66-release.rst)).
 - The spare cells follow their script's share of 1.5% of the logic: 874
   cells in `ctr` and `ctr_compact` and 836 in `ctr_pair`, not the 798 of
   release 1.6.
