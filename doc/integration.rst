@@ -1271,7 +1271,7 @@ The function during the test
 The block keeps working during the test. Every interpolant leaves with its
 usual latency. QAM channels in ``TRACK`` and VSB channels keep tracking.
 QAM channels that are acquiring (``START``, ``CLEAR``, ``SWEEP``, ``PEAK``)
-wait in ``START`` with their carrier at 0 and begin a new acquisition when
+wait in ``START`` with their carrier frequency at 0 and begin a new acquisition when
 the test ends, so their acquisition time counts from the end of the test
 (Callirrhoe-CTR ports and registers, section Memory test, The function
 during the test).

@@ -1574,8 +1574,10 @@ The channel's samples with edge 0 from *A* - 7 to *A* are stale. A stale
 sample still leaves its interpolant on the out ports as computed. It writes
 its timing fields as usual, writes 0 to every carrier field after edge *A*,
 starts no SRAM operation and changes no status. The sample with edge 0 at
-*A* - 8 writes its fields at edge *A* itself: its timing fields are written,
-and for its carrier fields the restart's zeros take precedence. Samples with
+*A* - 8 writes its fields at edge *A* itself: its timing fields are written.
+At edge *A* the restart's zeros take precedence over every carrier field and
+status written at that edge: the fields and status of the sample with edge 0
+at *A* - 8, and the ``cphase`` of the sample with edge 0 at *A* - 3. Samples with
 edge 0 after *A* start from the carrier reset values: the channel begins in
 ``START`` and then acquires (QAM) or tracks the pilot (VSB), while its timing
 loop goes on from its kept state.
@@ -1752,9 +1754,12 @@ The function during the test
 A sample with edge 0 at *a* is held if *A* <= *a* + 6 < *E*, that is with
 edge 0 from *A* - 6 to *E* - 7, and if it belongs to a QAM channel whose
 ``acq_state`` is ``START``, ``CLEAR``, ``SWEEP`` or ``PEAK`` (codes 0 to 3),
-or code 6 or 7. A held sample writes 0 to every carrier field, as a stale
-sample does (see Restart), starts no SRAM operation, and sets its channel's
-status state to ``START`` and lock bit to 0. Its peak index keeps its value.
+or code 6 or 7. A held sample writes 0 to every carrier field but
+``cphase``, starts no SRAM operation, and sets its channel's status state to
+``START`` and lock bit to 0. Its peak index keeps its value. Stage 3 writes
+``cphase`` advanced by the ``cfreq`` that stage 2 reads. Once a held
+sample's ``cfreq`` of 0 is in the context, ``cphase`` keeps its value until
+the test ends.
 
 .. list-table::
    :header-rows: 1
@@ -1764,8 +1769,9 @@ status state to ``START`` and lock bit to 0. Its peak index keeps its value.
      - during the test
    * - ``out_i``, ``out_q``, ``out_tag``, ``out_valid``, ``out_sym``
      - every interpolant of every channel, with its usual latency, order
-       and on-time alternation. A held channel's interpolants are derotated
-       with its carrier fields at 0, as in ``START``.
+       and on-time alternation. Once a held sample's ``cfreq`` of 0 is in
+       the context, a held channel's interpolants are derotated by the
+       ``cphase`` it holds.
    * - ``ACQ``
      - 0 (``START``) for each held channel; the state as usual for every
        other channel
@@ -1779,7 +1785,7 @@ status state to ``START`` and lock bit to 0. Its peak index keeps its value.
 
 QAM channels in ``TRACK`` and VSB channels keep tracking, and every
 channel's timing loop runs. A held channel waits in ``START`` with its
-carrier at 0 until the test ends. Its first sample with edge 0 at *E* - 6 or
+carrier frequency at 0 until the test ends. Its first sample with edge 0 at *E* - 6 or
 later starts a new acquisition, as after a restart: ``CLEAR`` writes 0 to
 words 0 to ``KM1`` before the sweep adds into them, so the test's patterns
 never reach a metric. The sweep and the restart allowance of such a channel
