@@ -331,3 +331,8 @@ port-buffer step, run 68 their recorded figures, run 69 parts ``compact``
 and ``pair`` at the release commit 5c20d9a, run 70 ``signoff run
 signoff/ctr.toml --release`` and run 71 ``.ci/run``
 (``r66-release.rst``).
+
+The ``vsb`` run's timing lock test is split by channel, so that channels 1
+and 3 are held by a passing test, and each expected failure of the model
+tests is checked channel by channel against its run at the model of 3b950dd
+(``vsb-lock-split.rst``).

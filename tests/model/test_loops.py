@@ -43,14 +43,17 @@ class TimingLock(unittest.TestCase):
         # LR-3: channels 0 and 1 at 6.952 Msym/s, channel 2 at 11.8 Msym/s, each with its own gains
         self.check_lock(support.simulated("workload"), range(3), 0.5)
 
+    def test_vsb_timing_locks_on_channels_1_and_3(self):
+        # LR-2: the Gardner error on the in-phase rail of z
+        self.check_lock(support.simulated("vsb"), (1, 3), 0.5)
+
     # listed miss, review finding LR-2: channels 0, 2, 4 and 5 of the vsb run do not meet the lock criteria; the
     # in-phase timing error shifts with the pilot loop's phase error and is noisy, and five model attempts (other
     # timing and carrier errors, a pilot loop planned for tracking) missed (runs/vsb-timing-attempts.rst); the test
     # runs and its failure is expected
     @unittest.expectedFailure
     def test_vsb_timing_locks(self):
-        # LR-2: the Gardner error on the in-phase rail of z
-        self.check_lock(support.simulated("vsb"), range(6), 0.5)
+        self.check_lock(support.simulated("vsb"), (0, 2, 4, 5), 0.5)
 
     def test_restart_keeps_the_timing_loop_locked(self):
         # LR-4: the restarted channel's symbols stay on time across edge A
