@@ -129,10 +129,12 @@ the specification before RTL freeze.
        the open-loop mean error stayed within 0.7 LSB at every timing phase,
        and the VSB timing loop never locked.
      - The detector works on ``z``; VSB uses the in-phase rail alone.
-     - Bench run ``vsb``; model test of VSB timing lock.
-     - open, listed: ``vsb`` passes bit-exact, but the model test of VSB
-       timing lock fails on channels 0, 2, 4 and 5 (see SR-1 and LR-2,
-       measured, and VSB timing attempts)
+     - Bench run ``vsb``; model tests of VSB timing lock, one over channels
+       1 and 3 and one over channels 0, 2, 4 and 5.
+     - open, listed: ``vsb`` passes bit-exact and channels 1 and 3 meet the
+       lock criteria, but the model test of VSB timing lock fails on
+       channels 0, 2, 4 and 5 (see SR-1 and LR-2, measured, and VSB timing
+       attempts)
    * - LR-3
      - One pair of timing gains for all channels: no setting settled both
        11.8 Msym/s and 6.952 Msym/s channels in the workload.
