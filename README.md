@@ -174,7 +174,7 @@ drop at the typical corner `typ_1p20V_25C`.
 | mutants | 26 of 30 and 14 of 20 caught | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | mutants |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean | clean | drc, lvs |
 | scan | nine chains, full scan | flush passes | the same | flush passes | the same | flush passes | the same | `make scan_flush` |
-| VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels meet the model test | missed: 0 of 6 | the same RTL: missed | missed | the same function: missed | missed | `test_vsb_timing_locks`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst) |
+| VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels meet the model test (1 and 3, held by `test_vsb_timing_locks_on_channels_1_and_3`) | missed: 0 of 6 | the same RTL: missed | missed | the same function: missed | missed | `test_vsb_timing_locks`, `test_vsb_timing_locks_on_channels_1_and_3`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst), [runs/vsb-lock-split.rst](runs/vsb-lock-split.rst) |
 
 The layouts' record for release 1.7 is
 [runs/r59-memory-test-layouts.rst](runs/r59-memory-test-layouts.rst), its
@@ -259,8 +259,14 @@ Open:
   bit-exact, but the model test `test_vsb_timing_locks` fails on channels
   0, 2, 4 and 5 at 142 MHz (worst: channel 2, tail mean +0.058 symbol
   periods against 0.02) and on all six at 160 MHz (worst +0.098). Five
-  model attempts missed (runs/vsb-timing-attempts.rst); the RTL is
-  unchanged. Both layouts carry the same RTL.
+  model attempts missed (runs/vsb-timing-attempts.rst). Channels 1 and 3
+  pass at 142 MHz and are held by the model test
+  `test_vsb_timing_locks_on_channels_1_and_3` (runs/vsb-lock-split.rst).
+  The expected failure over channels 0, 2, 4 and 5 turns into an
+  unexpected success only when all four pass, so one of them coming to
+  pass is not shown. Channel 3's tail mean lies 0.004 symbol periods
+  inside the bar, and on the second VSB stimulus of the attempts it misses
+  (+0.021). All three layouts carry the same RTL.
 - Model misses at 160 MHz (`signoff/pending`, rows `qam_fast_slip_g160`
   and `qam256_corner_g160`): channel 4 of `qam_fast` (+80 ppm) slips at the
   Gardner detector's null; channel 3 of `qam256_offset` decides 1 of 17
