@@ -188,7 +188,7 @@ group  field                 bits   format         read    written
 =====  ====================  =====  =============  ======  =====================================
 A      ``win_i[1..3]``       36     S12 x 3        RA      WA, edge 2
 A      ``win_q[1..3]``       36     S12 x 3        RA      WA, edge 2
-A      ``tacc``              20     U4.16          RA      WA, edge 2
+A      ``tacc``              21     U5.16          RA      WA, edge 2
 A      ``onflag``            1                     RA      WA, edge 2
 B      ``cphase``            20     U0.20 cycles   RB      WB, edge 3
 C      ``tctl``              16     S16, 2^-16     RA, RD  WC, edge 8
@@ -206,7 +206,7 @@ C      ``acq_dwell``         10                    RD      WC, edge 8
 C      ``lock``              6      {bit, U5}      RD      WC, edge 8
 =====  ====================  =====  =============  ======  =====================================
 
-A channel holds 295 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
+A channel holds 296 bits. ``win_*[1]`` is x(n-1), the newest stored sample.
 In state ``VSB``, ``fd_i`` holds the pilot average of the lock detector (S16
 in units of 2^-4 LSB) and ``fd_q`` is not used.
 Each write port takes its data from pipeline registers: WA from the stage-1
@@ -232,13 +232,15 @@ Inputs: ``tacc``, ``onflag``, ``tctl`` (= c) and the channel's nominal step
     diff   = tacc - d                      (signed)
     strobe = diff < 65536
     mu     = strobe ? max(diff, 0) : 0     (U16; 0 is the clamp)
-    tacc'  = strobe ? wrap20(diff + W) : wrap20(diff)
+    tacc'  = strobe ? diff + W : diff      (U5.16)
     ontime = strobe and not onflag
     onflag'= onflag xor strobe
 
 ``tacc`` is the time of the next interpolant from x(n-2), in input-sample
-periods. ``diff`` lies between -``W`` and 2^20 - 65536 and is held in 21
-signed bits. A borrow (``diff`` < 0, which a positive ``c`` can give right
+periods. ``W`` lies between 65536 and 2^20 - 1 and ``d`` between 32768 and
+``W``. ``tacc`` stays below 2^20 + 65536 and is held in 21 bits (U5.16), so
+``diff + W`` never wraps. ``diff`` lies between -``W`` and 2^20 + 32768 and
+is held in 22 signed bits. A borrow (``diff`` < 0, which a positive ``c`` can give right
 after a strobe) also strobes, with ``mu`` = 0, and ``W`` is added to ``diff``;
 so no interpolant is lost. Because ``d <= W``, at most one interpolant falls
 in each input sample. An interpolant with ``ontime`` 1 is a symbol and sets ``out_sym``; the

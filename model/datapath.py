@@ -13,7 +13,7 @@ def timing_nco(tacc, onflag, control, step):
     diff = tacc - decrement
     strobe = diff < 65536
     mu = max(diff, 0) if strobe else 0
-    tacc_next = wrap(diff + step, 20) if strobe else wrap(diff, 20)
+    tacc_next = wrap(diff + step, 21) if strobe else wrap(diff, 21)
     ontime = strobe and not onflag
     onflag_next = onflag ^ strobe
     return strobe, mu, ontime, tacc_next, onflag_next

@@ -555,8 +555,47 @@ def sweep_wide():
     return part
 
 
+# timing_wide: the timing NCO over the whole TSTEP range (Callirrhoe-CTR ports and registers, Fields: TSTEP[c] is
+# 0x10000 or more); W of 15.5, 16 less 2^-16, 15.25, 15, 15.75 and 1 input samples an interpolant; above 0xF0000 a
+# sum diff + W at a strobe passes 2^20
+WIDE_STEPS = (0xF8000, 0xFFFFF, 0xF4000, 0xF0000, 0xFC000, 0x10000)
+LOWEST_GAINS = (15, 15)
+WIDE_CYCLES = 60000
+
+
+def timing_wide():
+    """An rst_n pulse, then TSTEP[c] of WIDE_STEPS, the lowest timing gains and every restart bit applied, then
+    constant inputs (in_i 100, in_q -100) on every channel: tctl stays 0, so each channel makes one interpolant
+    every W / 65536 of its samples."""
+    part = Part("timing_wide", "carrier_wrap", 0)
+    fall = part.first + IDLE_WORDS
+    part.stim = [IDLE_WORD] * (IDLE_WORDS + 4 * tr.RESET_CYCLES)
+    rise, clk_first, p1 = part.pulse(fall, fall)
+    if p1 <= last_host_edge(part.host_run):
+        raise ValueError("the part's bus trace starts before the host's last transfer")
+    plans = [R.ChannelPlan("constant", amplitude=100, timing_gains=LOWEST_GAINS) for _ in range(NUM_CH)]
+    settings = [(address, WIDE_STEPS[(address - rg.TSTEP) // 4]) if rg.TSTEP <= address < rg.TSTEP + 4 * NUM_CH
+                else (address, value) for address, value in R.base_settings(plans)]
+    m = p1
+    for address, value in settings:
+        m = part.write(m, address, value)
+    apply = m + 1
+    m = part.write(m, rg.CTRL, 1)
+    edge_a = tr.apply_edge(apply, part.period)
+    m = part.read(tr.pclk_after(edge_a, part.period) + 3, rg.CTRL)
+    start = edge_a + 1
+    end = start + WIDE_CYCLES
+    part.stim += [IDLE_WORD] * (end - part.first - len(part.stim))
+    part.traffic(plans, start, end)
+    part.episode("w", "rst_n pulse, then TSTEP[c] of WIDE_STEPS, TGAIN[c] 0x0F0F, MODE with every restart bit and "
+                 "CTRL.APPLY; CTRL reads 0 after edge A; constant traffic on every channel from the edge after it",
+                 fall=fall, rise=rise, first_active=p1, apply=apply, edge_a=edge_a, ctrl_read=m - 1, start=start)
+    return part
+
+
 BUILDERS = {
     "apb_reset": apb_reset,
     "dsp_late": dsp_late,
     "sweep_wide": sweep_wide,
+    "timing_wide": timing_wide,
 }

@@ -89,7 +89,10 @@ def default_timing_gains(kind, rate):
 
 
 class ChannelPlan:
-    """Stimulus of one channel; start_hz is a VSB channel's VSTART, the carrier frequency its pilot loop starts at."""
+    """Stimulus of one channel; start_hz is a VSB channel's VSTART, the carrier frequency its pilot loop starts at.
+
+    A channel of kind constant holds in_i at amplitude and in_q at -amplitude.
+    """
 
     def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
                  amplitude=1500.0, step_at=None, step=0.0, slope=0, timing_error=None, timing_gains=None,
@@ -140,6 +143,8 @@ def make_streams(plans, count, start, grade=G142):
                              clock_hz)
         elif plan.kind == "ramp":
             signal = st.ramp(count, plan.slope)
+        elif plan.kind == "constant":
+            signal = np.full(count, complex(plan.amplitude, -plan.amplitude))
         else:
             signal = None
         streams.append(st.quantize(signal) if signal is not None else None)

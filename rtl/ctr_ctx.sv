@@ -25,7 +25,7 @@ module ctr_ctx
   // RA, stage 1
   output s12_t [3:1]           ra_win_i,
   output s12_t [3:1]           ra_win_q,
-  output logic [19:0]          ra_tacc,
+  output logic [20:0]          ra_tacc,
   output logic                 ra_onflag,
   output logic signed [15:0]   ra_tctl,
 
@@ -46,7 +46,7 @@ module ctr_ctx
   // WA, edge 2
   input  s12_t [3:1]           wa_win_i,
   input  s12_t [3:1]           wa_win_q,
-  input  logic [19:0]          wa_tacc,
+  input  logic [20:0]          wa_tacc,
   input  logic                 wa_onflag,
 
   // WB, edge 3

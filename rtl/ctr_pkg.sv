@@ -14,7 +14,7 @@ package ctr_pkg;
   typedef struct packed {
     s12_t [3:1]  win_i;
     s12_t [3:1]  win_q;
-    logic [19:0] tacc;
+    logic [20:0] tacc;
     logic        onflag;
   } group_a_t;
 

@@ -97,7 +97,7 @@ module ctr_top
   // context reads
   s12_t [3:1]           ra_win_i;
   s12_t [3:1]           ra_win_q;
-  logic [19:0]          ra_tacc;
+  logic [20:0]          ra_tacc;
   logic                 ra_onflag;
   logic signed [15:0]   ra_tctl;
   logic [19:0]          rb_cphase;
@@ -113,7 +113,7 @@ module ctr_top
   logic                 s1_strobe;
   logic                 s1_ontime;
   logic [15:0]          s1_mu;
-  logic [19:0]          s1_tacc;
+  logic [20:0]          s1_tacc;
   logic                 s1_onflag;
   s12_t [3:1]           s1_win_i;
   s12_t [3:1]           s1_win_q;

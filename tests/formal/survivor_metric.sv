@@ -109,7 +109,7 @@ module survivor_metric
   logic [4:0]           cfg_lock_off;
   s12_t [3:1]           ra_win_i;
   s12_t [3:1]           ra_win_q;
-  logic [19:0]          ra_tacc;
+  logic [20:0]          ra_tacc;
   logic                 ra_onflag;
   logic signed [15:0]   ra_tctl;
   logic [19:0]          rb_cphase;

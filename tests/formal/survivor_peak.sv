@@ -117,7 +117,7 @@ module survivor_peak
   logic [4:0]           cfg_lock_off;
   s12_t [1:0][3:1]      ra_win_i;
   s12_t [1:0][3:1]      ra_win_q;
-  logic [1:0][19:0]     ra_tacc;
+  logic [1:0][20:0]     ra_tacc;
   logic [1:0]           ra_onflag;
   logic [1:0][15:0]     ra_tctl;
   logic [1:0][19:0]     rb_cphase;
