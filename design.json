@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=qam_fast +part=mbist_traffic", "+test=qam256_offset +part=apb_moves", "+test=vsb", "+test=acquisition", "+test=g160_acquisition +period_ns=6.24", "+test=sweep_change +part=sweep_wide", "+test=carrier_wrap +part=timing_wide", "+test=tag_errors +part=mbist", "+test=reset_restart +part=dsp_late", "+test=apb +part=apb_reset", "+test=timing_slow"],
+    "plusargs": ["+test=workload", "+test=qam_fast +part=mbist_traffic", "+test=qam256_offset +part=apb_moves", "+test=vsb +part=mbist_bits", "+test=acquisition", "+test=g160_acquisition +period_ns=6.24", "+test=sweep_change +part=sweep_wide", "+test=carrier_wrap +part=timing_wide", "+test=tag_errors +part=mbist", "+test=reset_restart +part=dsp_late", "+test=apb +part=apb_reset", "+test=timing_slow"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",

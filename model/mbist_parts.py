@@ -262,6 +262,59 @@ def mbist_traffic(name="mbist_traffic", memory="six"):
     return part
 
 
+# mbist_bits: a first failure whose lowest failing bit is 11. Every test pattern differs from another in bit 0 or
+# bit 1, so only a word of the function can fail higher: a restart's sweep of one step and a dwell of one symbol on
+# the constant input BITS_INPUT leaves |z4_i| + |z4_q| = 682 (0x2AA) in word 0 of every channel, and test_mode 1 at
+# the test's first write, to word 0, drops it; up(r B, w ~B) then reads 682 against 0xAAAAAAAA, which differ first
+# in bit 11
+
+BITS_HOST = "vsb"
+BITS_INPUT = complex(1256, -1311)
+BITS_WORD = 0x2AA
+# clk_dsp words from the traffic's start to the rst_n fall, and from the restart's edge A to the test's START
+BITS_RESET_AFTER = 60
+BITS_SETTLE = 300
+
+
+def mbist_bits(name="mbist_bits", memory="six"):
+    part = P.Part(name, BITS_HOST, 9000)
+    part.memory = memory
+    macros = mb.ORGANIZATIONS[memory][0]
+    begin = part.traffic_start()
+    plans = [R.ChannelPlan("constant", amplitude=BITS_INPUT) for _ in range(NUM_CH)]
+    part.traffic(plans, begin)
+    # the reset keeps the host's settings out: the reset values give a sweep of one step at 0 Hz, one pass and a
+    # dwell of one symbol
+    rise, clk_first, p1 = part.pulse(begin + BITS_RESET_AFTER, begin)
+    if p1 <= P.last_host_edge(part.host_run):
+        raise ValueError("the part's bus trace starts before the host's last transfer")
+    # a restart of every channel once the Farrow windows hold the constant input
+    m = tr.pclk_after(clk_first + 4 * NUM_CH, part.period)
+    m = part.write(m, rg.MODE, ((1 << NUM_CH) - 1) << 8)
+    restart_a = tr.apply_edge(m + 1, part.period)
+    m = part.write(m, rg.CTRL, 1)
+    m = tr.pclk_after(restart_a + BITS_SETTLE, part.period)
+    edge_a, edge_e, m = start(part, m)
+    ops = mb.march_ops(32)
+    if ops[0][:2] != ("w", 0) or ops[mb.WORDS][:2] != ("r", 0):
+        raise ValueError("mbist_bits: the test's first write and the next element's first read are not at word 0")
+    dropped = edge_a + mb.FIRST_OPERATION
+    part.stim[dropped - part.first] |= tr.TEST_MODE
+    end, m = reads(part, after(part, edge_e), test_registers(macros)[1:] + [rg.ACQ])
+    part.episode("b", f"constant input {BITS_INPUT.real:.0f} {BITS_INPUT.imag:+.0f}j on every channel; after an "
+                 "rst_n pulse, a restart of every channel sweeps one step with a dwell of one symbol and leaves "
+                 f"{BITS_WORD:#x} in word 0; a test with test_mode 1 at its first write, to word 0, alone: every "
+                 "macro fails first at word 0 with lowest failing bit 11 and more than one bit; MBIST_STATUS, every "
+                 "MBIST_RESULT[m] and ACQ after edge E", rise=rise, first_active=p1, restart_a=restart_a,
+                 edge_a=edge_a, edge_e=edge_e, dropped=dropped, reads=end)
+    part.finish(tr.cycle_after(m, part.period) + 40)
+    return part
+
+
+def mbist_bits_pair():
+    return mbist_bits("mbist_bits_pair", "pair")
+
+
 # apb_moves: the APB moves of the interface specification that release 1.6 left undriven (AR-6)
 
 MOVED_READS = ((rg.CGAIN, rg.ID), (rg.ID, rg.CGAIN), (B.MOVED_ADDRESS, rg.CGAIN), (rg.CGAIN, B.MOVED_ADDRESS),
@@ -364,6 +417,8 @@ BUILDERS = {
     "mbist_pair": mbist_pair,
     "mbist_traffic": mbist_traffic,
     "mbist_traffic_pair": lambda: mbist_traffic("mbist_traffic_pair", "pair"),
+    "mbist_bits": mbist_bits,
+    "mbist_bits_pair": mbist_bits_pair,
     "apb_moves": apb_moves,
     "apb_moves_pair": lambda: apb_moves("apb_moves_pair", "pair"),
 }

@@ -573,7 +573,7 @@ def timing_wide():
     rise, clk_first, p1 = part.pulse(fall, fall)
     if p1 <= last_host_edge(part.host_run):
         raise ValueError("the part's bus trace starts before the host's last transfer")
-    plans = [R.ChannelPlan("constant", amplitude=100, timing_gains=LOWEST_GAINS) for _ in range(NUM_CH)]
+    plans = [R.ChannelPlan("constant", amplitude=complex(100, -100), timing_gains=LOWEST_GAINS) for _ in range(NUM_CH)]
     settings = [(address, WIDE_STEPS[(address - rg.TSTEP) // 4]) if rg.TSTEP <= address < rg.TSTEP + 4 * NUM_CH
                 else (address, value) for address, value in R.base_settings(plans)]
     m = p1

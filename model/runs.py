@@ -91,7 +91,7 @@ def default_timing_gains(kind, rate):
 class ChannelPlan:
     """Stimulus of one channel; start_hz is a VSB channel's VSTART, the carrier frequency its pilot loop starts at.
 
-    A channel of kind constant holds in_i at amplitude and in_q at -amplitude.
+    A channel of kind constant holds in_i and in_q at the real and imaginary parts of amplitude.
     """
 
     def __init__(self, kind, rate=QAM_SLOW, order=64, ppm=0.0, offset_hz=0.0, phase=0.0, delay=0.0, seed=0,
@@ -144,7 +144,7 @@ def make_streams(plans, count, start, grade=G142):
         elif plan.kind == "ramp":
             signal = st.ramp(count, plan.slope)
         elif plan.kind == "constant":
-            signal = np.full(count, complex(plan.amplitude, -plan.amplitude))
+            signal = np.full(count, complex(plan.amplitude))
         else:
             signal = None
         streams.append(st.quantize(signal) if signal is not None else None)

@@ -230,5 +230,34 @@ class MbistPair(Mbist):
     reset = 0x00130000
 
 
+class MbistBits(PartCase):
+    """mbist_bits: a first failure on a word of the function, whose lowest failing bit is 11."""
+
+    name = "mbist_bits"
+    reset = 0x00060000
+
+    def test_sweep_leaves_the_planned_word(self):
+        # each channel's restart sweep adds one metric to word 0, which its CLEAR wrote 0; ACQ reads TRACK (4) for
+        # every channel after the test
+        e = self.part.find("b")
+        adds = [s for s in self.part.trace if e["restart_a"] < s.edge < e["edge_a"] and s.sram and s.sram[0] == "add"]
+        self.assertEqual(sorted(s.tag for s in adds), list(range(6)))
+        self.assertEqual({(s.sram[1], s.sram[2]) for s in adds}, {(0, mp.BITS_WORD)})
+        self.assertEqual(self.response(e["reads"][-1]), (0, 0o444444))
+
+    def test_every_macro_fails_first_at_word_0_bit_11(self):
+        e = self.part.find("b")
+        macros = mb.ORGANIZATIONS[self.part.memory][0]
+        width = 64 if self.reset >> 20 & 1 else 32
+        self.assertEqual((mp.BITS_WORD ^ mb.checkerboard(0, width)) & 0xFFF, 1 << 11)
+        self.assertEqual(self.response(e["reads"][0]), (0, self.reset | ((1 << macros) - 1) << 8 | 0x6))
+        self.assertEqual([self.response(m) for m in e["reads"][1:1 + macros]], [(0, 0xCB00)] * macros)
+
+
+class MbistBitsPair(MbistBits):
+    name = "mbist_bits_pair"
+    reset = 0x00130000
+
+
 if __name__ == "__main__":
     unittest.main()
