@@ -257,6 +257,23 @@ regfile_g160: $(BUILD)/final.odb scripts/regfile_report.tcl $(SDC)
 	done
 	@cat $(BUILD)/reports/regfile_slow_g160.rpt $(BUILD)/reports/regfile_fast_g160.rpt
 
+# worst setup and hold slack into and out of the timing NCO's stage-1 registers (REGISTERS, u_tnco.s1_tacc*) at both
+# grades and corners: the final netlist timed with the parasitics of the sign-off runs in $(SIGNOFF_OUT) and
+# $(SIGNOFF_OUT)_g160, nothing rebuilt: make register_slack BUILD=FOLDER SIGNOFF_OUT=FOLDER
+.PHONY: register_slack
+REGISTERS ?= u_tnco.s1_tacc*
+register_slack:
+	@mkdir -p $(BUILD)/reports
+	for run in func:$(SIGNOFF_OUT) func_g160:$(SIGNOFF_G160_OUT); do \
+		for corner in slow fast; do \
+			NETLIST=$(BUILD)/final.v SDC=constraints/ctr_$${run%%:*}.sdc SIGNOFF_OUT=$${run#*:} CORNER=$$corner \
+				REGISTERS='$(REGISTERS)' REPORT=$(BUILD)/reports/register_slack_$${run%%:*}_$$corner.rpt \
+				$(SIGNOFF_TIMER) scripts/register_slack.tcl > $(BUILD)/register_slack_$${run%%:*}_$$corner.log 2>&1 \
+				|| { tail -5 $(BUILD)/register_slack_$${run%%:*}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	@cat $(BUILD)/reports/register_slack_*.rpt
+
 # the pair of register clock pins behind the clock skew figure (clock_skew_ns) of the sign-off run in $(SIGNOFF_OUT),
 # and the clock path of each stage by stage, on the layout in $(BUILD), timed in a session set up as the sign-off's;
 # nothing is rebuilt: make skew_trace BUILD=FOLDER SIGNOFF_OUT=FOLDER [SKEW_TRACE=FILE]
