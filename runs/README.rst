@@ -128,6 +128,14 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 69pg   5c20d9a  pair, 160      +0.088     0        +0.125     --        0     720,008  ``r66-release.rst``
 70     5c20d9a  release (so)   +0.861     0        +0.130     --        0     746,722  ``r66-release.rst``
 71     b7cd2da  CI             --         --       --         --        --    --       ``r66-release.rst``
+72     661e899  function       --         --       --         --        --    --       ``r72-timing-nco-range.rst``
+73     661e899  GDS            +0.050     0        +0.121     --        0     753,197  ``r72-timing-nco-range.rst``
+73c    661e899  GDS, compact   +0.042     0        +0.127     --        0     748,672  ``r72-timing-nco-range.rst``
+73p    661e899  GDS, pair      +0.037     0        +0.137     --        0     721,912  ``r72-timing-nco-range.rst``
+73g    661e899  160 MHz (so)   +0.085     0        +0.115     --        --    753,197  ``r72-timing-nco-range.rst``
+73cg   661e899  compact, 160   +0.057     0        +0.124     --        --    748,672  ``r72-timing-nco-range.rst``
+73pg   661e899  pair, 160      +0.079     0        +0.127     --        --    721,912  ``r72-timing-nco-range.rst``
+74     1918cca  mutants (so)   --         --       --         --        --    --       ``r72-timing-nco-range.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -336,3 +344,8 @@ The ``vsb`` run's timing lock test is split by channel, so that channels 1
 and 3 are held by a passing test, and each expected failure of the model
 tests is checked channel by channel against its run at the model of 3b950dd
 (``vsb-lock-split.rst``).
+
+Release 1.8 widens the timing NCO's ``tacc`` to 21 bits for ``TSTEP[c]``
+above 0xF0000: run 72 its bench part and model test, run 73 the three
+layouts at 661e899 with sign-off's slack and electrical checks, run 74 the
+mutants check and the part ``mbist_bits`` (``r72-timing-nco-range.rst``).
