@@ -163,7 +163,8 @@ signoff:
 SIGNOFF_BUILD ?= $(BUILD)/signoff-build
 SIGNOFF_LOG = $(abspath $(SIGNOFF_OUT)).log
 SIGNOFF_G160_OUT = $(abspath $(SIGNOFF_OUT))_g160
-SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile regfile_g160 netlist_latency handoff memtest_power
+SIGNOFF_SCRIPTS := scan_flush xcheck targets measure measure_g160 regfile regfile_g160 register_slack netlist_latency handoff \
+	memtest_power
 SIGNOFF_MAKE = $(MAKE) -C $(SIGNOFF_BUILD)/source VARIANT=$(VARIANT) BUILD=$(abspath $(SIGNOFF_BUILD)) \
 	SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) TEST_BUILD=$(abspath $(SIGNOFF_BUILD))/tests TEST_STAGE=final
 SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
