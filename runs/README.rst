@@ -136,6 +136,16 @@ run    commit   stage          WNS ns     TNS ns   hold ns    overflow  DRC   ar
 73cg   661e899  compact, 160   +0.057     0        +0.124     --        --    748,672  ``r72-timing-nco-range.rst``
 73pg   661e899  pair, 160      +0.079     0        +0.127     --        --    721,912  ``r72-timing-nco-range.rst``
 74     1918cca  mutants (so)   --         --       --         --        --    --       ``r72-timing-nco-range.rst``
+75     e6db0fd  release (so)   +0.875     0        +0.115     --        0     753,197  ``r75-release.rst``
+75c    e6db0fd  compact (so)   +0.847     0        +0.124     --        0     748,672  ``r75-release.rst``
+76     a8196af  release (so)   +0.875     0        +0.115     --        0     753,197  ``r75-release.rst``
+76g    a8196af  160 MHz (so)   +0.085     0        +0.115     --        0     753,197  ``r75-release.rst``
+76c    a8196af  compact (so)   +0.847     0        +0.124     --        0     748,672  ``r75-release.rst``
+76cg   a8196af  compact, 160   +0.057     0        +0.124     --        0     748,672  ``r75-release.rst``
+76p    a8196af  pair (so)      +0.869     0        +0.127     --        0     721,912  ``r75-release.rst``
+76pg   a8196af  pair, 160      +0.079     0        +0.127     --        0     721,912  ``r75-release.rst``
+77     a8196af  release (so)   +0.875     0        +0.115     --        0     753,197  ``r75-release.rst``
+78     a8196af  CI             --         --       --         --        --    --       ``r75-release.rst``
 =====  =======  =============  =========  =======  =========  ========  ====  =======  ==============================
 
 The runs were made with ``make BUILD=build/pnr THREADS=8 finish`` and copied
@@ -349,3 +359,8 @@ Release 1.8 widens the timing NCO's ``tacc`` to 21 bits for ``TSTEP[c]``
 above 0xF0000: run 72 its bench part and model test, run 73 the three
 layouts at 661e899 with sign-off's slack and electrical checks, run 74 the
 mutants check and the part ``mbist_bits`` (``r72-timing-nco-range.rst``).
+Runs 75 to 78 are release 1.8's: parts of ``make signoff`` at e6db0fd
+(run 75, failing only the record check), the ``record`` rows renewed, the
+three parts at the release commit a8196af (run 76), ``signoff run
+signoff/ctr.toml --release`` (run 77) and ``.ci/run`` (run 78)
+(``r75-release.rst``).

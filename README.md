@@ -12,7 +12,7 @@ flat IHP SG13G2 macro, `ctr` (top module `ctr_top`), on `clk_dsp` at
 142 MHz, or at 160 MHz in the 160 MHz speed grade, with an APB3 register
 bank on `pclk`.
 
-![Routed layout of the block ctr, release 1.7 (run 60): three 256x32 SRAMs in the north row and three in the south row, flush with the east core edge, the logic band between them with the memory test's ports at the SRAM pins, data from west to east, TopMetal1 stripe pairs](runs/r60-routed.png)
+![Routed layout of the block ctr, release 1.8 (run 73, the layout of release part 76 byte for byte): three 256x32 SRAMs in the north row and three in the south row, flush with the east core edge, the logic band between them with the memory test's ports at the SRAM pins, data from west to east, TopMetal1 stripe pairs](runs/r73-routed.png)
 
 The plan, which is the specification with its floorplan, clocking, speed
 grade and both derivatives, is [doc/plan.rst](doc/plan.rst). The review
@@ -21,9 +21,11 @@ and the user documents are in [doc/](doc/index.rst).
 
 ## Release
 
-This is release 1.7 of the block, at commit 5c20d9a. It has three layouts
+This is release 1.8 of the block, at commit a8196af. It has three layouts
 with the same function, bit for bit at the ports, and the same constraints,
-speed grades, edges and pin order, each signed off at both grades:
+speed grades, edges and pin order, each judged by the sign-off command at
+both grades: `ctr` and `ctr_compact` SIGNOFF PASS, `ctr_pair` SIGNOFF OPEN
+on its mutants check alone (Open, below):
 
 - `ctr`, the block in the specification's outline, 1844.64 x 922.32 um
   (1,701,348 um2), six `RM_IHPSG13_1P_256x32_c2_bm_bist`: variant `ctr`
@@ -46,6 +48,24 @@ The derivatives' limits, `signoff/ctr_compact.limits.toml` and
 (`make limits_check`). The package `ctr_memory_pkg` selects the memory
 organization by file list (`rtl/ctr_memory_six.sv` in `design.json`,
 `rtl/ctr_memory_pair.sv` in `designs/ctr_pair.json`).
+
+### Timing NCO range
+
+The timing NCO takes every `TSTEP[c]` from 0x10000 to 0xFFFFF (interface
+specification, Fields). `tacc` is held in 21 bits (U5.16) in the context
+file, the stage-1 register `u_tnco.s1_tacc` and its sum, and `diff` in 22
+signed bits, so `diff + W` never wraps (plan, Timing NCO and Context
+register file). The bench part `timing_wide` (host `carrier_wrap`) sets
+`TSTEP[c]` to 0xF8000, 0xFFFFF, 0xF4000, 0xF0000, 0xFC000 and 0x10000 on
+constant inputs, and the model test `tests/model/test_timing_wide.py` holds
+each channel's interpolant count and spacing to 65536 / `W`. A 20-bit
+`tacc` fails both: the part with 6,035 errors, the test on channels 0, 1,
+2 and 4 (runs/r72-timing-nco-range.rst). The bench part `mbist_bits` (host
+`vsb`) makes every macro's first memory-test failure fall on bit 11 of a
+word that the function wrote; it kills a mutant that the wider comparison
+left alive. The three layouts were built again with the change (run 73)
+and signed off at both grades (run 76). `make register_slack` reports the
+slack into and out of `u_tnco.s1_tacc` on each release part's parasitics.
 
 ### Memory test
 
@@ -97,38 +117,33 @@ test running (`make pair_proof`, `make survivor_proof`).
 
 Release 1.0 builds from 46ffa84, release 1.1 from 08e76ce, release 1.2 from
 9b8d160, release 1.3 from b73b500, release 1.4 from f7c6ff0, release 1.5
-from 2dadaf0 and release 1.6 from 54d2605.
+from 2dadaf0, release 1.6 from 54d2605 and release 1.7 from 5c20d9a.
+`flow/spare_eco.tcl`, the metal-only ECO procedures, is outside the build
+and CI; release 1.1's ECO script ran on it at 08e76ce.
 
-The release runs ([runs/r66-release.rst](runs/r66-release.rst)) are `make
-signoff` in parts in clean clones (`make limits_check`, then `make
+The release runs ([runs/r75-release.rst](runs/r75-release.rst)) are `make
+signoff` in parts in a clean clone (`make limits_check`, then `make
 signoff_layout SIGNOFF_RUN=NAME THREADS=8` for each variant) and `signoff
 run signoff/ctr.toml --release`:
 
-- Run 66, part `ctr` at 4a78a0c (110 minutes, beside part `compact`):
-  SIGNOFF PASS at both grades, 30 checks each, the `record` and `faults`
-  checks among them, and every project script passed. The commits from
-  4a78a0c to the release commit add the port-buffer step of the flow
-  (70258f6), which leaves `ctr` unchanged: its synthesized netlist, final
-  DEF and final netlist at 70258f6 equal run 66's. Part `compact` of run 66
-  failed the electrical check on `rst_n` (a cell on the port) and was
-  stopped; the port-buffer step is the fix.
-- Run 69, parts `compact` (98 minutes) and `pair` (109 minutes) side by
-  side at the release commit 5c20d9a. Part `pair`: SIGNOFF PASS at both
-  grades and every script passed. Part `compact`: SIGNOFF PASS at 142 MHz
-  and every script but `regfile_g160` passed; its 160 MHz sign-off process
-  was stopped by the kernel's out-of-memory killer while five sign-off runs
-  shared the machine, so the part ended with exit status 2. The 160 MHz
-  configuration was run again alone on the part's build (run 69cg):
-  SIGNOFF PASS, 30 checks passed, in 63 minutes, and `make regfile_g160`
-  then passed on it. Every script of part `compact` has therefore passed,
-  though not in one make call.
-- Run 70, `signoff run signoff/ctr.toml --release` from a checkout of
-  5c20d9a on run 66's build: SIGNOFF PASS, 31 checks passed, the lock and
-  record checks among them (37 minutes 35 seconds).
-- Run 71, `.ci/run` on a clean clone with an empty HOME at b7cd2da (a
-  later commit that changes documents only): passed in 14 minutes 32
-  seconds. At 4a78a0c it passed in 20 minutes 13 seconds beside two
-  release parts.
+- Run 75, parts `ctr` and `compact` at e6db0fd: every check and script
+  passed but the `record` check, on `excepted_endpoints` (17,034 against
+  the recorded 17,020) and `ctr_compact`'s wire length (2.1% under the
+  record). The rows of all six configurations in `runs/signoff.csv` were
+  renewed by `signoff run --record` on the same layouts (2cc9e6b).
+- Run 76, the three parts at the release commit a8196af, `ctr` and `pair`
+  side by side (33 and 32 minutes), then `compact`. Each part rebuilt run
+  73's layout byte for byte (final DEF). Part `ctr`: SIGNOFF PASS at both
+  grades, 30 checks each, and every script passed. Part `pair`: SIGNOFF
+  OPEN at both grades, 29 checks passed and the mutants check open (row
+  `ctr_pair*:mutants:all`), and every script passed. Part `compact` (33
+  minutes, beside runs 77 and 78): SIGNOFF PASS at both grades, 30 checks
+  each, and every script passed.
+- Run 77, `signoff run signoff/ctr.toml --release` from a checkout of
+  a8196af on part `ctr`'s build: SIGNOFF PASS, 31 checks passed, the lock
+  and record checks among them (14 minutes 55 seconds).
+- Run 78, `.ci/run` on a clean clone with an empty HOME at a8196af:
+  passed in 7 minutes 55 seconds.
 
 Later commits change documents and records only.
 
@@ -138,48 +153,53 @@ model tests, so its verdicts do not show them.
 
 ## Targets and results
 
-Figures are from the release runs of release 1.7 (runs/r66-release.rst):
-sign-off runs 66 and 66g (layout `ctr`, part `ctr` of `make signoff` in a
-clean clone at 4a78a0c; the layout equals the release commit's byte for
-byte), 69c and 69cg (layout `ctr_compact`, part `compact` at the release
-commit 5c20d9a; 69cg run again alone on the part's build) and 69p and 69pg
-(layout `ctr_pair`, part `pair` at 5c20d9a), and from the project's scripts
-on those builds. Slow corner is `slow_1p08V_125C` with maximum RC, fast
-corner `fast_1p32V_m40C` with minimum RC, both with 5% OCV; power and IR
-drop at the typical corner `typ_1p20V_25C`.
+Figures are from the release runs of release 1.8
+(runs/r75-release.rst): sign-off runs 76 and 76g (layout `ctr`), 76c and
+76cg (layout `ctr_compact`) and 76p and 76pg (layout `ctr_pair`), the
+parts of `make signoff` in a clean clone at the release commit a8196af,
+and from the project's scripts on those builds. Slow corner is
+`slow_1p08V_125C` with maximum RC, fast corner `fast_1p32V_m40C` with
+minimum RC, both with 5% OCV; power and IR drop at the typical corner
+`typ_1p20V_25C`.
 
-| target | limit | `ctr`, 142 MHz (run 66) | `ctr`, 160 MHz (run 66g) | `ctr_compact`, 142 MHz (run 69c) | `ctr_compact`, 160 MHz (run 69cg) | `ctr_pair`, 142 MHz (run 69p) | `ctr_pair`, 160 MHz (run 69pg) | source |
+| target | limit | `ctr`, 142 MHz (run 76) | `ctr`, 160 MHz (run 76g) | `ctr_compact`, 142 MHz (run 76c) | `ctr_compact`, 160 MHz (run 76cg) | `ctr_pair`, 142 MHz (run 76p) | `ctr_pair`, 160 MHz (run 76pg) | source |
 |---|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | OPEN: mutants | OPEN: mutants | the sign-off command |
 | outline | 2:1; `ctr`: the specification's, fixed at RTL freeze; `ctr_compact`: at most 1,450,000 um2; `ctr_pair`: at most the compact die | 1844.64 x 922.32 um, 1,701,348 um2 | the same | 1701.12 x 850.50 um, 1,446,803 um2, aspect 2.0001 | the same | 1679.04 x 839.16 um, 1,408,983 um2, aspect 2.0009 | the same | goals; `make targets` |
 | SRAMs | `ctr`, `ctr_compact`: one 256x32 a channel; `ctr_pair`: one 256x64 a channel pair | six 256x32 | the same | six 256x32 | the same | three 256x64 | the same | macros |
-| memory test | every SRAM through its BIST port, over APB | 6 macros, 7,179 cycles | the same | 6 macros | the same | 3 macros | the same | bench parts `mbist`, `mbist_traffic`; `tools/mem_fault_runs.sh` |
-| power, sign-off workload, no test running | release 1.7: at most 2% above release 1.6's (37.98, 42.72; 37.62, 42.31; 36.93, 41.50 mW) | 39.50 mW | 44.42 mW | 38.45 mW | 43.25 mW | 37.97 mW | 42.69 mW | power; missed (`signoff/pending`) |
-| power while the memory test runs, 142 MHz | reported | 44.57 mW, SRAMs 22.71 mW, drop 0.081% | not run at 160 MHz | 43.55 mW, drop 0.190% | not run at 160 MHz | 42.45 mW, SRAMs 23.72 mW, drop 0.131% | not run at 160 MHz | `make memtest_power` in the release parts |
-| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.861 ns | +0.071 ns | +0.869 ns | +0.079 ns | +0.878 ns | +0.088 ns | slack |
-| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.130 ns | +0.130 ns | +0.124 ns | +0.124 ns | +0.125 ns | +0.125 ns | slack |
-| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +2.458 ns | +1.668 ns | +2.689 ns | +1.899 ns | +2.009 ns | +1.219 ns | slack |
+| timing NCO | every `TSTEP[c]` from 0x10000 to 0xFFFFF | one interpolant every `W` / 65536 samples | the same RTL | the same RTL | the same RTL | the same function | the same function | bench part `timing_wide`, `test_timing_wide` |
+| `u_tnco.s1_tacc`, setup in, slow; hold in, fast | met | +1.049 ns; +0.365 ns | +0.259 ns; +0.365 ns | +0.896 ns; +0.385 ns | +0.106 ns; +0.385 ns | +1.008 ns; +0.309 ns | +0.218 ns; +0.309 ns | `make register_slack` in the release parts |
+| memory test | every SRAM through its BIST port, over APB | 6 macros, 7,179 cycles | the same | 6 macros | the same | 3 macros | the same | bench parts `mbist`, `mbist_traffic`, `mbist_bits`; `tools/mem_fault_runs.sh` |
+| power, sign-off workload, no test running | release 1.7: at most 2% above release 1.6's (37.98, 42.72; 37.62, 42.31; 36.93, 41.50 mW) | 39.37 mW | 44.28 mW | 38.37 mW | 43.16 mW | 38.23 mW | 42.98 mW | power; missed (`signoff/pending`) |
+| power while the memory test runs, 142 MHz | reported | 43.88 mW, SRAMs 22.71 mW, drop 0.056% | not run at 160 MHz | 43.12 mW, SRAMs 22.71 mW, drop 0.121% | not run at 160 MHz | 42.47 mW, SRAMs 23.72 mW, drop 0.116% | not run at 160 MHz | `make memtest_power` in the release parts |
+| `clk_dsp` setup, mode `func`, slow | 7.04 ns; 6.25 ns at 160 MHz; 0.2 ns uncertainty | +0.875 ns | +0.085 ns | +0.847 ns | +0.057 ns | +0.869 ns | +0.079 ns | slack |
+| hold, modes `func` and `shift`, fast | 0.05 ns uncertainty | +0.115 ns | +0.115 ns | +0.124 ns | +0.124 ns | +0.127 ns | +0.127 ns | slack |
+| setup, mode `shift` (both clocks 20 ns), slow | 20 ns | +2.124 ns | +1.334 ns | +2.536 ns | +1.746 ns | +2.652 ns | +1.862 ns | slack |
 | `pclk` and crossings | 20 ns, asynchronous; crossings bounded by the `clk_dsp` period | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | met; bound 7.04 ns | met; bound 6.25 ns in the constraints | slack, constrained, crossings |
 | port budgets | in 2.8 ns, out 3.2 ns, APB 9 ns | met | met | met | met | met | met | sdc, slack |
-| utilization after routing |  | 64.09% | the same | 75.35% | the same | 74.44% | the same | placement, `make measure` |
-| spare cells | about 1.5% of the logic's cell area, off scan, kept | 874 cells, 46 groups | the same | 874 cells, 46 groups | the same | 836 cells, 44 groups | the same | `reports/spares.rpt` |
-| equivalence | every register proved | 5,428 of 5,428 | 5,428 of 5,428 | 5,428 of 5,428 | 5,428 of 5,428 | 5,137 of 5,137 | 5,137 of 5,137 | equiv |
+| utilization after routing |  | 64.49% | the same | 75.79% | the same | 74.59% | the same | placement, `make measure` |
+| spare cells | about 1.5% of the logic's cell area, off scan, kept | 874 cells, 46 groups | the same | 874 cells, 46 groups | the same | 855 cells, 45 groups | the same | `reports/spares.rpt` |
+| equivalence | every register proved | 5,435 of 5,435 | 5,435 of 5,435 | 5,435 of 5,435 | 5,435 of 5,435 | 5,144 of 5,144 | 5,144 of 5,144 | equiv |
 | routing layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | met | met | met | met | met | met | routing, grid |
-| static IR drop | 3% per rail | 0.062% (0.75 mV) | 0.070% (0.84 mV) | 0.206% (2.47 mV) | 0.232% (2.79 mV) | 0.153% (1.83 mV) | 0.172% (2.06 mV) | ir and power |
-| hold buffers | under 8% of cell area | 2.15% | the same | 2.28% | the same | 1.96% | the same | `make measure` |
-| clock tree, slow |  | `clk_dsp` mean arrival 1.594 ns, skew 0.135 ns | `clk_dsp` mean arrival 1.594 ns, skew 0.135 ns | `clk_dsp` mean arrival 1.419 ns, skew 0.191 ns | `clk_dsp` mean arrival 1.419 ns, skew 0.191 ns | `clk_dsp` mean arrival 1.323 ns, skew 0.162 ns | `clk_dsp` mean arrival 1.323 ns, skew 0.162 ns | clocks (report.json) |
+| static IR drop | 3% per rail | 0.086% (1.03 mV) | 0.097% (1.16 mV) | 0.239% (2.87 mV) | 0.268% (3.21 mV) | 0.163% (1.96 mV) | 0.184% (2.20 mV) | ir and power |
+| hold buffers | under 8% of cell area | 2.20% | the same | 2.24% | the same | 2.00% | the same | `make measure` |
+| clock tree, slow |  | `clk_dsp` mean arrival 1.397 ns, skew 0.143 ns | the same | `clk_dsp` mean arrival 1.597 ns, skew 0.132 ns | the same | `clk_dsp` mean arrival 1.301 ns, skew 0.170 ns | the same | clocks (report.json) |
 | output latency | 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | bench workload, RTL and final netlist |
 | loop latency | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload, RTL and final netlist |
 | throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench workload |
-| size | about 31,000 cells, at most 62,000 | 39,465 cells | 39,465 cells | 39,465 cells | 39,465 cells | 38,506 cells | 38,506 cells | size |
-| mutants | 26 of 30 and 14 of 20 caught | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | mutants |
+| size | about 31,000 cells, at most 62,000 | 39,561 cells | 39,561 cells | 39,561 cells | 39,561 cells | 39,160 cells | 39,160 cells | size |
+| mutants | 26 of 30 and 14 of 20 caught | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 86.7% and 100% | 83.3% (open, `tool:` row) and 100% | 83.3% (open) and 100% | mutants |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean | clean | drc, lvs |
 | scan | nine chains, full scan | flush passes | the same | flush passes | the same | flush passes | the same | `make scan_flush` |
 | VSB timing lock | every channel carries 10.76 Msym/s VSB | missed: 2 of 6 channels meet the model test (1 and 3, held by `test_vsb_timing_locks_on_channels_1_and_3`) | missed: 0 of 6 | the same RTL: missed | missed | the same function: missed | missed | `test_vsb_timing_locks`, `test_vsb_timing_locks_on_channels_1_and_3`, [runs/vsb-timing-attempts.rst](runs/vsb-timing-attempts.rst), [runs/vsb-lock-split.rst](runs/vsb-lock-split.rst) |
 
-The layouts' record for release 1.7 is
+Release 1.8's change, layouts and mutants are recorded in
+[runs/r72-timing-nco-range.rst](runs/r72-timing-nco-range.rst) and its
+release runs in [runs/r75-release.rst](runs/r75-release.rst). The layouts'
+record for release 1.7 is
 [runs/r59-memory-test-layouts.rst](runs/r59-memory-test-layouts.rst), its
 bench and faults [runs/r58-memory-test-bench.rst](runs/r58-memory-test-bench.rst),
-and the release runs [runs/r66-release.rst](runs/r66-release.rst). Earlier
+and its release runs [runs/r66-release.rst](runs/r66-release.rst). Earlier
 releases' records follow.
 
 The memory derivative's record beside `ctr_compact`'s is
@@ -252,6 +272,15 @@ Closed:
   in their outlines with the test, judged at placement (runs 59 to 63) and
   signed off at both grades (runs 66, 69 and 70); the test's power and drop on a
   bench run that drives it (run 65)
+- release 1.8 (a8196af): the timing NCO over the whole `TSTEP` range
+  (`tacc` in 21 bits), with bench part `timing_wide` and model test
+  `test_timing_wide`, both failing on the 20-bit NCO (run 72); the three
+  layouts rebuilt (run 73) and signed off at both grades, `ctr_pair` open
+  on its mutants check alone (runs 75 to 77); bench part `mbist_bits` for
+  a first memory-test failure on bit 11, which kills the mutant that the
+  change left alive in `ctr`'s draw (run 74); the slack of
+  `u_tnco.s1_tacc` in every release part (`make register_slack`); the
+  `vsb` run's timing lock test split so that channels 1 and 3 are held
 
 Open:
 - VSB timing lock (review findings LR-2 and SR-1; `signoff/pending`, rows
@@ -279,34 +308,44 @@ Open:
 - QAM acquisition: P 4, D 64 seeds 1.32% of 64-QAM sweeps one step or more
   off at the worst carrier position (the stated bar is 2%; P 5 would give
   0.54%); the software restart rule has no model run of its own.
-- The workload's power with no test running rose over release 1.6's by
-  more than the 2% bound of release 1.7 in every layout and grade: `ctr`
-  +4.0% (39.50 and 44.42 mW at 142 and 160 MHz), `ctr_compact` +2.2%
-  (38.45, 43.25 mW), `ctr_pair` +2.8% and +2.9% (37.97, 42.69 mW). In `ctr` the
-  `clk_dsp` tree takes 0.89 mW more (larger buffers, one level deeper),
-  repair cells 0.65 mW and the status crossing 0.14 mW more; the test's
-  own gated registers take 0.04 mW
+- `ctr_pair`'s mutants check (row `ctr_pair*:mutants:all`, a `tool:`
+  row): 25 of 30 caught against the bar of 26 at both grades (runs 76p and
+  76pg). The five survivors change no output of the block: the strobe
+  comparison with bit 5 of `diff` inverted (proved equivalent by
+  `tools/mutant_proof.sh`), `u_farrow.s1_a1_q` never reset,
+  `u_mbist.active` stuck at 0 in the logic of `u_mbist.tail`, the test pin
+  of `g_mbist[0]`'s check clock gate stuck at 1 (the last two INCONCLUSIVE
+  in the reset proof at 900 s) and bit 27 of the constant in `u_acq.word`;
+  the sign-off command's own proof leaves each undecided. No test can
+  catch them, so `ctr_pair` is not signed off in this release
+  ([runs/r72-timing-nco-range.rst](runs/r72-timing-nco-range.rst)).
+- The workload's power with no test running stays over release 1.6's by
+  more than the 2% bound of release 1.7: `ctr` +3.6% and +3.7% (39.37 and 44.28 mW at
+  142 and 160 MHz), `ctr_pair` +3.5% and +3.6% (38.23, 42.98 mW);
+  `ctr_compact` lies on the bound, +1.996% and +2.004% (38.37, 43.16 mW).
+  In release 1.7's `ctr` the `clk_dsp` tree took 0.89 mW more (larger
+  buffers, one level deeper), repair cells 0.65 mW and the status crossing
+  0.14 mW more; the test's own gated registers take 0.04 mW
   ([runs/r59-memory-test-layouts.rst](runs/r59-memory-test-layouts.rst);
-  `signoff/pending`, row `memtest_power_bound`).
-- Layout `ctr`'s ECO stage now keeps a margin of 0.04 ns but ends at
-  +0.023 ns on the flow's extraction at 6.25 ns, 0.012 ns below the flow's
-  measured optimism of 0.035 ns (row `ctr_eco_margin`); sign-off reads
-  +0.071 ns at 160 MHz.
+  `signoff/pending`, row `memtest_power_bound`). Release 1.8's layouts
+  were not broken down again.
 - The memory test covers the arrays and the BIST port, not the function's
   own macro inputs (`A_BM`, `A_ADDR`, `A_DIN`, the enables, the
   derivative's merge gates), nor coupling between two bits of one word with
   indices of equal parity; the datasheet's bit map is not used. The test's
   power at 160 MHz was not run. `ctr_pair` at `NUM_CH` 4 and 5 is tested by
-  the model alone. Mutant survivors 5, 9, 27 and 32 of `ctr`'s draw and 5,
-  9, 27 and 20 of `ctr_pair`'s have no test of their own (the bar, 26 of
-  30, is met). The pair and survivor proofs hold with no test running.
-- `make signoff` was not one clean call at the release commit: part `ctr`
-  ran at 4a78a0c (its layout equals the release commit's byte for byte),
-  and part `compact`'s 160 MHz sign-off was stopped by the out-of-memory
-  killer and run again alone on the same build (runs 66 and 69,
-  [runs/r66-release.rst](runs/r66-release.rst)).
+  the model alone. Mutant survivors 5, 6, 10 and 27 of `ctr`'s draw change
+  no output (5 proved by `tools/mutant_proof.sh`, the others by reasoning;
+  the bar, 26 of 30, is met). The pair and survivor proofs hold with no
+  test running.
+- The timing NCO's range is shown at one set of words (`timing_wide`) with
+  `tctl` held at 0; no run drives a word above 0xF0000 with a moving
+  control word, which the model test covers for the NCO alone.
+- `make signoff` ran as its three parts at the release commit, two side by
+  side, not as one call; the `record` rows were renewed between run 75 and
+  run 76.
 - The spare cells follow their script's share of 1.5% of the logic: 874
-  cells in `ctr` and `ctr_compact` and 836 in `ctr_pair`, not the 798 of
+  cells in `ctr` and `ctr_compact` and 855 in `ctr_pair`, not the 798 of
   release 1.6.
 - The derivative's worst IR drop lies at rail ends fed from one side, by the
   north SRAM row's keep-out and at the east core edge (runs/r38-ir.rst);
@@ -333,11 +372,12 @@ Open:
 - Candidate B (1663.20 x 831.60 um, 1,383,117 um2) was not signed off; its
   ECO stage ended at +0.002 ns at 6.25 ns, under the 0.04 ns margin.
 - `ctr_pair`: the ECO stage ended at +0.037 ns on the flow's extraction,
-  0.003 ns under its margin of 0.04 ns (sign-off +0.105 ns at 6.25 ns).
-  Its worst IR drop (0.265% at 160 MHz) and the sign-off's clock skew
-  (0.161 ns) lie just above the plan's expected ranges; both causes are in
-  its record (a rail end fed from one side at the east port column; the
-  west branch of the tree sped up by routing, as in `ctr_compact`).
+  0.003 ns under its variant's margin of 0.04 ns and above the flow's
+  greatest measured optimism of 0.035 ns (sign-off +0.079 ns at 6.25 ns).
+  The sign-off's clock skew (0.170 ns) lies above the plan's expected 0.10
+  to 0.16 ns; the cause traced for release 1.5's 0.161 ns (the west branch
+  of the tree sped up by routing, as in `ctr_compact`) was not traced
+  again on this layout.
 - `ctr_pair`: `NUM_CH` 4 and 5 of the derivative are proved for the slot
   schedule but not simulated.
 - The macros' own read and write power in the workload (sign-off:
@@ -350,7 +390,7 @@ Open:
 It checks that each derivative's limits differ from the locked limits in
 the outline goal alone, runs the model's unit tests, regenerates the bench
 vectors and compares them with `tests/cases`, runs the bench (twelve
-runs, six with a part), coverage and mutants through the sign-off
+runs, eight with a part), coverage and mutants through the sign-off
 command (`--only lock,design,bench,coverage,mutants`), builds layout `ctr`
 through placement
 and checks its constraints at both grades, its floorplan and scan targets,
@@ -374,11 +414,11 @@ The checks run in four groups side by side on 14 threads: `ctr`,
 `test` lists each group's targets and threads. The layouts keep
 `THREADS=4`. Each group writes `build/test_logs/GROUP.log`; `make test`
 prints the four logs when all groups have ended and fails when any group
-fails. Run 71, `.ci/run` on a clean clone with an empty HOME at b7cd2da,
-passed in 14 minutes 32 seconds on the machine's 15 cores beside one
-sign-off run and two scripts of the release parts: group `ctr` 670 s,
-`derivatives` 592 s, `model` 869 s, `proofs` 338 s (release 1.6, run 57:
-13 minutes 24 seconds).
+fails. Run 78, `.ci/run` on a clean clone with an empty HOME at a8196af,
+passed in 7 minutes 55 seconds on the machine's 15 cores beside the
+release part `compact` and run 77: group `ctr` 417 s, `derivatives` 330 s,
+`model` 473 s, `proofs` 204 s (release 1.7, run 71: 14 minutes 32
+seconds).
 
 ## Build
 
@@ -398,12 +438,14 @@ sign-off run and two scripts of the release parts: group `ctr` 670 s,
   parts `ctr` and `compact` side by side (79 and 74 minutes, 15 cores and
   a CI run shared), then `pair` (60 minutes); run 55 the same on 15 cores
   (82 and 83 minutes, then 68 minutes for `pair`). From release 1.7 each
-  part also runs `make memtest_power`.
+  part also runs `make memtest_power`, from release 1.8 `make
+  register_slack`. Run 76 ran the parts `ctr` and `pair` side by side on
+  15 cores (33 and 32 minutes), then `compact`.
 - `make finish` (layout `ctr`, in `build/ctr`), `make finish
   VARIANT=compact` (layout `ctr_compact`, in `build/ctr_compact`) and
   `make finish VARIANT=pair` (layout `ctr_pair`, in `build/ctr_pair`):
   synthesis, floorplan, power grid, placement with scan, clock trees,
-  routing, ECO, fill and GDS, about four minutes with `THREADS=8`. A stage
+  routing, ECO, fill and GDS, about three minutes with `THREADS=8` (run 73). A stage
   runs again only when the content of its inputs or its command changes;
   the thread count is part of the command, so every make call on a build
   must name the same `THREADS`.
@@ -418,6 +460,10 @@ sign-off run and two scripts of the release parts: group `ctr` 670 s,
 - `make measure`, `make measure_g160`, `make regfile SIGNOFF_RUN=NAME`,
   `make regfile_g160 SIGNOFF_RUN=NAME`, `make netlist_latency
   TEST_STAGE=final`: the project's own measurements of the routed layout.
+- `make register_slack BUILD=FOLDER SIGNOFF_OUT=FOLDER` (with `VARIANT`):
+  the worst setup and hold slack into and out of `u_tnco.s1_tacc` (or
+  `REGISTERS`) at both grades and corners, on the final netlist with the
+  parasitics of a sign-off run (`scripts/register_slack.tcl`).
 - `make skew_trace BUILD=FOLDER SIGNOFF_OUT=FOLDER`: the pair of registers
   behind a sign-off run's clock skew figure and the clock path of each,
   stage by stage (`scripts/skew_trace.tcl`, run 46 in
