@@ -44,6 +44,20 @@ part         seconds  verdicts (142 MHz, 160 MHz)                               
 ``compact``  1,956    SIGNOFF PASS, SIGNOFF PASS; 30 checks each                          all passed; exit 0
 ===========  =======  ==================================================================  =================================
 
+The verdict lines of the six sign-off logs::
+
+    SIGNOFF PASS ctr: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS ctr_g160: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS ctr_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS ctr_compact_g160: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF OPEN ctr_pair (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF OPEN ctr_pair_g160 (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels
+
+and the open item of run 76p (the same in 76pg)::
+
+    OPEN  mutants      1 of 2 items passed, 1322 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
 Part ``pair``'s open check is the row ``ctr_pair*:mutants:all`` of
 ``signoff/pending``. Figures of the sign-off runs (slow corner for setup,
 fast for hold, typical for power and IR drop; ``report.json`` of each
@@ -99,7 +113,12 @@ Run 77: the release bars
 build=/var/cache/ctr-build/r76/build/ctr/signoff-build`` from a checkout of
 a8196af placed beside the locked files, on part ``ctr``'s build of run 76:
 SIGNOFF PASS, 31 checks passed, the lock and record checks among them, in
-895 s, beside part ``compact`` and run 78.
+895 s, beside part ``compact`` and run 78.::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 710 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ctr: 31 passed; not applicable: frozen, rebuilt, levels
 
 Run 78: CI
 ----------
