@@ -128,7 +128,7 @@ run signoff/ctr.toml --release`:
 
 - Run 75, parts `ctr` and `compact` at e6db0fd: every check and script
   passed but the `record` check, on `excepted_endpoints` (17,034 against
-  the recorded 17,020) and `ctr_compact`'s wire length (2.1% under the
+  the recorded 17,020) and `ctr_compact`'s wire length (2.5% under the
   record). The rows of all six configurations in `runs/signoff.csv` were
   renewed by `signoff run --record` on the same layouts (2cc9e6b).
 - Run 76, the three parts at the release commit a8196af, `ctr` and `pair`
@@ -145,7 +145,8 @@ run signoff/ctr.toml --release`:
 - Run 78, `.ci/run` on a clean clone with an empty HOME at a8196af:
   passed in 7 minutes 55 seconds.
 
-Later commits change documents and records only.
+Later commits change documents and records, and the text of the project's
+own row `memtest_power_bound` in `signoff/pending`, which no check reads.
 
 The block is not signed off as a whole. Misses of the project's own stand
 in `signoff/pending` (Open, below). The sign-off command does not judge the
